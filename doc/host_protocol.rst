@@ -87,12 +87,15 @@ DATA       25      1                       reserved, 0
 DATA       26      2      ``words``        record words that follow, 0 to 361
 DATA       28      4·n                     record words
 EVENT      16      1      ``code``         1 trigger, 2 ADC clock lost, 3 ADC clock returned,
-                                           4 overflow
-EVENT      17      1      ``band``         global band of a trigger, 0xFF otherwise
-EVENT      18      2      ``channel``      ADC channel of a clock event (0 A, 1 B), else 0
-EVENT      20      4      ``record``       record number of a trigger, 0xFFFFFFFF when the
-                                           trigger could not start a record
-EVENT      24      8      ``timestamp``    64-bit sample timestamp of the event
+                                           4 overflow, 5 record closed
+EVENT      17      1      ``band``         global band of a trigger, first band of a closed
+                                           record, 0xFF otherwise
+EVENT      18      2      ``channel``      ADC channel of a clock event (0 A, 1 B), bit 0
+                                           truncated and bit 1 error of a closed record, else 0
+EVENT      20      4      ``record``       record number of a trigger or closed record,
+                                           0xFFFFFFFF when the trigger could not start a record
+EVENT      24      8      ``timestamp``    64-bit sample timestamp of a trigger or of the
+                                           trigger of a closed record, 0 for other events
 =========  ======  =====  ===============  ===============================================
 
 Statuses

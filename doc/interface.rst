@@ -94,14 +94,60 @@ Port                Dir   Width  Clock     Meaning
 ``trig_event``      out   1      clk_trig  one-cycle pulse per event
 ``trig_band``       out   4      clk_trig  global band of the event
 ``trig_ts``         out   64     clk_trig  timestamp of the event
-``rec_valid``       out   1      clk_trig  record word present, tied low until built
-``rec_data``        out   32     clk_trig  record word, tied to 0 until built
-``rec_last``        out   1      clk_trig  last word of a record, tied low until built
+``trig_record``     out   32     clk_trig  record number started by the event, all ones when the
+                                           event started no record, valid with ``trig_event``
+``rst_rec_n``       in    1      clk_trig  record-group reset, trigger side, active low, also low
+                                           whenever ``rst_trig_n`` is low
+``rec_valid``       out   1      clk_trig  record stream entry present
+``rec_kind``        out   2      clk_trig  0 sample, 1 start, 2 end
+``rec_data``        out   32     clk_trig  record stream word
+``rec_ready``       in    1      clk_trig  the record FIFO can take 16 more entries
+``clk_mem``         in    1      (clock)   memory clock, 133.33 MHz
+``rec_frozen``      in    16     clk_mem   frozen flag of every band, owned by the DMA
+``rec_close``       in    1      clk_mem   toggles once for every record the DMA closes
+``hist_rd_en``      in    1      clk_mem   history read
+``hist_rd_band``    in    4      clk_mem   global band, with ``hist_rd_en``
+``hist_rd_ptr``     in    12     clk_mem   buffer position, with ``hist_rd_en``; bits 11:10 are
+                                           ignored in the narrow variant
+``hist_rd_data``    out   32     clk_mem   sample word, three cycles after ``hist_rd_en``
 ==================  ====  =====  ========  ======================================================
 
 ``trig_phase``, ``dp_in_reset`` and ``trig_in_reset`` come from the shell.
 A ``dp_in_reset`` or ``trig_in_reset`` view goes low only after the domain
 has left reset.
+
+The record stream has no back-pressure on single words. The packer writes an
+entry only while ``rec_ready`` is high, and ends a record early, as truncated,
+when ``rec_ready`` is low at a post-trigger sample. A record is five start
+entries, the post-trigger sample entries and one end entry, in that order.
+
+=====  =====  =====  ================================================================
+Entry  Kind   Bits   Content
+=====  =====  =====  ================================================================
+S0     start  31:0   record number
+S1     start  31:24  configuration epoch of the trigger sample
+S1     start  19:16  first recorded band (the triggering band wide, 4g narrow)
+S1     start  15:0   band mask of the record
+S2     start  27:16  buffer position of the last history sample (the trigger sample)
+S2     start  12:0   valid pretrigger length in sample times, at most the buffer depth
+S3     start  31:0   trigger timestamp, bits 63:32
+S4     start  31:0   trigger timestamp, bits 31:0
+D      sample 31:0   band sample, I in bits 31:16 and Q in bits 15:0
+E      end    0      1 when the packer ended the record early because ``rec_ready``
+                     was low
+E      end    31:8   sample entries sent
+=====  =====  =====  ================================================================
+
+Undefined bits are 0. A narrow record sends the four bands of every sample time
+in band order. The history of every recorded band holds its samples with
+timestamps up to and including the trigger timestamp, and the post-trigger
+part starts with the next sample time, for every band of the record.
+
+Record numbers start at 1 after configuration of the device, rise by one for
+every record the packer starts and are never reset, so a number held in SDRAM
+is never given to a second record. The history buffer position of band ``b``
+counts its writes modulo the depth (4,096 wide, 1,024 narrow). The history
+read port has no reset and can be read in any state of the trigger domain.
 
 Register bus
 ------------
@@ -118,12 +164,15 @@ Signal           Dir  Width  Meaning
 ``rb_wdata``     in   32     write data, valid with ``rb_req``
 ``rb_ack``       out  1      one-cycle pulse, exactly one per request, in any later cycle
 ``rb_rdata``     out  32     read data, valid with ``rb_ack``
-``rb_err``       out  1      error, valid with ``rb_ack``
+``rb_status``    out  2      outcome, valid with ``rb_ack``: 0 OK, 1 BUSY, 2 BAD_ADDRESS,
+                             3 DOMAIN_IN_RESET
 ===============  ===  =====  =============================================================
 
 The master issues a new request only after the acknowledge of the previous
-one. A request answered with ``rb_err`` has had no effect. The shell decodes
-0x00_0000 to 0x00_FFFF itself and passes every higher address to the core.
+one. A request answered with a status other than OK has had no effect. The
+status codes are those of the host protocol ("Host protocol", Statuses). The shell decodes
+0x00_0000 to 0x00_FFFF and 0x01_0040 to 0x01_007F itself and passes every
+other address to the core.
 Until the host port exists, the bus has two masters, the shell's test port
 (``rb_test_port``), whose ``rb_write`` and ``rb_read`` tasks the testbench
 calls, and the JTAG master described below. In synthesis the test port issues
@@ -149,15 +198,19 @@ the window coefficients without address bits 1:0, so a misaligned access in
 those two ranges reaches the register at the aligned address below it. A
 misaligned address in the core control block is unmapped.
 
-Known limitation
-~~~~~~~~~~~~~~~~
+Statuses
+~~~~~~~~
 
-The register bus carries one error bit, ``rb_err``, with the acknowledge. The
-host protocol answers a refused request with its reason (BUSY, BAD_ADDRESS or
-DOMAIN_IN_RESET, "Host protocol", Statuses), which needs that reason to come
-with the acknowledge. Until the host port is built, the three cases are seen
-only as ``rb_err``, and the bus must gain a reason code before the host
-protocol engine can fill in the status.
+===================  =================================================================
+Status               Returned for
+===================  =================================================================
+BUSY                 a shadow write, window write or APPLY while apply-busy, and an
+                     ADC serial frame while the port is busy
+BAD_ADDRESS          an unmapped or misaligned address, a write to a read-only and a
+                     read of a write-only register
+DOMAIN_IN_RESET      an access to a register of a domain that is in reset, or that does
+                     not answer within its time-out because its clock has stopped
+===================  =================================================================
 
 JTAG access
 ~~~~~~~~~~~
@@ -180,10 +233,12 @@ ER2          0x38     35 bits      no effect
 Bits    Request (ER1 in)       Answer (ER1 and ER2 out)
 ======  =====================  ======================================================
 31:0    write data             read data of the last request
-32      address bit 0          error, the last request was answered with ``rb_err``
+32      address bit 0          error, the last request had a status other than OK
 33      address bit 1          done, the last accepted request has been answered
 34      address bit 2          refused, the last ER1 update was not executed
-55:35   address bits 23:3      0
+36:35   address bits 4:3       status of the last request (ER1 only, since ER2 is
+                               35 bits long)
+55:37   address bits 23:5      0
 56      1 for a write          0
 ======  =====================  ======================================================
 
@@ -229,11 +284,14 @@ Address            Name            Access  Reset   Domain    Meaning
                                                              the epoch in use
 0x01_0020          FRAMER_STATUS   R       0       clk_dp    bit 0 overflow of input A, bit 1 overflow of input B,
                                                              bits 31:16 peak queue fill, larger of A and B
-0x01_0040          REC_RELEASE     W       0       clk_mem   not built. Bits 15:0, release the records of the bands
-                                                             whose bits are set
-0x01_0044          REC_STATUS      R       0       clk_mem   not built. Bits 15:0 frozen bands, bit 16 record open,
-                                                             bit 17 event queue overflow, bits 31:24 records
-                                                             dropped, saturating
+0x01_0024          REC_LENGTH      RW      4,096   clk_ctrl  bits 23:0, post-trigger sample times per record, 0 gives 1.
+                                                             Sent to the trigger domain after every write and trigger
+                                                             reset, and taken by a record when it starts
+0x01_0040          REC_RELEASE     W       0       clk_mem   bits 15:0, release the records of the bands whose bits are
+                                                             set (shell, memory domain)
+0x01_0044          REC_STATUS      R       0       clk_mem   bits 15:0 frozen bands, bit 16 record open, bit 17 event
+                                                             queue overflow, bits 31:24 records dropped, saturating
+                                                             (shell, memory domain)
 =================  ==============  ======  ======  ========  ==========================================================
 
 The band table holds one group of registers per band ``b`` (0 to 15) at
@@ -259,13 +317,151 @@ bank at 0x02_0000 + 0x1_0000·i + 8·(lb·M + m), for local band ``lb`` and bin
 lb·M + m runs from 0 to N/4 − 1 in both variants, and a higher index is an
 unmapped address. Window RAM contents are not cleared by any reset.
 
-REC_RELEASE and REC_STATUS are defined in "Record path". Until the record
-path is built they are unmapped addresses and are answered with an error.
+REC_RELEASE, REC_STATUS and the other record registers from 0x01_0040 to
+0x01_007F are decoded by the shell and served by the DMA on clk_mem, as listed
+in "Record path". Every other address from 0x01_0000 up goes to the core.
 Once apply-busy has cleared, the trigger engine of input B uses the same
 epoch as that of input A, which CORE_STATUS shows. APPLY_FRAME is valid when busy is clear. After a
 datapath reset it gives the first frame after the reset, which carries the
 epoch then applied. The trigger pulse width is held on clk_ctrl and is sent to
 the trigger domain again after every trigger reset.
+
+Shell interfaces
+----------------
+
+The shell's units meet at the interfaces below. Every one is on a single clock,
+and each clock crossing between them is an instance listed in the crossing table
+of "Clocks and resets".
+
+Memory port
+~~~~~~~~~~~
+
+The DMA (``rec_dma``) is the only master of the SDRAM controller (``sdram_ctrl``),
+on clk_mem. A command moves a burst of 1 to 256 words inside one 512-word row.
+Commands are executed in order.
+
+=================  ===  =====  ================================================================
+Signal             Dir  Width  Meaning
+=================  ===  =====  ================================================================
+``mem_cmd_valid``  in   1      command present
+``mem_cmd_ready``  out  1      command taken in this cycle when both are high
+``mem_cmd_write``  in   1      1 for a write burst
+``mem_cmd_addr``   in   24     first word address
+``mem_cmd_len``    in   9      words in the burst, 1 to 256
+``mem_wr_pop``     out  1      ``mem_wr_data`` is taken in this cycle
+``mem_wr_data``    in   32     next write word, the head of the DMA's write queue
+``mem_rd_valid``   out  1      read word present, taken unconditionally
+``mem_rd_data``    out  32     read word
+``mem_ready``      out  1      initialisation done, commands are taken from now on
+=================  ===  =====  ================================================================
+
+The DMA issues a write command only when every word of the burst is already in its
+write queue, and a read command only when its readout queue has room for every word
+of the burst, so the controller never waits on either. Word address bits 23:11 are
+the row, bits 10:9 the bank and bits 8:0 the column, so consecutive 512-word blocks
+fall in consecutive banks. The word at address ``a`` is bytes 4a to 4a + 3 of the
+64 MB device.
+
+Record FIFO
+~~~~~~~~~~~
+
+The record stream of "Core boundary" enters a dual-clock FIFO of 2,048 entries of
+34 bits (kind and word) in the shell, written on clk_trig and read by the DMA on
+clk_mem. ``rec_ready`` is high while at least 16 entries are free as the write side
+sees them. The FIFO belongs to the record group and is reset as a whole.
+
+Readout request
+~~~~~~~~~~~~~~~
+
+The host port (``host_port``) asks the DMA for the packets of a record through a
+request and acknowledge bridge from clk_ctrl to clk_mem. A new request replaces the
+one being served once the packet in progress has been queued whole.
+
+===============  =====  ===================================================================
+Field            Width  Meaning
+===============  =====  ===================================================================
+``record``       32     record number
+``first``        32     first packet index
+``packets``      32     number of packets, 0 for every packet to the end of the record
+``context``      9×32   packet context, copied unchanged into every packet's descriptor
+===============  =====  ===================================================================
+
+The context holds what the host port needs to build the frame (addresses, ports,
+session and tag) in a layout of its own, which the DMA never reads.
+
+Readout stream
+~~~~~~~~~~~~~~
+
+The DMA writes packets into the readout FIFO, 2,048 entries of 33 bits (a descriptor
+flag and a word) from clk_mem to clk_tx, and the host port reads it. A packet is
+twelve descriptor words followed by its record words.
+
+====  ===================================================================
+Word  Descriptor content
+====  ===================================================================
+0–8   context of the request
+9     record number
+10    packet index
+11    bits 23:16 status (0 OK, 5 NO_RECORD), bits 15:0 record words that follow
+====  ===================================================================
+
+A packet always enters the FIFO whole before the DMA writes the next one. The host
+port starts a frame only when the FIFO holds the whole packet, so the frame is sent
+without a gap. The readout FIFO is reset as a whole by either the memory or the
+transmit domain reset. Its read side, on clk_tx, shows the head entry.
+
+===============  ===  =====  ================================================================
+Signal           Dir  Width  Meaning
+===============  ===  =====  ================================================================
+``rdo_valid``    out  1      the head entry is present
+``rdo_desc``     out  1      the head entry is a descriptor word
+``rdo_data``     out  32     the head entry's word
+``rdo_count``    out  12     entries present as the read side sees them
+``rdo_pop``      in   1      the head entry is taken in this cycle, only while ``rdo_valid``
+===============  ===  =====  ================================================================
+
+Ethernet streams
+~~~~~~~~~~~~~~~~
+
+The MAC (``rgmii_mac``) hands received frames to the host port on clk_ctrl and takes
+frames to send on clk_tx, one byte per cycle. A frame runs from the destination
+address to the end of the payload, without preamble and FCS.
+
+============  =========  ====  =========================================================
+Signal        Clock      Dir   Meaning
+============  =========  ====  =========================================================
+``rxf_valid`` clk_ctrl   out   byte present
+``rxf_data``  clk_ctrl   out   8 bits, frame byte
+``rxf_last``  clk_ctrl   out   last byte of the frame
+``rxf_ready`` clk_ctrl   in    byte taken when both are high
+``txf_valid`` clk_tx     in    byte present
+``txf_data``  clk_tx     in    8 bits, frame byte
+``txf_last``  clk_tx     in    last byte of the frame
+``txf_ready`` clk_tx     out   byte taken when both are high
+============  =========  ====  =========================================================
+
+Only frames with a good FCS and of 64 to 256 bytes on the wire, FCS included, reach
+``rxf``, whole and in order of arrival, with any destination address. The host port
+filters addresses. After the first byte of a frame is taken, the sender must have a
+byte ready in every cycle in which ``txf_ready`` is high, up to ``txf_last``. The MAC
+adds preamble, padding to 60 bytes and the FCS, and keeps the 12-byte gap.
+
+Events
+~~~~~~
+
+Events reach the host port on clk_ctrl as one-cycle pulses with their fields. The
+shell carries the trigger and record events across their clocks through request and
+acknowledge bridges. An event that arrives while its bridge is busy is dropped and sets
+the event overflow flag, and the trigger itself is still counted in TRIG_COUNT.
+
+================  ===========  ========================================================
+Event             Source       Fields
+================  ===========  ========================================================
+trigger           core         band, timestamp, record number (all ones for none)
+record closed     DMA          record number, first band, truncated and error flags
+clock lost        monitor      channel
+clock returned    monitor      channel
+================  ===========  ========================================================
 
 Concurrent requests
 -------------------

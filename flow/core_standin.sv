@@ -33,7 +33,7 @@ module rtsa_core
   input  logic [31:0]                rb_wdata,
   output logic                       rb_ack,
   output logic [31:0]                rb_rdata,
-  output logic                       rb_err,
+  output logic [1:0]                 rb_status,
 
   output logic                       trig_out,
   output logic                       trig_ready,
@@ -96,7 +96,7 @@ module rtsa_core
     ctrl_trig_reset <= trig_in_reset;
     rb_ack          <= ctrl_req & ctrl_reset_n;
     rb_rdata        <= ctrl_wdata ^ {8'b0, ctrl_addr};
-    rb_err          <= ctrl_we & (ctrl_dp_reset | ctrl_trig_reset);
+    rb_status       <= {2{ctrl_we & (ctrl_dp_reset | ctrl_trig_reset)}};
   end
 
 endmodule

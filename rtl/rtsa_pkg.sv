@@ -40,6 +40,12 @@ package rtsa_pkg;
     logic [15:0] duration;
   } band_cfg_t;
 
+  // register bus outcome, numbered as the host protocol's statuses
+  localparam logic [1:0] RB_OK           = 2'd0;
+  localparam logic [1:0] RB_BUSY         = 2'd1;
+  localparam logic [1:0] RB_BAD_ADDRESS  = 2'd2;
+  localparam logic [1:0] RB_IN_RESET     = 2'd3;
+
   function automatic int bands_per_input(input bit narrow);
     return narrow ? 8 : 2;
   endfunction

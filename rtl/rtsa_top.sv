@@ -50,7 +50,8 @@ module rtsa_top
   logic clk_trig, rst_trig_n;
   logic clk_ctrl, rst_ctrl_n, dp_in_reset, trig_in_reset;
 
-  logic        rb_req, rb_we, rb_ack, rb_err;
+  logic        rb_req, rb_we, rb_ack;
+  logic [1:0]  rb_status;
   logic [23:0] rb_addr;
   logic [31:0] rb_wdata, rb_rdata;
 
@@ -83,7 +84,7 @@ module rtsa_top
     .core_rb_wdata (rb_wdata),
     .core_rb_ack   (rb_ack),
     .core_rb_rdata (rb_rdata),
-    .core_rb_err   (rb_err),
+    .core_rb_status(rb_status),
     .core_trig_out, .trig_ready,
     .trig_event, .trig_band, .trig_ts,
     .rec_valid, .rec_data, .rec_last
@@ -97,7 +98,7 @@ module rtsa_top
     .adc_valid, .adc_resync, .adc_a, .adc_b, .adc_ts,
     .clk_trig, .rst_trig_n,
     .clk_ctrl, .rst_ctrl_n, .dp_in_reset, .trig_in_reset,
-    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_err,
+    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_status,
     .trig_out (core_trig_out),
     .trig_ready,
     .trig_event, .trig_band, .trig_ts,

@@ -16,7 +16,7 @@ module core_config
   input  logic [31:0]           rb_wdata,
   output logic                  rb_ack,
   output logic [31:0]           rb_rdata,
-  output logic                  rb_err,
+  output logic [1:0]            rb_status,
 
   output band_cfg_t             cfg [MAX_BANDS],
 
@@ -298,12 +298,12 @@ module core_config
     if (!rst_ctrl_n) begin
       req_state <= REQ_IDLE;
       rb_ack    <= 1'b0;
-      rb_err    <= 1'b0;
+      rb_status <= RB_OK;
       rb_rdata  <= '0;
       width_reg <= 16'd16;
     end else begin
-      rb_ack <= 1'b0;
-      rb_err <= 1'b0;
+      rb_ack    <= 1'b0;
+      rb_status <= RB_OK;
       case (req_state)
         REQ_IDLE:
           if (rb_req) begin
@@ -314,23 +314,23 @@ module core_config
               req_state <= REQ_BRIDGE_TRIG;
             end else if (is_window) begin
               if (rb_we && busy) begin
-                rb_ack <= 1'b1;
-                rb_err <= 1'b1;
+                rb_ack    <= 1'b1;
+                rb_status <= RB_BUSY;
               end else begin
                 req_state <= REQ_WIN_WAIT;
               end
             end else if (is_apply && rb_we) begin
               if (busy) begin
-                rb_ack <= 1'b1;
-                rb_err <= 1'b1;
+                rb_ack    <= 1'b1;
+                rb_status <= RB_BUSY;
               end else if (rb_wdata[0]) begin
                 req_state <= REQ_APPLY_WAIT;
               end else begin
                 rb_ack <= 1'b1;
               end
             end else if (is_band && rb_we) begin
-              rb_ack <= 1'b1;
-              rb_err <= busy;
+              rb_ack    <= 1'b1;
+              rb_status <= busy ? RB_BUSY : RB_OK;
             end else if (is_width && rb_we) begin
               width_reg <= rb_wdata[15:0];
               rb_ack    <= 1'b1;
@@ -338,8 +338,8 @@ module core_config
               rb_ack   <= 1'b1;
               rb_rdata <= local_rdata;
             end else begin
-              rb_ack <= 1'b1;
-              rb_err <= 1'b1;
+              rb_ack    <= 1'b1;
+              rb_status <= RB_BAD_ADDRESS;
             end
           end
         REQ_APPLY_WAIT:
@@ -353,14 +353,14 @@ module core_config
         REQ_BRIDGE_DP:
           if (dp_done || dp_error) begin
             rb_ack    <= 1'b1;
-            rb_err    <= dp_error;
+            rb_status <= dp_error ? RB_IN_RESET : RB_OK;
             rb_rdata  <= dp_rdata;
             req_state <= REQ_IDLE;
           end
         REQ_BRIDGE_TRIG:
           if (trig_done || trig_error) begin
             rb_ack    <= 1'b1;
-            rb_err    <= trig_error;
+            rb_status <= trig_error ? RB_IN_RESET : RB_OK;
             rb_rdata  <= trig_rdata;
             req_state <= REQ_IDLE;
           end

@@ -27,7 +27,7 @@ module rtsa_core
   input  logic [31:0]                rb_wdata,
   output logic                       rb_ack,
   output logic [31:0]                rb_rdata,
-  output logic                       rb_err,
+  output logic [1:0]                 rb_status,
 
   output logic                       trig_out,
   output logic                       trig_ready,
@@ -282,7 +282,7 @@ module rtsa_core
     .rb_wdata      (rb_wdata),
     .rb_ack        (rb_ack),
     .rb_rdata      (rb_rdata),
-    .rb_err        (rb_err),
+    .rb_status     (rb_status),
     .cfg           (cfg),
     .win_en        (win_en),
     .win_we        (win_we),

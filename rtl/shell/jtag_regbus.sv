@@ -7,7 +7,7 @@ module jtag_regbus (
   output logic [31:0] rb_wdata,
   input  logic        rb_ack,
   input  logic [31:0] rb_rdata,
-  input  logic        rb_err
+  input  logic [1:0]  rb_status
 );
 
   localparam int REQUEST_BITS = 57;
@@ -48,7 +48,7 @@ module jtag_regbus (
   logic [31:0] held_wdata;
 
   logic [31:0] response_data;
-  logic        response_err;
+  logic [1:0]  response_status;
   logic        ack_toggle;
 
   assign done = ack_at_jtck == req_toggle;
@@ -67,7 +67,7 @@ module jtag_regbus (
       shifting <= jshift && (jce1 || jce2);
 
       if ((jce1 || jce2) && !jshift) begin
-        scan      <= REQUEST_BITS'({refused, done, response_err, response_data});
+        scan      <= REQUEST_BITS'({response_status, refused, done, response_status != 2'd0, response_data});
         scan_bits <= '0;
         er1_scan  <= jce1;
         armed     <= 1'b1;
@@ -119,7 +119,7 @@ module jtag_regbus (
       rb_addr       <= '0;
       rb_wdata      <= '0;
       response_data <= '0;
-      response_err  <= 1'b1;
+      response_status <= 2'd3;
     end else begin
       rb_req <= 1'b0;
 
@@ -134,7 +134,7 @@ module jtag_regbus (
 
       if (waiting && rb_ack) begin
         response_data <= rb_rdata;
-        response_err  <= rb_err;
+        response_status <= rb_status;
         ack_toggle    <= req_seen;
         waiting       <= 1'b0;
       end

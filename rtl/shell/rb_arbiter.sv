@@ -11,7 +11,7 @@ module rb_arbiter #(
   input  logic [31:0] master_wdata [MASTERS],
   output logic        master_ack   [MASTERS],
   output logic [31:0] master_rdata,
-  output logic        master_err,
+  output logic [1:0]  master_status,
 
   // slave
   output logic        rb_req,
@@ -20,7 +20,7 @@ module rb_arbiter #(
   output logic [31:0] rb_wdata,
   input  logic        rb_ack,
   input  logic [31:0] rb_rdata,
-  input  logic        rb_err
+  input  logic [1:0]  rb_status
 );
 
   localparam int INDEX_BITS = MASTERS > 1 ? $clog2(MASTERS) : 1;
@@ -65,7 +65,7 @@ module rb_arbiter #(
       owner        <= '0;
       master_ack   <= '{default: 1'b0};
       master_rdata <= '0;
-      master_err   <= 1'b0;
+      master_status <= '0;
       rb_req       <= 1'b0;
       rb_we        <= 1'b0;
       rb_addr      <= '0;
@@ -91,7 +91,7 @@ module rb_arbiter #(
         busy              <= 1'b0;
         master_ack[owner] <= 1'b1;
         master_rdata      <= rb_rdata;
-        master_err        <= rb_err;
+        master_status     <= rb_status;
       end
     end
 

@@ -7,7 +7,7 @@ module rb_test_port (
   output logic [31:0] rb_wdata,
   input  logic        rb_ack,
   input  logic [31:0] rb_rdata,
-  input  logic        rb_err
+  input  logic [1:0]  rb_status
 );
 
 `ifdef SYNTHESIS
@@ -17,7 +17,7 @@ module rb_test_port (
   assign rb_addr  = '0;
   assign rb_wdata = '0;
 
-  wire unused = &{clk, rst_n, rb_ack, rb_rdata, rb_err};
+  wire unused = &{clk, rst_n, rb_ack, rb_rdata, rb_status};
 
 `else
 
@@ -53,7 +53,7 @@ module rb_test_port (
       end
     end
     answer = rb_rdata;
-    err = rb_err;
+    err = rb_status != 2'd0;
   endtask
 
   task automatic rb_write(input logic [23:0] addr, input logic [31:0] data, output bit err);

@@ -60,7 +60,7 @@ module rtsa_shell
   output logic [31:0]                core_rb_wdata,
   input  logic                       core_rb_ack,
   input  logic [31:0]                core_rb_rdata,
-  input  logic                       core_rb_err,
+  input  logic [1:0]                 core_rb_status,
   input  logic                       core_trig_out,
   input  logic                       trig_ready,
   input  logic                       trig_event,
@@ -289,24 +289,25 @@ module rtsa_shell
   logic [31:0] master_wdata [2];
   logic        master_ack   [2];
   logic [31:0] master_rdata;
-  logic        master_err;
+  logic [1:0]  master_status;
 
   rb_test_port u_rb (
     .clk(clk_ctrl), .rst_n(rst_ctrl_n),
     .rb_req(master_req[TEST]), .rb_we(master_we[TEST]), .rb_addr(master_addr[TEST]),
     .rb_wdata(master_wdata[TEST]), .rb_ack(master_ack[TEST]), .rb_rdata(master_rdata),
-    .rb_err(master_err)
+    .rb_status(master_status)
   );
 
   jtag_regbus u_jtag (
     .clk_ctrl, .rst_ctrl_n,
     .rb_req(master_req[JTAG]), .rb_we(master_we[JTAG]), .rb_addr(master_addr[JTAG]),
     .rb_wdata(master_wdata[JTAG]), .rb_ack(master_ack[JTAG]), .rb_rdata(master_rdata),
-    .rb_err(master_err)
+    .rb_status(master_status)
   );
 
   // registers
-  logic rb_req, rb_we, rb_ack, rb_err;
+  logic rb_req, rb_we, rb_ack;
+  logic [1:0] rb_status;
   logic [23:0] rb_addr;
   logic [31:0] rb_wdata, rb_rdata;
   logic trig_in_ctrl;
@@ -316,8 +317,8 @@ module rtsa_shell
 
   rb_arbiter #(.MASTERS(2)) u_rb_arbiter (
     .clk(clk_ctrl), .rst_n(rst_ctrl_n),
-    .master_req, .master_we, .master_addr, .master_wdata, .master_ack, .master_rdata, .master_err,
-    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_err
+    .master_req, .master_we, .master_addr, .master_wdata, .master_ack, .master_rdata, .master_status,
+    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_status
   );
 
   sync_bit u_trig_in (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(trig_in), .q(trig_in_ctrl));
@@ -333,9 +334,9 @@ module rtsa_shell
 
   shell_regs u_regs (
     .clk_ctrl, .rst_ctrl_n,
-    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_err,
+    .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_status,
     .core_rb_req, .core_rb_we, .core_rb_addr, .core_rb_wdata,
-    .core_rb_ack, .core_rb_rdata, .core_rb_err,
+    .core_rb_ack, .core_rb_rdata, .core_rb_status,
     .variant_narrow, .frame_log2, .status, .in_reset, .state_code, .dco_count,
     .event_pulse({fault_ctrl && !fault_seen, event_pulse}),
     .soft_reset, .align_enable, .stable_time, .pattern_on, .pattern_off,

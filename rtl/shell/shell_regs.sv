@@ -11,7 +11,7 @@ module shell_regs
   input  logic [31:0]         rb_wdata,
   output logic                rb_ack,
   output logic [31:0]         rb_rdata,
-  output logic                rb_err,
+  output logic [1:0]          rb_status,
 
   // core slave
   output logic                core_rb_req,
@@ -20,7 +20,7 @@ module shell_regs
   output logic [31:0]         core_rb_wdata,
   input  logic                core_rb_ack,
   input  logic [31:0]         core_rb_rdata,
-  input  logic                core_rb_err,
+  input  logic [1:0]          core_rb_status,
 
   // identity and status
   input  logic                variant_narrow,
@@ -159,7 +159,7 @@ module shell_regs
       bus_state     <= IDLE;
       rb_ack        <= 1'b0;
       rb_rdata      <= '0;
-      rb_err        <= 1'b0;
+      rb_status     <= RB_OK;
       core_rb_req   <= 1'b0;
       core_rb_we    <= 1'b0;
       core_rb_addr  <= '0;
@@ -180,7 +180,7 @@ module shell_regs
       tap_target    <= '{default: '0};
     end else begin
       rb_ack      <= 1'b0;
-      rb_err      <= 1'b0;
+      rb_status   <= RB_OK;
       core_rb_req <= 1'b0;
       stamp_req   <= 1'b0;
       eye_req     <= '{default: 1'b0};
@@ -198,8 +198,8 @@ module shell_regs
             core_rb_wdata <= rb_wdata;
             bus_state     <= CORE;
           end else if (rb_req && !known(offset, rb_we)) begin
-            rb_ack <= 1'b1;
-            rb_err <= 1'b1;
+            rb_ack    <= 1'b1;
+            rb_status <= RB_BAD_ADDRESS;
           end else if (rb_req && offset >= 16'h0080) begin
             eye_command <= {rb_we, lane < 4'd7 ? lane[2:0] : 3'(lane - 4'd7)};
             if (lane < 4'd7) begin
@@ -228,7 +228,7 @@ module shell_regs
                 end
                 16'h0014: stable_time <= rb_wdata[15:0];
                 16'h0030:
-                  if (spi_busy) rb_err <= 1'b1;
+                  if (spi_busy) rb_status <= RB_BUSY;
                   else begin
                     spi_start <= 1'b1;
                     spi_frame <= rb_wdata[23:0];
@@ -244,14 +244,14 @@ module shell_regs
           if (core_rb_ack) begin
             rb_ack    <= 1'b1;
             rb_rdata  <= core_rb_rdata;
-            rb_err    <= core_rb_err;
+            rb_status <= core_rb_status;
             bus_state <= IDLE;
           end
 
         STAMP:
           if (stamp_done) begin
             rb_ack    <= 1'b1;
-            rb_err    <= stamp_err;
+            rb_status <= stamp_err ? RB_IN_RESET : RB_OK;
             if (!stamp_err) snapshot <= stamp_data;
             bus_state <= IDLE;
           end
@@ -259,7 +259,7 @@ module shell_regs
         EYE_A, EYE_B:
           if (eye_done[eye_channel]) begin
             rb_ack    <= 1'b1;
-            rb_err    <= eye_err[eye_channel];
+            rb_status <= eye_err[eye_channel] ? RB_IN_RESET : RB_OK;
             rb_rdata  <= {16'd0, eye_data[eye_channel]};
             bus_state <= IDLE;
           end
