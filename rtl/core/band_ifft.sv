@@ -256,12 +256,24 @@ module band_ifft
       // held for a whole clk_trig period so the next clk_trig edge captures it
       start_pulse <= launch;
 
-  always_ff @(posedge clk)
-    if (launch) begin
-      launch_tag  <= pending_tag[due[1]];
-      launch_slot <= due[1];
-      launch_band <= pending_band[due[1]];
+  // The launch registers load a cycle after the launch, from a registered enable, because
+  // the compare behind launch could not also drive their wide enable in one cycle. The
+  // clk_trig side takes them at least three clk_dp cycles later.
+  logic launch_take;
+  logic launch_due_slot;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) launch_take <= 1'b0;
+    else        launch_take <= launch;
+
+  always_ff @(posedge clk) begin
+    launch_due_slot <= due[1];
+    if (launch_take) begin
+      launch_tag  <= pending_tag[launch_due_slot];
+      launch_slot <= launch_due_slot;
+      launch_band <= pending_band[launch_due_slot];
     end
+  end
 
   // read schedule, clk_trig
   logic start_sync;
@@ -296,7 +308,7 @@ module band_ifft
         reading <= 1'b0;
     end
 
-  // launch registers have been stable for two clk_trig cycles when the pulse leaves the synchronizer
+  // launch registers have been stable for at least three clk_dp cycles when the pulse leaves the synchronizer
   always_ff @(posedge clk_trig)
     if (start_sync) begin
       rd_addr   <= launch_slot ? BUF_BITS'(SLOT_LEN) : '0;

@@ -141,8 +141,7 @@ module framer
   logic [WORD_BITS-1:0] queue_rd_data;
   logic                 queue_full;
 
-  assign queue_full = queue_count == (QA+1)'(QUEUE_WORDS);
-  assign queue_we   = accept && half_valid && !frame_start && !queue_full;
+  assign queue_we = accept && half_valid && !frame_start && !queue_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,6 +151,7 @@ module framer
       queue_left    <= '0;
       queue_we_seen <= 1'b0;
       queue_ready   <= 1'b0;
+      queue_full    <= 1'b0;
       overflow      <= 1'b0;
     end else if (resync) begin
       queue_wr_addr <= '0;
@@ -160,12 +160,17 @@ module framer
       queue_left    <= '0;
       queue_we_seen <= 1'b0;
       queue_ready   <= 1'b0;
+      queue_full    <= 1'b0;
     end else begin
       if (queue_we)
         queue_wr_addr <= queue_wr_addr + 1'b1;
       if (issue_queue)
         queue_rd_addr <= queue_rd_addr + 1'b1;
       queue_count <= queue_count + (QA+1)'(queue_we) - (QA+1)'(issue_queue);
+
+      // Full is registered from the count a cycle old, so it is raised one word early and no
+      // compare sits between the count and the write decode.
+      queue_full  <= queue_count >= (QA+1)'(QUEUE_WORDS - 1);
 
       // reader view of the count, which sees a write one cycle late
       queue_we_seen <= queue_we;
