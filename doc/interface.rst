@@ -426,18 +426,18 @@ The MAC (``rgmii_mac``) hands received frames to the host port on clk_ctrl and t
 frames to send on clk_tx, one byte per cycle. A frame runs from the destination
 address to the end of the payload, without preamble and FCS.
 
-============  =========  ====  =========================================================
-Signal        Clock      Dir   Meaning
-============  =========  ====  =========================================================
-``rxf_valid`` clk_ctrl   out   byte present
-``rxf_data``  clk_ctrl   out   8 bits, frame byte
-``rxf_last``  clk_ctrl   out   last byte of the frame
-``rxf_ready`` clk_ctrl   in    byte taken when both are high
-``txf_valid`` clk_tx     in    byte present
-``txf_data``  clk_tx     in    8 bits, frame byte
-``txf_last``  clk_tx     in    last byte of the frame
-``txf_ready`` clk_tx     out   byte taken when both are high
-============  =========  ====  =========================================================
+===============  =========  ====  ========================================
+Signal           Clock      Dir   Meaning
+===============  =========  ====  ========================================
+``rxf_valid``    clk_ctrl   out   byte present
+``rxf_data``     clk_ctrl   out   8 bits, frame byte
+``rxf_last``     clk_ctrl   out   last byte of the frame
+``rxf_ready``    clk_ctrl   in    byte taken when both are high
+``txf_valid``    clk_tx     in    byte present
+``txf_data``     clk_tx     in    8 bits, frame byte
+``txf_last``     clk_tx     in    last byte of the frame
+``txf_ready``    clk_tx     out   byte taken when both are high
+===============  =========  ====  ========================================
 
 Only frames with a good FCS and of 64 to 256 bytes on the wire, FCS included, reach
 ``rxf``, whole and in order of arrival, with any destination address. The host port
