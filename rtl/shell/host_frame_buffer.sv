@@ -1,0 +1,150 @@
+module host_frame_buffer #(
+  parameter int DEPTH     = 2048,
+  parameter int MAX_FRAME = 80,
+  localparam int AW = $clog2(DEPTH)
+) (
+  input  logic       wr_clk,
+  input  logic       wr_rst_n,
+  output logic       wr_room,
+  input  logic       wr_valid,
+  input  logic [7:0] wr_data,
+  input  logic       wr_last,
+
+  input  logic       rd_clk,
+  input  logic       rd_rst_n,
+  output logic       rd_valid,
+  output logic [7:0] rd_data,
+  output logic       rd_last,
+  input  logic       rd_pop
+);
+
+  localparam int FW = 7;
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
+    logic [AW:0] value;
+    value[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  function automatic logic [FW-1:0] frames_to_gray(input logic [FW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [FW-1:0] frames_from_gray(input logic [FW-1:0] gray);
+    logic [FW-1:0] value;
+    value[FW-1] = gray[FW-1];
+    for (int i = FW - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  // whole-buffer reset, as in cdc_fifo
+  logic wr_side_n, rd_side_n;
+  reset_sync u_wr_reset (.clk(wr_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(wr_side_n));
+  reset_sync u_rd_reset (.clk(rd_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(rd_side_n));
+
+  logic rd_live, live;
+
+  always_ff @(posedge rd_clk or negedge rd_side_n)
+    if (!rd_side_n) rd_live <= 1'b0;
+    else            rd_live <= 1'b1;
+
+  sync_bit u_live (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_live), .q(live));
+
+  // storage, one block RAM of 2048 x 9
+  logic          store, fetch;
+  logic [AW:0]   wr_ptr, rd_ptr;
+  logic [8:0]    ram_q;
+
+  ram_sdp #(.WIDTH(9), .DEPTH(DEPTH)) u_ram (
+    .wr_clk  (wr_clk),
+    .wr_en   (store),
+    .wr_addr (wr_ptr[AW-1:0]),
+    .wr_data ({wr_last, wr_data}),
+    .rd_clk  (rd_clk),
+    .rd_en   (fetch),
+    .rd_addr (rd_ptr[AW-1:0]),
+    .rd_data (ram_q)
+  );
+
+  // write side
+  // Framing is kept on the writer's own reset, so a frame cut by a buffer reset is
+  // discarded to its last byte rather than stored as the start of a new one.
+  logic           in_frame, keep;
+  logic [AW:0]    rd_gray_at_wr, used;
+  logic [FW-1:0]  frames_written, frames_gray;
+
+  assign used    = wr_ptr - from_gray(rd_gray_at_wr);
+  assign wr_room = !live || (AW+1)'(DEPTH) - used >= (AW+1)'(MAX_FRAME);
+  assign store   = wr_valid && live && (in_frame ? keep : 1'b1);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) begin
+      in_frame <= 1'b0;
+      keep     <= 1'b0;
+    end else if (wr_valid) begin
+      in_frame <= !wr_last;
+      keep     <= store;
+    end else if (!live) begin
+      keep <= 1'b0;
+    end
+
+  always_ff @(posedge wr_clk or negedge wr_side_n)
+    if (!wr_side_n) begin
+      wr_ptr         <= '0;
+      frames_written <= '0;
+      frames_gray    <= '0;
+    end else if (store) begin
+      wr_ptr <= wr_ptr + 1'b1;
+      if (wr_last) begin
+        frames_written <= frames_written + 1'b1;
+        frames_gray    <= frames_to_gray(frames_written + 1'b1);
+      end
+    end
+
+  // read side, first byte shown ahead
+  logic [FW-1:0]  frames_gray_at_rd, frames_started;
+  logic [AW:0]    rd_gray;
+  logic           fetched, fetch_in_frame, in_frame_now, frame_waiting;
+
+  assign in_frame_now  = fetch_in_frame && !(fetched && ram_q[8]);
+  assign frame_waiting = frames_from_gray(frames_gray_at_rd) != frames_started;
+  assign fetch         = (in_frame_now || frame_waiting) && (!rd_valid || rd_pop);
+
+  always_ff @(posedge rd_clk or negedge rd_side_n)
+    if (!rd_side_n) begin
+      rd_ptr         <= '0;
+      rd_gray        <= '0;
+      frames_started <= '0;
+      fetch_in_frame <= 1'b0;
+      fetched        <= 1'b0;
+      rd_valid       <= 1'b0;
+    end else begin
+      fetched        <= fetch;
+      fetch_in_frame <= fetch || in_frame_now;
+      if (fetch) begin
+        rd_ptr  <= rd_ptr + 1'b1;
+        rd_gray <= to_gray(rd_ptr + 1'b1);
+        if (!in_frame_now) frames_started <= frames_started + 1'b1;
+      end
+      if (fetch)       rd_valid <= 1'b1;
+      else if (rd_pop) rd_valid <= 1'b0;
+    end
+
+  assign rd_data = ram_q[7:0];
+  assign rd_last = ram_q[8];
+
+  // pointer synchronizers
+  for (genvar i = 0; i <= AW; i++) begin : g_rd_sync
+    sync_bit u_rd_to_wr (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_gray[i]), .q(rd_gray_at_wr[i]));
+  end
+
+  for (genvar i = 0; i < FW; i++) begin : g_frame_sync
+    sync_bit u_wr_to_rd (.clk(rd_clk), .rst_n(rd_side_n), .d(frames_gray[i]), .q(frames_gray_at_rd[i]));
+  end
+
+endmodule
