@@ -43,7 +43,7 @@ module mac_rx (
   end
 
   // frame parser
-  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, CHECK, SKIP} rx_state_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, CHECK, COMMIT, SKIP} rx_state_t;
 
   rx_state_t   rx_state;
   logic [31:0] crc, crc_next;
@@ -61,14 +61,17 @@ module mac_rx (
 
   always_comb begin
     outcome = '0;
-    if (length < 9'(MIN_LENGTH))  outcome[RUNT] = 1'b1;
-    else if (oversize)            outcome[OVERSIZE] = 1'b1;
-    else if (error || crc != RESIDUE) outcome[FCS] = 1'b1;
-    else if (overflow)            outcome[OVERFLOW] = 1'b1;
-    else                          outcome[GOOD] = 1'b1;
+    if (length < 9'(MIN_LENGTH))       outcome[RUNT] = 1'b1;
+    else if (oversize)                 outcome[OVERSIZE] = 1'b1;
+    else if (error || crc != RESIDUE)  outcome[FCS] = 1'b1;
+    else if (overflow)                 outcome[OVERFLOW] = 1'b1;
+    else                               outcome[GOOD] = 1'b1;
   end
 
-  assign wr_commit = rx_state == CHECK && outcome[GOOD];
+  // the outcome is registered for one cycle to keep the fcs compare off the RAM write path
+  logic [4:0] counted;
+
+  assign wr_commit = rx_state == COMMIT && counted[GOOD];
   assign wr_length = 8'(length - 9'd4);
 
   always_ff @(posedge clk_rx or negedge wr_side_n)
@@ -96,7 +99,8 @@ module mac_rx (
           end else begin
             rx_state <= CHECK;
           end
-        CHECK:   rx_state <= IDLE;
+        CHECK:   rx_state <= COMMIT;
+        COMMIT:  rx_state <= IDLE;
         SKIP:    if (!rx_dv) rx_state <= IDLE;
         default: rx_state <= IDLE;
       endcase
@@ -111,8 +115,6 @@ module mac_rx (
     end
 
   // counters
-  logic [4:0] counted;
-
   always_ff @(posedge clk_rx or negedge wr_side_n)
     if (!wr_side_n) counted <= '0;
     else            counted <= rx_state == CHECK ? outcome : '0;
