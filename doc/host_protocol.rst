@@ -117,9 +117,8 @@ Status  Name                 Numbered  Meaning
 
 A numbered status consumes the request number and is stored like any other
 response, so a repeat of that request gets the same answer even after the
-cause has gone. The engine needs the reason of an error with the register
-bus acknowledge. The bus now carries a single error bit ("Ports and registers",
-Known limitations), so the reason must be added to it with the host port.
+cause has gone. The register bus returns the status with its acknowledge
+("Ports and registers", Register bus), and the device sends it unchanged.
 
 Sessions
 --------
@@ -262,6 +261,185 @@ Device power-up                Session count and reset count restart at 0. A hos
                                device as powered up, takes a new nonce and opens as a restarted
                                host.
 =============================  =================================================================
+
+Device implementation
+---------------------
+
+The host port (``host_port``) sits between the MAC and the register bus. Its
+receive parser, protocol engine, event queue and registers run on clk_ctrl.
+Control frames (OPENED, RESPONSE, EVENT, ALIVE and ARP replies) are built on
+clk_ctrl into a dual-clock frame buffer of one block RAM (1,024 bytes), which
+hands only whole frames to clk_tx. DATA frames are built on clk_tx straight
+from the readout FIFO. A transmit multiplexer on clk_tx sends whole frames
+and takes a waiting control frame before a waiting DATA frame.
+
+Receive
+~~~~~~~
+
+The MAC delivers frames with a good FCS and any destination address. The port
+takes one byte per clk_ctrl cycle and holds ``rxf_ready`` low from the end of a
+frame until the engine has taken the packet, so the MAC's receive buffer
+absorbs the wait. Ethernet II frames are decoded. A frame is handled as
+follows, in this order.
+
+========================================================  ==============================
+Frame                                                     Outcome
+========================================================  ==============================
+destination neither the device MAC address nor            dropped, OTHER_FRAMES counts
+broadcast
+ARP request (hardware type 1, protocol 0x0800, sizes      ARP reply, ARP_REPLIES counts
+6 and 4) for the device IP address
+other ARP, other EtherType, IPv4 for another address      dropped, not counted
+IPv4 for the device address with a fault below            dropped, BAD_PACKETS counts
+IPv4 packet as required below                             protocol payload
+========================================================  ==============================
+
+An IPv4 packet reaches the protocol engine only when its version is 4 and IHL
+is 5, the header checksum is good, MF is clear and the fragment offset is 0, the
+protocol is UDP, the UDP destination port is 0x5254, the UDP length equals the
+total length less 20 and the total length fits the frame. DF is ignored. A
+packet with options (IHL above 5) or a fragment is therefore dropped and
+counted. The UDP checksum is not checked on receive, because the Ethernet FCS
+already covers the frame. The payload is then checked against the header
+rules of Transport (magic, version, kind and its length), and a packet that
+fails them is dropped without a count.
+
+Protocol engine
+~~~~~~~~~~~~~~~
+
+The engine handles one packet at a time, exactly as the rules of Sessions,
+Register requests, Readout and Events describe. A REQUEST numbered ``last`` + 1
+is executed on the register bus and the engine waits for the acknowledge before
+it takes the next packet. A REQUEST whose ``op`` is not 0 or 1, or whose
+address has a bit set above bit 23, is not put on the bus and is answered, and
+stored, with BAD_ADDRESS. The stored response keeps the status and the data
+only, since the nonce, count and number of a repeat equal those of the
+original.
+
+The port's own registers answer on a slave port that does not pass through the
+engine. A REQUEST for one of them leaves the port on the bus master, comes back
+through the shell's decoder and is answered while the engine waits, so the two
+cannot deadlock.
+
+A READOUT in the current session is passed to the DMA with ``rdo_req``. When
+the bridge is busy, the newest READOUT is kept and sent as soon as
+``rdo_busy`` falls, and older ones are discarded. Every DATA frame goes to the
+MAC address, IP address and UDP port of the READOUT it answers.
+
+Packet context
+~~~~~~~~~~~~~~
+
+The nine context words of a readout request ("Ports and registers", Readout
+request) carry everything that a DATA frame needs, so the clk_tx side reads
+nothing from clk_ctrl.
+
+====  ================================================================
+Word  Content
+====  ================================================================
+0     host MAC address, bits 47:16
+1     host MAC address bits 15:0 in bits 31:16, host UDP port in 15:0
+2     host IP address
+3     device MAC address, bits 47:16
+4     device MAC address bits 15:0 in bits 31:16, 0x5254 in 15:0
+5     device IP address
+6     ``nonce`` of the session
+7     ``count`` of the session
+8     readout tag (``seq`` of the READOUT)
+====  ================================================================
+
+Transmit
+~~~~~~~~
+
+Every frame the device sends carries an IPv4 header with IHL 5, DF set,
+identification 0, TTL 64 and a computed header checksum, and a UDP header
+with source port 0x5254 and checksum 0. The MAC pads short frames. The
+frame buffer takes a control frame only while it has room for 80 bytes, and
+the engine waits for that room. While the transmit domain is in reset the
+engine builds its frames as usual and the buffer discards them.
+
+A DATA frame is started only after its twelve descriptor words have been read
+and ``rdo_count`` covers all of its record words, so its bytes follow without a
+gap. The descriptor of the next packet is read while the MAC sends the FCS and
+the inter-frame gap, so DATA frames leave back to back. With 361 words
+(1,472-byte payloads, 1,514-byte frames and 24 bytes of preamble, FCS and gap)
+the port carries 1,472 / 1,538 × 125 MB/s = 119.6 MB/s of payload.
+
+Events
+~~~~~~
+
+Events enter the queue from one holding slot per source, one event per
+clk_ctrl cycle. Events that arrive in one cycle are queued in the order record
+closed, trigger, clock lost, clock returned. The queue holds 16 events in
+distributed RAM. An event is numbered by its place in the queue, counted from
+the number of the oldest event, which starts at 1 after a control reset.
+
+A full queue drops the new event and sets the overflow flag in HOST_STATUS.
+An event that finds its source's holding slot still occupied, and an
+``ev_dropped`` pulse from an event bridge, do the same. After any such loss the
+device queues one overflow event (code 4, band 0xFF, channel, record and
+timestamp 0) in the first free entry, ahead of any later event, so the
+overflow event marks the place of the gap in the numbering. Several losses
+before that entry is free give one overflow event. The flag stays set until
+the host writes 1 to HOST_STATUS bit 16.
+
+The oldest event is sent only when the event timer expires, with the session
+open. The timer runs freely, so the first copy of a new event leaves within
+one period and the device sends at most one event per period. EVACK and the
+queueing of an event send nothing.
+
+=================================  =============================  ===================
+Timer                              Parameter                      Value
+=================================  =============================  ===================
+Device repeat of the oldest event  ``EVENT_REPEAT``               3,125,000 clk_ctrl
+                                                                  cycles (50 ms)
+=================================  =============================  ===================
+
+The host timers of Timers are not in the device.
+
+Registers
+~~~~~~~~~
+
+The host port registers occupy 0x00_1000 to 0x00_10FF. The address and count
+registers are in the control domain and are reset by a control reset, except
+SESSION_COUNT and RESET_COUNT, which have no reset and are cleared only by
+configuration of the device. An unmapped or misaligned offset and a write to a
+read-only register are answered BAD_ADDRESS.
+
+==========  ==============  ======  =====================================================
+Address     Name            Access  Content
+==========  ==============  ======  =====================================================
+0x00_1000   MAC_HIGH        RW      bits 15:0, device MAC address bits 47:32 (reset from
+                                    ``MAC_ADDRESS``, 02:52:54:53:41:00)
+0x00_1004   MAC_LOW         RW      device MAC address bits 31:0
+0x00_1008   IP_ADDRESS      RW      device IP address (reset from ``IP_ADDRESS``,
+                                    192.168.10.10)
+0x00_100C   SESSION_COUNT   R       device session count
+0x00_1010   RESET_COUNT     R       control-domain resets since configuration
+0x00_1014   HOST_STATUS     R/W1C   bit 0 session open, bits 12:8 events queued (0 to
+                                    16), bit 16 event overflow (write 1 to clear)
+0x00_1018   OTHER_FRAMES    R       frames for another MAC address
+0x00_101C   BAD_PACKETS     R       IPv4 packets for the device address dropped by the
+                                    IPv4 or UDP checks
+0x00_1020   ARP_REPLIES     R       ARP replies sent
+==========  ==============  ======  =====================================================
+
+The counters wrap at 2^32. A new MAC or IP address applies to the next frame
+received and to every frame built afterwards. A DATA frame carries the
+addresses of the READOUT time.
+
+Resets
+~~~~~~
+
+The first control reset after configuration counts as power-up, and RESET_COUNT
+and SESSION_COUNT stay 0. Every later control reset advances both by one in the
+second clk_ctrl cycle after its release, and every new session advances
+SESSION_COUNT. A control reset also closes the session, clears the numbering,
+the stored response, the event queue and the overflow flag, and discards a held
+READOUT. The frame buffer is reset as a whole by either the control or the
+transmit reset, so a control frame waiting in it can be lost, which the
+protocol recovers from. A transmit reset cuts the frame in progress and
+restarts the DATA builder at the next descriptor.
+
 
 Model check
 -----------

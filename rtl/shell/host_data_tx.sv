@@ -46,6 +46,7 @@ module host_data_tx (
       ip_length  <= '0;
       udp_length <= '0;
       words      <= '0;
+      frame_ready <= 1'b0;
     end else
       case (state)
         DESC:
@@ -83,7 +84,12 @@ module host_data_tx (
           state <= WAIT;
 
         WAIT:
-          if (frame_ready && tx_accept) state <= SEND;
+          if (frame_ready && tx_accept) begin
+            frame_ready <= 1'b0;
+            state       <= SEND;
+          end else if (rdo_count >= {3'd0, words}) begin
+            frame_ready <= 1'b1;
+          end
 
         SEND:
           if (tx_accept && tx_last) begin
@@ -106,7 +112,6 @@ module host_data_tx (
   logic        load_word, sending;
 
   // the first byte is taken while still in WAIT
-  assign frame_ready = state == WAIT && rdo_count >= {3'd0, words};
   assign sending     = state == SEND || frame_ready;
   assign tx_valid    = sending;
   assign tx_data     = header_left != 7'd0 ? header[HEADER_BYTES*8-1 -: 8] : word_shift[31:24];

@@ -51,6 +51,7 @@ module host_engine #(
   input  logic        tx_room,
   output logic        tx_valid,
   output logic [7:0]  tx_data,
+  output logic        tx_before_last,
   output logic        tx_last,
 
   output logic        session_open,
@@ -388,6 +389,7 @@ module host_engine #(
 
   assign tx_valid = state == BUILD;
   assign tx_last  = state == BUILD && position == frame_last;
+  assign tx_before_last = state == BUILD && position == frame_last - 7'd1;
   assign tx_data  = build_arp ? arp_frame[(41 - position) * 8 +: 8]
                               : udp_frame[(73 - position) * 8 +: 8];
 

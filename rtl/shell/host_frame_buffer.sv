@@ -1,5 +1,5 @@
 module host_frame_buffer #(
-  parameter int DEPTH     = 2048,
+  parameter int DEPTH     = 1024,
   parameter int MAX_FRAME = 80,
   localparam int AW = $clog2(DEPTH)
 ) (
@@ -8,6 +8,7 @@ module host_frame_buffer #(
   output logic       wr_room,
   input  logic       wr_valid,
   input  logic [7:0] wr_data,
+  input  logic       wr_before_last,
   input  logic       wr_last,
 
   input  logic       rd_clk,
@@ -55,16 +56,18 @@ module host_frame_buffer #(
 
   sync_bit u_live (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_live), .q(live));
 
-  // storage, one block RAM of 2048 x 9
+  // storage, one block RAM of 1024 x 18
+  // Every byte carries a flag for the byte before the last, so the reader knows that it
+  // is fetching the last byte without waiting for the block RAM output.
   logic          store, fetch;
   logic [AW:0]   wr_ptr, rd_ptr;
-  logic [8:0]    ram_q;
+  logic [9:0]    ram_q;
 
-  ram_sdp #(.WIDTH(9), .DEPTH(DEPTH)) u_ram (
+  ram_sdp #(.WIDTH(10), .DEPTH(DEPTH)) u_ram (
     .wr_clk  (wr_clk),
     .wr_en   (store),
     .wr_addr (wr_ptr[AW-1:0]),
-    .wr_data ({wr_last, wr_data}),
+    .wr_data ({wr_before_last, wr_last, wr_data}),
     .rd_clk  (rd_clk),
     .rd_en   (fetch),
     .rd_addr (rd_ptr[AW-1:0]),
@@ -107,29 +110,32 @@ module host_frame_buffer #(
     end
 
   // read side, first byte shown ahead
-  logic [FW-1:0]  frames_gray_at_rd, frames_started;
+  logic [FW-1:0]  frames_gray_at_rd, frames_committed, frames_started;
   logic [AW:0]    rd_gray;
-  logic           fetched, fetch_in_frame, in_frame_now, frame_waiting;
+  logic           in_frame_rd, frame_waiting;
 
-  assign in_frame_now  = fetch_in_frame && !(fetched && ram_q[8]);
-  assign frame_waiting = frames_from_gray(frames_gray_at_rd) != frames_started;
-  assign fetch         = (in_frame_now || frame_waiting) && (!rd_valid || rd_pop);
+  assign frame_waiting = frames_committed != frames_started;
+  assign fetch         = (in_frame_rd || frame_waiting) && (!rd_valid || rd_pop);
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
-      rd_ptr         <= '0;
-      rd_gray        <= '0;
-      frames_started <= '0;
-      fetch_in_frame <= 1'b0;
-      fetched        <= 1'b0;
-      rd_valid       <= 1'b0;
+      frames_committed <= '0;
+      rd_ptr           <= '0;
+      rd_gray          <= '0;
+      frames_started   <= '0;
+      in_frame_rd      <= 1'b0;
+      rd_valid         <= 1'b0;
     end else begin
-      fetched        <= fetch;
-      fetch_in_frame <= fetch || in_frame_now;
+      frames_committed <= frames_from_gray(frames_gray_at_rd);
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
-        if (!in_frame_now) frames_started <= frames_started + 1'b1;
+        if (!in_frame_rd) begin
+          frames_started <= frames_started + 1'b1;
+          in_frame_rd    <= 1'b1;
+        end else if (ram_q[9]) begin
+          in_frame_rd <= 1'b0;
+        end
       end
       if (fetch)       rd_valid <= 1'b1;
       else if (rd_pop) rd_valid <= 1'b0;

@@ -146,7 +146,7 @@ module host_port #(
   );
 
   // protocol engine
-  logic        ctrl_room, ctrl_valid, ctrl_last;
+  logic        ctrl_room, ctrl_valid, ctrl_before_last, ctrl_last;
   logic [7:0]  ctrl_data;
   logic        session_open, arp_sent;
   logic [31:0] session_count, reset_count;
@@ -191,6 +191,7 @@ module host_port #(
     .tx_room        (ctrl_room || tx_in_reset),
     .tx_valid       (ctrl_valid),
     .tx_data        (ctrl_data),
+    .tx_before_last (ctrl_before_last),
     .tx_last        (ctrl_last),
     .session_open   (session_open),
     .session_count  (session_count),
@@ -228,18 +229,19 @@ module host_port #(
   logic [7:0] buf_data;
 
   host_frame_buffer u_buffer (
-    .wr_clk   (clk_ctrl),
-    .wr_rst_n (rst_ctrl_n),
-    .wr_room  (ctrl_room),
-    .wr_valid (ctrl_valid),
-    .wr_data  (ctrl_data),
-    .wr_last  (ctrl_last),
-    .rd_clk   (clk_tx),
-    .rd_rst_n (rst_tx_n),
-    .rd_valid (buf_valid),
-    .rd_data  (buf_data),
-    .rd_last  (buf_last),
-    .rd_pop   (buf_pop)
+    .wr_clk         (clk_ctrl),
+    .wr_rst_n       (rst_ctrl_n),
+    .wr_room        (ctrl_room),
+    .wr_valid       (ctrl_valid),
+    .wr_data        (ctrl_data),
+    .wr_before_last (ctrl_before_last),
+    .wr_last        (ctrl_last),
+    .rd_clk         (clk_tx),
+    .rd_rst_n       (rst_tx_n),
+    .rd_valid       (buf_valid),
+    .rd_data        (buf_data),
+    .rd_last        (buf_last),
+    .rd_pop         (buf_pop)
   );
 
   // data frames on clk_tx

@@ -180,10 +180,15 @@ module tb_host_smoke;
   int     gap = 0;
   bit     started = 1'b0;
   int     stalls = 0;
+  longint tx_cycle = 0;
+  longint frame_start [$], frame_end [$];
 
   assign txf_ready = rst_tx_n && gap == 0;
 
   always @(posedge clk_tx) begin
+    tx_cycle++;
+    if (txf_valid && txf_ready && !started) frame_start.push_back(tx_cycle);
+    if (txf_valid && txf_ready && txf_last) frame_end.push_back(tx_cycle);
     if (gap != 0) gap <= gap - 1;
     if (started && txf_ready && !txf_valid) stalls++;
     if (txf_valid && txf_ready) begin
@@ -347,6 +352,8 @@ module tb_host_smoke;
     expect_frame(2000, frame, got);
     check(got && frame.size() == 70 + 4 * 5 && get32(frame, 62) == 32'd3, "second data frame");
     check(stalls == 0, "no gap inside a frame");
+    check(frame_start[$] - frame_end[$-1] == 25, $sformatf("data frames back to back (%0d cycles from last to first byte)",
+          frame_start[$] - frame_end[$-1]));
 
     // control reset
     rst_ctrl_n <= 1'b0;
