@@ -8,6 +8,7 @@ Zoom trigger
    datapath
    interface
    host_protocol
+   ethernet
    record_path
    clock_reset
    pins
