@@ -276,8 +276,8 @@ clocking for that run, and the pin paths are not timed. The run record
 ========  ========  ========  ========
 Seed      clk_tx    clk_rx    clk_ctrl
 ========  ========  ========  ========
-1         207.2     213.8     165.4
-2         213.2     226.4     166.9
+1         221.6     200.0     154.2
+2         212.3     195.8     149.7
 ========  ========  ========  ========
 
 Frequencies are in MHz after routing.

@@ -108,7 +108,7 @@ module mac_rx_buffer #(
 
   read_state_t read_state;
   logic [7:0]  remaining;
-  logic        available, room_out, fetching, fetch_last;
+  logic        available, room_out, fetching, fetch_last, flush_pending;
   logic [8:0]  slot [2];
   logic [1:0]  count;
   logic        push, pop;
@@ -123,7 +123,7 @@ module mac_rx_buffer #(
   always_comb begin
     ram_rd_en = 1'b0;
     unique case (read_state)
-      LENGTH:      ram_rd_en = rd_live && !wr_in_reset && available;
+      LENGTH:      ram_rd_en = rd_live && !wr_in_reset && !flush_pending && available;
       LENGTH_WAIT: ram_rd_en = 1'b0;
       BODY:        ram_rd_en = room_out;
       default:     ram_rd_en = 1'b0;
@@ -132,13 +132,14 @@ module mac_rx_buffer #(
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
-      read_state <= LENGTH;
-      remaining  <= '0;
-      rd_bin     <= '0;
-      rd_gray    <= '0;
-      rd_live    <= 1'b0;
-      fetching   <= 1'b0;
-      fetch_last <= 1'b0;
+      read_state    <= LENGTH;
+      remaining     <= '0;
+      rd_bin        <= '0;
+      rd_gray       <= '0;
+      rd_live       <= 1'b0;
+      flush_pending <= 1'b0;
+      fetching      <= 1'b0;
+      fetch_last    <= 1'b0;
     end else begin
       fetching   <= read_state == BODY && ram_rd_en;
       fetch_last <= remaining == 8'd1;
@@ -163,11 +164,14 @@ module mac_rx_buffer #(
       endcase
 
       // receive reset, taken between frames
-      if (wr_in_reset) rd_live <= 1'b0;
-      if (wr_in_reset && read_state == LENGTH) begin
-        rd_bin  <= '0;
-        rd_gray <= '0;
-      end else if (!wr_in_reset && read_state == LENGTH) begin
+      if (wr_in_reset) begin
+        rd_live       <= 1'b0;
+        flush_pending <= 1'b1;
+      end else if (flush_pending && read_state == LENGTH) begin
+        rd_bin        <= '0;
+        rd_gray       <= '0;
+        flush_pending <= 1'b0;
+      end else if (!flush_pending && read_state == LENGTH) begin
         rd_live <= 1'b1;
       end
     end

@@ -78,15 +78,25 @@ module tb_mac_smoke;
   endtask
 
   // receive stream with random stalls
+  // With drops allowed, a frame must match one of the expected frames not yet passed.
   byte unsigned current [$];
   int stall_seed = 7;
+  bit hold_ready = 1'b0;
+  bit allow_drops = 1'b0;
+  int matched = 0;
 
   always @(posedge clk_ctrl) begin
-    rxf_ready <= ($urandom(stall_seed) % 4) != 0;
+    rxf_ready <= !hold_ready && ($urandom(stall_seed) % 4) != 0;
     stall_seed++;
     if (rxf_valid && rxf_ready) begin
       current.push_back(rxf_data);
-      if (rxf_last) begin
+      if (rxf_last && allow_drops) begin
+        while (received_count < expected_count && current != expected[received_count]) received_count++;
+        check(received_count < expected_count, $sformatf("frame of %0d bytes matches no frame sent", current.size()));
+        matched++;
+        received_count++;
+        current = {};
+      end else if (rxf_last) begin
         if (received_count >= expected_count) check(0, "frame received that was not expected");
         else check(current == expected[received_count],
                    $sformatf("frame %0d received with %0d bytes, %0d expected", received_count,
@@ -295,6 +305,36 @@ module tb_mac_smoke;
     rst_rx_n <= 1'b1;
     repeat (8) @(posedge clk_ctrl);
     rx_in_reset <= 1'b0;
+
+    // receive reset while a frame is being delivered and five more wait in the buffer
+    hold_ready = 1'b1;
+    allow_drops = 1'b1;
+    received_count = expected_count;
+    for (int k = 0; k < 6; k++) begin
+      make_frame(200, 50 + k, frame);
+      expected[expected_count++] = frame;
+      send(frame);
+    end
+    repeat (200) @(posedge clk_ctrl);
+    hold_ready = 1'b0;
+    wait (current.size() == 50);
+    @(posedge clk_ctrl);
+    rx_in_reset <= 1'b1;
+    rst_rx_n    <= 1'b0;
+    repeat (20) @(posedge clk_ctrl);
+    rst_rx_n <= 1'b1;
+    repeat (8) @(posedge clk_ctrl);
+    rx_in_reset <= 1'b0;
+    repeat (600) @(posedge clk_ctrl);
+    make_frame(120, 60, frame);
+    expected[expected_count++] = frame;
+    send(frame);
+    repeat (600) @(posedge clk_ctrl);
+    check(matched == 2, $sformatf("%0d frames delivered around the receive reset, 2 expected", matched));
+    check(received_count == expected_count, "frame after the receive reset not delivered");
+    check(current.size() == 0, "partial frame left on rxf");
+    expect_reg(8'h00, 1, "RX_FRAMES after the receive reset");
+    allow_drops = 1'b0;
 
     // mdio write, then read
     reg_access(1'b1, 8'h20, {5'd0, 1'b1, 5'd3, 5'd9, 16'h1234}, read, status);

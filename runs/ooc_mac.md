@@ -59,18 +59,29 @@ Info: 1.29 ns logic, 3.38 ns routing
 
 The worst clk_tx path is the byte selection in front of the CRC into the CRC register (4.83 ns on seed 1).
 
+The smoke bench then showed that a receive reset during a frame on `rxf` left the read side with stale pointers, because the reset was only looked at between frames and had ended by then. The read side now keeps a flush request from the reset until the frame in delivery is finished. After that change the placement moved, and the worst clk_rx path became the Gray decode of the synchronized read pointer into its register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_rx_buffer.g_sync[10].u_rd_to_wr.stages_TRELLIS_FF_DI.Q
+Info:    routing  0.48  0.88 Net u_rx_buffer.g_sync[10].u_rd_to_wr.stages_TRELLIS_FF_DI_Q[0] (28,6) -> (28,6)
+Info:      setup  0.00  5.00 Source u_rx_buffer.g_sync[11].u_rd_to_wr.q_TRELLIS_FF_DI_Q_CCU2C_B1_CIN_CCU2C_COUT_...
+Info: 1.65 ns logic, 3.35 ns routing
+```
+
 ## Results
 
-Fmax after routing, in MHz. Every run passed its constraints after the fix. nextpnr took 8 to 9 s per run.
+Fmax after routing, in MHz. Every run of the last two rows passed its constraints. nextpnr took 7 to 9 s per run.
 
 | Run | Seed | clk_tx | clk_rx | clk_ctrl |
 |---|---|---|---|---|
-| before | 1 | 211.46 | 168.72 | 159.74 |
-| before | 2 | 210.75 | 170.59 | 159.13 |
-| after | 1 | 207.17 | 213.81 | 165.43 |
-| after | 2 | 213.22 | 226.40 | 166.92 |
+| first | 1 | 211.46 | 168.72 | 159.74 |
+| first | 2 | 210.75 | 170.59 | 159.13 |
+| outcome registered | 1 | 207.17 | 213.81 | 165.43 |
+| outcome registered | 2 | 213.22 | 226.40 | 166.92 |
+| receive reset flush (committed) | 1 | 221.58 | 199.96 | 154.23 |
+| receive reset flush (committed) | 2 | 212.27 | 195.77 | 149.68 |
 
-The before runs constrained all three clocks at 167 MHz (`--freq 167`), so nextpnr also failed clk_ctrl there, which needs only 83.33 MHz. The after runs used `clocks.py`. With the real cells, synthesis gives 773 LUT4, 192 CCU2C, 813 flip-flops, 1 DP16KD, 5 IDDRX1F, 6 ODDRX1F and the MDIO BB. The stand-in netlist places as 1,270 TRELLIS_COMB and 839 TRELLIS_FF.
+The first runs constrained all three clocks at 167 MHz (`--freq 167`), so nextpnr also failed clk_ctrl there, which needs only 83.33 MHz. The later runs used `clocks.py`. With the real cells, synthesis of the committed design gives 799 LUT4, 192 CCU2C, 815 flip-flops, 1 DP16KD, 5 IDDRX1F, 6 ODDRX1F and the MDIO BB. The stand-in netlist places as 1,283 TRELLIS_COMB and 841 TRELLIS_FF.
 
 ## Not checked
 
