@@ -79,6 +79,7 @@ builds=(
   "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
   "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
+  "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
 )
 # tests: name, build, plusargs; a selftest passes only when its bench reports a failure
 tests=(
@@ -104,6 +105,8 @@ for case in "$root"/tests/cases/tb/trigger/*.json; do
   tests+=("trigger_$name trigger_$variant +case=$out/trig/$name")
 done
 tests+=("selftest_trigger_corrupt trigger_wide +case=$out/trig/ties +corrupt_expect=1")
+tests+=("net_models net_models +seed=1")
+tests+=("selftest_net_models_corrupt net_models +seed=1 +corrupt_expect=1")
 for variant in wide narrow; do
   for case in "$root"/tests/cases/tb/top/*.json; do
     name=$(basename "$case" .json)
