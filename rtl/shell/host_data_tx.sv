@@ -18,126 +18,165 @@ module host_data_tx (
 );
 
   localparam int HEADER_BYTES = 70;
-  localparam logic [19:0] CSUM_START = 20'h0C511;
+  localparam logic [17:0] CSUM_START = 18'h0C511 + 18'd56;
 
   typedef enum logic [2:0] {DESC, FOLD, LOAD, WAIT, SEND} data_state_t;
 
   data_state_t state;
   logic [31:0] desc [12];
   logic [3:0]  desc_index;
+  logic [15:0] term_high, term_low;
+  logic [17:0] sum_high, sum_low;
   logic [19:0] csum;
   logic [1:0]  fold_step;
   logic [15:0] ip_length, udp_length, csum_final;
   logic [8:0]  words;
+  logic [10:0] frame_bytes;
+  logic        sending;
 
   // descriptor words: context 0 to 8, record, index, status and words
-  wire desc_pop = state == DESC && rdo_valid;
+  wire desc_pop   = state == DESC && rdo_valid;
+  wire desc_store = desc_pop && rdo_desc;
 
   always_ff @(posedge clk)
-    if (desc_pop && rdo_desc) desc[desc_index] <= rdo_data;
+    if (desc_store) desc[desc_index] <= rdo_data;
 
-  // header checksum, one term per cycle while the descriptor arrives
+  // header checksum terms, registered on the way in: both IP addresses and the
+  // length, whose constant part sits in CSUM_START
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state      <= DESC;
-      desc_index <= '0;
-      csum       <= CSUM_START;
-      fold_step  <= '0;
-      ip_length  <= '0;
-      udp_length <= '0;
-      words      <= '0;
-      frame_ready <= 1'b0;
-    end else
+      term_high <= '0;
+      term_low  <= '0;
+    end else begin
+      term_high <= '0;
+      term_low  <= '0;
+      if (desc_store)
+        case (desc_index)
+          4'd2, 4'd5: begin
+            term_high <= rdo_data[31:16];
+            term_low  <= rdo_data[15:0];
+          end
+          4'd11:   term_low <= {5'd0, rdo_data[8:0], 2'd0};
+          default: ;
+        endcase
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state       <= DESC;
+      desc_index  <= '0;
+      sum_high    <= CSUM_START;
+      sum_low     <= '0;
+      csum        <= '0;
+      fold_step   <= '0;
+      ip_length   <= '0;
+      udp_length  <= '0;
+      words       <= '0;
+      frame_bytes <= '0;
+      sending     <= 1'b0;
+    end else begin
+      sum_high <= sum_high + 18'(term_high);
+      sum_low  <= sum_low + 18'(term_low);
+
       case (state)
         DESC:
           if (rdo_valid) begin
             if (!rdo_desc) begin
               desc_index <= '0;
-              csum       <= CSUM_START;
+              sum_high   <= CSUM_START;
+              sum_low    <= '0;
             end else begin
               desc_index <= desc_index + 1'b1;
-              case (desc_index)
-                4'd2, 4'd5: csum <= csum + 20'(rdo_data[31:16]);
-                4'd3, 4'd6: csum <= csum + 20'(desc[desc_index - 1'b1][15:0]);
-                default: ;
-              endcase
               if (desc_index == 4'd11) begin
-                words      <= rdo_data[8:0];
-                ip_length  <= 16'd56 + {5'd0, rdo_data[8:0], 2'd0};
-                udp_length <= 16'd36 + {5'd0, rdo_data[8:0], 2'd0};
-                fold_step  <= '0;
-                state      <= FOLD;
+                words       <= rdo_data[8:0];
+                ip_length   <= 16'd56 + {5'd0, rdo_data[8:0], 2'd0};
+                udp_length  <= 16'd36 + {5'd0, rdo_data[8:0], 2'd0};
+                frame_bytes <= 11'(HEADER_BYTES) + {rdo_data[8:0], 2'd0};
+                fold_step   <= '0;
+                state       <= FOLD;
               end
             end
           end
 
+        // the length term lands in the first FOLD cycle
         FOLD: begin
           fold_step <= fold_step + 1'b1;
           case (fold_step)
-            2'd0:    csum <= csum + 20'(ip_length);
+            2'd0:    ;
+            2'd1:    csum <= 20'(sum_high) + 20'(sum_low);
             default: csum <= 20'(csum[15:0]) + 20'(csum[19:16]);
           endcase
-          if (fold_step == 2'd2) state <= LOAD;
+          if (fold_step == 2'd3) state <= LOAD;
         end
 
         LOAD:
           state <= WAIT;
 
         WAIT:
-          if (frame_ready && tx_accept) begin
-            frame_ready <= 1'b0;
-            state       <= SEND;
-          end else if (rdo_count >= {3'd0, words}) begin
-            frame_ready <= 1'b1;
+          if (rdo_count >= {3'd0, words}) begin
+            sending <= 1'b1;
+            state   <= SEND;
           end
 
         SEND:
           if (tx_accept && tx_last) begin
+            sending    <= 1'b0;
             desc_index <= '0;
-            csum       <= CSUM_START;
+            sum_high   <= CSUM_START;
+            sum_low    <= '0;
             state      <= DESC;
           end
 
         default: state <= DESC;
       endcase
+    end
 
   assign csum_final = ~csum[15:0];
 
   // frame bytes
+  // Every flag that steers the next byte is set one byte ahead, to keep the wide shift
+  // enables short.
   logic [HEADER_BYTES*8-1:0] header;
-  logic [6:0]  header_left;
   logic [31:0] word_shift;
+  logic [10:0] bytes_left;
+  logic [6:0]  header_left;
   logic [1:0]  lane;
-  logic [8:0]  words_left;
-  logic        load_word, sending;
+  logic        in_header, load_due, final_byte, load_word;
 
-  // the first byte is taken while still in WAIT
-  assign sending     = state == SEND || frame_ready;
+  assign frame_ready = sending;
   assign tx_valid    = sending;
-  assign tx_data     = header_left != 7'd0 ? header[HEADER_BYTES*8-1 -: 8] : word_shift[31:24];
-  assign tx_last     = header_left == 7'd0 ? words_left == 9'd1 && lane == 2'd3
-                                           : header_left == 7'd1 && words == 9'd0;
+  assign tx_data     = in_header ? header[HEADER_BYTES*8-1 -: 8] : word_shift[31:24];
+  assign tx_last     = final_byte;
 
-  assign load_word = sending && tx_accept && words_left != 9'd0 &&
-                     (header_left == 7'd1 || (header_left == 7'd0 && lane == 2'd3 && words_left != 9'd1));
+  assign load_word = sending && tx_accept && load_due;
   assign rdo_pop   = desc_pop || load_word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      bytes_left  <= '0;
       header_left <= '0;
       lane        <= '0;
-      words_left  <= '0;
+      in_header   <= 1'b1;
+      load_due    <= 1'b0;
+      final_byte  <= 1'b0;
     end else if (state == LOAD) begin
+      bytes_left  <= frame_bytes;
       header_left <= 7'(HEADER_BYTES);
       lane        <= '0;
-      words_left  <= words;
+      in_header   <= 1'b1;
+      load_due    <= 1'b0;
+      final_byte  <= 1'b0;
     end else if (sending && tx_accept) begin
-      if (header_left != 7'd0) begin
+      bytes_left <= bytes_left - 1'b1;
+      final_byte <= bytes_left == 11'd2;
+      if (in_header) begin
         header_left <= header_left - 1'b1;
+        if (header_left == 7'd1) in_header <= 1'b0;
       end else begin
         lane <= lane + 1'b1;
-        if (lane == 2'd3) words_left <= words_left - 1'b1;
       end
+      load_due <= in_header ? header_left == 7'd2 && words != 9'd0
+                            : lane == 2'd2 && bytes_left != 11'd2;
     end
 
   always_ff @(posedge clk)

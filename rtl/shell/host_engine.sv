@@ -158,6 +158,8 @@ module host_engine #(
   logic [31:0] build_nonce, build_count, build_seq;
   logic [31:0] build_body [4];
   logic [2:0]  build_words;
+  logic [15:0] payload_length, udp_length, ip_length;
+  logic [6:0]  frame_last;
 
   // readout request, the newest one waits while the bridge is busy
   logic        readout_held, readout_accept;
@@ -283,7 +285,7 @@ module host_engine #(
           end
 
         BUILD:
-          if (tx_last) state <= IDLE;
+          if (position == frame_last) state <= IDLE;
 
         default: state <= IDLE;
       endcase
@@ -366,8 +368,6 @@ module host_engine #(
   end
 
   // frame bytes
-  logic [15:0] payload_length, udp_length, ip_length;
-  logic [6:0]  frame_last;
   logic [74*8-1:0] udp_frame;
   logic [42*8-1:0] arp_frame;
 
@@ -387,11 +387,30 @@ module host_engine #(
                       16'h0001, 16'h0800, 8'h06, 8'h04, 16'h0002,
                       own_mac, own_ip, build_mac, build_ip};
 
-  assign tx_valid = state == BUILD;
-  assign tx_last  = state == BUILD && position == frame_last;
-  assign tx_before_last = state == BUILD && position == frame_last - 7'd1;
-  assign tx_data  = build_arp ? arp_frame[(41 - position) * 8 +: 8]
-                              : udp_frame[(73 - position) * 8 +: 8];
+  logic [7:0] udp_bytes [74];
+  logic [7:0] arp_bytes [42];
+
+  for (genvar i = 0; i < 74; i++) begin : g_udp_bytes
+    assign udp_bytes[i] = udp_frame[(73 - i) * 8 +: 8];
+  end
+
+  for (genvar i = 0; i < 42; i++) begin : g_arp_bytes
+    assign arp_bytes[i] = arp_frame[(41 - i) * 8 +: 8];
+  end
+
+  // registered on the way to the frame buffer, which has room for one byte more
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tx_valid       <= 1'b0;
+      tx_last        <= 1'b0;
+      tx_before_last <= 1'b0;
+      tx_data        <= '0;
+    end else begin
+      tx_valid       <= state == BUILD;
+      tx_last        <= state == BUILD && position == frame_last;
+      tx_before_last <= state == BUILD && position == frame_last - 7'd1;
+      tx_data        <= build_arp ? arp_bytes[position[5:0]] : udp_bytes[position];
+    end
 
   // header checksum, one term per byte ahead of byte 24
   always_ff @(posedge clk)

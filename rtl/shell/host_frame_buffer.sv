@@ -56,18 +56,18 @@ module host_frame_buffer #(
 
   sync_bit u_live (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_live), .q(live));
 
-  // storage, one block RAM of 1024 x 18
-  // Every byte carries a flag for the byte before the last, so the reader knows that it
-  // is fetching the last byte without waiting for the block RAM output.
+  // storage, one block RAM
+  // Every byte carries a flag for the byte before the last instead of the last, so that
+  // the reader knows the last byte one byte ahead and never waits on the block RAM output.
   logic          store, fetch;
   logic [AW:0]   wr_ptr, rd_ptr;
-  logic [9:0]    ram_q;
+  logic [8:0]    ram_q;
 
-  ram_sdp #(.WIDTH(10), .DEPTH(DEPTH)) u_ram (
+  ram_sdp #(.WIDTH(9), .DEPTH(DEPTH)) u_ram (
     .wr_clk  (wr_clk),
     .wr_en   (store),
     .wr_addr (wr_ptr[AW-1:0]),
-    .wr_data ({wr_before_last, wr_last, wr_data}),
+    .wr_data ({wr_before_last, wr_data}),
     .rd_clk  (rd_clk),
     .rd_en   (fetch),
     .rd_addr (rd_ptr[AW-1:0]),
@@ -125,7 +125,9 @@ module host_frame_buffer #(
       frames_started   <= '0;
       in_frame_rd      <= 1'b0;
       rd_valid         <= 1'b0;
+      rd_last          <= 1'b0;
     end else begin
+      if (rd_pop) rd_last <= ram_q[8];
       frames_committed <= frames_from_gray(frames_gray_at_rd);
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
@@ -133,7 +135,7 @@ module host_frame_buffer #(
         if (!in_frame_rd) begin
           frames_started <= frames_started + 1'b1;
           in_frame_rd    <= 1'b1;
-        end else if (ram_q[9]) begin
+        end else if (ram_q[8]) begin
           in_frame_rd <= 1'b0;
         end
       end
@@ -142,7 +144,6 @@ module host_frame_buffer #(
     end
 
   assign rd_data = ram_q[7:0];
-  assign rd_last = ram_q[8];
 
   // pointer synchronizers
   for (genvar i = 0; i <= AW; i++) begin : g_rd_sync
