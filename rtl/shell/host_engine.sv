@@ -51,7 +51,6 @@ module host_engine #(
   input  logic        tx_room,
   output logic        tx_valid,
   output logic [7:0]  tx_data,
-  output logic        tx_before_last,
   output logic        tx_last,
 
   output logic        session_open,
@@ -401,15 +400,13 @@ module host_engine #(
   // registered on the way to the frame buffer, which has room for one byte more
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      tx_valid       <= 1'b0;
-      tx_last        <= 1'b0;
-      tx_before_last <= 1'b0;
-      tx_data        <= '0;
+      tx_valid <= 1'b0;
+      tx_last  <= 1'b0;
+      tx_data  <= '0;
     end else begin
-      tx_valid       <= state == BUILD;
-      tx_last        <= state == BUILD && position == frame_last;
-      tx_before_last <= state == BUILD && position == frame_last - 7'd1;
-      tx_data        <= build_arp ? arp_bytes[position[5:0]] : udp_bytes[position];
+      tx_valid <= state == BUILD;
+      tx_last  <= state == BUILD && position == frame_last;
+      tx_data  <= build_arp ? arp_bytes[position[5:0]] : udp_bytes[position];
     end
 
   // header checksum, one term per byte ahead of byte 24

@@ -1,5 +1,5 @@
 module host_frame_buffer #(
-  parameter int DEPTH     = 1024,
+  parameter int DEPTH     = 512,
   parameter int MAX_FRAME = 80,
   localparam int AW = $clog2(DEPTH)
 ) (
@@ -8,7 +8,6 @@ module host_frame_buffer #(
   output logic       wr_room,
   input  logic       wr_valid,
   input  logic [7:0] wr_data,
-  input  logic       wr_before_last,
   input  logic       wr_last,
 
   input  logic       rd_clk,
@@ -56,28 +55,30 @@ module host_frame_buffer #(
 
   sync_bit u_live (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_live), .q(live));
 
-  // storage, one block RAM
-  // Every byte carries a flag for the byte before the last instead of the last, so that
-  // the reader knows the last byte one byte ahead and never waits on the block RAM output.
+  // storage, one block RAM for the bytes and distributed RAM for the frame lengths
+  // The reader counts each frame out by its length, so no control decision waits on the
+  // slow output of the block RAM. A 512-byte buffer holds at most 11 frames, so 16
+  // length entries never wrap.
   logic          store, fetch;
   logic [AW:0]   wr_ptr, rd_ptr;
-  logic [8:0]    ram_q;
+  logic [6:0]    lengths [16];
 
-  ram_sdp #(.WIDTH(9), .DEPTH(DEPTH)) u_ram (
+  ram_sdp #(.WIDTH(8), .DEPTH(DEPTH)) u_ram (
     .wr_clk  (wr_clk),
     .wr_en   (store),
     .wr_addr (wr_ptr[AW-1:0]),
-    .wr_data ({wr_before_last, wr_data}),
+    .wr_data (wr_data),
     .rd_clk  (rd_clk),
     .rd_en   (fetch),
     .rd_addr (rd_ptr[AW-1:0]),
-    .rd_data (ram_q)
+    .rd_data (rd_data)
   );
 
   // write side
   // Framing is kept on the writer's own reset, so a frame cut by a buffer reset is
   // discarded to its last byte rather than stored as the start of a new one.
   logic           in_frame, keep;
+  logic [6:0]     frame_length;
   logic [AW:0]    rd_gray_at_wr, used;
   logic [FW-1:0]  frames_written, frames_gray;
 
@@ -99,21 +100,28 @@ module host_frame_buffer #(
   always_ff @(posedge wr_clk or negedge wr_side_n)
     if (!wr_side_n) begin
       wr_ptr         <= '0;
+      frame_length   <= '0;
       frames_written <= '0;
       frames_gray    <= '0;
     end else if (store) begin
-      wr_ptr <= wr_ptr + 1'b1;
+      wr_ptr       <= wr_ptr + 1'b1;
+      frame_length <= wr_last ? 7'd0 : frame_length + 1'b1;
       if (wr_last) begin
         frames_written <= frames_written + 1'b1;
         frames_gray    <= frames_to_gray(frames_written + 1'b1);
       end
     end
 
+  always_ff @(posedge wr_clk)
+    if (store && wr_last) lengths[frames_written[3:0]] <= frame_length + 1'b1;
+
   // read side, first byte shown ahead
   logic [FW-1:0]  frames_gray_at_rd, frames_committed, frames_started;
   logic [AW:0]    rd_gray;
+  logic [6:0]     fetch_left, next_length;
   logic           in_frame_rd, frame_waiting;
 
+  assign next_length   = lengths[frames_started[3:0]];
   assign frame_waiting = frames_committed != frames_started;
   assign fetch         = (in_frame_rd || frame_waiting) && (!rd_valid || rd_pop);
 
@@ -123,27 +131,29 @@ module host_frame_buffer #(
       rd_ptr           <= '0;
       rd_gray          <= '0;
       frames_started   <= '0;
+      fetch_left       <= '0;
       in_frame_rd      <= 1'b0;
       rd_valid         <= 1'b0;
       rd_last          <= 1'b0;
     end else begin
-      if (rd_pop) rd_last <= ram_q[8];
       frames_committed <= frames_from_gray(frames_gray_at_rd);
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
         if (!in_frame_rd) begin
           frames_started <= frames_started + 1'b1;
-          in_frame_rd    <= 1'b1;
-        end else if (ram_q[8]) begin
-          in_frame_rd <= 1'b0;
+          fetch_left     <= next_length - 1'b1;
+          in_frame_rd    <= next_length != 7'd1;
+          rd_last        <= next_length == 7'd1;
+        end else begin
+          fetch_left  <= fetch_left - 1'b1;
+          in_frame_rd <= fetch_left != 7'd1;
+          rd_last     <= fetch_left == 7'd1;
         end
       end
       if (fetch)       rd_valid <= 1'b1;
       else if (rd_pop) rd_valid <= 1'b0;
     end
-
-  assign rd_data = ram_q[7:0];
 
   // pointer synchronizers
   for (genvar i = 0; i <= AW; i++) begin : g_rd_sync

@@ -146,7 +146,7 @@ module host_port #(
   );
 
   // protocol engine
-  logic        ctrl_room, ctrl_valid, ctrl_before_last, ctrl_last;
+  logic        ctrl_room, ctrl_valid, ctrl_last;
   logic [7:0]  ctrl_data;
   logic        session_open, arp_sent;
   logic [31:0] session_count, reset_count;
@@ -191,7 +191,6 @@ module host_port #(
     .tx_room        (ctrl_room || tx_in_reset),
     .tx_valid       (ctrl_valid),
     .tx_data        (ctrl_data),
-    .tx_before_last (ctrl_before_last),
     .tx_last        (ctrl_last),
     .session_open   (session_open),
     .session_count  (session_count),
@@ -234,7 +233,6 @@ module host_port #(
     .wr_room        (ctrl_room),
     .wr_valid       (ctrl_valid),
     .wr_data        (ctrl_data),
-    .wr_before_last (ctrl_before_last),
     .wr_last        (ctrl_last),
     .rd_clk         (clk_tx),
     .rd_rst_n       (rst_tx_n),

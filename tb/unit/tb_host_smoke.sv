@@ -355,6 +355,21 @@ module tb_host_smoke;
     check(frame_start[$] - frame_end[$-1] == 25, $sformatf("data frames back to back (%0d cycles from last to first byte)",
           frame_start[$] - frame_end[$-1]));
 
+    // a data packet whose words are still arriving must not hold back a control frame
+    for (int i = 0; i < 9; i++) fifo.push_back({1'b1, rdo_context[i]});
+    fifo.push_back({1'b1, 32'd17});
+    fifo.push_back({1'b1, 32'd4});
+    fifo.push_back({1'b1, 32'd361});
+    for (int i = 0; i < 100; i++) fifo.push_back({1'b0, 32'hC000_0000 + i});
+    send(udp_frame(8'h05, 32'd7, count, 32'd0, none, 0));
+    expect_frame(400, frame, got);
+    check(got && frame[45] == 8'h86, "alive while a data packet waits for its words");
+    @(posedge clk_tx);
+    for (int i = 100; i < 361; i++) fifo.push_back({1'b0, 32'hC000_0000 + i});
+    expect_frame(2000, frame, got);
+    check(got && frame.size() == 70 + 4 * 361 && get32(frame, 62) == 32'd4 &&
+          get32(frame, 70 + 4 * 360) == 32'hC000_0000 + 360, "data packet after its words arrived");
+
     // control reset
     rst_ctrl_n <= 1'b0;
     repeat (3) @(posedge clk_ctrl);
