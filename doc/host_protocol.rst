@@ -268,7 +268,7 @@ Device implementation
 The host port (``host_port``) sits between the MAC and the register bus. Its
 receive parser, protocol engine, event queue and registers run on clk_ctrl.
 Control frames (OPENED, RESPONSE, EVENT, ALIVE and ARP replies) are built on
-clk_ctrl into a dual-clock frame buffer of one block RAM (1,024 bytes), which
+clk_ctrl into a dual-clock frame buffer of one block RAM (512 bytes), which
 hands only whole frames to clk_tx. DATA frames are built on clk_tx straight
 from the readout FIFO. A transmit multiplexer on clk_tx sends whole frames
 and takes a waiting control frame before a waiting DATA frame.
@@ -293,6 +293,9 @@ other ARP, other EtherType, IPv4 for another address      dropped, not counted
 IPv4 for the device address with a fault below            dropped, BAD_PACKETS counts
 IPv4 packet as required below                             protocol payload
 ========================================================  ==============================
+
+An ARP reply goes to the sender hardware address of the request, with the
+device addresses as sender and the requester's addresses as target.
 
 An IPv4 packet reaches the protocol engine only when its version is 4 and IHL
 is 5, the header checksum is good, MF is clear and the fragment offset is 0, the
@@ -354,7 +357,8 @@ Every frame the device sends carries an IPv4 header with IHL 5, DF set,
 identification 0, TTL 64 and a computed header checksum, and a UDP header
 with source port 0x5254 and checksum 0. The MAC pads short frames. The
 frame buffer takes a control frame only while it has room for 80 bytes, and
-the engine waits for that room. While the transmit domain is in reset the
+the engine waits for that room. The buffer passes each frame's length beside
+it, so that clk_tx counts a frame out without reading its bytes back. While the transmit domain is in reset the
 engine builds its frames as usual and the buffer discards them.
 
 A DATA frame is started only after its twelve descriptor words have been read
