@@ -353,7 +353,7 @@ Word  Content
 Transmit
 ~~~~~~~~
 
-Every frame the device sends carries an IPv4 header with IHL 5, DF set,
+Every UDP frame the device sends carries an IPv4 header with IHL 5, DF set,
 identification 0, TTL 64 and a computed header checksum, and a UDP header
 with source port 0x5254 and checksum 0. The MAC pads short frames. The
 frame buffer takes a control frame only while it has room for 80 bytes, and
@@ -442,7 +442,8 @@ the stored response, the event queue and the overflow flag, and discards a held
 READOUT. The frame buffer is reset as a whole by either the control or the
 transmit reset, so a control frame waiting in it can be lost, which the
 protocol recovers from. A transmit reset cuts the frame in progress and
-restarts the DATA builder at the next descriptor.
+restarts the DATA builder at the next descriptor. A record word found where a
+descriptor word is expected is read and discarded.
 
 
 Model check

@@ -48,4 +48,4 @@ After run 4, seed 1 still missed by 0.11 MHz on the block RAM output into the fr
 
 ## Not checked
 
-The port was placed alone in an empty device with unconstrained ports, so the MAC, the readout FIFO and the register bus add routing that this run does not see. nextpnr reports no hold figures for these runs. Only seeds 1 and 2 were run. The smoke testbench (`tb/unit/tb_host_smoke.sv`) was run on the RTL before every placement run and passed, but it is a bring-up bench, not the unit's test.
+The port was placed alone in an empty device with unconstrained ports, so the MAC, the readout FIFO and the register bus add routing that this run does not see. nextpnr reports no hold figures for these runs. Only seeds 1 and 2 were run. The smoke testbench (`tb/unit/tb_host_smoke.sv`) passed on the RTL of every placement run, but it is a bring-up bench, not the unit's test.
