@@ -68,6 +68,7 @@ build() {
     --Mdir "$out/obj/$name" -o sim >"$out/log/build_$name.log" 2>&1
 }
 
+net_files="$root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
 builds=(
   "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
   "framer_8192 tb_framer unit/tb_framer.sv -GFRAME_LEN=8192"
@@ -80,6 +81,7 @@ builds=(
   "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
+  "mac tb_mac unit/tb_mac.sv $net_files"
 )
 # tests: name, build, plusargs; a selftest passes only when its bench reports a failure
 tests=(
@@ -107,6 +109,8 @@ done
 tests+=("selftest_trigger_corrupt trigger_wide +case=$out/trig/ties +corrupt_expect=1")
 tests+=("net_models net_models +seed=1")
 tests+=("selftest_net_models_corrupt net_models +seed=1 +corrupt_expect=1")
+tests+=("mac mac +seed=1")
+tests+=("selftest_mac_counter mac +seed=1 +corrupt_expect=1")
 for variant in wide narrow; do
   for case in "$root"/tests/cases/tb/top/*.json; do
     name=$(basename "$case" .json)

@@ -113,6 +113,7 @@ package host_net_pkg;
     bytes_t data;
     bit bad_fcs;
     int cut_to;
+    int error_at = -1;
     int gap_bytes = 12;
     realtime start_time;
     realtime end_time;

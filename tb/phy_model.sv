@@ -111,7 +111,7 @@ module phy_model #(
         frame.start_time = $realtime;
         for (int i = 0; i < 7; i++) rx_put(8'h55, 1'b1, 1'b0);
         rx_put(8'hD5, 1'b1, 1'b0);
-        foreach (line[i]) rx_put(line[i], 1'b1, 1'b0);
+        foreach (line[i]) rx_put(line[i], 1'b1, i == frame.error_at);
         rx_put(8'h00, 1'b0, 1'b0);
         frame.end_time = $realtime;
         rx_frames++;
