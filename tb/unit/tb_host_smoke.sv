@@ -308,6 +308,11 @@ module tb_host_smoke;
     expect_frame(400, frame, got);
     check(got && frame[45] == 8'h86, "alive");
 
+    // a repeated open keeps the session
+    send(udp_frame(8'h01, 32'd7, 32'd0, 32'd0, none, 0));
+    expect_frame(400, frame, got);
+    check(got && frame[45] == 8'h81 && get32(frame, 50) == count, "repeated open keeps the count");
+
     // events
     @(posedge clk_ctrl) ev_trig_valid <= 1'b1;
     @(posedge clk_ctrl) ev_trig_valid <= 1'b0;
@@ -319,6 +324,22 @@ module tb_host_smoke;
     check(got && get32(frame, 54) == 32'd1, "event 1 repeated");
     send(udp_frame(8'h04, 32'd7, count, 32'd1, none, 0));
     expect_silence(EVENT_REPEAT + 400, "event acknowledged");
+
+    // a full queue drops the new event and queues one overflow event once there is room
+    for (int i = 0; i < 18; i++) begin
+      @(posedge clk_ctrl) ev_trig_valid <= 1'b1;
+      @(posedge clk_ctrl) ev_trig_valid <= 1'b0;
+    end
+    send(udp_frame(8'h02, 32'd7, count, 32'd5, '{32'h0000_0000, 32'h00_1014, 32'h0}, 3));
+    expect_frame(400, frame, got);
+    check(got && get32(frame, 62) == 32'h0001_1001, "status shows a full queue and the overflow flag");
+    for (int number = 2; number <= 18; number++) begin
+      expect_frame(EVENT_REPEAT + 400, frame, got);
+      check(got && get32(frame, 54) == number, $sformatf("event %0d in order", number));
+      if (got && number == 18) check(frame[58] == 8'd4 && frame[59] == 8'hFF, "overflow event after the queued ones");
+      send(udp_frame(8'h04, 32'd7, count, 32'(number), none, 0));
+    end
+    expect_silence(EVENT_REPEAT + 400, "queue empty after the overflow event");
 
     // readout
     send(udp_frame(8'h03, 32'd7, count, 32'd9, '{32'd17, 32'd2, 32'd1}, 3));
