@@ -203,6 +203,12 @@ module tb_host_smoke;
     end
   end
 
+  // a transmit reset cuts the frame in progress
+  always @(negedge rst_tx_n) begin
+    current = {};
+    started = 1'b0;
+  end
+
   function automatic logic [31:0] get32(input bytes_t frame, input int at);
     return {frame[at], frame[at+1], frame[at+2], frame[at+3]};
   endfunction
@@ -390,6 +396,19 @@ module tb_host_smoke;
     expect_frame(2000, frame, got);
     check(got && frame.size() == 70 + 4 * 361 && get32(frame, 62) == 32'd4 &&
           get32(frame, 70 + 4 * 360) == 32'hC000_0000 + 360, "data packet after its words arrived");
+
+    // transmit reset while a control frame is being built
+    send(udp_frame(8'h05, 32'd7, count, 32'd0, none, 0));
+    repeat (20) @(posedge clk_ctrl);
+    rst_tx_n <= 1'b0;
+    repeat (10) @(posedge clk_ctrl);
+    rst_tx_n <= 1'b1;
+    repeat (200) @(posedge clk_ctrl);
+    sent = {};
+    send(udp_frame(8'h05, 32'd7, count, 32'd0, none, 0));
+    expect_frame(400, frame, got);
+    check(got && frame[45] == 8'h86 && frame.size() == 58, "alive after a transmit reset");
+    expect_silence(400, "nothing else after a transmit reset");
 
     // control reset
     rst_ctrl_n <= 1'b0;
