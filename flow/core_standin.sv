@@ -40,10 +40,21 @@ module rtsa_core
   output logic                       trig_event,
   output logic [BAND_BITS-1:0]       trig_band,
   output logic [TS_BITS-1:0]         trig_ts,
+  output logic [31:0]                trig_record,
 
+  input  logic                       rst_rec_n,
   output logic                       rec_valid,
+  output logic [1:0]                 rec_kind,
   output logic [31:0]                rec_data,
-  output logic                       rec_last
+  input  logic                       rec_ready,
+
+  input  logic                       clk_mem,
+  input  logic [MAX_BANDS-1:0]       rec_frozen,
+  input  logic                       rec_close,
+  input  logic                       hist_rd_en,
+  input  logic [BAND_BITS-1:0]       hist_rd_band,
+  input  logic [11:0]                hist_rd_ptr,
+  output logic [31:0]                hist_rd_data
 );
 
   // datapath inputs
@@ -65,20 +76,36 @@ module rtsa_core
   // trigger outputs
   // These copy datapath registers into clk_trig, so the stand-in has crossings of its own
   // that are not in the crossing table. It is never checked for crossings.
-  (* keep *) logic trig_reset_n;
+  (* keep *) logic trig_reset_n, rec_reset_n, rec_room;
 
   always_ff @(posedge clk_trig) begin
     trig_reset_n <= rst_trig_n;
+    rec_reset_n  <= rst_rec_n;
+    rec_room     <= rec_ready;
     trig_out     <= dp_valid ^ dp_phase;
     trig_ready   <= dp_valid;
     trig_event   <= dp_resync & dp_reset_n;
     trig_band    <= dp_a[0][BAND_BITS-1:0] ^ dp_b[1][BAND_BITS-1:0];
     trig_ts      <= dp_ts;
-    rec_valid    <= dp_valid & trig_reset_n;
+    trig_record  <= dp_ts[63:32] ^ {dp_a[1], dp_a[0], 4'd0};
+    rec_valid    <= dp_valid & trig_reset_n & rec_reset_n & rec_room;
+    rec_kind     <= {dp_b[0][ADC_BITS-1], dp_b[1][ADC_BITS-1]};
     rec_data     <= {dp_b[1][7:0], dp_b[0][7:0], dp_a[1][7:0], dp_a[0][7:0]};
-    rec_last     <= dp_a[1][ADC_BITS-1] ^ dp_a[0][ADC_BITS-1] ^ dp_b[0][ADC_BITS-1]
-                  ^ dp_b[1][ADC_BITS-1] ^ (^dp_a[0][ADC_BITS-2:8]) ^ (^dp_a[1][ADC_BITS-2:8])
-                  ^ (^dp_b[0][ADC_BITS-2:8]) ^ (^dp_b[1][ADC_BITS-2:8]);
+  end
+
+  // memory-side inputs
+  (* keep *) logic [MAX_BANDS-1:0] mem_frozen;
+  (* keep *) logic                 mem_close, mem_rd_en;
+  (* keep *) logic [BAND_BITS-1:0] mem_rd_band;
+  (* keep *) logic [11:0]          mem_rd_ptr;
+
+  always_ff @(posedge clk_mem) begin
+    mem_frozen   <= rec_frozen;
+    mem_close    <= rec_close;
+    mem_rd_en    <= hist_rd_en;
+    mem_rd_band  <= hist_rd_band;
+    mem_rd_ptr   <= hist_rd_ptr;
+    hist_rd_data <= {mem_frozen, mem_rd_ptr, mem_rd_band} ^ {31'd0, mem_close & mem_rd_en};
   end
 
   // register bus

@@ -58,8 +58,13 @@ module rtsa_top
   logic core_trig_out, trig_ready, trig_event;
   logic [BAND_BITS-1:0] trig_band;
   logic [TS_BITS-1:0] trig_ts;
-  logic rec_valid, rec_last;
-  logic [31:0] rec_data;
+  logic [31:0] trig_record;
+  logic rst_rec_n, rec_valid, rec_ready, rec_close, clk_mem, hist_rd_en;
+  logic [1:0] rec_kind;
+  logic [31:0] rec_data, hist_rd_data;
+  logic [MAX_BANDS-1:0] rec_frozen;
+  logic [BAND_BITS-1:0] hist_rd_band;
+  logic [11:0] hist_rd_ptr;
 
   rtsa_shell u_shell (
     .adc_a_dco_p, .adc_a_data_p, .adc_b_dco_p, .adc_b_data_p,
@@ -86,8 +91,10 @@ module rtsa_top
     .core_rb_rdata (rb_rdata),
     .core_rb_status(rb_status),
     .core_trig_out, .trig_ready,
-    .trig_event, .trig_band, .trig_ts,
-    .rec_valid, .rec_data, .rec_last
+    .trig_event, .trig_band, .trig_ts, .trig_record,
+    .rst_rec_n, .rec_valid, .rec_kind, .rec_data, .rec_ready,
+    .clk_mem, .rec_frozen, .rec_close,
+    .hist_rd_en, .hist_rd_band, .hist_rd_ptr, .hist_rd_data
   );
 
   rtsa_core #(
@@ -101,8 +108,10 @@ module rtsa_top
     .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_status,
     .trig_out (core_trig_out),
     .trig_ready,
-    .trig_event, .trig_band, .trig_ts,
-    .rec_valid, .rec_data, .rec_last
+    .trig_event, .trig_band, .trig_ts, .trig_record,
+    .rst_rec_n, .rec_valid, .rec_kind, .rec_data, .rec_ready,
+    .clk_mem, .rec_frozen, .rec_close,
+    .hist_rd_en, .hist_rd_band, .hist_rd_ptr, .hist_rd_data
   );
 
 endmodule

@@ -41,6 +41,7 @@ module core_config
   input  logic                  rst_trig_n,
   input  logic [EPOCH_BITS-1:0] trig_epoch [2],
   output logic [15:0]           trig_width,
+  output logic [23:0]           rec_length,
   input  logic [31:0]           trig_count,
   input  logic [TS_BITS-1:0]    last_ts,
   input  logic [BAND_BITS-1:0]  last_band
@@ -52,7 +53,7 @@ module core_config
   // request decode
   logic [4:0] band_index;
   logic [2:0] field;
-  logic       is_status, is_apply, is_width, is_count, is_ts_lo, is_ts_hi, is_band_reg;
+  logic       is_status, is_apply, is_width, is_count, is_ts_lo, is_ts_hi, is_band_reg, is_length;
   logic       is_apply_frame, is_framer_status, is_band, is_window;
   logic       band_present, window_input, window_part;
   logic [WIN_ADDR-1:0] window_entry;
@@ -69,6 +70,7 @@ module core_config
     is_band_reg      = rb_addr == 24'h01_0018;
     is_apply_frame   = rb_addr == 24'h01_001C;
     is_framer_status = rb_addr == 24'h01_0020;
+    is_length        = rb_addr == 24'h01_0024;
     is_band          = rb_addr[23:9] == 15'h0088 && field <= 3'd4;
     band_present     = int'(band_index) < BANDS;
     window_input     = rb_addr[16];
@@ -246,6 +248,7 @@ module core_config
   logic [WIN_ADDR-1:0]  req_entry;
   cplx_t                win_q;
   logic [15:0]          width_reg;
+  logic [23:0]          length_reg;
   logic [31:0]          local_rdata;
 
   logic        dp_start, dp_done, dp_error;
@@ -255,7 +258,7 @@ module core_config
 
   logic        width_start, width_done, width_error, width_busy;
   logic        width_synced;
-  logic [15:0] width_sent;
+  logic [39:0] width_sent;
 
   // a host window access and the bank copy never share the port
   assign host_window = req_state == REQ_WIN_READ || req_state == REQ_WIN_DATA || req_state == REQ_WIN_REPLY
@@ -269,6 +272,8 @@ module core_config
       local_rdata = {8'd0, trig_epoch_ctrl[0], applied_epoch, 7'd0, busy};
     else if (is_width)
       local_rdata = {16'd0, width_reg};
+    else if (is_length)
+      local_rdata = {8'd0, length_reg};
     else if (is_band && band_present)
       case (field)
         3'd0: local_rdata = {19'd0, shadow_start[band_index[3:0]]};
@@ -300,7 +305,8 @@ module core_config
       rb_ack    <= 1'b0;
       rb_status <= RB_OK;
       rb_rdata  <= '0;
-      width_reg <= 16'd16;
+      width_reg  <= 16'd16;
+      length_reg <= 24'd4096;
     end else begin
       rb_ack    <= 1'b0;
       rb_status <= RB_OK;
@@ -334,7 +340,10 @@ module core_config
             end else if (is_width && rb_we) begin
               width_reg <= rb_wdata[15:0];
               rb_ack    <= 1'b1;
-            end else if (!rb_we && (is_status || is_apply || is_width || is_band)) begin
+            end else if (is_length && rb_we) begin
+              length_reg <= rb_wdata[23:0];
+              rb_ack     <= 1'b1;
+            end else if (!rb_we && (is_status || is_apply || is_width || is_length || is_band)) begin
               rb_ack   <= 1'b1;
               rb_rdata <= local_rdata;
             end else begin
@@ -513,9 +522,9 @@ module core_config
     .strobe_data     ()
   );
 
-  // trigger width, sent again whenever it changes or the trigger domain leaves reset
+  // trigger width and record length, sent again whenever one changes or the trigger domain leaves reset
   logic        width_strobe;
-  logic [15:0] width_data;
+  logic [39:0] width_data;
 
   assign width_start = !width_synced && !width_busy && !trig_in_reset;
 
@@ -525,22 +534,22 @@ module core_config
       width_sent   <= '0;
     end else begin
       if (width_start)
-        width_sent <= width_reg;
-      if (trig_in_reset || width_error || width_reg != width_sent)
+        width_sent <= {length_reg, width_reg};
+      if (trig_in_reset || width_error || {length_reg, width_reg} != width_sent)
         width_synced <= 1'b0;
       else if (width_done)
         width_synced <= 1'b1;
     end
 
   domain_bridge #(
-    .WRITE_BITS (16)
+    .WRITE_BITS (40)
   ) u_width_bridge (
     .clk_ctrl        (clk_ctrl),
     .rst_ctrl_n      (rst_ctrl_n),
     .target_in_reset (trig_in_reset),
     .start           (width_start),
     .sel             (2'd0),
-    .wdata           (width_reg),
+    .wdata           ({length_reg, width_reg}),
     .done            (width_done),
     .error           (width_error),
     .busy            (width_busy),
@@ -554,10 +563,13 @@ module core_config
   /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk_trig or negedge rst_trig_n)
-    if (!rst_trig_n)
+    if (!rst_trig_n) begin
       trig_width <= 16'd16;
-    else if (width_strobe)
-      trig_width <= width_data;
+      rec_length <= 24'd4096;
+    end else if (width_strobe) begin
+      trig_width <= width_data[15:0];
+      rec_length <= width_data[39:16];
+    end
 
 endmodule
 

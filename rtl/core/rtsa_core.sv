@@ -34,10 +34,21 @@ module rtsa_core
   output logic                       trig_event,
   output logic [BAND_BITS-1:0]       trig_band,
   output logic [TS_BITS-1:0]         trig_ts,
+  output logic [31:0]                trig_record,
 
+  input  logic                       rst_rec_n,
   output logic                       rec_valid,
+  output logic [1:0]                 rec_kind,
   output logic [31:0]                rec_data,
-  output logic                       rec_last
+  input  logic                       rec_ready,
+
+  input  logic                       clk_mem,
+  input  logic [MAX_BANDS-1:0]       rec_frozen,
+  input  logic                       rec_close,
+  input  logic                       hist_rd_en,
+  input  logic [BAND_BITS-1:0]       hist_rd_band,
+  input  logic [11:0]                hist_rd_ptr,
+  output logic [31:0]                hist_rd_data
 );
 
   localparam bit NARROW   = (VARIANT == "narrow");
@@ -57,6 +68,7 @@ module rtsa_core
   logic [EPOCH_BITS-1:0] sel_epoch [2];
   logic [EPOCH_BITS-1:0] trig_epoch [2];
   logic [15:0] trig_width;
+  logic [23:0] rec_length;
   logic [31:0] trig_count;
   logic [TS_BITS-1:0] last_ts;
   logic [BAND_BITS-1:0] last_band;
@@ -235,16 +247,27 @@ module rtsa_core
     if (!rst_trig_n) trig_ready <= 1'b0;
     else             trig_ready <= engine_ready[0] && engine_ready[1];
 
-  // band I/Q waits for the record path, and the saturation count has no register yet
+  // the saturation count has no register yet
   /* verilator lint_off UNUSEDSIGNAL */
-  iq_t unused_iq [2];
   logic [15:0] unused_sat [2];
-  assign unused_iq  = smp_iq;
   assign unused_sat = sat_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // the record band choice waits for the record path
-  /* verilator lint_off PINCONNECTEMPTY */
+  // record path
+  logic                  rec_start;
+  logic [BAND_BITS-1:0]  rec_band;
+  logic                  rec_busy;
+  logic                  hold;
+  logic [BAND_BITS-1:0]  hold_band;
+  logic [MAX_BANDS-1:0]  frozen;
+  logic                  post_valid;
+  logic                  post_first;
+  logic                  post_last;
+  iq_t                   post_iq;
+  logic [12:0]           hist_fill;
+  logic [11:0]           hist_ptr;
+  logic [EPOCH_BITS-1:0] hist_epoch;
+
   trigger_arbiter #(
     .NARROW (NARROW)
   ) u_trigger_arbiter (
@@ -261,12 +284,70 @@ module rtsa_core
     .trig_event (trig_event),
     .trig_band  (trig_band),
     .trig_ts    (trig_ts),
-    .rec_band   (),
-    .trig_count (trig_count),
-    .last_ts    (last_ts),
-    .last_band  (last_band)
+    .rec_band    (rec_band),
+    .trig_record (trig_record),
+    .rec_busy    (rec_busy),
+    .rec_frozen  (frozen),
+    .rec_start   (rec_start),
+    .trig_count  (trig_count),
+    .last_ts     (last_ts),
+    .last_band   (last_band)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+
+  pretrigger #(
+    .NARROW (NARROW)
+  ) u_pretrigger (
+    .clk_trig     (clk_trig),
+    .rst_trig_n   (rst_trig_n),
+    .smp_valid    (smp_valid),
+    .smp_band     (smp_band),
+    .smp_iq       (smp_iq),
+    .smp_tag      (smp_tag),
+    .frozen       (frozen),
+    .hold         (hold),
+    .hold_band    (hold_band),
+    .post_valid   (post_valid),
+    .post_first   (post_first),
+    .post_last    (post_last),
+    .post_iq      (post_iq),
+    .hist_fill    (hist_fill),
+    .hist_ptr     (hist_ptr),
+    .hist_epoch   (hist_epoch),
+    .clk_mem      (clk_mem),
+    .hist_rd_en   (hist_rd_en),
+    .hist_rd_band (hist_rd_band),
+    .hist_rd_ptr  (hist_rd_ptr),
+    .hist_rd_data (hist_rd_data)
+  );
+
+  record_packer #(
+    .NARROW (NARROW)
+  ) u_record_packer (
+    .clk_trig   (clk_trig),
+    .rst_rec_n  (rst_rec_n),
+    .rec_start  (rec_start),
+    .rec_band   (rec_band),
+    .rec_number (trig_record),
+    .rec_ts     (trig_ts),
+    .rec_length (rec_length),
+    .rec_busy   (rec_busy),
+    .hold       (hold),
+    .hold_band  (hold_band),
+    .post_valid (post_valid),
+    .post_first (post_first),
+    .post_last  (post_last),
+    .post_iq    (post_iq),
+    .hist_fill  (hist_fill),
+    .hist_ptr   (hist_ptr),
+    .hist_epoch (hist_epoch),
+    .rec_frozen (rec_frozen),
+    .rec_close  (rec_close),
+    .frozen     (frozen),
+    .rec_valid  (rec_valid),
+    .rec_kind   (rec_kind),
+    .rec_data   (rec_data),
+    .rec_ready  (rec_ready)
+  );
 
   core_config #(
     .FRAME_LEN (FRAME_LEN),
@@ -303,14 +384,10 @@ module rtsa_core
     .rst_trig_n    (rst_trig_n),
     .trig_epoch    (trig_epoch),
     .trig_width    (trig_width),
+    .rec_length    (rec_length),
     .trig_count    (trig_count),
     .last_ts       (last_ts),
     .last_band     (last_band)
   );
-
-  // record path, not built
-  assign rec_valid = 1'b0;
-  assign rec_data  = '0;
-  assign rec_last  = 1'b0;
 
 endmodule

@@ -20,6 +20,11 @@ module trigger_arbiter
   output logic [BAND_BITS-1:0] trig_band,
   output logic [TS_BITS-1:0]   trig_ts,
   output logic [BAND_BITS-1:0] rec_band,
+  output logic [31:0]          trig_record,
+
+  input  logic                 rec_busy,
+  input  logic [MAX_BANDS-1:0] rec_frozen,
+  output logic                 rec_start,
 
   output logic [31:0]          trig_count,
   output logic [TS_BITS-1:0]   last_ts,
@@ -58,19 +63,41 @@ module trigger_arbiter
       trig_out <= 1'b0;
     end
 
+  // record start
+  logic [MAX_BANDS-1:0] win_mask;
+  logic                 can_start;
+
+  assign win_mask  = NARROW ? MAX_BANDS'(4'hF) << {win_band[BAND_BITS-1:2], 2'b00}
+                            : MAX_BANDS'(1) << win_band;
+  assign can_start = win_valid && !rec_busy && !rec_start && (rec_frozen & win_mask) == '0;
+
+  // Record numbers are kept through every reset, so a number already stored in SDRAM is
+  // never handed out again. The power-up value is the only initialisation.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] record_number = 32'd1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (can_start)
+      record_number <= record_number + 1'b1;
+
   // event and status
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      trig_event <= 1'b0;
-      trig_count <= '0;
-      last_ts    <= '0;
-      last_band  <= '0;
+      trig_event  <= 1'b0;
+      trig_count  <= '0;
+      last_ts     <= '0;
+      last_band   <= '0;
+      trig_record <= '1;
+      rec_start   <= 1'b0;
     end else begin
       trig_event <= win_valid;
+      rec_start  <= can_start;
       if (win_valid) begin
-        trig_count <= trig_count + 32'(a_valid) + 32'(b_valid);
-        last_ts    <= win_ts;
-        last_band  <= win_band;
+        trig_count  <= trig_count + 32'(a_valid) + 32'(b_valid);
+        last_ts     <= win_ts;
+        last_band   <= win_band;
+        trig_record <= can_start ? record_number : '1;
       end
     end
 

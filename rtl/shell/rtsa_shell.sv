@@ -66,14 +66,24 @@ module rtsa_shell
   input  logic                       trig_event,
   input  logic [BAND_BITS-1:0]       trig_band,
   input  logic [TS_BITS-1:0]         trig_ts,
+  input  logic [31:0]                trig_record,
+  output logic                       rst_rec_n,
   input  logic                       rec_valid,
+  input  logic [1:0]                 rec_kind,
   input  logic [31:0]                rec_data,
-  input  logic                       rec_last
+  output logic                       rec_ready,
+  output logic                       clk_mem,
+  output logic [MAX_BANDS-1:0]       rec_frozen,
+  output logic                       rec_close,
+  output logic                       hist_rd_en,
+  output logic [BAND_BITS-1:0]       hist_rd_band,
+  output logic [11:0]                hist_rd_ptr,
+  input  logic [31:0]                hist_rd_data
 );
 
   localparam int CAP = 0, DP = 1, TRIG = 2, MEM = 3, TX = 4, RX = 5;
 
-  logic clk_tx, clk_mem, clk_rx;
+  logic clk_tx, clk_rx;
   logic wclk_a, wclk_b;
   logic sys_locked, mem_locked_raw, dp_locked_raw;
   logic [15:0] unused_pll;
@@ -374,6 +384,15 @@ module rtsa_shell
     BB u_dq (.I(1'b0), .T(1'b1), .O(unused_dq[i]), .B(sdram_dq[i]));
   end
 
+  // record path without the DMA, nothing is ever frozen or closed
+  assign rst_rec_n    = rst_trig_n;
+  assign rec_ready    = 1'b1;
+  assign rec_frozen   = '0;
+  assign rec_close    = 1'b0;
+  assign hist_rd_en   = 1'b0;
+  assign hist_rd_band = '0;
+  assign hist_rd_ptr  = '0;
+
   assign rgmii_txc    = 1'b0;
   assign rgmii_tx_ctl = 1'b0;
   assign rgmii_txd    = '0;
@@ -385,6 +404,7 @@ module rtsa_shell
   BB u_mdio (.I(1'b0), .T(1'b1), .O(unused_mdio), .B(mdio));
 
   wire unused = &{unused_pll, unused_dq, unused_mdio, rgmii_rx_ctl, rgmii_rxd, rst_mem_n, rst_tx_n,
-                  trig_event, trig_band, trig_ts, rec_valid, rec_data, rec_last};
+                  trig_event, trig_band, trig_ts, trig_record, rec_valid, rec_kind, rec_data,
+                  hist_rd_data};
 
 endmodule

@@ -56,23 +56,27 @@ module tb_trigger #(
   end
 
   trigger_arbiter #(.NARROW(NARROW)) u_arbiter (
-    .clk        (clk_trig),
-    .rst_n      (rst_trig_n),
-    .trig_width (trig_width),
-    .a_valid    (ev_valid[0]),
-    .a_band     (ev_band[0]),
-    .a_ts       (ev_ts[0]),
-    .b_valid    (ev_valid[1]),
-    .b_band     (ev_band[1]),
-    .b_ts       (ev_ts[1]),
-    .trig_out   (trig_out),
-    .trig_event (trig_event),
-    .trig_band  (trig_band),
-    .trig_ts    (trig_ts),
-    .rec_band   (rec_band),
-    .trig_count (event_count),
-    .last_ts    (last_ts),
-    .last_band  (last_band)
+    .clk         (clk_trig),
+    .rst_n       (rst_trig_n),
+    .trig_width  (trig_width),
+    .a_valid     (ev_valid[0]),
+    .a_band      (ev_band[0]),
+    .a_ts        (ev_ts[0]),
+    .b_valid     (ev_valid[1]),
+    .b_band      (ev_band[1]),
+    .b_ts        (ev_ts[1]),
+    .trig_out    (trig_out),
+    .trig_event  (trig_event),
+    .trig_band   (trig_band),
+    .trig_ts     (trig_ts),
+    .rec_band    (rec_band),
+    .trig_record (),
+    .rec_busy    (1'b0),
+    .rec_frozen  ('0),
+    .rec_start   (),
+    .trig_count  (event_count),
+    .last_ts     (last_ts),
+    .last_band   (last_band)
   );
 
   // stimulus tables
