@@ -77,6 +77,8 @@ builds=(
   "band_narrow tb_band unit/tb_band.sv -GFRAME_LEN=512 -GNARROW=1"
   "trigger_wide tb_trigger unit/tb_trigger.sv -GNARROW=0"
   "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
+  "record_wide tb_record unit/tb_record.sv -GNARROW=0"
+  "record_narrow tb_record unit/tb_record.sv -GNARROW=1"
   "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
 )
@@ -104,6 +106,8 @@ for case in "$root"/tests/cases/tb/trigger/*.json; do
   tests+=("trigger_$name trigger_$variant +case=$out/trig/$name")
 done
 tests+=("selftest_trigger_corrupt trigger_wide +case=$out/trig/ties +corrupt_expect=1")
+tests+=("record_wide record_wide +seed=1" "record_narrow record_narrow +seed=2")
+tests+=("selftest_record_corrupt record_narrow +corrupt_expect=1")
 for variant in wide narrow; do
   for case in "$root"/tests/cases/tb/top/*.json; do
     name=$(basename "$case" .json)

@@ -238,7 +238,7 @@ module pretrigger
       .wr_addr ({w_local, ptr[w_group]}),
       .wr_data ({w_iq.i, w_iq.q}),
       .rd_clk  (clk_mem),
-      .rd_en   (read_en),
+      .rd_en   (read_en && read_input == 1'(i)),
       .rd_addr (read_addr),
       .rd_data (ram_q[i])
     );

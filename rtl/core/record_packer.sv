@@ -4,6 +4,7 @@ module record_packer
   parameter bit NARROW = 1'b0
 ) (
   input  logic                  clk_trig,
+  input  logic                  rst_trig_n,
   input  logic                  rst_rec_n,
 
   input  logic                  rec_start,
@@ -41,12 +42,12 @@ module record_packer
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   // crossings from clk_mem
-  // The frozen flags come up as 1 from every reset, so no writer runs until it has seen
+  // The frozen flags come up as 1 from a trigger reset, so no writer runs until it has seen
   // the DMA's real flag.
   logic close_sync;
 
   for (genvar b = 0; b < MAX_BANDS; b++) begin : g_frozen
-    sync_bit #(.RESET_VALUE(1'b1)) u_sync (.clk(clk_trig), .rst_n(rst_rec_n), .d(rec_frozen[b]), .q(frozen[b]));
+    sync_bit #(.RESET_VALUE(1'b1)) u_sync (.clk(clk_trig), .rst_n(rst_trig_n), .d(rec_frozen[b]), .q(frozen[b]));
   end
 
   sync_bit u_close (.clk(clk_trig), .rst_n(1'b1), .d(rec_close), .q(close_sync));
@@ -60,10 +61,35 @@ module record_packer
   logic [23:0]          length;
   logic [MAX_BANDS-1:0] mask;
 
-  assign rec_busy = hold || !rst_rec_n;
+  // A record-group reset keeps the group it served stopped for three cycles after the
+  // reset, which stands for a frozen synchronizer set to 1 for that group alone. A DMA
+  // freeze sent just before the reset then reaches the writer before it runs, and the
+  // other groups keep their history.
+  logic       busy;
+  logic [2:0] settle;
+  logic       served;
+
+  always_ff @(posedge clk_trig or negedge rst_rec_n)
+    if (!rst_rec_n) settle <= '1;
+    else            settle <= settle >> 1;
+
+  always_ff @(posedge clk_trig or negedge rst_trig_n)
+    if (!rst_trig_n)
+      served <= 1'b0;
+    else if (settle == '0)
+      served <= busy;
+
+  always_ff @(posedge clk_trig or negedge rst_trig_n)
+    if (!rst_trig_n)
+      hold_band <= '0;
+    else if (rec_start && !rec_busy)
+      hold_band <= rec_band;
+
+  assign hold     = busy || (settle != '0 && served);
+  assign rec_busy = busy || settle != '0;
 
   always_ff @(posedge clk_trig) begin
-    if (rec_start && !hold) begin
+    if (rec_start && !rec_busy) begin
       number <= rec_number;
       ts     <= rec_ts;
       length <= rec_length == '0 ? 24'd1 : rec_length;
@@ -93,7 +119,7 @@ module record_packer
 
   always_comb begin
     push = 1'b0;
-    if (hold && collecting && post_valid)
+    if (busy && collecting && post_valid)
       push = post_first ? rec_ready : step_open;
   end
 
@@ -105,13 +131,13 @@ module record_packer
       snapped    <= 1'b0;
       steps      <= '0;
       queue_wr   <= '0;
-    end else if (rec_start && !hold) begin
+    end else if (rec_start && !rec_busy) begin
       collecting <= 1'b1;
       step_open  <= 1'b0;
       early      <= 1'b0;
       snapped    <= 1'b0;
       steps      <= '0;
-    end else if (hold && collecting && post_valid) begin
+    end else if (busy && collecting && post_valid) begin
       if (post_first) begin
         snapped   <= 1'b1;
         step_open <= rec_ready;
@@ -130,7 +156,7 @@ module record_packer
     end
 
   always_ff @(posedge clk_trig) begin
-    if (hold && collecting && post_valid && post_first && !snapped) begin
+    if (busy && collecting && post_valid && post_first && !snapped) begin
       snap_fill  <= hist_fill;
       snap_ptr   <= hist_ptr;
       snap_epoch <= hist_epoch;
@@ -168,8 +194,7 @@ module record_packer
   always_ff @(posedge clk_trig or negedge rst_rec_n)
     if (!rst_rec_n) begin
       out_state  <= OUT_IDLE;
-      hold       <= 1'b0;
-      hold_band  <= '0;
+      busy       <= 1'b0;
       head_index <= '0;
       head_sent  <= 1'b0;
       sent       <= '0;
@@ -179,13 +204,11 @@ module record_packer
       rec_data   <= '0;
     end else begin
       rec_valid <= 1'b0;
-      if (rec_start && !hold) begin
-        hold      <= 1'b1;
-        hold_band <= rec_band;
-      end
+      if (rec_start && !rec_busy)
+        busy <= 1'b1;
       case (out_state)
         OUT_IDLE:
-          if (hold && snapped) begin
+          if (busy && snapped) begin
             head_index <= '0;
             sent       <= '0;
             out_state  <= OUT_HEAD;
@@ -219,7 +242,7 @@ module record_packer
           end
         OUT_CLOSE:
           if (close_seen) begin
-            hold      <= 1'b0;
+            busy      <= 1'b0;
             head_sent <= 1'b0;
             out_state <= OUT_IDLE;
           end

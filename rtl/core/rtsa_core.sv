@@ -324,6 +324,7 @@ module rtsa_core
     .NARROW (NARROW)
   ) u_record_packer (
     .clk_trig   (clk_trig),
+    .rst_trig_n (rst_trig_n),
     .rst_rec_n  (rst_rec_n),
     .rec_start  (rec_start),
     .rec_band   (rec_band),
