@@ -121,22 +121,22 @@ entry only while ``rec_ready`` is high, and ends a record early, as truncated,
 when ``rec_ready`` is low at a post-trigger sample. A record is five start
 entries, the post-trigger sample entries and one end entry, in that order.
 
-=====  =====  =====  ================================================================
-Entry  Kind   Bits   Content
-=====  =====  =====  ================================================================
-S0     start  31:0   record number
-S1     start  31:24  configuration epoch of the trigger sample
-S1     start  19:16  first recorded band (the triggering band wide, 4g narrow)
-S1     start  15:0   band mask of the record
-S2     start  27:16  buffer position of the last history sample (the trigger sample)
-S2     start  12:0   valid pretrigger length in sample times, at most the buffer depth
-S3     start  31:0   trigger timestamp, bits 63:32
-S4     start  31:0   trigger timestamp, bits 31:0
-D      sample 31:0   band sample, I in bits 31:16 and Q in bits 15:0
-E      end    0      1 when the packer ended the record early because ``rec_ready``
-                     was low
-E      end    31:8   sample entries sent
-=====  =====  =====  ================================================================
+=====  ======  =====  ================================================================
+Entry  Kind    Bits   Content
+=====  ======  =====  ================================================================
+S0     start   31:0   record number
+S1     start   31:24  configuration epoch of the trigger sample
+S1     start   19:16  first recorded band (the triggering band wide, 4g narrow)
+S1     start   15:0   band mask of the record
+S2     start   27:16  buffer position of the last history sample (the trigger sample)
+S2     start   12:0   valid pretrigger length in sample times, at most the buffer depth
+S3     start   31:0   trigger timestamp, bits 63:32
+S4     start   31:0   trigger timestamp, bits 31:0
+D      sample  31:0   band sample, I in bits 31:16 and Q in bits 15:0
+E      end     0      1 when the packer ended the record early because ``rec_ready``
+                      was low
+E      end     31:8   sample entries sent
+=====  ======  =====  ================================================================
 
 Undefined bits are 0. A narrow record sends the four bands of every sample time
 in band order. The history of every recorded band holds its samples with
@@ -490,6 +490,8 @@ Window access or APPLY during that copy            held and acknowledged after t
 TRIG_WIDTH write during a pulse                    a pulse that starts or restarts within 1 µs after the
                                                    acknowledge has either width, every later pulse has the new one,
                                                    and a pulse in progress keeps the width it started with
+REC_LENGTH write while a record is in progress     the record keeps the length it took at its start, and a record
+                                                   that starts within 1 µs after the acknowledge takes either length
 Event while the record bands are frozen or a       event signalled, time-stamped and counted, no record (see
 record is in progress                              "Record path")
 Readout against a capture in progress              see "Record path"

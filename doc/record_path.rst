@@ -63,6 +63,67 @@ words, which is 131 µs of band samples. The writer on clk_trig writes one
 word per band sample and advances its write pointer. The second port is read
 by the readout engine on clk_mem.
 
+History RAM
+~~~~~~~~~~~
+
+The band-sample stream of an input carries one sample per clk_trig cycle,
+round-robin over the input's bands, so the buffers of all bands of one input
+share a single 8,192 × 32 RAM (``ram_sdp``, 16 EBR). The word of local band
+``l`` at buffer position ``p`` is at address l·D + p, where D is the depth.
+
+=======  ===============  =====  ====================  =====================
+Variant  Bands per input  Depth  RAM address           EBR, both inputs
+=======  ===============  =====  ====================  =====================
+wide     2                4,096  ``{l[0], p[11:0]}``   32
+narrow   8                1,024  ``{l[2:0], p[9:0]}``  32
+=======  ===============  =====  ====================  =====================
+
+The read side registers ``hist_rd_band`` and ``hist_rd_ptr``, reads the RAM of
+the band's input, whose output is registered, and registers the selected
+word. ``hist_rd_data`` therefore follows ``hist_rd_en`` by exactly three
+clk_mem cycles. Only the RAM of the addressed input is enabled.
+
+Recording groups
+~~~~~~~~~~~~~~~~
+
+The bands of a record form a group, one band (wide) or the aligned group of
+four bands on one input (narrow). The writer decides at the first band of a
+group in every sample time whether the group runs, and applies that decision
+to every band of the group in the same sample time. A group runs when none of
+its bands is held by a record or frozen as seen through its synchronizer, so a
+release of only some bands of a narrow group leaves the group stopped. The
+bands of a group are therefore always written in the same sample times, and
+the write position and the fill count are kept once per group. They equal the
+position and the count of every band of the group.
+
+Trigger sample
+~~~~~~~~~~~~~~
+
+The writer runs four clk_trig cycles (``WRITE_DELAY``) behind the band-sample
+stream, so that the record start is known at the writer before the first
+post-trigger sample time of any recorded band arrives there, and not before
+the trigger sample time has been decided. With the trigger sample on the
+stream in cycle t:
+
+==================================================  ==============
+Step                                                Cycle
+==================================================  ==============
+trigger sample on ``smp_*``                         t
+event at the arbiter (``ev_valid``)                 t + 3
+``rec_start``, ``trig_event`` and ``trig_record``   t + 4
+hold seen by the writer                             t + 5
+trigger sample time decided at the writer           t + 4 or earlier
+next sample time decided at the writer, wide        t + 6 or later
+next sample time decided at the writer, narrow      t + 9 or later
+==================================================  ==============
+
+In the narrow variant the first band of a group follows the last band of the
+same group in the previous sample time by at least five cycles. A delay of 3
+would also work, with no spare cycle in the wide variant, and a delay of 5
+would stop the trigger sample time itself. The history of every recorded band
+thus ends with the trigger timestamp, and the post-trigger entries start with
+the next sample time.
+
 Fill count
 ~~~~~~~~~~
 
@@ -76,10 +137,19 @@ Event                                                 Fill count
 Write, buffer armed                                   +1, saturating at the depth
 First write after the writer was stopped (re-arm)      set to 1
 Trigger-domain reset, ADC clock loss                  set to 0
-Reconfiguration of the band while armed               set to 0
+New configuration epoch while armed                   set to 0, then +1 for its first
+                                                      sample time
+Sample time of an unusable frame while armed          set to 0, nothing written
 Trigger                                               copied into the record, 0 when no
                                                       sample was written since the stop
 ====================================================  ====================================
+
+A new epoch clears the count of every armed group of the input, whether or not
+the band's own settings changed ("Specification", Configuration epochs). The
+first sample time of the new epoch is counted. A sample time of an unusable
+frame is not written and does not move the write position. A group that is
+stopped when an epoch starts or an unusable frame passes keeps its count,
+which restarts at 1 with its first write.
 
 The writer is stopped while the band is held by a trigger or frozen. The
 count restarts at the first write after any stop and not when the freeze flag
@@ -115,9 +185,13 @@ neither a trigger-domain reset nor a lost ADC clock can release a buffer.
 
 The writer runs only when the band is neither held nor frozen as seen through
 the synchronizer. The synchronizer of the frozen flag resets to 1 in a
-trigger-domain reset and in a reset of the record group, so the writer stays
-stopped until it has sampled the real flag. With a reset value of 0 the first
-cycle after a reset writes into a frozen buffer.
+trigger-domain reset, so the writer stays stopped until it has sampled the
+real flag. With a reset value of 0 the first cycle after a reset writes into a
+frozen buffer. A reset of the record group alone keeps the group that the
+packer served stopped for three cycles after the reset, which has the effect
+of a frozen synchronizer set to 1 for that group. A freeze that the DMA set
+just before the reset then reaches the writer first, and the history of the
+other groups is kept.
 
 The record registers are on clk_mem. Their addresses follow the core
 registers and are listed, as not built, in the register table of "Ports and
@@ -130,6 +204,39 @@ Address        Name            Access  Meaning
 0x01_0044      REC_STATUS      R       bits 15:0 frozen bands, bit 16 record open, bit 17 event queue
                                        overflow, bits 31:24 records dropped, saturating
 =============  ==============  ======  =============================================================
+
+Record start and packer
+-----------------------
+
+The arbiter starts a record on the event it considers ("Specification",
+Arbitration and records) when the packer is idle and out of reset and no band
+of the record group is frozen as seen on clk_trig. A held band implies a
+busy packer. The start is registered with ``trig_event``, and ``trig_record``
+carries the record number, or all ones when no record starts. The number is a
+32-bit counter in the arbiter with a power-up value of 1 and no reset, which
+rises by one for every start. A record can start from the fourth clk_trig
+cycle after a record-group reset ends.
+
+The packer takes REC_LENGTH (0 gives 1), the record number, the first band and
+the trigger timestamp at the start. The start entries are sent when the first
+post-trigger sample time of the group reaches the writer, because S1 carries
+the epoch of the trigger sample time and S2 the position and the count after
+its write. Until then, and while the start entries are sent, post-trigger
+words wait in a queue of 16 words. The record uses half of the clk_trig
+cycles and the packer writes one entry per cycle while ``rec_ready`` is high,
+so the queue drains once the start entries are out. An overflow stops the
+simulation with an error.
+
+A sample time is taken or refused at its first word. When ``rec_ready`` is low
+there, the record ends early and E is sent with bit 0 set once ``rec_ready``
+is high again. A narrow record therefore always holds whole sample times. E
+counts the sample entries sent modulo 2^24. Post-trigger sample times of an
+unusable frame are recorded like any other.
+
+After E the packer waits for the close toggle and then clears the hold. It
+copies the synchronized toggle into its own reference until it has written
+S0, so a truncated close from a group reset that is still in the synchronizer
+when the packer leaves reset is never taken for the close of the next record.
 
 Record FIFO
 -----------
@@ -149,7 +256,8 @@ resets the group, and the group can be reset alone from the reset controller.
 
 * Reset is asserted on both sides of the FIFO at once. Both pointers and both
   synchronized pointers clear, the packer goes idle, the hold of the band it
-  served clears, and the frozen synchronizer is set to 1.
+  served clears, and that band stays stopped until its frozen flag has been
+  sampled (see Freeze and release).
 * A DMA with an open record closes it while the group is held. It writes the
   header with the truncated and error flags and the length so far, marks the
   region closed and toggles its close signal.

@@ -322,7 +322,7 @@ module rtsa_core
 
   record_packer #(
     .NARROW (NARROW)
-  ) u_record_packer (
+  ) u_packer (
     .clk_trig   (clk_trig),
     .rst_trig_n (rst_trig_n),
     .rst_rec_n  (rst_rec_n),
