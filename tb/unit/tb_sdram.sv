@@ -1,0 +1,428 @@
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off UNUSEDSIGNAL */
+module tb_sdram #(
+  parameter int  BREAK_TRCD   = 0,
+  parameter real POWER_UP_NS  = 2_000.0
+);
+  import tb_pkg::*;
+
+  localparam real CLOCK_NS = 7.5;
+  localparam int  ROW_WORDS = 512;
+  localparam int  RECORD_FIFO = 2_048;
+  localparam int  READOUT_FIFO = 2_048;
+
+  logic clk_mem = 0;
+  logic rst_mem_n = 0;
+  always #(CLOCK_NS / 2.0) clk_mem = !clk_mem;
+
+  logic        mem_cmd_valid = 0;
+  logic        mem_cmd_ready;
+  logic        mem_cmd_write = 0;
+  logic [23:0] mem_cmd_addr = '0;
+  logic [8:0]  mem_cmd_len = '0;
+  logic        mem_wr_pop;
+  logic [31:0] mem_wr_data = '0;
+  logic        mem_rd_valid;
+  logic [31:0] mem_rd_data;
+  logic        mem_ready;
+
+  logic        sdram_clk, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_addr;
+  logic [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  // the broken build runs tRCD one clock below the model's minimum
+  if (BREAK_TRCD != 0) begin : g_broken
+    sdram_ctrl #(.T_RCD(sdram_model_rcd() - 1), .POWER_UP(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
+  end else begin : g_ctrl
+    sdram_ctrl #(.POWER_UP(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
+  end
+
+  sdram_model #(.CLOCK_NS(CLOCK_NS), .POWER_UP_NS(POWER_UP_NS)) memory (
+    .clk(sdram_clk), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n), .we_n(sdram_we_n),
+    .ba(sdram_ba), .addr(sdram_addr), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
+
+  function automatic int sdram_model_rcd();
+    return int'($ceil(15.0 / CLOCK_NS));
+  endfunction
+
+  // dma side queues
+  typedef struct {
+    bit          write;
+    logic [23:0] addr;
+    int          len;
+  } command_t;
+
+  typedef struct {
+    logic [23:0] addr;
+    logic [31:0] data;
+    bit          known;
+  } expect_t;
+
+  command_t    commands [$];
+  logic [31:0] write_queue [$];
+  expect_t     expected [$];
+  logic [31:0] shadow [int unsigned];
+
+  longint cycle = 0;
+  longint words_written = 0;
+  longint words_read = 0;
+  longint words_compared = 0;
+  longint commands_taken = 0;
+  int     readout_fill = 0;
+  bit     in_reset = 1;
+
+  function automatic void update_write_head();
+    mem_wr_data <= write_queue.size() != 0 ? write_queue[0] : 32'hDEAD_0000;
+  endfunction
+
+  function automatic void queue_command(input bit write, input logic [23:0] addr, input int len);
+    command_t command;
+    expect_t entry;
+    logic [31:0] word;
+    if (len < 1 || len > 256 || int'(addr[8:0]) + len > ROW_WORDS) begin
+      fail_setup($sformatf("burst at 0x%h of %0d words crosses a row", addr, len));
+      return;
+    end
+    command.write = write;
+    command.addr = addr;
+    command.len = len;
+    for (int i = 0; i < len; i++) begin
+      if (write) begin
+        word = $urandom();
+        write_queue.push_back(word);
+        shadow[addr + 24'(i)] = word;
+      end else begin
+        entry.addr = addr + 24'(i);
+        entry.known = shadow.exists(entry.addr);
+        entry.data = entry.known ? shadow[entry.addr] : 'x;
+        expected.push_back(entry);
+      end
+    end
+    commands.push_back(command);
+    update_write_head();
+  endfunction
+
+  // command port
+  always @(posedge clk_mem) begin
+    cycle <= cycle + 1;
+
+    if (mem_cmd_valid && mem_cmd_ready) begin
+      commands_taken++;
+      if (in_reset) check(0, "command taken during reset");
+      void'(commands.pop_front());
+    end
+    if (mem_cmd_ready && !mem_ready) check(0, "mem_cmd_ready before mem_ready");
+    if (!rst_mem_n && (mem_rd_valid || mem_wr_pop)) check(0, "memory port active during reset");
+
+    if (mem_wr_pop) begin
+      if (write_queue.size() == 0) check(0, "mem_wr_pop with no word queued");
+      else void'(write_queue.pop_front());
+      words_written++;
+      update_write_head();
+    end
+
+    if (mem_rd_valid) begin
+      words_read++;
+      readout_fill++;
+      if (expected.size() == 0) begin
+        check(0, "read word without a read command");
+      end else begin
+        expect_t entry;
+        entry = expected.pop_front();
+        if (entry.known) begin
+          words_compared++;
+          check(mem_rd_data === entry.data,
+                $sformatf("read 0x%h at 0x%h, expected 0x%h", mem_rd_data, entry.addr, entry.data));
+        end
+      end
+    end
+
+    if (commands.size() != 0) begin
+      mem_cmd_valid <= 1;
+      mem_cmd_write <= commands[0].write;
+      mem_cmd_addr <= commands[0].addr;
+      mem_cmd_len <= 9'(commands[0].len);
+    end else begin
+      mem_cmd_valid <= 0;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_mem);
+  endtask
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    while ((commands.size() != 0 || expected.size() != 0 || write_queue.size() != 0) && waited < limit) begin
+      @(posedge clk_mem);
+      waited++;
+    end
+    check(waited < limit, $sformatf("%0d commands and %0d read words still outstanding", commands.size(),
+                                    expected.size()));
+  endtask
+
+  task automatic start_up();
+    int waited = 0;
+    wait_cycles(5);
+    rst_mem_n <= 1;
+    while (!mem_ready && waited < 1_000_000) begin
+      @(posedge clk_mem);
+      waited++;
+    end
+    in_reset = 0;
+    check(mem_ready, "mem_ready after reset");
+    $display("mem_ready %0d cycles after reset", waited);
+  endtask
+
+  function automatic logic [23:0] random_burst(output int len);
+    int column;
+    case ($urandom_range(0, 7))
+      0: len = 1;
+      1: len = 256;
+      default: len = $urandom_range(1, 256);
+    endcase
+    column = ($urandom_range(0, 3) == 0) ? ROW_WORDS - len : $urandom_range(0, ROW_WORDS - len);
+    return {13'($urandom_range(0, 8191)), 2'($urandom_range(0, 3)), 9'(column)};
+  endfunction
+
+  // random bursts against the shadow
+  typedef struct {
+    logic [23:0] addr;
+    int          len;
+  } range_t;
+
+  task automatic test_random(input int bursts);
+    range_t written [$];
+    range_t pick;
+    logic [23:0] addr;
+    int len, offset;
+    for (int k = 0; k < bursts; k++) begin
+      if (written.size() == 0 || $urandom_range(0, 1) == 0) begin
+        addr = random_burst(len);
+        queue_command(1, addr, len);
+        written.push_back('{addr, len});
+      end else begin
+        pick = written[$urandom_range(0, written.size() - 1)];
+        offset = $urandom_range(0, pick.len - 1);
+        len = $urandom_range(1, pick.len - offset);
+        queue_command(0, pick.addr + 24'(offset), len);
+      end
+      // queue depth of the dma, with an idle stretch now and then
+      while (commands.size() > 2) @(posedge clk_mem);
+      if ($urandom_range(0, 49) == 0) wait_cycles($urandom_range(500, 3000));
+      else wait_cycles($urandom_range(0, 3));
+    end
+    drain(200_000);
+
+    // read back every burst once more
+    foreach (written[i]) begin
+      queue_command(0, written[i].addr, written[i].len);
+      while (commands.size() > 2) @(posedge clk_mem);
+    end
+    drain(200_000);
+    $display("random: %0d bursts, %0d words written, %0d read, %0d compared", bursts, words_written,
+             words_read, words_compared);
+  endtask
+
+  // record and readout streams at their specified rates
+  task automatic test_streams(input int stream_us);
+    localparam int BURST = 256;
+    localparam logic [23:0] READ_BASE = 24'h00_0000;
+    localparam logic [23:0] WRITE_BASE = 24'h40_0000;
+    localparam int READ_WORDS = 16_384;
+    real write_rate = 125.0e6 / 4.0 * CLOCK_NS * 1.0e-9;
+    real read_rate = 118.0e6 / 4.0 * CLOCK_NS * 1.0e-9;
+    real write_credit = 0.0, read_credit = 0.0;
+    int record_fill = 0, record_peak = 0, readout_low = READOUT_FIFO, outstanding_reads = 0;
+    int write_offset = 0, read_offset = 0;
+    longint start_cycle, stop_cycle, run_cycles, written_start, read_start, consumed = 0;
+    longint data_start, saturated_cycles;
+    bit prefer_write = 1, reading = 0, behind_write = 0, behind_read = 0;
+    real written_mb, read_mb, efficiency;
+
+    // readout region filled first
+    for (int i = 0; i < READ_WORDS; i += BURST) begin
+      queue_command(1, READ_BASE + 24'(i), BURST);
+      while (commands.size() > 2) @(posedge clk_mem);
+    end
+    drain(100_000);
+
+    start_cycle = cycle;
+    written_start = words_written;
+    readout_fill = 0;
+    run_cycles = longint'(real'(stream_us) * 1000.0 / CLOCK_NS);
+    while (cycle - start_cycle < run_cycles) begin
+      @(posedge clk_mem);
+
+      // record side produces, the dma writes whole bursts
+      write_credit += write_rate;
+      while (write_credit >= 1.0) begin
+        write_credit -= 1.0;
+        record_fill++;
+      end
+      if (record_fill > record_peak) record_peak = record_fill;
+      if (record_fill > RECORD_FIFO && !behind_write) begin
+        behind_write = 1;
+        check(0, $sformatf("write stream fell behind, %0d words waiting", record_fill));
+      end
+
+      // readout drains once a packet is buffered
+      if (!reading && readout_fill >= 368) begin
+        reading = 1;
+        read_start = cycle;
+      end
+      if (reading) begin
+        read_credit += read_rate;
+        while (read_credit >= 1.0) begin
+          read_credit -= 1.0;
+          if (readout_fill == 0) begin
+            if (!behind_read) check(0, "read stream fell behind, readout queue empty");
+            behind_read = 1;
+          end else begin
+            readout_fill--;
+            consumed++;
+          end
+        end
+        if (readout_fill < readout_low) readout_low = readout_fill;
+      end
+      outstanding_reads = expected.size();
+
+      if (commands.size() == 0) begin
+        bit can_write = record_fill >= BURST;
+        bit can_read = readout_fill + outstanding_reads + BURST <= READOUT_FIFO;
+        if (can_write && (prefer_write || !can_read)) begin
+          queue_command(1, WRITE_BASE + 24'(write_offset), BURST);
+          record_fill -= BURST;
+          write_offset = (write_offset + BURST) % 24'h40_0000;
+          prefer_write = 0;
+        end else if (can_read) begin
+          queue_command(0, READ_BASE + 24'(read_offset), BURST);
+          read_offset = (read_offset + BURST) % READ_WORDS;
+          prefer_write = 1;
+        end
+      end
+    end
+    stop_cycle = cycle;
+    // sdram-side rates lag the offered ones by up to one burst in the window
+    written_mb = real'(words_written - written_start) * 4.0 / (real'(stop_cycle - start_cycle) * CLOCK_NS * 1.0e-3);
+    read_mb = real'(consumed) * 4.0 / (real'(stop_cycle - read_start) * CLOCK_NS * 1.0e-3);
+    drain(100_000);
+    $display("streams: %0d us, sdram write %.1f MB/s (offered 125.0), readout %.1f MB/s (offered 118.0)",
+             stream_us, written_mb, read_mb);
+    $display("streams: %0d words consumed by readout, record queue peak %0d of %0d words, readout queue low %0d words",
+             consumed, record_peak, RECORD_FIFO, readout_low);
+    check(reading && !behind_write && !behind_read, "both streams kept their rates");
+
+    // both directions saturated, 256-word bursts alternating
+    data_start = words_written + words_read;
+    start_cycle = cycle;
+    saturated_cycles = longint'(50_000.0 / CLOCK_NS);
+    prefer_write = 1;
+    while (cycle - start_cycle < saturated_cycles) begin
+      if (commands.size() < 2) begin
+        if (prefer_write) begin
+          queue_command(1, WRITE_BASE + 24'(write_offset), BURST);
+          write_offset = (write_offset + BURST) % 24'h40_0000;
+        end else begin
+          queue_command(0, READ_BASE + 24'(read_offset), BURST);
+          read_offset = (read_offset + BURST) % READ_WORDS;
+        end
+        prefer_write = !prefer_write;
+      end
+      @(posedge clk_mem);
+    end
+    efficiency = 100.0 * real'(words_written + words_read - data_start) / real'(cycle - start_cycle);
+    drain(100_000);
+    $display("streams: saturated efficiency %.1f%% of data cycles over %0d cycles, with refresh (budget 70%%)",
+             efficiency, cycle - start_cycle);
+    check(efficiency >= 70.0, $sformatf("efficiency %.1f%% below the 70%% of the memory budget", efficiency));
+    $display("streams: %0d refreshes in %.1f us", memory.refreshes, real'(cycle) * CLOCK_NS / 1000.0);
+  endtask
+
+  // memory-domain reset in the middle of a burst
+  task automatic reset_during(input bit write, input logic [23:0] survivor, input int survivor_len);
+    int taken = -1, waited = 0;
+    longint first_read;
+    string kind = write ? "write" : "read";
+    if (write) begin
+      queue_command(1, 24'h20_0000, 256);
+      while (write_queue.size() > 256 - 40) @(posedge clk_mem);
+    end else begin
+      first_read = words_read;
+      queue_command(0, survivor, survivor_len);
+      while (words_read < first_read + 20) @(posedge clk_mem);
+    end
+
+    // assert mid-burst and hold a command at the port throughout
+    #1.3;
+    rst_mem_n = 0;
+    in_reset = 1;
+    commands.delete();
+    write_queue.delete();
+    expected.delete();
+    for (int i = 0; i < 256; i++) shadow.delete(24'h20_0000 + 24'(i));
+    queue_command(0, survivor, survivor_len);
+    wait_cycles(20);
+    @(posedge clk_mem);
+    #1.3;
+    rst_mem_n = 1;
+
+    while (!mem_ready && waited < 1_000_000) begin
+      @(posedge clk_mem);
+      waited++;
+    end
+    in_reset = 0;
+    check(mem_ready, "mem_ready after the memory reset");
+    for (int i = 0; i < 64 && taken < 0; i++) begin
+      if (mem_cmd_valid && mem_cmd_ready) taken = i;
+      @(posedge clk_mem);
+    end
+    check(taken >= 0 && taken < 16, $sformatf("command taken %0d cycles after mem_ready", taken));
+    $display("reset in mid-%s: mem_ready %0d cycles after release, command taken in cycle %0d of mem_ready",
+             kind, waited, taken);
+    drain(10_000);
+  endtask
+
+  task automatic test_reset();
+    logic [23:0] survivor = 24'h12_3456 & ~24'h1FF;
+    for (int i = 0; i < 4; i++) queue_command(1, survivor + 24'(64 * i), 64);
+    queue_command(0, survivor, 256);
+    drain(10_000);
+
+    reset_during(1, survivor, 256);
+    reset_during(0, survivor, 256);
+
+    // fresh traffic after both resets
+    test_random(20);
+  endtask
+
+  initial begin
+    string test = plusarg_string("test", "random");
+    int seed = plusarg_int("seed", 1);
+    void'($urandom(seed));
+    update_write_head();
+    start_up();
+    case (test)
+      "random":  test_random(plusarg_int("bursts", 400));
+      "streams": test_streams(plusarg_int("stream_us", 200));
+      "reset":   test_reset();
+      default:   fail_setup({"unknown test ", test});
+    endcase
+    wait_cycles(20);
+    $display("model: %0d commands, %0d refreshes, %0d words written, %0d read, %0d violations",
+             memory.commands, memory.refreshes, memory.write_words, memory.read_words, memory.violations);
+    check(memory.violations == 0, $sformatf("%0d timing or protocol violations in the SDRAM model",
+                                           memory.violations));
+    finish_report();
+  end
+
+  initial begin
+    #50ms;
+    fail_setup("time-out");
+    finish_report();
+  end
+
+endmodule
