@@ -1,0 +1,578 @@
+module rec_dma #(
+  parameter int REGION_LOG2 = 22
+) (
+  // record fifo write side
+  input  logic        clk_trig,
+  input  logic        rst_rec_trig_n,
+  input  logic        rec_valid,
+  input  logic [1:0]  rec_kind,
+  input  logic [31:0] rec_data,
+  output logic        rec_ready,
+
+  input  logic        clk_mem,
+  input  logic        rst_mem_n,
+  input  logic        rec_group_reset,
+  input  logic        variant_narrow,
+
+  // memory port
+  output logic        mem_cmd_valid,
+  input  logic        mem_cmd_ready,
+  output logic        mem_cmd_write,
+  output logic [23:0] mem_cmd_addr,
+  output logic [8:0]  mem_cmd_len,
+  input  logic        mem_wr_pop,
+  output logic [31:0] mem_wr_data,
+  input  logic        mem_rd_valid,
+  input  logic [31:0] mem_rd_data,
+  input  logic        mem_ready,
+
+  // core side
+  output logic [15:0] rec_frozen,
+  output logic        rec_close,
+  output logic        hist_rd_en,
+  output logic [3:0]  hist_rd_band,
+  output logic [11:0] hist_rd_ptr,
+  input  logic [31:0] hist_rd_data,
+
+  // record registers
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [5:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic [1:0]  reg_status,
+
+  // readout request
+  input  logic        rdo_start,
+  input  logic [31:0] rdo_record,
+  input  logic [31:0] rdo_first,
+  input  logic [31:0] rdo_packets,
+  input  logic [31:0] rdo_context [9],
+
+  // record closed event
+  output logic        closed_valid,
+  output logic [31:0] closed_record,
+  output logic [3:0]  closed_band,
+  output logic [1:0]  closed_flags,
+  output logic [63:0] closed_ts,
+
+  // readout fifo read side
+  input  logic        clk_tx,
+  input  logic        rst_tx_n,
+  output logic        rdo_valid,
+  output logic        rdo_desc,
+  output logic [31:0] rdo_data,
+  output logic [11:0] rdo_count,
+  input  logic        rdo_pop
+);
+
+  localparam int REGIONS  = 4;
+  localparam int LEN_BITS = REGION_LOG2 + 1;
+  localparam logic [LEN_BITS-1:0] CAPACITY = LEN_BITS'((1 << REGION_LOG2) - 8);
+  localparam int FLUSH_CYCLES = 63;
+
+  localparam logic [1:0] KIND_SAMPLE = 2'd0;
+  localparam logic [1:0] KIND_START  = 2'd1;
+  localparam logic [1:0] KIND_END    = 2'd2;
+
+  typedef enum logic [1:0] {REGION_FREE, REGION_WRITING, REGION_CLOSED} region_state_t;
+
+  // region table
+  // No reset: the table, the frozen flags and the close toggle change only by a record,
+  // a release or configuration, so a memory reset cannot lose a held record.
+  region_state_t       region_state     [REGIONS] = '{default: REGION_FREE};
+  logic [31:0]         region_record    [REGIONS] = '{default: '0};
+  logic [63:0]         region_ts        [REGIONS] = '{default: '0};
+  logic [15:0]         region_mask      [REGIONS] = '{default: '0};
+  logic [3:0]          region_band      [REGIONS] = '{default: '0};
+  logic [7:0]          region_epoch     [REGIONS] = '{default: '0};
+  logic [12:0]         region_pretrig   [REGIONS] = '{default: '0};
+  logic [11:0]         region_last      [REGIONS] = '{default: '0};
+  logic [LEN_BITS-1:0] region_length    [REGIONS] = '{default: '0};
+  logic                region_truncated [REGIONS] = '{default: 1'b0};
+  logic                region_error     [REGIONS] = '{default: 1'b0};
+
+  logic [15:0] frozen = '0;
+  logic        close_toggle = 1'b0;
+
+  assign rec_frozen = frozen;
+  assign rec_close  = close_toggle;
+
+  // record fifo
+  logic        capture_hold;
+  logic [33:0] rec_head;
+  logic        rec_head_valid, rec_pop;
+  logic [11:0] rec_free, rec_count;
+
+  cdc_fifo_ebr #(.WIDTH(34), .DEPTH(2048)) u_rec_fifo (
+    .wr_clk(clk_trig), .wr_rst_n(rst_rec_trig_n), .wr_en(rec_valid), .wr_data({rec_kind, rec_data}),
+    .wr_live(), .wr_free(rec_free),
+    .rd_clk(clk_mem), .rd_rst_n(rst_mem_n && !capture_hold), .rd_en(rec_pop),
+    .rd_data(rec_head), .rd_valid(rec_head_valid), .rd_count(rec_count)
+  );
+
+  // the free count is one write late, so one entry more than the sixteen is asked for
+  assign rec_ready = rec_free >= 12'd17;
+
+  logic [1:0]  head_kind;
+  logic [31:0] head_word;
+  assign head_kind = rec_head[33:32];
+  assign head_word = rec_head[31:0];
+
+  // capture channel
+  typedef enum logic [3:0] {
+    CAP_RECOVER, CAP_IDLE, CAP_START, CAP_OPEN, CAP_CUT, CAP_DISCARD, CAP_DROP,
+    CAP_HEADER, CAP_HEADER_DATA
+  } capture_state_t;
+
+  capture_state_t      cap_state;
+  logic [2:0]          start_index;
+  logic [31:0]         start_record;
+  logic [7:0]          start_epoch;
+  logic [3:0]          start_band;
+  logic [15:0]         start_mask;
+  logic [11:0]         start_last;
+  logic [12:0]         start_pretrig;
+  logic [31:0]         start_ts_hi;
+  logic [1:0]          region;
+  logic [LEN_BITS-1:0] committed;
+  logic [11:0]         pending_words;
+  logic [3:0]          header_left;
+  logic [2:0]          header_word_index;
+  logic                end_seen, end_early, discarded;
+  logic [5:0]          flush_timer;
+  logic [11:0]         uncommitted_last;
+  logic                cap_cmd_req, cap_cmd_take;
+  logic [23:0]         cap_cmd_addr;
+  logic [8:0]          cap_cmd_len;
+  logic                cap_cmd_header;
+  logic                cap_pop;
+  logic                closing_cut;
+
+  logic [1:0] free_region, writing_region;
+  logic       free_found, writing_found;
+
+  always_comb begin
+    free_found     = 1'b0;
+    free_region    = '0;
+    writing_found  = 1'b0;
+    writing_region = '0;
+    for (int r = REGIONS - 1; r >= 0; r--) begin
+      if (region_state[r] == REGION_FREE) begin
+        free_found  = 1'b1;
+        free_region = 2'(r);
+      end
+      if (region_state[r] == REGION_WRITING) begin
+        writing_found  = 1'b1;
+        writing_region = 2'(r);
+      end
+    end
+  end
+
+  // burst sizing
+  logic [23:0]         write_addr;
+  logic [9:0]          row_left;
+  logic [LEN_BITS-1:0] region_left;
+  logic [8:0]          burst_max;
+  logic [11:0]         uncommitted;
+  logic                burst_full, burst_flush;
+
+  assign write_addr  = 24'(region) << REGION_LOG2 | 24'(committed + LEN_BITS'(8));
+  assign row_left    = 10'd512 - 10'(write_addr[8:0]);
+  assign region_left = CAPACITY - committed;
+  assign uncommitted = rec_count - pending_words;
+
+  always_comb begin
+    burst_max = 9'd256;
+    if (row_left < 10'(burst_max)) burst_max = 9'(row_left);
+    if (region_left < LEN_BITS'(burst_max)) burst_max = 9'(region_left);
+  end
+
+  assign burst_full  = burst_max != 0 && uncommitted >= 12'(burst_max);
+  assign burst_flush = burst_max != 0 && pending_words == 0 && uncommitted != 0 &&
+                       flush_timer == 6'(FLUSH_CYCLES) && !(rec_head_valid && head_kind == KIND_END);
+
+  // fifo pops, by the capture channel itself or by the controller during a burst
+  logic burst_pop, sample_pop;
+  assign burst_pop  = mem_wr_pop && header_left == 0;
+  assign sample_pop = burst_pop && rec_head_valid && head_kind == KIND_SAMPLE;
+  assign rec_pop    = cap_pop || burst_pop;
+
+  always_comb begin
+    cap_pop = 1'b0;
+    if (rec_head_valid)
+      case (cap_state)
+        CAP_IDLE, CAP_START, CAP_DISCARD, CAP_DROP: cap_pop = 1'b1;
+        CAP_OPEN: cap_pop = pending_words == 0 && head_kind == KIND_END;
+        default: ;
+      endcase
+  end
+
+  always_comb begin
+    cap_cmd_req    = 1'b0;
+    cap_cmd_header = 1'b0;
+    cap_cmd_addr   = write_addr;
+    cap_cmd_len    = burst_max;
+    if (cap_state == CAP_OPEN && !end_seen && (burst_full || burst_flush)) begin
+      cap_cmd_req = 1'b1;
+      if (!burst_full) cap_cmd_len = 9'(uncommitted);
+    end
+    if (cap_state == CAP_HEADER && pending_words == 0) begin
+      cap_cmd_req    = 1'b1;
+      cap_cmd_header = 1'b1;
+      cap_cmd_addr   = 24'(region) << REGION_LOG2;
+      cap_cmd_len    = 9'd8;
+    end
+  end
+
+  // header words
+  logic [31:0] header_word;
+  always_comb
+    case (header_word_index)
+      3'd0: header_word = {8'd1, 22'd0, region_error[region], region_truncated[region]};
+      3'd1: header_word = region_record[region];
+      3'd2: header_word = region_ts[region][63:32];
+      3'd3: header_word = region_ts[region][31:0];
+      3'd4: header_word = {region_mask[region], 16'd0};
+      3'd5: header_word = 32'(region_pretrig[region]);
+      3'd6: header_word = 32'(region_length[region]);
+      default: header_word = {8'd0, region_epoch[region], 16'd0};
+    endcase
+
+  assign mem_wr_data = header_left != 0 ? header_word : head_word;
+
+  // records dropped and the last close
+  logic [7:0]  dropped;
+  logic [31:0] last_closed;
+  logic        release_refused;
+
+  // capture state
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      cap_state         <= CAP_RECOVER;
+      capture_hold      <= 1'b1;
+      start_index       <= '0;
+      start_record      <= '0;
+      start_epoch       <= '0;
+      start_band        <= '0;
+      start_mask        <= '0;
+      start_last        <= '0;
+      start_pretrig     <= '0;
+      start_ts_hi       <= '0;
+      region            <= '0;
+      committed         <= '0;
+      pending_words     <= '0;
+      header_left       <= '0;
+      header_word_index <= '0;
+      end_seen          <= 1'b0;
+      end_early         <= 1'b0;
+      discarded         <= 1'b0;
+      closing_cut       <= 1'b0;
+      flush_timer       <= '0;
+      uncommitted_last  <= '0;
+      dropped           <= '0;
+      last_closed       <= '0;
+      closed_valid      <= 1'b0;
+      closed_record     <= '0;
+      closed_band       <= '0;
+      closed_flags      <= '0;
+      closed_ts         <= '0;
+    end else begin
+      closed_valid <= 1'b0;
+
+      // fifo read side leaves reset only after a truncated close
+      capture_hold <= rec_group_reset || cap_state inside {CAP_RECOVER, CAP_CUT} ||
+                      (closing_cut && cap_state inside {CAP_HEADER, CAP_HEADER_DATA});
+
+      // tail flush timer
+      uncommitted_last <= uncommitted;
+      if (uncommitted == 0 || uncommitted != uncommitted_last || cap_cmd_take) flush_timer <= '0;
+      else if (flush_timer != 6'(FLUSH_CYCLES)) flush_timer <= flush_timer + 1'b1;
+
+      // words still owed to the controller
+      if (cap_cmd_take && !cap_cmd_header) pending_words <= pending_words + 12'(cap_cmd_len) - 12'(burst_pop);
+      else if (burst_pop)                 pending_words <= pending_words - 1'b1;
+
+      if (cap_cmd_take && !cap_cmd_header) committed <= committed + LEN_BITS'(cap_cmd_len);
+
+      if (burst_pop && rec_head_valid && head_kind == KIND_END && !capture_hold) begin
+        end_seen  <= 1'b1;
+        end_early <= head_word[0];
+      end
+
+      if (mem_wr_pop && header_left != 0) begin
+        header_left       <= header_left - 1'b1;
+        header_word_index <= header_word_index + 1'b1;
+      end
+
+      case (cap_state)
+        CAP_RECOVER:
+          if (writing_found) begin
+            region      <= writing_region;
+            closing_cut <= 1'b1;
+            cap_state   <= CAP_HEADER;
+          end else begin
+            cap_state <= CAP_IDLE;
+          end
+
+        CAP_IDLE:
+          if (rec_head_valid && head_kind == KIND_START) begin
+            start_record <= head_word;
+            start_index  <= 3'd1;
+            cap_state    <= CAP_START;
+          end
+
+        CAP_START:
+          if (rec_group_reset) begin
+            cap_state <= CAP_IDLE;
+          end else if (rec_head_valid) begin
+            start_index <= start_index + 1'b1;
+            case (start_index)
+              3'd1: begin
+                start_epoch <= head_word[31:24];
+                start_band  <= head_word[19:16];
+                start_mask  <= head_word[15:0];
+              end
+              3'd2: begin
+                start_last    <= head_word[27:16];
+                start_pretrig <= head_word[12:0];
+              end
+              3'd3: start_ts_hi <= head_word;
+              default: begin
+                if (free_found) begin
+                  region      <= free_region;
+                  committed   <= '0;
+                  end_seen    <= 1'b0;
+                  end_early   <= 1'b0;
+                  discarded   <= 1'b0;
+                  closing_cut <= 1'b0;
+                  cap_state   <= CAP_OPEN;
+                end else begin
+                  if (dropped != 8'hFF) dropped <= dropped + 1'b1;
+                  cap_state <= CAP_DROP;
+                end
+              end
+            endcase
+          end
+
+        CAP_OPEN:
+          if (rec_group_reset) begin
+            closing_cut <= 1'b1;
+            cap_state   <= CAP_CUT;
+          end else if (end_seen && pending_words == 0) begin
+            cap_state <= CAP_HEADER;
+          end else if (cap_pop) begin
+            end_early <= head_word[0];
+            cap_state <= CAP_HEADER;
+          end else if (region_left == 0 && pending_words == 0) begin
+            cap_state <= CAP_DISCARD;
+          end
+
+        // the controller still pops the words of bursts already issued
+        CAP_CUT:
+          if (pending_words == 0 && !(cap_cmd_take && !cap_cmd_header)) cap_state <= CAP_HEADER;
+
+        CAP_DISCARD:
+          if (rec_group_reset) begin
+            closing_cut <= 1'b1;
+            cap_state   <= CAP_CUT;
+          end else if (rec_head_valid) begin
+            if (head_kind == KIND_END) begin
+              end_early <= head_word[0];
+              cap_state <= CAP_HEADER;
+            end else begin
+              discarded <= 1'b1;
+            end
+          end
+
+        // a dropped record still ends with a close toggle, which the packer waits for
+        CAP_DROP:
+          if (rec_group_reset) begin
+            cap_state <= CAP_IDLE;
+          end else if (rec_head_valid && head_kind == KIND_END) begin
+            cap_state <= CAP_IDLE;
+          end
+
+        CAP_HEADER:
+          if (cap_cmd_take) begin
+            header_left       <= 4'd8;
+            header_word_index <= '0;
+            cap_state         <= CAP_HEADER_DATA;
+          end
+
+        CAP_HEADER_DATA:
+          if (close_region) begin
+            last_closed   <= region_record[region];
+            closed_valid  <= 1'b1;
+            closed_record <= region_record[region];
+            closed_band   <= region_band[region];
+            closed_flags  <= {region_error[region], region_truncated[region]};
+            closed_ts     <= region_ts[region];
+            closing_cut   <= 1'b0;
+            cap_state     <= CAP_IDLE;
+          end
+
+        default: cap_state <= CAP_IDLE;
+      endcase
+    end
+
+  // table updates
+  logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
+  logic [15:0] release_clear;
+  logic [3:0]  release_hit;
+
+  assign open_region   = cap_state == CAP_START && start_index == 3'd4 && rec_head_valid &&
+                         !rec_group_reset && free_found;
+  assign count_sample  = rst_mem_n && sample_pop && !capture_hold && cap_state inside {CAP_OPEN, CAP_CUT};
+  assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take;
+  assign close_region  = cap_state == CAP_HEADER_DATA && header_left == 4'd1 && mem_wr_pop;
+  assign drop_close    = cap_state == CAP_DROP && !rec_group_reset && rec_head_valid && head_kind == KIND_END;
+  assign release_write = reg_req && reg_we && reg_addr == 6'd0;
+
+  always_comb begin
+    release_clear = '0;
+    for (int r = 0; r < REGIONS; r++) begin
+      release_hit[r] = release_write && region_state[r] == REGION_CLOSED &&
+                       (region_mask[r] & reg_wdata[15:0]) != 0;
+      if (release_hit[r]) release_clear |= region_mask[r];
+    end
+  end
+
+  // A start takes only bands that are not frozen and a release clears only bands of
+  // closed records, so the two never touch the same flag.
+  always_ff @(posedge clk_mem) begin
+    if (open_region) begin
+      region_state[free_region]     <= REGION_WRITING;
+      region_record[free_region]    <= start_record;
+      region_ts[free_region]        <= {start_ts_hi, head_word};
+      region_mask[free_region]      <= start_mask;
+      region_band[free_region]      <= start_band;
+      region_epoch[free_region]     <= start_epoch;
+      region_pretrig[free_region]   <= start_pretrig;
+      region_last[free_region]      <= start_last;
+      region_length[free_region]    <= '0;
+      region_truncated[free_region] <= 1'b0;
+      region_error[free_region]     <= 1'b0;
+    end
+
+    if (count_sample) region_length[region] <= region_length[region] + 1'b1;
+
+    if (mark_flags) begin
+      region_truncated[region] <= closing_cut || end_early || discarded;
+      region_error[region]     <= closing_cut;
+    end
+
+    if (close_region) region_state[region] <= REGION_CLOSED;
+    if (close_region || drop_close) close_toggle <= !close_toggle;
+
+    for (int r = 0; r < REGIONS; r++)
+      if (release_hit[r]) region_state[r] <= REGION_FREE;
+
+    frozen <= (frozen | (open_region ? start_mask : 16'd0)) & ~release_clear;
+  end
+
+  // readout engine
+  logic        rdo_cmd_req, rdo_cmd_take;
+  logic [23:0] rdo_cmd_addr;
+  logic [8:0]  rdo_cmd_len;
+  logic        out_wr_en;
+  logic [32:0] out_wr_data;
+  logic        out_live;
+  logic [11:0] out_free;
+
+  rec_readout #(.REGION_LOG2(REGION_LOG2)) u_readout (
+    .clk_mem, .rst_mem_n, .variant_narrow,
+    .rdo_start, .rdo_record, .rdo_first, .rdo_packets, .rdo_context,
+    .region_closed({region_state[3] == REGION_CLOSED, region_state[2] == REGION_CLOSED,
+                    region_state[1] == REGION_CLOSED, region_state[0] == REGION_CLOSED}),
+    .region_record, .region_ts, .region_mask, .region_band, .region_epoch, .region_pretrig,
+    .region_last, .region_length, .region_truncated, .region_error,
+    .cmd_req(rdo_cmd_req), .cmd_take(rdo_cmd_take), .cmd_addr(rdo_cmd_addr), .cmd_len(rdo_cmd_len),
+    .mem_rd_valid, .mem_rd_data,
+    .hist_rd_en, .hist_rd_band, .hist_rd_ptr, .hist_rd_data,
+    .out_live, .out_free, .out_wr_en, .out_wr_data
+  );
+
+  // readout fifo
+  logic [32:0] out_head;
+
+  cdc_fifo_ebr #(.WIDTH(33), .DEPTH(2048)) u_out_fifo (
+    .wr_clk(clk_mem), .wr_rst_n(rst_mem_n), .wr_en(out_wr_en), .wr_data(out_wr_data),
+    .wr_live(out_live), .wr_free(out_free),
+    .rd_clk(clk_tx), .rd_rst_n(rst_tx_n), .rd_en(rdo_pop),
+    .rd_data(out_head), .rd_valid(rdo_valid), .rd_count(rdo_count)
+  );
+
+  assign rdo_desc = out_head[32];
+  assign rdo_data = out_head[31:0];
+
+  // command register
+  // Capture goes first while the record fifo is past half full, otherwise the two
+  // alternate.
+  logic cmd_free, last_was_read, capture_first;
+
+  assign cmd_free      = !mem_cmd_valid || mem_cmd_ready;
+  assign capture_first = cap_cmd_req && (!rdo_cmd_req || !last_was_read || rec_count >= 12'd1024);
+  assign cap_cmd_take  = mem_ready && cmd_free && capture_first;
+  assign rdo_cmd_take  = mem_ready && cmd_free && rdo_cmd_req && !capture_first;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      mem_cmd_valid <= 1'b0;
+      mem_cmd_write <= 1'b0;
+      mem_cmd_addr  <= '0;
+      mem_cmd_len   <= '0;
+      last_was_read <= 1'b0;
+    end else begin
+      if (mem_cmd_ready) mem_cmd_valid <= 1'b0;
+      if (cap_cmd_take) begin
+        mem_cmd_valid <= 1'b1;
+        mem_cmd_write <= 1'b1;
+        mem_cmd_addr  <= cap_cmd_addr;
+        mem_cmd_len   <= cap_cmd_len;
+        last_was_read <= 1'b0;
+      end else if (rdo_cmd_take) begin
+        mem_cmd_valid <= 1'b1;
+        mem_cmd_write <= 1'b0;
+        mem_cmd_addr  <= rdo_cmd_addr;
+        mem_cmd_len   <= rdo_cmd_len;
+        last_was_read <= 1'b1;
+      end
+    end
+
+  // registers
+  logic [3:0] reg_index;
+  logic       record_open;
+  logic [31:0] open_record;
+
+  assign reg_index   = reg_addr[5:2];
+  assign record_open = writing_found;
+  assign open_record = region_record[writing_region];
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) release_refused <= 1'b0;
+    else if (release_write)
+      release_refused <= record_open && (region_mask[writing_region] & reg_wdata[15:0]) != 0;
+
+  always_comb begin
+    reg_rdata  = '0;
+    reg_status = 2'd0;
+    case (reg_index)
+      4'd0: ;
+      4'd1: reg_rdata = {dropped, 5'd0, release_refused, 1'b0, record_open, frozen};
+      4'd2: reg_rdata = last_closed;
+      4'd3: reg_rdata = record_open ? open_record : '0;
+      4'd4, 4'd5, 4'd6, 4'd7: reg_rdata = region_record[reg_index[1:0]];
+      4'd8, 4'd9, 4'd10, 4'd11:
+        reg_rdata = {region_mask[reg_index[1:0]], 8'd0, region_band[reg_index[1:0]],
+                     region_error[reg_index[1:0]], region_truncated[reg_index[1:0]],
+                     2'(region_state[reg_index[1:0]])};
+      default: reg_rdata = 32'(region_length[reg_index[1:0]]);
+    endcase
+    if (reg_addr[1:0] != 2'd0 || (reg_we != (reg_index == 4'd0))) begin
+      reg_rdata  = '0;
+      reg_status = 2'd2;
+    end
+  end
+
+endmodule

@@ -1,0 +1,344 @@
+module rec_readout #(
+  parameter int REGION_LOG2 = 22,
+  localparam int REGIONS = 4,
+  localparam int LEN_BITS = REGION_LOG2 + 1
+) (
+  input  logic                clk_mem,
+  input  logic                rst_mem_n,
+  input  logic                variant_narrow,
+
+  input  logic                rdo_start,
+  input  logic [31:0]         rdo_record,
+  input  logic [31:0]         rdo_first,
+  input  logic [31:0]         rdo_packets,
+  input  logic [31:0]         rdo_context [9],
+
+  input  logic [REGIONS-1:0]  region_closed,
+  input  logic [31:0]         region_record    [REGIONS],
+  input  logic [63:0]         region_ts        [REGIONS],
+  input  logic [15:0]         region_mask      [REGIONS],
+  input  logic [3:0]          region_band      [REGIONS],
+  input  logic [7:0]          region_epoch     [REGIONS],
+  input  logic [12:0]         region_pretrig   [REGIONS],
+  input  logic [11:0]         region_last      [REGIONS],
+  input  logic [LEN_BITS-1:0] region_length    [REGIONS],
+  input  logic                region_truncated [REGIONS],
+  input  logic                region_error     [REGIONS],
+
+  output logic                cmd_req,
+  input  logic                cmd_take,
+  output logic [23:0]         cmd_addr,
+  output logic [8:0]          cmd_len,
+  input  logic                mem_rd_valid,
+  input  logic [31:0]         mem_rd_data,
+
+  output logic                hist_rd_en,
+  output logic [3:0]          hist_rd_band,
+  output logic [11:0]         hist_rd_ptr,
+  input  logic [31:0]         hist_rd_data,
+
+  input  logic                out_live,
+  input  logic [11:0]         out_free,
+  output logic                out_wr_en,
+  output logic [32:0]         out_wr_data
+);
+
+  localparam int PACKET_WORDS = 361;
+  localparam logic [7:0] STATUS_OK        = 8'd0;
+  localparam logic [7:0] STATUS_NO_RECORD = 8'd5;
+
+  typedef enum logic [3:0] {
+    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_PLACE, RD_ROOM, RD_DESC, RD_WORDS, RD_DRAIN, RD_ABORT
+  } readout_state_t;
+
+  readout_state_t state;
+
+  // request latch
+  logic        pending;
+  logic [31:0] request_record, request_first, request_packets;
+  logic [31:0] packet_context [9];
+
+  // record being served
+  logic [1:0]  region;
+  logic        no_record;
+  logic [23:0] total_words;
+  logic [23:0] history_end;
+  logic [23:0] first_word, first_high, first_low;
+  logic        first_beyond;
+  logic [23:0] packet_start;
+  logic [31:0] packet_index;
+  logic [31:0] packets_left;
+  logic        packets_all;
+  logic [8:0]  packet_words;
+
+  // word sequencer
+  logic [3:0]  desc_index;
+  logic [23:0] word;
+  logic [8:0]  words_left;
+  logic [1:0]  band_offset;
+  logic [11:0] history_ptr;
+  logic [9:0]  reads_owed;
+  logic [2:0]  history_pipe;
+
+  logic [3:0] found;
+  logic [1:0] found_region;
+  always_comb begin
+    found        = '0;
+    found_region = '0;
+    for (int r = REGIONS - 1; r >= 0; r--) begin
+      found[r] = region_closed[r] && region_record[r] == request_record;
+      if (found[r]) found_region = 2'(r);
+    end
+  end
+
+  // header words as written to sdram
+  logic [31:0] header_word;
+  always_comb
+    case (word[2:0])
+      3'd0: header_word = {8'd1, 22'd0, region_error[region], region_truncated[region]};
+      3'd1: header_word = region_record[region];
+      3'd2: header_word = region_ts[region][63:32];
+      3'd3: header_word = region_ts[region][31:0];
+      3'd4: header_word = {region_mask[region], 16'd0};
+      3'd5: header_word = 32'(region_pretrig[region]);
+      3'd6: header_word = 32'(region_length[region]);
+      default: header_word = {8'd0, region_epoch[region], 16'd0};
+    endcase
+
+  // descriptor words
+  logic [31:0] desc_word;
+  always_comb
+    case (desc_index)
+      4'd9:  desc_word = request_record;
+      4'd10: desc_word = packet_index;
+      4'd11: desc_word = {8'd0, no_record ? STATUS_NO_RECORD : STATUS_OK, 7'd0, packet_words};
+      default: desc_word = packet_context[desc_index];
+    endcase
+
+  // sdram burst of the current packet
+  logic [23:0] sdram_word;
+  logic [23:0] read_addr;
+  logic [9:0]  row_left;
+  logic [8:0]  burst_len;
+  logic        in_header, in_history;
+
+  assign in_header  = word < 24'd8;
+  assign in_history = !in_header && word < history_end;
+  assign sdram_word = word - history_end;
+  assign read_addr  = (24'(region) << REGION_LOG2) + 24'd8 + sdram_word;
+  assign row_left   = 10'd512 - 10'(read_addr[8:0]);
+
+  always_comb begin
+    burst_len = words_left > 9'd256 ? 9'd256 : words_left;
+    if (row_left < 10'(burst_len)) burst_len = 9'(row_left);
+  end
+
+  assign cmd_req  = state == RD_WORDS && out_live && words_left != 0 && !in_header && !in_history &&
+                    history_pipe == 0 && !hist_rd_en;
+  assign cmd_addr = read_addr;
+  assign cmd_len  = burst_len;
+
+  // history of the narrow variant is one word per band of the group at every sample time
+  logic [11:0] depth_mask;
+  assign depth_mask = variant_narrow ? 12'd1023 : 12'd4095;
+
+  logic history_read;
+  assign history_read = state == RD_WORDS && out_live && words_left != 0 && !in_header && in_history;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      hist_rd_en   <= 1'b0;
+      hist_rd_band <= '0;
+      hist_rd_ptr  <= '0;
+    end else begin
+      hist_rd_en   <= history_read;
+      hist_rd_band <= region_band[region] + (variant_narrow ? 4'(band_offset) : 4'd0);
+      hist_rd_ptr  <= history_ptr & depth_mask;
+    end
+
+  // readout fifo writes
+  logic        direct_write;
+  logic [31:0] direct_word;
+
+  always_comb begin
+    direct_write = 1'b0;
+    direct_word  = header_word;
+    if (state == RD_DESC) begin
+      direct_write = 1'b1;
+      direct_word  = desc_word;
+    end else if (state == RD_WORDS && words_left != 0 && in_header) begin
+      direct_write = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      out_wr_en   <= 1'b0;
+      out_wr_data <= '0;
+    end else begin
+      out_wr_en <= out_live && state != RD_ABORT && (direct_write || history_pipe[2] || mem_rd_valid);
+      if (direct_write)         out_wr_data <= {state == RD_DESC, direct_word};
+      else if (history_pipe[2]) out_wr_data <= {1'b0, hist_rd_data};
+      else                      out_wr_data <= {1'b0, mem_rd_data};
+    end
+
+  // engine
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      state           <= RD_IDLE;
+      pending         <= 1'b0;
+      request_record  <= '0;
+      request_first   <= '0;
+      request_packets <= '0;
+      packet_context         <= '{default: '0};
+      region          <= '0;
+      no_record       <= 1'b0;
+      total_words     <= '0;
+      history_end     <= '0;
+      first_word      <= '0;
+      first_high      <= '0;
+      first_low       <= '0;
+      first_beyond    <= 1'b0;
+      packet_start    <= '0;
+      packet_index    <= '0;
+      packets_left    <= '0;
+      packets_all     <= 1'b0;
+      packet_words    <= '0;
+      desc_index      <= '0;
+      word            <= '0;
+      words_left      <= '0;
+      band_offset     <= '0;
+      history_ptr     <= '0;
+      reads_owed      <= '0;
+      history_pipe    <= '0;
+    end else begin
+      if (rdo_start) pending <= 1'b1;
+
+      history_pipe <= {history_pipe[1:0], hist_rd_en};
+
+      if (cmd_take) reads_owed <= reads_owed + 10'(cmd_len) - (mem_rd_valid ? 1'b1 : 1'b0);
+      else if (mem_rd_valid) reads_owed <= reads_owed - 1'b1;
+
+      case (state)
+        RD_IDLE:
+          if (pending) state <= RD_LOOKUP;
+
+        // the request fields are held until the next pulse, which can only be taken here
+        RD_LOOKUP: begin
+          pending         <= 1'b0;
+          request_record  <= rdo_record;
+          request_first   <= rdo_first;
+          request_packets <= rdo_packets;
+          packet_context         <= rdo_context;
+          state           <= RD_SIZE;
+        end
+
+        RD_SIZE: begin
+          region       <= found_region;
+          no_record    <= found == 0;
+          packet_index <= request_first;
+          packets_left <= request_packets;
+          packets_all  <= request_packets == 0;
+          // 361 = 256 + 64 + 32 + 8 + 1, and no record has 2^15 packets
+          first_beyond <= request_first[31:15] != 0;
+          first_high   <= (24'(request_first[14:0]) << 8) + (24'(request_first[14:0]) << 6);
+          first_low    <= (24'(request_first[14:0]) << 5) + (24'(request_first[14:0]) << 3);
+          history_end  <= 24'd8 + (variant_narrow ? 24'(region_pretrig[found_region]) << 2
+                                                  : 24'(region_pretrig[found_region]));
+          state        <= RD_SUM;
+        end
+
+        RD_SUM: begin
+          first_word <= first_high + first_low;
+          state      <= RD_CHECK;
+        end
+
+        RD_CHECK: begin
+          total_words  <= history_end + 24'(region_length[region]);
+          packet_start <= first_word + 24'(request_first[14:0]);
+          if (no_record) begin
+            packet_words <= '0;
+            state        <= RD_ROOM;
+          end else if (first_beyond) begin
+            state <= RD_IDLE;
+          end else begin
+            state <= RD_PLACE;
+          end
+        end
+
+        // a release between packets ends the readout
+        RD_PLACE:
+          if (pending) begin
+            state <= RD_LOOKUP;
+          end else if (!region_closed[region] || region_record[region] != request_record ||
+                       packet_start >= total_words || (!packets_all && packets_left == 0)) begin
+            state <= RD_IDLE;
+          end else begin
+            packet_words <= total_words - packet_start > 24'(PACKET_WORDS) ? 9'(PACKET_WORDS)
+                                                                          : 9'(total_words - packet_start);
+            word         <= packet_start;
+            if (variant_narrow) begin
+              band_offset <= 2'(packet_start - 24'd8);
+              history_ptr <= region_last[region] - 12'(region_pretrig[region]) + 12'd1 +
+                             12'((packet_start - 24'd8) >> 2);
+            end else begin
+              band_offset <= '0;
+              history_ptr <= region_last[region] - 12'(region_pretrig[region]) + 12'd1 +
+                             12'(packet_start - 24'd8);
+            end
+            state <= RD_ROOM;
+          end
+
+        RD_ROOM:
+          if (!out_live) begin
+            state <= RD_IDLE;
+          end else if (out_free >= 12'd12 + 12'(packet_words)) begin
+            desc_index <= '0;
+            state      <= RD_DESC;
+          end
+
+        RD_DESC:
+          if (desc_index == 4'd11) begin
+            words_left <= packet_words;
+            state      <= RD_WORDS;
+          end else begin
+            desc_index <= desc_index + 1'b1;
+          end
+
+        RD_WORDS:
+          if (!out_live) begin
+            state <= RD_ABORT;
+          end else if (words_left == 0) begin
+            state <= RD_DRAIN;
+          end else if (in_header || in_history) begin
+            word       <= word + 1'b1;
+            words_left <= words_left - 1'b1;
+            if (in_history) begin
+              band_offset <= band_offset + 1'b1;
+              if (!variant_narrow || band_offset == 2'd3) history_ptr <= history_ptr + 1'b1;
+            end
+          end else if (cmd_take) begin
+            word       <= word + 24'(cmd_len);
+            words_left <= words_left - cmd_len;
+          end
+
+        // the next descriptor must follow the last word of this packet
+        RD_DRAIN:
+          if (!out_live) begin
+            state <= RD_ABORT;
+          end else if (reads_owed == 0 && history_pipe == 0 && !hist_rd_en) begin
+            packet_start <= packet_start + 24'(PACKET_WORDS);
+            packet_index <= packet_index + 1'b1;
+            packets_left <= packets_left - 1'b1;
+            state        <= no_record ? RD_IDLE : RD_PLACE;
+          end
+
+        // a transmit reset cut the packet, so the request is dropped and the host asks again
+        RD_ABORT:
+          if (reads_owed == 0 && history_pipe == 0 && !hist_rd_en && !cmd_take) state <= RD_IDLE;
+
+        default: state <= RD_IDLE;
+      endcase
+    end
+
+endmodule
