@@ -275,8 +275,12 @@ module sdram_model #(
         word[8*i +: 8] = dq[8*i +: 8];
       end
       store[where] = word;
-      write_at[burst_bank] = cycle;
-      write_words++;
+
+      // tWR runs from the last unmasked word, so a masked tail may meet a PRECHARGE
+      if (dqm != 4'hF) begin
+        write_at[burst_bank] = cycle;
+        write_words++;
+      end
     end else begin
       pipe_valid[cycle % 8] = 1;
       pipe_data[cycle % 8] = store.exists(where) ? store[where] : 'x;

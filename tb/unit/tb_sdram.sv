@@ -34,9 +34,9 @@ module tb_sdram #(
 
   // the broken build runs tRCD one clock below the model's minimum
   if (BREAK_TRCD != 0) begin : g_broken
-    sdram_ctrl #(.T_RCD(sdram_model_rcd() - 1), .POWER_UP(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
+    sdram_ctrl #(.T_RCD(sdram_model_rcd() - 1), .POWER_UP_CYCLES(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
   end else begin : g_ctrl
-    sdram_ctrl #(.POWER_UP(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
+    sdram_ctrl #(.POWER_UP_CYCLES(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
   end
 
   sdram_model #(.CLOCK_NS(CLOCK_NS), .POWER_UP_NS(POWER_UP_NS)) memory (
@@ -360,6 +360,7 @@ module tb_sdram #(
     #1.3;
     rst_mem_n = 0;
     in_reset = 1;
+    $display("memory reset asserted at %0.1f ns in mid-%s", $realtime, kind);
     commands.delete();
     write_queue.delete();
     expected.delete();
