@@ -149,6 +149,9 @@ module rec_dma #(
   logic                cap_pop;
   logic                closing_cut;
 
+  logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
+  logic [15:0] release_clear;
+  logic [3:0]  release_hit;
   logic [1:0] free_region, writing_region;
   logic       free_found, writing_found;
 
@@ -417,9 +420,6 @@ module rec_dma #(
     end
 
   // table updates
-  logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
-  logic [15:0] release_clear;
-  logic [3:0]  release_hit;
 
   assign open_region   = cap_state == CAP_START && start_index == 3'd4 && rec_head_valid &&
                          !rec_group_reset && free_found;

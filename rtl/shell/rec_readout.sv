@@ -116,6 +116,9 @@ module rec_readout #(
     endcase
 
   // sdram burst of the current packet
+  logic [23:0] history_offset;
+  assign history_offset = packet_start < 24'd8 ? 24'd0 : packet_start - 24'd8;
+
   logic [23:0] sdram_word;
   logic [23:0] read_addr;
   logic [9:0]  row_left;
@@ -277,15 +280,9 @@ module rec_readout #(
             packet_words <= total_words - packet_start > 24'(PACKET_WORDS) ? 9'(PACKET_WORDS)
                                                                           : 9'(total_words - packet_start);
             word         <= packet_start;
-            if (variant_narrow) begin
-              band_offset <= 2'(packet_start - 24'd8);
-              history_ptr <= region_last[region] - 12'(region_pretrig[region]) + 12'd1 +
-                             12'((packet_start - 24'd8) >> 2);
-            end else begin
-              band_offset <= '0;
-              history_ptr <= region_last[region] - 12'(region_pretrig[region]) + 12'd1 +
-                             12'(packet_start - 24'd8);
-            end
+            band_offset <= variant_narrow ? 2'(history_offset) : 2'd0;
+            history_ptr <= region_last[region] - 12'(region_pretrig[region]) + 12'd1 +
+                           (variant_narrow ? 12'(history_offset >> 2) : 12'(history_offset));
             state <= RD_ROOM;
           end
 
