@@ -47,6 +47,7 @@ module sdram_model #(
   } command_t;
 
   int violations = 0;
+  string messages [$];
   int commands = 0;
   int refreshes = 0;
   int read_words = 0;
@@ -107,6 +108,7 @@ module sdram_model #(
 
   function automatic void violation(input string what);
     violations++;
+    messages.push_back(what);
     $error("sdram_model %0t: %s", $realtime, what);
   endfunction
 

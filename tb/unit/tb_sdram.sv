@@ -400,16 +400,209 @@ module tb_sdram #(
     test_random(20);
   endtask
 
+  // rule checks on a second model driven directly
+  logic        probe_cs_n = 1, probe_ras_n = 1, probe_cas_n = 1, probe_we_n = 1;
+  logic [1:0]  probe_ba = '0;
+  logic [12:0] probe_addr = '0;
+  logic [3:0]  probe_dqm = '1;
+  logic [31:0] probe_dq_out = '0;
+  logic        probe_dq_oe = 0;
+  wire  [31:0] probe_dq;
+  assign probe_dq = probe_dq_oe ? probe_dq_out : 'z;
+
+  sdram_model #(.CLOCK_NS(CLOCK_NS), .POWER_UP_NS(1_000.0)) probe (
+    .clk(clk_mem), .cs_n(probe_cs_n), .ras_n(probe_ras_n), .cas_n(probe_cas_n), .we_n(probe_we_n),
+    .ba(probe_ba), .addr(probe_addr), .dqm(probe_dqm), .dq(probe_dq)
+  );
+
+  localparam logic [2:0] LMR = 3'b000, REF = 3'b001, PRE = 3'b010, ACT = 3'b011, WR = 3'b100, RD = 3'b101;
+
+  // a command stays on the pins until the next command or nop
+  task automatic command(input logic [2:0] code, input logic [1:0] bank = 0, input logic [12:0] address = 0,
+                         input logic [3:0] mask = 4'h0, input bit drive = 0, input logic [31:0] data = '0);
+    @(negedge clk_mem);
+    {probe_cs_n, probe_ras_n, probe_cas_n, probe_we_n} = {1'b0, code};
+    probe_ba = bank;
+    probe_addr = address;
+    probe_dqm = mask;
+    probe_dq_oe = drive;
+    probe_dq_out = data;
+  endtask
+
+  task automatic nop(input int count, input logic [3:0] mask = 4'h0, input bit drive = 0);
+    repeat (count) begin
+      @(negedge clk_mem);
+      probe_cs_n = 1;
+      probe_dqm = mask;
+      probe_dq_oe = drive;
+      probe_dq_out = '1;
+    end
+  endtask
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
+  // the step must raise a violation whose message holds the keyword
+  task automatic expect_rule(input string keyword, inout int seen);
+    bit found = 0;
+    nop(2);
+    for (int i = seen; i < probe.messages.size(); i++) found |= contains(probe.messages[i], keyword);
+    check(found, {"model did not report ", keyword});
+    seen = probe.messages.size();
+  endtask
+
+  task automatic expect_clean(input string what, inout int seen);
+    nop(2);
+    check(probe.messages.size() == seen, {"model reported a violation in ", what});
+    seen = probe.messages.size();
+  endtask
+
+  task automatic test_model_rules();
+    int seen = 0;
+    logic [31:0] word;
+
+    // initialisation
+    command(ACT, 0, 1);
+    nop(1);
+    expect_rule("power-up wait", seen);
+    #1000ns;
+    command(REF);
+    expect_rule("before PRECHARGE ALL", seen);
+    command(PRE, 0, 13'h400);
+    nop(2);
+    command(ACT, 0, 1);
+    expect_rule("before the initialisation sequence ended", seen);
+    nop(6);
+    command(PRE, 0, 13'h400);
+    nop(2);
+    command(REF);
+    nop(8);
+    command(REF);
+    nop(8);
+    command(LMR, 0, 13'h030);
+    nop(1);
+    expect_clean("the initialisation", seen);
+
+    // timing
+    command(ACT, 0, 1);
+    command(RD, 0, 0);
+    expect_rule("tRCD", seen);
+    nop(6);
+    command(PRE, 0, 0);
+    nop(3);
+    command(ACT, 0, 1);
+    nop(2);
+    command(PRE, 0, 0);
+    expect_rule("tRAS of bank 0", seen);
+    nop(3);
+    command(ACT, 0, 1);
+    nop(6);
+    command(PRE, 0, 0);
+    command(ACT, 0, 1);
+    expect_rule("tRP before ACTIVE", seen);
+    nop(6);
+    command(PRE, 0, 0);
+    nop(3);
+    command(ACT, 0, 1);
+    command(ACT, 1, 1);
+    expect_rule("tRRD", seen);
+    nop(6);
+    command(PRE, 0, 13'h400);
+    nop(3);
+    command(ACT, 0, 1);
+    nop(6);
+    command(WR, 0, 0, 4'h0, 1, 32'h5555_5555);
+    command(PRE, 0, 0);
+    expect_rule("tWR", seen);
+    nop(3);
+    command(REF);
+    nop(2);
+    command(ACT, 0, 1);
+    expect_rule("tRFC before ACTIVE", seen);
+    nop(6);
+    command(PRE, 0, 0);
+    nop(3);
+    command(LMR, 0, 13'h030);
+    command(ACT, 0, 1);
+    expect_rule("tMRD", seen);
+    nop(6);
+    command(PRE, 0, 0);
+    nop(3);
+
+    // bank states
+    command(RD, 2, 0);
+    expect_rule("which is not active", seen);
+    command(ACT, 0, 1);
+    nop(8);
+    command(ACT, 0, 2);
+    expect_rule("which is active", seen);
+    nop(6);
+    command(PRE, 0, 0);
+    nop(3);
+    command(ACT, 1, 1);
+    nop(6);
+    command(REF);
+    expect_rule("with a bank open", seen);
+    command(PRE, 1, 0);
+    nop(10);
+    expect_clean("the recovery", seen);
+
+    // byte masks on a write, and read data with its dqm latency
+    command(ACT, 0, 5);
+    nop(2);
+    command(WR, 0, 7, 4'h0, 1, 32'h1122_3344);
+    command(WR, 0, 7, 4'b0101, 1, 32'hAABB_CCDD);
+    nop(2);
+    command(RD, 0, 7);
+    nop(3);
+    @(posedge clk_mem);
+    word = probe_dq;
+    check(word == 32'hAA22_CC44, $sformatf("masked write read back as 0x%h", word));
+    check(probe.drive_mask == '1, "read data driven three cycles after READ");
+    command(RD, 0, 7);
+    nop(1, 4'hF);
+    nop(2);
+    @(posedge clk_mem);
+    check(probe.drive_mask == 0, "read data not masked by dqm two cycles before");
+    expect_clean("the byte masks", seen);
+
+    // bus turnaround
+    command(RD, 0, 7);
+    nop(2);
+    nop(1, 4'h0, 1);
+    expect_rule("dq driven by the controller", seen);
+    command(RD, 0, 7);
+    nop(2);
+    command(WR, 0, 8);
+    expect_rule("while the model drives read data", seen);
+    nop(6);
+    command(PRE, 0, 13'h400);
+    nop(3);
+
+    // refresh interval and maximum row time
+    #140us;
+    expect_rule("refreshes owed", seen);
+    command(ACT, 3, 1);
+    nop(1);
+    #121us;
+    expect_rule("tRAS maximum", seen);
+    $display("model rules: %0d violations raised on purpose", probe.violations);
+  endtask
+
   initial begin
     string test = plusarg_string("test", "random");
     int seed = plusarg_int("seed", 1);
     void'($urandom(seed));
     update_write_head();
-    start_up();
+    if (test != "model_rules") start_up();
     case (test)
       "random":  test_random(plusarg_int("bursts", 400));
       "streams": test_streams(plusarg_int("stream_us", 200));
       "reset":   test_reset();
+      "model_rules": test_model_rules();
       default:   fail_setup({"unknown test ", test});
     endcase
     wait_cycles(20);
