@@ -24,4 +24,28 @@ module OFS1P3DX #(
 );
 endmodule
 
+(* blackbox *)
+module OFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic PD,
+  output logic Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q
+);
+endmodule
+
 `endif

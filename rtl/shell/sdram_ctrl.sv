@@ -1,0 +1,425 @@
+module sdram_ctrl #(
+  parameter int T_RCD           = 3,
+  parameter int T_RP            = 3,
+  parameter int T_RAS           = 6,
+  parameter int T_RC            = 8,
+  parameter int T_RRD           = 2,
+  parameter int T_WR            = 2,
+  parameter int T_RFC           = 9,
+  parameter int T_MRD           = 2,
+  parameter int REFRESH_CYCLES  = 1040,
+  parameter int INIT_REFRESHES  = 8,
+  parameter int POWER_UP_CYCLES = 26667
+) (
+  input  logic        clk_mem,
+  input  logic        rst_mem_n,
+
+  // memory port
+  input  logic        mem_cmd_valid,
+  output logic        mem_cmd_ready,
+  input  logic        mem_cmd_write,
+  input  logic [23:0] mem_cmd_addr,
+  input  logic [8:0]  mem_cmd_len,
+  output logic        mem_wr_pop,
+  input  logic [31:0] mem_wr_data,
+  output logic        mem_rd_valid,
+  output logic [31:0] mem_rd_data,
+  output logic        mem_ready,
+
+  output logic        sdram_clk,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_addr,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  localparam int CAS_LATENCY = 3;
+
+  // Two register stages lie between a decision and the pins (command stage, i/o cell), the
+  // input cell catches a word CAS_LATENCY + 1 edges after its column slot left the pins, and
+  // mem_rd_data is registered once more.
+  localparam int READ_DELAY = 2 + CAS_LATENCY + 1 + 1;
+
+  // full page burst, sequential, cas latency 3, write bursts as programmed
+  localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_111;
+
+  localparam int TIMER_BITS = 5;
+  localparam int WAIT_BITS = $clog2(POWER_UP_CYCLES + 1);
+  localparam int REFRESH_BITS = $clog2(REFRESH_CYCLES);
+
+  typedef logic [TIMER_BITS-1:0] timer_t;
+
+  // cs_n, ras_n, cas_n, we_n
+  localparam logic [3:0] IDLE = 4'b1111;
+
+  typedef enum logic [2:0] {POWER_UP, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, RUN} phase_t;
+
+  // A precharge reloads the activate timer with tRP alone, which is enough only while the
+  // row has already been open for tRAS and tRC is no longer than tRAS + tRP.
+  initial begin
+    if (T_WR < 2 || T_RC > T_RAS + T_RP || T_RFC >= 2 ** TIMER_BITS || T_RC >= 2 ** TIMER_BITS ||
+        T_RCD < 1 || T_RP < 1 || T_RAS < 1 || T_RRD < 1 || T_MRD < 1)
+      $fatal(1, "sdram_ctrl timing parameter out of range");
+  end
+
+  // state
+  phase_t phase;
+  logic [WAIT_BITS-1:0] wait_count;
+  logic [3:0] init_refreshes_left;
+
+  logic        next_valid, next_write, next_active;
+  logic [1:0]  next_bank;
+  logic [3:0]  next_select;
+  logic [12:0] next_row;
+  logic [8:0]  next_column;
+  logic [8:0]  next_len;
+
+  logic       burst_active, burst_write, last_word;
+  logic [1:0] burst_bank;
+  logic [3:0] burst_select;
+  logic [7:0] burst_left;
+
+  logic [3:0] bank_open, closing;
+
+  // Every timer carries a registered flag that is high while it is zero, so a decision
+  // never waits for a counter compare.
+  timer_t activate_timer [4], ras_timer [4], recovery_timer [4];
+  timer_t column_timer, row_timer, write_timer;
+  logic [3:0] activate_free, ras_free, recovery_free;
+  logic column_free, row_free, write_free;
+
+  logic [REFRESH_BITS-1:0] refresh_count;
+  logic [1:0] refresh_pending;
+  logic refresh_due;
+
+  // decision
+  logic running, terminal, mid_burst;
+  logic start_ok, activate_ok, precharge_ok, all_precharge_ok, all_activate_ok;
+  logic [3:0] precharge_select, closing_free;
+  logic start, chain, activate, precharge_one, precharge_all, refresh, terminate, cut;
+  logic init_precharge, init_refresh, init_mode;
+  logic data_slot, write_slot, unmask;
+
+  assign running   = phase == RUN;
+  assign terminal  = burst_active && last_word;
+  assign mid_burst = burst_active && !last_word;
+
+  assign start_ok = next_valid && next_active && column_free &&
+                    (!next_write || (write_free && !(burst_active && !burst_write)));
+
+  assign activate_ok = next_valid && !next_active && |(next_select & ~bank_open & activate_free) &&
+                       row_free && !refresh_due;
+
+  assign closing_free = closing & ras_free & recovery_free;
+  assign precharge_ok = closing_free != 0;
+  assign precharge_select = closing_free & -closing_free;
+  assign all_precharge_ok = (bank_open & ~(ras_free & recovery_free)) == 0;
+  assign all_activate_ok = &activate_free;
+
+  // one command per cycle, the end of a burst first
+  always_comb begin
+    {start, chain, activate, precharge_one, precharge_all, refresh, terminate} = '0;
+    {init_precharge, init_refresh, init_mode} = '0;
+
+    case (phase)
+      POWER_UP:
+        init_precharge = wait_count == 0;
+      INIT_PRECHARGE, INIT_REFRESH:
+        if (wait_count == 0) begin
+          init_refresh = init_refreshes_left != 0;
+          init_mode = init_refreshes_left == 0;
+        end
+      RUN:
+        if (terminal) begin
+          chain = start_ok && !refresh_due;
+          terminate = !(start_ok && !refresh_due);
+        end else if (mid_burst) begin
+          precharge_one = precharge_ok;
+          activate = !precharge_ok && activate_ok;
+        end else if (refresh_due) begin
+          precharge_all = bank_open != 0 && all_precharge_ok;
+          refresh = bank_open == 0 && all_activate_ok;
+        end else begin
+          start = start_ok;
+          precharge_one = !start_ok && precharge_ok;
+          activate = !start_ok && !precharge_ok && activate_ok;
+        end
+      default: ;
+    endcase
+  end
+
+  // A read burst that ends without a follower is cut by precharging its own bank when the
+  // row has been open for tRAS, so the bank is free one command earlier.
+  assign cut = terminate && !burst_write && |(burst_select & ras_free);
+
+  // data slots, counted at the decision
+  assign data_slot  = start || chain || mid_burst;
+  assign write_slot = (start || chain) ? next_write : (mid_burst && burst_write);
+  assign unmask     = data_slot || (terminal && !burst_write);
+
+  // initialisation
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      phase <= POWER_UP;
+      wait_count <= WAIT_BITS'(POWER_UP_CYCLES - 1);
+      init_refreshes_left <= 4'(INIT_REFRESHES);
+    end else begin
+      if (wait_count != 0) wait_count <= wait_count - 1'b1;
+
+      if (init_precharge) begin
+        phase <= INIT_PRECHARGE;
+        wait_count <= WAIT_BITS'(T_RP - 1);
+      end
+
+      if (init_refresh) begin
+        phase <= INIT_REFRESH;
+        init_refreshes_left <= init_refreshes_left - 1'b1;
+        wait_count <= WAIT_BITS'(T_RFC - 1);
+      end
+
+      if (init_mode) begin
+        phase <= INIT_MODE;
+        wait_count <= WAIT_BITS'(T_MRD - 1);
+      end
+
+      if (phase == INIT_MODE && wait_count == 0) phase <= RUN;
+    end
+
+  // command slot
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      next_valid <= 1'b0;
+      next_active <= 1'b0;
+      next_write <= 1'b0;
+      next_bank <= '0;
+      next_select <= '0;
+      next_row <= '0;
+      next_column <= '0;
+      next_len <= '0;
+    end else begin
+      if (mem_cmd_valid && mem_cmd_ready) begin
+        next_valid <= 1'b1;
+        next_write <= mem_cmd_write;
+        next_row <= mem_cmd_addr[23:11];
+        next_bank <= mem_cmd_addr[10:9];
+        next_select <= 4'b0001 << mem_cmd_addr[10:9];
+        next_column <= mem_cmd_addr[8:0];
+        next_len <= mem_cmd_len;
+      end else if (start || chain) begin
+        next_valid <= 1'b0;
+      end
+
+      if (activate)                              next_active <= 1'b1;
+      else if (start || chain || precharge_all) next_active <= 1'b0;
+    end
+
+  assign mem_cmd_ready = running && !next_valid;
+  assign mem_ready = running;
+
+  // burst in progress
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      burst_active <= 1'b0;
+      burst_write <= 1'b0;
+      burst_bank <= '0;
+      burst_select <= '0;
+      burst_left <= '0;
+      last_word <= 1'b0;
+    end else if (start || chain) begin
+      burst_active <= 1'b1;
+      burst_write <= next_write;
+      burst_bank <= next_bank;
+      burst_select <= next_select;
+      burst_left <= 8'(next_len - 1'b1);
+      last_word <= next_len == 1;
+    end else if (terminate) begin
+      burst_active <= 1'b0;
+    end else if (mid_burst) begin
+      burst_left <= burst_left - 1'b1;
+      last_word <= burst_left == 1;
+    end
+
+  // bank state
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      bank_open <= '0;
+      closing <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (terminal && burst_select[b]) closing[b] <= 1'b1;
+        if (activate && next_select[b]) bank_open[b] <= 1'b1;
+        if (precharge_all || (precharge_one && precharge_select[b]) || (cut && burst_select[b])) begin
+          bank_open[b] <= 1'b0;
+          closing[b] <= 1'b0;
+        end
+      end
+    end
+
+  // timers
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      column_timer <= '0;
+      row_timer <= '0;
+      write_timer <= '0;
+      {column_free, row_free, write_free} <= '1;
+      for (int b = 0; b < 4; b++) begin
+        activate_timer[b] <= '0;
+        ras_timer[b] <= '0;
+        recovery_timer[b] <= '0;
+      end
+      activate_free <= '1;
+      ras_free <= '1;
+      recovery_free <= '1;
+    end else begin
+      if (column_timer != 0) column_timer <= column_timer - 1'b1;
+      if (row_timer != 0) row_timer <= row_timer - 1'b1;
+      if (write_timer != 0) write_timer <= write_timer - 1'b1;
+      column_free <= (column_timer <= 1);
+      row_free <= (row_timer <= 1);
+      write_free <= (write_timer <= 1);
+
+      if (activate) begin
+        column_timer <= timer_t'(T_RCD - 1);
+        column_free <= T_RCD == 1;
+        row_timer <= timer_t'(T_RRD - 1);
+        row_free <= T_RRD == 1;
+      end
+
+      // writes wait tCL + 1 after a read burst ends, for the bus to turn around
+      if (terminal && !burst_write) begin
+        write_timer <= timer_t'(CAS_LATENCY);
+        write_free <= 1'b0;
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        if (activate_timer[b] != 0) activate_timer[b] <= activate_timer[b] - 1'b1;
+        if (ras_timer[b] != 0) ras_timer[b] <= ras_timer[b] - 1'b1;
+        if (recovery_timer[b] != 0) recovery_timer[b] <= recovery_timer[b] - 1'b1;
+        activate_free[b] <= (activate_timer[b] <= 1);
+        ras_free[b] <= (ras_timer[b] <= 1);
+        recovery_free[b] <= (recovery_timer[b] <= 1);
+
+        if (activate && next_select[b]) begin
+          activate_timer[b] <= timer_t'(T_RC - 1);
+          activate_free[b] <= T_RC == 1;
+          ras_timer[b] <= timer_t'(T_RAS - 1);
+          ras_free[b] <= T_RAS == 1;
+        end
+
+        if (precharge_all || (precharge_one && precharge_select[b]) || (cut && burst_select[b])) begin
+          activate_timer[b] <= timer_t'(T_RP - 1);
+          activate_free[b] <= T_RP == 1;
+        end
+
+        if (refresh) begin
+          activate_timer[b] <= timer_t'(T_RFC - 1);
+          activate_free[b] <= T_RFC == 1;
+        end
+
+        // the last word went in the cycle before, and tWR counts from it
+        if (terminal && burst_write && burst_select[b]) begin
+          recovery_timer[b] <= timer_t'(T_WR - 2);
+          recovery_free[b] <= T_WR == 2;
+        end
+      end
+    end
+
+  // refresh requests, one every REFRESH_CYCLES from the end of initialisation
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      refresh_count <= REFRESH_BITS'(REFRESH_CYCLES - 1);
+      refresh_pending <= '0;
+      refresh_due <= 1'b0;
+    end else if (running) begin
+      refresh_count <= (refresh_count == 0) ? REFRESH_BITS'(REFRESH_CYCLES - 1) : refresh_count - 1'b1;
+      case ({refresh_count == 0, refresh})
+        2'b10: if (refresh_pending != 2'b11) begin
+          refresh_pending <= refresh_pending + 1'b1;
+          refresh_due <= 1'b1;
+        end
+        2'b01: begin
+          refresh_pending <= refresh_pending - 1'b1;
+          refresh_due <= refresh_pending != 1;
+        end
+        default: ;
+      endcase
+    end
+
+  // pin values
+  logic is_read, is_write, is_activate, is_precharge, is_refresh, is_terminate;
+  logic [3:0]  command;
+  logic [1:0]  command_bank;
+  logic [12:0] command_address;
+
+  assign is_write     = (start || chain) && next_write;
+  assign is_read      = (start || chain) && !next_write;
+  assign is_activate  = activate;
+  assign is_precharge = precharge_one || precharge_all || init_precharge || cut;
+  assign is_refresh   = refresh || init_refresh;
+  assign is_terminate = terminate && !cut;
+
+  assign command[3] = !(is_read || is_write || is_activate || is_precharge || is_refresh || is_terminate ||
+                        init_mode);
+  assign command[2] = !(is_activate || is_precharge || is_refresh || init_mode);
+  assign command[1] = !(is_read || is_write || is_refresh || init_mode);
+  assign command[0] = !(is_write || is_terminate || is_precharge || init_mode);
+
+  always_comb begin
+    command_bank = next_bank;
+    if (precharge_one)   command_bank = {|precharge_select[3:2], precharge_select[3] || precharge_select[1]};
+    else if (terminate)  command_bank = burst_bank;
+
+    command_address = next_row;
+    if (start || chain)                       command_address = {4'b0000, next_column};
+    else if (precharge_all || init_precharge) command_address = 13'h0400;
+    else if (init_mode)                       command_address = MODE_WORD;
+    else if (!activate)                       command_address = '0;
+  end
+
+  // command stage
+  logic [3:0]  pin_command;
+  logic [1:0]  pin_bank;
+  logic [12:0] pin_address;
+  logic [3:0]  pin_mask;
+  logic        pop, drive;
+  logic [READ_DELAY-1:0] read_slots;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      pin_command <= IDLE;
+      pin_bank <= '0;
+      pin_address <= '0;
+      pin_mask <= '1;
+      pop <= 1'b0;
+      drive <= 1'b0;
+      read_slots <= '0;
+    end else begin
+      pin_command <= command;
+      pin_bank <= command_bank;
+      pin_address <= command_address;
+      pin_mask <= {4{!unmask}};
+      pop <= write_slot;
+      drive <= write_slot;
+      read_slots <= {read_slots[READ_DELAY-2:0], data_slot && !write_slot};
+    end
+
+  assign mem_wr_pop = pop;
+
+  sdram_pads u_pads (
+    .clk_mem, .rst_mem_n,
+    .command(pin_command), .bank(pin_bank), .address(pin_address), .mask(pin_mask),
+    .drive, .write_data(mem_wr_data), .read_data(read_word),
+    .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
+  );
+
+  always_ff @(posedge clk_mem) mem_rd_data <= read_word;
+
+  assign mem_rd_valid = read_slots[READ_DELAY-1];
+
+endmodule

@@ -1,0 +1,63 @@
+module sdram_pads (
+  input  logic        clk_mem,
+  input  logic        rst_mem_n,
+
+  // next pin values, loaded into the i/o registers
+  input  logic [3:0]  command,
+  input  logic [1:0]  bank,
+  input  logic [12:0] address,
+  input  logic [3:0]  mask,
+  input  logic        drive,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+
+  output logic        sdram_clk,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_addr,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  logic reset;
+
+  assign reset = !rst_mem_n;
+
+  // The forwarded clock is low in the half period after a rising clk_mem edge, so the
+  // SDRAM samples every command and write word half a period after its launch.
+  ODDRX1F u_clk (.SCLK(clk_mem), .RST(reset), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
+
+  // command and mask, high in reset
+  OFS1P3BX u_cs_n  (.D(command[3]), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(sdram_cs_n));
+  OFS1P3BX u_ras_n (.D(command[2]), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(sdram_ras_n));
+  OFS1P3BX u_cas_n (.D(command[1]), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(sdram_cas_n));
+  OFS1P3BX u_we_n  (.D(command[0]), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(sdram_we_n));
+
+  for (genvar i = 0; i < 4; i++) begin : g_dqm
+    OFS1P3BX u_dqm (.D(mask[i]), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(sdram_dqm[i]));
+  end
+
+  // bank and address, low in reset
+  for (genvar i = 0; i < 2; i++) begin : g_ba
+    OFS1P3DX u_ba (.D(bank[i]), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(sdram_ba[i]));
+  end
+
+  for (genvar i = 0; i < 13; i++) begin : g_addr
+    OFS1P3DX u_addr (.D(address[i]), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(sdram_addr[i]));
+  end
+
+  // The three registers of a data pin share the i/o cell's one set/reset line, so all of
+  // them take the same reset, and the output enable sets to released.
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    logic out, released, in;
+
+    OFS1P3DX u_out (.D(write_data[i]), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(out));
+    OFS1P3BX u_oe  (.D(!drive), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(released));
+    BB       u_pad (.I(out), .T(released), .O(in), .B(sdram_dq[i]));
+    IFS1P3DX u_in  (.D(in), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(read_data[i]));
+  end
+
+endmodule

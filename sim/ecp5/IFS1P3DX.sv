@@ -1,0 +1,31 @@
+// input register of the I/O logic, with clock enable and asynchronous clear
+// the parameter list follows the library primitive, and timed processes use blocking assignments
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+module IFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q
+);
+
+  // The register sees its pin 4.5 ns late. Simulation has no output or board delays, and
+  // this stands for the round trip that they add in hardware (clock-to-output of the
+  // forwarded clock and two board traces), so a word is caught on the same edge as there.
+  localparam realtime ROUND_TRIP = 4.5ns;
+
+  logic late;
+
+  initial Q = 1'b0;
+
+  always @(D) late <= #(ROUND_TRIP) D;
+
+  always @(posedge SCLK or posedge CD)
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= late;
+
+endmodule
