@@ -60,7 +60,7 @@ build() {
   local files=() tables=$out/gen_512
   [[ " $* " == *" -GFRAME_LEN=8192 "* ]] && tables=$out/gen_8192
   for file in "${rtl_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
-  if [ "$top" = tb_top ]; then
+  if [ "$top" = tb_top ] || [ "$top" = tb_sdram ]; then
     for file in "${sim_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   fi
   verilator --binary --timing -j 0 -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
@@ -79,6 +79,8 @@ builds=(
   "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
   "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
+  "sdram tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv"
+  "sdram_trcd tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv -GBREAK_TRCD=1"
 )
 # tests: name, build, plusargs; a selftest passes only when its bench reports a failure
 tests=(
@@ -104,6 +106,12 @@ for case in "$root"/tests/cases/tb/trigger/*.json; do
   tests+=("trigger_$name trigger_$variant +case=$out/trig/$name")
 done
 tests+=("selftest_trigger_corrupt trigger_wide +case=$out/trig/ties +corrupt_expect=1")
+# the sdram model reports every violation, so its assertions must not stop the run
+tests+=("sdram_random sdram +test=random +bursts=400 +seed=1 +verilator+error+limit+1000000")
+tests+=("sdram_streams sdram +test=streams +stream_us=200 +seed=2 +verilator+error+limit+1000000")
+tests+=("sdram_reset sdram +test=reset +seed=3 +verilator+error+limit+1000000")
+tests+=("sdram_model_rules sdram +test=model_rules +verilator+error+limit+1000000")
+tests+=("selftest_sdram_trcd sdram_trcd +test=random +bursts=50 +seed=4 +verilator+error+limit+1000000")
 for variant in wide narrow; do
   for case in "$root"/tests/cases/tb/top/*.json; do
     name=$(basename "$case" .json)

@@ -312,8 +312,10 @@ module tb_sdram #(
     drain(100_000);
     $display("streams: %0d us, sdram write %.1f MB/s (offered 125.0), readout %.1f MB/s (offered 118.0)",
              stream_us, written_mb, read_mb);
-    $display("streams: %0d words consumed by readout, record queue peak %0d of %0d words, readout queue low %0d words",
-             consumed, record_peak, RECORD_FIFO, readout_low);
+    $display("streams: record queue peak %0d of %0d words, %0d words still queued at the end of the window",
+             record_peak, RECORD_FIFO, record_fill);
+    $display("streams: readout queue never below %0d words after the first packet, %0d words consumed",
+             readout_low, consumed);
     check(reading && !behind_write && !behind_read, "both streams kept their rates");
 
     // both directions saturated, 256-word bursts alternating
