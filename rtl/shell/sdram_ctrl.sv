@@ -289,9 +289,10 @@ module sdram_ctrl #(
         row_free <= T_RRD == 1;
       end
 
-      // writes wait tCL + 1 after a read burst ends, for the bus to turn around
+      // A write waits CAS_LATENCY + 2 cycles after a read burst ends, so the part's output
+      // has turned off (tHZ after the edge that follows the last word) before the pads drive.
       if (terminal && !burst_write) begin
-        write_timer <= timer_t'(CAS_LATENCY);
+        write_timer <= timer_t'(CAS_LATENCY + 1);
         write_free <= 1'b0;
       end
 

@@ -180,7 +180,7 @@ module tb_sdram_smoke #(
             read_column.push_back(sdram_addr[8:0]);
           end else begin
             if (read_end.size() != 0) begin
-              check(read_end[$] <= now - 2, "WRITE while read data is still due");
+              check(read_end[$] <= now - 3, "WRITE less than two clocks after the last read word");
               if (read_end[$] >= now - 8)
                 check(mask_history[now - 1] == 4'hf && mask_history[now - 2] == 4'hf,
                       "DQM not high for two clocks before a write that follows a read");
