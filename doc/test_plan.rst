@@ -122,11 +122,142 @@ Unit testbenches
      - as above, both variants
      - Random runs of levels around both thresholds over several epochs and unusable frames
      - 
+   * - sdram_random
+     - ``sdram_ctrl`` with the SDRAM model
+     - 400 write and read bursts of 1 to 256 words at random rows, banks and columns, a quarter of them
+       ending at the last column of the row, with idle stretches that need refresh. Every word read is
+       compared with a shadow memory, then every written burst is read back once more
+     - 
+   * - sdram_streams
+     - as above
+     - Record writes at 125 MB/s and readout at 118 MB/s for 200 µs in 256-word bursts. Fails when the
+       record queue exceeds its 2,048 words or the readout queue runs empty after its first packet
+       (368 words). Then 50 µs of alternating 256-word bursts with no gaps, which must reach 70% data cycles
+     - 
+   * - sdram_reset
+     - as above
+     - Memory-domain reset in mid-write and in mid-read, with a read command held at the port from the
+       reset on. No command, read word or write pop during the reset and none before ``mem_ready``, the
+       held command taken within 16 cycles of ``mem_ready``, and the words written before the reset read
+       back unchanged, followed by 20 random bursts
+     - Resets
+   * - sdram_model_rules
+     - SDRAM model alone
+     - Commands driven directly at a second model instance, one sequence per rule of the SDRAM model
+       below, each of which must raise its own violation, and a clean initialisation, byte-mask write,
+       read-mask latency and recovery that must raise none
+     - 
 
 The trigger testbench also checks one engine latency for every event, one
 delay from an event to its output edge, a pulse of at least TRIG_WIDTH cycles,
 the record band (the triggering band, or the aligned group of four in the
 narrow variant) and the last-trigger registers.
+
+SDRAM model
+~~~~~~~~~~~
+
+``tb/sdram_model.sv`` stands for the assumed 64 MB part, a 32-bit SDR SDRAM of 4 banks, 8,192 rows and
+512 columns with CKE tied high. It samples its pins on the rising edge of its clock pin, which the
+testbench connects to ``sdram_clk``, and keeps every written word in an associative array. It decodes
+LOAD MODE REGISTER (burst length 1, 2, 4, 8 or full page, sequential, CAS latency 2 or 3, single-word
+write bursts), ACTIVE, READ and WRITE with and without auto precharge, PRECHARGE of one bank or all
+banks, AUTO REFRESH, BURST TERMINATE, NOP and DESELECT. Write bytes are masked by ``dqm`` in the same
+cycle, and read bytes by ``dqm`` of two cycles earlier. A new READ or WRITE, a BURST TERMINATE or a
+PRECHARGE of the bank ends the burst in progress. Read data is driven CAS latency cycles after READ,
+``OUT_DELAY_NS`` after the preceding clock edge, and held until the next word replaces it. The model
+releases ``dq`` in every other cycle.
+
+Every rule below is reported with ``$error`` and counted in ``violations``. Every test of
+``sdram_ctrl`` requires the count to be 0 at its end, and the runs pass
+``+verilator+error+limit`` so that the first violation does not stop the simulation. A limit given in
+nanoseconds is rounded up to whole clocks of ``CLOCK_NS`` (7.5 ns).
+
+==================================  ===================  ===========================================================
+Rule                                Limit                Between
+==================================  ===================  ===========================================================
+Power-up wait                       200 µs               first clock edge and the first command other than NOP or
+                                                         DESELECT (``POWER_UP_NS``, 2 µs in the testbench)
+Initialisation                                           PRECHARGE ALL, then at least two AUTO REFRESH and a LOAD
+                                                         MODE REGISTER, all before the first ACTIVE, READ or WRITE
+tRCD                                15 ns (2 clocks)     ACTIVE and READ or WRITE of the bank
+tRP                                 15 ns (2 clocks)     PRECHARGE, or the start of an auto precharge, and ACTIVE,
+                                                         AUTO REFRESH or LOAD MODE REGISTER
+tRAS                                42 ns (6 clocks)     ACTIVE and PRECHARGE of the bank
+tRAS maximum                        120 µs               ACTIVE and the bank's PRECHARGE
+tRC                                 60 ns (8 clocks)     two ACTIVE commands to one bank
+tRRD                                12 ns (2 clocks)     ACTIVE commands to two banks
+tWR                                 2 clocks             last unmasked write word and PRECHARGE of the bank
+tRFC                                66 ns (9 clocks)     AUTO REFRESH and the next ACTIVE, AUTO REFRESH or LOAD MODE
+                                                         REGISTER
+tMRD                                2 clocks             LOAD MODE REGISTER and the next command other than NOP
+Refresh interval                    9 intervals owed     at every edge, whole 7.8125 µs intervals since the power-up
+                                                         wait less the AUTO REFRESH commands issued
+Bank state                                               READ or WRITE to an idle bank or one in auto precharge,
+                                                         ACTIVE to an open bank, AUTO REFRESH or LOAD MODE REGISTER
+                                                         with a bank open, PRECHARGE during an auto precharge
+Bus turnaround                                           ``dq`` differs from a byte the model drives at a sampling
+                                                         edge, write data sampled while the model drives read
+                                                         data, an unknown bit in an unmasked write byte
+==================================  ===================  ===========================================================
+
+The refresh rule follows from 8,192 refreshes in 64 ms, one per 7.8125 µs, with up to nine of them
+postponed. An unknown chip select, an unknown command with chip select low, an interleaved burst, a
+reserved burst length, CAS latency or mode bit, auto precharge with a full-page burst and BURST
+TERMINATE of an auto-precharge burst are reported in the same way, because they are not modelled.
+
+The part figures above and the output delay of 5.4 ns (the access time at CAS latency 3) are
+assumptions, and the controller's I/O timing budget uses the same ones. The output hold time and the
+output enable and disable times are not modelled, so the model is optimistic for a controller that
+samples late in the cycle. A violation is only reported, and the stored data is not disturbed.
+
+Note that 15 ns is exactly two clocks at 133.33 MHz, whereas the defaults of ``sdram_ctrl`` use three
+clocks for tRCD and tRP. The self-test therefore sets ``T_RCD`` to one clock, the model's minimum less
+one, and not to the controller's default less one, which the model would accept. tRC cannot be broken
+alone with these figures, because tRAS plus tRP is also eight clocks, so sdram_model_rules breaks it
+together with tRP.
+
+Verilator simulates two states, and a net with two drivers reads as the OR of both. Contention is
+therefore seen only on bits that the controller drives high against a low bit of the model, and an
+unknown write bit only in a four-state simulator. Random data makes the first case visible in about
+half the bits of every word.
+
+``tb/unit/tb_sdram.sv`` drives the memory port as the DMA does. A write command is presented only
+after all its words are in the write queue, whose head is ``mem_wr_data``, and every read word is
+taken. The testbench builds the controller with ``POWER_UP_CYCLES`` shortened to the model's 2 µs
+plus 20 cycles and every other parameter at its default, except ``T_RCD`` in the self-test.
+
+Record stream model
+~~~~~~~~~~~~~~~~~~~
+
+``model/rtsa/record.py`` derives the records from a model run. ``steps_of`` takes the band samples of
+both inputs as one step per sample time, and ``run_records`` takes the steps, the merged trigger events
+and the REC_RELEASE writes (a sample time and a band mask) and returns every record, the outcome of
+every event (record number, or all ones for none), the frozen intervals of every band and the final
+fill counts. ``Record.stream`` gives the core's record stream (S0 to S4, D and E entries),
+``Record.readout`` the words that readout sends (header, history and SDRAM words), and
+``compare_words`` the mismatches between two word sequences. ``model/tests/test_record.py`` runs in
+``make model-test`` with small buffer depths.
+
+The following had to be decided to write the model, in the spirit of "Record path":
+
+* a sample time is processed in this order: releases, post-trigger words of the open record, buffer
+  writes, then events in arrival order, so the trigger sample is the last history sample and the
+  post-trigger part starts with the next sample time,
+* a release takes effect before the samples of its sample time, and a band released while its record
+  is still in progress stays stopped until that record ends,
+* the samples of an unusable frame are written and move the buffer position, but leave the fill count
+  at 0,
+* the first sample of a new epoch clears the fill count and then counts, so it is the first sample of
+  the new history,
+* a record is in progress up to and including its last post-trigger sample time, and an event in that
+  sample time starts no record. The close and hold handshake of the hardware can take a few more
+  clk_mem and clk_trig cycles, so a comparison must avoid events in the sample times just after a
+  record ends,
+* S2 carries the buffer position of the first recorded band. The bands of a narrow group can reach
+  different positions when the host releases them separately, so the history is taken from each
+  band's own last sample,
+* the model has no back-pressure, so it never truncates a record, and a record still open at the end
+  of the run has no end entry.
 
 Top-level testbench
 -------------------
@@ -235,6 +366,8 @@ selftest_band_corrupt      One expected band sample changed
 selftest_trigger_corrupt   The band of one expected event changed
 selftest_compare_corrupt   One dumped band sample changed before the comparison
 selftest_top_lane          Lane 3 of channel B inverted at the pins once the capture runs
+selftest_sdram_trcd        ``sdram_ctrl`` built with ``T_RCD`` of one clock, one below the SDRAM model's
+                           minimum, so the model must count violations
 =========================  ==========================================================================
 
 Status

@@ -448,12 +448,12 @@ module tb_sdram #(
   endfunction
 
   // the step must raise a violation whose message holds the keyword
-  task automatic expect_rule(input string keyword, inout int seen);
+  task automatic expect_rule(input string keyword, inout int seen, input bit advance = 1);
     bit found = 0;
     nop(2);
     for (int i = seen; i < probe.messages.size(); i++) found |= contains(probe.messages[i], keyword);
     check(found, {"model did not report ", keyword});
-    seen = probe.messages.size();
+    if (advance) seen = probe.messages.size();
   endtask
 
   task automatic expect_clean(input string what, inout int seen);
@@ -501,9 +501,10 @@ module tb_sdram #(
     expect_rule("tRAS of bank 0", seen);
     nop(3);
     command(ACT, 0, 1);
-    nop(6);
+    nop(5);
     command(PRE, 0, 0);
     command(ACT, 0, 1);
+    expect_rule("tRC before ACTIVE", seen, 0);
     expect_rule("tRP before ACTIVE", seen);
     nop(6);
     command(PRE, 0, 0);
