@@ -165,7 +165,8 @@ banks, AUTO REFRESH, BURST TERMINATE, NOP and DESELECT. Write bytes are masked b
 cycle, and read bytes by ``dqm`` of two cycles earlier. A new READ or WRITE, a BURST TERMINATE or a
 PRECHARGE of the bank ends the burst in progress. Read data is driven CAS latency cycles after READ,
 ``OUT_DELAY_NS`` after the preceding clock edge, and held until the next word replaces it. The model
-releases ``dq`` in every other cycle.
+releases ``dq`` ``OUT_DELAY_NS`` after the edge that follows the last word, and in every other cycle
+leaves it undriven.
 
 Every rule below is reported with ``$error`` and counted in ``violations``. Every test of
 ``sdram_ctrl`` requires the count to be 0 at its end, and the runs pass
@@ -185,7 +186,7 @@ tRP                                 15 ns (2 clocks)     PRECHARGE, or the start
 tRAS                                42 ns (6 clocks)     ACTIVE and PRECHARGE of the bank
 tRAS maximum                        120 µs               ACTIVE and the bank's PRECHARGE
 tRC                                 60 ns (8 clocks)     two ACTIVE commands to one bank
-tRRD                                12 ns (2 clocks)     ACTIVE commands to two banks
+tRRD                                15 ns (2 clocks)     ACTIVE commands to two banks
 tWR                                 2 clocks             last unmasked write word and PRECHARGE of the bank
 tRFC                                66 ns (9 clocks)     AUTO REFRESH and the next ACTIVE, AUTO REFRESH or LOAD MODE
                                                          REGISTER
@@ -205,10 +206,15 @@ postponed. An unknown chip select, an unknown command with chip select low, an i
 reserved burst length, CAS latency or mode bit, auto precharge with a full-page burst and BURST
 TERMINATE of an auto-precharge burst are reported in the same way, because they are not modelled.
 
-The part figures above and the output delay of 5.4 ns (the access time at CAS latency 3) are
-assumptions, and the controller's I/O timing budget uses the same ones. The output hold time and the
-output enable and disable times are not modelled, so the model is optimistic for a controller that
-samples late in the cycle. A violation is only reported, and the stored data is not disturbed.
+The part figures above are assumptions, the same as those of "SDRAM controller", Assumed part, and
+the output delay of 5.4 ns is its access time and turn-off time at CAS latency 3 from the I/O timing
+budget of that chapter. The output hold time (2.7 ns) and the turn-on time (1.0 ns) are not modelled.
+The testbench has no pad or trace delays, which that budget counts at 3.4 to 5.9 ns on the way to the
+part and back, so a word is held until the next one replaces it. With the hold time modelled, the
+capture edge that the budget places would fall after the end of the word in a simulation without
+those delays. The model therefore does not check the capture window, and it turns its output on
+later than a real part, which hides contention at the start of a read. A violation is only reported,
+and the stored data is not disturbed.
 
 Note that 15 ns is exactly two clocks at 133.33 MHz, whereas the defaults of ``sdram_ctrl`` use three
 clocks for tRCD and tRP. The self-test therefore sets ``T_RCD`` to one clock, the model's minimum less

@@ -9,7 +9,7 @@ module sdram_model #(
   parameter real T_RAS_NS       = 42.0,
   parameter real T_RAS_MAX_NS   = 120_000.0,
   parameter real T_RC_NS        = 60.0,
-  parameter real T_RRD_NS       = 12.0,
+  parameter real T_RRD_NS       = 15.0,
   parameter real T_RFC_NS       = 66.0,
   parameter int  T_WR           = 2,
   parameter int  T_MRD          = 2,
