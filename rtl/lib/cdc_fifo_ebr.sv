@@ -45,57 +45,84 @@ module cdc_fifo_ebr #(
   assign wr_live = rd_live_at_wr;
 
   // write side
-  logic [AW:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr, wr_used;
+  // The free count is registered after each write, so it is exact for every write
+  // before this cycle and the take needs no subtraction.
+  logic [AW:0] wr_bin, wr_bin_plus1, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
   logic        wr_take;
 
-  assign wr_used = wr_bin - rd_bin_at_wr;
-  assign wr_take = wr_en && rd_live_at_wr && wr_used != (AW+1)'(DEPTH);
+  assign wr_take = wr_en && rd_live_at_wr && wr_free != 0;
 
   always_ff @(posedge wr_clk or negedge wr_side_n)
     if (!wr_side_n) begin
       wr_bin       <= '0;
+      wr_bin_plus1 <= (AW+1)'(1);
       wr_gray      <= '0;
       rd_bin_at_wr <= '0;
       wr_free      <= '0;
     end else begin
       if (wr_take) begin
-        wr_bin  <= wr_bin + 1'b1;
-        wr_gray <= to_gray(wr_bin + 1'b1);
+        wr_bin       <= wr_bin_plus1;
+        wr_bin_plus1 <= wr_bin_plus1 + 1'b1;
+        wr_gray      <= to_gray(wr_bin_plus1);
       end
       rd_bin_at_wr <= from_gray(rd_gray_at_wr);
-      // one write may already be under way when this count is seen
-      wr_free <= rd_live_at_wr ? (AW+1)'(DEPTH) - wr_used - (wr_take ? 1'b1 : 1'b0) : '0;
+      if (!rd_live_at_wr) wr_free <= '0;
+      else if (wr_take)   wr_free <= (AW+1)'(DEPTH) - wr_bin_plus1 + rd_bin_at_wr;
+      else                wr_free <= (AW+1)'(DEPTH) - wr_bin + rd_bin_at_wr;
     end
 
   // storage
-  logic [AW:0] rd_bin, rd_bin_next, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
-  logic        fetch;
+  logic [AW:0]      fetch_bin, rd_bin, rd_bin_plus1, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
+  logic [WIDTH-1:0] ram_data;
+  logic             ram_valid, fetch, move, pop;
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
     .wr_clk, .wr_en(wr_take), .wr_addr(wr_bin[AW-1:0]), .wr_data,
-    .rd_clk, .rd_en(fetch), .rd_addr(rd_bin_next[AW-1:0]), .rd_data
+    .rd_clk, .rd_en(fetch), .rd_addr(fetch_bin[AW-1:0]), .rd_data(ram_data)
   );
 
   // read side
-  // The head entry is read ahead into the block RAM output register. Only entries that
-  // the synchronized write pointer shows are fetched, so a read never meets the write
-  // of the same address.
-  assign rd_bin_next = rd_bin + ((rd_en && rd_valid) ? 1'b1 : 1'b0);
-  assign fetch       = rd_side_n && rd_bin_next != wr_bin_at_rd;
+  // Two entries are read ahead, one in the block RAM output register and the head in a
+  // fabric register, because the block RAM output is too slow to drive the reader's
+  // decisions. Only entries that the synchronized write pointer shows are fetched, so a
+  // read never meets the write of the same address.
+  assign pop   = rd_en && rd_valid;
+  assign move  = ram_valid && (!rd_valid || pop);
+  assign fetch = rd_side_n && fetch_bin != wr_bin_at_rd && (!ram_valid || move);
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
+      fetch_bin    <= '0;
       rd_bin       <= '0;
+      rd_bin_plus1 <= (AW+1)'(1);
       rd_gray      <= '0;
       wr_bin_at_rd <= '0;
+      ram_valid    <= 1'b0;
       rd_valid     <= 1'b0;
+      rd_data      <= '0;
       rd_count     <= '0;
     end else begin
-      rd_bin       <= rd_bin_next;
-      rd_gray      <= to_gray(rd_bin_next);
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
-      rd_valid     <= fetch;
-      rd_count     <= wr_bin_at_rd - rd_bin_next;
+
+      if (fetch) fetch_bin <= fetch_bin + 1'b1;
+      if (fetch)     ram_valid <= 1'b1;
+      else if (move) ram_valid <= 1'b0;
+
+      if (move) begin
+        rd_data  <= ram_data;
+        rd_valid <= 1'b1;
+      end else if (pop) begin
+        rd_valid <= 1'b0;
+      end
+
+      if (pop) begin
+        rd_bin       <= rd_bin_plus1;
+        rd_bin_plus1 <= rd_bin_plus1 + 1'b1;
+        rd_gray      <= to_gray(rd_bin_plus1);
+        rd_count     <= wr_bin_at_rd - rd_bin_plus1;
+      end else begin
+        rd_count     <= wr_bin_at_rd - rd_bin;
+      end
     end
 
   // pointer synchronizers

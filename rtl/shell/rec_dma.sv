@@ -111,8 +111,7 @@ module rec_dma #(
     .rd_data(rec_head), .rd_valid(rec_head_valid), .rd_count(rec_count)
   );
 
-  // the free count is one write late, so one entry more than the sixteen is asked for
-  assign rec_ready = rec_free >= 12'd17;
+  assign rec_ready = rec_free >= 12'd16;
 
   logic [1:0]  head_kind;
   logic [31:0] head_word;
@@ -173,23 +172,33 @@ module rec_dma #(
   end
 
   // burst sizing
+  // Registered in two steps, so a command, and the region-full decision, waits three
+  // cycles after the last command or a record start for the sizes to catch up.
   logic [23:0]         write_addr;
-  logic [9:0]          row_left;
   logic [LEN_BITS-1:0] region_left;
   logic [8:0]          burst_max;
   logic [11:0]         uncommitted;
+  logic [1:0]          cap_settle;
   logic                burst_full, burst_flush;
 
-  assign write_addr  = 24'(region) << REGION_LOG2 | 24'(committed + LEN_BITS'(8));
-  assign row_left    = 10'd512 - 10'(write_addr[8:0]);
-  assign region_left = CAPACITY - committed;
-  assign uncommitted = rec_count - pending_words;
-
-  always_comb begin
-    burst_max = 9'd256;
-    if (row_left < 10'(burst_max)) burst_max = 9'(row_left);
-    if (region_left < LEN_BITS'(burst_max)) burst_max = 9'(region_left);
-  end
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      write_addr  <= '0;
+      region_left <= '0;
+      uncommitted <= '0;
+      burst_max   <= '0;
+      cap_settle  <= '0;
+    end else begin
+      write_addr  <= 24'(region) << REGION_LOG2 | 24'(committed + LEN_BITS'(8));
+      region_left <= CAPACITY - committed;
+      uncommitted <= rec_count - pending_words;
+      burst_max   <= 9'd256;
+      if (10'd512 - 10'(write_addr[8:0]) < 10'd256) burst_max <= 9'(10'd512 - 10'(write_addr[8:0]));
+      if (region_left < LEN_BITS'(256) && region_left < LEN_BITS'(10'd512 - 10'(write_addr[8:0])))
+        burst_max <= 9'(region_left);
+      if (cap_cmd_take || open_region) cap_settle <= 2'd3;
+      else if (cap_settle != 0) cap_settle <= cap_settle - 1'b1;
+    end
 
   assign burst_full  = burst_max != 0 && uncommitted >= 12'(burst_max);
   assign burst_flush = burst_max != 0 && pending_words == 0 && uncommitted != 0 &&
@@ -216,7 +225,7 @@ module rec_dma #(
     cap_cmd_header = 1'b0;
     cap_cmd_addr   = write_addr;
     cap_cmd_len    = burst_max;
-    if (cap_state == CAP_OPEN && !end_seen && (burst_full || burst_flush)) begin
+    if (cap_state == CAP_OPEN && !end_seen && cap_settle == 0 && (burst_full || burst_flush)) begin
       cap_cmd_req = 1'b1;
       if (!burst_full) cap_cmd_len = 9'(uncommitted);
     end
@@ -367,7 +376,7 @@ module rec_dma #(
           end else if (cap_pop) begin
             end_early <= head_word[0];
             cap_state <= CAP_HEADER;
-          end else if (region_left == 0 && pending_words == 0) begin
+          end else if (region_left == 0 && pending_words == 0 && cap_settle == 0) begin
             cap_state <= CAP_DISCARD;
           end
 

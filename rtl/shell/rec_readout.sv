@@ -48,7 +48,8 @@ module rec_readout #(
   localparam logic [7:0] STATUS_NO_RECORD = 8'd5;
 
   typedef enum logic [3:0] {
-    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_PLACE, RD_ROOM, RD_DESC, RD_WORDS, RD_DRAIN, RD_ABORT
+    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_PLACE, RD_SPLIT, RD_SPLIT_END,
+    RD_ROOM, RD_DESC, RD_HEADER, RD_HISTORY, RD_SDRAM, RD_DRAIN, RD_ABORT
   } readout_state_t;
 
   readout_state_t state;
@@ -61,24 +62,31 @@ module rec_readout #(
   // record being served
   logic [1:0]  region;
   logic        no_record;
-  logic [23:0] total_words;
-  logic [23:0] history_end;
+  logic [23:0] total_words, history_end;
+  logic [11:0] oldest_ptr;
   logic [23:0] first_word, first_high, first_low;
   logic        first_beyond;
-  logic [23:0] packet_start;
-  logic [31:0] packet_index;
-  logic [31:0] packets_left;
+  logic [31:0] packet_index, packets_left;
   logic        packets_all;
+
+  // packet split into header, history and sdram words
+  logic [23:0] packet_start, packet_end, history_low, history_high;
+
+  assign history_high = packet_end < history_end ? packet_end : history_end;
   logic [8:0]  packet_words;
+  logic [3:0]  header_left;
+  logic [8:0]  history_left, sdram_left;
+  logic [23:0] read_addr;
 
   // word sequencer
   logic [3:0]  desc_index;
-  logic [23:0] word;
-  logic [8:0]  words_left;
+  logic [2:0]  header_index;
   logic [1:0]  band_offset;
   logic [11:0] history_ptr;
   logic [9:0]  reads_owed;
   logic [2:0]  history_pipe;
+  logic [8:0]  burst_len;
+  logic [1:0]  settle;
 
   logic [3:0] found;
   logic [1:0] found_region;
@@ -94,7 +102,7 @@ module rec_readout #(
   // header words as written to sdram
   logic [31:0] header_word;
   always_comb
-    case (word[2:0])
+    case (header_index)
       3'd0: header_word = {8'd1, 22'd0, region_error[region], region_truncated[region]};
       3'd1: header_word = region_record[region];
       3'd2: header_word = region_ts[region][63:32];
@@ -115,38 +123,40 @@ module rec_readout #(
       default: desc_word = packet_context[desc_index];
     endcase
 
-  // sdram burst of the current packet
-  logic [23:0] history_offset;
-  assign history_offset = packet_start < 24'd8 ? 24'd0 : packet_start - 24'd8;
+  // sdram read commands
+  // The burst length is registered, so a command waits two cycles after the last one
+  // for the length to follow the new address.
+  logic [9:0] row_left;
+  logic [8:0] burst_next;
 
-  logic [23:0] sdram_word;
-  logic [23:0] read_addr;
-  logic [9:0]  row_left;
-  logic [8:0]  burst_len;
-  logic        in_header, in_history;
-
-  assign in_header  = word < 24'd8;
-  assign in_history = !in_header && word < history_end;
-  assign sdram_word = word - history_end;
-  assign read_addr  = (24'(region) << REGION_LOG2) + 24'd8 + sdram_word;
-  assign row_left   = 10'd512 - 10'(read_addr[8:0]);
+  assign row_left = 10'd512 - 10'(read_addr[8:0]);
 
   always_comb begin
-    burst_len = words_left > 9'd256 ? 9'd256 : words_left;
-    if (row_left < 10'(burst_len)) burst_len = 9'(row_left);
+    burst_next = sdram_left < 9'd256 ? sdram_left : 9'd256;
+    if (row_left < 10'(burst_next)) burst_next = 9'(row_left);
   end
 
-  assign cmd_req  = state == RD_WORDS && out_live && words_left != 0 && !in_header && !in_history &&
+  assign cmd_req  = state == RD_SDRAM && out_live && sdram_left != 0 && settle == 0 &&
                     history_pipe == 0 && !hist_rd_en;
   assign cmd_addr = read_addr;
   assign cmd_len  = burst_len;
 
-  // history of the narrow variant is one word per band of the group at every sample time
-  logic [11:0] depth_mask;
-  assign depth_mask = variant_narrow ? 12'd1023 : 12'd4095;
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      burst_len <= '0;
+      settle    <= '0;
+    end else begin
+      burst_len <= burst_next;
+      if (cmd_take)        settle <= 2'd2;
+      else if (settle != 0) settle <= settle - 1'b1;
+    end
 
-  logic history_read;
-  assign history_read = state == RD_WORDS && out_live && words_left != 0 && !in_header && in_history;
+  // history reads, one word per band of the group at every sample time (narrow)
+  logic [11:0] depth_mask;
+  logic        history_read;
+
+  assign depth_mask   = variant_narrow ? 12'd1023 : 12'd4095;
+  assign history_read = state == RD_HISTORY && out_live && history_left != 0;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -163,16 +173,8 @@ module rec_readout #(
   logic        direct_write;
   logic [31:0] direct_word;
 
-  always_comb begin
-    direct_write = 1'b0;
-    direct_word  = header_word;
-    if (state == RD_DESC) begin
-      direct_write = 1'b1;
-      direct_word  = desc_word;
-    end else if (state == RD_WORDS && words_left != 0 && in_header) begin
-      direct_write = 1'b1;
-    end
-  end
+  assign direct_write = state == RD_DESC || state == RD_HEADER;
+  assign direct_word  = state == RD_DESC ? desc_word : header_word;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -193,23 +195,29 @@ module rec_readout #(
       request_record  <= '0;
       request_first   <= '0;
       request_packets <= '0;
-      packet_context         <= '{default: '0};
+      packet_context  <= '{default: '0};
       region          <= '0;
       no_record       <= 1'b0;
       total_words     <= '0;
       history_end     <= '0;
+      oldest_ptr      <= '0;
       first_word      <= '0;
       first_high      <= '0;
       first_low       <= '0;
       first_beyond    <= 1'b0;
-      packet_start    <= '0;
       packet_index    <= '0;
       packets_left    <= '0;
       packets_all     <= 1'b0;
+      packet_start    <= '0;
+      packet_end      <= '0;
+      history_low     <= '0;
       packet_words    <= '0;
+      header_left     <= '0;
+      history_left    <= '0;
+      sdram_left      <= '0;
+      read_addr       <= '0;
       desc_index      <= '0;
-      word            <= '0;
-      words_left      <= '0;
+      header_index    <= '0;
       band_offset     <= '0;
       history_ptr     <= '0;
       reads_owed      <= '0;
@@ -219,20 +227,21 @@ module rec_readout #(
 
       history_pipe <= {history_pipe[1:0], hist_rd_en};
 
-      if (cmd_take) reads_owed <= reads_owed + 10'(cmd_len) - (mem_rd_valid ? 1'b1 : 1'b0);
+      if (cmd_take) reads_owed <= reads_owed + 10'(cmd_len) - 10'(mem_rd_valid);
       else if (mem_rd_valid) reads_owed <= reads_owed - 1'b1;
 
       case (state)
         RD_IDLE:
           if (pending) state <= RD_LOOKUP;
 
-        // the request fields are held until the next pulse, which can only be taken here
+        // the request fields are held until the next pulse, and one in this cycle is
+        // the one taken
         RD_LOOKUP: begin
           pending         <= 1'b0;
           request_record  <= rdo_record;
           request_first   <= rdo_first;
           request_packets <= rdo_packets;
-          packet_context         <= rdo_context;
+          packet_context  <= rdo_context;
           state           <= RD_SIZE;
         end
 
@@ -248,19 +257,23 @@ module rec_readout #(
           first_low    <= (24'(request_first[14:0]) << 5) + (24'(request_first[14:0]) << 3);
           history_end  <= 24'd8 + (variant_narrow ? 24'(region_pretrig[found_region]) << 2
                                                   : 24'(region_pretrig[found_region]));
+          oldest_ptr   <= region_last[found_region] - 12'(region_pretrig[found_region]) + 12'd1;
           state        <= RD_SUM;
         end
 
         RD_SUM: begin
-          first_word <= first_high + first_low;
-          state      <= RD_CHECK;
+          first_word  <= first_high + first_low;
+          total_words <= history_end + 24'(region_length[region]);
+          state       <= RD_CHECK;
         end
 
         RD_CHECK: begin
-          total_words  <= history_end + 24'(region_length[region]);
           packet_start <= first_word + 24'(request_first[14:0]);
           if (no_record) begin
             packet_words <= '0;
+            header_left  <= '0;
+            history_left <= '0;
+            sdram_left   <= '0;
             state        <= RD_ROOM;
           end else if (first_beyond) begin
             state <= RD_IDLE;
@@ -279,12 +292,32 @@ module rec_readout #(
           end else begin
             packet_words <= total_words - packet_start > 24'(PACKET_WORDS) ? 9'(PACKET_WORDS)
                                                                           : 9'(total_words - packet_start);
-            word         <= packet_start;
-            band_offset <= variant_narrow ? 2'(history_offset) : 2'd0;
-            history_ptr <= region_last[region] - 12'(region_pretrig[region]) + 12'd1 +
-                           (variant_narrow ? 12'(history_offset >> 2) : 12'(history_offset));
-            state <= RD_ROOM;
+            state        <= RD_SPLIT;
           end
+
+        RD_SPLIT: begin
+          packet_end   <= packet_start + 24'(packet_words);
+          history_low  <= packet_start < 24'd8 ? 24'd8 : packet_start;
+          header_left  <= packet_start == 0 ? 4'd8 : 4'd0;
+          header_index <= '0;
+          read_addr    <= (24'(region) << REGION_LOG2) + 24'd8 +
+                          (packet_start > history_end ? packet_start - history_end : 24'd0);
+          state        <= RD_SPLIT_END;
+        end
+
+        RD_SPLIT_END: begin
+          band_offset  <= variant_narrow ? 2'(history_low - 24'd8) : 2'd0;
+          history_ptr  <= oldest_ptr + (variant_narrow ? 12'((history_low - 24'd8) >> 2)
+                                                       : 12'(history_low - 24'd8));
+          if (history_high > history_low) begin
+            history_left <= 9'(history_high - history_low);
+            sdram_left   <= packet_words - 9'(header_left) - 9'(history_high - history_low);
+          end else begin
+            history_left <= '0;
+            sdram_left   <= packet_words - 9'(header_left);
+          end
+          state <= RD_ROOM;
+        end
 
         RD_ROOM:
           if (!out_live) begin
@@ -295,28 +328,45 @@ module rec_readout #(
           end
 
         RD_DESC:
-          if (desc_index == 4'd11) begin
-            words_left <= packet_words;
-            state      <= RD_WORDS;
-          end else begin
-            desc_index <= desc_index + 1'b1;
-          end
-
-        RD_WORDS:
           if (!out_live) begin
             state <= RD_ABORT;
-          end else if (words_left == 0) begin
+          end else if (desc_index != 4'd11) begin
+            desc_index <= desc_index + 1'b1;
+          end else if (header_left != 0) begin
+            state <= RD_HEADER;
+          end else if (history_left != 0) begin
+            state <= RD_HISTORY;
+          end else begin
+            state <= RD_SDRAM;
+          end
+
+        RD_HEADER:
+          if (!out_live) begin
+            state <= RD_ABORT;
+          end else begin
+            header_index <= header_index + 1'b1;
+            header_left  <= header_left - 1'b1;
+            if (header_left == 4'd1) state <= history_left != 0 ? RD_HISTORY : RD_SDRAM;
+          end
+
+        RD_HISTORY:
+          if (!out_live) begin
+            state <= RD_ABORT;
+          end else begin
+            history_left <= history_left - 1'b1;
+            band_offset  <= band_offset + 1'b1;
+            if (!variant_narrow || band_offset == 2'd3) history_ptr <= history_ptr + 1'b1;
+            if (history_left == 9'd1) state <= RD_SDRAM;
+          end
+
+        RD_SDRAM:
+          if (!out_live) begin
+            state <= RD_ABORT;
+          end else if (sdram_left == 0) begin
             state <= RD_DRAIN;
-          end else if (in_header || in_history) begin
-            word       <= word + 1'b1;
-            words_left <= words_left - 1'b1;
-            if (in_history) begin
-              band_offset <= band_offset + 1'b1;
-              if (!variant_narrow || band_offset == 2'd3) history_ptr <= history_ptr + 1'b1;
-            end
           end else if (cmd_take) begin
-            word       <= word + 24'(cmd_len);
-            words_left <= words_left - cmd_len;
+            read_addr  <= read_addr + 24'(cmd_len);
+            sdram_left <= sdram_left - cmd_len;
           end
 
         // the next descriptor must follow the last word of this packet

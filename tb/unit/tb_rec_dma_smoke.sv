@@ -326,7 +326,7 @@ module tb_rec_dma_smoke;
     wait_closed(3, "cut by group reset");
     check(last_closed_record == 10 && last_closed_flags == 2'b11, "cut record is truncated with error");
     reg_access(1'b0, 6'h30, 0, rdata, status);
-    check(rdata == 300, "cut record keeps its length");
+    check(rdata == 300, $sformatf("cut record keeps its length, %0d", rdata));
     repeat (10) @(negedge clk_mem);
     rec_group_reset <= 1'b0;
     @(negedge clk_trig);
