@@ -9,6 +9,7 @@ Zoom trigger
    interface
    host_protocol
    record_path
+   memory
    clock_reset
    pins
    floorplan

@@ -17,6 +17,7 @@ module tb_sdram_smoke #(
   always #3.75ns clk_mem = !clk_mem;
 
   logic        mem_cmd_valid = 1'b0, mem_cmd_ready, mem_cmd_write = 1'b0;
+  realtime     taken_at = 0;
   logic [23:0] mem_cmd_addr = '0;
   logic [8:0]  mem_cmd_len = '0;
   logic        mem_wr_pop, mem_rd_valid, mem_ready;
@@ -79,13 +80,23 @@ module tb_sdram_smoke #(
         read_expect.push_back(shadow.exists(address + i) ? shadow[address + i] : '0);
       end
 
-    mem_cmd_valid <= 1'b1;
-    mem_cmd_write <= write;
-    mem_cmd_addr <= 24'(address);
-    mem_cmd_len <= 9'(length);
-    do @(posedge clk_mem); while (!mem_cmd_ready);
-    mem_cmd_valid <= 1'b0;
+    // driven and sampled at the falling edge, and taken at the rising edge between
+    if (clk_mem) @(negedge clk_mem);
+    mem_cmd_valid = 1'b1;
+    mem_cmd_write = write;
+    mem_cmd_addr = 24'(address);
+    mem_cmd_len = 9'(length);
+    while (!mem_cmd_ready) @(negedge clk_mem);
+    @(posedge clk_mem);
+    taken_at = $realtime;
+    @(negedge clk_mem);
+    mem_cmd_valid = 1'b0;
   endtask
+
+  // cycles after the one in which the last command was taken, counted at a falling edge
+  function automatic int cycles_since_taken();
+    return int'($floor(($realtime - taken_at) / 7.5ns)) + 1;
+  endfunction
 
   task automatic drain();
     int guard = 0;
@@ -316,8 +327,20 @@ module tb_sdram_smoke #(
 
     #20ns;
     rst_mem_n = 1'b1;
+    start_cycle = cycle;
     wait_ready();
     check(mode_set, "mode register not loaded before mem_ready");
+    check(cycle - start_cycle == POWER_UP + 77, $sformatf("mem_ready %0d cycles after the reset", cycle - start_cycle));
+
+    // first words of a command on an idle bank
+    command(1, 24'h00_0000, 1);
+    while (!mem_wr_pop) @(negedge clk_mem);
+    check(cycles_since_taken() == 5, $sformatf("first write pop in cycle %0d after the command", cycles_since_taken()));
+    drain();
+    command(0, 24'h00_0000, 1);
+    while (!mem_rd_valid) @(negedge clk_mem);
+    check(cycles_since_taken() == 11, $sformatf("first read word in cycle %0d after the command", cycles_since_taken()));
+    drain();
 
     // short bursts over every bank, then read back
     command(1, 24'h00_0000, 1);
@@ -369,7 +392,7 @@ module tb_sdram_smoke #(
     join_any
     wait (!rst_mem_n);
     disable fork;
-    mem_cmd_valid <= 1'b0;
+    mem_cmd_valid = 1'b0;
     for (int i = 0; i < 256; i++) shadow.delete(24'h20_0000 + i);
     write_queue.delete();
     read_expect.delete();
