@@ -1,4 +1,6 @@
-module tb_rec_dma_smoke;
+module tb_rec_dma_smoke #(
+  parameter bit NARROW = 1'b0
+);
 
   import tb_pkg::*;
 
@@ -52,7 +54,7 @@ module tb_rec_dma_smoke;
 
   rec_dma #(.REGION_LOG2(REGION_LOG2)) dut (
     .clk_trig, .rst_rec_trig_n, .rec_valid, .rec_kind, .rec_data, .rec_ready,
-    .clk_mem, .rst_mem_n, .rec_group_reset, .variant_narrow(1'b0),
+    .clk_mem, .rst_mem_n, .rec_group_reset, .variant_narrow(NARROW),
     .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len,
     .mem_wr_pop, .mem_wr_data, .mem_rd_valid, .mem_rd_data, .mem_ready,
     .rec_frozen, .rec_close, .hist_rd_en, .hist_rd_band, .hist_rd_ptr, .hist_rd_data,
@@ -118,6 +120,10 @@ module tb_rec_dma_smoke;
     rec_valid <= 1'b0;
   endtask
 
+  function automatic logic [15:0] band_mask(input int band);
+    return NARROW ? 16'(15 << band) : 16'(1 << band);
+  endfunction
+
   function automatic logic [31:0] sample_word(input int record, input int index);
     return {8'(record), 24'(index)};
   endfunction
@@ -125,7 +131,7 @@ module tb_rec_dma_smoke;
   task automatic send_record(input int record, input int band, input int pretrig, input int last,
                              input int samples, input bit with_end);
     send(2'd1, 32'(record));
-    send(2'd1, {8'd3, 4'd0, 4'(band), 16'(1 << band)});
+    send(2'd1, {8'd3, 4'd0, 4'(band), band_mask(band)});
     send(2'd1, {4'd0, 12'(last), 3'd0, 13'(pretrig)});
     send(2'd1, 32'h0000_0012);
     send(2'd1, 32'(record * 1000));
@@ -201,11 +207,16 @@ module tb_rec_dma_smoke;
         1: return 32'(record) ^ (corrupt_expect ? 32'd1 : 32'd0);
         2: return 32'h0000_0012;
         3: return 32'(record * 1000);
-        4: return {16'(1 << band), 16'd0};
+        4: return {band_mask(band), 16'd0};
         5: return 32'(pretrig);
         6: return 32'(length);
         default: return {8'd0, 8'd3, 16'd0};
       endcase
+    end
+    if (NARROW) begin
+      if (w < 8 + 4 * pretrig)
+        return {8'hB0, 4'(band + (w - 8) % 4), 8'd0, 12'((last - pretrig + 1 + (w - 8) / 4) % 1024)};
+      return sample_word(record, w - 8 - 4 * pretrig);
     end
     if (w < 8 + pretrig) return {8'hB0, 4'(band), 8'd0, 12'(last - pretrig + 1 + (w - 8))};
     return sample_word(record, w - 8 - pretrig);
@@ -215,7 +226,7 @@ module tb_rec_dma_smoke;
                                input int length, input int flags, input int first, input int packets,
                                input string what);
     int total, position, index, words, mismatches;
-    total = 8 + pretrig + length;
+    total = 8 + (NARROW ? 4 : 1) * pretrig + length;
     position = 0;
     index = first;
     mismatches = 0;
@@ -251,9 +262,29 @@ module tb_rec_dma_smoke;
     check(index == (packets == 0 ? (total + 360) / 361 : first + packets), {what, ": packet count"});
   endtask
 
+  // every packet in the drained stream is whole, and the last one is for this record
+  function automatic bit whole_packets(output int last_record);
+    int position = 0;
+    last_record = -1;
+    while (position < drained.size()) begin
+      if (position + 12 > drained.size()) return 0;
+      for (int i = 0; i < 12; i++) if (!drained[position + i][32]) return 0;
+      last_record = int'(drained[position + 9][31:0]);
+      position += 12 + int'(drained[position + 11][15:0]);
+      if (position > drained.size()) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int band_of(input int index);
+    return NARROW ? 4 * index : index;
+  endfunction
+
   logic [31:0] rdata;
   logic [1:0]  status;
   logic        close_before;
+  logic [15:0] frozen_before;
+  int          last_record;
 
   initial begin
     for (int i = 0; i < MEM_WORDS; i++) sdram[i] = '0;
@@ -269,57 +300,55 @@ module tb_rec_dma_smoke;
 
     // complete record
     close_before = rec_close;
-    send_record(7, 1, 20, 4000, 700, 1'b1);
+    send_record(7, band_of(1), 20, 4000, 700, 1'b1);
     wait_closed(1, "complete");
     check(last_closed_record == 7 && last_closed_flags == 2'b00, "complete record closed without flags");
     check(rec_close != close_before, "close toggled");
-    check(rec_frozen == 16'h0002, "band 1 frozen");
+    check(rec_frozen == band_mask(band_of(1)), "record bands frozen");
     for (int i = 0; i < 8; i++)
-      check(sdram[i] == expected_word(7, 1, 20, 4000, 700, 0, i), $sformatf("sdram header word %0d", i));
+      check(sdram[i] == expected_word(7, band_of(1), 20, 4000, 700, 0, i), $sformatf("sdram header word %0d", i));
     begin
       int bad = 0;
       for (int i = 0; i < 700; i++) if (sdram[8 + i] != sample_word(7, i)) bad++;
       check(bad == 0, "sdram sample words");
     end
     reg_access(1'b0, 6'h04, 0, rdata, status);
-    check(status == 0 && rdata[15:0] == 16'h0002 && !rdata[16], "REC_STATUS after close");
+    check(status == 0 && rdata[15:0] == band_mask(band_of(1)) && !rdata[16], "REC_STATUS after close");
     reg_access(1'b0, 6'h00, 0, rdata, status);
     check(status == 2, "REC_RELEASE read is refused");
 
     // readouts
     request(7, 0, 0);
-    check_readout(7, 1, 20, 4000, 700, 0, 0, 0, "whole record");
+    check_readout(7, band_of(1), 20, 4000, 700, 0, 0, 0, "whole record");
     request(7, 1, 1);
-    check_readout(7, 1, 20, 4000, 700, 0, 1, 1, "packet 1 alone");
+    check_readout(7, band_of(1), 20, 4000, 700, 0, 1, 1, "packet 1 alone");
     request(9, 0, 0);
     check(drained.size() == 12 && drained[11][31:0] == 32'h0005_0000 && drained[10][31:0] == 0,
           "missing record gives NO_RECORD");
 
     // region full
-    send_record(8, 2, 0, 0, CAPACITY + 40, 1'b1);
+    send_record(8, band_of(2), 0, 0, CAPACITY + 40, 1'b1);
     wait_closed(2, "region full");
     check(last_closed_record == 8 && last_closed_flags == 2'b01, "full region closes as truncated");
     reg_access(1'b0, 6'h34, 0, rdata, status);
     check(rdata == CAPACITY, "length of a full region");
 
     // release
-    reg_access(1'b1, 6'h00, 32'h0002, rdata, status);
+    reg_access(1'b1, 6'h00, 32'(band_mask(band_of(1))), rdata, status);
     check(status == 0, "release accepted");
     reg_access(1'b0, 6'h04, 0, rdata, status);
-    check(rdata[15:0] == 16'h0004, "band 1 released, band 2 held");
+    check(rdata[15:0] == band_mask(band_of(2)), "first record released, second held");
     request(7, 0, 0);
     check(drained.size() == 12 && drained[11][23:16] == 8'd5, "released record is gone");
 
     // record group reset in mid-record
-    fork
-      send_record(10, 3, 4, 100, 300, 1'b0);
-    join
+    send_record(10, band_of(3), 4, 100, 300, 1'b0);
     repeat (400) @(negedge clk_mem);
     reg_access(1'b0, 6'h04, 0, rdata, status);
     check(rdata[16], "record open before the group reset");
-    reg_access(1'b1, 6'h00, 32'h0008, rdata, status);
+    reg_access(1'b1, 6'h00, 32'(band_mask(band_of(3))), rdata, status);
     reg_access(1'b0, 6'h04, 0, rdata, status);
-    check(rdata[18] && rdata[3], "release of an open record is refused");
+    check(rdata[18] && rdata[band_of(3)], "release of an open record is refused");
     rst_rec_trig_n <= 1'b0;
     @(negedge clk_mem);
     rec_group_reset <= 1'b1;
@@ -335,12 +364,72 @@ module tb_rec_dma_smoke;
     check(rec_ready, "record fifo ready after the group reset");
 
     // next record starts clean
-    reg_access(1'b1, 6'h00, 32'h000C, rdata, status);
-    send_record(11, 0, 3, 50, 40, 1'b1);
+    reg_access(1'b1, 6'h00, 32'(band_mask(band_of(2)) | band_mask(band_of(3))), rdata, status);
+    send_record(11, band_of(0), 3, 50, 40, 1'b1);
     wait_closed(4, "after group reset");
     check(last_closed_record == 11 && last_closed_flags == 2'b00, "record after the group reset is clean");
     request(11, 0, 0);
-    check_readout(11, 0, 3, 50, 40, 0, 0, 0, "record after the group reset");
+    check_readout(11, band_of(0), 3, 50, 40, 0, 0, 0, "record after the group reset");
+
+    // memory reset in mid-record, with the record group held as the reset controller must
+    send_record(12, band_of(1), 5, 200, 1000, 1'b0);
+    repeat (400) @(negedge clk_mem);
+    frozen_before = rec_frozen;
+    close_before  = rec_close;
+    rst_rec_trig_n  <= 1'b0;
+    rst_mem_n       <= 1'b0;
+    rec_group_reset <= 1'b1;
+    repeat (8) @(negedge clk_mem);
+    check(rec_frozen == frozen_before, "frozen flags kept through a memory reset");
+    rst_mem_n <= 1'b1;
+    wait_closed(5, "after memory reset");
+    check(last_closed_record == 12 && last_closed_flags == 2'b11, "record cut by a memory reset is truncated with error");
+    check(rec_close != close_before, "close toggled after the memory reset");
+    reg_access(1'b0, 6'h34, 0, rdata, status);
+    check(rdata == 1000, $sformatf("record cut by a memory reset keeps its length, %0d", rdata));
+    rec_group_reset <= 1'b0;
+    @(negedge clk_trig);
+    rst_rec_trig_n <= 1'b1;
+    repeat (20) @(negedge clk_trig);
+    request(11, 0, 0);
+    check_readout(11, band_of(0), 3, 50, 40, 0, 0, 0, "closed record after the memory reset");
+    request(12, 0, 0);
+    check_readout(12, band_of(1), 5, 200, 1000, 3, 0, 0, "cut record after the memory reset");
+
+    // transmit reset in mid-readout
+    request(12, 0, 0);
+    drained.delete();
+    @(negedge clk_mem);
+    rdo_start <= 1'b1;
+    @(negedge clk_mem);
+    rdo_start <= 1'b0;
+    repeat (200) @(negedge clk_mem);
+    rst_tx_n <= 1'b0;
+    repeat (10) @(negedge clk_tx);
+    drained.delete();
+    rst_tx_n <= 1'b1;
+    repeat (6000) @(posedge clk_mem);
+    check(whole_packets(last_record), "no part of a packet after a transmit reset");
+    request(12, 2, 0);
+    check_readout(12, band_of(1), 5, 200, 1000, 3, 2, 0, "readout after a transmit reset");
+
+    // a new request replaces the one in progress after its packet
+    drained.delete();
+    @(negedge clk_mem);
+    rdo_record  <= 32'd12;
+    rdo_first   <= 32'd0;
+    rdo_packets <= 32'd0;
+    rdo_start   <= 1'b1;
+    @(negedge clk_mem);
+    rdo_start <= 1'b0;
+    repeat (30) @(negedge clk_mem);
+    rdo_record <= 32'd11;
+    rdo_start  <= 1'b1;
+    @(negedge clk_mem);
+    rdo_start <= 1'b0;
+    repeat (6000) @(posedge clk_mem);
+    check(whole_packets(last_record) && last_record == 11 && drained.size() < 3 * 373,
+          "a new request replaces the one in progress");
 
     finish_report();
   end
