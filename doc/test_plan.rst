@@ -232,6 +232,27 @@ after all its words are in the write queue, whose head is ``mem_wr_data``, and e
 taken. The testbench builds the controller with ``POWER_UP_CYCLES`` shortened to the model's 2 µs
 plus 20 cycles and every other parameter at its default, except ``T_RCD`` in the self-test.
 
+The run of ``flow/sim.sh sdram`` on commit 0cacc57 passed every SDRAM test with no model violation
+and measured the figures below.
+
+=====================  =====================================================================================
+Test                   Result
+=====================  =====================================================================================
+sdram_random           26,270 words written and 32,132 read and compared, 83 refreshes, 32,136 checks passed
+sdram_streams          SDRAM writes at 122.9 MB/s over the 200 µs window with 106 words still queued at its
+                       end (125.0 MB/s offered), readout at 118.0 MB/s, record queue peak 311 of 2,048
+                       words, readout queue never below its start level of 368 words
+sdram_streams          97.2% data cycles with alternating 256-word bursts and refresh over 7,612 cycles,
+                       against the 70% of the memory budget
+sdram_reset            held command taken in the first cycle of ``mem_ready`` after both resets, 365 cycles
+                       after the release, and the words written before each reset read back unchanged
+sdram_model_rules      22 violations raised on purpose, each by its own sequence, none in the clean ones
+selftest_sdram_trcd    33 violations, the first "tRCD before WRITE 1 clocks, 2 needed", and every data
+                       word still correct
+=====================  =====================================================================================
+
+The SDRAM write rate lags the offered rate only by the words still queued when the window closes.
+
 Record stream model
 ~~~~~~~~~~~~~~~~~~~
 
