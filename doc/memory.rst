@@ -90,8 +90,9 @@ deselects the part for ``POWER_UP_CYCLES``. It then issues PRECHARGE ALL, eight
 AUTO REFRESH commands tRFC apart, and LOAD MODE REGISTER with the word 0x037:
 full-page bursts, sequential order, CAS latency 3 and write bursts of the
 programmed length. Eight refreshes satisfy parts that ask for two as well as
-those that ask for eight. ``mem_ready`` rises two cycles after tMRD has passed,
-in cycle 26,744 after the release with the default parameters (200.6 µs).
+those that ask for eight. ``mem_ready`` rises three cycles after LOAD MODE
+REGISTER, in cycle 26,744 after the release with the default parameters
+(200.6 µs).
 ``mem_cmd_ready`` is low until then.
 
 Bursts
@@ -311,6 +312,11 @@ readout pattern, resets the memory domain in mid-burst and reads back the data
 written before the reset. It passed with 26,899 checks. It failed with a
 corrupted expected word, with ``T_RCD`` built as 2, and with the write-after-read
 wait shortened by two cycles.
+
+With the project's SDRAM model (``tb/unit/tb_sdram.sv``), the random, stream,
+reset and model-rule tests passed with no model violation, and the stream test
+measured 97.2% data cycles with refresh on alternating 256-word bursts. The
+same testbench failed, as intended, with ``T_RCD`` of one clock.
 
 The placement of the I/O registers was checked by placing and routing the
 controller with the SDRAM pins of the constraint file and a stand-in for the
