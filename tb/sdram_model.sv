@@ -1,9 +1,9 @@
-// behavioural 32-bit sdr sdram, 4 banks of 8,192 rows of 512 columns, cke held high
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off UNUSEDSIGNAL */
 module sdram_model #(
   parameter real CLOCK_NS       = 7.5,
   parameter real POWER_UP_NS    = 200_000.0,
+  // assumed part figures, output delay included
   parameter real T_RCD_NS       = 15.0,
   parameter real T_RP_NS        = 15.0,
   parameter real T_RAS_NS       = 42.0,
