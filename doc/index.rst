@@ -10,6 +10,7 @@ Zoom trigger
    host_protocol
    ethernet
    record_path
+   memory
    clock_reset
    pins
    floorplan

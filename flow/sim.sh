@@ -60,7 +60,7 @@ build() {
   local files=() tables=$out/gen_512
   [[ " $* " == *" -GFRAME_LEN=8192 "* ]] && tables=$out/gen_8192
   for file in "${rtl_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
-  if [ "$top" = tb_top ]; then
+  if [ "$top" = tb_top ] || [ "$top" = tb_sdram ]; then
     for file in "${sim_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   fi
   verilator --binary --timing -j 0 -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
@@ -84,6 +84,8 @@ builds=(
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
   "mac tb_mac unit/tb_mac.sv $net_files"
+  "sdram tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv"
+  "sdram_trcd tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv -GBREAK_TRCD=1"
 )
 # tests: name, build, plusargs; a selftest passes only when its bench reports a failure
 tests=(
@@ -115,6 +117,12 @@ tests+=("mac mac +seed=1")
 tests+=("selftest_mac_counter mac +seed=1 +corrupt_expect=1")
 tests+=("record_wide record_wide +seed=1" "record_narrow record_narrow +seed=2")
 tests+=("selftest_record_corrupt record_narrow +corrupt_expect=1")
+# the sdram model reports every violation, so its assertions must not stop the run
+tests+=("sdram_random sdram +test=random +bursts=400 +seed=1 +verilator+error+limit+1000000")
+tests+=("sdram_streams sdram +test=streams +stream_us=200 +seed=2 +verilator+error+limit+1000000")
+tests+=("sdram_reset sdram +test=reset +seed=3 +verilator+error+limit+1000000")
+tests+=("sdram_model_rules sdram +test=model_rules +verilator+error+limit+1000000")
+tests+=("selftest_sdram_trcd sdram_trcd +test=random +bursts=50 +seed=4 +verilator+error+limit+1000000")
 for variant in wide narrow; do
   for case in "$root"/tests/cases/tb/top/*.json; do
     name=$(basename "$case" .json)

@@ -1,0 +1,134 @@
+module cdc_fifo_ebr #(
+  parameter int WIDTH = 34,
+  parameter int DEPTH = 2048,
+  localparam int AW = $clog2(DEPTH)
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_live,
+  output logic [AW:0]      wr_free,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_valid,
+  output logic [AW:0]      rd_count
+);
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
+    logic [AW:0] value;
+    value[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  // whole-fifo reset
+  logic wr_side_n, rd_side_n;
+  reset_sync u_wr_reset (.clk(wr_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(wr_side_n));
+  reset_sync u_rd_reset (.clk(rd_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(rd_side_n));
+
+  logic rd_live, rd_live_at_wr;
+
+  always_ff @(posedge rd_clk or negedge rd_side_n)
+    if (!rd_side_n) rd_live <= 1'b0;
+    else            rd_live <= 1'b1;
+
+  sync_bit u_live (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_live), .q(rd_live_at_wr));
+
+  assign wr_live = rd_live_at_wr;
+
+  // write side
+  // The free count is registered after each write, so it is exact for every write
+  // before this cycle and the take needs no subtraction.
+  logic [AW:0] wr_bin, wr_bin_plus1, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
+  logic        wr_take;
+
+  assign wr_take = wr_en && rd_live_at_wr && wr_free != 0;
+
+  always_ff @(posedge wr_clk or negedge wr_side_n)
+    if (!wr_side_n) begin
+      wr_bin       <= '0;
+      wr_bin_plus1 <= (AW+1)'(1);
+      wr_gray      <= '0;
+      rd_bin_at_wr <= '0;
+      wr_free      <= '0;
+    end else begin
+      if (wr_take) begin
+        wr_bin       <= wr_bin_plus1;
+        wr_bin_plus1 <= wr_bin_plus1 + 1'b1;
+        wr_gray      <= to_gray(wr_bin_plus1);
+      end
+      rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+      if (!rd_live_at_wr) wr_free <= '0;
+      else if (wr_take)   wr_free <= (AW+1)'(DEPTH) - wr_bin_plus1 + rd_bin_at_wr;
+      else                wr_free <= (AW+1)'(DEPTH) - wr_bin + rd_bin_at_wr;
+    end
+
+  // storage
+  logic [AW:0]      fetch_bin, rd_bin, rd_bin_plus1, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
+  logic [WIDTH-1:0] ram_data;
+  logic             ram_valid, fetch, move, pop;
+
+  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
+    .wr_clk, .wr_en(wr_take), .wr_addr(wr_bin[AW-1:0]), .wr_data,
+    .rd_clk, .rd_en(fetch), .rd_addr(fetch_bin[AW-1:0]), .rd_data(ram_data)
+  );
+
+  // read side
+  // Two entries are read ahead, one in the block RAM output register and the head in a
+  // fabric register, because the block RAM output is too slow to drive the reader's
+  // decisions. Only entries that the synchronized write pointer shows are fetched, so a
+  // read never meets the write of the same address.
+  assign pop   = rd_en && rd_valid;
+  assign move  = ram_valid && (!rd_valid || pop);
+  assign fetch = rd_side_n && fetch_bin != wr_bin_at_rd && (!ram_valid || move);
+
+  always_ff @(posedge rd_clk or negedge rd_side_n)
+    if (!rd_side_n) begin
+      fetch_bin    <= '0;
+      rd_bin       <= '0;
+      rd_bin_plus1 <= (AW+1)'(1);
+      rd_gray      <= '0;
+      wr_bin_at_rd <= '0;
+      ram_valid    <= 1'b0;
+      rd_valid     <= 1'b0;
+      rd_data      <= '0;
+      rd_count     <= '0;
+    end else begin
+      wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+
+      if (fetch) fetch_bin <= fetch_bin + 1'b1;
+      if (fetch)     ram_valid <= 1'b1;
+      else if (move) ram_valid <= 1'b0;
+
+      if (move) begin
+        rd_data  <= ram_data;
+        rd_valid <= 1'b1;
+      end else if (pop) begin
+        rd_valid <= 1'b0;
+      end
+
+      if (pop) begin
+        rd_bin       <= rd_bin_plus1;
+        rd_bin_plus1 <= rd_bin_plus1 + 1'b1;
+        rd_gray      <= to_gray(rd_bin_plus1);
+        rd_count     <= wr_bin_at_rd - rd_bin_plus1;
+      end else begin
+        rd_count     <= wr_bin_at_rd - rd_bin;
+      end
+    end
+
+  // pointer synchronizers
+  for (genvar i = 0; i <= AW; i++) begin : g_sync
+    sync_bit u_wr_to_rd (.clk(rd_clk), .rst_n(rd_side_n), .d(wr_gray[i]), .q(wr_gray_at_rd[i]));
+    sync_bit u_rd_to_wr (.clk(wr_clk), .rst_n(wr_side_n), .d(rd_gray[i]), .q(rd_gray_at_wr[i]));
+  end
+
+endmodule
