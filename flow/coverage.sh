@@ -20,30 +20,12 @@ command -v verilator >/dev/null || fail_early "verilator not found"
 command -v verilator_coverage >/dev/null || fail_early "verilator_coverage not found"
 python3 -c "import numpy" 2>/dev/null || fail_early "python3 has no numpy"
 
-# tables and vectors, as flow/sim.sh makes them
-for frame_len in 512 8192; do
-  python3 "$root/flow/gen_tables.py" --frame-len $frame_len --out "$out/gen_$frame_len" >>"$out/log/gen_tables.log" 2>&1 \
-    || fail_early "twiddle tables failed"
-done
-
-vectors() {
-  local variant=$1 frame_len=$2 frames=$3 stimulus=$4 case=$5 dir=$6
-  python3 "$root/model/gen_vectors.py" --variant "$variant" --frame-len "$frame_len" --frames "$frames" \
-    --stimulus "$stimulus" --config "$root/tests/cases/tb/$case" --out "$out/vec/$dir" >"$out/log/vec_$dir.log" 2>&1 \
-    && python3 "$root/tb/check/unit_config.py" "$out/vec/$dir" >>"$out/log/vec_$dir.log" 2>&1
-}
-for variant in wide narrow; do
-  for stimulus in tone chirp pulse noise; do
-    vectors $variant 512 8 $stimulus unit_$variant.json ${variant}_$stimulus || fail_early "vectors ${variant}_$stimulus failed"
-  done
-done
-vectors wide 8192 4 tone unit_wide.json wide_tone_8192 || fail_early "full-size vectors failed"
-
-for case in "$root"/tests/cases/tb/trigger/*.json; do
-  name=$(basename "$case" .json)
-  python3 "$root/tb/check/trigger_case.py" "$case" --out "$out/trig/$name" >"$out/log/trig_$name.log" 2>&1 \
-    || fail_early "trigger case $name failed"
-done
+# inputs and tests from the list of flow/sim.sh
+filter=
+source "$root/flow/tests.sh"
+prepare_inputs
+list_ci_tests
+builds+=("${coverage_builds[@]}")
 
 # builds, the commands of flow/sim.sh with line coverage and an exit that writes it
 rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv "$root/rtl/rtsa_top.sv")
@@ -58,19 +40,6 @@ build() {
     "$root/tb/tb_exit_coverage.cpp" --Mdir "$out/obj/$name" -o sim >"$out/log/build_$name.log" 2>&1
 }
 
-builds=(
-  "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
-  "framer_8192 tb_framer unit/tb_framer.sv -GFRAME_LEN=8192"
-  "spectrum_512 tb_spectrum unit/tb_spectrum.sv -GFRAME_LEN=512"
-  "spectrum_8192 tb_spectrum unit/tb_spectrum.sv -GFRAME_LEN=8192"
-  "band_wide tb_band unit/tb_band.sv -GFRAME_LEN=512 -GNARROW=0"
-  "band_narrow tb_band unit/tb_band.sv -GFRAME_LEN=512 -GNARROW=1"
-  "trigger_wide tb_trigger unit/tb_trigger.sv -GNARROW=0"
-  "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
-  "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
-  "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
-  "jtag_wide tb_jtag_top tb_jtag_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
-)
 declare -A built
 for entry in "${builds[@]}"; do
   read -r name top source params <<<"$entry"
@@ -82,42 +51,12 @@ for entry in "${builds[@]}"; do
   fi
 done
 
-# the tests of flow/sim.sh; self-tests are left out, because they run on wrong inputs
-tests=(
-  "framer_start framer_512 +vec=$out/vec/wide_chirp +resync_frame=0 +seed=3"
-  "framer_gaps framer_512 +vec=$out/vec/narrow_tone +resync_frame=0 +gaps=1 +seed=5"
-  "framer_resync framer_512 +vec=$out/vec/wide_pulse +resync_frame=3 +seed=1"
-  "framer_resync_cut framer_512 +vec=$out/vec/wide_pulse +resync_frame=3 +resync_offset=5 +seed=2"
-  "framer_full framer_8192 +vec=$out/vec/wide_tone_8192 +resync_frame=0 +seed=4"
-)
-for variant in wide narrow; do
-  tests+=("spectrum_${variant}_tone spectrum_512 +vec=$out/vec/${variant}_tone +seed=1")
-  tests+=("spectrum_${variant}_noise spectrum_512 +vec=$out/vec/${variant}_noise +seed=2")
-  for stimulus in tone chirp pulse noise; do
-    tests+=("band_${variant}_$stimulus band_$variant +vec=$out/vec/${variant}_$stimulus +seed=1")
-  done
+# self-tests are left out, because they run on wrong inputs
+covered_tests=()
+for entry in "${tests[@]}"; do
+  [[ $entry == selftest_* ]] || covered_tests+=("$entry")
 done
-tests+=("spectrum_full spectrum_8192 +vec=$out/vec/wide_tone_8192 +seed=3")
-for case in "$root"/tests/cases/tb/trigger/*.json; do
-  name=$(basename "$case" .json)
-  variant=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['variant'])" "$case")
-  tests+=("trigger_$name trigger_$variant +case=$out/trig/$name")
-done
-for variant in wide narrow; do
-  for case in "$root"/tests/cases/tb/top/*.json; do
-    name=$(basename "$case" .json)
-    dir=$out/top/${variant}_$name
-    python3 "$root/tb/check/top_case.py" "$case" --variant $variant --frame-len 512 --out "$dir" \
-      >"$out/log/prep_${variant}_$name.log" 2>&1 || fail_early "top case $name failed"
-    seed=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1])).get('seed', 1))" "$case")
-    [ $variant = narrow ] && seed=$((seed + 100))
-    tests+=("top_${variant}_$name top_$variant +out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed $(cat "$dir/plusargs.txt")")
-  done
-done
-
-# the JTAG bench is no CI test, so its coverage is kept apart and reported as a second figure
-dir=$out/top/wide_traffic_pulse
-tests+=("jtag_wide_pulse jtag_wide +samples=$dir/samples.txt +config=$dir/config.txt +trigger_us=100 +run_us=5")
+covered_tests+=("${coverage_tests[@]}")
 
 run() {
   local name=$1 binary=$2
@@ -138,7 +77,7 @@ run() {
   echo "$status $name $closing" >"$out/log/$name.status"
 }
 
-for entry in "${tests[@]}"; do
+for entry in "${covered_tests[@]}"; do
   read -r name binary args <<<"$entry"
   while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do wait -n; done
   run "$name" "$binary" $args &

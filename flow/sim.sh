@@ -6,8 +6,17 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/tb
 filter=${1:-}
 mkdir -p "$out/log" "$out/obj"
-rm -f "$out/log/gen_tables.log"
 export TMPDIR=/tmp
+
+# three builds at a time with every core, six runs at a time, or JOBS for both
+parallel_builds=3
+verilator_jobs=0
+jobs=6
+if [ -n "${JOBS:-}" ]; then
+  parallel_builds=1
+  verilator_jobs=$JOBS
+  jobs=$JOBS
+fi
 
 fail_early() {
   echo "sim: $1"
@@ -23,32 +32,8 @@ for file in model/gen_vectors.py flow/gen_tables.py rtl/rtsa_pkg.sv; do
   [ -f "$root/$file" ] || fail_early "missing $file"
 done
 
-# twiddle tables
-for frame_len in 512 8192; do
-  python3 "$root/flow/gen_tables.py" --frame-len $frame_len --out "$out/gen_$frame_len" >>"$out/log/gen_tables.log" 2>&1 \
-    || fail_early "twiddle tables failed, see $out/log/gen_tables.log"
-done
-
-# reference vectors from the model
-vectors() {
-  local variant=$1 frame_len=$2 frames=$3 stimulus=$4 case=$5 dir=$6
-  python3 "$root/model/gen_vectors.py" --variant "$variant" --frame-len "$frame_len" --frames "$frames" \
-    --stimulus "$stimulus" --config "$root/tests/cases/tb/$case" --out "$out/vec/$dir" >"$out/log/vec_$dir.log" 2>&1 \
-    && python3 "$root/tb/check/unit_config.py" "$out/vec/$dir" >>"$out/log/vec_$dir.log" 2>&1
-}
-for variant in wide narrow; do
-  for stimulus in tone chirp pulse noise; do
-    vectors $variant 512 8 $stimulus unit_$variant.json ${variant}_$stimulus \
-      || fail_early "vectors ${variant}_$stimulus failed, see $out/log/vec_${variant}_$stimulus.log"
-  done
-done
-vectors wide 8192 4 tone unit_wide.json wide_tone_8192 || fail_early "full-size vectors failed"
-
-for case in "$root"/tests/cases/tb/trigger/*.json; do
-  name=$(basename "$case" .json)
-  python3 "$root/tb/check/trigger_case.py" "$case" --out "$out/trig/$name" >"$out/log/trig_$name.log" 2>&1 \
-    || fail_early "trigger case $name failed, see $out/log/trig_$name.log"
-done
+source "$root/flow/tests.sh"
+prepare_inputs
 
 # builds
 rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv)
@@ -63,68 +48,12 @@ build() {
   if [ "$top" = tb_top ]; then
     for file in "${sim_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   fi
-  verilator --binary --timing -j 0 -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
+  verilator --binary --timing -j "$verilator_jobs" -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
     -DRTSA_GEN_DIR=\""$tables"\" "${files[@]}" "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$source" "$root/tb/tb_exit.cpp" \
     --Mdir "$out/obj/$name" -o sim >"$out/log/build_$name.log" 2>&1
 }
 
-builds=(
-  "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
-  "framer_8192 tb_framer unit/tb_framer.sv -GFRAME_LEN=8192"
-  "spectrum_512 tb_spectrum unit/tb_spectrum.sv -GFRAME_LEN=512"
-  "spectrum_8192 tb_spectrum unit/tb_spectrum.sv -GFRAME_LEN=8192"
-  "band_wide tb_band unit/tb_band.sv -GFRAME_LEN=512 -GNARROW=0"
-  "band_narrow tb_band unit/tb_band.sv -GFRAME_LEN=512 -GNARROW=1"
-  "trigger_wide tb_trigger unit/tb_trigger.sv -GNARROW=0"
-  "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
-  "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
-  "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
-)
-# tests: name, build, plusargs; a selftest passes only when its bench reports a failure
-tests=(
-  "framer_start framer_512 +vec=$out/vec/wide_chirp +resync_frame=0 +seed=3"
-  "framer_gaps framer_512 +vec=$out/vec/narrow_tone +resync_frame=0 +gaps=1 +seed=5"
-  "framer_resync framer_512 +vec=$out/vec/wide_pulse +resync_frame=3 +seed=1"
-  "framer_resync_cut framer_512 +vec=$out/vec/wide_pulse +resync_frame=3 +resync_offset=5 +seed=2"
-  "framer_full framer_8192 +vec=$out/vec/wide_tone_8192 +resync_frame=0 +seed=4"
-  "selftest_framer_overflow framer_512 +vec=$out/vec/wide_chirp +resync_frame=0 +inject_overflow=1"
-)
-for variant in wide narrow; do
-  tests+=("spectrum_${variant}_tone spectrum_512 +vec=$out/vec/${variant}_tone +seed=1")
-  tests+=("spectrum_${variant}_noise spectrum_512 +vec=$out/vec/${variant}_noise +seed=2")
-  for stimulus in tone chirp pulse noise; do
-    tests+=("band_${variant}_$stimulus band_$variant +vec=$out/vec/${variant}_$stimulus +seed=1")
-  done
-done
-tests+=("spectrum_full spectrum_8192 +vec=$out/vec/wide_tone_8192 +seed=3")
-tests+=("selftest_band_corrupt band_wide +vec=$out/vec/wide_tone +corrupt_expect=1")
-for case in "$root"/tests/cases/tb/trigger/*.json; do
-  name=$(basename "$case" .json)
-  variant=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['variant'])" "$case")
-  tests+=("trigger_$name trigger_$variant +case=$out/trig/$name")
-done
-tests+=("selftest_trigger_corrupt trigger_wide +case=$out/trig/ties +corrupt_expect=1")
-for variant in wide narrow; do
-  for case in "$root"/tests/cases/tb/top/*.json; do
-    name=$(basename "$case" .json)
-    dir=$out/top/${variant}_$name
-    [ -n "$filter" ] && [[ top_${variant}_$name != *$filter* ]] && continue
-    python3 "$root/tb/check/top_case.py" "$case" --variant $variant --frame-len 512 --out "$dir" \
-      >"$out/log/prep_${variant}_$name.log" 2>&1 || fail_early "top case $name failed, see $out/log/prep_${variant}_$name.log"
-    # each case and variant draws its own divider phases, skews and reset times, SIM_SEED moves them all
-    seed=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1])).get('seed', 1))" "$case")
-    seed=$((seed + ${SIM_SEED:-0}))
-    [ $variant = narrow ] && seed=$((seed + 100))
-    tests+=("top_${variant}_$name top_$variant +out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed $(cat "$dir/plusargs.txt")")
-  done
-done
-
-# the capture check must see one inverted lane
-dir=$out/top/wide_traffic_tone
-if [ -z "$filter" ] || [[ selftest_top_lane == *$filter* ]]; then
-  tests+=("selftest_top_lane top_wide +out=$out/top/selftest_lane +config=$dir/config.txt +samples=$dir/samples.txt +seed=9 +scenario=traffic +traffic_us=5 +break_lane=3")
-  mkdir -p "$out/top/selftest_lane"
-fi
+list_ci_tests
 
 # build only what the selected tests need
 declare -A wanted
@@ -140,8 +69,7 @@ for entry in "${builds[@]}"; do
   [ -n "${wanted[$name]:-}" ] || continue
   ( build "$name" "$top" "$root/tb/$source" $params ) &
   pids+=("$!:$name")
-  # three builds at a time, each already parallel inside
-  if [ ${#pids[@]} -ge 3 ]; then
+  if [ ${#pids[@]} -ge $parallel_builds ]; then
     for pid in "${pids[@]}"; do wait "${pid%%:*}" && built[${pid#*:}]=1 || built[${pid#*:}]=0; done
     pids=()
   fi
@@ -186,8 +114,7 @@ done
 for entry in "${tests[@]}"; do
   read -r name binary args <<<"$entry"
   [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
-  # six processes at most
-  while [ "$(jobs -rp | wc -l)" -ge 6 ]; do wait -n; done
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   run "$name" "$binary" $args &
 done
 wait

@@ -1,0 +1,128 @@
+# testbench list of flow/sim.sh, flow/coverage.sh and flow/sim_full.sh
+# Sourced with root, out and fail_early set. list_ci_tests reads filter, list_full_tests calls
+# selected. An entry is "name build plusargs". A test whose name starts with selftest_ passes only
+# when its bench reports a failure, and coverage runs every other test.
+
+# builds: name, top module, source under tb/, parameters
+builds=(
+  "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
+  "framer_8192 tb_framer unit/tb_framer.sv -GFRAME_LEN=8192"
+  "spectrum_512 tb_spectrum unit/tb_spectrum.sv -GFRAME_LEN=512"
+  "spectrum_8192 tb_spectrum unit/tb_spectrum.sv -GFRAME_LEN=8192"
+  "band_wide tb_band unit/tb_band.sv -GFRAME_LEN=512 -GNARROW=0"
+  "band_narrow tb_band unit/tb_band.sv -GFRAME_LEN=512 -GNARROW=1"
+  "trigger_wide tb_trigger unit/tb_trigger.sv -GNARROW=0"
+  "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
+  "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
+  "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
+)
+
+# twiddle tables, model vectors and trigger cases
+vectors() {
+  local variant=$1 frame_len=$2 frames=$3 stimulus=$4 case=$5 dir=$6
+  python3 "$root/model/gen_vectors.py" --variant "$variant" --frame-len "$frame_len" --frames "$frames" \
+    --stimulus "$stimulus" --config "$root/tests/cases/tb/$case" --out "$out/vec/$dir" >"$out/log/vec_$dir.log" 2>&1 \
+    && python3 "$root/tb/check/unit_config.py" "$out/vec/$dir" >>"$out/log/vec_$dir.log" 2>&1
+}
+
+prepare_inputs() {
+  local frame_len variant stimulus case name
+  rm -f "$out/log/gen_tables.log"
+  for frame_len in 512 8192; do
+    python3 "$root/flow/gen_tables.py" --frame-len $frame_len --out "$out/gen_$frame_len" >>"$out/log/gen_tables.log" 2>&1 \
+      || fail_early "twiddle tables failed, see $out/log/gen_tables.log"
+  done
+  for variant in wide narrow; do
+    for stimulus in tone chirp pulse noise; do
+      vectors $variant 512 8 $stimulus unit_$variant.json ${variant}_$stimulus \
+        || fail_early "vectors ${variant}_$stimulus failed, see $out/log/vec_${variant}_$stimulus.log"
+    done
+  done
+  vectors wide 8192 4 tone unit_wide.json wide_tone_8192 || fail_early "full-size vectors failed"
+  for case in "$root"/tests/cases/tb/trigger/*.json; do
+    name=$(basename "$case" .json)
+    python3 "$root/tb/check/trigger_case.py" "$case" --out "$out/trig/$name" >"$out/log/trig_$name.log" 2>&1 \
+      || fail_early "trigger case $name failed, see $out/log/trig_$name.log"
+  done
+}
+
+# top-level case at N = frame_len, prepared in dir; prints the plusargs of its run
+top_case() {
+  local case=$1 variant=$2 frame_len=$3 dir=$4 log=$5 seed
+  python3 "$root/tb/check/top_case.py" "$case" --variant $variant --frame-len $frame_len --out "$dir" >"$log" 2>&1 \
+    || return 1
+  # each case and variant draws its own divider phases, skews and reset times, SIM_SEED moves them all
+  seed=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1])).get('seed', 1))" "$case")
+  seed=$((seed + ${SIM_SEED:-0}))
+  [ $variant = narrow ] && seed=$((seed + 100))
+  echo "+out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed $(cat "$dir/plusargs.txt")"
+}
+
+# CI tests at N = 512, and the runs that only coverage adds
+list_ci_tests() {
+  local variant stimulus case name dir args
+  tests=(
+    "framer_start framer_512 +vec=$out/vec/wide_chirp +resync_frame=0 +seed=3"
+    "framer_gaps framer_512 +vec=$out/vec/narrow_tone +resync_frame=0 +gaps=1 +seed=5"
+    "framer_resync framer_512 +vec=$out/vec/wide_pulse +resync_frame=3 +seed=1"
+    "framer_resync_cut framer_512 +vec=$out/vec/wide_pulse +resync_frame=3 +resync_offset=5 +seed=2"
+    "framer_full framer_8192 +vec=$out/vec/wide_tone_8192 +resync_frame=0 +seed=4"
+    "selftest_framer_overflow framer_512 +vec=$out/vec/wide_chirp +resync_frame=0 +inject_overflow=1"
+  )
+  for variant in wide narrow; do
+    tests+=("spectrum_${variant}_tone spectrum_512 +vec=$out/vec/${variant}_tone +seed=1")
+    tests+=("spectrum_${variant}_noise spectrum_512 +vec=$out/vec/${variant}_noise +seed=2")
+    for stimulus in tone chirp pulse noise; do
+      tests+=("band_${variant}_$stimulus band_$variant +vec=$out/vec/${variant}_$stimulus +seed=1")
+    done
+  done
+  tests+=("spectrum_full spectrum_8192 +vec=$out/vec/wide_tone_8192 +seed=3")
+  tests+=("selftest_band_corrupt band_wide +vec=$out/vec/wide_tone +corrupt_expect=1")
+  for case in "$root"/tests/cases/tb/trigger/*.json; do
+    name=$(basename "$case" .json)
+    variant=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['variant'])" "$case")
+    tests+=("trigger_$name trigger_$variant +case=$out/trig/$name")
+  done
+  tests+=("selftest_trigger_corrupt trigger_wide +case=$out/trig/ties +corrupt_expect=1")
+
+  # top-level cases, prepared only when selected
+  for variant in wide narrow; do
+    for case in "$root"/tests/cases/tb/top/*.json; do
+      name=top_${variant}_$(basename "$case" .json)
+      [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+      dir=$out/top/${name#top_}
+      args=$(top_case "$case" $variant 512 "$dir" "$out/log/prep_${name#top_}.log") \
+        || fail_early "top case $name failed, see $out/log/prep_${name#top_}.log"
+      tests+=("$name top_$variant $args")
+    done
+  done
+
+  # the capture check must see one inverted lane
+  dir=$out/top/wide_traffic_tone
+  if [ -z "$filter" ] || [[ selftest_top_lane == *$filter* ]]; then
+    tests+=("selftest_top_lane top_wide +out=$out/top/selftest_lane +config=$dir/config.txt +samples=$dir/samples.txt +seed=9 +scenario=traffic +traffic_us=5 +break_lane=3")
+    mkdir -p "$out/top/selftest_lane"
+  fi
+
+  # the JTAG bench is no CI test, so coverage reports it as a second figure
+  coverage_builds=("jtag_wide tb_jtag_top tb_jtag_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512")
+  dir=$out/top/wide_traffic_pulse
+  coverage_tests=("jtag_wide_pulse jtag_wide +samples=$dir/samples.txt +config=$dir/config.txt +trigger_us=100 +run_us=5")
+}
+
+# full-size top-level runs, one per case of tests/cases/tb/full and variant
+list_full_tests() {
+  local variant case name dir args
+  tests=()
+  for variant in wide narrow; do
+    for case in "$root"/tests/cases/tb/full/*.json; do
+      name=${variant}_$(basename "$case" .json)
+      selected "$name" || continue
+      dir=$out/top/$name
+      rm -f "$dir/dump.txt"
+      args=$(top_case "$case" $variant 8192 "$dir" "$out/log/prep_$name.log") \
+        || fail_early "case $name failed, see $out/log/prep_$name.log"
+      tests+=("$name $variant $args")
+    done
+  done
+}
