@@ -1,8 +1,12 @@
 module rtsa_top
   import rtsa_pkg::*;
 #(
-  parameter string VARIANT   = "wide",
-  parameter int    FRAME_LEN = 8192
+  parameter string VARIANT          = "wide",
+  parameter int    FRAME_LEN        = 8192,
+  parameter int    POWER_UP_CYCLES  = 26_667,
+  parameter int    PHY_RESET_CYCLES = 625_000,
+  parameter int    EVENT_REPEAT     = 3_125_000,
+  parameter int    REGION_LOG2      = 22
 ) (
   input  logic        adc_a_dco_p,
   input  logic [6:0]  adc_a_data_p,
@@ -66,7 +70,12 @@ module rtsa_top
   logic [BAND_BITS-1:0] hist_rd_band;
   logic [11:0] hist_rd_ptr;
 
-  rtsa_shell u_shell (
+  rtsa_shell #(
+    .POWER_UP_CYCLES  (POWER_UP_CYCLES),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .EVENT_REPEAT     (EVENT_REPEAT),
+    .REGION_LOG2      (REGION_LOG2)
+  ) u_shell (
     .adc_a_dco_p, .adc_a_data_p, .adc_b_dco_p, .adc_b_data_p,
     .adc_sclk, .adc_sdio, .adc_cs_n,
     .osc_25m,

@@ -1,6 +1,11 @@
 module rtsa_shell
   import rtsa_pkg::*;
-(
+#(
+  parameter int POWER_UP_CYCLES  = 26_667,
+  parameter int PHY_RESET_CYCLES = 625_000,
+  parameter int EVENT_REPEAT     = 3_125_000,
+  parameter int REGION_LOG2      = 22
+) (
   input  logic                       adc_a_dco_p,
   input  logic [6:0]                 adc_a_data_p,
   input  logic                       adc_b_dco_p,
@@ -290,16 +295,182 @@ module rtsa_shell
 
   BB u_sdio (.I(sdio_out), .T(!sdio_drive), .O(sdio_in), .B(adc_sdio));
 
-  // register bus masters, test port first and jtag second
-  localparam int TEST = 0, JTAG = 1;
+  // record group, trigger side and its view in the memory domain
+  logic rec_reset, rec_group_live_n, rec_group_reset;
 
-  logic        master_req   [2];
-  logic        master_we    [2];
-  logic [23:0] master_addr  [2];
-  logic [31:0] master_wdata [2];
-  logic        master_ack   [2];
+  reset_sync u_rst_rec_trig (.clk(clk_trig), .arst_n(!(request_q[TRIG] || rec_reset)), .rst_n(rst_rec_n));
+  reset_sync u_rst_rec_mem  (.clk(clk_mem),  .arst_n(!(request_q[TRIG] || rec_reset)), .rst_n(rec_group_live_n));
+
+  assign rec_group_reset = !rec_group_live_n;
+
+  // sdram controller
+  logic        mem_cmd_valid, mem_cmd_ready, mem_cmd_write;
+  logic [23:0] mem_cmd_addr;
+  logic [8:0]  mem_cmd_len;
+  logic        mem_wr_pop, mem_rd_valid, mem_ready;
+  logic [31:0] mem_wr_data, mem_rd_data;
+
+  sdram_ctrl #(
+    .POWER_UP_CYCLES (POWER_UP_CYCLES)
+  ) u_sdram (
+    .clk_mem, .rst_mem_n,
+    .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len,
+    .mem_wr_pop, .mem_wr_data, .mem_rd_valid, .mem_rd_data, .mem_ready,
+    .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
+  );
+
+  // record dma and readout
+  logic        rdo_start;
+  logic [31:0] rdo_record, rdo_first, rdo_packets;
+  logic [31:0] rdo_context [9];
+  logic        rdo_valid, rdo_desc, rdo_pop;
+  logic [31:0] rdo_data;
+  logic [11:0] rdo_count;
+  logic        mem_reg_req, mem_reg_we;
+  logic [5:0]  mem_reg_addr;
+  logic [31:0] mem_reg_wdata, mem_reg_rdata;
+  logic [1:0]  mem_reg_status;
+  logic        closed_valid;
+  logic [31:0] closed_record;
+  logic [BAND_BITS-1:0] closed_band;
+  logic [1:0]  closed_flags;
+  logic [TS_BITS-1:0] closed_ts;
+
+  rec_dma #(
+    .REGION_LOG2 (REGION_LOG2)
+  ) u_dma (
+    .clk_trig, .rst_rec_trig_n(rst_rec_n), .rec_valid, .rec_kind, .rec_data, .rec_ready,
+    .clk_mem, .rst_mem_n, .rec_group_reset, .variant_narrow,
+    .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len,
+    .mem_wr_pop, .mem_wr_data, .mem_rd_valid, .mem_rd_data, .mem_ready,
+    .rec_frozen, .rec_close,
+    .hist_rd_en, .hist_rd_band, .hist_rd_ptr, .hist_rd_data,
+    .reg_req(mem_reg_req), .reg_we(mem_reg_we), .reg_addr(mem_reg_addr), .reg_wdata(mem_reg_wdata),
+    .reg_rdata(mem_reg_rdata), .reg_status(mem_reg_status),
+    .rdo_start, .rdo_record, .rdo_first, .rdo_packets, .rdo_context,
+    .closed_valid, .closed_record, .closed_band, .closed_flags, .closed_ts,
+    .clk_tx, .rst_tx_n, .rdo_valid, .rdo_desc, .rdo_data, .rdo_count, .rdo_pop
+  );
+
+  // readout request, control to memory clock
+  logic        rdo_req, rdo_busy, rdo_done, rdo_err;
+  logic [31:0] req_record, req_first, req_packets;
+  logic [31:0] req_context [9];
+  logic [383:0] rdo_request, rdo_request_mem;
+  logic        unused_rdo_answer;
+
+  assign rdo_request = {req_record, req_first, req_packets, req_context[0], req_context[1],
+                        req_context[2], req_context[3], req_context[4], req_context[5],
+                        req_context[6], req_context[7], req_context[8]};
+
+  cdc_handshake #(.WDATA(384), .RDATA(1)) u_rdo_request (
+    .src_clk(clk_ctrl), .src_rst_n(rst_ctrl_n), .dst_in_reset(in_reset[MEM]),
+    .src_req(rdo_req), .src_wdata(rdo_request), .src_busy(rdo_busy), .src_done(rdo_done),
+    .src_err(rdo_err), .src_rdata(unused_rdo_answer),
+    .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_req(rdo_start),
+    .dst_wdata(rdo_request_mem), .dst_rdata(1'b0)
+  );
+
+  assign {rdo_record, rdo_first, rdo_packets, rdo_context[0], rdo_context[1], rdo_context[2],
+          rdo_context[3], rdo_context[4], rdo_context[5], rdo_context[6], rdo_context[7],
+          rdo_context[8]} = rdo_request_mem;
+
+  // events into the control clock, dropped while their bridge is busy
+  logic        ev_trig_valid, ev_closed_valid, trig_busy, closed_busy;
+  logic        trig_dropped, closed_dropped, trig_dropped_ctrl, closed_dropped_ctrl;
+  logic [99:0] trig_event_ctrl;
+  logic [101:0] closed_event_ctrl;
+  logic        unused_ev_done [2];
+  logic        unused_ev_err [2];
+  logic        unused_ev_answer [2];
+
+  cdc_handshake #(.WDATA(100), .RDATA(1)) u_trig_event (
+    .src_clk(clk_trig), .src_rst_n(rst_trig_n), .dst_in_reset(1'b0),
+    .src_req(trig_event && !trig_busy), .src_wdata({trig_band, trig_ts, trig_record}),
+    .src_busy(trig_busy), .src_done(unused_ev_done[0]), .src_err(unused_ev_err[0]),
+    .src_rdata(unused_ev_answer[0]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_req(ev_trig_valid),
+    .dst_wdata(trig_event_ctrl), .dst_rdata(1'b0)
+  );
+
+  cdc_handshake #(.WDATA(102), .RDATA(1)) u_closed_event (
+    .src_clk(clk_mem), .src_rst_n(rst_mem_n), .dst_in_reset(1'b0),
+    .src_req(closed_valid && !closed_busy),
+    .src_wdata({closed_band, closed_flags, closed_ts, closed_record}),
+    .src_busy(closed_busy), .src_done(unused_ev_done[1]), .src_err(unused_ev_err[1]),
+    .src_rdata(unused_ev_answer[1]),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_req(ev_closed_valid),
+    .dst_wdata(closed_event_ctrl), .dst_rdata(1'b0)
+  );
+
+  assign trig_dropped   = trig_event && trig_busy;
+  assign closed_dropped = closed_valid && closed_busy;
+
+  cdc_pulse u_trig_dropped (
+    .src_clk(clk_trig), .src_rst_n(rst_trig_n), .src_pulse(trig_dropped),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_pulse(trig_dropped_ctrl)
+  );
+
+  cdc_pulse u_closed_dropped (
+    .src_clk(clk_mem), .src_rst_n(rst_mem_n), .src_pulse(closed_dropped),
+    .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_pulse(closed_dropped_ctrl)
+  );
+
+  // ethernet mac
+  logic       rxf_valid, rxf_last, rxf_ready, txf_valid, txf_last, txf_ready;
+  logic [7:0] rxf_data, txf_data;
+  logic       net_req, mac_req, unit_we, net_ack, mac_ack;
+  logic [7:0] unit_addr;
+  logic [31:0] unit_wdata, net_rdata, mac_rdata;
+  logic [1:0] net_status, mac_status;
+
+  rgmii_mac #(
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+  ) u_mac (
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rx_ctl, .rgmii_rxd,
+    .mdc, .mdio, .phy_rst_n,
+    .clk_tx, .rst_tx_n, .clk_rx, .rst_rx_n, .clk_ctrl, .rst_ctrl_n,
+    .tx_in_reset(in_reset[TX]), .rx_in_reset(in_reset[RX]),
+    .rxf_valid, .rxf_data, .rxf_last, .rxf_ready,
+    .txf_valid, .txf_data, .txf_last, .txf_ready,
+    .reg_req(mac_req), .reg_we(unit_we), .reg_addr(unit_addr), .reg_wdata(unit_wdata),
+    .reg_ack(mac_ack), .reg_rdata(mac_rdata), .reg_status(mac_status)
+  );
+
+  // register bus masters: test port, jtag and host port
+  localparam int TEST = 0, JTAG = 1, HOST = 2;
+
+  logic        master_req   [3];
+  logic        master_we    [3];
+  logic [23:0] master_addr  [3];
+  logic [31:0] master_wdata [3];
+  logic        master_ack   [3];
   logic [31:0] master_rdata;
   logic [1:0]  master_status;
+
+  host_port #(
+    .EVENT_REPEAT (EVENT_REPEAT)
+  ) u_host (
+    .clk_ctrl, .rst_ctrl_n, .clk_tx, .rst_tx_n, .tx_in_reset(in_reset[TX]),
+    .rxf_valid, .rxf_data, .rxf_last, .rxf_ready,
+    .txf_valid, .txf_data, .txf_last, .txf_ready,
+    .rb_req(master_req[HOST]), .rb_we(master_we[HOST]), .rb_addr(master_addr[HOST]),
+    .rb_wdata(master_wdata[HOST]), .rb_ack(master_ack[HOST]), .rb_rdata(master_rdata),
+    .rb_status(master_status),
+    .reg_req(net_req), .reg_we(unit_we), .reg_addr(unit_addr), .reg_wdata(unit_wdata),
+    .reg_ack(net_ack), .reg_rdata(net_rdata), .reg_status(net_status),
+    .rdo_req, .rdo_record(req_record), .rdo_first(req_first), .rdo_packets(req_packets),
+    .rdo_context(req_context), .rdo_busy,
+    .rdo_valid, .rdo_desc, .rdo_data, .rdo_count, .rdo_pop,
+    .ev_trig_valid, .ev_trig_band(trig_event_ctrl[99:96]), .ev_trig_ts(trig_event_ctrl[95:32]),
+    .ev_trig_record(trig_event_ctrl[31:0]),
+    .ev_closed_valid, .ev_closed_record(closed_event_ctrl[31:0]),
+    .ev_closed_band(closed_event_ctrl[101:98]), .ev_closed_flags(closed_event_ctrl[97:96]),
+    .ev_closed_ts(closed_event_ctrl[95:32]),
+    .ev_lost_valid(event_pulse[0]), .ev_returned_valid(event_pulse[1]), .ev_channel(present[0]),
+    .ev_dropped(trig_dropped_ctrl || closed_dropped_ctrl)
+  );
 
   rb_test_port u_rb (
     .clk(clk_ctrl), .rst_n(rst_ctrl_n),
@@ -320,22 +491,31 @@ module rtsa_shell
   logic [1:0] rb_status;
   logic [23:0] rb_addr;
   logic [31:0] rb_wdata, rb_rdata;
-  logic trig_in_ctrl;
+  logic trig_in_ctrl, trig_in_seen;
+  logic [31:0] trig_in_count;
   logic [15:0] status;
   logic wclk [2];
   logic rst_wclk_n [2];
 
-  rb_arbiter #(.MASTERS(2)) u_rb_arbiter (
+  rb_arbiter #(.MASTERS(3)) u_rb_arbiter (
     .clk(clk_ctrl), .rst_n(rst_ctrl_n),
     .master_req, .master_we, .master_addr, .master_wdata, .master_ack, .master_rdata, .master_status,
     .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_status
   );
 
+  // trigger input, counted on its rising edges
   sync_bit u_trig_in (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(trig_in), .q(trig_in_ctrl));
 
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
-    if (!rst_ctrl_n) fault_seen <= 1'b0;
-    else             fault_seen <= fault_ctrl;
+    if (!rst_ctrl_n) begin
+      trig_in_seen  <= 1'b0;
+      trig_in_count <= '0;
+      fault_seen    <= 1'b0;
+    end else begin
+      trig_in_seen <= trig_in_ctrl;
+      if (trig_in_ctrl && !trig_in_seen) trig_in_count <= trig_in_count + 1'b1;
+      fault_seen <= fault_ctrl;
+    end
 
   assign status = {5'd0, trig_in_ctrl, gate_closed, fault_ctrl, aligned_ctrl, started_ctrl,
                    lost, mem_locked, dp_locked, stable, present};
@@ -347,9 +527,14 @@ module rtsa_shell
     .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_status,
     .core_rb_req, .core_rb_we, .core_rb_addr, .core_rb_wdata,
     .core_rb_ack, .core_rb_rdata, .core_rb_status,
-    .variant_narrow, .frame_log2, .status, .in_reset, .state_code, .dco_count,
+    .net_req, .mac_req, .unit_we, .unit_addr, .unit_wdata,
+    .net_ack, .net_rdata, .net_status, .mac_ack, .mac_rdata, .mac_status,
+    .clk_mem, .rst_mem_n, .mem_req(mem_reg_req), .mem_we(mem_reg_we), .mem_addr(mem_reg_addr),
+    .mem_wdata(mem_reg_wdata), .mem_rdata(mem_reg_rdata), .mem_status(mem_reg_status),
+    .variant_narrow, .frame_log2, .status, .in_reset, .trig_in_count,
+    .state_code, .dco_count,
     .event_pulse({fault_ctrl && !fault_seen, event_pulse}),
-    .soft_reset, .align_enable, .stable_time, .pattern_on, .pattern_off,
+    .soft_reset, .rec_reset, .align_enable, .stable_time, .pattern_on, .pattern_off,
     .spi_start(reg_spi_start), .spi_frame(reg_spi_frame), .spi_busy, .spi_read_data,
     .delay_loadn, .delay_move, .delay_direction,
     .clk_dp, .rst_dp_n, .adc_ts,
@@ -368,43 +553,7 @@ module rtsa_shell
       led       <= {!gate_closed, lost, started_ctrl, heartbeat[25]};
     end
 
-  // sdram and ethernet are not built yet and are held inactive
-  assign sdram_clk   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_addr  = '0;
-  assign sdram_ba    = '0;
-  assign sdram_dqm   = '1;
-
-  logic [31:0] unused_dq;
-
-  for (genvar i = 0; i < 32; i++) begin : g_dq
-    BB u_dq (.I(1'b0), .T(1'b1), .O(unused_dq[i]), .B(sdram_dq[i]));
-  end
-
-  // record path without the DMA, nothing is ever frozen or closed
-  assign rst_rec_n    = rst_trig_n;
-  assign rec_ready    = 1'b1;
-  assign rec_frozen   = '0;
-  assign rec_close    = 1'b0;
-  assign hist_rd_en   = 1'b0;
-  assign hist_rd_band = '0;
-  assign hist_rd_ptr  = '0;
-
-  assign rgmii_txc    = 1'b0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign rgmii_txd    = '0;
-  assign mdc          = 1'b0;
-  assign phy_rst_n    = 1'b0;
-
-  logic unused_mdio;
-
-  BB u_mdio (.I(1'b0), .T(1'b1), .O(unused_mdio), .B(mdio));
-
-  wire unused = &{unused_pll, unused_dq, unused_mdio, rgmii_rx_ctl, rgmii_rxd, rst_mem_n, rst_tx_n,
-                  trig_event, trig_band, trig_ts, trig_record, rec_valid, rec_kind, rec_data,
-                  hist_rd_data};
+  wire unused = &{unused_pll, rdo_done, rdo_err, unused_rdo_answer, unused_ev_done[0], unused_ev_done[1],
+                  unused_ev_err[0], unused_ev_err[1], unused_ev_answer[0], unused_ev_answer[1]};
 
 endmodule

@@ -22,17 +22,42 @@ module shell_regs
   input  logic [31:0]         core_rb_rdata,
   input  logic [1:0]          core_rb_status,
 
+  // host port and mac slaves, clk_ctrl
+  output logic                net_req,
+  output logic                mac_req,
+  output logic                unit_we,
+  output logic [7:0]          unit_addr,
+  output logic [31:0]         unit_wdata,
+  input  logic                net_ack,
+  input  logic [31:0]         net_rdata,
+  input  logic [1:0]          net_status,
+  input  logic                mac_ack,
+  input  logic [31:0]         mac_rdata,
+  input  logic [1:0]          mac_status,
+
+  // record registers in the memory domain
+  input  logic                clk_mem,
+  input  logic                rst_mem_n,
+  output logic                mem_req,
+  output logic                mem_we,
+  output logic [5:0]          mem_addr,
+  output logic [31:0]         mem_wdata,
+  input  logic [31:0]         mem_rdata,
+  input  logic [1:0]          mem_status,
+
   // identity and status
   input  logic                variant_narrow,
   input  logic [4:0]          frame_log2,
   input  logic [15:0]         status,
   input  logic [5:0]          in_reset,
+  input  logic [31:0]         trig_in_count,
   input  logic [3:0]          state_code,
   input  logic [10:0]         dco_count [2],
   input  logic [3:0]          event_pulse,
 
   // control
   output logic [5:0]          soft_reset,
+  output logic                rec_reset,
   output logic                align_enable,
   output logic [15:0]         stable_time,
   output logic [23:0]         pattern_on,
@@ -63,10 +88,10 @@ module shell_regs
 );
 
   localparam logic [31:0] ID = 32'h5254_5341;
-  localparam int CAP = 0, DP = 1;
+  localparam int CAP = 0, DP = 1, MEM = 3;
   localparam int LANES = 14;
 
-  typedef enum logic [2:0] {IDLE, CORE, STAMP, EYE_A, EYE_B} bus_state_t;
+  typedef enum logic [2:0] {IDLE, CORE, STAMP, EYE_A, EYE_B, UNIT, RECORD} bus_state_t;
 
   bus_state_t bus_state;
   logic [3:0]  events;
@@ -113,20 +138,41 @@ module shell_regs
     assign eye_lane[channel]  = dst_command[2:0];
   end
 
+  // record registers, answered with their status by the memory domain
+  logic record_req, record_busy, record_done, record_err;
+  logic [33:0] record_answer;
+  logic [38:0] record_command;
+
+  cdc_handshake #(.WDATA(39), .RDATA(34)) u_record (
+    .src_clk(clk_ctrl), .src_rst_n(rst_ctrl_n), .dst_in_reset(in_reset[MEM]),
+    .src_req(record_req), .src_wdata({unit_we, unit_addr[5:0], unit_wdata}), .src_busy(record_busy),
+    .src_done(record_done), .src_err(record_err), .src_rdata(record_answer),
+    .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_req(mem_req),
+    .dst_wdata(record_command), .dst_rdata({mem_status, mem_rdata})
+  );
+
+  assign mem_we    = record_command[38];
+  assign mem_addr  = record_command[37:32];
+  assign mem_wdata = record_command[31:0];
+
   // bus
   logic [15:0] offset;
-  logic is_core;
+  logic is_core, is_record, is_net, is_mac;
 
-  assign offset  = rb_addr[15:0];
-  assign is_core = rb_addr[23:16] != '0;
+  assign offset    = rb_addr[15:0];
+  assign is_record = rb_addr[23:6] == 18'h0_0401;
+  assign is_core   = rb_addr[23:16] != '0 && !is_record;
+  assign is_net    = rb_addr[23:8] == 16'h0010;
+  assign is_mac    = rb_addr[23:8] == 16'h0011;
 
   function automatic logic [31:0] read_value(input logic [15:0] address);
     unique casez (address)
       16'h0000: return ID;
       16'h0004: return {16'(1 << frame_log2), 7'd0, variant_narrow, variant_narrow ? 8'd16 : 8'd4};
       16'h0008: return {4'd0, state_code, 2'd0, in_reset, status};
+      16'h003C: return trig_in_count;
       16'h000C: return {28'd0, events};
-      16'h0010: return {23'd0, align_enable, 2'd0, soft_reset};
+      16'h0010: return {23'd0, align_enable, 1'b0, rec_reset, soft_reset};
       16'h0014: return {16'd0, stable_time};
       16'h0018: return {21'd0, dco_count[0]};
       16'h001C: return {21'd0, dco_count[1]};
@@ -146,7 +192,7 @@ module shell_regs
     if (address >= 16'h0080 && address < 16'h0080 + 16'(4 * LANES)) return 1'b1;
     if (write) return address inside {16'h000C, 16'h0010, 16'h0014, 16'h0024, 16'h0030,
                                       16'h0034, 16'h0038};
-    return address <= 16'h0038 && address != 16'h0024;
+    return address <= 16'h003C && address != 16'h0024;
   endfunction
 
   logic eye_channel;
@@ -171,7 +217,14 @@ module shell_regs
       loss_count    <= '0;
       snapshot      <= '0;
       soft_reset    <= '0;
+      rec_reset     <= 1'b0;
       align_enable  <= 1'b0;
+      net_req       <= 1'b0;
+      mac_req       <= 1'b0;
+      unit_we       <= 1'b0;
+      unit_addr     <= '0;
+      unit_wdata    <= '0;
+      record_req    <= 1'b0;
       stable_time   <= 16'd1000;
       pattern_on    <= '0;
       pattern_off   <= '0;
@@ -182,6 +235,9 @@ module shell_regs
       rb_ack      <= 1'b0;
       rb_status   <= RB_OK;
       core_rb_req <= 1'b0;
+      net_req     <= 1'b0;
+      mac_req     <= 1'b0;
+      record_req  <= 1'b0;
       stamp_req   <= 1'b0;
       eye_req     <= '{default: 1'b0};
       spi_start   <= 1'b0;
@@ -191,7 +247,20 @@ module shell_regs
 
       unique case (bus_state)
         IDLE:
-          if (rb_req && is_core) begin
+          if (rb_req && is_record) begin
+            record_req <= 1'b1;
+            unit_we    <= rb_we;
+            unit_addr  <= rb_addr[7:0];
+            unit_wdata <= rb_wdata;
+            bus_state  <= RECORD;
+          end else if (rb_req && (is_net || is_mac)) begin
+            net_req    <= is_net;
+            mac_req    <= is_mac;
+            unit_we    <= rb_we;
+            unit_addr  <= rb_addr[7:0];
+            unit_wdata <= rb_wdata;
+            bus_state  <= UNIT;
+          end else if (rb_req && is_core) begin
             core_rb_req   <= 1'b1;
             core_rb_we    <= rb_we;
             core_rb_addr  <= rb_addr;
@@ -224,6 +293,7 @@ module shell_regs
                 16'h000C: events <= (events | event_pulse) & ~rb_wdata[3:0];
                 16'h0010: begin
                   soft_reset   <= rb_wdata[5:0];
+                  rec_reset    <= rb_wdata[6];
                   align_enable <= rb_wdata[8];
                 end
                 16'h0014: stable_time <= rb_wdata[15:0];
@@ -245,6 +315,23 @@ module shell_regs
             rb_ack    <= 1'b1;
             rb_rdata  <= core_rb_rdata;
             rb_status <= core_rb_status;
+            bus_state <= IDLE;
+          end
+
+        UNIT:
+          if (net_ack || mac_ack) begin
+            rb_ack    <= 1'b1;
+            rb_rdata  <= net_ack ? net_rdata : mac_rdata;
+            rb_status <= net_ack ? net_status : mac_status;
+            bus_state <= IDLE;
+          end
+
+        // a request refused at once by a busy or stale bridge is answered like one in reset
+        RECORD:
+          if (record_done) begin
+            rb_ack    <= 1'b1;
+            rb_rdata  <= record_err ? '0 : record_answer[31:0];
+            rb_status <= record_err ? RB_IN_RESET : record_answer[33:32];
             bus_state <= IDLE;
           end
 
@@ -307,6 +394,6 @@ module shell_regs
       endcase
     end
 
-  wire unused = &{stamp_busy, stamp_dst_req, eye_busy[0], eye_busy[1], unused_stamp_wdata};
+  wire unused = &{record_busy, stamp_busy, stamp_dst_req, eye_busy[0], eye_busy[1], unused_stamp_wdata};
 
 endmodule
