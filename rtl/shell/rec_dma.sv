@@ -172,35 +172,38 @@ module rec_dma #(
   end
 
   // burst sizing
-  // Registered in two steps, so a command, and the region-full decision, waits three
+  // Registered in four steps, so a command, and the region-full decision, waits five
   // cycles after the last command or a record start for the sizes to catch up.
   logic [23:0]         write_addr;
   logic [LEN_BITS-1:0] region_left;
+  logic [9:0]          row_left;
   logic [8:0]          burst_max;
   logic [11:0]         uncommitted;
-  logic [1:0]          cap_settle;
+  logic [2:0]          cap_settle;
   logic                burst_full, burst_flush;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
       write_addr  <= '0;
       region_left <= '0;
+      row_left    <= '0;
       uncommitted <= '0;
       burst_max   <= '0;
+      burst_full  <= 1'b0;
       cap_settle  <= '0;
     end else begin
-      write_addr  <= 24'(region) << REGION_LOG2 | 24'(committed + LEN_BITS'(8));
+      write_addr  <= ((24'(region) << REGION_LOG2) | 24'd8) + 24'(committed);
       region_left <= CAPACITY - committed;
       uncommitted <= rec_count - pending_words;
+      row_left    <= 10'd512 - 10'(write_addr[8:0]);
       burst_max   <= 9'd256;
-      if (10'd512 - 10'(write_addr[8:0]) < 10'd256) burst_max <= 9'(10'd512 - 10'(write_addr[8:0]));
-      if (region_left < LEN_BITS'(256) && region_left < LEN_BITS'(10'd512 - 10'(write_addr[8:0])))
-        burst_max <= 9'(region_left);
-      if (cap_cmd_take || open_region) cap_settle <= 2'd3;
-      else if (cap_settle != 0) cap_settle <= cap_settle - 1'b1;
+      if (row_left < 10'd256 && LEN_BITS'(row_left) <= region_left) burst_max <= 9'(row_left);
+      else if (region_left < LEN_BITS'(256) && region_left < LEN_BITS'(row_left)) burst_max <= 9'(region_left);
+      burst_full  <= burst_max != 0 && uncommitted >= 12'(burst_max);
+      if (cap_cmd_take || open_region) cap_settle <= 3'd5;
+      else if (cap_settle != 0)        cap_settle <= cap_settle - 1'b1;
     end
 
-  assign burst_full  = burst_max != 0 && uncommitted >= 12'(burst_max);
   assign burst_flush = burst_max != 0 && pending_words == 0 && uncommitted != 0 &&
                        flush_timer == 6'(FLUSH_CYCLES) && !(rec_head_valid && head_kind == KIND_END);
 

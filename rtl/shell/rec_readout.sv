@@ -47,9 +47,10 @@ module rec_readout #(
   localparam logic [7:0] STATUS_OK        = 8'd0;
   localparam logic [7:0] STATUS_NO_RECORD = 8'd5;
 
-  typedef enum logic [3:0] {
-    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_PLACE, RD_SPLIT, RD_SPLIT_END,
-    RD_ROOM, RD_DESC, RD_HEADER, RD_HISTORY, RD_SDRAM, RD_DRAIN, RD_ABORT
+  typedef enum logic [4:0] {
+    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_PLACE, RD_COUNT, RD_SPLIT, RD_HISTORY_SPAN,
+    RD_HISTORY_COUNT, RD_SDRAM_COUNT, RD_ROOM, RD_DESC, RD_HEADER, RD_HISTORY, RD_SDRAM, RD_DRAIN,
+    RD_ABORT
   } readout_state_t;
 
   readout_state_t state;
@@ -70,9 +71,11 @@ module rec_readout #(
   logic        packets_all;
 
   // packet split into header, history and sdram words
-  logic [23:0] packet_start, packet_end, history_low, history_high;
-
-  assign history_high = packet_end < history_end ? packet_end : history_end;
+  // each step of the split is one adder or comparison deep
+  logic [23:0] packet_start, packet_end, packet_left, history_low, history_high, history_offset;
+  logic [23:0] sdram_offset;
+  logic        past_history;
+  logic [8:0]  words_after_header, history_count;
   logic [8:0]  packet_words;
   logic [3:0]  header_left;
   logic [8:0]  history_left, sdram_left;
@@ -210,6 +213,13 @@ module rec_readout #(
       packets_all     <= 1'b0;
       packet_start    <= '0;
       packet_end      <= '0;
+      packet_left     <= '0;
+      history_high    <= '0;
+      history_offset  <= '0;
+      sdram_offset    <= '0;
+      past_history    <= 1'b0;
+      words_after_header <= '0;
+      history_count   <= '0;
       history_low     <= '0;
       packet_words    <= '0;
       header_left     <= '0;
@@ -255,19 +265,20 @@ module rec_readout #(
           first_beyond <= request_first[31:15] != 0;
           first_high   <= (24'(request_first[14:0]) << 8) + (24'(request_first[14:0]) << 6);
           first_low    <= (24'(request_first[14:0]) << 5) + (24'(request_first[14:0]) << 3);
-          history_end  <= 24'd8 + (variant_narrow ? 24'(region_pretrig[found_region]) << 2
-                                                  : 24'(region_pretrig[found_region]));
-          oldest_ptr   <= region_last[found_region] - 12'(region_pretrig[found_region]) + 12'd1;
           state        <= RD_SUM;
         end
 
         RD_SUM: begin
           first_word  <= first_high + first_low;
-          total_words <= history_end + 24'(region_length[region]);
+          history_end <= 24'd8 + (variant_narrow ? 24'(region_pretrig[region]) << 2
+                                                 : 24'(region_pretrig[region]));
+          oldest_ptr  <= region_last[region] - 12'(region_pretrig[region]);
           state       <= RD_CHECK;
         end
 
         RD_CHECK: begin
+          oldest_ptr   <= oldest_ptr + 12'd1;
+          total_words  <= history_end + 24'(region_length[region]);
           packet_start <= first_word + 24'(request_first[14:0]);
           if (no_record) begin
             packet_words <= '0;
@@ -290,33 +301,44 @@ module rec_readout #(
                        packet_start >= total_words || (!packets_all && packets_left == 0)) begin
             state <= RD_IDLE;
           end else begin
-            packet_words <= total_words - packet_start > 24'(PACKET_WORDS) ? 9'(PACKET_WORDS)
-                                                                          : 9'(total_words - packet_start);
-            state        <= RD_SPLIT;
+            packet_left <= total_words - packet_start;
+            state       <= RD_COUNT;
           end
 
-        RD_SPLIT: begin
-          packet_end   <= packet_start + 24'(packet_words);
+        RD_COUNT: begin
+          packet_words <= packet_left > 24'(PACKET_WORDS) ? 9'(PACKET_WORDS) : 9'(packet_left);
           history_low  <= packet_start < 24'd8 ? 24'd8 : packet_start;
-          header_left  <= packet_start == 0 ? 4'd8 : 4'd0;
-          header_index <= '0;
-          read_addr    <= (24'(region) << REGION_LOG2) + 24'd8 +
-                          (packet_start > history_end ? packet_start - history_end : 24'd0);
-          state        <= RD_SPLIT_END;
+          sdram_offset <= packet_start - history_end;
+          past_history <= packet_start > history_end;
+          state        <= RD_SPLIT;
         end
 
-        RD_SPLIT_END: begin
-          band_offset  <= variant_narrow ? 2'(history_low - 24'd8) : 2'd0;
-          history_ptr  <= oldest_ptr + (variant_narrow ? 12'((history_low - 24'd8) >> 2)
-                                                       : 12'(history_low - 24'd8));
-          if (history_high > history_low) begin
-            history_left <= 9'(history_high - history_low);
-            sdram_left   <= packet_words - 9'(header_left) - 9'(history_high - history_low);
-          end else begin
-            history_left <= '0;
-            sdram_left   <= packet_words - 9'(header_left);
-          end
-          state <= RD_ROOM;
+        RD_SPLIT: begin
+          packet_end         <= packet_start + 24'(packet_words);
+          words_after_header <= packet_start == 0 ? packet_words - 9'd8 : packet_words;
+          header_left        <= packet_start == 0 ? 4'd8 : 4'd0;
+          header_index       <= '0;
+          history_offset     <= history_low - 24'd8;
+          read_addr          <= ((24'(region) << REGION_LOG2) | 24'd8) + (past_history ? sdram_offset : 24'd0);
+          state              <= RD_HISTORY_SPAN;
+        end
+
+        RD_HISTORY_SPAN: begin
+          history_high <= packet_end < history_end ? packet_end : history_end;
+          band_offset  <= variant_narrow ? 2'(history_offset) : 2'd0;
+          history_ptr  <= oldest_ptr + (variant_narrow ? 12'(history_offset >> 2) : 12'(history_offset));
+          state        <= RD_HISTORY_COUNT;
+        end
+
+        RD_HISTORY_COUNT: begin
+          history_count <= history_high > history_low ? 9'(history_high - history_low) : 9'd0;
+          state         <= RD_SDRAM_COUNT;
+        end
+
+        RD_SDRAM_COUNT: begin
+          history_left <= history_count;
+          sdram_left   <= words_after_header - history_count;
+          state        <= RD_ROOM;
         end
 
         RD_ROOM:
