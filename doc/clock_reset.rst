@@ -18,10 +18,10 @@ Clock         Frequency   Source                            Drives
 ``wclk_a/b``  125 MHz     CLKDIVF, divide by 2              word assembly, eye monitor, fifo write
 ``clk_dp``    125 MHz     datapath PLL, CLKOP               fifo read, timestamp, core datapath
 ``clk_trig``  62.5 MHz    datapath PLL, CLKOS               core trigger path, trigger output register
-``clk_tx``    125 MHz     system PLL, CLKOP                 RGMII transmit (not built)
+``clk_tx``    125 MHz     system PLL, CLKOP                 RGMII transmit, MAC transmit, DATA frames
 ``clk_ctrl``  62.5 MHz    system PLL, CLKOS                 register bus, reset controller, monitor
-``clk_rx``    125 MHz     PHY RXC pin                       RGMII receive (not built)
-``clk_mem``   133.33 MHz  memory PLL, CLKOP                 SDRAM controller and DMA (not built)
+``clk_rx``    125 MHz     PHY RXC pin                       RGMII receive, MAC receive
+``clk_mem``   133.33 MHz  memory PLL, CLKOP                 SDRAM controller, DMA, history read
 ``jtck``      25 MHz max  JTAG probe, JTAGG                 scan side of the JTAG register master
 ============  ==========  ================================  ===========================================
 
@@ -151,9 +151,14 @@ datapath   ``clk_dp`` (``rst_dp_n``)              Core datapath and timestamp re
                                                   running, and delivery resumes with ``adc_resync``.
 trigger    ``clk_trig`` (``rst_trig_n``)          Core trigger path restarts. The trigger output is
                                                   gated during the reset.
-memory     ``clk_mem`` (``rst_mem_n``)            Also held while the memory PLL is unlocked.
-transmit   ``clk_tx`` (``rst_tx_n``)              Nothing behind it yet.
-receive    ``clk_rx`` (``rst_rx_n``)              Stays in reset while the PHY gives no clock.
+memory     ``clk_mem`` (``rst_mem_n``)            SDRAM controller, DMA and readout engine restart,
+                                                  and the SDRAM is initialised again. Also held
+                                                  while the memory PLL is unlocked.
+transmit   ``clk_tx`` (``rst_tx_n``)              MAC transmit and DATA frames stop, a frame in
+                                                  progress is cut, the readout fifo is reset.
+receive    ``clk_rx`` (``rst_rx_n``)              MAC receive restarts, frames in progress are
+                                                  dropped. Stays in reset while the PHY gives no
+                                                  clock.
 =========  =====================================  =====================================================
 
 A port never accepts a transfer while the logic behind it is in reset. Register requests
@@ -164,7 +169,8 @@ target clock has stopped. The core receives the control-domain views ``dp_in_res
 either side resets both sides through their own ``reset_sync``, and the write side writes
 nothing until it has seen the read side out of reset.
 
-Soft resets are the CONTROL bits 5 to 0. A domain stays in reset while its bit is 1. A
+Soft resets are the CONTROL bits 5 to 0, and bit 6 resets the record group alone
+("Record path", Reset group). A domain stays in reset while its bit is 1. A
 capture soft reset sends the sequencer back through alignment when the bit is cleared.
 
 Clock monitor
@@ -288,6 +294,41 @@ datapath reset to clk_trig (core)   clk_dp, clk_trig      async assertion,      
                                                           reset_sync release
 core register bridges (core)        clk_ctrl, clk_dp,     request and             toggles one period, data buses
                                     clk_trig              acknowledge             two periods
+record fifo write pointer           clk_trig, clk_mem     Gray, 2 flip-flops      bit skew below 7.5 ns
+record fifo read pointer            clk_mem, clk_trig     Gray, 2 flip-flops      bit skew below 7.5 ns
+record fifo storage (EBR)           clk_trig, clk_mem     dual-clock RAM, read    write to read data below 15 ns
+                                                          after pointer
+readout fifo pointers               clk_mem, clk_tx and   Gray, 2 flip-flops      bit skew below 7.5 ns
+                                    back
+readout fifo storage (EBR)          clk_mem, clk_tx       dual-clock RAM, read    write to read data below 15 ns
+                                                          after pointer
+record and readout fifo resets      both sides            async assertion,        none (asynchronous)
+                                                          reset_sync release
+record group reset                  clk_ctrl, clk_trig    async assertion,        none (asynchronous)
+                                    and clk_mem           reset_sync release
+frozen flags, close toggle (core)   clk_mem, clk_trig     level, 2 flip-flops     one period
+history RAM (core)                  clk_trig, clk_mem     dual-clock RAM, frozen  none (written before the freeze is
+                                                          band only               seen)
+readout request                     clk_ctrl, clk_mem     request and             toggles one period, data buses two
+                                                          acknowledge             periods
+trigger and record-closed events    clk_trig, clk_mem to  request and             toggles one period, data buses two
+                                    clk_ctrl              acknowledge, drop when  periods
+                                                          busy
+dropped event pulses                clk_trig, clk_mem to  toggle, 2 flip-flops    one period
+                                    clk_ctrl
+record registers                    clk_ctrl, clk_mem     request and             toggles one period, data buses two
+                                                          acknowledge             periods
+receive buffer pointers             clk_rx, clk_ctrl and  Gray, 2 flip-flops      bit skew below 8 ns
+                                    back
+receive buffer storage (EBR)        clk_rx, clk_ctrl      dual-clock RAM, read    write to read data below 16 ns
+                                                          after commit
+MAC counter reads                   clk_ctrl, clk_rx and  request and             toggles one period, data buses two
+                                    clk_tx                acknowledge             periods
+control frame buffer                clk_ctrl, clk_tx      Gray count and          bit skew below 8 ns, data below 16
+                                                          pointer, dual-clock     ns
+                                                          RAM
+MDIO data in                        pin, clk_ctrl         2 flip-flops, sampled   none (MDC below 2 MHz)
+                                                          mid-bit
 ==================================  ====================  ======================  ==================================
 
 The write data of a bridge is held in the control domain from the request toggle until
@@ -301,8 +342,12 @@ measured to that edge.
 Shell registers
 ---------------
 
-The shell decodes byte addresses 0x00_0000 to 0x00_FFFF on the register bus and passes
-0x01_0000 and up to the core. A misaligned or unknown address, a write to a read-only
+The shell decodes byte addresses 0x00_0000 to 0x00_FFFF and the record registers
+0x01_0040 to 0x01_007F on the register bus, and passes every other address from
+0x01_0000 up to the core. The host port's registers lie at 0x00_1000 to 0x00_10FF
+("Host protocol", Device implementation) and the MAC's at 0x00_1100 to 0x00_11FF
+("Ethernet port"). The record registers are served by the DMA on clk_mem
+("Record path"). A misaligned or unknown address, a write to a read-only
 register and a read of a write-only one are answered with an error. Every register can
 also be reached through the JTAG port, as "Ports and registers", JTAG access, describes.
 
@@ -322,7 +367,8 @@ Address   Name         Access  Content
 0x000C    EVENTS       R/W1C   bit 0 clock lost, 1 clock returned, 2 alignment failed,
                                3 capture fault
 0x0010    CONTROL      RW      bits 5:0 soft resets in the order of STATUS 21:16,
-                               bit 8 automatic alignment (reset 0)
+                               bit 6 record group reset, bit 8 automatic alignment
+                               (reset 0)
 0x0014    STABLE_TIME  RW      bits 15:0 in units of 64 control cycles (reset 1,000)
 0x0018    DCO_A_COUNT  R       bits 10:0 toggle edges per 4,096 control cycles
 0x001C    DCO_B_COUNT  R       as DCO_A_COUNT for channel B
@@ -335,6 +381,7 @@ Address   Name         Access  Content
                                while busy). Read: bit 31 busy, bits 7:0 last byte read
 0x0034    PATTERN_ON   RW      bits 23:0 frame that switches the ADC to its ramp
 0x0038    PATTERN_OFF  RW      bits 23:0 frame that returns the ADC to data
+0x003C    TRIG_IN      R       bits 31:0 rising edges of ``trig_in`` since control reset
 0x0040    DELAY_TAP    RW      one register per lane at 0x0040 + 4 * lane, lanes 0 to 6
                                on channel A and 7 to 13 on channel B. Bits 6:0 tap
                                target, bit 31 set while the tap is moving
