@@ -19,14 +19,54 @@ any test fails. A missing tool, model script or input file, a build that fails,
 a testbench that ends without its closing line and a run that exceeds 900 s all
 count as failures. An argument restricts the run to the tests whose names
 contain it, and ``SIM_SEED`` moves the seeds of the top-level tests. Builds run
-three at a time with ``-j 0``, and tests six at a time. Logs, vectors and dumps
-are written to ``build/tb``.
+three at a time with ``-j 0``, and tests six at a time. With ``JOBS`` set, the
+builds run one at a time with ``-j JOBS`` and at most ``JOBS`` tests run at
+once. Logs, vectors and dumps are written to ``build/tb``.
 
 Each testbench prints ``N passed, M failed`` as its last line and exits with 1
 when M is not zero, or when no check ran. A test passes only with exit code 0
 and zero failures. A self-test runs a testbench on an input that is wrong on
 purpose and passes only when the testbench reports a failure, which shows that
 the check can fail.
+
+Test list
+~~~~~~~~~
+
+The builds and tests are listed once, in ``flow/tests.sh``, which
+``flow/sim.sh``, ``flow/coverage.sh`` and ``flow/sim_full.sh`` source. The
+sets are as follows.
+
+==================  ========================================  ==============================================
+Set                 Where it is listed                        Run by
+==================  ========================================  ==============================================
+CI builds           ``builds`` array                          ``flow/sim.sh``, ``flow/coverage.sh``
+CI tests, N = 512   ``tests`` entries in ``list_ci_tests``    ``flow/sim.sh``, and every one whose name does
+                                                              not start with ``selftest_`` in
+                                                              ``flow/coverage.sh``
+Coverage extras     ``coverage_builds``, ``coverage_tests``   ``flow/coverage.sh`` only (the JTAG bench)
+Top-level cases     ``tests/cases/tb/top/*.json``             ``flow/sim.sh``, ``flow/coverage.sh``
+Full-size cases     ``tests/cases/tb/full/*.json``            ``flow/sim_full.sh`` (``make sim-full``)
+==================  ========================================  ==============================================
+
+A build entry reads ``name top-module source parameters``, with the source
+under ``tb/``. A test entry reads ``name build plusargs``. To add a unit test,
+append its build to ``builds`` if it needs a new one, and append one line
+``tests+=("name build +plusarg=value ...")`` inside ``list_ci_tests``. The
+entries keep the format of the arrays that ``flow/sim.sh`` used to carry, so
+such lines can be moved over unchanged. A test whose name starts with
+``selftest_`` must see its bench report a failure, and coverage leaves it out.
+A top-level case is added by placing its JSON file in ``tests/cases/tb/top``
+(N = 512, CI and coverage) or ``tests/cases/tb/full`` (N = 8,192), and needs no
+line in the list.
+
+``flow/sim_full.sh`` takes any number of name filters and runs the cases that
+match one of them. ``JOBS`` (6 unless set) is the number of runs at a time, and
+each of the two builds uses half of it. After the runs every dump is compared
+with the model, and the latency table (``tb/check/latency_table.py``) is made
+for every case that restarts the design (the ``latency``, ``resets``,
+``clock_loss`` and ``first_frame`` scenarios). The table requires one latency
+per band position over all phases of the run and a measured latency after
+every restart that the dump records.
 
 Reference vectors
 -----------------

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# full-size top-level runs, both variants: ./flow/sim_full.sh [name-filter]
+# full-size top-level runs, both variants: ./flow/sim_full.sh [name-filter ...]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/full
-filter=${1:-}
+filters=("$@")
+jobs=${JOBS:-6}
 mkdir -p "$out/log" "$out/obj" "$out/top"
 rm -f "$out"/log/*.status
 export TMPDIR=/tmp
@@ -15,44 +16,37 @@ fail_early() {
   exit 1
 }
 
+selected() {
+  [ ${#filters[@]} -eq 0 ] && return 0
+  local filter
+  for filter in "${filters[@]}"; do [[ $1 == *$filter* ]] && return 0; done
+  return 1
+}
+
 # tools and inputs
 for tool in verilator python3 timeout; do
   command -v $tool >/dev/null || fail_early "$tool not found"
 done
 python3 -c "import numpy" 2>/dev/null || fail_early "python3 has no numpy"
-for file in flow/gen_tables.py rtl/rtsa_pkg.sv rtl/rtsa_top.sv tb/tb_top.sv tb/tb_pkg.sv tb/adc_source.sv tb/tb_exit.cpp \
+for file in flow/tests.sh flow/gen_tables.py rtl/rtsa_pkg.sv rtl/rtsa_top.sv tb/tb_top.sv tb/tb_pkg.sv tb/adc_source.sv tb/tb_exit.cpp \
             tb/check/top_case.py tb/check/compare_top.py tb/check/latency_table.py; do
   [ -f "$root/$file" ] || fail_early "missing $file"
 done
-cases=("$root"/tests/cases/tb/full/*.json)
-[ -f "${cases[0]}" ] || fail_early "no cases in tests/cases/tb/full"
+compgen -G "$root/tests/cases/tb/full/*.json" >/dev/null || fail_early "no cases in tests/cases/tb/full"
 
 python3 "$root/flow/gen_tables.py" --frame-len 8192 --out "$out/gen_8192" >"$out/log/gen_tables.log" 2>&1 \
   || fail_early "twiddle tables failed, see $out/log/gen_tables.log"
 
-# cases
-tests=()
-for variant in wide narrow; do
-  for case in "${cases[@]}"; do
-    name=${variant}_$(basename "$case" .json)
-    [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
-    dir=$out/top/$name
-    rm -f "$dir/dump.txt"
-    python3 "$root/tb/check/top_case.py" "$case" --variant $variant --frame-len 8192 --out "$dir" \
-      >"$out/log/prep_$name.log" 2>&1 || fail_early "case $name failed, see $out/log/prep_$name.log"
-    seed=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1])).get('seed', 1))" "$case")
-    seed=$((seed + ${SIM_SEED:-0}))
-    [ $variant = narrow ] && seed=$((seed + 100))
-    tests+=("$name $variant +out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed $(cat "$dir/plusargs.txt")")
-  done
-done
-[ ${#tests[@]} -gt 0 ] || fail_early "no case matches '$filter'"
+# cases from the list
+source "$root/flow/tests.sh"
+list_full_tests
+[ ${#tests[@]} -gt 0 ] || fail_early "no case matches '${filters[*]}'"
 
-# builds, side by side with three jobs each
+# builds, side by side with half the jobs each
 rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv "$root/rtl/rtsa_top.sv")
 declare -A built pids
 for variant in wide narrow; do
-  verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1fs --top-module tb_top \
+  verilator --binary --timing -j $(((jobs + 1) / 2)) -Wno-fatal --timescale 1ns/1fs --top-module tb_top \
     -GVARIANT=\"$variant\" -GFRAME_LEN=8192 -DRTSA_GEN_DIR=\""$out/gen_8192"\" \
     "${rtl_files[@]}" "$root"/sim/ecp5/*.sv "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$root/tb/tb_top.sv" \
     "$root/tb/tb_exit.cpp" --Mdir "$out/obj/top_$variant" -o sim >"$out/log/build_$variant.log" 2>&1 &
@@ -91,10 +85,10 @@ run() {
   echo "$status $name $closing" >"$out/log/$name.status"
 }
 
-# runs, six at a time
+# runs, six at a time unless JOBS says otherwise
 for entry in "${tests[@]}"; do
   read -r name variant args <<<"$entry"
-  while [ "$(jobs -rp | wc -l)" -ge 6 ]; do wait -n; done
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   run "$name" "$variant" $args &
 done
 wait
@@ -108,8 +102,10 @@ for entry in "${tests[@]}"; do
   result=PASS
   [ $code -eq 0 ] || result=FAIL
   echo "$result ${name}_compare $(tail -2 "$out/log/${name}_compare.log" | paste -sd ' ')" >"$out/log/${name}_compare.status"
-  if grep -q '+scenario=latency' "$dir/plusargs.txt"; then
-    python3 "$root/tb/check/latency_table.py" "$dir" --limit-us 200 >"$out/log/${name}_latency.log" 2>&1
+  if grep -qE '\+scenario=(latency|resets|clock_loss|first_frame)' "$dir/plusargs.txt"; then
+    every_band=
+    grep -q '+scenario=latency' "$dir/plusargs.txt" && every_band=--every-band
+    python3 "$root/tb/check/latency_table.py" "$dir" --limit-us 200 $every_band >"$out/log/${name}_latency.log" 2>&1
     code=$?
     result=PASS
     [ $code -eq 0 ] || result=FAIL
@@ -131,7 +127,7 @@ selftest() {
     echo "FAIL $name clean input exit $clean, changed input exit $corrupt" >"$out/log/$name.status"
   fi
 }
-if [ -z "$filter" ] || [[ wide_traffic_pulse == *$filter* ]]; then
+if selected wide_traffic_pulse; then
   selftest selftest_compare_corrupt "$out/top/wide_traffic_pulse" compare_top.py
 fi
 selftest selftest_latency_corrupt "$root/tests/cases/tb/full/latency_selftest" latency_table.py

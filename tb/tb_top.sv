@@ -701,7 +701,7 @@ module tb_top #(
       check(value == kept[2 * m], $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
                                             m, value, kept[2 * m]));
     end
-    #(30us);
+    #(30us + FRAME_LEN * 12ns);
   endtask
 
   // the first frame after a restart never triggers, even with a stale overlap that would
@@ -710,27 +710,31 @@ module tb_top #(
     foreach (kinds[k]) begin
       int edges;
       u_adc.mute = 1'b0;
-      #(1ns * $urandom_range(15000, 25000));
+      #(1ns * $urandom_range(15000, 25000) + FRAME_LEN * 12ns);
       check(rise_count > 0, "the stimulus raised no trigger before the restart");
       // silence from the restart on, so any later event can only come from stale samples
       u_adc.mute = 1'b1;
       if (kinds[k] == "capture") begin
         mark("reset_capture");
         soft_reset(RESET_CAP, 1ns * $urandom_range(200, 2000));
+        latency_phase = "capture reset";
       end else if (kinds[k] == "datapath") begin
         mark("reset_datapath");
         soft_reset(RESET_DP, 1ns * $urandom_range(200, 2000));
+        latency_phase = "datapath reset";
       end else begin
         lose_clock(1ns * $urandom_range(5000, 15000));
+        latency_phase = "clock recovery";
       end
       wait_running();
       edges = rise_count;
       mark("silent");
-      #(20us);
+      #(20us + FRAME_LEN * 12ns);
       check(rise_count == edges, $sformatf("%0d trigger edges after the %s restart with a silent input",
                                             rise_count - edges, kinds[k]));
     end
     u_adc.mute = 1'b0;
+    #(1ns * $urandom_range(15000, 25000) + FRAME_LEN * 12ns);
   endtask
 
   initial begin

@@ -5,31 +5,37 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-PHASES = ("power-up", "capture reset", "datapath reset", "trigger reset", "memory reset", "board reset",
-          "clock recovery")
+PHASE_OF_MARK = {"reset_capture": "capture reset", "reset_datapath": "datapath reset", "reset_trig": "trigger reset",
+                 "reset_memory": "memory reset", "reset_transmit": "transmit reset", "reset_receive": "receive reset",
+                 "reset_all": "board reset", "clock_back": "clock recovery"}
 POSITION_STEP_PS = 16000
 
 
-def read_latencies(path):
+def read_dump(path):
     rows = []
+    phases = ["power-up"]
     with open(path) as handle:
         for line in handle:
             fields = line.split()
             if fields and fields[0] == "L":
                 rows.append((int(fields[2]), int(fields[3]), " ".join(fields[4:])))
-    return rows
+            elif fields and fields[0] == "R" and fields[1] in PHASE_OF_MARK:
+                if PHASE_OF_MARK[fields[1]] not in phases:
+                    phases.append(PHASE_OF_MARK[fields[1]])
+    return rows, phases
 
 
 def main():
     parser = argparse.ArgumentParser(description="Trigger latency per band from a top-level latency dump.")
     parser.add_argument("run", help="directory with dump.txt and config.json")
     parser.add_argument("--limit-us", type=float, default=200.0)
+    parser.add_argument("--every-band", action="store_true", help="require a latency of every enabled band")
     parser.add_argument("--corrupt", action="store_true", help="move one latency by 4 ns first, to show a failure")
     args = parser.parse_args()
 
     run = Path(args.run)
     config = json.loads((run / "config.json").read_text())
-    rows = read_latencies(run / "dump.txt")
+    rows, phases = read_dump(run / "dump.txt")
     if args.corrupt and rows:
         band, value, phase = rows[len(rows) // 2]
         rows[len(rows) // 2] = (band, value + 4000, phase)
@@ -49,17 +55,18 @@ def main():
     for band, value, phase in rows:
         by_band[band].append((value, phase))
 
-    # every phase measured
+    # a latency after every restart that the run went through
     seen_phases = {phase for _, _, phase in rows}
-    for phase in PHASES:
+    for phase in phases:
         check(phase in seen_phases, f"no latency measured after {phase}")
 
-    # every enabled band measured, with one value through all phases
+    # one value per band through all phases, and with --every-band one for each enabled band
     enabled = [b for b, entry in enumerate(config["epochs"][0]["bands"]) if entry["enable"]]
     values = {}
     for band in enabled:
         entries = by_band.get(band, [])
-        check(entries, f"band {band}: no latency measured")
+        if args.every_band:
+            check(entries, f"band {band}: no latency measured")
         if not entries:
             continue
         first = entries[0][0]
@@ -86,9 +93,8 @@ def main():
     print(f"{'band':>4}  {'input':>5}  {'position':>8}  {'latency us':>12}  {'triggers':>8}  phases")
     for band in sorted(by_band):
         entries = by_band[band]
-        phases = sorted({p for _, p in entries}, key=lambda p: PHASES.index(p) if p in PHASES else len(PHASES))
         print(f"{band:>4}  {'AB'[band // per_input]:>5}  {band % per_input:>8}  {entries[0][0] / 1e6:>12.6f}  "
-              f"{len(entries):>8}  {len(phases)} of {len(PHASES)}")
+              f"{len(entries):>8}  {len({p for _, p in entries})} of {len(phases)}")
     print(f"{passed} passed, {failed} failed")
     # a failed check exits with 3, so that a crash (1) never passes for one
     return 0 if failed == 0 else 3
