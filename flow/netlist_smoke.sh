@@ -27,15 +27,18 @@ python3 "$root/flow/gen_tables.py" --frame-len 512 --out "$out/gen" >"$out/log/g
 python3 "$root/tb/check/top_case.py" "$root/tests/cases/tb/top/traffic_pulse.json" --variant wide --frame-len 512 \
   --out "$out/case" >"$out/log/case.log" 2>&1 || fail_early "top case failed"
 
-# netlist
+# netlist, synthesized again only when the RTL or the tables changed
 # The test port is tied off under SYNTHESIS, so the bench writes registers through the JTAG
 # master, whose JTAGG cell is renamed to reach the model's tasks. synth_ecp5 turns every BB into
 # a bidirectional TRELLIS_IO, and Verilator cannot elaborate the tristate compare in that cell's
 # model, so they are written back as BB with the same pins and simulated by sim/ecp5/BB.sv.
+# The arbiter's event outputs feed only the unbuilt record path and vanish from the netlist, so
+# they are kept by name for the bench to log every event. That costs one flip-flop and 40 LUT4.
 rtl="$root/rtl/rtsa_pkg.sv $(ls "$root"/rtl/lib/*.sv | tr '\n' ' ') $(ls "$root"/rtl/shell/*.sv | tr '\n' ' ')"
 rtl="$rtl $(ls "$root"/rtl/core/*.sv | tr '\n' ' ') $root/rtl/rtsa_top.sv"
-yosys -q -l "$out/log/synth.log" -p "
+synth_script="
   read_slang -DSYNTHESIS -DRTSA_GEN_DIR=\"$out/gen\" $rtl $lattice/cells_bb_ecp5.v --top rtsa_top -G VARIANT=\"wide\" -G FRAME_LEN=512
+  setattr -set keep 1 rtsa_top/w:trig_event rtsa_top/w:trig_ts rtsa_top/w:trig_band
   synth_ecp5 -top rtsa_top -nowidelut
   tee -o $out/stat.txt stat
   select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d
@@ -45,7 +48,15 @@ yosys -q -l "$out/log/synth.log" -p "
   rename u_shell.u_jtag.u_jtagg tap
   cd ..
   write_verilog -noattr $out/rtsa_top_netlist.v
-" || fail_early "synthesis failed, see $out/log/synth.log"
+"
+synth_hash=$( (cat $rtl "$out"/gen/*; echo "$synth_script"; yosys -V) | sha256sum | cut -d' ' -f1)
+if [ -f "$out/rtsa_top_netlist.v" ] && [ "$(cat "$out/netlist.sha" 2>/dev/null)" = "$synth_hash" ]; then
+  echo "netlist of $(date -r "$out/rtsa_top_netlist.v" '+%F %T') reused" >"$out/log/synth.log"
+else
+  rm -f "$out/netlist.sha"
+  yosys -q -l "$out/log/synth.log" -p "$synth_script" || fail_early "synthesis failed, see $out/log/synth.log"
+  echo "$synth_hash" >"$out/netlist.sha"
+fi
 
 # the netlist against the RTL, the same bench and models
 build() {
@@ -86,12 +97,40 @@ run() {
   echo "$status $name $closing" >"$out/log/$name.status"
 }
 
-plusargs=(+samples="$out/case/samples.txt" +config="$out/case/config.txt" +trigger_us=100 +run_us=5)
-run smoke_rtl rtl pass "${plusargs[@]}" &
-run smoke_netlist netlist pass "${plusargs[@]}" &
+# both runs draw the same clock phases from +seed, so they must agree event by event
+seed=$((1 + ${SIM_SEED:-0}))
+plusargs=(+samples="$out/case/samples.txt" +config="$out/case/config.txt" +trigger_us=100 +run_us=5 +seed=$seed)
+run smoke_rtl rtl pass "${plusargs[@]}" +events="$out/events_rtl.txt" &
+run smoke_netlist netlist pass "${plusargs[@]}" +events="$out/events_netlist.txt" &
 # thresholds out of reach, so the bench must report that nothing fired
 run selftest_smoke_netlist netlist fail "${plusargs[@]}" +thr_on=ffffffff &
 wait
+
+# arbiter events (ts, band, time), output edges and the final TRIG_COUNT, line by line
+compare() {
+  local name=$1 expect=$2 rtl_events=$3 netlist_events=$4
+  local log=$out/log/$name.log status=FAIL
+  if [ ! -s "$rtl_events" ] || [ ! -s "$netlist_events" ]; then
+    echo "missing events file" >"$log"
+  else
+    diff "$rtl_events" "$netlist_events" >"$log"
+    local code=$?
+    local summary="$(grep -c '^A' "$rtl_events") and $(grep -c '^A' "$netlist_events") events"
+    summary="$summary, $(grep -c '^O 1' "$rtl_events") and $(grep -c '^O 1' "$netlist_events") edges"
+    if [ "$expect" = pass ]; then
+      [ $code -eq 0 ] && grep -q '^A' "$rtl_events" && grep -q '^C' "$rtl_events" && status=PASS
+    else
+      [ $code -eq 1 ] && status=PASS
+    fi
+    echo "$summary, diff exit $code" >>"$log"
+  fi
+  echo "$status $name $(tail -1 "$log")" >"$out/log/$name.status"
+}
+
+compare compare_rtl_netlist pass "$out/events_rtl.txt" "$out/events_netlist.txt"
+# one band changed in a copy of the netlist events
+awk '!done && $1 == "A" {$3 = ($3 + 1) % 4; done = 1} {print}' "$out/events_netlist.txt" >"$out/events_changed.txt"
+compare selftest_compare_changed fail "$out/events_rtl.txt" "$out/events_changed.txt"
 
 cat "$out"/log/*.status
 passed=$(grep -l '^PASS' "$out"/log/*.status | wc -l)

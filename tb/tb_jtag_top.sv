@@ -207,6 +207,23 @@ module tb_jtag_top #(
       rises = rises + 1;
     end
 
+  // trigger events and output edges, written for comparing the RTL and the netlist run
+  integer events_file = 0;
+  reg [8*256-1:0] events_path;
+
+  initial
+    if ($value$plusargs("events=%s", events_path)) begin
+      events_file = $fopen(events_path, "w");
+      if (events_file == 0) check(1'b0, "cannot write the events file");
+    end
+
+  always @(posedge dut.clk_trig)
+    if (events_file != 0 && dut.trig_event === 1'b1)
+      $fwrite(events_file, "A %h %0d %0.3f\n", dut.trig_ts, dut.trig_band, $realtime);
+
+  always @(trig_out)
+    if (events_file != 0) $fwrite(events_file, "O %b %0.3f\n", trig_out, $realtime);
+
   // register bus through the JTAG master
   // A request is one 57-bit ER1 scan of {we, address, data}. A scan of any other length
   // launches nothing and captures {refused, done, error, data} of the last request.
@@ -377,6 +394,11 @@ module tb_jtag_top #(
 
     #(run_us * 1000);
     check(x_armed && !x_seen, "an unknown control output after reset");
+    if (events_file != 0) begin
+      read_reg(TRIG_COUNT, value, err);
+      $fwrite(events_file, "C %0d %0d %0.3f\n", value, err, $realtime);
+      $fclose(events_file);
+    end
     $display("%0t %0d trigger output edges, %0d unknown events, %0d jtag requests", $time, rises, x_events,
              jtag_requests);
     $display("%0d passed, %0d failed", passed, failed);

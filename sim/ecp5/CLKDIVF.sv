@@ -18,18 +18,38 @@ module CLKDIVF #(
   localparam real CLOCK_TO_OUT = 0.1;
 
   int unsigned count;
-  int unsigned seed;
+  int unsigned state;
   logic align_seen = 1'b0;
   logic slip = 1'b0;
   logic running = 1'b0;
 
+  // The start edge comes from a generator of this instance alone, seeded by +seed and the
+  // instance path without its top module and escape characters. The flattened netlist names
+  // the cell u_shell.u_capture_a.u_clkdiv as one escaped identifier, so both runs draw the same.
   string path;
 
+  function automatic int unsigned draw(input int unsigned range);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state % range;
+  endfunction
+
   initial begin
+    int unsigned seed;
+    bit top_seen;
     path = $sformatf("%m");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    foreach (path[i]) seed = seed * 31 + int'(path[i]);
-    void'($urandom(seed));
+    top_seen = 1'b0;
+    for (int i = 0; i < path.len(); i++) begin
+      byte c;
+      c = path[i];
+      if (c == "." && !top_seen) top_seen = 1'b1;
+      else if (top_seen && ((c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || (c >= "0" && c <= "9") || c == "_"))
+        seed = seed * 31 + int'(c);
+    end
+    state = seed | 1;
+    for (int i = 0; i < 8; i++) void'(draw(1));
     if (DIV != "2.0") $fatal(1, "%m: only DIV 2.0 is modelled");
     CDIVX = 1'b0;
   end
@@ -41,7 +61,8 @@ module CLKDIVF #(
     end else begin
       if (!running) begin
         running = 1'b1;
-        count = $urandom_range(1, 0);
+        count = draw(2);
+        $display("%0t clock model %s: divider starts at count %0d", $realtime, path, count);
       end
       if (ALIGNWD && !align_seen) slip = 1'b1;
       align_seen = ALIGNWD;

@@ -74,7 +74,7 @@ module EHXPLLL #(
   localparam real STATIC_PHASE = 0.05;
   localparam int  LOCK_PERIODS = 40;
 
-  int unsigned seed;
+  int unsigned state;
   int unsigned start [4];
   int unsigned divide [4];
   bit enabled [4];
@@ -95,13 +95,32 @@ module EHXPLLL #(
   assign INTLOCK  = LOCK;
   assign CLKINTFB = CLKOP;
 
+  // Lock time and divider starts come from a generator of this instance alone, seeded as in
+  // CLKDIVF, so that the hierarchical and the flattened design draw the same values.
   string path;
 
+  function automatic int unsigned draw(input int unsigned range);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state % range;
+  endfunction
+
   initial begin
+    int unsigned seed;
+    bit top_seen;
     path = $sformatf("%m");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    foreach (path[i]) seed = seed * 31 + int'(path[i]);
-    void'($urandom(seed));
+    top_seen = 1'b0;
+    for (int i = 0; i < path.len(); i++) begin
+      byte c;
+      c = path[i];
+      if (c == "." && !top_seen) top_seen = 1'b1;
+      else if (top_seen && ((c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || (c >= "0" && c <= "9") || c == "_"))
+        seed = seed * 31 + int'(c);
+    end
+    state = seed | 1;
+    for (int i = 0; i < 8; i++) void'(draw(1));
     if (FEEDBK_PATH != "CLKOP" && FEEDBK_PATH != "INT_OP")
       $fatal(1, "%m: feedback path %s is not modelled", FEEDBK_PATH);
     divide  = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
@@ -130,13 +149,15 @@ module EHXPLLL #(
         if (ref_period > 0 && !running) begin
           running = 1'b1;
           locked_periods = 0;
-          lock_target = LOCK_PERIODS + $urandom_range(LOCK_PERIODS);
+          lock_target = LOCK_PERIODS + draw(LOCK_PERIODS + 1);
           vco_count = 0;
           start[0] = 0;
           for (int k = 1; k < 4; k++)
             start[k] = (divide[k] % CLKOP_DIV == 0)
-                     ? CLKOP_DIV * $urandom_range(divide[k] / CLKOP_DIV - 1)
-                     : $urandom_range(divide[k] - 1);
+                     ? CLKOP_DIV * draw(divide[k] / CLKOP_DIV)
+                     : draw(divide[k]);
+          $display("%0t clock model %s: lock after %0d periods, starts %0d %0d %0d", $realtime, path, lock_target,
+                   start[1], start[2], start[3]);
         end
         if (running) begin
           if (locked_periods < lock_target) locked_periods++;
