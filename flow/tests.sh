@@ -1,7 +1,6 @@
 # testbench list of flow/sim.sh, flow/coverage.sh and flow/sim_full.sh
-# Sourced with root, out and fail_early set. list_ci_tests reads filter, list_full_tests calls
-# selected. An entry is "name build plusargs". A test whose name starts with selftest_ passes only
-# when its bench reports a failure, and coverage runs every other test.
+# An entry is "name build plusargs". A selftest_ entry passes only when its bench reports a
+# failure, and coverage leaves it out. The callers set root, out, fail_early, and filter or selected.
 
 # builds: name, top module, source under tb/, parameters
 builds=(

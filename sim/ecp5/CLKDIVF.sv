@@ -23,9 +23,10 @@ module CLKDIVF #(
   logic slip = 1'b0;
   logic running = 1'b0;
 
-  // The start edge comes from a generator of this instance alone, seeded by +seed and the
-  // instance path without its top module and escape characters. The flattened netlist names
-  // the cell u_shell.u_capture_a.u_clkdiv as one escaped identifier, so both runs draw the same.
+  // Draws come from a generator of this instance alone, seeded by +seed and the instance path
+  // after the top module. In Verilator $urandom(seed) reseeds the one generator that every model
+  // and the testbench share, so the phases followed the order of the initial blocks, which
+  // differs between the RTL and the netlist build.
   string path;
 
   function automatic int unsigned draw(input int unsigned range);

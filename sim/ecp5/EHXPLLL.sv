@@ -95,8 +95,7 @@ module EHXPLLL #(
   assign INTLOCK  = LOCK;
   assign CLKINTFB = CLKOP;
 
-  // Lock time and divider starts come from a generator of this instance alone, seeded as in
-  // CLKDIVF, so that the hierarchical and the flattened design draw the same values.
+  // lock time and divider starts from a generator of this instance alone, seeded as in CLKDIVF
   string path;
 
   function automatic int unsigned draw(input int unsigned range);
