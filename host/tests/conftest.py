@@ -1,0 +1,7 @@
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "host"))
+sys.path.insert(0, str(ROOT / "host" / "tests"))
+sys.path.insert(0, str(ROOT / "model"))
