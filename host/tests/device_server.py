@@ -1,0 +1,198 @@
+import collections
+import heapq
+import itertools
+import random
+import select
+import socket
+import threading
+import time
+
+import host_protocol as reference
+from rtsa_client import protocol, registers
+
+
+class LoggingDevice(reference.Device):
+    """Reference device with plain registers, an applied epoch and a log of every execution."""
+
+    def __init__(self, execute_repeats=False, busy_time=0.02, reset_after=None, **options):
+        super().__init__(**options)
+        self.execute_repeats = execute_repeats
+        self.reset_after = reset_after
+        self.busy_time = busy_time
+        self.busy_since = None
+        self.applied_epoch = 0
+        self.plain = {registers.TRIG_WIDTH: 16, registers.REC_LENGTH: 4096}
+        self.executions = collections.Counter()
+        self.log = []
+
+    # A repeat of the last request runs again here, which is the fault the
+    # exactly-once check must catch.
+    def _request(self, pkt):
+        if (self.execute_repeats and self._sid(pkt) and pkt["seq"] == self.last
+                and self.stored is not None):
+            return self._execute(pkt)
+        return super()._request(pkt)
+
+    def _execute(self, pkt):
+        out = super()._execute(pkt)
+        self.executions[(pkt["nonce"], pkt["count"], pkt["seq"])] += 1
+        self.log.append((pkt["op"], pkt["address"], pkt.get("data", 0), out[0]["status"]))
+
+        # a control reset between execution and response, so the response is lost
+        if self.reset_after == (pkt["address"], pkt.get("data", 0)):
+            self.reset_after = None
+            return self.control_reset()
+        return out
+
+    def _access(self, op, address, data):
+        write = op == "WRITE"
+        if address in self.plain:
+            if write:
+                self.plain[address] = data
+            return reference.OK, 0 if write else self.plain[address]
+        if address == registers.REC_STATUS:
+            if write:
+                return reference.BAD_ADDRESS, 0
+            return reference.OK, sum(1 << band for band in self.held) | int(self.overflow) << 17
+        if address == registers.CORE_STATUS and not write:
+            return reference.OK, int(self.busy) | (self.applied_epoch & 0xFF) << 8
+
+        status, value = super()._access(op, address, data)
+        if address == registers.APPLY and write and data & 1 and status == reference.OK:
+            self.applied_epoch += 1
+            self.busy_since = time.monotonic()
+        return status, value
+
+
+class DeviceServer:
+    """UDP front of a device model, behind a network that drops, duplicates and reorders."""
+
+    def __init__(self, device=None, seed=1, drop=0.1, duplicate=0.1, delay=0.003, event_period=0.01,
+                 impostors=False):
+        self.device = device or LoggingDevice()
+        self.random = random.Random(seed)
+        self.drop = drop
+        self.duplicate = duplicate
+        self.delay = delay
+        self.event_period = event_period
+        self.impostors = impostors
+        self.lock = threading.RLock()
+        self.socket = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+        self.socket.bind(("127.0.0.1", 0))
+        self.address = self.socket.getsockname()
+        self.session_address = None
+        self.queue = []
+        self.order = itertools.count()
+        self.received = collections.Counter()
+        self.faults = collections.Counter()
+        self.readouts = []
+        self.running = True
+        self.thread = threading.Thread(target=self._run, daemon=True)
+        self.thread.start()
+
+    def close(self):
+        self.running = False
+        self.thread.join()
+        self.socket.close()
+
+    def __enter__(self):
+        return self
+
+    def __exit__(self, *exc):
+        self.close()
+
+    def calm(self):
+        with self.lock:
+            self.drop = self.duplicate = 0.0
+
+    def call(self, name, **args):
+        """Run a device method (a reset, an event, a freeze) between two packets."""
+        with self.lock:
+            out = getattr(self.device, name)(**args)
+            for packet in out:
+                self._send(packet, self.session_address)
+            return out
+
+    # network
+
+    def _schedule(self, direction, payload, address):
+        if self.random.random() < self.drop:
+            self.faults["dropped " + direction] += 1
+            return
+        copies = 1
+        if self.random.random() < self.duplicate:
+            copies = 2
+            self.faults["duplicated " + direction] += 1
+        for _ in range(copies):
+            when = time.monotonic() + self.random.uniform(0, self.delay)
+            heapq.heappush(self.queue, (when, next(self.order), direction, payload, address))
+
+    def _send(self, packet, address):
+        if address is None:
+            return
+        if self.impostors and packet["kind"] in ("RESPONSE", "DATA", "EVENT"):
+            for impostor in self._impostors(packet):
+                self._schedule("out", protocol.encode(impostor), address)
+        self._schedule("out", protocol.encode(packet), address)
+
+    def _impostors(self, packet):
+        """Copies of a packet from another session or readout, with other contents."""
+        changes = [{"nonce": packet["nonce"] ^ 1}, {"count": (packet["count"] - 1) & 0xFFFF_FFFF}]
+        if packet["kind"] == "DATA":
+            changes.append({"seq": (packet["seq"] - 1) & 0xFFFF_FFFF})
+        for change in changes:
+            impostor = dict(packet, **change)
+            if packet["kind"] == "RESPONSE":
+                impostor["data"] = ~packet.get("data", 0) & 0xFFFF_FFFF
+            elif packet["kind"] == "DATA":
+                impostor["words"] = [~word & 0xFFFF_FFFF for word in packet["words"]]
+            else:
+                impostor["record"] = packet.get("record", 0) ^ 0x8000
+            yield impostor
+
+    def _run(self):
+        next_tick = time.monotonic()
+        while self.running:
+            now = time.monotonic()
+            wake = min(next_tick, now + 0.02)
+            if self.queue:
+                wake = min(wake, self.queue[0][0])
+            ready, _, _ = select.select([self.socket], [], [], max(0.0, wake - now))
+            with self.lock:
+                if ready:
+                    payload, source = self.socket.recvfrom(2048)
+                    self._schedule("in", payload, source)
+
+                now = time.monotonic()
+                while self.queue and self.queue[0][0] <= now:
+                    _, _, direction, payload, address = heapq.heappop(self.queue)
+                    if direction == "out":
+                        self.socket.sendto(payload, address)
+                    else:
+                        self._receive(payload, address)
+
+                device = self.device
+                if device.busy and device.busy_since is not None and now - device.busy_since >= device.busy_time:
+                    device.datapath_switched()
+                if now >= next_tick:
+                    next_tick = now + self.event_period
+                    for packet in device.event_timer():
+                        self._send(packet, self.session_address)
+
+    def _receive(self, payload, source):
+        try:
+            packet = protocol.decode(payload)
+        except protocol.PacketError:
+            return
+        self.received[packet["kind"]] += 1
+        if packet["kind"] == "READOUT":
+            self.readouts.append((packet["first"], packet["packets"]))
+
+        # the reference takes a missing packet count, not 0, as the rest of the record
+        if packet["kind"] == "READOUT" and packet["packets"] == 0:
+            del packet["packets"]
+
+        for answer in self.device.receive(packet):
+            if answer["kind"] == "OPENED" and answer["nonce"] == packet["nonce"]:
+                self.session_address = source
+            self._send(answer, source)
