@@ -30,7 +30,7 @@ $(BUILD)/gen/%/done: flow/gen_tables.py model/rtsa/fixed.py
 
 # reference model
 model-test:
-	$(PYTHON) -m pytest -q -m "not full" model/tests flow/tests
+	$(PYTHON) -m pytest -q -m "not full" model/tests flow/tests host/tests
 
 # testbenches at short frames, and at full size outside CI
 sim:

@@ -78,21 +78,11 @@ def new_nonce():
             return nonce
 
 
-_process_nonce = None
-
-
-def process_nonce():
-    global _process_nonce
-    if _process_nonce is None:
-        _process_nonce = new_nonce()
-    return _process_nonce
-
-
 class Client:
     def __init__(self, host, port=protocol.PORT, *, nonce=None, timers=Timers(), timeout=5.0,
                  take_events=True):
         self.device = (socket.gethostbyname(host), port)
-        self.nonce = nonce if nonce is not None else process_nonce()
+        self.nonce = nonce if nonce is not None else new_nonce()
         self.timers = timers
         self.timeout = timeout
         self.take_events = take_events

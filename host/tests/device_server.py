@@ -22,6 +22,7 @@ class LoggingDevice(reference.Device):
         self.busy_since = None
         self.applied_epoch = 0
         self.plain = {registers.TRIG_WIDTH: 16, registers.REC_LENGTH: 4096}
+        self.bands = {}
         self.executions = collections.Counter()
         self.log = []
 
@@ -44,6 +45,10 @@ class LoggingDevice(reference.Device):
             return self.control_reset()
         return out
 
+    def freeze(self, record, band, words):
+        self.bands[record] = band
+        return super().freeze(record, band, words)
+
     def _access(self, op, address, data):
         write = op == "WRITE"
         if address in self.plain:
@@ -58,6 +63,10 @@ class LoggingDevice(reference.Device):
             return reference.OK, int(self.busy) | (self.applied_epoch & 0xFF) << 8
 
         status, value = super()._access(op, address, data)
+        if address == registers.REC_RELEASE and write and status == reference.OK:
+            for number, band in list(self.bands.items()):
+                if data >> band & 1:
+                    del self.records[number], self.bands[number]
         if address == registers.APPLY and write and data & 1 and status == reference.OK:
             self.applied_epoch += 1
             self.busy_since = time.monotonic()

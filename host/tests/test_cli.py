@@ -1,0 +1,64 @@
+import json
+import pathlib
+import subprocess
+import sys
+
+import numpy as np
+
+from device_server import DeviceServer
+from rtsa_client import cli
+from test_events import raise_events
+from test_packets import make_record
+
+SCRIPT = pathlib.Path(__file__).resolve().parents[1] / "rtsa_host"
+
+
+def run(server, capsys, *argv):
+    device = "{}:{}".format(*server.address)
+    code = cli.main(["--device", device, "--timeout", "2"] + list(argv))
+    out = capsys.readouterr()
+    return code, out.out, out.err
+
+
+def test_register_commands(capsys):
+    with DeviceServer(seed=41, drop=0.0, duplicate=0.0) as server:
+        assert run(server, capsys, "write", "TRIG_WIDTH", "0x20")[0] == 0
+        assert run(server, capsys, "read", "0x010008") == (0, "0x00000020\n", "")
+        code, _, err = run(server, capsys, "read", "0x010030")
+        assert code == 1 and "BAD_ADDRESS" in err
+        code, out, _ = run(server, capsys, "status")
+        assert code == 0 and "frozen bands     0x0000" in out and "trigger count    0" in out
+
+
+def test_record_events_and_apply(capsys, tmp_path):
+    words = make_record(5, 0x0030, pretrigger=100, length=2 * 50, truncated=True)
+    with DeviceServer(seed=42, drop=0.0, duplicate=0.0) as server:
+        server.call("freeze", record=5, band=4, words=words.tolist())
+        server.call("freeze", record=6, band=5, words=make_record(6, 0x0020, 4, 4).tolist())
+        raise_events(server, 1, 2)
+
+        # a short command leaves the events for the events command
+        code, out, _ = run(server, capsys, "record", "5", str(tmp_path / "five.npz"))
+        assert code == 0 and "bands 4,5, 100 pretrigger and 50 post-trigger" in out and "truncated" in out
+        assert np.array_equal(np.load(tmp_path / "five.npz")["words"], words)
+        assert server.device.held == set()
+
+        code, out, _ = run(server, capsys, "events", "--count", "2")
+        assert out.splitlines() == ["event 1 trigger band 1 record 1 timestamp 1000",
+                                    "event 2 trigger band 2 record 2 timestamp 2000"]
+
+        path = tmp_path / "config.json"
+        path.write_text(json.dumps({"variant": "wide", "bands": [{"band": 0, "start_bin": 20}]}))
+        code, out, _ = run(server, capsys, "apply", str(path))
+        assert (code, out) == (0, "applied epoch 1, 20 registers written\n")
+
+        assert run(server, capsys, "arm", "--length", "300")[0] == 0
+        assert run(server, capsys, "read", "REC_LENGTH")[1] == "0x0000012C\n"
+        assert run(server, capsys, "record", "6", str(tmp_path / "six.npz"))[0] == 1
+
+
+def test_script_entry_point():
+    with DeviceServer(seed=43, drop=0.0, duplicate=0.0) as server:
+        result = subprocess.run([sys.executable, str(SCRIPT), "--device", "{}:{}".format(*server.address),
+                                 "read", "TRIG_WIDTH"], capture_output=True, text=True, timeout=20)
+    assert (result.returncode, result.stdout) == (0, "0x00000010\n")
