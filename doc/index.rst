@@ -8,6 +8,7 @@ Zoom trigger
    datapath
    interface
    host_protocol
+   host_program
    record_path
    clock_reset
    pins

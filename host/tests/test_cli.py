@@ -56,6 +56,10 @@ def test_record_events_and_apply(capsys, tmp_path):
         assert run(server, capsys, "read", "REC_LENGTH")[1] == "0x0000012C\n"
         assert run(server, capsys, "record", "6", str(tmp_path / "six.npz"))[0] == 1
 
+        server.call("freeze", record=7, band=1, words=make_record(7, 0x0002, 4, 4).tolist())
+        assert run(server, capsys, "release", "0x2")[0] == 0
+        assert server.device.held == set()
+
 
 def test_script_entry_point():
     with DeviceServer(seed=43, drop=0.0, duplicate=0.0) as server:

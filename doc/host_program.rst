@@ -1,0 +1,219 @@
+Host program
+============
+
+The host program is a Python library (``rtsa_client`` in ``host/``) and a
+command line (``host/rtsa_host``, or ``python3 -m rtsa_client`` from
+``host/``) that speak the protocol of "Host protocol" to the zoom trigger. It
+needs only the standard library and NumPy. A ``Client`` object is one host in
+the sense of that chapter. It owns a UDP socket, draws its nonce when it is
+created and keeps one session to the device. The library has no thread of its
+own. Every call sends, repeats and receives until its work is done, and
+serves the session (keepalive, events, reopening) while it waits.
+
+Command line
+------------
+
+Every command opens a session of its own and needs the device address
+(``--device 192.168.10.10``, with ``:PORT`` when the device is not on port
+0x5254). ``--timeout`` sets how long the device may stay silent before the
+command gives up (5 s by default). The exit status is 0 on success and 1 on an
+error, which is printed with the status name.
+
+==============================  ==================================================================
+Command                         Action
+==============================  ==================================================================
+``read REG``                    reads a register, given by name (``CORE_STATUS``) or byte address
+``write REG VALUE``             writes a register
+``apply CONFIG.json``           writes the band table and window coefficients of the file, writes
+                                APPLY and waits until apply-busy clears
+``arm --length N``              writes REC_LENGTH and releases every record that is held
+``events``                      prints every event as it arrives, until ``--count`` events or
+                                ``--time`` seconds or an interrupt
+``record NUMBER OUT.npz``       reads a record into a file and then releases its bands, unless
+                                ``--keep`` is given
+``release MASK``                writes REC_RELEASE with a band mask
+``status``                      prints CORE_STATUS, REC_STATUS and TRIG_COUNT as fields
+==============================  ==================================================================
+
+The register names are those of the core and record registers in "Ports and
+registers". Only the ``events`` command acknowledges events. Every other
+command ignores them, so a short command never takes an event off the device
+queue that nobody prints.
+
+Sessions and requests
+---------------------
+
+The client opens its session on first use and follows the host rules of "Host
+protocol" (Sessions, Register requests and Events) as they are written. Its
+timers are the fields of a ``Timers`` object, whose defaults are the values of
+"Host protocol", Timers, and the 3 s power-up time of its restart table. The
+tests give them in milliseconds.
+
+A status other than OK raises an exception that carries the status name in
+``status``.
+
+====================  ======================  =========================================
+Outcome               Exception               Raised by
+====================  ======================  =========================================
+BUSY                  ``BusyError``           ``read`` and ``write``
+BAD_ADDRESS           ``BadAddressError``     ``read`` and ``write``
+DOMAIN_IN_RESET       ``DomainInResetError``  ``read`` and ``write``
+NO_RECORD             ``NoRecordError``       ``read_record``
+no answer             ``DeviceTimeout``       every call, after ``timeout`` seconds
+====================  ======================  =========================================
+
+When a SESSION response ends the session, the client opens again with its
+nonce before it returns. A read that was outstanding is sent again in the new
+session, because reads have no side effect. A write is not sent again, and
+``write`` raises ``SessionLost``, because the write ran at most once and its
+outcome is unknown. The higher-level calls resolve that case themselves:
+
+* ``write_setting`` repeats the write, for registers that can be written twice
+  without harm (shadow configuration, REC_LENGTH),
+* ``apply`` reads the applied epoch in CORE_STATUS before APPLY and again
+  after the loss, and writes APPLY once more only if the epoch has not moved,
+* ``release`` reads REC_STATUS and releases again only the bands that are
+  still frozen.
+
+Note that a band that was released and has frozen again for a new record
+between the loss and the REC_STATUS read looks unreleased, and that record
+is then released too. The protocol leaves no way to tell the two apart.
+
+Every client draws a new nonce. Two clients in one process are therefore two
+hosts, and each one's open ends the other's session. A client that reused
+another's nonce would restart the request numbering at 1 in a session whose
+last number is already 1 or more, and would take a stored response as its own.
+
+Configuration file
+------------------
+
+``apply`` and ``Client.configure`` take a JSON object with these keys.
+
+===========  ========  ================================================================
+Key          Required  Content
+===========  ========  ================================================================
+variant      yes       ``wide`` (4 bands, M = 1,024) or ``narrow`` (16 bands, M = 256)
+bands        no        list of band objects, below
+windows      no        list of objects with ``band``, ``re`` and ``im``, each part a list
+                       of M integers from −131,072 to 131,071
+===========  ========  ================================================================
+
+A band object has ``band`` and ``start_bin`` and may have ``enable`` (true by
+default), ``thr_on`` and ``thr_off`` (0xFFFFFFFF by default) and ``duration``
+(1 by default), with the ranges of the band table. All five registers of every
+band of the variant are written, and a band that the file does not list is
+written disabled. Window coefficients are written only for the bands listed
+under ``windows``, because the window RAM keeps its contents through every
+reset and a full rewrite of one input is 4,096 requests. An unknown key, a
+repeated band or a value out of range is refused before anything is sent.
+
+Writes go in file order, band table first. A write answered BUSY waits until
+apply-busy clears and is sent again under a new number. After the last write
+the client writes APPLY and reads CORE_STATUS until bit 0 is clear.
+
+Records
+-------
+
+``read_record`` draws a new tag and asks for every packet of the record. It
+takes the number of packets from the header in packet 0 (eight header words,
+``pretrigger`` sample times of every recorded band, then ``length`` words).
+When no new packet has arrived for the readout repeat time, it asks again from
+the first missing packet up to the last missing one, or to the end while
+packet 0 is missing. A session lost during a readout is opened again and the
+packets already taken are kept, because a record number names one record.
+
+``record`` writes an uncompressed NumPy ``.npz`` file.
+
+==================  ================  ==================================================
+Array               Type              Content
+==================  ================  ==================================================
+``words``           uint32            every record word in readout order, header included
+``i``, ``q``        int16, B × T      sample parts, one row per recorded band
+``bands``           int64, B          global band of every row, lowest first
+``trigger_index``   scalar            column of the trigger sample (``pretrigger`` − 1)
+``record``          scalar            record number
+``timestamp``       scalar            64-bit trigger timestamp
+``band_mask``       scalar            header band mask
+``pretrigger``      scalar            history sample times per band
+``length``          scalar            post-trigger words
+``epoch``           scalar            configuration epoch of the trigger sample
+``version``         scalar            header version
+``truncated``       scalar            header flag
+``error``           scalar            header flag
+==================  ================  ==================================================
+
+T is the number of whole sample times. A truncated narrow record can end
+inside a sample time, and its last words are then only in ``words``. A record
+without history has ``trigger_index`` −1.
+
+Events
+------
+
+Events go into the client's queue in order and are acknowledged at once, in
+whatever call the client is in at the time. ``next_event`` takes them one by
+one and ``poll`` serves the session for a while and returns the queue. An
+event number above the expected one cannot occur in the protocol, and such an
+event is logged and neither delivered nor acknowledged.
+
+The keepalive is sent only while the client is inside a call. An application
+that leaves the client idle for longer than the keepalive time must call
+``poll`` now and then, or a control reset stays unnoticed and its events wait
+in the device.
+
+Tests
+-----
+
+``host/tests`` runs in ``make model-test``. The protocol tests use real UDP
+sockets on 127.0.0.1. The device is the reference ``Device`` of
+``model/host_protocol.py`` behind a small server that keeps plain registers in
+a dictionary, holds records, logs every execution, clears apply-busy after a
+set time and repeats the oldest event. Between host and device the server
+drops, duplicates and delays every packet at random with a fixed seed, so
+packets are also reordered. An option adds, to every response, data packet and
+event, copies from another nonce, count or tag with inverted contents.
+
+=========================================  ==================================================
+Test                                       Check
+=========================================  ==================================================
+requests over a lossy network              120 requests with 20 % loss and 20 % duplication,
+                                           each executed once and in order, values read back
+device that runs repeats                   the same check fails against a device that executes
+                                           a repeat of its last request again
+statuses                                   BAD_ADDRESS and DOMAIN_IN_RESET raised by name
+control reset in mid-session               one session loss, at most one write of unknown
+                                           outcome, every other write executed once
+another host opens                         the session is opened again and the read answered
+power-up                                   reset counts back at 0, the client takes a new
+                                           nonce after the power-up time
+other sessions' packets                    responses, data and events of another nonce, count
+                                           or tag are ignored
+readout                                    a 28-packet record with 15 % loss is re-requested
+                                           from a missing packet and matches word for word
+release lost in a reset                    the release ran once and is not sent again
+events across a control reset              16 events delivered once and in order, numbering
+                                           restarts at 1 after the reset
+events across another host's open          the expected number is kept at the same reset count
+apply with BUSY answers                    writes answered BUSY are repeated after busy clears,
+                                           two epochs applied, every write in place
+command line                               every command, the file contents and the script
+=========================================  ==================================================
+
+The host tests took 8.8 s (``python3 -m pytest -q host/tests``, 50 passed) and
+the whole target 10.4 s (``make model-test``, 166 passed, 12 deselected).
+Besides the failing device, the client was checked against nine edits of its
+own rules, each run by hand on a copy: delivering a lower event number, taking
+a response on its number alone, taking an OPENED with a lower reset count,
+taking the expected number from every OPENED, taking data of another tag,
+re-requesting from packet 0, repeating a write after a session loss, sending
+no keepalive and taking an OPENED outside an open. Each made at least one test
+fail. These edits are not part of CI.
+
+Not tested
+~~~~~~~~~~
+
+* The device side is the reference model, not the host port RTL, which is not
+  built yet, and nothing has been run against a board.
+* The reference takes a READOUT without a packet count as the rest of the
+  record, while the packet carries 0 for that. The test server translates it.
+* Event overflow, the clock events and a readout larger than a few dozen
+  packets are not exercised over the network.
