@@ -198,8 +198,10 @@ apply with BUSY answers                    writes answered BUSY are repeated aft
 command line                               every command, the file contents and the script
 =========================================  ==================================================
 
-The host tests took 8.8 s (``python3 -m pytest -q host/tests``, 50 passed) and
-the whole target 10.4 s (``make model-test``, 166 passed, 12 deselected).
+The host tests took 8.9 s (``python3 -m pytest -q host/tests``, 50 passed) and
+the whole target 11.7 s (``make model-test``, 166 passed, 12 deselected).
+Four further runs in a row and two runs at once all passed, in 8.9 s to 9.6 s.
+
 Besides the failing device, the client was checked against nine edits of its
 own rules, each run by hand on a copy: delivering a lower event number, taking
 a response on its number alone, taking an OPENED with a lower reset count,
