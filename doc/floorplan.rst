@@ -84,56 +84,59 @@ shell_capture_b    117-124, 47-93                                       none    
 shell_host         2-29, 2-29 and 2-9, 30-45                            row 22, 4-28            none
 shell_memory       30-98, 2-9 and 85-98, 11-21                          row 22, 98-120          none
 shell_control      99-124, 2-9 and 117-124, 11-45                       none                    none
-core_fft_a         10-44, 30-93                                         rows 46, 70, 82, 4-37   rows 34, 58, 4-45
-core_fft_b         82-116, 30-93                                        row 46, 96-120, rows    rows 34, 58, 78-119
-                                                                        70, 82, 87-120
-core_band_a        30-62, 11-29 and 45-62, 30-57                        row 22, 31-64, row 46,  row 10, 40-63, rows 34, 58,
+core_fft_a         10-44, 30-93                                         rows 46, 70, 82, 4-37   row 10, 4-18, rows 34, 58,
+                                                                                                4-45
+core_fft_b         82-116, 30-93                                        row 46, 96-120, rows    row 10, 105-119, rows 34,
+                                                                        70, 82, 87-120          58, 78-119
+core_band_a        30-62, 11-29 and 45-62, 30-57                        row 22, 31-64, row 46,  row 10, 22-63, rows 34, 58,
                                                                         40-64                   49-63
 core_band_b        63-84, 11-21, 99-116, 11-21, 63-116, 23-29 and       row 22, 69-96, row 46,  row 10, 69-101, rows 34, 58,
                    63-81, 30-57                                         69-93                   69-74
 core_centre        45-81, 59-93                                         rows 70, 82, 40-84      none
 =================  ===================================================  ======================  ==============================
 
-The multiplier rows decide the split between the two band regions. Input A
-has 28 multipliers per row on its side and input B only 24, so after 40 go to
-each forward transform, rows 34 and 58 leave 16 for band A and 8 for band B.
-Band B makes up the difference from row 10 (16 sites) and band A takes 12
-there. These regions were drawn for the unit table's 108 multipliers and
-hold 132 sites. The synthesized wide core needs 140 (48 in each forward
-transform, commit 466565f in "Full-size synthesis of both variants"), so the
-24 row-10 sites at columns 4 to 31 and 105 to 119, now outside every region,
-must be given to the forward transforms before the regions are used. This is
-listed in the known issues.
+The core owns every multiplier site of the device, because the shell uses none.
+Each forward transform needs 48 multipliers (four per twiddle point), so it takes the
+40 sites of rows 34 and 58 on its side and eight row-10 sites at its outer edge
+(columns 4 to 18 and 105 to 119). Input A has 28 multipliers per row on its side and
+input B only 24, so rows 34 and 58 leave 16 for band A and 8 for band B, and row 10
+gives band A its 20 sites from column 22 to 63 and band B 16 from column 69 to 101.
+The 156 sites are then all assigned, 48 + 48 + 36 + 24, against 140 for the wide core
+and 132 for the narrow one.
 
 Site counts and fill
 --------------------
 
-Capacities are counted from the chip database. Demands are the unit table of
-the requirements until both variants synthesize at full size. The capture row
-of that table is split into 400 LUT4 of shell logic per channel and the rest
-for the framer, and each selector carries four more EBR for its shadow
-window bank. Each fill is given as LUT4, EBR and multiplier use.
+Capacities are counted from the chip database with ``flow/floorplan.py``. The fill is
+that of the complete design as synthesized at commit b8ef211 (run r6 in "Full-size
+synthesis of both variants"), every unit built, the EBR of the SDRAM controller's
+FIFOs and of the MAC and host port included, with the cells assigned by the prefixes
+below. Each fill is given as LUT4, EBR and multiplier use, a CCU2C counting as two
+LUT4.
 
 =================  ======  ===  ====  ===================  ===================
 Region             LUT4    EBR  MULT  Wide                 Narrow
 =================  ======  ===  ====  ===================  ===================
-shell_capture_a     2,816    0     0  14% / - / -          14% / - / -
-shell_capture_b     2,816    0     0  14% / - / -          14% / - / -
-shell_host          6,784   12     0  66% / 83% / -        66% / 83% / -
-shell_memory        5,648   11     0  69% / 73% / -        69% / 73% / -
-shell_control       3,776    0     0  32% / - / -          32% / - / -
-core_fft_a         16,520   48    40  79% / 71% / 90%      79% / 71% / 90%
-core_fft_b         16,520   44    40  79% / 77% / 90%      79% / 77% / 90%
-core_band_a         8,496   28    28  73% / 71% / 64%      71% / 57% / 54%
-core_band_b        10,496   25    24  59% / 80% / 75%      57% / 64% / 62%
-core_centre         9,768   40     0  16% / 80% / -        41% / 80% / -
+shell_capture_a     2,816    0     0  10% / - / -          10% / - / -
+shell_capture_b     2,816    0     0  0% / - / -           0% / - / -
+shell_host          6,784   12     0  69% / 17% / -        69% / 17% / -
+shell_memory        5,648   11     0  58% / 73% / -        58% / 73% / -
+shell_control       3,776    0     0  118% / - / -         118% / - / -
+core_fft_a         16,520   48    48  78% / 75% / 100%     78% / 75% / 100%
+core_fft_b         16,520   44    48  78% / 82% / 100%     78% / 82% / 100%
+core_band_a         8,496   28    36  90% / 68% / 61%      82% / 57% / 50%
+core_band_b        10,496   25    24  74% / 76% / 92%      66% / 64% / 75%
+core_centre         9,768   40     0  20% / 80% / -        20% / 80% / -
 =================  ======  ===  ====  ===================  ===================
 
-``python3 flow/floorplan.py SITES.json NETLIST.json ...`` prints the same
-table with the cells of a synthesized or routed netlist in place of the
-estimates. The core configuration and the trigger arbiter are not rows of the
-unit table and are placed in ``core_centre``. The SDRAM controller, the MAC
-and the pretrigger buffers are not built yet, so their regions are reserved.
+``python3 flow/floorplan.py SITES.json NETLIST.json ...`` prints this table, with the
+unit table's estimates beside it. Two regions do not hold their units yet, so the
+regions are still not used for placement. shell_control is 18% over, because about
+2,900 LUT4 of shell logic carry the shell's own name after flattening (the hold
+registers and multiplexers of the bridges) and fall to it by the catch-all prefix, and
+core_band_a is at 90%. The forward transforms fill their multiplier sites exactly. In
+the wide core 223 LUT4, and in the narrow core 333, lie outside every unit region and
+may go to any core region.
 
 Cell assignment
 ---------------

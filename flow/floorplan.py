@@ -32,17 +32,17 @@ REGIONS = {
     },
     "core_fft_a": {
         "logic": [(10, 44, 30, 93)],
-        "mult": [(4, 45, 34, 34), (4, 45, 58, 58)],
+        "mult": [(4, 18, 10, 10), (4, 45, 34, 34), (4, 45, 58, 58)],
         "ebr": [(4, 37, 46, 46), (4, 37, 70, 70), (4, 37, 82, 82)],
     },
     "core_fft_b": {
         "logic": [(82, 116, 30, 93)],
-        "mult": [(78, 119, 34, 34), (78, 119, 58, 58)],
+        "mult": [(105, 119, 10, 10), (78, 119, 34, 34), (78, 119, 58, 58)],
         "ebr": [(96, 120, 46, 46), (87, 120, 70, 70), (87, 120, 82, 82)],
     },
     "core_band_a": {
         "logic": [(30, 62, 11, 29), (45, 62, 30, 57)],
-        "mult": [(40, 63, 10, 10), (49, 63, 34, 34), (49, 63, 58, 58)],
+        "mult": [(22, 63, 10, 10), (49, 63, 34, 34), (49, 63, 58, 58)],
         "ebr": [(31, 64, 22, 22), (40, 64, 46, 46)],
     },
     "core_band_b": {
@@ -68,6 +68,11 @@ PLACEMENT = [
     ("u_shell.u_dma", "shell_memory"),
     ("u_shell.u_mac", "shell_host"),
     ("u_shell.u_host", "shell_host"),
+    ("u_shell.u_rdo_request", "shell_host"),
+    ("u_shell.u_trig_event", "shell_host"),
+    ("u_shell.u_closed_event", "shell_host"),
+    ("u_shell.u_trig_dropped", "shell_host"),
+    ("u_shell.u_closed_dropped", "shell_host"),
     ("u_shell.", "shell_control"),
     ("u_core.g_input[0].u_framer.", "core_fft_a"),
     ("u_core.g_input[0].u_spectrum.", "core_fft_a"),
