@@ -68,7 +68,6 @@ module pretrigger
   iq_t                   input_iq    [2];
   logic [31:0]           ram_q       [2];
 
-  logic                  read_en;
   logic                  read_input;
   logic [ADDR_BITS-1:0]  read_addr;
 
@@ -238,7 +237,7 @@ module pretrigger
       .wr_addr ({w_local, ptr[w_group]}),
       .wr_data ({w_iq.i, w_iq.q}),
       .rd_clk  (clk_mem),
-      .rd_en   (read_en && read_input == 1'(i)),
+      .rd_en   (hist_rd_en && read_input == 1'(i)),
       .rd_addr (read_addr),
       .rd_data (ram_q[i])
     );
@@ -254,15 +253,21 @@ module pretrigger
   assign hist_ptr   = 12'(input_ptr[hold_input]);
   assign hist_epoch = input_epoch[hold_input];
 
-  // history read, address and RAM and output registers
-  logic read_input_q;
+  // history read, RAM, capture and select registers
+  // The RAM output goes to a register with no logic in front of it, because the block RAM's
+  // clock-to-output time alone takes most of a clk_mem cycle.
+  logic        read_input_q;
+  logic        read_input_qq;
+  logic [31:0] ram_hold [2];
+
+  assign read_input = NARROW ? hist_rd_band[3] : hist_rd_band[1];
+  assign read_addr  = {hist_rd_band[LOCAL_BITS-1:0], hist_rd_ptr[PTR_BITS-1:0]};
 
   always_ff @(posedge clk_mem) begin
-    read_en      <= hist_rd_en;
-    read_input   <= NARROW ? hist_rd_band[3] : hist_rd_band[1];
-    read_addr    <= {hist_rd_band[LOCAL_BITS-1:0], hist_rd_ptr[PTR_BITS-1:0]};
-    read_input_q <= read_input;
-    hist_rd_data <= ram_q[read_input_q];
+    read_input_q  <= read_input;
+    read_input_qq <= read_input_q;
+    ram_hold      <= ram_q;
+    hist_rd_data  <= ram_hold[read_input_qq];
   end
 
 endmodule

@@ -52,7 +52,7 @@ module record_packer
 
   sync_bit u_close (.clk(clk_trig), .rst_n(1'b1), .d(rec_close), .q(close_sync));
 
-  // record held from the start until its close is seen
+  // record state
   typedef enum logic [2:0] {OUT_IDLE, OUT_HEAD, OUT_DATA, OUT_END, OUT_CLOSE} out_state_t;
 
   out_state_t           out_state;
