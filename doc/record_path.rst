@@ -78,10 +78,12 @@ wide     2                4,096  ``{l[0], p[11:0]}``   32
 narrow   8                1,024  ``{l[2:0], p[9:0]}``  32
 =======  ===============  =====  ====================  =====================
 
-The read side registers ``hist_rd_band`` and ``hist_rd_ptr``, reads the RAM of
-the band's input, whose output is registered, and registers the selected
-word. ``hist_rd_data`` therefore follows ``hist_rd_en`` by exactly three
-clk_mem cycles. Only the RAM of the addressed input is enabled.
+The RAM of the band's input takes ``hist_rd_band`` and ``hist_rd_ptr`` in its
+own address register, the output of each RAM is captured in a register, and a
+third register selects the word of the addressed input. ``hist_rd_data``
+therefore follows ``hist_rd_en`` by exactly three clk_mem cycles. Only the RAM
+of the addressed input is enabled. The capture register has no logic in front
+of it, because the RAM's clock-to-output time takes most of a clk_mem cycle.
 
 Recording groups
 ~~~~~~~~~~~~~~~~

@@ -220,6 +220,7 @@ module tb_record #(
       smp_band[i]  <= BAND_BITS'(band);
       smp_iq[i]    <= sample_of(band, step);
       smp_mag[i]   <= mark_step[band] == step ? HIGH : 32'd0;
+      if (mark_step[band] == step) mark_cycle = cycle;
       smp_ts[i]    <= ts_of(step);
       smp_tag[i]   <= '{usable: cur_usable, epoch: cur_epoch, seq: 2'd0, start_ts: 64'd0};
     end
@@ -259,6 +260,7 @@ module tb_record #(
   typedef struct {
     int band;
     bit start;
+    bit either;
     int step;
     bit early_ok;
   } event_t;
@@ -281,6 +283,8 @@ module tb_record #(
   int      entry_index = 0;
   int      records_done = 0;
   int      records_early = 0;
+  int      records_empty = 0;
+  int      mark_cycle = -1;
   bit      ready_before = 1'b1;
   logic [33:0] dma_entries [$];
 
@@ -295,7 +299,8 @@ module tb_record #(
     e = events.pop_front();
     check(int'(trig_band) == e.band, $sformatf("event band %0d, expected %0d", trig_band, e.band));
     check(trig_ts == ts_of(e.step), $sformatf("event timestamp %h, expected %h", trig_ts, ts_of(e.step)));
-    if (!e.start) begin
+    if (e.either && trig_record == '1) return;
+    if (!e.start && !e.either) begin
       check(trig_record == '1, $sformatf("band %0d started record %0d where none may start", e.band, trig_record));
       return;
     end
@@ -323,6 +328,7 @@ module tb_record #(
                $sformatf("S1 %h, expected epoch %0d band %0d mask %h", rec_data, r.epoch, r.first, r.mask));
       2: begin
         fill = int'(rec_data[12:0]);
+        if (fill == 0) records_empty++;
         check(rec_kind == 2'd1 && rec_data[31:28] == '0 && rec_data[15:13] == '0, $sformatf("S2 %h", rec_data));
         check(fill >= r.fill_low && fill <= r.fill_high,
               $sformatf("record %0d pretrigger length %0d, expected %0d to %0d", r.number, fill, r.fill_low, r.fill_high));
@@ -524,7 +530,7 @@ module tb_record #(
     int s;
     s = step + 3;
     mark_step[band] = s;
-    events.push_back('{band: band, start: start, step: s, early_ok: early_ok});
+    events.push_back('{band: band, start: start, either: 1'b0, step: s, early_ok: early_ok});
     return s;
   endfunction
 
@@ -543,6 +549,7 @@ module tb_record #(
   localparam int A1 = GROUP == 1 ? 1 : 5;
   localparam int B0 = BANDS + (GROUP == 1 ? 0 : 2);
   localparam int B1 = BANDS + (GROUP == 1 ? 1 : 7);
+  localparam int A3 = GROUP == 1 ? 1 : 7;
 
   initial begin
     int t, done, count;
@@ -607,7 +614,7 @@ module tb_record #(
     t = step + 3;
     mark_step[A1] = t;
     mark_step[A1 + BANDS] = t;
-    events.push_back('{band: A1, start: 1'b1, step: t, early_ok: 1'b0});
+    events.push_back('{band: A1, start: 1'b1, either: 1'b0, step: t, early_ok: 1'b0});
     wait_idle();
 
     // new epoch, history restarts with its first frame
@@ -667,9 +674,28 @@ module tb_record #(
     void'(fire(B1, 1'b1));
     wait_idle();
 
+    // release on the edge of a trigger, a record that starts before any write takes count 0
+    for (int offset = 0; offset < 12; offset++) begin
+      auto_release = 1'b0;
+      void'(fire(A3, 1'b1));
+      while (events.size() > 0 || records.size() > 0 || close_at >= 0 || reads.size() > 0) @(posedge clk_trig);
+      wait_steps(4);
+      t = step + 3;
+      mark_step[A3] = t;
+      mark_cycle = -1;
+      events.push_back('{band: A3, start: 1'b0, either: 1'b1, step: t, early_ok: 1'b0});
+      while (mark_cycle < 0) @(posedge clk_trig);
+      repeat (offset) @(posedge clk_mem);
+      rec_frozen <= rec_frozen & ~open_mask;
+      restart_mask(open_mask);
+      auto_release = 1'b1;
+      wait_idle();
+    end
+    if (NARROW) check(records_empty > 0, "no record started on the edge of its release");
+
     check(records_done == next_number - 2, $sformatf("%0d records closed, %0d were started", records_done, next_number - 1));
     check(rec_frozen == '0, "bands still frozen at the end");
-    $display("records %0d, last step %0d, cycles %0d", records_done, step, cycle);
+    $display("records %0d, %0d with no history, last step %0d, cycles %0d", records_done, records_empty, step, cycle);
     finish_report();
   end
 
