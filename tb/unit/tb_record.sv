@@ -195,6 +195,8 @@ module tb_record #(
   bit         step_usable [MAX_STEPS];
   logic [7:0] step_epoch  [MAX_STEPS];
   int         mark_step   [MAX_BANDS];
+  int         group_seen  [GROUPS];
+  int         group_reset_at = -1;
 
   task automatic drive_stream();
     for (int i = 0; i < 2; i++) smp_valid[i] <= 1'b0;
@@ -216,6 +218,7 @@ module tb_record #(
     for (int i = 0; i < 2; i++) begin
       int band;
       band = i * BANDS + local_index;
+      if (band % GROUP == 0) group_seen[band / GROUP] = cycle;
       smp_valid[i] <= 1'b1;
       smp_band[i]  <= BAND_BITS'(band);
       smp_iq[i]    <= sample_of(band, step);
@@ -284,6 +287,7 @@ module tb_record #(
   int      records_done = 0;
   int      records_early = 0;
   int      records_empty = 0;
+  int      records_cut = 0;
   int      mark_cycle = -1;
   bit      ready_before = 1'b1;
   logic [33:0] dma_entries [$];
@@ -369,7 +373,10 @@ module tb_record #(
     if (rst_trig_n && trig_event) take_event();
 
     if (!rst_rec_n) begin
-      if (records.size() > 0) restart(records[0].first / GROUP);
+      if (records.size() > 0) begin
+        restart(records[0].first / GROUP);
+        records_cut++;
+      end
       records.delete();
       entry_index = 0;
     end else if (rec_valid) begin
@@ -383,6 +390,8 @@ module tb_record #(
     cycle++;
     check_outputs();
     drive_stream();
+    if (cycle == group_reset_at) rst_rec_n <= 1'b0;
+    if (cycle == group_reset_at + 4) rst_rec_n <= 1'b1;
     if (cycle > MAX_CYCLES) begin
       fail_setup("time-out");
       finish_report();
@@ -400,6 +409,7 @@ module tb_record #(
   read_t       read_pipe [4];
   bit          read_busy [4];
   bit          drop_mode = 1'b0;
+  bit          late_freeze = 1'b0;
   bit          auto_release = 1'b1;
   int          close_delay = 4;
   int          release_delay = 200;
@@ -462,6 +472,7 @@ module tb_record #(
       dma_entries.delete();
       dma_index = 0;
       if (dma_open) begin
+        if (late_freeze) rec_frozen <= rec_frozen | open_mask;
         rec_close <= !rec_close;
         closes++;
         dma_open = 1'b0;
@@ -481,7 +492,7 @@ module tb_record #(
           1: begin
             open_mask  = entry[15:0];
             open_first = int'(entry[19:16]);
-            if (!drop_mode) rec_frozen <= rec_frozen | entry[15:0];
+            if (!drop_mode && !late_freeze) rec_frozen <= rec_frozen | entry[15:0];
           end
           2: begin
             open_ptr  = entry[27:16];
@@ -562,6 +573,7 @@ module tb_record #(
     for (int g = 0; g < GROUPS; g++) begin
       restart_early[g] = 0;
       restart_late[g]  = 0;
+      group_seen[g]    = -1;
     end
     for (int i = 0; i < 2; i++) smp_valid[i] = 1'b0;
 
@@ -674,6 +686,22 @@ module tb_record #(
     void'(fire(B1, 1'b1));
     wait_idle();
 
+    // freeze that arrives with a group reset, the group stays stopped until the flag is seen
+    wait_steps(DEPTH + 10);
+    rec_length <= 24'd64;
+    late_freeze = 1'b1;
+    void'(fire(B1, 1'b1));
+    while (!(records.size() > 0 && entry_index >= 8)) @(posedge clk_trig);
+    done = group_seen[B1 / GROUP];
+    while (group_seen[B1 / GROUP] == done) @(posedge clk_trig);
+    group_reset_at = group_seen[B1 / GROUP] + 3;
+    while (cycle < group_reset_at + 6) @(posedge clk_trig);
+    late_freeze = 1'b0;
+    rec_length <= 24'd8;
+    check(open_fill == DEPTH, $sformatf("cut record holds %0d of %0d history entries", open_fill, DEPTH));
+    queue_readback();
+    wait_idle();
+
     // release on the edge of a trigger, a record that starts before any write takes count 0
     for (int offset = 0; offset < 12; offset++) begin
       auto_release = 1'b0;
@@ -693,7 +721,8 @@ module tb_record #(
     end
     if (NARROW) check(records_empty > 0, "no record started on the edge of its release");
 
-    check(records_done == next_number - 2, $sformatf("%0d records closed, %0d were started", records_done, next_number - 1));
+    check(records_done + records_cut == next_number - 1,
+          $sformatf("%0d records closed and %0d cut, %0d were started", records_done, records_cut, next_number - 1));
     check(rec_frozen == '0, "bands still frozen at the end");
     $display("records %0d, %0d with no history, last step %0d, cycles %0d", records_done, records_empty, step, cycle);
     finish_report();
