@@ -555,12 +555,13 @@ module tb_record #(
     for (int g = 0; g < GROUPS; g++) restart(g);
   endtask
 
-  // bands used below: a1 and a0 on input A, b0 and b1 on input B, each in its own group
+  // bands used below: a1 and a0 on input A, b0 and b1 on input B, each in its own group,
+  // and a1_end, the last band of the group of a1
   localparam int A0 = 0;
   localparam int A1 = GROUP == 1 ? 1 : 5;
   localparam int B0 = BANDS + (GROUP == 1 ? 0 : 2);
   localparam int B1 = BANDS + (GROUP == 1 ? 1 : 7);
-  localparam int A3 = GROUP == 1 ? 1 : 7;
+  localparam int A1_END = GROUP == 1 ? 1 : 7;
 
   initial begin
     int t, done, count;
@@ -705,13 +706,13 @@ module tb_record #(
     // release on the edge of a trigger, a record that starts before any write takes count 0
     for (int offset = 0; offset < 12; offset++) begin
       auto_release = 1'b0;
-      void'(fire(A3, 1'b1));
+      void'(fire(A1_END, 1'b1));
       while (events.size() > 0 || records.size() > 0 || close_at >= 0 || reads.size() > 0) @(posedge clk_trig);
       wait_steps(4);
       t = step + 3;
-      mark_step[A3] = t;
+      mark_step[A1_END] = t;
       mark_cycle = -1;
-      events.push_back('{band: A3, start: 1'b0, either: 1'b1, step: t, early_ok: 1'b0});
+      events.push_back('{band: A1_END, start: 1'b0, either: 1'b1, step: t, early_ok: 1'b0});
       while (mark_cycle < 0) @(posedge clk_trig);
       repeat (offset) @(posedge clk_mem);
       rec_frozen <= rec_frozen & ~open_mask;
