@@ -158,12 +158,11 @@ count restarts at the first write after any stop and not when the freeze flag
 falls, because the host can release a record before its close has reached the
 trigger side, and the flag then falls while the band is still held.
 
-The record keeps the count of the trigger sample, so the header's
-``pretrigger`` is the smallest count among the recorded bands. All bands of a
-record are written in the same cycles, so their counts differ only after a
-reconfiguration of one of them. The record also keeps the address of the last
-history word, because a trigger-domain reset clears the write pointer while
-the buffer stays frozen.
+The record keeps the count of the trigger sample. The bands of a record share
+one count (see Recording groups), so the header's ``pretrigger`` holds for
+every recorded band. The record also keeps the address of the last history
+word, because a trigger-domain reset clears the write pointer while the
+buffer stays frozen.
 
 Freeze and release
 ~~~~~~~~~~~~~~~~~~
