@@ -78,10 +78,12 @@ wide     2                4,096  ``{l[0], p[11:0]}``   32
 narrow   8                1,024  ``{l[2:0], p[9:0]}``  32
 =======  ===============  =====  ====================  =====================
 
-The read side registers ``hist_rd_band`` and ``hist_rd_ptr``, reads the RAM of
-the band's input, whose output is registered, and registers the selected
-word. ``hist_rd_data`` therefore follows ``hist_rd_en`` by exactly three
-clk_mem cycles. Only the RAM of the addressed input is enabled.
+The RAM of the band's input takes ``hist_rd_band`` and ``hist_rd_ptr`` in its
+own address register, the output of each RAM is captured in a register, and a
+third register selects the word of the addressed input. ``hist_rd_data``
+therefore follows ``hist_rd_en`` by exactly three clk_mem cycles. Only the RAM
+of the addressed input is enabled. The capture register has no logic in front
+of it, because the RAM's clock-to-output time takes most of a clk_mem cycle.
 
 Recording groups
 ~~~~~~~~~~~~~~~~
@@ -156,12 +158,11 @@ count restarts at the first write after any stop and not when the freeze flag
 falls, because the host can release a record before its close has reached the
 trigger side, and the flag then falls while the band is still held.
 
-The record keeps the count of the trigger sample, so the header's
-``pretrigger`` is the smallest count among the recorded bands. All bands of a
-record are written in the same cycles, so their counts differ only after a
-reconfiguration of one of them. The record also keeps the address of the last
-history word, because a trigger-domain reset clears the write pointer while
-the buffer stays frozen.
+The record keeps the count of the trigger sample. The bands of a record share
+one count (see Recording groups), so the header's ``pretrigger`` holds for
+every recorded band. The record also keeps the address of the last history
+word, because a trigger-domain reset clears the write pointer while the
+buffer stays frozen.
 
 Freeze and release
 ~~~~~~~~~~~~~~~~~~

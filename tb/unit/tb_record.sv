@@ -195,6 +195,8 @@ module tb_record #(
   bit         step_usable [MAX_STEPS];
   logic [7:0] step_epoch  [MAX_STEPS];
   int         mark_step   [MAX_BANDS];
+  int         group_seen  [GROUPS];
+  int         group_reset_at = -1;
 
   task automatic drive_stream();
     for (int i = 0; i < 2; i++) smp_valid[i] <= 1'b0;
@@ -216,10 +218,12 @@ module tb_record #(
     for (int i = 0; i < 2; i++) begin
       int band;
       band = i * BANDS + local_index;
+      if (band % GROUP == 0) group_seen[band / GROUP] = cycle;
       smp_valid[i] <= 1'b1;
       smp_band[i]  <= BAND_BITS'(band);
       smp_iq[i]    <= sample_of(band, step);
       smp_mag[i]   <= mark_step[band] == step ? HIGH : 32'd0;
+      if (mark_step[band] == step) mark_cycle = cycle;
       smp_ts[i]    <= ts_of(step);
       smp_tag[i]   <= '{usable: cur_usable, epoch: cur_epoch, seq: 2'd0, start_ts: 64'd0};
     end
@@ -259,6 +263,7 @@ module tb_record #(
   typedef struct {
     int band;
     bit start;
+    bit either;
     int step;
     bit early_ok;
   } event_t;
@@ -281,6 +286,9 @@ module tb_record #(
   int      entry_index = 0;
   int      records_done = 0;
   int      records_early = 0;
+  int      records_empty = 0;
+  int      records_cut = 0;
+  int      mark_cycle = -1;
   bit      ready_before = 1'b1;
   logic [33:0] dma_entries [$];
 
@@ -295,7 +303,8 @@ module tb_record #(
     e = events.pop_front();
     check(int'(trig_band) == e.band, $sformatf("event band %0d, expected %0d", trig_band, e.band));
     check(trig_ts == ts_of(e.step), $sformatf("event timestamp %h, expected %h", trig_ts, ts_of(e.step)));
-    if (!e.start) begin
+    if (e.either && trig_record == '1) return;
+    if (!e.start && !e.either) begin
       check(trig_record == '1, $sformatf("band %0d started record %0d where none may start", e.band, trig_record));
       return;
     end
@@ -323,6 +332,7 @@ module tb_record #(
                $sformatf("S1 %h, expected epoch %0d band %0d mask %h", rec_data, r.epoch, r.first, r.mask));
       2: begin
         fill = int'(rec_data[12:0]);
+        if (fill == 0) records_empty++;
         check(rec_kind == 2'd1 && rec_data[31:28] == '0 && rec_data[15:13] == '0, $sformatf("S2 %h", rec_data));
         check(fill >= r.fill_low && fill <= r.fill_high,
               $sformatf("record %0d pretrigger length %0d, expected %0d to %0d", r.number, fill, r.fill_low, r.fill_high));
@@ -363,7 +373,10 @@ module tb_record #(
     if (rst_trig_n && trig_event) take_event();
 
     if (!rst_rec_n) begin
-      if (records.size() > 0) restart(records[0].first / GROUP);
+      if (records.size() > 0) begin
+        restart(records[0].first / GROUP);
+        records_cut++;
+      end
       records.delete();
       entry_index = 0;
     end else if (rec_valid) begin
@@ -377,6 +390,8 @@ module tb_record #(
     cycle++;
     check_outputs();
     drive_stream();
+    if (cycle == group_reset_at) rst_rec_n <= 1'b0;
+    if (cycle == group_reset_at + 4) rst_rec_n <= 1'b1;
     if (cycle > MAX_CYCLES) begin
       fail_setup("time-out");
       finish_report();
@@ -394,6 +409,7 @@ module tb_record #(
   read_t       read_pipe [4];
   bit          read_busy [4];
   bit          drop_mode = 1'b0;
+  bit          late_freeze = 1'b0;
   bit          auto_release = 1'b1;
   int          close_delay = 4;
   int          release_delay = 200;
@@ -456,6 +472,7 @@ module tb_record #(
       dma_entries.delete();
       dma_index = 0;
       if (dma_open) begin
+        if (late_freeze) rec_frozen <= rec_frozen | open_mask;
         rec_close <= !rec_close;
         closes++;
         dma_open = 1'b0;
@@ -475,7 +492,7 @@ module tb_record #(
           1: begin
             open_mask  = entry[15:0];
             open_first = int'(entry[19:16]);
-            if (!drop_mode) rec_frozen <= rec_frozen | entry[15:0];
+            if (!drop_mode && !late_freeze) rec_frozen <= rec_frozen | entry[15:0];
           end
           2: begin
             open_ptr  = entry[27:16];
@@ -524,7 +541,7 @@ module tb_record #(
     int s;
     s = step + 3;
     mark_step[band] = s;
-    events.push_back('{band: band, start: start, step: s, early_ok: early_ok});
+    events.push_back('{band: band, start: start, either: 1'b0, step: s, early_ok: early_ok});
     return s;
   endfunction
 
@@ -538,11 +555,13 @@ module tb_record #(
     for (int g = 0; g < GROUPS; g++) restart(g);
   endtask
 
-  // bands used below: a1 and a0 on input A, b0 and b1 on input B, each in its own group
+  // bands used below: a1 and a0 on input A, b0 and b1 on input B, each in its own group,
+  // and a1_end, the last band of the group of a1
   localparam int A0 = 0;
   localparam int A1 = GROUP == 1 ? 1 : 5;
   localparam int B0 = BANDS + (GROUP == 1 ? 0 : 2);
   localparam int B1 = BANDS + (GROUP == 1 ? 1 : 7);
+  localparam int A1_END = GROUP == 1 ? 1 : 7;
 
   initial begin
     int t, done, count;
@@ -555,6 +574,7 @@ module tb_record #(
     for (int g = 0; g < GROUPS; g++) begin
       restart_early[g] = 0;
       restart_late[g]  = 0;
+      group_seen[g]    = -1;
     end
     for (int i = 0; i < 2; i++) smp_valid[i] = 1'b0;
 
@@ -607,7 +627,7 @@ module tb_record #(
     t = step + 3;
     mark_step[A1] = t;
     mark_step[A1 + BANDS] = t;
-    events.push_back('{band: A1, start: 1'b1, step: t, early_ok: 1'b0});
+    events.push_back('{band: A1, start: 1'b1, either: 1'b0, step: t, early_ok: 1'b0});
     wait_idle();
 
     // new epoch, history restarts with its first frame
@@ -667,9 +687,45 @@ module tb_record #(
     void'(fire(B1, 1'b1));
     wait_idle();
 
-    check(records_done == next_number - 2, $sformatf("%0d records closed, %0d were started", records_done, next_number - 1));
+    // freeze that arrives with a group reset, the group stays stopped until the flag is seen
+    wait_steps(DEPTH + 10);
+    rec_length <= 24'd64;
+    late_freeze = 1'b1;
+    void'(fire(B1, 1'b1));
+    while (!(records.size() > 0 && entry_index >= 8)) @(posedge clk_trig);
+    done = group_seen[B1 / GROUP];
+    while (group_seen[B1 / GROUP] == done) @(posedge clk_trig);
+    group_reset_at = group_seen[B1 / GROUP] + 3;
+    while (cycle < group_reset_at + 6) @(posedge clk_trig);
+    late_freeze = 1'b0;
+    rec_length <= 24'd8;
+    check(open_fill == DEPTH, $sformatf("cut record holds %0d of %0d history entries", open_fill, DEPTH));
+    queue_readback();
+    wait_idle();
+
+    // release on the edge of a trigger, a record that starts before any write takes count 0
+    for (int offset = 0; offset < 12; offset++) begin
+      auto_release = 1'b0;
+      void'(fire(A1_END, 1'b1));
+      while (events.size() > 0 || records.size() > 0 || close_at >= 0 || reads.size() > 0) @(posedge clk_trig);
+      wait_steps(4);
+      t = step + 3;
+      mark_step[A1_END] = t;
+      mark_cycle = -1;
+      events.push_back('{band: A1_END, start: 1'b0, either: 1'b1, step: t, early_ok: 1'b0});
+      while (mark_cycle < 0) @(posedge clk_trig);
+      repeat (offset) @(posedge clk_mem);
+      rec_frozen <= rec_frozen & ~open_mask;
+      restart_mask(open_mask);
+      auto_release = 1'b1;
+      wait_idle();
+    end
+    if (NARROW) check(records_empty > 0, "no record started on the edge of its release");
+
+    check(records_done + records_cut == next_number - 1,
+          $sformatf("%0d records closed and %0d cut, %0d were started", records_done, records_cut, next_number - 1));
     check(rec_frozen == '0, "bands still frozen at the end");
-    $display("records %0d, last step %0d, cycles %0d", records_done, step, cycle);
+    $display("records %0d, %0d with no history, last step %0d, cycles %0d", records_done, records_empty, step, cycle);
     finish_report();
   end
 
