@@ -44,3 +44,27 @@ built, so these figures leave out the unit table's 10,000 (wide) or 12,400
 (narrow) LUTs and 50 block RAMs for those units. The multiplier count is above the unit table's 108 and 102,
 because every twiddle point uses a four-multiplier complex product (48 per
 forward transform against 36 in the table). The device has 156.
+
+## Complete design (run r6)
+
+Commit b8ef211 has every unit: the SDRAM controller and record DMA, the MAC and
+UDP host port, and the pretrigger buffers with the record packer. It was
+synthesized from a clean export with `make synth pack` (run r6); shell, wide
+and narrow took 1 min, 3 min 26 s and 2 min 49 s in turn, about 7 min in all.
+
+| Commit | Variant | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| b8ef211 | wide | 61,494 (73%) | 59,722 | 312 | 152 | 140 |
+| b8ef211 | narrow | 59,840 (71%) | 59,345 | 322 | 146 | 132 |
+
+Against 466565f the wide variant grew by 11,455 TRELLIS_COMB and 42 EBR. The
+shell's new units account for about 8,900 LUT4 by a count of the netlist by
+hierarchy (host port 3,429, DMA 2,748, MAC 1,004, SDRAM controller 532, the
+register decoder and bridges the rest, a CCU2C counting as two), and the
+pretrigger buffers and packer for about 950 LUT4 and 32 EBR. The unit table's
+figures for these units are 3,900 (SDRAM and DMA), 4,500 (MAC, host port and
+register bus) and 1,600 or 4,000 (pretrigger and packers, wide or narrow), so the
+shell is near its estimate and the narrow pretrigger well below it, because one
+RAM per input serves all its bands. The narrow variant is the smaller of the two,
+unlike the unit table, whose narrow trigger engines and packers are larger than
+the wide inverse transforms' extra logic.
