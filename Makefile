@@ -91,6 +91,13 @@ ooc:
 	flow/ooc.sh framer 167 $(BUILD)/ooc/framer -G FRAME_LEN=8192
 	flow/ooc.sh trigger_engine 83 $(BUILD)/ooc/trigger_wide -G NARROW=0
 	flow/ooc.sh trigger_engine 83 $(BUILD)/ooc/trigger_narrow -G NARROW=1
+	flow/ooc.sh pretrigger 178 $(BUILD)/ooc/pretrigger_wide -G NARROW=0
+	flow/ooc.sh pretrigger 178 $(BUILD)/ooc/pretrigger_narrow -G NARROW=1
+	flow/ooc.sh record_packer 83 $(BUILD)/ooc/record_packer_narrow -G NARROW=1
+	flow/ooc.sh sdram_ctrl 178 $(BUILD)/ooc/sdram_ctrl
+	flow/ooc.sh rec_dma 178 $(BUILD)/ooc/rec_dma
+	flow/ooc.sh rgmii_mac 167 $(BUILD)/ooc/rgmii_mac
+	flow/ooc.sh host_port 167 $(BUILD)/ooc/host_port
 
 clean:
 	rm -rf $(BUILD)/*

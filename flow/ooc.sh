@@ -12,15 +12,15 @@ export TMPDIR=/tmp
 cells=$(yosys-config --datdir)/lattice/cells_bb_ecp5.v
 python3 "$root/flow/gen_tables.py" --frame-len 8192 --out "$out/gen" >/dev/null
 files="$root/rtl/rtsa_pkg.sv $(ls "$root"/rtl/lib/*.sv "$root"/rtl/core/*.sv | tr '\n' ' ')"
-files="$files $root/rtl/shell/ecp5_cells.sv $(ls "$root"/rtl/shell/sdram_*.sv | tr '\n' ' ')"
+files="$files $(ls "$root"/rtl/shell/*.sv | tr '\n' ' ')"
 
 # Out of context there are no pads, so I/O registers are timed as fabric flip-flops and
-# the pad and forwarded clock cells are dropped.
+# the pad, forwarded clock and input gearing cells are dropped.
 yosys -q -l "$out/synth.log" -p "
   read_slang -DSYNTHESIS -DRTSA_GEN_DIR=\"$out/gen\" $files $cells --top $top $*
   synth_ecp5 -top $top -nowidelut
   setattr -unset syn_useioff t:TRELLIS_FF
-  delete t:ODDRX1F t:TRELLIS_IO
+  delete t:ODDRX1F t:IDDRX1F t:TRELLIS_IO
   write_json $out/$top.json
   tee -o $out/stat.txt stat
 "
