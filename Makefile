@@ -65,7 +65,9 @@ $(BUILD)/synth/%/rtsa_top.json: $(BUILD)/synth/shell/shell.json $(BUILD)/hash/sy
 
 synth: $(foreach v,$(VARIANTS),$(BUILD)/synth/$(v)/rtsa_top.json)
 
-pack: synth
+# the two variants synthesize side by side once the shell is done
+pack:
+	$(MAKE) -j2 synth
 	for variant in $(VARIANTS); do \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$$variant/rtsa_top.json \
 	    --lpf constraints/rtsa.lpf --pack-only --log $(BUILD)/synth/$$variant/pack.log >/dev/null || exit 1; \
@@ -73,7 +75,8 @@ pack: synth
 	done
 
 # full-size runs, outside CI
-release: synth
+release:
+	$(MAKE) -j2 synth
 	for variant in $(VARIANTS); do for seed in $(SEEDS); do \
 	  echo "flow/pnr.sh $(BUILD)/synth/$$variant/rtsa_top.json $$seed $(BUILD)/pnr/$$variant/seed$$seed"; \
 	done; done | xargs -P 8 -I{} sh -c '{} || true'
