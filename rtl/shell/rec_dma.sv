@@ -135,7 +135,8 @@ module rec_dma #(
   logic [31:0]         start_ts_hi;
   logic [1:0]          region;
   logic [LEN_BITS-1:0] committed;
-  logic [11:0]         pending_words;
+  logic [11:0]         words_issued, words_popped, pending_words;
+  logic                words_owed;
   logic [3:0]          header_left;
   logic [2:0]          header_word_index;
   logic                end_seen, end_early, discarded;
@@ -151,6 +152,8 @@ module rec_dma #(
   logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
   logic [15:0] release_clear;
   logic [3:0]  release_hit;
+  assign words_owed = words_issued != words_popped;
+
   logic [1:0] free_region, writing_region;
   logic       free_found, writing_found;
 
@@ -204,8 +207,7 @@ module rec_dma #(
       else if (cap_settle != 0)        cap_settle <= cap_settle - 1'b1;
     end
 
-  assign burst_flush = burst_max != 0 && pending_words == 0 && uncommitted != 0 &&
-                       flush_timer == 6'(FLUSH_CYCLES) && !(rec_head_valid && head_kind == KIND_END);
+  assign burst_flush = burst_max != 0 && !words_owed && uncommitted != 0 && flush_timer == 6'(FLUSH_CYCLES);
 
   // fifo pops, by the capture channel itself or by the controller during a burst
   logic burst_pop, sample_pop;
@@ -218,7 +220,7 @@ module rec_dma #(
     if (rec_head_valid)
       case (cap_state)
         CAP_IDLE, CAP_START, CAP_DISCARD, CAP_DROP: cap_pop = 1'b1;
-        CAP_OPEN: cap_pop = pending_words == 0 && head_kind == KIND_END;
+        CAP_OPEN: cap_pop = !words_owed && head_kind == KIND_END;
         default: ;
       endcase
   end
@@ -228,11 +230,12 @@ module rec_dma #(
     cap_cmd_header = 1'b0;
     cap_cmd_addr   = write_addr;
     cap_cmd_len    = burst_max;
-    if (cap_state == CAP_OPEN && !end_seen && cap_settle == 0 && (burst_full || burst_flush)) begin
+    if (cap_state == CAP_OPEN && !end_seen && cap_settle == 0 && (burst_full || burst_flush) &&
+        !cap_pop) begin
       cap_cmd_req = 1'b1;
       if (!burst_full) cap_cmd_len = 9'(uncommitted);
     end
-    if (cap_state == CAP_HEADER && pending_words == 0) begin
+    if (cap_state == CAP_HEADER && !words_owed) begin
       cap_cmd_req    = 1'b1;
       cap_cmd_header = 1'b1;
       cap_cmd_addr   = 24'(region) << REGION_LOG2;
@@ -276,6 +279,8 @@ module rec_dma #(
       start_ts_hi       <= '0;
       region            <= '0;
       committed         <= '0;
+      words_issued      <= '0;
+      words_popped      <= '0;
       pending_words     <= '0;
       header_left       <= '0;
       header_word_index <= '0;
@@ -305,8 +310,9 @@ module rec_dma #(
       else if (flush_timer != 6'(FLUSH_CYCLES)) flush_timer <= flush_timer + 1'b1;
 
       // words still owed to the controller
-      if (cap_cmd_take && !cap_cmd_header) pending_words <= pending_words + 12'(cap_cmd_len) - 12'(burst_pop);
-      else if (burst_pop)                 pending_words <= pending_words - 1'b1;
+      if (cap_cmd_take && !cap_cmd_header) words_issued <= words_issued + 12'(cap_cmd_len);
+      if (burst_pop)                       words_popped <= words_popped + 1'b1;
+      pending_words <= words_issued - words_popped;
 
       if (cap_cmd_take && !cap_cmd_header) committed <= committed + LEN_BITS'(cap_cmd_len);
 
@@ -374,18 +380,18 @@ module rec_dma #(
           if (rec_group_reset) begin
             closing_cut <= 1'b1;
             cap_state   <= CAP_CUT;
-          end else if (end_seen && pending_words == 0) begin
+          end else if (end_seen && !words_owed) begin
             cap_state <= CAP_HEADER;
           end else if (cap_pop) begin
             end_early <= head_word[0];
             cap_state <= CAP_HEADER;
-          end else if (region_left == 0 && pending_words == 0 && cap_settle == 0) begin
+          end else if (region_left == 0 && !words_owed && cap_settle == 0) begin
             cap_state <= CAP_DISCARD;
           end
 
         // the controller still pops the words of bursts already issued
         CAP_CUT:
-          if (pending_words == 0 && !(cap_cmd_take && !cap_cmd_header)) cap_state <= CAP_HEADER;
+          if (!words_owed && !(cap_cmd_take && !cap_cmd_header)) cap_state <= CAP_HEADER;
 
         CAP_DISCARD:
           if (rec_group_reset) begin

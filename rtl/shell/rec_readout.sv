@@ -86,7 +86,10 @@ module rec_readout #(
   logic [2:0]  header_index;
   logic [1:0]  band_offset;
   logic [11:0] history_ptr;
-  logic [9:0]  reads_owed;
+  logic [9:0]  reads_issued, reads_done;
+  logic        reads_owed;
+
+  assign reads_owed = reads_issued != reads_done;
   logic [2:0]  history_pipe;
   logic [8:0]  burst_len;
   logic [1:0]  settle;
@@ -230,15 +233,16 @@ module rec_readout #(
       header_index    <= '0;
       band_offset     <= '0;
       history_ptr     <= '0;
-      reads_owed      <= '0;
+      reads_issued    <= '0;
+      reads_done      <= '0;
       history_pipe    <= '0;
     end else begin
       if (rdo_start) pending <= 1'b1;
 
       history_pipe <= {history_pipe[1:0], hist_rd_en};
 
-      if (cmd_take) reads_owed <= reads_owed + 10'(cmd_len) - 10'(mem_rd_valid);
-      else if (mem_rd_valid) reads_owed <= reads_owed - 1'b1;
+      if (cmd_take)     reads_issued <= reads_issued + 10'(cmd_len);
+      if (mem_rd_valid) reads_done   <= reads_done + 1'b1;
 
       case (state)
         RD_IDLE:
@@ -395,7 +399,7 @@ module rec_readout #(
         RD_DRAIN:
           if (!out_live) begin
             state <= RD_ABORT;
-          end else if (reads_owed == 0 && history_pipe == 0 && !hist_rd_en) begin
+          end else if (!reads_owed && history_pipe == 0 && !hist_rd_en) begin
             packet_start <= packet_start + 24'(PACKET_WORDS);
             packet_index <= packet_index + 1'b1;
             packets_left <= packets_left - 1'b1;
@@ -404,7 +408,7 @@ module rec_readout #(
 
         // a transmit reset cut the packet, so the request is dropped and the host asks again
         RD_ABORT:
-          if (reads_owed == 0 && history_pipe == 0 && !hist_rd_en && !cmd_take) state <= RD_IDLE;
+          if (!reads_owed && history_pipe == 0 && !hist_rd_en && !cmd_take) state <= RD_IDLE;
 
         default: state <= RD_IDLE;
       endcase
