@@ -137,6 +137,8 @@ module rec_dma #(
   logic [LEN_BITS-1:0] committed;
   logic [11:0]         words_issued, words_popped, pending_words;
   logic                words_owed;
+  logic                cap_took;
+  logic [8:0]          cap_took_len;
   logic [3:0]          header_left;
   logic [2:0]          header_word_index;
   logic                end_seen, end_early, discarded;
@@ -175,8 +177,9 @@ module rec_dma #(
   end
 
   // burst sizing
-  // Registered in four steps, so a command, and the region-full decision, waits five
-  // cycles after the last command or a record start for the sizes to catch up.
+  // Registered in four steps after the counts, which follow a command by two cycles, so a
+  // command and every decision on the owed words wait six cycles after a command or a
+  // record start.
   logic [23:0]         write_addr;
   logic [LEN_BITS-1:0] region_left;
   logic [9:0]          row_left;
@@ -203,7 +206,7 @@ module rec_dma #(
       if (row_left < 10'd256 && LEN_BITS'(row_left) <= region_left) burst_max <= 9'(row_left);
       else if (region_left < LEN_BITS'(256) && region_left < LEN_BITS'(row_left)) burst_max <= 9'(region_left);
       burst_full  <= burst_max != 0 && uncommitted >= 12'(burst_max);
-      if (cap_cmd_take || open_region) cap_settle <= 3'd5;
+      if (cap_cmd_take || open_region) cap_settle <= 3'd6;
       else if (cap_settle != 0)        cap_settle <= cap_settle - 1'b1;
     end
 
@@ -279,6 +282,8 @@ module rec_dma #(
       start_ts_hi       <= '0;
       region            <= '0;
       committed         <= '0;
+      cap_took          <= 1'b0;
+      cap_took_len      <= '0;
       words_issued      <= '0;
       words_popped      <= '0;
       pending_words     <= '0;
@@ -309,12 +314,14 @@ module rec_dma #(
       if (uncommitted == 0 || uncommitted != uncommitted_last || cap_cmd_take) flush_timer <= '0;
       else if (flush_timer != 6'(FLUSH_CYCLES)) flush_timer <= flush_timer + 1'b1;
 
-      // words still owed to the controller
-      if (cap_cmd_take && !cap_cmd_header) words_issued <= words_issued + 12'(cap_cmd_len);
-      if (burst_pop)                       words_popped <= words_popped + 1'b1;
+      // words still owed to the controller, counted a cycle after the command
+      cap_took     <= cap_cmd_take && !cap_cmd_header;
+      cap_took_len <= cap_cmd_len;
+      if (cap_took)  words_issued <= words_issued + 12'(cap_took_len);
+      if (burst_pop) words_popped <= words_popped + 1'b1;
       pending_words <= words_issued - words_popped;
 
-      if (cap_cmd_take && !cap_cmd_header) committed <= committed + LEN_BITS'(cap_cmd_len);
+      if (cap_took) committed <= committed + LEN_BITS'(cap_took_len);
 
       if (burst_pop && rec_head_valid && head_kind == KIND_END && !capture_hold) begin
         end_seen  <= 1'b1;
@@ -391,7 +398,7 @@ module rec_dma #(
 
         // the controller still pops the words of bursts already issued
         CAP_CUT:
-          if (!words_owed && !(cap_cmd_take && !cap_cmd_header)) cap_state <= CAP_HEADER;
+          if (!words_owed && cap_settle == 0) cap_state <= CAP_HEADER;
 
         CAP_DISCARD:
           if (rec_group_reset) begin

@@ -93,6 +93,8 @@ module rec_readout #(
   logic [2:0]  history_pipe;
   logic [8:0]  burst_len;
   logic [1:0]  settle;
+  logic        took;
+  logic [8:0]  took_len;
 
   logic [3:0] found;
   logic [1:0] found_region;
@@ -130,8 +132,8 @@ module rec_readout #(
     endcase
 
   // sdram read commands
-  // The burst length is registered, so a command waits two cycles after the last one
-  // for the length to follow the new address.
+  // A command is counted a cycle after it is taken and the burst length is registered, so
+  // the next command waits three cycles.
   logic [9:0] row_left;
   logic [8:0] burst_next;
 
@@ -151,9 +153,13 @@ module rec_readout #(
     if (!rst_mem_n) begin
       burst_len <= '0;
       settle    <= '0;
+      took      <= 1'b0;
+      took_len  <= '0;
     end else begin
       burst_len <= burst_next;
-      if (cmd_take)        settle <= 2'd2;
+      took      <= cmd_take;
+      took_len  <= cmd_len;
+      if (cmd_take)        settle <= 2'd3;
       else if (settle != 0) settle <= settle - 1'b1;
     end
 
@@ -241,7 +247,7 @@ module rec_readout #(
 
       history_pipe <= {history_pipe[1:0], hist_rd_en};
 
-      if (cmd_take)     reads_issued <= reads_issued + 10'(cmd_len);
+      if (took)         reads_issued <= reads_issued + 10'(took_len);
       if (mem_rd_valid) reads_done   <= reads_done + 1'b1;
 
       case (state)
@@ -390,9 +396,9 @@ module rec_readout #(
             state <= RD_ABORT;
           end else if (sdram_left == 0) begin
             state <= RD_DRAIN;
-          end else if (cmd_take) begin
-            read_addr  <= read_addr + 24'(cmd_len);
-            sdram_left <= sdram_left - cmd_len;
+          end else if (took) begin
+            read_addr  <= read_addr + 24'(took_len);
+            sdram_left <= sdram_left - took_len;
           end
 
         // the next descriptor must follow the last word of this packet
@@ -408,7 +414,7 @@ module rec_readout #(
 
         // a transmit reset cut the packet, so the request is dropped and the host asks again
         RD_ABORT:
-          if (!reads_owed && history_pipe == 0 && !hist_rd_en && !cmd_take) state <= RD_IDLE;
+          if (!reads_owed && history_pipe == 0 && !hist_rd_en && !cmd_take && !took && settle == 0) state <= RD_IDLE;
 
         default: state <= RD_IDLE;
       endcase
