@@ -148,6 +148,9 @@ module rec_dma #(
   logic [23:0]         cap_cmd_addr;
   logic [8:0]          cap_cmd_len;
   logic                cap_cmd_header;
+  logic                cap_req_q, cap_header_q, cap_taken_q;
+  logic [23:0]         cap_addr_q;
+  logic [8:0]          cap_len_q;
   logic                cap_pop;
   logic                closing_cut;
 
@@ -315,8 +318,8 @@ module rec_dma #(
       else if (flush_timer != 6'(FLUSH_CYCLES)) flush_timer <= flush_timer + 1'b1;
 
       // words still owed to the controller, counted a cycle after the command
-      cap_took     <= cap_cmd_take && !cap_cmd_header;
-      cap_took_len <= cap_cmd_len;
+      cap_took     <= cap_cmd_take && !cap_header_q;
+      cap_took_len <= cap_len_q;
       if (cap_took)  words_issued <= words_issued + 12'(cap_took_len);
       if (burst_pop) words_popped <= words_popped + 1'b1;
       pending_words <= words_issued - words_popped;
@@ -422,7 +425,7 @@ module rec_dma #(
           end
 
         CAP_HEADER:
-          if (cap_cmd_take) begin
+          if (cap_cmd_take && cap_header_q) begin
             header_left       <= 4'd8;
             header_word_index <= '0;
             cap_state         <= CAP_HEADER_DATA;
@@ -449,7 +452,7 @@ module rec_dma #(
   assign open_region   = cap_state == CAP_START && start_index == 3'd4 && rec_head_valid &&
                          !rec_group_reset && free_found;
   assign count_sample  = rst_mem_n && sample_pop && !capture_hold && cap_state inside {CAP_OPEN, CAP_CUT};
-  assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take;
+  assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take && cap_header_q;
   assign close_region  = cap_state == CAP_HEADER_DATA && header_left == 4'd1 && mem_wr_pop;
   assign drop_close    = cap_state == CAP_DROP && !rec_group_reset && rec_head_valid && head_kind == KIND_END;
   assign release_write = reg_req && reg_we && reg_addr == 6'd0;
@@ -531,15 +534,48 @@ module rec_dma #(
   assign rdo_desc = out_head[32];
   assign rdo_data = out_head[31:0];
 
+  // command requests
+  // Both requests are registered before the arbiter. A request taken in the last cycle is
+  // not offered again, because its source has not yet seen the take.
+  logic        rdo_req_q, rdo_taken_q, fifo_urgent;
+  logic [23:0] rdo_addr_q;
+  logic [8:0]  rdo_len_q;
+  logic        cmd_free, last_was_read, cap_offer, rdo_offer, capture_first;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      cap_req_q    <= 1'b0;
+      cap_header_q <= 1'b0;
+      cap_addr_q   <= '0;
+      cap_len_q    <= '0;
+      rdo_req_q    <= 1'b0;
+      rdo_addr_q   <= '0;
+      rdo_len_q    <= '0;
+      cap_taken_q  <= 1'b0;
+      rdo_taken_q  <= 1'b0;
+      fifo_urgent  <= 1'b0;
+    end else begin
+      cap_req_q    <= cap_cmd_req;
+      cap_header_q <= cap_cmd_header;
+      cap_addr_q   <= cap_cmd_addr;
+      cap_len_q    <= cap_cmd_len;
+      rdo_req_q    <= rdo_cmd_req;
+      rdo_addr_q   <= rdo_cmd_addr;
+      rdo_len_q    <= rdo_cmd_len;
+      cap_taken_q  <= cap_cmd_take;
+      rdo_taken_q  <= rdo_cmd_take;
+      fifo_urgent  <= rec_count >= 12'd1024;
+    end
+
   // command register
   // Capture goes first while the record fifo is past half full, otherwise the two
   // alternate.
-  logic cmd_free, last_was_read, capture_first;
-
   assign cmd_free      = !mem_cmd_valid || mem_cmd_ready;
-  assign capture_first = cap_cmd_req && (!rdo_cmd_req || !last_was_read || rec_count >= 12'd1024);
+  assign cap_offer     = cap_req_q && !cap_taken_q;
+  assign rdo_offer     = rdo_req_q && !rdo_taken_q;
+  assign capture_first = cap_offer && (!rdo_offer || !last_was_read || fifo_urgent);
   assign cap_cmd_take  = mem_ready && cmd_free && capture_first;
-  assign rdo_cmd_take  = mem_ready && cmd_free && rdo_cmd_req && !capture_first;
+  assign rdo_cmd_take  = mem_ready && cmd_free && rdo_offer && !capture_first;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -553,14 +589,14 @@ module rec_dma #(
       if (cap_cmd_take) begin
         mem_cmd_valid <= 1'b1;
         mem_cmd_write <= 1'b1;
-        mem_cmd_addr  <= cap_cmd_addr;
-        mem_cmd_len   <= cap_cmd_len;
+        mem_cmd_addr  <= cap_addr_q;
+        mem_cmd_len   <= cap_len_q;
         last_was_read <= 1'b0;
       end else if (rdo_cmd_take) begin
         mem_cmd_valid <= 1'b1;
         mem_cmd_write <= 1'b0;
-        mem_cmd_addr  <= rdo_cmd_addr;
-        mem_cmd_len   <= rdo_cmd_len;
+        mem_cmd_addr  <= rdo_addr_q;
+        mem_cmd_len   <= rdo_len_q;
         last_was_read <= 1'b1;
       end
     end
