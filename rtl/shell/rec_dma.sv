@@ -157,7 +157,9 @@ module rec_dma #(
   logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
   logic [15:0] release_clear;
   logic [3:0]  release_hit;
-  assign words_owed = words_issued != words_popped;
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) words_owed <= 1'b0;
+    else            words_owed <= words_issued != words_popped;
 
   logic [1:0] free_region, writing_region;
   logic       free_found, writing_found;
@@ -180,9 +182,9 @@ module rec_dma #(
   end
 
   // burst sizing
-  // Registered in four steps after the counts, which follow a command by two cycles, so a
-  // command and every decision on the owed words wait six cycles after a command or a
-  // record start.
+  // Registered in four steps after the counts, which follow a command by two cycles and
+  // are compared a cycle later, so a command and every decision on the owed words wait
+  // six cycles after a command or a record start.
   logic [23:0]         write_addr;
   logic [LEN_BITS-1:0] region_left;
   logic [9:0]          row_left;
@@ -226,7 +228,7 @@ module rec_dma #(
     if (rec_head_valid)
       case (cap_state)
         CAP_IDLE, CAP_START, CAP_DISCARD, CAP_DROP: cap_pop = 1'b1;
-        CAP_OPEN: cap_pop = !words_owed && head_kind == KIND_END;
+        CAP_OPEN: cap_pop = !words_owed && cap_settle == 0 && head_kind == KIND_END;
         default: ;
       endcase
   end

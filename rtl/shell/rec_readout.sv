@@ -48,7 +48,7 @@ module rec_readout #(
   localparam logic [7:0] STATUS_NO_RECORD = 8'd5;
 
   typedef enum logic [4:0] {
-    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_PLACE, RD_COUNT, RD_SPLIT, RD_HISTORY_SPAN,
+    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_NEXT, RD_PLACE, RD_COUNT, RD_SPLIT, RD_HISTORY_SPAN,
     RD_HISTORY_COUNT, RD_SDRAM_COUNT, RD_ROOM, RD_DESC, RD_HEADER, RD_HISTORY, RD_SDRAM, RD_DRAIN,
     RD_ABORT
   } readout_state_t;
@@ -95,6 +95,18 @@ module rec_readout #(
   logic [1:0]  settle;
   logic        took;
   logic [8:0]  took_len;
+
+  // checks before a packet, a cycle behind the table and the packet start
+  logic still_held, past_end;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      still_held <= 1'b0;
+      past_end   <= 1'b0;
+    end else begin
+      still_held <= region_closed[region] && region_record[region] == request_record;
+      past_end   <= packet_start >= total_words;
+    end
 
   logic [3:0] found;
   logic [1:0] found_region;
@@ -299,16 +311,18 @@ module rec_readout #(
           end else if (first_beyond) begin
             state <= RD_IDLE;
           end else begin
-            state <= RD_PLACE;
+            state <= RD_NEXT;
           end
         end
+
+        RD_NEXT:
+          state <= RD_PLACE;
 
         // a release between packets ends the readout
         RD_PLACE:
           if (pending) begin
             state <= RD_LOOKUP;
-          end else if (!region_closed[region] || region_record[region] != request_record ||
-                       packet_start >= total_words || (!packets_all && packets_left == 0)) begin
+          end else if (!still_held || past_end || (!packets_all && packets_left == 0)) begin
             state <= RD_IDLE;
           end else begin
             packet_left <= total_words - packet_start;
@@ -409,7 +423,7 @@ module rec_readout #(
             packet_start <= packet_start + 24'(PACKET_WORDS);
             packet_index <= packet_index + 1'b1;
             packets_left <= packets_left - 1'b1;
-            state        <= no_record ? RD_IDLE : RD_PLACE;
+            state        <= no_record ? RD_IDLE : RD_NEXT;
           end
 
         // a transmit reset cut the packet, so the request is dropped and the host asks again
