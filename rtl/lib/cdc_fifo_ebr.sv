@@ -73,8 +73,8 @@ module cdc_fifo_ebr #(
 
   // storage
   logic [AW:0]      fetch_bin, rd_bin, rd_bin_plus1, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
-  logic [WIDTH-1:0] ram_data;
-  logic             ram_valid, fetch, move, pop;
+  logic [WIDTH-1:0] ram_data, spare_data;
+  logic             ram_valid, spare_valid, fetch, move, pop, head_free;
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
     .wr_clk, .wr_en(wr_take), .wr_addr(wr_bin[AW-1:0]), .wr_data,
@@ -82,13 +82,15 @@ module cdc_fifo_ebr #(
   );
 
   // read side
-  // Two entries are read ahead, one in the block RAM output register and the head in a
-  // fabric register, because the block RAM output is too slow to drive the reader's
-  // decisions. Only entries that the synchronized write pointer shows are fetched, so a
-  // read never meets the write of the same address.
-  assign pop   = rd_en && rd_valid;
-  assign move  = ram_valid && (!rd_valid || pop);
-  assign fetch = rd_side_n && fetch_bin != wr_bin_at_rd && (!ram_valid || move);
+  // Entries are read ahead into the block RAM output register and two fabric registers,
+  // the head and a spare. The block RAM output is too slow to drive the reader's
+  // decisions, and with the spare a fetch never waits for the pop of the same cycle.
+  // Only entries that the synchronized write pointer shows are fetched, so a read never
+  // meets the write of the same address.
+  assign pop       = rd_en && rd_valid;
+  assign head_free = !rd_valid || pop;
+  assign move      = ram_valid && !spare_valid;
+  assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!ram_valid || !spare_valid);
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
@@ -98,6 +100,8 @@ module cdc_fifo_ebr #(
       rd_gray      <= '0;
       wr_bin_at_rd <= '0;
       ram_valid    <= 1'b0;
+      spare_valid  <= 1'b0;
+      spare_data   <= '0;
       rd_valid     <= 1'b0;
       rd_data      <= '0;
       rd_count     <= '0;
@@ -108,11 +112,22 @@ module cdc_fifo_ebr #(
       if (fetch)     ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
 
-      if (move) begin
-        rd_data  <= ram_data;
-        rd_valid <= 1'b1;
-      end else if (pop) begin
-        rd_valid <= 1'b0;
+      // head and spare
+      if (head_free) begin
+        if (spare_valid) begin
+          rd_data  <= spare_data;
+          rd_valid <= 1'b1;
+        end else if (move) begin
+          rd_data  <= ram_data;
+          rd_valid <= 1'b1;
+        end else begin
+          rd_valid <= 1'b0;
+        end
+      end
+      if (head_free)                  spare_valid <= 1'b0;
+      else if (move && !spare_valid) begin
+        spare_data  <= ram_data;
+        spare_valid <= 1'b1;
       end
 
       if (pop) begin

@@ -161,30 +161,37 @@ module rec_dma #(
     if (!rst_mem_n) words_owed <= 1'b0;
     else            words_owed <= words_issued != words_popped;
 
-  logic [1:0] free_region, writing_region;
-  logic       free_found, writing_found;
+  logic [1:0] free_region;
+  logic       free_found;
 
   always_comb begin
-    free_found     = 1'b0;
-    free_region    = '0;
-    writing_found  = 1'b0;
-    writing_region = '0;
-    for (int r = REGIONS - 1; r >= 0; r--) begin
+    free_found  = 1'b0;
+    free_region = '0;
+    for (int r = REGIONS - 1; r >= 0; r--)
       if (region_state[r] == REGION_FREE) begin
         free_found  = 1'b1;
         free_region = 2'(r);
       end
+  end
+
+  // the open region, a cycle behind the table and without a reset like the table
+  logic [1:0] writing_region = '0;
+  logic       writing_found = 1'b0;
+
+  always_ff @(posedge clk_mem) begin
+    writing_found  <= 1'b0;
+    writing_region <= '0;
+    for (int r = REGIONS - 1; r >= 0; r--)
       if (region_state[r] == REGION_WRITING) begin
-        writing_found  = 1'b1;
-        writing_region = 2'(r);
+        writing_found  <= 1'b1;
+        writing_region <= 2'(r);
       end
-    end
   end
 
   // burst sizing
   // Registered in four steps after the counts, which follow a command by two cycles and
   // are compared a cycle later, so a command and every decision on the owed words wait
-  // six cycles after a command or a record start.
+  // seven cycles after a command or a record start.
   logic [23:0]         write_addr;
   logic [LEN_BITS-1:0] region_left;
   logic [9:0]          row_left;
@@ -211,9 +218,12 @@ module rec_dma #(
       if (row_left < 10'd256 && LEN_BITS'(row_left) <= region_left) burst_max <= 9'(row_left);
       else if (region_left < LEN_BITS'(256) && region_left < LEN_BITS'(row_left)) burst_max <= 9'(region_left);
       burst_full  <= burst_max != 0 && uncommitted >= 12'(burst_max);
-      if (cap_cmd_take || open_region) cap_settle <= 3'd6;
+      if (cap_taken_q || open_region) cap_settle <= 3'd6;
       else if (cap_settle != 0)        cap_settle <= cap_settle - 1'b1;
     end
+
+  logic cap_quiet;
+  assign cap_quiet = cap_settle == 0 && !cap_taken_q;
 
   assign burst_flush = burst_max != 0 && !words_owed && uncommitted != 0 && flush_timer == 6'(FLUSH_CYCLES);
 
@@ -228,7 +238,7 @@ module rec_dma #(
     if (rec_head_valid)
       case (cap_state)
         CAP_IDLE, CAP_START, CAP_DISCARD, CAP_DROP: cap_pop = 1'b1;
-        CAP_OPEN: cap_pop = !words_owed && cap_settle == 0 && head_kind == KIND_END;
+        CAP_OPEN: cap_pop = !words_owed && cap_quiet && head_kind == KIND_END;
         default: ;
       endcase
   end
@@ -238,8 +248,8 @@ module rec_dma #(
     cap_cmd_header = 1'b0;
     cap_cmd_addr   = write_addr;
     cap_cmd_len    = burst_max;
-    if (cap_state == CAP_OPEN && !end_seen && cap_settle == 0 && (burst_full || burst_flush) &&
-        !cap_pop) begin
+    if (cap_state == CAP_OPEN && !end_seen && cap_quiet &&
+        (burst_full || burst_flush) && !cap_pop) begin
       cap_cmd_req = 1'b1;
       if (!burst_full) cap_cmd_len = 9'(uncommitted);
     end
@@ -397,13 +407,13 @@ module rec_dma #(
           end else if (cap_pop) begin
             end_early <= head_word[0];
             cap_state <= CAP_HEADER;
-          end else if (region_left == 0 && !words_owed && cap_settle == 0) begin
+          end else if (region_left == 0 && !words_owed && cap_quiet) begin
             cap_state <= CAP_DISCARD;
           end
 
         // the controller still pops the words of bursts already issued
         CAP_CUT:
-          if (!words_owed && cap_settle == 0) cap_state <= CAP_HEADER;
+          if (!words_owed && cap_quiet) cap_state <= CAP_HEADER;
 
         CAP_DISCARD:
           if (rec_group_reset) begin

@@ -119,10 +119,21 @@ module rec_readout #(
     end
   end
 
-  // header words as written to sdram
-  logic [31:0] header_word;
+  // header and descriptor words, registered a word ahead of their write
+  logic [2:0]  header_next;
+  logic [3:0]  desc_next;
+  logic [31:0] header_word, desc_word, header_word_q, desc_word_q;
+
+  assign header_next = state == RD_HEADER ? header_index + 1'b1 : header_index;
+  assign desc_next   = state == RD_DESC ? desc_index + 1'b1 : desc_index;
+
+  always_ff @(posedge clk_mem) begin
+    header_word_q <= header_word;
+    desc_word_q   <= desc_word;
+  end
+
   always_comb
-    case (header_index)
+    case (header_next)
       3'd0: header_word = {8'd1, 22'd0, region_error[region], region_truncated[region]};
       3'd1: header_word = region_record[region];
       3'd2: header_word = region_ts[region][63:32];
@@ -133,19 +144,17 @@ module rec_readout #(
       default: header_word = {8'd0, region_epoch[region], 16'd0};
     endcase
 
-  // descriptor words
-  logic [31:0] desc_word;
   always_comb
-    case (desc_index)
+    case (desc_next)
       4'd9:  desc_word = request_record;
       4'd10: desc_word = packet_index;
       4'd11: desc_word = {8'd0, no_record ? STATUS_NO_RECORD : STATUS_OK, 7'd0, packet_words};
-      default: desc_word = packet_context[desc_index];
+      default: desc_word = desc_next < 4'd9 ? packet_context[desc_next] : '0;
     endcase
 
   // sdram read commands
   // A command is counted a cycle after it is taken and the burst length is registered, so
-  // the next command waits three cycles.
+  // the next command waits four cycles.
   logic [9:0] row_left;
   logic [8:0] burst_next;
 
@@ -156,7 +165,7 @@ module rec_readout #(
     if (row_left < 10'(burst_next)) burst_next = 9'(row_left);
   end
 
-  assign cmd_req  = state == RD_SDRAM && out_live && sdram_left != 0 && settle == 0 &&
+  assign cmd_req  = state == RD_SDRAM && out_live && sdram_left != 0 && settle == 0 && !took &&
                     history_pipe == 0 && !hist_rd_en;
   assign cmd_addr = read_addr;
   assign cmd_len  = burst_len;
@@ -171,7 +180,7 @@ module rec_readout #(
       burst_len <= burst_next;
       took      <= cmd_take;
       took_len  <= cmd_len;
-      if (cmd_take)        settle <= 2'd3;
+      if (took)            settle <= 2'd3;
       else if (settle != 0) settle <= settle - 1'b1;
     end
 
@@ -198,7 +207,7 @@ module rec_readout #(
   logic [31:0] direct_word;
 
   assign direct_write = state == RD_DESC || state == RD_HEADER;
-  assign direct_word  = state == RD_DESC ? desc_word : header_word;
+  assign direct_word  = state == RD_DESC ? desc_word_q : header_word_q;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -303,6 +312,7 @@ module rec_readout #(
           total_words  <= history_end + 24'(region_length[region]);
           packet_start <= first_word + 24'(request_first[14:0]);
           if (no_record) begin
+            desc_index   <= '0;
             packet_words <= '0;
             header_left  <= '0;
             history_left <= '0;
@@ -360,6 +370,7 @@ module rec_readout #(
         end
 
         RD_SDRAM_COUNT: begin
+          desc_index   <= '0;
           history_left <= history_count;
           sdram_left   <= words_after_header - history_count;
           state        <= RD_ROOM;
@@ -369,8 +380,7 @@ module rec_readout #(
           if (!out_live) begin
             state <= RD_IDLE;
           end else if (out_free >= 12'd12 + 12'(packet_words)) begin
-            desc_index <= '0;
-            state      <= RD_DESC;
+            state <= RD_DESC;
           end
 
         RD_DESC:
