@@ -51,9 +51,9 @@ Word  Bits   Field                 Meaning
 ====  =====  ====================  =========================================================
 
 Readout sends the header, then ``pretrigger`` sample times of history from
-the frozen buffers (oldest first), then ``length`` words from SDRAM. A
-truncated record always has its error flag set, and ``length`` counts only
-the words that reached SDRAM.
+the frozen buffers (oldest first), then ``length`` words from SDRAM. The
+error flag is only set together with the truncated flag, and ``length``
+counts only the words that reached SDRAM.
 
 Pretrigger buffer
 -----------------
@@ -119,26 +119,29 @@ trigger-domain reset and in a reset of the record group, so the writer stays
 stopped until it has sampled the real flag. With a reset value of 0 the first
 cycle after a reset writes into a frozen buffer.
 
-The record registers are on clk_mem. Their addresses follow the core
-registers and are listed, as not built, in the register table of "Ports and
-registers".
-
-=============  ==============  ======  =============================================================
-Address        Name            Access  Meaning
-=============  ==============  ======  =============================================================
-0x01_0040      REC_RELEASE     W       bits 15:0, release the records of the bands whose bits are set
-0x01_0044      REC_STATUS      R       bits 15:0 frozen bands, bit 16 record open, bit 17 event queue
-                                       overflow, bits 31:24 records dropped, saturating
-=============  ==============  ======  =============================================================
+A release names bands, but it acts on whole records. Every closed record
+that holds at least one of the named bands is released, with all of its
+bands and its region. A band of the open record is not released, because
+only a closed record can be released. Its frozen flag stays set, and
+REC_STATUS bit 18 shows that the last release met the open record. The host
+writes the release again after the record has closed.
 
 Record FIFO
 -----------
 
-The record FIFO is a dual-clock FIFO of 2,048 entries of 36 bits (four EBR)
-from clk_trig to clk_mem, with Gray-coded pointers synchronized to the other
-side. An entry holds a 32-bit word and a 2-bit tag (start, sample, end). The
-DMA reads only entries that the write pointer, as synchronized, shows as
-written.
+The record FIFO is a dual-clock FIFO of 2,048 entries of 34 bits from
+clk_trig to clk_mem, held in four EBR, with Gray-coded pointers synchronized
+to the other side. An entry holds a 32-bit word and its 2-bit kind (sample,
+start, end). The DMA reads only entries that the write pointer, as
+synchronized, shows as written. The read side reads ahead into the EBR
+output register and two fabric registers, so the DMA and the SDRAM
+controller see the head entry without a read cycle and can take one entry in
+every cycle. The same FIFO design (``cdc_fifo_ebr``) serves the readout
+FIFO.
+
+At 125 MB/s a record fills the FIFO at 31.25 million entries per second, so
+2,048 entries cover 65 µs without an SDRAM write. The DMA gives its write
+bursts priority over readout once 1,024 entries are waiting.
 
 Reset group
 ~~~~~~~~~~~
@@ -176,6 +179,52 @@ of four bands (narrow). Four regions are always enough, because a band cannot
 start a second record before its first is released, and a record holds one band
 (wide) or one of four groups (narrow).
 
+Capture channel
+---------------
+
+The DMA keeps a table of the four regions on clk_mem. Each entry holds the
+region state (free, being written, closed), the fields of the record header
+and the number of post-trigger words written so far. The capture channel
+reads the five start entries, takes the lowest free region, sets the frozen
+flags of the record's band mask and enters the region in the table as being
+written.
+
+The sample entries go to SDRAM from word 8 of the region in write bursts.
+The record FIFO itself is the write queue, and the SDRAM controller pops its
+head entry for every word of a write burst. A burst never crosses a 512-word
+row or the end of the region and holds at most 256 words. A write command is
+issued when the FIFO holds every word of the burst beyond the words of
+earlier bursts. For the tail of a record, a shorter burst of all waiting
+entries is issued after the waiting count has not changed for 63 clk_mem
+cycles. Such a burst can end with the end entry, whose word is then written
+after the last sample word and is not counted in ``length``. Next-record
+entries cannot follow the end entry in the FIFO, because the packer waits
+for the close toggle first.
+
+The end entry closes the record. Once every burst of the record has been
+written, the DMA writes the header as an eight-word burst at the start of
+the region, marks the region closed, toggles ``rec_close`` and pulses
+``closed_valid`` with the record number, the first band, the flags and the
+timestamp.
+
+===========================================  =================================================
+Case                                         Close
+===========================================  =================================================
+End entry, bit 0 clear                       flags 0
+End entry, bit 0 set (packer ended early)    truncated
+Region full, further sample entries          truncated, ``length`` = region size − 8, the
+                                             entries up to the end entry are discarded
+Record group reset while the record is open  truncated and error, ``length`` so far
+Memory-domain reset while the record is      truncated and error, ``length`` so far, after
+open                                         the reset
+===========================================  =================================================
+
+Without a free region the record is dropped. No band is frozen, REC_STATUS
+bits 31:24 count it, and the entries are discarded up to the end entry. The
+close toggle still toggles at that end entry, because the packer waits for
+it, but ``closed_valid`` does not pulse and no record is held. Entries that
+arrive while no record is open and that are not start entries are discarded.
+
 DMA and readout ownership
 -------------------------
 
@@ -186,10 +235,122 @@ frees the region and the buffers together. Capture and readout can therefore
 share the memory without a lock, and readout never reads a region that is
 being written.
 
-A memory-domain reset holds the DMA. The region table and the frozen flags
-are cleared only by a release or at configuration, so a record that was open
-stays in the table as being written and is closed as truncated, with the
-length kept in the table, in the first clk_mem cycle after the reset.
+A release that frees a region while the readout engine is serving its
+record ends the readout after the packet in progress. Words of that packet
+that are read after the release can come from a new record, so the host
+releases a record only after it holds every packet.
+
+Memory-domain reset
+~~~~~~~~~~~~~~~~~~~
+
+A memory-domain reset holds the DMA and resets the record FIFO and the
+readout FIFO as a whole. The region table, the frozen flags and the close
+toggle have no reset. They take their power-up values at configuration and
+are changed only by records and releases, so every held record survives the
+reset. A record that was open stays in the table as being written. After the
+reset the capture channel waits for ``mem_ready``, writes its header with the
+truncated and error flags and the length kept in the table, and closes it as
+above. The read side of the record FIFO leaves reset only after that close.
+
+The packer is not in the memory domain. A start entry lost in the FIFO reset
+would leave it waiting for a close that never comes, so the reset controller
+must hold the record group in reset whenever it resets the memory domain.
+
+The capture channel's other state, REC_STATUS bits 31:24 and 18, and
+REC_LAST_CLOSED are reset. A readout in progress is dropped, and a request
+that arrives during the reset is ignored. The host asks again.
+
+Readout engine
+--------------
+
+The readout engine serves one request at a time from ``rdo_start``. It looks
+up the closed region that holds the requested record number. The record's
+readout words are, in order, the eight header words, ``pretrigger`` sample
+times of history and ``length`` words from SDRAM. A record of ``H``
+pretrigger sample times and ``L`` post-trigger words therefore has
+``8 + H + L`` words (wide) or ``8 + 4H + L`` words (narrow).
+
+* The header words are taken from the region table and equal the words in
+  SDRAM.
+* History is read oldest first through the history port. The oldest sample
+  time is at buffer position ``p − H + 1``, where ``p`` is the position in
+  start entry S2, modulo the depth (4,096 wide, 1,024 narrow). A narrow
+  record gives the four bands of every sample time in band order, from the
+  first band of the record.
+* The SDRAM words are read from word 8 of the region in read bursts of at
+  most 256 words inside one row. A read command is issued only when its
+  words fit into the room that was reserved for the packet.
+
+Packet ``k`` carries record words 361·k to 361·k + 360, and the last packet
+carries the rest. A request produces packets from ``first`` on, for
+``packets`` packets or, when ``packets`` is 0, to the end of the record. A
+``first`` beyond the last packet produces no packet. A packet is twelve
+descriptor words and its record words. It is started only when the readout
+FIFO, as its write side sees it, has room for the whole packet, so every
+packet enters the FIFO whole. The descriptor of the next packet is written
+after the last word of the previous one has arrived.
+
+A record that is not held, including the open record, is answered with one
+packet of status NO_RECORD (5), packet index ``first`` and no words.
+
+A new ``rdo_start`` is kept until the packet in progress has entered the FIFO
+whole, and then replaces the request being served. Only the latest of several
+requests that arrive during one packet is served. The engine copies the
+request fields and the context when it takes the request.
+
+A transmit-domain reset resets the readout FIFO as a whole. The engine sees
+the write side leave its running state, drops the packet in progress with the
+rest of its request and discards the SDRAM words still owed to it, so the
+FIFO holds no part of a packet when it restarts.
+
+The host port drains 1,472 bytes per 1,538 byte times at 125 MB/s, which is
+119.6 MB/s or 30.9 million readout FIFO entries per second (373 per packet).
+The engine writes one entry per clk_mem cycle and stops between packets for
+about ten cycles of packet set-up and the SDRAM read latency. Capture takes
+31.25 million SDRAM words per second besides.
+
+===========================================  ========================================
+Run                                          Readout
+===========================================  ========================================
+Unit testbench, wide, record of 1,013 words  1,049 entries in 1,109 clk_mem cycles
+Unit testbench, narrow, 1,028 words          1,064 entries in 1,125 clk_mem cycles
+===========================================  ========================================
+
+These runs use the testbench's memory model (read latency of four cycles,
+three commands in four taken, no refresh) without capture traffic, so they
+show the engine's own rate of about 490 MB/s and not the rate with the SDRAM
+controller.
+
+Record registers
+----------------
+
+The record registers are served by the DMA on clk_mem. The shell answers an
+access while the memory domain is in reset. An unmapped direction (a read of
+REC_RELEASE, a write of any other register) and a misaligned address are
+answered with BAD_ADDRESS.
+
+=========  ===============  ======  ======  ============================================================
+Address    Name             Access  Reset   Meaning
+=========  ===============  ======  ======  ============================================================
+0x01_0040  REC_RELEASE      W       0       bits 15:0, release every closed record that holds one of
+                                            these bands
+0x01_0044  REC_STATUS       R       0       bits 15:0 frozen bands, bit 16 record open, bit 17 event
+                                            queue overflow, bit 18 the last release named a band of
+                                            the open record, bits 31:24 records dropped, saturating
+0x01_0048  REC_LAST_CLOSED  R       0       number of the last record closed
+0x01_004C  REC_OPEN         R       none    number of the open record, 0 while none is open
+0x01_0050  REGION_RECORD    R       none    record number of region ``r`` at 0x01_0050 + 4·r
+0x01_0060  REGION_STATE     R       none    region ``r`` at 0x01_0060 + 4·r, bits 1:0 state (0 free,
+                                            1 being written, 2 closed), bit 2 truncated, bit 3 error,
+                                            bits 7:4 first band, bits 31:16 band mask
+0x01_0070  REGION_LENGTH    R       none    region ``r`` at 0x01_0070 + 4·r, post-trigger words
+                                            written
+=========  ===============  ======  ======  ============================================================
+
+Registers without a reset, and REC_STATUS bits 16:0, follow the region table.
+They keep their contents through a memory-domain reset and are 0 after
+configuration. REC_STATUS bit 17 belongs to the host port
+and is read as 0 from the DMA, and the shell sets it on the way back.
 
 Model check
 -----------

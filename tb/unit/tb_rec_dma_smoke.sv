@@ -181,6 +181,20 @@ module tb_rec_dma_smoke #(
   always @(posedge clk_tx)
     if (rdo_valid && rdo_pop) drained.push_back({rdo_desc, rdo_data});
 
+  // readout rate, from the request to the last readout fifo write
+  int   request_cycle = 0, last_write_cycle = 0, cycle = 0, written = 0;
+  always @(posedge clk_mem) begin
+    cycle++;
+    if (rdo_start) begin
+      request_cycle = cycle;
+      written = 0;
+    end
+    if (dut.out_wr_en) begin
+      last_write_cycle = cycle;
+      written++;
+    end
+  end
+
   task automatic request(input int record, input int first, input int packets);
     drained.delete();
     @(negedge clk_mem);
@@ -395,6 +409,7 @@ module tb_rec_dma_smoke #(
     check_readout(11, band_of(0), 3, 50, 40, 0, 0, 0, "closed record after the memory reset");
     request(12, 0, 0);
     check_readout(12, band_of(1), 5, 200, 1000, 3, 0, 0, "cut record after the memory reset");
+    $display("readout rate: %0d entries in %0d clk_mem cycles", written, last_write_cycle - request_cycle);
 
     // transmit reset in mid-readout
     request(12, 0, 0);
