@@ -446,6 +446,14 @@ module tb_rec_dma_smoke #(
     check(whole_packets(last_record) && last_record == 11 && drained.size() < 3 * 373,
           "a new request replaces the one in progress");
 
+    // history that runs on into the second packet
+    send_record(13, band_of(2), NARROW ? 100 : 500, 700, 60, 1'b1);
+    wait_closed(6, "long history");
+    request(13, 0, 0);
+    check_readout(13, band_of(2), NARROW ? 100 : 500, 700, 60, 0, 0, 0, "history across packets");
+    request(13, 1, 1);
+    check_readout(13, band_of(2), NARROW ? 100 : 500, 700, 60, 0, 1, 1, "packet that starts in the history");
+
     finish_report();
   end
 
