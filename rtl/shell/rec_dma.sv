@@ -71,6 +71,12 @@ module rec_dma #(
   localparam logic [LEN_BITS-1:0] CAPACITY = LEN_BITS'((1 << REGION_LOG2) - 8);
   localparam int FLUSH_CYCLES = 63;
 
+  // four regions fill the 24-bit word address, and every region starts a row
+  initial begin
+    if (REGION_LOG2 < 9 || REGION_LOG2 > 22)
+      $fatal(1, "REGION_LOG2 must be 9 to 22");
+  end
+
   localparam logic [1:0] KIND_SAMPLE = 2'd0;
   localparam logic [1:0] KIND_START  = 2'd1;
   localparam logic [1:0] KIND_END    = 2'd2;
