@@ -163,6 +163,7 @@ module rec_dma #(
   logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
   logic [15:0] release_clear;
   logic [3:0]  release_hit;
+
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) words_owed <= 1'b0;
     else            words_owed <= words_issued != words_popped;
@@ -257,7 +258,7 @@ module rec_dma #(
     if (cap_state == CAP_OPEN && !end_seen && cap_quiet &&
         (burst_full || burst_flush) && !cap_pop) begin
       cap_cmd_req = 1'b1;
-      if (!burst_full) cap_cmd_len = 9'(uncommitted);
+      if (!burst_full && uncommitted < 12'(burst_max)) cap_cmd_len = 9'(uncommitted);
     end
     if (cap_state == CAP_HEADER && !words_owed) begin
       cap_cmd_req    = 1'b1;
@@ -436,11 +437,7 @@ module rec_dma #(
 
         // a dropped record still ends with a close toggle, which the packer waits for
         CAP_DROP:
-          if (rec_group_reset) begin
-            cap_state <= CAP_IDLE;
-          end else if (rec_head_valid && head_kind == KIND_END) begin
-            cap_state <= CAP_IDLE;
-          end
+          if (rec_group_reset || (rec_head_valid && head_kind == KIND_END)) cap_state <= CAP_IDLE;
 
         CAP_HEADER:
           if (cap_cmd_take && cap_header_q) begin
@@ -466,7 +463,6 @@ module rec_dma #(
     end
 
   // table updates
-
   assign open_region   = cap_state == CAP_START && start_index == 3'd4 && rec_head_valid &&
                          !rec_group_reset && free_found;
   assign count_sample  = rst_mem_n && sample_pop && !capture_hold && cap_state inside {CAP_OPEN, CAP_CUT};
