@@ -37,10 +37,12 @@ The unit testbench (`tb/unit/tb_rec_dma_smoke.sv`) passed after every change in 
 |---|---|---|---|---|---|---|---|
 | first version | 1 | 73.04 MHz | 99.97 MHz | 131.93 MHz | 3,459 + 391 | 2,057 | 8 |
 | first version | 2 | 75.45 MHz | 104.43 MHz | 120.38 MHz | 3,459 + 391 | 2,057 | 8 |
-| after the changes | 1 | 160.44 MHz | 161.79 MHz | 233.86 MHz | 3,680 + 462 | 2,735 | 8 |
-| after the changes | 2 | 155.52 MHz | 157.98 MHz | 237.81 MHz | 3,680 + 462 | 2,735 | 8 |
+| after the changes (7b38f54) | 1 | 160.44 MHz | 161.79 MHz | 233.86 MHz | 3,680 + 462 | 2,735 | 8 |
+| after the changes (7b38f54) | 2 | 155.52 MHz | 157.98 MHz | 237.81 MHz | 3,680 + 462 | 2,735 | 8 |
+| with the tail burst clamp (fe05171) | 1 | 150.81 MHz | 164.15 MHz | 237.36 MHz | 3,649 + 462 | 2,735 | 8 |
+| with the tail burst clamp (fe05171) | 2 | 158.83 MHz | 162.81 MHz | 242.54 MHz | 3,649 + 462 | 2,735 | 8 |
 
-nextpnr counts 4,846 logic cells (TRELLIS_COMB) after the changes. clk_mem misses 178 MHz by 0.62 ns on seed 1 and 0.81 ns on seed 2, but meets its own 133.33 MHz on both seeds by more than 1.0 ns. clk_tx meets its own 125 MHz.
+nextpnr counts 4,815 logic cells (TRELLIS_COMB) in the last run. clk_mem misses 178 MHz by 0.3 to 1.0 ns across these four runs, but meets its own 133.33 MHz on every seed by more than 0.8 ns. clk_tx meets its own 125 MHz. The spread between seeds and between the last two commits, which differ by one comparison outside the worst paths, is placement noise.
 
 ## Remaining paths
 
@@ -51,7 +53,7 @@ Info:   clk-to-q  4.26  4.26 Source u_rec_fifo.u_ram.mem.0.0.DOB1
 Info:    routing  1.67  5.93 Net u_rec_fifo.head_free_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_CE_Q[0] (49,22) -> (42,9)
 ```
 
-On seed 2 the worst path is the capture channel's own pop of a start or end entry, through the FIFO pop into the head register enables. Most of it is routing between the capture logic and the FIFO:
+On seed 2 of 7b38f54, and in both seeds of fe05171, the worst paths are a take of the command arbiter into the bookkeeping of the readout engine, and the capture channel's own pop of a start or end entry into the enables of the FIFO head register. Both are about 1.5 ns of logic and 5 ns of routing between the capture logic, the engine and the FIFO:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source cap_cmd_req_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q.Q
