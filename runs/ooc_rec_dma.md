@@ -42,7 +42,7 @@ The unit testbench (`tb/unit/tb_rec_dma_smoke.sv`) passed after every change in 
 | with the tail burst clamp (fe05171) | 1 | 150.81 MHz | 164.15 MHz | 237.36 MHz | 3,649 + 462 | 2,735 | 8 |
 | with the tail burst clamp (fe05171) | 2 | 158.83 MHz | 162.81 MHz | 242.54 MHz | 3,649 + 462 | 2,735 | 8 |
 
-nextpnr counts 4,815 logic cells (TRELLIS_COMB) in the last run. clk_mem misses 178 MHz by 0.3 to 1.0 ns across these four runs, but meets its own 133.33 MHz on every seed by more than 0.8 ns. clk_tx meets its own 125 MHz. The spread between seeds and between the last two commits, which differ by one comparison outside the worst paths, is placement noise.
+nextpnr counts 4,815 logic cells (TRELLIS_COMB) in the last run. clk_mem misses 178 MHz by 0.6 to 1.0 ns across these four runs, but meets its own 133.33 MHz on every seed by more than 0.8 ns. clk_tx meets its own 125 MHz. The spread between seeds and between the last two commits, which differ by one comparison outside the worst paths, is placement noise.
 
 ## Remaining paths
 
