@@ -454,6 +454,29 @@ module tb_rec_dma_smoke #(
     request(13, 1, 1);
     check_readout(13, band_of(2), NARROW ? 100 : 500, 700, 60, 0, 1, 1, "packet that starts in the history");
 
+    // a record without a free region is dropped, and the close still toggles
+    send_record(14, band_of(3), 0, 0, 20, 1'b1);
+    wait_closed(7, "fourth region");
+    frozen_before = rec_frozen;
+    close_before  = rec_close;
+    send_record(15, band_of(0), 0, 0, 300, 1'b1);
+    repeat (400) @(negedge clk_mem);
+    reg_access(1'b0, 6'h04, 0, rdata, status);
+    check(rdata[31:24] == 8'd1 && !rdata[16], "record without a free region is counted as dropped");
+    check(rec_close != close_before && closed_count == 7, "a dropped record toggles the close without an event");
+    check(rec_frozen == frozen_before, "a dropped record freezes no band");
+    request(15, 0, 0);
+    check(drained.size() == 12 && drained[11][23:16] == 8'd5, "a dropped record is not held");
+
+    // one release frees every closed record that holds a named band
+    reg_access(1'b1, 6'h00, 32'(band_mask(band_of(0)) | band_mask(band_of(1)) | band_mask(band_of(2))), rdata, status);
+    reg_access(1'b0, 6'h04, 0, rdata, status);
+    check(rdata[15:0] == band_mask(band_of(3)), "release of three records in one write");
+    for (int r = 0; r < 4; r++) begin
+      reg_access(1'b0, 6'(32 + 4 * r), 0, rdata, status);
+      if (rdata[1:0] == 2'd2) check(rdata[7:4] == 4'(band_of(3)), "only the record of the unnamed band stays held");
+    end
+
     finish_report();
   end
 
