@@ -146,6 +146,7 @@ module rec_dma #(
   logic                cap_took;
   logic [8:0]          cap_took_len;
   logic [3:0]          header_left;
+  logic                header_idle;
   logic [2:0]          header_word_index;
   logic                end_seen, end_early, discarded;
   logic [5:0]          flush_timer;
@@ -236,7 +237,7 @@ module rec_dma #(
 
   // fifo pops, by the capture channel itself or by the controller during a burst
   logic burst_pop, sample_pop;
-  assign burst_pop  = mem_wr_pop && header_left == 0;
+  assign burst_pop  = mem_wr_pop && header_idle;
   assign sample_pop = burst_pop && rec_head_valid && head_kind == KIND_SAMPLE;
   assign rec_pop    = cap_pop || burst_pop;
 
@@ -282,7 +283,7 @@ module rec_dma #(
       default: header_word = {8'd0, region_epoch[region], 16'd0};
     endcase
 
-  assign mem_wr_data = header_left != 0 ? header_word : head_word;
+  assign mem_wr_data = header_idle ? head_word : header_word;
 
   // records dropped and the last close
   logic [7:0]  dropped;
@@ -310,6 +311,7 @@ module rec_dma #(
       words_popped      <= '0;
       pending_words     <= '0;
       header_left       <= '0;
+      header_idle       <= 1'b1;
       header_word_index <= '0;
       end_seen          <= 1'b0;
       end_early         <= 1'b0;
@@ -350,9 +352,10 @@ module rec_dma #(
         end_early <= head_word[0];
       end
 
-      if (mem_wr_pop && header_left != 0) begin
+      if (mem_wr_pop && !header_idle) begin
         header_left       <= header_left - 1'b1;
         header_word_index <= header_word_index + 1'b1;
+        if (header_left == 4'd1) header_idle <= 1'b1;
       end
 
       case (cap_state)
@@ -442,6 +445,7 @@ module rec_dma #(
         CAP_HEADER:
           if (cap_cmd_take && cap_header_q) begin
             header_left       <= 4'd8;
+            header_idle       <= 1'b0;
             header_word_index <= '0;
             cap_state         <= CAP_HEADER_DATA;
           end
@@ -583,8 +587,9 @@ module rec_dma #(
 
   // command register
   // Capture goes first while the record fifo is past half full, otherwise the two
-  // alternate.
-  assign cmd_free      = !mem_cmd_valid || mem_cmd_ready;
+  // alternate. A command is loaded only into an empty register, a cycle after the last
+  // one was taken, so the controller's ready reaches no arbitration logic.
+  assign cmd_free      = !mem_cmd_valid;
   assign cap_offer     = cap_req_q && !cap_taken_q;
   assign rdo_offer     = rdo_req_q && !rdo_taken_q;
   assign capture_first = cap_offer && (!rdo_offer || !last_was_read || fifo_urgent);

@@ -59,6 +59,11 @@ module rec_readout #(
   logic        pending;
   logic [31:0] request_record, request_first, request_packets;
   logic [31:0] packet_context [9];
+  logic        take_request;
+
+  // the context has no reset, and its load enable comes straight from a register
+  always_ff @(posedge clk_mem)
+    if (take_request) packet_context <= rdo_context;
 
   // record being served
   logic [1:0]  region;
@@ -225,10 +230,10 @@ module rec_readout #(
     if (!rst_mem_n) begin
       state           <= RD_IDLE;
       pending         <= 1'b0;
+      take_request    <= 1'b0;
       request_record  <= '0;
       request_first   <= '0;
       request_packets <= '0;
-      packet_context  <= '{default: '0};
       region          <= '0;
       no_record       <= 1'b0;
       total_words     <= '0;
@@ -265,6 +270,7 @@ module rec_readout #(
       history_pipe    <= '0;
     end else begin
       if (rdo_start) pending <= 1'b1;
+      take_request <= 1'b0;
 
       history_pipe <= {history_pipe[1:0], hist_rd_en};
 
@@ -273,7 +279,10 @@ module rec_readout #(
 
       case (state)
         RD_IDLE:
-          if (pending) state <= RD_LOOKUP;
+          if (pending) begin
+            take_request <= 1'b1;
+            state        <= RD_LOOKUP;
+          end
 
         // the request fields are held until the next pulse, and one in this cycle is
         // the one taken
@@ -282,7 +291,6 @@ module rec_readout #(
           request_record  <= rdo_record;
           request_first   <= rdo_first;
           request_packets <= rdo_packets;
-          packet_context  <= rdo_context;
           state           <= RD_SIZE;
         end
 
@@ -331,7 +339,8 @@ module rec_readout #(
         // a release between packets ends the readout
         RD_PLACE:
           if (pending) begin
-            state <= RD_LOOKUP;
+            take_request <= 1'b1;
+            state        <= RD_LOOKUP;
           end else if (!still_held || past_end || (!packets_all && packets_left == 0)) begin
             state <= RD_IDLE;
           end else begin
