@@ -236,14 +236,21 @@ module rec_dma #(
   assign burst_flush = burst_max != 0 && !words_owed && uncommitted != 0 && flush_timer == 6'(FLUSH_CYCLES);
 
   // fifo pops, by the capture channel itself or by the controller during a burst
-  logic burst_pop, sample_pop;
+  // The capture channel's own pop is registered and takes the head a cycle after the
+  // decision, so the head is not used again in that cycle.
+  logic burst_pop, sample_pop, cap_pop_q, head_fresh;
   assign burst_pop  = mem_wr_pop && header_idle;
   assign sample_pop = burst_pop && rec_head_valid && head_kind == KIND_SAMPLE;
-  assign rec_pop    = cap_pop || burst_pop;
+  assign rec_pop    = cap_pop_q || burst_pop;
+  assign head_fresh = rec_head_valid && !cap_pop_q;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) cap_pop_q <= 1'b0;
+    else            cap_pop_q <= cap_pop;
 
   always_comb begin
     cap_pop = 1'b0;
-    if (rec_head_valid)
+    if (head_fresh)
       case (cap_state)
         CAP_IDLE, CAP_START, CAP_DISCARD, CAP_DROP: cap_pop = 1'b1;
         CAP_OPEN: cap_pop = !words_owed && cap_quiet && head_kind == KIND_END;
@@ -256,8 +263,8 @@ module rec_dma #(
     cap_cmd_header = 1'b0;
     cap_cmd_addr   = write_addr;
     cap_cmd_len    = burst_max;
-    if (cap_state == CAP_OPEN && !end_seen && cap_quiet &&
-        (burst_full || burst_flush) && !cap_pop) begin
+    if (cap_state == CAP_OPEN && !end_seen && cap_quiet && (burst_full || burst_flush) &&
+        (words_owed || (head_fresh && head_kind == KIND_SAMPLE))) begin
       cap_cmd_req = 1'b1;
       if (!burst_full && uncommitted < 12'(burst_max)) cap_cmd_len = 9'(uncommitted);
     end
@@ -369,7 +376,7 @@ module rec_dma #(
           end
 
         CAP_IDLE:
-          if (rec_head_valid && head_kind == KIND_START) begin
+          if (head_fresh && head_kind == KIND_START) begin
             start_record <= head_word;
             start_index  <= 3'd1;
             cap_state    <= CAP_START;
@@ -378,7 +385,7 @@ module rec_dma #(
         CAP_START:
           if (rec_group_reset) begin
             cap_state <= CAP_IDLE;
-          end else if (rec_head_valid) begin
+          end else if (head_fresh) begin
             start_index <= start_index + 1'b1;
             case (start_index)
               3'd1: begin
@@ -429,7 +436,7 @@ module rec_dma #(
           if (rec_group_reset) begin
             closing_cut <= 1'b1;
             cap_state   <= CAP_CUT;
-          end else if (rec_head_valid) begin
+          end else if (head_fresh) begin
             if (head_kind == KIND_END) begin
               end_early <= head_word[0];
               cap_state <= CAP_HEADER;
@@ -440,7 +447,7 @@ module rec_dma #(
 
         // a dropped record still ends with a close toggle, which the packer waits for
         CAP_DROP:
-          if (rec_group_reset || (rec_head_valid && head_kind == KIND_END)) cap_state <= CAP_IDLE;
+          if (rec_group_reset || (head_fresh && head_kind == KIND_END)) cap_state <= CAP_IDLE;
 
         CAP_HEADER:
           if (cap_cmd_take && cap_header_q) begin
@@ -467,12 +474,12 @@ module rec_dma #(
     end
 
   // table updates
-  assign open_region   = cap_state == CAP_START && start_index == 3'd4 && rec_head_valid &&
+  assign open_region   = cap_state == CAP_START && start_index == 3'd4 && head_fresh &&
                          !rec_group_reset && free_found;
   assign count_sample  = rst_mem_n && sample_pop && !capture_hold && cap_state inside {CAP_OPEN, CAP_CUT};
   assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take && cap_header_q;
   assign close_region  = cap_state == CAP_HEADER_DATA && header_left == 4'd1 && mem_wr_pop;
-  assign drop_close    = cap_state == CAP_DROP && !rec_group_reset && rec_head_valid && head_kind == KIND_END;
+  assign drop_close    = cap_state == CAP_DROP && !rec_group_reset && head_fresh && head_kind == KIND_END;
   assign release_write = reg_req && reg_we && reg_addr == 6'd0;
 
   always_comb begin
