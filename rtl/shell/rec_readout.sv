@@ -88,13 +88,13 @@ module rec_readout #(
 
   // word sequencer
   logic [3:0]  desc_index;
-  logic [2:0]  header_index;
   logic [1:0]  band_offset;
   logic [11:0] history_ptr;
   logic [9:0]  reads_issued, reads_done;
   logic        reads_owed;
 
   assign reads_owed = reads_issued != reads_done;
+
   logic [2:0]  history_pipe;
   logic [8:0]  burst_len;
   logic [1:0]  settle;
@@ -125,36 +125,53 @@ module rec_readout #(
   end
 
   // header and descriptor words, registered a word ahead of their write
-  logic [2:0]  header_next;
-  logic [3:0]  desc_next;
+  // The fetch indices run one word ahead of the written word, and the header fields are
+  // copied from the table when the request is taken, so neither word needs the region.
+  logic [2:0]  header_fetch;
+  logic [3:0]  desc_fetch;
   logic [31:0] header_word, desc_word, header_word_q, desc_word_q;
-
-  assign header_next = state == RD_HEADER ? header_index + 1'b1 : header_index;
-  assign desc_next   = state == RD_DESC ? desc_index + 1'b1 : desc_index;
+  logic [31:0] copy_record;
+  logic [63:0] copy_ts;
+  logic [15:0] copy_mask;
+  logic [7:0]  copy_epoch;
+  logic [12:0] copy_pretrig;
+  logic [LEN_BITS-1:0] copy_length;
+  logic        copy_truncated, copy_error;
 
   always_ff @(posedge clk_mem) begin
     header_word_q <= header_word;
     desc_word_q   <= desc_word;
   end
 
+  always_ff @(posedge clk_mem) begin
+    copy_record    <= region_record[region];
+    copy_ts        <= region_ts[region];
+    copy_mask      <= region_mask[region];
+    copy_epoch     <= region_epoch[region];
+    copy_pretrig   <= region_pretrig[region];
+    copy_length    <= region_length[region];
+    copy_truncated <= region_truncated[region];
+    copy_error     <= region_error[region];
+  end
+
   always_comb
-    case (header_next)
-      3'd0: header_word = {8'd1, 22'd0, region_error[region], region_truncated[region]};
-      3'd1: header_word = region_record[region];
-      3'd2: header_word = region_ts[region][63:32];
-      3'd3: header_word = region_ts[region][31:0];
-      3'd4: header_word = {region_mask[region], 16'd0};
-      3'd5: header_word = 32'(region_pretrig[region]);
-      3'd6: header_word = 32'(region_length[region]);
-      default: header_word = {8'd0, region_epoch[region], 16'd0};
+    case (header_fetch)
+      3'd0: header_word = {8'd1, 22'd0, copy_error, copy_truncated};
+      3'd1: header_word = copy_record;
+      3'd2: header_word = copy_ts[63:32];
+      3'd3: header_word = copy_ts[31:0];
+      3'd4: header_word = {copy_mask, 16'd0};
+      3'd5: header_word = 32'(copy_pretrig);
+      3'd6: header_word = 32'(copy_length);
+      default: header_word = {8'd0, copy_epoch, 16'd0};
     endcase
 
   always_comb
-    case (desc_next)
+    case (desc_fetch)
       4'd9:  desc_word = request_record;
       4'd10: desc_word = packet_index;
       4'd11: desc_word = {8'd0, no_record ? STATUS_NO_RECORD : STATUS_OK, 7'd0, packet_words};
-      default: desc_word = desc_next < 4'd9 ? packet_context[desc_next] : '0;
+      default: desc_word = desc_fetch < 4'd9 ? packet_context[desc_fetch] : '0;
     endcase
 
   // sdram read commands
@@ -262,7 +279,8 @@ module rec_readout #(
       sdram_left      <= '0;
       read_addr       <= '0;
       desc_index      <= '0;
-      header_index    <= '0;
+      desc_fetch      <= '0;
+      header_fetch    <= '0;
       band_offset     <= '0;
       history_ptr     <= '0;
       reads_issued    <= '0;
@@ -321,6 +339,7 @@ module rec_readout #(
           packet_start <= first_word + 24'(request_first[14:0]);
           if (no_record) begin
             desc_index   <= '0;
+            desc_fetch   <= '0;
             packet_words <= '0;
             header_left  <= '0;
             history_left <= '0;
@@ -360,7 +379,7 @@ module rec_readout #(
           packet_end         <= packet_start + 24'(packet_words);
           words_after_header <= packet_start == 0 ? packet_words - 9'd8 : packet_words;
           header_left        <= packet_start == 0 ? 4'd8 : 4'd0;
-          header_index       <= '0;
+          header_fetch       <= '0;
           history_offset     <= history_low - 24'd8;
           read_addr          <= ((24'(region) << REGION_LOG2) | 24'd8) + (past_history ? sdram_offset : 24'd0);
           state              <= RD_HISTORY_SPAN;
@@ -380,6 +399,7 @@ module rec_readout #(
 
         RD_SDRAM_COUNT: begin
           desc_index   <= '0;
+          desc_fetch   <= '0;
           history_left <= history_count;
           sdram_left   <= words_after_header - history_count;
           state        <= RD_ROOM;
@@ -389,7 +409,8 @@ module rec_readout #(
           if (!out_live) begin
             state <= RD_IDLE;
           end else if (out_free >= 12'd12 + 12'(packet_words)) begin
-            state <= RD_DESC;
+            desc_fetch <= 4'd1;
+            state      <= RD_DESC;
           end
 
         RD_DESC:
@@ -397,8 +418,10 @@ module rec_readout #(
             state <= RD_ABORT;
           end else if (desc_index != 4'd11) begin
             desc_index <= desc_index + 1'b1;
+            desc_fetch <= desc_fetch + 1'b1;
           end else if (header_left != 0) begin
-            state <= RD_HEADER;
+            header_fetch <= 3'd1;
+            state        <= RD_HEADER;
           end else if (history_left != 0) begin
             state <= RD_HISTORY;
           end else begin
@@ -409,7 +432,7 @@ module rec_readout #(
           if (!out_live) begin
             state <= RD_ABORT;
           end else begin
-            header_index <= header_index + 1'b1;
+            header_fetch <= header_fetch + 1'b1;
             header_left  <= header_left - 1'b1;
             if (header_left == 4'd1) state <= history_left != 0 ? RD_HISTORY : RD_SDRAM;
           end
