@@ -101,16 +101,26 @@ module rec_readout #(
   logic        took;
   logic [8:0]  took_len;
 
-  // checks before a packet, a cycle behind the table and the packet start
-  logic still_held, past_end;
+  // checks before a packet, a cycle behind the table and the counts
+  logic        still_held, past_end, packets_done, room, room_settled;
+  logic [1:0]  room_wait;
+
+  assign room_settled = room_wait == 0;
+  logic [11:0] packet_room;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
-      still_held <= 1'b0;
-      past_end   <= 1'b0;
+      still_held   <= 1'b0;
+      past_end     <= 1'b0;
+      packets_done <= 1'b0;
+      packet_room  <= '0;
+      room         <= 1'b0;
     end else begin
-      still_held <= region_closed[region] && region_record[region] == request_record;
-      past_end   <= packet_start >= total_words;
+      still_held   <= region_closed[region] && region_record[region] == request_record;
+      past_end     <= packet_start >= total_words;
+      packets_done <= !packets_all && packets_left == 0;
+      packet_room  <= 12'd12 + 12'(packet_words);
+      room         <= out_free >= packet_room;
     end
 
   logic [3:0] found;
@@ -281,6 +291,7 @@ module rec_readout #(
       desc_index      <= '0;
       desc_fetch      <= '0;
       header_fetch    <= '0;
+      room_wait       <= '0;
       band_offset     <= '0;
       history_ptr     <= '0;
       reads_issued    <= '0;
@@ -344,6 +355,7 @@ module rec_readout #(
             header_left  <= '0;
             history_left <= '0;
             sdram_left   <= '0;
+            room_wait    <= 2'd2;
             state        <= RD_ROOM;
           end else if (first_beyond) begin
             state <= RD_IDLE;
@@ -360,7 +372,7 @@ module rec_readout #(
           if (pending) begin
             take_request <= 1'b1;
             state        <= RD_LOOKUP;
-          end else if (!still_held || past_end || (!packets_all && packets_left == 0)) begin
+          end else if (!still_held || past_end || packets_done) begin
             state <= RD_IDLE;
           end else begin
             packet_left <= total_words - packet_start;
@@ -402,13 +414,17 @@ module rec_readout #(
           desc_fetch   <= '0;
           history_left <= history_count;
           sdram_left   <= words_after_header - history_count;
+          room_wait    <= 2'd2;
           state        <= RD_ROOM;
         end
 
+        // the room flag follows the packet size and the free count two cycles late
         RD_ROOM:
-          if (!out_live) begin
+          if (room_wait != 0) begin
+            room_wait <= room_wait - 1'b1;
+          end else if (!out_live) begin
             state <= RD_IDLE;
-          end else if (out_free >= 12'd12 + 12'(packet_words)) begin
+          end else if (room && room_settled) begin
             desc_fetch <= 4'd1;
             state      <= RD_DESC;
           end
