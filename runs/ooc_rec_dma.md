@@ -25,42 +25,43 @@ The FIFO read side also had an adder between the pop and the read address, and t
 ## Changes
 
 * The FIFO reads ahead into the EBR output register and two fabric registers (head and spare). The fetch depends only on registers, and the pop drives only the head and spare enables. The free count, the fill count and the next pointers are registered, so no adder lies between a pop or a write and the next one.
-* The capture channel's burst sizing is registered in four steps, and the owed words are two counters (issued and popped) compared a cycle later. A command therefore waits seven cycles after the previous one, which costs nothing against bursts of up to 256 words.
-* Both command requests are registered in front of the arbiter, and a take reaches the bookkeeping of its source a cycle later.
-* The readout engine splits a packet into header, history and SDRAM words in five steps of one adder or comparison each. Its checks before a packet and its header and descriptor words are registered.
+* The capture channel's burst sizing is registered in four steps, and the owed words are two counters (issued and popped) compared a cycle later. A command therefore waits seven cycles after the previous one, which costs nothing against bursts of up to 256 words. The channel's own pops of start, end and discarded entries are registered.
+* Both command requests are registered in front of the arbiter, a command is loaded only into an empty command register, and a take reaches the bookkeeping of its source a cycle later.
+* The readout engine splits a packet into header, history and SDRAM words in steps of one adder or comparison each. Its checks before a packet are registered, it copies the header fields of the record when it takes a request, and its header and descriptor words are registered a word ahead.
+
+The unit testbench (`tb/unit/tb_rec_dma_smoke.sv`) passed after every change in both variants.
 
 ## Results
 
-The unit testbench (`tb/unit/tb_rec_dma_smoke.sv`) passed after every change in both variants, with 154 checks in the last run.
-
-| Run | Seed | clk_mem | clk_tx | clk_trig | LUT4 + CCU2C | FF | EBR |
+| Commit | Seed | clk_mem | clk_tx | clk_trig | LUT4 + CCU2C | FF | EBR |
 |---|---|---|---|---|---|---|---|
-| first version | 1 | 73.04 MHz | 99.97 MHz | 131.93 MHz | 3,459 + 391 | 2,057 | 8 |
-| first version | 2 | 75.45 MHz | 104.43 MHz | 120.38 MHz | 3,459 + 391 | 2,057 | 8 |
-| after the changes (7b38f54) | 1 | 160.44 MHz | 161.79 MHz | 233.86 MHz | 3,680 + 462 | 2,735 | 8 |
-| after the changes (7b38f54) | 2 | 155.52 MHz | 157.98 MHz | 237.81 MHz | 3,680 + 462 | 2,735 | 8 |
-| with the tail burst clamp (fe05171) | 1 | 150.81 MHz | 164.15 MHz | 237.36 MHz | 3,649 + 462 | 2,735 | 8 |
-| with the tail burst clamp (fe05171) | 2 | 158.83 MHz | 162.81 MHz | 242.54 MHz | 3,649 + 462 | 2,735 | 8 |
+| first version (3efc47b) | 1 | 73.04 MHz | 99.97 MHz | 131.93 MHz | 3,459 + 391 | 2,057 | 8 |
+| first version (3efc47b) | 2 | 75.45 MHz | 104.43 MHz | 120.38 MHz | 3,459 + 391 | 2,057 | 8 |
+| last (7c92d3d) | 1 | 158.30 MHz | 158.78 MHz | 254.45 MHz | 3,704 + 462 | 2,914 | 8 |
+| last (7c92d3d) | 2 | 157.01 MHz | 161.26 MHz | 245.28 MHz | 3,704 + 462 | 2,914 | 8 |
 
-nextpnr counts 4,815 logic cells (TRELLIS_COMB) in the last run. clk_mem misses 178 MHz by 0.6 to 1.0 ns across these four runs, but meets its own 133.33 MHz on every seed by more than 0.8 ns. clk_tx meets its own 125 MHz. The spread between seeds and between the last two commits, which differ by one comparison outside the worst paths, is placement noise.
+nextpnr counts 4,870 logic cells (TRELLIS_COMB) in the last run. clk_mem misses 178 MHz by 0.70 ns on seed 1 and 0.75 ns on seed 2, but meets its own 133.33 MHz on both seeds by more than 1.1 ns. clk_tx meets its own 125 MHz by 1.7 ns. The commits between these two moved clk_mem between 141 and 166 MHz from seed to seed, so the last steps were within placement noise.
 
 ## Remaining paths
 
-On seed 1 the worst clk_mem path is the one left from the first run, the EBR clock-to-out into the head register of the record FIFO. Only an EBR output register can shorten it, which needs an option in `ram_sdp` and one more read-ahead stage in `cdc_fifo_ebr`. The same path limits clk_tx in the readout FIFO.
+Both clk_mem paths of the last run are about 1.5 ns of logic and 4.9 ns of routing. They run from the readout engine's history pipeline and from the registered read-data valid into clock enables of the engine's request latch, whose context alone is 288 flip-flops:
 
 ```
-Info:   clk-to-q  4.26  4.26 Source u_rec_fifo.u_ram.mem.0.0.DOB1
-Info:    routing  1.67  5.93 Net u_rec_fifo.head_free_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_CE_Q[0] (49,22) -> (42,9)
+Info:   clk-to-q  0.40  0.40 Source u_readout.history_pipe_LUT4_D_Z_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.32 Source u_readout.desc_word_LUT4_Z_31_D_LUT4_Z_1_D_LUT4_Z_B_TRELLIS_FF_Q.CE
+Info: 1.48 ns logic, 4.84 ns routing
 ```
 
-On seed 2 of 7b38f54, and in both seeds of fe05171, the worst paths are a take of the command arbiter into the bookkeeping of the readout engine, and the capture channel's own pop of a start or end entry into the enables of the FIFO head register. Both are about 1.5 ns of logic and 5 ns of routing between the capture logic, the engine and the FIFO:
+In the earlier runs the worst path alternated between this kind of enable fan-out and the EBR clock-to-out into the FIFO head register, which remains the limit of clk_tx:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source cap_cmd_req_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q.Q
-Info:      setup  0.00  6.43 Source u_rec_fifo.rd_data_TRELLIS_FF_Q_3.CE
-Info: 1.48 ns logic, 4.95 ns routing
+Info:   clk-to-q  4.26  4.26 Source u_out_fifo.u_ram.mem.0.2.DOB7
+Info:      setup  0.00  6.30 Source rdo_data_TRELLIS_FF_Q_8.DI
+Info: 4.44 ns logic, 1.86 ns routing
 ```
+
+Only an EBR output register shortens the FIFO path, which needs an option in `ram_sdp` and one more read-ahead stage in `cdc_fifo_ebr`. The enable fan-out needs the request latch split across registered copies of its load enable, or a placement constraint that keeps the engine together.
 
 ## Not met and not checked
 
-The 178 MHz target is not met on either seed. The unit also exceeds the unit table's budget (3,900 LUTs and 8 EBR for the SDRAM controller with both DMA channels) on its own. The largest parts are the region table (four entries of about 180 bits, each selected by region for the header, the readout and the registers) and the latched readout context (288 flip-flops). The crossing bounds, hold times and the placement inside the shell floorplan were not checked. Only the two seeds above were run.
+The 178 MHz target is not met on either seed. The unit also exceeds the unit table's budget (3,900 LUTs and 8 EBR for the SDRAM controller with both DMA channels) on its own. The largest parts are the region table (four entries of about 180 bits, selected by region for the header, the readout and the registers), the latched request context (288 flip-flops) and the header copy of the readout engine (160 flip-flops). The crossing bounds, hold times and the placement inside the shell floorplan were not checked. Only the two seeds above were run.
