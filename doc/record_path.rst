@@ -306,20 +306,20 @@ FIFO holds no part of a packet when it restarts.
 The host port drains 1,472 bytes per 1,538 byte times at 125 MB/s, which is
 119.6 MB/s or 30.9 million readout FIFO entries per second (373 per packet).
 The engine writes one entry per clk_mem cycle and stops between packets for
-about ten cycles of packet set-up and the SDRAM read latency. Capture takes
+about twelve cycles of packet set-up and the SDRAM read latency. Capture takes
 31.25 million SDRAM words per second besides.
 
 ===========================================  ========================================
-Run                                          Readout
+Run (``tb_rec_dma_smoke``)                   Readout of three packets
 ===========================================  ========================================
-Unit testbench, wide, record of 1,013 words  1,049 entries in 1,109 clk_mem cycles
-Unit testbench, narrow, 1,028 words          1,064 entries in 1,125 clk_mem cycles
+Wide, record of 1,013 words                  1,049 entries in 1,117 clk_mem cycles
+Narrow, record of 1,028 words                1,064 entries in 1,132 clk_mem cycles
 ===========================================  ========================================
 
 These runs use the testbench's memory model (read latency of four cycles,
 three commands in four taken, no refresh) without capture traffic, so they
-show the engine's own rate of about 490 MB/s and not the rate with the SDRAM
-controller.
+show the engine's own rate of about 480 MB/s of record words and not the
+rate with the SDRAM controller.
 
 Record registers
 ----------------
