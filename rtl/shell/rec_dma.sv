@@ -71,6 +71,12 @@ module rec_dma #(
   localparam logic [LEN_BITS-1:0] CAPACITY = LEN_BITS'((1 << REGION_LOG2) - 8);
   localparam int FLUSH_CYCLES = 63;
 
+  // four regions fill the 24-bit word address, and every region starts a row
+  initial begin
+    if (REGION_LOG2 < 9 || REGION_LOG2 > 22)
+      $fatal(1, "REGION_LOG2 must be 9 to 22");
+  end
+
   localparam logic [1:0] KIND_SAMPLE = 2'd0;
   localparam logic [1:0] KIND_START  = 2'd1;
   localparam logic [1:0] KIND_END    = 2'd2;
@@ -135,8 +141,12 @@ module rec_dma #(
   logic [31:0]         start_ts_hi;
   logic [1:0]          region;
   logic [LEN_BITS-1:0] committed;
-  logic [11:0]         pending_words;
+  logic [11:0]         words_issued, words_popped, pending_words;
+  logic                words_owed;
+  logic                cap_took;
+  logic [8:0]          cap_took_len;
   logic [3:0]          header_left;
+  logic                header_idle;
   logic [2:0]          header_word_index;
   logic                end_seen, end_early, discarded;
   logic [5:0]          flush_timer;
@@ -145,35 +155,51 @@ module rec_dma #(
   logic [23:0]         cap_cmd_addr;
   logic [8:0]          cap_cmd_len;
   logic                cap_cmd_header;
+  logic                cap_req_q, cap_header_q, cap_taken_q;
+  logic [23:0]         cap_addr_q;
+  logic [8:0]          cap_len_q;
   logic                cap_pop;
   logic                closing_cut;
 
   logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
   logic [15:0] release_clear;
   logic [3:0]  release_hit;
-  logic [1:0] free_region, writing_region;
-  logic       free_found, writing_found;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) words_owed <= 1'b0;
+    else            words_owed <= words_issued != words_popped;
+
+  logic [1:0] free_region;
+  logic       free_found;
 
   always_comb begin
-    free_found     = 1'b0;
-    free_region    = '0;
-    writing_found  = 1'b0;
-    writing_region = '0;
-    for (int r = REGIONS - 1; r >= 0; r--) begin
+    free_found  = 1'b0;
+    free_region = '0;
+    for (int r = REGIONS - 1; r >= 0; r--)
       if (region_state[r] == REGION_FREE) begin
         free_found  = 1'b1;
         free_region = 2'(r);
       end
+  end
+
+  // the open region, a cycle behind the table and without a reset like the table
+  logic [1:0] writing_region = '0;
+  logic       writing_found = 1'b0;
+
+  always_ff @(posedge clk_mem) begin
+    writing_found  <= 1'b0;
+    writing_region <= '0;
+    for (int r = REGIONS - 1; r >= 0; r--)
       if (region_state[r] == REGION_WRITING) begin
-        writing_found  = 1'b1;
-        writing_region = 2'(r);
+        writing_found  <= 1'b1;
+        writing_region <= 2'(r);
       end
-    end
   end
 
   // burst sizing
-  // Registered in four steps, so a command, and the region-full decision, waits five
-  // cycles after the last command or a record start for the sizes to catch up.
+  // Registered in four steps after the counts, which follow a command by two cycles and
+  // are compared a cycle later, so a command and every decision on the owed words wait
+  // seven cycles after a command or a record start.
   logic [23:0]         write_addr;
   logic [LEN_BITS-1:0] region_left;
   logic [9:0]          row_left;
@@ -200,25 +226,34 @@ module rec_dma #(
       if (row_left < 10'd256 && LEN_BITS'(row_left) <= region_left) burst_max <= 9'(row_left);
       else if (region_left < LEN_BITS'(256) && region_left < LEN_BITS'(row_left)) burst_max <= 9'(region_left);
       burst_full  <= burst_max != 0 && uncommitted >= 12'(burst_max);
-      if (cap_cmd_take || open_region) cap_settle <= 3'd5;
+      if (cap_taken_q || open_region) cap_settle <= 3'd6;
       else if (cap_settle != 0)        cap_settle <= cap_settle - 1'b1;
     end
 
-  assign burst_flush = burst_max != 0 && pending_words == 0 && uncommitted != 0 &&
-                       flush_timer == 6'(FLUSH_CYCLES) && !(rec_head_valid && head_kind == KIND_END);
+  logic cap_quiet;
+  assign cap_quiet = cap_settle == 0 && !cap_taken_q;
+
+  assign burst_flush = burst_max != 0 && !words_owed && uncommitted != 0 && flush_timer == 6'(FLUSH_CYCLES);
 
   // fifo pops, by the capture channel itself or by the controller during a burst
-  logic burst_pop, sample_pop;
-  assign burst_pop  = mem_wr_pop && header_left == 0;
+  // The capture channel's own pop is registered and takes the head a cycle after the
+  // decision, so the head is not used again in that cycle.
+  logic burst_pop, sample_pop, cap_pop_q, head_fresh;
+  assign burst_pop  = mem_wr_pop && header_idle;
   assign sample_pop = burst_pop && rec_head_valid && head_kind == KIND_SAMPLE;
-  assign rec_pop    = cap_pop || burst_pop;
+  assign rec_pop    = cap_pop_q || burst_pop;
+  assign head_fresh = rec_head_valid && !cap_pop_q;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) cap_pop_q <= 1'b0;
+    else            cap_pop_q <= cap_pop;
 
   always_comb begin
     cap_pop = 1'b0;
-    if (rec_head_valid)
+    if (head_fresh)
       case (cap_state)
         CAP_IDLE, CAP_START, CAP_DISCARD, CAP_DROP: cap_pop = 1'b1;
-        CAP_OPEN: cap_pop = pending_words == 0 && head_kind == KIND_END;
+        CAP_OPEN: cap_pop = !words_owed && cap_quiet && head_kind == KIND_END;
         default: ;
       endcase
   end
@@ -228,11 +263,12 @@ module rec_dma #(
     cap_cmd_header = 1'b0;
     cap_cmd_addr   = write_addr;
     cap_cmd_len    = burst_max;
-    if (cap_state == CAP_OPEN && !end_seen && cap_settle == 0 && (burst_full || burst_flush)) begin
+    if (cap_state == CAP_OPEN && !end_seen && cap_quiet && (burst_full || burst_flush) &&
+        (words_owed || (head_fresh && head_kind == KIND_SAMPLE))) begin
       cap_cmd_req = 1'b1;
-      if (!burst_full) cap_cmd_len = 9'(uncommitted);
+      if (!burst_full && uncommitted < 12'(burst_max)) cap_cmd_len = 9'(uncommitted);
     end
-    if (cap_state == CAP_HEADER && pending_words == 0) begin
+    if (cap_state == CAP_HEADER && !words_owed) begin
       cap_cmd_req    = 1'b1;
       cap_cmd_header = 1'b1;
       cap_cmd_addr   = 24'(region) << REGION_LOG2;
@@ -254,7 +290,7 @@ module rec_dma #(
       default: header_word = {8'd0, region_epoch[region], 16'd0};
     endcase
 
-  assign mem_wr_data = header_left != 0 ? header_word : head_word;
+  assign mem_wr_data = header_idle ? head_word : header_word;
 
   // records dropped and the last close
   logic [7:0]  dropped;
@@ -276,8 +312,13 @@ module rec_dma #(
       start_ts_hi       <= '0;
       region            <= '0;
       committed         <= '0;
+      cap_took          <= 1'b0;
+      cap_took_len      <= '0;
+      words_issued      <= '0;
+      words_popped      <= '0;
       pending_words     <= '0;
       header_left       <= '0;
+      header_idle       <= 1'b1;
       header_word_index <= '0;
       end_seen          <= 1'b0;
       end_early         <= 1'b0;
@@ -304,20 +345,24 @@ module rec_dma #(
       if (uncommitted == 0 || uncommitted != uncommitted_last || cap_cmd_take) flush_timer <= '0;
       else if (flush_timer != 6'(FLUSH_CYCLES)) flush_timer <= flush_timer + 1'b1;
 
-      // words still owed to the controller
-      if (cap_cmd_take && !cap_cmd_header) pending_words <= pending_words + 12'(cap_cmd_len) - 12'(burst_pop);
-      else if (burst_pop)                 pending_words <= pending_words - 1'b1;
+      // words still owed to the controller, counted a cycle after the command
+      cap_took     <= cap_cmd_take && !cap_header_q;
+      cap_took_len <= cap_len_q;
+      if (cap_took)  words_issued <= words_issued + 12'(cap_took_len);
+      if (burst_pop) words_popped <= words_popped + 1'b1;
+      pending_words <= words_issued - words_popped;
 
-      if (cap_cmd_take && !cap_cmd_header) committed <= committed + LEN_BITS'(cap_cmd_len);
+      if (cap_took) committed <= committed + LEN_BITS'(cap_took_len);
 
       if (burst_pop && rec_head_valid && head_kind == KIND_END && !capture_hold) begin
         end_seen  <= 1'b1;
         end_early <= head_word[0];
       end
 
-      if (mem_wr_pop && header_left != 0) begin
+      if (mem_wr_pop && !header_idle) begin
         header_left       <= header_left - 1'b1;
         header_word_index <= header_word_index + 1'b1;
+        if (header_left == 4'd1) header_idle <= 1'b1;
       end
 
       case (cap_state)
@@ -331,7 +376,7 @@ module rec_dma #(
           end
 
         CAP_IDLE:
-          if (rec_head_valid && head_kind == KIND_START) begin
+          if (head_fresh && head_kind == KIND_START) begin
             start_record <= head_word;
             start_index  <= 3'd1;
             cap_state    <= CAP_START;
@@ -340,7 +385,7 @@ module rec_dma #(
         CAP_START:
           if (rec_group_reset) begin
             cap_state <= CAP_IDLE;
-          end else if (rec_head_valid) begin
+          end else if (head_fresh) begin
             start_index <= start_index + 1'b1;
             case (start_index)
               3'd1: begin
@@ -374,24 +419,24 @@ module rec_dma #(
           if (rec_group_reset) begin
             closing_cut <= 1'b1;
             cap_state   <= CAP_CUT;
-          end else if (end_seen && pending_words == 0) begin
+          end else if (end_seen && !words_owed) begin
             cap_state <= CAP_HEADER;
           end else if (cap_pop) begin
             end_early <= head_word[0];
             cap_state <= CAP_HEADER;
-          end else if (region_left == 0 && pending_words == 0 && cap_settle == 0) begin
+          end else if (region_left == 0 && !words_owed && cap_quiet) begin
             cap_state <= CAP_DISCARD;
           end
 
         // the controller still pops the words of bursts already issued
         CAP_CUT:
-          if (pending_words == 0 && !(cap_cmd_take && !cap_cmd_header)) cap_state <= CAP_HEADER;
+          if (!words_owed && cap_quiet) cap_state <= CAP_HEADER;
 
         CAP_DISCARD:
           if (rec_group_reset) begin
             closing_cut <= 1'b1;
             cap_state   <= CAP_CUT;
-          end else if (rec_head_valid) begin
+          end else if (head_fresh) begin
             if (head_kind == KIND_END) begin
               end_early <= head_word[0];
               cap_state <= CAP_HEADER;
@@ -402,15 +447,12 @@ module rec_dma #(
 
         // a dropped record still ends with a close toggle, which the packer waits for
         CAP_DROP:
-          if (rec_group_reset) begin
-            cap_state <= CAP_IDLE;
-          end else if (rec_head_valid && head_kind == KIND_END) begin
-            cap_state <= CAP_IDLE;
-          end
+          if (rec_group_reset || (head_fresh && head_kind == KIND_END)) cap_state <= CAP_IDLE;
 
         CAP_HEADER:
-          if (cap_cmd_take) begin
+          if (cap_cmd_take && cap_header_q) begin
             header_left       <= 4'd8;
+            header_idle       <= 1'b0;
             header_word_index <= '0;
             cap_state         <= CAP_HEADER_DATA;
           end
@@ -432,13 +474,12 @@ module rec_dma #(
     end
 
   // table updates
-
-  assign open_region   = cap_state == CAP_START && start_index == 3'd4 && rec_head_valid &&
+  assign open_region   = cap_state == CAP_START && start_index == 3'd4 && head_fresh &&
                          !rec_group_reset && free_found;
   assign count_sample  = rst_mem_n && sample_pop && !capture_hold && cap_state inside {CAP_OPEN, CAP_CUT};
-  assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take;
+  assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take && cap_header_q;
   assign close_region  = cap_state == CAP_HEADER_DATA && header_left == 4'd1 && mem_wr_pop;
-  assign drop_close    = cap_state == CAP_DROP && !rec_group_reset && rec_head_valid && head_kind == KIND_END;
+  assign drop_close    = cap_state == CAP_DROP && !rec_group_reset && head_fresh && head_kind == KIND_END;
   assign release_write = reg_req && reg_we && reg_addr == 6'd0;
 
   always_comb begin
@@ -518,15 +559,49 @@ module rec_dma #(
   assign rdo_desc = out_head[32];
   assign rdo_data = out_head[31:0];
 
+  // command requests
+  // Both requests are registered before the arbiter. A request taken in the last cycle is
+  // not offered again, because its source has not yet seen the take.
+  logic        rdo_req_q, rdo_taken_q, fifo_urgent;
+  logic [23:0] rdo_addr_q;
+  logic [8:0]  rdo_len_q;
+  logic        cmd_free, last_was_read, cap_offer, rdo_offer, capture_first;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      cap_req_q    <= 1'b0;
+      cap_header_q <= 1'b0;
+      cap_addr_q   <= '0;
+      cap_len_q    <= '0;
+      rdo_req_q    <= 1'b0;
+      rdo_addr_q   <= '0;
+      rdo_len_q    <= '0;
+      cap_taken_q  <= 1'b0;
+      rdo_taken_q  <= 1'b0;
+      fifo_urgent  <= 1'b0;
+    end else begin
+      cap_req_q    <= cap_cmd_req;
+      cap_header_q <= cap_cmd_header;
+      cap_addr_q   <= cap_cmd_addr;
+      cap_len_q    <= cap_cmd_len;
+      rdo_req_q    <= rdo_cmd_req;
+      rdo_addr_q   <= rdo_cmd_addr;
+      rdo_len_q    <= rdo_cmd_len;
+      cap_taken_q  <= cap_cmd_take;
+      rdo_taken_q  <= rdo_cmd_take;
+      fifo_urgent  <= rec_count >= 12'd1024;
+    end
+
   // command register
   // Capture goes first while the record fifo is past half full, otherwise the two
-  // alternate.
-  logic cmd_free, last_was_read, capture_first;
-
-  assign cmd_free      = !mem_cmd_valid || mem_cmd_ready;
-  assign capture_first = cap_cmd_req && (!rdo_cmd_req || !last_was_read || rec_count >= 12'd1024);
+  // alternate. A command is loaded only into an empty register, a cycle after the last
+  // one was taken, so the controller's ready reaches no arbitration logic.
+  assign cmd_free      = !mem_cmd_valid;
+  assign cap_offer     = cap_req_q && !cap_taken_q;
+  assign rdo_offer     = rdo_req_q && !rdo_taken_q;
+  assign capture_first = cap_offer && (!rdo_offer || !last_was_read || fifo_urgent);
   assign cap_cmd_take  = mem_ready && cmd_free && capture_first;
-  assign rdo_cmd_take  = mem_ready && cmd_free && rdo_cmd_req && !capture_first;
+  assign rdo_cmd_take  = mem_ready && cmd_free && rdo_offer && !capture_first;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -540,14 +615,14 @@ module rec_dma #(
       if (cap_cmd_take) begin
         mem_cmd_valid <= 1'b1;
         mem_cmd_write <= 1'b1;
-        mem_cmd_addr  <= cap_cmd_addr;
-        mem_cmd_len   <= cap_cmd_len;
+        mem_cmd_addr  <= cap_addr_q;
+        mem_cmd_len   <= cap_len_q;
         last_was_read <= 1'b0;
       end else if (rdo_cmd_take) begin
         mem_cmd_valid <= 1'b1;
         mem_cmd_write <= 1'b0;
-        mem_cmd_addr  <= rdo_cmd_addr;
-        mem_cmd_len   <= rdo_cmd_len;
+        mem_cmd_addr  <= rdo_addr_q;
+        mem_cmd_len   <= rdo_len_q;
         last_was_read <= 1'b1;
       end
     end

@@ -48,7 +48,7 @@ module rec_readout #(
   localparam logic [7:0] STATUS_NO_RECORD = 8'd5;
 
   typedef enum logic [4:0] {
-    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_PLACE, RD_COUNT, RD_SPLIT, RD_HISTORY_SPAN,
+    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_NEXT, RD_PLACE, RD_COUNT, RD_SPLIT, RD_HISTORY_SPAN,
     RD_HISTORY_COUNT, RD_SDRAM_COUNT, RD_ROOM, RD_DESC, RD_HEADER, RD_HISTORY, RD_SDRAM, RD_DRAIN,
     RD_ABORT
   } readout_state_t;
@@ -59,6 +59,11 @@ module rec_readout #(
   logic        pending;
   logic [31:0] request_record, request_first, request_packets;
   logic [31:0] packet_context [9];
+  logic        take_request;
+
+  // the context has no reset, and its load enable comes straight from a register
+  always_ff @(posedge clk_mem)
+    if (take_request) packet_context <= rdo_context;
 
   // record being served
   logic [1:0]  region;
@@ -83,13 +88,40 @@ module rec_readout #(
 
   // word sequencer
   logic [3:0]  desc_index;
-  logic [2:0]  header_index;
   logic [1:0]  band_offset;
   logic [11:0] history_ptr;
-  logic [9:0]  reads_owed;
+  logic [9:0]  reads_issued, reads_done;
+  logic        reads_owed;
+
+  assign reads_owed = reads_issued != reads_done;
+
   logic [2:0]  history_pipe;
   logic [8:0]  burst_len;
   logic [1:0]  settle;
+  logic        took;
+  logic [8:0]  took_len;
+
+  // checks before a packet, a cycle behind the table and the counts
+  logic        still_held, past_end, packets_done, room, room_settled;
+  logic [1:0]  room_wait;
+
+  assign room_settled = room_wait == 0;
+  logic [11:0] packet_room;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      still_held   <= 1'b0;
+      past_end     <= 1'b0;
+      packets_done <= 1'b0;
+      packet_room  <= '0;
+      room         <= 1'b0;
+    end else begin
+      still_held   <= region_closed[region] && region_record[region] == request_record;
+      past_end     <= packet_start >= total_words;
+      packets_done <= !packets_all && packets_left == 0;
+      packet_room  <= 12'd12 + 12'(packet_words);
+      room         <= out_free >= packet_room;
+    end
 
   logic [3:0] found;
   logic [1:0] found_region;
@@ -102,33 +134,59 @@ module rec_readout #(
     end
   end
 
-  // header words as written to sdram
-  logic [31:0] header_word;
+  // header and descriptor words, registered a word ahead of their write
+  // The fetch indices run one word ahead of the written word, and the header fields are
+  // copied from the table when the request is taken, so neither word needs the region.
+  logic [2:0]  header_fetch;
+  logic [3:0]  desc_fetch;
+  logic [31:0] header_word, desc_word, header_word_q, desc_word_q;
+  logic [31:0] copy_record;
+  logic [63:0] copy_ts;
+  logic [15:0] copy_mask;
+  logic [7:0]  copy_epoch;
+  logic [12:0] copy_pretrig;
+  logic [LEN_BITS-1:0] copy_length;
+  logic        copy_truncated, copy_error;
+
+  always_ff @(posedge clk_mem) begin
+    header_word_q <= header_word;
+    desc_word_q   <= desc_word;
+  end
+
+  always_ff @(posedge clk_mem) begin
+    copy_record    <= region_record[region];
+    copy_ts        <= region_ts[region];
+    copy_mask      <= region_mask[region];
+    copy_epoch     <= region_epoch[region];
+    copy_pretrig   <= region_pretrig[region];
+    copy_length    <= region_length[region];
+    copy_truncated <= region_truncated[region];
+    copy_error     <= region_error[region];
+  end
+
   always_comb
-    case (header_index)
-      3'd0: header_word = {8'd1, 22'd0, region_error[region], region_truncated[region]};
-      3'd1: header_word = region_record[region];
-      3'd2: header_word = region_ts[region][63:32];
-      3'd3: header_word = region_ts[region][31:0];
-      3'd4: header_word = {region_mask[region], 16'd0};
-      3'd5: header_word = 32'(region_pretrig[region]);
-      3'd6: header_word = 32'(region_length[region]);
-      default: header_word = {8'd0, region_epoch[region], 16'd0};
+    case (header_fetch)
+      3'd0: header_word = {8'd1, 22'd0, copy_error, copy_truncated};
+      3'd1: header_word = copy_record;
+      3'd2: header_word = copy_ts[63:32];
+      3'd3: header_word = copy_ts[31:0];
+      3'd4: header_word = {copy_mask, 16'd0};
+      3'd5: header_word = 32'(copy_pretrig);
+      3'd6: header_word = 32'(copy_length);
+      default: header_word = {8'd0, copy_epoch, 16'd0};
     endcase
 
-  // descriptor words
-  logic [31:0] desc_word;
   always_comb
-    case (desc_index)
+    case (desc_fetch)
       4'd9:  desc_word = request_record;
       4'd10: desc_word = packet_index;
       4'd11: desc_word = {8'd0, no_record ? STATUS_NO_RECORD : STATUS_OK, 7'd0, packet_words};
-      default: desc_word = packet_context[desc_index];
+      default: desc_word = desc_fetch < 4'd9 ? packet_context[desc_fetch] : '0;
     endcase
 
   // sdram read commands
-  // The burst length is registered, so a command waits two cycles after the last one
-  // for the length to follow the new address.
+  // A command is counted a cycle after it is taken and the burst length is registered, so
+  // the next command waits four cycles.
   logic [9:0] row_left;
   logic [8:0] burst_next;
 
@@ -139,7 +197,7 @@ module rec_readout #(
     if (row_left < 10'(burst_next)) burst_next = 9'(row_left);
   end
 
-  assign cmd_req  = state == RD_SDRAM && out_live && sdram_left != 0 && settle == 0 &&
+  assign cmd_req  = state == RD_SDRAM && out_live && sdram_left != 0 && settle == 0 && !took &&
                     history_pipe == 0 && !hist_rd_en;
   assign cmd_addr = read_addr;
   assign cmd_len  = burst_len;
@@ -148,9 +206,13 @@ module rec_readout #(
     if (!rst_mem_n) begin
       burst_len <= '0;
       settle    <= '0;
+      took      <= 1'b0;
+      took_len  <= '0;
     end else begin
       burst_len <= burst_next;
-      if (cmd_take)        settle <= 2'd2;
+      took      <= cmd_take;
+      took_len  <= cmd_len;
+      if (took)            settle <= 2'd3;
       else if (settle != 0) settle <= settle - 1'b1;
     end
 
@@ -177,7 +239,7 @@ module rec_readout #(
   logic [31:0] direct_word;
 
   assign direct_write = state == RD_DESC || state == RD_HEADER;
-  assign direct_word  = state == RD_DESC ? desc_word : header_word;
+  assign direct_word  = state == RD_DESC ? desc_word_q : header_word_q;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -195,10 +257,10 @@ module rec_readout #(
     if (!rst_mem_n) begin
       state           <= RD_IDLE;
       pending         <= 1'b0;
+      take_request    <= 1'b0;
       request_record  <= '0;
       request_first   <= '0;
       request_packets <= '0;
-      packet_context  <= '{default: '0};
       region          <= '0;
       no_record       <= 1'b0;
       total_words     <= '0;
@@ -227,22 +289,29 @@ module rec_readout #(
       sdram_left      <= '0;
       read_addr       <= '0;
       desc_index      <= '0;
-      header_index    <= '0;
+      desc_fetch      <= '0;
+      header_fetch    <= '0;
+      room_wait       <= '0;
       band_offset     <= '0;
       history_ptr     <= '0;
-      reads_owed      <= '0;
+      reads_issued    <= '0;
+      reads_done      <= '0;
       history_pipe    <= '0;
     end else begin
       if (rdo_start) pending <= 1'b1;
+      take_request <= 1'b0;
 
       history_pipe <= {history_pipe[1:0], hist_rd_en};
 
-      if (cmd_take) reads_owed <= reads_owed + 10'(cmd_len) - 10'(mem_rd_valid);
-      else if (mem_rd_valid) reads_owed <= reads_owed - 1'b1;
+      if (took)         reads_issued <= reads_issued + 10'(took_len);
+      if (mem_rd_valid) reads_done   <= reads_done + 1'b1;
 
       case (state)
         RD_IDLE:
-          if (pending) state <= RD_LOOKUP;
+          if (pending) begin
+            take_request <= 1'b1;
+            state        <= RD_LOOKUP;
+          end
 
         // the request fields are held until the next pulse, and one in this cycle is
         // the one taken
@@ -251,7 +320,6 @@ module rec_readout #(
           request_record  <= rdo_record;
           request_first   <= rdo_first;
           request_packets <= rdo_packets;
-          packet_context  <= rdo_context;
           state           <= RD_SIZE;
         end
 
@@ -281,24 +349,30 @@ module rec_readout #(
           total_words  <= history_end + 24'(region_length[region]);
           packet_start <= first_word + 24'(request_first[14:0]);
           if (no_record) begin
+            desc_index   <= '0;
+            desc_fetch   <= '0;
             packet_words <= '0;
             header_left  <= '0;
             history_left <= '0;
             sdram_left   <= '0;
+            room_wait    <= 2'd2;
             state        <= RD_ROOM;
           end else if (first_beyond) begin
             state <= RD_IDLE;
           end else begin
-            state <= RD_PLACE;
+            state <= RD_NEXT;
           end
         end
+
+        RD_NEXT:
+          state <= RD_PLACE;
 
         // a release between packets ends the readout
         RD_PLACE:
           if (pending) begin
-            state <= RD_LOOKUP;
-          end else if (!region_closed[region] || region_record[region] != request_record ||
-                       packet_start >= total_words || (!packets_all && packets_left == 0)) begin
+            take_request <= 1'b1;
+            state        <= RD_LOOKUP;
+          end else if (!still_held || past_end || packets_done) begin
             state <= RD_IDLE;
           end else begin
             packet_left <= total_words - packet_start;
@@ -317,7 +391,7 @@ module rec_readout #(
           packet_end         <= packet_start + 24'(packet_words);
           words_after_header <= packet_start == 0 ? packet_words - 9'd8 : packet_words;
           header_left        <= packet_start == 0 ? 4'd8 : 4'd0;
-          header_index       <= '0;
+          header_fetch       <= '0;
           history_offset     <= history_low - 24'd8;
           read_addr          <= ((24'(region) << REGION_LOG2) | 24'd8) + (past_history ? sdram_offset : 24'd0);
           state              <= RD_HISTORY_SPAN;
@@ -336,16 +410,22 @@ module rec_readout #(
         end
 
         RD_SDRAM_COUNT: begin
+          desc_index   <= '0;
+          desc_fetch   <= '0;
           history_left <= history_count;
           sdram_left   <= words_after_header - history_count;
+          room_wait    <= 2'd2;
           state        <= RD_ROOM;
         end
 
+        // the room flag follows the packet size and the free count two cycles late
         RD_ROOM:
-          if (!out_live) begin
+          if (room_wait != 0) begin
+            room_wait <= room_wait - 1'b1;
+          end else if (!out_live) begin
             state <= RD_IDLE;
-          end else if (out_free >= 12'd12 + 12'(packet_words)) begin
-            desc_index <= '0;
+          end else if (room && room_settled) begin
+            desc_fetch <= 4'd1;
             state      <= RD_DESC;
           end
 
@@ -354,8 +434,10 @@ module rec_readout #(
             state <= RD_ABORT;
           end else if (desc_index != 4'd11) begin
             desc_index <= desc_index + 1'b1;
+            desc_fetch <= desc_fetch + 1'b1;
           end else if (header_left != 0) begin
-            state <= RD_HEADER;
+            header_fetch <= 3'd1;
+            state        <= RD_HEADER;
           end else if (history_left != 0) begin
             state <= RD_HISTORY;
           end else begin
@@ -366,7 +448,7 @@ module rec_readout #(
           if (!out_live) begin
             state <= RD_ABORT;
           end else begin
-            header_index <= header_index + 1'b1;
+            header_fetch <= header_fetch + 1'b1;
             header_left  <= header_left - 1'b1;
             if (header_left == 4'd1) state <= history_left != 0 ? RD_HISTORY : RD_SDRAM;
           end
@@ -386,25 +468,25 @@ module rec_readout #(
             state <= RD_ABORT;
           end else if (sdram_left == 0) begin
             state <= RD_DRAIN;
-          end else if (cmd_take) begin
-            read_addr  <= read_addr + 24'(cmd_len);
-            sdram_left <= sdram_left - cmd_len;
+          end else if (took) begin
+            read_addr  <= read_addr + 24'(took_len);
+            sdram_left <= sdram_left - took_len;
           end
 
         // the next descriptor must follow the last word of this packet
         RD_DRAIN:
           if (!out_live) begin
             state <= RD_ABORT;
-          end else if (reads_owed == 0 && history_pipe == 0 && !hist_rd_en) begin
+          end else if (!reads_owed && history_pipe == 0 && !hist_rd_en) begin
             packet_start <= packet_start + 24'(PACKET_WORDS);
             packet_index <= packet_index + 1'b1;
             packets_left <= packets_left - 1'b1;
-            state        <= no_record ? RD_IDLE : RD_PLACE;
+            state        <= no_record ? RD_IDLE : RD_NEXT;
           end
 
         // a transmit reset cut the packet, so the request is dropped and the host asks again
         RD_ABORT:
-          if (reads_owed == 0 && history_pipe == 0 && !hist_rd_en && !cmd_take) state <= RD_IDLE;
+          if (!reads_owed && history_pipe == 0 && !hist_rd_en && !cmd_take && !took && settle == 0) state <= RD_IDLE;
 
         default: state <= RD_IDLE;
       endcase

@@ -181,6 +181,20 @@ module tb_rec_dma_smoke #(
   always @(posedge clk_tx)
     if (rdo_valid && rdo_pop) drained.push_back({rdo_desc, rdo_data});
 
+  // readout rate, from the request to the last readout fifo write
+  int   request_cycle = 0, last_write_cycle = 0, cycle = 0, written = 0;
+  always @(posedge clk_mem) begin
+    cycle++;
+    if (rdo_start) begin
+      request_cycle = cycle;
+      written = 0;
+    end
+    if (dut.out_wr_en) begin
+      last_write_cycle = cycle;
+      written++;
+    end
+  end
+
   task automatic request(input int record, input int first, input int packets);
     drained.delete();
     @(negedge clk_mem);
@@ -395,6 +409,7 @@ module tb_rec_dma_smoke #(
     check_readout(11, band_of(0), 3, 50, 40, 0, 0, 0, "closed record after the memory reset");
     request(12, 0, 0);
     check_readout(12, band_of(1), 5, 200, 1000, 3, 0, 0, "cut record after the memory reset");
+    $display("readout rate: %0d entries in %0d clk_mem cycles", written, last_write_cycle - request_cycle);
 
     // transmit reset in mid-readout
     request(12, 0, 0);
@@ -430,6 +445,37 @@ module tb_rec_dma_smoke #(
     repeat (6000) @(posedge clk_mem);
     check(whole_packets(last_record) && last_record == 11 && drained.size() < 3 * 373,
           "a new request replaces the one in progress");
+
+    // history that runs on into the second packet
+    send_record(13, band_of(2), NARROW ? 100 : 500, 700, 60, 1'b1);
+    wait_closed(6, "long history");
+    request(13, 0, 0);
+    check_readout(13, band_of(2), NARROW ? 100 : 500, 700, 60, 0, 0, 0, "history across packets");
+    request(13, 1, 1);
+    check_readout(13, band_of(2), NARROW ? 100 : 500, 700, 60, 0, 1, 1, "packet that starts in the history");
+
+    // a record without a free region is dropped, and the close still toggles
+    send_record(14, band_of(3), 0, 0, 20, 1'b1);
+    wait_closed(7, "fourth region");
+    frozen_before = rec_frozen;
+    close_before  = rec_close;
+    send_record(15, band_of(0), 0, 0, 300, 1'b1);
+    repeat (400) @(negedge clk_mem);
+    reg_access(1'b0, 6'h04, 0, rdata, status);
+    check(rdata[31:24] == 8'd1 && !rdata[16], "record without a free region is counted as dropped");
+    check(rec_close != close_before && closed_count == 7, "a dropped record toggles the close without an event");
+    check(rec_frozen == frozen_before, "a dropped record freezes no band");
+    request(15, 0, 0);
+    check(drained.size() == 12 && drained[11][23:16] == 8'd5, "a dropped record is not held");
+
+    // one release frees every closed record that holds a named band
+    reg_access(1'b1, 6'h00, 32'(band_mask(band_of(0)) | band_mask(band_of(1)) | band_mask(band_of(2))), rdata, status);
+    reg_access(1'b0, 6'h04, 0, rdata, status);
+    check(rdata[15:0] == band_mask(band_of(3)), "release of three records in one write");
+    for (int r = 0; r < 4; r++) begin
+      reg_access(1'b0, 6'(32 + 4 * r), 0, rdata, status);
+      if (rdata[1:0] == 2'd2) check(rdata[7:4] == 4'(band_of(3)), "only the record of the unnamed band stays held");
+    end
 
     finish_report();
   end
