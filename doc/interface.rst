@@ -285,8 +285,9 @@ Address            Name            Access  Reset   Domain    Meaning
 0x01_0040          REC_RELEASE     W       0       clk_mem   bits 15:0, release the records of the bands whose bits are
                                                              set (shell, memory domain)
 0x01_0044          REC_STATUS      R       0       clk_mem   bits 15:0 frozen bands, bit 16 record open, bit 17 event
-                                                             queue overflow, bits 31:24 records dropped, saturating
-                                                             (shell, memory domain)
+                                                             queue overflow (the host port's flag), bit 18 the last
+                                                             release named a band of the open record, bits 31:24
+                                                             records dropped, saturating (shell, memory domain)
 =================  ==============  ======  ======  ========  ==========================================================
 
 The band table holds one group of registers per band ``b`` (0 to 15) at

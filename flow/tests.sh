@@ -14,6 +14,8 @@ builds=(
   "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
   "record_wide tb_record unit/tb_record.sv -GNARROW=0"
   "record_narrow tb_record unit/tb_record.sv -GNARROW=1"
+  "rec_dma_wide tb_rec_dma_smoke unit/tb_rec_dma_smoke.sv -GNARROW=0"
+  "rec_dma_narrow tb_rec_dma_smoke unit/tb_rec_dma_smoke.sv -GNARROW=1"
   "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
@@ -95,6 +97,8 @@ list_ci_tests() {
   tests+=("selftest_mac_counter mac +seed=1 +corrupt_expect=1")
   tests+=("record_wide record_wide +seed=1" "record_narrow record_narrow +seed=2")
   tests+=("selftest_record_corrupt record_narrow +corrupt_expect=1")
+  tests+=("rec_dma_wide rec_dma_wide +seed=1" "rec_dma_narrow rec_dma_narrow +seed=2")
+  tests+=("selftest_rec_dma_corrupt rec_dma_wide +corrupt_expect=1")
   # the sdram model reports every violation, so its assertions must not stop the run
   tests+=("sdram_random sdram +test=random +bursts=400 +seed=1 +verilator+error+limit+1000000")
   tests+=("sdram_streams sdram +test=streams +stream_us=200 +seed=2 +verilator+error+limit+1000000")

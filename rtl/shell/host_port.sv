@@ -67,7 +67,8 @@ module host_port #(
   input  logic        ev_lost_valid,
   input  logic        ev_returned_valid,
   input  logic        ev_channel,
-  input  logic        ev_dropped
+  input  logic        ev_dropped,
+  output logic        event_overflow
 );
 
   logic [47:0] own_mac;
@@ -287,5 +288,7 @@ module host_port #(
   assign txf_last    = owner == TX_CTRL ? buf_last : data_last;
   assign buf_pop     = owner == TX_CTRL && buf_valid && txf_ready;
   assign data_accept = owner == TX_DATA && txf_ready;
+
+  assign event_overflow = overflow;
 
 endmodule

@@ -86,6 +86,7 @@ module rec_dma #(
   // region table
   // No reset: the table, the frozen flags and the close toggle change only by a record,
   // a release or configuration, so a memory reset cannot lose a held record.
+  /* verilator lint_off PROCASSINIT */
   region_state_t       region_state     [REGIONS] = '{default: REGION_FREE};
   logic [31:0]         region_record    [REGIONS] = '{default: '0};
   logic [63:0]         region_ts        [REGIONS] = '{default: '0};
@@ -100,6 +101,7 @@ module rec_dma #(
 
   logic [15:0] frozen = '0;
   logic        close_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign rec_frozen = frozen;
   assign rec_close  = close_toggle;
@@ -109,10 +111,11 @@ module rec_dma #(
   logic [33:0] rec_head;
   logic        rec_head_valid, rec_pop;
   logic [11:0] rec_free, rec_count;
+  logic        unused_live;
 
   cdc_fifo_ebr #(.WIDTH(34), .DEPTH(2048)) u_rec_fifo (
     .wr_clk(clk_trig), .wr_rst_n(rst_rec_trig_n), .wr_en(rec_valid), .wr_data({rec_kind, rec_data}),
-    .wr_live(), .wr_free(rec_free),
+    .wr_live(unused_live), .wr_free(rec_free),
     .rd_clk(clk_mem), .rd_rst_n(rst_mem_n && !capture_hold), .rd_en(rec_pop),
     .rd_data(rec_head), .rd_valid(rec_head_valid), .rd_count(rec_count)
   );
@@ -183,8 +186,10 @@ module rec_dma #(
   end
 
   // the open region, a cycle behind the table and without a reset like the table
+  /* verilator lint_off PROCASSINIT */
   logic [1:0] writing_region = '0;
   logic       writing_found = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_mem) begin
     writing_found  <= 1'b0;
@@ -661,5 +666,7 @@ module rec_dma #(
       reg_status = 2'd2;
     end
   end
+
+  wire unused = &{unused_live, reg_wdata[31:16]};
 
 endmodule

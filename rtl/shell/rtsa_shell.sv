@@ -298,8 +298,14 @@ module rtsa_shell
   // record group, trigger side and its view in the memory domain
   logic rec_reset, rec_group_live_n, rec_group_reset;
 
-  reset_sync u_rst_rec_trig (.clk(clk_trig), .arst_n(!(request_q[TRIG] || rec_reset)), .rst_n(rst_rec_n));
-  reset_sync u_rst_rec_mem  (.clk(clk_mem),  .arst_n(!(request_q[TRIG] || rec_reset)), .rst_n(rec_group_live_n));
+  // A memory reset resets the record fifo as a whole, so it takes the group with it, and a
+  // start entry lost in the fifo cannot leave the packer waiting for its close.
+  logic rec_group_request;
+
+  assign rec_group_request = request_q[TRIG] || request_q[MEM] || rec_reset;
+
+  reset_sync u_rst_rec_trig (.clk(clk_trig), .arst_n(!rec_group_request), .rst_n(rst_rec_n));
+  reset_sync u_rst_rec_mem  (.clk(clk_mem),  .arst_n(!rec_group_request), .rst_n(rec_group_live_n));
 
   assign rec_group_reset = !rec_group_live_n;
 
@@ -377,7 +383,7 @@ module rtsa_shell
           rdo_context[8]} = rdo_request_mem;
 
   // events into the control clock, dropped while their bridge is busy
-  logic        ev_trig_valid, ev_closed_valid, trig_busy, closed_busy;
+  logic        ev_trig_valid, ev_closed_valid, trig_busy, closed_busy, event_overflow;
   logic        trig_dropped, closed_dropped, trig_dropped_ctrl, closed_dropped_ctrl;
   logic [99:0] trig_event_ctrl;
   logic [101:0] closed_event_ctrl;
@@ -469,7 +475,8 @@ module rtsa_shell
     .ev_closed_band(closed_event_ctrl[101:98]), .ev_closed_flags(closed_event_ctrl[97:96]),
     .ev_closed_ts(closed_event_ctrl[95:32]),
     .ev_lost_valid(event_pulse[0]), .ev_returned_valid(event_pulse[1]), .ev_channel(present[0]),
-    .ev_dropped(trig_dropped_ctrl || closed_dropped_ctrl)
+    .ev_dropped(trig_dropped_ctrl || closed_dropped_ctrl),
+    .event_overflow
   );
 
   rb_test_port u_rb (
@@ -531,7 +538,7 @@ module rtsa_shell
     .net_ack, .net_rdata, .net_status, .mac_ack, .mac_rdata, .mac_status,
     .clk_mem, .rst_mem_n, .mem_req(mem_reg_req), .mem_we(mem_reg_we), .mem_addr(mem_reg_addr),
     .mem_wdata(mem_reg_wdata), .mem_rdata(mem_reg_rdata), .mem_status(mem_reg_status),
-    .variant_narrow, .frame_log2, .status, .in_reset, .trig_in_count,
+    .variant_narrow, .frame_log2, .status, .in_reset, .trig_in_count, .event_overflow,
     .state_code, .dco_count,
     .event_pulse({fault_ctrl && !fault_seen, event_pulse}),
     .soft_reset, .rec_reset, .align_enable, .stable_time, .pattern_on, .pattern_off,

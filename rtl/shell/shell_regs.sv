@@ -51,6 +51,7 @@ module shell_regs
   input  logic [15:0]         status,
   input  logic [5:0]          in_reset,
   input  logic [31:0]         trig_in_count,
+  input  logic                event_overflow,
   input  logic [3:0]          state_code,
   input  logic [10:0]         dco_count [2],
   input  logic [3:0]          event_pulse,
@@ -330,7 +331,9 @@ module shell_regs
         RECORD:
           if (record_done) begin
             rb_ack    <= 1'b1;
-            rb_rdata  <= record_err ? '0 : record_answer[31:0];
+            // REC_STATUS bit 17 is the host port's event overflow flag
+            rb_rdata  <= record_err ? '0 : record_answer[31:0] |
+                         32'(event_overflow && !unit_we && unit_addr[5:0] == 6'h04) << 17;
             rb_status <= record_err ? RB_IN_RESET : record_answer[33:32];
             bus_state <= IDLE;
           end
