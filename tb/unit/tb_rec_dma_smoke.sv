@@ -363,6 +363,8 @@ module tb_rec_dma_smoke #(
     reg_access(1'b1, 6'h00, 32'(band_mask(band_of(3))), rdata, status);
     reg_access(1'b0, 6'h04, 0, rdata, status);
     check(rdata[18] && rdata[band_of(3)], "release of an open record is refused");
+    reg_access(1'b0, 6'h04, 0, rdata, status);
+    check(rdata[18], "a refused release stays flagged until the next release");
     rst_rec_trig_n <= 1'b0;
     @(negedge clk_mem);
     rec_group_reset <= 1'b1;
@@ -370,6 +372,8 @@ module tb_rec_dma_smoke #(
     check(last_closed_record == 10 && last_closed_flags == 2'b11, "cut record is truncated with error");
     reg_access(1'b0, 6'h30, 0, rdata, status);
     check(rdata == 300, $sformatf("cut record keeps its length, %0d", rdata));
+    reg_access(1'b0, 6'h04, 0, rdata, status);
+    check(rdata[18] && !rdata[16], "the flag outlives the record it refused");
     repeat (10) @(negedge clk_mem);
     rec_group_reset <= 1'b0;
     @(negedge clk_trig);
