@@ -82,6 +82,7 @@ builds=(
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
   "mac tb_mac unit/tb_mac.sv $net_files"
+  "host tb_host unit/tb_host.sv $net_files"
 )
 # tests: name, build, plusargs; a selftest passes only when its bench reports a failure
 tests=(
@@ -111,6 +112,23 @@ tests+=("net_models net_models +seed=1")
 tests+=("selftest_net_models_corrupt net_models +seed=1 +corrupt_expect=1")
 tests+=("mac mac +seed=1")
 tests+=("selftest_mac_counter mac +seed=1 +corrupt_expect=1")
+# host protocol cases replayed against the host port; a case that does not convert fails at its open
+mkdir -p "$out/host"
+for case in "$root"/tests/cases/protocol/host/*.json; do
+  name=$(basename "$case" .json)
+  python3 "$root/tb/check/host_case.py" "$case" --out "$out/host/$name.txt" >"$out/log/host_case_$name.log" 2>&1 \
+    || rm -f "$out/host/$name.txt"
+  tests+=("host_case_$name host +case=$out/host/$name.txt")
+done
+tests+=("host_traffic host +scenario=traffic +seed=1")
+tests+=("host_rate host +scenario=rate +seed=1")
+# the replay must fail on one changed expectation; without its input this is an ordinary failing test
+if python3 "$root/tb/check/host_case.py" "$root/tests/cases/protocol/host/delayed_duplicate.json" --corrupt 2 \
+  --out "$out/host/selftest_delayed_duplicate.txt" >"$out/log/host_case_selftest.log" 2>&1; then
+  tests+=("selftest_host_replay host +case=$out/host/selftest_delayed_duplicate.txt")
+else
+  tests+=("host_replay_selftest_input host +case=$out/host/selftest_delayed_duplicate.txt")
+fi
 for variant in wide narrow; do
   for case in "$root"/tests/cases/tb/top/*.json; do
     name=$(basename "$case" .json)

@@ -370,6 +370,9 @@ module host_model #(
   int packets_sent = 0;
   int packets_received = 0;
   int data_received = 0;
+  longint data_payload_bytes = 0;
+  realtime data_first_start = 0;
+  realtime data_last_end = 0;
   int alive_received = 0;
   int session_losses = 0;
   logic [47:0] arp_mac = '0;
@@ -494,6 +497,20 @@ module host_model #(
     return 2'b00;
   endfunction
 
+  function automatic host_packet next_request();
+    seq++;
+    waiting = 1'b1;
+    return header(REQUEST, seq);
+  endfunction
+
+  function automatic host_packet next_readout(input int unsigned record);
+    host_packet packet;
+    tag++;
+    packet = header(READOUT, tag);
+    packet.record = record;
+    return packet;
+  endfunction
+
   function automatic void start_host(input int unsigned new_nonce);
     nonce = new_nonce;
     established = 1'b0;
@@ -523,6 +540,7 @@ module host_model #(
             readout_status = ST_NO_RECORD;
             readout_end = 0;
           end else if (!readout_slots.exists(packet.index)) begin
+            last_data = $realtime;
             readout_slots[packet.index] = packet.words;
             if (packet.word_count < WORDS_PER_PACKET) readout_end = int'(packet.index) + 1;
           end
@@ -583,6 +601,11 @@ module host_model #(
       return;
     end
     packet.arrival = frame.end_time;
+    if (packet.kind == DATA) begin
+      if (data_payload_bytes == 0) data_first_start = frame.start_time;
+      data_payload_bytes += length;
+      data_last_end = frame.end_time;
+    end
     handle(packet);
   endtask
 
@@ -625,9 +648,12 @@ module host_model #(
   end
 
   // waits up to a timer period for a condition the receive side sets
+  // a readout waits until packets stop arriving
+  realtime last_data = 0;
+
   task automatic wait_for_answer(input real limit_ns, input int what);
     realtime start = $realtime;
-    while ($realtime - start < limit_ns) begin
+    while ($realtime - start < limit_ns || (what == 2 && $realtime - last_data < limit_ns)) begin
       #20;
       case (what)
         0: if (established) return;
@@ -660,12 +686,10 @@ module host_model #(
       open_session(ok);
       if (!ok) return;
     end
-    seq++;
-    request = header(REQUEST, seq);
+    request = next_request();
     request.op = write;
     request.address = 32'(address);
     request.data = write ? wdata : 32'd0;
-    waiting = 1'b1;
     answer = null;
     for (int attempt = 0; attempt < REPEAT_LIMIT && waiting; attempt++) begin
       send_packet(request);
@@ -713,7 +737,7 @@ module host_model #(
       open_session(ok);
       if (!ok) return;
     end
-    tag++;
+    request = next_readout(record);
     readout_record = record;
     readout_slots.delete();
     readout_end = -1;
@@ -721,8 +745,6 @@ module host_model #(
     readout_active = 1'b1;
     missing = 0;
     for (int attempt = 0; attempt < REPEAT_LIMIT; attempt++) begin
-      request = header(READOUT, tag);
-      request.record = record;
       request.first = missing;
       request.packets = 0;
       send_packet(request);
