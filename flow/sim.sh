@@ -111,6 +111,7 @@ tests+=("selftest_trigger_corrupt trigger_wide +case=$out/trig/ties +corrupt_exp
 tests+=("net_models net_models +seed=1")
 tests+=("selftest_net_models_corrupt net_models +seed=1 +corrupt_expect=1")
 tests+=("mac mac +seed=1")
+tests+=("mac_slow_phy mac +seed=2 +ppm=-100")
 tests+=("selftest_mac_counter mac +seed=1 +corrupt_expect=1")
 # host protocol cases replayed against the host port; a case that does not convert fails at its open
 mkdir -p "$out/host"

@@ -53,6 +53,7 @@ module phy_model #(
   // receive clock with offset and a slow triangular drift; data changes a quarter period
   // before each clock edge, which is the phy's internal delay
   real period_ns;
+  real ppm = PPM;
   initial begin
     real phase;
     real ppm_now;
@@ -62,7 +63,7 @@ module phy_model #(
     #(3.1);
     forever begin
       phase = ($realtime / DRIFT_PERIOD_NS) - $floor($realtime / DRIFT_PERIOD_NS);
-      ppm_now = PPM + DRIFT_PPM * (phase < 0.5 ? 4.0 * phase - 1.0 : 3.0 - 4.0 * phase);
+      ppm_now = ppm + DRIFT_PPM * (phase < 0.5 ? 4.0 * phase - 1.0 : 3.0 - 4.0 * phase);
       period_ns = 8.0 / (1.0 + ppm_now * 1.0e-6);
       rx_edge();
     end

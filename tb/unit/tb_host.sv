@@ -700,8 +700,6 @@ module tb_host #(
           expect_packets(label, 1'b0);
         end
         "event_timer": begin
-          seen_events.delete();
-          void'(u_host.captured.size());
           take_captured();
           seen_events.delete();
           expect_packets(label, 1'b1);
@@ -717,16 +715,18 @@ module tb_host #(
         "host_accept_opened", "host_accept_response", "host_accept_data", "host_accept_event": begin
           host_packet packet;
           bit [1:0] verdict;
+          string call = keyword;
           void'(read_fields(value, mask));
           void'($fscanf(fd, "%s %d %d", keyword, a, b));
           packet = packet_of(value);
-          case (label.substr(label.len() - 6, label.len() - 1))
-            "opened": verdict = {u_judge.accept_opened(packet), 1'b0};
-            "sponse": verdict = {u_judge.accept_response(packet), 1'b0};
-            "t_data": verdict = {u_judge.accept_data(packet), 1'b0};
+          case (call)
+            "host_accept_opened": verdict = {u_judge.accept_opened(packet), 1'b0};
+            "host_accept_response": verdict = {u_judge.accept_response(packet), 1'b0};
+            "host_accept_data": verdict = {u_judge.accept_data(packet), 1'b0};
             default: verdict = u_judge.accept_event(packet);
           endcase
-          if (keyword == "verdict" && label.substr(label.len() - 5, label.len() - 1) == "event")
+          if (keyword != "verdict") fail_setup({label, ": no verdict line"});
+          else if (call == "host_accept_event")
             check(verdict == {a[0], b[0]}, $sformatf("%s: host model verdict %b, expected %0d%0d", label, verdict,
                                                      a, b));
           else

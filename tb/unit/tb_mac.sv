@@ -499,6 +499,7 @@ module tb_mac;
 
   initial begin
     void'($urandom(plusarg_int("seed", 1)));
+    u_phy.ppm = real'(plusarg_int("ppm", 80));
     repeat (10) @(posedge clk_ctrl);
     #1 rst_ctrl_n = 1'b1;
     repeat (4) @(posedge clk_tx);
