@@ -227,15 +227,288 @@ and each run is followed by its comparison (``..._compare``).
 Self-tests
 ~~~~~~~~~~
 
-=========================  ==========================================================================
-Test                       Wrong input
-=========================  ==========================================================================
-selftest_framer_overflow   The framer's overflow output forced high
-selftest_band_corrupt      One expected band sample changed
-selftest_trigger_corrupt   The band of one expected event changed
-selftest_compare_corrupt   One dumped band sample changed before the comparison
-selftest_top_lane          Lane 3 of channel B inverted at the pins once the capture runs
-=========================  ==========================================================================
+===========================  ==========================================================================
+Test                         Wrong input
+===========================  ==========================================================================
+selftest_framer_overflow     The framer's overflow output forced high
+selftest_band_corrupt        One expected band sample changed
+selftest_trigger_corrupt     The band of one expected event changed
+selftest_compare_corrupt     One dumped band sample changed before the comparison
+selftest_top_lane            Lane 3 of channel B inverted at the pins once the capture runs
+selftest_net_models_corrupt  One IP header byte of a looped frame changed before its check
+selftest_mac_counter         Three runts expected where two were sent
+selftest_host_replay         The number of the third expected packet of delayed_duplicate changed
+===========================  ==========================================================================
+
+Ethernet and host port testbenches
+----------------------------------
+
+The MAC (``rgmii_mac``) and the host port (``host_port``) are tested at the
+RGMII pins by a PHY model and a host model, which the top-level testbench can
+reuse. The host port is tested together with the MAC, so every packet crosses
+the pins, the MAC and both clock domains of the port.
+
+PHY model
+~~~~~~~~~
+
+``tb/phy_model.sv`` drives ``rgmii_rxc`` from its own 125 MHz clock and
+receives on the device's transmit pins. The receive clock is placed a quarter
+period after every data change, as a PHY with internal delay places it, and
+its frequency is offset against clk_tx and drifts in a triangle around that
+offset. Frames are sent with seven preamble bytes, the SFD and the FCS, and
+with the gap that each frame asks for. On transmit the model samples
+TX_CTL and TXD ``TX_DELAY_NS`` after each TXC edge and checks the preamble,
+the SFD, the FCS, a length of at least 64 bytes and a gap of at least 12
+bytes. Every good frame is passed to the host model without preamble and FCS.
+While ``phy_rst_n`` is low the clock runs but no frame is sent. A small
+clause 22 management slave answers on MDIO with 32 registers (register 2 reads
+0x0052 and register 3 reads 0x5453) and counts reads, writes and malformed
+frames.
+
+=====================  ========  ============================================
+Parameter              Default   Meaning
+=====================  ========  ============================================
+``PPM``                80        receive clock offset, also set at run time
+                                 through the variable ``ppm``
+``DRIFT_PPM``          30        amplitude of the drift around the offset
+``DRIFT_PERIOD_NS``    400 µs    period of the drift
+``TX_DELAY_NS``        2.0       sampling delay after each TXC edge
+``PHY_ADDRESS``        1         management address
+``HOLD_IN_RESET``      1         no frames while ``phy_rst_n`` is low
+=====================  ========  ============================================
+
+Each frame handed to the model can carry a bad FCS (``bad_fcs``), be cut to
+a length before its FCS is computed (``cut_to``, for runts), raise RX_ER at
+one byte (``error_at``) and ask for its own gap (``gap_bytes``).
+
+Host model
+~~~~~~~~~~
+
+``tb/host_model.sv`` holds the package ``host_net_pkg`` and the module
+``host_model``. The package encodes and decodes every packet of "Host
+protocol", builds Ethernet, IPv4 and UDP headers with their checksums, checks
+the headers of received frames, builds ARP frames and holds the two frame
+queues between the PHY model and the host model. Because the queues are in
+the package, a simulation contains one PHY model and one network host model.
+
+The module keeps the host rules of "Host protocol": a random non-zero nonce
+kept until ``start_host``, an OPENED taken only while opening, with its own
+nonce and never with a lower reset count, one request outstanding and repeated
+unchanged on its timer, a RESPONSE taken only with its nonce, count and
+outstanding number, a new session after a SESSION answer, a new tag for every
+readout with DATA kept by index, and events delivered in order and
+acknowledged, with a lower number acknowledged again. A fault in a frame from
+the device (a header, a checksum, a length or an event number ahead of the
+expected one) is counted in ``violations``.
+
+Its tasks form the interface that the top-level testbench uses. Status
+``ST_TIMEOUT`` (0xFF) is never sent and means that no answer came within
+``REPEAT_LIMIT`` repeats.
+
+=====================================================  ============================================
+Task                                                   Result
+=====================================================  ============================================
+``open_session(ok)``                                   session opened, repeating OPEN on its timer
+``reg_write(address, data, status)``                   status of the response, or ``ST_SESSION``
+                                                       when the session was lost and opened again
+``reg_read(address, data, status)``                    read data and status
+``register_access(write, address, wdata, rdata, st)``  either of the above, ``st`` being the status
+``apply(status)``                                      writes APPLY, repeated under new numbers
+                                                       while BUSY
+``readout(record, words, status, expected_words)``     record words, re-requesting from the first
+                                                       missing packet when packets stop arriving
+``wait_event(packet, limit_ns)``                       oldest delivered event, or null
+``arp(mac, ok)``                                       MAC address of the ARP reply
+``set_impairments(loss, duplicate, delayed, max_ns)``  loss, duplication and delay of packets in
+                                                       both directions, in percent and ns
+``start_host(nonce)``                                  host restart with a new nonce
+=====================================================  ============================================
+
+The length of a record is given by ``expected_words`` when that is not 0,
+otherwise by its header ("Record path", Record header) when word 0 carries
+version 1, and otherwise by the first packet of fewer than 361 words. The
+variable ``data_loss_percent`` drops DATA packets only, ``keepalive_on``
+enables the keepalive, and ``raw_mode`` hands every received packet to the
+queue ``captured`` without acting on it.
+
+=============================  =================  ==============================
+Parameter                      Default            Meaning
+=============================  =================  ==============================
+``HOST_MAC``                   02:00:5E:10:00:01
+``HOST_IP``                    192.168.10.1
+``HOST_PORT``                  40,000
+``DEVICE_MAC``                 02:52:54:53:41:00
+``DEVICE_IP``                  192.168.10.10
+``REPEAT_NS``                  50 ms              repeat of OPEN and REQUEST
+``READOUT_REPEAT_NS``          200 ms             repeat of READOUT
+``KEEPALIVE_NS``               1 s                keepalive when idle
+``REPEAT_LIMIT``               40                 repeats before ``ST_TIMEOUT``
+=============================  =================  ==============================
+
+The unit benches shorten the timers to 20 µs, 100 µs and 400 µs.
+
+Benches
+~~~~~~~
+
+``tb/unit/tb_net_models.sv`` checks the models alone. The PHY is looped from
+its receive pins to its transmit pins, frames of 0 to 1,472 payload bytes
+must come back unchanged and back-to-back frames exactly 12 bytes apart, and
+a bad FCS, a runt and a short gap must each be counted once. The host model
+then runs against a behavioural device over a lossy network.
+
+``tb/unit/tb_mac.sv`` drives ``rgmii_mac`` with the PHY model, a register
+master, a random stall on ``rxf_ready`` and a frame source on ``txf``.
+
+``tb/unit/tb_host.sv`` connects the PHY model, ``rgmii_mac`` and
+``host_port``. Behind the register bus master it places the shell's decode,
+which passes 0x00_1000 to 0x00_10FF to the port's own registers and
+0x00_1100 to 0x00_11FF to the MAC, and a model of the other registers with a
+random latency of up to six cycles. The model holds CORE_STATUS, APPLY with
+apply-busy, REC_RELEASE and REC_STATUS with the held bands, the shadow band
+table and window banks, and the trigger registers, and answers OK, BUSY,
+BAD_ADDRESS and DOMAIN_IN_RESET as "Ports and registers" gives them. It logs
+every executed access. A readout stand-in takes ``rdo_req``, holds
+``rdo_busy`` for eight clk_ctrl cycles, checks the addresses and ports of the
+context and writes whole packets with the descriptor layout of "Ports and
+registers", Readout stream, into a 2,048-entry FIFO on a free-running
+133.33 MHz clock. The FIFO is read on clk_tx and emptied by a transmit
+reset. Its ``rdo_count`` lags the writes by two clk_tx cycles and never
+exceeds the true fill. Events are one-cycle pulses on the ``ev_*`` inputs. A
+control reset asserts the control, transmit and receive resets together for
+16 clk_ctrl cycles and releases them in that order. ``EVENT_REPEAT`` is
+1,250 cycles (20 µs).
+
+Every bench drives its inputs 1 ns after a rising clock edge and samples
+outputs at the falling edge. A process that resumes on a clock edge under
+Verilator's timing mode can see values that the design updates on the same
+edge, which first showed as false register and underrun failures.
+
+Case replay
+~~~~~~~~~~~
+
+``tb/check/host_case.py`` flattens a case of ``tests/cases/protocol/host``
+into a step file that ``tb_host`` reads with ``$fscanf``. Fields that a case
+leaves out are not checked. Each case runs in its own simulation, because the
+session and reset counts restart only at configuration. A packet to the device
+is sent unimpaired, and the bench then collects what the device sends for up
+to 200 µs and 5 µs more, and compares every packet other than EVENT, in order,
+with the step. DATA words are compared with the record that the case froze.
+Steps map to the bench as follows.
+
+=======================  ===============================================================
+Step                     Bench action
+=======================  ===============================================================
+``freeze``               record stored in the readout stand-in, band marked held
+``datapath_switched``    apply-busy cleared in the register model
+``set_datapath_reset``   datapath flag of the register model, so APPLY ends at once
+``set_trigger_reset``    trigger registers answer DOMAIN_IN_RESET
+``control_reset``        control reset as above
+``raise_event``          pulse on the source of the code, OVERFLOW on ``ev_dropped``
+``event_timer``          EVENT copies collected over one ``EVENT_REPEAT`` period and
+                         5 µs. Every copy must match, and none may come when the step
+                         expects none
+``check held``           held bands of the register model
+host calls               run against a second ``host_model`` that is not on the network
+=======================  ===============================================================
+
+Every step of the thirteen cases maps, and the converter fails on a step it
+cannot map. The host calls (``accept_opened``, ``accept_response``,
+``accept_data``, ``accept_event``, ``request`` and ``readout``) check the host
+model against the case, not the RTL. The device's event timer runs freely, so
+EVENT copies that arrive during other steps are not compared.
+
+Tests
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Test
+     - Checks
+     - Covers
+   * - net_models
+     - PHY loop, packet round trip, impairment counters, management slave, host model over a lossy
+       network with 40 writes executed once and in order, a readout with lost DATA, three events
+       and a control reset
+     -
+   * - mac, mac_slow_phy
+     - PHY reset time and PHY_CONTROL, BAD_ADDRESS for a counter write, an unmapped and a misaligned
+       offset. 39 frames of 64 to 256 bytes on the wire intact on ``rxf``, two bad-FCS frames (FCS
+       and RX_ER), two runts and two oversize frames counted and dropped, a frame for another address
+       passed. Frames of 1 to 1,514 bytes sent, padded and counted, 20 back-to-back frames at exactly
+       12 bytes and 123.0 MB/s. A receive reset and a transmit reset in mid-frame with a counter read
+       during the reset and in the first cycle after it, and a frame right after each. 60 back-to-back
+       minimum frames with ``rxf`` held: delivered plus RX_OVERFLOWS equals sent, delivered frames
+       whole and in order. MDIO read and write of the PHY model, BUSY while a frame runs, MDC half
+       period. The PHY runs at +80 ppm (mac) and −100 ppm (mac_slow_phy), with drift
+     - Resets
+   * - host_case_<case>
+     - The case replayed as above, for each of the thirteen cases
+     - R8, R9
+   * - host_traffic
+     - ARP reply and ARP_REPLIES, a request inside a frame for another MAC address, with a bad IP
+       header checksum, to another UDP port, for another IP address and with a bad magic never
+       executed, OTHER_FRAMES 1 and BAD_PACKETS 2. 60 writes with 15% loss, 15% duplication and
+       30% of packets delayed by up to two repeat periods, executed once each and in order at the
+       bus. Five events (trigger, record closed, clock lost and returned, overflow) with 20%
+       loss, delivered once and in order with their fields, HOST_STATUS queue empty and its
+       overflow flag cleared. A record of 3,008 words read with 25% of DATA lost, a record that
+       is not held. A control reset in mid-session, the host opening again, RESET_COUNT, and a
+       restarted host numbering from 1
+     - R8, R9
+   * - host_rate
+     - A record of 40 full packets read without loss, DATA payload rate and mean gap between
+       DATA frames
+     -
+   * - selftest_net_models_corrupt, selftest_mac_counter, selftest_host_replay
+     - See Self-tests
+     -
+
+Results
+~~~~~~~
+
+These figures come from ``flow/sim.sh net_models``, ``flow/sim.sh mac`` and
+``flow/sim.sh host``, run one after the other on commit d4426ef.
+
+==============================  ====================  ===============================================
+Test                            Checks                Figure
+==============================  ====================  ===============================================
+net_models                      169 passed, 0 failed
+selftest_net_models_corrupt     168 passed, 1 failed  the planted failure
+mac                             388 passed, 0 failed  20 frames of 1,514 bytes at 123.05 MB/s of
+                                                      frame bytes, 12-byte gaps. 33 of 60
+                                                      back-to-back minimum frames kept with ``rxf``
+                                                      held
+mac_slow_phy                    388 passed, 0 failed  as mac
+selftest_mac_counter            387 passed, 1 failed  the planted failure
+host_case_<case> (13)           6 to 27 passed each,
+                                0 failed
+host_traffic                    108 passed, 0 failed  60 requests took 114 host packets and 68 bus
+                                                      requests (8 of them reads of the port and MAC
+                                                      registers)
+host_rate                       6 passed, 1 failed    119.33 MB/s of DATA payload, mean gap 16.0
+                                                      bytes
+selftest_host_replay            13 passed, 1 failed   the planted failure
+==============================  ====================  ===============================================
+
+The DATA frames of a back-to-back readout leave 16 bytes apart, four more than
+the 12 that "Host protocol", Device implementation, gives for them, so
+host_rate fails. The payload rate of 119.33 MB/s is above the 118 MB/s of the
+requirements and below the 119.6 MB/s of that section.
+
+Not checked
+~~~~~~~~~~~
+
+* The PHY model samples at fixed points, so the I/O timing budget of
+  "Ethernet port" is not checked, and neither is the MDIO data timing around
+  the MDC edge.
+* A transmit reset in the middle of a DATA frame and a receive reset are not
+  applied in the host-port bench.
+* The port's response to several hosts at once, the keepalive timer of the
+  host model and the DATA frames of a readout replaced by a newer READOUT are
+  not checked.
+* EVENT copies outside ``event_timer`` steps of a case are not compared.
 
 Status
 ------
@@ -317,11 +590,12 @@ clk_trig cycle too late for an event on that sample.
 Not covered
 -----------
 
-The record path, the SDRAM controller and the host port are not built. R3, R7
-and R8 are therefore covered only by the Murphi models and by
+The record path and the SDRAM controller are not built. R3 and R7 are
+therefore covered only by the Murphi models and by
 ``model/tests/test_host_protocol.py``, which runs the host protocol reference
 on the cases in ``tests/cases/protocol`` and checks that the record cases are
-well formed. The record part of R12 (the zero fill count) has no test. R1 is a
+well formed. R8 and R9 are covered against the MAC and host port by the unit
+tests of "Ethernet and host port testbenches", not yet at the top level. The record part of R12 (the zero fill count) has no test. R1 is a
 floorplan matter, and the capture FIFO sampling window of R13 needs a
 post-route delay check that has not been run.
 
