@@ -461,6 +461,12 @@ Tests
      - A record of 40 full packets read without loss, DATA payload rate and mean gap between
        DATA frames
      -
+   * - host_resets
+     - A transmit reset of 20 cycles in the fifth DATA frame of a 4,508-word readout: the readout
+       FIFO emptied, exactly one bad frame at the PHY and the record completed by re-requests. A
+       receive reset of 40 cycles cutting the sixth request frame of 20 writes, which all execute
+       once and in order
+     - Resets
    * - selftest_net_models_corrupt, selftest_mac_counter, selftest_host_replay
      - See Self-tests
      -
@@ -503,8 +509,6 @@ Not checked
 * The PHY model samples at fixed points, so the I/O timing budget of
   "Ethernet port" is not checked, and neither is the MDIO data timing around
   the MDC edge.
-* A transmit reset in the middle of a DATA frame and a receive reset are not
-  applied in the host-port bench.
 * The port's response to several hosts at once, the keepalive timer of the
   host model and the DATA frames of a readout replaced by a newer READOUT are
   not checked.

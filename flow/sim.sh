@@ -123,6 +123,7 @@ for case in "$root"/tests/cases/protocol/host/*.json; do
 done
 tests+=("host_traffic host +scenario=traffic +seed=1")
 tests+=("host_rate host +scenario=rate +seed=1")
+tests+=("host_resets host +scenario=resets +seed=1")
 # the replay must fail on one changed expectation; without its input this is an ordinary failing test
 if python3 "$root/tb/check/host_case.py" "$root/tests/cases/protocol/host/delayed_duplicate.json" --corrupt 2 \
   --out "$out/host/selftest_delayed_duplicate.txt" >"$out/log/host_case_selftest.log" 2>&1; then

@@ -345,6 +345,7 @@ module tb_host #(
   longint pushed_total = 0;
   longint popped_total = 0;
   longint pushed_seen [2];
+  int fifo_resets = 0;
 
   always @(posedge clk_ctrl) begin
     if (rdo_req && rst_ctrl_n) begin
@@ -363,9 +364,11 @@ module tb_host #(
     end
   end
 
-  task automatic fifo_push(input bit is_descriptor, input logic [31:0] word);
+  // a transmit reset empties the fifo, and the dma drops the rest of what it was sending
+  task automatic fifo_push(input bit is_descriptor, input logic [31:0] word, input int resets);
     while (fifo.size() >= 2048) @(posedge clk_mem);
     @(posedge clk_mem);
+    if (resets != fifo_resets || !rst_tx_n) return;
     fifo.push_back({is_descriptor, word});
     pushed_total++;
   endtask
@@ -380,25 +383,26 @@ module tb_host #(
         automatic logic [31:0] descriptor [9] = pending_context;
         automatic int total;
         automatic int last;
+        automatic int resets = fifo_resets;
         request_pending = 1'b0;
         check_context(descriptor);
         if (!records.exists(record)) begin
-          for (int i = 0; i < 9; i++) fifo_push(1'b1, descriptor[i]);
-          fifo_push(1'b1, record);
-          fifo_push(1'b1, first);
-          fifo_push(1'b1, {8'd0, 8'd5, 16'd0});
+          for (int i = 0; i < 9; i++) fifo_push(1'b1, descriptor[i], resets);
+          fifo_push(1'b1, record, resets);
+          fifo_push(1'b1, first, resets);
+          fifo_push(1'b1, {8'd0, 8'd5, 16'd0}, resets);
         end else begin
           total = (records[record].size() + WORDS_PER_PACKET - 1) / WORDS_PER_PACKET;
           last = (packets == 0 || first + packets > total) ? total : int'(first + packets);
-          for (int index = int'(first); index < last && !request_pending; index++) begin
+          for (int index = int'(first); index < last && !request_pending && resets == fifo_resets; index++) begin
             automatic int base = index * WORDS_PER_PACKET;
             automatic int count = records[record].size() - base;
             if (count > WORDS_PER_PACKET) count = WORDS_PER_PACKET;
-            for (int i = 0; i < 9; i++) fifo_push(1'b1, descriptor[i]);
-            fifo_push(1'b1, record);
-            fifo_push(1'b1, index);
-            fifo_push(1'b1, {8'd0, 8'd0, 16'(count)});
-            for (int i = 0; i < count; i++) fifo_push(1'b0, records[record][base + i]);
+            for (int i = 0; i < 9; i++) fifo_push(1'b1, descriptor[i], resets);
+            fifo_push(1'b1, record, resets);
+            fifo_push(1'b1, index, resets);
+            fifo_push(1'b1, {8'd0, 8'd0, 16'(count)}, resets);
+            for (int i = 0; i < count; i++) fifo_push(1'b0, records[record][base + i], resets);
           end
         end
       end
@@ -409,6 +413,7 @@ module tb_host #(
     if (!rst_tx_n) begin
       // the readout fifo is reset as a whole with the transmit domain
       fifo.delete();
+      fifo_resets++;
       popped_total <= pushed_total;
       pushed_seen <= '{pushed_total, pushed_total};
       rdo_valid <= 1'b0;
@@ -953,6 +958,61 @@ module tb_host #(
     check(runs <= 1, $sformatf("write 2 executed %0d times", runs));
   endtask
 
+  // each ethernet domain reset alone in mid-traffic
+  task automatic reset_test();
+    words_t words;
+    byte unsigned status;
+    logic [31:0] value;
+    int first;
+    int writes;
+    int resets = fifo_resets;
+    records[8] = make_record(8, 500, 4000);
+
+    // transmit reset while data frames leave
+    fork
+      u_host.readout(8, words, status);
+      begin
+        wait (u_host.data_received > 3);
+        repeat (300) @(posedge clk_tx);
+        #1 rst_tx_n = 1'b0;
+        repeat (20) @(posedge clk_tx);
+        #1 rst_tx_n = 1'b1;
+      end
+    join
+    check(status == ST_OK && words == records[8], $sformatf("record 8 read across a transmit reset, status %0d",
+                                                            status));
+    check(fifo_resets > resets, "transmit reset emptied the readout fifo");
+
+    // receive reset while requests arrive
+    first = executed_address.size();
+    u_host.set_impairments(0, 0, 0, 0.0);
+    fork
+      for (int i = 1; i <= 20; i++) host_reg(1'b1, SCRATCH, 32'(2000 + i), value);
+      begin
+        repeat (6) @(posedge rgmii_rx_ctl);
+        #1 rst_rx_n = 1'b0;
+        repeat (40) @(posedge rgmii_rxc);
+        @(posedge rgmii_rxc);
+        #1 rst_rx_n = 1'b1;
+      end
+    join
+    writes = 0;
+    for (int i = first; i < executed_address.size(); i++)
+      if (executed_address[i] == SCRATCH && executed_write[i]) begin
+        check(executed_data[i] == 2001 + writes, $sformatf("write %0d across a receive reset", executed_data[i]));
+        writes++;
+      end
+    check(writes == 20, $sformatf("%0d of 20 writes executed across a receive reset", writes));
+    $display("resets: %0d bad frames at the phy, %0d READOUT requests", u_phy.tx_preamble_errors
+             + u_phy.tx_fcs_errors + u_phy.tx_short_frames, readout_requests);
+    check(u_phy.tx_preamble_errors + u_phy.tx_fcs_errors + u_phy.tx_short_frames == 1,
+          "the frame cut by the transmit reset is the only bad one at the phy");
+    u_phy.tx_fcs_errors = 0;
+    u_phy.tx_short_frames = 0;
+    u_phy.tx_preamble_errors = 0;
+    u_phy.tx_gap_errors = 0;
+  endtask
+
   string case_path;
   string scenario;
 
@@ -970,6 +1030,9 @@ module tb_host #(
       event_test();
       readout_test();
       restart_test();
+    end else if (scenario == "resets") begin
+      u_phy.quiet = 1'b1;
+      reset_test();
     end else if (scenario == "rate") begin
       rate_test();
     end else begin
