@@ -276,7 +276,7 @@ package host_net_pkg;
     return frame;
   endfunction
 
-  // checks ethernet, ipv4 and udp headers of a frame from the device; "" when good
+  // header checks of a frame from the device, empty when good
   function automatic string check_udp(const ref bytes_t frame, output int payload_offset,
                                       output int payload_length);
     int ip_length;
@@ -360,6 +360,7 @@ module host_model #(
   words_t readout_slots[int unsigned];
   int readout_end = -1;
   byte unsigned readout_status;
+  realtime last_data = 0;
 
   // delivered events and what the model saw
   host_packet events[$];
@@ -647,10 +648,7 @@ module host_model #(
     end
   end
 
-  // waits up to a timer period for a condition the receive side sets
-  // a readout waits until packets stop arriving
-  realtime last_data = 0;
-
+  // waits a timer period, and a readout as long as packets arrive
   task automatic wait_for_answer(input real limit_ns, input int what);
     realtime start = $realtime;
     while ($realtime - start < limit_ns || (what == 2 && $realtime - last_data < limit_ns)) begin

@@ -50,8 +50,8 @@ module phy_model #(
     if (!quiet) $display("FAIL %0t phy model: %s", $time, what);
   endfunction
 
-  // receive clock with offset and a slow triangular drift; data changes a quarter period
-  // before each clock edge, which is the phy's internal delay
+  // receive clock with offset and drift
+  // data changes a quarter period before each clock edge, as the phy's internal delay places it
   real period_ns;
   real ppm = PPM;
   initial begin
@@ -121,7 +121,7 @@ module phy_model #(
     end
   end
 
-  // transmit side: the device sends edge aligned, the model samples after its internal delay
+  // transmit side, sampled after the phy's internal delay
   logic [3:0] tx_low;
   logic tx_en;
   bit in_frame = 1'b0;

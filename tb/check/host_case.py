@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Flattens a host protocol case into the step file that tb_host reads with $fscanf.
-
-Every line is a keyword followed by integers. Packet fields that a case leaves
-out are not checked, and the mask says which ones are present.
-"""
 import argparse
 import json
 import sys

@@ -21,7 +21,7 @@ module tb_host #(
   localparam int unsigned SCRATCH = 32'h01_1028;
   localparam logic [23:0] HOST_STATUS = 24'h00_1014;
 
-  // clocks: clk_ctrl is clk_tx halved, clk_mem runs free
+  // clocks, clk_ctrl being clk_tx halved
   logic clk_tx = 1'b0;
   logic clk_ctrl = 1'b0;
   logic clk_mem = 1'b0;
@@ -219,7 +219,7 @@ module tb_host #(
   host_model u_judge ();
   initial u_judge.attached = 1'b0;
 
-  // register bus slave: shell decode, the host port and mac registers, and a model of the rest
+  // register bus slave with the shell decode
   bit busy = 1'b0;
   bit datapath_reset = 1'b0;
   bit trigger_reset = 1'b0;
@@ -332,7 +332,7 @@ module tb_host #(
     end
   end
 
-  // readout stand-in: the bridge, the dma writing packets on clk_mem and the fifo read on clk_tx
+  // readout stand-in
   words_t records[int unsigned];
   bit request_pending = 1'b0;
   logic [31:0] pending_record;

@@ -110,8 +110,9 @@ module tb_mac;
   bit corrupt;
   initial corrupt = plusarg_int("corrupt_expect", 0) != 0;
 
-  // register port; the bench drives 1 ns after a rising edge and samples at the falling edge,
-  // to stay clear of the design's own updates on that edge
+  // register port
+  // the bench drives 1 ns after a rising edge and samples at the falling edge, to stay clear of the
+  // design's own updates on that edge
   task automatic mac_reg(input bit write, input logic [7:0] offset, input logic [31:0] wdata,
                          output logic [31:0] rdata, output logic [1:0] status, input bit at_once = 1'b0);
     int cycles;
@@ -159,7 +160,7 @@ module tb_mac;
                                                          value, status, expected));
   endtask
 
-  // receive side: everything on rxf, with random back-pressure
+  // receive side with random back-pressure
   bytes_t received[$];
   int rxf_stall_percent = 20;
   bit hold_rxf = 1'b0;

@@ -388,7 +388,7 @@ module tb_net_models;
     #(10.0 * REPEAT_NS);
     check(dev_events.size() == 0 && u_host.events.size() == 0, "every event acknowledged once");
 
-    // control reset: session lost, host opens again
+    // control reset and a new session
     u_host.set_impairments(0, 0, 0, 0.0);
     dev_open = 1'b0;
     dev_count++;
