@@ -276,7 +276,7 @@ package host_net_pkg;
     return frame;
   endfunction
 
-  // checks ethernet, ipv4 and udp headers of a frame from the device; "" when good
+  // header checks of a frame from the device, empty when good
   function automatic string check_udp(const ref bytes_t frame, output int payload_offset,
                                       output int payload_length);
     int ip_length;
@@ -360,6 +360,7 @@ module host_model #(
   words_t readout_slots[int unsigned];
   int readout_end = -1;
   byte unsigned readout_status;
+  realtime last_data = 0;
 
   // delivered events and what the model saw
   host_packet events[$];
@@ -370,6 +371,9 @@ module host_model #(
   int packets_sent = 0;
   int packets_received = 0;
   int data_received = 0;
+  longint data_payload_bytes = 0;
+  realtime data_first_start = 0;
+  realtime data_last_end = 0;
   int alive_received = 0;
   int session_losses = 0;
   logic [47:0] arp_mac = '0;
@@ -494,6 +498,20 @@ module host_model #(
     return 2'b00;
   endfunction
 
+  function automatic host_packet next_request();
+    seq++;
+    waiting = 1'b1;
+    return header(REQUEST, seq);
+  endfunction
+
+  function automatic host_packet next_readout(input int unsigned record);
+    host_packet packet;
+    tag++;
+    packet = header(READOUT, tag);
+    packet.record = record;
+    return packet;
+  endfunction
+
   function automatic void start_host(input int unsigned new_nonce);
     nonce = new_nonce;
     established = 1'b0;
@@ -523,6 +541,7 @@ module host_model #(
             readout_status = ST_NO_RECORD;
             readout_end = 0;
           end else if (!readout_slots.exists(packet.index)) begin
+            last_data = $realtime;
             readout_slots[packet.index] = packet.words;
             if (packet.word_count < WORDS_PER_PACKET) readout_end = int'(packet.index) + 1;
           end
@@ -583,6 +602,11 @@ module host_model #(
       return;
     end
     packet.arrival = frame.end_time;
+    if (packet.kind == DATA) begin
+      if (data_payload_bytes == 0) data_first_start = frame.start_time;
+      data_payload_bytes += length;
+      data_last_end = frame.end_time;
+    end
     handle(packet);
   endtask
 
@@ -624,10 +648,10 @@ module host_model #(
     end
   end
 
-  // waits up to a timer period for a condition the receive side sets
+  // waits a timer period, and a readout as long as packets arrive
   task automatic wait_for_answer(input real limit_ns, input int what);
     realtime start = $realtime;
-    while ($realtime - start < limit_ns) begin
+    while ($realtime - start < limit_ns || (what == 2 && $realtime - last_data < limit_ns)) begin
       #20;
       case (what)
         0: if (established) return;
@@ -660,12 +684,10 @@ module host_model #(
       open_session(ok);
       if (!ok) return;
     end
-    seq++;
-    request = header(REQUEST, seq);
+    request = next_request();
     request.op = write;
     request.address = 32'(address);
     request.data = write ? wdata : 32'd0;
-    waiting = 1'b1;
     answer = null;
     for (int attempt = 0; attempt < REPEAT_LIMIT && waiting; attempt++) begin
       send_packet(request);
@@ -713,7 +735,7 @@ module host_model #(
       open_session(ok);
       if (!ok) return;
     end
-    tag++;
+    request = next_readout(record);
     readout_record = record;
     readout_slots.delete();
     readout_end = -1;
@@ -721,8 +743,6 @@ module host_model #(
     readout_active = 1'b1;
     missing = 0;
     for (int attempt = 0; attempt < REPEAT_LIMIT; attempt++) begin
-      request = header(READOUT, tag);
-      request.record = record;
       request.first = missing;
       request.packets = 0;
       send_packet(request);

@@ -50,9 +50,10 @@ module phy_model #(
     if (!quiet) $display("FAIL %0t phy model: %s", $time, what);
   endfunction
 
-  // receive clock with offset and a slow triangular drift; data changes a quarter period
-  // before each clock edge, which is the phy's internal delay
+  // receive clock with offset and drift
+  // data changes a quarter period before each clock edge, as the phy's internal delay places it
   real period_ns;
+  real ppm = PPM;
   initial begin
     real phase;
     real ppm_now;
@@ -62,7 +63,7 @@ module phy_model #(
     #(3.1);
     forever begin
       phase = ($realtime / DRIFT_PERIOD_NS) - $floor($realtime / DRIFT_PERIOD_NS);
-      ppm_now = PPM + DRIFT_PPM * (phase < 0.5 ? 4.0 * phase - 1.0 : 3.0 - 4.0 * phase);
+      ppm_now = ppm + DRIFT_PPM * (phase < 0.5 ? 4.0 * phase - 1.0 : 3.0 - 4.0 * phase);
       period_ns = 8.0 / (1.0 + ppm_now * 1.0e-6);
       rx_edge();
     end
@@ -120,7 +121,7 @@ module phy_model #(
     end
   end
 
-  // transmit side: the device sends edge aligned, the model samples after its internal delay
+  // transmit side, sampled after the phy's internal delay
   logic [3:0] tx_low;
   logic tx_en;
   bit in_frame = 1'b0;
