@@ -46,7 +46,7 @@ list_full_tests
 rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv "$root/rtl/rtsa_top.sv")
 declare -A built pids
 for variant in wide narrow; do
-  verilator --binary --timing -j $(((jobs + 1) / 2)) -Wno-fatal --timescale 1ns/1fs --top-module tb_top \
+  verilator --binary --timing -j $((jobs > 1 ? jobs / 2 : 1)) -Wno-fatal --timescale 1ns/1fs --top-module tb_top \
     -GVARIANT=\"$variant\" -GFRAME_LEN=8192 -DRTSA_GEN_DIR=\""$out/gen_8192"\" \
     "${rtl_files[@]}" "$root"/sim/ecp5/*.sv "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$root/tb/tb_top.sv" \
     "$root/tb/tb_exit.cpp" --Mdir "$out/obj/top_$variant" -o sim >"$out/log/build_$variant.log" 2>&1 &
