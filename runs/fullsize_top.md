@@ -176,3 +176,132 @@ domain reset alone, a full reset and ADC clock loss and return (seeds 44 and
 | narrow | 73.592150 µs | 16 ns | 73.704150 µs (position 7) | 200 µs |
 
 The other full-size cases were not run again after c5df427.
+
+## Restart cases at full size
+
+The resets, clock_loss, reconfig and first_frame cases now have full-size
+versions in `tests/cases/tb/full`. Resets, clock_loss and first_frame use the
+latency configuration, whose bands fire one at a time, so that every restart is
+followed by measurable events. Reconfig uses the traffic configuration with a
+second epoch (`config/reconfig_wide.json`, `config/reconfig_narrow.json`) in
+which the bands move, change thresholds and durations, or swap places. Two
+testbench waits were too short for N = 8,192 and now include the pipeline
+time of `FRAME_LEN` × 12 ns (98 µs at full size): the wait for traffic before
+each first_frame restart and the silent window after it, and the wait after the
+reconfig window update. At N = 512 they grow by 6 µs.
+
+The restart cases were first run alone with two simulations at a time
+(`JOBS=2 ./flow/sim_full.sh resets clock_loss reconfig first_frame`), which
+closed with `23 passed, 2 failed` and found the two failures below. After the
+latency table was changed, every
+full-size case was run on commit bf111ef with three simulations at a time:
+
+    JOBS=3 ./flow/sim_full.sh
+
+It closed with `43 passed, 1 failed` after 30 min of wall time. The restart
+cases gave the same results in both runs.
+
+| Run | Simulated | Wall | Band samples compared | Model events compared | Testbench | Comparison |
+|---|---|---|---|---|---|---|
+| wide traffic_pulse | 1.970 ms | 169 s | 54,930 | 130 | 8,231 passed | pass |
+| wide traffic_chirp | 1.970 ms | 195 s | 54,854 | 685 | 8,231 passed | pass |
+| wide traffic_tone | 1.970 ms | 177 s | 54,928 | 884 | 8,231 passed | pass |
+| wide latency | 2.524 ms | 255 s | 64,996 | 67 | 8,309 passed | pass |
+| wide resets | 2.050 ms | 201 s | 43,370 | 49 | 8,259 passed | pass |
+| wide clock_loss | 1.876 ms | 186 s | 24,762 | 25 | 8,308 passed | pass |
+| wide reconfig | 4.808 ms | 474 s | 409,640 | 1,159 | 23,431 passed | pass |
+| wide first_frame | 2.739 ms | 257 s | 113,760 | 69 | 8,244 passed | pass |
+| narrow traffic_pulse | 1.995 ms | 177 s | 55,714 | 299 | 8,291 passed | pass |
+| narrow traffic_chirp | 1.995 ms | 201 s | 55,718 | 55 | 8,291 passed | pass |
+| narrow traffic_tone | 1.995 ms | 177 s | 55,718 | 147 | 8,291 passed | pass |
+| narrow latency | 2.609 ms | 251 s | 71,228 | 80 | 8,425 passed | pass |
+| narrow resets | 2.074 ms | 196 s | 46,260 | 48 | 8,319 passed | pass |
+| narrow clock_loss | 1.901 ms | 167 s | 26,698 | 25 | 8,548 passed | pass |
+| narrow reconfig | 4.583 ms | 472 s | 379,224 | 2,439 | 22,535 passed | pass |
+| narrow first_frame | 2.769 ms | 251 s | 116,828 | 72 | fail, 1 check | pass |
+
+Every band sample and every event agreed with the model in all sixteen runs,
+across every restart and across the second epoch. Reconfig runs twice as long
+as the others because the second configuration and the band 0 window update
+each take about 1.6 ms of register traffic. The testbench
+saw 75 (wide) and 79 (narrow) shadow writes and APPLY requests refused while
+apply-busy, and `trig_out` fell 0.063 µs (wide) and 0.062 µs (narrow) after
+the ADC clock stopped.
+
+### Latency after each restart
+
+The latency table now runs on every case that restarts the design. It requires
+one value per band position over the whole run and at least one measured
+latency after every restart that the dump records (`R` lines). Each latency
+below held after every restart of its run.
+
+| Run | Phases measured (latencies) | Wide position 0 and 1 | Narrow positions 0 to 7 |
+|---|---|---|---|
+| resets | power-up, capture, datapath, trigger, memory, transmit and receive resets (39 wide, 39 narrow) | 79.880150, 79.896150 µs | |
+| clock_loss | power-up, clock recovery (26 wide, 29 narrow) | 79.880150, 79.896150 µs | |
+| first_frame | power-up, capture reset, datapath reset, clock recovery (63 wide, 62 narrow) | 79.880150, 79.896150 µs | |
+| reconfig | power-up, both epochs (841 wide, 1,024 narrow, the testbench's limit) | 79.880150, 79.896150 µs | |
+| latency | power-up, every domain reset but transmit and receive, board reset, clock recovery (57 wide, 59 narrow) | 79.880150, 79.896150 µs | |
+| all five, narrow | as above | | 73.592150 µs, then 16 ns per position to 73.704150 µs |
+
+These are the figures of the latency case on c5df427, although the clock models
+now draw other divider phases ("Release checks", Clock model phases). The
+reconfig values were read from the dumps, because that scenario has no
+restart and gets no table. After every restart kind of "Clocks and resets" the
+measured latencies kept one value per band position at full size, and only the
+latency case requires a latency of every enabled band.
+
+### Failures
+
+**Stale events after a datapath reset (narrow first_frame).** The testbench
+silences the ADC at the restart and then needs no trigger edge for 20 µs plus
+the pipeline time. After the datapath reset two edges came:
+
+    FAIL 2187761000000 2 trigger edges after the datapath restart with a silent input
+
+    R reset_datapath 2067255999
+    G 2067320515 0
+    T fffffffffffff802 0 1 0
+    G 2068928300 1
+    A 00000000000783ae 6 2069488300
+    O 2069488300 1
+    A 0000000000078aae 11 2076608300
+
+Both events carry timestamps of the stream before the reset. The words
+captured at the reset were near ts 0x7c956, and the first frame of the new
+stream starts at ts −2,046 (`T fffffffffffff802`).
+They come from the frame whose band samples `band_ifft` was reading out on
+`clk_trig` when the reset came. That read schedule is reset only by
+`rst_trig_n`, so it kept delivering 1,266 usable band samples for about 9 µs
+after the datapath reset. The engines' `restart` input holds `ready` low only
+while the synchronized datapath reset is asserted, so the first of those stale
+usable samples raised `trig_ready` again and the gate reopened 1.6 µs after it
+had closed, before the unusable first frame of the new stream arrived. The two
+events then reached the pin with the old timebase. The wide run has the same
+hazard: its gate reopened 0.66 µs after the reset on 80 stale samples, none of
+which fired. At N = 512 the read-out of one frame is 16 times shorter, which is
+likely why the CI case never showed it (not confirmed). The comparison with the model passes, because the
+band samples and events themselves are right. The RTL was not changed here.
+Either the read schedule of `band_ifft` must stop on a datapath reset, or the
+engines must keep `ready` low and drop events until the first frame of the
+new stream.
+
+**Latency table on the narrow clock_loss run.** The first version of the
+table required a latency of every enabled band in every run and failed with
+`FAIL band 11: no latency measured`. Clock_loss sets TRIG_WIDTH to 60,000
+cycles before the loss, and a rising edge during that pulse gives no latency,
+so band 11 fired only inside it. The requirement of every band now applies to
+the latency case alone (`--every-band`). Run again on the same dumps with
+`python3 tb/check/latency_table.py build/full/top/<run>`, every one of the six
+tables passed.
+
+| Run | Before | After |
+|---|---|---|
+| narrow clock_loss latency table | 68 passed, 1 failed (band 11 not measured) | 53 passed, 0 failed |
+| narrow first_frame | 8,303 passed, 1 failed (stale events after a datapath reset) | unchanged, RTL not changed |
+
+### Not checked
+
+Each case ran with one seed. The first_frame case cannot show that it would
+fail on an unusable first frame that triggers, because no input marks such a
+frame usable without an RTL change, but it did fail on the stale events above.
