@@ -32,7 +32,8 @@ module host_data_tx (
   logic [15:0] ip_length, udp_length, csum_final;
   logic [8:0]  words;
   logic [10:0] frame_bytes;
-  logic        sending;
+  logic        sending, fetch_next;
+  logic [8:0]  words_left;
 
   // descriptor words: context 0 to 8, record, index, status and words
   wire desc_pop   = state == DESC && rdo_valid;
@@ -109,8 +110,9 @@ module host_data_tx (
           if (fold_step == 2'd3) state <= LOAD;
         end
 
+        // the frame before may still be on the wire
         LOAD:
-          state <= WAIT;
+          if (!sending) state <= WAIT;
 
         WAIT:
           if (rdo_count >= {3'd0, words}) begin
@@ -118,9 +120,10 @@ module host_data_tx (
             state   <= SEND;
           end
 
+        // The next descriptor is fetched as soon as the last word of this frame has been
+        // taken, so it is ready within the MAC's gap and frames leave back to back.
         SEND:
-          if (tx_accept && tx_last) begin
-            sending    <= 1'b0;
+          if (fetch_next) begin
             desc_index <= '0;
             sum_high   <= CSUM_START;
             sum_low    <= '0;
@@ -129,6 +132,8 @@ module host_data_tx (
 
         default: state <= DESC;
       endcase
+
+      if (sending && tx_accept && tx_last) sending <= 1'b0;
     end
 
   assign csum_final = ~csum[15:0];
@@ -149,6 +154,14 @@ module host_data_tx (
   assign tx_last     = final_byte;
 
   assign load_word = sending && tx_accept && load_due;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                          words_left <= '0;
+    else if (state == LOAD && !sending)  words_left <= words;
+    else if (load_word)                  words_left <= words_left - 1'b1;
+
+  assign fetch_next = words_left == '0 ? sending && tx_accept && tx_last
+                                       : load_word && words_left == 9'd1;
   assign rdo_pop   = desc_pop || load_word;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -159,7 +172,7 @@ module host_data_tx (
       in_header   <= 1'b1;
       load_due    <= 1'b0;
       final_byte  <= 1'b0;
-    end else if (state == LOAD) begin
+    end else if (state == LOAD && !sending) begin
       bytes_left  <= frame_bytes;
       header_left <= 7'(HEADER_BYTES);
       lane        <= '0;
@@ -180,7 +193,7 @@ module host_data_tx (
     end
 
   always_ff @(posedge clk)
-    if (state == LOAD)
+    if (state == LOAD && !sending)
       header <= {desc[0], desc[1][31:16], desc[3], desc[4][31:16], 16'h0800,
                  8'h45, 8'h00, ip_length, 16'h0000, 16'h4000, 8'h40, 8'h11, csum_final,
                  desc[5], desc[2],
