@@ -1,5 +1,6 @@
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import random
 import re
@@ -168,7 +169,9 @@ def run_row(row, files):
     except RuntimeError as error:
         return "broken", str(error), 0.0
     start = time.time()
-    result = subprocess.run(check_command(row["check"]), cwd=tree, capture_output=True, text=True)
+    # five rows at a time, three cores each
+    env = dict(os.environ, JOBS="3")
+    result = subprocess.run(check_command(row["check"]), cwd=tree, capture_output=True, text=True, env=env)
     (tree / "check.log").write_text(result.stdout + result.stderr)
     verdict = "caught" if result.returncode != 0 else "missed"
     return verdict, "", time.time() - start
@@ -184,7 +187,7 @@ def run(args):
     for row in rows:
         if row["expect"] != "caught":
             print("{} listed as {}".format(row["id"], row["expect"]))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=5) as pool:
         results = list(pool.map(lambda row: run_row(row, files), active))
     caught = 0
     for row, (verdict, note, seconds) in zip(active, results):
