@@ -345,7 +345,7 @@ Parameter                      Default            Meaning
 ``REPEAT_LIMIT``               40                 repeats before ``ST_TIMEOUT``
 =============================  =================  ==============================
 
-The unit benches shorten the timers to 20 µs, 100 µs and 400 µs.
+``tb_host`` shortens these timers to 20 µs, 100 µs and 400 µs.
 
 Benches
 ~~~~~~~
@@ -390,9 +390,10 @@ Case replay
 into a step file that ``tb_host`` reads with ``$fscanf``. Fields that a case
 leaves out are not checked. Each case runs in its own simulation, because the
 session and reset counts restart only at configuration. A packet to the device
-is sent unimpaired, and the bench then collects what the device sends for up
-to 200 µs and 5 µs more, and compares every packet other than EVENT, in order,
-with the step. DATA words are compared with the record that the case froze.
+is sent unimpaired, and the bench then collects what the device sends until
+the expected number of packets has arrived (at most 200 µs) and 5 µs more, or
+for 20 µs when nothing is expected. It compares every packet other than EVENT,
+in order, with the step. DATA words are compared with the record that the case froze.
 Steps map to the bench as follows.
 
 =======================  ===============================================================
@@ -437,8 +438,8 @@ Tests
        offset. 39 frames of 64 to 256 bytes on the wire intact on ``rxf``, two bad-FCS frames (FCS
        and RX_ER), two runts and two oversize frames counted and dropped, a frame for another address
        passed. Frames of 1 to 1,514 bytes sent, padded and counted, 20 back-to-back frames at exactly
-       12 bytes and 123.0 MB/s. A receive reset and a transmit reset in mid-frame with a counter read
-       during the reset and in the first cycle after it, and a frame right after each. 60 back-to-back
+       12 bytes and 123.0 MB/s. A receive reset and a transmit reset in mid-frame, a counter read during
+       each reset and in the first cycle after the receive reset, and a frame right after each. 60 back-to-back
        minimum frames with ``rxf`` held: delivered plus RX_OVERFLOWS equals sent, delivered frames
        whole and in order. MDIO read and write of the PHY model, BUSY while a frame runs, MDC half
        period. The PHY runs at +80 ppm (mac) and −100 ppm (mac_slow_phy), with drift
@@ -475,7 +476,7 @@ Results
 ~~~~~~~
 
 These figures come from ``flow/sim.sh net_models``, ``flow/sim.sh mac`` and
-``flow/sim.sh host``, run one after the other on commit d4426ef.
+``flow/sim.sh host``, run one after the other on commit 7c21fc4.
 
 ==============================  ====================  ===============================================
 Test                            Checks                Figure
@@ -495,6 +496,8 @@ host_traffic                    108 passed, 0 failed  60 requests took 114 host 
                                                       registers)
 host_rate                       6 passed, 1 failed    119.33 MB/s of DATA payload, mean gap 16.0
                                                       bytes
+host_resets                     48 passed, 0 failed   one bad frame at the PHY, two READOUT requests
+                                                      for the record
 selftest_host_replay            13 passed, 1 failed   the planted failure
 ==============================  ====================  ===============================================
 
