@@ -454,7 +454,8 @@ Tests
        30% of packets delayed by up to two repeat periods, executed once each and in order at the
        bus. Five events (trigger, record closed, clock lost and returned, overflow) with 20%
        loss, delivered once and in order with their fields, HOST_STATUS queue empty and its
-       overflow flag cleared. A record of 3,008 words read with 25% of DATA lost, a record that
+       overflow flag cleared. An unacknowledged event sent once per ``EVENT_REPEAT`` period (4 or 5
+       copies in 4.5 periods, at least 0.99 of a period apart) and never after its EVACK. A record of 3,008 words read with 25% of DATA lost, a record that
        is not held. A control reset in mid-session, the host opening again, RESET_COUNT, and a
        restarted host numbering from 1
      - R8, R9

@@ -849,6 +849,7 @@ module tb_host #(
     host_packet packet;
     logic [31:0] value;
     byte unsigned codes [5] = '{EV_TRIGGER, EV_RECORD_CLOSED, EV_CLOCK_LOST, EV_CLOCK_RETURNED, EV_OVERFLOW};
+    int copies;
     u_host.set_impairments(20, 20, 20, REPEAT_NS);
     raise(EV_TRIGGER, 32'd9, 4'd3, 64'h1234_5678_9ABC_DEF0);
     raise(EV_RECORD_CLOSED, 32'd9, 4'd2, 64'h1234_5678_9ABC_DEF0, 2'b11);
@@ -885,6 +886,30 @@ module tb_host #(
     host_reg(1'b1, HOST_STATUS, 32'h0001_0000, value);
     host_reg(1'b0, HOST_STATUS, 0, value);
     check(!value[16], $sformatf("HOST_STATUS 0x%08x after the overflow flag was cleared", value));
+
+    // an unacknowledged event is repeated once per period, and an acknowledged one stops
+    u_host.raw_mode = 1'b1;
+    u_host.captured.delete();
+    raise(EV_TRIGGER, 32'd10, 4'd1, 64'd77);
+    #(4.5 * EVENT_NS);
+    copies = u_host.captured.size();
+    foreach (u_host.captured[i]) begin
+      check(u_host.captured[i].kind == EVENT && u_host.captured[i].seq == u_host.event_expect
+            && u_host.captured[i].record == 10, {"repeated event ", u_host.captured[i].describe()});
+      if (i > 0) check(u_host.captured[i].arrival - u_host.captured[i - 1].arrival > 0.99 * EVENT_NS,
+                       $sformatf("event copies %.0f ns apart", u_host.captured[i].arrival
+                                 - u_host.captured[i - 1].arrival));
+    end
+    check(copies >= 4 && copies <= 5, $sformatf("%0d copies of an unacknowledged event in 4.5 periods", copies));
+    if (copies > 0) begin
+      u_host.send_packet(u_host.header(EVACK, u_host.captured[0].seq), 1'b0);
+      u_host.event_expect++;
+    end
+    #(0.5 * EVENT_NS);
+    u_host.captured.delete();
+    #(3.0 * EVENT_NS);
+    check(u_host.captured.size() == 0, $sformatf("%0d copies after the acknowledge", u_host.captured.size()));
+    u_host.raw_mode = 1'b0;
   endtask
 
   function automatic words_t make_record(input int unsigned record, input int pretrigger, input int length);
