@@ -476,8 +476,9 @@ Tests
 Results
 ~~~~~~~
 
-These figures come from ``flow/sim.sh net_models``, ``flow/sim.sh mac`` and
-``flow/sim.sh host``, run one after the other on commit 7c21fc4.
+These figures come from ``flow/sim.sh net_models`` and ``flow/sim.sh mac`` on
+commit 7c21fc4 and from ``flow/sim.sh host`` on commit 8fbabc8, whose bench
+files differ from 7c21fc4 only in the event repeat check of host_traffic.
 
 ==============================  ====================  ===============================================
 Test                            Checks                Figure
@@ -492,7 +493,7 @@ mac_slow_phy                    388 passed, 0 failed  as mac
 selftest_mac_counter            387 passed, 1 failed  the planted failure
 host_case_<case> (13)           6 to 27 passed each,
                                 0 failed
-host_traffic                    108 passed, 0 failed  60 requests took 114 host packets and 68 bus
+host_traffic                    120 passed, 0 failed  60 requests took 114 host packets and 68 bus
                                                       requests (8 of them reads of the port and MAC
                                                       registers)
 host_rate                       6 passed, 1 failed    119.33 MB/s of DATA payload, mean gap 16.0
