@@ -493,9 +493,9 @@ mac_slow_phy                    388 passed, 0 failed  as mac
 selftest_mac_counter            387 passed, 1 failed  the planted failure
 host_case_<case> (13)           6 to 27 passed each,
                                 0 failed
-host_traffic                    120 passed, 0 failed  60 requests took 114 host packets and 68 bus
-                                                      requests (8 of them reads of the port and MAC
-                                                      registers)
+host_traffic                    120 passed, 0 failed  after the lossy run the host had sent 114
+                                                      packets and the bus had carried 68 requests,
+                                                      61 of them for the 61 requests of that run
 host_rate                       6 passed, 1 failed    119.33 MB/s of DATA payload, mean gap 16.0
                                                       bytes
 host_resets                     48 passed, 0 failed   one bad frame at the PHY, two READOUT requests
