@@ -13,7 +13,7 @@ Every LVDS input enters on the true pin of its pair (``_p``) in a 2.5 V bank,
 with on-chip 100 Ω termination, and the complement pin is implied. All other
 ports use LVCMOS33. Every SDRAM, RGMII and trigger I/O register is placed in
 the I/O logic. The inactive level is driven while the unit behind a port is in
-reset, and permanently while that unit is not yet built.
+reset.
 
 ==================  ===  =====  ========  ===========  ========  ==============================================
 Port                Dir  Width  Standard  Clock        Inactive  Meaning
@@ -53,15 +53,16 @@ Port                Dir  Width  Standard  Clock        Inactive  Meaning
 ==================  ===  =====  ========  ===========  ========  ==============================================
 
 The SDRAM clock enable is tied high on the board and has no port. ``trig_in``
-has no function in this release, and its level can only be read in the shell
-status register. Besides its own clock-domain register, ``trig_out`` is
+is synchronized into clk_ctrl, its level is shown in the shell STATUS register
+and its rising edges are counted in TRIG_IN ("Clocks and resets", Shell
+registers). It starts no trigger and no record in this release. Besides its own clock-domain register, ``trig_out`` is
 forced low by a gate from clk_ctrl while an ADC clock is lost, and after every
 start, capture fault and capture or datapath reset until the core raises
 ``trig_ready`` again. A trigger reset alone leaves an open gate open.
 
-The SDRAM controller and the MAC with its host port are not built yet. Their
-outputs (SDRAM, RGMII, management and PHY reset) are tied to the inactive
-level above, and their inputs are ignored. The PHY is therefore held in reset.
+The PHY is held in reset for 10 ms after every control reset and then released
+("Ethernet port"). The SDRAM pins are inactive until the controller's
+initialisation starts ("SDRAM controller").
 
 Core boundary
 -------------
@@ -168,13 +169,11 @@ one. A request answered with a status other than OK has had no effect. The
 status codes are those of the host protocol ("Host protocol", Statuses). The shell decodes
 0x00_0000 to 0x00_FFFF and 0x01_0040 to 0x01_007F itself and passes every
 other address to the core.
-Until the host port exists, the bus has two masters, the shell's test port
-(``rb_test_port``), whose ``rb_write`` and ``rb_read`` tasks the testbench
-calls, and the JTAG master described below. In synthesis the test port issues
-no requests. An arbiter (``rb_arbiter``) passes one request at a time to the
-bus. A request that arrives while the other master's request is outstanding
-waits, and when both masters wait, the grant alternates. Each master sees only
-its own acknowledge.
+The bus has two masters, the host port, which executes the register requests
+of the host protocol, and the JTAG master described below. An arbiter
+(``rb_arbiter``) passes one request at a time to the bus. A request that
+arrives while the other master's request is outstanding waits, and when both
+masters wait, the grant alternates. Each master sees only its own acknowledge.
 
 These rules hold for every register:
 
@@ -478,7 +477,7 @@ Band table read while apply-busy                   answered with the shadow valu
 Register read of a domain in reset                 error at once, no access made
 Register access in the first cycle after the       answered normally
 control-domain view of a reset ends
-Test port and JTAG requests in one cycle           both executed, one after the other, order free
+Host port and JTAG requests in one cycle           both executed, one after the other, order free
 JTAG update while its previous request is          refused, not executed, refused bit set
 unanswered
 APPLY while the datapath is in reset               executed, busy ends at once and the bank copy runs behind it
