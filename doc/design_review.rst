@@ -39,9 +39,12 @@ estimate were recomputed in the review and found sound.
        spans its side from about row 30 down, and the multipliers of row 10
        are reserved to the core. At least 36 of the wide core's multipliers
        come from row 10, so the core regions need 140 of the 156 sites.
-     - Open. The regions of "Floorplan" give the core 132 multiplier sites
-       (40 to each forward transform), fewer than the 140 that the wide core
-       needs, and no variant has been placed in them yet.
+     - "Floorplan", Regions and Site counts and fill: the core owns all 156
+       multiplier sites, 48 per forward transform with eight from row 10,
+       against 140 (wide) and 132 (narrow) in the synthesized complete design
+       (run r6). Placement inside the regions is still open, because
+       shell_control is 18% over and the shell lock has not worked on the
+       real design.
    * - R2
      - At each reset, CLKDIVF and the ADC-side PLL dividers can start on a
        different edge. A capture FIFO started through a synchronizer then
@@ -130,7 +133,10 @@ estimate were recomputed in the review and found sound.
      - Host protocol model with loss, duplication and reordering ("Host
        protocol") and ``model/tests/test_host_protocol.py`` (delayed_duplicate
        and the check that a device keeping only its last response fails it).
-       The host port is not built, so the top-level test is open.
+       In RTL, host_case_delayed_duplicate replays the case at the RGMII pins
+       of the MAC and host port, and host_traffic executes every request of a
+       lossy, duplicating and reordering run exactly once and in order at the
+       register bus.
    * - R9
      - Either end restarts and the host can no longer reach the register bus.
        A restarted host sends 1 to a device that expects 5,001, or a control
@@ -141,8 +147,10 @@ estimate were recomputed in the review and found sound.
        value and a device value. Every request carries it, and a request with
        another identifier is answered with an error and never executed.
      - Host protocol model and ``model/tests/test_host_protocol.py`` with the
-       cases host_restart, control_reset_mid_session and the stale cases. The
-       host port is not built, so the top-level test is open.
+       cases host_restart, control_reset_mid_session and the stale cases, and
+       in RTL host_case_host_restart, host_case_control_reset_mid_session and
+       the host_case_stale_* replays at the RGMII pins of the MAC and host
+       port.
    * - R10
      - The host writes the shadow configuration soon after an apply. The
        selector still reads the old bank for 50 to 74 µs after the apply, so
