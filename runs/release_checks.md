@@ -247,3 +247,110 @@ of simulated time, so Verilator is used.
 * The TRIG_COUNT difference between the RTL and the netlist runs is open.
 * `flow/sim.sh` was not rerun here, so the pass results of the 40 tests are those of the
   coverage build, which instruments the code but runs the same checks.
+
+## Clock model phases
+
+The TRIG_COUNT difference between the RTL and the netlist run came from the
+clock models, not from the netlist. The CLKDIVF and EHXPLLL models seeded their
+draws with `$urandom(seed)` in an initial block. In Verilator 5.046 that call
+reseeds the one generator of the simulation context (`verilated.cpp`, line 461):
+
+    Verilated::threadContextp()->randSeed(static_cast<int>(seed));
+
+Every instance therefore replaced the seed of the other four, and every
+later `$urandom_range` of any model or of the testbench drew from the same
+stream in event order. The phases depended on the order in which the initial
+blocks ran, which is a property of the build. The instance path was not the
+difference. Verilator prints the flattened cell `\u_shell.u_capture_a.u_clkdiv`
+as `tb_jtag_top.dut.u_shell.u_capture_a.u_clkdiv`, the same as the RTL
+instance. The old models were not rebuilt to watch the order directly.
+
+Each model now has its own xorshift generator, seeded from `+seed` and the
+letters, digits and underscores of its path after the top module, and prints
+every draw. Both runs of the smoke test printed the same draws, for example:
+
+    2389197100000 clock model tb_jtag_top.dut.u_shell.u_pll_dp.unnamedblk1: lock after 48 periods, starts 0 4 4
+
+The testbench draws (skews, reset times) are no longer disturbed by the models,
+so the top-level tests see other phases than before for the same seed.
+
+## Netlist smoke test, event by event
+
+`tb/tb_jtag_top.sv` writes every arbiter event (timestamp, band, time) and every
+`trig_out` change to a file given by `+events`, and the TRIG_COUNT read at the
+end. The arbiter outputs feed only the record path, which is not built, so
+synthesis removed them. `flow/netlist_smoke.sh` sets `keep` on `trig_event`,
+`trig_ts` and `trig_band` before `synth_ecp5`. The netlist then has 57,938 cells
+(35,201 TRELLIS_FF and 15,267 LUT4) against 57,897 without the attribute. Both
+runs get `+seed=1` (moved by `SIM_SEED`), and the two event files must be
+identical under `diff`. The netlist is synthesized again only when the RTL, the
+tables, the Yosys script or the Yosys version changed.
+
+    JOBS=3 ./flow/netlist_smoke.sh
+
+The first run (`JOBS=1`) closed with `5 passed, 0 failed` after 14 min of wall
+time, of which synthesis took 2 min and the netlist build 10.5 min at `-j 1`.
+On commit bb7a84d the script reused that netlist, rebuilt the simulation in
+10 min at `-j 3` because the model sources had changed, and closed with the
+same result. A further run with nothing changed skipped both builds.
+
+| Run | TRIG_COUNT after the first edge | `trig_out` rising edges | Arbiter events | First edge after the ADC starts |
+|---|---|---|---|---|
+| `smoke_rtl`, old models | 35 | 14 | not logged | 31,281 ns |
+| `smoke_netlist`, old models | 17 | 15 | not logged | 31,289 ns |
+| `smoke_rtl` | 26 | 19 | 74 | 30,773 ns |
+| `smoke_netlist` | 26 | 19 | 74 | 30,773 ns |
+
+The two event files are identical line by line (74 events, 19 edges, final
+TRIG_COUNT 73 in both). The RTL bench was also run by hand with other seeds, and
+the netlist once with seed 3:
+
+| Run | TRIG_COUNT after the first edge | Events | First edge |
+|---|---|---|---|
+| RTL, `+seed=2` | 17 | 59 | 30,777 ns |
+| RTL, `+seed=3` | 17 | 59 | 30,777 ns |
+| RTL, `+seed=4` | 38 | 76 | 31,277 ns |
+| netlist, `+seed=3` | 17 | 59 | 30,777 ns, event file identical to the RTL run |
+
+The phases move the start of the capture against the ADC stream, so the frames
+cut the stimulus at other samples and the events differ. TRIG_COUNT is also read
+at a fixed time after the gate is seen open, so the count at that read depends
+on the phases as well. With equal phases the netlist and the RTL agree exactly.
+
+`selftest_compare_changed` changes the band of the first event in a copy of the
+netlist events and passes only when the comparison then fails:
+
+    2c2
+    < A 0000000000000184 3 2411133.150
+    ---
+    > A 0000000000000184 0 2411133.150
+
+The script fails when the runs disagree. With the netlist run alone given
+`+seed=2` ahead of the common plusargs, the way the old models let the phases
+drift apart, both benches still passed on their own, but the comparison did
+not and the script exited with 1:
+
+    FAIL compare_rtl_netlist 74 and 59 events, 19 and 19 edges, diff exit 1
+    PASS smoke_netlist 8 passed, 0 failed
+    PASS smoke_rtl 8 passed, 0 failed
+    4 passed, 1 failed
+
+## Four-state run with the new models
+
+`./flow/four_state.sh` was run again on commit bb7a84d and closed with
+`3 passed, 0 failed` after 200 s. Icarus no longer reports "sorry" for the
+path loop, and the two CLKDIVF instances now draw different start edges
+(`divider starts at count 0` and `count 1` after the second start). Icarus
+names the unnamed block of the initial block `$unm_blk_101` where Verilator
+prints `unnamedblk1`, so the same seed gives other phases in the two
+simulators. `four_state_pulse` saw 34 `trig_out` edges and read TRIG_COUNT 29
+after the first one.
+
+## Not checked, netlist and models
+
+* The netlist and the RTL were compared event by event with seeds 1 and 3 only,
+  wide and N = 512.
+* The run of the old models was not repeated, so the order of their initial
+  blocks in the two builds was not observed. The cause above rests on the
+  Verilator source and on the seed sweep.
+* The netlist keeps three wires by attribute that the release netlist drops.
