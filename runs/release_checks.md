@@ -354,3 +354,18 @@ after the first one.
   blocks in the two builds was not observed. The cause above rests on the
   Verilator source and on the seed sweep.
 * The netlist keeps three wires by attribute that the release netlist drops.
+
+## Coverage and CI from the shared test list
+
+`flow/sim.sh`, `flow/coverage.sh` and `flow/sim_full.sh` now read their builds
+and tests from `flow/tests.sh`. Before the change, the entries that the old
+arrays of `flow/sim.sh` and `flow/coverage.sh` expanded to were printed and
+compared with those of the list. They were identical (10 builds and 44 tests
+for `flow/sim.sh`, 11 builds and 41 tests for coverage, in another order).
+
+| Command | Commit | Result | Wall time |
+|---|---|---|---|
+| `JOBS=3 ./flow/sim.sh` | files of 26f3f1d | `71 passed, 0 failed` | 7 min |
+| `JOBS=3 ./flow/coverage.sh` | 64a492e | `41 passed, 0 failed`, 91.4% (1,651 of 1,806 lines), 93.4% with the JTAG bench | 8 min |
+
+The coverage figures are those of the first coverage run above.
