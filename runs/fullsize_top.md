@@ -267,30 +267,30 @@ the pipeline time. After the datapath reset two edges came:
     O 2069488300 1
     A 0000000000078aae 11 2076608300
 
-Both events carry timestamps of the stream before the reset. The words
-captured at the reset were near ts 0x7c956, and the first frame of the new
-stream starts at ts −2,046 (`T fffffffffffff802`).
-They come from the frame whose band samples `band_ifft` was reading out on
-`clk_trig` when the reset came. That read schedule is reset only by
-`rst_trig_n`, so it kept delivering 1,266 usable band samples for about 9 µs
-after the datapath reset. The engines' `restart` input holds `ready` low only
-while the synchronized datapath reset is asserted, so the first of those stale
-usable samples raised `trig_ready` again and the gate reopened 1.6 µs after it
-had closed, before the unusable first frame of the new stream arrived. The two
-events then reached the pin with the old timebase. The wide run has the same
-hazard: its gate reopened 0.66 µs after the reset on 80 stale samples, none of
-which fired. At N = 512 the read-out of one frame is 16 times shorter, which is
-likely why the CI case never showed it (not confirmed). The comparison with the model passes, because the
-band samples and events themselves are right. The RTL was not changed here.
-Either the read schedule of `band_ifft` must stop on a datapath reset, or the
-engines must keep `ready` low and drop events until the first frame of the
-new stream.
+Both events carry timestamps of the stream before the reset. The words captured
+at the reset were near ts 0x7c956, and the first frame of the new stream starts
+at ts −2,046 (`T fffffffffffff802`). They come from the frame whose band samples
+`band_ifft` was reading out on `clk_trig` when the reset came. That read
+schedule is reset only by `rst_trig_n`, so it kept delivering 1,266 usable band
+samples for about 9 µs after the datapath reset. The engines' `restart` input
+holds `ready` low only while the synchronized datapath reset is asserted, so the
+first of those stale usable samples raised `trig_ready` again and the gate
+reopened 1.6 µs after it had closed, before the unusable first frame of the new
+stream arrived. The two events then reached the pin with the old timebase. The
+wide run has the same hazard. Its gate reopened 0.66 µs after the reset on 80
+stale samples, none of which fired. At N = 512 the read-out of one frame is 16
+times shorter, which is likely why the CI case never showed it (not confirmed).
+The comparison with the model passes, because the band samples and events
+themselves are right. The RTL was not changed here. Either the read schedule of
+`band_ifft` must stop on a datapath reset, or the engines must keep `ready` low
+and drop events until the first frame of the new stream.
 
 **Latency table on the narrow clock_loss run.** The first version of the
 table required a latency of every enabled band in every run and failed with
-`FAIL band 11: no latency measured`. Clock_loss sets TRIG_WIDTH to 60,000
-cycles before the loss, and a rising edge during that pulse gives no latency,
-so band 11 fired only inside it. The requirement of every band now applies to
+`FAIL band 11: no latency measured`. Band 11 raised no event at all in the
+277 µs between the gate opening and the end of that run (no `E` record), and
+clock_loss also holds the output high for 60,000 cycles of TRIG_WIDTH, during
+which events give no rising edge and no latency. The requirement of every band now applies to
 the latency case alone (`--every-band`). Run again on the same dumps with
 `python3 tb/check/latency_table.py build/full/top/<run>`, every one of the six
 tables passed.
