@@ -279,7 +279,8 @@ reopened 1.6 µs after it had closed, before the unusable first frame of the new
 stream arrived. The two events then reached the pin with the old timebase. The
 wide run has the same hazard. It received 644 stale usable samples after the
 reset and its gate reopened after 0.66 µs, but none of them fired. At N = 512
-the read-out of one frame is 16 times shorter, which is likely why the CI case never showed it (not confirmed).
+the read-out of one frame is 16 times shorter, which is likely why the CI case
+never showed it (not confirmed).
 The comparison with the model passes, because the band samples and events
 themselves are right. The RTL was not changed here. Either the read schedule of
 `band_ifft` must stop on a datapath reset, or the engines must keep `ready` low
