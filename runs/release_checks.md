@@ -366,7 +366,7 @@ for `flow/sim.sh`, 11 builds and 41 tests for coverage, in another order).
 | Command | Commit | Result | Wall time |
 |---|---|---|---|
 | `JOBS=3 ./flow/sim.sh` | files of 26f3f1d | `71 passed, 0 failed` | 7 min |
-| `JOBS=3 ./flow/sim.sh` | f380cd3 | `71 passed, 0 failed` | 6 min |
+| `JOBS=3 ./flow/sim.sh` | 75611cb | `71 passed, 0 failed` | 6 min |
 | `JOBS=3 ./flow/coverage.sh` | 64a492e | `41 passed, 0 failed`, 91.4% (1,651 of 1,806 lines), 93.4% with the JTAG bench | 8 min |
 
 The coverage figures equal those recorded under Line coverage.
