@@ -468,9 +468,10 @@ Datapath (clk_dp)      Resets the read side of the capture FIFOs, the framer, bo
                        forward transforms, the selectors, the inverse transforms, the
                        write side of the band-sample buffers and the timestamp, which
                        restarts from zero. The capture FIFOs are reset as a whole. A
-                       band-sample read already launched completes, and the stream then
-                       stops until the first frame after the reset, which is unusable,
-                       reaches the trigger engines.
+                       band-sample read already launched completes into the pretrigger
+                       buffers, but the trigger engines drop its samples, so they
+                       neither fire nor raise ``trig_ready``. The engines take samples
+                       again from the first frame after the reset, which is unusable.
 Trigger (clk_trig)     Resets the read side of the band-sample buffers, the trigger
                        engines, the arbiter and the pretrigger write side. ``trig_out``
                        goes inactive, TRIG_COUNT and the last-trigger registers clear,

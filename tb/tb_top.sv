@@ -126,7 +126,7 @@ module tb_top #(
   always @(posedge dut.clk_trig)
     if (dump != 0 && dut.rst_trig_n) begin
       for (int side = 0; side < 2; side++) begin
-        if (dut.u_core.smp_valid[side])
+        if (dut.u_core.engine_take[side])
           $fwrite(dump, "S %0d %0d %h %h %h %h %0d %0d\n", side, dut.u_core.smp_band[side],
                   dut.u_core.smp_iq[side].i, dut.u_core.smp_iq[side].q, dut.u_core.smp_mag[side],
                   dut.u_core.smp_ts[side], dut.u_core.smp_tag[side].usable, dut.u_core.smp_tag[side].epoch);

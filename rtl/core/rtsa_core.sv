@@ -109,6 +109,7 @@ module rtsa_core
   logic [TS_BITS-1:0]   smp_ts    [2];
   frame_tag_t           smp_tag   [2];
 
+  logic                 engine_take [2];
   logic                 ev_valid [2];
   logic                 engine_ready [2];
   logic [BAND_BITS-1:0] ev_band  [2];
@@ -221,6 +222,19 @@ module rtsa_core
       .smp_tag    (smp_tag[i])
     );
 
+    // A band-sample read launched before a datapath reset finishes on clk_trig, and its
+    // samples belong to the stream before the reset. The engines drop them until the first
+    // sample of the restarted stream, which is always unusable, so they can neither fire
+    // nor raise trig_ready and reopen the output gate early.
+    logic stale;
+
+    always_ff @(posedge clk_trig or negedge rst_trig_n)
+      if (!rst_trig_n)                            stale <= 1'b0;
+      else if (!dp_live_trig)                     stale <= 1'b1;
+      else if (smp_valid[i] && !smp_tag[i].usable) stale <= 1'b0;
+
+    assign engine_take[i] = smp_valid[i] && !(stale && smp_tag[i].usable);
+
     trigger_engine #(
       .NARROW      (NARROW),
       .INPUT_INDEX (i)
@@ -229,7 +243,7 @@ module rtsa_core
       .rst_n      (rst_trig_n),
       .restart    (!dp_live_trig),
       .cfg        (cfg),
-      .smp_valid  (smp_valid[i]),
+      .smp_valid  (engine_take[i]),
       .smp_band   (smp_band[i]),
       .smp_mag    (smp_mag[i]),
       .smp_ts     (smp_ts[i]),
