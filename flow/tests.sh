@@ -3,6 +3,7 @@
 # failure, and coverage leaves it out. The callers set root, out, fail_early, and filter or selected.
 
 # builds: name, top module, source under tb/, parameters
+top_models="$root/tb/host_model.sv $root/tb/phy_model.sv $root/tb/sdram_model.sv"
 builds=(
   "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
   "framer_8192 tb_framer unit/tb_framer.sv -GFRAME_LEN=8192"
@@ -14,8 +15,9 @@ builds=(
   "trigger_narrow tb_trigger unit/tb_trigger.sv -GNARROW=1"
   "record_wide tb_record unit/tb_record.sv -GNARROW=0"
   "record_narrow tb_record unit/tb_record.sv -GNARROW=1"
-  "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
-  "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
+  "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 $top_models"
+  "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512 $top_models"
+  "top_wide_trcd tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 -GBREAK_TRCD=1 $top_models"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
   "mac tb_mac unit/tb_mac.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
   "sdram tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv"
@@ -60,7 +62,8 @@ top_case() {
   seed=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1])).get('seed', 1))" "$case")
   seed=$((seed + ${SIM_SEED:-0}))
   [ $variant = narrow ] && seed=$((seed + 100))
-  echo "+out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed $(cat "$dir/plusargs.txt")"
+  # the sdram model reports every violation, so its assertions must not stop the run
+  echo "+out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed +verilator+error+limit+1000000 $(cat "$dir/plusargs.txt")"
 }
 
 # CI tests at N = 512, and the runs that only coverage adds
@@ -119,6 +122,12 @@ list_ci_tests() {
   if [ -z "$filter" ] || [[ selftest_top_lane == *$filter* ]]; then
     tests+=("selftest_top_lane top_wide +out=$out/top/selftest_lane +config=$dir/config.txt +samples=$dir/samples.txt +seed=9 +scenario=traffic +traffic_us=5 +break_lane=3")
     mkdir -p "$out/top/selftest_lane"
+  fi
+
+  # the sdram model must count the violations of a controller built one clock short of tRCD
+  if [ -z "$filter" ] || [[ selftest_top_sdram_timing == *$filter* ]]; then
+    tests+=("selftest_top_sdram_timing top_wide_trcd +out=$out/top/selftest_sdram +config=$dir/config.txt +samples=$dir/samples.txt +seed=10 +scenario=traffic +traffic_us=5 +verilator+error+limit+1000000")
+    mkdir -p "$out/top/selftest_sdram"
   fi
 
   # the JTAG bench is no CI test, so coverage reports it as a second figure

@@ -6,7 +6,8 @@ module rtsa_top
   parameter int    POWER_UP_CYCLES  = 26_667,
   parameter int    PHY_RESET_CYCLES = 625_000,
   parameter int    EVENT_REPEAT     = 3_125_000,
-  parameter int    REGION_LOG2      = 22
+  parameter int    REGION_LOG2      = 22,
+  parameter int    SDRAM_T_RCD      = 3
 ) (
   input  logic        adc_a_dco_p,
   input  logic [6:0]  adc_a_data_p,
@@ -74,7 +75,8 @@ module rtsa_top
     .POWER_UP_CYCLES  (POWER_UP_CYCLES),
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
     .EVENT_REPEAT     (EVENT_REPEAT),
-    .REGION_LOG2      (REGION_LOG2)
+    .REGION_LOG2      (REGION_LOG2),
+    .SDRAM_T_RCD      (SDRAM_T_RCD)
   ) u_shell (
     .adc_a_dco_p, .adc_a_data_p, .adc_b_dco_p, .adc_b_data_p,
     .adc_sclk, .adc_sdio, .adc_cs_n,

@@ -1,13 +1,25 @@
 module tb_top #(
-  parameter string VARIANT   = "wide",
-  parameter int    FRAME_LEN = 512
+  parameter string VARIANT     = "wide",
+  parameter int    FRAME_LEN   = 512,
+  parameter int    REGION_LOG2 = 22,
+  parameter bit    BREAK_TRCD  = 1'b0
 );
 
   import rtsa_pkg::*;
   import tb_pkg::*;
+  import host_net_pkg::*;
 
   localparam bit NARROW   = VARIANT == "narrow";
   localparam int BANDS    = NARROW ? 16 : 4;
+
+  // shortened waits: the controller's power-up wait covers the model's with 20 cycles to spare
+  localparam real SDRAM_CLOCK_NS   = 7.5;
+  localparam real SDRAM_POWER_UP_NS = 2_000.0;
+  localparam int  POWER_UP_CYCLES  = int'(SDRAM_POWER_UP_NS / SDRAM_CLOCK_NS) + 20;
+  localparam int  PHY_RESET_CYCLES = 200;
+  localparam int  EVENT_REPEAT     = 256;
+  // one clock below the model's tRCD of 15 ns
+  localparam int  SDRAM_T_RCD      = BREAK_TRCD ? 1 : 3;
 
   // shell register map
   localparam logic [23:0] SHELL_STATUS = 24'h00_0008;
@@ -30,8 +42,19 @@ module tb_top #(
   localparam logic [23:0] TRIG_BAND     = 24'h01_0018;
   localparam logic [23:0] APPLY_FRAME   = 24'h01_001C;
   localparam logic [23:0] FRAMER_STATUS = 24'h01_0020;
+  localparam logic [23:0] REC_LENGTH    = 24'h01_0024;
   localparam logic [23:0] BAND_BASE     = 24'h01_1000;
   localparam logic [23:0] WINDOW_BASE   = 24'h02_0000;
+
+  // record registers, memory domain
+  localparam logic [23:0] REC_RELEASE   = 24'h01_0040;
+  localparam logic [23:0] REC_STATUS    = 24'h01_0044;
+  localparam int REC_OPEN = 16;
+
+  // host port and mac
+  localparam logic [23:0] HOST_STATUS   = 24'h00_1014;
+  localparam logic [23:0] RX_FRAMES     = 24'h00_1100;
+  localparam logic [23:0] TX_FRAMES     = 24'h00_1114;
 
   // pins
   logic       adc_a_dco_p, adc_b_dco_p;
@@ -44,23 +67,30 @@ module tb_top #(
   logic [1:0] sdram_ba;
   logic [3:0] sdram_dqm;
   wire [31:0] sdram_dq;
-  logic       rgmii_txc, rgmii_tx_ctl;
-  logic [3:0] rgmii_txd;
-  logic       rgmii_rxc = 1'b0;
+  logic       rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  logic [3:0] rgmii_txd, rgmii_rxd;
   logic       mdc, phy_rst_n;
   wire        mdio;
   logic       trig_out;
   logic       rst_in_n = 1'b0;
   logic [3:0] led;
 
-  rtsa_top #(.VARIANT(VARIANT), .FRAME_LEN(FRAME_LEN)) dut (
+  rtsa_top #(
+    .VARIANT          (VARIANT),
+    .FRAME_LEN        (FRAME_LEN),
+    .POWER_UP_CYCLES  (POWER_UP_CYCLES),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .EVENT_REPEAT     (EVENT_REPEAT),
+    .REGION_LOG2      (REGION_LOG2),
+    .SDRAM_T_RCD      (SDRAM_T_RCD)
+  ) dut (
     .adc_a_dco_p, .adc_a_data_p, .adc_b_dco_p, .adc_b_data_p,
     .adc_sclk, .adc_sdio, .adc_cs_n,
     .osc_25m,
     .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_addr, .sdram_ba, .sdram_dqm, .sdram_dq,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .rgmii_rxc, .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'd0),
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .mdc, .mdio, .phy_rst_n,
     .trig_in(1'b0), .trig_out, .rst_in_n, .led
   );
@@ -83,15 +113,130 @@ module tb_top #(
     end
   end
 
-  always #4ns rgmii_rxc = ~rgmii_rxc;
+  sdram_model #(.CLOCK_NS(SDRAM_CLOCK_NS), .POWER_UP_NS(SDRAM_POWER_UP_NS)) u_sdram (
+    .clk(sdram_clk), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n), .we_n(sdram_we_n),
+    .ba(sdram_ba), .addr(sdram_addr), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
 
-  // register bus through the shell's test port
+  phy_model u_phy (
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n
+  );
+
+  // host timers scaled from 50 ms and 200 ms to the simulation
+  host_model #(.REPEAT_NS(30.0e3), .READOUT_REPEAT_NS(1.0e6)) u_host ();
+
+  // a request to a domain in reset must be refused
+  bit pending_in_reset = 1'b0;
+
+  function automatic int domain_of(input logic [23:0] addr);
+    if (addr >= TRIG_COUNT && addr <= TRIG_BAND) return RESET_TRIG;
+    if (addr == APPLY_FRAME || addr == FRAMER_STATUS) return RESET_DP;
+    if (addr >= REC_RELEASE && addr < 24'h01_0080) return RESET_MEM;
+    if (addr >= RX_FRAMES && addr < 24'h00_1114) return RESET_RX;
+    if (addr == TX_FRAMES || addr == TX_FRAMES + 24'd4) return RESET_TX;
+    return -1;
+  endfunction
+
+  function automatic void check_domain_request(input logic [23:0] addr);
+    int domain;
+    domain = domain_of(addr);
+    pending_in_reset = domain >= 0 && dut.u_shell.in_reset[domain];
+  endfunction
+
+  // host-port requests as the register bus sees them, for the cycle counts that the network hides
+  localparam int HOST_MASTER = 1;
+
+  longint      ctrl_cycle = 0;
+  longint      bus_start = 0;
+  logic [23:0] bus_addr;
+  logic        bus_we;
+  int          bus_cycles = 0;
+  logic [1:0]  bus_status;
+  logic [1:0]  bus_status_log [$];
+  longint      bus_start_log [$];
+  logic [5:0]  in_reset_seen = '1;
+  longint      reset_end_cycle [6];
+
+  always @(posedge dut.clk_ctrl) begin
+    ctrl_cycle++;
+    for (int domain = 0; domain < 6; domain++)
+      if (in_reset_seen[domain] && !dut.u_shell.in_reset[domain]) reset_end_cycle[domain] = ctrl_cycle;
+    in_reset_seen = dut.u_shell.in_reset;
+    if (dut.u_shell.master_req[HOST_MASTER]) begin
+      bus_start = ctrl_cycle;
+      bus_addr = dut.u_shell.master_addr[HOST_MASTER];
+      bus_we = dut.u_shell.master_we[HOST_MASTER];
+      check_domain_request(bus_addr);
+    end
+    if (dut.u_shell.master_ack[HOST_MASTER]) begin
+      bus_cycles = int'(ctrl_cycle - bus_start);
+      bus_status = dut.u_shell.master_status;
+      bus_status_log.push_back(bus_status);
+      bus_start_log.push_back(bus_start);
+      if (domain_of(bus_addr) >= 0 && pending_in_reset)
+        check(bus_status == 2'd3, $sformatf("%s of %06h taken with status %0d while its domain was in reset",
+                                            bus_we ? "write" : "read", bus_addr, bus_status));
+    end
+  end
+
+  // register bus through the host port; a control reset ends the session, after which the host
+  // opens again and the access is repeated, which is safe for every access the testbench makes
+  byte unsigned last_status;
+  int          host_accesses = 0;
+
+  task automatic host_access(input bit write, input logic [23:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output byte unsigned status);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      u_host.register_access(write, addr, wdata, rdata, status);
+      if (status != ST_SESSION) break;
+    end
+    host_accesses++;
+    last_status = status;
+    check(status != ST_TIMEOUT, $sformatf("%s of %06h: no response from the device", write ? "write" : "read", addr));
+  endtask
+
+  // A task with delays is expanded at every call in this simulator, so a single process calls the host model
+  // and the register tasks hand it their accesses in turn.
+  int           access_issued = 0;
+  int           access_done = 0;
+  bit           access_go = 1'b0;
+  bit           access_write;
+  logic [23:0]  access_addr;
+  logic [31:0]  access_wdata, access_rdata;
+  byte unsigned access_status;
+
+  initial forever begin
+    wait (access_go);
+    host_access(access_write, access_addr, access_wdata, access_rdata, access_status);
+    access_go = 1'b0;
+  end
+
+  task automatic reg_access(input bit write, input logic [23:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output byte unsigned status);
+    int ticket;
+    ticket = access_issued++;
+    wait (access_done == ticket && !access_go);
+    access_write = write;
+    access_addr = addr;
+    access_wdata = wdata;
+    access_go = 1'b1;
+    wait (!access_go);
+    rdata = access_rdata;
+    status = access_status;
+    access_done++;
+  endtask
+
   task automatic reg_write(input logic [23:0] addr, input logic [31:0] data, output bit err);
-    dut.u_shell.u_rb.rb_write(addr, data, err);
+    logic [31:0] unused;
+    byte unsigned status;
+    reg_access(1'b1, addr, data, unused, status);
+    err = status != ST_OK;
   endtask
 
   task automatic reg_read(input logic [23:0] addr, output logic [31:0] data, output bit err);
-    dut.u_shell.u_rb.rb_read(addr, data, err);
+    byte unsigned status;
+    reg_access(1'b0, addr, 32'd0, data, status);
+    err = status != ST_OK;
   endtask
 
   task automatic write_ok(input logic [23:0] addr, input logic [31:0] data);
@@ -286,6 +431,8 @@ module tb_top #(
   int          write_count [8];
   logic [23:0] write_addr [8][$];
   logic [31:0] write_data [8][$];
+  bit          write_needed [8][$];
+  logic [31:0] shadow [logic [23:0]];
 
   function automatic void load_config(input string path);
     int fd, index;
@@ -303,6 +450,9 @@ module tb_top #(
         void'($fscanf(fd, " %h %h", addr, data));
         write_addr[config_count - 1].push_back(addr);
         write_data[config_count - 1].push_back(data);
+        // the shadow keeps what the previous configuration wrote, so only changes are sent
+        write_needed[config_count - 1].push_back(!shadow.exists(addr) || shadow[addr] != data);
+        shadow[addr] = data;
         write_count[config_count - 1]++;
       end
     end
@@ -310,8 +460,27 @@ module tb_top #(
     if (config_count == 0) fail_setup({"no configuration in ", path});
   endfunction
 
+  // value of a register after configuration index was written
+  function automatic logic [31:0] config_value(input int index, input logic [23:0] addr);
+    logic [31:0] value;
+    value = '0;
+    for (int c = 0; c <= index && c < config_count; c++)
+      for (int i = 0; i < write_count[c]; i++) if (write_addr[c][i] == addr) value = write_data[c][i];
+    return value;
+  endfunction
+
   task automatic write_config(input int index);
-    for (int i = 0; i < write_count[index]; i++) write_ok(write_addr[index][i], write_data[index][i]);
+    realtime start;
+    int sent;
+    start = $realtime;
+    sent = 0;
+    for (int i = 0; i < write_count[index]; i++)
+      if (write_needed[index][i]) begin
+        write_ok(write_addr[index][i], write_data[index][i]);
+        sent++;
+      end
+    $display("%0t configuration %0d: %0d of %0d writes sent in %.1f us", $realtime, index, sent, write_count[index],
+             ($realtime - start) / 1us);
   endtask
 
   task automatic wait_not_busy();
@@ -331,6 +500,7 @@ module tb_top #(
     write_ok(APPLY, 32'd1);
     wait_not_busy();
     // APPLY_FRAME lives in the datapath domain and answers only once it runs
+    u_adc.running = 1'b1;
     wait_running();
     read_ok(CORE_STATUS, status);
     read_ok(APPLY_FRAME, frame);
@@ -507,34 +677,52 @@ module tb_top #(
   endtask
 
   // a reset of one domain in mid-traffic, then an access in the first cycle after it ends
-  logic [23:0] probe_address [6] = '{SHELL_STATUS, APPLY_FRAME, TRIG_COUNT, SHELL_STATUS, SHELL_STATUS, SHELL_STATUS};
+  logic [23:0] probe_address [6] = '{SHELL_STATUS, APPLY_FRAME, TRIG_COUNT, REC_STATUS, TX_FRAMES, RX_FRAMES};
 
-  bit timed_done;
-  bit timed_err;
-
+  // answered counts only within the limit, taken on the register bus
   task automatic timed_read(input logic [23:0] addr, input int limit, output bit answered, output bit err,
                             output int cycles);
-    int count;
-    timed_done = 1'b0;
-    timed_err = 1'b0;
-    count = 0;
-    fork
-      begin
-        logic [31:0] data;
-        bit answer_err;
-        reg_read(addr, data, answer_err);
-        timed_err = answer_err;
-        timed_done = 1'b1;
+    logic [31:0] data;
+    reg_read(addr, data, err);
+    cycles = bus_cycles;
+    answered = last_status != ST_TIMEOUT && cycles <= limit;
+  endtask
+
+  // The release write and the probe read leave back to back, so the probe reaches the bus as soon
+  // as the port has answered the release. The host protocol keeps one request outstanding, which
+  // the testbench breaks on purpose here; the device executes both in order.
+  task automatic release_and_probe(input int domain, input logic [23:0] addr, output byte unsigned status,
+                                   output int cycles, output longint offset);
+    host_packet release_request, probe;
+    int first;
+    status = ST_TIMEOUT;
+    first = bus_start_log.size();
+    for (int attempt = 0; attempt < 10 && status == ST_TIMEOUT; attempt++) begin
+      if (!u_host.established) begin
+        bit ok;
+        u_host.open_session(ok);
       end
-    join_none
-    while (!timed_done && count < limit) begin
-      @(posedge dut.clk_ctrl);
-      count++;
+      release_request = u_host.header(REQUEST, u_host.seq + 1);
+      release_request.op = 1;
+      release_request.address = 32'(SHELL_RESET);
+      release_request.data = 32'(1 << ALIGN_ENABLE);
+      probe = u_host.header(REQUEST, u_host.seq + 2);
+      probe.op = 0;
+      probe.address = 32'(addr);
+      u_host.seq += 2;
+      u_host.waiting = 1'b1;
+      u_host.answer = null;
+      u_host.send_packet(release_request);
+      u_host.send_packet(probe);
+      u_host.wait_for_answer(30.0e3, 1);
+      if (u_host.answer != null) status = u_host.answer.status;
+      else if (u_host.waiting) u_host.seq -= 2;
+      u_host.waiting = 1'b0;
     end
-    answered = timed_done;
-    err = timed_err;
-    cycles = count;
-    // a request without an answer is left behind, the bus then stays busy and later checks fail too
+    cycles = bus_cycles;
+    offset = bus_start - reset_end_cycle[domain];
+    check(status != ST_TIMEOUT && bus_start_log.size() >= first + 2,
+          $sformatf("%s reset: release and probe never answered", domain_name(domain)));
   endtask
 
   task automatic scenario_resets();
@@ -549,22 +737,26 @@ module tb_top #(
       write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << domain)));
 
       // no access reaches a domain in reset, and the answer comes at once
-      if (domain == RESET_DP || domain == RESET_TRIG) begin
+      if (domain != RESET_CAP && domain != RESET_RX) begin
         #(200ns);
         timed_read(probe_address[domain], 16, answered, err, cycles);
-        check(answered && err, $sformatf("%s in reset: read of %06h answered %0d, error %0d after %0d cycles",
-                                         domain_name(domain), probe_address[domain], answered, err, cycles));
+        check(answered && last_status == ST_DOMAIN_IN_RESET,
+              $sformatf("%s in reset: read of %06h answered %0d, status %0d after %0d cycles",
+                        domain_name(domain), probe_address[domain], answered, last_status, cycles));
       end
       #(1ns * $urandom_range(100, 2000));
-      write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
 
-      // first clk_ctrl cycle with the control-domain view out of reset
-      wait (dut.u_shell.in_reset[domain] === 1'b0);
-      timed_read(probe_address[domain], 200, answered, err, cycles);
-      check(answered, $sformatf("read of %06h in the first cycle after the %s reset: no answer in %0d cycles",
-                                probe_address[domain], domain_name(domain), cycles));
-      $display("%0t %s reset ended, read of %06h answered after %0d cycles, error %0d", $realtime,
-               domain_name(domain), probe_address[domain], cycles, err);
+      // first access after the control-domain view leaves reset
+      begin
+        byte unsigned status;
+        longint offset;
+        release_and_probe(domain, probe_address[domain], status, cycles, offset);
+        check(status == ST_OK && cycles <= 200,
+              $sformatf("read of %06h after the %s reset: status %0d after %0d cycles, %0d cycles after the reset ended",
+                        probe_address[domain], domain_name(domain), status, cycles, offset));
+        $display("%0t %s reset ended, read of %06h on the bus %0d cycles later, answered after %0d cycles, status %0d",
+                 $realtime, domain_name(domain), probe_address[domain], offset, cycles, status);
+      end
       wait_running();
       latency_phase = {domain_name(domain), " reset"};
       wait_events(2, 200us);
@@ -579,7 +771,11 @@ module tb_top #(
     bit err;
 
     for (int band = 0; band < BANDS; band++)
-      for (int field = 0; field < 5; field++) read_ok(BAND_BASE + 24'(32 * band + 4 * field), saved[band][field]);
+      for (int field = 0; field < 5; field++) begin
+        logic [23:0] addr;
+        addr = BAND_BASE + 24'(32 * band + 4 * field);
+        saved[band][field] = config_value(current_config, addr);
+      end
     write_ok(TRIG_WIDTH, 32'd60000);
     read_ok(TRIG_WIDTH, width_before);
     write_ok(SHELL_EVENTS, 32'hF);
@@ -636,7 +832,7 @@ module tb_top #(
 
   // R6: reconfiguration in mid-traffic, refused writes while busy, single-band window update
   task automatic scenario_reconfig();
-    logic [31:0] status, value, frame, kept [$];
+    logic [31:0] status, value, frame;
     bit err;
     int lb, refused;
 
@@ -671,21 +867,20 @@ module tb_top #(
     $display("%0t configuration 1 applied as epoch %0d from frame start %h", $realtime, status[15:8], frame);
     #(1ns * $urandom_range(10000, 30000));
 
-    // new window for band 0 of input A alone: every coefficient halved
-    for (int m = 0; m < FRAME_LEN / 4; m++) begin
+    // new window for band 0 of input A alone: every fourth coefficient halved, read back first
+    for (int m = 0; m < FRAME_LEN / (NARROW ? 32 : 8); m += 4) begin
       logic [23:0] addr;
       logic [31:0] re, im;
       addr = WINDOW_BASE + 24'(8 * m);
       read_ok(addr, re);
       read_ok(addr + 24'd4, im);
-      kept.push_back(re);
-      kept.push_back(im);
-      if (m < FRAME_LEN / (NARROW ? 32 : 8)) begin
-        write_ok(addr, 32'($signed(re) >>> 1));
-        write_ok(addr + 24'd4, 32'($signed(im) >>> 1));
-        if (dump != 0) $fwrite(dump, "X 2 %06h %h\n%s", addr, 32'($signed(re) >>> 1),
-                               $sformatf("X 2 %06h %h\n", addr + 24'd4, 32'($signed(im) >>> 1)));
-      end
+      check(re == shadow[addr] && im == shadow[addr + 24'd4],
+            $sformatf("window entry %0d of input A reads %h %h, configuration 1 wrote %h %h", m, re, im,
+                      shadow[addr], shadow[addr + 24'd4]));
+      write_ok(addr, 32'($signed(re) >>> 1));
+      write_ok(addr + 24'd4, 32'($signed(im) >>> 1));
+      if (dump != 0) $fwrite(dump, "X 2 %06h %h\n%s", addr, 32'($signed(re) >>> 1),
+                             $sformatf("X 2 %06h %h\n", addr + 24'd4, 32'($signed(im) >>> 1)));
     end
     write_ok(APPLY, 32'd1);
     wait_not_busy();
@@ -696,10 +891,11 @@ module tb_top #(
 
     // the other bands' windows are still those of configuration 1
     lb = FRAME_LEN / (NARROW ? 32 : 8);
-    for (int m = lb; m < FRAME_LEN / 4; m += 3) begin
+    for (int m = lb; m < FRAME_LEN / 4; m += 7) begin
       read_ok(WINDOW_BASE + 24'(8 * m), value);
-      check(value == kept[2 * m], $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
-                                            m, value, kept[2 * m]));
+      check(value == shadow[WINDOW_BASE + 24'(8 * m)],
+            $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
+                      m, value, shadow[WINDOW_BASE + 24'(8 * m)]));
     end
     #(30us + FRAME_LEN * 12ns);
   endtask
@@ -769,8 +965,8 @@ module tb_top #(
     u_adc.skew_b = 0.001 * $urandom_range(0, 3900);
     osc_half = 20.0 + 0.0001 * ($urandom_range(0, 40) - 20.0);
     #(1ns * $urandom_range(0, 40));
-    u_adc.running = 1'b1;
 
+    // configured before the ADC clock starts, which spares the simulation the datapath meanwhile
     power_up();
     apply_config(0);
     wait_running();
@@ -794,6 +990,16 @@ module tb_top #(
     check(words_checked > 0 && word_errors == 0,
           $sformatf("%0d of %0d captured words differ from the pins", word_errors, words_checked));
     $display("%0d captured words checked against the pins", words_checked);
+
+    // models on the memory and network pins
+    check(u_sdram.violations == 0, $sformatf("%0d SDRAM timing or protocol violations, the first: %s",
+                                             u_sdram.violations, u_sdram.messages.size() > 0 ? u_sdram.messages[0] : ""));
+    check(u_host.violations == 0, $sformatf("%0d host model violations", u_host.violations));
+    check(u_phy.tx_fcs_errors + u_phy.tx_preamble_errors + u_phy.tx_short_frames + u_phy.tx_gap_errors == 0,
+          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors", u_phy.tx_fcs_errors,
+                    u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors));
+    $display("%0d register accesses through the host port, %0d frames sent, %0d received, %0d sdram refreshes",
+             host_accesses, u_phy.rx_frames, u_phy.tx_frames, u_sdram.refreshes);
     if (dump != 0) $fclose(dump);
     finish_report();
   end

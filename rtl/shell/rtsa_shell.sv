@@ -4,7 +4,8 @@ module rtsa_shell
   parameter int POWER_UP_CYCLES  = 26_667,
   parameter int PHY_RESET_CYCLES = 625_000,
   parameter int EVENT_REPEAT     = 3_125_000,
-  parameter int REGION_LOG2      = 22
+  parameter int REGION_LOG2      = 22,
+  parameter int SDRAM_T_RCD      = 3
 ) (
   input  logic                       adc_a_dco_p,
   input  logic [6:0]                 adc_a_data_p,
@@ -311,6 +312,7 @@ module rtsa_shell
   logic [31:0] mem_wr_data, mem_rd_data;
 
   sdram_ctrl #(
+    .T_RCD           (SDRAM_T_RCD),
     .POWER_UP_CYCLES (POWER_UP_CYCLES)
   ) u_sdram (
     .clk_mem, .rst_mem_n,
@@ -438,14 +440,14 @@ module rtsa_shell
     .reg_ack(mac_ack), .reg_rdata(mac_rdata), .reg_status(mac_status)
   );
 
-  // register bus masters: test port, jtag and host port
-  localparam int TEST = 0, JTAG = 1, HOST = 2;
+  // register bus masters: jtag and host port
+  localparam int JTAG = 0, HOST = 1;
 
-  logic        master_req   [3];
-  logic        master_we    [3];
-  logic [23:0] master_addr  [3];
-  logic [31:0] master_wdata [3];
-  logic        master_ack   [3];
+  logic        master_req   [2];
+  logic        master_we    [2];
+  logic [23:0] master_addr  [2];
+  logic [31:0] master_wdata [2];
+  logic        master_ack   [2];
   logic [31:0] master_rdata;
   logic [1:0]  master_status;
 
@@ -472,13 +474,6 @@ module rtsa_shell
     .ev_dropped(trig_dropped_ctrl || closed_dropped_ctrl)
   );
 
-  rb_test_port u_rb (
-    .clk(clk_ctrl), .rst_n(rst_ctrl_n),
-    .rb_req(master_req[TEST]), .rb_we(master_we[TEST]), .rb_addr(master_addr[TEST]),
-    .rb_wdata(master_wdata[TEST]), .rb_ack(master_ack[TEST]), .rb_rdata(master_rdata),
-    .rb_status(master_status)
-  );
-
   jtag_regbus u_jtag (
     .clk_ctrl, .rst_ctrl_n,
     .rb_req(master_req[JTAG]), .rb_we(master_we[JTAG]), .rb_addr(master_addr[JTAG]),
@@ -497,7 +492,7 @@ module rtsa_shell
   logic wclk [2];
   logic rst_wclk_n [2];
 
-  rb_arbiter #(.MASTERS(3)) u_rb_arbiter (
+  rb_arbiter #(.MASTERS(2)) u_rb_arbiter (
     .clk(clk_ctrl), .rst_n(rst_ctrl_n),
     .master_req, .master_we, .master_addr, .master_wdata, .master_ack, .master_rdata, .master_status,
     .rb_req, .rb_we, .rb_addr, .rb_wdata, .rb_ack, .rb_rdata, .rb_status
