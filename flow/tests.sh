@@ -17,6 +17,8 @@ builds=(
   "record_narrow tb_record unit/tb_record.sv -GNARROW=1"
   "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 $top_models"
   "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512 $top_models"
+  "top_wide_region tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 -GREGION_LOG2=10 $top_models"
+  "top_narrow_region tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512 -GREGION_LOG2=10 $top_models"
   "top_wide_trcd tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 -GBREAK_TRCD=1 $top_models"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
   "mac tb_mac unit/tb_mac.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
@@ -63,12 +65,12 @@ top_case() {
   seed=$((seed + ${SIM_SEED:-0}))
   [ $variant = narrow ] && seed=$((seed + 100))
   # the sdram model reports every violation, so its assertions must not stop the run
-  echo "+out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed +verilator+error+limit+1000000 $(cat "$dir/plusargs.txt")"
+  echo "+out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed +verilator+error+limit+1000000 +check_dir=$root/tb/check $(cat "$dir/plusargs.txt")"
 }
 
 # CI tests at N = 512, and the runs that only coverage adds
 list_ci_tests() {
-  local variant stimulus case name dir args
+  local variant stimulus case name dir args build
   tests=(
     "framer_start framer_512 +vec=$out/vec/wide_chirp +resync_frame=0 +seed=3"
     "framer_gaps framer_512 +vec=$out/vec/narrow_tone +resync_frame=0 +gaps=1 +seed=5"
@@ -113,7 +115,9 @@ list_ci_tests() {
       dir=$out/top/${name#top_}
       args=$(top_case "$case" $variant 512 "$dir" "$out/log/prep_${name#top_}.log") \
         || fail_early "top case $name failed, see $out/log/prep_${name#top_}.log"
-      tests+=("$name top_$variant $args")
+      # a case can name a build of its own, such as small record regions
+      build=$(python3 -c "import json,sys; b=json.load(open(sys.argv[1])).get('build'); print('_' + b if b else '')" "$case")
+      tests+=("$name top_$variant$build $args")
     done
   done
 

@@ -123,61 +123,64 @@ module tb_top #(
   );
 
   // host timers scaled from 50 ms and 200 ms to the simulation
-  host_model #(.REPEAT_NS(30.0e3), .READOUT_REPEAT_NS(1.0e6)) u_host ();
+  host_model #(.REPEAT_NS(30.0e3), .READOUT_REPEAT_NS(150.0e3)) u_host ();
 
-  // a request to a domain in reset must be refused
-  bit pending_in_reset = 1'b0;
 
-  function automatic int domain_of(input logic [23:0] addr);
-    if (addr >= TRIG_COUNT && addr <= TRIG_BAND) return RESET_TRIG;
-    if (addr == APPLY_FRAME || addr == FRAMER_STATUS) return RESET_DP;
-    if (addr >= REC_RELEASE && addr < 24'h01_0080) return RESET_MEM;
-    if (addr >= RX_FRAMES && addr < 24'h00_1114) return RESET_RX;
-    if (addr == TX_FRAMES || addr == TX_FRAMES + 24'd4) return RESET_TX;
-    return -1;
-  endfunction
-
-  function automatic void check_domain_request(input logic [23:0] addr);
-    int domain;
-    domain = domain_of(addr);
-    pending_in_reset = domain >= 0 && dut.u_shell.in_reset[domain];
-  endfunction
-
-  // host-port requests as the register bus sees them, for the cycle counts that the network hides
-  localparam int HOST_MASTER = 1;
+  // register bus transactions of both masters, for the cycle counts that the network hides
+  typedef struct {
+    logic [23:0] addr;
+    logic        we;
+    longint      start;
+    int          cycles;
+    logic [1:0]  status;
+  } bus_access_t;
 
   longint      ctrl_cycle = 0;
-  longint      bus_start = 0;
-  logic [23:0] bus_addr;
-  logic        bus_we;
+  bus_access_t bus_current;
+  bus_access_t bus_log [$];
   int          bus_cycles = 0;
-  logic [1:0]  bus_status;
-  logic [1:0]  bus_status_log [$];
-  longint      bus_start_log [$];
   logic [5:0]  in_reset_seen = '1;
   longint      reset_end_cycle [6];
+  bit          pending_in_reset = 1'b0;
 
   always @(posedge dut.clk_ctrl) begin
     ctrl_cycle++;
     for (int domain = 0; domain < 6; domain++)
       if (in_reset_seen[domain] && !dut.u_shell.in_reset[domain]) reset_end_cycle[domain] = ctrl_cycle;
     in_reset_seen = dut.u_shell.in_reset;
-    if (dut.u_shell.master_req[HOST_MASTER]) begin
-      bus_start = ctrl_cycle;
-      bus_addr = dut.u_shell.master_addr[HOST_MASTER];
-      bus_we = dut.u_shell.master_we[HOST_MASTER];
-      check_domain_request(bus_addr);
+    if (dut.u_shell.rb_req) begin
+      bus_current.addr = dut.u_shell.rb_addr;
+      bus_current.we = dut.u_shell.rb_we;
+      bus_current.start = ctrl_cycle;
+      pending_in_reset = domain_of(bus_current.addr) >= 0 && dut.u_shell.in_reset[domain_of(bus_current.addr)];
     end
-    if (dut.u_shell.master_ack[HOST_MASTER]) begin
-      bus_cycles = int'(ctrl_cycle - bus_start);
-      bus_status = dut.u_shell.master_status;
-      bus_status_log.push_back(bus_status);
-      bus_start_log.push_back(bus_start);
-      if (domain_of(bus_addr) >= 0 && pending_in_reset)
-        check(bus_status == 2'd3, $sformatf("%s of %06h taken with status %0d while its domain was in reset",
-                                            bus_we ? "write" : "read", bus_addr, bus_status));
+    if (dut.u_shell.rb_ack) begin
+      bus_current.cycles = int'(ctrl_cycle - bus_current.start);
+      bus_current.status = dut.u_shell.rb_status;
+      bus_cycles = bus_current.cycles;
+      bus_log.push_back(bus_current);
+      if (pending_in_reset)
+        check(bus_current.status == 2'd3, $sformatf("%s of %06h taken with status %0d while its domain was in reset",
+                                                    bus_current.we ? "write" : "read", bus_current.addr,
+                                                    bus_current.status));
     end
   end
+
+  // a request to a domain in reset must be refused
+  function automatic int domain_of(input logic [23:0] addr);
+    if (addr >= TRIG_COUNT && addr <= TRIG_BAND) return RESET_TRIG;
+    if (addr == APPLY_FRAME || addr == FRAMER_STATUS) return RESET_DP;
+    if (addr >= REC_RELEASE && addr < 24'h01_0080) return RESET_MEM;
+    if (addr >= RX_FRAMES && addr < TX_FRAMES) return RESET_RX;
+    if (addr == TX_FRAMES || addr == TX_FRAMES + 24'd4) return RESET_TX;
+    return -1;
+  endfunction
+
+  // the latest transaction on one address since a place in the log
+  function automatic int bus_find(input int from, input logic [23:0] addr, input bit we);
+    for (int i = bus_log.size() - 1; i >= from; i--) if (bus_log[i].addr == addr && bus_log[i].we == we) return i;
+    return -1;
+  endfunction
 
   // register bus through the host port; a control reset ends the session, after which the host
   // opens again and the access is repeated, which is safe for every access the testbench makes
@@ -278,9 +281,41 @@ module tb_top #(
         if (dut.u_core.ev_valid[side])
           $fwrite(dump, "E %0d %h %0d\n", side, dut.u_core.ev_ts[side], dut.u_core.ev_band[side]);
       end
-      if (dut.trig_event)
+      if (dut.trig_event) begin
         $fwrite(dump, "A %h %0d %0d\n", dut.trig_ts, dut.trig_band, now_ps());
+        $fwrite(dump, "Q %h %0d %h\n", dut.trig_ts, dut.trig_band, dut.trig_record);
+      end
     end
+
+  // reset edges as the record path sees them
+  always @(negedge dut.rst_trig_n) if (dump != 0) $fwrite(dump, "Z trigger %0d\n", now_ps());
+  always @(negedge dut.rst_rec_n) if (dump != 0 && dut.rst_trig_n) $fwrite(dump, "Z group %0d\n", now_ps());
+  always @(negedge dut.rst_dp_n) if (dump != 0) $fwrite(dump, "Z datapath %0d\n", now_ps());
+  always @(negedge dut.u_shell.rst_mem_n) if (dump != 0) $fwrite(dump, "Z memory %0d\n", now_ps());
+
+  // records started, and the sample time on the band stream when the frozen flags fall
+  logic [31:0] last_record = '1;
+  logic [3:0]  last_record_band;
+  int          records_started = 0;
+  logic [15:0] frozen_seen = '0;
+
+  logic [31:0] record_of_event [logic [67:0]];
+
+  always @(posedge dut.clk_trig)
+    if (dut.rst_trig_n && dut.trig_event) record_of_event[{dut.trig_band, dut.trig_ts}] = dut.trig_record;
+
+  always @(posedge dut.clk_trig)
+    if (dut.rst_trig_n && dut.trig_event && dut.trig_record != '1) begin
+      last_record = dut.trig_record;
+      last_record_band = dut.trig_band;
+      records_started++;
+    end
+
+  always @(posedge dut.clk_mem) begin
+    if (dump != 0 && (frozen_seen & ~dut.rec_frozen) != 0)
+      $fwrite(dump, "F %h %h\n", dut.u_core.smp_ts[0], frozen_seen & ~dut.rec_frozen);
+    frozen_seen = dut.rec_frozen;
+  end
 
   // what the trigger registers must show
   int          events_since_reset = 0;
@@ -679,84 +714,115 @@ module tb_top #(
   // a reset of one domain in mid-traffic, then an access in the first cycle after it ends
   logic [23:0] probe_address [6] = '{SHELL_STATUS, APPLY_FRAME, TRIG_COUNT, REC_STATUS, TX_FRAMES, RX_FRAMES};
 
-  // answered counts only within the limit, taken on the register bus
-  task automatic timed_read(input logic [23:0] addr, input int limit, output bit answered, output bit err,
-                            output int cycles);
-    logic [31:0] data;
-    reg_read(addr, data, err);
-    cycles = bus_cycles;
-    answered = last_status != ST_TIMEOUT && cycles <= limit;
-  endtask
-
-  // The release write and the probe read leave back to back, so the probe reaches the bus as soon
-  // as the port has answered the release. The host protocol keeps one request outstanding, which
-  // the testbench breaks on purpose here; the device executes both in order.
-  task automatic release_and_probe(input int domain, input logic [23:0] addr, output byte unsigned status,
-                                   output int cycles, output longint offset);
-    host_packet release_request, probe;
-    int first;
+  // A reset through the host port is a train of requests sent back to back: the soft reset, a read
+  // of the domain while it is held, then after the hold the release and a read that reaches the bus as
+  // soon as the port has answered the release. The host keeps one request outstanding by the
+  // protocol, which the testbench breaks on purpose here, because a transmit reset loses every
+  // answer until the release and the device executes the train in order either way.
+  task automatic host_reset_train(input int domain, input realtime hold, input logic [23:0] held_addr,
+                                  input logic [23:0] probe_addr, output byte unsigned status);
+    host_packet train [4];
+    logic [31:0] data [4];
+    logic [23:0] addr [4];
+    bit ok;
+    addr = '{SHELL_RESET, held_addr, SHELL_RESET, probe_addr};
+    data = '{32'((1 << ALIGN_ENABLE) | (1 << domain)), 32'd0, 32'(1 << ALIGN_ENABLE), 32'd0};
+    if (!u_host.established) u_host.open_session(ok);
+    for (int i = 0; i < 4; i++) begin
+      train[i] = u_host.header(REQUEST, u_host.seq + 32'(i) + 1);
+      train[i].op = i % 2 == 0;
+      train[i].address = 32'(addr[i]);
+      train[i].data = data[i];
+    end
+    u_host.seq += 4;
+    u_host.waiting = 1'b1;
+    u_host.answer = null;
+    u_host.send_packet(train[0]);
+    if (held_addr != '0) begin
+      #(200ns);
+      u_host.send_packet(train[1]);
+    end else begin
+      train[1].address = 32'(SHELL_STATUS);
+      u_host.send_packet(train[1]);
+    end
+    #(hold);
     status = ST_TIMEOUT;
-    first = bus_start_log.size();
     for (int attempt = 0; attempt < 10 && status == ST_TIMEOUT; attempt++) begin
-      if (!u_host.established) begin
-        bit ok;
-        u_host.open_session(ok);
-      end
-      release_request = u_host.header(REQUEST, u_host.seq + 1);
-      release_request.op = 1;
-      release_request.address = 32'(SHELL_RESET);
-      release_request.data = 32'(1 << ALIGN_ENABLE);
-      probe = u_host.header(REQUEST, u_host.seq + 2);
-      probe.op = 0;
-      probe.address = 32'(addr);
-      u_host.seq += 2;
-      u_host.waiting = 1'b1;
-      u_host.answer = null;
-      u_host.send_packet(release_request);
-      u_host.send_packet(probe);
+      u_host.send_packet(train[2]);
+      u_host.send_packet(train[3]);
       u_host.wait_for_answer(30.0e3, 1);
       if (u_host.answer != null) status = u_host.answer.status;
-      else if (u_host.waiting) u_host.seq -= 2;
-      u_host.waiting = 1'b0;
     end
-    cycles = bus_cycles;
-    offset = bus_start - reset_end_cycle[domain];
-    check(status != ST_TIMEOUT && bus_start_log.size() >= first + 2,
-          $sformatf("%s reset: release and probe never answered", domain_name(domain)));
+    u_host.waiting = 1'b0;
+  endtask
+
+  // The receive domain drops every frame while it is held, so the host port cannot release it, and
+  // the train goes through the JTAG master instead.
+  bit jtag_ready = 1'b0;
+
+  task automatic jtag_reset_train(input int domain, input realtime hold, input logic [23:0] held_addr,
+                                  input logic [23:0] probe_addr, output byte unsigned status);
+    logic [63:0] captured;
+    logic [31:0] data [4];
+    logic [23:0] addr [4];
+    addr = '{SHELL_RESET, held_addr, SHELL_RESET, probe_addr};
+    data = '{32'((1 << ALIGN_ENABLE) | (1 << domain)), 32'd0, 32'(1 << ALIGN_ENABLE), 32'd0};
+    if (!jtag_ready) begin
+      dut.u_shell.u_jtag.u_jtagg.jtag_reset();
+      dut.u_shell.u_jtag.u_jtagg.jtag_ir(8'h32);
+      jtag_ready = 1'b1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      int polls;
+      if (i == 2) #(hold);
+      dut.u_shell.u_jtag.u_jtagg.jtag_dr(57, {7'd0, i % 2 == 0, addr[i], data[i]}, captured);
+      polls = 0;
+      do begin
+        dut.u_shell.u_jtag.u_jtagg.jtag_idle(4);
+        dut.u_shell.u_jtag.u_jtagg.jtag_dr(35, 64'd0, captured);
+        polls++;
+      end while (!captured[33] && polls < 100);
+      check(captured[33] && !captured[34], $sformatf("jtag request %0d of the %s reset refused or unanswered", i,
+                                                     domain_name(domain)));
+    end
+    status = captured[32] ? ST_DOMAIN_IN_RESET : ST_OK;
+  endtask
+
+  // a reset alone: the read while held is refused at once, the first read after the control-domain
+  // view has left reset is answered
+  task automatic reset_and_probe(input int domain, input realtime hold, input logic [23:0] held_addr,
+                                 input logic [23:0] probe_addr);
+    byte unsigned status;
+    int first, held, probe;
+    first = bus_log.size();
+    if (domain == RESET_RX) jtag_reset_train(domain, hold, held_addr, probe_addr, status);
+    else host_reset_train(domain, hold, held_addr, probe_addr, status);
+    if (held_addr != '0) begin
+      held = bus_find(first, held_addr, 1'b0);
+      check(held >= 0 && bus_log[held].status == 2'd3 && bus_log[held].cycles <= 16,
+            $sformatf("%s in reset: read of %06h %s", domain_name(domain), held_addr,
+                      held < 0 ? "never reached the bus" : $sformatf("answered with status %0d after %0d cycles",
+                                                                     bus_log[held].status, bus_log[held].cycles)));
+    end
+    probe = bus_find(first, probe_addr, 1'b0);
+    check(status == ST_OK && probe >= 0 && bus_log[probe].status == 2'd0 && bus_log[probe].cycles <= 200,
+          $sformatf("read of %06h after the %s reset: status %0d", probe_addr, domain_name(domain), status));
+    if (probe >= 0)
+      $display("%0t %s reset ended, read of %06h on the bus %0d cycles later, answered after %0d cycles, status %0d",
+               $realtime, domain_name(domain), probe_addr, bus_log[probe].start - reset_end_cycle[domain],
+               bus_log[probe].cycles, bus_log[probe].status);
   endtask
 
   task automatic scenario_resets();
     int order [6] = '{RESET_TRIG, RESET_DP, RESET_CAP, RESET_MEM, RESET_TX, RESET_RX};
     order.shuffle();
     foreach (order[k]) begin
-      int domain, cycles;
-      bit answered, err;
+      int domain;
       domain = order[k];
       #(1ns * $urandom_range(2000, 12000));
       mark({"reset_", domain == RESET_TRIG ? "trig" : domain_name(domain)});
-      write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << domain)));
-
-      // no access reaches a domain in reset, and the answer comes at once
-      if (domain != RESET_CAP && domain != RESET_RX) begin
-        #(200ns);
-        timed_read(probe_address[domain], 16, answered, err, cycles);
-        check(answered && last_status == ST_DOMAIN_IN_RESET,
-              $sformatf("%s in reset: read of %06h answered %0d, status %0d after %0d cycles",
-                        domain_name(domain), probe_address[domain], answered, last_status, cycles));
-      end
-      #(1ns * $urandom_range(100, 2000));
-
-      // first access after the control-domain view leaves reset
-      begin
-        byte unsigned status;
-        longint offset;
-        release_and_probe(domain, probe_address[domain], status, cycles, offset);
-        check(status == ST_OK && cycles <= 200,
-              $sformatf("read of %06h after the %s reset: status %0d after %0d cycles, %0d cycles after the reset ended",
-                        probe_address[domain], domain_name(domain), status, cycles, offset));
-        $display("%0t %s reset ended, read of %06h on the bus %0d cycles later, answered after %0d cycles, status %0d",
-                 $realtime, domain_name(domain), probe_address[domain], offset, cycles, status);
-      end
+      reset_and_probe(domain, 1ns * $urandom_range(300, 2000), domain == RESET_CAP ? 24'd0 : probe_address[domain],
+                      probe_address[domain]);
       wait_running();
       latency_phase = {domain_name(domain), " reset"};
       wait_events(2, 200us);
@@ -933,6 +999,193 @@ module tb_top #(
     #(1ns * $urandom_range(15000, 25000) + FRAME_LEN * 12ns);
   endtask
 
+  // records: a plan of steps, each record read back through the host port and dumped for the model
+  function automatic logic [15:0] record_mask(input logic [3:0] band);
+    return NARROW ? 16'hF << (band & 4'hC) : 16'd1 << band;
+  endfunction
+
+  task automatic wait_record_start(input int count, input realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (records_started < count && $realtime < deadline) #(200ns);
+    check(records_started >= count, $sformatf("record %0d never started", count));
+  endtask
+
+  // the record is closed once the DMA has frozen its bands and holds no open record
+  task automatic wait_record_closed(input logic [15:0] mask, input realtime limit);
+    logic [31:0] status;
+    realtime deadline;
+    bit err;
+    deadline = $realtime + limit;
+    do begin
+      #(2us);
+      reg_read(REC_STATUS, status, err);
+    end while ((err || status[REC_OPEN] || (status[15:0] & mask) != mask) && $realtime < deadline);
+    check(!err && !status[REC_OPEN] && (status[15:0] & mask) == mask,
+          $sformatf("record with bands %h not closed, REC_STATUS %h", mask, status));
+  endtask
+
+  words_t record_words;
+
+  task automatic read_record(input logic [31:0] number, input bit cut_memory);
+    byte unsigned status;
+    // with cut_memory, a memory reset while the DATA packets stream, and the host asks again for what it lost
+    fork
+      u_host.readout(number, record_words, status);
+      if (cut_memory) begin
+        int received;
+        received = u_host.data_received;
+        while (u_host.data_received < received + 3) #(100ns);
+        mark("reset_memory");
+        write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << RESET_MEM)));
+        #(1ns * $urandom_range(200, 1000));
+        write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
+      end
+    join
+    check(status == ST_OK && record_words.size() >= 8,
+          $sformatf("readout of record %0d: status %0d, %0d words", number, status, record_words.size()));
+    if (dump != 0) begin
+      $fwrite(dump, "B %h %0d", number, record_words.size());
+      foreach (record_words[i]) $fwrite(dump, " %h", record_words[i]);
+      $fwrite(dump, "\n");
+    end
+    $display("%0t record %0d read with status %0d, %0d words, header %h pretrigger %0d length %0d", $realtime, number, status,
+             record_words.size(), record_words.size() > 7 ? record_words[0] : 0,
+             record_words.size() > 7 ? record_words[5] : 0, record_words.size() > 7 ? record_words[6] : 0);
+  endtask
+
+  task automatic scenario_record();
+    string plan, step;
+    int length, position;
+    logic [31:0] value, number;
+    logic [15:0] mask;
+
+    plan = plusarg_string("record_plan", "record,release,record");
+    length = plusarg_int("record_length", 256);
+    write_ok(REC_LENGTH, 32'(length));
+    if (dump != 0) $fwrite(dump, "N %0d\n", length);
+    mask = '0;
+    position = 0;
+    while (position < plan.len()) begin
+      int next, count, domain;
+      bit cut_memory, read;
+      next = position;
+      while (next < plan.len() && plan[next] != ",") next++;
+      step = plan.substr(position, next - 1);
+      position = next + 1;
+      mark({"step_", step});
+      read = 1'b0;
+      cut_memory = 1'b0;
+      domain = -1;
+
+      // a whole record, or one cut by a reset or a clock loss while it streams
+      if (step == "record" || step == "readcut" || step.substr(0, 3) == "cut_") begin
+        count = records_started + 1;
+        wait_record_start(count, 400us);
+        number = last_record;
+        mask = record_mask(last_record_band);
+        if (step == "cut_trig") domain = RESET_TRIG;
+        if (step == "cut_memory") domain = RESET_MEM;
+        if (step == "cut_group") domain = 6;
+        if (domain >= 0) begin
+          #(1ns * $urandom_range(1000, 3000));
+          mark({"reset_", domain == RESET_TRIG ? "trig" : domain == RESET_MEM ? "memory" : "group"});
+          if (domain == RESET_MEM) begin
+            reset_and_probe(RESET_MEM, 1ns * $urandom_range(200, 1000), REC_STATUS, REC_STATUS);
+          end else begin
+            soft_reset(domain, 1ns * $urandom_range(200, 1000));
+          end
+          if (domain == RESET_TRIG) wait_running();
+        end
+        if (step == "cut_clock") begin
+          // quiet input first, so the event queue has room for the clock events
+          u_adc.mute = 1'b1;
+          #(70us);
+          lose_clock(1ns * $urandom_range(5000, 15000));
+          wait_running();
+          u_adc.mute = 1'b0;
+        end
+        wait_record_closed(mask, 600us);
+        read = 1'b1;
+        cut_memory = step == "readcut";
+      end else if (step == "release") begin
+        // every frozen band, so that records the plan did not read cannot hold the bands for ever
+        read_ok(REC_STATUS, value);
+        count = records_started;
+        write_ok(REC_RELEASE, 32'(value[15:0]));
+        read_ok(REC_STATUS, value);
+        // a new record can take a released band before the status is read
+        check((value[15:0] & mask) == 0 || records_started > count,
+              $sformatf("REC_STATUS %h after the release of bands %h", value, mask));
+      end else if (step == "mute") begin
+        u_adc.mute = 1'b1;
+      end else if (step == "unmute") begin
+        u_adc.mute = 1'b0;
+      end else if (step.substr(0, 5) == "reset_") begin
+        domain = step == "reset_trig" ? RESET_TRIG : step == "reset_datapath" ? RESET_DP : RESET_CAP;
+        mark({"reset_", domain == RESET_TRIG ? "trig" : domain_name(domain)});
+        soft_reset(domain, 1ns * $urandom_range(200, 1000));
+        wait_running();
+      end else begin
+        fail_setup({"unknown record step ", step});
+      end
+
+      if (read) begin
+        read_record(number, cut_memory);
+        // the frozen buffers hold until the release, whatever was reset meanwhile
+        read_ok(REC_STATUS, value);
+        check((value[15:0] & mask) == mask, $sformatf("REC_STATUS %h after the readout, bands %h frozen", value, mask));
+      end
+    end
+  endtask
+
+  // host events against what the pins and registers showed
+  task automatic check_events(input string needed);
+    int codes [8];
+    codes = '{default: 0};
+    #(40us);
+    foreach (u_host.events[i]) begin
+      host_packet ev;
+      ev = u_host.events[i];
+      if (ev.code < 8) codes[ev.code]++;
+      if (ev.code == EV_RECORD_CLOSED && ev.channel[1:0] != 2'b00)
+        $display("%0t record %0d closed with flags %0d", $realtime, ev.record, ev.channel[1:0]);
+    end
+    $display("%0d events delivered: %0d trigger, %0d clock lost, %0d clock returned, %0d overflow, %0d record closed",
+             u_host.events.size(), codes[EV_TRIGGER], codes[EV_CLOCK_LOST], codes[EV_CLOCK_RETURNED],
+             codes[EV_OVERFLOW], codes[EV_RECORD_CLOSED]);
+    if (dump != 0)
+      foreach (u_host.events[i])
+        $fwrite(dump, "V %0d %0d %0d %0d %h %h\n", u_host.events[i].seq, u_host.events[i].code, u_host.events[i].band,
+                u_host.events[i].channel, u_host.events[i].record, u_host.events[i].timestamp);
+    // every trigger the host hears of carries the band, timestamp and record number of the arbiter
+    if (needed != "") begin
+      int refused, matched;
+      refused = 0;
+      matched = 0;
+      foreach (u_host.events[i])
+        if (u_host.events[i].code == EV_TRIGGER) begin
+          logic [67:0] key;
+          key = {u_host.events[i].band[3:0], u_host.events[i].timestamp};
+          check(record_of_event.exists(key) && record_of_event[key] == u_host.events[i].record,
+                $sformatf("trigger event of band %0d at %h with record %h, not seen at the arbiter", u_host.events[i].band,
+                          u_host.events[i].timestamp, u_host.events[i].record));
+          if (u_host.events[i].record == '1) refused++;
+          matched++;
+        end
+      $display("%0d trigger events matched the arbiter, %0d of them without a record", matched, refused);
+      check(refused > 0, "no trigger event without a record reached the host");
+    end
+    if (needed == "clock") begin
+      bit truncated_close;
+      truncated_close = 1'b0;
+      foreach (u_host.events[i])
+        if (u_host.events[i].code == EV_RECORD_CLOSED && u_host.events[i].channel[1:0] == 2'b11) truncated_close = 1'b1;
+      check(codes[EV_CLOCK_LOST] > 0 && codes[EV_CLOCK_RETURNED] > 0 && truncated_close,
+            "clock lost, clock returned and a truncated record close not all seen by the host");
+    end
+  endtask
+
   initial begin
     string out, scenario, config_path, samples_path;
     int seed;
@@ -982,8 +1235,10 @@ module tb_top #(
       "clock_loss": scenario_clock_loss();
       "reconfig": scenario_reconfig();
       "first_frame": scenario_first_frame();
+      "record": scenario_record();
       default: fail_setup({"unknown scenario ", scenario});
     endcase
+    if (scenario == "record") check_events(plusarg_string("record_events", "record"));
     check_registers();
     mark("end");
 
@@ -1000,6 +1255,17 @@ module tb_top #(
                     u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors));
     $display("%0d register accesses through the host port, %0d frames sent, %0d received, %0d sdram refreshes",
              host_accesses, u_phy.rx_frames, u_phy.tx_frames, u_sdram.refreshes);
+
+    // records against the model, once the dump is complete
+    if (scenario == "record" && dump != 0) begin
+      int code;
+      $fflush(dump);
+      code = $system($sformatf("python3 %s/compare_record.py %s --region-log2 %0d%s >%s/compare_record.log 2>&1",
+                               plusarg_string("check_dir", "tb/check"), out, REGION_LOG2,
+                               plusarg_int("corrupt_record", 0) != 0 ? " --corrupt" : "", out));
+      void'($system($sformatf("tail -n 12 %s/compare_record.log", out)));
+      check(code == 0, $sformatf("records differ from the model, see %s/compare_record.log", out));
+    end
     if (dump != 0) $fclose(dump);
     finish_report();
   end
