@@ -340,11 +340,55 @@ to PATTERN_ON and PATTERN_OFF before it enables automatic alignment. The
 nominal period against the ADC clock. The seed sets the skews, the oscillator, the start phases of the
 behavioural CLKDIVF and PLL models and the reset times.
 
-Registers are reached through the tasks of ``rb_test_port``
-(``dut.u_shell.u_rb``). After the board reset the testbench sets the stable
-time to 8, writes the configuration of the case from the model's
-``config.json`` and applies it. ``tb/check/top_case.py`` renders the case's
-stimulus into ADC samples and the configuration into register writes.
+The SDRAM model (``tb/sdram_model.sv``) sits on the SDRAM pins, and the PHY
+model (``tb/phy_model.sv``) with the host model (``tb/host_model.sv``) on the
+RGMII and management pins. The PHY's receive clock is 80 ppm off clk_tx and
+drifts by 30 ppm more over 400 µs. Every register access of the testbench is a
+REQUEST over UDP in a session that the host model opens, and an access
+answered with a status other than OK counts as an error. A control reset ends
+the session, and the testbench then repeats the access once the host has
+opened again. The testbench shortens these parameters of ``rtsa_top``.
+
+======================  ============  ============================================
+Parameter               Testbench     Reason
+======================  ============  ============================================
+``POWER_UP_CYCLES``     286           the SDRAM model's power-up wait of 2 µs
+                                      (``POWER_UP_NS``) plus 20 cycles
+``PHY_RESET_CYCLES``    200           PHY reset of 3.2 µs
+``EVENT_REPEAT``        256           one event every 4.1 µs
+``REGION_LOG2``         22, or 10 in  regions of 1,024 words for the case that fills
+                        the region    one
+                        builds
+======================  ============  ============================================
+
+The host model repeats a REQUEST after 30 µs and a READOUT after 150 µs. After
+the board reset the testbench sets the stable time to 8, writes the
+configuration of the case from the model's ``config.json`` and applies it,
+all while the ADC clock is still stopped, and then starts the ADC. Each
+configuration after the first sends only the registers that differ from the
+previous one, since the shadow copy keeps the rest. ``tb/check/top_case.py``
+renders the case's stimulus into ADC samples and the configuration into
+register writes.
+
+A register access over the network takes about 3.6 µs, so timing limits are
+measured on the register bus behind the arbiter. The testbench logs every
+transaction there with its address, status, data and the clk_ctrl cycles from
+request to acknowledge, and fails any request taken with a status other than
+DOMAIN_IN_RESET while the control-domain view of its domain is in reset. A reset
+alone is sent as a train of requests without waiting for the answers: the soft
+reset, a read of a register of the domain, then after the hold the release and a
+second read. The device executes them in order, and the second read reaches the
+bus as soon as the port has answered the release, which is the earliest that
+the host port allows. Note that a transmit reset discards every answer until
+the release, and a receive reset drops every frame that arrives, the release
+among them. The receive reset is therefore sent through the JTAG master
+(``jtag_regbus``), and the host port cannot end a receive reset of its own
+once it has started one.
+
+The SDRAM model's ``violations`` count must be 0 at the end of every top-level
+run, and the runs pass ``+verilator+error+limit`` so that a violation does not
+stop the simulation. The host model's violations and the PHY model's transmit
+FCS, preamble, gap and length errors must be 0 as well.
 
 The testbench checks every word that reaches the core on both channels against
 the samples driven at the pins, after locating channel A's first words in the
@@ -399,10 +443,10 @@ and each run is followed by its comparison (``..._compare``).
        round-robin position
      - R2, R13, R14
    * - resets
-     - Each of the six domain resets alone in mid-traffic, in random order. A datapath or trigger
-       register read during the reset is answered with an error at once, and a read issued as soon
-       as the control-domain view shows the domain out of reset is answered within 200 cycles.
-       Triggers resume
+     - Each of the six domain resets alone in mid-traffic, in random order, as a request train. A
+       read of a datapath, trigger, memory, transmit or receive register while the domain is held is
+       answered DOMAIN_IN_RESET within 16 cycles, and the read that follows the release is answered
+       OK within 200 cycles. Triggers resume
      - Resets
    * - clock_loss
      - Clock stopped during a long pulse. ``trig_out`` low within 5 µs and held low, STATUS shows
@@ -411,9 +455,11 @@ and each run is followed by its comparison (``..._compare``).
        write, EVENTS shows the return and triggers resume
      - Clock loss
    * - reconfig
-     - A second configuration applied in mid-traffic. Busy seen after APPLY, shadow writes and
-       APPLY refused with an error at intervals across the busy time, a band table read while busy
-       answered with the shadow value. Then the window of band 0 alone is rewritten and applied, and
+     - A second configuration applied in mid-traffic. APPLY is followed at once by a train of
+       status reads, a band table read, shadow writes and APPLY requests. A shadow write or APPLY
+       between two status reads that both show busy must be answered BUSY, and the band table read
+       is answered with the shadow value. An APPLY that arrives after busy has ended starts one
+       more epoch with the same settings, which the dump records. Then the window of band 0 alone is rewritten and applied, and
        the other bands' windows read back unchanged. Every band sample and event against the model,
        with the epochs from APPLY_FRAME
      - R6, R10, R11
@@ -421,6 +467,75 @@ and each run is followed by its comparison (``..._compare``).
      - A strong signal in duration-1 bands, silenced exactly at a capture reset, a datapath reset
        and a clock loss. No trigger edge in the 20 µs after the restart
      - R12
+   * - record_tone, record_chirp
+     - REC_LENGTH 300, two records read back with a release between them, every word against the
+       record model
+     - Record path
+   * - record_rearm
+     - Pulses, five records, each followed by a release of every frozen band. Before the third,
+       fourth and fifth record a trigger, datapath and capture reset alone. The header's pretrigger
+       length and every history word must match the model after the re-arm, after each reset and
+       after the unusable first frame that follows it
+     - R7, R12
+   * - record_cut_trigger
+     - REC_LENGTH 2,000. A trigger reset 13 to 15 µs into a record, then a clean record, then a
+       record-group reset alone in the same way and another clean record. A cut record carries
+       the truncated and error flags and a length no larger than the words streamed before the
+       cut, its SDRAM words are the model's first words, and its bands are still frozen after the
+       readout
+     - R3
+   * - record_memory
+     - REC_LENGTH 1,000. A memory reset 13 to 15 µs into a record, with REC_STATUS read while held
+       and right after the release as in resets. The next record is read while a memory reset cuts
+       the DATA stream, and the host asks again for the missing packets. A third record is clean
+     - Resets, R3
+   * - record_region
+     - Built with ``REGION_LOG2`` = 10, REC_LENGTH 1,500, so a record fills its 1,016 words. It is
+       closed as truncated without the error flag, with a length of exactly 1,016
+     - Record path
+   * - record_clock_loss
+     - REC_LENGTH 4,000. The input is silenced at the record start, so that the event queue
+       drains, and the ADC clock stops 70 µs later. The host receives the clock-lost,
+       clock-returned and record-closed events, the last with the truncated and error flags. The
+       next record is clean
+     - Clock loss, R3
+
+Every record case also requires that a trigger event without a record (record
+number all ones) reaches the host, and that every trigger event the host
+receives carries the band, timestamp and record number that the arbiter
+signalled.
+
+Record comparison
+~~~~~~~~~~~~~~~~~
+
+The dump of a record case adds the arbiter's record number for every event,
+the band-stream timestamp at each clk_mem edge on which frozen flags fall, the
+edges of the trigger, record-group, datapath and memory resets, the REC_LENGTH
+writes and every record as read back. At the end of the run the testbench calls
+``tb/check/compare_record.py``, whose result counts as one check of the run. It
+rebuilds the pretrigger buffers from the band samples of the dump, with the fill
+count rules of "Record path", Fill count, and follows the record starts that the
+arbiter signalled. The band samples themselves are compared with the model by
+``compare_top.py`` in the ``..._compare`` run of the same dump, so the records
+are compared with the model's band I/Q through them. For each record read back
+it requires the header, every history word and every SDRAM word. These points
+were decided for the comparison:
+
+* a sample time of an unusable frame leaves the fill count at 0 and is not
+  written, as "Record path" states. ``model/rtsa/record.py`` writes it and moves
+  the buffer position, which changes nothing that readout sends,
+* the writer restarts some cycles after the frozen flag falls on clk_mem, so each
+  release takes the delay, from 4 sample times before that edge to 4 after it,
+  that makes the records agree. A record whose history starts outside that
+  window fails,
+* an event within 10 µs after a record ends or after a release may or may not
+  start a record, because the close and release handshakes take that long. Every
+  other event must start a record exactly when no record is open and none of its
+  bands is frozen,
+* a record cut by a trigger, record-group or memory reset must carry the
+  truncated and error flags, and its length may be anything up to the words
+  streamed before the cut. A record that fills its region carries the truncated
+  flag alone and exactly the region's words.
 
 Self-tests
 ~~~~~~~~~~
@@ -435,6 +550,10 @@ selftest_compare_corrupt   One dumped band sample changed before the comparison
 selftest_top_lane          Lane 3 of channel B inverted at the pins once the capture runs
 selftest_sdram_trcd        ``sdram_ctrl`` built with ``T_RCD`` of one clock, one below the SDRAM model's
                            minimum, so the model must count violations
+selftest_top_sdram_timing  ``rtsa_top`` built with ``SDRAM_T_RCD`` of one clock, so the SDRAM model on
+                           the pins must count violations in a top-level run
+selftest_top_record_corrupt  One expected history word changed in the record comparison of a
+                           short record case
 =========================  ==========================================================================
 
 Status

@@ -128,6 +128,12 @@ list_ci_tests() {
     mkdir -p "$out/top/selftest_lane"
   fi
 
+  # the record comparison must see one changed history word
+  if [ -z "$filter" ] || [[ selftest_top_record_corrupt == *$filter* ]]; then
+    tests+=("selftest_top_record_corrupt top_wide +out=$out/top/selftest_record +config=$dir/config.txt +samples=$dir/samples.txt +seed=11 +scenario=record +record_plan=record,release,record +record_length=200 +corrupt_record=1 +check_dir=$root/tb/check +verilator+error+limit+1000000")
+    mkdir -p "$out/top/selftest_record"
+  fi
+
   # the sdram model must count the violations of a controller built one clock short of tRCD
   if [ -z "$filter" ] || [[ selftest_top_sdram_timing == *$filter* ]]; then
     tests+=("selftest_top_sdram_timing top_wide_trcd +out=$out/top/selftest_sdram +config=$dir/config.txt +samples=$dir/samples.txt +seed=10 +scenario=traffic +traffic_us=5 +verilator+error+limit+1000000")

@@ -133,6 +133,7 @@ module tb_top #(
     longint      start;
     int          cycles;
     logic [1:0]  status;
+    logic [31:0] rdata;
   } bus_access_t;
 
   longint      ctrl_cycle = 0;
@@ -157,6 +158,7 @@ module tb_top #(
     if (dut.u_shell.rb_ack) begin
       bus_current.cycles = int'(ctrl_cycle - bus_current.start);
       bus_current.status = dut.u_shell.rb_status;
+      bus_current.rdata = dut.u_shell.rb_rdata;
       bus_cycles = bus_current.cycles;
       bus_log.push_back(bus_current);
       if (pending_in_reset)
@@ -176,10 +178,13 @@ module tb_top #(
     return -1;
   endfunction
 
-  // the latest transaction on one address since a place in the log
-  function automatic int bus_find(input int from, input logic [23:0] addr, input bit we);
-    for (int i = bus_log.size() - 1; i >= from; i--) if (bus_log[i].addr == addr && bus_log[i].we == we) return i;
-    return -1;
+  // the first or the latest transaction on one address since a place in the log
+  function automatic int bus_find(input int from, input logic [23:0] addr, input bit we, input bit latest);
+    int found;
+    found = -1;
+    for (int i = from; i < bus_log.size(); i++)
+      if (bus_log[i].addr == addr && bus_log[i].we == we && (latest || found < 0)) found = i;
+    return found;
   endfunction
 
   // register bus through the host port; a control reset ends the session, after which the host
@@ -299,10 +304,11 @@ module tb_top #(
   int          records_started = 0;
   logic [15:0] frozen_seen = '0;
 
-  logic [31:0] record_of_event [logic [67:0]];
+  // the timestamp restarts after a datapath reset, so one key can hold several events
+  logic [31:0] record_of_event [logic [67:0]][$];
 
   always @(posedge dut.clk_trig)
-    if (dut.rst_trig_n && dut.trig_event) record_of_event[{dut.trig_band, dut.trig_ts}] = dut.trig_record;
+    if (dut.rst_trig_n && dut.trig_event) record_of_event[{dut.trig_band, dut.trig_ts}].push_back(dut.trig_record);
 
   always @(posedge dut.clk_trig)
     if (dut.rst_trig_n && dut.trig_event && dut.trig_record != '1) begin
@@ -354,6 +360,7 @@ module tb_top #(
   function automatic void mark(input string kind);
     if (dump != 0) $fwrite(dump, "R %s %0d\n", kind, now_ps());
     $display("%0t %s", $realtime, kind);
+    $fflush();
   endfunction
 
   // sample index of a timestamp, learnt from channel A's first words after every restart of the
@@ -772,18 +779,21 @@ module tb_top #(
       dut.u_shell.u_jtag.u_jtagg.jtag_ir(8'h32);
       jtag_ready = 1'b1;
     end
+    // a status scan is itself a refused update, so only the first one after a request tells
     for (int i = 0; i < 4; i++) begin
       int polls;
+      bit refused;
       if (i == 2) #(hold);
       dut.u_shell.u_jtag.u_jtagg.jtag_dr(57, {7'd0, i % 2 == 0, addr[i], data[i]}, captured);
       polls = 0;
       do begin
         dut.u_shell.u_jtag.u_jtagg.jtag_idle(4);
         dut.u_shell.u_jtag.u_jtagg.jtag_dr(35, 64'd0, captured);
+        if (polls == 0) refused = captured[34];
         polls++;
       end while (!captured[33] && polls < 100);
-      check(captured[33] && !captured[34], $sformatf("jtag request %0d of the %s reset refused or unanswered", i,
-                                                     domain_name(domain)));
+      check(captured[33] && !refused, $sformatf("jtag request %0d of the %s reset refused or unanswered", i,
+                                                domain_name(domain)));
     end
     status = captured[32] ? ST_DOMAIN_IN_RESET : ST_OK;
   endtask
@@ -798,13 +808,13 @@ module tb_top #(
     if (domain == RESET_RX) jtag_reset_train(domain, hold, held_addr, probe_addr, status);
     else host_reset_train(domain, hold, held_addr, probe_addr, status);
     if (held_addr != '0) begin
-      held = bus_find(first, held_addr, 1'b0);
+      held = bus_find(first, held_addr, 1'b0, 1'b0);
       check(held >= 0 && bus_log[held].status == 2'd3 && bus_log[held].cycles <= 16,
             $sformatf("%s in reset: read of %06h %s", domain_name(domain), held_addr,
                       held < 0 ? "never reached the bus" : $sformatf("answered with status %0d after %0d cycles",
                                                                      bus_log[held].status, bus_log[held].cycles)));
     end
-    probe = bus_find(first, probe_addr, 1'b0);
+    probe = bus_find(first, probe_addr, 1'b0, 1'b1);
     check(status == ST_OK && probe >= 0 && bus_log[probe].status == 2'd0 && bus_log[probe].cycles <= 200,
           $sformatf("read of %06h after the %s reset: status %0d", probe_addr, domain_name(domain), status));
     if (probe >= 0)
@@ -900,35 +910,84 @@ module tb_top #(
   task automatic scenario_reconfig();
     logic [31:0] status, value, frame;
     bit err;
-    int lb, refused;
+    int lb, refused, extra_applies;
+    extra_applies = 0;
 
     #(1ns * $urandom_range(5000, 20000));
     check(config_count >= 2, "the case needs two configurations");
     write_config(1);
-    write_ok(APPLY, 32'd1);
-    reg_read(CORE_STATUS, status, err);
-    check(!err && status[0], $sformatf("CORE_STATUS %h right after APPLY, busy expected", status));
-    reg_read(BAND_BASE + 24'h08, value, err);
-    check(!err && value == write_data[1][2], $sformatf("band table read while busy gave %h, error %0d", value, err));
 
-    // refused across the whole busy time; the written value is the shadow's own, so a wrong accept changes nothing
-    refused = 0;
-    forever begin
-      reg_read(CORE_STATUS, status, err);
-      if (err || !status[0]) break;
-      reg_write(BAND_BASE + 24'h08, write_data[1][2], err);
-      check(err, $sformatf("shadow write accepted while apply-busy, %0d refused before", refused));
-      reg_write(APPLY, 32'd1, err);
-      check(err, $sformatf("APPLY accepted while apply-busy, %0d refused before", refused));
-      refused++;
-      #(1ns * $urandom_range(500, 3000));
+    // APPLY, then status reads, a band table read, shadow writes and APPLY requests back to back,
+    // because a request over the network takes longer than the busy time at this frame length
+    begin
+      host_packet train [20];
+      logic [23:0] addr [20];
+      logic [31:0] data [20];
+      bit write [20];
+      int first, count, busy_before, busy_after;
+      bit ok;
+      addr[0] = APPLY; data[0] = 32'd1; write[0] = 1'b1;
+      addr[1] = CORE_STATUS; write[1] = 1'b0;
+      addr[2] = BAND_BASE + 24'h08; write[2] = 1'b0;
+      count = 3;
+      for (int k = 0; k < 5; k++) begin
+        addr[count] = CORE_STATUS; write[count] = 1'b0;
+        addr[count + 1] = BAND_BASE + 24'h08; data[count + 1] = write_data[1][2]; write[count + 1] = 1'b1;
+        addr[count + 2] = APPLY; data[count + 2] = 32'd1; write[count + 2] = 1'b1;
+        count += 3;
+      end
+      addr[count] = CORE_STATUS; write[count] = 1'b0;
+      count++;
+      if (!u_host.established) u_host.open_session(ok);
+      first = bus_log.size();
+      for (int i = 0; i < count; i++) begin
+        train[i] = u_host.header(REQUEST, u_host.seq + 32'(i) + 1);
+        train[i].op = write[i];
+        train[i].address = 32'(addr[i]);
+        train[i].data = write[i] ? data[i] : 32'd0;
+      end
+      u_host.seq += 32'(count);
+      u_host.waiting = 1'b1;
+      u_host.answer = null;
+      for (int i = 0; i < count; i++) u_host.send_packet(train[i]);
+      u_host.wait_for_answer(100.0e3, 1);
+      u_host.waiting = 1'b0;
+      check(bus_log.size() == first + count, $sformatf("%0d of the %0d requests sent while busy reached the bus",
+                                                       bus_log.size() - first, count));
+
+      // a request is judged only when status reads before and after it show busy
+      if (bus_log.size() == first + count) begin
+        check(bus_log[first].status == 2'd0 && bus_log[first + 1].rdata[0],
+              $sformatf("APPLY answered with status %0d, CORE_STATUS %h after it", bus_log[first].status,
+                        bus_log[first + 1].rdata));
+        check(bus_log[first + 2].status == 2'd0 && bus_log[first + 2].rdata == write_data[1][2],
+              $sformatf("band table read while busy gave %h, status %0d", bus_log[first + 2].rdata,
+                        bus_log[first + 2].status));
+        refused = 0;
+        for (int i = first + 3; i + 3 < first + count; i += 3) begin
+          // busy in both reads of one applied epoch, so no APPLY was taken between them
+          busy_before = bus_log[i].rdata[0];
+          busy_after = bus_log[i + 3].rdata[0] && bus_log[i + 3].rdata[15:8] == bus_log[i].rdata[15:8];
+          if (busy_before && busy_after) begin
+            check(bus_log[i + 1].status == 2'd1, $sformatf("shadow write answered with status %0d while apply-busy",
+                                                          bus_log[i + 1].status));
+            check(bus_log[i + 2].status == 2'd1, $sformatf("APPLY answered with status %0d while apply-busy",
+                                                          bus_log[i + 2].status));
+            refused++;
+          end
+          // an APPLY after the busy time starts one more epoch with the same settings
+          if (bus_log[i + 2].status == 2'd0) extra_applies++;
+        end
+      end
     end
-    $display("%0t %0d shadow writes and APPLY requests refused while busy", $realtime, refused);
+    $display("%0t %0d shadow writes and APPLY requests refused while busy, %0d more epochs applied after it",
+             $realtime, refused, extra_applies);
     check(refused > 0, "apply-busy ended before a refused request could be tried");
     wait_not_busy();
     read_ok(CORE_STATUS, status);
     read_ok(APPLY_FRAME, frame);
-    if (dump != 0) $fwrite(dump, "C 1 %0d %h %0d\n", status[15:8], frame, now_ps());
+    for (int e = extra_applies; e >= 0; e--)
+      if (dump != 0) $fwrite(dump, "C 1 %0d %h %0d\n", 8'(status[15:8] - 8'(e)), frame, now_ps());
     current_config = 1;
     $display("%0t configuration 1 applied as epoch %0d from frame start %h", $realtime, status[15:8], frame);
     #(1ns * $urandom_range(10000, 30000));
@@ -1057,7 +1116,7 @@ module tb_top #(
   task automatic scenario_record();
     string plan, step;
     int length, position;
-    logic [31:0] value, number;
+    logic [31:0] value, number, last_read;
     logic [15:0] mask;
 
     plan = plusarg_string("record_plan", "record,release,record");
@@ -1065,6 +1124,7 @@ module tb_top #(
     write_ok(REC_LENGTH, 32'(length));
     if (dump != 0) $fwrite(dump, "N %0d\n", length);
     mask = '0;
+    last_read = '1;
     position = 0;
     while (position < plan.len()) begin
       int next, count, domain;
@@ -1080,22 +1140,24 @@ module tb_top #(
 
       // a whole record, or one cut by a reset or a clock loss while it streams
       if (step == "record" || step == "readcut" || step.substr(0, 3) == "cut_") begin
-        count = records_started + 1;
-        wait_record_start(count, 400us);
+        // a record that started since the last release is taken, otherwise the next one
+        if (last_record == last_read || last_record == '1) wait_record_start(records_started + 1, 400us);
         number = last_record;
+        last_read = last_record;
         mask = record_mask(last_record_band);
         if (step == "cut_trig") domain = RESET_TRIG;
         if (step == "cut_memory") domain = RESET_MEM;
         if (step == "cut_group") domain = 6;
+        if (step == "cut_capture") domain = RESET_CAP;
         if (domain >= 0) begin
-          #(1ns * $urandom_range(1000, 3000));
-          mark({"reset_", domain == RESET_TRIG ? "trig" : domain == RESET_MEM ? "memory" : "group"});
+          #(1ns * $urandom_range(1000, 3000) + 1us * plusarg_int("cut_us", 0));
+          mark({"reset_", domain == 6 ? "group" : domain == RESET_TRIG ? "trig" : domain_name(domain)});
           if (domain == RESET_MEM) begin
             reset_and_probe(RESET_MEM, 1ns * $urandom_range(200, 1000), REC_STATUS, REC_STATUS);
           end else begin
             soft_reset(domain, 1ns * $urandom_range(200, 1000));
           end
-          if (domain == RESET_TRIG) wait_running();
+          if (domain == RESET_TRIG || domain == RESET_CAP) wait_running();
         end
         if (step == "cut_clock") begin
           // quiet input first, so the event queue has room for the clock events
@@ -1112,6 +1174,7 @@ module tb_top #(
         // every frozen band, so that records the plan did not read cannot hold the bands for ever
         read_ok(REC_STATUS, value);
         count = records_started;
+        last_read = last_record;
         write_ok(REC_RELEASE, 32'(value[15:0]));
         read_ok(REC_STATUS, value);
         // a new record can take a released band before the status is read
@@ -1167,7 +1230,7 @@ module tb_top #(
         if (u_host.events[i].code == EV_TRIGGER) begin
           logic [67:0] key;
           key = {u_host.events[i].band[3:0], u_host.events[i].timestamp};
-          check(record_of_event.exists(key) && record_of_event[key] == u_host.events[i].record,
+          check(record_of_event.exists(key) && u_host.events[i].record inside {record_of_event[key]},
                 $sformatf("trigger event of band %0d at %h with record %h, not seen at the arbiter", u_host.events[i].band,
                           u_host.events[i].timestamp, u_host.events[i].record));
           if (u_host.events[i].record == '1) refused++;

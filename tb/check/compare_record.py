@@ -43,6 +43,13 @@ def read_dump(path):
     segments = [{"steps": [], "events": [], "releases": [], "end": None}]
     readouts, lengths = {}, []
     current = None
+    # a reset edge or a REC_LENGTH write can fall between the bands of one sample time, so both
+    # take effect at a whole sample time
+    pending_length = None
+
+    def end_segment(kinds):
+        segments[-1]["end"] = kinds
+        segments.append({"steps": [], "events": [], "releases": [], "end": None})
 
     def flush():
         nonlocal current
@@ -52,6 +59,8 @@ def read_dump(path):
             if previous and current["ts"] < previous[-1]:
                 segments.append({"steps": [], "events": [], "releases": [], "end": None})
             segments[-1]["steps"].append(current)
+            if "ends" in current:
+                end_segment(current.pop("ends"))
             current = None
 
     with open(path) as handle:
@@ -67,6 +76,9 @@ def read_dump(path):
                 if current is not None and current["ts"] != ts:
                     flush()
                 if current is None:
+                    if pending_length is not None:
+                        segments[-1]["steps"].append({"length": pending_length})
+                        pending_length = None
                     current = {"ts": ts, "usable": usable, "epoch": epoch, "words": {}}
                 current["words"][band] = sample_word(i, q)
             elif kind == "Q":
@@ -74,12 +86,12 @@ def read_dump(path):
             elif kind == "F":
                 segments[-1]["releases"].append((signed(int(fields[1], 16), 64), int(fields[2], 16)))
             elif kind == "Z":
-                flush()
-                segments[-1]["end"] = fields[1]
-                segments.append({"steps": [], "events": [], "releases": [], "end": None})
+                if current is None:
+                    end_segment([fields[1]])
+                else:
+                    current.setdefault("ends", []).append(fields[1])
             elif kind == "N":
-                flush()
-                segments[-1]["steps"].append({"length": int(fields[1])})
+                pending_length = int(fields[1])
                 lengths.append(int(fields[1]))
             elif kind == "B":
                 readouts[int(fields[1], 16)] = [int(w, 16) for w in fields[3:]]
@@ -128,6 +140,7 @@ class Model:
         self.refusals = []
         self.quiet_until = None
         self.last_number = None
+        self.last_ts = None
 
     def close(self, flags):
         record = self.open
@@ -136,6 +149,7 @@ class Model:
 
     def step(self, step, events, releases, tally):
         ts = step["ts"]
+        self.last_ts = ts
         for mask in releases:
             self.frozen -= {b for b in range(len(self.buffers)) if mask >> b & 1}
             self.quiet_until = ts + self.guard
@@ -182,6 +196,8 @@ class Model:
     def restart(self, kind):
         if self.open is not None and kind in CUTS:
             self.close(TRUNCATED | ERROR)
+            if self.last_ts is not None:
+                self.quiet_until = self.last_ts + self.guard
         if kind in FILL_CLEAR:
             for buffer in self.buffers:
                 buffer.fill = 0
@@ -207,8 +223,8 @@ def run_model(segments, narrow, band_count, depth, length, capacity, period, gua
             due = [mask for ts, mask in pending if ts <= step["ts"]]
             pending = [(ts, mask) for ts, mask in pending if ts > step["ts"]]
             model.step(step, by_ts.get(step["ts"], []), due, tally)
-        if segment["end"]:
-            model.restart(segment["end"])
+        for kind in segment["end"] or []:
+            model.restart(kind)
     return model
 
 
@@ -274,7 +290,7 @@ def main():
     # delay, in sample times, that fits the records
     for index in range(release_count):
         best = None
-        for offset in range(-12, 16):
+        for offset in range(-4, 5):
             trial = {**offsets, index: offset}
             model = run_model(segments, narrow, sizes.bands, depth, length, capacity, period, guard, trial, silent)
             score = compare(model, readouts, capacity, silent, report=False)
