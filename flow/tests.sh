@@ -3,6 +3,7 @@
 # failure, and coverage leaves it out. The callers set root, out, fail_early, and filter or selected.
 
 # builds: name, top module, source under tb/, parameters
+top_models="$root/tb/host_model.sv $root/tb/phy_model.sv $root/tb/sdram_model.sv"
 builds=(
   "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
   "framer_8192 tb_framer unit/tb_framer.sv -GFRAME_LEN=8192"
@@ -16,8 +17,11 @@ builds=(
   "record_narrow tb_record unit/tb_record.sv -GNARROW=1"
   "rec_dma_wide tb_rec_dma_smoke unit/tb_rec_dma_smoke.sv -GNARROW=0"
   "rec_dma_narrow tb_rec_dma_smoke unit/tb_rec_dma_smoke.sv -GNARROW=1"
-  "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512"
-  "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512"
+  "top_wide tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 $top_models"
+  "top_narrow tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512 $top_models"
+  "top_wide_region tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 -GREGION_LOG2=10 $top_models"
+  "top_narrow_region tb_top tb_top.sv -GVARIANT=\"narrow\" -GFRAME_LEN=512 -GREGION_LOG2=10 $top_models"
+  "top_wide_trcd tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 -GBREAK_TRCD=1 $top_models"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
   "mac tb_mac unit/tb_mac.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
   "host tb_host unit/tb_host.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
@@ -63,12 +67,13 @@ top_case() {
   seed=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1])).get('seed', 1))" "$case")
   seed=$((seed + ${SIM_SEED:-0}))
   [ $variant = narrow ] && seed=$((seed + 100))
-  echo "+out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed $(cat "$dir/plusargs.txt")"
+  # the sdram model reports every violation, so its assertions must not stop the run
+  echo "+out=$dir +config=$dir/config.txt +samples=$dir/samples.txt +seed=$seed +verilator+error+limit+1000000 +check_dir=$root/tb/check $(cat "$dir/plusargs.txt")"
 }
 
 # CI tests at N = 512, and the runs that only coverage adds
 list_ci_tests() {
-  local variant stimulus case name dir args
+  local variant stimulus case name dir args build
   tests=(
     "framer_start framer_512 +vec=$out/vec/wide_chirp +resync_frame=0 +seed=3"
     "framer_gaps framer_512 +vec=$out/vec/narrow_tone +resync_frame=0 +gaps=1 +seed=5"
@@ -134,7 +139,9 @@ list_ci_tests() {
       dir=$out/top/${name#top_}
       args=$(top_case "$case" $variant 512 "$dir" "$out/log/prep_${name#top_}.log") \
         || fail_early "top case $name failed, see $out/log/prep_${name#top_}.log"
-      tests+=("$name top_$variant $args")
+      # a case can name a build of its own, such as small record regions
+      build=$(python3 -c "import json,sys; b=json.load(open(sys.argv[1])).get('build'); print('_' + b if b else '')" "$case")
+      tests+=("$name top_$variant$build $args")
     done
   done
 
@@ -143,6 +150,18 @@ list_ci_tests() {
   if [ -z "$filter" ] || [[ selftest_top_lane == *$filter* ]]; then
     tests+=("selftest_top_lane top_wide +out=$out/top/selftest_lane +config=$dir/config.txt +samples=$dir/samples.txt +seed=9 +scenario=traffic +traffic_us=5 +break_lane=3")
     mkdir -p "$out/top/selftest_lane"
+  fi
+
+  # the record comparison must see one changed history word
+  if [ -z "$filter" ] || [[ selftest_top_record_corrupt == *$filter* ]]; then
+    tests+=("selftest_top_record_corrupt top_wide +out=$out/top/selftest_record +config=$dir/config.txt +samples=$dir/samples.txt +seed=11 +scenario=record +record_plan=record,release,record +record_length=200 +corrupt_record=1 +check_dir=$root/tb/check +verilator+error+limit+1000000")
+    mkdir -p "$out/top/selftest_record"
+  fi
+
+  # the sdram model must count the violations of a controller built one clock short of tRCD
+  if [ -z "$filter" ] || [[ selftest_top_sdram_timing == *$filter* ]]; then
+    tests+=("selftest_top_sdram_timing top_wide_trcd +out=$out/top/selftest_sdram +config=$dir/config.txt +samples=$dir/samples.txt +seed=10 +scenario=traffic +traffic_us=5 +verilator+error+limit+1000000")
+    mkdir -p "$out/top/selftest_sdram"
   fi
 
   # the JTAG bench is no CI test, so coverage reports it as a second figure

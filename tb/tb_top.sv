@@ -1,13 +1,25 @@
 module tb_top #(
-  parameter string VARIANT   = "wide",
-  parameter int    FRAME_LEN = 512
+  parameter string VARIANT     = "wide",
+  parameter int    FRAME_LEN   = 512,
+  parameter int    REGION_LOG2 = 22,
+  parameter bit    BREAK_TRCD  = 1'b0
 );
 
   import rtsa_pkg::*;
   import tb_pkg::*;
+  import host_net_pkg::*;
 
   localparam bit NARROW   = VARIANT == "narrow";
   localparam int BANDS    = NARROW ? 16 : 4;
+
+  // shortened waits: the controller's power-up wait covers the model's with 20 cycles to spare
+  localparam real SDRAM_CLOCK_NS   = 7.5;
+  localparam real SDRAM_POWER_UP_NS = 2_000.0;
+  localparam int  POWER_UP_CYCLES  = int'(SDRAM_POWER_UP_NS / SDRAM_CLOCK_NS) + 20;
+  localparam int  PHY_RESET_CYCLES = 200;
+  localparam int  EVENT_REPEAT     = 256;
+  // one clock below the model's tRCD of 15 ns
+  localparam int  SDRAM_T_RCD      = BREAK_TRCD ? 1 : 3;
 
   // shell register map
   localparam logic [23:0] SHELL_STATUS = 24'h00_0008;
@@ -30,8 +42,19 @@ module tb_top #(
   localparam logic [23:0] TRIG_BAND     = 24'h01_0018;
   localparam logic [23:0] APPLY_FRAME   = 24'h01_001C;
   localparam logic [23:0] FRAMER_STATUS = 24'h01_0020;
+  localparam logic [23:0] REC_LENGTH    = 24'h01_0024;
   localparam logic [23:0] BAND_BASE     = 24'h01_1000;
   localparam logic [23:0] WINDOW_BASE   = 24'h02_0000;
+
+  // record registers, memory domain
+  localparam logic [23:0] REC_RELEASE   = 24'h01_0040;
+  localparam logic [23:0] REC_STATUS    = 24'h01_0044;
+  localparam int REC_OPEN = 16;
+
+  // host port and mac
+  localparam logic [23:0] HOST_STATUS   = 24'h00_1014;
+  localparam logic [23:0] RX_FRAMES     = 24'h00_1100;
+  localparam logic [23:0] TX_FRAMES     = 24'h00_1114;
 
   // pins
   logic       adc_a_dco_p, adc_b_dco_p;
@@ -44,23 +67,30 @@ module tb_top #(
   logic [1:0] sdram_ba;
   logic [3:0] sdram_dqm;
   wire [31:0] sdram_dq;
-  logic       rgmii_txc, rgmii_tx_ctl;
-  logic [3:0] rgmii_txd;
-  logic       rgmii_rxc = 1'b0;
+  logic       rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  logic [3:0] rgmii_txd, rgmii_rxd;
   logic       mdc, phy_rst_n;
   wire        mdio;
   logic       trig_out;
   logic       rst_in_n = 1'b0;
   logic [3:0] led;
 
-  rtsa_top #(.VARIANT(VARIANT), .FRAME_LEN(FRAME_LEN)) dut (
+  rtsa_top #(
+    .VARIANT          (VARIANT),
+    .FRAME_LEN        (FRAME_LEN),
+    .POWER_UP_CYCLES  (POWER_UP_CYCLES),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .EVENT_REPEAT     (EVENT_REPEAT),
+    .REGION_LOG2      (REGION_LOG2),
+    .SDRAM_T_RCD      (SDRAM_T_RCD)
+  ) dut (
     .adc_a_dco_p, .adc_a_data_p, .adc_b_dco_p, .adc_b_data_p,
     .adc_sclk, .adc_sdio, .adc_cs_n,
     .osc_25m,
     .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_addr, .sdram_ba, .sdram_dqm, .sdram_dq,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .rgmii_rxc, .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'd0),
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .mdc, .mdio, .phy_rst_n,
     .trig_in(1'b0), .trig_out, .rst_in_n, .led
   );
@@ -83,15 +113,138 @@ module tb_top #(
     end
   end
 
-  always #4ns rgmii_rxc = ~rgmii_rxc;
+  sdram_model #(.CLOCK_NS(SDRAM_CLOCK_NS), .POWER_UP_NS(SDRAM_POWER_UP_NS)) u_sdram (
+    .clk(sdram_clk), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n), .we_n(sdram_we_n),
+    .ba(sdram_ba), .addr(sdram_addr), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
 
-  // register bus through the shell's test port
+  phy_model u_phy (
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .mdc, .mdio, .phy_rst_n
+  );
+
+  // host timers scaled from 50 ms and 200 ms to the simulation
+  host_model #(.REPEAT_NS(30.0e3), .READOUT_REPEAT_NS(150.0e3)) u_host ();
+
+
+  // register bus transactions of both masters, for the cycle counts that the network hides
+  typedef struct {
+    logic [23:0] addr;
+    logic        we;
+    longint      start;
+    int          cycles;
+    logic [1:0]  status;
+    logic [31:0] rdata;
+  } bus_access_t;
+
+  longint      ctrl_cycle = 0;
+  bus_access_t bus_current;
+  bus_access_t bus_log [$];
+  int          bus_cycles = 0;
+  logic [5:0]  in_reset_seen = '1;
+  longint      reset_end_cycle [6];
+  bit          pending_in_reset = 1'b0;
+
+  always @(posedge dut.clk_ctrl) begin
+    ctrl_cycle++;
+    for (int domain = 0; domain < 6; domain++)
+      if (in_reset_seen[domain] && !dut.u_shell.in_reset[domain]) reset_end_cycle[domain] = ctrl_cycle;
+    in_reset_seen = dut.u_shell.in_reset;
+    if (dut.u_shell.rb_req) begin
+      bus_current.addr = dut.u_shell.rb_addr;
+      bus_current.we = dut.u_shell.rb_we;
+      bus_current.start = ctrl_cycle;
+      pending_in_reset = domain_of(bus_current.addr) >= 0 && dut.u_shell.in_reset[domain_of(bus_current.addr)];
+    end
+    if (dut.u_shell.rb_ack) begin
+      bus_current.cycles = int'(ctrl_cycle - bus_current.start);
+      bus_current.status = dut.u_shell.rb_status;
+      bus_current.rdata = dut.u_shell.rb_rdata;
+      bus_cycles = bus_current.cycles;
+      bus_log.push_back(bus_current);
+      if (pending_in_reset)
+        check(bus_current.status == 2'd3, $sformatf("%s of %06h taken with status %0d while its domain was in reset",
+                                                    bus_current.we ? "write" : "read", bus_current.addr,
+                                                    bus_current.status));
+    end
+  end
+
+  // a request to a domain in reset must be refused
+  function automatic int domain_of(input logic [23:0] addr);
+    if (addr >= TRIG_COUNT && addr <= TRIG_BAND) return RESET_TRIG;
+    if (addr == APPLY_FRAME || addr == FRAMER_STATUS) return RESET_DP;
+    if (addr >= REC_RELEASE && addr < 24'h01_0080) return RESET_MEM;
+    if (addr >= RX_FRAMES && addr < TX_FRAMES) return RESET_RX;
+    if (addr == TX_FRAMES || addr == TX_FRAMES + 24'd4) return RESET_TX;
+    return -1;
+  endfunction
+
+  // the first or the latest transaction on one address since a place in the log
+  function automatic int bus_find(input int from, input logic [23:0] addr, input bit we, input bit latest);
+    int found;
+    found = -1;
+    for (int i = from; i < bus_log.size(); i++)
+      if (bus_log[i].addr == addr && bus_log[i].we == we && (latest || found < 0)) found = i;
+    return found;
+  endfunction
+
+  // register bus through the host port; a control reset ends the session, after which the host
+  // opens again and the access is repeated, which is safe for every access the testbench makes
+  byte unsigned last_status;
+  int          host_accesses = 0;
+
+  task automatic host_access(input bit write, input logic [23:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output byte unsigned status);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      u_host.register_access(write, addr, wdata, rdata, status);
+      if (status != ST_SESSION) break;
+    end
+    host_accesses++;
+    last_status = status;
+    check(status != ST_TIMEOUT, $sformatf("%s of %06h: no response from the device", write ? "write" : "read", addr));
+  endtask
+
+  // A task with delays is expanded at every call in this simulator, so a single process calls the host model
+  // and the register tasks hand it their accesses in turn.
+  int           access_issued = 0;
+  int           access_done = 0;
+  bit           access_go = 1'b0;
+  bit           access_write;
+  logic [23:0]  access_addr;
+  logic [31:0]  access_wdata, access_rdata;
+  byte unsigned access_status;
+
+  initial forever begin
+    wait (access_go);
+    host_access(access_write, access_addr, access_wdata, access_rdata, access_status);
+    access_go = 1'b0;
+  end
+
+  task automatic reg_access(input bit write, input logic [23:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output byte unsigned status);
+    int ticket;
+    ticket = access_issued++;
+    wait (access_done == ticket && !access_go);
+    access_write = write;
+    access_addr = addr;
+    access_wdata = wdata;
+    access_go = 1'b1;
+    wait (!access_go);
+    rdata = access_rdata;
+    status = access_status;
+    access_done++;
+  endtask
+
   task automatic reg_write(input logic [23:0] addr, input logic [31:0] data, output bit err);
-    dut.u_shell.u_rb.rb_write(addr, data, err);
+    logic [31:0] unused;
+    byte unsigned status;
+    reg_access(1'b1, addr, data, unused, status);
+    err = status != ST_OK;
   endtask
 
   task automatic reg_read(input logic [23:0] addr, output logic [31:0] data, output bit err);
-    dut.u_shell.u_rb.rb_read(addr, data, err);
+    byte unsigned status;
+    reg_access(1'b0, addr, 32'd0, data, status);
+    err = status != ST_OK;
   endtask
 
   task automatic write_ok(input logic [23:0] addr, input logic [31:0] data);
@@ -133,9 +286,42 @@ module tb_top #(
         if (dut.u_core.ev_valid[side])
           $fwrite(dump, "E %0d %h %0d\n", side, dut.u_core.ev_ts[side], dut.u_core.ev_band[side]);
       end
-      if (dut.trig_event)
+      if (dut.trig_event) begin
         $fwrite(dump, "A %h %0d %0d\n", dut.trig_ts, dut.trig_band, now_ps());
+        $fwrite(dump, "Q %h %0d %h\n", dut.trig_ts, dut.trig_band, dut.trig_record);
+      end
     end
+
+  // reset edges as the record path sees them
+  always @(negedge dut.rst_trig_n) if (dump != 0) $fwrite(dump, "Z trigger %0d\n", now_ps());
+  always @(negedge dut.rst_rec_n) if (dump != 0 && dut.rst_trig_n) $fwrite(dump, "Z group %0d\n", now_ps());
+  always @(negedge dut.rst_dp_n) if (dump != 0) $fwrite(dump, "Z datapath %0d\n", now_ps());
+  always @(negedge dut.u_shell.rst_mem_n) if (dump != 0) $fwrite(dump, "Z memory %0d\n", now_ps());
+
+  // records started, and the sample time on the band stream when the frozen flags fall
+  logic [31:0] last_record = '1;
+  logic [3:0]  last_record_band;
+  int          records_started = 0;
+  logic [15:0] frozen_seen = '0;
+
+  // the timestamp restarts after a datapath reset, so one key can hold several events
+  logic [31:0] record_of_event [logic [67:0]][$];
+
+  always @(posedge dut.clk_trig)
+    if (dut.rst_trig_n && dut.trig_event) record_of_event[{dut.trig_band, dut.trig_ts}].push_back(dut.trig_record);
+
+  always @(posedge dut.clk_trig)
+    if (dut.rst_trig_n && dut.trig_event && dut.trig_record != '1) begin
+      last_record = dut.trig_record;
+      last_record_band = dut.trig_band;
+      records_started++;
+    end
+
+  always @(posedge dut.clk_mem) begin
+    if (dump != 0 && (frozen_seen & ~dut.rec_frozen) != 0)
+      $fwrite(dump, "F %h %h\n", dut.u_core.smp_ts[0], frozen_seen & ~dut.rec_frozen);
+    frozen_seen = dut.rec_frozen;
+  end
 
   // what the trigger registers must show
   int          events_since_reset = 0;
@@ -174,6 +360,7 @@ module tb_top #(
   function automatic void mark(input string kind);
     if (dump != 0) $fwrite(dump, "R %s %0d\n", kind, now_ps());
     $display("%0t %s", $realtime, kind);
+    $fflush();
   endfunction
 
   // sample index of a timestamp, learnt from channel A's first words after every restart of the
@@ -286,6 +473,8 @@ module tb_top #(
   int          write_count [8];
   logic [23:0] write_addr [8][$];
   logic [31:0] write_data [8][$];
+  bit          write_needed [8][$];
+  logic [31:0] shadow [logic [23:0]];
 
   function automatic void load_config(input string path);
     int fd, index;
@@ -303,6 +492,9 @@ module tb_top #(
         void'($fscanf(fd, " %h %h", addr, data));
         write_addr[config_count - 1].push_back(addr);
         write_data[config_count - 1].push_back(data);
+        // the shadow keeps what the previous configuration wrote, so only changes are sent
+        write_needed[config_count - 1].push_back(!shadow.exists(addr) || shadow[addr] != data);
+        shadow[addr] = data;
         write_count[config_count - 1]++;
       end
     end
@@ -310,8 +502,27 @@ module tb_top #(
     if (config_count == 0) fail_setup({"no configuration in ", path});
   endfunction
 
+  // value of a register after configuration index was written
+  function automatic logic [31:0] config_value(input int index, input logic [23:0] addr);
+    logic [31:0] value;
+    value = '0;
+    for (int c = 0; c <= index && c < config_count; c++)
+      for (int i = 0; i < write_count[c]; i++) if (write_addr[c][i] == addr) value = write_data[c][i];
+    return value;
+  endfunction
+
   task automatic write_config(input int index);
-    for (int i = 0; i < write_count[index]; i++) write_ok(write_addr[index][i], write_data[index][i]);
+    realtime start;
+    int sent;
+    start = $realtime;
+    sent = 0;
+    for (int i = 0; i < write_count[index]; i++)
+      if (write_needed[index][i]) begin
+        write_ok(write_addr[index][i], write_data[index][i]);
+        sent++;
+      end
+    $display("%0t configuration %0d: %0d of %0d writes sent in %.1f us", $realtime, index, sent, write_count[index],
+             ($realtime - start) / 1us);
   endtask
 
   task automatic wait_not_busy();
@@ -331,6 +542,7 @@ module tb_top #(
     write_ok(APPLY, 32'd1);
     wait_not_busy();
     // APPLY_FRAME lives in the datapath domain and answers only once it runs
+    u_adc.running = 1'b1;
     wait_running();
     read_ok(CORE_STATUS, status);
     read_ok(APPLY_FRAME, frame);
@@ -507,64 +719,120 @@ module tb_top #(
   endtask
 
   // a reset of one domain in mid-traffic, then an access in the first cycle after it ends
-  logic [23:0] probe_address [6] = '{SHELL_STATUS, APPLY_FRAME, TRIG_COUNT, SHELL_STATUS, SHELL_STATUS, SHELL_STATUS};
+  logic [23:0] probe_address [6] = '{SHELL_STATUS, APPLY_FRAME, TRIG_COUNT, REC_STATUS, TX_FRAMES, RX_FRAMES};
 
-  bit timed_done;
-  bit timed_err;
-
-  task automatic timed_read(input logic [23:0] addr, input int limit, output bit answered, output bit err,
-                            output int cycles);
-    int count;
-    timed_done = 1'b0;
-    timed_err = 1'b0;
-    count = 0;
-    fork
-      begin
-        logic [31:0] data;
-        bit answer_err;
-        reg_read(addr, data, answer_err);
-        timed_err = answer_err;
-        timed_done = 1'b1;
-      end
-    join_none
-    while (!timed_done && count < limit) begin
-      @(posedge dut.clk_ctrl);
-      count++;
+  // A reset through the host port is a train of requests sent back to back: the soft reset, a read
+  // of the domain while it is held, then after the hold the release and a read that reaches the bus as
+  // soon as the port has answered the release. The host keeps one request outstanding by the
+  // protocol, which the testbench breaks on purpose here, because a transmit reset loses every
+  // answer until the release and the device executes the train in order either way.
+  task automatic host_reset_train(input int domain, input realtime hold, input logic [23:0] held_addr,
+                                  input logic [23:0] probe_addr, output byte unsigned status);
+    host_packet train [4];
+    logic [31:0] data [4];
+    logic [23:0] addr [4];
+    bit ok;
+    addr = '{SHELL_RESET, held_addr, SHELL_RESET, probe_addr};
+    data = '{32'((1 << ALIGN_ENABLE) | (1 << domain)), 32'd0, 32'(1 << ALIGN_ENABLE), 32'd0};
+    if (!u_host.established) u_host.open_session(ok);
+    for (int i = 0; i < 4; i++) begin
+      train[i] = u_host.header(REQUEST, u_host.seq + 32'(i) + 1);
+      train[i].op = i % 2 == 0;
+      train[i].address = 32'(addr[i]);
+      train[i].data = data[i];
     end
-    answered = timed_done;
-    err = timed_err;
-    cycles = count;
-    // a request without an answer is left behind, the bus then stays busy and later checks fail too
+    u_host.seq += 4;
+    u_host.waiting = 1'b1;
+    u_host.answer = null;
+    u_host.send_packet(train[0]);
+    if (held_addr != '0) begin
+      #(200ns);
+      u_host.send_packet(train[1]);
+    end else begin
+      train[1].address = 32'(SHELL_STATUS);
+      u_host.send_packet(train[1]);
+    end
+    #(hold);
+    status = ST_TIMEOUT;
+    for (int attempt = 0; attempt < 10 && status == ST_TIMEOUT; attempt++) begin
+      u_host.send_packet(train[2]);
+      u_host.send_packet(train[3]);
+      u_host.wait_for_answer(30.0e3, 1);
+      if (u_host.answer != null) status = u_host.answer.status;
+    end
+    u_host.waiting = 1'b0;
+  endtask
+
+  // The receive domain drops every frame while it is held, so the host port cannot release it, and
+  // the train goes through the JTAG master instead.
+  bit jtag_ready = 1'b0;
+
+  task automatic jtag_reset_train(input int domain, input realtime hold, input logic [23:0] held_addr,
+                                  input logic [23:0] probe_addr, output byte unsigned status);
+    logic [63:0] captured;
+    logic [31:0] data [4];
+    logic [23:0] addr [4];
+    addr = '{SHELL_RESET, held_addr, SHELL_RESET, probe_addr};
+    data = '{32'((1 << ALIGN_ENABLE) | (1 << domain)), 32'd0, 32'(1 << ALIGN_ENABLE), 32'd0};
+    if (!jtag_ready) begin
+      dut.u_shell.u_jtag.u_jtagg.jtag_reset();
+      dut.u_shell.u_jtag.u_jtagg.jtag_ir(8'h32);
+      jtag_ready = 1'b1;
+    end
+    // a status scan is itself a refused update, so only the first one after a request tells
+    for (int i = 0; i < 4; i++) begin
+      int polls;
+      bit refused;
+      if (i == 2) #(hold);
+      dut.u_shell.u_jtag.u_jtagg.jtag_dr(57, {7'd0, i % 2 == 0, addr[i], data[i]}, captured);
+      polls = 0;
+      do begin
+        dut.u_shell.u_jtag.u_jtagg.jtag_idle(4);
+        dut.u_shell.u_jtag.u_jtagg.jtag_dr(35, 64'd0, captured);
+        if (polls == 0) refused = captured[34];
+        polls++;
+      end while (!captured[33] && polls < 100);
+      check(captured[33] && !refused, $sformatf("jtag request %0d of the %s reset refused or unanswered", i,
+                                                domain_name(domain)));
+    end
+    status = captured[32] ? ST_DOMAIN_IN_RESET : ST_OK;
+  endtask
+
+  // a reset alone: the read while held is refused at once, the first read after the control-domain
+  // view has left reset is answered
+  task automatic reset_and_probe(input int domain, input realtime hold, input logic [23:0] held_addr,
+                                 input logic [23:0] probe_addr);
+    byte unsigned status;
+    int first, held, probe;
+    first = bus_log.size();
+    if (domain == RESET_RX) jtag_reset_train(domain, hold, held_addr, probe_addr, status);
+    else host_reset_train(domain, hold, held_addr, probe_addr, status);
+    if (held_addr != '0) begin
+      held = bus_find(first, held_addr, 1'b0, 1'b0);
+      check(held >= 0 && bus_log[held].status == 2'd3 && bus_log[held].cycles <= 16,
+            $sformatf("%s in reset: read of %06h %s", domain_name(domain), held_addr,
+                      held < 0 ? "never reached the bus" : $sformatf("answered with status %0d after %0d cycles",
+                                                                     bus_log[held].status, bus_log[held].cycles)));
+    end
+    probe = bus_find(first, probe_addr, 1'b0, 1'b1);
+    check(status == ST_OK && probe >= 0 && bus_log[probe].status == 2'd0 && bus_log[probe].cycles <= 200,
+          $sformatf("read of %06h after the %s reset: status %0d", probe_addr, domain_name(domain), status));
+    if (probe >= 0)
+      $display("%0t %s reset ended, read of %06h on the bus %0d cycles later, answered after %0d cycles, status %0d",
+               $realtime, domain_name(domain), probe_addr, bus_log[probe].start - reset_end_cycle[domain],
+               bus_log[probe].cycles, bus_log[probe].status);
   endtask
 
   task automatic scenario_resets();
     int order [6] = '{RESET_TRIG, RESET_DP, RESET_CAP, RESET_MEM, RESET_TX, RESET_RX};
     order.shuffle();
     foreach (order[k]) begin
-      int domain, cycles;
-      bit answered, err;
+      int domain;
       domain = order[k];
       #(1ns * $urandom_range(2000, 12000));
       mark({"reset_", domain == RESET_TRIG ? "trig" : domain_name(domain)});
-      write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << domain)));
-
-      // no access reaches a domain in reset, and the answer comes at once
-      if (domain == RESET_DP || domain == RESET_TRIG) begin
-        #(200ns);
-        timed_read(probe_address[domain], 16, answered, err, cycles);
-        check(answered && err, $sformatf("%s in reset: read of %06h answered %0d, error %0d after %0d cycles",
-                                         domain_name(domain), probe_address[domain], answered, err, cycles));
-      end
-      #(1ns * $urandom_range(100, 2000));
-      write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
-
-      // first clk_ctrl cycle with the control-domain view out of reset
-      wait (dut.u_shell.in_reset[domain] === 1'b0);
-      timed_read(probe_address[domain], 200, answered, err, cycles);
-      check(answered, $sformatf("read of %06h in the first cycle after the %s reset: no answer in %0d cycles",
-                                probe_address[domain], domain_name(domain), cycles));
-      $display("%0t %s reset ended, read of %06h answered after %0d cycles, error %0d", $realtime,
-               domain_name(domain), probe_address[domain], cycles, err);
+      reset_and_probe(domain, 1ns * $urandom_range(300, 2000), domain == RESET_CAP ? 24'd0 : probe_address[domain],
+                      probe_address[domain]);
       wait_running();
       latency_phase = {domain_name(domain), " reset"};
       wait_events(2, 200us);
@@ -579,7 +847,11 @@ module tb_top #(
     bit err;
 
     for (int band = 0; band < BANDS; band++)
-      for (int field = 0; field < 5; field++) read_ok(BAND_BASE + 24'(32 * band + 4 * field), saved[band][field]);
+      for (int field = 0; field < 5; field++) begin
+        logic [23:0] addr;
+        addr = BAND_BASE + 24'(32 * band + 4 * field);
+        saved[band][field] = config_value(current_config, addr);
+      end
     write_ok(TRIG_WIDTH, 32'd60000);
     read_ok(TRIG_WIDTH, width_before);
     write_ok(SHELL_EVENTS, 32'hF);
@@ -636,56 +908,104 @@ module tb_top #(
 
   // R6: reconfiguration in mid-traffic, refused writes while busy, single-band window update
   task automatic scenario_reconfig();
-    logic [31:0] status, value, frame, kept [$];
+    logic [31:0] status, value, frame;
     bit err;
-    int lb, refused;
+    int lb, refused, extra_applies;
+    extra_applies = 0;
 
     #(1ns * $urandom_range(5000, 20000));
     check(config_count >= 2, "the case needs two configurations");
     write_config(1);
-    write_ok(APPLY, 32'd1);
-    reg_read(CORE_STATUS, status, err);
-    check(!err && status[0], $sformatf("CORE_STATUS %h right after APPLY, busy expected", status));
-    reg_read(BAND_BASE + 24'h08, value, err);
-    check(!err && value == write_data[1][2], $sformatf("band table read while busy gave %h, error %0d", value, err));
 
-    // refused across the whole busy time; the written value is the shadow's own, so a wrong accept changes nothing
-    refused = 0;
-    forever begin
-      reg_read(CORE_STATUS, status, err);
-      if (err || !status[0]) break;
-      reg_write(BAND_BASE + 24'h08, write_data[1][2], err);
-      check(err, $sformatf("shadow write accepted while apply-busy, %0d refused before", refused));
-      reg_write(APPLY, 32'd1, err);
-      check(err, $sformatf("APPLY accepted while apply-busy, %0d refused before", refused));
-      refused++;
-      #(1ns * $urandom_range(500, 3000));
+    // APPLY, then status reads, a band table read, shadow writes and APPLY requests back to back,
+    // because a request over the network takes longer than the busy time at this frame length
+    begin
+      host_packet train [20];
+      logic [23:0] addr [20];
+      logic [31:0] data [20];
+      bit write [20];
+      int first, count, busy_before, busy_after;
+      bit ok;
+      addr[0] = APPLY; data[0] = 32'd1; write[0] = 1'b1;
+      addr[1] = CORE_STATUS; write[1] = 1'b0;
+      addr[2] = BAND_BASE + 24'h08; write[2] = 1'b0;
+      count = 3;
+      for (int k = 0; k < 5; k++) begin
+        addr[count] = CORE_STATUS; write[count] = 1'b0;
+        addr[count + 1] = BAND_BASE + 24'h08; data[count + 1] = write_data[1][2]; write[count + 1] = 1'b1;
+        addr[count + 2] = APPLY; data[count + 2] = 32'd1; write[count + 2] = 1'b1;
+        count += 3;
+      end
+      addr[count] = CORE_STATUS; write[count] = 1'b0;
+      count++;
+      if (!u_host.established) u_host.open_session(ok);
+      first = bus_log.size();
+      for (int i = 0; i < count; i++) begin
+        train[i] = u_host.header(REQUEST, u_host.seq + 32'(i) + 1);
+        train[i].op = write[i];
+        train[i].address = 32'(addr[i]);
+        train[i].data = write[i] ? data[i] : 32'd0;
+      end
+      u_host.seq += 32'(count);
+      u_host.waiting = 1'b1;
+      u_host.answer = null;
+      for (int i = 0; i < count; i++) u_host.send_packet(train[i]);
+      u_host.wait_for_answer(100.0e3, 1);
+      u_host.waiting = 1'b0;
+      check(bus_log.size() == first + count, $sformatf("%0d of the %0d requests sent while busy reached the bus",
+                                                       bus_log.size() - first, count));
+
+      // a request is judged only when status reads before and after it show busy
+      if (bus_log.size() == first + count) begin
+        check(bus_log[first].status == 2'd0 && bus_log[first + 1].rdata[0],
+              $sformatf("APPLY answered with status %0d, CORE_STATUS %h after it", bus_log[first].status,
+                        bus_log[first + 1].rdata));
+        check(bus_log[first + 2].status == 2'd0 && bus_log[first + 2].rdata == write_data[1][2],
+              $sformatf("band table read while busy gave %h, status %0d", bus_log[first + 2].rdata,
+                        bus_log[first + 2].status));
+        refused = 0;
+        for (int i = first + 3; i + 3 < first + count; i += 3) begin
+          // busy in both reads of one applied epoch, so no APPLY was taken between them
+          busy_before = bus_log[i].rdata[0];
+          busy_after = bus_log[i + 3].rdata[0] && bus_log[i + 3].rdata[15:8] == bus_log[i].rdata[15:8];
+          if (busy_before && busy_after) begin
+            check(bus_log[i + 1].status == 2'd1, $sformatf("shadow write answered with status %0d while apply-busy",
+                                                          bus_log[i + 1].status));
+            check(bus_log[i + 2].status == 2'd1, $sformatf("APPLY answered with status %0d while apply-busy",
+                                                          bus_log[i + 2].status));
+            refused++;
+          end
+          // an APPLY after the busy time starts one more epoch with the same settings
+          if (bus_log[i + 2].status == 2'd0) extra_applies++;
+        end
+      end
     end
-    $display("%0t %0d shadow writes and APPLY requests refused while busy", $realtime, refused);
+    $display("%0t %0d shadow writes and APPLY requests refused while busy, %0d more epochs applied after it",
+             $realtime, refused, extra_applies);
     check(refused > 0, "apply-busy ended before a refused request could be tried");
     wait_not_busy();
     read_ok(CORE_STATUS, status);
     read_ok(APPLY_FRAME, frame);
-    if (dump != 0) $fwrite(dump, "C 1 %0d %h %0d\n", status[15:8], frame, now_ps());
+    for (int e = extra_applies; e >= 0; e--)
+      if (dump != 0) $fwrite(dump, "C 1 %0d %h %0d\n", 8'(status[15:8] - 8'(e)), frame, now_ps());
     current_config = 1;
     $display("%0t configuration 1 applied as epoch %0d from frame start %h", $realtime, status[15:8], frame);
     #(1ns * $urandom_range(10000, 30000));
 
-    // new window for band 0 of input A alone: every coefficient halved
-    for (int m = 0; m < FRAME_LEN / 4; m++) begin
+    // new window for band 0 of input A alone: every fourth coefficient halved, read back first
+    for (int m = 0; m < FRAME_LEN / (NARROW ? 32 : 8); m += 4) begin
       logic [23:0] addr;
       logic [31:0] re, im;
       addr = WINDOW_BASE + 24'(8 * m);
       read_ok(addr, re);
       read_ok(addr + 24'd4, im);
-      kept.push_back(re);
-      kept.push_back(im);
-      if (m < FRAME_LEN / (NARROW ? 32 : 8)) begin
-        write_ok(addr, 32'($signed(re) >>> 1));
-        write_ok(addr + 24'd4, 32'($signed(im) >>> 1));
-        if (dump != 0) $fwrite(dump, "X 2 %06h %h\n%s", addr, 32'($signed(re) >>> 1),
-                               $sformatf("X 2 %06h %h\n", addr + 24'd4, 32'($signed(im) >>> 1)));
-      end
+      check(re == shadow[addr] && im == shadow[addr + 24'd4],
+            $sformatf("window entry %0d of input A reads %h %h, configuration 1 wrote %h %h", m, re, im,
+                      shadow[addr], shadow[addr + 24'd4]));
+      write_ok(addr, 32'($signed(re) >>> 1));
+      write_ok(addr + 24'd4, 32'($signed(im) >>> 1));
+      if (dump != 0) $fwrite(dump, "X 2 %06h %h\n%s", addr, 32'($signed(re) >>> 1),
+                             $sformatf("X 2 %06h %h\n", addr + 24'd4, 32'($signed(im) >>> 1)));
     end
     write_ok(APPLY, 32'd1);
     wait_not_busy();
@@ -696,10 +1016,11 @@ module tb_top #(
 
     // the other bands' windows are still those of configuration 1
     lb = FRAME_LEN / (NARROW ? 32 : 8);
-    for (int m = lb; m < FRAME_LEN / 4; m += 3) begin
+    for (int m = lb; m < FRAME_LEN / 4; m += 7) begin
       read_ok(WINDOW_BASE + 24'(8 * m), value);
-      check(value == kept[2 * m], $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
-                                            m, value, kept[2 * m]));
+      check(value == shadow[WINDOW_BASE + 24'(8 * m)],
+            $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
+                      m, value, shadow[WINDOW_BASE + 24'(8 * m)]));
     end
     #(30us + FRAME_LEN * 12ns);
   endtask
@@ -737,6 +1058,197 @@ module tb_top #(
     #(1ns * $urandom_range(15000, 25000) + FRAME_LEN * 12ns);
   endtask
 
+  // records: a plan of steps, each record read back through the host port and dumped for the model
+  function automatic logic [15:0] record_mask(input logic [3:0] band);
+    return NARROW ? 16'hF << (band & 4'hC) : 16'd1 << band;
+  endfunction
+
+  task automatic wait_record_start(input int count, input realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (records_started < count && $realtime < deadline) #(200ns);
+    check(records_started >= count, $sformatf("record %0d never started", count));
+  endtask
+
+  // the record is closed once the DMA has frozen its bands and holds no open record
+  task automatic wait_record_closed(input logic [15:0] mask, input realtime limit);
+    logic [31:0] status;
+    realtime deadline;
+    bit err;
+    deadline = $realtime + limit;
+    do begin
+      #(2us);
+      reg_read(REC_STATUS, status, err);
+    end while ((err || status[REC_OPEN] || (status[15:0] & mask) != mask) && $realtime < deadline);
+    check(!err && !status[REC_OPEN] && (status[15:0] & mask) == mask,
+          $sformatf("record with bands %h not closed, REC_STATUS %h", mask, status));
+  endtask
+
+  words_t record_words;
+
+  task automatic read_record(input logic [31:0] number, input bit cut_memory);
+    byte unsigned status;
+    // with cut_memory, a memory reset while the DATA packets stream, and the host asks again for what it lost
+    fork
+      u_host.readout(number, record_words, status);
+      if (cut_memory) begin
+        int received;
+        received = u_host.data_received;
+        while (u_host.data_received < received + 3) #(100ns);
+        mark("reset_memory");
+        write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << RESET_MEM)));
+        #(1ns * $urandom_range(200, 1000));
+        write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
+      end
+    join
+    check(status == ST_OK && record_words.size() >= 8,
+          $sformatf("readout of record %0d: status %0d, %0d words", number, status, record_words.size()));
+    if (dump != 0) begin
+      $fwrite(dump, "B %h %0d", number, record_words.size());
+      foreach (record_words[i]) $fwrite(dump, " %h", record_words[i]);
+      $fwrite(dump, "\n");
+    end
+    $display("%0t record %0d read with status %0d, %0d words, header %h pretrigger %0d length %0d", $realtime, number, status,
+             record_words.size(), record_words.size() > 7 ? record_words[0] : 0,
+             record_words.size() > 7 ? record_words[5] : 0, record_words.size() > 7 ? record_words[6] : 0);
+  endtask
+
+  task automatic scenario_record();
+    string plan, step;
+    int length, position;
+    logic [31:0] value, number, last_read;
+    logic [15:0] mask;
+
+    plan = plusarg_string("record_plan", "record,release,record");
+    length = plusarg_int("record_length", 256);
+    write_ok(REC_LENGTH, 32'(length));
+    if (dump != 0) $fwrite(dump, "N %0d\n", length);
+    mask = '0;
+    last_read = '1;
+    position = 0;
+    while (position < plan.len()) begin
+      int next, count, domain;
+      bit cut_memory, read;
+      next = position;
+      while (next < plan.len() && plan[next] != ",") next++;
+      step = plan.substr(position, next - 1);
+      position = next + 1;
+      mark({"step_", step});
+      read = 1'b0;
+      cut_memory = 1'b0;
+      domain = -1;
+
+      // a whole record, or one cut by a reset or a clock loss while it streams
+      if (step == "record" || step == "readcut" || step.substr(0, 3) == "cut_") begin
+        // a record that started since the last release is taken, otherwise the next one
+        if (last_record == last_read || last_record == '1) wait_record_start(records_started + 1, 400us);
+        number = last_record;
+        last_read = last_record;
+        mask = record_mask(last_record_band);
+        if (step == "cut_trig") domain = RESET_TRIG;
+        if (step == "cut_memory") domain = RESET_MEM;
+        if (step == "cut_group") domain = 6;
+        if (step == "cut_capture") domain = RESET_CAP;
+        if (domain >= 0) begin
+          #(1ns * $urandom_range(1000, 3000) + 1us * plusarg_int("cut_us", 0));
+          mark({"reset_", domain == 6 ? "group" : domain == RESET_TRIG ? "trig" : domain_name(domain)});
+          if (domain == RESET_MEM) begin
+            reset_and_probe(RESET_MEM, 1ns * $urandom_range(200, 1000), REC_STATUS, REC_STATUS);
+          end else begin
+            soft_reset(domain, 1ns * $urandom_range(200, 1000));
+          end
+          if (domain == RESET_TRIG || domain == RESET_CAP) wait_running();
+        end
+        if (step == "cut_clock") begin
+          // quiet input first, so the event queue has room for the clock events
+          u_adc.mute = 1'b1;
+          #(70us);
+          lose_clock(1ns * $urandom_range(5000, 15000));
+          wait_running();
+          u_adc.mute = 1'b0;
+        end
+        wait_record_closed(mask, 600us);
+        read = 1'b1;
+        cut_memory = step == "readcut";
+      end else if (step == "release") begin
+        // every frozen band, so that records the plan did not read cannot hold the bands for ever
+        read_ok(REC_STATUS, value);
+        count = records_started;
+        last_read = last_record;
+        write_ok(REC_RELEASE, 32'(value[15:0]));
+        read_ok(REC_STATUS, value);
+        // a new record can take a released band before the status is read
+        check((value[15:0] & mask) == 0 || records_started > count,
+              $sformatf("REC_STATUS %h after the release of bands %h", value, mask));
+      end else if (step == "mute") begin
+        u_adc.mute = 1'b1;
+      end else if (step == "unmute") begin
+        u_adc.mute = 1'b0;
+      end else if (step.substr(0, 5) == "reset_") begin
+        domain = step == "reset_trig" ? RESET_TRIG : step == "reset_datapath" ? RESET_DP : RESET_CAP;
+        mark({"reset_", domain == RESET_TRIG ? "trig" : domain_name(domain)});
+        soft_reset(domain, 1ns * $urandom_range(200, 1000));
+        wait_running();
+      end else begin
+        fail_setup({"unknown record step ", step});
+      end
+
+      if (read) begin
+        read_record(number, cut_memory);
+        // the frozen buffers hold until the release, whatever was reset meanwhile
+        read_ok(REC_STATUS, value);
+        check((value[15:0] & mask) == mask, $sformatf("REC_STATUS %h after the readout, bands %h frozen", value, mask));
+      end
+    end
+  endtask
+
+  // host events against what the pins and registers showed
+  task automatic check_events(input string needed);
+    int codes [8];
+    codes = '{default: 0};
+    #(40us);
+    foreach (u_host.events[i]) begin
+      host_packet ev;
+      ev = u_host.events[i];
+      if (ev.code < 8) codes[ev.code]++;
+      if (ev.code == EV_RECORD_CLOSED && ev.channel[1:0] != 2'b00)
+        $display("%0t record %0d closed with flags %0d", $realtime, ev.record, ev.channel[1:0]);
+    end
+    $display("%0d events delivered: %0d trigger, %0d clock lost, %0d clock returned, %0d overflow, %0d record closed",
+             u_host.events.size(), codes[EV_TRIGGER], codes[EV_CLOCK_LOST], codes[EV_CLOCK_RETURNED],
+             codes[EV_OVERFLOW], codes[EV_RECORD_CLOSED]);
+    if (dump != 0)
+      foreach (u_host.events[i])
+        $fwrite(dump, "V %0d %0d %0d %0d %h %h\n", u_host.events[i].seq, u_host.events[i].code, u_host.events[i].band,
+                u_host.events[i].channel, u_host.events[i].record, u_host.events[i].timestamp);
+    // every trigger the host hears of carries the band, timestamp and record number of the arbiter
+    if (needed != "") begin
+      int refused, matched;
+      refused = 0;
+      matched = 0;
+      foreach (u_host.events[i])
+        if (u_host.events[i].code == EV_TRIGGER) begin
+          logic [67:0] key;
+          key = {u_host.events[i].band[3:0], u_host.events[i].timestamp};
+          check(record_of_event.exists(key) && u_host.events[i].record inside {record_of_event[key]},
+                $sformatf("trigger event of band %0d at %h with record %h, not seen at the arbiter", u_host.events[i].band,
+                          u_host.events[i].timestamp, u_host.events[i].record));
+          if (u_host.events[i].record == '1) refused++;
+          matched++;
+        end
+      $display("%0d trigger events matched the arbiter, %0d of them without a record", matched, refused);
+      check(refused > 0, "no trigger event without a record reached the host");
+    end
+    if (needed == "clock") begin
+      bit truncated_close;
+      truncated_close = 1'b0;
+      foreach (u_host.events[i])
+        if (u_host.events[i].code == EV_RECORD_CLOSED && u_host.events[i].channel[1:0] == 2'b11) truncated_close = 1'b1;
+      check(codes[EV_CLOCK_LOST] > 0 && codes[EV_CLOCK_RETURNED] > 0 && truncated_close,
+            "clock lost, clock returned and a truncated record close not all seen by the host");
+    end
+  endtask
+
   initial begin
     string out, scenario, config_path, samples_path;
     int seed;
@@ -769,8 +1281,8 @@ module tb_top #(
     u_adc.skew_b = 0.001 * $urandom_range(0, 3900);
     osc_half = 20.0 + 0.0001 * ($urandom_range(0, 40) - 20.0);
     #(1ns * $urandom_range(0, 40));
-    u_adc.running = 1'b1;
 
+    // configured before the ADC clock starts, which spares the simulation the datapath meanwhile
     power_up();
     apply_config(0);
     wait_running();
@@ -786,14 +1298,37 @@ module tb_top #(
       "clock_loss": scenario_clock_loss();
       "reconfig": scenario_reconfig();
       "first_frame": scenario_first_frame();
+      "record": scenario_record();
       default: fail_setup({"unknown scenario ", scenario});
     endcase
+    if (scenario == "record") check_events(plusarg_string("record_events", "record"));
     check_registers();
     mark("end");
 
     check(words_checked > 0 && word_errors == 0,
           $sformatf("%0d of %0d captured words differ from the pins", word_errors, words_checked));
     $display("%0d captured words checked against the pins", words_checked);
+
+    // models on the memory and network pins
+    check(u_sdram.violations == 0, $sformatf("%0d SDRAM timing or protocol violations, the first: %s",
+                                             u_sdram.violations, u_sdram.messages.size() > 0 ? u_sdram.messages[0] : ""));
+    check(u_host.violations == 0, $sformatf("%0d host model violations", u_host.violations));
+    check(u_phy.tx_fcs_errors + u_phy.tx_preamble_errors + u_phy.tx_short_frames + u_phy.tx_gap_errors == 0,
+          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors", u_phy.tx_fcs_errors,
+                    u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors));
+    $display("%0d register accesses through the host port, %0d frames sent, %0d received, %0d sdram refreshes",
+             host_accesses, u_phy.rx_frames, u_phy.tx_frames, u_sdram.refreshes);
+
+    // records against the model, once the dump is complete
+    if (scenario == "record" && dump != 0) begin
+      int code;
+      $fflush(dump);
+      code = $system($sformatf("python3 %s/compare_record.py %s --region-log2 %0d%s >%s/compare_record.log 2>&1",
+                               plusarg_string("check_dir", "tb/check"), out, REGION_LOG2,
+                               plusarg_int("corrupt_record", 0) != 0 ? " --corrupt" : "", out));
+      void'($system($sformatf("tail -n 12 %s/compare_record.log", out)));
+      check(code == 0, $sformatf("records differ from the model, see %s/compare_record.log", out));
+    end
     if (dump != 0) $fclose(dump);
     finish_report();
   end
