@@ -71,8 +71,12 @@ estimate were recomputed in the review and found sound.
        group, and an open record is closed as truncated with its length and
        an error flag. Freeze state is owned by the readout side.
      - Record pipeline model ("Record path", Model check, faults 1 and 6
-       and the case truncated_record) only. The record path, the SDRAM
-       controller and the DMA are not built, so the RTL test is open.
+       and the case truncated_record), and in RTL top_<v>_record_cut_trigger
+       and top_<v>_record_cut_group (a trigger, record-group and capture reset
+       alone, each in mid-record, with the truncated and error flags, a length
+       no larger than the words streamed, the model's first words in SDRAM,
+       the bands still frozen after readout and a clean next record),
+       top_<v>_record_memory and top_<v>_record_clock_loss.
    * - R4
      - A single dual-port spectrum RAM takes 4,096 writes spread over the
        3,072-cycle frame and 4,096 split reads within 2,048 cycles. That is
@@ -118,9 +122,12 @@ estimate were recomputed in the review and found sound.
      - Each pretrigger buffer keeps a fill count, cleared on re-arm, reset and
        reconfiguration and saturating at the depth. It is frozen with the
        buffer and reported in the record header.
-     - Record pipeline model only (fault 3 and the cases
-       release_before_close_seen and trigger_on_rearm_edge). The pretrigger
-       buffers are not built, so the RTL test is open.
+     - Record pipeline model (fault 3 and the cases
+       release_before_close_seen and trigger_on_rearm_edge), and in RTL
+       top_<v>_record_rearm (five records with a release of every frozen band
+       before each, and a trigger, datapath and capture reset alone before
+       the last three, with the header's pretrigger length and every history
+       word against the model).
    * - R8
      - The host sends register request 41 twice. The first copy is executed
        and answered, then 42 is executed, and then the delayed second copy of
@@ -183,8 +190,9 @@ estimate were recomputed in the review and found sound.
        unusable. The trigger engines and the pretrigger fill counts ignore it,
        and the trigger output can fire from the second frame.
      - top_wide_first_frame and top_narrow_first_frame, trigger_epoch,
-       framer_resync and framer_resync_cut. The zero fill count is open,
-       because the pretrigger buffers are not built.
+       framer_resync and framer_resync_cut, and for the fill count
+       top_<v>_record_rearm, whose records after a datapath and a capture
+       reset start their history after the unusable first frame.
    * - R13
      - The capture FIFO reader samples a wclk word marker close to a clk_dp
        edge, so on some resets the read starts one cycle later and the trigger
@@ -234,5 +242,6 @@ already above the 50,400 LUTs of the requirements without the units that are
 not built, although TRELLIS_COMB counts carry and LUT RAM cells as well as
 LUT4.
 
-The record path is covered only by the Murphi models ("Record path", Model
-check, and "Host protocol"), because its RTL is not built.
+The record path and the host port are covered both by the Murphi models
+("Record path", Model check, and "Host protocol") and by the RTL tests named
+in the table.

@@ -478,11 +478,14 @@ and each run is followed by its comparison (``..._compare``).
        after the unusable first frame that follows it
      - R7, R12
    * - record_cut_trigger
-     - REC_LENGTH 2,000. A trigger reset 13 to 15 µs into a record, then a clean record, then a
-       record-group reset alone in the same way and another clean record. A cut record carries
-       the truncated and error flags and a length no larger than the words streamed before the
-       cut, its SDRAM words are the model's first words, and its bands are still frozen after the
-       readout
+     - REC_LENGTH 1,000. A trigger reset 13 to 15 µs into a record, then a clean record. A cut
+       record carries the truncated and error flags and a length no larger than the words
+       streamed before the cut, its SDRAM words are the model's first words, and its bands are
+       still frozen after the readout
+     - R3
+   * - record_cut_group
+     - REC_LENGTH 1,000. A record-group reset alone 13 to 15 µs into a record, a clean record,
+       and then a capture reset alone in the same way, with the same checks
      - R3
    * - record_memory
      - REC_LENGTH 1,000. A memory reset 13 to 15 µs into a record, with REC_STATUS read while held
