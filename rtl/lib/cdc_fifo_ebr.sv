@@ -73,8 +73,8 @@ module cdc_fifo_ebr #(
 
   // storage
   logic [AW:0]      fetch_bin, rd_bin, rd_bin_plus1, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
-  logic [WIDTH-1:0] ram_data, spare_data;
-  logic             ram_valid, spare_valid, fetch, move, pop, head_free;
+  logic [WIDTH-1:0] ram_data, land_data, spare_data;
+  logic             ram_valid, land_valid, spare_valid, fetch, land, move, pop, head_free;
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
     .wr_clk, .wr_en(wr_take), .wr_addr(wr_bin[AW-1:0]), .wr_data,
@@ -82,15 +82,20 @@ module cdc_fifo_ebr #(
   );
 
   // read side
-  // Entries are read ahead into the block RAM output register and two fabric registers,
-  // the head and a spare. The block RAM output is too slow to drive the reader's
-  // decisions, and with the spare a fetch never waits for the pop of the same cycle.
+  // Entries are read ahead into the block RAM output, a landing register and two more fabric
+  // registers, the head and a spare. The block RAM has no output register, so its clock-to-out
+  // leaves room only for a register with no logic in front. With the spare a fetch never waits
+  // for the pop of the same cycle.
   // Only entries that the synchronized write pointer shows are fetched, so a read never
   // meets the write of the same address.
   assign pop       = rd_en && rd_valid;
   assign head_free = !rd_valid || pop;
-  assign move      = ram_valid && !spare_valid;
-  assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!ram_valid || !spare_valid);
+  assign move      = land_valid && !spare_valid;
+  assign land      = !land_valid || !spare_valid;
+  assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!ram_valid || land);
+
+  always_ff @(posedge rd_clk)
+    if (land) land_data <= ram_data;
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
@@ -100,6 +105,7 @@ module cdc_fifo_ebr #(
       rd_gray      <= '0;
       wr_bin_at_rd <= '0;
       ram_valid    <= 1'b0;
+      land_valid   <= 1'b0;
       spare_valid  <= 1'b0;
       spare_data   <= '0;
       rd_valid     <= 1'b0;
@@ -110,7 +116,8 @@ module cdc_fifo_ebr #(
 
       if (fetch) fetch_bin <= fetch_bin + 1'b1;
       if (fetch)     ram_valid <= 1'b1;
-      else if (move) ram_valid <= 1'b0;
+      else if (land) ram_valid <= 1'b0;
+      if (land) land_valid <= ram_valid;
 
       // head and spare
       if (head_free) begin
@@ -118,7 +125,7 @@ module cdc_fifo_ebr #(
           rd_data  <= spare_data;
           rd_valid <= 1'b1;
         end else if (move) begin
-          rd_data  <= ram_data;
+          rd_data  <= land_data;
           rd_valid <= 1'b1;
         end else begin
           rd_valid <= 1'b0;
@@ -126,7 +133,7 @@ module cdc_fifo_ebr #(
       end
       if (head_free)                  spare_valid <= 1'b0;
       else if (move && !spare_valid) begin
-        spare_data  <= ram_data;
+        spare_data  <= land_data;
         spare_valid <= 1'b1;
       end
 
