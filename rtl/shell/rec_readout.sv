@@ -48,9 +48,9 @@ module rec_readout #(
   localparam logic [7:0] STATUS_NO_RECORD = 8'd5;
 
   typedef enum logic [4:0] {
-    RD_IDLE, RD_LOOKUP, RD_SIZE, RD_SUM, RD_CHECK, RD_NEXT, RD_PLACE, RD_COUNT, RD_SPLIT, RD_HISTORY_SPAN,
-    RD_HISTORY_COUNT, RD_SDRAM_COUNT, RD_ROOM, RD_DESC, RD_HEADER, RD_HISTORY, RD_SDRAM, RD_DRAIN,
-    RD_ABORT
+    RD_IDLE, RD_LOOKUP, RD_MATCH, RD_SIZE, RD_SUM, RD_CHECK, RD_TOTAL, RD_NEXT, RD_PLACE, RD_COUNT,
+    RD_SPLIT, RD_HISTORY_SPAN, RD_HISTORY_COUNT, RD_SDRAM_COUNT, RD_ROOM, RD_DESC, RD_HEADER, RD_HISTORY,
+    RD_SDRAM, RD_DRAIN, RD_ABORT
   } readout_state_t;
 
   readout_state_t state;
@@ -101,37 +101,39 @@ module rec_readout #(
   logic        took;
   logic [8:0]  took_len;
 
-  // checks before a packet, a cycle behind the table and the counts
-  logic        still_held, past_end, packets_done, room, room_settled;
+  // checks before a packet, a cycle behind the counts and two behind the table
+  logic        still_held, past_end, packets_done, room, room_settled, drain_quiet;
   logic [1:0]  room_wait;
+  logic [3:0]  found;
 
   assign room_settled = room_wait == 0;
   logic [11:0] packet_room;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
+      found        <= '0;
       still_held   <= 1'b0;
       past_end     <= 1'b0;
       packets_done <= 1'b0;
       packet_room  <= '0;
       room         <= 1'b0;
+      drain_quiet  <= 1'b0;
     end else begin
-      still_held   <= region_closed[region] && region_record[region] == request_record;
+      for (int r = 0; r < REGIONS; r++)
+        found[r] <= region_closed[r] && region_record[r] == request_record;
+      still_held   <= found[region];
       past_end     <= packet_start >= total_words;
       packets_done <= !packets_all && packets_left == 0;
       packet_room  <= 12'd12 + 12'(packet_words);
       room         <= out_free >= packet_room;
+      drain_quiet  <= !reads_owed && history_pipe == 0 && !hist_rd_en;
     end
 
-  logic [3:0] found;
   logic [1:0] found_region;
   always_comb begin
-    found        = '0;
     found_region = '0;
-    for (int r = REGIONS - 1; r >= 0; r--) begin
-      found[r] = region_closed[r] && region_record[r] == request_record;
+    for (int r = REGIONS - 1; r >= 0; r--)
       if (found[r]) found_region = 2'(r);
-    end
   end
 
   // header and descriptor words, registered a word ahead of their write
@@ -145,6 +147,8 @@ module rec_readout #(
   logic [15:0] copy_mask;
   logic [7:0]  copy_epoch;
   logic [12:0] copy_pretrig;
+  logic [11:0] copy_last;
+  logic [3:0]  copy_band;
   logic [LEN_BITS-1:0] copy_length;
   logic        copy_truncated, copy_error;
 
@@ -159,6 +163,8 @@ module rec_readout #(
     copy_mask      <= region_mask[region];
     copy_epoch     <= region_epoch[region];
     copy_pretrig   <= region_pretrig[region];
+    copy_last      <= region_last[region];
+    copy_band      <= region_band[region];
     copy_length    <= region_length[region];
     copy_truncated <= region_truncated[region];
     copy_error     <= region_error[region];
@@ -230,7 +236,7 @@ module rec_readout #(
       hist_rd_ptr  <= '0;
     end else begin
       hist_rd_en   <= history_read;
-      hist_rd_band <= region_band[region] + (variant_narrow ? 4'(band_offset) : 4'd0);
+      hist_rd_band <= copy_band + (variant_narrow ? 4'(band_offset) : 4'd0);
       hist_rd_ptr  <= history_ptr & depth_mask;
     end
 
@@ -320,8 +326,11 @@ module rec_readout #(
           request_record  <= rdo_record;
           request_first   <= rdo_first;
           request_packets <= rdo_packets;
-          state           <= RD_SIZE;
+          state           <= RD_MATCH;
         end
+
+        RD_MATCH:
+          state <= RD_SIZE;
 
         RD_SIZE: begin
           region       <= found_region;
@@ -337,16 +346,14 @@ module rec_readout #(
         end
 
         RD_SUM: begin
-          first_word  <= first_high + first_low;
-          history_end <= 24'd8 + (variant_narrow ? 24'(region_pretrig[region]) << 2
-                                                 : 24'(region_pretrig[region]));
-          oldest_ptr  <= region_last[region] - 12'(region_pretrig[region]);
-          state       <= RD_CHECK;
+          first_word <= first_high + first_low;
+          state      <= RD_CHECK;
         end
 
+        // the copies of the table entry follow the region from here on
         RD_CHECK: begin
-          oldest_ptr   <= oldest_ptr + 12'd1;
-          total_words  <= history_end + 24'(region_length[region]);
+          history_end  <= 24'd8 + (variant_narrow ? 24'(copy_pretrig) << 2 : 24'(copy_pretrig));
+          oldest_ptr   <= copy_last - 12'(copy_pretrig);
           packet_start <= first_word + 24'(request_first[14:0]);
           if (no_record) begin
             desc_index   <= '0;
@@ -360,8 +367,14 @@ module rec_readout #(
           end else if (first_beyond) begin
             state <= RD_IDLE;
           end else begin
-            state <= RD_NEXT;
+            state <= RD_TOTAL;
           end
+        end
+
+        RD_TOTAL: begin
+          oldest_ptr  <= oldest_ptr + 12'd1;
+          total_words <= history_end + 24'(copy_length);
+          state       <= RD_NEXT;
         end
 
         RD_NEXT:
@@ -463,21 +476,23 @@ module rec_readout #(
             if (history_left == 9'd1) state <= RD_SDRAM;
           end
 
+        // a command is taken only while words are left, so a take comes first
         RD_SDRAM:
           if (!out_live) begin
             state <= RD_ABORT;
-          end else if (sdram_left == 0) begin
-            state <= RD_DRAIN;
           end else if (took) begin
             read_addr  <= read_addr + 24'(took_len);
             sdram_left <= sdram_left - took_len;
+          end else if (sdram_left == 0) begin
+            state <= RD_DRAIN;
           end
 
-        // the next descriptor must follow the last word of this packet
+        // The next descriptor must follow the last word of this packet. The drain flag is a
+        // cycle late, which is safe because no read starts in this state or in RD_ABORT.
         RD_DRAIN:
           if (!out_live) begin
             state <= RD_ABORT;
-          end else if (!reads_owed && history_pipe == 0 && !hist_rd_en) begin
+          end else if (drain_quiet) begin
             packet_start <= packet_start + 24'(PACKET_WORDS);
             packet_index <= packet_index + 1'b1;
             packets_left <= packets_left - 1'b1;
@@ -486,7 +501,7 @@ module rec_readout #(
 
         // a transmit reset cut the packet, so the request is dropped and the host asks again
         RD_ABORT:
-          if (!reads_owed && history_pipe == 0 && !hist_rd_en && !cmd_take && !took && settle == 0) state <= RD_IDLE;
+          if (drain_quiet && !cmd_take && !took && settle == 0) state <= RD_IDLE;
 
         default: state <= RD_IDLE;
       endcase
