@@ -73,29 +73,26 @@ module cdc_fifo_ebr #(
 
   // storage
   logic [AW:0]      fetch_bin, rd_bin, rd_bin_plus1, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
-  logic [WIDTH-1:0] ram_data, land_data, spare_data;
-  logic             ram_valid, land_valid, spare_valid, fetch, land, move, pop, head_free;
+  logic [WIDTH-1:0] ram_data, spare_data;
+  logic             latch_valid, ram_valid, spare_valid, fetch, advance, move, pop, head_free;
 
-  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
+  ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(1'b1)) u_ram (
     .wr_clk, .wr_en(wr_take), .wr_addr(wr_bin[AW-1:0]), .wr_data,
-    .rd_clk, .rd_en(fetch), .rd_addr(fetch_bin[AW-1:0]), .rd_data(ram_data)
+    .rd_clk, .rd_en(fetch), .rd_addr(fetch_bin[AW-1:0]), .rd_out_en(advance), .rd_data(ram_data)
   );
 
   // read side
-  // Entries are read ahead into the block RAM output, a landing register and two more fabric
-  // registers, the head and a spare. The block RAM has no output register, so its clock-to-out
-  // leaves room only for a register with no logic in front. With the spare a fetch never waits
-  // for the pop of the same cycle.
+  // Entries are read ahead into the block RAM's read and output registers and two fabric
+  // registers, the head and a spare. Without its output register the block RAM's clock-to-out
+  // leaves no room for the head select. With the spare a fetch never waits for the pop of the
+  // same cycle, so the pop drives only the head and spare enables.
   // Only entries that the synchronized write pointer shows are fetched, so a read never
   // meets the write of the same address.
   assign pop       = rd_en && rd_valid;
   assign head_free = !rd_valid || pop;
-  assign move      = land_valid && !spare_valid;
-  assign land      = !land_valid || !spare_valid;
-  assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!ram_valid || land);
-
-  always_ff @(posedge rd_clk)
-    if (land) land_data <= ram_data;
+  assign move      = ram_valid && !spare_valid;
+  assign advance   = !ram_valid || !spare_valid;
+  assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!latch_valid || advance);
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
@@ -104,8 +101,8 @@ module cdc_fifo_ebr #(
       rd_bin_plus1 <= (AW+1)'(1);
       rd_gray      <= '0;
       wr_bin_at_rd <= '0;
+      latch_valid  <= 1'b0;
       ram_valid    <= 1'b0;
-      land_valid   <= 1'b0;
       spare_valid  <= 1'b0;
       spare_data   <= '0;
       rd_valid     <= 1'b0;
@@ -115,9 +112,9 @@ module cdc_fifo_ebr #(
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
 
       if (fetch) fetch_bin <= fetch_bin + 1'b1;
-      if (fetch)     ram_valid <= 1'b1;
-      else if (land) ram_valid <= 1'b0;
-      if (land) land_valid <= ram_valid;
+      if (fetch)        latch_valid <= 1'b1;
+      else if (advance) latch_valid <= 1'b0;
+      if (advance) ram_valid <= latch_valid;
 
       // head and spare
       if (head_free) begin
@@ -125,7 +122,7 @@ module cdc_fifo_ebr #(
           rd_data  <= spare_data;
           rd_valid <= 1'b1;
         end else if (move) begin
-          rd_data  <= land_data;
+          rd_data  <= ram_data;
           rd_valid <= 1'b1;
         end else begin
           rd_valid <= 1'b0;
@@ -133,7 +130,7 @@ module cdc_fifo_ebr #(
       end
       if (head_free)                  spare_valid <= 1'b0;
       else if (move && !spare_valid) begin
-        spare_data  <= land_data;
+        spare_data  <= ram_data;
         spare_valid <= 1'b1;
       end
 
