@@ -303,18 +303,13 @@ module rec_dma #(
   logic        release_refused;
 
   // capture state
+  // The start fields hold through a reset, because the table takes them a cycle after the
+  // open, which a reset may follow.
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
       cap_state         <= CAP_RECOVER;
       capture_hold      <= 1'b1;
       start_index       <= '0;
-      start_record      <= '0;
-      start_epoch       <= '0;
-      start_band        <= '0;
-      start_mask        <= '0;
-      start_last        <= '0;
-      start_pretrig     <= '0;
-      start_ts_hi       <= '0;
       region            <= '0;
       committed         <= '0;
       cap_took          <= 1'b0;
@@ -496,24 +491,52 @@ module rec_dma #(
     end
   end
 
+  // entry writes from registers
+  // The open decision would reach every field enable of the table, so the fields of a new
+  // entry are written a cycle after its state, and the length a cycle after each sample from
+  // a counter of its own. In that cycle only the record registers can read the entry, and
+  // they show its state ahead of its fields.
+  /* verilator lint_off PROCASSINIT */
+  logic                open_write = 1'b0;
+  logic                length_write = 1'b0;
+  logic [1:0]          open_slot = '0;
+  logic [1:0]          length_slot = '0;
+  logic [31:0]         start_ts_low = '0;
+  logic [LEN_BITS-1:0] record_length = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_mem) begin
+    open_write   <= open_region;
+    length_write <= count_sample;
+    length_slot  <= region;
+    if (open_region) begin
+      open_slot     <= free_region;
+      start_ts_low  <= head_word;
+      record_length <= '0;
+    end else if (count_sample) begin
+      record_length <= record_length + 1'b1;
+    end
+  end
+
   // A start takes only bands that are not frozen and a release clears only bands of
   // closed records, so the two never touch the same flag.
   always_ff @(posedge clk_mem) begin
-    if (open_region) begin
-      region_state[free_region]     <= REGION_WRITING;
-      region_record[free_region]    <= start_record;
-      region_ts[free_region]        <= {start_ts_hi, head_word};
-      region_mask[free_region]      <= start_mask;
-      region_band[free_region]      <= start_band;
-      region_epoch[free_region]     <= start_epoch;
-      region_pretrig[free_region]   <= start_pretrig;
-      region_last[free_region]      <= start_last;
-      region_length[free_region]    <= '0;
-      region_truncated[free_region] <= 1'b0;
-      region_error[free_region]     <= 1'b0;
+    if (open_region) region_state[free_region] <= REGION_WRITING;
+
+    if (open_write) begin
+      region_record[open_slot]    <= start_record;
+      region_ts[open_slot]        <= {start_ts_hi, start_ts_low};
+      region_mask[open_slot]      <= start_mask;
+      region_band[open_slot]      <= start_band;
+      region_epoch[open_slot]     <= start_epoch;
+      region_pretrig[open_slot]   <= start_pretrig;
+      region_last[open_slot]      <= start_last;
+      region_length[open_slot]    <= '0;
+      region_truncated[open_slot] <= 1'b0;
+      region_error[open_slot]     <= 1'b0;
     end
 
-    if (count_sample) region_length[region] <= region_length[region] + 1'b1;
+    if (length_write) region_length[length_slot] <= record_length;
 
     if (mark_flags) begin
       region_truncated[region] <= closing_cut || end_early || discarded;
