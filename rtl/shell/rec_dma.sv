@@ -492,23 +492,32 @@ module rec_dma #(
   end
 
   // entry writes from registers
-  // The open decision would reach every field enable of the table, so the fields of a new
-  // entry are written a cycle after its state, and the length a cycle after each sample from
-  // a counter of its own. In that cycle only the record registers can read the entry, and
-  // they show its state ahead of its fields.
+  // The open decision and the command take would reach field enables of the table, so the
+  // fields of a new entry are written a cycle after its state, the length a cycle after each
+  // sample from a counter of its own, and the flags a cycle after the header command, whose
+  // first word the controller pops three cycles after the take at the earliest. In that cycle
+  // only the record registers can read the entry, and they show its state ahead of its fields.
   /* verilator lint_off PROCASSINIT */
   logic                open_write = 1'b0;
   logic                length_write = 1'b0;
+  logic                flags_write = 1'b0;
   logic [1:0]          open_slot = '0;
   logic [1:0]          length_slot = '0;
+  logic [1:0]          flags_slot = '0;
+  logic                flag_truncated = 1'b0;
+  logic                flag_error = 1'b0;
   logic [31:0]         start_ts_low = '0;
   logic [LEN_BITS-1:0] record_length = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_mem) begin
-    open_write   <= open_region;
-    length_write <= count_sample;
-    length_slot  <= region;
+    open_write     <= open_region;
+    length_write   <= count_sample;
+    length_slot    <= region;
+    flags_write    <= mark_flags;
+    flags_slot     <= region;
+    flag_truncated <= closing_cut || end_early || discarded;
+    flag_error     <= closing_cut;
     if (open_region) begin
       open_slot     <= free_region;
       start_ts_low  <= head_word;
@@ -538,9 +547,9 @@ module rec_dma #(
 
     if (length_write) region_length[length_slot] <= record_length;
 
-    if (mark_flags) begin
-      region_truncated[region] <= closing_cut || end_early || discarded;
-      region_error[region]     <= closing_cut;
+    if (flags_write) begin
+      region_truncated[flags_slot] <= flag_truncated;
+      region_error[flags_slot]     <= flag_error;
     end
 
     if (close_region) region_state[region] <= REGION_CLOSED;
