@@ -225,7 +225,9 @@ module rec_dma #(
     end else begin
       write_addr  <= ((24'(region) << REGION_LOG2) | 24'd8) + 24'(committed);
       region_left <= CAPACITY - committed;
-      uncommitted <= rec_count - pending_words;
+      // During a burst the fifo count falls a cycle before the owed count does, so the
+      // difference is held at 0, where it would otherwise wrap to a full fifo.
+      uncommitted <= rec_count > pending_words ? rec_count - pending_words : '0;
       row_left    <= 10'd512 - 10'(write_addr[8:0]);
       burst_max   <= 9'd256;
       if (row_left < 10'd256 && LEN_BITS'(row_left) <= region_left) burst_max <= 9'(row_left);

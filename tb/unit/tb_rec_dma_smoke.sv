@@ -109,6 +109,7 @@ module tb_rec_dma_smoke #(
 
   // packer model
   int sent_samples;
+  int pause_at = -1;
 
   task automatic send(input logic [1:0] kind, input logic [31:0] word);
     @(negedge clk_trig);
@@ -135,7 +136,10 @@ module tb_rec_dma_smoke #(
     send(2'd1, {4'd0, 12'(last), 3'd0, 13'(pretrig)});
     send(2'd1, 32'h0000_0012);
     send(2'd1, 32'(record * 1000));
-    for (int i = 0; i < samples; i++) send(2'd0, sample_word(record, i));
+    for (int i = 0; i < samples; i++) begin
+      if (i == pause_at) repeat (64) @(negedge clk_trig);
+      send(2'd0, sample_word(record, i));
+    end
     sent_samples = samples;
     if (with_end) send(2'd2, {24'(samples), 8'd0});
   endtask
@@ -313,8 +317,12 @@ module tb_rec_dma_smoke #(
     check(rec_ready, "record fifo ready after reset");
 
     // complete record
+    // A gap after the words of the first burst, so the burst pops a fifo that holds nothing
+    // beyond it, as a narrow record's group of four words often leaves it.
     close_before = rec_close;
+    pause_at = 256;
     send_record(7, band_of(1), 20, 4000, 700, 1'b1);
+    pause_at = -1;
     wait_closed(1, "complete");
     check(last_closed_record == 7 && last_closed_flags == 2'b00, "complete record closed without flags");
     check(rec_close != close_before, "close toggled");
