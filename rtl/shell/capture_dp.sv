@@ -157,7 +157,7 @@ module capture_dp
     end else begin
       adc_valid  <= deliver_dp && good_a && good_b;
       adc_resync <= deliver_dp && good_a && good_b && !delivered;
-      if (deliver_dp) delivered <= 1'b1;
+      if (deliver_dp && good_a && good_b) delivered <= 1'b1;
     end
 
   // timestamp, two samples per datapath cycle
