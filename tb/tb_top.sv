@@ -406,6 +406,18 @@ module tb_top #(
       end
     end
 
+  // the first word after every start of the delivery carries adc_resync
+  bit resync_due = 1'b1;
+
+  always @(posedge dut.clk_dp or negedge dut.rst_dp_n)
+    if (!dut.rst_dp_n || !dut.adc_valid) begin
+      resync_due = 1'b1;
+    end else begin
+      if (resync_due) check(dut.adc_resync, $sformatf("word at ts %h starts the delivery without adc_resync",
+                                                     dut.adc_ts));
+      resync_due = 1'b0;
+    end
+
   function automatic void find_offset();
     longint candidates, found;
     bit silent;
@@ -567,11 +579,18 @@ module tb_top #(
     #(2us);
     rst_in_n = 1'b1;
     wait (dut.rst_ctrl_n === 1'b1);
-    // shorter stable time than the default, alignment on the ramp
-    write_ok(SHELL_STABLE, 32'd8);
+    shell_setup();
+  endtask
+
+  // Alignment on the ramp, then a shorter stable time than the default. The sequencer reads
+  // CONTROL bit 8 when the capture starts, and the default stable time holds it in HOLD for
+  // 1 ms, so the stable time goes last, or a running ADC starts the capture unaligned while
+  // the host is still writing.
+  task automatic shell_setup();
     write_ok(PATTERN_ON, 32'(u_adc.PATTERN_ON));
     write_ok(PATTERN_OFF, 32'(u_adc.PATTERN_OFF));
     write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
+    write_ok(SHELL_STABLE, 32'd8);
   endtask
 
   task automatic soft_reset(input int domain, input realtime hold);
@@ -626,10 +645,7 @@ module tb_top #(
     #(1ns * $urandom_range(500, 3000));
     rst_in_n = 1'b1;
     wait (dut.rst_ctrl_n === 1'b1);
-    write_ok(SHELL_STABLE, 32'd8);
-    write_ok(PATTERN_ON, 32'(u_adc.PATTERN_ON));
-    write_ok(PATTERN_OFF, 32'(u_adc.PATTERN_OFF));
-    write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
+    shell_setup();
     // the shadow table and windows survive, so APPLY alone restores the configuration
     write_ok(APPLY, 32'd1);
     wait_not_busy();
