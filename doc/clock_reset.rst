@@ -316,6 +316,8 @@ trigger and record-closed events    clk_trig, clk_mem to  request and           
                                                           busy
 dropped event pulses                clk_trig, clk_mem to  toggle, 2 flip-flops    one period
                                     clk_ctrl
+event crossing reset                clk_ctrl to clk_trig  async assertion,        none (asynchronous)
+                                    and clk_mem           reset_sync release
 record registers                    clk_ctrl, clk_mem     request and             toggles one period, data buses two
                                                           acknowledge             periods
 receive buffer pointers             clk_rx, clk_ctrl and  Gray, 2 flip-flops      bit skew below 8 ns
@@ -338,6 +340,11 @@ them. The JTAG master works the other way round. Its request is held on ``jtck``
 the acknowledge, and its answer is held on ``clk_ctrl`` until the next request, which
 only ``jtck`` can launch. The ``jtck`` side runs on the falling edge, so its bound is
 measured to that edge.
+
+The source side of the event crossings takes the control reset alone, not the reset of
+the trigger or memory domain. A reset of the source side by itself would clear a request
+toggle that the control side has already seen, and the control side would take the change
+for an event whose fields are all 0.
 
 Shell registers
 ---------------

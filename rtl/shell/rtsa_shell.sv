@@ -393,8 +393,16 @@ module rtsa_shell
   logic        unused_ev_err [2];
   logic        unused_ev_answer [2];
 
+  // The event crossings are reset by the control reset alone. A trigger or memory reset
+  // of the source side by itself would flip the request toggle, and the host port would
+  // take that for an event with all fields 0.
+  logic rst_event_trig_n, rst_event_mem_n;
+
+  reset_sync u_rst_event_trig (.clk(clk_trig), .arst_n(rst_ctrl_n), .rst_n(rst_event_trig_n));
+  reset_sync u_rst_event_mem  (.clk(clk_mem),  .arst_n(rst_ctrl_n), .rst_n(rst_event_mem_n));
+
   cdc_handshake #(.WDATA(100), .RDATA(1)) u_trig_event (
-    .src_clk(clk_trig), .src_rst_n(rst_trig_n), .dst_in_reset(1'b0),
+    .src_clk(clk_trig), .src_rst_n(rst_event_trig_n), .dst_in_reset(1'b0),
     .src_req(trig_event && !trig_busy), .src_wdata({trig_band, trig_ts, trig_record}),
     .src_busy(trig_busy), .src_done(unused_ev_done[0]), .src_err(unused_ev_err[0]),
     .src_rdata(unused_ev_answer[0]),
@@ -403,7 +411,7 @@ module rtsa_shell
   );
 
   cdc_handshake #(.WDATA(102), .RDATA(1)) u_closed_event (
-    .src_clk(clk_mem), .src_rst_n(rst_mem_n), .dst_in_reset(1'b0),
+    .src_clk(clk_mem), .src_rst_n(rst_event_mem_n), .dst_in_reset(1'b0),
     .src_req(closed_valid && !closed_busy),
     .src_wdata({closed_band, closed_flags, closed_ts, closed_record}),
     .src_busy(closed_busy), .src_done(unused_ev_done[1]), .src_err(unused_ev_err[1]),
@@ -416,12 +424,12 @@ module rtsa_shell
   assign closed_dropped = closed_valid && closed_busy;
 
   cdc_pulse u_trig_dropped (
-    .src_clk(clk_trig), .src_rst_n(rst_trig_n), .src_pulse(trig_dropped),
+    .src_clk(clk_trig), .src_rst_n(rst_event_trig_n), .src_pulse(trig_dropped),
     .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_pulse(trig_dropped_ctrl)
   );
 
   cdc_pulse u_closed_dropped (
-    .src_clk(clk_mem), .src_rst_n(rst_mem_n), .src_pulse(closed_dropped),
+    .src_clk(clk_mem), .src_rst_n(rst_event_mem_n), .src_pulse(closed_dropped),
     .dst_clk(clk_ctrl), .dst_rst_n(rst_ctrl_n), .dst_pulse(closed_dropped_ctrl)
   );
 
