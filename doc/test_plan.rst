@@ -539,6 +539,11 @@ were decided for the comparison:
   truncated and error flags, and its length may be anything up to the words
   streamed before the cut. A record that fills its region carries the truncated
   flag alone and exactly the region's words.
+* a record that starts within 10 µs after such a reset may end early with the
+  truncated flag alone, because the record FIFO shows no room until the DMA has
+  closed the record that the reset cut ("Record path", Reset group). It does not
+  block the start of the next record, which closes it in the model, and its length
+  may be anything up to the words streamed before that start.
 
 Self-tests
 ~~~~~~~~~~
