@@ -165,6 +165,19 @@ Request number             Device reaction
 any other                  dropped without an answer
 =========================  =========================================================
 
+A host can also send a train of requests, numbered one after the other, without
+waiting for each answer. The device executes them in order by the table above
+and drops every number behind a lost request, so the host sends the train
+again from its oldest unanswered number when its timer expires. Only the last
+response is stored, and a request whose answer is lost behind a later answer
+has been executed with an unknown status. A train therefore suits requests
+that can be repeated under a new number, such as shadow configuration writes
+and reads. The host must keep the requests outstanding few enough for the
+MAC's receive buffer ("Ethernet port", Receive buffer), which holds 2,048
+bytes. A REQUEST takes 71 of them (a length byte and the frame without its
+FCS), so at most 28 fit with nothing else queued. The model of Model check
+keeps one request outstanding and does not cover trains.
+
 A REQUEST, READOUT, EVACK or KEEPALIVE that names another session is answered
 with a RESPONSE of status SESSION and is not executed. The host takes a
 RESPONSE only with its own nonce, count and outstanding number. A SESSION

@@ -616,9 +616,9 @@ the package, a simulation contains one PHY model and one network host model.
 The module keeps the host rules of "Host protocol": a random non-zero nonce
 kept until ``start_host``, an OPENED taken only while opening, with its own
 nonce and never with a lower reset count, one request outstanding and repeated
-unchanged on its timer, a RESPONSE taken only with its nonce, count and
-outstanding number, a new session after a SESSION answer, a new tag for every
-readout with DATA kept by index, and events delivered in order and
+unchanged on its timer (or a train of them, below), a RESPONSE taken only with
+its nonce, count and outstanding number, a new session after a SESSION answer,
+a new tag for every readout with DATA kept by index, and events delivered in order and
 acknowledged, with a lower number acknowledged again. A fault in a frame from
 the device (a header, a checksum, a length or an event number ahead of the
 expected one) is counted in ``violations``.
@@ -637,6 +637,8 @@ Task                                                   Result
 ``register_access(write, address, wdata, rdata, st)``  either of the above, ``st`` being the status
 ``apply(status)``                                      writes APPLY, repeated under new numbers
                                                        while BUSY
+``request_train(writes, addresses, values, st, rd)``   status and read data of every request of
+                                                       a train
 ``readout(record, words, status, expected_words)``     record words, re-requesting from the first
                                                        missing packet when packets stop arriving
 ``wait_event(packet, limit_ns)``                       oldest delivered event, or null
@@ -645,6 +647,18 @@ Task                                                   Result
                                                        both directions, in percent and ns
 ``start_host(nonce)``                                  host restart with a new nonce
 =====================================================  ============================================
+
+``request_train`` numbers its requests one after the other and keeps up to
+``OUTSTANDING`` of them unanswered. When the timer expires without an answer to
+the oldest one, it sends the train again from there, because the device drops
+every number behind a lost request. A request whose answer was lost behind a
+later answer has run with an unknown status, and it is sent once more under a
+new number after the rest of the train, so a train may hold only requests that
+can be repeated and reordered. ``train_repeats`` counts those. Eight outstanding
+REQUEST frames fill 568 of the 2,048 bytes of the MAC's receive buffer, and
+four already keep the host port busy. In top_wide_traffic_tone the
+configuration took 1,044 µs with ``OUTSTANDING`` set to 2, and 677 µs with 4,
+8, 16 or 24.
 
 The length of a record is given by ``expected_words`` when that is not 0,
 otherwise by its header ("Record path", Record header) when word 0 carries
@@ -665,6 +679,8 @@ Parameter                      Default            Meaning
 ``READOUT_REPEAT_NS``          200 ms             repeat of READOUT
 ``KEEPALIVE_NS``               1 s                keepalive when idle
 ``REPEAT_LIMIT``               40                 repeats before ``ST_TIMEOUT``
+``OUTSTANDING``                8                  requests of a train without an
+                                                  answer
 =============================  =================  ==============================
 
 ``tb_host`` shortens these timers to 20 µs, 100 µs and 400 µs.
@@ -777,7 +793,10 @@ Tests
        bus. Five events (trigger, record closed, clock lost and returned, overflow) with 20%
        loss, delivered once and in order with their fields, HOST_STATUS queue empty and its
        overflow flag cleared. An unacknowledged event sent once per ``EVENT_REPEAT`` period (4 or 5
-       copies in 4.5 periods, at least 0.99 of a period apart) and never after its EVACK. A record of 3,008 words read with 25% of DATA lost, a record that
+       copies in 4.5 periods, at least 0.99 of a period apart) and never after its EVACK. 60 window
+       entries written and read back as request trains with 15% loss, 15% duplication and 30% delay:
+       every status OK, the first execution of each write in train order, a second one only for
+       each request sent again, and every entry read back as written. A record of 3,008 words read with 25% of DATA lost, a record that
        is not held. A control reset in mid-session, the host opening again, RESET_COUNT, and a
        restarted host numbering from 1
      - R8, R9

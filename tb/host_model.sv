@@ -335,7 +335,8 @@ module host_model #(
   parameter real REPEAT_NS = 50.0e6,
   parameter real READOUT_REPEAT_NS = 200.0e6,
   parameter real KEEPALIVE_NS = 1.0e9,
-  parameter int REPEAT_LIMIT = 40
+  parameter int REPEAT_LIMIT = 40,
+  parameter int OUTSTANDING = 8
 );
 
   import host_net_pkg::*;
@@ -353,6 +354,12 @@ module host_model #(
   bit waiting = 1'b0;
   host_packet answer;
   realtime last_sent = 0;
+
+  // numbers of a request train, and the answers taken for them
+  int unsigned train_first = 0;
+  int unsigned train_count = 0;
+  int train_repeats = 0;
+  host_packet train_answers[int unsigned];
 
   // readout state
   int unsigned readout_record;
@@ -473,6 +480,10 @@ module host_model #(
       established = 1'b0;
       waiting = 1'b0;
       session_losses++;
+      return 1'b0;
+    end
+    if (packet.seq - train_first < train_count) begin
+      if (!train_answers.exists(packet.seq)) train_answers[packet.seq] = packet;
       return 1'b0;
     end
     if (waiting && packet.seq == seq) begin
@@ -702,6 +713,92 @@ module host_model #(
       open_session(ok);
     end
     waiting = 1'b0;
+  endtask
+
+  // Requests sent back to back with up to OUTSTANDING numbers unanswered. The device drops every
+  // number behind a lost request, so on the timer the train goes again from the oldest number
+  // without an answer. An answer lost behind a later one leaves its request executed with an
+  // unknown status, and that request is sent once more under a new number at the end, which
+  // suits only requests that can be repeated in any order.
+  task automatic request_train(input bit writes [$], input logic [23:0] addresses [$],
+                               input logic [31:0] values [$], output byte unsigned statuses [$],
+                               output logic [31:0] results [$]);
+    int total, done, sent, reach, idle;
+    int unsigned first;
+    int again [$];
+    realtime start;
+    bit ok;
+    total = addresses.size();
+    statuses.delete();
+    results.delete();
+    for (int i = 0; i < total; i++) begin
+      statuses.push_back(ST_TIMEOUT);
+      results.push_back('0);
+    end
+    done = 0;
+    sent = 0;
+    reach = 0;
+    idle = 0;
+    first = seq + 1;
+    waiting = 1'b0;
+    while (done < total && idle < REPEAT_LIMIT) begin
+      // a lost session numbers the rest of the train from 1 again
+      if (!established) begin
+        open_session(ok);
+        if (!ok) break;
+        first = seq + 1 - done;
+        sent = done;
+        reach = done;
+      end
+      train_first = first + done;
+      train_count = total - done;
+
+      while (sent < total && sent < done + OUTSTANDING) begin
+        host_packet request;
+        request = header(REQUEST, first + sent);
+        request.op = writes[sent];
+        request.address = 32'(addresses[sent]);
+        request.data = writes[sent] ? values[sent] : 32'd0;
+        send_packet(request);
+        sent++;
+      end
+      if (sent > reach) reach = sent;
+
+      start = $realtime;
+      while (established && !train_answers.exists(first + done) && $realtime - start < REPEAT_NS) #20;
+      if (!established) continue;
+      if (train_answers.exists(first + done)) begin
+        statuses[done] = train_answers[first + done].status;
+        results[done] = train_answers[first + done].data;
+        done++;
+        idle = 0;
+      end else begin
+        bit later;
+        later = 1'b0;
+        for (int k = done + 1; k < sent; k++) later |= train_answers.exists(first + k);
+        if (later) begin
+          again.push_back(done);
+          train_repeats++;
+          done++;
+        end else begin
+          sent = done;
+          idle++;
+        end
+      end
+    end
+    // the next request must not reuse a number sent here
+    seq = first + reach - 1;
+    train_count = 0;
+    train_answers.delete();
+
+    foreach (again[i]) begin
+      int index;
+      index = again[i];
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        register_access(writes[index], addresses[index], values[index], results[index], statuses[index]);
+        if (statuses[index] != ST_SESSION) break;
+      end
+    end
   endtask
 
   task automatic reg_write(input logic [23:0] address, input logic [31:0] wdata, output byte unsigned status);

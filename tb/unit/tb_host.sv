@@ -845,6 +845,58 @@ module tb_host #(
              u_host.packets_sent, bus_requests);
   endtask
 
+  // window entries written and read back as trains over the same network
+  task automatic train_test();
+    bit write [$];
+    logic [23:0] address [$];
+    logic [31:0] data [$], rdata [$];
+    byte unsigned status [$];
+    int first, count, executions, repeats, order_errors, status_errors, data_errors;
+    int seen [int unsigned];
+    count = 60;
+    first = executed_address.size();
+    repeats = u_host.train_repeats;
+    for (int i = 0; i < count; i++) begin
+      write.push_back(1'b1);
+      address.push_back(24'h02_0000 + 24'(4 * i));
+      data.push_back(32'(3000 + i));
+    end
+    u_host.set_impairments(15, 15, 30, 2.0 * REPEAT_NS);
+    u_host.request_train(write, address, data, status, rdata);
+    repeats = u_host.train_repeats - repeats;
+
+    // first executions in train order, a second one only for an answer lost behind a later one
+    executions = 0;
+    order_errors = 0;
+    for (int i = first; i < executed_address.size(); i++)
+      if (executed_write[i] && executed_address[i] >= 32'h02_0000 && executed_address[i] < 32'h02_0000 + 4 * count) begin
+        int unsigned index;
+        index = (executed_address[i] - 32'h02_0000) / 4;
+        if (!seen.exists(index) && index != seen.num()) order_errors++;
+        seen[index] = 1;
+        executions++;
+      end
+    status_errors = 0;
+    foreach (status[i]) status_errors += status[i] != ST_OK;
+    check(status_errors == 0 && seen.num() == count && order_errors == 0 && executions == count + repeats,
+          $sformatf("write train: %0d bad statuses, %0d of %0d written, %0d out of order, %0d executions for %0d repeats",
+                    status_errors, seen.num(), count, order_errors, executions, repeats));
+
+    foreach (write[i]) write[i] = 1'b0;
+    u_host.request_train(write, address, data, status, rdata);
+    u_host.set_impairments(0, 0, 0, 0.0);
+    status_errors = 0;
+    data_errors = 0;
+    foreach (status[i]) begin
+      status_errors += status[i] != ST_OK;
+      data_errors += rdata[i] != data[i];
+    end
+    check(status_errors == 0 && data_errors == 0,
+          $sformatf("read train: %0d bad statuses, %0d entries differ", status_errors, data_errors));
+    $display("lossy trains: %0d writes and %0d reads, %0d requests sent again under a new number",
+             count, count, u_host.train_repeats);
+  endtask
+
   task automatic event_test();
     host_packet packet;
     logic [31:0] value;
@@ -1052,6 +1104,7 @@ module tb_host #(
     end else if (scenario == "traffic") begin
       filter_test();
       lossy_test();
+      train_test();
       event_test();
       readout_test();
       restart_test();
