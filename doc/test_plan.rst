@@ -364,9 +364,18 @@ Parameter               Testbench     Reason
 The host model repeats a REQUEST after 30 µs and a READOUT after 150 µs. After
 the board reset the testbench sets the stable time to 8, writes the
 configuration of the case from the model's ``config.json`` and applies it,
-all while the ADC clock is still stopped, and then starts the ADC. Each
-configuration after the first sends only the registers that differ from the
-previous one, since the shadow copy keeps the rest. ``tb/check/top_case.py``
+all while the ADC clock is still stopped, and then starts the ADC. The
+configuration writes go as one request train with up to eight requests
+outstanding (``request_train`` of the host model), and each of them must be
+answered OK. The host port then takes about 1.3 µs per write, so the 532
+writes of a wide configuration take 677 µs, against 2,086 µs one at a time.
+Each configuration after the first sends only the registers that differ from
+the previous one, since the shadow copy keeps the rest. With
+``+config_loss=P`` the host model loses, duplicates and delays (by up to 30 µs)
+P percent of the packets in each direction until the first configuration has
+been applied. No CI case sets it, because every lost request costs a repeat
+period. With 2% the configuration of top_wide_traffic_tone took 2,212 µs, and
+the run and its comparison with the model passed. ``tb/check/top_case.py``
 renders the case's stimulus into ADC samples and the configuration into
 register writes.
 

@@ -213,9 +213,22 @@ module tb_top #(
   logic [31:0]  access_wdata, access_rdata;
   byte unsigned access_status;
 
+  // a train of accesses goes the same way, with its requests and answers in these queues
+  bit           access_train = 1'b0;
+  bit           train_write [$];
+  logic [23:0]  train_addr [$];
+  logic [31:0]  train_data [$];
+  byte unsigned train_status [$];
+  logic [31:0]  train_rdata [$];
+
   initial forever begin
     wait (access_go);
-    host_access(access_write, access_addr, access_wdata, access_rdata, access_status);
+    if (access_train) begin
+      u_host.request_train(train_write, train_addr, train_data, train_status, train_rdata);
+      host_accesses += train_addr.size();
+    end else begin
+      host_access(access_write, access_addr, access_wdata, access_rdata, access_status);
+    end
     access_go = 1'b0;
   end
 
@@ -231,6 +244,23 @@ module tb_top #(
     wait (!access_go);
     rdata = access_rdata;
     status = access_status;
+    access_done++;
+  endtask
+
+  task automatic reg_train(input bit write [$], input logic [23:0] addr [$], input logic [31:0] data [$],
+                           output byte unsigned status [$], output logic [31:0] rdata [$]);
+    int ticket;
+    ticket = access_issued++;
+    wait (access_done == ticket && !access_go);
+    train_write = write;
+    train_addr = addr;
+    train_data = data;
+    access_train = 1'b1;
+    access_go = 1'b1;
+    wait (!access_go);
+    access_train = 1'b0;
+    status = train_status;
+    rdata = train_rdata;
     access_done++;
   endtask
 
@@ -511,18 +541,27 @@ module tb_top #(
     return value;
   endfunction
 
+  // the writes go as one train, since every one of them can be repeated
   task automatic write_config(input int index);
     realtime start;
-    int sent;
+    bit write [$];
+    logic [23:0] addr [$];
+    logic [31:0] data [$], unused [$];
+    byte unsigned status [$];
     start = $realtime;
-    sent = 0;
     for (int i = 0; i < write_count[index]; i++)
       if (write_needed[index][i]) begin
-        write_ok(write_addr[index][i], write_data[index][i]);
-        sent++;
+        write.push_back(1'b1);
+        addr.push_back(write_addr[index][i]);
+        data.push_back(write_data[index][i]);
       end
-    $display("%0t configuration %0d: %0d of %0d writes sent in %.1f us", $realtime, index, sent, write_count[index],
-             ($realtime - start) / 1us);
+    reg_train(write, addr, data, status, unused);
+    foreach (addr[i]) begin
+      check(status[i] != ST_TIMEOUT, $sformatf("write of %06h: no response from the device", addr[i]));
+      check(status[i] == ST_OK, $sformatf("write of %h to %06h answered with an error", data[i], addr[i]));
+    end
+    $display("%0t configuration %0d: %0d of %0d writes sent in %.1f us", $realtime, index, addr.size(),
+             write_count[index], ($realtime - start) / 1us);
   endtask
 
   task automatic wait_not_busy();
@@ -1251,7 +1290,7 @@ module tb_top #(
 
   initial begin
     string out, scenario, config_path, samples_path;
-    int seed;
+    int seed, config_loss;
 
     out = plusarg_string("out", "");
     scenario = plusarg_string("scenario", "traffic");
@@ -1283,8 +1322,12 @@ module tb_top #(
     #(1ns * $urandom_range(0, 40));
 
     // configured before the ADC clock starts, which spares the simulation the datapath meanwhile
+    // a case can send its first configuration over a network that loses, duplicates and delays packets
+    config_loss = plusarg_int("config_loss", 0);
+    u_host.set_impairments(config_loss, config_loss, config_loss, 30.0e3);
     power_up();
     apply_config(0);
+    u_host.set_impairments(0, 0, 0, 0.0);
     wait_running();
     mark("running");
 
