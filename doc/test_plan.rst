@@ -517,6 +517,22 @@ number all ones) reaches the host, and that every trigger event the host
 receives carries the band, timestamp and record number that the arbiter
 signalled.
 
+A record case whose plan starts with a whole record (record_tone,
+record_chirp, record_rearm, record_region) writes its REC_LENGTH after the
+board reset, before the configuration, so that every record of the case takes
+that length. REC_LENGTH is held on clk_ctrl and reaches the trigger domain once
+that runs. The first record of these cases used to take the reset value of
+4,096 sample times, because the write came after the first trigger, which made
+it 16,384 words long in the narrow variant and the longest part of those runs.
+In the wide variant record_tone and record_chirp now read records of about
+300 words, one DATA packet each, and records of several packets are read in
+the other record cases. A case that starts by cutting a record still writes
+REC_LENGTH only when its plan starts, so the record that it cuts has the reset
+length. The cut is timed from the step, whereas the record starts as soon as
+the output gate opens, and a wide record of 1,000 sample times (32 µs) would
+end about when the trigger reset of record_cut_trigger arrives, which it did
+in one run.
+
 Record comparison
 ~~~~~~~~~~~~~~~~~
 

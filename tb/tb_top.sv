@@ -289,6 +289,34 @@ module tb_top #(
     check(!err, $sformatf("read of %06h answered with an error", addr));
   endtask
 
+  // accesses that can be repeated go as one train, each checked as above
+  task automatic write_train(input logic [23:0] addr [$], input logic [31:0] data [$]);
+    bit write [$];
+    logic [31:0] unused [$];
+    byte unsigned status [$];
+    foreach (addr[i]) write.push_back(1'b1);
+    reg_train(write, addr, data, status, unused);
+    foreach (addr[i]) begin
+      check(status[i] != ST_TIMEOUT, $sformatf("write of %06h: no response from the device", addr[i]));
+      check(status[i] == ST_OK, $sformatf("write of %h to %06h answered with an error", data[i], addr[i]));
+    end
+  endtask
+
+  task automatic read_train(input logic [23:0] addr [$], output logic [31:0] data [$]);
+    bit write [$];
+    logic [31:0] zero [$];
+    byte unsigned status [$];
+    foreach (addr[i]) begin
+      write.push_back(1'b0);
+      zero.push_back('0);
+    end
+    reg_train(write, addr, zero, status, data);
+    foreach (addr[i]) begin
+      check(status[i] != ST_TIMEOUT, $sformatf("read of %06h: no response from the device", addr[i]));
+      check(status[i] == ST_OK, $sformatf("read of %06h answered with an error", addr[i]));
+    end
+  endtask
+
   // dump of what the core saw
   int dump;
 
@@ -541,25 +569,17 @@ module tb_top #(
     return value;
   endfunction
 
-  // the writes go as one train, since every one of them can be repeated
   task automatic write_config(input int index);
     realtime start;
-    bit write [$];
     logic [23:0] addr [$];
-    logic [31:0] data [$], unused [$];
-    byte unsigned status [$];
+    logic [31:0] data [$];
     start = $realtime;
     for (int i = 0; i < write_count[index]; i++)
       if (write_needed[index][i]) begin
-        write.push_back(1'b1);
         addr.push_back(write_addr[index][i]);
         data.push_back(write_data[index][i]);
       end
-    reg_train(write, addr, data, status, unused);
-    foreach (addr[i]) begin
-      check(status[i] != ST_TIMEOUT, $sformatf("write of %06h: no response from the device", addr[i]));
-      check(status[i] == ST_OK, $sformatf("write of %h to %06h answered with an error", data[i], addr[i]));
-    end
+    write_train(addr, data);
     $display("%0t configuration %0d: %0d of %0d writes sent in %.1f us", $realtime, index, addr.size(),
              write_count[index], ($realtime - start) / 1us);
   endtask
@@ -931,12 +951,16 @@ module tb_top #(
     wait_running();
 
     // nothing written again: the configuration reads back as before
-    for (int band = 0; band < BANDS; band++)
-      for (int field = 0; field < 5; field++) begin
-        read_ok(BAND_BASE + 24'(32 * band + 4 * field), value);
-        check(value == saved[band][field], $sformatf("band %0d register %0d reads %h after recovery, %h before",
-                                                      band, field, value, saved[band][field]));
-      end
+    begin
+      logic [23:0] addr [$];
+      logic [31:0] values [$];
+      for (int band = 0; band < BANDS; band++)
+        for (int field = 0; field < 5; field++) addr.push_back(BAND_BASE + 24'(32 * band + 4 * field));
+      read_train(addr, values);
+      foreach (addr[i])
+        check(values[i] == saved[i / 5][i % 5], $sformatf("band %0d register %0d reads %h after recovery, %h before",
+                                                          i / 5, i % 5, values[i], saved[i / 5][i % 5]));
+    end
     read_ok(TRIG_WIDTH, value);
     check(value == width_before, $sformatf("TRIG_WIDTH reads %0d after recovery, %0d before", value, width_before));
     read_ok(SHELL_EVENTS, events);
@@ -1032,19 +1056,23 @@ module tb_top #(
     #(1ns * $urandom_range(10000, 30000));
 
     // new window for band 0 of input A alone: every fourth coefficient halved, read back first
-    for (int m = 0; m < FRAME_LEN / (NARROW ? 32 : 8); m += 4) begin
-      logic [23:0] addr;
-      logic [31:0] re, im;
-      addr = WINDOW_BASE + 24'(8 * m);
-      read_ok(addr, re);
-      read_ok(addr + 24'd4, im);
-      check(re == shadow[addr] && im == shadow[addr + 24'd4],
-            $sformatf("window entry %0d of input A reads %h %h, configuration 1 wrote %h %h", m, re, im,
-                      shadow[addr], shadow[addr + 24'd4]));
-      write_ok(addr, 32'($signed(re) >>> 1));
-      write_ok(addr + 24'd4, 32'($signed(im) >>> 1));
-      if (dump != 0) $fwrite(dump, "X 2 %06h %h\n%s", addr, 32'($signed(re) >>> 1),
-                             $sformatf("X 2 %06h %h\n", addr + 24'd4, 32'($signed(im) >>> 1)));
+    begin
+      logic [23:0] addr [$];
+      logic [31:0] values [$], halved [$];
+      for (int m = 0; m < FRAME_LEN / (NARROW ? 32 : 8); m += 4) begin
+        addr.push_back(WINDOW_BASE + 24'(8 * m));
+        addr.push_back(WINDOW_BASE + 24'(8 * m + 4));
+      end
+      read_train(addr, values);
+      for (int i = 0; i < addr.size(); i += 2) begin
+        check(values[i] == shadow[addr[i]] && values[i + 1] == shadow[addr[i + 1]],
+              $sformatf("window entry %0d of input A reads %h %h, configuration 1 wrote %h %h", 2 * i, values[i],
+                        values[i + 1], shadow[addr[i]], shadow[addr[i + 1]]));
+        halved.push_back(32'($signed(values[i]) >>> 1));
+        halved.push_back(32'($signed(values[i + 1]) >>> 1));
+      end
+      write_train(addr, halved);
+      if (dump != 0) foreach (addr[i]) $fwrite(dump, "X 2 %06h %h\n", addr[i], halved[i]);
     end
     write_ok(APPLY, 32'd1);
     wait_not_busy();
@@ -1055,11 +1083,14 @@ module tb_top #(
 
     // the other bands' windows are still those of configuration 1
     lb = FRAME_LEN / (NARROW ? 32 : 8);
-    for (int m = lb; m < FRAME_LEN / 4; m += 7) begin
-      read_ok(WINDOW_BASE + 24'(8 * m), value);
-      check(value == shadow[WINDOW_BASE + 24'(8 * m)],
-            $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
-                      m, value, shadow[WINDOW_BASE + 24'(8 * m)]));
+    begin
+      logic [23:0] addr [$];
+      logic [31:0] values [$];
+      for (int m = lb; m < FRAME_LEN / 4; m += 7) addr.push_back(WINDOW_BASE + 24'(8 * m));
+      read_train(addr, values);
+      foreach (addr[i])
+        check(values[i] == shadow[addr[i]], $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
+                                                      lb + 7 * i, values[i], shadow[addr[i]]));
     end
     #(30us + FRAME_LEN * 12ns);
   endtask
@@ -1289,7 +1320,7 @@ module tb_top #(
   endtask
 
   initial begin
-    string out, scenario, config_path, samples_path;
+    string out, scenario, config_path, samples_path, record_plan;
     int seed, config_loss;
 
     out = plusarg_string("out", "");
@@ -1326,6 +1357,14 @@ module tb_top #(
     config_loss = plusarg_int("config_loss", 0);
     u_host.set_impairments(config_loss, config_loss, config_loss, 30.0e3);
     power_up();
+    // REC_LENGTH is held on clk_ctrl, so a case that starts with a whole record sets it here and its
+    // first record takes it too. A case that starts by cutting a record leaves that record at the reset
+    // length, because the cut is timed from the step and the record starts as soon as the gate opens.
+    record_plan = plusarg_string("record_plan", "record,release,record");
+    if (scenario == "record" && (record_plan == "record" || record_plan.substr(0, 6) == "record,")) begin
+      write_ok(REC_LENGTH, 32'(plusarg_int("record_length", 256)));
+      if (dump != 0) $fwrite(dump, "N %0d\n", plusarg_int("record_length", 256));
+    end
     apply_config(0);
     u_host.set_impairments(0, 0, 0, 0.0);
     wait_running();
