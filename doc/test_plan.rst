@@ -397,7 +397,8 @@ once it has started one.
 The SDRAM model's ``violations`` count must be 0 at the end of every top-level
 run, and the runs pass ``+verilator+error+limit`` so that a violation does not
 stop the simulation. The host model's violations and the PHY model's transmit
-FCS, preamble, gap and length errors must be 0 as well.
+FCS, preamble, gap and length errors must be 0 as well, except for one frame
+that the transmit reset of the resets case may cut ("Specification", Resets).
 
 The testbench checks every word that reaches the core on both channels against
 the samples driven at the pins, after locating channel A's first words in the
@@ -455,7 +456,10 @@ and each run is followed by its comparison (``..._compare``).
      - Each of the six domain resets alone in mid-traffic, in random order, as a request train. A
        read of a datapath, trigger, memory, transmit or receive register while the domain is held is
        answered DOMAIN_IN_RESET within 16 cycles, and the read that follows the release is answered
-       OK within 200 cycles. Triggers resume
+       OK within 200 cycles. Triggers resume. The transmit reset cuts at most one frame at the
+       PHY, and every other frame of the run is good. The check used to allow no bad frame, and
+       it failed whenever an EVENT or RESPONSE frame was leaving at the reset (SIM_SEED=2 on
+       commit f47d435)
      - Resets
    * - clock_loss
      - Clock stopped during a long pulse. ``trig_out`` low within 5 µs and held low, STATUS shows

@@ -882,16 +882,30 @@ module tb_top #(
                bus_log[probe].cycles, bus_log[probe].status);
   endtask
 
+  // transmit frames that the phy model found bad
+  int tx_cut_frames = 0;
+
+  function automatic int tx_bad_frames();
+    return u_phy.tx_fcs_errors + u_phy.tx_preamble_errors + u_phy.tx_short_frames + u_phy.tx_gap_errors;
+  endfunction
+
   task automatic scenario_resets();
     int order [6] = '{RESET_TRIG, RESET_DP, RESET_CAP, RESET_MEM, RESET_TX, RESET_RX};
     order.shuffle();
     foreach (order[k]) begin
-      int domain;
+      int domain, bad_before;
       domain = order[k];
       #(1ns * $urandom_range(2000, 12000));
       mark({"reset_", domain == RESET_TRIG ? "trig" : domain_name(domain)});
+      bad_before = tx_bad_frames();
       reset_and_probe(domain, 1ns * $urandom_range(300, 2000), domain == RESET_CAP ? 24'd0 : probe_address[domain],
                       probe_address[domain]);
+      // the transmit reset cuts the frame in progress, if one is, and no other
+      if (domain == RESET_TX) begin
+        tx_cut_frames = tx_bad_frames() - bad_before;
+        check(tx_cut_frames <= 1, $sformatf("%0d bad frames at the phy across the transmit reset", tx_cut_frames));
+        $display("%0t %0d frame cut by the transmit reset", $realtime, tx_cut_frames);
+      end
       wait_running();
       latency_phase = {domain_name(domain), " reset"};
       wait_events(2, 200us);
@@ -1395,9 +1409,10 @@ module tb_top #(
     check(u_sdram.violations == 0, $sformatf("%0d SDRAM timing or protocol violations, the first: %s",
                                              u_sdram.violations, u_sdram.messages.size() > 0 ? u_sdram.messages[0] : ""));
     check(u_host.violations == 0, $sformatf("%0d host model violations", u_host.violations));
-    check(u_phy.tx_fcs_errors + u_phy.tx_preamble_errors + u_phy.tx_short_frames + u_phy.tx_gap_errors == 0,
-          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors", u_phy.tx_fcs_errors,
-                    u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors));
+    check(tx_bad_frames() == tx_cut_frames,
+          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors, %0d of them cut by a transmit reset",
+                    u_phy.tx_fcs_errors, u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors,
+                    tx_cut_frames));
     $display("%0d register accesses through the host port, %0d frames sent, %0d received, %0d sdram refreshes",
              host_accesses, u_phy.rx_frames, u_phy.tx_frames, u_sdram.refreshes);
 
