@@ -19,9 +19,15 @@ any test fails. A missing tool, model script or input file, a build that fails,
 a testbench that ends without its closing line and a run that exceeds 900 s all
 count as failures. An argument restricts the run to the tests whose names
 contain it, and ``SIM_SEED`` moves the seeds of the top-level tests. Builds run
-three at a time with ``-j 0``, and tests six at a time. With ``JOBS`` set, the
-builds run one at a time with ``-j JOBS`` and at most ``JOBS`` tests run at
-once. Logs, vectors and dumps are written to ``build/tb``.
+three at a time, each with a third of the processors, the top-level builds
+first, once the top-level cases have been prepared several at a time. Tests
+then run one per processor, the narrow top-level runs first and
+the unit tests last, because the top-level runs take minutes and the unit
+tests seconds. The comparisons of the top-level dumps with the model run in
+parallel in the same way. With ``JOBS`` set, the builds run one at a time with
+``-j JOBS`` and at most ``JOBS`` tests run at once. Logs, vectors and dumps are
+written to ``build/tb``, and each run's log ends with its wall and processor
+time.
 
 Each testbench prints ``N passed, M failed`` as its last line and exits with 1
 when M is not zero, or when no check ran. A test passes only with exit code 0

@@ -8,10 +8,11 @@ filter=${1:-}
 mkdir -p "$out/log" "$out/obj"
 export TMPDIR=/tmp
 
-# three builds at a time with every core, six runs at a time, or JOBS for both
+# three builds at a time sharing the processors and one run per processor, or JOBS for both
+processors=$(nproc 2>/dev/null || echo 6)
 parallel_builds=3
-verilator_jobs=0
-jobs=6
+verilator_jobs=$(( (processors + 2) / 3 ))
+jobs=$processors
 if [ -n "${JOBS:-}" ]; then
   parallel_builds=1
   verilator_jobs=$JOBS
@@ -62,19 +63,24 @@ for entry in "${tests[@]}"; do
   [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
   wanted[$binary]=1
 done
+# the top-level builds take longest, so they start first, and a build starts as soon as one ends
 declare -A built
-pids=()
-for entry in "${builds[@]}"; do
-  read -r name top source params <<<"$entry"
-  [ -n "${wanted[$name]:-}" ] || continue
-  ( build "$name" "$top" "$root/tb/$source" $params ) &
-  pids+=("$!:$name")
-  if [ ${#pids[@]} -ge $parallel_builds ]; then
-    for pid in "${pids[@]}"; do wait "${pid%%:*}" && built[${pid#*:}]=1 || built[${pid#*:}]=0; done
-    pids=()
-  fi
+rm -f "$out"/obj/*.built
+for pass in top other; do
+  for entry in "${builds[@]}"; do
+    read -r name top source params <<<"$entry"
+    [ -n "${wanted[$name]:-}" ] || continue
+    [ "$top" = tb_top ] && [ $pass = other ] && continue
+    [ "$top" != tb_top ] && [ $pass = top ] && continue
+    while [ "$(jobs -rp | wc -l)" -ge $parallel_builds ]; do wait -n; done
+    ( build "$name" "$top" "$root/tb/$source" $params && touch "$out/obj/$name.built" ) &
+  done
 done
-for pid in "${pids[@]}"; do wait "${pid%%:*}" && built[${pid#*:}]=1 || built[${pid#*:}]=0; done
+wait
+for entry in "${builds[@]}"; do
+  read -r name _ <<<"$entry"
+  [ -f "$out/obj/$name.built" ] && built[$name]=1 || built[$name]=0
+done
 
 run() {
   local name=$1 binary=$2
@@ -84,9 +90,19 @@ run() {
     echo "build $binary failed, see $out/log/build_$binary.log" >"$log"
   else
     local start=$SECONDS
-    timeout 900 "$out/obj/$binary/sim" "$@" >"$log" 2>&1
+    # the subshell's times give the processor time of the run, for the CI budget
+    (
+      timeout 900 "$out/obj/$binary/sim" "$@" >"$log" 2>&1
+      code=$?
+      times >"$log.times"
+      exit $code
+    )
     local code=$?
-    echo "run time $((SECONDS - start)) s" >>"$log"
+    local cpu
+    cpu=$(awk 'NR == 2 { for (i = 1; i <= 2; i++) { split($i, part, /[ms]/); total += part[1] * 60 + part[2] }
+                          printf "%d", total + 0.5 }' "$log.times")
+    rm -f "$log.times"
+    echo "run time $((SECONDS - start)) s, processor time ${cpu:-unknown} s" >>"$log"
     local closing
     closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
     [ -n "$closing" ] || closing="no closing line"
@@ -111,11 +127,22 @@ for entry in "${builds[@]}"; do
     echo "FAIL build_$name $(grep -m1 '%Error' "$out/log/build_$name.log")" >"$out/log/build_$name.status"
   fi
 done
-for entry in "${tests[@]}"; do
-  read -r name binary args <<<"$entry"
-  [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
-  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-  run "$name" "$binary" $args &
+# longest first: narrow top-level runs, then the other top-level runs, then the unit tests
+for pass in top_narrow top other; do
+  for entry in "${tests[@]}"; do
+    read -r name binary args <<<"$entry"
+    [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+    case $pass:$binary in
+      top_narrow:top_narrow*) ;;
+      top:top_narrow*) continue ;;
+      top:top_*) ;;
+      other:top_*) continue ;;
+      other:*) ;;
+      *) continue ;;
+    esac
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+    run "$name" "$binary" $args &
+  done
 done
 wait
 
@@ -126,10 +153,14 @@ for dump in "$out"/top/*/dump.txt; do
   name=top_$(basename "$(dirname "$dump")")
   [[ $name == top_selftest* ]] && continue
   [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
-  python3 "$root/tb/check/compare_top.py" "$(dirname "$dump")" >"$out/log/${name}_compare.log" 2>&1 \
-    && echo "PASS ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status" \
-    || echo "FAIL ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status"
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  (
+    python3 "$root/tb/check/compare_top.py" "$(dirname "$dump")" >"$out/log/${name}_compare.log" 2>&1 \
+      && echo "PASS ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status" \
+      || echo "FAIL ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status"
+  ) &
 done
+wait
 
 # the comparison must see a changed band sample
 selftest=$out/top/wide_traffic_pulse

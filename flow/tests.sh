@@ -131,14 +131,27 @@ list_ci_tests() {
   tests+=("sdram_model_rules sdram +test=model_rules +verilator+error+limit+1000000")
   tests+=("selftest_sdram_trcd sdram_trcd +test=random +bursts=50 +seed=4 +verilator+error+limit+1000000")
 
-  # top-level cases, prepared only when selected
+  # top-level cases, prepared only when selected and several at a time
+  mkdir -p "$out/top"
   for variant in wide narrow; do
     for case in "$root"/tests/cases/tb/top/*.json; do
       name=top_${variant}_$(basename "$case" .json)
       [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
       dir=$out/top/${name#top_}
-      args=$(top_case "$case" $variant 512 "$dir" "$out/log/prep_${name#top_}.log") \
-        || fail_early "top case $name failed, see $out/log/prep_${name#top_}.log"
+      rm -f "$dir.args"
+      while [ "$(jobs -rp | wc -l)" -ge "${jobs:-4}" ]; do wait -n; done
+      ( top_case "$case" $variant 512 "$dir" "$out/log/prep_${name#top_}.log" >"$dir.args.new" \
+        && mv "$dir.args.new" "$dir.args" ) &
+    done
+  done
+  wait
+  for variant in wide narrow; do
+    for case in "$root"/tests/cases/tb/top/*.json; do
+      name=top_${variant}_$(basename "$case" .json)
+      [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+      dir=$out/top/${name#top_}
+      [ -f "$dir.args" ] || fail_early "top case $name failed, see $out/log/prep_${name#top_}.log"
+      args=$(cat "$dir.args")
       # a case can name a build of its own, such as small record regions
       build=$(python3 -c "import json,sys; b=json.load(open(sys.argv[1])).get('build'); print('_' + b if b else '')" "$case")
       tests+=("$name top_$variant$build $args")
