@@ -20,7 +20,8 @@ and by records of 4,000 words (narrow), and are almost unchanged.
 
 Before is the full `flow/sim.sh` on f47d435 (default parallelism, six runs at a time, on a shared
 machine), taken from the closing lines of its log. After is `JOBS=3 ./flow/sim.sh top` on the bench
-of d14cf01 with the `flow/sim.sh` of 06ef5c3 (wall and processor time from each log), except
+of d14cf01 with the `flow/sim.sh` of 06ef5c3 and the `flow/tests.sh` of f47d435 (wall and processor
+time from each log), except
 top_wide_resets, which was run again with `JOBS=3 ./flow/sim.sh top_wide_resets` on 371e773
 (`1146 passed, 0 failed`, 84 s). The runs had a core each, so wall and processor time agree within a
 few percent, and the before figures stand for processor time as well. Wall times on this machine vary
