@@ -150,8 +150,9 @@ def plant(row, tree):
 
 
 def check_command(check):
+    # the unit benches whose names start with the check's name, not every test that contains it
     if check.startswith("sim:"):
-        return ["flow/sim.sh", check[4:]]
+        return ["flow/sim.sh", "^" + check[4:]]
     if check == "pins":
         return ["python3", "flow/check_pins.py", "constraints/rtsa.lpf", "rtl/rtsa_top.sv"]
     raise RuntimeError("unknown check {}".format(check))

@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# CI testbenches, both variants: ./flow/sim.sh [name-filter]
+# CI testbenches, both variants: ./flow/sim.sh [name-filter | ^name-prefix]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/tb
 filter=${1:-}
+# a name matches when it contains the filter, or starts with it when the filter begins with ^
+pattern="*$filter*"
+[[ $filter == ^* ]] && pattern="${filter#^}*"
 mkdir -p "$out/log" "$out/obj"
 export TMPDIR=/tmp
 
@@ -60,7 +63,7 @@ list_ci_tests
 declare -A wanted
 for entry in "${tests[@]}"; do
   read -r name binary _ <<<"$entry"
-  [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+  [ -n "$filter" ] && [[ $name != $pattern ]] && continue
   wanted[$binary]=1
 done
 # the top-level builds take longest, so they start first, and a build starts as soon as one ends
@@ -131,7 +134,7 @@ done
 for pass in top_narrow top other; do
   for entry in "${tests[@]}"; do
     read -r name binary args <<<"$entry"
-    [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+    [ -n "$filter" ] && [[ $name != $pattern ]] && continue
     case $pass:$binary in
       top_narrow:top_narrow*) ;;
       top:top_narrow*) continue ;;
@@ -152,7 +155,7 @@ for dump in "$out"/top/*/dump.txt; do
   [ "$dump" -nt "$out/log/gen_tables.log" ] || continue
   name=top_$(basename "$(dirname "$dump")")
   [[ $name == top_selftest* ]] && continue
-  [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+  [ -n "$filter" ] && [[ $name != $pattern ]] && continue
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   (
     python3 "$root/tb/check/compare_top.py" "$(dirname "$dump")" >"$out/log/${name}_compare.log" 2>&1 \
@@ -164,7 +167,7 @@ wait
 
 # the comparison must see a changed band sample
 selftest=$out/top/wide_traffic_pulse
-if [ -z "$filter" ] || [[ selftest_compare_corrupt == *$filter* ]]; then
+if [ -z "$filter" ] || [[ selftest_compare_corrupt == $pattern ]]; then
   python3 "$root/tb/check/compare_top.py" "$selftest" --corrupt >"$out/log/selftest_compare.log" 2>&1
   code=$?
   if [ $code -eq 3 ] && [ "$selftest/dump.txt" -nt "$out/log/gen_tables.log" ]; then

@@ -136,7 +136,7 @@ list_ci_tests() {
   for variant in wide narrow; do
     for case in "$root"/tests/cases/tb/top/*.json; do
       name=top_${variant}_$(basename "$case" .json)
-      [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+      [ -n "$filter" ] && [[ $name != $pattern ]] && continue
       dir=$out/top/${name#top_}
       rm -f "$dir.args"
       while [ "$(jobs -rp | wc -l)" -ge "${jobs:-4}" ]; do wait -n; done
@@ -148,7 +148,7 @@ list_ci_tests() {
   for variant in wide narrow; do
     for case in "$root"/tests/cases/tb/top/*.json; do
       name=top_${variant}_$(basename "$case" .json)
-      [ -n "$filter" ] && [[ $name != *$filter* ]] && continue
+      [ -n "$filter" ] && [[ $name != $pattern ]] && continue
       dir=$out/top/${name#top_}
       [ -f "$dir.args" ] || fail_early "top case $name failed, see $out/log/prep_${name#top_}.log"
       args=$(cat "$dir.args")
@@ -160,19 +160,19 @@ list_ci_tests() {
 
   # the capture check must see one inverted lane
   dir=$out/top/wide_traffic_tone
-  if [ -z "$filter" ] || [[ selftest_top_lane == *$filter* ]]; then
+  if [ -z "$filter" ] || [[ selftest_top_lane == $pattern ]]; then
     tests+=("selftest_top_lane top_wide +out=$out/top/selftest_lane +config=$dir/config.txt +samples=$dir/samples.txt +seed=9 +scenario=traffic +traffic_us=5 +break_lane=3")
     mkdir -p "$out/top/selftest_lane"
   fi
 
   # the record comparison must see one changed history word
-  if [ -z "$filter" ] || [[ selftest_top_record_corrupt == *$filter* ]]; then
+  if [ -z "$filter" ] || [[ selftest_top_record_corrupt == $pattern ]]; then
     tests+=("selftest_top_record_corrupt top_wide +out=$out/top/selftest_record +config=$dir/config.txt +samples=$dir/samples.txt +seed=11 +scenario=record +record_plan=record,release,record +record_length=200 +corrupt_record=1 +check_dir=$root/tb/check +verilator+error+limit+1000000")
     mkdir -p "$out/top/selftest_record"
   fi
 
   # the sdram model must count the violations of a controller built one clock short of tRCD
-  if [ -z "$filter" ] || [[ selftest_top_sdram_timing == *$filter* ]]; then
+  if [ -z "$filter" ] || [[ selftest_top_sdram_timing == $pattern ]]; then
     tests+=("selftest_top_sdram_timing top_wide_trcd +out=$out/top/selftest_sdram +config=$dir/config.txt +samples=$dir/samples.txt +seed=10 +scenario=traffic +traffic_us=5 +verilator+error+limit+1000000")
     mkdir -p "$out/top/selftest_sdram"
   fi
