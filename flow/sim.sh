@@ -178,13 +178,28 @@ if [ -z "$filter" ] || [[ selftest_compare_corrupt == $pattern ]]; then
   fi
 fi
 
+# A failing test named in known_misses is counted apart and does not fail the run. One that
+# passes fails it, so that the list is kept to the tests that still fail.
 passed=0
 failed=0
+missed=()
 for status in "$out"/log/*.status; do
   [ -f "$status" ] || continue
+  read -r verdict name _ <"$status"
+  if [ -n "${known_misses[$name]:-}" ]; then
+    if [ "$verdict" = PASS ]; then
+      echo "FAIL $name passes but is listed in known_misses of flow/tests.sh"
+      failed=$((failed + 1))
+    else
+      echo "MISS $(cut -d' ' -f2- "$status") [listed: ${known_misses[$name]}]"
+      missed+=("$name")
+    fi
+    continue
+  fi
   cat "$status"
-  if grep -q '^PASS' "$status"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
-[ $((passed + failed)) -eq 0 ] && failed=1
+[ $((passed + failed + ${#missed[@]})) -eq 0 ] && failed=1
+[ ${#missed[@]} -gt 0 ] && echo "${#missed[@]} listed misses: ${missed[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

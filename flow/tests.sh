@@ -2,6 +2,10 @@
 # An entry is "name build plusargs". A selftest_ entry passes only when its bench reports a
 # failure, and coverage leaves it out. The callers set root, out, fail_early, and filter or selected.
 
+# tests that fail for a known reason, each in the README's known issues: name and reason
+declare -gA known_misses=(
+)
+
 # builds: name, top module, source under tb/, parameters
 top_models="$root/tb/host_model.sv $root/tb/phy_model.sv $root/tb/sdram_model.sv"
 builds=(
