@@ -338,7 +338,12 @@ frames 0x000D0F (ramp on) and 0x000D00 (ramp off), which the testbench writes
 to PATTERN_ON and PATTERN_OFF before it enables automatic alignment. The
 25 MHz oscillator starts up to 100 ppm off and wanders within 100 ppm of its
 nominal period against the ADC clock. The seed sets the skews, the oscillator, the start phases of the
-behavioural CLKDIVF and PLL models and the reset times.
+behavioural CLKDIVF and PLL models and the reset times. The PLL model measures its reference period
+afresh from the first two reference edges after its reset. It once carried the last edge before the
+reset over, as happens when a board reset holds the datapath PLL while ``wclk_a`` still runs, and
+then took the whole reset for one reference period. Its outputs gained one clk_dp cycle over a span
+as long as the reset, after the capture had started, and the trigger latency after a board reset
+came out 8 ns short.
 
 The SDRAM model (``tb/sdram_model.sv``) sits on the SDRAM pins, and the PHY
 model (``tb/phy_model.sv``) with the host model (``tb/host_model.sv``) on the

@@ -134,12 +134,16 @@ module EHXPLLL #(
   end
 
   // reference edges
+  // A reset forgets the last reference edge. Otherwise the first edge after the release
+  // measured the whole reset as one period, and its slow generator added stray VCO counts
+  // for that long, which moved the outputs by a whole CLKOP cycle after the lock.
   always @(posedge CLKI or posedge RST) begin
     if (RST) begin
       running = 1'b0;
       LOCK = 1'b0;
       ref_period = 0;
       ref_count = 0;
+      last_ref = 0;
     end else begin
       ref_count = (ref_count + 1) % CLKI_DIV;
       if (ref_count == 0) begin
@@ -155,8 +159,8 @@ module EHXPLLL #(
             start[k] = (divide[k] % CLKOP_DIV == 0)
                      ? CLKOP_DIV * draw(divide[k] / CLKOP_DIV)
                      : draw(divide[k]);
-          $display("%0t clock model %s: lock after %0d periods, starts %0d %0d %0d", $realtime, path, lock_target,
-                   start[1], start[2], start[3]);
+          $display("%0t clock model %s: lock after %0d periods, starts %0d %0d %0d, reference period %.3f ns",
+                   $realtime, path, lock_target, start[1], start[2], start[3], ref_period);
         end
         if (running) begin
           if (locked_periods < lock_target) locked_periods++;
