@@ -445,6 +445,15 @@ protocol recovers from. A transmit reset cuts the frame in progress and
 restarts the DATA builder at the next descriptor. A record word found where a
 descriptor word is expected is read and discarded.
 
+A memory reset empties the readout FIFO from its write side while clk_tx runs
+on. The DATA builder sees the FIFO's read side leave its running state
+(``rdo_live`` low) and drops a descriptor that it has read. A frame already on
+the wire that still owes record words is cut: after at least one byte has gone
+out, one cycle with ``txf_valid`` low makes the MAC send a byte with TX_ER, and
+the next byte ends the frame. The receiver drops the frame, TX_UNDERRUNS counts
+it, and the host asks again for the packet. Without the cut the frame went out
+with a good FCS and the words of the emptied FIFO, and the host kept them.
+
 
 Model check
 -----------

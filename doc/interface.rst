@@ -412,6 +412,7 @@ Signal           Dir  Width  Meaning
 ``rdo_desc``     out  1      the head entry is a descriptor word
 ``rdo_data``     out  32     the head entry's word
 ``rdo_count``    out  12     entries present as the read side sees them
+``rdo_live``     out  1      the read side is out of reset, low from a reset of either side
 ``rdo_pop``      in   1      the head entry is taken in this cycle, only while ``rdo_valid``
 ===============  ===  =====  ================================================================
 

@@ -367,7 +367,10 @@ must hold the record group in reset whenever it resets the memory domain.
 
 The capture channel's other state, REC_STATUS bits 31:24 and 18, and
 REC_LAST_CLOSED are reset. A readout in progress is dropped, and a request
-that arrives during the reset is ignored. The host asks again.
+that arrives during the reset is ignored. A DATA frame that is being sent when
+the readout FIFO empties is cut with TX_ER ("Host protocol", Device
+implementation), so the host never keeps a packet that the reset broke. The
+host asks again.
 
 Readout engine
 --------------

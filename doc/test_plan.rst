@@ -704,7 +704,7 @@ every executed access. A readout stand-in takes ``rdo_req``, holds
 context and writes whole packets with the descriptor layout of "Ports and
 registers", Readout stream, into a 2,048-entry FIFO on a free-running
 133.33 MHz clock. The FIFO is read on clk_tx and emptied by a transmit
-reset. Its ``rdo_count`` lags the writes by two clk_tx cycles and never
+reset or by a memory reset, which drops ``rdo_live`` for 20 clk_tx cycles. Its ``rdo_count`` lags the writes by two clk_tx cycles and never
 exceeds the true fill. Events are one-cycle pulses on the ``ev_*`` inputs. A
 control reset asserts the control, transmit and receive resets together for
 16 clk_ctrl cycles and releases them in that order. ``EVENT_REPEAT`` is
@@ -798,7 +798,8 @@ Tests
    * - host_resets
      - A transmit reset of 20 cycles in the fifth DATA frame of a 4,508-word readout: the readout
        FIFO emptied, exactly one bad frame at the PHY and the record completed by re-requests. A
-       receive reset of 40 cycles cutting the sixth request frame of 20 writes, which all execute
+       memory reset 400 bytes into a DATA frame after the third of a 3,308-word readout: exactly one
+       frame cut with TX_ER and the record complete and equal to the one written. A receive reset of 40 cycles cutting the sixth request frame of 20 writes, which all execute
        once and in order
      - Resets
    * - selftest_net_models_corrupt, selftest_mac_counter, selftest_host_replay

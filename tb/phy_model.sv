@@ -125,6 +125,7 @@ module phy_model #(
   logic [3:0] tx_low;
   logic tx_en;
   bit in_frame = 1'b0;
+  bit tx_errored = 1'b0;
   bytes_t tx_wire;
   int idle_bytes = 1 << 20;
   realtime frame_start;
@@ -152,7 +153,7 @@ module phy_model #(
         end
         if (tx_frames > 0 && idle_bytes < tx_min_gap) tx_min_gap = idle_bytes;
       end
-      if (error) tx_error_frames++;
+      if (error) tx_errored = 1'b1;
       tx_wire.push_back(value);
     end else if (in_frame) begin
       in_frame = 1'b0;
@@ -163,11 +164,18 @@ module phy_model #(
     end
   end
 
+  // a receiver drops a frame that carried TX_ER, whatever its FCS
   task automatic tx_finish();
     net_frame frame;
     int start;
     int length;
     tx_frames++;
+    if (tx_errored) begin
+      tx_errored = 1'b0;
+      tx_error_frames++;
+      note("frame sent with TX_ER");
+      return;
+    end
     start = 0;
     while (start < 7 && start < tx_wire.size() && tx_wire[start] == 8'h55) start++;
     if (start != 7 || tx_wire.size() < 8 || tx_wire[7] != 8'hD5) begin

@@ -1101,6 +1101,7 @@ module tb_top #(
   endtask
 
   words_t record_words;
+  int     readout_cuts = 0;
 
   task automatic read_record(input logic [31:0] number, input bit cut_memory);
     byte unsigned status;
@@ -1112,6 +1113,7 @@ module tb_top #(
         received = u_host.data_received;
         while (u_host.data_received < received + 3) #(100ns);
         mark("reset_memory");
+        readout_cuts++;
         write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << RESET_MEM)));
         #(1ns * $urandom_range(200, 1000));
         write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
@@ -1332,6 +1334,9 @@ module tb_top #(
     check(u_phy.tx_fcs_errors + u_phy.tx_preamble_errors + u_phy.tx_short_frames + u_phy.tx_gap_errors == 0,
           $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors", u_phy.tx_fcs_errors,
                     u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors));
+    // only a memory reset under a streaming readout may cut a DATA frame
+    check(u_phy.tx_error_frames <= readout_cuts, $sformatf("%0d frames sent with TX_ER, %0d memory resets under a readout",
+                                                           u_phy.tx_error_frames, readout_cuts));
     $display("%0d register accesses through the host port, %0d frames sent, %0d received, %0d sdram refreshes",
              host_accesses, u_phy.rx_frames, u_phy.tx_frames, u_sdram.refreshes);
 

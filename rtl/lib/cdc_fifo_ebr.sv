@@ -15,7 +15,8 @@ module cdc_fifo_ebr #(
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,
-  output logic [AW:0]      rd_count
+  output logic [AW:0]      rd_count,
+  output logic             rd_live
 );
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] value);
@@ -34,7 +35,7 @@ module cdc_fifo_ebr #(
   reset_sync u_wr_reset (.clk(wr_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(wr_side_n));
   reset_sync u_rd_reset (.clk(rd_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(rd_side_n));
 
-  logic rd_live, rd_live_at_wr;
+  logic rd_live_at_wr;
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) rd_live <= 1'b0;

@@ -7,6 +7,7 @@ module host_data_tx (
   input  logic        rdo_desc,
   input  logic [31:0] rdo_data,
   input  logic [11:0] rdo_count,
+  input  logic        rdo_live,
   output logic        rdo_pop,
 
   // frame out
@@ -34,6 +35,7 @@ module host_data_tx (
   logic [10:0] frame_bytes;
   logic        sending, fetch_next;
   logic [8:0]  words_left;
+  logic        cut, cut_marked, taken, cut_end;
 
   // descriptor words: context 0 to 8, record, index, status and words
   wire desc_pop   = state == DESC && rdo_valid;
@@ -134,7 +136,41 @@ module host_data_tx (
       endcase
 
       if (sending && tx_accept && tx_last) sending <= 1'b0;
+
+      // A memory reset empties the fifo from the other side. A descriptor read before it
+      // belongs to a packet that will never arrive, and a frame that still owes words is cut.
+      if (cut_end || (!rdo_live && state != SEND)) begin
+        desc_index <= '0;
+        sum_high   <= CSUM_START;
+        sum_low    <= '0;
+        state      <= DESC;
+      end
     end
+
+  // cut frame
+  // The frame is already on the wire, so it is ended with one byte that the MAC sends with
+  // TX_ER, after at least one good byte because the MAC starts a frame only on a valid byte.
+  // The receiver drops it and the host asks again for the packet.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cut        <= 1'b0;
+      cut_marked <= 1'b0;
+      taken      <= 1'b0;
+    end else if (state == LOAD && !sending) begin
+      cut        <= 1'b0;
+      cut_marked <= 1'b0;
+      taken      <= 1'b0;
+    end else begin
+      if (state == SEND && words_left != '0 && !rdo_live) cut <= 1'b1;
+      if (sending && tx_accept && tx_valid) taken <= 1'b1;
+      if (sending && tx_accept && !tx_valid) cut_marked <= 1'b1;
+      if (cut_end) begin
+        cut        <= 1'b0;
+        cut_marked <= 1'b0;
+      end
+    end
+
+  assign cut_end = cut && sending && tx_accept && tx_last;
 
   assign csum_final = ~csum[15:0];
 
@@ -149,11 +185,11 @@ module host_data_tx (
   logic        in_header, load_due, final_byte, load_word;
 
   assign frame_ready = sending;
-  assign tx_valid    = sending;
+  assign tx_valid    = sending && !(cut && taken && !cut_marked);
   assign tx_data     = in_header ? header[HEADER_BYTES*8-1 -: 8] : word_shift[31:24];
-  assign tx_last     = final_byte;
+  assign tx_last     = final_byte || (cut && cut_marked);
 
-  assign load_word = sending && tx_accept && load_due;
+  assign load_word = sending && tx_accept && load_due && rdo_live && !cut;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                          words_left <= '0;

@@ -52,6 +52,7 @@ module host_port #(
   input  logic        rdo_desc,
   input  logic [31:0] rdo_data,
   input  logic [11:0] rdo_count,
+  input  logic        rdo_live,
   output logic        rdo_pop,
 
   // events
@@ -254,6 +255,7 @@ module host_port #(
     .rdo_desc    (rdo_desc),
     .rdo_data    (rdo_data),
     .rdo_count   (rdo_count),
+    .rdo_live    (rdo_live),
     .rdo_pop     (rdo_pop),
     .frame_ready (data_ready),
     .tx_valid    (data_valid),

@@ -63,6 +63,7 @@ module rec_dma #(
   output logic        rdo_desc,
   output logic [31:0] rdo_data,
   output logic [11:0] rdo_count,
+  output logic        rdo_live,
   input  logic        rdo_pop
 );
 
@@ -111,13 +112,13 @@ module rec_dma #(
   logic [33:0] rec_head;
   logic        rec_head_valid, rec_pop;
   logic [11:0] rec_free, rec_count;
-  logic        unused_live;
+  logic        unused_live, unused_rec_live;
 
   cdc_fifo_ebr #(.WIDTH(34), .DEPTH(2048)) u_rec_fifo (
     .wr_clk(clk_trig), .wr_rst_n(rst_rec_trig_n), .wr_en(rec_valid), .wr_data({rec_kind, rec_data}),
     .wr_live(unused_live), .wr_free(rec_free),
     .rd_clk(clk_mem), .rd_rst_n(rst_mem_n && !capture_hold), .rd_en(rec_pop),
-    .rd_data(rec_head), .rd_valid(rec_head_valid), .rd_count(rec_count)
+    .rd_data(rec_head), .rd_valid(rec_head_valid), .rd_count(rec_count), .rd_live(unused_rec_live)
   );
 
   assign rec_ready = rec_free >= 12'd16;
@@ -592,7 +593,7 @@ module rec_dma #(
     .wr_clk(clk_mem), .wr_rst_n(rst_mem_n), .wr_en(out_wr_en), .wr_data(out_wr_data),
     .wr_live(out_live), .wr_free(out_free),
     .rd_clk(clk_tx), .rd_rst_n(rst_tx_n), .rd_en(rdo_pop),
-    .rd_data(out_head), .rd_valid(rdo_valid), .rd_count(rdo_count)
+    .rd_data(out_head), .rd_valid(rdo_valid), .rd_count(rdo_count), .rd_live(rdo_live)
   );
 
   assign rdo_desc = out_head[32];
@@ -701,6 +702,6 @@ module rec_dma #(
     end
   end
 
-  wire unused = &{unused_live, reg_wdata[31:16]};
+  wire unused = &{unused_live, unused_rec_live, reg_wdata[31:16]};
 
 endmodule

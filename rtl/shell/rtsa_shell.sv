@@ -332,7 +332,7 @@ module rtsa_shell
   logic        rdo_start;
   logic [31:0] rdo_record, rdo_first, rdo_packets;
   logic [31:0] rdo_context [9];
-  logic        rdo_valid, rdo_desc, rdo_pop;
+  logic        rdo_valid, rdo_desc, rdo_live, rdo_pop;
   logic [31:0] rdo_data;
   logic [11:0] rdo_count;
   logic        mem_reg_req, mem_reg_we;
@@ -358,7 +358,7 @@ module rtsa_shell
     .reg_rdata(mem_reg_rdata), .reg_status(mem_reg_status),
     .rdo_start, .rdo_record, .rdo_first, .rdo_packets, .rdo_context,
     .closed_valid, .closed_record, .closed_band, .closed_flags, .closed_ts,
-    .clk_tx, .rst_tx_n, .rdo_valid, .rdo_desc, .rdo_data, .rdo_count, .rdo_pop
+    .clk_tx, .rst_tx_n, .rdo_valid, .rdo_desc, .rdo_data, .rdo_count, .rdo_live, .rdo_pop
   );
 
   // readout request, control to memory clock
@@ -478,7 +478,7 @@ module rtsa_shell
     .reg_ack(net_ack), .reg_rdata(net_rdata), .reg_status(net_status),
     .rdo_req, .rdo_record(req_record), .rdo_first(req_first), .rdo_packets(req_packets),
     .rdo_context(req_context), .rdo_busy,
-    .rdo_valid, .rdo_desc, .rdo_data, .rdo_count, .rdo_pop,
+    .rdo_valid, .rdo_desc, .rdo_data, .rdo_count, .rdo_live, .rdo_pop,
     .ev_trig_valid, .ev_trig_band(trig_event_ctrl[99:96]), .ev_trig_ts(trig_event_ctrl[95:32]),
     .ev_trig_record(trig_event_ctrl[31:0]),
     .ev_closed_valid, .ev_closed_record(closed_event_ctrl[31:0]),

@@ -90,6 +90,7 @@ module tb_host #(
   logic        rdo_desc = 1'b0;
   logic [31:0] rdo_data = '0;
   logic [11:0] rdo_count = '0;
+  logic        rdo_live = 1'b0;
   logic        rdo_pop;
 
   logic        ev_trig_valid = 1'b0;
@@ -178,6 +179,7 @@ module tb_host #(
     .rdo_desc          (rdo_desc),
     .rdo_data          (rdo_data),
     .rdo_count         (rdo_count),
+    .rdo_live          (rdo_live),
     .rdo_pop           (rdo_pop),
     .ev_trig_valid     (ev_trig_valid),
     .ev_trig_band      (ev_trig_band),
@@ -346,6 +348,7 @@ module tb_host #(
   longint popped_total = 0;
   longint pushed_seen [2];
   int fifo_resets = 0;
+  int memory_reset_cycles = 0;
 
   always @(posedge clk_ctrl) begin
     if (rdo_req && rst_ctrl_n) begin
@@ -368,7 +371,7 @@ module tb_host #(
   task automatic fifo_push(input bit is_descriptor, input logic [31:0] word, input int resets);
     while (fifo.size() >= 2048) @(posedge clk_mem);
     @(posedge clk_mem);
-    if (resets != fifo_resets || !rst_tx_n) return;
+    if (resets != fifo_resets || !rst_tx_n || memory_reset_cycles > 0) return;
     fifo.push_back({is_descriptor, word});
     pushed_total++;
   endtask
@@ -409,16 +412,22 @@ module tb_host #(
     end
   end
 
+  // the readout fifo is reset as a whole with the transmit domain, and with the memory domain
+  // while the transmit side runs on
   always @(posedge clk_tx or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
-      // the readout fifo is reset as a whole with the transmit domain
+    if (!rst_tx_n || memory_reset_cycles > 0) begin
+      if (rdo_live || !rst_tx_n) fifo_resets++;
+      if (rst_tx_n) memory_reset_cycles <= memory_reset_cycles - 1;
       fifo.delete();
-      fifo_resets++;
       popped_total <= pushed_total;
       pushed_seen <= '{pushed_total, pushed_total};
       rdo_valid <= 1'b0;
+      rdo_desc <= 1'b0;
+      rdo_data <= '0;
       rdo_count <= '0;
+      rdo_live <= 1'b0;
     end else begin
+      rdo_live <= 1'b1;
       if (rdo_pop) begin
         if (!rdo_valid) check(1'b0, "rdo_pop without rdo_valid");
         if (fifo.size() > 0) void'(fifo.pop_front());
@@ -990,6 +999,7 @@ module tb_host #(
     logic [31:0] value;
     int first;
     int writes;
+    int received;
     int resets = fifo_resets;
     records[8] = make_record(8, 500, 4000);
 
@@ -1007,6 +1017,26 @@ module tb_host #(
     check(status == ST_OK && words == records[8], $sformatf("record 8 read across a transmit reset, status %0d",
                                                             status));
     check(fifo_resets > resets, "transmit reset emptied the readout fifo");
+
+    // memory reset in the middle of a DATA frame, which empties the fifo under the frame
+    resets = fifo_resets;
+    received = u_host.data_received;
+    records[9] = make_record(9, 300, 3000);
+    fork
+      u_host.readout(9, words, status);
+      begin
+        wait (u_host.data_received > received + 2);
+        @(posedge rgmii_tx_ctl);
+        repeat (400) @(posedge clk_tx);
+        memory_reset_cycles = 20;
+      end
+    join
+    check(status == ST_OK && words == records[9], $sformatf("record 9 read across a memory reset, status %0d",
+                                                            status));
+    check(fifo_resets == resets + 1, "memory reset emptied the readout fifo");
+    check(u_phy.tx_error_frames == 1, $sformatf("%0d frames cut with TX_ER by the memory reset, 1 expected",
+                                                u_phy.tx_error_frames));
+    u_phy.tx_error_frames = 0;
 
     // receive reset while requests arrive
     first = executed_address.size();
@@ -1065,7 +1095,7 @@ module tb_host #(
     end
     check(u_host.violations == 0, $sformatf("host model saw %0d faults in device frames", u_host.violations));
     check(u_phy.tx_fcs_errors == 0 && u_phy.tx_preamble_errors == 0 && u_phy.tx_short_frames == 0
-          && u_phy.tx_gap_errors == 0, "frames at the phy well formed");
+          && u_phy.tx_gap_errors == 0 && u_phy.tx_error_frames == 0, "frames at the phy well formed");
     finish_report();
   end
 
