@@ -523,7 +523,12 @@ writes and every record as read back. At the end of the run the testbench calls
 ``tb/check/compare_record.py``, whose result counts as one check of the run. It
 rebuilds the pretrigger buffers from the band samples of the dump, with the fill
 count rules of "Record path", Fill count, and follows the record starts that the
-arbiter signalled. The band samples themselves are compared with the model by
+arbiter signalled. Its band samples include those of a band-sample read that a
+datapath reset overtook, which the trigger engines drop but the pretrigger
+buffers and an open record take ("Specification", Resets). The dump lists them
+apart, and ``compare_top.py`` leaves them out. When they were missing, a record
+open across a datapath reset (narrow record_rearm, record 10) differed from the
+model from the first of them on. The band samples themselves are compared with the model by
 ``compare_top.py`` in the ``..._compare`` run of the same dump, so the records
 are compared with the model's band I/Q through them. For each record read back
 it requires the header, every history word and every SDRAM word. These points

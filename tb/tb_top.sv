@@ -279,8 +279,11 @@ module tb_top #(
   always @(posedge dut.clk_trig)
     if (dump != 0 && dut.rst_trig_n) begin
       for (int side = 0; side < 2; side++) begin
-        if (dut.u_core.engine_take[side])
-          $fwrite(dump, "S %0d %0d %h %h %h %h %0d %0d\n", side, dut.u_core.smp_band[side],
+        // The samples of a read that a datapath reset overtook reach the pretrigger buffers and
+        // an open record but not the engines, so they are dumped under a kind of their own.
+        if (dut.u_core.smp_valid[side])
+          $fwrite(dump, "%s %0d %0d %h %h %h %h %0d %0d\n", dut.u_core.engine_take[side] ? "S" : "P",
+                  side, dut.u_core.smp_band[side],
                   dut.u_core.smp_iq[side].i, dut.u_core.smp_iq[side].q, dut.u_core.smp_mag[side],
                   dut.u_core.smp_ts[side], dut.u_core.smp_tag[side].usable, dut.u_core.smp_tag[side].epoch);
         if (dut.u_core.ev_valid[side])

@@ -70,7 +70,7 @@ def read_dump(path):
             if not fields:
                 continue
             kind = fields[0]
-            if kind == "S":
+            if kind in ("S", "P"):
                 band, i, q, ts, usable, epoch = (int(fields[2]), int(fields[3], 16), int(fields[4], 16),
                                                  signed(int(fields[6], 16), 64), int(fields[7]), int(fields[8]))
                 if current is not None and current["ts"] != ts:
