@@ -213,9 +213,22 @@ module tb_top #(
   logic [31:0]  access_wdata, access_rdata;
   byte unsigned access_status;
 
+  // a train of accesses goes the same way, with its requests and answers in these queues
+  bit           access_train = 1'b0;
+  bit           train_write [$];
+  logic [23:0]  train_addr [$];
+  logic [31:0]  train_data [$];
+  byte unsigned train_status [$];
+  logic [31:0]  train_rdata [$];
+
   initial forever begin
     wait (access_go);
-    host_access(access_write, access_addr, access_wdata, access_rdata, access_status);
+    if (access_train) begin
+      u_host.request_train(train_write, train_addr, train_data, train_status, train_rdata);
+      host_accesses += train_addr.size();
+    end else begin
+      host_access(access_write, access_addr, access_wdata, access_rdata, access_status);
+    end
     access_go = 1'b0;
   end
 
@@ -231,6 +244,23 @@ module tb_top #(
     wait (!access_go);
     rdata = access_rdata;
     status = access_status;
+    access_done++;
+  endtask
+
+  task automatic reg_train(input bit write [$], input logic [23:0] addr [$], input logic [31:0] data [$],
+                           output byte unsigned status [$], output logic [31:0] rdata [$]);
+    int ticket;
+    ticket = access_issued++;
+    wait (access_done == ticket && !access_go);
+    train_write = write;
+    train_addr = addr;
+    train_data = data;
+    access_train = 1'b1;
+    access_go = 1'b1;
+    wait (!access_go);
+    access_train = 1'b0;
+    status = train_status;
+    rdata = train_rdata;
     access_done++;
   endtask
 
@@ -257,6 +287,34 @@ module tb_top #(
     bit err;
     reg_read(addr, data, err);
     check(!err, $sformatf("read of %06h answered with an error", addr));
+  endtask
+
+  // accesses that can be repeated go as one train, each checked as above
+  task automatic write_train(input logic [23:0] addr [$], input logic [31:0] data [$]);
+    bit write [$];
+    logic [31:0] unused [$];
+    byte unsigned status [$];
+    foreach (addr[i]) write.push_back(1'b1);
+    reg_train(write, addr, data, status, unused);
+    foreach (addr[i]) begin
+      check(status[i] != ST_TIMEOUT, $sformatf("write of %06h: no response from the device", addr[i]));
+      check(status[i] == ST_OK, $sformatf("write of %h to %06h answered with an error", data[i], addr[i]));
+    end
+  endtask
+
+  task automatic read_train(input logic [23:0] addr [$], output logic [31:0] data [$]);
+    bit write [$];
+    logic [31:0] zero [$];
+    byte unsigned status [$];
+    foreach (addr[i]) begin
+      write.push_back(1'b0);
+      zero.push_back('0);
+    end
+    reg_train(write, addr, zero, status, data);
+    foreach (addr[i]) begin
+      check(status[i] != ST_TIMEOUT, $sformatf("read of %06h: no response from the device", addr[i]));
+      check(status[i] == ST_OK, $sformatf("read of %06h answered with an error", addr[i]));
+    end
   endtask
 
   // dump of what the core saw
@@ -528,16 +586,17 @@ module tb_top #(
 
   task automatic write_config(input int index);
     realtime start;
-    int sent;
+    logic [23:0] addr [$];
+    logic [31:0] data [$];
     start = $realtime;
-    sent = 0;
     for (int i = 0; i < write_count[index]; i++)
       if (write_needed[index][i]) begin
-        write_ok(write_addr[index][i], write_data[index][i]);
-        sent++;
+        addr.push_back(write_addr[index][i]);
+        data.push_back(write_data[index][i]);
       end
-    $display("%0t configuration %0d: %0d of %0d writes sent in %.1f us", $realtime, index, sent, write_count[index],
-             ($realtime - start) / 1us);
+    write_train(addr, data);
+    $display("%0t configuration %0d: %0d of %0d writes sent in %.1f us", $realtime, index, addr.size(),
+             write_count[index], ($realtime - start) / 1us);
   endtask
 
   task automatic wait_not_busy();
@@ -842,16 +901,30 @@ module tb_top #(
                bus_log[probe].cycles, bus_log[probe].status);
   endtask
 
+  // transmit frames that the phy model found bad
+  int tx_cut_frames = 0;
+
+  function automatic int tx_bad_frames();
+    return u_phy.tx_fcs_errors + u_phy.tx_preamble_errors + u_phy.tx_short_frames + u_phy.tx_gap_errors;
+  endfunction
+
   task automatic scenario_resets();
     int order [6] = '{RESET_TRIG, RESET_DP, RESET_CAP, RESET_MEM, RESET_TX, RESET_RX};
     order.shuffle();
     foreach (order[k]) begin
-      int domain;
+      int domain, bad_before;
       domain = order[k];
       #(1ns * $urandom_range(2000, 12000));
       mark({"reset_", domain == RESET_TRIG ? "trig" : domain_name(domain)});
+      bad_before = tx_bad_frames();
       reset_and_probe(domain, 1ns * $urandom_range(300, 2000), domain == RESET_CAP ? 24'd0 : probe_address[domain],
                       probe_address[domain]);
+      // the transmit reset cuts the frame in progress, if one is, and no other
+      if (domain == RESET_TX) begin
+        tx_cut_frames = tx_bad_frames() - bad_before;
+        check(tx_cut_frames <= 1, $sformatf("%0d bad frames at the phy across the transmit reset", tx_cut_frames));
+        $display("%0t %0d frame cut by the transmit reset", $realtime, tx_cut_frames);
+      end
       wait_running();
       latency_phase = {domain_name(domain), " reset"};
       wait_events(2, 200us);
@@ -911,12 +984,16 @@ module tb_top #(
     wait_running();
 
     // nothing written again: the configuration reads back as before
-    for (int band = 0; band < BANDS; band++)
-      for (int field = 0; field < 5; field++) begin
-        read_ok(BAND_BASE + 24'(32 * band + 4 * field), value);
-        check(value == saved[band][field], $sformatf("band %0d register %0d reads %h after recovery, %h before",
-                                                      band, field, value, saved[band][field]));
-      end
+    begin
+      logic [23:0] addr [$];
+      logic [31:0] values [$];
+      for (int band = 0; band < BANDS; band++)
+        for (int field = 0; field < 5; field++) addr.push_back(BAND_BASE + 24'(32 * band + 4 * field));
+      read_train(addr, values);
+      foreach (addr[i])
+        check(values[i] == saved[i / 5][i % 5], $sformatf("band %0d register %0d reads %h after recovery, %h before",
+                                                          i / 5, i % 5, values[i], saved[i / 5][i % 5]));
+    end
     read_ok(TRIG_WIDTH, value);
     check(value == width_before, $sformatf("TRIG_WIDTH reads %0d after recovery, %0d before", value, width_before));
     read_ok(SHELL_EVENTS, events);
@@ -1012,19 +1089,23 @@ module tb_top #(
     #(1ns * $urandom_range(10000, 30000));
 
     // new window for band 0 of input A alone: every fourth coefficient halved, read back first
-    for (int m = 0; m < FRAME_LEN / (NARROW ? 32 : 8); m += 4) begin
-      logic [23:0] addr;
-      logic [31:0] re, im;
-      addr = WINDOW_BASE + 24'(8 * m);
-      read_ok(addr, re);
-      read_ok(addr + 24'd4, im);
-      check(re == shadow[addr] && im == shadow[addr + 24'd4],
-            $sformatf("window entry %0d of input A reads %h %h, configuration 1 wrote %h %h", m, re, im,
-                      shadow[addr], shadow[addr + 24'd4]));
-      write_ok(addr, 32'($signed(re) >>> 1));
-      write_ok(addr + 24'd4, 32'($signed(im) >>> 1));
-      if (dump != 0) $fwrite(dump, "X 2 %06h %h\n%s", addr, 32'($signed(re) >>> 1),
-                             $sformatf("X 2 %06h %h\n", addr + 24'd4, 32'($signed(im) >>> 1)));
+    begin
+      logic [23:0] addr [$];
+      logic [31:0] values [$], halved [$];
+      for (int m = 0; m < FRAME_LEN / (NARROW ? 32 : 8); m += 4) begin
+        addr.push_back(WINDOW_BASE + 24'(8 * m));
+        addr.push_back(WINDOW_BASE + 24'(8 * m + 4));
+      end
+      read_train(addr, values);
+      for (int i = 0; i < addr.size(); i += 2) begin
+        check(values[i] == shadow[addr[i]] && values[i + 1] == shadow[addr[i + 1]],
+              $sformatf("window entry %0d of input A reads %h %h, configuration 1 wrote %h %h", 2 * i, values[i],
+                        values[i + 1], shadow[addr[i]], shadow[addr[i + 1]]));
+        halved.push_back(32'($signed(values[i]) >>> 1));
+        halved.push_back(32'($signed(values[i + 1]) >>> 1));
+      end
+      write_train(addr, halved);
+      if (dump != 0) foreach (addr[i]) $fwrite(dump, "X 2 %06h %h\n", addr[i], halved[i]);
     end
     write_ok(APPLY, 32'd1);
     wait_not_busy();
@@ -1035,11 +1116,14 @@ module tb_top #(
 
     // the other bands' windows are still those of configuration 1
     lb = FRAME_LEN / (NARROW ? 32 : 8);
-    for (int m = lb; m < FRAME_LEN / 4; m += 7) begin
-      read_ok(WINDOW_BASE + 24'(8 * m), value);
-      check(value == shadow[WINDOW_BASE + 24'(8 * m)],
-            $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
-                      m, value, shadow[WINDOW_BASE + 24'(8 * m)]));
+    begin
+      logic [23:0] addr [$];
+      logic [31:0] values [$];
+      for (int m = lb; m < FRAME_LEN / 4; m += 7) addr.push_back(WINDOW_BASE + 24'(8 * m));
+      read_train(addr, values);
+      foreach (addr[i])
+        check(values[i] == shadow[addr[i]], $sformatf("window entry %0d of input A reads %h after a band 0 update, was %h",
+                                                      lb + 7 * i, values[i], shadow[addr[i]]));
     end
     #(30us + FRAME_LEN * 12ns);
   endtask
@@ -1271,8 +1355,8 @@ module tb_top #(
   endtask
 
   initial begin
-    string out, scenario, config_path, samples_path;
-    int seed;
+    string out, scenario, config_path, samples_path, record_plan;
+    int seed, config_loss;
 
     out = plusarg_string("out", "");
     scenario = plusarg_string("scenario", "traffic");
@@ -1304,8 +1388,20 @@ module tb_top #(
     #(1ns * $urandom_range(0, 40));
 
     // configured before the ADC clock starts, which spares the simulation the datapath meanwhile
+    // a case can send its first configuration over a network that loses, duplicates and delays packets
+    config_loss = plusarg_int("config_loss", 0);
+    u_host.set_impairments(config_loss, config_loss, config_loss, 30.0e3);
     power_up();
+    // REC_LENGTH is held on clk_ctrl, so a case that starts with a whole record sets it here and its
+    // first record takes it too. A case that starts by cutting a record leaves that record at the reset
+    // length, because the cut is timed from the step and the record starts as soon as the gate opens.
+    record_plan = plusarg_string("record_plan", "record,release,record");
+    if (scenario == "record" && (record_plan == "record" || record_plan.substr(0, 6) == "record,")) begin
+      write_ok(REC_LENGTH, 32'(plusarg_int("record_length", 256)));
+      if (dump != 0) $fwrite(dump, "N %0d\n", plusarg_int("record_length", 256));
+    end
     apply_config(0);
+    u_host.set_impairments(0, 0, 0, 0.0);
     wait_running();
     mark("running");
 
@@ -1334,9 +1430,10 @@ module tb_top #(
     check(u_sdram.violations == 0, $sformatf("%0d SDRAM timing or protocol violations, the first: %s",
                                              u_sdram.violations, u_sdram.messages.size() > 0 ? u_sdram.messages[0] : ""));
     check(u_host.violations == 0, $sformatf("%0d host model violations", u_host.violations));
-    check(u_phy.tx_fcs_errors + u_phy.tx_preamble_errors + u_phy.tx_short_frames + u_phy.tx_gap_errors == 0,
-          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors", u_phy.tx_fcs_errors,
-                    u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors));
+    check(tx_bad_frames() == tx_cut_frames,
+          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors, %0d of them cut by a transmit reset",
+                    u_phy.tx_fcs_errors, u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors,
+                    tx_cut_frames));
     // only a memory reset under a streaming readout may cut a DATA frame
     check(u_phy.tx_error_frames <= readout_cuts, $sformatf("%0d frames sent with TX_ER, %0d memory resets under a readout",
                                                            u_phy.tx_error_frames, readout_cuts));
