@@ -167,7 +167,9 @@ frames carries 125 MB/s × 1,514/1,538 = 123.0 MB/s of frame bytes.
 A cycle with ``txf_ready`` high and ``txf_valid`` low breaks the sender's
 rule. The MAC then sends a byte with TX_ER set, so the PHY corrupts the frame
 and the receiver drops it. It goes on taking bytes up to ``txf_last`` and
-counts the frame as an underrun instead of as sent.
+counts the frame as an underrun instead of as sent. The host port leaves such
+a cycle on purpose to cut a DATA frame whose readout FIFO a memory reset
+emptied ("Host protocol", Device implementation).
 
 TXC runs whenever the transmit domain is out of reset. While it is in reset,
 TXC, TX_CTL and TXD are low.
