@@ -173,7 +173,7 @@ module phy_model #(
     if (tx_errored) begin
       tx_errored = 1'b0;
       tx_error_frames++;
-      note("frame sent with TX_ER");
+      if (!quiet) $display("%0t phy model: frame sent with TX_ER, dropped", $time);
       return;
     end
     start = 0;
