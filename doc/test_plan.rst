@@ -409,7 +409,13 @@ The SDRAM model's ``violations`` count must be 0 at the end of every top-level
 run, and the runs pass ``+verilator+error+limit`` so that a violation does not
 stop the simulation. The host model's violations and the PHY model's transmit
 FCS, preamble, gap and length errors must be 0 as well, except for one frame
-that the transmit reset of the resets case may cut ("Specification", Resets).
+that the transmit reset of the resets case or the board reset of the latency
+case may cut ("Specification", Resets). The board reset holds the transmit
+domain as well, and with the configuration sent as request trains it cut a
+frame in top_narrow_latency on commit 28a6d2f. Frames that the PHY model saw
+with TX_ER are dropped as a receiver drops them and counted apart. There may be
+at most one for each memory reset that the testbench sends while a readout
+streams, and none otherwise.
 
 The testbench checks every word that reaches the core on both channels against
 the samples driven at the pins, after locating channel A's first words in the

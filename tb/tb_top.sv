@@ -702,12 +702,19 @@ module tb_top #(
   endtask
 
   task automatic board_reset();
+    int bad_before, cut;
     mark("reset_all");
+    bad_before = tx_bad_frames();
     rst_in_n = 1'b0;
     #(1ns * $urandom_range(500, 3000));
     rst_in_n = 1'b1;
     wait (dut.rst_ctrl_n === 1'b1);
     shell_setup();
+    // The board reset holds the transmit domain as well, so it cuts the frame in progress, if
+    // one is. The phy sees the cut frame end only once TXC runs again, which the set-up needs.
+    cut = tx_bad_frames() - bad_before;
+    tx_cut_frames += cut;
+    check(cut <= 1, $sformatf("%0d bad frames at the phy across the board reset", cut));
     // the shadow table and windows survive, so APPLY alone restores the configuration
     write_ok(APPLY, 32'd1);
     wait_not_busy();
@@ -921,9 +928,11 @@ module tb_top #(
                       probe_address[domain]);
       // the transmit reset cuts the frame in progress, if one is, and no other
       if (domain == RESET_TX) begin
-        tx_cut_frames = tx_bad_frames() - bad_before;
-        check(tx_cut_frames <= 1, $sformatf("%0d bad frames at the phy across the transmit reset", tx_cut_frames));
-        $display("%0t %0d frame cut by the transmit reset", $realtime, tx_cut_frames);
+        int cut;
+        cut = tx_bad_frames() - bad_before;
+        tx_cut_frames += cut;
+        check(cut <= 1, $sformatf("%0d bad frames at the phy across the transmit reset", cut));
+        $display("%0t %0d frame cut by the transmit reset", $realtime, cut);
       end
       wait_running();
       latency_phase = {domain_name(domain), " reset"};
@@ -1431,7 +1440,7 @@ module tb_top #(
                                              u_sdram.violations, u_sdram.messages.size() > 0 ? u_sdram.messages[0] : ""));
     check(u_host.violations == 0, $sformatf("%0d host model violations", u_host.violations));
     check(tx_bad_frames() == tx_cut_frames,
-          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors, %0d of them cut by a transmit reset",
+          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors, %0d of them cut by a transmit or board reset",
                     u_phy.tx_fcs_errors, u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors,
                     tx_cut_frames));
     // only a memory reset under a streaming readout may cut a DATA frame
