@@ -390,7 +390,8 @@ therefore expected near 80 µs (wide) and 74 µs (narrow), well below the
 specification's limit of 200 µs.
 
 The latency test measured one value per band after every kind of reset in the
-run of ``flow/sim.sh`` on commit 466565f, at N = 512 only. At that length the
+run of ``flow/sim.sh`` on commit 466565f, at N = 512 only, and the same values
+in the run of ``JOBS=4 ./flow/sim.sh top`` on commit f7c99d4. At that length the
 sum of the table gives 5.164 µs (wide) and 4.628 µs (narrow), so the
 excluded pipeline adds about 1.15 µs.
 

@@ -920,6 +920,39 @@ Not checked
 Status
 ------
 
+The top-level tests were last run with ``JOBS=4 ./flow/sim.sh top`` on commit
+f7c99d4, which closed with ``72 passed, 0 failed`` in 33 min 43 s wall time
+(113 min of processor time) on a shared machine. The same run on commit
+aa2e1dc had closed with ``67 passed, 5 failed``. Before f7c99d4, the same
+command on commit 28a6d2f closed with ``71 passed, 1 failed``, the failure being
+the frame that the board reset cut in top_narrow_latency.
+
+==========================  ========================  ========================  ================================
+Test                        aa2e1dc                   f7c99d4                   Cause and fix
+==========================  ========================  ========================  ================================
+top_wide_latency            1,308 passed, 24 failed   1,337 passed, 0 failed    PLL model kept the last
+                                                                                reference edge through its reset
+top_narrow_latency          1,419 passed, 25 failed   1,441 passed, 0 failed    as above, then the frame that
+                                                                                the board reset cut
+top_narrow_record_memory    1,414 passed, 1 failed    1,416 passed, 0 failed    DATA frame sent with the words
+                                                                                of an emptied readout FIFO
+top_narrow_record_rearm     1,474 passed, 1 failed    1,391 passed, 0 failed    dump left out the samples
+                                                                                recorded after a datapath reset
+top_narrow_record_region    1,431 passed, 1 failed    1,425 passed, 0 failed    first record before REC_LENGTH,
+                                                                                fixed by the request-train bench
+==========================  ========================  ========================  ================================
+
+After the board reset the wide bands kept 6,312.150 ns (0 and 2) and
+6,328.150 ns (1 and 3), and the narrow bands 5,784.150 ns (0), 5,864.150 ns (5)
+and 5,848.150 ns (12), as after every other restart. In top_narrow_record_memory
+the memory reset cut one DATA frame with TX_ER and the record read back whole.
+Since REC_LENGTH is now written first, top_narrow_record_rearm no longer has a
+record open across its datapath reset. The dump change was therefore seen to
+work only in a run of the same case with the bench of bd1f49b, before the merge
+of the request-train bench, where record 10 (1,224 words, open across the
+datapath reset, 158 dropped samples listed) equalled the model and the run
+closed with ``1476 passed, 0 failed``.
+
 The status below is that of one run of ``flow/sim.sh`` on commit 466565f,
 which closed with ``71 passed, 0 failed`` for both variants in 3 min 25 s
 wall time. Every test passed. No check failed except those planted in the self-tests, which pass because
