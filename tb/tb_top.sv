@@ -337,8 +337,11 @@ module tb_top #(
   always @(posedge dut.clk_trig)
     if (dump != 0 && dut.rst_trig_n) begin
       for (int side = 0; side < 2; side++) begin
-        if (dut.u_core.engine_take[side])
-          $fwrite(dump, "S %0d %0d %h %h %h %h %0d %0d\n", side, dut.u_core.smp_band[side],
+        // The samples of a read that a datapath reset overtook reach the pretrigger buffers and
+        // an open record but not the engines, so they are dumped under a kind of their own.
+        if (dut.u_core.smp_valid[side])
+          $fwrite(dump, "%s %0d %0d %h %h %h %h %0d %0d\n", dut.u_core.engine_take[side] ? "S" : "P",
+                  side, dut.u_core.smp_band[side],
                   dut.u_core.smp_iq[side].i, dut.u_core.smp_iq[side].q, dut.u_core.smp_mag[side],
                   dut.u_core.smp_ts[side], dut.u_core.smp_tag[side].usable, dut.u_core.smp_tag[side].epoch);
         if (dut.u_core.ev_valid[side])
@@ -699,12 +702,19 @@ module tb_top #(
   endtask
 
   task automatic board_reset();
+    int bad_before, cut;
     mark("reset_all");
+    bad_before = tx_bad_frames();
     rst_in_n = 1'b0;
     #(1ns * $urandom_range(500, 3000));
     rst_in_n = 1'b1;
     wait (dut.rst_ctrl_n === 1'b1);
     shell_setup();
+    // The board reset holds the transmit domain as well, so it cuts the frame in progress, if
+    // one is. The phy sees the cut frame end only once TXC runs again, which the set-up needs.
+    cut = tx_bad_frames() - bad_before;
+    tx_cut_frames += cut;
+    check(cut <= 1, $sformatf("%0d bad frames at the phy across the board reset", cut));
     // the shadow table and windows survive, so APPLY alone restores the configuration
     write_ok(APPLY, 32'd1);
     wait_not_busy();
@@ -918,9 +928,11 @@ module tb_top #(
                       probe_address[domain]);
       // the transmit reset cuts the frame in progress, if one is, and no other
       if (domain == RESET_TX) begin
-        tx_cut_frames = tx_bad_frames() - bad_before;
-        check(tx_cut_frames <= 1, $sformatf("%0d bad frames at the phy across the transmit reset", tx_cut_frames));
-        $display("%0t %0d frame cut by the transmit reset", $realtime, tx_cut_frames);
+        int cut;
+        cut = tx_bad_frames() - bad_before;
+        tx_cut_frames += cut;
+        check(cut <= 1, $sformatf("%0d bad frames at the phy across the transmit reset", cut));
+        $display("%0t %0d frame cut by the transmit reset", $realtime, cut);
       end
       wait_running();
       latency_phase = {domain_name(domain), " reset"};
@@ -1185,6 +1197,7 @@ module tb_top #(
   endtask
 
   words_t record_words;
+  int     readout_cuts = 0;
 
   task automatic read_record(input logic [31:0] number, input bit cut_memory);
     byte unsigned status;
@@ -1196,6 +1209,7 @@ module tb_top #(
         received = u_host.data_received;
         while (u_host.data_received < received + 3) #(100ns);
         mark("reset_memory");
+        readout_cuts++;
         write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << RESET_MEM)));
         #(1ns * $urandom_range(200, 1000));
         write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
@@ -1426,9 +1440,12 @@ module tb_top #(
                                              u_sdram.violations, u_sdram.messages.size() > 0 ? u_sdram.messages[0] : ""));
     check(u_host.violations == 0, $sformatf("%0d host model violations", u_host.violations));
     check(tx_bad_frames() == tx_cut_frames,
-          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors, %0d of them cut by a transmit reset",
+          $sformatf("transmit frames at the phy: %0d fcs, %0d preamble, %0d short, %0d gap errors, %0d of them cut by a transmit or board reset",
                     u_phy.tx_fcs_errors, u_phy.tx_preamble_errors, u_phy.tx_short_frames, u_phy.tx_gap_errors,
                     tx_cut_frames));
+    // only a memory reset under a streaming readout may cut a DATA frame
+    check(u_phy.tx_error_frames <= readout_cuts, $sformatf("%0d frames sent with TX_ER, %0d memory resets under a readout",
+                                                           u_phy.tx_error_frames, readout_cuts));
     $display("%0d register accesses through the host port, %0d frames sent, %0d received, %0d sdram refreshes",
              host_accesses, u_phy.rx_frames, u_phy.tx_frames, u_sdram.refreshes);
 
