@@ -15,7 +15,7 @@ PALETTE = [
 
 
 UNITS = ["u_framer", "u_spectrum", "u_band_select", "u_band_ifft", "u_trigger_engine",
-         "u_trigger_arbiter", "u_core_config"]
+         "u_trigger_arbiter", "u_core_config", "u_pretrigger", "u_packer"]
 
 
 def group_of(name):
