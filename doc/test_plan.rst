@@ -894,17 +894,19 @@ host_case_<case> (13)           6 to 27 passed each,
 host_traffic                    120 passed, 0 failed  after the lossy run the host had sent 114
                                                       packets and the bus had carried 68 requests,
                                                       61 of them for the 61 requests of that run
-host_rate                       6 passed, 1 failed    119.33 MB/s of DATA payload, mean gap 16.0
-                                                      bytes
+host_rate                       7 passed, 0 failed    119.64 MB/s of DATA payload, mean gap 12.0
+                                                      bytes (commit 19d5f3b)
 host_resets                     48 passed, 0 failed   one bad frame at the PHY, two READOUT requests
                                                       for the record
 selftest_host_replay            13 passed, 1 failed   the planted failure
 ==============================  ====================  ===============================================
 
-The DATA frames of a back-to-back readout leave 16 bytes apart, four more than
-the 12 that "Host protocol", Device implementation, gives for them, so
-host_rate fails. The payload rate of 119.33 MB/s is above the 118 MB/s of the
-requirements and below the 119.6 MB/s of that section.
+The host_rate figure comes from the CI run of ``make test`` on commit 19d5f3b,
+after the DATA builder began to fetch the next descriptor while the last word of
+a frame is sent. The DATA frames then leave at the 12-byte minimum gap, and the
+payload rate of 119.64 MB/s meets both the 118 MB/s of the requirements and the
+119.6 MB/s of "Host protocol", Device implementation. On commit 8fbabc8 the gap
+was 16 bytes and the rate 119.33 MB/s.
 
 Not checked
 ~~~~~~~~~~~
