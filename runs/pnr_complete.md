@@ -1,0 +1,171 @@
+# Complete design, both variants, placed and routed
+
+Both variants were synthesized with every unit at N = 8,192 and placed and routed
+on LFE5U-85F-8 CABGA381 with `make release` (seeds 1 to 4, `constraints/rtsa.lpf`,
+no floorplan regions, no shell lock, no allow-fail or allow-unconstrained option),
+from a clean export of the named commit. Yosys 0.69 and nextpnr-ecp5 0.11.1 were
+used. Each nextpnr run uses one core, and the eight runs shared the 15-core machine
+with simulations, so the times are only a guide.
+
+## Utilization by unit
+
+`flow/unit_usage.py build/synth/VARIANT/rtsa_top.json --variant VARIANT` counts the
+cells of the synthesized design by the instance path in their names, commit
+658d5d2. A CCU2C counts as two LUT4. The core's configuration block is counted with
+the register bus, and the shell's own glue logic (register multiplexers, reset
+sequencer, event bridges) with the timestamp, trigger I/O and resets row. The
+table columns are the unit table's estimates times the unit count.
+
+Wide:
+
+| Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
+|---|---|---|---|---|---|---|---|---|---|
+| ADC input, deskew, overlap framer | 2 | 802 | 14 | 1,579 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,274 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,345 | 0 | 1,232 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 12,882 | 62 | 13,332 | 22 | 36 | 8,000 | 20 | 28 |
+| Trigger engine with band contexts | 2 | 775 | 0 | 1,127 | 0 | 0 | 1,400 | 0 | 0 |
+| Pretrigger buffer, record packer | 4 | 887 | 8 | 875 | 32 | 0 | 1,600 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 4,679 | 0 | 3,729 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,955 | 80 | 6,605 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,716 | 0 | 1,416 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 54,315 | 312 | 60,433 | 152 | 140 | 50,400 | 150 | 108 |
+
+Narrow:
+
+| Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
+|---|---|---|---|---|---|---|---|---|---|
+| ADC input, deskew, overlap framer | 2 | 815 | 14 | 1,592 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,276 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,462 | 0 | 1,415 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 10,195 | 62 | 10,700 | 16 | 28 | 6,000 | 12 | 22 |
+| Trigger engine with band contexts | 2 | 1,921 | 10 | 2,270 | 0 | 0 | 3,000 | 0 | 0 |
+| Pretrigger buffer, record packer | 16 | 765 | 8 | 860 | 32 | 0 | 4,000 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 4,679 | 0 | 3,729 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,890 | 80 | 7,537 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,801 | 0 | 1,415 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 52,804 | 322 | 60,056 | 146 | 132 | 52,400 | 142 | 102 |
+
+Against the unit table the wide design is 3,915 LUT4 (8%) and 32 multipliers over,
+and the narrow design 404 LUT4 and 30 multipliers over. The forward transforms use
+four multipliers for every complex twiddle product (48 each against 36), and the
+wide inverse transforms carry 4,882 LUT4 more than estimated. The host port, the
+record DMA and the shell's glue logic are each above their estimates, and the
+narrow trigger engines, packers and bin selectors are below them. Both designs
+hold 60,000 flip-flops, 72% of the device.
+
+## Runs
+
+No run of the complete design reached the end of routing, so no post-route
+frequency, hold figure or bitstream exists for either variant, and the release
+rule is not met. The runs below decided the flow settings and show where the
+design stands.
+
+| Run | Commit | Variant, seeds | Setting | Result |
+|---|---|---|---|---|
+| r7a | e22abb3 | wide 1, 2; narrow 1, 2 | HeAP, router1, default legaliser limit | wide 1 and 2 stopped in legalisation, `Unable to find legal placement for cell 'u_core.g_input[1].u_band_ifft.u_lane.g_stage[2].u_butterfly.g_sat.pass_re_TRELLIS_FF_Q_7' of type 'TRELLIS_FF' after 10001 attempts` |
+| r7b | e22abb3 | wide 1, 2 | per-cell limit removed (`--placer-heap-cell-placement-timeout 0`) | wide 1 placed in 1,918 s, wide 2 still in its first legalisation after an hour, both stopped |
+| r7c | e22abb3 | narrow 2 | router1 | placed in 1,851 s, 111,791 arcs still to route after 3,960 s of routing at about 1,100 arcs a minute, stopped |
+| r8 | 658d5d2 | wide 1 to 4, narrow 1 to 4 | `make release`, router2 | see below |
+
+The placer's per-cell limit on legalisation attempts is the larger of 10,000
+and the square of the cell count over a divisor. At about 130,000 cells the
+square overflows a signed integer, so the wide runs got 10,000 attempts and one
+narrow run printed `max placement attempts per cell = 209060728`. The limit is
+now removed in `flow/pnr.sh`, which still requires a legal placement. router1
+was replaced by router2, the negotiated-congestion router, after r7c.
+
+In r8 the wide seeds 1, 2 and 3 were still in their first legalisation
+(`Running main analytical placer`, no iteration line) after 1 h 46 min and were
+stopped. Wide seed 4 and the four narrow seeds placed in 47 to 60 minutes of
+HeAP and entered routing. router2 then stalled:
+
+    Info:     iter=1 wires=1139116 overused=88867 overuse=109776 archfail=NA
+    Info:     iter=5 wires=1220726 overused=29076 overuse=29910 archfail=NA
+    Info:     iter=7 wires=1239601 overused=27086 overuse=27726 archfail=NA
+    Info:     iter=9 wires=1257323 overused=29210 overuse=29938 archfail=NA
+
+Each run was stopped 2 h 36 min after it started, about 85 minutes into
+routing, when its overused wires had been rising for five or six iterations:
+
+| r8 run | HeAP placement | router2 iterations | Fewest overused wires | Overused at the stop |
+|---|---|---|---|---|
+| narrow 1 | 3,143 s | 13 | 27,086 (iteration 7) | 39,752 |
+| narrow 2 | 3,613 s | 13 | 26,328 (iteration 7) | 36,602 |
+| narrow 3 | 3,274 s | 12 | 24,098 (iteration 7) | 30,941 |
+| narrow 4 | 2,849 s | 13 | 28,045 (iteration 7) | 40,153 |
+| wide 4 | 3,295 s | 12 | 24,003 (iteration 7) | 31,666 |
+| wide 1, 2, 3 | not finished after 1 h 46 min | | | |
+
+nextpnr reported 61,663 TRELLIS_COMB (73%), 60,313 TRELLIS_FF (72%), 312
+TRELLIS_RAMW, 152 DP16KD (73%) and 140 MULT18X18D (89%) for the wide variant,
+and 59,948 (71%), 59,936 (71%), 322, 146 (70%) and 132 (84%) for the narrow one.
+
+`flow/summarize_pnr.py build/pnr` then applied the release rule:
+
+    {"run": "build/pnr/wide/seed4", "problems": ["nextpnr exit status 143", "no routing-complete line"], "seconds": "9346"}
+    wide: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
+    narrow: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
+
+## Estimates after placement
+
+nextpnr prints a timing estimate after placement, before any wire is routed,
+so the table shows where the design stands and not what it reaches.
+Targets are 125 MHz for clk_dp, wclk_a and wclk_b (`domain_clk[0]` and `[1]`),
+clk_tx and the receive clock, 133.33 MHz for clk_mem, 62.5 MHz for clk_trig and
+clk_ctrl and 25 MHz for the JTAG clock.
+
+| Run | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck |
+|---|---|---|---|---|---|---|---|---|---|
+| r7c narrow 2 (e22abb3) | 88.49 | 84.27 | 104.07 | 123.21 | 139.16 | 186.39 | 97.90 | 57.48 | 140.15 |
+| r8 narrow 1 | 89.07 | 90.87 | 104.07 | 127.10 | 145.79 | 122.37 | 94.78 | 66.76 | 218.01 |
+| r8 narrow 2 | 78.35 | 91.90 | 108.12 | 130.17 | 162.63 | 134.63 | 95.90 | 76.45 | 162.95 |
+| r8 narrow 3 | 91.03 | 85.57 | 106.12 | 116.96 | 152.70 | 145.43 | 92.81 | 75.73 | 191.83 |
+| r8 narrow 4 | 102.15 | 87.47 | 106.76 | 129.13 | 160.28 | 162.63 | 91.12 | 76.81 | 136.59 |
+| r8 wide 4 | 77.85 | 77.77 | 106.76 | 112.87 | 127.10 | 171.94 | 97.18 | 72.66 | 164.45 |
+
+Even 15% higher, the best clk_dp, clk_mem and clk_tx figures stay below their targets.
+The same units met their clocks out of context (`runs/ooc_*.md`), so the losses
+come from placing them together in a device that is 72% full.
+
+## Cause and next steps
+
+Both variants hold about 60,000 LUT4 and carry cells and 60,000 flip-flops,
+near three quarters of the device, and are placed without the floorplan's
+regions. Three things follow from the runs:
+
+* Legalisation of the wide variant depends on the seed. The flip-flops of a
+  slice share clock, clock enable and set or reset, and the wide inverse
+  transforms hold 13,332 flip-flops with many enables, which is where the
+  failing cells of r7a sit.
+* Routing does not converge with either router. router1 progressed at about
+  1,100 arcs a minute, and router2's overused wires stopped falling at about
+  24,000 to 28,000 after seven iterations.
+* nextpnr prints critical paths only after routing, so the paths behind the
+  estimates above were not seen.
+
+The steps this points to are the floorplan's regions, which keep each forward
+transform beside its capture pins and the shell beside its banks, and fewer
+flip-flops and LUTs in the transform lanes (delay lines in block or LUT RAM,
+and three-multiplier complex products, which would also bring the multipliers
+toward the unit table). None of them has been tried.
+
+## Placement pictures
+
+`runs/place_narrow.png` and `runs/place_wide.png` show the placement of seed 4 of
+each variant, from a run of the same netlists with `--no-route --write` (same
+placer settings and seed, so the same placement as the r8 runs), drawn by
+`python3 flow/place_png.py placed.json OUT.png`. Each tile takes the colour of
+the unit with most cells in it. In the narrow picture the shell (red, 2,484
+tiles) spreads over much of the upper half of the device, below the SDRAM banks
+along the top, the forward transforms (yellow-green, 5,605 tiles) fill the lower
+half and the left side, and the inverse transforms (green) the upper right. The pictures
+replace those of the earlier design in `runs/pnr_first.md`.
+
+## Not run
+
+Hold, post-route frequencies, the crossing bounds on routed delays, ecppack on a
+routed design, the shell lock between the two variants and the floorplan
+regions were not run, because no run routed. The RTL of the later commits,
+which changed the readout FIFO, the host port's DATA builder, the record DMA and
+two shell resets, was not placed.
