@@ -108,5 +108,6 @@ the band-sample read launch of input A, whose clock-enable net fans out about
 four, so the release rule (the committed seed and one other) is not yet met.
 Building `queue_count` from registered write and read flags, and duplicating the
 launch enable, are the next changes. The pictures `runs/place_wide.png` and
-`runs/place_narrow.png` now show the wide run on seed 3 and the narrow run on
-seed 1.
+`runs/place_narrow.png` showed the wide run on seed 3 and the narrow run on
+seed 1 until they were replaced by the placements of the complete design
+("Complete design, both variants, placed and routed").
