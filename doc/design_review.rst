@@ -44,7 +44,9 @@ estimate were recomputed in the review and found sound.
        against 140 (wide) and 132 (narrow) in the synthesized complete design
        (run r6). Placement inside the regions is still open, because
        shell_control is 18% over and the shell lock has not worked on the
-       real design.
+       real design, and the complete design has not finished routing without
+       them ("Complete design, both variants, placed and routed" in
+       ``runs/``).
    * - R2
      - At each reset, CLKDIVF and the ADC-side PLL dividers can start on a
        different edge. A capture FIFO started through a synchronizer then
@@ -220,28 +222,19 @@ Resource figures
 
 The multiplier counts of R1 come from the built units, not from the unit
 table of the requirements, which gives 36 multipliers to each forward
-transform. The out-of-context run of the forward transform takes 48 (one
-complex multiply of four MULT18X18D at each of the five twiddle stages of both
-lanes, at the combination and at the split). The first full synthesis of both
-variants, on commit 8509108 and before the short delay lines moved to LUT RAM,
-gave the figures below. The record path, the SDRAM controller and the host
-port were not part of it.
+transform. The forward transform takes 48 (one complex multiply of four
+MULT18X18D at each of the five twiddle stages of both lanes, at the
+combination and at the split). nextpnr reported these figures for the complete
+design of commit 658d5d2:
 
 ================  =======  ========  ========
 Cell              Device   Wide      Narrow
 ================  =======  ========  ========
-TRELLIS_COMB      83,640   53,317    50,434
-TRELLIS_FF        83,640   61,976    61,110
-DP16KD            208      110       104
+TRELLIS_COMB      83,640   61,663    59,948
+TRELLIS_FF        83,640   60,313    59,936
+DP16KD            208      152       146
 MULT18X18D        156      140       132
 ================  =======  ========  ========
 
 The wide core therefore uses 90% of the multipliers, against 69% in the
-budget of the architecture. At that commit the wide design's logic cells were
-already above the 50,400 LUTs of the requirements without the units that are
-not built, although TRELLIS_COMB counts carry and LUT RAM cells as well as
-LUT4.
-
-The record path and the host port are covered both by the Murphi models
-("Record path", Model check, and "Host protocol") and by the RTL tests named
-in the table.
+budget of the architecture.
