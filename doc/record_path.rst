@@ -414,20 +414,24 @@ FIFO holds no part of a packet when it restarts.
 
 The host port drains 1,472 bytes per 1,538 byte times at 125 MB/s, which is
 119.6 MB/s or 30.9 million readout FIFO entries per second (373 per packet).
-The engine writes one entry per clk_mem cycle and stops between packets for
-about twelve cycles of packet set-up and the SDRAM read latency. Capture takes
-31.25 million SDRAM words per second besides.
+The engine writes one entry per clk_mem cycle within a packet. Between packets
+it stops for the packet set-up, so the first descriptor word of the next
+packet is written thirteen cycles after the last word of the previous one,
+and again for the SDRAM read latency before the first record word. Capture
+takes 31.25 million SDRAM words per second besides.
 
 ===========================================  ========================================
 Run (``tb_rec_dma_smoke``)                   Readout of three packets
 ===========================================  ========================================
-Wide, record of 1,013 words                  1,049 entries in 1,117 clk_mem cycles
-Narrow, record of 1,028 words                1,064 entries in 1,132 clk_mem cycles
+Wide, record of 1,013 words                  1,049 entries in 1,121 clk_mem cycles
+Narrow, record of 1,028 words                1,064 entries in 1,138 clk_mem cycles
 ===========================================  ========================================
 
-These runs use the testbench's memory model (read latency of four cycles,
-three commands in four taken, no refresh) without capture traffic, so they
-show the engine's own rate of about 480 MB/s of record words and not the
+These figures come from ``JOBS=2 flow/sim.sh rec_dma`` at commit 5cf6763, and
+the thirteen cycles from the write enable of the readout FIFO in the same
+bench. The runs use the testbench's memory model (read latency of four
+cycles, three commands in four taken, no refresh) without capture traffic, so
+they show the engine's own rate of about 480 MB/s of record words and not the
 rate with the SDRAM controller.
 
 Record registers
