@@ -1,11 +1,16 @@
-// DP16KD as synth_ecp5 uses it: both ports 18 bits wide with byte enables on AD1 and AD0, or
-// port A writing and port B reading 36 bits with byte enables on ADA3 to ADA0. Nothing is
-// preloaded, a reset acts at once in either RESETMODE, and the model stops on a setting that it
-// does not cover.
+// DP16KD for the netlist and four-state runs. Either port is 1, 2, 4, 9 or 18 bits wide, and
+// in the 36-bit mode port A writes through DIA and DIB while port B reads through DOA and DOB.
+// The bits sit in the array as in the device, so mixed widths read each other's words. With
+// REGMODE OUTREG the output register loads the read latch on OCE alone, whatever CE does.
+// Nothing is preloaded, a reset is synchronous, and the model stops on a setting that it does
+// not cover.
+// An unknown enable leaves the registers or the written bits unknown, for the four-state run.
 // The parameter and port lists follow the library primitive, so that netlists elaborate.
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off MULTIDRIVEN */
+/* verilator lint_off WIDTHTRUNC */
+/* verilator lint_off WIDTHEXPAND */
 module DP16KD #(
   parameter DATA_WIDTH_A = 18,
   parameter DATA_WIDTH_B = 18,
@@ -103,82 +108,121 @@ module DP16KD #(
   wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
   wire        clka = CLKAMUX == "INV" ? ~CLKA : CLKA;
   wire        clkb = CLKBMUX == "INV" ? ~CLKB : CLKB;
-  wire        wide = DATA_WIDTH_A == 36;
+  wire        sela = {CSA2, CSA1, CSA0} == 3'b000;
+  wire        selb = {CSB2, CSB1, CSB0} == 3'b000;
+  wire        wide_write = DATA_WIDTH_A == 36;
+  wire [35:0] write_a = wide_write ? {dib, dia} : {18'd0, dia};
 
-  reg  [35:0] mem [0:1023];
-  reg  [17:0] latch_a, latch_b, out_a, out_b;
-  reg  [35:0] latch_wide, out_wide;
+  function legal_width(input integer width);
+    legal_width = width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
+  endfunction
+
+  // Bit i of the word at an address, in the 18,432-bit array. Widths of 9 and up take every
+  // bit, and narrower ones skip the ninth bit of each byte, which only those modes leave out.
+  function integer bit_index(input integer width, input [13:0] address, input integer i);
+    integer word, data_bit;
+    begin
+      case (width)
+        36:      word = address >> 5;
+        18:      word = address >> 4;
+        9:       word = address >> 3;
+        4:       word = address >> 2;
+        2:       word = address >> 1;
+        default: word = address;
+      endcase
+      if (width >= 9) bit_index = word * width + i;
+      else begin
+        data_bit  = word * width + i;
+        bit_index = data_bit + data_bit / 8;
+      end
+    end
+  endfunction
+
+  // byte enables on the low address bits in the 18- and 36-bit modes
+  function lane_enabled(input integer width, input [13:0] address, input integer i);
+    lane_enabled = width == 18 ? address[i / 9] : width == 36 ? address[i / 9] : 1'b1;
+  endfunction
+
+  reg         mem [0:18431];
+  reg  [17:0] latch_a, out_a;
+  reg  [35:0] latch_b, out_b;
   integer     i;
 
   initial begin
-    if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)) ||
-        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
+    if (!legal_width(DATA_WIDTH_A) || !legal_width(DATA_WIDTH_B) ||
+        (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36) ||
+        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || (RESETMODE != "SYNC" && RESETMODE != "ASYNC") ||
         (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") ||
         (|(INITVAL_00 | INITVAL_01 | INITVAL_02 | INITVAL_03 | INITVAL_04 | INITVAL_05 | INITVAL_06 | INITVAL_07 | INITVAL_08 | INITVAL_09 | INITVAL_0A | INITVAL_0B | INITVAL_0C | INITVAL_0D | INITVAL_0E | INITVAL_0F | INITVAL_10 | INITVAL_11 | INITVAL_12 | INITVAL_13 | INITVAL_14 | INITVAL_15 | INITVAL_16 | INITVAL_17 | INITVAL_18 | INITVAL_19 | INITVAL_1A | INITVAL_1B | INITVAL_1C | INITVAL_1D | INITVAL_1E | INITVAL_1F | INITVAL_20 | INITVAL_21 | INITVAL_22 | INITVAL_23 | INITVAL_24 | INITVAL_25 | INITVAL_26 | INITVAL_27 | INITVAL_28 | INITVAL_29 | INITVAL_2A | INITVAL_2B | INITVAL_2C | INITVAL_2D | INITVAL_2E | INITVAL_2F | INITVAL_30 | INITVAL_31 | INITVAL_32 | INITVAL_33 | INITVAL_34 | INITVAL_35 | INITVAL_36 | INITVAL_37 | INITVAL_38 | INITVAL_39 | INITVAL_3A | INITVAL_3B | INITVAL_3C | INITVAL_3D | INITVAL_3E | INITVAL_3F)))
       $fatal(1, "%m: setting not modelled");
-    for (i = 0; i < 1024; i = i + 1) mem[i] = 36'd0;
+    for (i = 0; i < 18432; i = i + 1) mem[i] = 1'b0;
     latch_a = 18'd0;
-    latch_b = 18'd0;
-    out_a = 18'd0;
-    out_b = 18'd0;
-    latch_wide = 36'd0;
-    out_wide = 36'd0;
+    out_a   = 18'd0;
+    latch_b = 36'd0;
+    out_b   = 36'd0;
   end
 
-  // 18-bit ports, word address on AD13 to AD4
-  function [17:0] merge18(input [17:0] old, input [17:0] data, input [1:0] enable);
-    merge18 = {enable[1] ? data[17:9] : old[17:9], enable[0] ? data[8:0] : old[8:0]};
+  function [35:0] read_word(input integer width, input [13:0] address);
+    integer n;
+    begin
+      read_word = 36'd0;
+      for (n = 0; n < width; n = n + 1) read_word[n] = mem[bit_index(width, address, n)];
+    end
   endfunction
 
-  function [35:0] merge36(input [35:0] old, input [35:0] data, input [3:0] enable);
-    merge36 = {enable[3] ? data[35:27] : old[35:27], enable[2] ? data[26:18] : old[26:18],
-               enable[1] ? data[17:9] : old[17:9], enable[0] ? data[8:0] : old[8:0]};
-  endfunction
+  // port A, write only in the 36-bit mode
+  integer a;
 
-  wire csa = {CSA2, CSA1, CSA0} == 3'b000;
-  wire csb = {CSB2, CSB1, CSB0} == 3'b000;
-
-  always @(posedge clka or posedge RSTA)
-    if (RSTA) latch_a <= 18'd0;
-    else if (CEA && csa) begin
-      if (wide) begin
-        mem[ada[13:5]] <= merge36(mem[ada[13:5]], {dib, dia}, ada[3:0]);
-      end else if (WEA) begin
-        mem[ada[13:4]] <= {18'd0, merge18(mem[ada[13:4]][17:0], dia, ada[1:0])};
-        if (WRITEMODE_A == "WRITETHROUGH") latch_a <= merge18(mem[ada[13:4]][17:0], dia, ada[1:0]);
-        if (WRITEMODE_A == "READBEFOREWRITE") latch_a <= mem[ada[13:4]][17:0];
+  always @(posedge clka) begin
+    if (RSTA === 1'b1) latch_a <= 18'd0;
+    else if (CEA && sela) begin
+      if (WEA !== 1'b0 || wide_write) begin
+        for (a = 0; a < DATA_WIDTH_A; a = a + 1)
+          if (lane_enabled(DATA_WIDTH_A, ada, a)) mem[bit_index(DATA_WIDTH_A, ada, a)] <= WEA === 1'bx ? 1'bx : write_a[a];
+        if (!wide_write && WRITEMODE_A == "WRITETHROUGH") latch_a <= dia;
+        if (!wide_write && WRITEMODE_A == "READBEFOREWRITE") latch_a <= read_word(DATA_WIDTH_A, ada);
       end else begin
-        latch_a <= mem[ada[13:4]][17:0];
+        latch_a <= read_word(DATA_WIDTH_A, ada);
       end
+    end else if (CEA !== 1'b0 && sela) begin
+      latch_a <= {18{1'bx}};
     end
 
-  always @(posedge clkb or posedge RSTB)
-    if (RSTB) begin
-      latch_b <= 18'd0;
-      latch_wide <= 36'd0;
-    end else if (CEB && csb) begin
-      if (wide) begin
-        latch_wide <= mem[adb[13:5]];
-      end else if (WEB) begin
-        mem[adb[13:4]] <= {18'd0, merge18(mem[adb[13:4]][17:0], dib, adb[1:0])};
-        if (WRITEMODE_B == "WRITETHROUGH") latch_b <= merge18(mem[adb[13:4]][17:0], dib, adb[1:0]);
-        if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= mem[adb[13:4]][17:0];
-      end else begin
-        latch_b <= mem[adb[13:4]][17:0];
-      end
-    end
-
-  // output registers
-  always @(posedge clka) if (OCEA) out_a <= latch_a;
-  always @(posedge clkb) if (OCEB) begin
-    out_b <= latch_b;
-    out_wide <= latch_wide;
+    if (OCEA === 1'b1)      out_a <= RSTA === 1'b1 ? 18'd0 : latch_a;
+    else if (OCEA !== 1'b0) out_a <= {18{1'bx}};
   end
 
-  wire [17:0] doa = wide ? (REGMODE_B == "OUTREG" ? out_wide[17:0] : latch_wide[17:0])
-                         : (REGMODE_A == "OUTREG" ? out_a : latch_a);
-  wire [17:0] dob = wide ? (REGMODE_B == "OUTREG" ? out_wide[35:18] : latch_wide[35:18])
-                         : (REGMODE_B == "OUTREG" ? out_b : latch_b);
+  // port B, read only in the 36-bit mode
+  integer b;
+
+  always @(posedge clkb) begin
+    if (RSTB === 1'b1) latch_b <= 36'd0;
+    else if (CEB && selb) begin
+      if (WEB !== 1'b0) begin
+        if (wide_write || DATA_WIDTH_B == 36) $fatal(1, "%m: port B written in the 36-bit mode");
+        for (b = 0; b < DATA_WIDTH_B; b = b + 1)
+          if (lane_enabled(DATA_WIDTH_B, adb, b)) mem[bit_index(DATA_WIDTH_B, adb, b)] <= WEB === 1'bx ? 1'bx : dib[b];
+        if (WRITEMODE_B == "WRITETHROUGH") latch_b <= {18'd0, dib};
+        if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= read_word(DATA_WIDTH_B, adb);
+      end else begin
+        latch_b <= read_word(DATA_WIDTH_B, adb);
+      end
+    end else if (CEB !== 1'b0 && selb) begin
+      latch_b <= {36{1'bx}};
+    end
+
+    if (OCEB === 1'b1)      out_b <= RSTB === 1'b1 ? 36'd0 : latch_b;
+    else if (OCEB !== 1'b0) out_b <= {36{1'bx}};
+  end
+
+  // synth_ecp5 picks the asynchronous mode for blocks without a reset, so only the pulse stops
+  always @(posedge RSTA or posedge RSTB)
+    if (RESETMODE == "ASYNC") $fatal(1, "%m: asynchronous reset not modelled");
+
+  // outputs, the upper half of a 36-bit read on DOB
+  wire [35:0] read_b = REGMODE_B == "OUTREG" ? out_b : latch_b;
+  wire [17:0] doa = DATA_WIDTH_B == 36 ? read_b[17:0] : REGMODE_A == "OUTREG" ? out_a : latch_a;
+  wire [17:0] dob = DATA_WIDTH_B == 36 ? read_b[35:18] : read_b[17:0];
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
