@@ -1,5 +1,5 @@
-// Registers are reached through the JTAG master only, because the netlist ties off the test
-// port. The bench keeps to what Icarus elaborates, so it also runs on the Yosys rendering.
+// Registers are reached through the JTAG master, the one register port that needs no PHY or
+// host model. The bench keeps to what Icarus elaborates, so it also runs on the Yosys rendering.
 `ifdef ELABORATED
   `define TAP dut.tap
 `else
@@ -223,6 +223,15 @@ module tb_jtag_top #(
 
   always @(trig_out)
     if (events_file != 0) $fwrite(events_file, "O %b %0.3f\n", trig_out, $realtime);
+
+  // SDRAM commands and data beats as the memory would take them, which brings the record FIFOs
+  // into the comparison. Nothing drives the data pins from outside, so reads return no data.
+  wire [2:0] sdram_command = {sdram_ras_n, sdram_cas_n, sdram_we_n};
+
+  always @(posedge sdram_clk)
+    if (events_file != 0 && ((sdram_cs_n === 1'b0 && sdram_command != 3'b111) || sdram_dqm != 4'hf))
+      $fwrite(events_file, "M %b %b %h %h %h %0.3f\n", sdram_command, sdram_ba, sdram_addr, sdram_dqm, sdram_dq,
+              $realtime);
 
   // register bus through the JTAG master
   // A request is one 57-bit ER1 scan of {we, address, data}. A scan of any other length
