@@ -28,12 +28,13 @@ python3 "$root/tb/check/top_case.py" "$root/tests/cases/tb/top/traffic_pulse.jso
   --out "$out/case" >"$out/log/case.log" 2>&1 || fail_early "top case failed"
 
 # netlist, synthesized again only when the RTL or the tables changed
-# The test port is tied off under SYNTHESIS, so the bench writes registers through the JTAG
-# master, whose JTAGG cell is renamed to reach the model's tasks. synth_ecp5 turns every BB into
-# a bidirectional TRELLIS_IO, and Verilator cannot elaborate the tristate compare in that cell's
-# model, so they are written back as BB with the same pins and simulated by sim/ecp5/BB.sv.
-# The arbiter's event outputs feed only the unbuilt record path and vanish from the netlist, so
-# they are kept by name for the bench to log every event. That costs one flip-flop and 40 LUT4.
+# The bench writes registers through the JTAG master, whose JTAGG cell is renamed to reach the
+# model's tasks. synth_ecp5 turns every BB into a bidirectional TRELLIS_IO, and Verilator cannot
+# elaborate the tristate compare in that cell's model, so they are written back as BB with the
+# same pins and simulated by sim/ecp5/BB.sv.
+# The arbiter's event strobe is merged into other nets during synthesis, so the three event
+# outputs are kept by name for the bench to log every event. The cell count moves by less than
+# 0.1% with the attribute, which is within the spread of ABC.
 rtl="$root/rtl/rtsa_pkg.sv $(ls "$root"/rtl/lib/*.sv | tr '\n' ' ') $(ls "$root"/rtl/shell/*.sv | tr '\n' ' ')"
 rtl="$rtl $(ls "$root"/rtl/core/*.sv | tr '\n' ' ') $root/rtl/rtsa_top.sv"
 synth_script="
@@ -58,6 +59,17 @@ else
   echo "$synth_hash" >"$out/netlist.sha"
 fi
 
+# block RAM model against word arrays, once as it is and once with the output register ignored
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module tb_dp16kd "$root/tb/tb_dp16kd.sv" \
+  "$root/tb/dp16kd_model.sv" --Mdir "$out/obj_dp16kd" -o sim >"$out/log/build_dp16kd.log" 2>&1 \
+  || fail_early "DP16KD model build failed, see $out/log/build_dp16kd.log"
+sed 's/wire \[35:0\] read_b = REGMODE_B == "OUTREG" ? out_b : latch_b;/wire [35:0] read_b = latch_b;/' \
+  "$root/tb/dp16kd_model.sv" >"$out/dp16kd_no_outreg.sv"
+grep -q "read_b = latch_b;" "$out/dp16kd_no_outreg.sv" || fail_early "DP16KD fault did not apply"
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module tb_dp16kd "$root/tb/tb_dp16kd.sv" \
+  "$out/dp16kd_no_outreg.sv" --Mdir "$out/obj_dp16kd_no_outreg" -o sim >"$out/log/build_dp16kd_no_outreg.log" 2>&1 \
+  || fail_early "DP16KD fault build failed, see $out/log/build_dp16kd_no_outreg.log"
+
 # the netlist against the RTL, the same bench and models
 build() {
   local name=$1
@@ -80,7 +92,7 @@ build netlist -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 -DELABORATED -DNO_
 build rtl -GVARIANT=\"wide\" -GFRAME_LEN=512 -DRTSA_GEN_DIR=\""$out/gen"\" $rtl \
   || fail_early "RTL build failed, see $out/log/build_rtl.log"
 
-# runs: name, build, whether the bench must report a missing trigger, plusargs
+# runs: name, build, the failure that the bench must report or pass, plusargs
 run() {
   local name=$1 binary=$2 expect=$3
   shift 3
@@ -89,8 +101,8 @@ run() {
   local code=$?
   closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   [ -n "$closing" ] || closing="no closing line, exit $code"
-  if [ "$expect" = fail ]; then
-    [[ $closing =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed ]] && grep -q "no trigger output edge" "$log" && status=PASS
+  if [ "$expect" != pass ]; then
+    [[ $closing =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed ]] && grep -q "$expect" "$log" && status=PASS
   else
     [ $code -eq 0 ] && [[ $closing =~ ^[1-9][0-9]*\ passed,\ 0\ failed ]] && status=PASS
   fi
@@ -100,13 +112,16 @@ run() {
 # both runs draw the same clock phases from +seed, so they must agree event by event
 seed=$((1 + ${SIM_SEED:-0}))
 plusargs=(+samples="$out/case/samples.txt" +config="$out/case/config.txt" +trigger_us=100 +run_us=5 +seed=$seed)
+run dp16kd_model dp16kd pass &
+run selftest_dp16kd_no_outreg dp16kd_no_outreg "OUTREG NORMAL: port B read" &
 run smoke_rtl rtl pass "${plusargs[@]}" +events="$out/events_rtl.txt" &
 run smoke_netlist netlist pass "${plusargs[@]}" +events="$out/events_netlist.txt" &
 # thresholds out of reach, so the bench must report that nothing fired
-run selftest_smoke_netlist netlist fail "${plusargs[@]}" +thr_on=ffffffff &
+run selftest_smoke_netlist netlist "no trigger output edge" "${plusargs[@]}" +thr_on=ffffffff &
 wait
 
-# arbiter events (ts, band, time), output edges and the final TRIG_COUNT, line by line
+# arbiter events (ts, band, time), output edges, SDRAM commands and data, and the final
+# TRIG_COUNT, line by line
 compare() {
   local name=$1 expect=$2 rtl_events=$3 netlist_events=$4
   local log=$out/log/$name.log status=FAIL
@@ -117,6 +132,7 @@ compare() {
     local code=$?
     local summary="$(grep -c '^A' "$rtl_events") and $(grep -c '^A' "$netlist_events") events"
     summary="$summary, $(grep -c '^O 1' "$rtl_events") and $(grep -c '^O 1' "$netlist_events") edges"
+    summary="$summary, $(grep -c '^M' "$rtl_events") and $(grep -c '^M' "$netlist_events") SDRAM lines"
     if [ "$expect" = pass ]; then
       [ $code -eq 0 ] && grep -q '^A' "$rtl_events" && grep -q '^C' "$rtl_events" && status=PASS
     else
