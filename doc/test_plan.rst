@@ -19,9 +19,15 @@ any test fails. A missing tool, model script or input file, a build that fails,
 a testbench that ends without its closing line and a run that exceeds 900 s all
 count as failures. An argument restricts the run to the tests whose names
 contain it, and ``SIM_SEED`` moves the seeds of the top-level tests. Builds run
-three at a time with ``-j 0``, and tests six at a time. With ``JOBS`` set, the
-builds run one at a time with ``-j JOBS`` and at most ``JOBS`` tests run at
-once. Logs, vectors and dumps are written to ``build/tb``.
+three at a time, each with a third of the processors, the top-level builds
+first, once the top-level cases have been prepared several at a time. Tests
+then run one per processor, the narrow top-level runs first and
+the unit tests last, because the top-level runs take minutes and the unit
+tests seconds. The comparisons of the top-level dumps with the model run in
+parallel in the same way. With ``JOBS`` set, the builds run one at a time with
+``-j JOBS`` and at most ``JOBS`` tests run at once. Logs, vectors and dumps are
+written to ``build/tb``, and each run's log ends with its wall and processor
+time.
 
 Each testbench prints ``N passed, M failed`` as its last line and exits with 1
 when M is not zero, or when no check ran. A test passes only with exit code 0
@@ -364,9 +370,18 @@ Parameter               Testbench     Reason
 The host model repeats a REQUEST after 30 µs and a READOUT after 150 µs. After
 the board reset the testbench sets the stable time to 8, writes the
 configuration of the case from the model's ``config.json`` and applies it,
-all while the ADC clock is still stopped, and then starts the ADC. Each
-configuration after the first sends only the registers that differ from the
-previous one, since the shadow copy keeps the rest. ``tb/check/top_case.py``
+all while the ADC clock is still stopped, and then starts the ADC. The
+configuration writes go as one request train with up to eight requests
+outstanding (``request_train`` of the host model), and each of them must be
+answered OK. The host port then takes about 1.3 µs per write, so the 532
+writes of a wide configuration take 677 µs, against 2,086 µs one at a time.
+Each configuration after the first sends only the registers that differ from
+the previous one, since the shadow copy keeps the rest. With
+``+config_loss=P`` the host model loses, duplicates and delays (by up to 30 µs)
+P percent of the packets in each direction until the first configuration has
+been applied. No CI case sets it, because every lost request costs a repeat
+period. With 2% the configuration of top_wide_traffic_tone took 2,212 µs, and
+the run and its comparison with the model passed. ``tb/check/top_case.py``
 renders the case's stimulus into ADC samples and the configuration into
 register writes.
 
@@ -388,7 +403,8 @@ once it has started one.
 The SDRAM model's ``violations`` count must be 0 at the end of every top-level
 run, and the runs pass ``+verilator+error+limit`` so that a violation does not
 stop the simulation. The host model's violations and the PHY model's transmit
-FCS, preamble, gap and length errors must be 0 as well.
+FCS, preamble, gap and length errors must be 0 as well, except for one frame
+that the transmit reset of the resets case may cut ("Specification", Resets).
 
 The testbench checks every word that reaches the core on both channels against
 the samples driven at the pins, after locating channel A's first words in the
@@ -446,7 +462,10 @@ and each run is followed by its comparison (``..._compare``).
      - Each of the six domain resets alone in mid-traffic, in random order, as a request train. A
        read of a datapath, trigger, memory, transmit or receive register while the domain is held is
        answered DOMAIN_IN_RESET within 16 cycles, and the read that follows the release is answered
-       OK within 200 cycles. Triggers resume
+       OK within 200 cycles. Triggers resume. The transmit reset cuts at most one frame at the
+       PHY, and every other frame of the run is good. The check used to allow no bad frame, and
+       it failed whenever an EVENT or RESPONSE frame was leaving at the reset (SIM_SEED=2 on
+       commit f47d435)
      - Resets
    * - clock_loss
      - Clock stopped during a long pulse. ``trig_out`` low within 5 µs and held low, STATUS shows
@@ -508,6 +527,22 @@ number all ones) reaches the host, and that every trigger event the host
 receives carries the band, timestamp and record number that the arbiter
 signalled.
 
+A record case whose plan starts with a whole record (record_tone,
+record_chirp, record_rearm, record_region) writes its REC_LENGTH after the
+board reset, before the configuration, so that every record of the case takes
+that length. REC_LENGTH is held on clk_ctrl and reaches the trigger domain once
+that runs. The first record of these cases used to take the reset value of
+4,096 sample times, because the write came after the first trigger, which made
+it 16,384 words long in the narrow variant and the longest part of those runs.
+In the wide variant record_tone and record_chirp now read records of about
+300 words, one DATA packet each, and records of several packets are read in
+the other record cases. A case that starts by cutting a record still writes
+REC_LENGTH only when its plan starts, so the record that it cuts has the reset
+length. The cut is timed from the step, whereas the record starts as soon as
+the output gate opens, and a wide record of 1,000 sample times (32 µs) would
+end about when the trigger reset of record_cut_trigger arrives, which it did
+in one run.
+
 Record comparison
 ~~~~~~~~~~~~~~~~~
 
@@ -539,6 +574,11 @@ were decided for the comparison:
   truncated and error flags, and its length may be anything up to the words
   streamed before the cut. A record that fills its region carries the truncated
   flag alone and exactly the region's words.
+* a record that starts within 10 µs after such a reset may end early with the
+  truncated flag alone, because the record FIFO shows no room until the DMA has
+  closed the record that the reset cut ("Record path", Reset group). It does not
+  block the start of the next record, which closes it in the model, and its length
+  may be anything up to the words streamed before that start.
 
 Self-tests
 ~~~~~~~~~~
@@ -616,9 +656,9 @@ the package, a simulation contains one PHY model and one network host model.
 The module keeps the host rules of "Host protocol": a random non-zero nonce
 kept until ``start_host``, an OPENED taken only while opening, with its own
 nonce and never with a lower reset count, one request outstanding and repeated
-unchanged on its timer, a RESPONSE taken only with its nonce, count and
-outstanding number, a new session after a SESSION answer, a new tag for every
-readout with DATA kept by index, and events delivered in order and
+unchanged on its timer (or a train of them, below), a RESPONSE taken only with
+its nonce, count and outstanding number, a new session after a SESSION answer,
+a new tag for every readout with DATA kept by index, and events delivered in order and
 acknowledged, with a lower number acknowledged again. A fault in a frame from
 the device (a header, a checksum, a length or an event number ahead of the
 expected one) is counted in ``violations``.
@@ -637,6 +677,8 @@ Task                                                   Result
 ``register_access(write, address, wdata, rdata, st)``  either of the above, ``st`` being the status
 ``apply(status)``                                      writes APPLY, repeated under new numbers
                                                        while BUSY
+``request_train(writes, addresses, values, st, rd)``   status and read data of every request of
+                                                       a train
 ``readout(record, words, status, expected_words)``     record words, re-requesting from the first
                                                        missing packet when packets stop arriving
 ``wait_event(packet, limit_ns)``                       oldest delivered event, or null
@@ -645,6 +687,18 @@ Task                                                   Result
                                                        both directions, in percent and ns
 ``start_host(nonce)``                                  host restart with a new nonce
 =====================================================  ============================================
+
+``request_train`` numbers its requests one after the other and keeps up to
+``OUTSTANDING`` of them unanswered. When the timer expires without an answer to
+the oldest one, it sends the train again from there, because the device drops
+every number behind a lost request. A request whose answer was lost behind a
+later answer has run with an unknown status, and it is sent once more under a
+new number after the rest of the train, so a train may hold only requests that
+can be repeated and reordered. ``train_repeats`` counts those. Eight outstanding
+REQUEST frames fill 568 of the 2,048 bytes of the MAC's receive buffer, and
+four already keep the host port busy. In top_wide_traffic_tone the
+configuration took 1,044 µs with ``OUTSTANDING`` set to 2, and 677 µs with 4,
+8, 16 or 24.
 
 The length of a record is given by ``expected_words`` when that is not 0,
 otherwise by its header ("Record path", Record header) when word 0 carries
@@ -665,6 +719,8 @@ Parameter                      Default            Meaning
 ``READOUT_REPEAT_NS``          200 ms             repeat of READOUT
 ``KEEPALIVE_NS``               1 s                keepalive when idle
 ``REPEAT_LIMIT``               40                 repeats before ``ST_TIMEOUT``
+``OUTSTANDING``                8                  requests of a train without an
+                                                  answer
 =============================  =================  ==============================
 
 ``tb_host`` shortens these timers to 20 µs, 100 µs and 400 µs.
@@ -777,7 +833,10 @@ Tests
        bus. Five events (trigger, record closed, clock lost and returned, overflow) with 20%
        loss, delivered once and in order with their fields, HOST_STATUS queue empty and its
        overflow flag cleared. An unacknowledged event sent once per ``EVENT_REPEAT`` period (4 or 5
-       copies in 4.5 periods, at least 0.99 of a period apart) and never after its EVACK. A record of 3,008 words read with 25% of DATA lost, a record that
+       copies in 4.5 periods, at least 0.99 of a period apart) and never after its EVACK. 60 window
+       entries written and read back as request trains with 15% loss, 15% duplication and 30% delay:
+       every status OK, the first execution of each write in train order, a second one only for
+       each request sent again, and every entry read back as written. A record of 3,008 words read with 25% of DATA lost, a record that
        is not held. A control reset in mid-session, the host opening again, RESET_COUNT, and a
        restarted host numbering from 1
      - R8, R9
