@@ -423,11 +423,11 @@ takes 31.25 million SDRAM words per second besides.
 ===========================================  ========================================
 Run (``tb_rec_dma_smoke``)                   Readout of three packets
 ===========================================  ========================================
-Wide, record of 1,013 words                  1,049 entries in 1,121 clk_mem cycles
-Narrow, record of 1,028 words                1,064 entries in 1,138 clk_mem cycles
+Wide, record of 1,013 words                  1,049 entries in 1,125 clk_mem cycles
+Narrow, record of 1,028 words                1,064 entries in 1,134 clk_mem cycles
 ===========================================  ========================================
 
-These figures come from ``JOBS=2 flow/sim.sh rec_dma`` at commit 5cf6763, and
+These figures come from ``JOBS=1 flow/sim.sh rec_dma`` at commit 9ab9196, and
 the thirteen cycles from the write enable of the readout FIFO in the same
 bench. The runs use the testbench's memory model (read latency of four
 cycles, three commands in four taken, no refresh) without capture traffic, so
