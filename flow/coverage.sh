@@ -34,7 +34,7 @@ build() {
   shift 3
   local files=("${rtl_files[@]}") tables=$out/gen_512
   [[ " $* " == *" -GFRAME_LEN=8192 "* ]] && tables=$out/gen_8192
-  [[ $top == tb_top || $top == tb_jtag_top ]] && files+=("$root"/sim/ecp5/*.sv)
+  [[ $top == tb_top || $top == tb_sdram || $top == tb_jtag_top ]] && files+=("$root"/sim/ecp5/*.sv)
   verilator --binary --timing -j $jobs -Wno-fatal --timescale 1ns/1fs --coverage-line --top-module "$top" "$@" \
     -DRTSA_GEN_DIR=\""$tables"\" "${files[@]}" "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$source" \
     "$root/tb/tb_exit_coverage.cpp" --Mdir "$out/obj/$name" -o sim >"$out/log/build_$name.log" 2>&1
@@ -111,7 +111,7 @@ from pathlib import Path
 root, info, target = Path(sys.argv[1]), sys.argv[2], float(sys.argv[3])
 
 # lines between `ifndef SYNTHESIS and its `else or `endif are simulation checks. The `else
-# branches of `ifdef SYNTHESIS (multiplier model, test port tasks) are counted.
+# branches of `ifdef SYNTHESIS (multiplier model, block RAM output register) are counted.
 def simulation_only(path):
     lines, stack = set(), []
     for number, text in enumerate(path.read_text().splitlines(), 1):
