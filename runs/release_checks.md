@@ -370,3 +370,208 @@ for `flow/sim.sh`, 11 builds and 41 tests for coverage, in another order).
 | `JOBS=3 ./flow/coverage.sh` | 64a492e | `41 passed, 0 failed`, 91.4% (1,651 of 1,806 lines), 93.4% with the JTAG bench | 8 min |
 
 The coverage figures equal those recorded under Line coverage.
+
+## Release checks after the block RAM output register
+
+Commit 215ac77 has `ram_sdp` place DP16KD cells itself under `SYNTHESIS` when
+`OUTPUT_REG` is set, 9 bits wide with REGMODE_B OUTREG. Only the two 2,048-deep
+record FIFOs (`cdc_fifo_ebr` in `rec_dma`) use it, four cells each. The
+four-state run elaborates the RTL with `SYNTHESIS`, keeps these cells as black
+boxes and had no model for them. Icarus stopped on the elaborated design of
+5cf6763 with eight errors of this kind:
+
+    rtsa_top_rtl.v:86593: error: Unknown module type: DP16KD
+
+The netlist of the smoke test places 72 DP16KD cells in five settings. The old
+`tb/dp16kd_model.sv` covered only 18 bits on both ports and 36 bits, so it
+stopped at time 0 with `setting not modelled` on the 9-, 4-, 2- and 1-bit
+cases of the new model check. Every cell has its resets tied low, CSDECODE
+0b000 and an all-zero INITVAL.
+
+| Cells | Width A/B | REGMODE_B | WRITEMODE | RESETMODE | Placed by |
+|---|---|---|---|---|---|
+| 8 | 9/9 | OUTREG | NORMAL | SYNC | `ram_sdp` with `OUTPUT_REG` |
+| 32 | 2/2 | NOREG | READBEFOREWRITE | ASYNC | `synth_ecp5` |
+| 24 | 18/18 | NOREG | READBEFOREWRITE | ASYNC | `synth_ecp5` |
+| 6 | 36/36 | NOREG | NORMAL | ASYNC | `synth_ecp5` |
+| 2 | 9/9 | NOREG | READBEFOREWRITE | ASYNC | `synth_ecp5` |
+
+`tb/dp16kd_model.sv` was rewritten and now serves both scripts. It keeps the
+18,432 bits of the block in the device's order, so every width from 1 to 36
+bits and mixed widths address the same bits. The read latch loads on CE, and
+with OUTREG the output register loads the latch on OCE alone, as the FIFO's
+read-ahead needs. An asserted reset in ASYNC mode, a preload, a CSDECODE other
+than 0b000 and a width the device lacks stop the run. In Icarus an unknown
+enable makes the registers or the written bits unknown.
+
+`tb/tb_dp16kd.sv` checks the model against plain word arrays in nine cases,
+the five settings above, OUTREG at 18, 4 and 1 bits, and a 36-bit write read
+back 18 bits at a time, for 10,000 cycles of random writes, byte enables, read
+and output enables, with synchronous resets in two of the cases. Both scripts
+run it first, together with a copy of the model in which `sed` makes the
+output ignore REGMODE_B, and that copy must fail. It did, in the four OUTREG
+cases, in Verilator and in Icarus (Icarus shown):
+
+    FAIL 710 DP16KD 9/9 OUTREG NORMAL: port B read 0000000a0, expected 000000000
+    5 passed, 4 failed
+
+The smoke testbench also writes every SDRAM command and data beat at the
+memory's clock edge into the events file, so the comparison now covers the
+record FIFOs and the SDRAM controller as well as the trigger path.
+`flow/coverage.sh` built the SDRAM bench without the primitive models and
+stopped on `ODDRX1F`, which left `sdram_model_rules` and `sdram_random` out of
+the figure. It now adds them as `flow/sim.sh` does.
+
+### Commands
+
+Each script ran on four cores (`taskset -c 0-3`), first on 4be25ef (the RTL
+of 5cf6763) and then, after main was merged, on 9ab9196. Coverage ran on
+4832e1a, whose RTL and testbenches equal those of 9ab9196.
+
+```
+./flow/four_state.sh
+JOBS=3 ./flow/netlist_smoke.sh      # 4be25ef
+JOBS=2 ./flow/netlist_smoke.sh      # 9ab9196
+JOBS=4 ./flow/coverage.sh           # 4832e1a
+JOBS=1 ./flow/sim.sh rec_dma        # 9ab9196, readout figures of the record path document
+```
+
+### Four-state run
+
+| Run | 4be25ef | 9ab9196 |
+|---|---|---|
+| `dp16kd_model` | 9 passed, 0 failed | 9 passed, 0 failed |
+| `selftest_dp16kd_no_outreg` | 5 passed, 4 failed, as required | same |
+| `four_state_idle` | 4 passed, 0 failed, 0 unknown events | same |
+| `four_state_pulse` | 8 passed, 0 failed, 0 unknown events | same |
+| `selftest_four_state_x` | 3 passed, 1 failed, as required | same |
+| Closing line | `5 passed, 0 failed` | `5 passed, 0 failed` |
+
+The logs of the two commits agree line by line. `four_state_pulse` saw 34
+`trig_out` edges, the first 30,797 ns after the ADC started, and read
+TRIG_COUNT 42. The script took 11 and 12 min of wall time, most of it the
+pulse run.
+
+### Netlist smoke test
+
+| Run | 4be25ef | 9ab9196 |
+|---|---|---|
+| Netlist cells | 77,750 | 77,813 |
+| LUT4, TRELLIS_FF, CCU2C | 23,555, 45,393, 8,131 | 23,611, 45,397, 8,134 |
+| DP16KD, MULT18X18D, TRELLIS_DPR16X4 | 72, 92, 421 | 72, 92, 421 |
+| `dp16kd_model` | 9 passed, 0 failed | same |
+| `selftest_dp16kd_no_outreg` | 5 passed, 4 failed, as required | same |
+| `smoke_rtl` | 8 passed, 0 failed | same |
+| `smoke_netlist` | 8 passed, 0 failed | same |
+| `selftest_smoke_netlist` | 6 passed, 2 failed, as required | same |
+| `compare_rtl_netlist` | identical, `diff` exit 0 | identical, `diff` exit 0 |
+| `selftest_compare_changed` | `diff` exit 1, as required | same |
+| Closing line | `7 passed, 0 failed` | `7 passed, 0 failed` |
+| Netlist build, Verilator | 12.5 min at `-j 3` | 17.9 min at `-j 2` |
+
+The RTL and netlist event files hold the same lines on both commits, and the
+files of the two commits are identical as well:
+
+| Lines of the events file | RTL | Netlist |
+|---|---|---|
+| Arbiter events (`A`) | 74 | 74 |
+| `trig_out` rising edges (`O 1`) | 19 | 19 |
+| SDRAM lines (`M`) | 805 | 805 |
+| of which WRITE commands, data beats with DQM low | 2, 504 | 2, 504 |
+| Final TRIG_COUNT (`C`) | 73 | 73 |
+
+The first `trig_out` edge came 30,773 ns after the ADC started in both runs,
+and TRIG_COUNT read 26 after it. The three arbiter outputs are still kept by
+attribute, because without it synthesis merges `trig_event` into other nets
+and the name is gone from the netlist. A synthesis of 5cf6763 without the
+attribute had 77,811 cells against 77,750 with it, which is within the spread
+of ABC.
+
+The netlist of 9ab9196 was also built once by hand with the faulty model copy
+of the script (`dp16kd_no_outreg.sv`, output register ignored) and run with
+the plusargs of `smoke_netlist`. The bench itself closed with
+`8 passed, 0 failed` and the same trigger figures, but its events file
+differed from the RTL one in 502 SDRAM data beats (`diff` exit 1), each word
+one beat early:
+
+    339,350c339,350
+    < M 111 00 0000 0 f0820a06 2419477.050
+    ---
+    > M 111 00 0000 0 00a8ee36 2419477.050
+
+So the comparison catches a wrong output register in the record FIFOs, which
+the trigger checks alone do not.
+
+### Line coverage
+
+`JOBS=4 ./flow/coverage.sh` on 4832e1a ran the 83 CI tests of `flow/tests.sh`
+and `jtag_wide_pulse` in 50 min and closed with `80 passed, 4 failed`, exit
+code 1. The coverage verdict itself passed:
+
+    total                                        3691   3842    96.1%
+    PASS line coverage 96.1% against 90%
+
+The JTAG bench adds no line, so the figure with it is also 96.1%. Main was
+merged once more afterwards (a5910ac). That merge changed only the counting
+of `flow/sim.sh` and added an empty list of known misses to `flow/tests.sh`,
+so the builds, the tests and the RTL of the coverage run are those of the
+final branch, and coverage was not run again.
+
+| Run | Commit | Tests | Lines covered | Total |
+|---|---|---|---|---|
+| Line coverage above | 64a492e | 41 | 1,651 of 1,806 | 91.4% |
+| This run | 4832e1a | 84 | 3,691 of 3,842 | 96.1% |
+
+Two files stay below 90%:
+
+| File | Covered | Lines | Percent | Uncovered lines |
+|---|---|---|---|---|
+| `shell/shell_regs.sv` | 123 | 183 | 67.2% | 171 to 186, 270 to 280, 282 to 288, 301 to 305, 309, 341 to 346, 349 to 354, 357, 385, 390 to 394, 396 |
+| `shell/host_port.sv` | 14 | 16 | 87.5% | 282, 283 |
+
+In `shell_regs.sv` lines 171 to 186 are the arms of `read_value`, whose
+`return` arms Verilator counts as zero, as described under Line coverage. The
+rest are test gaps. No CI test reads an unknown shell address (270 to 272),
+reads the eye monitor (273 to 280, 349 to 354), moves a delay tap (282 to 285,
+385 to 396) or takes a timestamp snapshot (286 to 288, 341 to 346), or writes
+the ADC serial port register 0x0030 (301 to 305). Lines 309 and 357 are
+unreachable `default` arms, since every writable address and every bus state
+has its own arm, and so are lines 282 and 283 of `host_port.sv`.
+
+The four failing tests:
+
+| Test | Closing line | First failure |
+|---|---|---|
+| `top_wide_latency` | 1317 passed, 18 failed | `band 0: latency 6304.150 ns after memory reset, 6312.150 ns after power-up` |
+| `top_narrow_latency` | 1417 passed, 24 failed | `phy model: fcs`, then `band 0: latency 5776.150 ns after memory reset, 5784.150 ns after power-up` |
+| `top_narrow_record_memory` | 1414 passed, 1 failed | `record 4: 361 words differ from the model`, read as 0 from index 1,083 |
+| `top_narrow_record_rearm` | 1389 passed, 1 failed | `record 9: 968 words differ from the model` from index 264 |
+
+All four are also failing in the top-level run-time record, before and after
+the request trains, and were left as they are.
+
+### Record path figures
+
+The readout figures of the record path document were checked with
+`JOBS=1 ./flow/sim.sh rec_dma`. On 5cf6763 the smoke bench printed
+`1049 entries in 1121 clk_mem cycles` (wide) and `1064 entries in 1138`
+(narrow), and on 9ab9196, after the record DMA change of the merge, 1,125
+and 1,134. The step from the last word of a packet to the first descriptor
+word of the next was read from the readout FIFO write enable with a print
+added to the bench by hand, and was 13 cycles between every pair of packets
+in both variants on both commits. The document now gives the figures of
+9ab9196.
+
+### Not checked
+
+* Only the wide variant ran in the four-state run and on the netlist, only at
+  N = 512 and with one seed.
+* The netlist is the single-run synthesis of `flow/netlist_smoke.sh`, not the
+  merged shell and core netlist of `flow/synth.sh`.
+* `tb_dp16kd` does not check WRITETHROUGH, writes on port B, inverted clocks,
+  chip selects or the unknown-enable handling, which no netlist uses. The
+  asynchronous reset mode is checked only with its reset held low, as every
+  cell has it.
+* The four-state run writes no events file, so it was not seen whether the
+  record FIFOs carried data in Icarus. The Verilator runs of the same case
+  wrote two SDRAM bursts of record data.
