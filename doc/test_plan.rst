@@ -344,7 +344,12 @@ frames 0x000D0F (ramp on) and 0x000D00 (ramp off), which the testbench writes
 to PATTERN_ON and PATTERN_OFF before it enables automatic alignment. The
 25 MHz oscillator starts up to 100 ppm off and wanders within 100 ppm of its
 nominal period against the ADC clock. The seed sets the skews, the oscillator, the start phases of the
-behavioural CLKDIVF and PLL models and the reset times.
+behavioural CLKDIVF and PLL models and the reset times. The PLL model measures its reference period
+afresh from the first two reference edges after its reset. It once carried the last edge before the
+reset over, as happens when a board reset holds the datapath PLL while ``wclk_a`` still runs, and
+then took the whole reset for one reference period. Its outputs gained one clk_dp cycle over a span
+as long as the reset, after the capture had started, and the trigger latency after a board reset
+came out 8 ns short.
 
 The SDRAM model (``tb/sdram_model.sv``) sits on the SDRAM pins, and the PHY
 model (``tb/phy_model.sv``) with the host model (``tb/host_model.sv``) on the
@@ -404,7 +409,13 @@ The SDRAM model's ``violations`` count must be 0 at the end of every top-level
 run, and the runs pass ``+verilator+error+limit`` so that a violation does not
 stop the simulation. The host model's violations and the PHY model's transmit
 FCS, preamble, gap and length errors must be 0 as well, except for one frame
-that the transmit reset of the resets case may cut ("Specification", Resets).
+that the transmit reset of the resets case or the board reset of the latency
+case may cut ("Specification", Resets). The board reset holds the transmit
+domain as well, and with the configuration sent as request trains it cut a
+frame in top_narrow_latency on commit 28a6d2f. Frames that the PHY model saw
+with TX_ER are dropped as a receiver drops them and counted apart. There may be
+at most one for each memory reset that the testbench sends while a readout
+streams, and none otherwise.
 
 The testbench checks every word that reaches the core on both channels against
 the samples driven at the pins, after locating channel A's first words in the
@@ -553,7 +564,12 @@ writes and every record as read back. At the end of the run the testbench calls
 ``tb/check/compare_record.py``, whose result counts as one check of the run. It
 rebuilds the pretrigger buffers from the band samples of the dump, with the fill
 count rules of "Record path", Fill count, and follows the record starts that the
-arbiter signalled. The band samples themselves are compared with the model by
+arbiter signalled. Its band samples include those of a band-sample read that a
+datapath reset overtook, which the trigger engines drop but the pretrigger
+buffers and an open record take ("Specification", Resets). The dump lists them
+apart, and ``compare_top.py`` leaves them out. When they were missing, a record
+open across a datapath reset (narrow record_rearm, record 10) differed from the
+model from the first of them on. The band samples themselves are compared with the model by
 ``compare_top.py`` in the ``..._compare`` run of the same dump, so the records
 are compared with the model's band I/Q through them. For each record read back
 it requires the header, every history word and every SDRAM word. These points
@@ -750,7 +766,7 @@ every executed access. A readout stand-in takes ``rdo_req``, holds
 context and writes whole packets with the descriptor layout of "Ports and
 registers", Readout stream, into a 2,048-entry FIFO on a free-running
 133.33 MHz clock. The FIFO is read on clk_tx and emptied by a transmit
-reset. Its ``rdo_count`` lags the writes by two clk_tx cycles and never
+reset or by a memory reset, which drops ``rdo_live`` for 20 clk_tx cycles. Its ``rdo_count`` lags the writes by two clk_tx cycles and never
 exceeds the true fill. Events are one-cycle pulses on the ``ev_*`` inputs. A
 control reset asserts the control, transmit and receive resets together for
 16 clk_ctrl cycles and releases them in that order. ``EVENT_REPEAT`` is
@@ -847,7 +863,8 @@ Tests
    * - host_resets
      - A transmit reset of 20 cycles in the fifth DATA frame of a 4,508-word readout: the readout
        FIFO emptied, exactly one bad frame at the PHY and the record completed by re-requests. A
-       receive reset of 40 cycles cutting the sixth request frame of 20 writes, which all execute
+       memory reset 400 bytes into a DATA frame after the third of a 3,308-word readout: exactly one
+       frame cut with TX_ER and the record complete and equal to the one written. A receive reset of 40 cycles cutting the sixth request frame of 20 writes, which all execute
        once and in order
      - Resets
    * - selftest_net_models_corrupt, selftest_mac_counter, selftest_host_replay
@@ -902,6 +919,39 @@ Not checked
 
 Status
 ------
+
+The top-level tests were last run with ``JOBS=4 ./flow/sim.sh top`` on commit
+f7c99d4, which closed with ``72 passed, 0 failed`` in 33 min 43 s wall time
+(113 min of processor time) on a shared machine. The same run on commit
+aa2e1dc had closed with ``67 passed, 5 failed``. Before f7c99d4, the same
+command on commit 28a6d2f closed with ``71 passed, 1 failed``, the failure being
+the frame that the board reset cut in top_narrow_latency.
+
+==========================  ========================  ========================  ================================
+Test                        aa2e1dc                   f7c99d4                   Cause and fix
+==========================  ========================  ========================  ================================
+top_wide_latency            1,308 passed, 24 failed   1,337 passed, 0 failed    PLL model kept the last
+                                                                                reference edge through its reset
+top_narrow_latency          1,419 passed, 25 failed   1,441 passed, 0 failed    as above, then the frame that
+                                                                                the board reset cut
+top_narrow_record_memory    1,414 passed, 1 failed    1,416 passed, 0 failed    DATA frame sent with the words
+                                                                                of an emptied readout FIFO
+top_narrow_record_rearm     1,474 passed, 1 failed    1,391 passed, 0 failed    dump left out the samples
+                                                                                recorded after a datapath reset
+top_narrow_record_region    1,431 passed, 1 failed    1,425 passed, 0 failed    first record before REC_LENGTH,
+                                                                                fixed by the request-train bench
+==========================  ========================  ========================  ================================
+
+After the board reset the wide bands kept 6,312.150 ns (0 and 2) and
+6,328.150 ns (1 and 3), and the narrow bands 5,784.150 ns (0), 5,864.150 ns (5)
+and 5,848.150 ns (12), as after every other restart. In top_narrow_record_memory
+the memory reset cut one DATA frame with TX_ER and the record read back whole.
+Since REC_LENGTH is now written first, top_narrow_record_rearm no longer has a
+record open across its datapath reset. The dump change was therefore seen to
+work only in a run of the same case with the bench of bd1f49b, before the merge
+of the request-train bench, where record 10 (1,224 words, open across the
+datapath reset, 158 dropped samples listed) equalled the model and the run
+closed with ``1476 passed, 0 failed``.
 
 The status below is that of one run of ``flow/sim.sh`` on commit 466565f,
 which closed with ``71 passed, 0 failed`` for both variants in 3 min 25 s
