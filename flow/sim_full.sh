@@ -29,7 +29,8 @@ for tool in verilator python3 timeout; do
 done
 python3 -c "import numpy" 2>/dev/null || fail_early "python3 has no numpy"
 for file in flow/tests.sh flow/gen_tables.py rtl/rtsa_pkg.sv rtl/rtsa_top.sv tb/tb_top.sv tb/tb_pkg.sv tb/adc_source.sv tb/tb_exit.cpp \
-            tb/check/top_case.py tb/check/compare_top.py tb/check/latency_table.py; do
+            tb/host_model.sv tb/phy_model.sv tb/sdram_model.sv \
+            tb/check/top_case.py tb/check/compare_top.py tb/check/compare_record.py tb/check/latency_table.py; do
   [ -f "$root/$file" ] || fail_early "missing $file"
 done
 compgen -G "$root/tests/cases/tb/full/*.json" >/dev/null || fail_early "no cases in tests/cases/tb/full"
@@ -48,7 +49,7 @@ declare -A built pids
 for variant in wide narrow; do
   verilator --binary --timing -j $((jobs > 1 ? jobs / 2 : 1)) -Wno-fatal --timescale 1ns/1fs --top-module tb_top \
     -GVARIANT=\"$variant\" -GFRAME_LEN=8192 -DRTSA_GEN_DIR=\""$out/gen_8192"\" \
-    "${rtl_files[@]}" "$root"/sim/ecp5/*.sv "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$root/tb/tb_top.sv" \
+    "${rtl_files[@]}" "$root"/sim/ecp5/*.sv "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" $top_models "$root/tb/tb_top.sv" \
     "$root/tb/tb_exit.cpp" --Mdir "$out/obj/top_$variant" -o sim >"$out/log/build_$variant.log" 2>&1 &
   pids[$variant]=$!
 done
@@ -70,7 +71,9 @@ run() {
     echo "build of $variant failed, see $out/log/build_$variant.log" >"$log"
   else
     local start=$SECONDS
-    timeout 3600 "$out/obj/top_$variant/sim" "$@" >"$log" 2>&1
+    # the host-port configuration alone takes 32 ms of simulated time, and a loaded machine
+    # brings the reconfig and record cases near an hour
+    timeout 7200 "$out/obj/top_$variant/sim" "$@" >"$log" 2>&1
     local code=$?
     local wall=$((SECONDS - start))
     echo "run time $wall s" >>"$log"

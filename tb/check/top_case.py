@@ -50,7 +50,11 @@ def main():
         for a, b in zip(*[c.tolist() for c in columns]):
             handle.write(f"{a & 0x3FFF:04x} {b & 0x3FFF:04x}\n")
 
-    (out / "plusargs.txt").write_text(" ".join([f"+scenario={case['scenario']}"] + case.get("plusargs", [])) + "\n")
+    # plusargs can differ by variant, such as a record length in sample times
+    plusargs = case.get("plusargs", [])
+    if isinstance(plusargs, dict):
+        plusargs = plusargs[args.variant]
+    (out / "plusargs.txt").write_text(" ".join([f"+scenario={case['scenario']}"] + plusargs) + "\n")
     shutil.copy(case_path, out / "case.json")
     return 0
 

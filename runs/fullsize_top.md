@@ -306,3 +306,100 @@ tables passed.
 Each case ran with one seed. The first_frame case cannot show that it would
 fail on an unusable first frame that triggers, because no input marks such a
 frame usable without an RTL change, but it did fail on the stale events above.
+
+## Rerun on the host-port bench
+
+Since e22abb3 the top-level testbench configures the design only through the
+host port, and `tb_top` instantiates the host, PHY and SDRAM models. Commit
+16a83ac adds those models (`top_models` of `flow/tests.sh`) to the full-size
+build, which failed without them. Every full-size case was then run on
+16a83ac, four simulations at a time on a machine shared with other work (load
+average 12 to 29 on 15 cores):
+
+    JOBS=4 ./flow/sim_full.sh traffic latency resets clock_loss reconfig first_frame
+
+The runs took 2 h 25 min. The script's own shell stopped with a syntax error
+after the last run had started, because `flow/sim_full.sh` was edited in the
+worktree while it ran, so its comparisons, latency tables and self-tests were
+run afterwards with the same commands (the post-run part of the script at
+16a83ac, 107 s). Together they closed with `40 passed, 4 failed`.
+
+The configuration now takes 8,212 (wide) or 8,272 (narrow) register writes
+of about 3.9 µs each over the network, 32.2 to 32.5 ms of simulated time
+before the ADC starts. It takes most of every run's wall time, so each case
+simulated about 33 ms in all, and the reconfig cases add a second
+configuration and the window update in mid-traffic.
+
+| Run | Simulated | Wall | Band samples compared | Model events compared | Testbench | Comparison | Latency table |
+|---|---|---|---|---|---|---|---|
+| wide traffic_pulse | 32.810 ms | 2,134 s | 48,008 | 102 | 16,486 passed | pass | |
+| wide traffic_chirp | 32.807 ms | 2,124 s | 47,988 | 510 | 16,486 passed | pass | |
+| wide traffic_tone | 32.757 ms | 2,157 s | 48,278 | 746 | 16,486 passed | pass | |
+| wide latency | 33.678 ms | 2,016 s | 96,978 | 101 | fail, 7 checks | pass | fail, no latency after the board reset |
+| wide resets | 32.930 ms | 2,289 s | 45,506 | 46 | 16,556 passed | pass | pass |
+| wide clock_loss | 32.760 ms | 1,568 s | 28,898 | 28 | 16,598 passed | pass | pass |
+| wide reconfig | 37.893 ms | 3,599 s | 690,326 | 1,890 | 19,345 passed | pass | |
+| wide first_frame | 33.614 ms | 1,832 s | 117,046 | 54 | 16,563 passed | pass | pass |
+| narrow traffic_pulse | 33.033 ms | 1,358 s | 48,144 | 246 | 16,605 passed | pass | |
+| narrow traffic_chirp | 32.981 ms | 1,327 s | 48,188 | 40 | 16,605 passed | pass | |
+| narrow traffic_tone | 32.980 ms | 1,174 s | 48,106 | 119 | 16,605 passed | pass | |
+| narrow latency | 33.927 ms | 2,107 s | 96,572 | 107 | fail, 7 checks | pass | fail, no latency after the board reset, band 6 not measured |
+| narrow resets | 33.114 ms | 1,400 s | 42,644 | 43 | 16,671 passed | pass | pass |
+| narrow clock_loss | 33.227 ms | 2,053 s | 59,880 | 67 | 16,896 passed | pass | pass |
+| narrow reconfig | 35.649 ms | 1,993 s | 375,664 | 2,660 | 18,153 passed | pass | |
+| narrow first_frame | 33.887 ms | 2,128 s | 118,110 | 53 | 16,680 passed | pass | pass |
+
+Every band sample and event agreed with the model in all sixteen runs. Every
+measured latency kept the values of c5df427, 79.880150 and 79.896150 µs
+(wide) and 73.592150 µs plus 16 ns per position up to 73.704150 µs (narrow).
+`trig_out` fell 0.060 µs (wide) and 0.065 µs (narrow) after the ADC clock
+stopped, and both reconfig runs saw 5 shadow writes and APPLY requests refused
+while apply-busy. The wide reconfig run ended 1 s inside the script's time
+limit of 3,600 s, which 99ec690 raises to 7,200 s.
+
+**Narrow first_frame now passes.** After the datapath reset the output gate
+closed at 33,073.6 µs and opened again at 33,154.0 µs, 80 µs later with the
+first frame of the new stream, where it had reopened after 1.6 µs on stale
+band samples before caf0ba7. No trigger edge came in the silent window after
+any of the three restarts.
+
+**Lost `adc_resync` after a board reset (wide and narrow latency).** The first
+word that reached the core after the board reset carried no `adc_resync`:
+
+    R reset_all 32794306040
+    Z datapath 32794306040
+    W 000000000000000c 3fdc 00f0 0bc9 3760 0
+
+    FAIL 32814578000000 word at ts 000000000000000c: a 3fdc 00f0 b 0bc9 3760, the pins carried a 0afe 3ef2 b 0129 0804 (sample 82342)
+    FAIL 33211263000000 board reset: 0 trigger edges measured, 4 expected
+    FAIL 33677754000000 50445 of 164666 captured words differ from the pins
+
+The testbench locates the ADC stream again only on `adc_resync`, so it kept the
+offset of the old timebase, compared the following 400 µs of words (up to the
+clock loss) with the wrong samples and could not place any event of the board
+reset phase. The model comparison, which splits the dump at the restarted
+timestamp, passed. The cause is in `capture_dp`. The testbench writes the
+stable time before enabling automatic alignment, so after the control reset the
+sequencer reaches CAPTURE with CONTROL bit 8 still 0 and goes straight to
+DELIVER. `deliver` and the datapath release then come before the capture fifo
+has started. `delivered` is set in every cycle with `deliver_dp` high, also in
+the cycle in which `started` rises and `good_a` and `good_b` are still 0, so
+the first valid word six cycles later has `adc_resync` at 0 ("Clocks and
+resets" requires it on the first word after every start). A probe in a copy of
+the testbench on the N = 512 latency case (seed 4) showed the same sequence:
+
+    PROBE 2310166009500 deliver_dp 1 started 1 good_a 0 good_b 0 fault 0 adc_valid 0 resync 0 ts 0000000000000006
+    PROBE 2310190009500 first words: valid 1 resync 0 ts 000000000000000c deliver_dp 1 good 11
+
+That run failed 44 checks in the same way, so the CI latency cases fail on
+this commit too. After every other restart the capture had started long before
+delivery and the first word carried `adc_resync`. The RTL was not changed
+here. Setting `delivered` only with a delivered word would keep the flag.
+Independently, the board reset of the testbench restarts the capture without
+alignment, because CONTROL bit 8 arrives over the network after the
+sequencer has passed CAPTURE.
+
+### Not checked
+
+Each case ran with one seed. The comparisons ran after the runs, not inside
+the script's own shell, on the dumps the runs left.
