@@ -4,10 +4,14 @@ The zoom trigger of a spectrum analyzer, for one LFE5U-85F-8 in CABGA381. It tak
 dual 250 MS/s, 14-bit ADC through overlap-save band extraction to band triggers, in
 two variants built from one SystemVerilog source: four wideband zoom bands of up to
 25 MHz (`VARIANT="wide"`) or sixteen narrowband zoom bands of up to 6 MHz
-(`VARIANT="narrow"`). The reference manual is in `doc/`, starting at `doc/index.rst`
-with the specification, the datapath arithmetic, the ports and registers, the clock
-and reset plan, the pin and bank plan, the floorplan, the reference model, the test
-plan and the design review. Run records are in `runs/`.
+(`VARIANT="narrow"`). A trigger freezes each band's pretrigger history on chip and
+streams the record into the board's 64 MB SDR SDRAM, and a host reads records,
+events and registers over gigabit Ethernet (RGMII, UDP). The reference manual is in
+`doc/`, starting at `doc/index.rst` with the specification, the datapath arithmetic,
+the ports and registers, the record path, the memory and Ethernet chapters, the host
+protocol and host program, the clock and reset plan, the pin and bank plan, the
+floorplan, the reference model, the test plan and the design review. Run records are
+in `runs/`. The host program is in `host/` (`host/rtsa_host --help`).
 
 ## Building and testing
 
@@ -16,22 +20,27 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It lints the RTL with Verilator and Yosys `read_slang` at both frame lengths, runs
-the reference-model tests, checks the documents and the pin plan, runs the
-short-frame testbenches of both variants against the model (`flow/sim.sh`), runs
-the planted-fault table (`flow/faults.py`), and synthesizes both variants at full
-size and packs them with nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5
-with the Trellis database, ecppack, Verilator 5, Icarus Verilog and Python 3 with
-NumPy, pytest and docutils; `.ci/run` installs what is missing. On this machine it
-took 10 min 36 s from a clean clone of commit 670198e with an empty HOME, while three place-and-route runs shared the machine.
+the reference-model, flow and host-program tests, checks the documents and the pin
+plan, and then runs three stages side by side: the short-frame testbenches of both
+variants against the model (`flow/sim.sh`), the planted-fault table
+(`flow/faults.py`), and synthesis of both variants at full size, packed with
+nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
+ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
+`.ci/run` installs what is missing. On this machine it
+took 36 min 16 s (165 min of processor time) from a clean clone of commit 19d5f3b
+with an empty HOME, while seven place-and-route runs and two other simulation jobs
+shared the 15 cores, so it is above the twenty minutes that CI aims at (see known
+issues).
 
 Targets outside CI:
 
 | Command | What it does | Time |
 |---|---|---|
-| `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model, with the full-size latency case | about 10 min |
-| `make release` | synthesis, placement and routing of both variants on four seeds, and the summary of every run | about 1 h per run, eight runs |
-| `make ooc` | out-of-context timing of the framer, forward transform, band path and trigger engine | about 1 h |
+| `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | about 2 h |
+| `make release` | synthesis, placement and routing of both variants on four seeds, and the summary of every run | more than 3 h per run, eight runs; no run has finished routing (known issues) |
+| `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
 | `make model` | the Murphi models of the host protocol and the record pipeline (installs rumur) | about 8 min |
+| `flow/coverage.sh`, `flow/four_state.sh`, `flow/netlist_smoke.sh` | line coverage, the four-state run and the netlist smoke test | see `runs/release_checks.md` |
 | `python3 -m pytest -m full model/tests` | the full-size model tests, spur figures included | a few seconds |
 
 `build/` holds every generated file and starts empty. Each stage reruns when the
@@ -40,77 +49,111 @@ content of its inputs changes.
 ## Status
 
 Figures come from the runs named below, whose records are in `runs/`, on the
-commits given there. The RTL and testbenches of the latest commit are those of
-97f445d, apart from documents and records.
+commits given there. The RTL of the latest commit is that of 19d5f3b.
 
 | Item | State | Figure and run |
 |---|---|---|
 | Reference model, bit-exact path and double-precision reference | met | fixed-point spurs −83.4 dB (wide) and −85.9 dB (narrow) below a full-scale tone against 80 dB ("Reference model" chapter) |
-| Short-frame top-level and unit testbenches, both variants | met | 71 passed, 0 failed (`flow/sim.sh`, 97f445d) |
-| Full-size top-level runs, both variants | met | every band sample and event matches the model (`runs/fullsize_top.md`, b6634e0 and c5df427) |
-| Trigger latency, identical after every reset kind | met | 79.880 µs wide and 73.592 µs narrow at full size against 200 µs (`runs/fullsize_top.md`) |
-| Protocol models of the host protocol and the record pipeline | met | `make model`, five checks, 8 min 15 s |
-| Pins and I/O standards of every port | met | `flow/check_pins.py`, 98 ports, 0 problems |
-| Planted faults | met | 4 caught, 1 listed as equivalent (`tests/faults.tsv`) |
-| Line coverage of `rtl/` by the CI tests | met | 91.4% against 90% (`runs/release_checks.md`, 3cf06ba) |
-| Four-state run and netlist smoke test | met, with one open difference | `runs/release_checks.md` |
-| Out-of-context timing of the units, a third above their clock | met | spectrum 169.7 to 190.8 MHz, band path 175.75 / 184.91 MHz, trigger engine 210.7 / 189.5 MHz (`runs/ooc_*.md`) |
-| Full-size place and route, every clock met | met on one seed per variant | narrow seed 1 clk_dp 126.21 MHz; wide seed 3 126.28 MHz, seeds 1 and 2 121.83 and 124.78 MHz against 125 MHz (`runs/pnr_first.md`, 97f445d) |
-| Release on four seeds per variant | not met | one or two seeds per variant have run |
-| Floorplan regions and the shell lock | not met | tools written, not working on the real design |
-| SDRAM, record path, pretrigger buffers, Ethernet host port | not built | ports tied inactive |
+| Short-frame top-level and unit testbenches, both variants, through the host port and the SDRAM and PHY models | met | 150 passed, 0 failed, no listed miss (CI run of `make test` on 19d5f3b) |
+| Records compared word by word with the model, re-arm, trigger, record-group, capture and memory resets in mid-record, a region filled, clock loss (R3, R7, R12) | met at N = 512 | top_*_record_* in the same CI run |
+| Host protocol at the RGMII pins: counterexample replays (R8, R9), loss, duplication, reordering, every domain reset | met | host_* and top_* in the same CI run |
+| Readout payload rate at the minimum gap | met | 119.64 MB/s, 12-byte gap, 40 DATA frames (host_rate, same CI run) against 118 MB/s |
+| Trigger latency, identical after every reset kind | met at N = 512 | 6,312.150 / 6,328.150 ns wide and 5,784.150 to 5,864.150 ns narrow after power-up, each domain reset, a board reset and clock recovery (`flow/sim.sh top`, f7c99d4, "Test plan" Status) |
+| Full-size top-level runs, both variants | met except the latency cases, not rerun after their fix | 16 runs on 16a83ac, 40 passed, 4 failed: every band sample and event matched the model; both latency cases lost `adc_resync` after the board reset, a fault fixed in b8cb5c4 and 8f83983 and passing at N = 512 since (`runs/fullsize_top.md`) |
+| Record writes and readout together, SDRAM efficiency | met at the controller, not run at full size | 122.9 MB/s written (125.0 offered) and 118.0 MB/s read together over 200 µs, 97.2% data cycles against the 70% of the memory budget, record queue peak 311 of 2,048 words (sdram_streams, 0cacc57); no full-size top-level record run exists |
+| Protocol models of the host protocol and the record pipeline | met, not rerun | `make model`, five checks, 8 min 15 s (earlier commit, "Host protocol" and "Record path" chapters) |
+| Pins and I/O standards of every port | met | `flow/check_pins.py`, 98 ports, 0 problems (same CI run) |
+| Planted faults | met | 18 caught, 6 listed as equivalent (`tests/faults.tsv`, same CI run) |
+| Line coverage of `rtl/` by the CI tests | met | 96.1% against 90% (4832e1a) (`runs/release_checks.md`) |
+| Four-state run and netlist smoke test | met | no unknown control output; netlist and RTL agree on 74 arbiter events (`runs/release_checks.md`) |
+| Out-of-context timing of every unit, a third above its clock | met | spectrum 169.7 to 190.8 MHz, band path 175.75 / 184.91 MHz, trigger engine 210.7 / 189.5 MHz, pretrigger and packer 167.2 MHz or more on clk_trig, SDRAM controller 186.67 / 198.65 MHz, record DMA 179.28 to 189.97 MHz on clk_mem (45bd297), MAC and host port 210 MHz or more on clk_tx (`runs/ooc_*.md`) |
+| Complete design placed and routed, both variants, four seeds | not met | no run finished routing; estimates after placement clk_dp 77.85 to 102.15, clk_mem 77.77 to 91.90, clk_tx 104.07 to 108.12 MHz (`runs/pnr_complete.md`, 658d5d2) |
+| Floorplan regions and the shell lock | not met | tools written, not used on the complete design |
 | Drop-out triggering and holdoff | not started | |
 
 ## Known issues
 
-1. Each variant meets every clock on one seed only (narrow seed 1, wide seed 3
-   of 97f445d). The wide variant misses clk_dp on seed 2 (124.78 MHz) and seed
-   1 (121.83 MHz) against 125 MHz. On seed 2 the worst path runs from the
-   framer's queue write decode through the `queue_count` adder, with 5.85 ns of
-   its 8.01 ns in routing. On seed 1, and in the narrow run that meets 125 MHz
-   with 7.92 ns, it is the band-sample read launch enable, which fans out about
-   3.4 ns across the device. Both come from placement without regions; the
-   launch tag can be latched a cycle later, and the queue count built from
-   registered flags.
+1. The complete design has not been placed and routed. In `make release` on
+   658d5d2 (`runs/pnr_complete.md`) the wide seeds 1 to 3 were still in their
+   first legalisation after 1 h 46 min, and wide seed 4 and the four narrow
+   seeds placed in 47 to 60 minutes but did not finish routing: router2's
+   overused wires stopped falling at 24,000 to 28,000, and router1 in an earlier run
+   routed about 1,100 arcs a minute with 111,791 left. The estimates after
+   placement miss clk_dp, clk_mem and clk_tx by far (77.85 to 102.15, 77.77 to
+   91.90 and 104.07 to 108.12 MHz against 125, 133.33 and 125 MHz). The cause
+   is congestion at 72% of the device's LUTs and flip-flops with no floorplan
+   regions. So no post-route frequency, hold figure, bitstream or placement of
+   the complete design exists, the release rule is not met for either variant,
+   and the runs of the earlier, smaller design (`runs/pnr_first.md`) no longer
+   stand for it.
 2. The design is placed without the floorplan's regions and without the shell
-   lock. The region script could not legalise the shell inside its regions, and
-   the regions hold 132 multiplier sites against the 140 of the wide core. The
-   shell cells of the two variants have not been compared.
-3. The static placer does not converge on this design (block RAM overlap stuck
-   at 18%), so the flow uses HeAP. The release needs four seeds per variant,
-   met on the committed seed and one other; one or two have run.
-4. The SDRAM controller and DMA, the pretrigger buffers and record packers, and
-   the MAC with the UDP host port are not built, and their ports are tied to a
-   safe inactive state. The host protocol and the record path exist as
-   specification chapters, Murphi models and a Python reference of the
-   protocol, so design review findings R3, R7 and R8 and review case 1 (session
-   restart) are covered only there.
-5. Until the host port exists, the register bus is mastered by a simulation
-   test port (`rb_test_port`, testbench only) and by a JTAG user-register master
-   in the design. The JTAG timing follows public descriptions of the JTAGG
-   primitive and has not been checked against the configuration documentation.
-6. The register bus returns one error bit, while the host protocol's BUSY,
-   BAD_ADDRESS and DOMAIN_IN_RESET statuses need the reason.
-7. Resource use is above the unit table's estimates: 49,803 TRELLIS_COMB and 140
-   multipliers wide, 48,159 and 132 narrow, before the unbuilt units. Every
-   twiddle point uses a four-multiplier complex product (48 multipliers per
-   forward transform against 36 in the table). The device has 156.
-8. No post-route bound has been checked for any clock crossing, including the
-   capture FIFO sampling window of review case 5 and the clk_dp to clk_trig
-   phase window. nextpnr reports no hold violation, but its ECP5 model gives
-   clock nets no delay, so skew is not part of that check.
-9. The wide variant's spur margin is 3.4 dB. The worst line sits at the tone and
-   is a gain error from coding every unit twiddle as 131,071.
-10. In the netlist smoke test the trigger count differs from the RTL run (17
-    against 35) although the first trigger edge agrees within 8 ns. The clock
-    models seed their start phases from instance paths, which differ between the
-    hierarchical and the flattened design, so the two runs are not identical;
-    the cause has not been found. The four-state run simulates Yosys's rendering
-    of the RTL, because Icarus does not read some of its SystemVerilog.
-11. Coverage gaps: the eye monitor, delay-tap stepping, timestamp snapshot and
-    the shell's request bridge are not exercised by a CI test, and the JTAG
-    master only by the smoke test.
-12. A unit-level test of the spectrum unit's cut-frame marking is missing; it is
-    covered only at the top level and by the framer test.
-13. Drop-out triggering and holdoff, the addition after the first release, are
-    not started.
+   lock, so the requirement that every shell cell and I/O register sit in the
+   same place in both variants is not met. The region script could not
+   legalise the shell inside its regions, and `shell_control` is 18% over its
+   region in the "Floorplan" fill table.
+3. Resource use is above the unit table's estimates: 54,315 LUT4 and 140
+   multipliers wide, 52,804 LUT4 and 132 multipliers narrow, against 50,400 /
+   52,400 LUT4 and 108 / 102 multipliers (`flow/unit_usage.py`,
+   `runs/pnr_complete.md`). Every twiddle point uses a four-multiplier complex
+   product (48 multipliers per forward transform against 36), the wide inverse
+   transforms are 4,882 LUT4 over, and the host port, the record DMA and the
+   shell's glue logic are over their estimates. Both designs hold about 60,000
+   flip-flops.
+4. The static placer does not converge on this design (block RAM overlap stuck
+   at 18%), and the HeAP placer's default limit on legalisation attempts
+   overflows at this size, so `flow/pnr.sh` uses HeAP with that limit removed.
+5. CI took 36 min 16 s on a shared machine, against the twenty minutes it aims
+   at. The 35 top-level runs take about 6,000 s of processor time, mostly
+   traffic with the datapath running, and the planted faults in the host port
+   rerun the host benches for 11 to 13 minutes each. The idle-machine time has
+   not been measured.
+6. No post-route bound has been checked for any clock crossing, including the
+   capture FIFO sampling window of review case R13, the clk_dp to clk_trig
+   phase window and the two reset synchronizers added for the trigger and
+   record-closed event crossings. The host port's DATA builder samples the
+   readout FIFO's asynchronously reset read-side flags, as the crossing table's
+   asynchronous FIFO reset entry allows. nextpnr's ECP5 model gives clock nets
+   no delay, so skew is not part of its hold check.
+7. The SDRAM read capture meets its window only under the assumption that all
+   but ±0.5 ns of the clock-to-pad spread tracks between the forwarded clock and
+   the input registers (0.25 ns setup and 0.35 ns hold margin). With the full
+   assumed spread it misses by 0.25 ns (setup) and 0.15 ns (hold). Every part,
+   board and I/O figure of the budget is an assumption ("Memory", I/O timing
+   budget).
+8. `trig_in` is synchronized and its level and rising edges are readable
+   (STATUS, TRIG_IN), but it starts no trigger or record.
+9. Drop-out triggering and holdoff, the addition after the first release, are
+   not started.
+10. The wide variant's spur margin is 3.4 dB. The worst line sits at the tone
+    and is a gain error from coding every unit twiddle as 131,071.
+11. The Murphi model of the host protocol has one request outstanding, while
+    the testbench's host and the documented host may send trains of up to
+    eight. Trains are checked only in simulation (host_traffic and every
+    top-level configuration). `make model` was not rerun in this session.
+12. The JTAG register master follows public descriptions of the JTAGG
+    primitive and has not been checked against the configuration
+    documentation. The netlist smoke test runs only the wide variant at
+    N = 512.
+13. Planted faults F001, F013 and F015 to F018 are listed as equivalent. The argument
+    for F018 predates the restructured record DMA of 45bd297 and was not
+    checked again.
+14. Not checked in the host port: several hosts at once, the host model's
+    keepalive timer, and DATA frames of a readout replaced by a newer READOUT.
+    The PHY model samples at fixed points, so the Ethernet I/O timing budget is
+    not simulated.
+15. The Python host program (`host/rtsa_client`) sends a configuration one
+    write at a time, not as a request train.
+16. No full-size record has been written and read back at the top level, so
+    the record write rate, the readout payload rate with its frame count and
+    gap, the peak record FIFO fill and the word comparison at N = 8,192 are not
+    measured there. The combined rate and efficiency come from the SDRAM
+    controller's own bench, and the readout rate from host_rate at N = 512.
+17. The full-size runs were last made on 16a83ac, before the fixes of the
+    board-reset latency (b8cb5c4, 8f83983), and both latency cases failed
+    there. They have not been rerun. A full-size run then took about 35 minutes
+    of wall time, most of it the 8,212 register writes of the configuration sent
+    one at a time; the configuration now goes as a request train.
+18. A unit-level test of the spectrum unit's cut-frame marking is missing; it
+    is covered only at the top level and by the framer test. No CI case now
+    keeps a record open across a datapath reset, so the dump of the band
+    samples recorded after that reset is not exercised.
