@@ -55,11 +55,10 @@ def read_dump(path):
         nonlocal current
         if current is not None:
             # the timestamp restarts after a datapath reset, which starts a new segment
-            previous = segments[-1].get("last_ts")
-            if previous is not None and current["ts"] < previous:
+            previous = [step["ts"] for step in segments[-1]["steps"] if "ts" in step]
+            if previous and current["ts"] < previous[-1]:
                 segments.append({"steps": [], "events": [], "releases": [], "end": None})
             segments[-1]["steps"].append(current)
-            segments[-1]["last_ts"] = current["ts"]
             if "ends" in current:
                 end_segment(current.pop("ends"))
             current = None
@@ -71,7 +70,7 @@ def read_dump(path):
             if not fields:
                 continue
             kind = fields[0]
-            if kind == "S":
+            if kind in ("S", "P"):
                 band, i, q, ts, usable, epoch = (int(fields[2]), int(fields[3], 16), int(fields[4], 16),
                                                  signed(int(fields[6], 16), 64), int(fields[7]), int(fields[8]))
                 if current is not None and current["ts"] != ts:
@@ -140,6 +139,7 @@ class Model:
         self.records = {}
         self.refusals = []
         self.quiet_until = None
+        self.cut_until = None
         self.last_number = None
         self.last_ts = None
 
@@ -168,14 +168,17 @@ class Model:
                 buffer.write(step["words"][band], step["usable"], step["epoch"])
         for band, number in events:
             bands = record_bands(band, self.narrow)
-            blocked = self.open is not None or any(b in self.frozen for b in bands)
+            frozen = any(b in self.frozen for b in bands)
+            blocked = self.open is not None or frozen
             unsure = self.quiet_until is not None and ts <= self.quiet_until
             if number == NO_RECORD:
                 tally.check(blocked or unsure, f"event of band {band} at ts {ts:x} started no record, "
                             "although no record was open and its bands were not frozen")
                 continue
-            tally.check(not blocked, f"record {number} started at ts {ts:x} while the model holds a record "
-                        f"open or its bands {bands} frozen")
+            # a record that may have ended early no longer blocks a start, which then closes it
+            firm = self.open is not None and not self.open["early"]
+            tally.check(not (firm or frozen), f"record {number} started at ts {ts:x} while the model holds a "
+                        f"record open or its bands {bands} frozen")
             if self.last_number is not None:
                 tally.check(number == (self.last_number + 1) & NO_RECORD,
                             f"record {number} follows record {self.last_number}")
@@ -186,9 +189,12 @@ class Model:
             history = []
             for k in range(pretrigger):
                 history += [self.buffers[b].words[len(self.buffers[b].words) - pretrigger + k] for b in bands]
+            # until the DMA has closed what a reset cut, the record fifo shows no room, so a record
+            # that starts meanwhile can end early at any sample time
+            early = self.cut_until is not None and ts <= self.cut_until
             self.open = {"number": number, "bands": bands, "ts": ts, "epoch": step["epoch"],
                          "pretrigger": pretrigger, "history": history, "post": [], "flags": 0,
-                         "length": self.length}
+                         "length": self.length, "early": early}
             self.records[number] = self.open
             self.frozen |= set(bands)
             for b in bands:
@@ -199,6 +205,8 @@ class Model:
             self.close(TRUNCATED | ERROR)
             if self.last_ts is not None:
                 self.quiet_until = self.last_ts + self.guard
+        if kind in CUTS and self.last_ts is not None:
+            self.cut_until = self.last_ts + self.guard
         if kind in FILL_CLEAR:
             for buffer in self.buffers:
                 buffer.fill = 0
@@ -246,7 +254,8 @@ def compare(model, readouts, capacity, tally, report=True):
         header = words[:8]
         length = header[6] if len(header) == 8 else -1
         if flags:
-            ok_length = 0 <= length <= min(len(post), capacity) and (flags & ERROR or length == capacity)
+            ok_length = 0 <= length <= min(len(post), capacity) and (flags & ERROR or length == capacity
+                                                                       or record["early"])
         else:
             ok_length = length == len(post)
         expected = [1 << 24 | flags, number, record["ts"] >> 32 & NO_RECORD, record["ts"] & NO_RECORD, mask << 16,
