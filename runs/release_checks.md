@@ -425,52 +425,54 @@ the figure. It now adds them as `flow/sim.sh` does.
 ### Commands
 
 Each script ran on four cores (`taskset -c 0-3`), first on 4be25ef (the RTL
-of 5cf6763) and then, after main was merged, on 9ab9196. Coverage ran on
-4832e1a, whose RTL and testbenches equal those of 9ab9196.
+of 5cf6763) and then after each merge of main that changed the RTL or the
+testbenches, on 9ab9196 and on 3220a0e, the final branch. Coverage ran on
+4832e1a, whose RTL and testbenches equal those of 9ab9196, and on 3220a0e.
 
 ```
 ./flow/four_state.sh
 JOBS=3 ./flow/netlist_smoke.sh      # 4be25ef
-JOBS=2 ./flow/netlist_smoke.sh      # 9ab9196
-JOBS=4 ./flow/coverage.sh           # 4832e1a
-JOBS=1 ./flow/sim.sh rec_dma        # 9ab9196, readout figures of the record path document
+JOBS=2 ./flow/netlist_smoke.sh      # 9ab9196, 3220a0e
+JOBS=4 ./flow/coverage.sh           # 4832e1a, 3220a0e
+JOBS=1 ./flow/sim.sh rec_dma        # 9ab9196, 3220a0e, readout figures of the record path document
 ```
 
 ### Four-state run
 
-| Run | 4be25ef | 9ab9196 |
+| Run | 4be25ef | 9ab9196, 3220a0e |
 |---|---|---|
-| `dp16kd_model` | 9 passed, 0 failed | 9 passed, 0 failed |
+| `dp16kd_model` | 9 passed, 0 failed | same |
 | `selftest_dp16kd_no_outreg` | 5 passed, 4 failed, as required | same |
 | `four_state_idle` | 4 passed, 0 failed, 0 unknown events | same |
 | `four_state_pulse` | 8 passed, 0 failed, 0 unknown events | same |
 | `selftest_four_state_x` | 3 passed, 1 failed, as required | same |
 | Closing line | `5 passed, 0 failed` | `5 passed, 0 failed` |
 
-The logs of the two commits agree line by line. `four_state_pulse` saw 34
+The logs of the three commits agree line by line, except that the PLL model
+of 3220a0e also prints its reference period. `four_state_pulse` saw 34
 `trig_out` edges, the first 30,797 ns after the ADC started, and read
-TRIG_COUNT 42. The script took 11 and 12 min of wall time, most of it the
+TRIG_COUNT 42. The script took 11 to 12 min of wall time, most of it the
 pulse run.
 
 ### Netlist smoke test
 
-| Run | 4be25ef | 9ab9196 |
-|---|---|---|
-| Netlist cells | 77,750 | 77,813 |
-| LUT4, TRELLIS_FF, CCU2C | 23,555, 45,393, 8,131 | 23,611, 45,397, 8,134 |
-| DP16KD, MULT18X18D, TRELLIS_DPR16X4 | 72, 92, 421 | 72, 92, 421 |
-| `dp16kd_model` | 9 passed, 0 failed | same |
-| `selftest_dp16kd_no_outreg` | 5 passed, 4 failed, as required | same |
-| `smoke_rtl` | 8 passed, 0 failed | same |
-| `smoke_netlist` | 8 passed, 0 failed | same |
-| `selftest_smoke_netlist` | 6 passed, 2 failed, as required | same |
-| `compare_rtl_netlist` | identical, `diff` exit 0 | identical, `diff` exit 0 |
-| `selftest_compare_changed` | `diff` exit 1, as required | same |
-| Closing line | `7 passed, 0 failed` | `7 passed, 0 failed` |
-| Netlist build, Verilator | 12.5 min at `-j 3` | 17.9 min at `-j 2` |
+| Run | 4be25ef | 9ab9196 | 3220a0e |
+|---|---|---|---|
+| Netlist cells | 77,750 | 77,813 | 77,826 |
+| LUT4, TRELLIS_FF, CCU2C | 23,555, 45,393, 8,131 | 23,611, 45,397, 8,134 | 23,610, 45,400, 8,145 |
+| DP16KD, MULT18X18D, TRELLIS_DPR16X4 | 72, 92, 421 | 72, 92, 421 | 72, 92, 421 |
+| `dp16kd_model` | 9 passed, 0 failed | same | same |
+| `selftest_dp16kd_no_outreg` | 5 passed, 4 failed, as required | same | same |
+| `smoke_rtl` | 8 passed, 0 failed | same | same |
+| `smoke_netlist` | 8 passed, 0 failed | same | same |
+| `selftest_smoke_netlist` | 6 passed, 2 failed, as required | same | same |
+| `compare_rtl_netlist` | identical, `diff` exit 0 | same | same |
+| `selftest_compare_changed` | `diff` exit 1, as required | same | same |
+| Closing line | `7 passed, 0 failed` | `7 passed, 0 failed` | `7 passed, 0 failed` |
+| Netlist build, Verilator | 12.5 min at `-j 3` | 17.9 min at `-j 2` | 18.8 min at `-j 2` |
 
-The RTL and netlist event files hold the same lines on both commits, and the
-files of the two commits are identical as well:
+The RTL and netlist event files hold the same lines on every commit, and the
+files of the three commits are identical as well:
 
 | Lines of the events file | RTL | Netlist |
 |---|---|---|
@@ -480,7 +482,7 @@ files of the two commits are identical as well:
 | of which WRITE commands, data beats with DQM low | 2, 504 | 2, 504 |
 | Final TRIG_COUNT (`C`) | 73 | 73 |
 
-The first `trig_out` edge came 30,773 ns after the ADC started in both runs,
+The first `trig_out` edge came 30,773 ns after the ADC started in every run,
 and TRIG_COUNT read 26 after it. The three arbiter outputs are still kept by
 attribute, because without it synthesis merges `trig_event` into other nets
 and the name is gone from the netlist. A synthesis of 5cf6763 without the
@@ -504,30 +506,35 @@ the trigger checks alone do not.
 
 ### Line coverage
 
-`JOBS=4 ./flow/coverage.sh` on 4832e1a ran the 83 CI tests of `flow/tests.sh`
-and `jtag_wide_pulse` in 50 min and closed with `80 passed, 4 failed`, exit
-code 1. The coverage verdict itself passed:
+`JOBS=4 ./flow/coverage.sh` on 3220a0e, the final branch, ran the 83 CI tests
+of `flow/tests.sh` and `jtag_wide_pulse` in 46 min and closed with
+`84 passed, 0 failed`, exit code 0:
 
-    total                                        3691   3842    96.1%
+    total                                        3713   3863    96.1%
     PASS line coverage 96.1% against 90%
 
-The JTAG bench adds no line, so the figure with it is also 96.1%. Main was
-merged once more afterwards (a5910ac). That merge changed only the counting
-of `flow/sim.sh` and added an empty list of known misses to `flow/tests.sh`,
-so the builds, the tests and the RTL of the coverage run are those of the
-final branch, and coverage was not run again.
+The JTAG bench adds no line, so the figure with it is also 96.1%. The run on
+4832e1a, before the last merge, reached the same 96.1% (3,691 of 3,842 lines)
+but closed with `80 passed, 4 failed`, exit code 1. Its failing tests were
+`top_wide_latency` and `top_narrow_latency` (trigger latency after a memory
+reset 8 ns below the one after power-up, and in the narrow run a frame with a
+bad FCS at the PHY model), `top_narrow_record_memory` (record 4, 361 words
+read as 0) and `top_narrow_record_rearm` (record 9, 968 words differ). After
+the last merge, with its bench, PHY model and PLL model changes, all four
+passed.
 
-| Run | Commit | Tests | Lines covered | Total |
-|---|---|---|---|---|
-| Line coverage above | 64a492e | 41 | 1,651 of 1,806 | 91.4% |
-| This run | 4832e1a | 84 | 3,691 of 3,842 | 96.1% |
+| Run | Commit | Tests | Result | Lines covered | Total |
+|---|---|---|---|---|---|
+| Line coverage above | 64a492e | 41 | 41 passed, 0 failed | 1,651 of 1,806 | 91.4% |
+| Before the last merge | 4832e1a | 84 | 80 passed, 4 failed | 3,691 of 3,842 | 96.1% |
+| Final branch | 3220a0e | 84 | 84 passed, 0 failed | 3,713 of 3,863 | 96.1% |
 
-Two files stay below 90%:
+Two files stay below 90% on 3220a0e:
 
 | File | Covered | Lines | Percent | Uncovered lines |
 |---|---|---|---|---|
 | `shell/shell_regs.sv` | 123 | 183 | 67.2% | 171 to 186, 270 to 280, 282 to 288, 301 to 305, 309, 341 to 346, 349 to 354, 357, 385, 390 to 394, 396 |
-| `shell/host_port.sv` | 14 | 16 | 87.5% | 282, 283 |
+| `shell/host_port.sv` | 14 | 16 | 87.5% | 284, 285 |
 
 In `shell_regs.sv` lines 171 to 186 are the arms of `read_value`, whose
 `return` arms Verilator counts as zero, as described under Line coverage. The
@@ -536,19 +543,7 @@ reads the eye monitor (273 to 280, 349 to 354), moves a delay tap (282 to 285,
 385 to 396) or takes a timestamp snapshot (286 to 288, 341 to 346), or writes
 the ADC serial port register 0x0030 (301 to 305). Lines 309 and 357 are
 unreachable `default` arms, since every writable address and every bus state
-has its own arm, and so are lines 282 and 283 of `host_port.sv`.
-
-The four failing tests:
-
-| Test | Closing line | First failure |
-|---|---|---|
-| `top_wide_latency` | 1317 passed, 18 failed | `band 0: latency 6304.150 ns after memory reset, 6312.150 ns after power-up` |
-| `top_narrow_latency` | 1417 passed, 24 failed | `phy model: fcs`, then `band 0: latency 5776.150 ns after memory reset, 5784.150 ns after power-up` |
-| `top_narrow_record_memory` | 1414 passed, 1 failed | `record 4: 361 words differ from the model`, read as 0 from index 1,083 |
-| `top_narrow_record_rearm` | 1389 passed, 1 failed | `record 9: 968 words differ from the model` from index 264 |
-
-All four are also failing in the top-level run-time record, before and after
-the request trains, and were left as they are.
+has its own arm, and so are lines 284 and 285 of `host_port.sv`.
 
 ### Record path figures
 
@@ -556,7 +551,7 @@ The readout figures of the record path document were checked with
 `JOBS=1 ./flow/sim.sh rec_dma`. On 5cf6763 the smoke bench printed
 `1049 entries in 1121 clk_mem cycles` (wide) and `1064 entries in 1138`
 (narrow), and on 9ab9196, after the record DMA change of the merge, 1,125
-and 1,134. The step from the last word of a packet to the first descriptor
+and 1,134, as again on 3220a0e. The step from the last word of a packet to the first descriptor
 word of the next was read from the readout FIFO write enable with a print
 added to the bench by hand, and was 13 cycles between every pair of packets
 in both variants on both commits. The document now gives the figures of
@@ -568,10 +563,11 @@ in both variants on both commits. The document now gives the figures of
   N = 512 and with one seed.
 * The netlist is the single-run synthesis of `flow/netlist_smoke.sh`, not the
   merged shell and core netlist of `flow/synth.sh`.
-* `tb_dp16kd` does not check WRITETHROUGH, writes on port B, inverted clocks,
-  chip selects or the unknown-enable handling, which no netlist uses. The
-  asynchronous reset mode is checked only with its reset held low, as every
-  cell has it.
+* `tb_dp16kd` does not check WRITETHROUGH, writes on port B, inverted clocks
+  or chip selects, which no netlist uses, nor the handling of unknown
+  enables. The asynchronous reset mode is checked only with its reset held
+  low, as every cell has it.
+* The netlist run with the faulty model was made by hand, once, on 9ab9196.
 * The four-state run writes no events file, so it was not seen whether the
   record FIFOs carried data in Icarus. The Verilator runs of the same case
   wrote two SDRAM bursts of record data.
