@@ -426,7 +426,7 @@ the figure. It now adds them as `flow/sim.sh` does.
 
 Each script ran on four cores (`taskset -c 0-3`), first on 4be25ef (the RTL
 of 5cf6763) and then after each merge of main that changed the RTL or the
-testbenches, on 9ab9196 and on 3220a0e, the final branch. Coverage ran on
+testbenches, on 9ab9196 and on 3220a0e. Coverage ran on
 4832e1a, whose RTL and testbenches equal those of 9ab9196, and on 3220a0e.
 
 ```
@@ -506,7 +506,7 @@ the trigger checks alone do not.
 
 ### Line coverage
 
-`JOBS=4 ./flow/coverage.sh` on 3220a0e, the final branch, ran the 83 CI tests
+`JOBS=4 ./flow/coverage.sh` on 3220a0e ran the 83 CI tests
 of `flow/tests.sh` and `jtag_wide_pulse` in 46 min and closed with
 `84 passed, 0 failed`, exit code 0:
 
@@ -527,7 +527,7 @@ passed.
 |---|---|---|---|---|---|
 | Line coverage above | 64a492e | 41 | 41 passed, 0 failed | 1,651 of 1,806 | 91.4% |
 | Before the last merge | 4832e1a | 84 | 80 passed, 4 failed | 3,691 of 3,842 | 96.1% |
-| Final branch | 3220a0e | 84 | 84 passed, 0 failed | 3,713 of 3,863 | 96.1% |
+| After the last merge but one | 3220a0e | 84 | 84 passed, 0 failed | 3,713 of 3,863 | 96.1% |
 
 Two files stay below 90% on 3220a0e:
 
@@ -545,17 +545,38 @@ the ADC serial port register 0x0030 (301 to 305). Lines 309 and 357 are
 unreachable `default` arms, since every writable address and every bus state
 has its own arm, and so are lines 284 and 285 of `host_port.sv`.
 
+Main was merged once more at the end (54c2156). That merge changed no RTL,
+no testbench source and no test list, so the figure above holds for it, but it
+changed `tb/check/compare_record.py`, which the record cases of the top-level
+bench call at their end, and `tb/check/top_case.py`, whose change touches only
+`plusargs.txt`, which neither the four-state run nor the smoke test reads.
+Coverage was not run again. The new comparison script was instead run by hand
+on the dumps of the 3220a0e coverage run, 16 record cases, with the region
+size of each build. Three cases that passed there now fail:
+
+| Case | Closing line | First failure |
+|---|---|---|
+| `narrow_record_memory` | 2023 passed, 1 failed | `record 3 started at ts 2b02 while the model holds a record open or its bands (0, 1, 2, 3) frozen` |
+| `wide_record_memory` | 1414 passed, 1 failed | `record 3 started at ts 2dac while the model holds a record open or its bands (3,) frozen` |
+| `narrow_record_rearm` | 1111 passed, 1 failed | `record 9: 968 words differ from the model` from index 264 |
+
+The script of 54c2156 no longer has the early end of a record that starts
+while the DMA recovers from a reset, nor the band samples dropped after a
+datapath reset (`P` lines), which the script of 3220a0e had. So at least
+these three top-level record cases are expected to fail on 54c2156 until the
+comparison is restored, and the pass result of 3220a0e does not carry over.
+
 ### Record path figures
 
 The readout figures of the record path document were checked with
 `JOBS=1 ./flow/sim.sh rec_dma`. On 5cf6763 the smoke bench printed
 `1049 entries in 1121 clk_mem cycles` (wide) and `1064 entries in 1138`
 (narrow), and on 9ab9196, after the record DMA change of the merge, 1,125
-and 1,134, as again on 3220a0e. The step from the last word of a packet to the first descriptor
-word of the next was read from the readout FIFO write enable with a print
-added to the bench by hand, and was 13 cycles between every pair of packets
-in both variants on both commits. The document now gives the figures of
-9ab9196.
+and 1,134, as again on 3220a0e. The step from the last word of a packet to
+the first descriptor word of the next was read from the readout FIFO write
+enable with a print added to the bench by hand, and was 13 cycles between
+every pair of packets in both variants on 5cf6763 and on 9ab9196. The
+document now gives the figures of 9ab9196.
 
 ### Not checked
 
@@ -568,6 +589,9 @@ in both variants on both commits. The document now gives the figures of
   enables. The asynchronous reset mode is checked only with its reset held
   low, as every cell has it.
 * The netlist run with the faulty model was made by hand, once, on 9ab9196.
+* Nothing was rerun on the final merge 54c2156, which changed no RTL and no
+  testbench source. Its record comparison script fails three record cases of
+  the 3220a0e coverage run, as described under Line coverage.
 * The four-state run writes no events file, so it was not seen whether the
   record FIFOs carried data in Icarus. The Verilator runs of the same case
   wrote two SDRAM bursts of record data.
