@@ -565,6 +565,8 @@ while the DMA recovers from a reset, nor the band samples dropped after a
 datapath reset (`P` lines), which the script of 3220a0e had. So at least
 these three top-level record cases are expected to fail on 54c2156 until the
 comparison is restored, and the pass result of 3220a0e does not carry over.
+Commit ed7b317 restored the script of 3220a0e, so the figures of 3220a0e hold
+again from there on. The coverage run was not repeated on it.
 
 ### Record path figures
 
