@@ -159,8 +159,11 @@ placer settings and seed, so the same placement as the r8 runs), drawn by
 the unit with most cells in it. In the narrow picture the shell (red, 2,484
 tiles) spreads over much of the upper half of the device, below the SDRAM banks
 along the top, the forward transforms (yellow-green, 5,605 tiles) fill the lower
-half and the left side, and the inverse transforms (green) the upper right. The pictures
-replace those of the earlier design in `runs/pnr_first.md`.
+half and the left side, and the inverse transforms (green) the upper right. The wide
+picture is alike, with the shell (2,635 tiles) across the top and in the middle,
+the forward transforms (5,494 tiles) on the left and the larger inverse
+transforms (3,050 tiles) down the right side. The pictures replace those of the
+earlier design in `runs/pnr_first.md`.
 
 ## Not run
 
