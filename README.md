@@ -27,10 +27,10 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
 `.ci/run` installs what is missing. On this machine it
-took 36 min 16 s (165 min of processor time) from a clean clone of commit 19d5f3b
-with an empty HOME, while seven place-and-route runs and two other simulation jobs
-shared the 15 cores, so it is above the twenty minutes that CI aims at (see known
-issues).
+passed in 28 min 39 s from a clean clone of commit cba1d5e with an empty HOME,
+while another simulation job shared the 15 cores, and in 36 min 16 s (165 min of
+processor time) on 19d5f3b beside seven place-and-route runs, so it is above the
+twenty minutes that CI aims at (see known issues).
 
 Targets outside CI:
 
@@ -102,8 +102,8 @@ commits given there. The RTL of the latest commit is that of 19d5f3b.
 4. The static placer does not converge on this design (block RAM overlap stuck
    at 18%), and the HeAP placer's default limit on legalisation attempts
    overflows at this size, so `flow/pnr.sh` uses HeAP with that limit removed.
-5. CI took 36 min 16 s on a shared machine, against the twenty minutes it aims
-   at. The 35 top-level runs take about 6,000 s of processor time, mostly
+5. CI took 28 min 39 s (cba1d5e) and 36 min 16 s (19d5f3b) on a shared
+   machine, against the twenty minutes it aims at. The 35 top-level runs take about 6,000 s of processor time, mostly
    traffic with the datapath running, and the planted faults in the host port
    rerun the host benches for 11 to 13 minutes each. The idle-machine time has
    not been measured.
