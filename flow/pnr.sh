@@ -10,13 +10,16 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # The placer's default limit on legalisation attempts squares the cell count in a signed int,
 # which overflows at this size and leaves 10,000 attempts, too few for the FF control sets
 # of the wide core. 0 removes the per-cell limit; legality is still required.
-# router1 had 111,000 arcs left after 66 minutes on the complete narrow design, so the
-# negotiated-congestion router2 is used.
+# Multipliers are bound to their sites first, because the placer otherwise spread the four
+# multipliers of one product across the die. With them bound, the static placer left a
+# placement that router1 finished in 25 minutes, where router2 kept a few hundred wires
+# overused for hundreds of iterations.
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/rtsa.lpf" \
-  --placer "${PLACER:-heap}" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router2}" --seed "$seed" \
+  --placer "${PLACER:-static}" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
+  --pre-place "$root/flow/mult_sites.py" \
   --report "$out/report.json" --write "$out/routed.json" \
   --textcfg "$out/rtsa.config" \
   --log "$out/nextpnr.log" >/dev/null 2>&1 || status=$?

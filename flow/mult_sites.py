@@ -1,0 +1,115 @@
+# usage: nextpnr-ecp5 ... --pre-place flow/mult_sites.py
+#        python3 flow/mult_sites.py NETLIST.json
+import json
+import re
+import sys
+
+# Blocks of four multiplier sites (x, x+1, x+4, x+5), from the device edge inward on each side
+# of the clock spine. Input A takes the left blocks and input B the right ones ("Floorplan").
+BLOCKS = {0: [4, 13, 22, 31, 40, 49, 58], 1: [114, 105, 96, 87, 78, 69]}
+OFFSETS = [0, 1, 4, 5]
+PRODUCT = {"rr": 0, "ri": 1, "ir": 2, "ii": 3}
+LANE_ROW = {"even": 58, "odd": 34}
+
+CELL = re.compile(r"^u_core\.g_input\[(\d)\]\.(.*)\.u_mult$")
+STAGE = re.compile(r"g_stage\[(\d+)\]\.g_twiddle\.u_twiddle\.u_product\.u_(rr|ri|ir|ii)$")
+
+
+class SiteError(Exception):
+    pass
+
+
+# The forward lanes run along rows 58 and 34 from the edge inward, one block per twiddle
+# stage, and the combination and split sit at their inner end. Row 10 carries the window
+# multiply and then the inverse lane outward, with the magnitude at the end.
+def assign(names):
+    stages = {}
+    for name in names:
+        match = CELL.match(name)
+        if not match:
+            raise SiteError("multiplier outside the core: " + name)
+        path = match.group(2)
+        stage = STAGE.search(path)
+        if stage:
+            unit = path[:stage.start()]
+            stages.setdefault((int(match.group(1)), unit), set()).add(int(stage.group(1)))
+
+    sites = {}
+    for name in names:
+        match = CELL.match(name)
+        side = int(match.group(1))
+        path = match.group(2)
+        blocks = BLOCKS[side]
+        stage = STAGE.search(path)
+        if stage:
+            unit = path[:stage.start()]
+            order = sorted(stages[(side, unit)]).index(int(stage.group(1)))
+            slot = PRODUCT[stage.group(2)]
+            lane = re.match(r"u_spectrum\.u_lane_(even|odd)\.$", unit)
+            if lane:
+                row, block = LANE_ROW[lane.group(1)], order
+            elif unit == "u_band_ifft.u_lane.":
+                row, block = 10, 4 - order
+            else:
+                raise SiteError("unknown transform lane: " + name)
+        else:
+            product = re.match(r"u_spectrum\.u_(combine|split)\.u_(rr|ri|ir|ii)$", path)
+            window = re.match(r"u_band_select\.u_mul_(rr|ri|ir|ii)$", path)
+            power = re.match(r"u_band_ifft\.u_power_(i|q)$", path)
+            if product:
+                row = 58 if product.group(1) == "combine" else 34
+                block, slot = 5, PRODUCT[product.group(2)]
+            elif window:
+                row, block, slot = 10, 5, PRODUCT[window.group(1)]
+            elif power:
+                # after the last inverse stage, one block further out
+                last = 4 - len(stages[(side, "u_band_ifft.u_lane.")])
+                row, block, slot = 10, last, {"i": 0, "q": 1}[power.group(1)]
+            else:
+                raise SiteError("no site rule for " + name)
+        if block < 0 or block >= len(blocks):
+            raise SiteError("no block {} on side {} for {}".format(block, side, name))
+        x = blocks[block] + OFFSETS[slot]
+        sites[name] = "X{}/Y{}/MULT18_{}".format(x, row, OFFSETS[slot])
+
+    taken = {}
+    for name, site in sites.items():
+        if site in taken:
+            raise SiteError("{} and {} share {}".format(taken[site], name, site))
+        taken[site] = name
+    return sites
+
+
+def walk(items):
+    iterator = items if hasattr(items, "__next__") else items.__iter__()
+    while True:
+        try:
+            yield next(iterator)
+        except StopIteration:
+            return
+
+
+def bind(context):
+    import nextpnrpy_ecp5 as nextpnr
+
+    cells = {name: cell for name, cell in walk(context.cells) if cell.type == "MULT18X18D"}
+    sites = assign(list(cells))
+    for name, cell in cells.items():
+        if not context.checkBelAvail(sites[name]):
+            raise SiteError("site {} of {} is taken".format(sites[name], name))
+        context.bindBel(sites[name], cell, nextpnr.STRENGTH_LOCKED)
+    print("mult_sites: {} multipliers bound".format(len(cells)))
+
+
+if __name__ == "__main__" and "ctx" not in globals():
+    netlist = json.load(open(sys.argv[1]))
+    module = netlist["modules"]["rtsa_top"]
+    names = [name for name, cell in module["cells"].items() if cell["type"] == "MULT18X18D"]
+    try:
+        for name, site in sorted(assign(names).items(), key=lambda item: item[1]):
+            print(site, name)
+    except SiteError as error:
+        print("mult_sites:", error)
+        sys.exit(1)
+elif "ctx" in globals():
+    bind(ctx)  # noqa: F821
