@@ -65,6 +65,7 @@ module framer
   logic                 resync;
   logic                 accept;
   logic                 frame_start;
+  logic                 in_at_start;
 
   assign resync = adc_valid && adc_resync;
 
@@ -73,8 +74,16 @@ module framer
       accept = adc_valid;
     else
       accept = adc_valid && trig_phase && read_idle && !flush && !pending;
-    frame_start = accept && (!running || resync || in_count == '0);
+    frame_start = accept && (!running || resync || in_at_start);
   end
+
+  // in_count == 0, kept as a register beside the count so that no compare sits in front of
+  // frame_start, which fans out to the whole input side
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           in_at_start <= 1'b1;
+    else if (frame_start) in_at_start <= 1'b0;
+    else if (accept)      in_at_start <= in_count == IN_BITS'(INPUT_WORDS - 1);
+    else if (resync)      in_at_start <= 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,6 +152,12 @@ module framer
 
   assign queue_we = accept && half_valid && !frame_start && !queue_full;
 
+  // both next counts are formed without the write, which arrives late, and it only selects
+  logic [QA:0] count_written, count_kept;
+
+  assign count_written = issue_queue ? queue_count : queue_count + 1'b1;
+  assign count_kept    = issue_queue ? queue_count - 1'b1 : queue_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_wr_addr <= '0;
@@ -166,7 +181,7 @@ module framer
         queue_wr_addr <= queue_wr_addr + 1'b1;
       if (issue_queue)
         queue_rd_addr <= queue_rd_addr + 1'b1;
-      queue_count <= queue_count + (QA+1)'(queue_we) - (QA+1)'(issue_queue);
+      queue_count <= queue_we ? count_written : count_kept;
 
       // Full is registered from the count a cycle old, so it is raised one word early and no
       // compare sits between the count and the write decode.
