@@ -12,15 +12,16 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # of the wide core. 0 removes the per-cell limit; legality is still required.
 # Multipliers are bound to their sites first, because the placer otherwise spread the four
 # multipliers of one product across the die. With them bound, the static placer left a
-# placement that router1 finished in 25 minutes, where router2 kept a few hundred wires
+# placement that router1 finished in 18 minutes, where router2 kept a few hundred wires
 # overused for hundreds of iterations.
 start=$(date +%s)
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+RTSA_NET_DELAYS="$out/net_delays.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/rtsa.lpf" \
   --placer "${PLACER:-static}" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
   --pre-place "$root/flow/mult_sites.py" \
-  --report "$out/report.json" --write "$out/routed.json" \
+  --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
+  --post-route "$root/flow/crossings.py" \
   --textcfg "$out/rtsa.config" \
   --log "$out/nextpnr.log" >/dev/null 2>&1 || status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"
@@ -28,5 +29,13 @@ echo "$status" > "$out/status"
 
 if [ "$status" -eq 0 ]; then
   ecppack --compress "$out/rtsa.config" "$out/rtsa.bit"
+fi
+
+# clock crossings against their bounds, on the routed net delays
+if [ -f "$out/routed.json" ] && [ -f "$out/net_delays.json" ]; then
+  crossings=0
+  python3 "$root/flow/crossings.py" "$out/routed.json" "$out/report.json" \
+    --delays "$out/net_delays.json" >"$out/crossings.txt" 2>&1 || crossings=$?
+  echo "$crossings" > "$out/crossings_status"
 fi
 exit "$status"

@@ -79,6 +79,12 @@ def summarize(run):
     if row["hold_violations"]:
         row["problems"].append(f"{row['hold_violations']} hold violations")
 
+    crossings = read(run / "crossings_status")
+    if crossings is None:
+        row["problems"].append("no crossing check")
+    elif crossings.strip() != "0":
+        row["problems"].append("crossing bounds not met, see crossings.txt")
+
     usage = {}
     for kind, used, available in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", log):
         usage[kind] = (int(used), int(available))

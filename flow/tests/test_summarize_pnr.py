@@ -11,12 +11,14 @@ import summarize_pnr  # noqa: E402
 GOOD = (ROOT / "tests" / "cases" / "flow" / "pnr_good.log").read_text()
 
 
-def make_run(top, variant, seed, log=GOOD, status="0"):
+def make_run(top, variant, seed, log=GOOD, status="0", crossings="0"):
     run = top / variant / f"seed{seed}"
     run.mkdir(parents=True)
     (run / "nextpnr.log").write_text(log)
     (run / "status").write_text(status + "\n")
     (run / "seconds").write_text("100\n")
+    if crossings is not None:
+        (run / "crossings_status").write_text(crossings + "\n")
     return run
 
 
@@ -36,6 +38,16 @@ def test_good_run_has_no_problems(tmp_path):
 ])
 def test_bad_run_is_caught(tmp_path, bad, problem):
     run = make_run(tmp_path, "wide", 1, log=bad)
+    problems = summarize_pnr.summarize(run)["problems"]
+    assert any(p.startswith(problem) for p in problems), problems
+
+
+@pytest.mark.parametrize("crossings, problem", [
+    (None, "no crossing check"),
+    ("1", "crossing bounds not met"),
+])
+def test_crossing_check_must_pass(tmp_path, crossings, problem):
+    run = make_run(tmp_path, "wide", 1, crossings=crossings)
     problems = summarize_pnr.summarize(run)["problems"]
     assert any(p.startswith(problem) for p in problems), problems
 
