@@ -283,10 +283,10 @@ The 64 MB SDRAM is split into four regions of 16 MB (4,194,304 words). Region
 ``r`` starts at word address 0x40_0000·r. Its first eight words hold the header,
 written when the record closes, and the post-trigger words follow from word 8.
 A record that reaches the end of its region is closed as truncated, so a record
-holds at most 4,194,296 post-trigger words, 134 ms of one band (wide) or 33.5 ms
-of four bands (narrow). Four regions are always enough, because a band cannot
-start a second record before its first is released, and a record holds one band
-(wide) or one of four groups (narrow).
+holds at most 4,194,296 post-trigger words, 134 ms of one band (wide) or of four
+bands (narrow), since both variants record 125 MB/s. Four regions are always
+enough, because a band cannot start a second record before its first is
+released, and a record holds one band (wide) or one of four groups (narrow).
 
 Capture channel
 ---------------
