@@ -55,10 +55,11 @@ def read_dump(path):
         nonlocal current
         if current is not None:
             # the timestamp restarts after a datapath reset, which starts a new segment
-            previous = [step["ts"] for step in segments[-1]["steps"] if "ts" in step]
-            if previous and current["ts"] < previous[-1]:
+            previous = segments[-1].get("last_ts")
+            if previous is not None and current["ts"] < previous:
                 segments.append({"steps": [], "events": [], "releases": [], "end": None})
             segments[-1]["steps"].append(current)
+            segments[-1]["last_ts"] = current["ts"]
             if "ends" in current:
                 end_segment(current.pop("ends"))
             current = None
