@@ -369,6 +369,18 @@ module host_model #(
   byte unsigned readout_status;
   realtime last_data = 0;
 
+  // pacing of the DATA frames of the current readout, and other frames sent after its first
+  int      readout_frames = 0;
+  int      readout_others = 0;
+  int      readout_events = 0;
+  int      readout_tight = 0;
+  longint  readout_bytes = 0;
+  realtime readout_first_start = 0;
+  realtime readout_last_end = 0;
+  realtime readout_gap_sum = 0;
+  realtime readout_gap_min = 0;
+  realtime readout_gap_max = 0;
+
   // delivered events and what the model saw
   host_packet events[$];
   host_packet captured[$];
@@ -618,6 +630,24 @@ module host_model #(
       data_payload_bytes += length;
       data_last_end = frame.end_time;
     end
+    if (readout_active && packet.kind == DATA) begin
+      if (readout_frames == 0) begin
+        readout_first_start = frame.start_time;
+      end else begin
+        realtime gap;
+        gap = frame.start_time - readout_last_end;
+        readout_gap_sum += gap;
+        if (readout_frames == 1 || gap < readout_gap_min) readout_gap_min = gap;
+        if (gap > readout_gap_max) readout_gap_max = gap;
+        if (gap < 100.0) readout_tight++;
+      end
+      readout_frames++;
+      readout_bytes += length;
+      readout_last_end = frame.end_time;
+    end else if (readout_active && readout_frames > 0) begin
+      readout_others++;
+      if (packet.kind == EVENT) readout_events++;
+    end
     handle(packet);
   endtask
 
@@ -837,6 +867,13 @@ module host_model #(
     readout_slots.delete();
     readout_end = -1;
     readout_status = ST_OK;
+    readout_frames = 0;
+    readout_others = 0;
+    readout_events = 0;
+    readout_tight = 0;
+    readout_bytes = 0;
+    readout_gap_sum = 0;
+    readout_gap_max = 0;
     readout_active = 1'b1;
     missing = 0;
     for (int attempt = 0; attempt < REPEAT_LIMIT; attempt++) begin

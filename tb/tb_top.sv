@@ -2,7 +2,9 @@ module tb_top #(
   parameter string VARIANT     = "wide",
   parameter int    FRAME_LEN   = 512,
   parameter int    REGION_LOG2 = 22,
-  parameter bit    BREAK_TRCD  = 1'b0
+  parameter bit    BREAK_TRCD  = 1'b0,
+  // 4.1 us instead of the design's 50 ms, so that events reach the host within a short run
+  parameter int    EVENT_REPEAT = 256
 );
 
   import rtsa_pkg::*;
@@ -17,7 +19,6 @@ module tb_top #(
   localparam real SDRAM_POWER_UP_NS = 2_000.0;
   localparam int  POWER_UP_CYCLES  = int'(SDRAM_POWER_UP_NS / SDRAM_CLOCK_NS) + 20;
   localparam int  PHY_RESET_CYCLES = 200;
-  localparam int  EVENT_REPEAT     = 256;
   // one clock below the model's tRCD of 15 ns
   localparam int  SDRAM_T_RCD      = BREAK_TRCD ? 1 : 3;
 
@@ -49,6 +50,7 @@ module tb_top #(
   // record registers, memory domain
   localparam logic [23:0] REC_RELEASE   = 24'h01_0040;
   localparam logic [23:0] REC_STATUS    = 24'h01_0044;
+  localparam logic [23:0] REC_OPEN_NUMBER = 24'h01_004C;
   localparam int REC_OPEN = 16;
 
   // host port and mac
@@ -382,6 +384,30 @@ module tb_top #(
     if (dump != 0 && (frozen_seen & ~dut.rec_frozen) != 0)
       $fwrite(dump, "F %h %h\n", dut.u_core.smp_ts[0], frozen_seen & ~dut.rec_frozen);
     frozen_seen = dut.rec_frozen;
+  end
+
+  // record closes at the dma, and the record fifo fill as entries written and not yet taken
+  realtime     close_time [logic [31:0]];
+  logic [31:0] watched_record = '1;
+  bit          watched_closed = 1'b0;
+  realtime     last_start_time = 0;
+  int          rec_fifo_peak = 0;
+  int          overlap_fifo_peak = 0;
+  bit          overlap_on = 1'b0;
+  int          overlap_ended = 0;
+
+  always @(posedge dut.clk_trig)
+    if (dut.rst_trig_n && dut.trig_event && dut.trig_record != '1) last_start_time = $realtime;
+
+  always @(posedge dut.clk_mem) begin
+    int fill;
+    if (dut.u_shell.u_dma.closed_valid) begin
+      close_time[dut.u_shell.u_dma.closed_record] = $realtime;
+      if (dut.u_shell.u_dma.closed_record == watched_record) watched_closed = 1'b1;
+    end
+    fill = int'(12'(dut.u_shell.u_dma.u_rec_fifo.wr_bin - dut.u_shell.u_dma.u_rec_fifo.rd_bin));
+    if (fill > rec_fifo_peak) rec_fifo_peak = fill;
+    if (overlap_on && fill > overlap_fifo_peak) overlap_fifo_peak = fill;
   end
 
   // what the trigger registers must show
@@ -1196,6 +1222,21 @@ module tb_top #(
           $sformatf("record with bands %h not closed, REC_STATUS %h", mask, status));
   endtask
 
+  // one record closed, whether or not the next one has started since
+  task automatic wait_closed_record(input logic [31:0] number, input logic [15:0] mask, input realtime limit);
+    logic [31:0] status, open;
+    realtime deadline;
+    bit err, err_open;
+    deadline = $realtime + limit;
+    do begin
+      #(2us);
+      reg_read(REC_STATUS, status, err);
+      reg_read(REC_OPEN_NUMBER, open, err_open);
+    end while ((err || err_open || open == number || (status[15:0] & mask) != mask) && $realtime < deadline);
+    check(!err && !err_open && open != number && (status[15:0] & mask) == mask,
+          $sformatf("record %0d with bands %h not closed, REC_STATUS %h, open record %0d", number, mask, status, open));
+  endtask
+
   words_t record_words;
   int     readout_cuts = 0;
 
@@ -1225,19 +1266,81 @@ module tb_top #(
     $display("%0t record %0d read with status %0d, %0d words, header %h pretrigger %0d length %0d", $realtime, number, status,
              record_words.size(), record_words.size() > 7 ? record_words[0] : 0,
              record_words.size() > 7 ? record_words[5] : 0, record_words.size() > 7 ? record_words[6] : 0);
+    // payload rate over the DATA frames, the last one counted with its gap of 12 bytes
+    if (u_host.readout_frames > 1)
+      $display("%0t record %0d: %0d DATA frames, %0d payload bytes, %.2f MB/s, gap mean %.2f min %.0f max %.0f bytes, %0d gaps of 12 bytes, %0d other frames between (%0d EVENT)",
+               $realtime, number, u_host.readout_frames, u_host.readout_bytes,
+               real'(u_host.readout_bytes) / ((u_host.readout_last_end - u_host.readout_first_start + 96ns) / 1us),
+               u_host.readout_gap_sum / 8ns / (u_host.readout_frames - 1), u_host.readout_gap_min / 8ns,
+               u_host.readout_gap_max / 8ns, u_host.readout_tight, u_host.readout_others, u_host.readout_events);
+  endtask
+
+  // The held record is read back while the next one streams into SDRAM. History comes from the
+  // pretrigger buffers, so the overlap on the SDRAM starts with the readout's first SDRAM read and
+  // ends with the readout's end or the streaming record's close, whichever comes first. The SDRAM
+  // model's word counts over it give the bus load against 133.33 MHz x 4 bytes.
+  task automatic read_overlapped(input logic [31:0] held, input logic [31:0] streaming, input int length);
+    realtime start, stop, stream_start;
+    longint writes, reads;
+    real window_us, write_rate, read_rate, load;
+    overlap_ended = 0;
+    watched_record = streaming;
+    watched_closed = close_time.exists(streaming);
+    stream_start = last_start_time;
+    reads = u_sdram.read_words;
+    fork
+      begin
+        read_record(held, 1'b0);
+        if (overlap_ended == 0) overlap_ended = 1;
+      end
+      begin
+        wait (u_sdram.read_words != reads || overlap_ended != 0 || watched_closed);
+        start = $realtime;
+        writes = u_sdram.write_words;
+        reads = u_sdram.read_words;
+        overlap_fifo_peak = 0;
+        overlap_on = 1'b1;
+        wait (overlap_ended != 0 || watched_closed);
+        if (overlap_ended == 0) overlap_ended = 2;
+        stop = $realtime;
+        writes = u_sdram.write_words - writes;
+        reads = u_sdram.read_words - reads;
+        overlap_on = 1'b0;
+      end
+    join
+    window_us = (stop - start) / 1us;
+    write_rate = window_us > 0.0 ? 4.0 * real'(writes) / window_us : 0.0;
+    read_rate = window_us > 0.0 ? 4.0 * real'(reads) / window_us : 0.0;
+    load = 100.0 * (write_rate + read_rate) / (133.33 * 4.0);
+    $display("overlap: record %0d read while record %0d streams, %.1f us from the first SDRAM read until the %s",
+             held, streaming, window_us, overlap_ended == 1 ? "readout ended" : "streaming record closed");
+    $display("overlap: sdram %0d words written (%.1f MB/s) and %0d read (%.1f MB/s), %.1f%% of 533.3 MB/s",
+             writes, write_rate, reads, read_rate, load);
+    $display("overlap: record fifo peak %0d of 2048 entries", overlap_fifo_peak);
+    while (!watched_closed && $realtime < start + length * (NARROW ? 128ns : 32ns) + 600us) #(1us);
+    check(watched_closed && window_us * 1us >= 0.5 * (close_time[streaming] - stream_start),
+          $sformatf("overlap of %.1f us, less than half of record %0d", window_us, streaming));
+    if (watched_closed)
+      $display("record %0d: %0d words in %.1f us from its trigger to its close, %.1f MB/s", streaming,
+               length * (NARROW ? 4 : 1), (close_time[streaming] - stream_start) / 1us,
+               4.0 * length * (NARROW ? 4 : 1) / ((close_time[streaming] - stream_start) / 1us));
   endtask
 
   task automatic scenario_record();
     string plan, step;
     int length, position;
-    logic [31:0] value, number, last_read;
+    logic [31:0] value, number, last_read, held;
     logic [15:0] mask;
+    realtime close_limit;
 
     plan = plusarg_string("record_plan", "record,release,record");
     length = plusarg_int("record_length", 256);
     write_ok(REC_LENGTH, 32'(length));
     if (dump != 0) $fwrite(dump, "N %0d\n", length);
+    // a long record adds its own length to the usual wait for its close
+    close_limit = 600us + length * (NARROW ? 128ns : 32ns);
     mask = '0;
+    held = '1;
     last_read = '1;
     position = 0;
     while (position < plan.len()) begin
@@ -1281,9 +1384,26 @@ module tb_top #(
           wait_running();
           u_adc.mute = 1'b0;
         end
-        wait_record_closed(mask, 600us);
+        wait_record_closed(mask, close_limit);
         read = 1'b1;
         cut_memory = step == "readcut";
+      end else if (step == "hold") begin
+        // a whole record, closed and left unread for the overlap step
+        if (last_record == last_read || last_record == '1)
+          wait_record_start(records_started + 1, 400us + 4096 * (NARROW ? 128ns : 32ns));
+        held = last_record;
+        last_read = last_record;
+        wait_closed_record(held, record_mask(last_record_band), close_limit);
+      end else if (step == "overlap") begin
+        if (held == '1) fail_setup("an overlap step needs a held record before it");
+        if (last_record == held) wait_record_start(records_started + 1, 400us);
+        number = last_record;
+        last_read = last_record;
+        mask = record_mask(last_record_band);
+        read_overlapped(held, number, length);
+        held = '1;
+        wait_closed_record(number, mask, close_limit);
+        read = 1'b1;
       end else if (step == "release") begin
         // every frozen band, so that records the plan did not read cannot hold the bands for ever
         read_ok(REC_STATUS, value);
@@ -1314,6 +1434,7 @@ module tb_top #(
         check((value[15:0] & mask) == mask, $sformatf("REC_STATUS %h after the readout, bands %h frozen", value, mask));
       end
     end
+    $display("record fifo peak %0d of 2048 entries", rec_fifo_peak);
   endtask
 
   // host events against what the pins and registers showed
@@ -1405,7 +1526,8 @@ module tb_top #(
     // first record takes it too. A case that starts by cutting a record leaves that record at the reset
     // length, because the cut is timed from the step and the record starts as soon as the gate opens.
     record_plan = plusarg_string("record_plan", "record,release,record");
-    if (scenario == "record" && (record_plan == "record" || record_plan.substr(0, 6) == "record,")) begin
+    if (scenario == "record" && (record_plan == "record" || record_plan.substr(0, 6) == "record,"
+                                 || record_plan.substr(0, 4) == "hold,")) begin
       write_ok(REC_LENGTH, 32'(plusarg_int("record_length", 256)));
       if (dump != 0) $fwrite(dump, "N %0d\n", plusarg_int("record_length", 256));
     end
