@@ -43,37 +43,48 @@ source "$root/flow/tests.sh"
 list_full_tests
 [ ${#tests[@]} -gt 0 ] || fail_early "no case matches '${filters[*]}'"
 
-# builds, side by side with half the jobs each
+# builds that the cases name, side by side with a share of the jobs each
 rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv "$root/rtl/rtsa_top.sv")
 declare -A built pids
-for variant in wide narrow; do
-  verilator --binary --timing -j $((jobs > 1 ? jobs / 2 : 1)) -Wno-fatal --timescale 1ns/1fs --top-module tb_top \
-    -GVARIANT=\"$variant\" -GFRAME_LEN=8192 -DRTSA_GEN_DIR=\""$out/gen_8192"\" \
-    "${rtl_files[@]}" "$root"/sim/ecp5/*.sv "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" $top_models "$root/tb/tb_top.sv" \
-    "$root/tb/tb_exit.cpp" --Mdir "$out/obj/top_$variant" -o sim >"$out/log/build_$variant.log" 2>&1 &
-  pids[$variant]=$!
+for entry in "${tests[@]}"; do
+  read -r _ build _ <<<"$entry"
+  built[$build]=0
 done
-for variant in wide narrow; do
-  if wait "${pids[$variant]}"; then
-    built[$variant]=1
-    echo "PASS build_$variant" >"$out/log/build_$variant.status"
+build_jobs=$((jobs / ${#built[@]}))
+[ $build_jobs -ge 1 ] || build_jobs=1
+for build in "${!built[@]}"; do
+  variant=${build%%_*}
+  extra=
+  if [ "$build" != "$variant" ]; then
+    extra=${full_builds[${build#*_}]-}
+    [ -n "$extra" ] || fail_early "no full-size build named ${build#*_} in flow/tests.sh"
+  fi
+  verilator --binary --timing -j $build_jobs -Wno-fatal --timescale 1ns/1fs --top-module tb_top \
+    -GVARIANT=\"$variant\" -GFRAME_LEN=8192 $extra -DRTSA_GEN_DIR=\""$out/gen_8192"\" \
+    "${rtl_files[@]}" "$root"/sim/ecp5/*.sv "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" $top_models "$root/tb/tb_top.sv" \
+    "$root/tb/tb_exit.cpp" --Mdir "$out/obj/top_$build" -o sim >"$out/log/build_$build.log" 2>&1 &
+  pids[$build]=$!
+done
+for build in "${!built[@]}"; do
+  if wait "${pids[$build]}"; then
+    built[$build]=1
+    echo "PASS build_$build" >"$out/log/build_$build.status"
   else
-    built[$variant]=0
-    echo "FAIL build_$variant $(grep -m1 '%Error' "$out/log/build_$variant.log")" >"$out/log/build_$variant.status"
+    echo "FAIL build_$build $(grep -m1 '%Error' "$out/log/build_$build.log")" >"$out/log/build_$build.status"
   fi
 done
 
 run() {
-  local name=$1 variant=$2
+  local name=$1 build=$2
   shift 2
   local log=$out/log/$name.log status=FAIL closing="no closing line"
-  if [ "${built[$variant]}" != 1 ]; then
-    echo "build of $variant failed, see $out/log/build_$variant.log" >"$log"
+  if [ "${built[$build]}" != 1 ]; then
+    echo "build $build failed, see $out/log/build_$build.log" >"$log"
   else
     local start=$SECONDS
     # the host-port configuration alone takes 32 ms of simulated time, and a loaded machine
     # brings the reconfig and record cases near an hour
-    timeout 7200 "$out/obj/top_$variant/sim" "$@" >"$log" 2>&1
+    timeout 7200 "$out/obj/top_$build/sim" "$@" >"$log" 2>&1
     local code=$?
     local wall=$((SECONDS - start))
     echo "run time $wall s" >>"$log"
@@ -90,9 +101,9 @@ run() {
 
 # runs, six at a time unless JOBS says otherwise
 for entry in "${tests[@]}"; do
-  read -r name variant args <<<"$entry"
+  read -r name build args <<<"$entry"
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-  run "$name" "$variant" $args &
+  run "$name" "$build" $args &
 done
 wait
 

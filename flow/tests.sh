@@ -187,9 +187,15 @@ list_ci_tests() {
   coverage_tests=("jtag_wide_pulse jtag_wide +samples=$dir/samples.txt +config=$dir/config.txt +trigger_us=100 +run_us=5")
 }
 
+# full-size builds that a case can name besides the plain variant: name and parameters
+declare -gA full_builds=(
+  # the design's event repeat time of 50 ms, so that events leave the readout's frames back to back
+  [events]="-GEVENT_REPEAT=3125000"
+)
+
 # full-size top-level runs, one per case of tests/cases/tb/full and variant
 list_full_tests() {
-  local variant case name dir args
+  local variant case name dir args build
   tests=()
   for variant in wide narrow; do
     for case in "$root"/tests/cases/tb/full/*.json; do
@@ -199,7 +205,8 @@ list_full_tests() {
       rm -f "$dir/dump.txt"
       args=$(top_case "$case" $variant 8192 "$dir" "$out/log/prep_$name.log") \
         || fail_early "case $name failed, see $out/log/prep_$name.log"
-      tests+=("$name $variant $args")
+      build=$(python3 -c "import json,sys; b=json.load(open(sys.argv[1])).get('build'); print('_' + b if b else '')" "$case")
+      tests+=("$name $variant$build $args")
     done
   done
 }
