@@ -213,6 +213,16 @@ class Model:
                 buffer.fill = 0
 
 
+def release_groups(mask, narrow, band_count):
+    """The record groups that a release mask names, each as the mask of its bands."""
+    groups = []
+    for band in range(band_count):
+        group = sum(1 << b for b in record_bands(band, narrow))
+        if mask & group and group not in groups:
+            groups.append(group)
+    return groups
+
+
 def run_model(segments, narrow, band_count, depth, length, capacity, period, guard, offsets, tally):
     model = Model(narrow, band_count, depth, length, capacity, period, guard)
     release_index = 0
@@ -222,7 +232,8 @@ def run_model(segments, narrow, band_count, depth, length, capacity, period, gua
             by_ts.setdefault(ts, []).append((band, number))
         pending = []
         for ts, mask in segment["releases"]:
-            pending.append((ts + offsets.get(release_index, 0) * period, mask))
+            for group in release_groups(mask, narrow, band_count):
+                pending.append((ts + offsets.get((release_index, group), 0) * period, mask & group))
             release_index += 1
         for step in segment["steps"]:
             if "length" in step:
@@ -296,18 +307,20 @@ def main():
     tally.check(len(readouts) > 0, "no record was read back")
     silent = Tally(quiet=True)
     offsets = {}
-    release_count = sum(len(s["releases"]) for s in segments)
-    # the writer restarts a few cycles after the frozen flag falls, so each release takes the
-    # delay, in sample times, that fits the records
-    for index in range(release_count):
-        best = None
-        for offset in range(-4, 5):
-            trial = {**offsets, index: offset}
-            model = run_model(segments, narrow, sizes.bands, depth, length, capacity, period, guard, trial, silent)
-            score = compare(model, readouts, capacity, silent, report=False)
-            if best is None or score < best[0]:
-                best = (score, offset)
-        offsets[index] = best[1]
+    releases = [mask for segment in segments for _, mask in segment["releases"]]
+    # The writer restarts a few cycles after the frozen flag falls, so each record group of a
+    # release takes the delay, in sample times, that fits the records. The groups take their
+    # next write at different sample times, so one delay for the whole release can fit only some.
+    for index, mask in enumerate(releases):
+        for group in release_groups(mask, narrow, sizes.bands):
+            best = None
+            for offset in sorted(range(-4, 5), key=abs):
+                trial = {**offsets, (index, group): offset}
+                model = run_model(segments, narrow, sizes.bands, depth, length, capacity, period, guard, trial, silent)
+                score = compare(model, readouts, capacity, silent, report=False)
+                if best is None or score < best[0]:
+                    best = (score, offset)
+            offsets[(index, group)] = best[1]
     model = run_model(segments, narrow, sizes.bands, depth, length, capacity, period, guard, offsets, tally)
     if args.corrupt:
         record = next(r for n, r in sorted(model.records.items()) if n in readouts and r["history"])
