@@ -403,3 +403,28 @@ sequencer has passed CAPTURE.
 
 Each case ran with one seed. The comparisons ran after the runs, not inside
 the script's own shell, on the dumps the runs left.
+
+## Latency rerun on e941b69
+
+The two latency cases that failed on 16a83ac were run again on commit e941b69,
+which holds b8cb5c4 (the capture marks the stream delivered only with its first
+valid word, so the first word after a board reset carries `adc_resync`) and
+8f83983 (the PLL model forgets its last reference edge in a reset). They ran
+beside the full-size record case ("Full-size record and readout"):
+
+    JOBS=6 ./flow/sim_full.sh record_overlap latency
+
+| Run | 16a83ac | e941b69 |
+|---|---|---|
+| wide latency | fail, 7 checks, 50,445 captured words differ from the pins | 16,683 passed, 0 failed, 126,033 captured words equal to the pins |
+| wide latency table | fail, no latency after the board reset | 24 passed, every band measured in 7 of 7 phases |
+| narrow latency | fail, 7 checks | 16,846 passed, 0 failed, 125,412 captured words equal to the pins |
+| narrow latency table | fail, no latency after the board reset, band 6 not measured | 78 passed, every band measured |
+
+The wide run compared 58,450 band samples and 54 events with the model, the
+narrow run 61,148 and 65, all equal. Both simulated about 11.6 ms (587 s and
+604 s of wall time), because the request trains now send the configuration in
+10.4 ms. The latencies kept the values of c5df427 after power-up, every domain
+reset, the board reset and clock recovery: 79.880150 and 79.896150 µs (wide),
+and 73.592150 µs plus 16 ns per position up to 73.704150 µs (narrow). The other
+full-size cases were not run again on e941b69.
