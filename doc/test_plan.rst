@@ -67,7 +67,9 @@ line in the list.
 
 ``flow/sim_full.sh`` takes any number of name filters and runs the cases that
 match one of them. ``JOBS`` (6 unless set) is the number of runs at a time, and
-each of the two builds uses half of it. After the runs every dump is compared
+the builds that the selected cases need share it. A full-size case builds the
+plain variant unless it names a build of ``full_builds`` in ``flow/tests.sh``
+with its ``build`` key. After the runs every dump is compared
 with the model, and the latency table (``tb/check/latency_table.py``) is made
 for every case that restarts the design (the ``latency``, ``resets``,
 ``clock_loss`` and ``first_frame`` scenarios). The table requires one latency
@@ -366,7 +368,10 @@ Parameter               Testbench     Reason
 ``POWER_UP_CYCLES``     286           the SDRAM model's power-up wait of 2 µs
                                       (``POWER_UP_NS``) plus 20 cycles
 ``PHY_RESET_CYCLES``    200           PHY reset of 3.2 µs
-``EVENT_REPEAT``        256           one event every 4.1 µs
+``EVENT_REPEAT``        256           one event every 4.1 µs, except in the
+                                      full-size record_overlap case, which keeps
+                                      the design's 50 ms so that its readout is
+                                      paced as in the device
 ``REGION_LOG2``         22, or 10 in  regions of 1,024 words for the case that fills
                         the region    one
                         builds
