@@ -148,8 +148,9 @@ band 3 and −1 for band 0), because each band takes its next write at its own
 place in the round-robin. The device was right. Since 4a0bac2 every record
 group of a release takes its own delay, and the same dump gives `3386 passed,
 0 failed` with delays `[-1, 0, 0, -2]`. Every CI record dump of that tree passes
-with either version, and `./flow/sim.sh record` closed with `42 passed, 0
-failed` on 4a0bac2.
+with either version. On 4a0bac2, `JOBS=2 ./flow/sim.sh record` closed with
+`42 passed, 0 failed`, and the whole CI set, `JOBS=6 ./flow/sim.sh`, with
+`150 passed, 0 failed` in 42 minutes.
 
 The comparison now keeps the last timestamp of each segment instead of
 rescanning the segment for every sample time. On the wide full-size dump it
