@@ -131,7 +131,10 @@ The same command with `+record_length=3000` passed (94.0 µs of 98.3 µs),
 because A held only 14 sample times of history and its readout reached the
 SDRAM within a few microseconds. The record comparison fails on one changed
 history word in the CI self-test `selftest_top_record_corrupt`, and with
-`--corrupt` on the wide dump above (`76 passed, 1 failed`).
+`--corrupt` on the wide dump above (`76 passed, 1 failed`). With the case's
+build changed to an unknown name, `./flow/sim_full.sh wide_record_overlap`
+stopped with `sim_full: no full-size build named nosuch in flow/tests.sh` and
+`0 passed, 1 failed` (exit 1) on 402d330.
 
 ## Record comparison after a release
 
