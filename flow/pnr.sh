@@ -19,7 +19,7 @@ status=0
 RTSA_NET_DELAYS="$out/net_delays.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/rtsa.lpf" \
   --placer "${PLACER:-static}" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
-  --pre-place "$root/flow/mult_sites.py" \
+  --pre-place "$root/flow/block_sites.py" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --post-route "$root/flow/crossings.py" \
   --textcfg "$out/rtsa.config" \

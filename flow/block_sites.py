@@ -1,5 +1,5 @@
-# usage: nextpnr-ecp5 ... --pre-place flow/mult_sites.py
-#        python3 flow/mult_sites.py NETLIST.json
+# usage: nextpnr-ecp5 ... --pre-place flow/block_sites.py
+#        python3 flow/block_sites.py NETLIST.json
 import json
 import re
 import sys
@@ -13,6 +13,18 @@ LANE_ROW = {"even": 58, "odd": 34}
 
 CELL = re.compile(r"^u_core\.g_input\[(\d)\]\.(.*)\.u_mult$")
 STAGE = re.compile(r"g_stage\[(\d+)\]\.g_twiddle\.u_twiddle\.u_product\.u_(rr|ri|ir|ii)$")
+
+
+# The shell's block RAMs sit in row 22 below the pins they serve, so that the logic between
+# them and the I/O cells stays near the edge: the record and readout FIFOs of the DMA in the
+# centre below banks 0 and 1, the MAC and host port buffers on the left beside bank 7.
+# EBR sites come in groups of four at x, x+2, x+4 and x+6.
+SHELL_RAMS = {
+    "u_shell.u_dma.u_rec_fifo.": (58, 22),
+    "u_shell.u_dma.u_out_fifo.": (69, 22),
+    "u_shell.u_host.u_buffer.": (4, 22),
+    "u_shell.u_mac.u_rx_buffer.": (13, 22),
+}
 
 
 class SiteError(Exception):
@@ -80,6 +92,26 @@ def assign(names):
     return sites
 
 
+def assign_rams(names):
+    groups = {prefix: [] for prefix in SHELL_RAMS}
+    for name in names:
+        if not name.startswith("u_shell."):
+            continue
+        prefix = next((prefix for prefix in SHELL_RAMS if name.startswith(prefix)), None)
+        if prefix is None:
+            raise SiteError("no EBR site rule for " + name)
+        groups[prefix].append(name)
+
+    sites = {}
+    for prefix, members in groups.items():
+        if len(members) > 4:
+            raise SiteError("{} block RAMs under {}, the group has four sites".format(len(members), prefix))
+        x, row = SHELL_RAMS[prefix]
+        for index, name in enumerate(sorted(members)):
+            sites[name] = "X{}/Y{}/EBR{}".format(x + 2 * index, row, index)
+    return sites
+
+
 def walk(items):
     iterator = items if hasattr(items, "__next__") else items.__iter__()
     while True:
@@ -92,24 +124,27 @@ def walk(items):
 def bind(context):
     import nextpnrpy_ecp5 as nextpnr
 
-    cells = {name: cell for name, cell in walk(context.cells) if cell.type == "MULT18X18D"}
-    sites = assign(list(cells))
-    for name, cell in cells.items():
-        if not context.checkBelAvail(sites[name]):
-            raise SiteError("site {} of {} is taken".format(sites[name], name))
-        context.bindBel(sites[name], cell, nextpnr.STRENGTH_LOCKED)
-    print("mult_sites: {} multipliers bound".format(len(cells)))
+    cells = {name: cell for name, cell in walk(context.cells)}
+    sites = assign([name for name, cell in cells.items() if cell.type == "MULT18X18D"])
+    sites.update(assign_rams([name for name, cell in cells.items() if cell.type == "DP16KD"]))
+    for name, site in sites.items():
+        if not context.checkBelAvail(site):
+            raise SiteError("site {} of {} is taken".format(site, name))
+        context.bindBel(site, cells[name], nextpnr.STRENGTH_LOCKED)
+    print("block_sites: {} cells bound".format(len(sites)))
 
 
 if __name__ == "__main__" and "ctx" not in globals():
     netlist = json.load(open(sys.argv[1]))
     module = netlist["modules"]["rtsa_top"]
-    names = [name for name, cell in module["cells"].items() if cell["type"] == "MULT18X18D"]
+    cells = module["cells"]
     try:
-        for name, site in sorted(assign(names).items(), key=lambda item: item[1]):
-            print(site, name)
+        sites = assign([name for name, cell in cells.items() if cell["type"] == "MULT18X18D"])
+        sites.update(assign_rams([name for name, cell in cells.items() if cell["type"] == "DP16KD"]))
     except SiteError as error:
-        print("mult_sites:", error)
+        print("block_sites:", error)
         sys.exit(1)
+    for name, site in sorted(sites.items(), key=lambda item: item[1]):
+        print(site, name)
 elif "ctx" in globals():
     bind(ctx)  # noqa: F821

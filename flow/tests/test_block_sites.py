@@ -6,7 +6,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "flow"))
 
-import mult_sites  # noqa: E402
+import block_sites  # noqa: E402
 
 
 def core_multipliers(inverse_stages):
@@ -35,13 +35,13 @@ def core_multipliers(inverse_stages):
     ("narrow", (1, 3, 5), 132),
 ])
 def test_every_multiplier_has_its_own_site(variant, inverse_stages, count):
-    sites = mult_sites.assign(core_multipliers(inverse_stages))
+    sites = block_sites.assign(core_multipliers(inverse_stages))
     assert len(sites) == count
     assert len(set(sites.values())) == count
 
 
 def test_sites_follow_the_side_and_row():
-    sites = mult_sites.assign(core_multipliers((1, 3, 5, 7)))
+    sites = block_sites.assign(core_multipliers((1, 3, 5, 7)))
     first = "u_core.g_input[{}].u_spectrum.u_lane_even.g_stage[1].g_twiddle.u_twiddle.u_product.u_rr.u_mult"
     assert sites[first.format(0)] == "X4/Y58/MULT18_0"
     assert sites[first.format(1)] == "X114/Y58/MULT18_0"
@@ -55,5 +55,30 @@ def test_sites_follow_the_side_and_row():
     "u_core.g_input[0].u_band_ifft.u_lane.g_stage[9].g_twiddle.u_twiddle.u_product.u_rr.u_mult",
 ])
 def test_unknown_or_surplus_multiplier_fails(name):
-    with pytest.raises(mult_sites.SiteError):
-        mult_sites.assign(core_multipliers((1, 3, 5, 7)) + [name])
+    with pytest.raises(block_sites.SiteError):
+        block_sites.assign(core_multipliers((1, 3, 5, 7)) + [name])
+
+
+def test_shell_rams_sit_in_row_22():
+    names = ["u_shell.u_dma.u_rec_fifo.u_ram.g_output_reg.g_block[{}].u_block".format(i) for i in range(4)]
+    names += ["u_shell.u_mac.u_rx_buffer.u_ram.g_inferred.mem.0.0",
+              "u_core.u_pretrigger.g_input[0].u_history.g_inferred.mem.0.0"]
+    sites = block_sites.assign_rams(names)
+    assert sites["u_shell.u_dma.u_rec_fifo.u_ram.g_output_reg.g_block[3].u_block"] == "X64/Y22/EBR3"
+    assert sites["u_shell.u_mac.u_rx_buffer.u_ram.g_inferred.mem.0.0"] == "X13/Y22/EBR0"
+    assert len(sites) == 5
+
+
+@pytest.mark.parametrize("name", [
+    "u_shell.u_sdram.u_extra.mem.0.0",
+    "u_shell.u_regs.mem.0.0",
+])
+def test_unplanned_shell_ram_fails(name):
+    with pytest.raises(block_sites.SiteError):
+        block_sites.assign_rams([name])
+
+
+def test_fifth_ram_of_a_group_fails():
+    names = ["u_shell.u_dma.u_out_fifo.u_ram.g_output_reg.g_block[{}].u_block".format(i) for i in range(5)]
+    with pytest.raises(block_sites.SiteError):
+        block_sites.assign_rams(names)

@@ -54,12 +54,10 @@ record DMA and the shell's glue logic are each above their estimates, and the
 narrow trigger engines, packers and bin selectors are below them. Both designs
 hold 60,000 flip-flops, 72% of the device.
 
-## Runs
+## Runs up to r8
 
-No run of the complete design reached the end of routing, so no post-route
-frequency, hold figure or bitstream exists for either variant, and the release
-rule is not met. The runs below decided the flow settings and show where the
-design stands.
+None of these runs reached the end of routing. They decided the flow settings
+that r9 and r10 then changed.
 
 | Run | Commit | Variant, seeds | Setting | Result |
 |---|---|---|---|---|
@@ -107,6 +105,73 @@ and 59,948 (71%), 59,936 (71%), 322, 146 (70%) and 132 (84%) for the narrow one.
     wide: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
     narrow: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
 
+## r9 and r10: static placer, multipliers at their sites, router1
+
+r9 placed the netlists of 63e721b (the RTL of 19d5f3b, synthesized by `make
+release` from a clean export) with `--placer static` and router2 on seeds 1 to 4
+of both variants. Placement took 15 to 18 minutes instead of HeAP's 47 to 60,
+with 5% less wire (681,000 to 718,000 against 742,000 for narrow seed 1 of
+r8). router2 brought the overused wires down to 3,836 to 10,439, a third or
+less of r8's floor, and then they rose again for ten iterations, so the runs
+were stopped after 1 h.
+
+A placement of wide seed 3 without routing showed why the estimates stayed low:
+half of the 140 multipliers sat more than 40 tiles from the logic that drives
+them, and the four multipliers of one complex product were spread over the
+three multiplier rows (`u_twiddle` registers 100 to 121 tiles from their
+multiplier). `flow/mult_sites.py` (now `flow/block_sites.py`) therefore binds
+every multiplier before placement: the forward lanes along rows 58 (even) and
+34 (odd) from the edge inward, one block of four per twiddle stage, the
+combination and split at their inner end, and the window multiply, the inverse
+lane and the magnitude along row 10. Input A takes the columns left of the
+clock spine and input B those right of it, as "Floorplan" divides them.
+
+r10 used the same netlists with the multipliers bound. The wire after
+placement fell by a third (430,000 to 500,000 with the static placer, 512,000
+to 548,000 with HeAP), and HeAP placed in 12 minutes. router2 still did not
+close: narrow seed 1 reached 5 overused wires at iteration 125 and 1,012 at
+iteration 293. router1 routed every run, the first complete routes of this
+design. All eight r10 runs below used `--placer static --router router1`
+(`flow/pnr.sh` on f749590, which makes them the default) and shared the
+machine with two simulation helpers, so the times are only a guide.
+
+| r10 run | Placement (SA part) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| wide 1 | 852 s | 1,360 s | 3,067 s | 122.26 | 90.55 | 106.33 | 170.07 | 141.60 | 167.95 | 123.37 | 101.38 | 200.48 |
+| wide 3 | 820 s | 1,094 s | 2,408 s | 116.31 | 87.93 | 106.36 | 142.59 | 125.90 | 206.06 | 128.09 | 102.66 | 201.49 |
+| narrow 1 | 822 s | 673 s | 2,317 s | 107.61 | 89.04 | 105.00 | 168.41 | 143.06 | 183.39 | 133.08 | 95.57 | 200.72 |
+| narrow 2 | 976 s | 875 s | 2,664 s | 114.23 | 92.18 | 100.34 | 168.63 | 153.07 | 196.23 | 121.71 | 101.00 | 143.60 |
+| narrow 3 | 738 s | 862 s | 2,455 s | 113.24 | 89.53 | 97.95 | 169.06 | 147.23 | 195.54 | 119.49 | 94.67 | 160.85 |
+| narrow 4 | 919 s | 646 s | 2,421 s | 115.61 | 92.06 | 105.82 | 168.92 | 140.55 | 201.37 | 128.55 | 95.42 | 193.65 |
+
+Frequencies are nextpnr's post-route figures in MHz; targets as above. Wide
+seeds 2 and 4 were still routing when this record was written. No run printed
+a hold violation. Every run fails clk_dp, clk_mem and clk_tx, on the same three
+paths in all six:
+
+    clk_mem  11.37 ns  u_shell.u_dma.region -> five LUTs of header and write-data selection
+                       -> u_shell.u_sdram.u_pads.g_dq[16].u_pad$IOL.TXDATA0, 1.58 ns logic, 9.80 ns routing,
+                       4.55 ns of it the last net from (62,68) to the pad at (85,0)
+    clk_tx    9.40 ns  u_shell.u_host.u_buffer.u_ram DOB6 (clock-to-out 4.26 ns, no output register)
+                       -> emit_byte and the CRC-32 byte update in mac_tx, seven LUTs
+    clk_dp    8.60 ns  u_core.adc_resync register -> accept, frame_start (in_count == 0), queue_we
+                       -> carry chain of the framer's queue count, 2.35 ns logic, 6.25 ns routing
+
+In the wide runs the placement picture (`runs/place_wide.png`, wide seed 3) shows
+why the first path is long: the shell (red) lies in the lower half beside the
+capture pins, with the DMA at rows 68 to 72 beside the pretrigger buffers it
+reads, while the SDRAM pins are on the top edge, and the inverse transforms
+(green) fill the top rows around their multipliers in row 10. The MAC's
+buffers sat in rows 70 and 82, far from the RGMII pins in bank 7.
+
+The fixes that followed: the framer takes a registered `in_count == 0` flag and
+selects between two precomputed queue counts (12515b1); the SDRAM pad outputs and
+the MAC's byte path get their own pipeline registers (separate changes, with
+their out-of-context records); and `flow/block_sites.py` binds the shell's ten
+block RAMs to row 22, the DMA FIFOs below the SDRAM banks and the MAC and host
+buffers beside bank 7, so that the logic between them and their pins stays near
+the edge.
+
 ## Estimates after placement
 
 nextpnr prints a timing estimate after placement, before any wire is routed,
@@ -152,18 +217,16 @@ toward the unit table). None of them has been tried.
 
 ## Placement pictures
 
-`runs/place_narrow.png` and `runs/place_wide.png` show the placement of seed 4 of
-each variant, from a run of the same netlists with `--no-route --write` (same
-placer settings and seed, so the same placement as the r8 runs), drawn by
-`python3 flow/place_png.py placed.json OUT.png`. Each tile takes the colour of
-the unit with most cells in it. In the narrow picture the shell (red, 2,484
-tiles) spreads over much of the upper half of the device, below the SDRAM banks
-along the top, the forward transforms (yellow-green, 5,605 tiles) fill the lower
-half and the left side, and the inverse transforms (green) the upper right. The wide
-picture is alike, with the shell (2,635 tiles) across the top and in the middle,
-the forward transforms (5,494 tiles) on the left and the larger inverse
-transforms (3,050 tiles) down the right side. The pictures replace those of the
-earlier design in `runs/pnr_first.md`.
+`runs/place_wide.png` and `runs/place_narrow.png` show the routed r10 runs wide
+seed 3 and narrow seed 1, drawn by `python3 flow/place_png.py routed.json
+OUT.png`. Each tile takes the colour of the unit with most cells in it. In both
+the forward transforms (yellow-green, 5,451 and 5,487 tiles) fill the two
+sides around multiplier rows 34 and 58, the inverse transforms (green, 2,903
+and 2,328 tiles) the top rows around row 10, and the shell (red, 2,741 tiles
+wide) the lower centre. The core's configuration block, band selection and
+pretrigger buffers run down the middle. The pictures of r8 seed 4, placed by
+HeAP without bound multipliers, showed the shell across the top and the
+transforms spread over the die.
 
 ## Not run
 
