@@ -164,6 +164,38 @@ other ``u_core.g_input[1].``                              core_band_b
 other ``u_core.``                                         all core regions
 ========================================================  ================
 
+Block sites in use
+------------------
+
+The complete design is placed without the regions above. Only the multipliers
+and the shell's block RAMs are bound before placement, by
+``flow/block_sites.py`` as a nextpnr pre-place script, and the placer puts the
+logic around them. Without this binding the placer spread the four multipliers
+of one complex product over all three multiplier rows ("Complete design"
+run record, r9).
+
+===========================  ==============================================  =========================
+Cells                        Input A (columns left of the spine)             Input B (right)
+===========================  ==============================================  =========================
+Forward lane, even samples   row 58, one block of four per twiddle stage,    row 58, from column 114
+                             from column 4 inward                            inward
+Forward lane, odd samples    row 34, the same blocks                         row 34, the same blocks
+Combination                  row 58, block at column 49                      row 58, block at column 69
+Split                        row 34, block at column 49                      row 34, block at column 69
+Window multiply              row 10, block at column 49                      row 10, block at column 69
+Inverse lane                 row 10, outward from column 40                  row 10, outward from 78
+Magnitude                    row 10, the next block outward                  row 10, the next block
+===========================  ==============================================  =========================
+
+A block of four holds one complex product (``rr``, ``ri``, ``ir``, ``ii`` at
+columns x, x+1, x+4 and x+5). The narrow inverse lane has one stage fewer, so
+its magnitude sits one block further in. The shell's ten block RAMs sit in
+row 22: the record FIFO at columns 58 to 64 and the readout FIFO at 69 to 75,
+below the SDRAM pins, and the host port's frame buffer at column 4 and the
+MAC's receive buffer at column 13, beside the RGMII pins of bank 7. The script
+stops nextpnr when a multiplier or a shell block RAM has no rule or two cells
+share a site.
+
 Shell lock
 ----------
 
