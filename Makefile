@@ -103,6 +103,7 @@ ooc:
 	flow/ooc.sh rec_dma 178 $(BUILD)/ooc/rec_dma
 	flow/ooc.sh rgmii_mac 167 $(BUILD)/ooc/rgmii_mac
 	flow/ooc.sh host_port 167 $(BUILD)/ooc/host_port
+	flow/ooc.sh host_link 167 $(BUILD)/ooc/host_link flow/host_link.sv
 
 clean:
 	rm -rf $(BUILD)/*
