@@ -63,15 +63,19 @@ module host_frame_buffer #(
   logic [AW:0]   wr_ptr, rd_ptr;
   logic [6:0]    lengths [16];
 
-  ram_sdp #(.WIDTH(8), .DEPTH(DEPTH)) u_ram (
-    .wr_clk  (wr_clk),
-    .wr_en   (store),
-    .wr_addr (wr_ptr[AW-1:0]),
-    .wr_data (wr_data),
-    .rd_clk  (rd_clk),
-    .rd_en   (fetch),
-    .rd_addr (rd_ptr[AW-1:0]),
-    .rd_data (rd_data)
+  logic          read_ahead;
+  logic [AW-1:0] read_address;
+
+  ram_sdp #(.WIDTH(8), .DEPTH(DEPTH), .OUTPUT_REG(1'b1)) u_ram (
+    .wr_clk    (wr_clk),
+    .wr_en     (store),
+    .wr_addr   (wr_ptr[AW-1:0]),
+    .wr_data   (wr_data),
+    .rd_clk    (rd_clk),
+    .rd_en     (read_ahead),
+    .rd_addr   (read_address),
+    .rd_out_en (fetch),
+    .rd_data   (rd_data)
   );
 
   // write side
@@ -117,13 +121,32 @@ module host_frame_buffer #(
 
   // read side, first byte shown ahead
   logic [FW-1:0]  frames_gray_at_rd, frames_committed, frames_started;
+  logic [FW-1:0]  started_gray, following_gray;
   logic [AW:0]    rd_gray;
   logic [6:0]     fetch_left, next_length;
-  logic           in_frame_rd, frame_waiting;
+  logic           in_frame_rd, frame_waiting, starting, last_next, in_frame_next;
+  logic           waiting_now, waiting_after;
 
   assign next_length   = lengths[frames_started[3:0]];
   assign frame_waiting = frames_committed != frames_started;
   assign fetch         = (in_frame_rd || frame_waiting) && (!rd_valid || rd_pop);
+  assign starting      = fetch && !in_frame_rd;
+  assign last_next     = in_frame_rd ? fetch_left == 7'd1 : next_length == 7'd1;
+
+  assign in_frame_next = fetch ? !last_next : in_frame_rd;
+
+  // read one byte ahead
+  // The byte of the next fetch is read into the block RAM's read register a cycle early, and
+  // the fetch moves it to the output register, whose clock-to-out is short. Only committed
+  // frames are read, so a read never meets a write and comes at least two clk_tx periods
+  // after it. The commit is compared in Gray code and the fetch selects last, to keep the
+  // read enable short.
+  assign waiting_now   = frames_gray_at_rd != started_gray;
+  assign waiting_after = frames_gray_at_rd != following_gray;
+  assign read_ahead    = fetch ? (in_frame_rd ? fetch_left != 7'd1 || waiting_now
+                                              : next_length != 7'd1 || waiting_after)
+                               : in_frame_rd || waiting_now;
+  assign read_address  = fetch ? rd_ptr[AW-1:0] + 1'b1 : rd_ptr[AW-1:0];
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
@@ -131,24 +154,26 @@ module host_frame_buffer #(
       rd_ptr           <= '0;
       rd_gray          <= '0;
       frames_started   <= '0;
+      started_gray     <= '0;
+      following_gray   <= FW'(1);
       fetch_left       <= '0;
       in_frame_rd      <= 1'b0;
       rd_valid         <= 1'b0;
       rd_last          <= 1'b0;
     end else begin
       frames_committed <= frames_from_gray(frames_gray_at_rd);
+      in_frame_rd      <= in_frame_next;
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
-        if (!in_frame_rd) begin
+        rd_last <= last_next;
+        if (starting) begin
           frames_started <= frames_started + 1'b1;
+          started_gray   <= following_gray;
+          following_gray <= frames_to_gray(frames_started + FW'(2));
           fetch_left     <= next_length - 1'b1;
-          in_frame_rd    <= next_length != 7'd1;
-          rd_last        <= next_length == 7'd1;
         end else begin
-          fetch_left  <= fetch_left - 1'b1;
-          in_frame_rd <= fetch_left != 7'd1;
-          rd_last     <= fetch_left == 7'd1;
+          fetch_left <= fetch_left - 1'b1;
         end
       end
       if (fetch)       rd_valid <= 1'b1;
