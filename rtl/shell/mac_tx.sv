@@ -24,7 +24,7 @@ module mac_tx (
   logic [3:0]  step;
   logic [5:0]  length;
   logic [31:0] crc, crc_next;
-  logic        underrun;
+  logic        crc_due, underrun;
   logic [7:0]  emit_byte;
   logic        emit_en, emit_er;
   logic [7:0]  out_byte;
@@ -47,12 +47,16 @@ module mac_tx (
         emit_er   = !txf_valid;
       end
       PAD:      emit_byte = 8'h00;
-      FCS:      emit_byte = ~crc[7:0];
+      FCS:      emit_byte = crc_due ? ~crc_next[7:0] : ~crc[7:0];
       default:  emit_en = 1'b0;
     endcase
   end
 
-  mac_crc u_crc (.crc_in(crc), .data(emit_byte), .crc_out(crc_next));
+  // crc one byte behind
+  // The crc takes each byte from out_byte a cycle late, so that txf_data only reaches a
+  // register. The first FCS byte therefore comes from crc_next, and it is the only FCS cycle
+  // with crc_due set.
+  mac_crc u_crc (.crc_in(crc), .data(out_byte), .crc_out(crc_next));
 
   // frame sequencer
   always_ff @(posedge clk_tx or negedge rst_tx_n)
@@ -61,11 +65,14 @@ module mac_tx (
       step     <= '0;
       length   <= '0;
       crc      <= '1;
+      crc_due  <= 1'b0;
       underrun <= 1'b0;
       sent     <= 1'b0;
     end else begin
-      sent <= 1'b0;
-      step <= step + 1'b1;
+      sent    <= 1'b0;
+      step    <= step + 1'b1;
+      crc_due <= (tx_state == DATA && txf_valid) || tx_state == PAD;
+      if (crc_due) crc <= crc_next;
 
       unique case (tx_state)
         IDLE: begin
@@ -84,19 +91,17 @@ module mac_tx (
           if (!txf_valid) begin
             underrun <= 1'b1;
           end else begin
-            crc <= crc_next;
             if (short_frame) length <= length + 1'b1;
             if (txf_last) tx_state <= short_frame ? PAD : FCS;
             step <= '0;
           end
         PAD: begin
-          crc    <= crc_next;
           length <= length + 1'b1;
           step   <= '0;
           if (!short_frame) tx_state <= FCS;
         end
         FCS: begin
-          crc <= crc >> 8;
+          crc <= (crc_due ? crc_next : crc) >> 8;
           if (step == 4'd3) begin
             tx_state <= GAP_WAIT;
             step     <= '0;
