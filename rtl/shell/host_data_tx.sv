@@ -125,26 +125,31 @@ module host_data_tx (
         // The next descriptor is fetched as soon as the last word of this frame has been
         // taken, so it is ready within the MAC's gap and frames leave back to back.
         SEND:
-          if (fetch_next) begin
-            desc_index <= '0;
-            sum_high   <= CSUM_START;
-            sum_low    <= '0;
-            state      <= DESC;
-          end
+          if (fetch_next) state <= DESC;
 
         default: state <= DESC;
       endcase
+
+      // The sums and the descriptor index are unused from LOAD on, so they are cleared there
+      // and not on fetch_next, which arrives late from the MAC's ready.
+      if (state == LOAD || state == WAIT || state == SEND) begin
+        desc_index <= '0;
+        sum_high   <= CSUM_START;
+        sum_low    <= '0;
+      end
 
       if (sending && tx_accept && tx_last) sending <= 1'b0;
 
       // A memory reset empties the fifo from the other side. A descriptor read before it
       // belongs to a packet that will never arrive, and a frame that still owes words is cut.
-      if (cut_end || (!rdo_live && state != SEND)) begin
+      // A cut ends only in SEND, where the sums are already cleared.
+      if (!rdo_live && state != SEND) begin
         desc_index <= '0;
         sum_high   <= CSUM_START;
         sum_low    <= '0;
         state      <= DESC;
       end
+      if (cut_end) state <= DESC;
     end
 
   // cut frame
