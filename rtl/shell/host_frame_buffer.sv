@@ -35,13 +35,6 @@ module host_frame_buffer #(
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [FW-1:0] frames_from_gray(input logic [FW-1:0] gray);
-    logic [FW-1:0] value;
-    value[FW-1] = gray[FW-1];
-    for (int i = FW - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
-    return value;
-  endfunction
-
   // whole-buffer reset, as in cdc_fifo
   logic wr_side_n, rd_side_n;
   reset_sync u_wr_reset (.clk(wr_clk), .arst_n(wr_rst_n & rd_rst_n), .rst_n(wr_side_n));
@@ -120,7 +113,7 @@ module host_frame_buffer #(
     if (store && wr_last) lengths[frames_written[3:0]] <= frame_length + 1'b1;
 
   // read side, first byte shown ahead
-  logic [FW-1:0]  frames_gray_at_rd, frames_committed, frames_started;
+  logic [FW-1:0]  frames_gray_at_rd, frames_started;
   logic [FW-1:0]  started_gray, following_gray;
   logic [AW:0]    rd_gray;
   logic [6:0]     fetch_left, next_length;
@@ -128,7 +121,6 @@ module host_frame_buffer #(
   logic           waiting_now, waiting_after;
 
   assign next_length   = lengths[frames_started[3:0]];
-  assign frame_waiting = frames_committed != frames_started;
   assign fetch         = (in_frame_rd || frame_waiting) && (!rd_valid || rd_pop);
   assign starting      = fetch && !in_frame_rd;
   assign last_next     = in_frame_rd ? fetch_left == 7'd1 : next_length == 7'd1;
@@ -139,8 +131,8 @@ module host_frame_buffer #(
   // The byte of the next fetch is read into the block RAM's read register a cycle early, and
   // the fetch moves it to the output register, whose clock-to-out is short. Only committed
   // frames are read, so a read never meets a write and comes at least two clk_tx periods
-  // after it. The commit is compared in Gray code and the fetch selects last, to keep the
-  // read enable short.
+  // after it. The frame count is compared in Gray code, and frame_waiting is registered from
+  // the same compares, to keep the fetch and the read enable short.
   assign waiting_now   = frames_gray_at_rd != started_gray;
   assign waiting_after = frames_gray_at_rd != following_gray;
   assign read_ahead    = fetch ? (in_frame_rd ? fetch_left != 7'd1 || waiting_now
@@ -150,7 +142,7 @@ module host_frame_buffer #(
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
-      frames_committed <= '0;
+      frame_waiting    <= 1'b0;
       rd_ptr           <= '0;
       rd_gray          <= '0;
       frames_started   <= '0;
@@ -161,7 +153,7 @@ module host_frame_buffer #(
       rd_valid         <= 1'b0;
       rd_last          <= 1'b0;
     end else begin
-      frames_committed <= frames_from_gray(frames_gray_at_rd);
+      frame_waiting    <= starting ? waiting_after : waiting_now;
       in_frame_rd      <= in_frame_next;
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
