@@ -386,7 +386,7 @@ module sdram_ctrl #(
   logic [1:0]  pin_bank;
   logic [12:0] pin_address;
   logic [3:0]  pin_mask;
-  logic        pop, drive;
+  logic        pop, tristate;
   logic [READ_DELAY-1:0] read_slots;
   logic [31:0] read_word;
 
@@ -397,7 +397,7 @@ module sdram_ctrl #(
       pin_address <= '0;
       pin_mask <= '1;
       pop <= 1'b0;
-      drive <= 1'b0;
+      tristate <= 1'b1;
       read_slots <= '0;
     end else begin
       pin_command <= command;
@@ -405,7 +405,7 @@ module sdram_ctrl #(
       pin_address <= command_address;
       pin_mask <= {4{!unmask}};
       pop <= write_slot;
-      drive <= write_slot;
+      tristate <= !write_slot;
       read_slots <= {read_slots[READ_DELAY-2:0], data_slot && !write_slot};
     end
 
@@ -414,7 +414,7 @@ module sdram_ctrl #(
   sdram_pads u_pads (
     .clk_mem, .rst_mem_n,
     .command(pin_command), .bank(pin_bank), .address(pin_address), .mask(pin_mask),
-    .drive, .write_data(mem_wr_data), .read_data(read_word),
+    .tristate, .write_data(mem_wr_data), .read_data(read_word),
     .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
   );

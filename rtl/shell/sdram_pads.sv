@@ -7,7 +7,7 @@ module sdram_pads (
   input  logic [1:0]  bank,
   input  logic [12:0] address,
   input  logic [3:0]  mask,
-  input  logic        drive,
+  input  logic        tristate,
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
 
@@ -55,7 +55,7 @@ module sdram_pads (
     logic out, released, in;
 
     OFS1P3DX u_out (.D(write_data[i]), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(out));
-    OFS1P3BX u_oe  (.D(!drive), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(released));
+    OFS1P3BX u_oe  (.D(tristate), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(released));
     BB       u_pad (.I(out), .T(released), .O(in), .B(sdram_dq[i]));
     IFS1P3DX u_in  (.D(in), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(read_data[i]));
   end
