@@ -14,6 +14,7 @@ module cdc_fifo_ebr #(
   input  logic             rd_rst_n,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
+  output logic [WIDTH-1:0] rd_next,
   output logic             rd_valid,
   output logic [AW:0]      rd_count,
   output logic             rd_live
@@ -95,6 +96,13 @@ module cdc_fifo_ebr #(
   assign advance   = !ram_valid || !spare_valid;
   assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!latch_valid || advance);
 
+  // head in the next cycle, for a copy of the head that must sit in a register of its own
+  always_comb begin
+    rd_next = rd_data;
+    if (head_free && spare_valid) rd_next = spare_data;
+    else if (head_free && move)   rd_next = ram_data;
+  end
+
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
       fetch_bin    <= '0;
@@ -118,17 +126,8 @@ module cdc_fifo_ebr #(
       if (advance) ram_valid <= latch_valid;
 
       // head and spare
-      if (head_free) begin
-        if (spare_valid) begin
-          rd_data  <= spare_data;
-          rd_valid <= 1'b1;
-        end else if (move) begin
-          rd_data  <= ram_data;
-          rd_valid <= 1'b1;
-        end else begin
-          rd_valid <= 1'b0;
-        end
-      end
+      rd_data <= rd_next;
+      if (head_free) rd_valid <= spare_valid || move;
       if (head_free)                  spare_valid <= 1'b0;
       else if (move && !spare_valid) begin
         spare_data  <= ram_data;

@@ -109,7 +109,7 @@ module rec_dma #(
 
   // record fifo
   logic        capture_hold;
-  logic [33:0] rec_head;
+  logic [33:0] rec_head, rec_next;
   logic        rec_head_valid, rec_pop;
   logic [11:0] rec_free, rec_count;
   logic        unused_live, unused_rec_live;
@@ -118,7 +118,8 @@ module rec_dma #(
     .wr_clk(clk_trig), .wr_rst_n(rst_rec_trig_n), .wr_en(rec_valid), .wr_data({rec_kind, rec_data}),
     .wr_live(unused_live), .wr_free(rec_free),
     .rd_clk(clk_mem), .rd_rst_n(rst_mem_n && !capture_hold), .rd_en(rec_pop),
-    .rd_data(rec_head), .rd_valid(rec_head_valid), .rd_count(rec_count), .rd_live(unused_rec_live)
+    .rd_data(rec_head), .rd_next(rec_next), .rd_valid(rec_head_valid), .rd_count(rec_count),
+    .rd_live(unused_rec_live)
   );
 
   assign rec_ready = rec_free >= 12'd16;
@@ -151,7 +152,7 @@ module rec_dma #(
   logic [8:0]          cap_took_len;
   logic [3:0]          header_left;
   logic                header_idle;
-  logic [2:0]          header_word_index;
+  logic [2:0]          header_fetch;
   logic                end_seen, end_early, discarded;
   logic [5:0]          flush_timer;
   logic [11:0]         uncommitted_last;
@@ -164,6 +165,7 @@ module rec_dma #(
   logic [8:0]          cap_len_q;
   logic                cap_pop;
   logic                closing_cut;
+  logic                hold_next;
 
   logic        open_region, count_sample, mark_flags, close_region, drop_close, release_write;
   logic [15:0] release_clear;
@@ -285,10 +287,10 @@ module rec_dma #(
   end
 
   // header words
-  logic [31:0] header_word;
+  logic [31:0] header_word, header_next, write_word;
+
   always_comb
-    case (header_word_index)
-      3'd0: header_word = {8'd1, 22'd0, region_error[region], region_truncated[region]};
+    case (header_fetch)
       3'd1: header_word = region_record[region];
       3'd2: header_word = region_ts[region][63:32];
       3'd3: header_word = region_ts[region][31:0];
@@ -298,7 +300,30 @@ module rec_dma #(
       default: header_word = {8'd0, region_epoch[region], 16'd0};
     endcase
 
-  assign mem_wr_data = header_idle ? head_word : header_word;
+  // write data
+  // The data output registers of the i/o cells sit far from the DMA, so they load write_word
+  // with no logic between. It holds the word of the next pop, the record fifo's next head or
+  // a header word fetched a pop ahead into header_next. Word 0 is reloaded until its pop,
+  // because its flags reach the table two cycles after the header command is taken and the
+  // first pop can follow a cycle later.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      header_next  <= '0;
+      header_fetch <= 3'd1;
+      write_word   <= '0;
+    end else begin
+      if (header_idle || mem_wr_pop) header_next <= header_word;
+
+      if (header_idle)     header_fetch <= mark_flags ? 3'd2 : 3'd1;
+      else if (mem_wr_pop) header_fetch <= header_fetch + 1'b1;
+
+      // the fifo head is cleared as its read side enters reset
+      if (header_idle)     write_word <= hold_next ? '0 : rec_next[31:0];
+      else if (mem_wr_pop) write_word <= header_next;
+      else                 write_word <= {8'd1, 22'd0, region_error[region], region_truncated[region]};
+    end
+
+  assign mem_wr_data = write_word;
 
   // records dropped and the last close
   logic [7:0]  dropped;
@@ -322,7 +347,6 @@ module rec_dma #(
       pending_words     <= '0;
       header_left       <= '0;
       header_idle       <= 1'b1;
-      header_word_index <= '0;
       end_seen          <= 1'b0;
       end_early         <= 1'b0;
       discarded         <= 1'b0;
@@ -340,8 +364,7 @@ module rec_dma #(
       closed_valid <= 1'b0;
 
       // fifo read side leaves reset only after a truncated close
-      capture_hold <= rec_group_reset || cap_state inside {CAP_RECOVER, CAP_CUT} ||
-                      (closing_cut && cap_state inside {CAP_HEADER, CAP_HEADER_DATA});
+      capture_hold <= hold_next;
 
       // tail flush timer
       uncommitted_last <= uncommitted;
@@ -363,8 +386,7 @@ module rec_dma #(
       end
 
       if (mem_wr_pop && !header_idle) begin
-        header_left       <= header_left - 1'b1;
-        header_word_index <= header_word_index + 1'b1;
+        header_left <= header_left - 1'b1;
         if (header_left == 4'd1) header_idle <= 1'b1;
       end
 
@@ -454,10 +476,9 @@ module rec_dma #(
 
         CAP_HEADER:
           if (cap_cmd_take && cap_header_q) begin
-            header_left       <= 4'd8;
-            header_idle       <= 1'b0;
-            header_word_index <= '0;
-            cap_state         <= CAP_HEADER_DATA;
+            header_left <= 4'd8;
+            header_idle <= 1'b0;
+            cap_state   <= CAP_HEADER_DATA;
           end
 
         CAP_HEADER_DATA:
@@ -475,6 +496,9 @@ module rec_dma #(
         default: cap_state <= CAP_IDLE;
       endcase
     end
+
+  assign hold_next = rec_group_reset || cap_state inside {CAP_RECOVER, CAP_CUT} ||
+                     (closing_cut && cap_state inside {CAP_HEADER, CAP_HEADER_DATA});
 
   // table updates
   assign open_region   = cap_state == CAP_START && start_index == 3'd4 && head_fresh &&
@@ -587,13 +611,14 @@ module rec_dma #(
   );
 
   // readout fifo
-  logic [32:0] out_head;
+  logic [32:0] out_head, unused_out_next;
 
   cdc_fifo_ebr #(.WIDTH(33), .DEPTH(2048)) u_out_fifo (
     .wr_clk(clk_mem), .wr_rst_n(rst_mem_n), .wr_en(out_wr_en), .wr_data(out_wr_data),
     .wr_live(out_live), .wr_free(out_free),
     .rd_clk(clk_tx), .rd_rst_n(rst_tx_n), .rd_en(rdo_pop),
-    .rd_data(out_head), .rd_valid(rdo_valid), .rd_count(rdo_count), .rd_live(rdo_live)
+    .rd_data(out_head), .rd_next(unused_out_next), .rd_valid(rdo_valid), .rd_count(rdo_count),
+    .rd_live(rdo_live)
   );
 
   assign rdo_desc = out_head[32];
@@ -702,6 +727,6 @@ module rec_dma #(
     end
   end
 
-  wire unused = &{unused_live, unused_rec_live, reg_wdata[31:16]};
+  wire unused = &{unused_live, unused_rec_live, reg_wdata[31:16], rec_next[33:32], unused_out_next};
 
 endmodule
