@@ -14,8 +14,9 @@ module cdc_fifo_ebr #(
   input  logic             rd_rst_n,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
-  output logic [WIDTH-1:0] rd_next,
   output logic             rd_valid,
+  output logic             rd_advance,
+  output logic [WIDTH-1:0] rd_next,
   output logic [AW:0]      rd_count,
   output logic             rd_live
 );
@@ -96,12 +97,9 @@ module cdc_fifo_ebr #(
   assign advance   = !ram_valid || !spare_valid;
   assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!latch_valid || advance);
 
-  // head in the next cycle, for a copy of the head that must sit in a register of its own
-  always_comb begin
-    rd_next = rd_data;
-    if (head_free && spare_valid) rd_next = spare_data;
-    else if (head_free && move)   rd_next = ram_data;
-  end
+  // the head loads rd_next at the next edge while rd_advance is high
+  assign rd_advance = head_free && (spare_valid || move);
+  assign rd_next    = spare_valid ? spare_data : ram_data;
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
@@ -126,8 +124,8 @@ module cdc_fifo_ebr #(
       if (advance) ram_valid <= latch_valid;
 
       // head and spare
-      rd_data <= rd_next;
-      if (head_free) rd_valid <= spare_valid || move;
+      if (head_free)  rd_valid <= spare_valid || move;
+      if (rd_advance) rd_data  <= rd_next;
       if (head_free)                  spare_valid <= 1'b0;
       else if (move && !spare_valid) begin
         spare_data  <= ram_data;

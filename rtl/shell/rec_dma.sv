@@ -110,16 +110,16 @@ module rec_dma #(
   // record fifo
   logic        capture_hold;
   logic [33:0] rec_head, rec_next;
-  logic        rec_head_valid, rec_pop;
+  logic        rec_head_valid, rec_advance, rec_live, rec_pop;
   logic [11:0] rec_free, rec_count;
-  logic        unused_live, unused_rec_live;
+  logic        unused_live;
 
   cdc_fifo_ebr #(.WIDTH(34), .DEPTH(2048)) u_rec_fifo (
     .wr_clk(clk_trig), .wr_rst_n(rst_rec_trig_n), .wr_en(rec_valid), .wr_data({rec_kind, rec_data}),
     .wr_live(unused_live), .wr_free(rec_free),
     .rd_clk(clk_mem), .rd_rst_n(rst_mem_n && !capture_hold), .rd_en(rec_pop),
-    .rd_data(rec_head), .rd_next(rec_next), .rd_valid(rec_head_valid), .rd_count(rec_count),
-    .rd_live(unused_rec_live)
+    .rd_data(rec_head), .rd_valid(rec_head_valid), .rd_advance(rec_advance), .rd_next(rec_next),
+    .rd_count(rec_count), .rd_live(rec_live)
   );
 
   assign rec_ready = rec_free >= 12'd16;
@@ -299,31 +299,6 @@ module rec_dma #(
       3'd6: header_word = 32'(region_length[region]);
       default: header_word = {8'd0, region_epoch[region], 16'd0};
     endcase
-
-  // write data
-  // The data output registers of the i/o cells sit far from the DMA, so they load write_word
-  // with no logic between. It holds the word of the next pop, the record fifo's next head or
-  // a header word fetched a pop ahead into header_next. Word 0 is reloaded until its pop,
-  // because its flags reach the table two cycles after the header command is taken and the
-  // first pop can follow a cycle later.
-  always_ff @(posedge clk_mem or negedge rst_mem_n)
-    if (!rst_mem_n) begin
-      header_next  <= '0;
-      header_fetch <= 3'd1;
-      write_word   <= '0;
-    end else begin
-      if (header_idle || mem_wr_pop) header_next <= header_word;
-
-      if (header_idle)     header_fetch <= mark_flags ? 3'd2 : 3'd1;
-      else if (mem_wr_pop) header_fetch <= header_fetch + 1'b1;
-
-      // the fifo head is cleared as its read side enters reset
-      if (header_idle)     write_word <= hold_next ? '0 : rec_next[31:0];
-      else if (mem_wr_pop) write_word <= header_next;
-      else                 write_word <= {8'd1, 22'd0, region_error[region], region_truncated[region]};
-    end
-
-  assign mem_wr_data = write_word;
 
   // records dropped and the last close
   logic [7:0]  dropped;
@@ -554,6 +529,32 @@ module rec_dma #(
     end
   end
 
+  // write data
+  // The data output registers of the i/o cells sit far from the DMA, so they load write_word
+  // with no logic between. Between headers it follows every load and clear of the record
+  // fifo's head, which does not move during a header, because the record's end entry is the
+  // last in the fifo until the close. Header words are fetched from the table a pop ahead
+  // into header_next, and word 0 takes the flags from the registers that write them.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      header_next  <= '0;
+      header_fetch <= 3'd1;
+      write_word   <= '0;
+    end else begin
+      if (header_idle || mem_wr_pop) header_next <= header_word;
+
+      if (header_idle)     header_fetch <= mark_flags ? 3'd2 : 3'd1;
+      else if (mem_wr_pop) header_fetch <= header_fetch + 1'b1;
+
+      // the fifo head is cleared as its read side enters reset
+      if (!header_idle && mem_wr_pop)  write_word <= header_next;
+      else if (!header_idle)           write_word <= {8'd1, 22'd0, flag_error, flag_truncated};
+      else if (hold_next || !rec_live) write_word <= '0;
+      else if (rec_advance)            write_word <= rec_next[31:0];
+    end
+
+  assign mem_wr_data = write_word;
+
   // A start takes only bands that are not frozen and a release clears only bands of
   // closed records, so the two never touch the same flag.
   always_ff @(posedge clk_mem) begin
@@ -612,13 +613,14 @@ module rec_dma #(
 
   // readout fifo
   logic [32:0] out_head, unused_out_next;
+  logic        unused_out_advance;
 
   cdc_fifo_ebr #(.WIDTH(33), .DEPTH(2048)) u_out_fifo (
     .wr_clk(clk_mem), .wr_rst_n(rst_mem_n), .wr_en(out_wr_en), .wr_data(out_wr_data),
     .wr_live(out_live), .wr_free(out_free),
     .rd_clk(clk_tx), .rd_rst_n(rst_tx_n), .rd_en(rdo_pop),
-    .rd_data(out_head), .rd_next(unused_out_next), .rd_valid(rdo_valid), .rd_count(rdo_count),
-    .rd_live(rdo_live)
+    .rd_data(out_head), .rd_valid(rdo_valid), .rd_advance(unused_out_advance), .rd_next(unused_out_next),
+    .rd_count(rdo_count), .rd_live(rdo_live)
   );
 
   assign rdo_desc = out_head[32];
@@ -727,6 +729,6 @@ module rec_dma #(
     end
   end
 
-  wire unused = &{unused_live, unused_rec_live, reg_wdata[31:16], rec_next[33:32], unused_out_next};
+  wire unused = &{unused_live, reg_wdata[31:16], rec_next[33:32], unused_out_advance, unused_out_next};
 
 endmodule
