@@ -122,8 +122,9 @@ Data at the memory port
 
 ``mem_wr_pop`` is high for exactly the burst's length in consecutive cycles, and
 ``mem_wr_data`` is loaded straight into the data output registers of the I/O
-cells in each of these cycles, so it must come from a register. Read words come
-back in command order on ``mem_rd_valid``, one burst's words in consecutive
+cells in each of these cycles, so it must come from a register with no logic
+behind it. The DMA keeps the word of the next pop in such a register. Read words
+come back in command order on ``mem_rd_valid``, one burst's words in consecutive
 cycles. With the bank closed and idle, the first ``mem_wr_pop`` is at the
 earliest in the fifth cycle after the command is taken and the first
 ``mem_rd_valid`` in the eleventh.
@@ -183,7 +184,11 @@ I/O cells and clock
 -------------------
 
 ``sdram_pads`` holds the I/O cells. Every register is placed in the I/O logic
-of its pin and takes ``rst_mem_n`` as its asynchronous set or clear.
+of its pin and takes ``rst_mem_n`` as its asynchronous set or clear. The pins
+sit at the die edge, far from the controller and the DMA, so every output
+register loads a fabric register with no LUT between them, and the data input
+registers feed ``mem_rd_data`` in the same way. The output enable is loaded
+from a register of its own that is high while the data pins are released.
 
 =====================================  ===========  =====================
 Pins                                   Cell         In reset
@@ -324,3 +329,8 @@ DMA. The packer log names an I/O logic component for each of the 56 pins, and
 the routed netlist holds 56 I/O logic cells with the register modes of the
 table above and no flip-flop of ``sdram_pads`` in a slice. The run is recorded
 in "SDRAM controller out of context at 178 MHz".
+
+``flow/io_levels.py`` traces the synthesized shell netlist from every I/O cell
+register of the SDRAM pins to the nearest fabric register and fails when a LUT
+lies between them. It passed at 661e216 with no LUT on any of these paths, and
+the run is recorded in "SDRAM pads fed from registers".

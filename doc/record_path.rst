@@ -316,6 +316,16 @@ the region, marks the region closed, toggles ``rec_close`` and pulses
 ``closed_valid`` with the record number, the first band, the flags and the
 timestamp.
 
+The word of the next pop is held in a register (``write_word``) that drives
+``mem_wr_data`` alone, because the data output registers of the SDRAM pins sit
+at the die edge. Between headers it loads every entry that the record FIFO
+loads into its head, and 0 when the FIFO's read side enters reset. The head
+does not move during a header, since the end entry is the last in the FIFO
+until the close. Each header word is fetched from the region table a pop ahead
+into a second register. Word 0 takes its flags from the registers that write
+them into the table, because the table has them only two cycles after the
+header command is taken.
+
 ===========================================  =================================================
 Case                                         Close
 ===========================================  =================================================
