@@ -15,6 +15,8 @@ module cdc_fifo_ebr #(
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,
+  output logic             rd_advance,
+  output logic [WIDTH-1:0] rd_next,
   output logic [AW:0]      rd_count,
   output logic             rd_live
 );
@@ -96,6 +98,10 @@ module cdc_fifo_ebr #(
   assign advance   = !ram_valid || !spare_valid;
   assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!latch_valid || advance);
 
+  // the head loads rd_next at the next edge while rd_advance is high
+  assign rd_advance = head_free && (spare_valid || move);
+  assign rd_next    = spare_valid ? spare_data : ram_data;
+
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
       fetch_bin    <= '0;
@@ -119,17 +125,8 @@ module cdc_fifo_ebr #(
       if (advance) ram_valid <= latch_valid;
 
       // head and spare
-      if (head_free) begin
-        if (spare_valid) begin
-          rd_data  <= spare_data;
-          rd_valid <= 1'b1;
-        end else if (move) begin
-          rd_data  <= ram_data;
-          rd_valid <= 1'b1;
-        end else begin
-          rd_valid <= 1'b0;
-        end
-      end
+      if (head_free)  rd_valid <= spare_valid || move;
+      if (rd_advance) rd_data  <= rd_next;
       if (head_free)                  spare_valid <= 1'b0;
       else if (move && !spare_valid) begin
         spare_data  <= ram_data;
