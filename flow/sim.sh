@@ -43,18 +43,37 @@ prepare_inputs
 rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv)
 [ -f "$root/rtl/rtsa_top.sv" ] && rtl_files+=("$root/rtl/rtsa_top.sv")
 sim_files=("$root"/sim/ecp5/*.sv)
+# a command with its output in a log, which then ends with the command's wall and processor time
+timed() {
+  local label=$1 log=$2 start=$SECONDS
+  shift 2
+  # the subshell's times give the processor time of the command and its children
+  (
+    "$@" >"$log" 2>&1
+    code=$?
+    times >"$log.times"
+    exit $code
+  )
+  local code=$?
+  awk -v label="$label" -v wall=$((SECONDS - start)) \
+    'NR == 2 { for (i = 1; i <= 2; i++) { split($i, part, /[ms]/); total += part[1] * 60 + part[2] }
+               printf "%s time %d s, processor time %d s\n", label, wall, total + 0.5 }' "$log.times" >>"$log"
+  rm -f "$log.times"
+  return $code
+}
+
 build() {
   local name=$1 top=$2 source=$3
   shift 3
-  local files=() tables=$out/gen_512
+  local files=() tables=$out/gen_512 log=$out/log/build_$name.log
   [[ " $* " == *" -GFRAME_LEN=8192 "* ]] && tables=$out/gen_8192
   for file in "${rtl_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   if [ "$top" = tb_top ] || [ "$top" = tb_sdram ]; then
     for file in "${sim_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   fi
-  verilator --binary --timing -j "$verilator_jobs" -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
+  timed build "$log" verilator --binary --timing -j "$verilator_jobs" -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
     -DRTSA_GEN_DIR=\""$tables"\" "${files[@]}" "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$source" "$root/tb/tb_exit.cpp" \
-    --Mdir "$out/obj/$name" -o sim >"$out/log/build_$name.log" 2>&1
+    --Mdir "$out/obj/$name" -o sim
 }
 
 list_ci_tests
@@ -93,19 +112,8 @@ run() {
     echo "build $binary failed, see $out/log/build_$binary.log" >"$log"
   else
     local start=$SECONDS
-    # the subshell's times give the processor time of the run, for the CI budget
-    (
-      timeout 900 "$out/obj/$binary/sim" "$@" >"$log" 2>&1
-      code=$?
-      times >"$log.times"
-      exit $code
-    )
+    timed run "$log" timeout 900 "$out/obj/$binary/sim" "$@"
     local code=$?
-    local cpu
-    cpu=$(awk 'NR == 2 { for (i = 1; i <= 2; i++) { split($i, part, /[ms]/); total += part[1] * 60 + part[2] }
-                          printf "%d", total + 0.5 }' "$log.times")
-    rm -f "$log.times"
-    echo "run time $((SECONDS - start)) s, processor time ${cpu:-unknown} s" >>"$log"
     local closing
     closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
     [ -n "$closing" ] || closing="no closing line"
