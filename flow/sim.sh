@@ -11,16 +11,11 @@ pattern="*$filter*"
 mkdir -p "$out/log" "$out/obj"
 export TMPDIR=/tmp
 
-# three builds at a time sharing the processors and one run per processor, or JOBS for both
+# one pool of processors for builds and runs, or JOBS of them; a build takes up to a third of it
 processors=$(nproc 2>/dev/null || echo 6)
-parallel_builds=3
-verilator_jobs=$(( (processors + 2) / 3 ))
-jobs=$processors
-if [ -n "${JOBS:-}" ]; then
-  parallel_builds=1
-  verilator_jobs=$JOBS
-  jobs=$JOBS
-fi
+jobs=${JOBS:-$processors}
+verilator_jobs=$(( (jobs + 2) / 3 ))
+[ -n "${JOBS:-}" ] && verilator_jobs=$JOBS
 
 fail_early() {
   echo "sim: $1"
@@ -39,10 +34,6 @@ done
 source "$root/flow/tests.sh"
 prepare_inputs
 
-# builds
-rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv)
-[ -f "$root/rtl/rtsa_top.sv" ] && rtl_files+=("$root/rtl/rtsa_top.sv")
-sim_files=("$root"/sim/ecp5/*.sv)
 # a command with its output in a log, which then ends with the command's wall and processor time
 timed() {
   local label=$1 log=$2 start=$SECONDS
@@ -62,47 +53,23 @@ timed() {
   return $code
 }
 
+# builds
+rtl_files=("$root/rtl/rtsa_pkg.sv" "$root"/rtl/lib/*.sv "$root"/rtl/shell/*.sv "$root"/rtl/core/*.sv)
+[ -f "$root/rtl/rtsa_top.sv" ] && rtl_files+=("$root/rtl/rtsa_top.sv")
+sim_files=("$root"/sim/ecp5/*.sv)
 build() {
-  local name=$1 top=$2 source=$3
-  shift 3
+  local name=$1 top=$2 source=$3 threads=$4
+  shift 4
   local files=() tables=$out/gen_512 log=$out/log/build_$name.log
   [[ " $* " == *" -GFRAME_LEN=8192 "* ]] && tables=$out/gen_8192
   for file in "${rtl_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   if [ "$top" = tb_top ] || [ "$top" = tb_sdram ]; then
     for file in "${sim_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   fi
-  timed build "$log" verilator --binary --timing -j "$verilator_jobs" -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
+  timed build "$log" verilator --binary --timing -j "$threads" -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
     -DRTSA_GEN_DIR=\""$tables"\" "${files[@]}" "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$source" "$root/tb/tb_exit.cpp" \
     --Mdir "$out/obj/$name" -o sim
 }
-
-list_ci_tests
-
-# build only what the selected tests need
-declare -A wanted
-for entry in "${tests[@]}"; do
-  read -r name binary _ <<<"$entry"
-  [ -n "$filter" ] && [[ $name != $pattern ]] && continue
-  wanted[$binary]=1
-done
-# the top-level builds take longest, so they start first, and a build starts as soon as one ends
-declare -A built
-rm -f "$out"/obj/*.built
-for pass in top other; do
-  for entry in "${builds[@]}"; do
-    read -r name top source params <<<"$entry"
-    [ -n "${wanted[$name]:-}" ] || continue
-    [ "$top" = tb_top ] && [ $pass = other ] && continue
-    [ "$top" != tb_top ] && [ $pass = top ] && continue
-    while [ "$(jobs -rp | wc -l)" -ge $parallel_builds ]; do wait -n; done
-    ( build "$name" "$top" "$root/tb/$source" $params && touch "$out/obj/$name.built" ) &
-  done
-done
-wait
-for entry in "${builds[@]}"; do
-  read -r name _ <<<"$entry"
-  [ -f "$out/obj/$name.built" ] && built[$name]=1 || built[$name]=0
-done
 
 run() {
   local name=$1 binary=$2
@@ -126,52 +93,108 @@ run() {
     [ $code -eq 124 ] && echo "timed out" >>"$log"
   fi
   echo "$status $name ${closing:-no closing line}" >"$out/log/$name.status"
+
+  # a top-level dump is compared with the model as soon as its run has written it
+  local dir=$out/top/${name#top_}
+  [[ $name == top_* ]] || return 0
+  [ -f "$dir/dump.txt" ] && [ "$dir/dump.txt" -nt "$out/log/gen_tables.log" ] || return 0
+  python3 "$root/tb/check/compare_top.py" "$dir" >"$out/log/${name}_compare.log" 2>&1 \
+    && echo "PASS ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status" \
+    || echo "FAIL ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status"
 }
 
-rm -f "$out"/log/*.status
+list_ci_tests
+
+# the selected tests and the builds they need
+declare -A wanted built
+selected=()
+for entry in "${tests[@]}"; do
+  read -r name binary _ <<<"$entry"
+  [ -n "$filter" ] && [[ $name != $pattern ]] && continue
+  selected+=("$entry")
+  wanted[$binary]=1
+done
+for name in "${!wanted[@]}"; do built[$name]=0; done
 for entry in "${builds[@]}"; do
   read -r name _ <<<"$entry"
-  [ -n "${wanted[$name]:-}" ] || continue
-  if [ "${built[$name]}" = 1 ]; then
-    echo "PASS build_$name" >"$out/log/build_$name.status"
-  else
-    echo "FAIL build_$name $(grep -m1 '%Error' "$out/log/build_$name.log")" >"$out/log/build_$name.status"
-  fi
+  [ -n "${wanted[$name]:-}" ] && built[$name]=waiting
 done
-# longest first: narrow top-level runs, then the other top-level runs, then the unit tests
-for pass in top_narrow top other; do
-  for entry in "${tests[@]}"; do
-    read -r name binary args <<<"$entry"
-    [ -n "$filter" ] && [[ $name != $pattern ]] && continue
-    case $pass:$binary in
-      top_narrow:top_narrow*) ;;
-      top:top_narrow*) continue ;;
-      top:top_*) ;;
-      other:top_*) continue ;;
-      other:*) ;;
-      *) continue ;;
+
+# Work starts in this order: the builds of the longest runs, the top-level runs (listed longest first),
+# the other builds largest first, and the unit tests. A run waits for its own build only.
+queue=()
+for name in top_narrow top_wide top_narrow_region; do
+  [ "${built[$name]:-}" = waiting ] && queue+=("build $name")
+done
+for entry in "${selected[@]}"; do
+  read -r name binary _ <<<"$entry"
+  [[ $binary == top_* ]] && queue+=("run $entry")
+done
+for pass in large other; do
+  for entry in "${builds[@]}"; do
+    read -r name top _ <<<"$entry"
+    [ "${built[$name]:-}" = waiting ] || continue
+    [[ " ${queue[*]} " == *" build $name "* ]] && continue
+    case $pass:$top in
+      large:tb_top | large:tb_host | other:*) queue+=("build $name") ;;
     esac
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-    run "$name" "$binary" $args &
   done
 done
-wait
-
-# top-level dumps against the model
-for dump in "$out"/top/*/dump.txt; do
-  [ -f "$dump" ] || continue
-  [ "$dump" -nt "$out/log/gen_tables.log" ] || continue
-  name=top_$(basename "$(dirname "$dump")")
-  [[ $name == top_selftest* ]] && continue
-  [ -n "$filter" ] && [[ $name != $pattern ]] && continue
-  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-  (
-    python3 "$root/tb/check/compare_top.py" "$(dirname "$dump")" >"$out/log/${name}_compare.log" 2>&1 \
-      && echo "PASS ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status" \
-      || echo "FAIL ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status"
-  ) &
+for entry in "${selected[@]}"; do
+  read -r name binary _ <<<"$entry"
+  [[ $binary == top_* ]] || queue+=("run $entry")
 done
-wait
+
+rm -f "$out"/log/*.status
+declare -A job_item job_slots
+used=0
+while [ ${#queue[@]} -gt 0 ] || [ $used -gt 0 ]; do
+  waiting=()
+  for item in "${queue[@]}"; do
+    read -r kind name binary args <<<"$item"
+    if [ $used -ge $jobs ]; then
+      waiting+=("$item")
+      continue
+    fi
+    if [ "$kind" = build ]; then
+      slots=$((jobs - used < verilator_jobs ? jobs - used : verilator_jobs))
+      for entry in "${builds[@]}"; do
+        read -r build_name top source params <<<"$entry"
+        [ "$build_name" = "$name" ] && break
+      done
+      build "$name" "$top" "$root/tb/$source" "$slots" $params &
+    else
+      if [ "${built[$binary]}" = waiting ]; then
+        waiting+=("$item")
+        continue
+      fi
+      slots=1
+      run "$name" "$binary" $args &
+    fi
+    job_item[$!]=$item
+    job_slots[$!]=$slots
+    used=$((used + slots))
+  done
+  queue=("${waiting[@]}")
+  [ $used -gt 0 ] || break
+
+  finished=
+  wait -n -p finished
+  code=$?
+  [ -n "$finished" ] || break
+  used=$((used - ${job_slots[$finished]}))
+  read -r kind name _ <<<"${job_item[$finished]}"
+  unset "job_item[$finished]" "job_slots[$finished]"
+  if [ "$kind" = build ]; then
+    if [ $code -eq 0 ]; then
+      built[$name]=1
+      echo "PASS build_$name" >"$out/log/build_$name.status"
+    else
+      built[$name]=0
+      echo "FAIL build_$name $(grep -m1 '%Error' "$out/log/build_$name.log")" >"$out/log/build_$name.status"
+    fi
+  fi
+done
 
 # the comparison must see a changed band sample
 selftest=$out/top/wide_traffic_pulse

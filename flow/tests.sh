@@ -149,8 +149,18 @@ list_ci_tests() {
     done
   done
   wait
-  for variant in wide narrow; do
-    for case in "$root"/tests/cases/tb/top/*.json; do
+  # the longest runs first, by their processor time in CI (cba1d5e); a case not named here goes last
+  local ordered=() known
+  for known in record_clock_loss record_memory record_cut_group record_region record_rearm record_cut_trigger \
+               record_chirp reconfig latency clock_loss first_frame record_tone resets traffic_chirp traffic_pulse \
+               traffic_tone; do
+    [ -f "$root/tests/cases/tb/top/$known.json" ] && ordered+=("$root/tests/cases/tb/top/$known.json")
+  done
+  for case in "$root"/tests/cases/tb/top/*.json; do
+    [[ " ${ordered[*]} " == *" $case "* ]] || ordered+=("$case")
+  done
+  for case in "${ordered[@]}"; do
+    for variant in narrow wide; do
       name=top_${variant}_$(basename "$case" .json)
       [ -n "$filter" ] && [[ $name != $pattern ]] && continue
       dir=$out/top/${name#top_}
