@@ -66,9 +66,12 @@ build() {
   if [ "$top" = tb_top ] || [ "$top" = tb_sdram ]; then
     for file in "${sim_files[@]}"; do [ -f "$file" ] && files+=("$file"); done
   fi
+  # the top-level benches run for minutes, the unit benches for seconds
+  local optimize=-O1
+  [ "$top" = tb_top ] && optimize=-O2
   timed build "$log" verilator --binary --timing -j "$threads" -Wno-fatal --timescale 1ns/1fs --top-module "$top" "$@" \
     -DRTSA_GEN_DIR=\""$tables"\" "${files[@]}" "$root/tb/tb_pkg.sv" "$root/tb/adc_source.sv" "$source" "$root/tb/tb_exit.cpp" \
-    --Mdir "$out/obj/$name" -o sim
+    -MAKEFLAGS "OPT_FAST=$optimize" -MAKEFLAGS "OPT_GLOBAL=$optimize" --Mdir "$out/obj/$name" -o sim
 }
 
 run() {

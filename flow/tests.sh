@@ -7,6 +7,9 @@ declare -gA known_misses=(
 )
 
 # builds: name, top module, source under tb/, parameters
+# The host bench's initial block becomes one C++ coroutine of about 90,000 lines, which GCC compiles in about
+# five minutes with inlining and a minute and a half without. That bench is built with -fno-inline, which makes
+# its runs about four times slower, a few seconds each.
 top_models="$root/tb/host_model.sv $root/tb/phy_model.sv $root/tb/sdram_model.sv"
 builds=(
   "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
@@ -28,7 +31,7 @@ builds=(
   "top_wide_trcd tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 -GBREAK_TRCD=1 $top_models"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
   "mac tb_mac unit/tb_mac.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
-  "host tb_host unit/tb_host.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
+  "host tb_host unit/tb_host.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv -CFLAGS -fno-inline"
   "sdram tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv"
   "sdram_trcd tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv -GBREAK_TRCD=1"
 )
