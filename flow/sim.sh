@@ -32,7 +32,6 @@ for file in model/gen_vectors.py flow/gen_tables.py rtl/rtsa_pkg.sv; do
 done
 
 source "$root/flow/tests.sh"
-prepare_inputs
 
 # a command with its output in a log, which then ends with the command's wall and processor time
 timed() {
@@ -117,6 +116,18 @@ for entry in "${tests[@]}"; do
   selected+=("$entry")
   wanted[$binary]=1
 done
+# their vectors and trigger cases only, because the planted-fault runs select a few unit tests
+inputs=()
+for entry in "${selected[@]}"; do
+  for arg in $entry; do
+    [[ $arg == +vec=$out/* || $arg == +case=$out/trig/* ]] && inputs+=("${arg#*=$out/}")
+  done
+done
+if [ -n "$filter" ]; then
+  prepare_inputs tables "${inputs[@]}"
+else
+  prepare_inputs
+fi
 for name in "${!wanted[@]}"; do built[$name]=0; done
 for entry in "${builds[@]}"; do
   read -r name _ <<<"$entry"

@@ -44,8 +44,12 @@ vectors() {
     && python3 "$root/tb/check/unit_config.py" "$out/vec/$dir" >>"$out/log/vec_$dir.log" 2>&1
 }
 
+# every input, or with arguments the tables and only the vector sets and trigger cases named (vec/wide_tone,
+# trig/ties)
 prepare_inputs() {
   local frame_len variant stimulus case name
+  local -A needed=()
+  for name in "$@"; do needed[$name]=1; done
   rm -f "$out/log/gen_tables.log"
   for frame_len in 512 8192; do
     python3 "$root/flow/gen_tables.py" --frame-len $frame_len --out "$out/gen_$frame_len" >>"$out/log/gen_tables.log" 2>&1 \
@@ -53,13 +57,17 @@ prepare_inputs() {
   done
   for variant in wide narrow; do
     for stimulus in tone chirp pulse noise; do
+      [ $# -eq 0 ] || [ -n "${needed[vec/${variant}_$stimulus]:-}" ] || continue
       vectors $variant 512 8 $stimulus unit_$variant.json ${variant}_$stimulus \
         || fail_early "vectors ${variant}_$stimulus failed, see $out/log/vec_${variant}_$stimulus.log"
     done
   done
-  vectors wide 8192 4 tone unit_wide.json wide_tone_8192 || fail_early "full-size vectors failed"
+  if [ $# -eq 0 ] || [ -n "${needed[vec/wide_tone_8192]:-}" ]; then
+    vectors wide 8192 4 tone unit_wide.json wide_tone_8192 || fail_early "full-size vectors failed"
+  fi
   for case in "$root"/tests/cases/tb/trigger/*.json; do
     name=$(basename "$case" .json)
+    [ $# -eq 0 ] || [ -n "${needed[trig/$name]:-}" ] || continue
     python3 "$root/tb/check/trigger_case.py" "$case" --out "$out/trig/$name" >"$out/log/trig_$name.log" 2>&1 \
       || fail_early "trigger case $name failed, see $out/log/trig_$name.log"
   done
