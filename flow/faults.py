@@ -149,6 +149,11 @@ def plant(row, tree):
     target.write_text("\n".join(lines))
 
 
+# checks by their time in CI (cba1d5e), longest first: the host bench, then the checks with two builds
+CHECK_ORDER = ["sim:host", "sim:rec_dma", "sim:record", "sim:band", "sim:sdram", "sim:mac", "sim:trigger",
+               "sim:framer", "pins"]
+
+
 def check_command(check):
     # the unit benches whose names start with the check's name, not every test that contains it
     if check.startswith("sim:"):
@@ -170,8 +175,8 @@ def run_row(row, files):
     except RuntimeError as error:
         return "broken", str(error), 0.0
     start = time.time()
-    # five rows at a time, three cores each
-    env = dict(os.environ, JOBS="3")
+    # five rows at a time, three cores each; a row is caught at its first failing test
+    env = dict(os.environ, JOBS="3", STOP_AT_FAILURE="1")
     result = subprocess.run(check_command(row["check"]), cwd=tree, capture_output=True, text=True, env=env)
     (tree / "check.log").write_text(result.stdout + result.stderr)
     verdict = "caught" if result.returncode != 0 else "missed"
@@ -188,8 +193,12 @@ def run(args):
     for row in rows:
         if row["expect"] != "caught":
             print("{} listed as {}".format(row["id"], row["expect"]))
+    # the longest checks start first
+    ordered = sorted(active, key=lambda row: CHECK_ORDER.index(row["check"]) if row["check"] in CHECK_ORDER
+                     else len(CHECK_ORDER))
     with concurrent.futures.ThreadPoolExecutor(max_workers=5) as pool:
-        results = list(pool.map(lambda row: run_row(row, files), active))
+        futures = {row["id"]: pool.submit(run_row, row, files) for row in ordered}
+        results = [futures[row["id"]].result() for row in active]
     caught = 0
     for row, (verdict, note, seconds) in zip(active, results):
         print("{} {} {} {}: {} ({:.0f} s) {}".format(row["id"], verdict, row["operator"], row["file"],

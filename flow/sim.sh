@@ -105,6 +105,13 @@ run() {
     || echo "FAIL ${name}_compare $(tail -1 "$out/log/${name}_compare.log")" >"$out/log/${name}_compare.status"
 }
 
+# a status that fails the run, including a listed miss that passes
+failing() {
+  local verdict name
+  read -r verdict name _ <"$1"
+  if [ -n "${known_misses[$name]:-}" ]; then [ "$verdict" = PASS ]; else [ "$verdict" != PASS ]; fi
+}
+
 list_ci_tests
 
 # the selected tests and the builds they need
@@ -159,14 +166,17 @@ for entry in "${selected[@]}"; do
   [[ $binary == top_* ]] || queue+=("run $entry")
 done
 
+# With STOP_AT_FAILURE set, as in the planted-fault runs, no job starts after the first failure, because
+# one failure decides the verdict. The jobs already running finish.
 rm -f "$out"/log/*.status
 declare -A job_item job_slots
 used=0
+stopped=
 while [ ${#queue[@]} -gt 0 ] || [ $used -gt 0 ]; do
   waiting=()
   for item in "${queue[@]}"; do
     read -r kind name binary args <<<"$item"
-    if [ $used -ge $jobs ]; then
+    if [ -n "$stopped" ] || [ $used -ge $jobs ]; then
       waiting+=("$item")
       continue
     fi
@@ -199,16 +209,24 @@ while [ ${#queue[@]} -gt 0 ] || [ $used -gt 0 ]; do
   used=$((used - ${job_slots[$finished]}))
   read -r kind name _ <<<"${job_item[$finished]}"
   unset "job_item[$finished]" "job_slots[$finished]"
+  statuses=("$out/log/$name.status" "$out/log/${name}_compare.status")
   if [ "$kind" = build ]; then
+    statuses=("$out/log/build_$name.status")
     if [ $code -eq 0 ]; then
       built[$name]=1
-      echo "PASS build_$name" >"$out/log/build_$name.status"
+      echo "PASS build_$name" >"${statuses[0]}"
     else
       built[$name]=0
-      echo "FAIL build_$name $(grep -m1 '%Error' "$out/log/build_$name.log")" >"$out/log/build_$name.status"
+      echo "FAIL build_$name $(grep -m1 '%Error' "$out/log/build_$name.log")" >"${statuses[0]}"
     fi
   fi
+  if [ -n "${STOP_AT_FAILURE:-}" ] && [ -z "$stopped" ]; then
+    for status in "${statuses[@]}"; do
+      [ -f "$status" ] && failing "$status" && stopped=$name
+    done
+  fi
 done
+[ -n "$stopped" ] && echo "stopped after the failure of $stopped, ${#queue[@]} jobs not started"
 
 # the comparison must see a changed band sample
 selftest=$out/top/wide_traffic_pulse
