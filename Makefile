@@ -10,8 +10,10 @@ RTL       := rtl/rtsa_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard 
 
 .PHONY: test lint model-test sim sim-full docs-check pins-check synth pack faults release model ooc clean
 
-# the three long stages share the machine, so that faults and synthesis fill the tail of the sims
-test: lint model-test docs-check pins-check
+# the short stages run side by side, then the three long ones share the machine, so that faults and
+# synthesis fill the tail of the sims
+test:
+	$(MAKE) -j3 --output-sync=target lint model-test docs-check pins-check
 	$(MAKE) -j3 sim faults pack
 	@echo "stages: 7 passed, 0 failed"
 
