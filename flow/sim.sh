@@ -206,6 +206,8 @@ while [ ${#queue[@]} -gt 0 ] || [ $used -gt 0 ]; do
   wait -n -p finished
   code=$?
   [ -n "$finished" ] || break
+  # wait can report a job of the case preparation a second time, which is passed over
+  [ -n "${job_slots[$finished]:-}" ] || continue
   used=$((used - ${job_slots[$finished]}))
   read -r kind name _ <<<"${job_item[$finished]}"
   unset "job_item[$finished]" "job_slots[$finished]"
