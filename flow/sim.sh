@@ -141,10 +141,12 @@ for entry in "${builds[@]}"; do
   [ -n "${wanted[$name]:-}" ] && built[$name]=waiting
 done
 
-# Work starts in this order: the builds of the longest runs, the top-level runs (listed longest first),
-# the other builds largest first, and the unit tests. A run waits for its own build only.
+# Work starts in this order: the top-level builds, those of the longest runs first, the top-level runs
+# (listed longest first), the other builds largest first, and the unit tests. A run waits for its own build
+# only. The region and tRCD builds also go before the runs, because each ends in a run that finished last
+# when they followed the runs.
 queue=()
-for name in top_narrow top_wide top_narrow_region; do
+for name in top_narrow top_narrow_region top_wide top_wide_region top_wide_trcd; do
   [ "${built[$name]:-}" = waiting ] && queue+=("build $name")
 done
 for entry in "${selected[@]}"; do
