@@ -27,10 +27,11 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
 `.ci/run` installs what is missing. On this machine it
-passed in 28 min 39 s from a clean clone of commit cba1d5e with an empty HOME,
-while another simulation job shared the 15 cores, and in 36 min 16 s (165 min of
-processor time) on 19d5f3b beside seven place-and-route runs, so it is above the
-twenty minutes that CI aims at (see known issues).
+passed in 26 min 21 s (131 min of processor time) from a clean clone of commit
+11b0392 with an empty HOME, while other jobs kept 9 to 18 processes running on
+the 15 cores, against 28 min 39 s (184 min) on cba1d5e beside one other
+simulation job, so it is above the twenty minutes that CI aims at (see known
+issues).
 
 Targets outside CI:
 
@@ -102,11 +103,19 @@ commits given there. The RTL of the latest commit is that of 19d5f3b.
 4. The static placer does not converge on this design (block RAM overlap stuck
    at 18%), and the HeAP placer's default limit on legalisation attempts
    overflows at this size, so `flow/pnr.sh` uses HeAP with that limit removed.
-5. CI took 28 min 39 s (cba1d5e) and 36 min 16 s (19d5f3b) on a shared
-   machine, against the twenty minutes it aims at. The 35 top-level runs take about 6,000 s of processor time, mostly
-   traffic with the datapath running, and the planted faults in the host port
-   rerun the host benches for 11 to 13 minutes each. The idle-machine time has
-   not been measured.
+5. CI took 26 min 21 s (131 min of processor time) on 11b0392, against the
+   twenty minutes it aims at and 28 min 39 s (184 min) on cba1d5e. It ran from a
+   clean clone with an empty HOME while other jobs kept 9 to 18 processes
+   running on the 15 cores, and the one-minute load average was 11 to 35
+   (median 27) with its own jobs. The simulation stage is the longest chain. Its
+   three first top-level builds took about 8 minutes each for under 4 minutes of
+   processor time, and the narrow record_clock_loss run then took 886 s for
+   364 s of processor time. In that run the 35 top-level runs took 3,508 s of
+   processor time at -O2 (5,714 s at -Os on cba1d5e), the 22 testbench builds
+   1,770 s, and the planted faults ended after 763 s, inside the simulation
+   stage. The build order of 150c9d9, which starts the wide region and tRCD
+   builds before the runs, was checked on three cores only. The idle-machine
+   time has not been measured.
 6. No post-route bound has been checked for any clock crossing, including the
    capture FIFO sampling window of review case R13, the clk_dp to clk_trig
    phase window and the two reset synchronizers added for the trigger and
