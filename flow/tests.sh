@@ -7,6 +7,9 @@ declare -gA known_misses=(
 )
 
 # builds: name, top module, source under tb/, parameters
+# The host bench's initial block becomes one C++ coroutine of about 90,000 lines, which GCC compiles in about
+# five minutes with inlining and a minute and a half without. That bench is built with -fno-inline, which makes
+# its runs about four times slower, a few seconds each.
 top_models="$root/tb/host_model.sv $root/tb/phy_model.sv $root/tb/sdram_model.sv"
 builds=(
   "framer_512 tb_framer unit/tb_framer.sv -GFRAME_LEN=512"
@@ -28,7 +31,7 @@ builds=(
   "top_wide_trcd tb_top tb_top.sv -GVARIANT=\"wide\" -GFRAME_LEN=512 -GBREAK_TRCD=1 $top_models"
   "net_models tb_net_models unit/tb_net_models.sv $root/tb/host_model.sv $root/tb/phy_model.sv"
   "mac tb_mac unit/tb_mac.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
-  "host tb_host unit/tb_host.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv"
+  "host tb_host unit/tb_host.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv -CFLAGS -fno-inline"
   "sdram tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv"
   "sdram_trcd tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv -GBREAK_TRCD=1"
 )
@@ -41,8 +44,12 @@ vectors() {
     && python3 "$root/tb/check/unit_config.py" "$out/vec/$dir" >>"$out/log/vec_$dir.log" 2>&1
 }
 
+# every input, or with arguments the tables and only the vector sets and trigger cases named (vec/wide_tone,
+# trig/ties)
 prepare_inputs() {
   local frame_len variant stimulus case name
+  local -A needed=()
+  for name in "$@"; do needed[$name]=1; done
   rm -f "$out/log/gen_tables.log"
   for frame_len in 512 8192; do
     python3 "$root/flow/gen_tables.py" --frame-len $frame_len --out "$out/gen_$frame_len" >>"$out/log/gen_tables.log" 2>&1 \
@@ -50,13 +57,17 @@ prepare_inputs() {
   done
   for variant in wide narrow; do
     for stimulus in tone chirp pulse noise; do
+      [ $# -eq 0 ] || [ -n "${needed[vec/${variant}_$stimulus]:-}" ] || continue
       vectors $variant 512 8 $stimulus unit_$variant.json ${variant}_$stimulus \
         || fail_early "vectors ${variant}_$stimulus failed, see $out/log/vec_${variant}_$stimulus.log"
     done
   done
-  vectors wide 8192 4 tone unit_wide.json wide_tone_8192 || fail_early "full-size vectors failed"
+  if [ $# -eq 0 ] || [ -n "${needed[vec/wide_tone_8192]:-}" ]; then
+    vectors wide 8192 4 tone unit_wide.json wide_tone_8192 || fail_early "full-size vectors failed"
+  fi
   for case in "$root"/tests/cases/tb/trigger/*.json; do
     name=$(basename "$case" .json)
+    [ $# -eq 0 ] || [ -n "${needed[trig/$name]:-}" ] || continue
     python3 "$root/tb/check/trigger_case.py" "$case" --out "$out/trig/$name" >"$out/log/trig_$name.log" 2>&1 \
       || fail_early "trigger case $name failed, see $out/log/trig_$name.log"
   done
@@ -149,8 +160,18 @@ list_ci_tests() {
     done
   done
   wait
-  for variant in wide narrow; do
-    for case in "$root"/tests/cases/tb/top/*.json; do
+  # the longest runs first, by their processor time in CI (cba1d5e); a case not named here goes last
+  local ordered=() known
+  for known in record_clock_loss record_memory record_cut_group record_region record_rearm record_cut_trigger \
+               record_chirp reconfig latency clock_loss first_frame record_tone resets traffic_chirp traffic_pulse \
+               traffic_tone; do
+    [ -f "$root/tests/cases/tb/top/$known.json" ] && ordered+=("$root/tests/cases/tb/top/$known.json")
+  done
+  for case in "$root"/tests/cases/tb/top/*.json; do
+    [[ " ${ordered[*]} " == *" $case "* ]] || ordered+=("$case")
+  done
+  for case in "${ordered[@]}"; do
+    for variant in narrow wide; do
       name=top_${variant}_$(basename "$case" .json)
       [ -n "$filter" ] && [[ $name != $pattern ]] && continue
       dir=$out/top/${name#top_}
