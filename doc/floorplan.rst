@@ -168,9 +168,8 @@ Block sites in use
 ------------------
 
 The complete design is placed without the regions above. Only the multipliers
-and the shell's block RAMs are bound before placement, by
-``flow/block_sites.py`` as a nextpnr pre-place script, and the placer puts the
-logic around them. Without this binding the placer spread the four multipliers
+are bound before placement, by ``flow/block_sites.py`` as a nextpnr pre-place
+script, and the placer puts the logic around them. Without this binding the placer spread the four multipliers
 of one complex product over all three multiplier rows ("Complete design"
 run record, r9).
 
@@ -189,12 +188,11 @@ Magnitude                    row 10, the next block outward                  row
 
 A block of four holds one complex product (``rr``, ``ri``, ``ir``, ``ii`` at
 columns x, x+1, x+4 and x+5). The narrow inverse lane has one stage fewer, so
-its magnitude sits one block further in. The shell's ten block RAMs sit in
-row 22: the record FIFO at columns 58 to 64 and the readout FIFO at 69 to 75,
-below the SDRAM pins, and the host port's frame buffer at column 4 and the
-MAC's receive buffer at column 13, beside the RGMII pins of bank 7. The script
-stops nextpnr when a multiplier or a shell block RAM has no rule or two cells
-share a site.
+its magnitude sits one block further in. The script stops nextpnr when a
+multiplier has no rule or two multipliers share a site. Binding the shell's
+block RAMs to row 22 below their pins as well was tried and left out, because
+with HeAP it lowered the estimates of clk_dp, clk_tx and clk_ctrl ("Complete
+design" run record, r11).
 
 Shell lock
 ----------

@@ -15,18 +15,6 @@ CELL = re.compile(r"^u_core\.g_input\[(\d)\]\.(.*)\.u_mult$")
 STAGE = re.compile(r"g_stage\[(\d+)\]\.g_twiddle\.u_twiddle\.u_product\.u_(rr|ri|ir|ii)$")
 
 
-# The shell's block RAMs sit in row 22 below the pins they serve, so that the logic between
-# them and the I/O cells stays near the edge: the record and readout FIFOs of the DMA in the
-# centre below banks 0 and 1, the MAC and host port buffers on the left beside bank 7.
-# EBR sites come in groups of four at x, x+2, x+4 and x+6.
-SHELL_RAMS = {
-    "u_shell.u_dma.u_rec_fifo.": (58, 22),
-    "u_shell.u_dma.u_out_fifo.": (69, 22),
-    "u_shell.u_host.u_buffer.": (4, 22),
-    "u_shell.u_mac.u_rx_buffer.": (13, 22),
-}
-
-
 class SiteError(Exception):
     pass
 
@@ -92,26 +80,6 @@ def assign(names):
     return sites
 
 
-def assign_rams(names):
-    groups = {prefix: [] for prefix in SHELL_RAMS}
-    for name in names:
-        if not name.startswith("u_shell."):
-            continue
-        prefix = next((prefix for prefix in SHELL_RAMS if name.startswith(prefix)), None)
-        if prefix is None:
-            raise SiteError("no EBR site rule for " + name)
-        groups[prefix].append(name)
-
-    sites = {}
-    for prefix, members in groups.items():
-        if len(members) > 4:
-            raise SiteError("{} block RAMs under {}, the group has four sites".format(len(members), prefix))
-        x, row = SHELL_RAMS[prefix]
-        for index, name in enumerate(sorted(members)):
-            sites[name] = "X{}/Y{}/EBR{}".format(x + 2 * index, row, index)
-    return sites
-
-
 def walk(items):
     iterator = items if hasattr(items, "__next__") else items.__iter__()
     while True:
@@ -126,7 +94,6 @@ def bind(context):
 
     cells = {name: cell for name, cell in walk(context.cells)}
     sites = assign([name for name, cell in cells.items() if cell.type == "MULT18X18D"])
-    sites.update(assign_rams([name for name, cell in cells.items() if cell.type == "DP16KD"]))
     for name, site in sites.items():
         if not context.checkBelAvail(site):
             raise SiteError("site {} of {} is taken".format(site, name))
@@ -140,7 +107,6 @@ if __name__ == "__main__" and "ctx" not in globals():
     cells = module["cells"]
     try:
         sites = assign([name for name, cell in cells.items() if cell["type"] == "MULT18X18D"])
-        sites.update(assign_rams([name for name, cell in cells.items() if cell["type"] == "DP16KD"]))
     except SiteError as error:
         print("block_sites:", error)
         sys.exit(1)

@@ -11,14 +11,15 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # which overflows at this size and leaves 10,000 attempts, too few for the FF control sets
 # of the wide core. 0 removes the per-cell limit; legality is still required.
 # Multipliers are bound to their sites first, because the placer otherwise spread the four
-# multipliers of one product across the die. With them bound, the static placer left a
-# placement that router1 finished in 18 minutes, where router2 kept a few hundred wires
-# overused for hundreds of iterations.
+# multipliers of one product across the die. With them bound, router1 routes the design
+# where router2 kept a few hundred wires overused for hundreds of iterations, and the
+# timing-driven HeAP placer left clk_dp at 144.57 MHz where the static placer reached
+# 97 to 122 MHz.
 start=$(date +%s)
 status=0
 RTSA_NET_DELAYS="$out/net_delays.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/rtsa.lpf" \
-  --placer "${PLACER:-static}" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
+  --placer "${PLACER:-heap}" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
   --pre-place "$root/flow/block_sites.py" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --post-route "$root/flow/crossings.py" \

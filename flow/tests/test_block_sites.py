@@ -58,27 +58,3 @@ def test_unknown_or_surplus_multiplier_fails(name):
     with pytest.raises(block_sites.SiteError):
         block_sites.assign(core_multipliers((1, 3, 5, 7)) + [name])
 
-
-def test_shell_rams_sit_in_row_22():
-    names = ["u_shell.u_dma.u_rec_fifo.u_ram.g_output_reg.g_block[{}].u_block".format(i) for i in range(4)]
-    names += ["u_shell.u_mac.u_rx_buffer.u_ram.g_inferred.mem.0.0",
-              "u_core.u_pretrigger.g_input[0].u_history.g_inferred.mem.0.0"]
-    sites = block_sites.assign_rams(names)
-    assert sites["u_shell.u_dma.u_rec_fifo.u_ram.g_output_reg.g_block[3].u_block"] == "X64/Y22/EBR3"
-    assert sites["u_shell.u_mac.u_rx_buffer.u_ram.g_inferred.mem.0.0"] == "X13/Y22/EBR0"
-    assert len(sites) == 5
-
-
-@pytest.mark.parametrize("name", [
-    "u_shell.u_sdram.u_extra.mem.0.0",
-    "u_shell.u_regs.mem.0.0",
-])
-def test_unplanned_shell_ram_fails(name):
-    with pytest.raises(block_sites.SiteError):
-        block_sites.assign_rams([name])
-
-
-def test_fifth_ram_of_a_group_fails():
-    names = ["u_shell.u_dma.u_out_fifo.u_ram.g_output_reg.g_block[{}].u_block".format(i) for i in range(5)]
-    with pytest.raises(block_sites.SiteError):
-        block_sites.assign_rams(names)
