@@ -165,12 +165,53 @@ reads, while the SDRAM pins are on the top edge, and the inverse transforms
 buffers sat in rows 70 and 82, far from the RGMII pins in bank 7.
 
 The fixes that followed: the framer takes a registered `in_count == 0` flag and
-selects between two precomputed queue counts (12515b1); the SDRAM pad outputs and
-the MAC's byte path get their own pipeline registers (separate changes, with
-their out-of-context records); and `flow/block_sites.py` binds the shell's ten
-block RAMs to row 22, the DMA FIFOs below the SDRAM banks and the MAC and host
-buffers beside bank 7, so that the logic between them and their pins stays near
-the edge.
+selects between two precomputed queue counts (12515b1), and the SDRAM pad
+outputs and the MAC's byte path get their own registers (`runs/ooc_clk_mem_pads.md`,
+`runs/ooc_clk_tx.md`).
+
+## r11: placer and block RAM binding
+
+r11 placed the netlists of a852cfc (the framer change, before the pad and MAC
+changes) on seed 1 of both variants, four ways: the static placer or HeAP, each
+with the multipliers bound (m) or with the shell's ten block RAMs also bound to
+row 22 below their pins (e). Every run used router1 and shared the machine
+with eight other jobs.
+
+| r11 run | Placement (SA part) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| wide, HeAP, m | 1,459 s | 1,083 s | 3,789 s | **144.57** | 108.38 | 102.97 | 172.41 | 200.96 | 191.90 | 113.29 | 104.36 | 210.13 |
+| wide, HeAP, e | 1,560 s | 1,824 s | 4,409 s | 110.22 | 111.37 | 94.76 | 169.26 | 196.62 | 189.75 | 113.12 | 99.68 | 181.79 |
+| wide, static, m | 942 s | 2,520 s | 4,292 s | 123.95 | 87.80 | 109.18 | 150.69 | 155.35 | 201.45 | 103.49 | 100.33 | 207.30 |
+| wide, static, e | 1,161 s | 1,086 s | 3,045 s | 97.04 | 91.81 | 107.53 | 161.94 | 156.08 | 169.38 | 118.16 | 88.55 | 205.72 |
+| narrow, static, m | 857 s | 1,446 s | 3,081 s | 108.86 | 92.26 | 100.17 | 155.55 | 145.35 | 179.12 | 128.78 | 99.07 | 207.94 |
+| narrow, static, e | 935 s | 1,321 s | 3,046 s | 113.02 | 96.20 | 102.24 | 175.01 | 174.37 | 188.79 | 116.05 | 89.19 | 231.43 |
+
+The narrow HeAP runs were stopped in routing when the release run started. Their
+estimates after placement were clk_dp 95.96 (m) and 70.10 (e), clk_tx 106.89
+and 68.72, clk_ctrl 89.21 and 59.56 MHz.
+
+HeAP, which weighs timing while it places, gave clk_dp 144.57 MHz, the first
+figure above its 125 MHz target, where the static placer, which places for wire
+length, reached 97 to 124 MHz. With HeAP the clk_dp worst path is inside a
+twiddle stage (6.92 ns, 2.65 ns of routing) instead of the framer paths of 8.6
+to 10.3 ns, most of them routing across the die. Binding the shell's block RAMs
+helped the static placer's shell clocks a little in the narrow variant and
+hurt HeAP in both, so `flow/pnr.sh` now uses HeAP with only the multipliers
+bound (592954a). With HeAP the clk_mem worst path moved from the DMA to the
+pads into the SDRAM controller's scheduler (`next_write` to `activate`, 9.23
+ns, 6.85 ns of routing), and clk_tx kept the frame buffer path that the MAC
+change removes.
+
+The crossing check ran on the four static r11 runs and failed on each, with
+1,505 or 1,506 failures among 2,748 (wide) and 4,080 (narrow) crossing
+endpoints, nearly all of them crossings that `constraints/crossings.tsv` does
+not list: 395 clk_ctrl to clk_mem (the readout request's held data into
+`rdo_start`), 224 from clk_ctrl into each word clock, 150 clk_dp to clk_trig
+(the band read launch in `u_band_ifft`), and the register bridges' answers
+into clk_ctrl. Two rows matched nothing and two listed crossings exceeded
+their bounds (`u_rst_event_mem` reset 10.48 ns and `u_regs.u_record` answer
+13.26 ns against 7.50 ns). The table was written against the shell stand-in
+and has not been brought up to the complete design.
 
 ## Estimates after placement
 
