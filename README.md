@@ -38,7 +38,7 @@ Targets outside CI:
 | Command | What it does | Time |
 |---|---|---|
 | `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | about 2 h |
-| `make release` | synthesis, placement and routing of both variants on four seeds, and the summary of every run | more than 3 h per run, eight runs; no run has finished routing (known issues) |
+| `make release` | synthesis, placement and routing of both variants on four seeds, the crossing check of every routed run, and the summary of every run | about 1 h 10 min with the eight runs side by side (@R12TIME@) |
 | `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
 | `make model` | the Murphi models of the host protocol and the record pipeline (installs rumur) | about 8 min |
 | `flow/coverage.sh`, `flow/four_state.sh`, `flow/netlist_smoke.sh` | line coverage, the four-state run and the netlist smoke test | see `runs/release_checks.md` |
@@ -50,26 +50,29 @@ content of its inputs changes.
 ## Status
 
 Figures come from the runs named below, whose records are in `runs/`, on the
-commits given there. The RTL of the latest commit is that of 19d5f3b.
+commits given there. The RTL of the latest commit is that of b9a7c82, which
+holds the framer (12515b1), SDRAM write path (661e216) and MAC (8a65296)
+changes that followed the first routed runs.
 
 | Item | State | Figure and run |
 |---|---|---|
 | Reference model, bit-exact path and double-precision reference | met | fixed-point spurs −83.4 dB (wide) and −85.9 dB (narrow) below a full-scale tone against 80 dB ("Reference model" chapter) |
-| Short-frame top-level and unit testbenches, both variants, through the host port and the SDRAM and PHY models | met | 150 passed, 0 failed, no listed miss (CI run of `make test` on 19d5f3b) |
+| Short-frame top-level and unit testbenches, both variants, through the host port and the SDRAM and PHY models | met | @CI@ |
 | Records compared word by word with the model, re-arm, trigger, record-group, capture and memory resets in mid-record, a region filled, clock loss (R3, R7, R12) | met at N = 512 | top_*_record_* in the same CI run |
 | Host protocol at the RGMII pins: counterexample replays (R8, R9), loss, duplication, reordering, every domain reset | met | host_* and top_* in the same CI run |
-| Readout payload rate at the minimum gap | met | 119.64 MB/s, 12-byte gap, 40 DATA frames (host_rate, same CI run) against 118 MB/s |
-| Trigger latency, identical after every reset kind | met at N = 512 | 6,312.150 / 6,328.150 ns wide and 5,784.150 to 5,864.150 ns narrow after power-up, each domain reset, a board reset and clock recovery (`flow/sim.sh top`, f7c99d4, "Test plan" Status) |
-| Full-size top-level runs, both variants | met except the latency cases, not rerun after their fix | 16 runs on 16a83ac, 40 passed, 4 failed: every band sample and event matched the model; both latency cases lost `adc_resync` after the board reset, a fault fixed in b8cb5c4 and 8f83983 and passing at N = 512 since (`runs/fullsize_top.md`) |
-| Record writes and readout together, SDRAM efficiency | met at the controller, not run at full size | 122.9 MB/s written (125.0 offered) and 118.0 MB/s read together over 200 µs, 97.2% data cycles against the 70% of the memory budget, record queue peak 311 of 2,048 words (sdram_streams, 0cacc57); no full-size top-level record run exists |
+| Readout payload rate at the minimum gap | met | 119.62 MB/s wide and narrow at N = 8,192, 89 DATA frames, every gap 12 bytes, no other frame between (`runs/fullsize_record.md`, e941b69), against 118 MB/s |
+| Record writes and readout together at N = 8,192 | met | 32,000 words written at 124.8 / 124.7 MB/s while the held record was read, SDRAM load 46.7% of the peak (67% of the 70% the memory budget uses), record FIFO peak 344 / 343 of 2,048, both records equal to the model word by word (`runs/fullsize_record.md`, e941b69); at the controller 97.2% data cycles (sdram_streams, 0cacc57) |
+| Trigger latency, identical after every reset kind | met | 79.880150 / 79.896150 µs wide and 73.592150 µs plus 16 ns per position narrow at N = 8,192 after power-up, each domain reset, a board reset and clock recovery (`runs/fullsize_top.md`, e941b69) |
+| Full-size top-level runs, both variants | met, not repeated on the latest RTL | 16 runs on 16a83ac, every band sample and event equal to the model, and the two latency cases rerun on e941b69 (`runs/fullsize_top.md`); the framer, DMA and MAC changes after e941b69 ran only at N = 512 |
 | Protocol models of the host protocol and the record pipeline | met, not rerun | `make model`, five checks, 8 min 15 s (earlier commit, "Host protocol" and "Record path" chapters) |
 | Pins and I/O standards of every port | met | `flow/check_pins.py`, 98 ports, 0 problems (same CI run) |
 | Planted faults | met | 18 caught, 6 listed as equivalent (`tests/faults.tsv`, same CI run) |
-| Line coverage of `rtl/` by the CI tests | met | 96.1% against 90% (4832e1a) (`runs/release_checks.md`) |
-| Four-state run and netlist smoke test | met | no unknown control output; netlist and RTL agree on 74 arbiter events (`runs/release_checks.md`) |
-| Out-of-context timing of every unit, a third above its clock | met | spectrum 169.7 to 190.8 MHz, band path 175.75 / 184.91 MHz, trigger engine 210.7 / 189.5 MHz, pretrigger and packer 167.2 MHz or more on clk_trig, SDRAM controller 186.67 / 198.65 MHz, record DMA 179.28 to 189.97 MHz on clk_mem (45bd297), MAC and host port 210 MHz or more on clk_tx (`runs/ooc_*.md`) |
-| Complete design placed and routed, both variants, four seeds | not met | no run finished routing; estimates after placement clk_dp 77.85 to 102.15, clk_mem 77.77 to 91.90, clk_tx 104.07 to 108.12 MHz (`runs/pnr_complete.md`, 658d5d2) |
-| Floorplan regions and the shell lock | not met | tools written, not used on the complete design |
+| Line coverage of `rtl/` by the CI tests | met, not rerun | 96.1% against 90% (3220a0e) (`runs/release_checks.md`) |
+| Four-state run and netlist smoke test | met, not rerun on the latest RTL | no unknown control output; netlist and RTL agree on 74 arbiter events (`runs/release_checks.md`); four-state run 5 passed on 8a65296 |
+| Out-of-context timing of every unit, a third above its clock | not met on one seed | spectrum 169.7 to 190.8 MHz, band path 175.75 / 184.91 MHz, trigger engine 210.7 / 189.5 MHz, pretrigger and packer 167.2 MHz or more on clk_trig; record DMA 187.20 / 178.09 / 181.95 MHz and SDRAM controller 162.44 / 182.92 / 190.95 MHz on clk_mem (661e216, `runs/ooc_clk_mem_pads.md`); host port, MAC and readout FIFO together 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296, `runs/ooc_clk_tx.md`) |
+| Complete design placed and routed, both variants, four seeds | @PNRSTATE@ | @PNR@ |
+| Clock crossings bounded in the routed delays | not met | the check runs after every route; 1,505 / 1,506 failures on the r11 runs, nearly all crossings the table does not list (`runs/pnr_complete.md`) |
+| Floorplan regions and the shell lock | not met | tools written, not used; only the multipliers are bound to sites |
 | Drop-out triggering and holdoff | not started | |
 
 ## Known issues

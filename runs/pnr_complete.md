@@ -131,13 +131,14 @@ placement fell by a third (430,000 to 500,000 with the static placer, 512,000
 to 548,000 with HeAP), and HeAP placed in 12 minutes. router2 still did not
 close: narrow seed 1 reached 5 overused wires at iteration 125 and 1,012 at
 iteration 293. router1 routed every run, the first complete routes of this
-design. All eight r10 runs below used `--placer static --router router1`
+design. The r10 runs below used `--placer static --router router1`
 (`flow/pnr.sh` on f749590, which makes them the default) and shared the
-machine with two simulation helpers, so the times are only a guide.
+machine with simulation jobs, so the times are only a guide.
 
 | r10 run | Placement (SA part) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | wide 1 | 852 s | 1,360 s | 3,067 s | 122.26 | 90.55 | 106.33 | 170.07 | 141.60 | 167.95 | 123.37 | 101.38 | 200.48 |
+| wide 2 | 822 s | 2,589 s | 4,329 s | 117.27 | 94.31 | 102.00 | 152.07 | 144.95 | 207.90 | 137.14 | 92.49 | 235.46 |
 | wide 3 | 820 s | 1,094 s | 2,408 s | 116.31 | 87.93 | 106.36 | 142.59 | 125.90 | 206.06 | 128.09 | 102.66 | 201.49 |
 | narrow 1 | 822 s | 673 s | 2,317 s | 107.61 | 89.04 | 105.00 | 168.41 | 143.06 | 183.39 | 133.08 | 95.57 | 200.72 |
 | narrow 2 | 976 s | 875 s | 2,664 s | 114.23 | 92.18 | 100.34 | 168.63 | 153.07 | 196.23 | 121.71 | 101.00 | 143.60 |
@@ -145,7 +146,8 @@ machine with two simulation helpers, so the times are only a guide.
 | narrow 4 | 919 s | 646 s | 2,421 s | 115.61 | 92.06 | 105.82 | 168.92 | 140.55 | 201.37 | 128.55 | 95.42 | 193.65 |
 
 Frequencies are nextpnr's post-route figures in MHz; targets as above. Wide
-seeds 2 and 4 were still routing when this record was written. No run printed
+seed 4 was stopped after 2 h 20 min with 160 arcs left, which router1 had
+been ripping up for 3,900 s. No run printed
 a hold violation. Every run fails clk_dp, clk_mem and clk_tx, on the same three
 paths in all six:
 
