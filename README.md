@@ -27,11 +27,11 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
 `.ci/run` installs what is missing. On this machine it
-passed in 26 min 21 s (131 min of processor time) from a clean clone of commit
-11b0392 with an empty HOME, while other jobs kept 9 to 18 processes running on
-the 15 cores, against 28 min 39 s (184 min) on cba1d5e beside one other
-simulation job, so it is above the twenty minutes that CI aims at (see known
-issues).
+passed in 15 min 50 s (126 min of processor time) from a clean clone of commit
+b9a7c82 with an empty HOME, beside the eight place-and-route runs of a release
+(one-minute load average 8 to 16), against 26 min 21 s on 11b0392 and 28 min
+39 s on cba1d5e. Builds and runs share one pool of processors, the top-level
+benches build at -O2 and the longest cases start first.
 
 Targets outside CI:
 
@@ -57,7 +57,7 @@ changes that followed the first routed runs.
 | Item | State | Figure and run |
 |---|---|---|
 | Reference model, bit-exact path and double-precision reference | met | fixed-point spurs −83.4 dB (wide) and −85.9 dB (narrow) below a full-scale tone against 80 dB ("Reference model" chapter) |
-| Short-frame top-level and unit testbenches, both variants, through the host port and the SDRAM and PHY models | met | @CI@ |
+| Short-frame top-level and unit testbenches, both variants, through the host port and the SDRAM and PHY models | met | 150 passed, 0 failed, no listed miss (CI run of `.ci/run` on b9a7c82, 15 min 50 s) |
 | Records compared word by word with the model, re-arm, trigger, record-group, capture and memory resets in mid-record, a region filled, clock loss (R3, R7, R12) | met at N = 512 | top_*_record_* in the same CI run |
 | Host protocol at the RGMII pins: counterexample replays (R8, R9), loss, duplication, reordering, every domain reset | met | host_* and top_* in the same CI run |
 | Readout payload rate at the minimum gap | met | 119.62 MB/s wide and narrow at N = 8,192, 89 DATA frames, every gap 12 bytes, no other frame between (`runs/fullsize_record.md`, e941b69), against 118 MB/s |
@@ -77,95 +77,93 @@ changes that followed the first routed runs.
 
 ## Known issues
 
-1. The complete design has not been placed and routed. In `make release` on
-   658d5d2 (`runs/pnr_complete.md`) the wide seeds 1 to 3 were still in their
-   first legalisation after 1 h 46 min, and wide seed 4 and the four narrow
-   seeds placed in 47 to 60 minutes but did not finish routing: router2's
-   overused wires stopped falling at 24,000 to 28,000, and router1 in an earlier run
-   routed about 1,100 arcs a minute with 111,791 left. The estimates after
-   placement miss clk_dp, clk_mem and clk_tx by far (77.85 to 102.15, 77.77 to
-   91.90 and 104.07 to 108.12 MHz against 125, 133.33 and 125 MHz). The cause
-   is congestion at 72% of the device's LUTs and flip-flops with no floorplan
-   regions. So no post-route frequency, hold figure, bitstream or placement of
-   the complete design exists, the release rule is not met for either variant,
-   and the runs of the earlier, smaller design (`runs/pnr_first.md`) no longer
-   stand for it.
-2. The design is placed without the floorplan's regions and without the shell
+1. The release rule is not met. Both variants route on every seed of `make
+   release` (@R12SUMMARY@), but @R12FAIL@. The clk_mem worst path now lies in
+   the SDRAM controller's scheduler (`next_write` to `activate`, 9.23 ns in r11),
+   whose registers in front of the pads carry six to eight LUT levels; the
+   controller alone reaches 162.44 MHz on one seed of three out of context
+   (661e216). With the static placer the framer paths from the shell's single
+   `adc_valid`, `adc_resync` and `adc_ts` registers, which feed the framers of
+   both inputs on opposite sides of the die, were the clk_dp worst paths (8.6 to
+   10.3 ns, mostly routing); HeAP placed them well on the runs seen, but one
+   register per input would remove the spread. No bitstream was packed, because
+   `flow/pnr.sh` packs only a run that meets timing.
+2. The clock crossing check (`flow/crossings.py`, now run after every route)
+   fails on every routed design: on the r11 runs 1,505 or 1,506 of 2,748 to
+   4,080 crossing endpoints, nearly all crossings that
+   `constraints/crossings.tsv` does not list (held data of the register
+   bridges and the readout request, the band read launch from clk_dp to
+   clk_trig), two rows that match nothing, and two listed crossings over their
+   bound (`u_rst_event_mem` 10.48 ns and the record register answer 13.26 ns
+   against 7.50 ns). The table was written against the shell stand-in. The
+   capture FIFO window of review case R13 and the clk_dp to clk_trig phase
+   window are therefore not bounded either. The host port's DATA builder
+   samples the readout FIFO's asynchronously reset read-side flags, as the
+   crossing table's asynchronous FIFO reset entry allows. nextpnr's ECP5 model
+   gives clock nets no delay, so skew is not part of its hold check.
+3. The design is placed without the floorplan's regions and without the shell
    lock, so the requirement that every shell cell and I/O register sit in the
-   same place in both variants is not met. The region script could not
-   legalise the shell inside its regions, and `shell_control` is 18% over its
-   region in the "Floorplan" fill table.
-3. Resource use is above the unit table's estimates: 54,315 LUT4 and 140
+   same place in both variants is not met. Only the multipliers are bound to
+   sites (`flow/block_sites.py`). The region script could not legalise the
+   shell inside its regions, and `shell_control` is 18% over its region in the
+   "Floorplan" fill table.
+4. Resource use is above the unit table's estimates: 54,315 LUT4 and 140
    multipliers wide, 52,804 LUT4 and 132 multipliers narrow, against 50,400 /
    52,400 LUT4 and 108 / 102 multipliers (`flow/unit_usage.py`,
-   `runs/pnr_complete.md`). Every twiddle point uses a four-multiplier complex
-   product (48 multipliers per forward transform against 36), the wide inverse
-   transforms are 4,882 LUT4 over, and the host port, the record DMA and the
-   shell's glue logic are over their estimates. Both designs hold about 60,000
-   flip-flops.
-4. The static placer does not converge on this design (block RAM overlap stuck
-   at 18%), and the HeAP placer's default limit on legalisation attempts
-   overflows at this size, so `flow/pnr.sh` uses HeAP with that limit removed.
-5. CI took 26 min 21 s (131 min of processor time) on 11b0392, against the
-   twenty minutes it aims at and 28 min 39 s (184 min) on cba1d5e. It ran from a
-   clean clone with an empty HOME while other jobs kept 9 to 18 processes
-   running on the 15 cores, and the one-minute load average was 11 to 35
-   (median 27) with its own jobs. The simulation stage is the longest chain. Its
-   three first top-level builds took about 8 minutes each for under 4 minutes of
-   processor time, and the narrow record_clock_loss run then took 886 s for
-   364 s of processor time. In that run the 35 top-level runs took 3,508 s of
-   processor time at -O2 (5,714 s at -Os on cba1d5e), the 22 testbench builds
-   1,770 s, and the planted faults ended after 763 s, inside the simulation
-   stage. The build order of 150c9d9, which starts the wide region and tRCD
-   builds before the runs, was checked on three cores only. The idle-machine
-   time has not been measured.
-6. No post-route bound has been checked for any clock crossing, including the
-   capture FIFO sampling window of review case R13, the clk_dp to clk_trig
-   phase window and the two reset synchronizers added for the trigger and
-   record-closed event crossings. The host port's DATA builder samples the
-   readout FIFO's asynchronously reset read-side flags, as the crossing table's
-   asynchronous FIFO reset entry allows. nextpnr's ECP5 model gives clock nets
-   no delay, so skew is not part of its hold check.
-7. The SDRAM read capture meets its window only under the assumption that all
+   `runs/pnr_complete.md`, 658d5d2). Every twiddle point uses a four-multiplier
+   complex product (48 multipliers per forward transform against 36), the wide
+   inverse transforms are 4,882 LUT4 over, and the host port, the record DMA
+   and the shell's glue logic are over their estimates. Both designs hold about
+   60,000 flip-flops.
+5. The SDRAM read capture meets its window only under the assumption that all
    but ±0.5 ns of the clock-to-pad spread tracks between the forwarded clock and
    the input registers (0.25 ns setup and 0.35 ns hold margin). With the full
    assumed spread it misses by 0.25 ns (setup) and 0.15 ns (hold). Every part,
    board and I/O figure of the budget is an assumption ("Memory", I/O timing
    budget).
-8. `trig_in` is synchronized and its level and rising edges are readable
+6. `trig_in` is synchronized and its level and rising edges are readable
    (STATUS, TRIG_IN), but it starts no trigger or record.
-9. Drop-out triggering and holdoff, the addition after the first release, are
+7. Drop-out triggering and holdoff, the addition after the first release, are
    not started.
-10. The wide variant's spur margin is 3.4 dB. The worst line sits at the tone
+8. The wide variant's spur margin is 3.4 dB. The worst line sits at the tone
     and is a gain error from coding every unit twiddle as 131,071.
-11. The Murphi model of the host protocol has one request outstanding, while
+9. The Murphi model of the host protocol has one request outstanding, while
     the testbench's host and the documented host may send trains of up to
     eight. Trains are checked only in simulation (host_traffic and every
     top-level configuration). `make model` was not rerun in this session.
-12. The JTAG register master follows public descriptions of the JTAGG
+10. The JTAG register master follows public descriptions of the JTAGG
     primitive and has not been checked against the configuration
     documentation. The netlist smoke test runs only the wide variant at
     N = 512.
-13. Planted faults F001, F013 and F015 to F018 are listed as equivalent. The argument
+11. Planted faults F001, F013 and F015 to F018 are listed as equivalent. The argument
     for F018 predates the restructured record DMA of 45bd297 and was not
     checked again.
-14. Not checked in the host port: several hosts at once, the host model's
+12. Not checked in the host port: several hosts at once, the host model's
     keepalive timer, and DATA frames of a readout replaced by a newer READOUT.
     The PHY model samples at fixed points, so the Ethernet I/O timing budget is
     not simulated.
-15. The Python host program (`host/rtsa_client`) sends a configuration one
+13. The Python host program (`host/rtsa_client`) sends a configuration one
     write at a time, not as a request train.
-16. No full-size record has been written and read back at the top level, so
-    the record write rate, the readout payload rate with its frame count and
-    gap, the peak record FIFO fill and the word comparison at N = 8,192 are not
-    measured there. The combined rate and efficiency come from the SDRAM
-    controller's own bench, and the readout rate from host_rate at N = 512.
-17. The full-size runs were last made on 16a83ac, before the fixes of the
-    board-reset latency (b8cb5c4, 8f83983), and both latency cases failed
-    there. They have not been rerun. A full-size run then took about 35 minutes
-    of wall time, most of it the 8,212 register writes of the configuration sent
-    one at a time; the configuration now goes as a request train.
-18. A unit-level test of the spectrum unit's cut-frame marking is missing; it
+14. The full-size record case covers 1/131 of a region-filling record (32,000
+   sample times wide, 8,000 narrow, about 1 ms), one seed per variant, because
+   a region-filling record would take about 30 hours of simulation. Its first
+   record had a pretrigger history of 2 sample times, no record was read while
+   still being written (the device answers an open record with NO_RECORD), and
+   neither stream saturated the SDRAM, so the run does not show how close to the
+   memory budget's 70% the controller gets. With the specified 50 ms event
+   repeat no EVENT frame fell inside the run, so the end-of-run check of
+   trigger events at the host is off for that case (`runs/fullsize_record.md`).
+15. A unit-level test of the spectrum unit's cut-frame marking is missing; it
     is covered only at the top level and by the framer test. No CI case now
     keeps a record open across a datapath reset, so the dump of the band
     samples recorded after that reset is not exercised.
+16. Found by reasoning or out-of-context runs and not changed: the MAC's
+    receive buffer decodes its Gray pointers with a running XOR (clk_rx 155.04
+    MHz on one out-of-context seed against 167), and the frame buffer's
+    write-side decode on clk_ctrl has the same form; the crossing table's
+    "control frame buffer" bound now equals the minimum write-to-read time
+    instead of lying under it; if the record FIFO's trigger-side reset lands
+    inside an SDRAM write cycle, the DMA now writes the previous word there
+    instead of 0 (past the record's length either way, and not seen); in
+    `flow/tests.sh` a host case's conversion log has the name of its run log;
+    "Test plan", Running, describes the scheduling before the shared job pool.
