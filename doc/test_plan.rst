@@ -18,16 +18,15 @@ ends with one line ``N passed, M failed`` over all tests. It exits non-zero when
 any test fails. A missing tool, model script or input file, a build that fails,
 a testbench that ends without its closing line and a run that exceeds 900 s all
 count as failures. An argument restricts the run to the tests whose names
-contain it, and ``SIM_SEED`` moves the seeds of the top-level tests. Builds run
-three at a time, each with a third of the processors, the top-level builds
-first, once the top-level cases have been prepared several at a time. Tests
-then run one per processor, the narrow top-level runs first and
-the unit tests last, because the top-level runs take minutes and the unit
-tests seconds. The comparisons of the top-level dumps with the model run in
-parallel in the same way. With ``JOBS`` set, the builds run one at a time with
-``-j JOBS`` and at most ``JOBS`` tests run at once. Logs, vectors and dumps are
-written to ``build/tb``, and each run's log ends with its wall and processor
-time.
+contain it, and ``SIM_SEED`` moves the seeds of the top-level tests. Builds and
+runs share one pool of processors (``JOBS`` of them when set), and a build takes
+up to a third of it. Work starts in this order: the top-level builds, those of
+the longest runs first, then the top-level runs, listed longest first, then the
+other builds, largest first, and the unit tests last. A run waits only for its
+own build, and each top-level dump is compared with the model right after its
+run. Top-level benches build at ``-O2`` and unit benches at ``-O1``. Logs,
+vectors and dumps are written to ``build/tb``, and each build and run log ends
+with its wall and processor time.
 
 Each testbench prints ``N passed, M failed`` as its last line and exits with 1
 when M is not zero, or when no check ran. A test passes only with exit code 0

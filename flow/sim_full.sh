@@ -82,7 +82,7 @@ run() {
     echo "build $build failed, see $out/log/build_$build.log" >"$log"
   else
     local start=$SECONDS
-    # the host-port configuration alone takes 32 ms of simulated time, and a loaded machine
+    # the host-port configuration alone takes 10.4 ms of simulated time, and a loaded machine
     # brings the reconfig and record cases near an hour
     timeout 7200 "$out/obj/top_$build/sim" "$@" >"$log" 2>&1
     local code=$?

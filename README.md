@@ -157,13 +157,13 @@ changes that followed the first routed runs.
     is covered only at the top level and by the framer test. No CI case now
     keeps a record open across a datapath reset, so the dump of the band
     samples recorded after that reset is not exercised.
-16. Found by reasoning or out-of-context runs and not changed: the MAC's
-    receive buffer decodes its Gray pointers with a running XOR (clk_rx 155.04
-    MHz on one out-of-context seed against 167), and the frame buffer's
-    write-side decode on clk_ctrl has the same form; the crossing table's
-    "control frame buffer" bound now equals the minimum write-to-read time
-    instead of lying under it; if the record FIFO's trigger-side reset lands
-    inside an SDRAM write cycle, the DMA now writes the previous word there
-    instead of 0 (past the record's length either way, and not seen); in
-    `flow/tests.sh` a host case's conversion log has the name of its run log;
-    "Test plan", Running, describes the scheduling before the shared job pool.
+16. Found by reasoning or in out-of-context runs, and not changed. The MAC's
+    receive buffer decodes its Gray pointers with a running XOR, which left
+    clk_rx at 155.04 MHz on one out-of-context seed against 167 MHz, and the
+    frame buffer's write-side decode on clk_ctrl has the same form. The
+    crossing table's bound for the control frame buffer now equals the minimum
+    write-to-read time instead of lying under it. If the record FIFO's
+    trigger-side reset lands inside an SDRAM write cycle, the DMA now writes
+    the previous word there instead of 0, past the record's length either way
+    (not seen in any run). In `flow/tests.sh` a host case's conversion log has
+    the name of its run log, so a later filtered run overwrites it.

@@ -10,49 +10,51 @@ with simulations, so the times are only a guide.
 ## Utilization by unit
 
 `flow/unit_usage.py build/synth/VARIANT/rtsa_top.json --variant VARIANT` counts the
-cells of the synthesized design by the instance path in their names, commit
-658d5d2. A CCU2C counts as two LUT4. The core's configuration block is counted with
-the register bus, and the shell's own glue logic (register multiplexers, reset
-sequencer, event bridges) with the timestamp, trigger I/O and resets row. The
-table columns are the unit table's estimates times the unit count.
+cells of the synthesized design by the instance path in their names, here on the
+netlists of the r12 release run (commit 592954a). A CCU2C counts as two LUT4. The
+core's configuration block is counted with the register bus, and the shell's own
+glue logic (register multiplexers, reset sequencer, event bridges) with the
+timestamp, trigger I/O and resets row. The table columns are the unit table's
+estimates times the unit count.
 
 Wide:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 802 | 14 | 1,579 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,274 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,345 | 0 | 1,232 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 12,882 | 62 | 13,332 | 22 | 36 | 8,000 | 20 | 28 |
-| Trigger engine with band contexts | 2 | 775 | 0 | 1,127 | 0 | 0 | 1,400 | 0 | 0 |
-| Pretrigger buffer, record packer | 4 | 887 | 8 | 875 | 32 | 0 | 1,600 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 4,679 | 0 | 3,729 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,955 | 80 | 6,605 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,716 | 0 | 1,416 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 54,315 | 312 | 60,433 | 152 | 140 | 50,400 | 150 | 108 |
+| ADC input, deskew, overlap framer | 2 | 723 | 14 | 1,576 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,287 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,334 | 0 | 1,227 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 12,888 | 62 | 13,332 | 22 | 36 | 8,000 | 20 | 28 |
+| Trigger engine with band contexts | 2 | 929 | 0 | 1,181 | 0 | 0 | 1,400 | 0 | 0 |
+| Pretrigger buffer, record packer | 4 | 775 | 8 | 838 | 32 | 0 | 1,600 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 5,525 | 0 | 4,002 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,800 | 80 | 6,559 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,161 | 0 | 1,259 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 54,422 | 312 | 60,512 | 152 | 140 | 50,400 | 150 | 108 |
 
 Narrow:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 815 | 14 | 1,592 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,276 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,462 | 0 | 1,415 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 10,195 | 62 | 10,700 | 16 | 28 | 6,000 | 12 | 22 |
-| Trigger engine with band contexts | 2 | 1,921 | 10 | 2,270 | 0 | 0 | 3,000 | 0 | 0 |
-| Pretrigger buffer, record packer | 16 | 765 | 8 | 860 | 32 | 0 | 4,000 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 4,679 | 0 | 3,729 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,890 | 80 | 7,537 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,801 | 0 | 1,415 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 52,804 | 322 | 60,056 | 146 | 132 | 52,400 | 142 | 102 |
+| ADC input, deskew, overlap framer | 2 | 792 | 14 | 1,605 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,267 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,544 | 0 | 1,424 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 10,196 | 62 | 10,700 | 16 | 28 | 6,000 | 12 | 22 |
+| Trigger engine with band contexts | 2 | 1,924 | 10 | 2,272 | 0 | 0 | 3,000 | 0 | 0 |
+| Pretrigger buffer, record packer | 16 | 788 | 8 | 863 | 32 | 0 | 4,000 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 5,525 | 0 | 4,002 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,699 | 80 | 7,484 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,184 | 0 | 1,247 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 52,919 | 322 | 60,135 | 146 | 132 | 52,400 | 142 | 102 |
 
-Against the unit table the wide design is 3,915 LUT4 (8%) and 32 multipliers over,
-and the narrow design 404 LUT4 and 30 multipliers over. The forward transforms use
+Against the unit table the wide design is 4,022 LUT4 (8%) and 32 multipliers over,
+and the narrow design 519 LUT4 and 30 multipliers over. The forward transforms use
 four multipliers for every complex twiddle product (48 each against 36), and the
-wide inverse transforms carry 4,882 LUT4 more than estimated. The host port, the
-record DMA and the shell's glue logic are each above their estimates, and the
-narrow trigger engines, packers and bin selectors are below them. Both designs
-hold 60,000 flip-flops, 72% of the device.
+wide inverse transforms carry 4,888 LUT4 more than estimated. The host port, the
+record DMA (5,525 LUT4 after the write-word register of 661e216, 4,679 on 658d5d2)
+and the shell's glue logic are each above their estimates, and the narrow trigger
+engines, packers and bin selectors are below them. Both designs hold 60,000
+flip-flops, 72% of the device.
 
 ## Runs up to r8
 
