@@ -42,11 +42,13 @@ estimate were recomputed in the review and found sound.
      - "Floorplan", Regions and Site counts and fill: the core owns all 156
        multiplier sites, 48 per forward transform with eight from row 10,
        against 140 (wide) and 132 (narrow) in the synthesized complete design
-       (run r6). Placement inside the regions is still open, because
-       shell_control is 18% over and the shell lock has not worked on the
-       real design, and the complete design has not finished routing without
-       them ("Complete design, both variants, placed and routed" in
-       ``runs/``).
+       (run r6). "Floorplan", Block sites in use: every multiplier is bound
+       before placement, the forward lanes along rows 58 and 34 on their own
+       side and the band units along row 10, and with that binding both
+       complete variants route ("Complete design, both variants, placed and
+       routed" in ``runs/``, r10 to r12). Placement inside the logic regions
+       is still open, because shell_control is 18% over and the shell lock has
+       not worked on the real design.
    * - R2
      - At each reset, CLKDIVF and the ADC-side PLL dividers can start on a
        different edge. A capture FIFO started through a synchronizer then
