@@ -38,7 +38,7 @@ Targets outside CI:
 | Command | What it does | Time |
 |---|---|---|
 | `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | about 2 h |
-| `make release` | synthesis, placement and routing of both variants on four seeds, the crossing check of every routed run, and the summary of every run | about 1 h 10 min with the eight runs side by side (@R12TIME@) |
+| `make release` | synthesis, placement and routing of both variants on four seeds, the crossing check of every routed run, and the summary of every run | about 55 minutes per run, the eight side by side (r12 on 592954a) |
 | `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
 | `make model` | the Murphi models of the host protocol and the record pipeline (installs rumur) | about 8 min |
 | `flow/coverage.sh`, `flow/four_state.sh`, `flow/netlist_smoke.sh` | line coverage, the four-state run and the netlist smoke test | see `runs/release_checks.md` |
@@ -70,32 +70,35 @@ changes that followed the first routed runs.
 | Line coverage of `rtl/` by the CI tests | met, not rerun | 96.1% against 90% (3220a0e) (`runs/release_checks.md`) |
 | Four-state run and netlist smoke test | met, not rerun on the latest RTL | no unknown control output; netlist and RTL agree on 74 arbiter events (`runs/release_checks.md`); four-state run 5 passed on 8a65296 |
 | Out-of-context timing of every unit, a third above its clock | not met on one seed | spectrum 169.7 to 190.8 MHz, band path 175.75 / 184.91 MHz, trigger engine 210.7 / 189.5 MHz, pretrigger and packer 167.2 MHz or more on clk_trig; record DMA 187.20 / 178.09 / 181.95 MHz and SDRAM controller 162.44 / 182.92 / 190.95 MHz on clk_mem (661e216, `runs/ooc_clk_mem_pads.md`); host port, MAC and readout FIFO together 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296, `runs/ooc_clk_tx.md`) |
-| Complete design placed and routed, both variants, four seeds | @PNRSTATE@ | @PNR@ |
+| Complete design placed and routed, both variants, four seeds | routed, release rule not met | every clock but clk_mem meets its target on every finished run: clk_dp 132.17 to 143.95, clk_tx 138.97 to 173.13, clk_rx 153.30 to 184.16 MHz against 125; clk_mem 96.45 to 128.37 MHz against 133.33; no hold violation (`make release`, r12 on 592954a, `runs/pnr_complete.md`) |
 | Clock crossings bounded in the routed delays | not met | the check runs after every route; 1,505 / 1,506 failures on the r11 runs, nearly all crossings the table does not list (`runs/pnr_complete.md`) |
 | Floorplan regions and the shell lock | not met | tools written, not used; only the multipliers are bound to sites |
 | Drop-out triggering and holdoff | not started | |
 
 ## Known issues
 
-1. The release rule is not met. Both variants route on every seed of `make
-   release` (@R12SUMMARY@), but @R12FAIL@. The clk_mem worst path now lies in
-   the SDRAM controller's scheduler (`next_write` to `activate`, 9.23 ns in r11),
-   whose registers in front of the pads carry six to eight LUT levels; the
-   controller alone reaches 162.44 MHz on one seed of three out of context
-   (661e216). With the static placer the framer paths from the shell's single
+1. The release rule is not met, because clk_mem misses 133.33 MHz on every
+   run: 96.45 to 128.37 MHz in `make release` r12 on 592954a, where every other
+   clock meets its target on every finished run (`runs/pnr_complete.md`). The
+   clk_mem worst paths lie in the SDRAM controller's scheduler (`next_write` to
+   `activate`, eight LUTs), in the DMA's region state and record FIFO read
+   control, which reach across the placement, and at the pretrigger block RAM
+   output, read without its output register. The controller alone reaches
+   162.44 MHz on one seed of three out of context (661e216). With the static placer the framer paths from the shell's single
    `adc_valid`, `adc_resync` and `adc_ts` registers, which feed the framers of
    both inputs on opposite sides of the die, were the clk_dp worst paths (8.6 to
-   10.3 ns, mostly routing); HeAP placed them well on the runs seen, but one
-   register per input would remove the spread. No bitstream was packed, because
-   `flow/pnr.sh` packs only a run that meets timing.
+   10.3 ns, mostly routing). HeAP placed them within budget in r12, but one
+   register per input would remove that dependence. No bitstream was packed,
+   because `flow/pnr.sh` packs only a run that meets timing.
 2. The clock crossing check (`flow/crossings.py`, now run after every route)
-   fails on every routed design: on the r11 runs 1,505 or 1,506 of 2,748 to
-   4,080 crossing endpoints, nearly all crossings that
-   `constraints/crossings.tsv` does not list (held data of the register
+   fails on every routed design: on the r12 runs 1,503 to 1,505 of 2,749
+   (wide) and 4,081 (narrow) crossing endpoints. 1,488 of them are crossings
+   that `constraints/crossings.tsv` does not list (held data of the register
    bridges and the readout request, the band read launch from clk_dp to
-   clk_trig), two rows that match nothing, and two listed crossings over their
-   bound (`u_rst_event_mem` 10.48 ns and the record register answer 13.26 ns
-   against 7.50 ns). The table was written against the shell stand-in. The
+   clk_trig), 13 rows match nothing, and two to four listed crossings exceed
+   their bound (on wide seed 1 the record register answer at 12.75 ns against
+   7.50 ns and the eye-scan answer at 10.21 ns against 8.00 ns). The table was
+   written against the shell stand-in. The
    capture FIFO window of review case R13 and the clk_dp to clk_trig phase
    window are therefore not bounded either. The host port's DATA builder
    samples the readout FIFO's asynchronously reset read-side flags, as the

@@ -4,8 +4,46 @@ Both variants were synthesized with every unit at N = 8,192 and placed and route
 on LFE5U-85F-8 CABGA381 with `make release` (seeds 1 to 4, `constraints/rtsa.lpf`,
 no floorplan regions, no shell lock, no allow-fail or allow-unconstrained option),
 from a clean export of the named commit. Yosys 0.69 and nextpnr-ecp5 0.11.1 were
-used. Each nextpnr run uses one core, and the eight runs shared the 15-core machine
-with simulations, so the times are only a guide.
+used. Each nextpnr run uses one core for most of its time, and the runs shared the
+15-core machine with simulations, so the times are only a guide. The release run
+r12 is described first, then the runs that led to its settings.
+
+## r12: release run on 592954a
+
+`make release` ran from a clean export of 592954a: HeAP with every multiplier
+bound to its site (`flow/block_sites.py`), router1, the crossing check after
+each route, and the summary. The RTL is that of b9a7c82, which holds the framer,
+SDRAM write path and MAC changes that followed r10. Every run that finished
+routed completely.
+
+{table}
+
+Frequencies are nextpnr's post-route figures in MHz, against 125 MHz for clk_dp,
+clk_tx, the receive clock and the word clocks, 133.33 MHz for clk_mem, 62.5 MHz
+for clk_trig and clk_ctrl and 25 MHz for the JTAG clock. Placement gives the
+HeAP and the simulated-annealing parts. No run printed a hold violation. The
+crossing column gives the failures of `flow/crossings.py` among the crossing
+endpoints it found; every run fails it (see r11 below for what fails).
+
+Every clock but clk_mem meets its target on every finished run, clk_dp with
+5.7% to 15.2% to spare and clk_tx with 11.2% or more. clk_mem reaches 96.45 to
+128.37 MHz against 133.33 MHz, so the release rule is not met for either
+variant, and `flow/pnr.sh` packed no bitstream. The clk_mem worst paths are
+now inside the memory side, no longer on the way to the pads:
+
+    wide 1    7.79 ns  u_shell.u_sdram.next_write -> eight LUTs of the scheduler -> activate, 2.38 ns logic
+    wide 2   10.37 ns  u_shell.u_dma.region_state[1] -> region_state[1], 8.71 ns routing
+    wide 3    9.21 ns  u_shell.u_dma.region_state[2] -> region_state[2], 7.55 ns routing
+    narrow 1  8.72 ns  u_shell.u_dma.u_rec_fifo pointer synchronizer -> its block RAM, 7.17 ns routing
+    narrow 2  8.21 ns  u_core.u_pretrigger history block RAM output -> ram_hold, 3.95 ns routing
+
+The DMA's region state and the record FIFO's read control reach across the
+placement, because the DMA sits between the pretrigger buffers in the centre
+and the SDRAM pins on the top edge, and the scheduler decision feeding
+`activate` is eight LUTs deep. The pretrigger read takes the block RAM output
+without its output register.
+
+
 
 ## Utilization by unit
 
@@ -56,58 +94,53 @@ and the shell's glue logic are each above their estimates, and the narrow trigge
 engines, packers and bin selectors are below them. Both designs hold 60,000
 flip-flops, 72% of the device.
 
-## Runs up to r8
+## Earlier runs
 
-None of these runs reached the end of routing. They decided the flow settings
-that r9 and r10 then changed.
+### r11: placer and block RAM binding
 
-| Run | Commit | Variant, seeds | Setting | Result |
-|---|---|---|---|---|
-| r7a | e22abb3 | wide 1, 2; narrow 1, 2 | HeAP, router1, default legaliser limit | wide 1 and 2 stopped in legalisation, `Unable to find legal placement for cell 'u_core.g_input[1].u_band_ifft.u_lane.g_stage[2].u_butterfly.g_sat.pass_re_TRELLIS_FF_Q_7' of type 'TRELLIS_FF' after 10001 attempts` |
-| r7b | e22abb3 | wide 1, 2 | per-cell limit removed (`--placer-heap-cell-placement-timeout 0`) | wide 1 placed in 1,918 s, wide 2 still in its first legalisation after an hour, both stopped |
-| r7c | e22abb3 | narrow 2 | router1 | placed in 1,851 s, 111,791 arcs still to route after 3,960 s of routing at about 1,100 arcs a minute, stopped |
-| r8 | 658d5d2 | wide 1 to 4, narrow 1 to 4 | `make release`, router2 | see below |
+r11 placed the netlists of a852cfc (the framer change, before the pad and MAC
+changes) on seed 1 of both variants, four ways: the static placer or HeAP, each
+with the multipliers bound (m) or with the shell's ten block RAMs also bound to
+row 22 below their pins (e). Every run used router1 and shared the machine
+with eight other jobs.
 
-The placer's per-cell limit on legalisation attempts is the larger of 10,000
-and the square of the cell count over a divisor. At about 130,000 cells the
-square overflows a signed integer, so the wide runs got 10,000 attempts and one
-narrow run printed `max placement attempts per cell = 209060728`. The limit is
-now removed in `flow/pnr.sh`, which still requires a legal placement. router1
-was replaced by router2, the negotiated-congestion router, after r7c.
+| r11 run | Placement (SA part) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| wide, HeAP, m | 1,459 s | 1,083 s | 3,789 s | **144.57** | 108.38 | 102.97 | 172.41 | 200.96 | 191.90 | 113.29 | 104.36 | 210.13 |
+| wide, HeAP, e | 1,560 s | 1,824 s | 4,409 s | 110.22 | 111.37 | 94.76 | 169.26 | 196.62 | 189.75 | 113.12 | 99.68 | 181.79 |
+| wide, static, m | 942 s | 2,520 s | 4,292 s | 123.95 | 87.80 | 109.18 | 150.69 | 155.35 | 201.45 | 103.49 | 100.33 | 207.30 |
+| wide, static, e | 1,161 s | 1,086 s | 3,045 s | 97.04 | 91.81 | 107.53 | 161.94 | 156.08 | 169.38 | 118.16 | 88.55 | 205.72 |
+| narrow, static, m | 857 s | 1,446 s | 3,081 s | 108.86 | 92.26 | 100.17 | 155.55 | 145.35 | 179.12 | 128.78 | 99.07 | 207.94 |
+| narrow, static, e | 935 s | 1,321 s | 3,046 s | 113.02 | 96.20 | 102.24 | 175.01 | 174.37 | 188.79 | 116.05 | 89.19 | 231.43 |
 
-In r8 the wide seeds 1, 2 and 3 were still in their first legalisation
-(`Running main analytical placer`, no iteration line) after 1 h 46 min and were
-stopped. Wide seed 4 and the four narrow seeds placed in 47 to 60 minutes of
-HeAP and entered routing. router2 then stalled:
+The narrow HeAP runs were stopped in routing when the release run started. Their
+estimates after placement were clk_dp 95.96 (m) and 70.10 (e), clk_tx 106.89
+and 68.72, clk_ctrl 89.21 and 59.56 MHz.
 
-    Info:     iter=1 wires=1139116 overused=88867 overuse=109776 archfail=NA
-    Info:     iter=5 wires=1220726 overused=29076 overuse=29910 archfail=NA
-    Info:     iter=7 wires=1239601 overused=27086 overuse=27726 archfail=NA
-    Info:     iter=9 wires=1257323 overused=29210 overuse=29938 archfail=NA
+HeAP, which weighs timing while it places, gave clk_dp 144.57 MHz, the first
+figure above its 125 MHz target, where the static placer, which places for wire
+length, reached 97 to 124 MHz. With HeAP the clk_dp worst path is inside a
+twiddle stage (6.92 ns, 2.65 ns of routing) instead of the framer paths of 8.6
+to 10.3 ns, most of them routing across the die. Binding the shell's block RAMs
+helped the static placer's shell clocks a little in the narrow variant and
+hurt HeAP in both, so `flow/pnr.sh` now uses HeAP with only the multipliers
+bound (592954a). With HeAP the clk_mem worst path moved from the DMA to the
+pads into the SDRAM controller's scheduler (`next_write` to `activate`, 9.23
+ns, 6.85 ns of routing), and clk_tx kept the frame buffer path that the MAC
+change removes.
 
-Each run was stopped 2 h 36 min after it started, about 85 minutes into
-routing, when its overused wires had been rising for five or six iterations:
+The crossing check ran on the four static r11 runs and failed on each, with
+1,505 or 1,506 failures among 2,748 (wide) and 4,080 (narrow) crossing
+endpoints. 1,488 are crossings that `constraints/crossings.tsv` does not list:
+395 clk_ctrl to clk_mem (the readout request's held data into `rdo_start`),
+224 from clk_ctrl into each word clock, 150 clk_dp to clk_trig (the band read
+launch in `u_band_ifft`), and the register bridges' answers into clk_ctrl.
+13 rows matched nothing, and four or five listed crossings exceeded their
+bounds (for example the `u_rst_event_mem` reset at 10.48 ns and the record
+register answer at 13.26 ns against 7.50 ns). The table was written against the shell stand-in
+and has not been brought up to the complete design.
 
-| r8 run | HeAP placement | router2 iterations | Fewest overused wires | Overused at the stop |
-|---|---|---|---|---|
-| narrow 1 | 3,143 s | 13 | 27,086 (iteration 7) | 39,752 |
-| narrow 2 | 3,613 s | 13 | 26,328 (iteration 7) | 36,602 |
-| narrow 3 | 3,274 s | 12 | 24,098 (iteration 7) | 30,941 |
-| narrow 4 | 2,849 s | 13 | 28,045 (iteration 7) | 40,153 |
-| wide 4 | 3,295 s | 12 | 24,003 (iteration 7) | 31,666 |
-| wide 1, 2, 3 | not finished after 1 h 46 min | | | |
-
-nextpnr reported 61,663 TRELLIS_COMB (73%), 60,313 TRELLIS_FF (72%), 312
-TRELLIS_RAMW, 152 DP16KD (73%) and 140 MULT18X18D (89%) for the wide variant,
-and 59,948 (71%), 59,936 (71%), 322, 146 (70%) and 132 (84%) for the narrow one.
-
-`flow/summarize_pnr.py build/pnr` then applied the release rule:
-
-    {"run": "build/pnr/wide/seed4", "problems": ["nextpnr exit status 143", "no routing-complete line"], "seconds": "9346"}
-    wide: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
-    narrow: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
-
-## r9 and r10: static placer, multipliers at their sites, router1
+### r9 and r10: static placer, multipliers at their sites, router1
 
 r9 placed the netlists of 63e721b (the RTL of 19d5f3b, synthesized by `make
 release` from a clean export) with `--placer static` and router2 on seeds 1 to 4
@@ -173,51 +206,58 @@ selects between two precomputed queue counts (12515b1), and the SDRAM pad
 outputs and the MAC's byte path get their own registers (`runs/ooc_clk_mem_pads.md`,
 `runs/ooc_clk_tx.md`).
 
-## r11: placer and block RAM binding
+### Runs up to r8
 
-r11 placed the netlists of a852cfc (the framer change, before the pad and MAC
-changes) on seed 1 of both variants, four ways: the static placer or HeAP, each
-with the multipliers bound (m) or with the shell's ten block RAMs also bound to
-row 22 below their pins (e). Every run used router1 and shared the machine
-with eight other jobs.
+None of these runs reached the end of routing. They decided the flow settings
+that r9 and r10 then changed.
 
-| r11 run | Placement (SA part) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| wide, HeAP, m | 1,459 s | 1,083 s | 3,789 s | **144.57** | 108.38 | 102.97 | 172.41 | 200.96 | 191.90 | 113.29 | 104.36 | 210.13 |
-| wide, HeAP, e | 1,560 s | 1,824 s | 4,409 s | 110.22 | 111.37 | 94.76 | 169.26 | 196.62 | 189.75 | 113.12 | 99.68 | 181.79 |
-| wide, static, m | 942 s | 2,520 s | 4,292 s | 123.95 | 87.80 | 109.18 | 150.69 | 155.35 | 201.45 | 103.49 | 100.33 | 207.30 |
-| wide, static, e | 1,161 s | 1,086 s | 3,045 s | 97.04 | 91.81 | 107.53 | 161.94 | 156.08 | 169.38 | 118.16 | 88.55 | 205.72 |
-| narrow, static, m | 857 s | 1,446 s | 3,081 s | 108.86 | 92.26 | 100.17 | 155.55 | 145.35 | 179.12 | 128.78 | 99.07 | 207.94 |
-| narrow, static, e | 935 s | 1,321 s | 3,046 s | 113.02 | 96.20 | 102.24 | 175.01 | 174.37 | 188.79 | 116.05 | 89.19 | 231.43 |
+| Run | Commit | Variant, seeds | Setting | Result |
+|---|---|---|---|---|
+| r7a | e22abb3 | wide 1, 2; narrow 1, 2 | HeAP, router1, default legaliser limit | wide 1 and 2 stopped in legalisation, `Unable to find legal placement for cell 'u_core.g_input[1].u_band_ifft.u_lane.g_stage[2].u_butterfly.g_sat.pass_re_TRELLIS_FF_Q_7' of type 'TRELLIS_FF' after 10001 attempts` |
+| r7b | e22abb3 | wide 1, 2 | per-cell limit removed (`--placer-heap-cell-placement-timeout 0`) | wide 1 placed in 1,918 s, wide 2 still in its first legalisation after an hour, both stopped |
+| r7c | e22abb3 | narrow 2 | router1 | placed in 1,851 s, 111,791 arcs still to route after 3,960 s of routing at about 1,100 arcs a minute, stopped |
+| r8 | 658d5d2 | wide 1 to 4, narrow 1 to 4 | `make release`, router2 | see below |
 
-The narrow HeAP runs were stopped in routing when the release run started. Their
-estimates after placement were clk_dp 95.96 (m) and 70.10 (e), clk_tx 106.89
-and 68.72, clk_ctrl 89.21 and 59.56 MHz.
+The placer's per-cell limit on legalisation attempts is the larger of 10,000
+and the square of the cell count over a divisor. At about 130,000 cells the
+square overflows a signed integer, so the wide runs got 10,000 attempts and one
+narrow run printed `max placement attempts per cell = 209060728`. The limit is
+now removed in `flow/pnr.sh`, which still requires a legal placement. router1
+was replaced by router2, the negotiated-congestion router, after r7c.
 
-HeAP, which weighs timing while it places, gave clk_dp 144.57 MHz, the first
-figure above its 125 MHz target, where the static placer, which places for wire
-length, reached 97 to 124 MHz. With HeAP the clk_dp worst path is inside a
-twiddle stage (6.92 ns, 2.65 ns of routing) instead of the framer paths of 8.6
-to 10.3 ns, most of them routing across the die. Binding the shell's block RAMs
-helped the static placer's shell clocks a little in the narrow variant and
-hurt HeAP in both, so `flow/pnr.sh` now uses HeAP with only the multipliers
-bound (592954a). With HeAP the clk_mem worst path moved from the DMA to the
-pads into the SDRAM controller's scheduler (`next_write` to `activate`, 9.23
-ns, 6.85 ns of routing), and clk_tx kept the frame buffer path that the MAC
-change removes.
+In r8 the wide seeds 1, 2 and 3 were still in their first legalisation
+(`Running main analytical placer`, no iteration line) after 1 h 46 min and were
+stopped. Wide seed 4 and the four narrow seeds placed in 47 to 60 minutes of
+HeAP and entered routing. router2 then stalled:
 
-The crossing check ran on the four static r11 runs and failed on each, with
-1,505 or 1,506 failures among 2,748 (wide) and 4,080 (narrow) crossing
-endpoints, nearly all of them crossings that `constraints/crossings.tsv` does
-not list: 395 clk_ctrl to clk_mem (the readout request's held data into
-`rdo_start`), 224 from clk_ctrl into each word clock, 150 clk_dp to clk_trig
-(the band read launch in `u_band_ifft`), and the register bridges' answers
-into clk_ctrl. Two rows matched nothing and two listed crossings exceeded
-their bounds (`u_rst_event_mem` reset 10.48 ns and `u_regs.u_record` answer
-13.26 ns against 7.50 ns). The table was written against the shell stand-in
-and has not been brought up to the complete design.
+    Info:     iter=1 wires=1139116 overused=88867 overuse=109776 archfail=NA
+    Info:     iter=5 wires=1220726 overused=29076 overuse=29910 archfail=NA
+    Info:     iter=7 wires=1239601 overused=27086 overuse=27726 archfail=NA
+    Info:     iter=9 wires=1257323 overused=29210 overuse=29938 archfail=NA
 
-## Estimates after placement
+Each run was stopped 2 h 36 min after it started, about 85 minutes into
+routing, when its overused wires had been rising for five or six iterations:
+
+| r8 run | HeAP placement | router2 iterations | Fewest overused wires | Overused at the stop |
+|---|---|---|---|---|
+| narrow 1 | 3,143 s | 13 | 27,086 (iteration 7) | 39,752 |
+| narrow 2 | 3,613 s | 13 | 26,328 (iteration 7) | 36,602 |
+| narrow 3 | 3,274 s | 12 | 24,098 (iteration 7) | 30,941 |
+| narrow 4 | 2,849 s | 13 | 28,045 (iteration 7) | 40,153 |
+| wide 4 | 3,295 s | 12 | 24,003 (iteration 7) | 31,666 |
+| wide 1, 2, 3 | not finished after 1 h 46 min | | | |
+
+nextpnr reported 61,663 TRELLIS_COMB (73%), 60,313 TRELLIS_FF (72%), 312
+TRELLIS_RAMW, 152 DP16KD (73%) and 140 MULT18X18D (89%) for the wide variant,
+and 59,948 (71%), 59,936 (71%), 322, 146 (70%) and 132 (84%) for the narrow one.
+
+`flow/summarize_pnr.py build/pnr` then applied the release rule:
+
+    {"run": "build/pnr/wide/seed4", "problems": ["nextpnr exit status 143", "no routing-complete line"], "seconds": "9346"}
+    wide: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
+    narrow: seeds meeting every clock: none; not all seeds reported; release rule not met (committed seed 1)
+
+### Estimates after placement, r7 and r8
 
 nextpnr prints a timing estimate after placement, before any wire is routed,
 so the table shows where the design stands and not what it reaches.
@@ -238,45 +278,42 @@ Even 15% higher, the best clk_dp, clk_mem and clk_tx figures stay below their ta
 The same units met their clocks out of context (`runs/ooc_*.md`), so the losses
 come from placing them together in a device that is 72% full.
 
-## Cause and next steps
+### What r8 pointed to
 
 Both variants hold about 60,000 LUT4 and carry cells and 60,000 flip-flops,
-near three quarters of the device, and are placed without the floorplan's
-regions. Three things follow from the runs:
+near three quarters of the device. In r8, placed by HeAP without bound
+multipliers, the wide variant's legalisation depended on the seed, routing
+converged with neither router, and the estimates after placement missed clk_dp,
+clk_mem and clk_tx by far. The steps that r9 to r12 then took are above.
 
-* Legalisation of the wide variant depends on the seed. The flip-flops of a
-  slice share clock, clock enable and set or reset, and the wide inverse
-  transforms hold 13,332 flip-flops with many enables, which is where the
-  failing cells of r7a sit.
-* Routing does not converge with either router. router1 progressed at about
-  1,100 arcs a minute, and router2's overused wires stopped falling at about
-  24,000 to 28,000 after seven iterations.
-* nextpnr prints critical paths only after routing, so the paths behind the
-  estimates above were not seen.
+## Next steps
 
-The steps this points to are the floorplan's regions, which keep each forward
-transform beside its capture pins and the shell beside its banks, and fewer
-flip-flops and LUTs in the transform lanes (delay lines in block or LUT RAM,
-and three-multiplier complex products, which would also bring the multipliers
-toward the unit table). None of them has been tried.
+* clk_mem: take the scheduler decision in front of `activate` and the DMA's
+  region state off single-cycle paths, and read the pretrigger buffers with
+  their block RAM output register, each shown out of context at 178 MHz with
+  the cycle-for-cycle pin check used for the write path.
+* Bring `constraints/crossings.tsv` up to the complete design, so that the
+  crossing check can pass.
+* With the static placer, the shell's single `adc_valid`, `adc_resync` and
+  `adc_ts` registers, which feed the framers of both inputs on opposite sides
+  of the die, were the clk_dp worst paths. HeAP placed them within budget in
+  r12, but one register per input would remove that dependence.
 
 ## Placement pictures
 
-`runs/place_wide.png` and `runs/place_narrow.png` show the routed r10 runs wide
-seed 3 and narrow seed 1, drawn by `python3 flow/place_png.py routed.json
-OUT.png`. Each tile takes the colour of the unit with most cells in it. In both
-the forward transforms (yellow-green, 5,451 and 5,487 tiles) fill the two
-sides around multiplier rows 34 and 58, the inverse transforms (green, 2,903
-and 2,328 tiles) the top rows around row 10, and the shell (red, 2,741 tiles
-wide) the lower centre. The core's configuration block, band selection and
-pretrigger buffers run down the middle. The pictures of r8 seed 4, placed by
-HeAP without bound multipliers, showed the shell across the top and the
-transforms spread over the die.
+`runs/place_wide.png` and `runs/place_narrow.png` show r12 wide seed 1 and
+narrow seed 1, drawn by `python3 flow/place_png.py routed.json OUT.png`. Each
+tile takes the colour of the unit with most cells in it. The forward transforms
+(yellow-green, 5,585 tiles wide) fill the lower half around multiplier rows 34
+and 58, the inverse transforms (green, 2,792 tiles) the upper left and right
+around row 10, and the shell (red, 2,606 tiles wide, 2,674 narrow) the upper
+centre below the SDRAM pins, with the core's configuration block, band
+selection and pretrigger buffers between them. In the static placements of r10
+the shell lay in the lower centre, away from the SDRAM pins.
 
 ## Not run
 
-Hold, post-route frequencies, the crossing bounds on routed delays, ecppack on a
-routed design, the shell lock between the two variants and the floorplan
-regions were not run, because no run routed. The RTL of the later commits,
-which changed the readout FIFO, the host port's DATA builder, the record DMA and
-two shell resets, was not placed.
+ecppack on a routed design (no run met timing), the shell lock between the two
+variants and the floorplan regions. The crossing check ran on every finished
+r12 run and failed. The full-size simulations were not repeated on the RTL of
+b9a7c82.
