@@ -38,7 +38,7 @@ Targets outside CI:
 | Command | What it does | Time |
 |---|---|---|
 | `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | about 2 h |
-| `make release` | synthesis, placement and routing of both variants on four seeds, the crossing check of every routed run, and the summary of every run | about 55 minutes per run, the eight side by side (r12 on 592954a) |
+| `make release` | synthesis, placement and routing of both variants on four seeds, the crossing check of every routed run, and the summary of every run | 70 min 42 s for the eight runs side by side (r12 on 592954a) |
 | `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
 | `make model` | the Murphi models of the host protocol and the record pipeline (installs rumur) | about 8 min |
 | `flow/coverage.sh`, `flow/four_state.sh`, `flow/netlist_smoke.sh` | line coverage, the four-state run and the netlist smoke test | see `runs/release_checks.md` |
@@ -70,7 +70,7 @@ changes that followed the first routed runs.
 | Line coverage of `rtl/` by the CI tests | met, not rerun | 96.1% against 90% (3220a0e) (`runs/release_checks.md`) |
 | Four-state run and netlist smoke test | met, not rerun on the latest RTL | no unknown control output; netlist and RTL agree on 74 arbiter events (`runs/release_checks.md`); four-state run 5 passed on 8a65296 |
 | Out-of-context timing of every unit, a third above its clock | not met on one seed | spectrum 169.7 to 190.8 MHz, band path 175.75 / 184.91 MHz, trigger engine 210.7 / 189.5 MHz, pretrigger and packer 167.2 MHz or more on clk_trig; record DMA 187.20 / 178.09 / 181.95 MHz and SDRAM controller 162.44 / 182.92 / 190.95 MHz on clk_mem (661e216, `runs/ooc_clk_mem_pads.md`); host port, MAC and readout FIFO together 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296, `runs/ooc_clk_tx.md`) |
-| Complete design placed and routed, both variants, four seeds | routed, release rule not met | every clock but clk_mem meets its target on every finished run: clk_dp 132.17 to 143.95, clk_tx 138.97 to 173.13, clk_rx 153.30 to 184.16 MHz against 125; clk_mem 96.45 to 128.37 MHz against 133.33; no hold violation (`make release`, r12 on 592954a, `runs/pnr_complete.md`) |
+| Complete design placed and routed, both variants, four seeds | routed, release rule not met | all eight runs route; clk_dp 119.12 to 143.95 MHz (narrow seed 3 below 125), clk_tx 138.97 to 173.13, clk_rx 153.30 to 184.16 MHz against 125; clk_mem 96.45 to 128.37 MHz against 133.33 on every run; every other clock met; no hold violation (`make release`, r12 on 592954a, `runs/pnr_complete.md`) |
 | Clock crossings bounded in the routed delays | not met | the check runs after every route; 1,505 / 1,506 failures on the r11 runs, nearly all crossings the table does not list (`runs/pnr_complete.md`) |
 | Floorplan regions and the shell lock | not met | tools written, not used; only the multipliers are bound to sites |
 | Drop-out triggering and holdoff | not started | |
@@ -79,7 +79,9 @@ changes that followed the first routed runs.
 
 1. The release rule is not met, because clk_mem misses 133.33 MHz on every
    run: 96.45 to 128.37 MHz in `make release` r12 on 592954a, where every other
-   clock meets its target on every finished run (`runs/pnr_complete.md`). The
+   clock meets its target on seven of the eight runs (`runs/pnr_complete.md`).
+   Narrow seed 3 also misses clk_dp at 119.12 MHz, on the status report from
+   the spectrum's frame tag into the configuration block. The
    clk_mem worst paths lie in the SDRAM controller's scheduler (`next_write` to
    `activate`, eight LUTs), in the DMA's region state and record FIFO read
    control, which reach across the placement, and at the pretrigger block RAM

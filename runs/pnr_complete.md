@@ -13,10 +13,20 @@ r12 is described first, then the runs that led to its settings.
 `make release` ran from a clean export of 592954a: HeAP with every multiplier
 bound to its site (`flow/block_sites.py`), router1, the crossing check after
 each route, and the summary. The RTL is that of b9a7c82, which holds the framer,
-SDRAM write path and MAC changes that followed r10. Every run that finished
-routed completely.
+SDRAM write path and MAC changes that followed r10. All eight runs routed
+completely. The whole target took 70 min 42 s of wall time and 427 min of
+processor time beside a CI run.
 
-{table}
+| Run | Placement (HeAP, SA) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck | Hold | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| wide 1 | 839 s, 860 s | 1,154 s | 2,974 s | 143.95 | 128.37 | 159.87 | 184.16 | 182.62 | 176.34 | 107.60 | 106.01 | 220.31 | 0 | 1503 of 2749 |
+| wide 2 | 445 s, 725 s | 1,898 s | 3,195 s | 140.11 | 96.45 | 155.55 | 153.30 | 191.20 | 197.78 | 120.38 | 103.48 | 220.07 | 0 | 1505 of 2749 |
+| wide 3 | 546 s, 769 s | 1,473 s | 2,915 s | 136.18 | 108.62 | 138.97 | 167.48 | 174.19 | 183.99 | 103.11 | 102.25 | 229.41 | 0 | 1505 of 2749 |
+| wide 4 | 800 s, 779 s | 977 s | 2,686 s | 142.05 | 123.62 | 173.13 | 183.18 | 189.75 | 191.42 | 110.83 | 105.00 | 203.67 | 0 | 1503 of 2749 |
+| narrow 1 | 530 s, 746 s | 1,240 s | 2,652 s | 140.19 | 114.67 | 142.27 | 155.57 | 178.76 | 186.19 | 111.02 | 100.78 | 209.03 | 0 | 1503 of 4081 |
+| narrow 2 | 666 s, 1,092 s | 1,200 s | 3,090 s | 132.17 | 121.79 | 162.60 | 168.29 | 182.72 | 190.48 | 116.46 | 101.85 | 190.69 | 0 | 1504 of 4081 |
+| narrow 3 | 977 s, 915 s | 1,752 s | 3,780 s | 119.12 | 120.96 | 154.99 | 159.46 | 177.90 | 188.89 | 116.93 | 100.13 | 194.36 | 0 | 1505 of 4081 |
+| narrow 4 | 642 s, 872 s | 1,683 s | 3,328 s | 127.80 | 122.91 | 148.96 | 160.98 | 203.92 | 192.83 | 118.40 | 105.92 | 194.67 | 0 | 1505 of 4081 |
 
 Frequencies are nextpnr's post-route figures in MHz, against 125 MHz for clk_dp,
 clk_tx, the receive clock and the word clocks, 133.33 MHz for clk_mem, 62.5 MHz
@@ -25,17 +35,27 @@ HeAP and the simulated-annealing parts. No run printed a hold violation. The
 crossing column gives the failures of `flow/crossings.py` among the crossing
 endpoints it found; every run fails it (see r11 below for what fails).
 
-Every clock but clk_mem meets its target on every finished run, clk_dp with
-5.7% to 15.2% to spare and clk_tx with 11.2% or more. clk_mem reaches 96.45 to
-128.37 MHz against 133.33 MHz, so the release rule is not met for either
-variant, and `flow/pnr.sh` packed no bitstream. The clk_mem worst paths are
-now inside the memory side, no longer on the way to the pads:
+Every clock but clk_mem meets its target on seven of the eight runs, clk_dp
+with 2.2% to 15.2% to spare and clk_tx with 11.2% or more. Narrow seed 3 misses
+clk_dp at 119.12 MHz, on the status report from the spectrum's frame tag to the
+configuration block (`spec_tag` to `u_sel_report`, 8.40 ns, 6.92 ns of
+routing). clk_mem reaches 96.45 to 128.37 MHz against 133.33 MHz on every run,
+so the release rule is not met for either variant, and `flow/pnr.sh` packed no
+bitstream. `flow/summarize_pnr.py` closes with
+
+    wide: seeds meeting every clock: none; all seeds reported; release rule not met (committed seed 1)
+    narrow: seeds meeting every clock: none; all seeds reported; release rule not met (committed seed 1)
+
+The clk_mem worst paths are now inside the memory side, no longer on the way
+to the pads:
 
     wide 1    7.79 ns  u_shell.u_sdram.next_write -> eight LUTs of the scheduler -> activate, 2.38 ns logic
     wide 2   10.37 ns  u_shell.u_dma.region_state[1] -> region_state[1], 8.71 ns routing
     wide 3    9.21 ns  u_shell.u_dma.region_state[2] -> region_state[2], 7.55 ns routing
     narrow 1  8.72 ns  u_shell.u_dma.u_rec_fifo pointer synchronizer -> its block RAM, 7.17 ns routing
     narrow 2  8.21 ns  u_core.u_pretrigger history block RAM output -> ram_hold, 3.95 ns routing
+    narrow 3  8.27 ns  u_shell.u_sdram scheduler -> activate, 5.89 ns routing
+    narrow 4  8.14 ns  u_shell.u_sdram.next_select -> activate, 5.76 ns routing
 
 The DMA's region state and the record FIFO's read control reach across the
 placement, because the DMA sits between the pretrigger buffers in the centre
@@ -292,6 +312,8 @@ clk_mem and clk_tx by far. The steps that r9 to r12 then took are above.
   region state off single-cycle paths, and read the pretrigger buffers with
   their block RAM output register, each shown out of context at 178 MHz with
   the cycle-for-cycle pin check used for the write path.
+* clk_dp: register the status report from the spectrum's frame tag into the
+  configuration block, the path that failed narrow seed 3.
 * Bring `constraints/crossings.tsv` up to the complete design, so that the
   crossing check can pass.
 * With the static placer, the shell's single `adc_valid`, `adc_resync` and
@@ -314,6 +336,6 @@ the shell lay in the lower centre, away from the SDRAM pins.
 ## Not run
 
 ecppack on a routed design (no run met timing), the shell lock between the two
-variants and the floorplan regions. The crossing check ran on every finished
-r12 run and failed. The full-size simulations were not repeated on the RTL of
+variants and the floorplan regions. The crossing check ran on every r12 run and
+failed. The full-size simulations were not repeated on the RTL of
 b9a7c82.
