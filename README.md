@@ -71,7 +71,7 @@ changes that followed the first routed runs.
 | Four-state run and netlist smoke test | met, not rerun on the latest RTL | no unknown control output; netlist and RTL agree on 74 arbiter events (`runs/release_checks.md`); four-state run 5 passed on 8a65296 |
 | Out-of-context timing of every unit, a third above its clock | not met on one seed | spectrum 169.7 to 190.8 MHz, band path 175.75 / 184.91 MHz, trigger engine 210.7 / 189.5 MHz, pretrigger and packer 167.2 MHz or more on clk_trig; record DMA 187.20 / 178.09 / 181.95 MHz and SDRAM controller 162.44 / 182.92 / 190.95 MHz on clk_mem (661e216, `runs/ooc_clk_mem_pads.md`); host port, MAC and readout FIFO together 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296, `runs/ooc_clk_tx.md`) |
 | Complete design placed and routed, both variants, four seeds | routed, release rule not met | all eight runs route; clk_dp 119.12 to 143.95 MHz (narrow seed 3 below 125), clk_tx 138.97 to 173.13, clk_rx 153.30 to 184.16 MHz against 125; clk_mem 96.45 to 128.37 MHz against 133.33 on every run; every other clock met; no hold violation (`make release`, r12 on 592954a, `runs/pnr_complete.md`) |
-| Clock crossings bounded in the routed delays | not met | the check runs after every route; 1,505 / 1,506 failures on the r11 runs, nearly all crossings the table does not list (`runs/pnr_complete.md`) |
+| Clock crossings bounded in the routed delays | not met | the check runs after every route; 1,503 to 1,505 failures on every r12 run, 1,488 of them crossings the table does not list (`runs/pnr_complete.md`) |
 | Floorplan regions and the shell lock | not met | tools written, not used; only the multipliers are bound to sites |
 | Drop-out triggering and holdoff | not started | |
 
