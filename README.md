@@ -27,10 +27,10 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
 `.ci/run` installs what is missing. On this machine it
-passed in 15 min 50 s (126 min of processor time) from a clean clone of commit
-b9a7c82 with an empty HOME, beside the eight place-and-route runs of a release
-(one-minute load average 8 to 16), against 26 min 21 s on 11b0392 and 28 min
-39 s on cba1d5e. Builds and runs share one pool of processors, the top-level
+passed in 13 min 0 s (136 min of processor time) from a clean clone of commit
+1671155 with an empty HOME on an otherwise idle machine, and in 15 min 50 s on
+b9a7c82 beside the eight place-and-route runs of a release, against 26 min 21 s
+on 11b0392 and 28 min 39 s on cba1d5e. Builds and runs share one pool of processors, the top-level
 benches build at -O2 and the longest cases start first.
 
 Targets outside CI:
