@@ -50,9 +50,12 @@ content of its inputs changes.
 ## Status
 
 Figures come from the runs named below, whose records are in `runs/`, on the
-commits given there. The RTL of the latest commit is that of b9a7c82, which
-holds the framer (12515b1), SDRAM write path (661e216) and MAC (8a65296)
-changes that followed the first routed runs.
+commits given there. The figures of placement, routing and the full-size runs
+come from the RTL of b9a7c82, which holds the framer (12515b1), SDRAM write path
+(661e216) and MAC (8a65296) changes that followed the first routed runs. The
+latest commit also rewrites the Gray decode of three clock-crossing buffers into
+the same function with a shallower LUT structure (58f005b), which has run in CI
+but has not been placed.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -162,13 +165,19 @@ changes that followed the first routed runs.
     is covered only at the top level and by the framer test. No CI case now
     keeps a record open across a datapath reset, so the dump of the band
     samples recorded after that reset is not exercised.
-16. Found by reasoning or in out-of-context runs, and not changed. The MAC's
-    receive buffer decodes its Gray pointers with a running XOR, which left
-    clk_rx at 155.04 MHz on one out-of-context seed against 167 MHz, and the
-    frame buffer's write-side decode on clk_ctrl has the same form. The
+16. Found by reasoning or in out-of-context runs, and not changed. The
     crossing table's bound for the control frame buffer now equals the minimum
     write-to-read time instead of lying under it. If the record FIFO's
     trigger-side reset lands inside an SDRAM write cycle, the DMA now writes
     the previous word there instead of 0, past the record's length either way
     (not seen in any run). In `flow/tests.sh` a host case's conversion log has
-    the name of its run log, so a later filtered run overwrites it.
+    the name of its run log, so a later filtered run overwrites it. The MAC
+    receive buffer's Gray decode, which left clk_rx at 155.04 MHz on one
+    out-of-context seed against 167 MHz, is rewritten in 58f005b but was not
+    timed again. The DATA builder clears its checksum sums and descriptor
+    index both in its LOAD, WAIT and SEND states and on a memory reset, two
+    places for one clear. The nextpnr scripts `flow/block_sites.py`,
+    `flow/crossings.py`, `flow/floorplan.py` and `flow/shell_lock.py` each
+    carry their own copy of the iterator helper `walk`, because nextpnr runs
+    each one alone, and `flow/host_link.sv` repeats the shell's wiring of the
+    host port, MAC and readout FIFO for its out-of-context run.
