@@ -197,7 +197,7 @@ def topological(cells, arcs, users):
     return order
 
 
-def find_crossings(cells, names, timing):
+def find_crossings(cells, names, timing, sources=()):
     net_delay, periods, clock_to_out, setup, logic = timing
     starts, ends = classify(cells, names)
     arcs = combinational_arcs(cells)
@@ -210,25 +210,35 @@ def find_crossings(cells, names, timing):
                     users[bit].append((name, port))
     order = topological(cells, arcs, users)
 
+    # Launches are kept apart by the source patterns they match, so that an endpoint fed by
+    # two mechanisms in one domain gives one crossing for each.
+    groups = {}
+
+    def group(launch):
+        if launch not in groups:
+            groups[launch] = tuple(fnmatch.fnmatchcase(launch, pattern) for pattern in sources)
+        return groups[launch]
+
     found = {}
     missing = set()
 
-    def wire(bit, arrival, launch, domain, arrivals):
+    def wire(bit, arriving, domain, arrivals):
         for user, port in users.get(bit, []):
             delay = net_delay.get((user, port))
             if delay is None:
                 missing.add((user, port))
                 continue
-            time = arrival + delay
             if user in arcs and port in arcs[user][0]:
-                best = arrivals.get((user, port))
-                if best is None or time > best[0]:
-                    arrivals[(user, port)] = (time, launch)
+                best = arrivals.setdefault((user, port), {})
+                for key, (time, launch) in arriving.items():
+                    if key not in best or time + delay > best[key][0]:
+                        best[key] = (time + delay, launch)
             elif (user, port) in ends and ends[(user, port)][0] != domain[0]:
-                total = time + max(SETUP, setup.get((user, port), 0.0))
-                key = (domain[0], ends[(user, port)][0], user, port)
-                if key not in found or total > found[key][0]:
-                    found[key] = (total, launch, domain[1])
+                for key, (time, launch) in arriving.items():
+                    total = time + delay + max(SETUP, setup.get((user, port), 0.0))
+                    crossing = (domain[0], ends[(user, port)][0], user, port, key)
+                    if crossing not in found or total > found[crossing][0]:
+                        found[crossing] = (total, launch, domain[1])
 
     for domain in sorted(set(starts.values())):
         arrivals = {}
@@ -237,15 +247,18 @@ def find_crossings(cells, names, timing):
                 continue
             bit = port_bit(cells[name], port)
             floor = CLOCK_TO_OUT.get(cells[name]["type"], 0.40)
-            wire(bit, max(floor, clock_to_out.get(name, 0.0)), name, domain, arrivals)
+            wire(bit, {group(name): (max(floor, clock_to_out.get(name, 0.0)), name)}, domain, arrivals)
         for name, port in order:
-            options = [(arrivals[(name, in_port)][0] + max(LOGIC, logic.get((name, in_port, port), 0.0)),
-                        arrivals[(name, in_port)][1])
-                       for in_port in arcs[name][0]
-                       if (name, in_port) in arrivals and arc_exists(cells[name], in_port, port)]
-            if options:
-                worst = max(options)
-                wire(port_bit(cells[name], port), worst[0], worst[1], domain, arrivals)
+            worst = {}
+            for in_port in arcs[name][0]:
+                if (name, in_port) not in arrivals or not arc_exists(cells[name], in_port, port):
+                    continue
+                cell_delay = max(LOGIC, logic.get((name, in_port, port), 0.0))
+                for key, (time, launch) in arrivals[(name, in_port)].items():
+                    if key not in worst or time + cell_delay > worst[key][0]:
+                        worst[key] = (time + cell_delay, launch)
+            if worst:
+                wire(port_bit(cells[name], port), worst, domain, arrivals)
 
     # dual-clock block RAM
     for name, cell in cells.items():
@@ -253,7 +266,7 @@ def find_crossings(cells, names, timing):
             continue
         sides = [clock_of(cell, "DO" + side + "0", names) for side in "AB"]
         if sides[0] and sides[1] and sides[0][0] != sides[1][0]:
-            found[(sides[0][0], sides[1][0], name, "RAM")] = (0.0, name, "rise")
+            found[(sides[0][0], sides[1][0], name, "RAM", group(name))] = (0.0, name, "rise")
     return found, missing, periods
 
 
@@ -265,12 +278,12 @@ def load_table(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) < 4:
-                raise CrossingError("{}:{}: expected from, to, kind, cells and a note".format(path, number))
+            if len(fields) < 5 or not all(fields[:5]):
+                raise CrossingError("{}:{}: expected from, to, kind, cells, source and a note".format(path, number))
             if fields[2] not in BOUNDS:
                 raise CrossingError("{}:{}: unknown kind {}".format(path, number, fields[2]))
             rows.append({"line": number, "from": fields[0], "to": fields[1], "kind": fields[2],
-                         "cells": fields[3], "note": fields[4] if len(fields) > 4 else ""})
+                         "cells": fields[3], "source": fields[4], "note": fields[5] if len(fields) > 5 else ""})
     if not rows:
         raise CrossingError(path + " lists no crossings")
     return rows
@@ -292,12 +305,12 @@ BOUNDS = {
 }
 
 
-def matches(row, source, target, cell):
+def matches(row, source, target, cell, launch):
     def pair(a, b):
         return fnmatch.fnmatchcase(a, row["from"]) and fnmatch.fnmatchcase(b, row["to"])
     if not (pair(source, target) or (row["kind"] == "ram" and pair(target, source))):
         return False
-    return fnmatch.fnmatchcase(cell, row["cells"])
+    return fnmatch.fnmatchcase(cell, row["cells"]) and fnmatch.fnmatchcase(launch, row["source"])
 
 
 def check(found, missing, periods, rows):
@@ -307,8 +320,8 @@ def check(found, missing, periods, rows):
         failures.append("{} inputs have no routed delay in the report, first {}".format(len(missing), sample))
 
     results = defaultdict(list)
-    for (source, target, cell, port), (delay, launch, edge) in sorted(found.items()):
-        row = next((r for r in rows if matches(r, source, target, cell)), None)
+    for (source, target, cell, port, _), (delay, launch, edge) in sorted(found.items()):
+        row = next((r for r in rows if matches(r, source, target, cell, launch)), None)
         if row is None:
             failures.append("unlisted crossing {} -> {} at {}.{} from {}".format(
                 source, target, cell, port, launch))
@@ -322,33 +335,37 @@ def check(found, missing, periods, rows):
             failures.append("table line {} ({} -> {}, {}) matches no crossing".format(
                 row["line"], row["from"], row["to"], row["cells"]))
             continue
-        source, target = hits[0][4], hits[0][5]
-        unknown = [d for d in (source, target) if d not in periods]
-        if unknown and row["kind"] != "ram":
-            failures.append("table line {}: no clock constraint for {}".format(row["line"], ", ".join(unknown)))
-            continue
-        bound = BOUNDS[row["kind"]](periods, source, target)
-        worst = max(hits)
-        verdict = "ok"
-        if bound is not None and worst[0] >= bound:
-            verdict = "FAIL"
-            failures.append("table line {}: {:.2f} ns at {}.{} against {:.2f} ns".format(
-                row["line"], worst[0], worst[1], worst[2], bound))
-        skew = ""
-        if row["kind"] == "gray":
-            groups = defaultdict(list)
-            for delay, cell, *_ in hits:
-                groups[re.sub(r"\[\d+\]", "[]", cell)].append(delay)
-            spread = max(max(g) - min(g) for g in groups.values())
-            skew = " skew {:.2f}".format(spread)
-            if spread >= periods[target]:
+        # a row with a domain pattern can cover several clock pairs, each with its own bound
+        pairs = defaultdict(list)
+        for hit in hits:
+            pairs[(hit[4], hit[5])].append(hit)
+        for (source, target), pair_hits in sorted(pairs.items()):
+            unknown = [d for d in (source, target) if d not in periods]
+            if unknown and row["kind"] != "ram":
+                failures.append("table line {}: no clock constraint for {}".format(row["line"], ", ".join(unknown)))
+                continue
+            bound = BOUNDS[row["kind"]](periods, source, target)
+            worst = max(pair_hits)
+            verdict = "ok"
+            if bound is not None and worst[0] >= bound:
                 verdict = "FAIL"
-                failures.append("table line {}: pointer skew {:.2f} ns against {:.2f} ns".format(
-                    row["line"], spread, periods[target]))
-        lines.append("{:>4d} {:10s} {:10s} {:7s} {:5d} {:>7s} {:>7s}{} {}".format(
-            row["line"], source, target, row["kind"], len(hits),
-            "{:.2f}".format(worst[0]) if row["kind"] != "ram" else "-",
-            "{:.2f}".format(bound) if bound is not None else "-", skew, verdict))
+                failures.append("table line {}: {:.2f} ns at {}.{} from {} against {:.2f} ns".format(
+                    row["line"], worst[0], worst[1], worst[2], worst[3], bound))
+            skew = ""
+            if row["kind"] == "gray":
+                groups = defaultdict(list)
+                for delay, cell, *_ in pair_hits:
+                    groups[re.sub(r"\[\d+\]", "[]", cell)].append(delay)
+                spread = max(max(g) - min(g) for g in groups.values())
+                skew = " skew {:.2f}".format(spread)
+                if spread >= periods[target]:
+                    verdict = "FAIL"
+                    failures.append("table line {}: pointer skew {:.2f} ns against {:.2f} ns".format(
+                        row["line"], spread, periods[target]))
+            lines.append("{:>4d} {:10s} {:10s} {:7s} {:5d} {:>7s} {:>7s}{} {}".format(
+                row["line"], source, target, row["kind"], len(pair_hits),
+                "{:.2f}".format(worst[0]) if row["kind"] != "ram" else "-",
+                "{:.2f}".format(bound) if bound is not None else "-", skew, verdict))
     return lines, failures
 
 
@@ -361,15 +378,17 @@ def main(arguments):
         domain = domain_of_bit(bits[clock], names) if clock in bits else domain_name(clock)
         periods[domain] = period
     timing = (timing[0], periods) + timing[2:]
-    found, missing, periods = find_crossings(cells, names, timing)
     rows = load_table(arguments.table)
+    sources = sorted({row["source"] for row in rows if row["source"] != "*"})
+    found, missing, periods = find_crossings(cells, names, timing, sources)
     lines, failures = check(found, missing, periods, rows)
     print("line from       to         kind    paths   worst   bound")
     for line in lines:
         print(line)
     for failure in failures:
         print("error: " + failure)
-    print("{} crossing endpoints, {} failures".format(len(found), len(failures)))
+    endpoints = {key[:4] for key in found}
+    print("{} crossing endpoints, {} failures".format(len(endpoints), len(failures)))
     return 1 if failures else 0
 
 
