@@ -301,6 +301,8 @@ BOUNDS = {
     "window": lambda p, s, t: p[t] / 2,
     "data": lambda p, s, t: 2 * p[t],
     "static": lambda p, s, t: 2 * p[t],
+    "late": lambda p, s, t: 3 * p[t],
+    "trailing": lambda p, s, t: 2 * p[t] - p[s],
     "ram": lambda p, s, t: None,
 }
 
