@@ -143,14 +143,22 @@ module shell_regs
   logic record_req, record_busy, record_done, record_err;
   logic [33:0] record_answer;
   logic [38:0] record_command;
+  logic record_strobe;
 
   cdc_handshake #(.WDATA(39), .RDATA(34)) u_record (
     .src_clk(clk_ctrl), .src_rst_n(rst_ctrl_n), .dst_in_reset(in_reset[MEM]),
     .src_req(record_req), .src_wdata({unit_we, unit_addr[5:0], unit_wdata}), .src_busy(record_busy),
     .src_done(record_done), .src_err(record_err), .src_rdata(record_answer),
-    .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_req(mem_req),
+    .dst_clk(clk_mem), .dst_rst_n(rst_mem_n), .dst_req(record_strobe),
     .dst_wdata(record_command), .dst_rdata({mem_status, mem_rdata})
   );
+
+  // The DMA acts on a request one clk_mem cycle after the bridge answers it, so the held
+  // command has three periods through the release logic instead of two. No answer depends
+  // on the effect of a write, so the answer is still taken with the bridge strobe.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) mem_req <= 1'b0;
+    else            mem_req <= record_strobe;
 
   assign mem_we    = record_command[38];
   assign mem_addr  = record_command[37:32];
