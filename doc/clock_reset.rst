@@ -250,7 +250,7 @@ capture fifo A and B read pointer   clk_dp, wclk_a/b      Gray, 2 flip-flops    
 capture fifo storage (LUT RAM)      wclk_a/b, clk_dp      dual-clock RAM,         write to read data below 16 ns
                                                           read after pointer
 capture fifo read-side live flag    clk_dp, wclk_a/b      2 flip-flops            one period
-capture fifo combined reset         both sides            async assertion,        none (asynchronous)
+capture fifo combined reset         both sides            async assertion,        release one period
                                                           reset_sync release
 channel B slip request              clk_dp, wclk_b        toggle, 2 flip-flops    one period
 align run, deliver                  clk_ctrl, clk_dp      level, 2 flip-flops     one period
@@ -259,10 +259,10 @@ aligned, started, fault             clk_dp, clk_ctrl      level, 2 flip-flops   
 trigger phase toggle                clk_trig, clk_dp      related clocks          window above
 DCO presence toggles                wclk_a/b, clk_ctrl    level, 2 flip-flops     one period
 PLL lock (datapath, memory)         PLL, clk_ctrl         level, 2 flip-flops     one period
-domain reset requests               clk_ctrl, each        async assertion,        none (asynchronous)
+domain reset requests               clk_ctrl, each        async assertion,        release one period
                                                           reset_sync release
 domain release reports              each, clk_ctrl        level, 2 flip-flops     one period
-trigger gate                        clk_ctrl, clk_trig    async clear,            none (asynchronous)
+trigger gate                        clk_ctrl, clk_trig    async clear,            release one period
                                                           reset_sync release
 timestamp snapshot                  clk_ctrl, clk_dp      request and             toggles one period, data buses
                                                           acknowledge             two periods
@@ -280,17 +280,19 @@ JTAG request                        jtck, clk_ctrl        request and           
                                                           acknowledge             two periods
 JTAG answer                         clk_ctrl, jtck        request and             toggles one period, data buses
                                                           acknowledge             two periods
-JTAG handshake reset                clk_ctrl, jtck        async assertion,        none (asynchronous)
+JTAG handshake reset                clk_ctrl, jtck        async assertion,        release one period
                                                           reset_sync release
-band-sample buffer (core)           clk_dp, clk_trig      dual-clock RAM,         launch on trig_phase, 16 ns
+band-sample buffer (core)           clk_dp, clk_trig      dual-clock RAM,         listed only
                                                           trig_phase schedule
+band read tag and slot (core)       clk_dp, clk_trig      held, loaded a cycle    two clk_trig periods less
+                                                          after the start pulse   one clk_dp period (24 ns)
 window RAM banks (core)             clk_ctrl, clk_dp      dual-clock RAM,         quasi-static until the epoch
                                                           epoch-selected bank     switches
 band configuration (core)           clk_ctrl, clk_dp,     quasi-static            stable from apply until every
                                     clk_trig                                      stage reports the epoch
 epoch reports (core)                clk_dp, clk_trig,     level, 2 flip-flops     one period
                                     clk_ctrl
-datapath reset to clk_trig (core)   clk_dp, clk_trig      async assertion,        none (asynchronous)
+datapath reset to clk_trig (core)   clk_dp, clk_trig      async assertion,        release one period
                                                           reset_sync release
 core register bridges (core)        clk_ctrl, clk_dp,     request and             toggles one period, data buses
                                     clk_trig              acknowledge             two periods
@@ -302,9 +304,9 @@ readout fifo pointers               clk_mem, clk_tx and   Gray, 2 flip-flops    
                                     back
 readout fifo storage (EBR)          clk_mem, clk_tx       dual-clock RAM, read    write to read data below 15 ns
                                                           after pointer
-record and readout fifo resets      both sides            async assertion,        none (asynchronous)
+record and readout fifo resets      both sides            async assertion,        release one period
                                                           reset_sync release
-record group reset                  clk_ctrl, clk_trig    async assertion,        none (asynchronous)
+record group reset                  clk_ctrl, clk_trig    async assertion,        release one period
                                     and clk_mem           reset_sync release
 frozen flags, close toggle (core)   clk_mem, clk_trig     level, 2 flip-flops     one period
 history RAM (core)                  clk_trig, clk_mem     dual-clock RAM, frozen  none (written before the freeze is
@@ -316,10 +318,11 @@ trigger and record-closed events    clk_trig, clk_mem to  request and           
                                                           busy
 dropped event pulses                clk_trig, clk_mem to  toggle, 2 flip-flops    one period
                                     clk_ctrl
-event crossing reset                clk_ctrl to clk_trig  async assertion,        none (asynchronous)
+event crossing reset                clk_ctrl to clk_trig  async assertion,        release one period
                                     and clk_mem           reset_sync release
-record registers                    clk_ctrl, clk_mem     request and             toggles one period, data buses two
-                                                          acknowledge             periods
+record registers                    clk_ctrl, clk_mem     request and             toggles one period, answer two
+                                                          acknowledge, DMA        periods, command three periods
+                                                          strobe a cycle late
 receive buffer pointers             clk_rx, clk_ctrl and  Gray, 2 flip-flops      bit skew below 8 ns
                                     back
 receive buffer storage (EBR)        clk_rx, clk_ctrl      dual-clock RAM, read    write to read data below 16 ns
@@ -333,13 +336,36 @@ MDIO data in                        pin, clk_ctrl         2 flip-flops, sampled 
                                                           mid-bit
 ==================================  ====================  ======================  ==================================
 
-The write data of a bridge is held in the control domain from the request toggle until
-the acknowledge returns, and its read data is held in the target domain until the next
-request. Both are therefore stable for at least two periods of the clock that samples
-them. The JTAG master works the other way round. Its request is held on ``jtck`` until
-the acknowledge, and its answer is held on ``clk_ctrl`` until the next request, which
-only ``jtck`` can launch. The ``jtck`` side runs on the falling edge, so its bound is
-measured to that edge.
+A reset request is asserted asynchronously, and its release must reach the reset
+synchronizer within one period of the faster clock, as a synchronizer input must.
+
+The write data of a bridge (``cdc_handshake``) is launched on the same source edge as the
+request toggle and held until the acknowledge returns. The toggle reaches the target no
+earlier than that edge and passes two flip-flops there, and the strobe that takes the
+data and captures the answer acts on the next edge, so the data has at least two target
+periods from its launch. The answer is held in the target domain until the next request,
+and the source takes it no earlier than three of its own cycles after the acknowledge
+toggle arrives. Both are therefore bounded by two periods of the clock that samples them.
+Logic between the held data and the capturing register counts against that bound,
+because a crossing is timed from its launch.
+
+The record registers' command passes the DMA's release logic (region states and frozen
+flags), which took up to 16.99 ns in the routed designs of release run r12, against the
+15 ns of two clk_mem periods. The shell therefore gives the DMA its strobe one clk_mem
+cycle after the bridge strobe, which leaves the command three periods. The answer is
+still captured with the bridge strobe and keeps two periods. This is safe because no
+record register answer depends on the effect of a write.
+
+The band buffer's read tag and slot are loaded one clk_dp cycle after the start pulse
+leaves, and are taken on the clk_trig edge after the pulse has passed two flip-flops.
+They are therefore stable for two clk_trig periods less one clk_dp period, 24 ns.
+
+The JTAG master works the other way round. Its request is held on ``jtck`` until the
+acknowledge and taken one ``clk_ctrl`` cycle after the synchronizer, which gives it two
+periods. Its answer is held on ``clk_ctrl`` until the next request, which only ``jtck``
+can launch, and the scan captures it together with the synchronized done bit. That bit
+reads 1 only from two ``jtck`` periods after the answer was launched. The ``jtck`` side
+runs on the falling edge, and its domain appears as ``u_jtag.jtck`` in the table.
 
 The source side of the event crossings takes the control reset alone, not the reset of
 the trigger or memory domain. A reset of the source side by itself would clear a request

@@ -252,8 +252,12 @@ of its clock net, with ``u_shell.`` removed.
 
 Every crossing must match a row of ``constraints/crossings.tsv``, whose
 columns are source domain, destination domain, kind, a pattern for the
-destination cell and a note. Domains and cells are shell-style patterns. The
-first matching row applies. An unlisted crossing, a row that matches nothing,
+destination cell, a pattern for the launching cell and a note. Domains and
+cells are shell-style patterns, and ``*`` accepts any launching cell. The
+first matching row applies. Yosys names a flip-flop after the net it drives,
+so held data often arrives at a cell named after its consumer, and such a
+crossing is matched on its source. Launches that match different source
+patterns are kept apart at an endpoint, so one endpoint can meet two rows. An unlisted crossing, a row that matches nothing,
 a domain without a clock constraint and a net without a routed delay each
 fail the check.
 
@@ -271,6 +275,10 @@ window    pointer launched on the falling edge into a clock        half a destin
           locked near the rising edge
 data      FIFO word read after its pointer has been synchronized   two destination periods
 static    value held stable by a protocol                          two destination periods
+late      held value acted on one destination cycle after its      three destination periods
+          synchronized strobe
+trailing  held value launched one source cycle after its           two destination periods less one
+          synchronized strobe                                      source period
 ram       dual-clock block RAM                                     listed only
 ========  =======================================================  ======================================
 
