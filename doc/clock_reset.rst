@@ -350,9 +350,10 @@ Logic between the held data and the capturing register counts against that bound
 because a crossing is timed from its launch.
 
 The record registers' command passes the DMA's release logic (region states and frozen
-flags), which took up to 16.99 ns in the routed designs of release run r12, against the
-15 ns of two clk_mem periods. The shell therefore gives the DMA its strobe one clk_mem
-cycle after the bridge strobe, which leaves the command three periods. The answer is
+flags) on its way to the DMA's registers, a long path across the memory side. The shell
+gives the DMA its strobe one clk_mem cycle after the bridge strobe, which leaves the
+command three periods (8.40 ns at most in the routed designs of release run r12, against
+22.5 ns). The answer is
 still captured with the bridge strobe and keeps two periods. This is safe because no
 record register answer depends on the effect of a write.
 

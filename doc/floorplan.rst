@@ -234,11 +234,12 @@ Post-route crossing bounds
 nextpnr does not time paths between two clock nets, so
 ``flow/crossings.py`` finds them in the routed design and bounds their
 routed delays. It needs three inputs from one nextpnr run: the routed netlist
-(``--write``), the report (``--report`` with ``--detailed-timing-report``)
-for the clock constraints, and the delay of every routed net, which the same
-script writes when nextpnr runs it as ``--post-route`` with
-``RTSA_NET_DELAYS`` set. The detailed report alone holds only the last net
-into each timing endpoint, which is not enough for paths through logic.
+(``--write``), the report (``--report``) for the clock constraints and the
+cell delays of its critical paths, and the delay of every routed net, which the
+same script writes when nextpnr runs it as ``--post-route`` with
+``RTSA_NET_DELAYS`` set. The figures of the report's detailed net timings are
+arrival times from the launching clock edge, not net delays, so they are not
+used.
 
 A crossing is a path from a flip-flop, a block RAM output, a multiplier
 output or a LUT RAM read in one clock domain, through LUTs and carry logic, to

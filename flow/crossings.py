@@ -1,5 +1,5 @@
 # usage: RTSA_NET_DELAYS=DELAYS.json nextpnr-ecp5 ... --post-route flow/crossings.py
-#        python3 flow/crossings.py ROUTED REPORT [--delays DELAYS.json] [--table TABLE]
+#        python3 flow/crossings.py ROUTED REPORT --delays DELAYS.json [--table TABLE]
 import argparse
 import fnmatch
 import json
@@ -51,22 +51,18 @@ def port_bit(cell, port):
 
 
 # timing report
-# nextpnr's detailed report only holds the last net into each timing endpoint, so paths
-# through logic need the delay of every routed net, written by the post-route hook below.
+# The figures in the report's detailed net timings are arrival times from the launching
+# clock edge, not net delays, so the delay of every routed net comes from the file that the
+# post-route hook below writes.
 def load_report(path, delays_path):
     report = json.load(open(path))
-    if "detailed_net_timings" not in report:
-        raise CrossingError("{} has no detailed net timings (--detailed-timing-report)".format(path))
-    nets = list(report["detailed_net_timings"])
-    if delays_path:
-        nets += json.load(open(delays_path))["nets"]
+    if not delays_path:
+        raise CrossingError("no routed net delays (--delays, written by the post-route hook)")
     net_delay = {}
-    for net in nets:
+    for net in json.load(open(delays_path))["nets"]:
         for endpoint in net["endpoints"]:
-            delay = endpoint["delay"]
-            delay = max(delay) if isinstance(delay, list) else delay
             key = (endpoint["cell"], endpoint["port"])
-            net_delay[key] = max(delay, net_delay.get(key, 0.0))
+            net_delay[key] = max(endpoint["delay"], net_delay.get(key, 0.0))
 
     periods = {}
     for clock, figures in report.get("fmax", {}).items():
@@ -427,7 +423,7 @@ elif __name__ == "__main__":
     parser = argparse.ArgumentParser(description="post-route clock crossing bounds")
     parser.add_argument("routed")
     parser.add_argument("report")
-    parser.add_argument("--delays")
+    parser.add_argument("--delays", required=True)
     parser.add_argument("--table", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                          "..", "constraints", "crossings.tsv"))
     try:

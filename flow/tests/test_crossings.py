@@ -58,3 +58,24 @@ def test_row_without_source_column_is_refused(tmp_path):
     result = run(tmp_path, table="clk_a\tclk_b\tsync\tu_dst.u_req.*\n")
     assert result.returncode != 0
     assert "expected from, to, kind, cells, source and a note" in result.stderr
+
+
+def test_report_arrival_times_are_not_taken_as_net_delays(tmp_path):
+    report = json.loads((CASE / "crossing_bridge_report.json").read_text())
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            endpoint["delay"] = [30.0, 30.0]
+    report_path = tmp_path / "report.json"
+    report_path.write_text(json.dumps(report))
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASE / "crossing_bridge_routed.json"),
+                             str(report_path), "--delays", str(CASE / "crossing_bridge_delays.json"),
+                             "--table", str(CASE / "crossing_bridge.tsv")], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 crossing endpoints, 0 failures" in result.stdout
+
+
+def test_missing_delay_file_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASE / "crossing_bridge_routed.json"),
+                             str(CASE / "crossing_bridge_report.json"),
+                             "--table", str(CASE / "crossing_bridge.tsv")], capture_output=True, text=True)
+    assert result.returncode != 0
