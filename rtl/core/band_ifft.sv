@@ -221,6 +221,9 @@ module band_ifft
   logic                  start_pulse;
   frame_tag_t            pending_tag [2];
   logic [BAND_BITS-1:0]  pending_band [2];
+  logic                  pending_load [2];
+  frame_tag_t            start_tag;
+  logic [BAND_BITS-1:0]  start_band;
   frame_tag_t            launch_tag;
   logic                  launch_slot;
   logic [BAND_BITS-1:0]  launch_band;
@@ -240,11 +243,21 @@ module band_ifft
       else if (due[k] && trig_phase)
         waiting[k] <= 1'b0;
 
+    // loaded a cycle after the frame start from a registered enable, long before the launch reads it
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) pending_load[k] <= 1'b0;
+      else        pending_load[k] <= frame_start && fill_slot != k[0];
+
     always_ff @(posedge clk)
-      if (frame_start && fill_slot != k[0]) begin
-        pending_tag[k]  <= in_tag;
-        pending_band[k] <= in_band & ~BAND_BITS'(BANDS - 1);
+      if (pending_load[k]) begin
+        pending_tag[k]  <= start_tag;
+        pending_band[k] <= start_band;
       end
+  end
+
+  always_ff @(posedge clk) begin
+    start_tag  <= in_tag;
+    start_band <= in_band & ~BAND_BITS'(BANDS - 1);
   end
 
   assign launch = trig_phase && due != '0;
@@ -428,6 +441,10 @@ module band_ifft
   always_ff @(posedge clk)
     if (frame_start && waiting[!fill_slot])
       $error("band_ifft: frame started before the read of its slot was launched");
+
+  always_ff @(posedge clk)
+    if (launch_take && pending_load[launch_due_slot])
+      $error("band_ifft: launch took a frame tag in the cycle it was loaded");
 `endif
 
   function automatic logic [M_BITS-1:0] reverse(input logic [M_BITS-1:0] v);

@@ -87,7 +87,6 @@ module fft_butterfly
 
   if (IN_RAM) begin : g_ram
     logic [35:0]          ram_data;
-    cplx_t                head_q;
     logic [SLOT_BITS-1:0] a_slot, b_slot;
     logic                 write_en;
     logic [SLOT_BITS-1:0] write_slot;
@@ -103,17 +102,15 @@ module fft_butterfly
       .rd_data(ram_data)
     );
 
-    // block RAM data is registered before use
     always_ff @(posedge clk) begin
       a_slot     <= SLOT_BITS'(position);
       b_slot     <= a_slot;
-      head_q     <= ram_data;
       write_en   <= b_valid;
       write_slot <= b_slot;
       write_data <= feedback;
     end
 
-    assign head = head_q;
+    assign head = ram_data;
   end else begin : g_shift
     cplx_t [DELAY-1:0] line;
 
