@@ -48,3 +48,10 @@ output bank RAM, also without output register, into `held_b` (4.26 ns clock-to-o
 
 `./flow/sim.sh spectrum` (7 passed) and `./flow/sim.sh band` (11 passed) ran on 9c8a7f3; the
 top-level benches ran in the CI run of the merged design.
+
+The same change was tried on the spectrum's bank RAMs (`ram_tdp` with hand-placed blocks and
+output registers, the fabric hold registers removed) on 0653833, a branch that was not merged.
+Out of context `spectrum` then made 163.88, 174.58 and 169.46 MHz on seeds 1 to 3. The worst
+path of seed 1 became the route from the block RAM's output register through the bank select
+into the negation (0.72 ns clock-to-out, 2.84 ns of routing, 6.10 ns in all), so the gain did
+not justify a second hand-mapped block RAM in the design.
