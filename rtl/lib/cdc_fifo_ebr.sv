@@ -76,9 +76,9 @@ module cdc_fifo_ebr #(
     end
 
   // storage
-  logic [AW:0]      fetch_bin, rd_bin, rd_bin_plus1, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
+  logic [AW:0]      fetch_bin, fetch_bin_plus1, rd_bin, rd_bin_plus1, rd_gray, wr_gray_at_rd, wr_bin_at_rd;
   logic [WIDTH-1:0] ram_data, spare_data;
-  logic             latch_valid, ram_valid, spare_valid, fetch, advance, move, pop, head_free;
+  logic             latch_valid, ram_valid, spare_valid, fetch, fetch_more, advance, move, pop, head_free;
 
   ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(1'b1)) u_ram (
     .wr_clk, .wr_en(wr_take), .wr_addr(wr_bin[AW-1:0]), .wr_data,
@@ -91,12 +91,14 @@ module cdc_fifo_ebr #(
   // leaves no room for the head select. With the spare a fetch never waits for the pop of the
   // same cycle, so the pop drives only the head and spare enables.
   // Only entries that the synchronized write pointer shows are fetched, so a read never
-  // meets the write of the same address.
+  // meets the write of the same address. The pointer compare is registered as fetch_more
+  // against the previous cycle's pointer, which only grows, so the block RAM read enable is
+  // one LUT from registers. This delays the fetch of a newly written entry by a cycle.
   assign pop       = rd_en && rd_valid;
   assign head_free = !rd_valid || pop;
   assign move      = ram_valid && !spare_valid;
   assign advance   = !ram_valid || !spare_valid;
-  assign fetch     = rd_side_n && fetch_bin != wr_bin_at_rd && (!latch_valid || advance);
+  assign fetch     = fetch_more && (!latch_valid || advance);
 
   // the head loads rd_next at the next edge while rd_advance is high
   assign rd_advance = head_free && (spare_valid || move);
@@ -104,22 +106,29 @@ module cdc_fifo_ebr #(
 
   always_ff @(posedge rd_clk or negedge rd_side_n)
     if (!rd_side_n) begin
-      fetch_bin    <= '0;
-      rd_bin       <= '0;
-      rd_bin_plus1 <= (AW+1)'(1);
-      rd_gray      <= '0;
-      wr_bin_at_rd <= '0;
-      latch_valid  <= 1'b0;
-      ram_valid    <= 1'b0;
-      spare_valid  <= 1'b0;
-      spare_data   <= '0;
-      rd_valid     <= 1'b0;
-      rd_data      <= '0;
-      rd_count     <= '0;
+      fetch_bin       <= '0;
+      fetch_bin_plus1 <= (AW+1)'(1);
+      fetch_more      <= 1'b0;
+      rd_bin          <= '0;
+      rd_bin_plus1    <= (AW+1)'(1);
+      rd_gray         <= '0;
+      wr_bin_at_rd    <= '0;
+      latch_valid     <= 1'b0;
+      ram_valid       <= 1'b0;
+      spare_valid     <= 1'b0;
+      spare_data      <= '0;
+      rd_valid        <= 1'b0;
+      rd_data         <= '0;
+      rd_count        <= '0;
     end else begin
       wr_bin_at_rd <= from_gray(wr_gray_at_rd);
 
-      if (fetch) fetch_bin <= fetch_bin + 1'b1;
+      if (fetch) begin
+        fetch_bin       <= fetch_bin_plus1;
+        fetch_bin_plus1 <= fetch_bin_plus1 + 1'b1;
+      end
+      fetch_more <= fetch ? fetch_bin_plus1 != wr_bin_at_rd : fetch_bin != wr_bin_at_rd;
+
       if (fetch)        latch_valid <= 1'b1;
       else if (advance) latch_valid <= 1'b0;
       if (advance) ram_valid <= latch_valid;
