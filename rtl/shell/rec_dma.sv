@@ -175,33 +175,33 @@ module rec_dma #(
     if (!rst_mem_n) words_owed <= 1'b0;
     else            words_owed <= words_issued != words_popped;
 
-  logic [1:0] free_region;
-  logic       free_found;
-
-  always_comb begin
-    free_found  = 1'b0;
-    free_region = '0;
-    for (int r = REGIONS - 1; r >= 0; r--)
-      if (region_state[r] == REGION_FREE) begin
-        free_found  = 1'b1;
-        free_region = 2'(r);
-      end
-  end
-
-  // the open region, a cycle behind the table and without a reset like the table
+  // free and open regions, a cycle behind the table and without a reset like the table
+  // The free pick is registered to keep the table out of the open decision and out of its
+  // own enables. An open moves the capture channel out of CAP_START at once, and the next open
+  // needs a close and four more start entries, so the region opened is never picked twice.
+  // A region freed by a release is picked a cycle later, as if the write had come a cycle later.
   /* verilator lint_off PROCASSINIT */
+  logic [1:0] free_region = '0;
+  logic       free_found = 1'b1;
   logic [1:0] writing_region = '0;
   logic       writing_found = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_mem) begin
+    free_found     <= 1'b0;
+    free_region    <= '0;
     writing_found  <= 1'b0;
     writing_region <= '0;
-    for (int r = REGIONS - 1; r >= 0; r--)
+    for (int r = REGIONS - 1; r >= 0; r--) begin
+      if (region_state[r] == REGION_FREE) begin
+        free_found  <= 1'b1;
+        free_region <= 2'(r);
+      end
       if (region_state[r] == REGION_WRITING) begin
         writing_found  <= 1'b1;
         writing_region <= 2'(r);
       end
+    end
   end
 
   // burst sizing
@@ -492,6 +492,12 @@ module rec_dma #(
       if (release_hit[r]) release_clear |= region_mask[r];
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_mem)
+    if (open_region && region_state[free_region] != REGION_FREE)
+      $error("rec_dma: region %0d opened while not free", free_region);
+`endif
 
   // entry writes from registers
   // The open decision and the command take would reach field enables of the table, so the
