@@ -286,18 +286,46 @@ module rec_dma #(
     end
   end
 
+  // entry of the open region
+  // Copied a cycle behind region and the table, so the header and the close select no table
+  // entry. Region changes at an open or in recovery, at least two cycles ahead of the header
+  // command, and the fields a header reads are written at least three cycles ahead of it.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0]         entry_record = '0;
+  logic [63:0]         entry_ts = '0;
+  logic [15:0]         entry_mask = '0;
+  logic [3:0]          entry_band = '0;
+  logic [7:0]          entry_epoch = '0;
+  logic [12:0]         entry_pretrig = '0;
+  logic [LEN_BITS-1:0] entry_length = '0;
+  logic                entry_truncated = 1'b0;
+  logic                entry_error = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_mem) begin
+    entry_record    <= region_record[region];
+    entry_ts        <= region_ts[region];
+    entry_mask      <= region_mask[region];
+    entry_band      <= region_band[region];
+    entry_epoch     <= region_epoch[region];
+    entry_pretrig   <= region_pretrig[region];
+    entry_length    <= region_length[region];
+    entry_truncated <= region_truncated[region];
+    entry_error     <= region_error[region];
+  end
+
   // header words
   logic [31:0] header_word, header_next, write_word;
 
   always_comb
     case (header_fetch)
-      3'd1: header_word = region_record[region];
-      3'd2: header_word = region_ts[region][63:32];
-      3'd3: header_word = region_ts[region][31:0];
-      3'd4: header_word = {region_mask[region], 16'd0};
-      3'd5: header_word = 32'(region_pretrig[region]);
-      3'd6: header_word = 32'(region_length[region]);
-      default: header_word = {8'd0, region_epoch[region], 16'd0};
+      3'd1: header_word = entry_record;
+      3'd2: header_word = entry_ts[63:32];
+      3'd3: header_word = entry_ts[31:0];
+      3'd4: header_word = {entry_mask, 16'd0};
+      3'd5: header_word = 32'(entry_pretrig);
+      3'd6: header_word = 32'(entry_length);
+      default: header_word = {8'd0, entry_epoch, 16'd0};
     endcase
 
   // records dropped and the last close
@@ -458,12 +486,12 @@ module rec_dma #(
 
         CAP_HEADER_DATA:
           if (close_region) begin
-            last_closed   <= region_record[region];
+            last_closed   <= entry_record;
             closed_valid  <= 1'b1;
-            closed_record <= region_record[region];
-            closed_band   <= region_band[region];
-            closed_flags  <= {region_error[region], region_truncated[region]};
-            closed_ts     <= region_ts[region];
+            closed_record <= entry_record;
+            closed_band   <= entry_band;
+            closed_flags  <= {entry_error, entry_truncated};
+            closed_ts     <= entry_ts;
             closing_cut   <= 1'b0;
             cap_state     <= CAP_IDLE;
           end
@@ -494,9 +522,20 @@ module rec_dma #(
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk_mem)
+  always_ff @(posedge clk_mem) begin
     if (open_region && region_state[free_region] != REGION_FREE)
       $error("rec_dma: region %0d opened while not free", free_region);
+    if ((mark_flags || (mem_wr_pop && !header_idle)) &&
+        {entry_record, entry_ts, entry_mask, entry_epoch, entry_pretrig, entry_length} !=
+        {region_record[region], region_ts[region], region_mask[region], region_epoch[region],
+         region_pretrig[region], region_length[region]})
+      $error("rec_dma: header of region %0d read ahead of its entry copy", region);
+    if (close_region &&
+        {entry_record, entry_ts, entry_band, entry_truncated, entry_error} !=
+        {region_record[region], region_ts[region], region_band[region], region_truncated[region],
+         region_error[region]})
+      $error("rec_dma: close of region %0d read ahead of its entry copy", region);
+  end
 `endif
 
   // entry writes from registers
