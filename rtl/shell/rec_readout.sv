@@ -182,13 +182,18 @@ module rec_readout #(
       default: header_word = {8'd0, copy_epoch, 16'd0};
     endcase
 
+  // Indices 12 to 15 repeat 8 to 11, which saves a level. The engine leaves RD_DESC with the
+  // fetch at 12, so those words are never written.
   always_comb
-    case (desc_fetch)
-      4'd9:  desc_word = request_record;
-      4'd10: desc_word = packet_index;
-      4'd11: desc_word = {8'd0, no_record ? STATUS_NO_RECORD : STATUS_OK, 7'd0, packet_words};
-      default: desc_word = desc_fetch < 4'd9 ? packet_context[desc_fetch] : '0;
-    endcase
+    if (!desc_fetch[3])
+      desc_word = packet_context[{1'b0, desc_fetch[2:0]}];
+    else
+      case (desc_fetch[1:0])
+        2'd0:    desc_word = packet_context[8];
+        2'd1:    desc_word = request_record;
+        2'd2:    desc_word = packet_index;
+        default: desc_word = {8'd0, no_record ? STATUS_NO_RECORD : STATUS_OK, 7'd0, packet_words};
+      endcase
 
   // sdram read commands
   // A command is counted a cycle after it is taken and the burst length is registered, so
