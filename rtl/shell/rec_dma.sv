@@ -131,7 +131,7 @@ module rec_dma #(
 
   // capture channel
   typedef enum logic [3:0] {
-    CAP_RECOVER, CAP_IDLE, CAP_START, CAP_OPEN, CAP_CUT, CAP_DISCARD, CAP_DROP,
+    CAP_RECOVER, CAP_IDLE, CAP_START, CAP_TAKE, CAP_OPEN, CAP_CUT, CAP_DISCARD, CAP_DROP,
     CAP_HEADER, CAP_HEADER_DATA
   } capture_state_t;
 
@@ -144,6 +144,7 @@ module rec_dma #(
   logic [11:0]         start_last;
   logic [12:0]         start_pretrig;
   logic [31:0]         start_ts_hi;
+  logic [31:0]         start_ts_low;
   logic [1:0]          region;
   logic [LEN_BITS-1:0] committed;
   logic [11:0]         words_issued, words_popped, pending_words;
@@ -177,8 +178,8 @@ module rec_dma #(
 
   // free and open regions, a cycle behind the table and without a reset like the table
   // The free pick is registered to keep the table out of the open decision and out of its
-  // own enables. An open moves the capture channel out of CAP_START at once, and the next open
-  // needs a close and four more start entries, so the region opened is never picked twice.
+  // own enables. An open moves the capture channel out of CAP_TAKE at once, and the next open
+  // needs a close and five more start entries, so the region opened is never picked twice.
   // A region freed by a release is picked a cycle later, as if the write had come a cycle later.
   /* verilator lint_off PROCASSINIT */
   logic [1:0] free_region = '0;
@@ -427,20 +428,28 @@ module rec_dma #(
               end
               3'd3: start_ts_hi <= head_word;
               default: begin
-                if (free_found) begin
-                  region      <= free_region;
-                  committed   <= '0;
-                  end_seen    <= 1'b0;
-                  end_early   <= 1'b0;
-                  discarded   <= 1'b0;
-                  closing_cut <= 1'b0;
-                  cap_state   <= CAP_OPEN;
-                end else begin
-                  if (dropped != 8'hFF) dropped <= dropped + 1'b1;
-                  cap_state <= CAP_DROP;
-                end
+                start_ts_low <= head_word;
+                cap_state    <= CAP_TAKE;
               end
             endcase
+          end
+
+        // the region is taken a cycle after the last start entry, to keep the free pick
+        // out of the entry decode
+        CAP_TAKE:
+          if (rec_group_reset) begin
+            cap_state <= CAP_IDLE;
+          end else if (free_found) begin
+            region      <= free_region;
+            committed   <= '0;
+            end_seen    <= 1'b0;
+            end_early   <= 1'b0;
+            discarded   <= 1'b0;
+            closing_cut <= 1'b0;
+            cap_state   <= CAP_OPEN;
+          end else begin
+            if (dropped != 8'hFF) dropped <= dropped + 1'b1;
+            cap_state <= CAP_DROP;
           end
 
         CAP_OPEN:
@@ -504,8 +513,7 @@ module rec_dma #(
                      (closing_cut && cap_state inside {CAP_HEADER, CAP_HEADER_DATA});
 
   // table updates
-  assign open_region   = cap_state == CAP_START && start_index == 3'd4 && head_fresh &&
-                         !rec_group_reset && free_found;
+  assign open_region   = cap_state == CAP_TAKE && !rec_group_reset && free_found;
   assign count_sample  = rst_mem_n && sample_pop && !capture_hold && cap_state inside {CAP_OPEN, CAP_CUT};
   assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take && cap_header_q;
   assign close_region  = cap_state == CAP_HEADER_DATA && header_left == 4'd1 && mem_wr_pop;
@@ -553,7 +561,6 @@ module rec_dma #(
   logic [1:0]          flags_slot = '0;
   logic                flag_truncated = 1'b0;
   logic                flag_error = 1'b0;
-  logic [31:0]         start_ts_low = '0;
   logic [LEN_BITS-1:0] record_length = '0;
   /* verilator lint_on PROCASSINIT */
 
@@ -567,7 +574,6 @@ module rec_dma #(
     flag_error     <= closing_cut;
     if (open_region) begin
       open_slot     <= free_region;
-      start_ts_low  <= head_word;
       record_length <= '0;
     end else if (count_sample) begin
       record_length <= record_length + 1'b1;
