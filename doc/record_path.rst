@@ -244,8 +244,11 @@ start, end). The DMA reads only entries that the write pointer, as
 synchronized, shows as written. The read side reads ahead into the EBR
 output register and two fabric registers, so the DMA and the SDRAM
 controller see the head entry without a read cycle and can take one entry in
-every cycle. The same FIFO design (``cdc_fifo_ebr``) serves the readout
-FIFO.
+every cycle. The EBR read enable comes from a register that compares the
+read-ahead position with the synchronized write pointer of the cycle before,
+so an entry is fetched a cycle after the pointer shows it, and the enable is
+one LUT from registers. The same FIFO design (``cdc_fifo_ebr``) serves the
+readout FIFO.
 
 At 125 MB/s a record fills the FIFO at 31.25 million entries per second, so
 2,048 entries cover 65 µs without an SDRAM write. The DMA gives its write
@@ -298,6 +301,14 @@ reads the five start entries, takes the lowest free region, sets the frozen
 flags of the record's band mask and enters the region in the table as being
 written.
 
+The free region is picked from a register that follows the table a cycle
+late, to keep the table out of the open decision. A release therefore reaches
+the pick a cycle after it frees the region, as if it had been written a cycle
+later. The region just opened can still look free in the cycle after the
+open, but no second open can come before a close and five more start
+entries, and the simulation stops with an error if a region is opened that
+the table does not show as free.
+
 The sample entries go to SDRAM from word 8 of the region in write bursts.
 The record FIFO itself is the write queue, and the SDRAM controller pops its
 head entry for every word of a write burst. A burst never crosses a 512-word
@@ -321,10 +332,12 @@ The word of the next pop is held in a register (``write_word``) that drives
 at the die edge. Between headers it loads every entry that the record FIFO
 loads into its head, and 0 when the FIFO's read side enters reset. The head
 does not move during a header, since the end entry is the last in the FIFO
-until the close. Each header word is fetched from the region table a pop ahead
-into a second register. Word 0 takes its flags from the registers that write
-them into the table, because the table has them only two cycles after the
-header command is taken.
+until the close. Each header word is fetched a pop ahead into a second
+register, from a copy of the open region's table entry that is registered a
+cycle behind the table. The copy is also read for ``closed_valid`` and its
+fields. Word 0 takes its flags from the registers that write them into the
+table, because the table has them only two cycles after the header command is
+taken, and the copy a cycle later still.
 
 ===========================================  =================================================
 Case                                         Close
