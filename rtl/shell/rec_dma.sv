@@ -131,7 +131,7 @@ module rec_dma #(
 
   // capture channel
   typedef enum logic [3:0] {
-    CAP_RECOVER, CAP_IDLE, CAP_START, CAP_OPEN, CAP_CUT, CAP_DISCARD, CAP_DROP,
+    CAP_RECOVER, CAP_IDLE, CAP_START, CAP_TAKE, CAP_OPEN, CAP_CUT, CAP_DISCARD, CAP_DROP,
     CAP_HEADER, CAP_HEADER_DATA
   } capture_state_t;
 
@@ -144,6 +144,7 @@ module rec_dma #(
   logic [11:0]         start_last;
   logic [12:0]         start_pretrig;
   logic [31:0]         start_ts_hi;
+  logic [31:0]         start_ts_low;
   logic [1:0]          region;
   logic [LEN_BITS-1:0] committed;
   logic [11:0]         words_issued, words_popped, pending_words;
@@ -175,33 +176,33 @@ module rec_dma #(
     if (!rst_mem_n) words_owed <= 1'b0;
     else            words_owed <= words_issued != words_popped;
 
-  logic [1:0] free_region;
-  logic       free_found;
-
-  always_comb begin
-    free_found  = 1'b0;
-    free_region = '0;
-    for (int r = REGIONS - 1; r >= 0; r--)
-      if (region_state[r] == REGION_FREE) begin
-        free_found  = 1'b1;
-        free_region = 2'(r);
-      end
-  end
-
-  // the open region, a cycle behind the table and without a reset like the table
+  // free and open regions, a cycle behind the table and without a reset like the table
+  // The free pick is registered to keep the table out of the open decision and out of its
+  // own enables. An open moves the capture channel out of CAP_TAKE at once, and the next open
+  // needs a close and five more start entries, so the region opened is never picked twice.
+  // A region freed by a release is picked a cycle later, as if the write had come a cycle later.
   /* verilator lint_off PROCASSINIT */
+  logic [1:0] free_region = '0;
+  logic       free_found = 1'b1;
   logic [1:0] writing_region = '0;
   logic       writing_found = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_mem) begin
+    free_found     <= 1'b0;
+    free_region    <= '0;
     writing_found  <= 1'b0;
     writing_region <= '0;
-    for (int r = REGIONS - 1; r >= 0; r--)
+    for (int r = REGIONS - 1; r >= 0; r--) begin
+      if (region_state[r] == REGION_FREE) begin
+        free_found  <= 1'b1;
+        free_region <= 2'(r);
+      end
       if (region_state[r] == REGION_WRITING) begin
         writing_found  <= 1'b1;
         writing_region <= 2'(r);
       end
+    end
   end
 
   // burst sizing
@@ -286,18 +287,46 @@ module rec_dma #(
     end
   end
 
+  // entry of the open region
+  // Copied a cycle behind region and the table, so the header and the close select no table
+  // entry. Region changes at an open or in recovery, at least two cycles ahead of the header
+  // command, and the fields a header reads are written at least three cycles ahead of it.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0]         entry_record = '0;
+  logic [63:0]         entry_ts = '0;
+  logic [15:0]         entry_mask = '0;
+  logic [3:0]          entry_band = '0;
+  logic [7:0]          entry_epoch = '0;
+  logic [12:0]         entry_pretrig = '0;
+  logic [LEN_BITS-1:0] entry_length = '0;
+  logic                entry_truncated = 1'b0;
+  logic                entry_error = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_mem) begin
+    entry_record    <= region_record[region];
+    entry_ts        <= region_ts[region];
+    entry_mask      <= region_mask[region];
+    entry_band      <= region_band[region];
+    entry_epoch     <= region_epoch[region];
+    entry_pretrig   <= region_pretrig[region];
+    entry_length    <= region_length[region];
+    entry_truncated <= region_truncated[region];
+    entry_error     <= region_error[region];
+  end
+
   // header words
   logic [31:0] header_word, header_next, write_word;
 
   always_comb
     case (header_fetch)
-      3'd1: header_word = region_record[region];
-      3'd2: header_word = region_ts[region][63:32];
-      3'd3: header_word = region_ts[region][31:0];
-      3'd4: header_word = {region_mask[region], 16'd0};
-      3'd5: header_word = 32'(region_pretrig[region]);
-      3'd6: header_word = 32'(region_length[region]);
-      default: header_word = {8'd0, region_epoch[region], 16'd0};
+      3'd1: header_word = entry_record;
+      3'd2: header_word = entry_ts[63:32];
+      3'd3: header_word = entry_ts[31:0];
+      3'd4: header_word = {entry_mask, 16'd0};
+      3'd5: header_word = 32'(entry_pretrig);
+      3'd6: header_word = 32'(entry_length);
+      default: header_word = {8'd0, entry_epoch, 16'd0};
     endcase
 
   // records dropped and the last close
@@ -399,20 +428,28 @@ module rec_dma #(
               end
               3'd3: start_ts_hi <= head_word;
               default: begin
-                if (free_found) begin
-                  region      <= free_region;
-                  committed   <= '0;
-                  end_seen    <= 1'b0;
-                  end_early   <= 1'b0;
-                  discarded   <= 1'b0;
-                  closing_cut <= 1'b0;
-                  cap_state   <= CAP_OPEN;
-                end else begin
-                  if (dropped != 8'hFF) dropped <= dropped + 1'b1;
-                  cap_state <= CAP_DROP;
-                end
+                start_ts_low <= head_word;
+                cap_state    <= CAP_TAKE;
               end
             endcase
+          end
+
+        // the region is taken a cycle after the last start entry, to keep the free pick
+        // out of the entry decode
+        CAP_TAKE:
+          if (rec_group_reset) begin
+            cap_state <= CAP_IDLE;
+          end else if (free_found) begin
+            region      <= free_region;
+            committed   <= '0;
+            end_seen    <= 1'b0;
+            end_early   <= 1'b0;
+            discarded   <= 1'b0;
+            closing_cut <= 1'b0;
+            cap_state   <= CAP_OPEN;
+          end else begin
+            if (dropped != 8'hFF) dropped <= dropped + 1'b1;
+            cap_state <= CAP_DROP;
           end
 
         CAP_OPEN:
@@ -458,12 +495,12 @@ module rec_dma #(
 
         CAP_HEADER_DATA:
           if (close_region) begin
-            last_closed   <= region_record[region];
+            last_closed   <= entry_record;
             closed_valid  <= 1'b1;
-            closed_record <= region_record[region];
-            closed_band   <= region_band[region];
-            closed_flags  <= {region_error[region], region_truncated[region]};
-            closed_ts     <= region_ts[region];
+            closed_record <= entry_record;
+            closed_band   <= entry_band;
+            closed_flags  <= {entry_error, entry_truncated};
+            closed_ts     <= entry_ts;
             closing_cut   <= 1'b0;
             cap_state     <= CAP_IDLE;
           end
@@ -476,8 +513,7 @@ module rec_dma #(
                      (closing_cut && cap_state inside {CAP_HEADER, CAP_HEADER_DATA});
 
   // table updates
-  assign open_region   = cap_state == CAP_START && start_index == 3'd4 && head_fresh &&
-                         !rec_group_reset && free_found;
+  assign open_region   = cap_state == CAP_TAKE && !rec_group_reset && free_found;
   assign count_sample  = rst_mem_n && sample_pop && !capture_hold && cap_state inside {CAP_OPEN, CAP_CUT};
   assign mark_flags    = cap_state == CAP_HEADER && cap_cmd_take && cap_header_q;
   assign close_region  = cap_state == CAP_HEADER_DATA && header_left == 4'd1 && mem_wr_pop;
@@ -492,6 +528,23 @@ module rec_dma #(
       if (release_hit[r]) release_clear |= region_mask[r];
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_mem) begin
+    if (open_region && region_state[free_region] != REGION_FREE)
+      $error("rec_dma: region %0d opened while not free", free_region);
+    if ((mark_flags || (mem_wr_pop && !header_idle)) &&
+        {entry_record, entry_ts, entry_mask, entry_epoch, entry_pretrig, entry_length} !=
+        {region_record[region], region_ts[region], region_mask[region], region_epoch[region],
+         region_pretrig[region], region_length[region]})
+      $error("rec_dma: header of region %0d read ahead of its entry copy", region);
+    if (close_region &&
+        {entry_record, entry_ts, entry_band, entry_truncated, entry_error} !=
+        {region_record[region], region_ts[region], region_band[region], region_truncated[region],
+         region_error[region]})
+      $error("rec_dma: close of region %0d read ahead of its entry copy", region);
+  end
+`endif
 
   // entry writes from registers
   // The open decision and the command take would reach field enables of the table, so the
@@ -508,7 +561,6 @@ module rec_dma #(
   logic [1:0]          flags_slot = '0;
   logic                flag_truncated = 1'b0;
   logic                flag_error = 1'b0;
-  logic [31:0]         start_ts_low = '0;
   logic [LEN_BITS-1:0] record_length = '0;
   /* verilator lint_on PROCASSINIT */
 
@@ -522,7 +574,6 @@ module rec_dma #(
     flag_error     <= closing_cut;
     if (open_region) begin
       open_slot     <= free_region;
-      start_ts_low  <= head_word;
       record_length <= '0;
     end else if (count_sample) begin
       record_length <= record_length + 1'b1;
