@@ -69,6 +69,7 @@ module sdram_ctrl #(
   // state
   phase_t phase;
   logic [WAIT_BITS-1:0] wait_count;
+  logic wait_done;
   logic [3:0] init_refreshes_left;
 
   logic        next_valid, next_write, next_active;
@@ -98,8 +99,11 @@ module sdram_ctrl #(
 
   // decision
   logic running, terminal, mid_burst;
-  logic start_ok, activate_ok, precharge_ok, all_precharge_ok, all_activate_ok;
-  logic [3:0] precharge_select, closing_free;
+  logic column_free_next, row_free_next, write_free_next;
+  logic [3:0] activate_free_next, ras_free_next, recovery_free_next, closing_free_next;
+  logic start_ready, activate_ready, precharge_ready, precharge_all_ready, refresh_ready;
+  logic [3:0] precharge_select;
+  logic stale, start_stale;
   logic start, chain, activate, precharge_one, precharge_all, refresh, terminate, cut;
   logic init_precharge, init_refresh, init_mode;
   logic data_slot, write_slot, unmask;
@@ -108,45 +112,66 @@ module sdram_ctrl #(
   assign terminal  = burst_active && last_word;
   assign mid_burst = burst_active && !last_word;
 
-  assign start_ok = next_valid && next_active && column_free &&
-                    (!next_write || (write_free && !(burst_active && !burst_write)));
+  // timer flags of the next cycle, unless a command reloads a timer now
+  assign column_free_next = column_timer <= 1;
+  assign row_free_next    = row_timer <= 1;
+  assign write_free_next  = write_timer <= 1;
 
-  assign activate_ok = next_valid && !next_active && |(next_select & ~bank_open & activate_free) &&
-                       row_free && !refresh_due;
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      activate_free_next[b] = activate_timer[b] <= 1;
+      ras_free_next[b]      = ras_timer[b] <= 1;
+      recovery_free_next[b] = recovery_timer[b] <= 1;
+    end
 
-  assign closing_free = closing & ras_free & recovery_free;
-  assign precharge_ok = closing_free != 0;
-  assign precharge_select = closing_free & -closing_free;
-  assign all_precharge_ok = (bank_open & ~(ras_free & recovery_free)) == 0;
-  assign all_activate_ok = &activate_free;
+  assign closing_free_next = closing & ras_free_next & recovery_free_next;
 
-  // one command per cycle, the end of a burst first
+  // The command conditions are registered a cycle ahead, from the state that the next cycle
+  // holds if no command is issued now. A command changes that state, so the flags are not used
+  // in the cycle after one (stale). A single-bank PRECHARGE, an AUTO REFRESH or an ACTIVE cannot
+  // make start_ready unsafe, so it waits only for start_stale, and with T_RCD of one cycle it
+  // takes in the ACTIVE of its own cycle so that the READ or WRITE can follow at once.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      {start_ready, activate_ready, precharge_ready, precharge_all_ready, refresh_ready} <= '0;
+      precharge_select <= '0;
+      stale <= 1'b0;
+      start_stale <= 1'b0;
+    end else begin
+      start_ready <= next_valid && (next_active || (T_RCD == 1 && activate)) && column_free_next &&
+                     (!next_write || (write_free_next && !(burst_active && !burst_write)));
+      activate_ready <= next_valid && !next_active && |(next_select & ~bank_open & activate_free_next) &&
+                        row_free_next && closing_free_next == 0;
+      precharge_ready <= closing_free_next != 0;
+      precharge_select <= closing_free_next & -closing_free_next;
+      precharge_all_ready <= bank_open != 0 && (bank_open & ~(ras_free_next & recovery_free_next)) == 0;
+      refresh_ready <= bank_open == 0 && &activate_free_next;
+
+      stale <= start || terminal || activate || precharge_one || precharge_all || refresh;
+      start_stale <= start || terminal || precharge_all;
+    end
+
+  // One command per cycle, the end of a burst first, then refresh, start, precharge, activate.
+  // No term needs the phase, because the slot, the banks and refresh_due stay empty until
+  // initialisation has ended.
+  assign chain         = terminal && start_ready && !start_stale && !refresh_due;
+  assign terminate     = terminal && !chain;
+  assign start         = !burst_active && !refresh_due && start_ready && !start_stale;
+  assign precharge_one = !stale && precharge_ready && (mid_burst || (!burst_active && !refresh_due && !start_ready));
+  assign activate      = !stale && !refresh_due && activate_ready && (mid_burst || (!burst_active && !start_ready));
+  assign precharge_all = !stale && !burst_active && refresh_due && precharge_all_ready;
+  assign refresh       = !stale && !burst_active && refresh_due && refresh_ready;
+
   always_comb begin
-    {start, chain, activate, precharge_one, precharge_all, refresh, terminate} = '0;
     {init_precharge, init_refresh, init_mode} = '0;
 
     case (phase)
       POWER_UP:
-        init_precharge = wait_count == 0;
+        init_precharge = wait_done;
       INIT_PRECHARGE, INIT_REFRESH:
-        if (wait_count == 0) begin
+        if (wait_done) begin
           init_refresh = init_refreshes_left != 0;
           init_mode = init_refreshes_left == 0;
-        end
-      RUN:
-        if (terminal) begin
-          chain = start_ok && !refresh_due;
-          terminate = !(start_ok && !refresh_due);
-        end else if (mid_burst) begin
-          precharge_one = precharge_ok;
-          activate = !precharge_ok && activate_ok;
-        end else if (refresh_due) begin
-          precharge_all = bank_open != 0 && all_precharge_ok;
-          refresh = bank_open == 0 && all_activate_ok;
-        end else begin
-          start = start_ok;
-          precharge_one = !start_ok && precharge_ok;
-          activate = !start_ok && !precharge_ok && activate_ok;
         end
       default: ;
     endcase
@@ -166,27 +191,32 @@ module sdram_ctrl #(
     if (!rst_mem_n) begin
       phase <= POWER_UP;
       wait_count <= WAIT_BITS'(POWER_UP_CYCLES - 1);
+      wait_done <= POWER_UP_CYCLES == 1;
       init_refreshes_left <= 4'(INIT_REFRESHES);
     end else begin
       if (wait_count != 0) wait_count <= wait_count - 1'b1;
+      wait_done <= wait_count <= 1;
 
       if (init_precharge) begin
         phase <= INIT_PRECHARGE;
         wait_count <= WAIT_BITS'(T_RP - 1);
+        wait_done <= T_RP == 1;
       end
 
       if (init_refresh) begin
         phase <= INIT_REFRESH;
         init_refreshes_left <= init_refreshes_left - 1'b1;
         wait_count <= WAIT_BITS'(T_RFC - 1);
+        wait_done <= T_RFC == 1;
       end
 
       if (init_mode) begin
         phase <= INIT_MODE;
         wait_count <= WAIT_BITS'(T_MRD - 1);
+        wait_done <= T_MRD == 1;
       end
 
-      if (phase == INIT_MODE && wait_count == 0) phase <= RUN;
+      if (phase == INIT_MODE && wait_done) phase <= RUN;
     end
 
   // command slot
@@ -328,6 +358,31 @@ module sdram_ctrl #(
         end
       end
     end
+
+`ifndef SYNTHESIS
+  // stale decision check
+  logic start_allowed, activate_allowed, precharge_allowed, precharge_all_allowed, refresh_allowed;
+
+  assign start_allowed = next_valid && next_active && column_free &&
+                         (!next_write || (write_free && !(burst_active && !burst_write)));
+  assign activate_allowed = next_valid && !next_active && |(next_select & ~bank_open & activate_free) && row_free;
+  assign precharge_allowed = $onehot(precharge_select) && (precharge_select & closing & ras_free & recovery_free) != 0;
+  assign precharge_all_allowed = bank_open != 0 && (bank_open & ~(ras_free & recovery_free)) == 0;
+  assign refresh_allowed = bank_open == 0 && &activate_free;
+
+  always_ff @(posedge clk_mem)
+    if (rst_mem_n) begin
+      if (!$onehot0({start, chain, activate, precharge_one, precharge_all, refresh, terminate}))
+        $fatal(1, "%m: two commands in one cycle");
+      if (!running && (start || terminal || activate || precharge_one || precharge_all || refresh))
+        $fatal(1, "%m: command before initialisation ended");
+      if ((start || chain) && !start_allowed) $fatal(1, "%m: READ or WRITE on a stale decision");
+      if (activate && !activate_allowed) $fatal(1, "%m: ACTIVE on a stale decision");
+      if (precharge_one && !precharge_allowed) $fatal(1, "%m: PRECHARGE on a stale decision");
+      if (precharge_all && !precharge_all_allowed) $fatal(1, "%m: PRECHARGE ALL on a stale decision");
+      if (refresh && !refresh_allowed) $fatal(1, "%m: AUTO REFRESH on a stale decision");
+    end
+`endif
 
   // refresh requests, one every REFRESH_CYCLES from the end of initialisation
   always_ff @(posedge clk_mem or negedge rst_mem_n)
