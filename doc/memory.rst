@@ -117,6 +117,16 @@ A bank whose burst has ended is precharged as soon as tRAS and tWR allow it and
 the command bus is free. The end of a burst has priority over every other
 command, then refresh, then a new burst, then precharge, then ACTIVE.
 
+The scheduler decides from flags that are registered one cycle ahead. They
+are computed from the state that the next cycle holds if no command is issued,
+so a command makes them stale for one cycle. In that cycle only the end of a
+burst is issued, and a READ or WRITE also when the command before was a
+single-bank PRECHARGE, an AUTO REFRESH or an ACTIVE. A command is opened at
+the earliest in the second cycle after it is taken, and a bank is precharged
+at the earliest in the second cycle after its burst has ended. In simulation
+the controller stops with an error when it issues a command that the state of
+its own cycle does not allow.
+
 Data at the memory port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -126,8 +136,8 @@ cells in each of these cycles, so it must come from a register with no logic
 behind it. The DMA keeps the word of the next pop in such a register. Read words
 come back in command order on ``mem_rd_valid``, one burst's words in consecutive
 cycles. With the bank closed and idle, the first ``mem_wr_pop`` is at the
-earliest in the fifth cycle after the command is taken and the first
-``mem_rd_valid`` in the eleventh.
+earliest in the sixth cycle after the command is taken and the first
+``mem_rd_valid`` in the twelfth.
 
 Turnaround
 ~~~~~~~~~~
@@ -164,17 +174,17 @@ same direction, other bank (open)  0             seamless READ or WRITE
 write after read, other bank       2             turnaround
 read after write, other bank       3             CAS latency
 write after read, same bank        3             PRECHARGE cut, tRP, tRCD
-read after write, same bank        10            tWR, tRP, tRCD, CAS latency
+read after write, same bank        11            tWR, stale cycle, tRP, tRCD, CAS latency
 =================================  ============  ======================================
 
 With 256-word bursts alternating write and read, the worst case is both bursts
-on one bank each time, 13 idle cycles per 512 words, which is 97.5%. A refresh
-costs at most about 20 cycles in 1,040 (PRECHARGE ALL after tWR, tRP, tRFC and
-the next ACTIVE with tRCD), so the controller keeps above 95% of the peak, or
-about 510 MB/s. The record stream at 125 MB/s and readout at up to 118 MB/s
+on one bank each time, 14 idle cycles per 512 words, which is 97.3%. A refresh
+costs at most about 21 cycles in 1,040 (PRECHARGE ALL after tWR and the stale
+cycle, tRP, tRFC and the next ACTIVE with tRCD), so the controller keeps above
+95% of the peak, or about 510 MB/s. The record stream at 125 MB/s and readout at up to 118 MB/s
 need 243 MB/s, 45.6% of the peak and well inside the 70% design target.
 Shorter bursts cost the same idle cycles, so 16-word bursts on one bank fall to
-2 × 16 / (2 × 16 + 13) = 71%. The DMA must therefore use 256-word bursts for
+2 × 16 / (2 × 16 + 14) = 70%. The DMA must therefore use 256-word bursts for
 the streams.
 
 The smoke testbench measured 96.7% on 24 pairs of 256-word writes and reads,
@@ -320,8 +330,12 @@ wait shortened by two cycles.
 
 With the project's SDRAM model (``tb/unit/tb_sdram.sv``), the random, stream,
 reset and model-rule tests passed with no model violation, and the stream test
-measured 97.2% data cycles with refresh on alternating 256-word bursts. The
-same testbench failed, as intended, with ``T_RCD`` of one clock.
+measured 97.1% data cycles with refresh on alternating 256-word bursts
+(``JOBS=1 ./flow/sim.sh sdram`` on 9715e79, 97.2% before the scheduler flags
+were registered). The same testbench failed, as intended, with ``T_RCD`` of one
+clock. The stale decision check stopped the random test at its first ACTIVE on
+a copy of the controller that left the ACTIVE out of the stale cycle. These
+runs are recorded in "SDRAM scheduler flags registered a cycle ahead".
 
 The placement of the I/O registers was checked by placing and routing the
 controller with the SDRAM pins of the constraint file and a stand-in for the
