@@ -103,7 +103,7 @@ module sdram_ctrl #(
   logic [3:0] activate_free_next, ras_free_next, recovery_free_next, closing_free_next;
   logic start_ready, activate_ready, precharge_ready, precharge_all_ready, refresh_ready;
   logic [3:0] precharge_select;
-  logic stale, start_stale;
+  logic stale, start_stale, cut_ready;
   logic start, chain, activate, precharge_one, precharge_all, refresh, terminate, cut;
   logic init_precharge, init_refresh, init_mode;
   logic data_slot, write_slot, unmask;
@@ -137,6 +137,7 @@ module sdram_ctrl #(
       precharge_select <= '0;
       stale <= 1'b0;
       start_stale <= 1'b0;
+      cut_ready <= 1'b0;
     end else begin
       start_ready <= next_valid && (next_active || (T_RCD == 1 && activate)) && column_free_next &&
                      (!next_write || (write_free_next && !(burst_active && !burst_write)));
@@ -146,6 +147,7 @@ module sdram_ctrl #(
       precharge_select <= closing_free_next & -closing_free_next;
       precharge_all_ready <= bank_open != 0 && (bank_open & ~(ras_free_next & recovery_free_next)) == 0;
       refresh_ready <= bank_open == 0 && &activate_free_next;
+      cut_ready <= !burst_write && |(burst_select & ras_free_next);
 
       stale <= start || terminal || activate || precharge_one || precharge_all || refresh;
       start_stale <= start || terminal || precharge_all;
@@ -178,8 +180,9 @@ module sdram_ctrl #(
   end
 
   // A read burst that ends without a follower is cut by precharging its own bank when the
-  // row has been open for tRAS, so the bank is free one command earlier.
-  assign cut = terminate && !burst_write && |(burst_select & ras_free);
+  // row has been open for tRAS, so the bank is free one command earlier. Its flag is also
+  // registered a cycle ahead, so a burst that began in the cycle before is not cut.
+  assign cut = terminate && cut_ready && !start_stale;
 
   // data slots, counted at the decision
   assign data_slot  = start || chain || mid_burst;
@@ -381,6 +384,7 @@ module sdram_ctrl #(
       if (precharge_one && !precharge_allowed) $fatal(1, "%m: PRECHARGE on a stale decision");
       if (precharge_all && !precharge_all_allowed) $fatal(1, "%m: PRECHARGE ALL on a stale decision");
       if (refresh && !refresh_allowed) $fatal(1, "%m: AUTO REFRESH on a stale decision");
+      if (cut && (burst_write || (burst_select & ras_free) == 0)) $fatal(1, "%m: burst cut on a stale decision");
     end
 `endif
 
