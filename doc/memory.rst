@@ -109,8 +109,8 @@ cycle after its last word by one of three commands:
 
 - the next command's READ or WRITE, when that command's bank is already open
   and the direction allows it, which makes the two bursts seamless;
-- a PRECHARGE of the burst's own bank, for a read whose row has been open for
-  tRAS;
+- a PRECHARGE of the burst's own bank, for a read of more than one word whose
+  row has been open for tRAS;
 - BURST TERMINATE otherwise.
 
 A bank whose burst has ended is precharged as soon as tRAS and tWR allow it and
@@ -331,11 +331,12 @@ wait shortened by two cycles.
 With the project's SDRAM model (``tb/unit/tb_sdram.sv``), the random, stream,
 reset and model-rule tests passed with no model violation, and the stream test
 measured 97.1% data cycles with refresh on alternating 256-word bursts
-(``JOBS=1 ./flow/sim.sh sdram`` on 9715e79, 97.2% before the scheduler flags
+(``JOBS=1 ./flow/sim.sh ^sdram`` on 9135099, 97.2% before the scheduler flags
 were registered). The same testbench failed, as intended, with ``T_RCD`` of one
-clock. The stale decision check stopped the random test at its first ACTIVE on
-a copy of the controller that left the ACTIVE out of the stale cycle. These
-runs are recorded in "SDRAM scheduler flags registered a cycle ahead".
+clock. The stale decision check stopped the random test on copies of the
+controller that left the ACTIVE out of the stale cycle or cut a burst before
+tRAS. These runs are recorded in "SDRAM scheduler flags registered a cycle
+ahead".
 
 The placement of the I/O registers was checked by placing and routing the
 controller with the SDRAM pins of the constraint file and a stand-in for the
