@@ -86,8 +86,8 @@ module sdram_ctrl #(
 
   logic [3:0] bank_open, closing;
 
-  // Every timer carries a registered flag that is high while it is zero, so a decision
-  // never waits for a counter compare.
+  // Every timer carries a registered flag that is high while it is zero. Only the stale
+  // decision check reads these flags, so synthesis removes them.
   timer_t activate_timer [4], ras_timer [4], recovery_timer [4];
   timer_t column_timer, row_timer, write_timer;
   logic [3:0] activate_free, ras_free, recovery_free;
