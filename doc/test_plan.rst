@@ -59,7 +59,9 @@ append its build to ``builds`` if it needs a new one, and append one line
 ``tests+=("name build +plusarg=value ...")`` inside ``list_ci_tests``. The
 entries keep the format of the arrays that ``flow/sim.sh`` used to carry, so
 such lines can be moved over unchanged. A test whose name starts with
-``selftest_`` must see its bench report a failure, and coverage leaves it out.
+``selftest_`` must see its bench report the failure that ``selftest_expect`` in
+the same file gives for it, a regular expression matched in the run log, so a
+missing input or a crash does not count. Coverage leaves selftests out.
 A top-level case is added by placing its JSON file in ``tests/cases/tb/top``
 (N = 512, CI and coverage) or ``tests/cases/tb/full`` (N = 8,192), and needs no
 line in the list.

@@ -88,7 +88,12 @@ run() {
     [ -n "$closing" ] || closing="no closing line"
     closing="$closing ($((SECONDS - start)) s)"
     if [[ $name == selftest_* ]]; then
-      [ $code -ne 0 ] && [[ $closing =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed ]] && status=PASS
+      local expect=${selftest_expect[$name]:-}
+      [ -n "$expect" ] || closing="$closing, no expected failure listed in flow/tests.sh"
+      [ $code -ne 0 ] && [[ $closing =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed ]] && [ -n "$expect" ] \
+        && grep -qE "$expect" "$log" && status=PASS
+      [ "$status" = PASS ] || [ -z "$expect" ] || grep -qE "$expect" "$log" \
+        || closing="$closing, without the expected failure"
     else
       [ $code -eq 0 ] && [[ $closing =~ ^[0-9]+\ passed,\ 0\ failed ]] && status=PASS
     fi

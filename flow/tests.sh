@@ -6,6 +6,23 @@
 declare -gA known_misses=(
 )
 
+# the failure each selftest must report, so a selftest that fails for another reason (a missing
+# input, a crash) does not pass
+declare -gA selftest_expect=(
+  [selftest_framer_overflow]="framer overflow flag raised"
+  [selftest_band_corrupt]="band samples differ"
+  [selftest_trigger_corrupt]="event [0-9]+: band [0-9]+ ts [0-9a-f]+, model band"
+  [selftest_net_models_corrupt]="ip header checksum of the looped frame"
+  [selftest_mac_counter]="RX_RUNTS [0-9]+ status [0-9]+, expected"
+  [selftest_host_replay]="step [0-9]+ send REQUEST .*, expected"
+  [selftest_record_corrupt]="record [0-9]+ entry [0-9]+ is [0-9a-f]+, expected"
+  [selftest_rec_dma_corrupt]="whole record: readout words"
+  [selftest_sdram_trcd]="tRCD before (READ|WRITE) 1 clocks, 2 needed"
+  [selftest_top_lane]="the pins carried"
+  [selftest_top_record_corrupt]="records differ from the model"
+  [selftest_top_sdram_timing]="tRCD before (READ|WRITE) 1 clocks, 2 needed"
+)
+
 # builds: name, top module, source under tb/, parameters
 # The host bench's initial block becomes one C++ coroutine of about 90,000 lines, which GCC compiles in about
 # five minutes with inlining and a minute and a half without. That bench is built with -fno-inline, which makes
