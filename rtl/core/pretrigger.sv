@@ -229,8 +229,9 @@ module pretrigger
 
     // history store, one RAM for every band of the input
     ram_sdp #(
-      .WIDTH (32),
-      .DEPTH (BANDS * DEPTH)
+      .WIDTH      (32),
+      .DEPTH      (BANDS * DEPTH),
+      .OUTPUT_REG (1'b1)
     ) u_history (
       .wr_clk  (clk_trig),
       .wr_en   (write_en),
@@ -253,12 +254,11 @@ module pretrigger
   assign hist_ptr   = 12'(input_ptr[hold_input]);
   assign hist_epoch = input_epoch[hold_input];
 
-  // history read, RAM, capture and select registers
-  // The RAM output goes to a register with no logic in front of it, because the block RAM's
-  // clock-to-output time alone takes most of a clk_mem cycle.
-  logic        read_input_q;
-  logic        read_input_qq;
-  logic [31:0] ram_hold [2];
+  // history read, RAM read and output registers, then the input select
+  // The block RAM's own output register holds the word, because the 4.26 ns clock-to-output
+  // of the read register alone left too little of a clk_mem cycle for routing in the device.
+  logic read_input_q;
+  logic read_input_qq;
 
   assign read_input = NARROW ? hist_rd_band[3] : hist_rd_band[1];
   assign read_addr  = {hist_rd_band[LOCAL_BITS-1:0], hist_rd_ptr[PTR_BITS-1:0]};
@@ -266,8 +266,7 @@ module pretrigger
   always_ff @(posedge clk_mem) begin
     read_input_q  <= read_input;
     read_input_qq <= read_input_q;
-    ram_hold      <= ram_q;
-    hist_rd_data  <= ram_hold[read_input_qq];
+    hist_rd_data  <= ram_q[read_input_qq];
   end
 
 endmodule
