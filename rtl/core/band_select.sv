@@ -46,21 +46,37 @@ module band_select
   localparam int OUT_STAGE  = MUL_STAGE + 6;
 
   // frame latch and epoch switch
+  // spectrum presents spec_tag one cycle before spec_ready, so the epoch compare is registered
+  // and only an AND with spec_ready is left in front of the enables. Every band and the epoch
+  // registers take their own copy of the flag, kept apart in synthesis, so that no single net
+  // enables the whole start_bin bank.
   frame_tag_t          frame_tag;
   logic                loaded;
   logic                bank;
   logic [BIN_BITS-1:0] start_bin [BANDS];
+  logic                epoch_switch;
+  logic                switch_next;
+  logic [BANDS-1:0]    switch_band;
+
+  assign epoch_switch = !loaded || spec_tag.epoch != sel_epoch;
+
+  always_ff @(posedge clk)
+    switch_next <= epoch_switch;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       loaded    <= 1'b0;
       bank      <= 1'b0;
       sel_epoch <= '0;
-    end else if (spec_ready && (!loaded || spec_tag.epoch != sel_epoch)) begin
+    end else if (spec_ready && switch_next) begin
       loaded    <= 1'b1;
       bank      <= spec_tag.epoch[0];
       sel_epoch <= spec_tag.epoch;
     end
+
+  always_ff @(posedge clk)
+    if (spec_ready)
+      frame_tag <= spec_tag;
 
   logic [12:0] cfg_start [BANDS];
 
@@ -72,15 +88,19 @@ module band_select
 
     assign entry        = cfg[BAND_BASE + b];
     assign cfg_start[b] = entry.start_bin;
-  end
 
-  always_ff @(posedge clk)
-    if (spec_ready) begin
-      frame_tag <= spec_tag;
-      if (!loaded || spec_tag.epoch != sel_epoch)
-        for (int b = 0; b < BANDS; b++)
-          start_bin[b] <= BIN_BITS'(cfg_start[b]);
-    end
+    logic switch_copy;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      switch_copy <= epoch_switch;
+
+    always_ff @(posedge clk)
+      if (spec_ready && switch_copy)
+        start_bin[b] <= BIN_BITS'(cfg_start[b]);
+
+    assign switch_band[b] = switch_copy;
+  end
 
   // bin counters
   logic                  busy;
@@ -273,6 +293,12 @@ module band_select
   always_ff @(posedge clk)
     if (spec_ready && (busy || stage_valid != '0))
       $error("band_select: spectrum ready before the previous one was read");
+
+  // a tag that arrives with spec_ready instead of a cycle ahead leaves the flags stale
+  always_ff @(posedge clk)
+    if (spec_ready)
+      assert (switch_next == epoch_switch && switch_band == {BANDS{epoch_switch}})
+        else $error("band_select: epoch switch flag stale at spec_ready, spec_tag changed with it");
 `endif
 
 endmodule

@@ -237,8 +237,9 @@ module spectrum
       if (write_valid && write_last) write_bank <= !write_bank;
     end
 
+  // the tag leads spec_ready by a cycle, which band_select needs for its epoch compare
   always_ff @(posedge clk)
-    if (write_valid && write_last) spec_tag <= finished_tag;
+    if (sum_valid && sum_last) spec_tag <= finished_tag;
 
   // read request: bin, wrap and conjugation
   logic [2:0]           read_en;
@@ -440,6 +441,14 @@ module spectrum
       else $error("spectrum: read in the cycle of spec_ready, the previous spectrum is gone");
     assert (!(write_valid && write_last) || !(rd_en || read_en[0] || read_en[1] || read_en[2]))
       else $error("spectrum: read still in flight when the next spectrum was swapped in");
+  end
+
+  frame_tag_t tag_before;
+
+  always_ff @(posedge clk) begin
+    tag_before <= spec_tag;
+    assert (!spec_ready || spec_tag == tag_before)
+      else $error("spectrum: spec_tag changed in the cycle before spec_ready");
   end
 
   // 14-bit samples scaled by 8 leave the combination a factor of about 1.4 of headroom

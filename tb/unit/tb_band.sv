@@ -404,14 +404,15 @@ module tb_band #(
       // one spectrum per frame period, then flush spectra
       for (int f = 0; f < frame_total + FLUSH; f++) begin
         @(negedge clk_dp);
-        spec_ready <= 1'b1;
         spec_tag <= f < frame_total ? frame_tag[f] : '{usable: 1'b1, epoch: frame_tag[frame_total - 1].epoch,
                                                        seq: 2'(f), start_ts: 64'(f * 3 * FRAME_LEN / 4)};
+        @(negedge clk_dp);
+        spec_ready <= 1'b1;
         current_frame <= f;
         ready_cycle[f] = dp_cycle;
         @(negedge clk_dp);
         spec_ready <= 1'b0;
-        repeat (PERIOD - 2) @(negedge clk_dp);
+        repeat (PERIOD - 3) @(negedge clk_dp);
       end
 
       // next epoch: settings move one frame early and must not reach the old frames
