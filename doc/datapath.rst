@@ -195,14 +195,21 @@ capture to framer   clk_dp                ``adc_valid``, two samples per channel
                                           of ``adc_a[0]``
 framer to FFT       clk_dp                ``valid``, ``first``, ``spoil``, ``tag``, four
                                           real samples ``x[4m..4m+3]``
-spectrum read       clk_dp                ``spec_ready`` with ``spec_tag``; bin address in,
-                                          ``X[k]`` out after ``SPLIT_LATENCY`` cycles
+spectrum read       clk_dp                ``spec_tag``, then ``spec_ready`` a cycle later;
+                                          bin address in, ``X[k]`` out after
+                                          ``SPLIT_LATENCY`` cycles
 band stream         clk_dp                ``valid``, ``first`` of a block, ``band``, ``tag``,
                                           ``Y[m]`` in natural order of ``m``
 band sample         clk_trig              one per cycle, round-robin over the input's bands:
                                           ``band``, ``I``, ``Q``, ``mag``, ``ts``, ``tag``
 trigger event       clk_trig              ``valid``, ``band``, ``ts``
 ==================  ====================  ==================================================
+
+The forward transform loads ``spec_tag`` one clk_dp cycle before it asserts
+``spec_ready`` and holds it until the next spectrum. The band selector needs
+that cycle to register its epoch compare, so that the load of the start bins
+at ``spec_ready`` has a single LUT in front of it. Both units assert the order
+in simulation.
 
 Reference vectors
 -----------------

@@ -79,11 +79,13 @@ narrow   8                1,024  ``{l[2:0], p[9:0]}``  32
 =======  ===============  =====  ====================  =====================
 
 The RAM of the band's input takes ``hist_rd_band`` and ``hist_rd_ptr`` in its
-own address register, the output of each RAM is captured in a register, and a
-third register selects the word of the addressed input. ``hist_rd_data``
-therefore follows ``hist_rd_en`` by exactly three clk_mem cycles. Only the RAM
-of the addressed input is enabled. The capture register has no logic in front
-of it, because the RAM's clock-to-output time takes most of a clk_mem cycle.
+own address register, the word passes through the RAM's read register and its
+output register, and a third register selects the word of the addressed
+input. ``hist_rd_data`` therefore follows ``hist_rd_en`` by exactly three
+clk_mem cycles. Only the RAM of the addressed input is enabled. Both RAM
+registers sit in the EBR (``ram_sdp`` with ``OUTPUT_REG``), because the
+clock-to-output time of the read register alone (4.26 ns) left too little of
+the 7.50 ns clk_mem period for the route to the fabric in the placed design.
 
 Recording groups
 ~~~~~~~~~~~~~~~~
