@@ -78,14 +78,14 @@ wide     2                4,096  ``{l[0], p[11:0]}``   32
 narrow   8                1,024  ``{l[2:0], p[9:0]}``  32
 =======  ===============  =====  ====================  =====================
 
-The RAM of the band's input takes ``hist_rd_band`` and ``hist_rd_ptr`` in its
-own address register, the word passes through the RAM's read register and its
-output register, and a third register selects the word of the addressed
-input. ``hist_rd_data`` therefore follows ``hist_rd_en`` by exactly three
-clk_mem cycles. Only the RAM of the addressed input is enabled. Both RAM
-registers sit in the EBR (``ram_sdp`` with ``OUTPUT_REG``), because the
-clock-to-output time of the read register alone (4.26 ns) left too little of
-the 7.50 ns clk_mem period for the route to the fabric in the placed design.
+The RAM of the band's input reads the word at ``hist_rd_band`` and
+``hist_rd_ptr`` at the first clk_mem edge, its output register takes the word
+at the second, and a third register selects the word of the addressed input.
+``hist_rd_data`` therefore follows ``hist_rd_en`` by exactly three clk_mem
+cycles. Only the RAM of the addressed input is enabled. The output register
+is the one in the EBR (``ram_sdp`` with ``OUTPUT_REG``), because the
+clock-to-output time of the read alone (4.26 ns) left too little of the
+7.50 ns clk_mem period for the route to the fabric in the placed design.
 
 Recording groups
 ~~~~~~~~~~~~~~~~
