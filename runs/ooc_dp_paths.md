@@ -18,7 +18,7 @@ routing  2.13  -> clock enable of start_bin, loaded, bank and sel_epoch
 
 The history RAM's read register has 4.26 ns of clock-to-output, so only 3.24 ns of the clk_mem period remained for the route from the EBR to a fabric register, and in the full core the capture registers were not always placed next to their RAM. The history RAMs of both inputs now use `ram_sdp` with `OUTPUT_REG`, whose block RAM output register takes the place of `ram_hold`. The select register reads it after 0.72 ns. The read still takes three clk_mem cycles from `hist_rd_en` to `hist_rd_data`, so the readout is unchanged, and 64 flip-flops fewer are used. Both variants build each input's history as one 8,192 × 32 RAM of 16 EBR, so the one change covers all four RAMs.
 
-The epoch compare (8 bits of `spec_tag.epoch` against `sel_epoch`, with `loaded`) formed six LUT levels in front of one enable net of 26 (wide) or 104 (narrow) `start_bin` flip-flops plus the epoch registers. The spectrum unit now loads `spec_tag` one cycle before it asserts `spec_ready`, from the same end-of-block flag one pipeline stage earlier, and holds it until the next spectrum. `band_select` registers the compare in that cycle. Each band has its own copy of the flag, kept with a `keep` attribute so that Yosys does not merge the copies, and the `start_bin` registers of a band load on `spec_ready` and their own copy. The epoch registers use one more copy. Two assertions check the order: `spectrum` fails when `spec_tag` changes in the cycle before `spec_ready`, and `band_select` fails when a flag differs from the compare while `spec_ready` is high. The band unit testbench now drives the tag a cycle ahead. Driven the old way, with the tag and `spec_ready` in the same cycle, `band_wide_tone` stopped at the `band_select` assertion. With the spectrum's tag load moved back to the old cycle, `spectrum_wide_tone` stopped at the `spectrum` assertion.
+The epoch compare (8 bits of `spec_tag.epoch` against `sel_epoch`, with `loaded`) put the six LUTs of the r12 path in front of one enable net of 26 (wide) or 104 (narrow) `start_bin` flip-flops plus the epoch registers. The spectrum unit now loads `spec_tag` one cycle before it asserts `spec_ready`, from the same end-of-block flag one pipeline stage earlier, and holds it until the next spectrum. `band_select` registers the compare in that cycle. Each band has its own copy of the flag, kept with a `keep` attribute so that Yosys does not merge the copies, and the `start_bin` registers of a band load on `spec_ready` and their own copy. The epoch registers use one more copy. Two assertions check the order: `spectrum` fails when `spec_tag` changes in the cycle before `spec_ready`, and `band_select` fails when a flag differs from the compare while `spec_ready` is high. The band unit testbench now drives the tag a cycle ahead. Driven the old way, with the tag and `spec_ready` in the same cycle, `band_wide_tone` stopped at the `band_select` assertion. With the spectrum's tag load moved back to the old cycle, `spectrum_wide_tone` stopped at the `spectrum` assertion.
 
 The synthesized netlists show the effect directly. They were read from the out-of-context runs of `band_select_timing` below, a wrapper that feeds `spec_ready` and `spec_tag` from registers, as the spectrum does in the core.
 
@@ -85,16 +85,16 @@ All 32 history EBR of the netlist have `REGMODE_B` = OUTREG, and both selectors 
 | narrow, r12 seed | clk_mem, r12 | clk_mem, now | clk_dp, r12 | clk_dp, now |
 |---|---|---|---|---|
 | 2 | 121.79 MHz, pretrigger history read (8.21 ns) | 132.63 MHz, record FIFO of the DMA (7.54 ns) | 132.17 MHz | 126.76 MHz, framer `queue_count` (7.89 ns) |
-| 3 | 120.96 MHz, SDRAM controller | not finished | 119.12 MHz, band selector epoch switch (8.40 ns) | not finished |
+| 3 | 120.96 MHz, SDRAM controller (8.27 ns) | 124.97 MHz, SDRAM controller (8.00 ns) | 119.12 MHz, band selector epoch switch (8.40 ns) | 131.08 MHz, capture FIFO of input B in the shell (7.63 ns) |
 
 | narrow, seed | Worst history read to `hist_rd_data` | Worst flag to `start_bin` enable |
 |---|---|---|
 | 2 | 5.77 ns (4.75 ns of routing from the EBR) | 2.72 ns, 3.54 ns for the copy that also enables the epoch registers |
+| 3 | 4.71 ns (3.69 ns of routing from the EBR) | 3.46 ns, 3.43 ns for the copy that also enables the epoch registers |
 
-Neither changed path is the worst of its clock any more. clk_mem still misses on seed 2, on the record FIFO of the DMA, which is outside this change. clk_dp on seed 2 is 5.4 MHz lower than in r12, on the framer path that r12 showed on wide seed 3, which this change does not touch.
+Neither changed path is the worst of its clock any more. clk_mem still misses on both seeds, on the record FIFO of the DMA (seed 2) and the SDRAM controller (seed 3), both outside this change. clk_dp on seed 2 is 5.4 MHz lower than in r12, on the framer path that r12 showed on wide seed 3, which this change does not touch.
 
-Seed 3 was still routing (about 17,000 overused wires after 485,000 router iterations) when this record was written, so the r12 clk_dp miss has no full-device figure yet. The wide variant and seeds 1 and 4 were not run.
-
+On seed 3 clk_dp now meets its target with 0.37 ns to spare, and the worst path lies in the shell. Every path through the epoch switch, including the `spec_ready` input of the enable LUTs that the net sums above leave out, is therefore shorter than 7.63 ns there. The wide variant and seeds 1 and 4 were not run, and hold figures were not looked at.
 
 ## Checks
 
