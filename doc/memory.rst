@@ -187,8 +187,9 @@ Shorter bursts cost the same idle cycles, so 16-word bursts on one bank fall to
 2 × 16 / (2 × 16 + 14) = 70%. The DMA must therefore use 256-word bursts for
 the streams.
 
-The smoke testbench measured 96.7% on 24 pairs of 256-word writes and reads,
-12,288 words in 12,709 cycles with 17 refreshes.
+The smoke testbench (``tb/unit/tb_sdram_smoke.sv``, outside CI) measured 96.5% on
+24 pairs of 256-word writes and reads, 12,288 words in 12,731 cycles with 17
+refreshes, on the controller of 9135099.
 
 I/O cells and clock
 -------------------

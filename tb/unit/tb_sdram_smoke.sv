@@ -335,11 +335,11 @@ module tb_sdram_smoke #(
     // first words of a command on an idle bank
     command(1, 24'h00_0000, 1);
     while (!mem_wr_pop) @(negedge clk_mem);
-    check(cycles_since_taken() == 5, $sformatf("first write pop in cycle %0d after the command", cycles_since_taken()));
+    check(cycles_since_taken() == 6, $sformatf("first write pop in cycle %0d after the command", cycles_since_taken()));
     drain();
     command(0, 24'h00_0000, 1);
     while (!mem_rd_valid) @(negedge clk_mem);
-    check(cycles_since_taken() == 11, $sformatf("first read word in cycle %0d after the command", cycles_since_taken()));
+    check(cycles_since_taken() == 12, $sformatf("first read word in cycle %0d after the command", cycles_since_taken()));
     drain();
 
     // short bursts over every bank, then read back
