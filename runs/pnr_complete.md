@@ -5,8 +5,65 @@ on LFE5U-85F-8 CABGA381 with `make release` (seeds 1 to 4, `constraints/rtsa.lpf
 no floorplan regions, no shell lock, no allow-fail or allow-unconstrained option),
 from a clean export of the named commit. Yosys 0.69 and nextpnr-ecp5 0.11.1 were
 used. Each nextpnr run uses one core for most of its time, and the runs shared the
-15-core machine with simulations, so the times are only a guide. The release run
-r12 is described first, then the runs that led to its settings.
+15-core machine with simulations, so the times are only a guide. The latest
+release run is described first, then the runs that led to its settings.
+
+## r13: release run on 36985e1
+
+`make release` ran from a clean export of 36985e1 with the settings of r12. The
+RTL holds the changes made after r12 on the clk_mem and clk_dp paths: the SDRAM
+scheduler deciding from conditions registered a cycle ahead
+(`runs/ooc_sdram_sched.md`), the record DMA's registered free-region pick,
+entry copy, CAP_TAKE state and record FIFO fetch (`runs/ooc_rec_dma_paths.md`),
+the pretrigger history and the butterfly delay lines read through the block
+RAM output register (`runs/ooc_dp_paths.md`, `runs/ooc_butterfly_ram.md`), the
+band selector's registered epoch compare, and the crossing table of 2ba875c
+with the delay reading of cf58565. All eight runs routed and met every clock,
+and `flow/pnr.sh` packed a bitstream for each. The target took 65 min 34 s of
+wall time, beside a CI run for its first 11 minutes and then the coverage,
+netlist, four-state and full-size runs of the same commit.
+
+| Run | Placement (HeAP, SA) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck | Hold | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| wide 1 | 578 s, 847 s | 1,078 s | 2,584 s | 133.67 | 149.93 | 154.94 | 189.39 | 193.65 | 192.60 | 116.32 | 104.82 | 285.80 | 0 | 0 of 2,749 |
+| wide 2 | 543 s, 695 s | 921 s | 2,239 s | 132.38 | 149.32 | 181.06 | 186.46 | 197.16 | 187.23 | 114.55 | 105.14 | 242.19 | 0 | 0 of 2,749 |
+| wide 3 | 603 s, 681 s | 1,063 s | 2,422 s | 130.26 | 150.67 | 151.40 | 210.17 | 194.82 | 206.06 | 131.25 | 107.81 | 270.93 | 0 | 0 of 2,749 |
+| wide 4 | 637 s, 768 s | 1,093 s | 2,578 s | 127.28 | 155.26 | 177.43 | 199.84 | 176.80 | 185.84 | 118.25 | 109.33 | 229.89 | 0 | 0 of 2,749 |
+| narrow 1 | 538 s, 850 s | 916 s | 2,374 s | 138.10 | 160.51 | 148.50 | 203.83 | 192.09 | 189.43 | 106.71 | 91.86 | 208.90 | 0 | 0 of 4,081 |
+| narrow 2 | 590 s, 937 s | 2,108 s | 3,710 s | 133.78 | 152.00 | 187.27 | 225.48 | 188.39 | 195.31 | 119.50 | 96.81 | 195.58 | 0 | 0 of 4,081 |
+| narrow 3 | 687 s, 784 s | 956 s | 2,506 s | 136.26 | 154.54 | 171.20 | 204.96 | 195.62 | 194.02 | 112.37 | 96.32 | 230.41 | 0 | 0 of 4,081 |
+| narrow 4 | 818 s, 626 s | 1,260 s | 2,774 s | 126.29 | 151.45 | 173.37 | 205.17 | 197.16 | 196.73 | 112.25 | 91.54 | 263.23 | 0 | 0 of 4,081 |
+
+The targets are those of r12 below. The crossing column gives the failures of
+`flow/crossings.py` among the crossing endpoints it found. `flow/summarize_pnr.py`
+closes with
+
+    wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; release rule met (committed seed 1)
+    narrow: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; release rule met (committed seed 1)
+
+clk_mem now has 12% to 20% to spare (149.32 to 160.51 MHz, was 96.45 to
+128.37 MHz in r12). Its worst paths are four to seven LUTs with 4.8 to 5.3 ns
+of routing, in the record DMA and the readout engine (`desc_word`,
+`cap_cmd_req` to the capture state, `region_mask` to `frozen`, `mark_flags` to
+`region_state`) and on narrow seed 1 in the SDRAM scheduler (`next_write`,
+6.23 ns). clk_dp is the tightest clock, 1.0% to 10.5% above 125 MHz. On seven
+runs its worst path ends at the framer's `queue_count`, six or seven LUTs from
+the shell's `adc_valid`, `adc_resync` or `trig_phase` register or from the
+framer's read control, with 5.8 to 6.4 ns of routing:
+
+    wide 4    7.86 ns  u_shell.trig_phase -> u_core.adc_valid LUT -> framer accept, queue_we, issue_queue -> queue_count, 6.20 ns routing
+    narrow 4  7.92 ns  u_shell.adc_resync -> framer accept, queue_we -> queue_wr_addr enable -> queue_count, 6.44 ns routing
+    narrow 3  7.34 ns  u_framer.read_start -> accept, queue_we -> queue_wr_addr enable -> queue_count, 5.86 ns routing
+    narrow 2  7.47 ns  u_band_select window block RAM -> win_dp_q, 4.26 ns clock to output and 3.21 ns routing
+
+The tightest crossing on every run is the datapath reset release into clk_trig
+(row 19, 4.49 to 5.41 ns against 8.00 ns) or the clk_ctrl reset release into
+clk_mem (row 91, 4.53 to 5.14 ns against 7.50 ns).
+
+The r12 runs were checked again with the crossing table of 2ba875c and the
+delay reading of cf58565 before r13, and every run passed (2,749 and 4,081
+endpoints, 0 failures). The 1,503 to 1,505 failures recorded for r12 below came
+from the old table and from report arrival times added to the path.
 
 ## r12: release run on 592954a
 
@@ -69,7 +126,7 @@ without its output register.
 
 `flow/unit_usage.py build/synth/VARIANT/rtsa_top.json --variant VARIANT` counts the
 cells of the synthesized design by the instance path in their names, here on the
-netlists of the r12 release run (commit 592954a). A CCU2C counts as two LUT4. The
+netlists of the r13 release run (commit 36985e1). A CCU2C counts as two LUT4. The
 core's configuration block is counted with the register bus, and the shell's own
 glue logic (register multiplexers, reset sequencer, event bridges) with the
 timestamp, trigger I/O and resets row. The table columns are the unit table's
@@ -79,40 +136,44 @@ Wide:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 723 | 14 | 1,576 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,287 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,334 | 0 | 1,227 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 12,888 | 62 | 13,332 | 22 | 36 | 8,000 | 20 | 28 |
-| Trigger engine with band contexts | 2 | 929 | 0 | 1,181 | 0 | 0 | 1,400 | 0 | 0 |
-| Pretrigger buffer, record packer | 4 | 775 | 8 | 838 | 32 | 0 | 1,600 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 5,525 | 0 | 4,002 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,800 | 80 | 6,559 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,161 | 0 | 1,259 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 54,422 | 312 | 60,512 | 152 | 140 | 50,400 | 150 | 108 |
+| ADC input, deskew, overlap framer | 2 | 646 | 14 | 1,561 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,257 | 148 | 29,818 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,402 | 0 | 1,243 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 12,891 | 62 | 13,194 | 30 | 36 | 8,000 | 20 | 28 |
+| Trigger engine with band contexts | 2 | 921 | 0 | 1,177 | 0 | 0 | 1,400 | 0 | 0 |
+| Pretrigger buffer, record packer | 4 | 788 | 8 | 779 | 32 | 0 | 1,600 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 5,384 | 0 | 4,132 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,772 | 80 | 6,499 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,377 | 0 | 1,382 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 54,438 | 312 | 59,785 | 176 | 140 | 50,400 | 150 | 108 |
 
 Narrow:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 792 | 14 | 1,605 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,267 | 148 | 30,538 | 64 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,544 | 0 | 1,424 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 10,196 | 62 | 10,700 | 16 | 28 | 6,000 | 12 | 22 |
-| Trigger engine with band contexts | 2 | 1,924 | 10 | 2,272 | 0 | 0 | 3,000 | 0 | 0 |
-| Pretrigger buffer, record packer | 16 | 788 | 8 | 863 | 32 | 0 | 4,000 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 5,525 | 0 | 4,002 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,699 | 80 | 7,484 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,184 | 0 | 1,247 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 52,919 | 322 | 60,135 | 146 | 132 | 52,400 | 142 | 102 |
+| ADC input, deskew, overlap framer | 2 | 791 | 14 | 1,604 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,280 | 148 | 29,818 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,570 | 0 | 1,442 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 10,197 | 62 | 10,706 | 20 | 28 | 6,000 | 12 | 22 |
+| Trigger engine with band contexts | 2 | 1,942 | 10 | 2,268 | 0 | 0 | 3,000 | 0 | 0 |
+| Pretrigger buffer, record packer | 16 | 767 | 8 | 799 | 32 | 0 | 4,000 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 5,384 | 0 | 4,132 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,704 | 80 | 7,424 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,331 | 0 | 1,371 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 52,966 | 322 | 59,564 | 166 | 132 | 52,400 | 142 | 102 |
 
-Against the unit table the wide design is 4,022 LUT4 (8%) and 32 multipliers over,
-and the narrow design 519 LUT4 and 30 multipliers over. The forward transforms use
-four multipliers for every complex twiddle product (48 each against 36), and the
-wide inverse transforms carry 4,888 LUT4 more than estimated. The host port, the
-record DMA (5,525 LUT4 after the write-word register of 661e216, 4,679 on 658d5d2)
-and the shell's glue logic are each above their estimates, and the narrow trigger
-engines, packers and bin selectors are below them. Both designs hold 60,000
-flip-flops, 72% of the device.
+Against the unit table the wide design is 4,038 LUT4 (8%), 26 EBR and 32
+multipliers over, and the narrow design 566 LUT4, 24 EBR and 30 multipliers
+over. The forward transforms use four multipliers for every complex twiddle
+product (48 each against 36), and their delay lines of 64 entries or more now
+read through the block RAM output register (`runs/ooc_butterfly_ram.md`), which
+takes 16 EBR more per forward transform pair and 8 (wide) or 4 (narrow) more in
+the inverse transforms than on 592954a. The wide inverse transforms carry 4,891
+LUT4 more than estimated. The host port, the record DMA and the shell's glue
+logic are each above their estimates, and the narrow trigger engines, packers
+and bin selectors are below them. nextpnr reports 176 (wide) and 166 (narrow) of
+208 DP16KD, 140 and 132 of 156 multipliers, and 59,665 and 59,444
+flip-flops, 71% of the device.
 
 ## Earlier runs
 
@@ -308,34 +369,31 @@ clk_mem and clk_tx by far. The steps that r9 to r12 then took are above.
 
 ## Next steps
 
-* clk_mem: take the scheduler decision in front of `activate` and the DMA's
-  region state off single-cycle paths, and read the pretrigger buffers with
-  their block RAM output register, each shown out of context at 178 MHz with
-  the cycle-for-cycle pin check used for the write path.
-* clk_dp: register the status report from the spectrum's frame tag into the
-  configuration block, the path that failed narrow seed 3.
-* Bring `constraints/crossings.tsv` up to the complete design, so that the
-  crossing check can pass.
+* clk_dp keeps 1.0% to 10.5% in r13. Its worst paths end at the framer's
+  `queue_count`, which can be formed from the reader's count and the
+  registered write, so that no count sits behind the write decode, as
+  `runs/framer_timing.md` proposes.
+* The band selector's window block RAMs are read without their output
+  register (narrow seed 2).
 * With the static placer, the shell's single `adc_valid`, `adc_resync` and
   `adc_ts` registers, which feed the framers of both inputs on opposite sides
   of the die, were the clk_dp worst paths. HeAP placed them within budget in
-  r12, but one register per input would remove that dependence.
+  r12 and r13, but one register per input would remove that dependence.
 
 ## Placement pictures
 
-`runs/place_wide.png` and `runs/place_narrow.png` show r12 wide seed 1 and
+`runs/place_wide.png` and `runs/place_narrow.png` show r13 wide seed 1 and
 narrow seed 1, drawn by `python3 flow/place_png.py routed.json OUT.png`. Each
 tile takes the colour of the unit with most cells in it. The forward transforms
-(yellow-green, 5,585 tiles wide) fill the lower half around multiplier rows 34
-and 58, the inverse transforms (green, 2,792 tiles) the upper left and right
-around row 10, and the shell (red, 2,606 tiles wide, 2,674 narrow) the upper
-centre below the SDRAM pins, with the core's configuration block, band
-selection and pretrigger buffers between them. In the static placements of r10
-the shell lay in the lower centre, away from the SDRAM pins.
+(yellow-green, 5,594 tiles wide, 5,590 narrow) fill the lower half around
+multiplier rows 34 and 58, the inverse transforms (green, 2,863 and 2,414
+tiles) the upper left and right around row 10, and the shell (red, 2,643 and
+2,703 tiles) the upper centre below the SDRAM pins, with the core's
+configuration block, band selection and pretrigger buffers between them. In the
+static placements of r10 the shell lay in the lower centre, away from the SDRAM
+pins.
 
 ## Not run
 
-ecppack on a routed design (no run met timing), the shell lock between the two
-variants and the floorplan regions. The crossing check ran on every r12 run and
-failed. The full-size simulations were not repeated on the RTL of
-b9a7c82.
+The shell lock between the two variants and the floorplan regions. The packed
+bitstreams were not loaded into a device.
