@@ -144,7 +144,6 @@ module framer
   logic                 queue_we;
   logic [QA-1:0]        queue_wr_addr;
   logic [QA-1:0]        queue_rd_addr;
-  logic [QA:0]          queue_count;
   logic [QA:0]          queue_left;
   logic                 queue_we_seen;
   logic [WORD_BITS-1:0] queue_rd_data;
@@ -152,17 +151,16 @@ module framer
 
   assign queue_we = accept && half_valid && !frame_start && !queue_full;
 
-  // both next counts are formed without the write, which arrives late, and it only selects
-  logic [QA:0] count_written, count_kept;
+  // The queue count is the reader's count plus the write it has not yet seen. It is formed
+  // from registers only, so neither the full flag nor the fill sits behind queue_we.
+  logic [QA:0] queue_count;
 
-  assign count_written = issue_queue ? queue_count : queue_count + 1'b1;
-  assign count_kept    = issue_queue ? queue_count - 1'b1 : queue_count;
+  assign queue_count = queue_left + (QA+1)'(queue_we_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_wr_addr <= '0;
       queue_rd_addr <= '0;
-      queue_count   <= '0;
       queue_left    <= '0;
       queue_we_seen <= 1'b0;
       queue_ready   <= 1'b0;
@@ -171,7 +169,6 @@ module framer
     end else if (resync) begin
       queue_wr_addr <= '0;
       queue_rd_addr <= '0;
-      queue_count   <= '0;
       queue_left    <= '0;
       queue_we_seen <= 1'b0;
       queue_ready   <= 1'b0;
@@ -181,16 +178,17 @@ module framer
         queue_wr_addr <= queue_wr_addr + 1'b1;
       if (issue_queue)
         queue_rd_addr <= queue_rd_addr + 1'b1;
-      queue_count <= queue_we ? count_written : count_kept;
 
       // Full is registered from the count a cycle old, so it is raised one word early and no
       // compare sits between the count and the write decode.
-      queue_full  <= queue_count >= (QA+1)'(QUEUE_WORDS - 1);
+      queue_full  <= queue_we_seen ? queue_left >= (QA+1)'(QUEUE_WORDS - 2)
+                                   : queue_left >= (QA+1)'(QUEUE_WORDS - 1);
 
       // reader view of the count, which sees a write one cycle late
       queue_we_seen <= queue_we;
       queue_left    <= queue_left + (QA+1)'(queue_we_seen) - (QA+1)'(issue_queue);
-      queue_ready   <= queue_left + (QA+1)'(queue_we_seen) - (QA+1)'(issue_queue) != '0;
+      queue_ready   <= issue_queue ? (queue_we_seen ? queue_left != '0 : queue_left != (QA+1)'(1))
+                                   : queue_we_seen || queue_left != '0;
       if (accept && half_valid && !frame_start && queue_full)
         overflow <= 1'b1;
 `ifndef SYNTHESIS
@@ -216,16 +214,18 @@ module framer
     .rd_data (queue_rd_data)
   );
 
-  // peak fill in samples, the half word included
+  // peak fill in samples, the half word included, a cycle late
   logic [15:0] fill;
 
-  assign fill = 16'(queue_count) * 16'd4 + (half_valid ? 16'd2 : 16'd0);
-
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
+      fill      <= '0;
       peak_fill <= '0;
-    else if (fill > peak_fill)
-      peak_fill <= fill;
+    end else begin
+      fill <= 16'(queue_count) * 16'd4 + (half_valid ? 16'd2 : 16'd0);
+      if (fill > peak_fill)
+        peak_fill <= fill;
+    end
 
   // reader
   logic count_before_end;
