@@ -944,6 +944,11 @@ module tb_top #(
   task automatic scenario_resets();
     int order [6] = '{RESET_TRIG, RESET_DP, RESET_CAP, RESET_MEM, RESET_TX, RESET_RX};
     order.shuffle();
+
+    // The ADC clock starts only after the configuration, so the first trigger edge comes a
+    // pipeline time after the gate opens, and the first reset waits for it to give a latency
+    // after power-up.
+    wait_events(2, 200us);
     foreach (order[k]) begin
       int domain, bad_before;
       domain = order[k];
