@@ -71,3 +71,44 @@ Info: Max frequency for clock 'clk': 147.58 MHz (FAIL at 167.00 MHz)
 The two-level rule is not met. In the mapped netlist the read control is at most three levels deep (the `read_count` enable through `issue`, and its increment through a carry chain), against five to six before, because ABC does not keep the decomposition written in the RTL. The input side is deeper. `accept`, `frame_start` and `queue_we` are decoded from `adc_valid` and `adc_resync` in the cycle in which they arrive, behind the `in_count` compare, and `queue_we` feeds the `queue_count` adder that gives the fill and full flags. This path fails seed 2 at 147.58 MHz, so the framer does not meet 167 MHz out of context on both seeds. The next step is to build `queue_count` from `queue_left` and `queue_we_seen` and to keep `in_count == 0` and the full flag in registers.
 
 `resync` and parts of `accept` are functions of the shared inputs `adc_valid`, `adc_resync` and `trig_phase` alone. In the full design Yosys can merge them between the two framers into one LUT placed between the inputs, which is how the net in the failing path above crossed the device. This change does not prevent that, and the full design has not been placed again.
+
+## Queue count from the reader's count
+
+In release run r13 (36985e1) the clk_dp worst path ended at `queue_count` on
+seven of the eight runs, 7.24 to 7.92 ns with 5.8 to 6.4 ns of routing, from
+the shell's `adc_valid`, `adc_resync` or `trig_phase` register or from the
+framer's read control through `accept`, `queue_we` and the count select
+("Complete design, both variants, placed and routed", r13). Commit 31a7e42
+removes the count register. `queue_count` is now `queue_left` plus
+`queue_we_seen`, which follows the same recurrence from the same start, so it
+equals the old register on every cycle. The full flag is decoded from
+`queue_left` with `queue_we_seen` choosing between two constant compares, and
+`queue_ready` is decoded per case of `issue_queue` and `queue_we_seen` from
+constant compares of `queue_left`, so neither sits behind an adder. Both flags
+keep their values on every cycle. The fill is registered before the peak
+compare, so `peak_fill` follows a cycle later with the same values. This
+was argued from the update equations; the old and new framer were not
+simulated side by side as in the first change above.
+
+Two earlier versions of the change were timed alone. In the first, the fill
+was compared with the peak straight from the new sum, and that adder and
+compare were the worst path (163.40 MHz on seed 1). With the fill registered,
+the worst path ran through the sum and a second carry chain into
+`queue_ready`, because Yosys shared the sum with the reader's count update.
+The version that landed decodes both flags without an adder.
+
+    SEED=N flow/ooc.sh framer 167 build/ooc/framer_sN -G FRAME_LEN=8192
+
+| Framer at 167 MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 36985e1 | 190.48 MHz | 195.12 MHz | 194.55 MHz |
+| sum, fill compared from it | 163.40 MHz, fails | 192.53 MHz | 180.12 MHz |
+| sum, fill registered | 176.68 MHz | 167.76 MHz | 170.65 MHz |
+| 31a7e42 | 191.61 MHz | 189.29 MHz | 194.25 MHz |
+
+Out of context the unit was already within its target, with the queue block
+RAM's output as its worst path on 36985e1. The gain is for the complete design,
+where the count sat behind the shared inputs. `./flow/sim.sh framer` passed
+(8 passed, 0 failed), and so did CI on a66a19e. The shared `adc_valid`,
+`adc_resync` and `trig_phase` registers still feed `accept`, `queue_we` and the
+write address enable of both framers.

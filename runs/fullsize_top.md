@@ -428,3 +428,40 @@ narrow run 61,148 and 65, all equal. Both simulated about 11.6 ms (587 s and
 reset, the board reset and clock recovery: 79.880150 and 79.896150 µs (wide),
 and 73.592150 µs plus 16 ns per position up to 73.704150 µs (narrow). The other
 full-size cases were not run again on e941b69.
+
+## Rerun on 36985e1 and a66a19e
+
+Every full-size case ran again on 36985e1, the RTL of release run r13, from a
+clean clone beside the place-and-route runs of that release:
+
+    JOBS=12 ./flow/sim_full.sh
+
+It closed with `48 passed, 2 failed` after 1,306 s. Every case simulated and
+compared equal to the model, and the latencies kept the values of c5df427
+(79.880150 and 79.896150 µs wide, 73.592150 µs plus 16 ns per position up to
+73.704150 µs narrow). The latency table of the resets case failed in both
+variants:
+
+    FAIL no latency measured after power-up
+
+The table requires a latency after every restart, power-up included. Since
+the configuration is sent before the ADC clock starts, the first trigger edge
+comes a pipeline time (about 80 µs) after the gate opens, while the resets
+scenario made its first reset 2 to 12 µs after it. The first latency of the
+run was therefore measured after the first reset. Commit a66a19e has the
+scenario wait for two trigger edges after power-up, as the latency scenario
+does. The resets case then passed on the same RTL and testbench (a66a19e's
+tree less its run records), with `9 passed, 0 failed` after 400 s
+(`JOBS=6 ./flow/sim_full.sh resets`): 20 and 62 latency checks, every band
+measured after power-up and after each of the six domain resets.
+
+| Run on 36985e1 | Result | Band samples and events compared |
+|---|---|---|
+| wide traffic tone, chirp, pulse | passed | 48,060 / 733, 48,054 / 548, 47,972 / 96 |
+| narrow traffic tone, chirp, pulse | passed | 48,488 / 118, 48,274 / 46, 47,972 / 248 |
+| wide and narrow latency | passed, 24 and 78 latency checks | 58,450 / 54, 61,148 / 65 |
+| wide and narrow resets | simulation and comparison passed, latency table failed | 44,538 / 48, 42,132 / 43 |
+| wide and narrow clock loss | passed | 23,146 / 21, 40,590 / 42 |
+| wide and narrow first frame | passed | 116,918 / 53, 118,092 / 58 |
+| wide and narrow reconfig | passed | 417,348 / 1,150, 254,848 / 1,769 |
+| wide and narrow record overlap | passed | 446,132 / 71, 446,562 / 71 |
