@@ -138,7 +138,7 @@ list_ci_tests() {
   mkdir -p "$out/host"
   for case in "$root"/tests/cases/protocol/host/*.json; do
     name=$(basename "$case" .json)
-    python3 "$root/tb/check/host_case.py" "$case" --out "$out/host/$name.txt" >"$out/log/host_case_$name.log" 2>&1 \
+    python3 "$root/tb/check/host_case.py" "$case" --out "$out/host/$name.txt" >"$out/log/convert_$name.log" 2>&1 \
       || rm -f "$out/host/$name.txt"
     tests+=("host_case_$name host +case=$out/host/$name.txt")
   done
