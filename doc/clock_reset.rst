@@ -352,7 +352,7 @@ because a crossing is timed from its launch.
 The record registers' command passes the DMA's release logic (region states and frozen
 flags) on its way to the DMA's registers, a long path across the memory side. The shell
 gives the DMA its strobe one clk_mem cycle after the bridge strobe, which leaves the
-command three periods (8.40 ns at most in the routed designs of release run r12, against
+command three periods (8.40 ns at most in the routed designs of release run r14, against
 22.5 ns). The answer is
 still captured with the bridge strobe and keeps two periods. This is safe because no
 record register answer depends on the effect of a write.

@@ -46,7 +46,7 @@ estimate were recomputed in the review and found sound.
        before placement, the forward lanes along rows 58 and 34 on their own
        side and the band units along row 10, and with that binding both
        complete variants route ("Complete design, both variants, placed and
-       routed" in ``runs/``, r10 to r12). Placement inside the logic regions
+       routed" in ``runs/``, r10 to r14). Placement inside the logic regions
        is still open, because shell_control is 18% over and the shell lock has
        not worked on the real design.
    * - R2

@@ -159,6 +159,28 @@ The comparison now keeps the last timestamp of each segment instead of
 rescanning the segment for every sample time. On the wide full-size dump it
 took 3.3 s, where the script of 7613100 took 19 minutes.
 
+## Rerun on 36985e1 and a66a19e
+
+The record overlap case ran again in both variants with the full-size set
+(`./flow/sim_full.sh`) on 36985e1 and on a66a19e, after the record DMA,
+record FIFO and SDRAM scheduler changes that followed e941b69. Both commits
+gave the same figures. Both records compared equal to the model (446,132 and
+446,562 band samples, 71 events each).
+
+| Figure, a66a19e | Wide | Narrow |
+|---|---|---|
+| Record B, trigger to close | 32,000 words in 1,026.1 µs, 124.7 MB/s | 32,000 words in 1,026.1 µs, 124.7 MB/s |
+| SDRAM writes and reads in the overlap | 32,008 words, 125.1 MB/s; 31,757 words, 124.1 MB/s | 32,008 words, 125.1 MB/s; 31,751 words, 124.1 MB/s |
+| Bus load of the overlap | 46.7% of 533.3 MB/s | 46.7% of 533.3 MB/s |
+| Record FIFO peak | 345 of 2,048 | 344 of 2,048 |
+| Readout of A during the overlap | 89 DATA frames, 130,532 bytes, 119.62 MB/s | 89 DATA frames, 130,556 bytes, 119.62 MB/s |
+| Readout of B alone | 101 DATA frames, 119.59 MB/s, 100 gaps of 12 bytes | 101 DATA frames, 119.59 MB/s, 100 gaps of 12 bytes |
+
+Against e941b69, record B of the wide variant closes 0.1 µs later and both FIFO
+peaks are one entry higher. The record DMA now opens a record a cycle later
+(CAP_TAKE) and the record FIFO fetches a new entry a cycle later, which fits
+these steps, but the difference was not traced event by event.
+
 ## Not checked
 
 Only 1/131 of the longest record was simulated, with one seed per variant. A

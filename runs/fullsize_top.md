@@ -465,3 +465,15 @@ measured after power-up and after each of the six domain resets.
 | wide and narrow first frame | passed | 116,918 / 53, 118,092 / 58 |
 | wide and narrow reconfig | passed | 417,348 / 1,150, 254,848 / 1,769 |
 | wide and narrow record overlap | passed | 446,132 / 71, 446,562 / 71 |
+
+Every case then ran again on a66a19e from a clean clone, beside release run
+r14 and the netlist and coverage runs of the same commit:
+
+    JOBS=5 ./flow/sim_full.sh
+
+It closed with `50 passed, 0 failed` after 2,196 s. The band samples and events
+compared equal to the model in the counts of the table above, except the resets
+case, which now compares 47,356 band samples and 49 events (wide) and 46,252
+and 43 (narrow) because its first reset comes later. The latency tables of the
+latency, resets, clock loss and first frame cases passed with the latencies
+given above, after power-up and after every restart of each run.

@@ -8,6 +8,62 @@ used. Each nextpnr run uses one core for most of its time, and the runs shared t
 15-core machine with simulations, so the times are only a guide. The latest
 release run is described first, then the runs that led to its settings.
 
+## r14: release run on a66a19e
+
+r14 ran `make release` from a clean export of a66a19e with the settings of r12.
+Its RTL differs from r13 only in the framer, whose queue count is formed from
+the reader's count and the registered write, so that no count sits behind the
+write decode (31a7e42, `runs/framer_timing.md`). That count was the end of the
+clk_dp worst path on seven of the eight r13 runs. All eight runs routed and met
+every clock with no hold violation, `flow/pnr.sh` packed a bitstream for each,
+and the crossing check passed on every run. The target took 66 min 7 s of wall
+time, beside a CI run for its first 11 minutes and then the full-size, netlist,
+coverage and four-state runs of the same commit.
+
+| Run | Placement (HeAP, SA) | Router1 | Total | clk_dp | clk_mem | clk_tx | clk_rx | wclk_a | wclk_b | clk_trig | clk_ctrl | jtck | Hold | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| wide 1 | 559 s, 665 s | 1,169 s | 2,461 s | 135.59 | 155.98 | 172.32 | 190.84 | 183.18 | 183.72 | 119.29 | 103.17 | 261.16 | 0 | 0 of 2,749 |
+| wide 2 | 537 s, 892 s | 1,005 s | 2,503 s | 137.04 | 146.09 | 171.32 | 208.99 | 206.87 | 204.42 | 126.57 | 101.27 | 265.82 | 0 | 0 of 2,749 |
+| wide 3 | 641 s, 810 s | 1,034 s | 2,561 s | 138.24 | 154.13 | 149.75 | 192.98 | 176.34 | 192.05 | 120.66 | 103.01 | 223.46 | 0 | 0 of 2,749 |
+| wide 4 | 459 s, 847 s | 2,152 s | 3,543 s | 131.03 | 147.17 | 179.37 | 192.57 | 189.47 | 181.85 | 116.17 | 105.63 | 260.96 | 0 | 0 of 2,749 |
+| narrow 1 | 499 s, 724 s | 1,912 s | 3,207 s | 133.01 | 147.49 | 156.35 | 199.88 | 187.06 | 195.96 | 114.88 | 107.38 | 247.40 | 0 | 0 of 4,081 |
+| narrow 2 | 582 s, 636 s | 1,120 s | 2,409 s | 133.69 | 151.91 | 164.34 | 185.77 | 199.00 | 187.79 | 115.85 | 110.34 | 226.50 | 0 | 0 of 4,081 |
+| narrow 3 | 715 s, 670 s | 1,809 s | 3,268 s | 134.21 | 136.05 | 181.65 | 206.61 | 187.97 | 186.22 | 119.15 | 103.49 | 206.36 | 0 | 0 of 4,081 |
+| narrow 4 | 679 s, 695 s | 2,270 s | 3,717 s | 141.60 | 148.81 | 176.77 | 202.72 | 186.01 | 180.02 | 125.42 | 99.41 | 240.50 | 0 | 0 of 4,081 |
+
+The targets are those of r12 below. `flow/summarize_pnr.py` closes with
+
+    wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; release rule met (committed seed 1)
+    narrow: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; release rule met (committed seed 1)
+
+clk_dp now reaches 131.03 to 141.60 MHz, 4.8% or more above 125 MHz (r13
+126.29 to 138.10 MHz). The framer paths that remain end at the queue write
+address enable, six LUTs from the shell's `adc_valid` or `trig_phase` with
+about 6 ns of routing, and are the worst path on two runs (wide seed 4,
+7.63 ns, and narrow seed 3, 7.45 ns). On the other six the worst path is the
+band selector's window block RAM read into `win_dp_q`, 7.06 to 7.52 ns, of
+which 4.26 ns is the clock-to-output of a block RAM read without its output
+register and 2.8 to 3.3 ns routing.
+
+clk_mem reaches 136.05 to 155.98 MHz against 133.33 MHz, 2.0% to 17.0% above
+it. Every worst path is in the record DMA and its readout engine, four to seven
+LUTs with 4.8 to 5.9 ns of routing:
+
+    narrow 3  7.35 ns  u_dma.u_readout.desc_word select -> desc_word, 5.88 ns routing
+    narrow 1  6.78 ns  u_dma.cap_cmd_req -> cap_state, 5.13 ns routing
+    wide 2    6.84 ns  u_dma.mark_flags -> region_state[1], 5.73 ns routing
+    wide 4    6.80 ns  u_dma.region_mask -> frozen, 5.14 ns routing
+
+The framer change does not touch the memory side, so the lower clk_mem of
+narrow seed 3 against r13 (149.32 to 160.51 MHz) comes from placement and
+routing. Its worst path is the readout engine's descriptor select with
+5.88 ns of routing.
+
+The tightest crossing on each run is again the datapath reset release into
+clk_trig (row 19, 3.80 to 5.68 ns against 8.00 ns) or a clk_ctrl reset release
+into clk_mem (rows 63 and 91, 4.09 to 5.19 ns against 7.50 ns). The record
+register command (row 95, kind late) takes 8.40 ns at most against 22.50 ns.
+
 ## r13: release run on 36985e1
 
 `make release` ran from a clean export of 36985e1 with the settings of r12. The
@@ -126,7 +182,7 @@ without its output register.
 
 `flow/unit_usage.py build/synth/VARIANT/rtsa_top.json --variant VARIANT` counts the
 cells of the synthesized design by the instance path in their names, here on the
-netlists of the r13 release run (commit 36985e1). A CCU2C counts as two LUT4. The
+netlists of the r14 release run (commit a66a19e). A CCU2C counts as two LUT4. The
 core's configuration block is counted with the register bus, and the shell's own
 glue logic (register multiplexers, reset sequencer, event bridges) with the
 timestamp, trigger I/O and resets row. The table columns are the unit table's
@@ -136,43 +192,43 @@ Wide:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 646 | 14 | 1,561 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,257 | 148 | 29,818 | 80 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,402 | 0 | 1,243 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 12,891 | 62 | 13,194 | 30 | 36 | 8,000 | 20 | 28 |
-| Trigger engine with band contexts | 2 | 921 | 0 | 1,177 | 0 | 0 | 1,400 | 0 | 0 |
-| Pretrigger buffer, record packer | 4 | 788 | 8 | 779 | 32 | 0 | 1,600 | 32 | 0 |
+| ADC input, deskew, overlap framer | 2 | 724 | 14 | 1,593 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,270 | 148 | 29,818 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,430 | 0 | 1,243 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 12,881 | 62 | 13,194 | 30 | 36 | 8,000 | 20 | 28 |
+| Trigger engine with band contexts | 2 | 935 | 0 | 1,198 | 0 | 0 | 1,400 | 0 | 0 |
+| Pretrigger buffer, record packer | 4 | 768 | 8 | 775 | 32 | 0 | 1,600 | 32 | 0 |
 | SDRAM controller, capture and readout DMA | 1 | 5,384 | 0 | 4,132 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,772 | 80 | 6,499 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,377 | 0 | 1,382 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 54,438 | 312 | 59,785 | 176 | 140 | 50,400 | 150 | 108 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,698 | 80 | 6,494 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,261 | 0 | 1,340 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 54,351 | 312 | 59,787 | 176 | 140 | 50,400 | 150 | 108 |
 
 Narrow:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 791 | 14 | 1,604 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,280 | 148 | 29,818 | 80 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,570 | 0 | 1,442 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 10,197 | 62 | 10,706 | 20 | 28 | 6,000 | 12 | 22 |
-| Trigger engine with band contexts | 2 | 1,942 | 10 | 2,268 | 0 | 0 | 3,000 | 0 | 0 |
-| Pretrigger buffer, record packer | 16 | 767 | 8 | 799 | 32 | 0 | 4,000 | 32 | 0 |
+| ADC input, deskew, overlap framer | 2 | 732 | 14 | 1,592 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,268 | 148 | 29,818 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,532 | 0 | 1,439 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 10,194 | 62 | 10,706 | 20 | 28 | 6,000 | 12 | 22 |
+| Trigger engine with band contexts | 2 | 1,919 | 10 | 2,272 | 0 | 0 | 3,000 | 0 | 0 |
+| Pretrigger buffer, record packer | 16 | 764 | 8 | 793 | 32 | 0 | 4,000 | 32 | 0 |
 | SDRAM controller, capture and readout DMA | 1 | 5,384 | 0 | 4,132 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,704 | 80 | 7,424 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,331 | 0 | 1,371 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 52,966 | 322 | 59,564 | 166 | 132 | 52,400 | 142 | 102 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,769 | 80 | 7,445 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,302 | 0 | 1,369 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 52,864 | 322 | 59,566 | 166 | 132 | 52,400 | 142 | 102 |
 
-Against the unit table the wide design is 4,038 LUT4 (8%), 26 EBR and 32
-multipliers over, and the narrow design 566 LUT4, 24 EBR and 30 multipliers
+Against the unit table the wide design is 3,951 LUT4 (8%), 26 EBR and 32
+multipliers over, and the narrow design 464 LUT4, 24 EBR and 30 multipliers
 over. The forward transforms use four multipliers for every complex twiddle
 product (48 each against 36), and their delay lines of 64 entries or more now
 read through the block RAM output register (`runs/ooc_butterfly_ram.md`), which
 takes 16 EBR more per forward transform pair and 8 (wide) or 4 (narrow) more in
-the inverse transforms than on 592954a. The wide inverse transforms carry 4,891
+the inverse transforms than on 592954a. The wide inverse transforms carry 4,881
 LUT4 more than estimated. The host port, the record DMA and the shell's glue
 logic are each above their estimates, and the narrow trigger engines, packers
 and bin selectors are below them. nextpnr reports 176 (wide) and 166 (narrow) of
-208 DP16KD, 140 and 132 of 156 multipliers, and 59,665 and 59,444
+208 DP16KD, 140 and 132 of 156 multipliers, and 59,667 and 59,446
 flip-flops, 71% of the device.
 
 ## Earlier runs
@@ -369,12 +425,11 @@ clk_mem and clk_tx by far. The steps that r9 to r12 then took are above.
 
 ## Next steps
 
-* clk_dp keeps 1.0% to 10.5% in r13. Its worst paths end at the framer's
-  `queue_count`, which can be formed from the reader's count and the
-  registered write, so that no count sits behind the write decode, as
-  `runs/framer_timing.md` proposes.
-* The band selector's window block RAMs are read without their output
-  register (narrow seed 2).
+* clk_dp: the band selector's window block RAMs are read without their output
+  register, the worst clk_dp path on six r14 runs.
+* clk_mem: the readout engine's descriptor select and the DMA's release logic
+  (`region_mask` to `frozen`, `mark_flags` to `region_state`) are still four
+  to seven LUTs deep with 5 to 6 ns of routing.
 * With the static placer, the shell's single `adc_valid`, `adc_resync` and
   `adc_ts` registers, which feed the framers of both inputs on opposite sides
   of the die, were the clk_dp worst paths. HeAP placed them within budget in
@@ -382,13 +437,13 @@ clk_mem and clk_tx by far. The steps that r9 to r12 then took are above.
 
 ## Placement pictures
 
-`runs/place_wide.png` and `runs/place_narrow.png` show r13 wide seed 1 and
+`runs/place_wide.png` and `runs/place_narrow.png` show r14 wide seed 1 and
 narrow seed 1, drawn by `python3 flow/place_png.py routed.json OUT.png`. Each
 tile takes the colour of the unit with most cells in it. The forward transforms
-(yellow-green, 5,594 tiles wide, 5,590 narrow) fill the lower half around
-multiplier rows 34 and 58, the inverse transforms (green, 2,863 and 2,414
-tiles) the upper left and right around row 10, and the shell (red, 2,643 and
-2,703 tiles) the upper centre below the SDRAM pins, with the core's
+(yellow-green, 5,582 tiles wide, 5,622 narrow) fill the lower half around
+multiplier rows 34 and 58, the inverse transforms (green, 2,827 and 2,388
+tiles) the upper left and right around row 10, and the shell (red, 2,639 and
+2,673 tiles) the upper centre below the SDRAM pins, with the core's
 configuration block, band selection and pretrigger buffers between them. In the
 static placements of r10 the shell lay in the lower centre, away from the SDRAM
 pins.

@@ -597,3 +597,30 @@ document now gives the figures of 9ab9196.
 * The four-state run writes no events file, so it was not seen whether the
   record FIFOs carried data in Icarus. The Verilator runs of the same case
   wrote two SDRAM bursts of record data.
+
+## Release checks on 36985e1 and a66a19e
+
+The three scripts ran on the RTL of release runs r13 (36985e1) and r14
+(a66a19e), each from a clean clone after its CI run, beside the release and
+the full-size runs of the same commit:
+
+```
+JOBS=3 ./flow/netlist_smoke.sh     # 36985e1; JOBS=2 on a66a19e
+JOBS=3 ./flow/coverage.sh
+./flow/four_state.sh
+```
+
+| Check | 36985e1 | a66a19e |
+|---|---|---|
+| `flow/netlist_smoke.sh` | 7 passed, 0 failed, 835 s | 7 passed, 0 failed, 963 s |
+| RTL against netlist (`compare_rtl_netlist`) | 74 and 74 events, 19 and 19 edges, 805 and 805 SDRAM lines, equal | the same |
+| `flow/coverage.sh` | 84 passed, 0 failed, 96.1% (3,772 of 3,924 lines) against 90%, 1,990 s | 84 passed, 0 failed, 96.1% (3,772 of 3,924 lines), 1,880 s |
+| `flow/four_state.sh` | 5 passed, 0 failed, 327 s | 5 passed, 0 failed, 349 s |
+
+The self-tests of each script failed as they must (`selftest_compare_changed`
+with diff exit 1, `selftest_smoke_netlist` 2 failed, `selftest_dp16kd_no_outreg`
+4 failed, `selftest_four_state_x` 1 failed). The line total is larger than in
+the first table because the MAC, the host port, the record path and the SDRAM
+controller have been added to `rtl/` since. The framer
+of a66a19e has 154 of its 155 counted lines covered. As before, only the wide
+variant at N = 512 ran on the netlist and in Icarus.
