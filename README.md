@@ -27,9 +27,10 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
 `.ci/run` installs what is missing. On this machine it
-passed in 10 min 58 s from a clean clone of commit a66a19e with an empty HOME,
-beside the eight place-and-route runs of release run r14, and in 11 min 0 s on
-36985e1 beside those of r13. Builds and runs share one pool of processors, the
+passed in 6 min 7 s from a clean clone of commit 74ae46a with an empty HOME on
+an otherwise idle machine, in 10 min 58 s on a66a19e beside the eight
+place-and-route runs of release run r14, and in 11 min 0 s on 36985e1 beside
+those of r13. Builds and runs share one pool of processors, the
 top-level benches build at -O2 and the longest cases start first.
 
 Targets outside CI:
@@ -69,7 +70,7 @@ only documents, run records and the name of one log in the test list.
 | Line coverage of `rtl/` by the CI tests | met | 96.1% (3,772 of 3,924 lines) against 90% (`flow/coverage.sh`, a66a19e, `runs/release_checks.md`) |
 | Four-state run and netlist smoke test | met | four-state run 5 passed, no unknown control output; netlist and RTL agree on 74 events, 19 trigger edges and 805 SDRAM lines (a66a19e, `runs/release_checks.md`) |
 | Out-of-context timing of every unit, a third above its clock | not met on one seed | spectrum 158.48 / 175.72 / 179.05 MHz (seed 1 below 167), band inverse transform 206.19 / 216.03 / 216.45 narrow and 181.19 / 192.64 wide (9c8a7f3, `runs/ooc_butterfly_ram.md`); band selector 179.05 to 198.57, pretrigger 288.77 MHz or more on clk_mem (068e20c, 07bbb04, `runs/ooc_dp_paths.md`); framer 191.61 / 189.29 / 194.25 (31a7e42, `runs/framer_timing.md`); trigger engine 210.7 / 189.5 MHz (`runs/ooc_trigger_engine.md`); record DMA 185.84 / 198.73 / 186.43 MHz at 178 MHz (0c3eccc, `runs/ooc_rec_dma_paths.md`); SDRAM controller 216.83 / 212.86 / 210.93 MHz (9135099, `runs/ooc_sdram_sched.md`); host port, MAC and readout FIFO together 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296, `runs/ooc_clk_tx.md`) |
-| Complete design placed and routed, both variants, four seeds | met | every clock met on all eight runs, no hold violation, bitstream packed for each: clk_dp 131.03 to 141.60, clk_tx 149.75 to 181.65, clk_rx 185.77 to 208.99, word clocks 176.34 to 206.87 MHz against 125; clk_mem 136.05 to 155.98 MHz against 133.33; clk_trig 114.88 to 126.57 and clk_ctrl 99.41 to 110.34 MHz against 62.5 (`make release`, r14 on a66a19e, `runs/pnr_complete.md`) |
+| Complete design placed and routed, both variants, four seeds | met | every clock met on all eight runs, no hold violation, bitstream packed for each: clk_dp 131.03 to 141.60, clk_tx 149.75 to 181.65, clk_rx 185.77 to 208.99, word clocks 176.34 to 206.87 MHz against 125; clk_mem 136.05 to 155.98 MHz against 133.33; clk_trig 114.88 to 126.57 and clk_ctrl 99.41 to 110.34 MHz against 62.5; jtck 206.36 to 265.82 MHz against 25 (`make release`, r14 on a66a19e, `runs/pnr_complete.md`) |
 | Clock crossings bounded in the routed delays | met | `flow/crossings.py` after every route, 0 failures among 2,749 (wide) and 4,081 (narrow) crossing endpoints on every r14 run (same release run) |
 | Floorplan regions and the shell lock | not met | tools written, not used; only the multipliers are bound to sites |
 | Drop-out triggering and holdoff | not started | |
