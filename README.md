@@ -40,7 +40,7 @@ Targets outside CI:
 | `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | 36 min 36 s at `JOBS=5` beside a release (a66a19e) |
 | `make release` | synthesis, placement and routing of both variants on four seeds, the crossing check of every routed run, and the summary of every run | 66 min 7 s for the eight runs side by side (r14 on a66a19e) |
 | `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
-| `make model` | the Murphi models of the host protocol and the record pipeline (installs rumur) | about 8 min |
+| `make model` | the Murphi models of the host protocol and the record pipeline (installs rumur) | 2 min 24 s on 15 threads (fabd30a) |
 | `flow/coverage.sh`, `flow/four_state.sh`, `flow/netlist_smoke.sh` | line coverage, the four-state run and the netlist smoke test | see `runs/release_checks.md` |
 | `python3 -m pytest -m full model/tests` | the full-size model tests, spur figures included | a few seconds |
 
@@ -64,7 +64,7 @@ only documents, run records and the name of one log in the test list.
 | Readout payload rate at the minimum gap | met | 119.62 MB/s wide and narrow at N = 8,192, 89 DATA frames, every gap 12 bytes, no other frame between, against 118 MB/s (record overlap case, a66a19e, `runs/fullsize_record.md`) |
 | Record writes and readout together at N = 8,192 | met | 32,000 words written at 124.7 MB/s while the held record was read, SDRAM load 46.7% of the peak (67% of the 70% the memory budget uses), record FIFO peak 345 / 344 of 2,048, both records equal to the model word by word (same run); at the controller 96.5% data cycles on alternating 256-word bursts (SDRAM smoke bench on the scheduler of 9135099, "Memory" chapter) |
 | Trigger latency, identical after every reset kind | met | 79.880150 / 79.896150 µs wide and 73.592150 µs plus 16 ns per position narrow at N = 8,192 after power-up, each domain reset, a board reset and clock recovery (same full-size run) |
-| Protocol models of the host protocol and the record pipeline | met, not rerun | `make model`, five checks, 8 min 15 s (earlier commit, "Host protocol" and "Record path" chapters) |
+| Protocol models of the host protocol and the record pipeline | met | `make model`, five checks, no error found, 2 min 24 s with the rumur install on fabd30a, whose RTL and models are those of a66a19e ("Host protocol" and "Record path" chapters, `runs/release_checks.md`) |
 | Pins and I/O standards of every port | met | `flow/check_pins.py`, 98 ports, 0 problems (CI run on a66a19e) |
 | Planted faults | met | 18 caught, 6 listed as equivalent (`tests/faults.tsv`, same CI run) |
 | Line coverage of `rtl/` by the CI tests | met | 96.1% (3,772 of 3,924 lines) against 90% (`flow/coverage.sh`, a66a19e, `runs/release_checks.md`) |
@@ -132,8 +132,8 @@ only documents, run records and the name of one log in the test list.
 10. The Murphi model of the host protocol has one request outstanding, while
     the testbench's host and the documented host may send trains of up to
     eight. Trains are checked only in simulation (host_traffic and every
-    top-level configuration). `make model` was not rerun on the commits of
-    release runs r13 and r14.
+    top-level configuration). `make model` passed on fabd30a, which
+    carries the models of release run r14.
 11. The JTAG register master follows public descriptions of the JTAGG
     primitive and has not been checked against the configuration
     documentation. The netlist smoke test runs only the wide variant at

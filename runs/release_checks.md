@@ -624,3 +624,19 @@ the first table because the MAC, the host port, the record path and the SDRAM
 controller have been added to `rtl/` since. The framer
 of a66a19e has 154 of its 155 counted lines covered. As before, only the wide
 variant at N = 512 ran on the netlist and in Icarus.
+
+## Protocol models on fabd30a
+
+`make model` ran from the checkout of fabd30a on a new machine (15 threads),
+which installed rumur 2025.02.02-1 first. The models and the RTL are those of
+a66a19e. Every check ended with "No error found":
+
+    host_registers: exit 0, 28 s,  11063280 states, 69201659 rules fired in 28s.
+    host_readout: exit 0, 46 s,  18060180 states, 116482669 rules fired in 46s.
+    host_events: exit 0, 5 s,  1766006 states, 11126581 rules fired in 5s.
+    record_pipeline: exit 0, 41 s,  54050598 states, 313711226 rules fired in 41s.
+    record_one_region: exit 0, 9 s,  13767048 states, 71900660 rules fired in 9s.
+
+The whole target took 2 min 24 s, the install included. The state counts are
+those of the earlier run on the same models. The host model still has one
+request outstanding at a time.
