@@ -28,7 +28,9 @@ nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis databas
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
 `.ci/run` installs what is missing. On this machine it
 passed in 6 min 7 s from a clean clone of commit 74ae46a with an empty HOME on
-an otherwise idle machine, in 10 min 58 s on a66a19e beside the eight
+an otherwise idle machine, in 10 min 55 s on f613507 with the system's Python
+first on PATH, which takes NumPy, pytest and docutils from Debian's packages,
+and in 10 min 58 s on a66a19e beside the eight
 place-and-route runs of release run r14, and in 11 min 0 s on 36985e1 beside
 those of r13. Builds and runs share one pool of processors, the
 top-level benches build at -O2 and the longest cases start first.
