@@ -355,10 +355,14 @@ Three conditions must hold for the lock to apply:
   ``TRELLIS_FF``, leaves out nets driven by a PLL, clock divider or clock
   buffer, and fails on any other such net or when it finds no boundary at
   all. ``make shell-lock`` runs it on both merged netlists before placing.
-* The locked runs use the HeAP placer. With nextpnr 0.11.1 the static placer
-  stops on an assertion (``relptr.h:56``, ``index < length``) during its
-  refinement once carry-chain cells are bound before placement, with any
-  bind strength and with the ``BEL`` attribute alike.
+* The locked runs use the static placer. Around the locked shell HeAP
+  legalised the core into 12% more wire than the static placer (597k against
+  547k for the wide variant on seed 1), and router1 had not routed either
+  variant on seed 1 after 80 minutes, where the static placer's run routed in
+  20 (release run r19 and its probes, run record "Release runs with the shell lock"). With the region
+  lock of the second floorplan run the static placer stopped on an assertion
+  (``relptr.h:56``, ``index < length``) in its refinement once carry-chain
+  cells were bound. It has not stopped so with the committed lock.
 * The shell netlist of the variants is the one the lock was made from, and
   nextpnr packs it alike in both. The packer pairs a flip-flop with the LUT
   that drives its data input, and where one LUT or carry output drives several

@@ -16,6 +16,13 @@ if [ "$lock" != none ]; then
   lock_script=(--pre-place "$root/flow/shell_lock.py")
 fi
 
+# Around the locked shell HeAP legalised the core into 597k of wire (wide, seed 1) and
+# router1 still had 90k arcs to route after 80 minutes; the static placer left 547k and
+# the same run routed in 20 minutes. A free run keeps HeAP, which made the committed lock.
+placer=heap
+[ "$lock" != none ] && placer=static
+placer=${PLACER:-$placer}
+
 # The placer's default limit on legalisation attempts squares the cell count in a signed int,
 # which overflows at this size and leaves 10,000 attempts, too few for the FF control sets
 # of the wide core. 0 removes the per-cell limit; legality is still required.
@@ -28,7 +35,7 @@ start=$(date +%s)
 status=0
 RTSA_SHELL_LOCK="$lock" RTSA_NET_DELAYS="$out/net_delays.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/rtsa.lpf" \
-  --placer "${PLACER:-heap}" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
+  --placer "$placer" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
   --pre-place "$root/flow/block_sites.py" "${lock_script[@]}" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --post-route "$root/flow/crossings.py" \
