@@ -109,16 +109,18 @@ stages, which keep it in step with the engine.
 
 ## Planted faults
 
-F025 to F027 were drawn in `rtl/core/external_trigger.sv` with seed 71 and F028
+F031 to F033 were drawn in `rtl/core/external_trigger.sv` with seed 71 and F034
 with seed 72, and each was run alone (`python3 flow/faults.py run --only
-F0NN`):
+F0NN`). They were drawn as F025 to F028 and took the numbers F031 to F034 when
+this work joined the rows F025 to F030 drawn meanwhile in other units. The
+figures below are from the runs under the first numbers.
 
 | Fault | Change | Caught by | Time |
 |---|---|---|---|
-| F025 | event pipeline stage fed from itself | all three wide cases and their comparisons | 553 s |
-| F026 | wait condition inverted, so an edge waits for no later sample time and a taken one starts a new wait | latency and source cases, all three comparisons | 111 s |
-| F027 | edge taken on any band but its own | latency and record cases, all three comparisons | 110 s |
-| F028 | narrow input taken from band bit 4, which does not exist | narrow unit bench, 506 events against 907 in the model | 7 s |
+| F031 | event pipeline stage fed from itself | all three wide cases and their comparisons | 553 s |
+| F032 | wait condition inverted, so an edge waits for no later sample time and a taken one starts a new wait | latency and source cases, all three comparisons | 111 s |
+| F033 | edge taken on any band but its own | latency and record cases, all three comparisons | 110 s |
+| F034 | narrow input taken from band bit 4, which does not exist | narrow unit bench, 506 events against 907 in the model | 7 s |
 
 ## What failed on the way
 
