@@ -290,6 +290,8 @@ duplicated responses and once for a cause that was not kept. It now writes 80
 and asks for at least three of each. The trigger source tests were written
 without the train and deskew tests, and on 7d883c0 the host tests took 9.0 s
 (51 passed) and ``make model-test`` 16.7 s (231 passed, 12 deselected).
+With both on fa22f30 the host tests took 22.6 s (66 passed) and ``make
+model-test`` 28.4 s (259 passed, 12 deselected), beside other work.
 
 Besides the failing device, the client was checked against nine edits of its
 own rules, each run by hand on a copy: delivering a lower event number, taking

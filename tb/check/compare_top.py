@@ -117,7 +117,10 @@ def check_arbiter(dump, sizes, tally):
         level = change.get("level", level)
         rst, band_enable, ext_enable, ext_band = settings
         if not rst:
+            # the reset clears an event due in its first cycle
             external.reset()
+            if model and model[-1][0] == cycle:
+                model.pop()
             continue
         side = ext_band // sizes.bands_per_input
         slot_ts = slots[cycle].get((side, ext_band)) if cycle in slots else None
