@@ -311,7 +311,9 @@ is committed with its generator, which its ``generated_by`` key names. The
 lock must be made again whenever the shell RTL or its synthesis changes,
 because the variants are synthesized with the same shell netlist and a changed
 shell no longer matches the lock. The lock of 1f942b6 holds 25,462 cells, of
-which 180 are I/O cells.
+which 180 are I/O cells. It was made from the shell of bfbfa9a and has not been
+made again for the clk_trig copy of ``trig_in`` and the registered boundary
+outputs, so a locked run of a later shell stops in the pre-place script.
 
 ``flow/pnr.sh`` places every run with the committed lock, and stops before
 nextpnr when the lock file is missing. Only the run that makes a lock sets
@@ -371,23 +373,32 @@ Three conditions must hold for the lock to apply:
   whether it takes ``DI`` or ``M``, and the pre-place script stops nextpnr when
   the design packs a locked flip-flop otherwise.
 
-The boundary check finds three shell outputs that are not registered, in the
-stand-in design and in the wide variant alike:
+Three shell outputs into the core are set from logic that the shell also uses
+itself, and each has a flip-flop of its own at the boundary:
 
-=================  ======================================  ====================  ======================
-Signal             Driver                                  Core LUT loads, wide  Core LUT loads, narrow
-=================  ======================================  ====================  ======================
-``dp_in_reset``    LUT4 ``u_shell.dp_in_reset_LUT4_Z``     11                    12
-``trig_in_reset``  LUT4 ``u_shell.trig_in_reset_LUT4_Z``   11                    12
-``rec_ready``      CCU2C ``u_shell.rec_ready_CCU2C_COUT``  9                     11
-=================  ======================================  ====================  ======================
+* ``dp_in_reset`` and ``trig_in_reset`` are clk_ctrl flip-flops behind the
+  reset controller's flags (``request | ~released``), so each view follows its
+  flag by one cycle. It rises at the edge at which ``request_q`` asserts the
+  domain's reset, so a bridge access started in the cycle before is cleared by
+  that reset and ends with the same error one cycle later.
+* Each view falls one cycle after the controller's flag, at least one cycle
+  of the domain's clock and three clk_ctrl cycles after the domain has left
+  reset. An apply that ends in that time, as one may in the two cycles of the
+  release synchronizer, is still safe. The first frame of a restarted datapath
+  is unusable, and the next one takes its epoch a frame hop later, long after
+  the new epoch has reached the framer. A restarted trigger engine takes the
+  active configuration at its first band sample, a few cycles after the reset,
+  and no second apply can reach the core that soon. The trigger settings, and
+  with them both trigger sources, arrive one cycle later after a trigger reset.
+* ``rec_ready`` is a clk_trig flip-flop set from the record FIFO's free count,
+  so it is one cycle older than the count. The FIFO takes at most one
+  entry per cycle (``wr_en`` is the single ``rec_valid`` bit), so the count can
+  have fallen by one since, and the flip-flop compares with 17 to leave the
+  room that 16 left.
 
-In both variants each of them feeds only LUTs in the core, so no cluster
-crosses the boundary and the lock still applies. The check lists these three
-as waived, by their driver names, and fails on any other. They should be
-registered in the shell, which delays the in-reset flags and the record FIFO's
-ready by a cycle and so changes the reset and flow-control rules of the
-interface, and is left open.
+The reset controller's sequence and the trigger output gate keep the
+controller's own flags, so neither the reset sequence nor the trigger latency
+moves.
 
 Post-route crossing bounds
 --------------------------

@@ -226,7 +226,8 @@ Port                Dir   Width  Clock     Meaning
 ``rec_valid``       out   1      clk_trig  record stream entry present
 ``rec_kind``        out   2      clk_trig  0 sample, 1 start, 2 end
 ``rec_data``        out   32     clk_trig  record stream word
-``rec_ready``       in    1      clk_trig  the record FIFO can take 16 more entries
+``rec_ready``       in    1      clk_trig  the record FIFO can take 16 more entries, from a
+                                           flip-flop
 ``clk_mem``         in    1      (clock)   memory clock, 133.33 MHz
 ``rec_frozen``      in    16     clk_mem   frozen flag of every band, owned by the DMA
 ``rec_close``       in    1      clk_mem   toggles once for every record the DMA closes
@@ -243,7 +244,10 @@ each from a flip-flop of its own in the shell. Element 0 feeds input A
 (``g_input[0]``) and element 1 input B, and no other part of the core reads
 them. The two elements are equal on every cycle.
 A ``dp_in_reset`` or ``trig_in_reset`` view goes low only after the domain
-has left reset.
+has left reset. Each view is a clk_ctrl flip-flop behind the reset
+controller's own flag. It rises at the edge at which the request asserts the
+domain's reset, and falls one cycle after the controller has seen the domain's
+release.
 
 The record stream has no back-pressure on single words. The packer writes an
 entry only while ``rec_ready`` is high, and ends a record early, as truncated,

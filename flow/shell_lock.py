@@ -164,24 +164,10 @@ def boundary_nets(path):
     return crossing, clocks, faults
 
 
-# Known combinational shell outputs, each feeding only core LUTs, so that no packed cluster spans
-# the boundary and the lock still applies. Registering them would delay the in-reset flags and the
-# record FIFO's ready by a cycle, which the reset and flow-control rules do not allow for yet.
-WAIVED = {
-    "u_shell.dp_in_reset_LUT4_Z": "datapath in-reset flag from the reset controller",
-    "u_shell.trig_in_reset_LUT4_Z": "trigger in-reset flag from the reset controller",
-    "u_shell.rec_ready_CCU2C_COUT": "record FIFO ready, a carry compare",
-}
-
-
 def check_boundary(path):
     crossing, clocks, faults = boundary_nets(path)
-    waived = [line for line in faults if line.split(" from ")[1].split()[1].rsplit(".", 1)[0] in WAIVED]
-    faults = [line for line in faults if line not in waived]
-    print("{} nets between shell and core, {} clock nets left out, {} not from a flip-flop, {} waived".format(
-        crossing, clocks, len(faults), len(waived)))
-    for line in waived:
-        print("  waived: " + line)
+    print("{} nets between shell and core, {} clock nets left out, {} not from a flip-flop".format(
+        crossing, clocks, len(faults)))
     for line in faults:
         print("  " + line)
     return 1 if faults else 0

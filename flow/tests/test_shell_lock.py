@@ -13,6 +13,7 @@ import shell_lock  # noqa: E402
 def test_registered_boundary_passes():
     crossing, clocks, faults = shell_lock.boundary_nets(str(CASES / "boundary_good.json"))
     assert (crossing, clocks, faults) == (3, 1, [])
+    assert shell_lock.check_boundary(str(CASES / "boundary_good.json")) == 0
 
 
 def test_lut_into_the_core_is_reported():

@@ -122,7 +122,11 @@ module rec_dma #(
     .rd_count(rec_count), .rd_live(rec_live)
   );
 
-  assign rec_ready = rec_free >= 12'd16;
+  // Ready is registered for the core boundary, so it is a cycle older than the free count. At
+  // most one entry is written per cycle, so 17 here leaves the room that 16 left unregistered.
+  always_ff @(posedge clk_trig or negedge rst_rec_trig_n)
+    if (!rst_rec_trig_n) rec_ready <= 1'b0;
+    else                 rec_ready <= rec_free >= 12'd17;
 
   logic [1:0]  head_kind;
   logic [31:0] head_word;

@@ -292,8 +292,17 @@ module rtsa_shell
   end
 
   assign released = {domain_released[7:3], &domain_released[2:0]};
-  assign dp_in_reset   = in_reset[DP];
-  assign trig_in_reset = in_reset[TRIG];
+
+  // The core's in-reset views come from flip-flops, as every shell output into the core must.
+  // They follow the controller's flags by one cycle, which the core's bridges and apply tolerate.
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
+      dp_in_reset   <= 1'b1;
+      trig_in_reset <= 1'b1;
+    end else begin
+      dp_in_reset   <= in_reset[DP];
+      trig_in_reset <= in_reset[TRIG];
+    end
 
   // trigger output
   // The gate clears the output register asynchronously, because clk_trig may have stopped.
