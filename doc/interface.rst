@@ -157,8 +157,8 @@ either setting, and every later event by the new one. After a trigger reset the
 trigger domain accepts no event from either source until the setting has
 arrived again, because the domain must never act on a source that the host has
 not selected. In the four trigger resets of each latency case (power-up, the
-trigger reset, the board reset and the clock recovery) it arrived 7 clk_trig
-cycles after ``rst_trig_n`` rose.
+trigger reset, the board reset and the clock recovery) it arrived 8 clk_trig
+cycles after ``rst_trig_n`` rose (``JOBS=4 flow/sim.sh`` on 092a928).
 
 =========================================================  ==================================================
 Case                                                       Outcome

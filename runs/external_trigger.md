@@ -73,7 +73,8 @@ external edge, shift -1: sample of the timestamp -6208.150 ns from the pin edge,
 After each of the four trigger resets of a latency case (power-up, the trigger
 reset, the board reset and the clock recovery) the source setting reached the
 trigger domain 7 clk_trig cycles after `rst_trig_n` rose, in both variants (M
-lines of the dumps).
+lines of the dumps). Since the registered `trig_in_reset` of 092a928 it takes 8
+("Registered shell outputs into the core" run record).
 
 The earliest placement moves the edge P − 1 clk_trig periods earlier for the
 same sample time, and the late one moves it one period later onto the next
@@ -131,12 +132,51 @@ now kept in one list with their placement. The first record case started records
 band 3 triggers before TRIG_SOURCE had been written, so the case now selects the
 source before APPLY.
 
+## Joined with the deskew, record path and lock work
+
+The external trigger was merged with the ADC deskew, the request trains, the
+record DMA path changes, the shell strobe copies and the shell lock in
+fa22f30. The test list of the top-level bench keeps the deskew and the two
+external scenarios side by side, and the planted faults took F031 to F034.
+
+| Command | Commit | Result |
+|---|---|---|
+| `make lint` | fa22f30 | passed |
+| `make model-test` | fa22f30 | 259 passed, 12 deselected (28.4 s) |
+| `python3 -m pytest -q host/tests` | fa22f30 | 66 passed (22.6 s) |
+| `python3 flow/check_docs.py` | fa22f30 | every chapter ok |
+| `JOBS=4 flow/sim.sh` | d5e0d6e | 175 passed, 2 failed (26 min 32 s beside other work) |
+| `compare_top.py` again on the two failing dumps | 5fed09f | 371,653 and 381,811 passed, 0 failed |
+| `python3 flow/faults.py run --only F031`, then F032, F033, F034 | 5fed09f | each caught, in 580, 195, 196 and 8 s |
+
+The two failures were the arbiter comparisons of the deskew cases, which came
+from the other line of work and had never met that check:
+
+```
+FAIL arbiter events: 28446 seen, 28447 in the model, first difference (cycle, ts, band, source) seen and model ((33115, 400, 3, 0), (32299, 126328, 1, 0))
+```
+
+The control reset in mid-sweep asserted the trigger reset one cycle after an
+engine event (cycle 32298 wide, 58549 narrow). The reset clears the arbiter's
+output register, so the event never left, but the model reported it in the
+first cycle of the reset. The comparison now drops a model event that is due
+in a reset cycle (5fed09f), and both dumps pass with it. The RTL was not
+changed. The other 39 comparisons of that run gave 32,904 arbiter events equal
+to the model, 194 of them external, and the latency cases gave the figures of
+the Results table above unchanged.
+
+F031 to F033 were caught first by `top_wide_external_latency` (27, 18 and 27
+failed checks) and its comparison, and F034 by `external_narrow` (`first
+difference (cycle, band, ts) seen and model ((1636, 0, 10176), (1516, 8,
+9696))`).
+
 ## Not run or not checked
 
-Synthesis of the whole design, placement and routing were not run on this
-change, so the crossing check of the new clk_trig synchronizer and the
-effect on the release figures are open. The shell placement lock predates the
-shell change. The external trigger was not simulated at N = 8,192. No case
+Both variants were synthesized at N = 8,192 on 092a928, with the shell
+boundary outputs registered, but neither was placed or routed, so the crossing
+check of the new clk_trig synchronizer and the effect on the release figures
+are open. The committed shell placement lock predates the shell change and was
+not made again. The external trigger was not simulated at N = 8,192. No case
 writes TRIG_SOURCE within 1 µs of an edge, so the rule for that window is not
 tested, and no top-level case holds `trig_in` high through a reset or leaves an
 edge without a usable sample time of its band. Those two outcomes are checked
