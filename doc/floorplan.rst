@@ -398,7 +398,10 @@ itself, and each has a flip-flop of its own at the boundary:
 
 The reset controller's sequence and the trigger output gate keep the
 controller's own flags, so neither the reset sequence nor the trigger latency
-moves.
+moves. On the netlists of 092a928 at N = 8,192 (``flow/synth_shell.sh``,
+``flow/synth.sh`` and ``python3 flow/shell_lock.py --check-boundary``) the
+boundary check finds 415 nets between shell and core in the wide variant and
+429 in the narrow one, each driven by a flip-flop.
 
 Post-route crossing bounds
 --------------------------
