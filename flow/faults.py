@@ -150,9 +150,10 @@ def plant(row, tree):
 
 
 # checks by their time in CI (cba1d5e), longest first: the top-level bench, the host bench, then the
-# checks with two builds
-CHECK_ORDER = ["sim:top_wide_traffic_tone", "sim:host", "sim:rec_dma", "sim:record", "sim:band", "sim:spectrum",
-               "sim:sdram", "sim:mac", "sim:trigger", "sim:framer", "pins"]
+# checks with two builds; the deskew and external-trigger rows, timed alone later, go first
+CHECK_ORDER = ["sim:top_wide_deskew", "sim:top_wide_external", "sim:top_wide_traffic_tone", "sim:host",
+               "sim:rec_dma", "sim:record", "sim:band", "sim:spectrum", "sim:sdram", "sim:mac", "sim:trigger",
+               "sim:framer", "pins"]
 
 
 def check_command(check):
