@@ -32,6 +32,10 @@ Command                         Action
 ``record NUMBER OUT.npz``       reads a record into a file and then releases its bands, unless
                                 ``--keep`` is given
 ``release MASK``                writes REC_RELEASE with a band mask
+``source SOURCE``               writes TRIG_SOURCE: ``band``, ``external``, ``either`` or ``none``,
+                                with ``--band B`` for the band (wide) or a band of the group
+                                (narrow) of the external trigger and ``--variant``, and prints the
+                                setting read back
 ``status``                      prints CORE_STATUS, REC_STATUS and TRIG_COUNT as fields
 ``deskew``                      centres every ADC lane's input delay on the ramp pattern (ADC
                                 deskew, below)
@@ -269,6 +273,11 @@ train across a control reset               outstanding writes sent again in the 
 train length                               a device that ignores the first twelve requests
                                            sees numbers 1 to 8 only, until it answers
 command line                               every command, the file contents and the script
+trigger source                             TRIG_SOURCE written and read back for each source
+                                           over a lossy network, a narrow group named by any
+                                           of its bands, an out-of-range band refused before
+                                           sending, and an external trigger event printed as
+                                           such
 =========================================  ==================================================
 
 The host tests took 13.9 s on commit 63d7860 (``python3 -m pytest -q
@@ -278,7 +287,11 @@ tests and the apply test passed eight times in a row. An earlier version of
 the lossy train test asked for more than five of each network fault among 40
 writes. It failed twice in about a dozen runs, once on the count of
 duplicated responses and once for a cause that was not kept. It now writes 80
-and asks for at least three of each.
+and asks for at least three of each. The trigger source tests were written
+without the train and deskew tests, and on 7d883c0 the host tests took 9.0 s
+(51 passed) and ``make model-test`` 16.7 s (231 passed, 12 deselected).
+With both on fa22f30 the host tests took 22.6 s (66 passed) and ``make
+model-test`` 28.4 s (259 passed, 12 deselected), beside other work.
 
 Besides the failing device, the client was checked against nine edits of its
 own rules, each run by hand on a copy: delivering a lower event number, taking
