@@ -46,11 +46,11 @@ estimate were recomputed in the review and found sound.
        before placement, the forward lanes along rows 58 and 34 on their own
        side and the band units along row 10, and with that binding both
        complete variants route ("Complete design, both variants, placed and
-       routed" in ``runs/``, r10 to r14). Release run r18 places both
-       variants around one shell lock, with only the core differing, and had
-       not finished routing ("Release runs with the shell lock" in
-       ``runs/``). The logic regions are drawn but not used, because the
-       shell alone inside them missed three clocks.
+       routed" in ``runs/``, r10 to r14). Release run r20 (9d3a67b) places
+       both variants around one shell lock on four seeds, with only the core
+       differing, and every run meets every clock ("Release runs with the
+       shell lock" in ``runs/``). The logic regions are drawn but not used,
+       because the shell alone inside them missed three clocks.
    * - R2
      - At each reset, CLKDIVF and the ADC-side PLL dividers can start on a
        different edge. A capture FIFO started through a synchronizer then
@@ -212,9 +212,9 @@ estimate were recomputed in the review and found sound.
        channel A write pointer and the ``trig_phase`` toggle between two
        clk_dp edges on their earliest and latest routed arrival with an
        assumed clock skew ("Floorplan", Post-route crossing bounds). It
-       passed on the run that made the shell lock (3.85 to 6.10 ns and 4.57
-       to 5.64 ns in 0.50 to 7.50 ns); release run r18 with the lock had not
-       finished routing ("Release runs with the shell lock" in ``runs/``).
+       passed on every run of release run r20 (9d3a67b), the pointer
+       arriving at 3.85 to 6.11 ns and the toggle at 4.57 to 5.64 ns in 0.50
+       to 7.50 ns ("Release runs with the shell lock" in ``runs/``).
        Channel B has no window, because its synchronizer decides nothing.
    * - R14
      - After a PLL lock clk_trig can rise on either of two clk_dp edges. Frame

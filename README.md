@@ -38,7 +38,7 @@ Targets outside CI:
 | Command | What it does | Time |
 |---|---|---|
 | `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | 42 min 7 s at `JOBS=4` beside a release (3a2fffe) |
-| `make release` | synthesis, placement and routing of both variants on four seeds around the committed shell lock, the crossing check of every routed run, and the summary of every run with the shell comparison | 66 min 7 s for the eight runs side by side (r14 on a66a19e, without the lock); r18 with the lock had not finished routing after 51 minutes |
+| `make release` | synthesis, placement and routing of both variants on four seeds around the committed shell lock, the crossing check of every routed run, and the summary of every run with the shell comparison | 62 minutes for the eight runs side by side (r20 on 9d3a67b) |
 | `make shell-lock` | synthesis of both variants, the shell boundary check, a free placement of the wide variant on `LOCK_SEED` and the lock taken from it into `constraints/shell_lock.json` | about 40 min |
 | `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
 | `make model` | the Murphi models of the host protocol, with request trains, and of the record pipeline (installs rumur) | 12 min 55 s on four threads beside other work (7af16a0) |
@@ -53,9 +53,9 @@ content of its inputs changes.
 Figures come from the runs named below, whose records are in `runs/`, on the
 commits given there. The RTL is that of 3a2fffe, on which the full-size runs
 and the release checks ran. bfbfa9a adds the shell's pairing LUTs after
-synthesis and the lock check, and 1f942b6, on which release run r18 ran, the
-lock made again. The commits after it change documents, run records and the
-placement pictures.
+synthesis and the lock check, 1f942b6 the lock made again, and 9d3a67b the
+static placer for locked runs, on which release run r20 ran. The commits after
+it change documents, run records and the placement pictures.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -75,25 +75,21 @@ placement pictures.
 | Line coverage of `rtl/` by the CI tests | met | 97.0% (3,839 of 3,958 lines) against 90% (`flow/coverage.sh`, 3a2fffe, `runs/release_checks.md`) |
 | Four-state run and netlist smoke test, both variants | met at N = 512 | four-state run 5 passed in each variant, no unknown control output; netlist and RTL agree on 74 events, 19 trigger edges and 805 SDRAM lines (wide) and on 27 events, 24 edges and 839 SDRAM lines (narrow) (3a2fffe, `runs/release_checks.md`) |
 | Out-of-context timing of every unit, a third above its clock | met | spectrum 206.74 / 216.17 / 204.67 MHz, band inverse transform 189.57 / 177.97 / 184.64 wide and 199.68 / 207.64 / 213.40 narrow (88f9a04, `runs/ooc_butterfly_ram.md`, `runs/ooc_spectrum.md`); band selector 202.72 to 222.42 (44c194a, `runs/ooc_band_path.md`); record DMA 187.62 / 184.98 / 197.90 at 178 MHz (363a645, `runs/ooc_rec_dma_paths.md`); capture to clk_dp 182.88 to 195.43 (4e75aa7, `runs/framer_timing.md`); framer 191.61 / 189.29 / 194.25 (31a7e42); trigger engine 210.7 / 189.5 MHz (`runs/ooc_trigger_engine.md`); SDRAM controller 216.83 / 212.86 / 210.93 MHz (9135099); host port, MAC and readout FIFO 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296) |
-| Complete design placed and routed with the shell lock, both variants, four seeds | not met | release run r18 on 1f942b6: all eight runs placed around the lock and none had finished routing 51 minutes after the start, when this status was written, so no routed figure and no release-rule verdict exist (`runs/shell_lock_release.md`); the run that made the lock (wide, bfbfa9a, seed 1) met every clock with clk_dp 132.19 and clk_mem 159.97 MHz; r14 on a66a19e met the rule without the lock (`runs/pnr_complete.md`) |
-| Clock crossings bounded in the routed delays, with the R13 and phase windows | met on the lock runs, not run on r18 | `flow/crossings.py`, 0 failures among 2,732 endpoints on the wide lock run of bfbfa9a, channel A pointer arriving 3.85 to 6.10 ns and the `trig_phase` toggle 4.57 to 5.64 ns in their 0.50 to 7.50 ns windows with the assumed skews; 0 of 4,064 on the free narrow run of 3a2fffe (`runs/shell_lock_release.md`) |
-| Shell lock: every shell cell and I/O register in the same place in both variants | lock applied, not compared on routed designs | 25,462 cells of which 180 I/O in `constraints/shell_lock.json` (`make shell-lock`, 1f942b6); every r18 run bound them, with the same packing of all 11,156 shell flip-flops in both variants; `flow/summarize_pnr.py` compares every wide with every narrow routed run, seen failing on a moved cell in the flow tests |
+| Complete design placed and routed with the shell lock, both variants, four seeds | met | release run r20 on 9d3a67b: all eight runs meet every clock with no hold violation, release rule met for both variants; clk_dp 133.35 to 135.61 MHz wide and 128.01 to 130.82 narrow against 125, clk_mem 152.46 to 165.81 against 133.33; 1,863 to 3,494 s a run, 62 minutes for `make release` (`runs/shell_lock_release.md`) |
+| Clock crossings bounded in the routed delays, with the R13 and phase windows | met | `flow/crossings.py` on every r20 run, 0 failures among 2,732 endpoints wide and 4,064 narrow, channel A pointer arriving 3.85 to 6.11 ns and the `trig_phase` toggle 4.57 to 5.64 ns in their 0.50 to 7.50 ns windows with the assumed skews (`runs/shell_lock_release.md`) |
+| Shell lock: every shell cell and I/O register in the same place in both variants | met | 25,462 cells of which 180 I/O in `constraints/shell_lock.json` (`make shell-lock`, 1f942b6); `flow/compare_shell.py` finds 0 of 25,282 shell cells and 180 I/O cells differing on all 16 wide and narrow pairs of r20, and the release rule fails with one shell flip-flop moved in a copy of r20 |
 | External trigger input as a trigger source | not met | `trig_in` is counted but starts nothing (known issue 7) |
 | Drop-out triggering and holdoff | not started | |
 
 ## Known issues
 
-1. Release run r18 (1f942b6) places both variants around the shell lock.
-   All eight runs bound the lock and placed, and none had finished routing
-   when this list was written, so the release rule has no verdict with the lock
-   (`runs/shell_lock_release.md`). Two earlier locked releases failed: in r16 (3a2fffe) and r17
-   (77957fe) every narrow run stopped in router1 on the data input of a shell
-   flip-flop (`u_shell.u_host.ev_lost_valid`) that nextpnr had packed with
-   its LUT in the narrow variant and not in the wide run the lock came from.
-   Since bfbfa9a every such flip-flop has a LUT of its own and the lock
-   records how each flip-flop is packed ("Release runs with the shell lock"
-   run record). Without the lock, both variants of 3a2fffe met every clock on
-   seed 1. No bitstream was loaded into a device.
+1. The locked release (r20, 9d3a67b) meets the release rule on the static
+   placer. With HeAP, as before 9d3a67b, router1 had not routed either
+   variant on seed 1 after 80 minutes (r18 and r19), and two earlier locked
+   releases failed on a shell flip-flop packed otherwise in the narrow variant
+   (r16 and r17, fixed in bfbfa9a). The smallest margin of r20 is clk_dp at
+   2.4% (narrow seed 3). No bitstream was loaded into a device ("Release runs
+   with the shell lock" run record).
 2. The shell regions of "Floorplan" legalise the shell alone, but inside them
    the shell misses clk_dp (77.63 MHz), wclk_a (83.26 MHz) and clk_mem
    (102.36 MHz), so the lock is taken from a complete wide placement instead

@@ -4,7 +4,9 @@ The shell is locked to the placement of a complete wide run, and the release
 places both variants around it ("Floorplan", Shell lock). This record covers
 the run that made the first lock, release runs r16 and r17, which failed on a
 flip-flop packed differently in the narrow variant, the change that packs the
-shell alike in both variants, and release run r18 with the lock made again. Every run used
+shell alike in both variants, release runs r18 and r19 with the lock made
+again, which router1 could not finish after HeAP placement, and release run
+r20 with the static placer, which meets the release rule. Every run used
 Yosys 0.69 and nextpnr-ecp5 0.11.1 on the shared 15-core machine, with the
 full-size runs, release checks and other work beside them, so times are only
 a guide.
@@ -140,9 +142,105 @@ figure, no crossing check, no shell comparison of routed designs and no
 release-rule verdict. `make release` on 1f942b6 or a later commit with the same
 RTL and flow repeats it.
 
+## r19: the same release again, stopped
+
+`make release` ran again from a clean clone of 0e5baa7, whose RTL, flow and
+lock are those of 1f942b6, with no other place-and-route on the machine. The
+placements came out as in r18, with the same clk_dp estimates, and router1
+went the same way. Its batches of 1,000 iterations grew to 18 to 109 s on the
+seed 1 runs, against 1 to 3 s in the free run that made the lock. The runs
+were stopped after 80 to 83 minutes of routing:
+
+| Run | Wire after SA | Router1 time | Arcs left |
+|---|---|---|---|
+| wide 1 | 597,159 | 5,006 s | 89,714 |
+| wide 2 | 582,329 | 4,764 s | 27,240 |
+| wide 3 | 576,705 | 4,881 s | 18,212 |
+| wide 4 | 588,482 | 4,628 s | 66,210 |
+| narrow 1 | 600,927 | 4,404 s | 193,045 |
+| narrow 2 | 580,574 | 4,615 s | 138,955 |
+| narrow 3 | 575,111 | 4,649 s | 53,355 |
+| narrow 4 | 559,299 | 4,619 s | 60,578 |
+
+The free run that made the lock ended SA at 529,938 and routed in 1,118 s.
+Around the locked shell HeAP's legalisation cost more: its last legal
+wirelength was 1.55 times the spread one on wide seed 1, against 1.42 in the
+free run. HeAP's spreader (read in `common/place/placer_heap.cc`) counts every
+free site of a tile, but a tile's flip-flops share one clock and set/reset, so
+the sites that locked shell flip-flops leave in a tile are of no use to core
+logic of another clock. The spread placement overfills such tiles, and strict
+legalisation moves the surplus far away. This reading was not probed further.
+
+Two probes of the same netlists, seed 1, with the lock and the static placer
+(`PLACER=static flow/pnr.sh`), ran beside r19:
+
+| Run | Placer | Wire after SA | Router1 time | Result |
+|---|---|---|---|---|
+| wide 1 | HeAP (r19) | 597,159 | over 5,006 s | stopped, 89,714 arcs left |
+| wide 1 | static | 546,844 | 1,200 s | every clock met, clk_dp 134.55 MHz, 1,986 s in all |
+| narrow 1 | HeAP (r19) | 600,927 | over 4,404 s | stopped, 193,045 arcs left |
+| narrow 1 | static | 532,278 | 2,059 s | every clock met, clk_dp 130.82 MHz, 2,935 s in all |
+
+The two probes compare equal (`flow/compare_shell.py`: 25,282 shell cells and
+180 I/O cells, 0 differ). `flow/pnr.sh` therefore places a locked run with the
+static placer from 9d3a67b on. The free run that makes a lock keeps HeAP,
+which made the committed lock. The static placer's assertion that stopped it
+with the region lock of the second floorplan run did not occur.
+
+## r20: release with the static placer
+
+`make release` from a clean clone of 9d3a67b, 62 minutes for the whole
+target (`flow/summarize_pnr.py build/pnr`). Every run bound the 25,462 locked
+cells and met every clock with no hold violation, every crossing check passed,
+and every bitstream was packed. The RTL is that of 3a2fffe.
+
+| Run | Time | clk_dp | clk_mem | wclk_a | wclk_b | clk_tx | rgmii_rxc | clk_trig | clk_ctrl |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 125 | 133.33 | 125 | 125 | 125 | 125 | 62.5 | 62.5 |
+| wide 1 | 1,863 s | 134.55 | 165.81 | 171.70 | 176.40 | 155.74 | 220.85 | 102.25 | 93.98 |
+| wide 2 | 2,154 s | 133.58 | 162.89 | 171.64 | 180.64 | 152.23 | 213.68 | 105.06 | 95.76 |
+| wide 3 | 3,494 s | 135.61 | 152.86 | 171.70 | 183.69 | 152.37 | 223.66 | 105.60 | 95.14 |
+| wide 4 | 2,235 s | 133.35 | 161.76 | 172.41 | 181.98 | 152.42 | 218.87 | 99.54 | 94.66 |
+| narrow 1 | 2,938 s | 130.82 | 152.46 | 171.88 | 180.05 | 155.33 | 214.41 | 97.28 | 94.56 |
+| narrow 2 | 2,488 s | 128.80 | 162.10 | 171.70 | 179.79 | 156.25 | 220.99 | 99.88 | 105.33 |
+| narrow 3 | 2,290 s | 128.01 | 158.43 | 171.26 | 176.40 | 155.23 | 214.41 | 104.89 | 99.64 |
+| narrow 4 | 2,973 s | 129.18 | 161.92 | 171.88 | 180.25 | 157.16 | 214.41 | 103.40 | 100.98 |
+
+Frequencies are in MHz, and JTAG met 211 to 224 MHz against 25 MHz. The
+smallest margin is clk_dp at 2.4% (narrow 3). Wide 3 spent 1,365 s of its
+2,527 s of routing on its last 144 arcs.
+
+```
+wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+narrow: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+```
+
+All 16 wide and narrow pairs give `25282 shell cells and 180 I/O cells
+compared, 0 differ`. `flow/crossings.py` finds 0 failures among 2,732
+endpoints on every wide run and 4,064 on every narrow run. The R13 window of
+the channel A write pointer gives an arrival of 3.85 to 6.10 or 6.11 ns and
+the `trig_phase` toggle 4.57 to 5.64 ns, both in their 0.50 to 7.50 ns windows
+with the assumed skews of 1.00 and 0.50 ns, on every run.
+
+Used: 61,998 LUT4 and carry cells and 59,292 flip-flops of 83,640 each, 176 of 208 EBR
+and 140 of 156 multipliers wide; 60,325, 59,137, 166 and 132 narrow.
+
+With one shell flip-flop of narrow 3 moved by `flow/tests/move_shell_cell.py`
+(`u_shell.adc_cs_n_TRELLIS_FF_Q` from X79/Y40/SLICEC.FF1 to X80/Y40/SLICEC.FF1)
+in a copy of the run directory, the same summary fails:
+
+```
+error: shell wide seed 1 against narrow seed 3: 1 cells differ
+...
+wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells not shown identical; release rule not met (committed seed 1)
+narrow: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells not shown identical; release rule not met (committed seed 1)
+```
+
+with four such error lines and exit 1.
+
 ## Utilization by unit
 
-`flow/unit_usage.py` on the netlists of bfbfa9a, which r18 places. Each of the
+`flow/unit_usage.py` on the netlists of bfbfa9a, whose RTL and shell r18 to r20 place. Each of the
 shell's 205 pairing LUTs is named after the flip-flop it feeds and counted with
 that flip-flop's unit. The table columns are the unit table's estimates times
 the unit count.
@@ -179,13 +277,10 @@ Narrow:
 
 ## Placement pictures
 
-`runs/place_wide.png` is the wide run that made the lock (bfbfa9a, free, seed
-1), so its shell, drawn in white, is where every locked run puts it.
-`runs/place_narrow.png` is the narrow run of 3a2fffe placed freely, because no
-locked narrow run had finished, so its shell is not where the lock puts it.
+`runs/place_wide.png` and `runs/place_narrow.png` are the seed 1 runs of r20,
+with the shell drawn in white, so the white area is the same in both.
 
 ## Not run
 
-The moved-cell failure of the release rule was shown on the small locked
-design of the flow tests, not on a complete routed design. No locked run was
-simulated after routing, and no bitstream was loaded into a device.
+No routed design was simulated, and no bitstream was loaded into a device.
+The skews between the global clock networks are assumptions.
