@@ -26,6 +26,13 @@ module sdram_ctrl #(
   output logic [31:0] mem_rd_data,
   output logic        mem_ready,
 
+  // read calibration results, held from cal_done until the next calibration
+  output logic        cal_done,
+  output logic        cal_failed,
+  output logic [31:0] cal_missing,
+  output logic [6:0]  cal_tap [32],
+  output logic [6:0]  cal_width [32],
+
   output logic        sdram_clk,
   output logic        sdram_cs_n,
   output logic        sdram_ras_n,
@@ -47,6 +54,14 @@ module sdram_ctrl #(
   // full page burst, sequential, cas latency 3, write bursts as programmed
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_111;
 
+  // The calibration pattern goes to the first words of region 0, the SDRAM copy of a record
+  // header, which readout never reads back. Every pin toggles from word to word, so a word
+  // caught a cycle early or late is a mismatch.
+  localparam logic [23:0] CAL_ADDRESS = 24'h00_0000;
+  localparam int          CAL_WORDS   = 8;
+  localparam logic [31:0] CAL_PATTERN = 32'h3C5A_96E1;
+  localparam int          TAPS        = 128;
+
   localparam int TIMER_BITS = 5;
   localparam int WAIT_BITS = $clog2(POWER_UP_CYCLES + 1);
   localparam int REFRESH_BITS = $clog2(REFRESH_CYCLES);
@@ -56,7 +71,7 @@ module sdram_ctrl #(
   // cs_n, ras_n, cas_n, we_n
   localparam logic [3:0] IDLE = 4'b1111;
 
-  typedef enum logic [2:0] {POWER_UP, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, RUN} phase_t;
+  typedef enum logic [2:0] {POWER_UP, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, CALIBRATE, RUN} phase_t;
 
   // A precharge reloads the activate timer with tRP alone, which is enough only while the
   // row has already been open for tRAS and tRC is no longer than tRAS + tRP.
@@ -93,12 +108,28 @@ module sdram_ctrl #(
   logic [3:0] activate_free, ras_free, recovery_free;
   logic column_free, row_free, write_free;
 
+  // read calibration
+  typedef enum logic [2:0] {CAL_WRITE, CAL_READ, CAL_WAIT, CAL_STEP, CAL_COMMIT, CAL_LOAD, CAL_SET, CAL_END}
+    cal_state_t;
+
+  cal_state_t cal_state;
+  logic cal_mode, cal_request, cal_write, cal_finish, cal_pop;
+  logic [READ_DELAY-1:0] cal_slots;
+  logic [31:0] cal_word, cal_expected, cal_clean, cal_hold;
+  logic [6:0] cal_step;
+  logic [3:0] cal_timer;
+  logic [3:0] cal_count;
+  logic [7:0] run_length [32], best_length [32];
+  logic [6:0] best_end [32];
+  logic delay_loadn;
+  logic [31:0] delay_move;
+
   logic [REFRESH_BITS-1:0] refresh_count;
   logic [1:0] refresh_pending;
   logic refresh_due;
 
   // decision
-  logic running, terminal, mid_burst;
+  logic running, scheduling, terminal, mid_burst;
   logic column_free_next, row_free_next, write_free_next;
   logic [3:0] activate_free_next, ras_free_next, recovery_free_next, closing_free_next;
   logic start_ready, activate_ready, precharge_ready, precharge_all_ready, refresh_ready;
@@ -108,7 +139,8 @@ module sdram_ctrl #(
   logic init_precharge, init_refresh, init_mode;
   logic data_slot, write_slot, unmask;
 
-  assign running   = phase == RUN;
+  assign running    = phase == RUN;
+  assign scheduling = phase == CALIBRATE || phase == RUN;
   assign terminal  = burst_active && last_word;
   assign mid_burst = burst_active && !last_word;
 
@@ -219,10 +251,15 @@ module sdram_ctrl #(
         wait_done <= T_MRD == 1;
       end
 
-      if (phase == INIT_MODE && wait_done) phase <= RUN;
+      if (phase == INIT_MODE && wait_done) phase <= CALIBRATE;
+      if (phase == CALIBRATE && cal_finish) phase <= RUN;
     end
 
   // command slot
+  logic port_take;
+
+  assign port_take = mem_cmd_valid && mem_cmd_ready;
+
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
       next_valid <= 1'b0;
@@ -234,14 +271,14 @@ module sdram_ctrl #(
       next_column <= '0;
       next_len <= '0;
     end else begin
-      if (mem_cmd_valid && mem_cmd_ready) begin
+      if (port_take || cal_request) begin
         next_valid <= 1'b1;
-        next_write <= mem_cmd_write;
-        next_row <= mem_cmd_addr[23:11];
-        next_bank <= mem_cmd_addr[10:9];
-        next_select <= 4'b0001 << mem_cmd_addr[10:9];
-        next_column <= mem_cmd_addr[8:0];
-        next_len <= mem_cmd_len;
+        next_write <= port_take ? mem_cmd_write : cal_write;
+        next_row <= port_take ? mem_cmd_addr[23:11] : CAL_ADDRESS[23:11];
+        next_bank <= port_take ? mem_cmd_addr[10:9] : CAL_ADDRESS[10:9];
+        next_select <= 4'b0001 << (port_take ? mem_cmd_addr[10:9] : CAL_ADDRESS[10:9]);
+        next_column <= port_take ? mem_cmd_addr[8:0] : CAL_ADDRESS[8:0];
+        next_len <= port_take ? mem_cmd_len : 9'(CAL_WORDS);
       end else if (start || chain) begin
         next_valid <= 1'b0;
       end
@@ -377,7 +414,7 @@ module sdram_ctrl #(
     if (rst_mem_n) begin
       if (!$onehot0({start, chain, activate, precharge_one, precharge_all, refresh, terminate}))
         $fatal(1, "%m: two commands in one cycle");
-      if (!running && (start || terminal || activate || precharge_one || precharge_all || refresh))
+      if (!scheduling && (start || terminal || activate || precharge_one || precharge_all || refresh))
         $fatal(1, "%m: command before initialisation ended");
       if ((start || chain) && !start_allowed) $fatal(1, "%m: READ or WRITE on a stale decision");
       if (activate && !activate_allowed) $fatal(1, "%m: ACTIVE on a stale decision");
@@ -388,13 +425,13 @@ module sdram_ctrl #(
     end
 `endif
 
-  // refresh requests, one every REFRESH_CYCLES from the end of initialisation
+  // refresh requests, one every REFRESH_CYCLES from the start of calibration
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
       refresh_count <= REFRESH_BITS'(REFRESH_CYCLES - 1);
       refresh_pending <= '0;
       refresh_due <= 1'b0;
-    end else if (running) begin
+    end else if (scheduling) begin
       refresh_count <= (refresh_count == 0) ? REFRESH_BITS'(REFRESH_CYCLES - 1) : refresh_count - 1'b1;
       case ({refresh_count == 0, refresh})
         2'b10: if (refresh_pending != 2'b11) begin
@@ -407,6 +444,129 @@ module sdram_ctrl #(
         end
         default: ;
       endcase
+    end
+
+  // read calibration
+  // Every tap from 0 to 127 reads the pattern back with all pins on the same tap, and each
+  // pin keeps the end and length of its widest clean run. The lower run wins a tie because
+  // a run replaces the best only when it is longer.
+  assign cal_request = phase == CALIBRATE && !next_valid && (cal_state == CAL_WRITE || cal_state == CAL_READ);
+  assign cal_write   = cal_state == CAL_WRITE;
+  assign cal_finish  = cal_state == CAL_END;
+
+  // pattern words out and back
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      cal_mode <= 1'b1;
+      cal_word <= CAL_PATTERN;
+      cal_expected <= CAL_PATTERN;
+      cal_clean <= '1;
+      cal_count <= '0;
+    end else begin
+      if (cal_finish) cal_mode <= 1'b0;
+      if (cal_pop) cal_word <= ~cal_word;
+
+      if (cal_request) begin
+        cal_clean <= '1;
+        cal_count <= '0;
+      end else if (cal_slots[READ_DELAY-1]) begin
+        cal_expected <= ~cal_expected;
+        cal_clean <= cal_clean & ~(mem_rd_data ^ cal_expected);
+        cal_count <= cal_count + 1'b1;
+      end
+    end
+
+  // sweep and setting
+  // DELAYF has no clock, so a tap moves on the rising edge of MOVE. MOVE is held high for
+  // four cycles and low for at least eight before the next step or read.
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      cal_state <= CAL_WRITE;
+      cal_step <= '0;
+      cal_timer <= '0;
+      cal_hold <= '0;
+      cal_done <= 1'b0;
+      delay_loadn <= 1'b0;
+      delay_move <= '0;
+      run_length <= '{default: '0};
+      best_length <= '{default: '0};
+      best_end <= '{default: '0};
+    end else if (phase == CALIBRATE) begin
+      delay_loadn <= 1'b1;
+      cal_timer <= cal_timer + 1'b1;
+
+      unique case (cal_state)
+        CAL_WRITE:
+          if (cal_request) cal_state <= CAL_READ;
+
+        CAL_READ:
+          if (cal_request) cal_state <= CAL_WAIT;
+
+        CAL_WAIT:
+          if (cal_count == 4'(CAL_WORDS)) begin
+            for (int i = 0; i < 32; i++)
+              if (cal_clean[i]) begin
+                run_length[i] <= run_length[i] + 1'b1;
+                if (run_length[i] >= best_length[i]) begin
+                  best_length[i] <= run_length[i] + 1'b1;
+                  best_end[i] <= cal_step;
+                end
+              end else begin
+                run_length[i] <= '0;
+              end
+            cal_timer <= '0;
+            cal_state <= cal_step == 7'(TAPS - 1) ? CAL_COMMIT : CAL_STEP;
+          end
+
+        CAL_STEP: begin
+          delay_move <= {32{cal_timer[3:2] == 2'd0}};
+          if (cal_timer == '1) begin
+            cal_step <= cal_step + 1'b1;
+            cal_state <= CAL_READ;
+          end
+        end
+
+        CAL_COMMIT: begin
+          cal_timer <= '0;
+          cal_state <= CAL_LOAD;
+        end
+
+        // back to tap 0, then up to every pin's own tap
+        CAL_LOAD: begin
+          delay_loadn <= cal_timer[3];
+          cal_step <= '0;
+          if (cal_timer == '1) cal_state <= CAL_SET;
+        end
+
+        CAL_SET: begin
+          for (int i = 0; i < 32; i++) cal_hold[i] <= cal_tap[i] > cal_step;
+          delay_move <= cal_hold & {32{cal_timer[3:2] == 2'd1}};
+          if (cal_timer == '1) begin
+            cal_step <= cal_step + 1'b1;
+            if (cal_hold == '0) cal_state <= CAL_END;
+          end
+        end
+
+        CAL_END:
+          cal_done <= 1'b1;
+
+        default: ;
+      endcase
+    end
+
+  // Results have no reset and change only in the commit, at least 32 cycles before cal_done
+  // rises, so a reader in another clock domain that waits for cal_done sees them settled. A
+  // memory reset clears cal_done at once and leaves the old results standing until the next
+  // commit, which is after the power-up wait.
+  always_ff @(posedge clk_mem)
+    if (cal_state == CAL_COMMIT) begin
+      for (int i = 0; i < 32; i++) begin
+        cal_tap[i] <= best_end[i] - best_length[i][7:1];
+        cal_width[i] <= best_length[i][7] ? 7'd127 : best_length[i][6:0];
+        cal_missing[i] <= best_length[i] == 0;
+      end
+      cal_failed <= 1'b0;
+      for (int i = 0; i < 32; i++) if (best_length[i] == 0) cal_failed <= 1'b1;
     end
 
   // pin values
@@ -456,16 +616,20 @@ module sdram_ctrl #(
       pin_address <= '0;
       pin_mask <= '1;
       pop <= 1'b0;
+      cal_pop <= 1'b0;
       tristate <= 1'b1;
       read_slots <= '0;
+      cal_slots <= '0;
     end else begin
       pin_command <= command;
       pin_bank <= command_bank;
       pin_address <= command_address;
       pin_mask <= {4{!unmask}};
-      pop <= write_slot;
+      pop <= write_slot && running;
+      cal_pop <= write_slot && !running;
       tristate <= !write_slot;
-      read_slots <= {read_slots[READ_DELAY-2:0], data_slot && !write_slot};
+      read_slots <= {read_slots[READ_DELAY-2:1], read_slots[0] && running, data_slot && !write_slot};
+      cal_slots <= {cal_slots[READ_DELAY-2:1], read_slots[0] && !running, 1'b0};
     end
 
   assign mem_wr_pop = pop;
@@ -473,7 +637,8 @@ module sdram_ctrl #(
   sdram_pads u_pads (
     .clk_mem, .rst_mem_n,
     .command(pin_command), .bank(pin_bank), .address(pin_address), .mask(pin_mask),
-    .tristate, .write_data(mem_wr_data), .read_data(read_word),
+    .tristate, .write_data(cal_mode ? cal_word : mem_wr_data), .read_data(read_word),
+    .delay_loadn, .delay_move,
     .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
   );

@@ -11,6 +11,10 @@ module sdram_pads (
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
 
+  // read delay taps, stepped up from tap 0
+  input  logic        delay_loadn,
+  input  logic [31:0] delay_move,
+
   output logic        sdram_clk,
   output logic        sdram_cs_n,
   output logic        sdram_ras_n,
@@ -52,12 +56,18 @@ module sdram_pads (
   // The three registers of a data pin share the i/o cell's one set/reset line, so all of
   // them take the same reset, and the output enable sets to released.
   for (genvar i = 0; i < 32; i++) begin : g_dq
-    logic out, released, in;
+    logic out, released, in, delayed, unused_limit;
 
     OFS1P3DX u_out (.D(write_data[i]), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(out));
     OFS1P3BX u_oe  (.D(tristate), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(released));
     BB       u_pad (.I(out), .T(released), .O(in), .B(sdram_dq[i]));
-    IFS1P3DX u_in  (.D(in), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(read_data[i]));
+
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
+      .A(in), .LOADN(delay_loadn), .MOVE(delay_move[i]), .DIRECTION(1'b0), .Z(delayed),
+      .CFLAG(unused_limit)
+    );
+
+    IFS1P3DX u_in (.D(delayed), .SP(1'b1), .SCLK(clk_mem), .CD(reset), .Q(read_data[i]));
   end
 
 endmodule

@@ -45,6 +45,13 @@ module shell_regs
   input  logic [31:0]         mem_rdata,
   input  logic [1:0]          mem_status,
 
+  // read calibration results, held on clk_mem from cal_done until the next calibration
+  input  logic                cal_done,
+  input  logic                cal_failed,
+  input  logic [31:0]         cal_missing,
+  input  logic [6:0]          cal_tap [32],
+  input  logic [6:0]          cal_width [32],
+
   // identity and status
   input  logic                variant_narrow,
   input  logic [4:0]          frame_log2,
@@ -164,11 +171,23 @@ module shell_regs
   assign mem_addr  = record_command[37:32];
   assign mem_wdata = record_command[31:0];
 
+  // The results stand still from before cal_done rises until after it has fallen, so they are
+  // read directly, but only while the synchronized cal_done is high.
+  logic cal_seen;
+  logic [4:0] cal_pin;
+  logic [31:0] cal_value;
+
+  sync_bit u_cal_done (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(cal_done), .q(cal_seen));
+
+  assign cal_value = cal_seen ? {14'd0, cal_missing[cal_pin], 1'b1, 1'b0, cal_width[cal_pin], 1'b0, cal_tap[cal_pin]}
+                              : '0;
+
   // bus
   logic [15:0] offset;
   logic is_core, is_record, is_net, is_mac;
 
   assign offset    = rb_addr[15:0];
+  assign cal_pin   = 5'((offset - 16'h00C0) >> 2);
   assign is_record = rb_addr[23:6] == 18'h0_0401;
   assign is_core   = rb_addr[23:16] != '0 && !is_record;
   assign is_net    = rb_addr[23:8] == 16'h0010;
@@ -178,7 +197,7 @@ module shell_regs
     unique casez (address)
       16'h0000: return ID;
       16'h0004: return {16'(1 << frame_log2), 7'd0, variant_narrow, variant_narrow ? 8'd16 : 8'd4};
-      16'h0008: return {4'd0, state_code, 2'd0, in_reset, status};
+      16'h0008: return {4'd0, state_code, 2'd0, in_reset, status | 16'(cal_seen && cal_failed) << 11};
       16'h003C: return trig_in_count;
       16'h000C: return {28'd0, events};
       16'h0010: return {23'd0, align_enable, 1'b0, rec_reset, soft_reset};
@@ -199,6 +218,7 @@ module shell_regs
     if (address[1:0] != 2'd0) return 1'b0;
     if (address >= 16'h0040 && address < 16'h0040 + 16'(4 * LANES)) return 1'b1;
     if (address >= 16'h0080 && address < 16'h0080 + 16'(4 * LANES)) return 1'b1;
+    if (address >= 16'h00C0 && address < 16'h0140) return !write;
     if (write) return address inside {16'h000C, 16'h0010, 16'h0014, 16'h0024, 16'h0030,
                                       16'h0034, 16'h0038};
     return address <= 16'h003C && address != 16'h0024;
@@ -278,6 +298,9 @@ module shell_regs
           end else if (rb_req && !known(offset, rb_we)) begin
             rb_ack    <= 1'b1;
             rb_status <= RB_BAD_ADDRESS;
+          end else if (rb_req && offset >= 16'h00C0) begin
+            rb_ack   <= 1'b1;
+            rb_rdata <= cal_value;
           end else if (rb_req && offset >= 16'h0080) begin
             eye_command <= {rb_we, lane < 4'd7 ? lane[2:0] : 3'(lane - 4'd7)};
             if (lane < 4'd7) begin

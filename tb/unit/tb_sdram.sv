@@ -25,6 +25,9 @@ module tb_sdram #(
   logic        mem_rd_valid;
   logic [31:0] mem_rd_data;
   logic        mem_ready;
+  logic        cal_done, cal_failed;
+  logic [31:0] cal_missing;
+  logic [6:0]  cal_tap [32], cal_width [32];
 
   logic        sdram_clk, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [1:0]  sdram_ba;
