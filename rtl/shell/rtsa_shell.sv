@@ -336,8 +336,8 @@ module rtsa_shell
   logic        mem_wr_pop, mem_rd_valid, mem_ready;
   logic [31:0] mem_wr_data, mem_rd_data;
   logic        cal_done, cal_failed;
-  logic [31:0] cal_missing;
-  logic [6:0]  cal_tap [32], cal_width [32];
+  logic [6:0]  cal_tap [32];
+  logic [7:0]  cal_length [32];
 
   sdram_ctrl #(
     .T_RCD           (SDRAM_T_RCD),
@@ -346,7 +346,7 @@ module rtsa_shell
     .clk_mem, .rst_mem_n,
     .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len,
     .mem_wr_pop, .mem_wr_data, .mem_rd_valid, .mem_rd_data, .mem_ready,
-    .cal_done, .cal_failed, .cal_missing, .cal_tap, .cal_width,
+    .cal_done, .cal_failed, .cal_tap, .cal_length,
     .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq
   );
@@ -564,7 +564,7 @@ module rtsa_shell
     .net_ack, .net_rdata, .net_status, .mac_ack, .mac_rdata, .mac_status,
     .clk_mem, .rst_mem_n, .mem_req(mem_reg_req), .mem_we(mem_reg_we), .mem_addr(mem_reg_addr),
     .mem_wdata(mem_reg_wdata), .mem_rdata(mem_reg_rdata), .mem_status(mem_reg_status),
-    .cal_done, .cal_failed, .cal_missing, .cal_tap, .cal_width,
+    .cal_done, .cal_failed, .cal_tap, .cal_length,
     .variant_narrow, .frame_log2, .status, .in_reset, .trig_in_count, .event_overflow,
     .state_code, .dco_count,
     .event_pulse({fault_ctrl && !fault_seen, event_pulse}),

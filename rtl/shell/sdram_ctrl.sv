@@ -26,12 +26,11 @@ module sdram_ctrl #(
   output logic [31:0] mem_rd_data,
   output logic        mem_ready,
 
-  // read calibration results, held from cal_done until the next calibration
+  // read calibration results per pin, tap set and length of the run it was taken from
   output logic        cal_done,
   output logic        cal_failed,
-  output logic [31:0] cal_missing,
   output logic [6:0]  cal_tap [32],
-  output logic [6:0]  cal_width [32],
+  output logic [7:0]  cal_length [32],
 
   output logic        sdram_clk,
   output logic        sdram_cs_n,
@@ -109,13 +108,17 @@ module sdram_ctrl #(
   logic column_free, row_free, write_free;
 
   // read calibration
-  typedef enum logic [2:0] {CAL_WRITE, CAL_READ, CAL_WAIT, CAL_STEP, CAL_COMMIT, CAL_LOAD, CAL_SET, CAL_END}
-    cal_state_t;
+  typedef enum logic [3:0] {
+    CAL_WRITE, CAL_READ, CAL_WAIT, CAL_STEP, CAL_LAST, CAL_COMMIT, CAL_LOAD, CAL_SET, CAL_END
+  } cal_state_t;
 
   cal_state_t cal_state;
   logic cal_mode, cal_request, cal_write, cal_finish, cal_pop;
   logic [READ_DELAY-1:0] cal_slots;
-  logic [31:0] cal_word, cal_expected, cal_clean, cal_hold;
+  logic [31:0] cal_word, cal_expected, cal_clean, cal_hold, run_clean;
+  logic update_start, commit_start, rotating, rotate_commit;
+  logic [4:0] rotate_left;
+  logic [6:0] rotate_step;
   logic [6:0] cal_step;
   logic [3:0] cal_timer;
   logic [3:0] cal_count;
@@ -447,12 +450,16 @@ module sdram_ctrl #(
     end
 
   // read calibration
-  // Every tap from 0 to 127 reads the pattern back with all pins on the same tap, and each
-  // pin keeps the end and length of its widest clean run. The lower run wins a tie because
-  // a run replaces the best only when it is longer.
-  assign cal_request = phase == CALIBRATE && !next_valid && (cal_state == CAL_WRITE || cal_state == CAL_READ);
-  assign cal_write   = cal_state == CAL_WRITE;
-  assign cal_finish  = cal_state == CAL_END;
+  // Every tap from 0 to 127 reads the pattern back with all pins on the same tap. After each
+  // tap the pins' run state is rotated once through a single update stage, which keeps the
+  // end and length of each pin's widest clean run. The lower run wins a tie because a run
+  // replaces the best only when it is longer. The rotation runs beside the next tap's step
+  // and read, which take longer than its 32 cycles.
+  assign cal_request  = phase == CALIBRATE && !next_valid && (cal_state == CAL_WRITE || cal_state == CAL_READ);
+  assign cal_write    = cal_state == CAL_WRITE;
+  assign cal_finish   = cal_state == CAL_END;
+  assign update_start = phase == CALIBRATE && cal_state == CAL_WAIT && cal_count == 4'(CAL_WORDS) && !rotating;
+  assign commit_start = phase == CALIBRATE && cal_state == CAL_LAST && !rotating;
 
   // pattern words out and back
   always_ff @(posedge clk_mem or negedge rst_mem_n)
@@ -488,9 +495,6 @@ module sdram_ctrl #(
       cal_done <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move <= '0;
-      run_length <= '{default: '0};
-      best_length <= '{default: '0};
-      best_end <= '{default: '0};
     end else if (phase == CALIBRATE) begin
       delay_loadn <= 1'b1;
       cal_timer <= cal_timer + 1'b1;
@@ -503,19 +507,9 @@ module sdram_ctrl #(
           if (cal_request) cal_state <= CAL_WAIT;
 
         CAL_WAIT:
-          if (cal_count == 4'(CAL_WORDS)) begin
-            for (int i = 0; i < 32; i++)
-              if (cal_clean[i]) begin
-                run_length[i] <= run_length[i] + 1'b1;
-                if (run_length[i] >= best_length[i]) begin
-                  best_length[i] <= run_length[i] + 1'b1;
-                  best_end[i] <= cal_step;
-                end
-              end else begin
-                run_length[i] <= '0;
-              end
+          if (update_start) begin
             cal_timer <= '0;
-            cal_state <= cal_step == 7'(TAPS - 1) ? CAL_COMMIT : CAL_STEP;
+            cal_state <= cal_step == 7'(TAPS - 1) ? CAL_LAST : CAL_STEP;
           end
 
         CAL_STEP: begin
@@ -526,20 +520,26 @@ module sdram_ctrl #(
           end
         end
 
-        CAL_COMMIT: begin
-          cal_timer <= '0;
-          cal_state <= CAL_LOAD;
-        end
+        CAL_LAST:
+          if (commit_start) cal_state <= CAL_COMMIT;
+
+        CAL_COMMIT:
+          if (!rotating) begin
+            cal_timer <= '0;
+            cal_state <= CAL_LOAD;
+          end
 
         // back to tap 0, then up to every pin's own tap
         CAL_LOAD: begin
           delay_loadn <= cal_timer[3];
           cal_step <= '0;
+          cal_hold <= '1;
           if (cal_timer == '1) cal_state <= CAL_SET;
         end
 
         CAL_SET: begin
-          for (int i = 0; i < 32; i++) cal_hold[i] <= cal_tap[i] > cal_step;
+          if (cal_timer == '0)
+            for (int i = 0; i < 32; i++) cal_hold[i] <= cal_hold[i] && best_end[i] != cal_step;
           delay_move <= cal_hold & {32{cal_timer[3:2] == 2'd1}};
           if (cal_timer == '1) begin
             cal_step <= cal_step + 1'b1;
@@ -554,20 +554,70 @@ module sdram_ctrl #(
       endcase
     end
 
-  // Results have no reset and change only in the commit, at least 32 cycles before cal_done
-  // rises, so a reader in another clock domain that waits for cal_done sees them settled. A
-  // memory reset clears cal_done at once and leaves the old results standing until the next
-  // commit, which is after the power-up wait.
-  always_ff @(posedge clk_mem)
-    if (cal_state == CAL_COMMIT) begin
-      for (int i = 0; i < 32; i++) begin
-        cal_tap[i] <= best_end[i] - best_length[i][7:1];
-        cal_width[i] <= best_length[i][7] ? 7'd127 : best_length[i][6:0];
-        cal_missing[i] <= best_length[i] == 0;
-      end
-      cal_failed <= 1'b0;
-      for (int i = 0; i < 32; i++) if (best_length[i] == 0) cal_failed <= 1'b1;
+  // rotation of the run state
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) begin
+      rotating <= 1'b0;
+      rotate_left <= '0;
+      rotate_commit <= 1'b0;
+      rotate_step <= '0;
+    end else if (update_start || commit_start) begin
+      rotating <= 1'b1;
+      rotate_left <= '1;
+      rotate_commit <= commit_start;
+      if (update_start) rotate_step <= cal_step;
+    end else if (rotating) begin
+      rotate_left <= rotate_left - 1'b1;
+      if (rotate_left == '0) rotating <= 1'b0;
     end
+
+  // The first update ignores what the run state held before, so the state needs no reset. The
+  // commit turns each run's end into its centre, rounded down. The state and cal_failed change
+  // only from the first update to the commit, which all lie between the power-up wait and
+  // cal_done, so a memory reset leaves the last results standing for a reader in another clock
+  // domain until its synchronized cal_done has fallen.
+  logic       head_first;
+  logic [7:0] head_run, head_best;
+  logic [6:0] head_end;
+
+  assign head_first = !rotate_commit && rotate_step == '0;
+  assign head_run   = head_first ? '0 : run_length[0];
+  assign head_best  = head_first ? '0 : best_length[0];
+  assign head_end   = head_first ? '0 : best_end[0];
+
+  always_ff @(posedge clk_mem)
+    if (update_start) begin
+      run_clean <= cal_clean;
+    end else if (commit_start) begin
+      cal_failed <= 1'b0;
+    end else if (rotating) begin
+      for (int i = 0; i < 31; i++) begin
+        run_length[i] <= run_length[i + 1];
+        best_length[i] <= best_length[i + 1];
+        best_end[i] <= best_end[i + 1];
+      end
+      run_clean <= run_clean >> 1;
+
+      run_length[31] <= head_run;
+      best_length[31] <= head_best;
+      best_end[31] <= head_end;
+
+      if (rotate_commit) begin
+        best_end[31] <= best_end[0] - best_length[0][7:1];
+        if (best_length[0] == '0) cal_failed <= 1'b1;
+      end else if (run_clean[0]) begin
+        run_length[31] <= head_run + 1'b1;
+        if (head_run >= head_best) begin
+          best_length[31] <= head_run + 1'b1;
+          best_end[31] <= rotate_step;
+        end
+      end else begin
+        run_length[31] <= '0;
+      end
+    end
+
+  assign cal_tap    = best_end;
+  assign cal_length = best_length;
 
   // pin values
   logic is_read, is_write, is_activate, is_precharge, is_refresh, is_terminate;

@@ -48,9 +48,8 @@ module shell_regs
   // read calibration results, held on clk_mem from cal_done until the next calibration
   input  logic                cal_done,
   input  logic                cal_failed,
-  input  logic [31:0]         cal_missing,
   input  logic [6:0]          cal_tap [32],
-  input  logic [6:0]          cal_width [32],
+  input  logic [7:0]          cal_length [32],
 
   // identity and status
   input  logic                variant_narrow,
@@ -175,11 +174,15 @@ module shell_regs
   // read directly, but only while the synchronized cal_done is high.
   logic cal_seen;
   logic [4:0] cal_pin;
+  logic [7:0] cal_run;
   logic [31:0] cal_value;
 
   sync_bit u_cal_done (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(cal_done), .q(cal_seen));
 
-  assign cal_value = cal_seen ? {14'd0, cal_missing[cal_pin], 1'b1, 1'b0, cal_width[cal_pin], 1'b0, cal_tap[cal_pin]}
+  // a run over all 128 taps reads as 127 wide
+  assign cal_run   = cal_length[cal_pin];
+  assign cal_value = cal_seen ? {14'd0, cal_run == '0, 1'b1, 1'b0, cal_run[7] ? 7'd127 : cal_run[6:0], 1'b0,
+                                 cal_tap[cal_pin]}
                               : '0;
 
   // bus

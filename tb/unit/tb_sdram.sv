@@ -26,8 +26,8 @@ module tb_sdram #(
   logic [31:0] mem_rd_data;
   logic        mem_ready;
   logic        cal_done, cal_failed;
-  logic [31:0] cal_missing;
-  logic [6:0]  cal_tap [32], cal_width [32];
+  logic [6:0]  cal_tap [32];
+  logic [7:0]  cal_length [32];
 
   logic        sdram_clk, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [1:0]  sdram_ba;

@@ -23,8 +23,8 @@ module tb_sdram_smoke #(
   logic        mem_wr_pop, mem_rd_valid, mem_ready;
   logic [31:0] mem_wr_data, mem_rd_data;
   logic        cal_done, cal_failed;
-  logic [31:0] cal_missing;
-  logic [6:0]  cal_tap [32], cal_width [32];
+  logic [6:0]  cal_tap [32];
+  logic [7:0]  cal_length [32];
 
   logic        sdram_clk, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [1:0]  sdram_ba;
@@ -334,7 +334,7 @@ module tb_sdram_smoke #(
     wait_ready();
     check(mode_set, "mode register not loaded before mem_ready");
     // every tap is clean in this model, so every pin is set to tap 63
-    check(cycle - start_cycle == POWER_UP + 77 + 4761 + 16 * 64,
+    check(cycle - start_cycle == POWER_UP + 77 + 4826 + 16 * 64,
           $sformatf("mem_ready %0d cycles after the reset", cycle - start_cycle));
 
     // first words of a command on an idle bank
