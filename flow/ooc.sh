@@ -15,12 +15,12 @@ files="$root/rtl/rtsa_pkg.sv $(ls "$root"/rtl/lib/*.sv "$root"/rtl/core/*.sv | t
 files="$files $(ls "$root"/rtl/shell/*.sv | tr '\n' ' ')"
 
 # Out of context there are no pads, so I/O registers are timed as fabric flip-flops and
-# the pad, forwarded clock and input gearing cells are dropped.
+# the pad, forwarded clock, input delay and input gearing cells are dropped.
 yosys -q -l "$out/synth.log" -p "
   read_slang -DSYNTHESIS -DRTSA_GEN_DIR=\"$out/gen\" $files $cells --top $top $*
   synth_ecp5 -top $top -nowidelut
   setattr -unset syn_useioff t:TRELLIS_FF
-  delete t:ODDRX1F t:IDDRX1F t:TRELLIS_IO
+  delete t:ODDRX1F t:IDDRX1F t:DELAYF t:TRELLIS_IO
   write_json $out/$top.json
   tee -o $out/stat.txt stat
 "

@@ -116,7 +116,7 @@ module sdram_ctrl #(
   logic cal_mode, cal_request, cal_write, cal_finish, cal_pop;
   logic [READ_DELAY-1:0] cal_slots;
   logic [31:0] cal_word, cal_expected, cal_clean, cal_hold, run_clean;
-  logic update_start, commit_start, rotating, rotate_commit;
+  logic update_start, commit_start, rotating, rotate_commit, head_first, ahead_longer;
   logic [4:0] rotate_left;
   logic [6:0] rotate_step;
   logic [6:0] cal_step;
@@ -561,10 +561,12 @@ module sdram_ctrl #(
       rotate_left <= '0;
       rotate_commit <= 1'b0;
       rotate_step <= '0;
+      head_first <= 1'b0;
     end else if (update_start || commit_start) begin
       rotating <= 1'b1;
       rotate_left <= '1;
       rotate_commit <= commit_start;
+      head_first <= update_start && cal_step == '0;
       if (update_start) rotate_step <= cal_step;
     end else if (rotating) begin
       rotate_left <= rotate_left - 1'b1;
@@ -576,14 +578,16 @@ module sdram_ctrl #(
   // only from the first update to the commit, which all lie between the power-up wait and
   // cal_done, so a memory reset leaves the last results standing for a reader in another clock
   // domain until its synchronized cal_done has fallen.
-  logic       head_first;
   logic [7:0] head_run, head_best;
   logic [6:0] head_end;
 
-  assign head_first = !rotate_commit && rotate_step == '0;
   assign head_run   = head_first ? '0 : run_length[0];
   assign head_best  = head_first ? '0 : best_length[0];
   assign head_end   = head_first ? '0 : best_end[0];
+
+  // The length compare of the next head is made a cycle ahead, on the entry that is second now.
+  always_ff @(posedge clk_mem)
+    ahead_longer <= rotating ? run_length[1] >= best_length[1] : run_length[0] >= best_length[0];
 
   always_ff @(posedge clk_mem)
     if (update_start) begin
@@ -607,7 +611,7 @@ module sdram_ctrl #(
         if (best_length[0] == '0) cal_failed <= 1'b1;
       end else if (run_clean[0]) begin
         run_length[31] <= head_run + 1'b1;
-        if (head_run >= head_best) begin
+        if (head_first || ahead_longer) begin
           best_length[31] <= head_run + 1'b1;
           best_end[31] <= rotate_step;
         end
