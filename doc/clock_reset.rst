@@ -429,6 +429,9 @@ dropped event pulses                clk_trig, clk_mem to  toggle, 2 flip-flops  
                                     clk_ctrl
 event crossing reset                clk_ctrl to clk_trig  async assertion,        release one period
                                     and clk_mem           reset_sync release
+SDRAM calibration done              clk_mem, clk_ctrl     level, 2 flip-flops     one period
+SDRAM calibration results           clk_mem, clk_ctrl     quasi-static, read      two periods
+                                                          after the done flag
 record registers                    clk_ctrl, clk_mem     request and             toggles one period, answer two
                                                           acknowledge, DMA        periods, command three periods
                                                           strobe a cycle late
@@ -504,9 +507,10 @@ Address   Name         Access  Content
                                3 datapath PLL locked, 4 memory PLL locked, 5 ADC clock
                                lost or not yet usable, 6 capture started, 7 channel B
                                aligned, 8 capture fault, 9 trigger output gated,
-                               10 ``trig_in`` level, 21:16 domains in reset (capture,
-                               datapath, trigger, memory, transmit, receive),
-                               27:24 sequencer state
+                               10 ``trig_in`` level, 11 SDRAM read calibration done
+                               with a pin that has no clean tap, 21:16 domains in
+                               reset (capture, datapath, trigger, memory, transmit,
+                               receive), 27:24 sequencer state
 0x000C    EVENTS       R/W1C   bit 0 clock lost, 1 clock returned, 2 alignment failed,
                                3 capture fault
 0x0010    CONTROL      RW      bits 5:0 soft resets in the order of STATUS 21:16,
@@ -531,6 +535,11 @@ Address   Name         Access  Content
 0x0080    EYE_COUNT    R, W    one register per lane at 0x0080 + 4 * lane. Bits 15:0
                                ramp mismatches at the current tap, saturating. A write
                                clears the lane. Error while capture is in reset
+0x00C0    MEM_CAL      R       one register per SDRAM data pin at 0x00C0 + 4 * pin,
+                               pins 0 to 31. Bits 6:0 tap set, 14:8 width of the run
+                               it was taken from in taps (0 for no clean tap, 127 for
+                               all 128), bit 16 calibration done since the last memory
+                               reset, bit 17 no clean tap. Reads 0 until done
 ========  ===========  ======  ========================================================
 
 The serial port sends 24-bit frames (16-bit instruction, one data byte), most

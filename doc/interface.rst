@@ -366,7 +366,7 @@ Signal             Dir  Width  Meaning
 ``mem_wr_data``    in   32     next write word, the head of the DMA's write queue
 ``mem_rd_valid``   out  1      read word present, taken unconditionally
 ``mem_rd_data``    out  32     read word
-``mem_ready``      out  1      initialisation done, commands are taken from now on
+``mem_ready``      out  1      initialisation and read calibration done, commands are taken from now on
 =================  ===  =====  ================================================================
 
 The DMA issues a write command only when every word of the burst is already in its

@@ -8,7 +8,9 @@ closes the row again. While a burst runs, the controller opens the bank of the
 next command, so consecutive bursts on different banks follow each other
 without a gap on the data bus. Refresh is issued between bursts. Every SDRAM
 output, the data output enable and the data input are registered in the I/O
-cells, and the SDRAM clock is forwarded from an output DDR cell.
+cells, and the SDRAM clock is forwarded from an output DDR cell. Every data
+input also passes a delay line, whose tap the controller sets for each pin by
+a read calibration after every initialisation.
 
 The memory port is defined in "Ports and registers", Memory port, and the pins
 in its top-level port table.
@@ -90,10 +92,70 @@ deselects the part for ``POWER_UP_CYCLES``. It then issues PRECHARGE ALL, eight
 AUTO REFRESH commands tRFC apart, and LOAD MODE REGISTER with the word 0x037:
 full-page bursts, sequential order, CAS latency 3 and write bursts of the
 programmed length. Eight refreshes satisfy parts that ask for two as well as
-those that ask for eight. ``mem_ready`` rises three cycles after LOAD MODE
-REGISTER, in cycle 26,744 after the release with the default parameters
-(200.6 µs).
+those that ask for eight. The read calibration follows, and ``mem_ready``
+rises when it ends, whether every pin found a clean tap or not.
 ``mem_cmd_ready`` is low until then.
+
+With the default parameters, LOAD MODE REGISTER is issued in cycle 26,741
+after the release, and ``mem_ready`` rises in cycle 31,586 + 16·*T*, where *T*
+is the highest tap that the calibration sets on any pin. That is cycle 31,586
+to 33,618 (236.9 to 252.1 µs). Before the calibration was added it rose in
+cycle 26,744.
+
+Read calibration
+----------------
+
+The calibration writes an eight-word pattern and reads it back at every tap of
+the delay lines, with all 32 pins on the same tap. The pattern word is
+0x3C5A_96E1 and its complement in turn, so every pin changes from one word to
+the next, and a pin that catches a word a cycle early or late reads the wrong
+value. A pin is clean at a tap when all eight words read back correctly on
+that pin. The calibration proceeds as follows.
+
+#. The taps are loaded with 0 while the controller is in reset and in the
+   power-up wait. The pattern is written to word addresses 0x00_0000 to
+   0x00_0007.
+#. For every tap from 0 to 127 the pattern is read, and each pin's run of
+   consecutive clean taps is updated. Each pin keeps the end and length of its
+   longest run so far, and a later run replaces it only when it is longer, so
+   the lower of two equally long runs is kept. All pins then step up by one
+   tap.
+#. Each pin is set to the centre of its widest run, rounded down (taps 9 to
+   12 give 10), as the ADC lane deskew does ("Clocks and resets", Lane
+   deskew). A pin without a clean tap is set to tap 0 and reported.
+#. The delay lines are loaded with 0 again and stepped up, every pin until it
+   reaches its own tap.
+
+DELAYF has no clock. Its tap moves on the rising edge of MOVE, which the
+controller holds high for four cycles and low for at least eight before the
+next step or read. The run state of the 32 pins is updated by one stage that
+the state passes through in a 32-cycle rotation, which runs beside the next
+tap's step and read.
+
+The calibration is made of ordinary bursts, so the scheduler, the timing
+checks and refresh work as in normal operation, and refresh requests count
+from the start of the calibration. Its reads do not appear on
+``mem_rd_valid``, and its writes do not raise ``mem_wr_pop``.
+
+==============================================  =====================
+Step                                            Cycles
+==============================================  =====================
+Pattern write and 128 taps read, with refresh   4,743
+Last update, centring and tap load              83
+Setting the taps                                16·(*T* + 1)
+Total                                           4,826 + 16·(*T* + 1)
+==============================================  =====================
+
+The sweep takes about 37 cycles per tap. A calibration costs 4,842 to 6,874
+cycles (36.3 to 51.6 µs) after every memory reset. The figures were measured
+in the unit testbenches ("SDRAM read calibration" run record).
+
+The results are read through the shell registers MEM_CAL and STATUS bit 11
+("Clocks and resets", Shell registers). Each MEM_CAL register gives the tap
+set, the width of the run it was taken from and a flag for a pin without a
+clean tap. A run over all 128 taps reads as 127 wide. The results change only
+between the power-up wait and the end of the calibration, while the done flag
+is low.
 
 Bursts
 ------
@@ -131,9 +193,10 @@ Data at the memory port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``mem_wr_pop`` is high for exactly the burst's length in consecutive cycles, and
-``mem_wr_data`` is loaded straight into the data output registers of the I/O
-cells in each of these cycles, so it must come from a register with no logic
-behind it. The DMA keeps the word of the next pop in such a register. Read words
+``mem_wr_data`` is loaded into the data output registers of the I/O cells in
+each of these cycles through one LUT, which puts the calibration pattern on
+the pins while the calibration runs. It must therefore come from a register
+with no logic behind it. The DMA keeps the word of the next pop in such a register. Read words
 come back in command order on ``mem_rd_valid``, one burst's words in consecutive
 cycles. With the bank closed and idle, the first ``mem_wr_pop`` is at the
 earliest in the sixth cycle after the command is taken and the first
@@ -197,8 +260,9 @@ I/O cells and clock
 ``sdram_pads`` holds the I/O cells. Every register is placed in the I/O logic
 of its pin and takes ``rst_mem_n`` as its asynchronous set or clear. The pins
 sit at the die edge, far from the controller and the DMA, so every output
-register loads a fabric register with no LUT between them, and the data input
-registers feed ``mem_rd_data`` in the same way. The output enable is loaded
+register loads a fabric register with no LUT between them, except the data
+outputs with the pattern multiplexer, and the data input registers feed
+``mem_rd_data`` with no LUT. The output enable is loaded
 from a register of its own that is high while the data pins are released.
 
 =====================================  ===========  =====================
@@ -209,12 +273,16 @@ Pins                                   Cell         In reset
 ``sdram_ba``, ``sdram_addr``           OFS1P3DX     low
 ``sdram_dq`` output                    OFS1P3DX     low
 ``sdram_dq`` output enable             OFS1P3BX     released
+``sdram_dq`` input delay               DELAYF       tap 0 (LOADN low)
 ``sdram_dq`` input                     IFS1P3DX     low
 ``sdram_clk``                          ODDRX1F      low (stopped)
 =====================================  ===========  =====================
 
 The three registers of a data pin share the set/reset line of their I/O cell,
-so all three use the same reset. The forwarded clock is inverted (D0 low, D1
+so all three use the same reset. The delay line (``u_delay`` in each
+``g_dq`` iteration) sits between the pad buffer and the input register, in
+user mode with its tap stepped from the controller, and nextpnr places it in
+the same I/O logic as the three registers. The forwarded clock is inverted (D0 low, D1
 high), so its rising edge at the pin comes half a period after the clk_mem edge
 that launched a command or write word, and the part samples each of them in the
 middle of its period.
@@ -247,7 +315,14 @@ Part access time tAC at CAS latency 3                5.4 ns maximum
 Part output hold tOH                                 2.7 ns minimum
 Part output turn-off tHZ                             5.4 ns maximum
 Part output turn-on tLZ                              1.0 ns minimum
+DELAYF step, as in "Clocks and resets"               25 ps
+DELAYF own delay at tap 0                            0 ns
+Drift of the read timing after calibration           ±0.5 ns
 ===================================================  ================
+
+The drift stands for temperature and supply changes after the calibration in
+the ECP5 output and input paths, the board and the part, and for the
+difference between the calibration pattern and the worst data pattern.
 
 **Command, address, DQM and write data.** The clock and the signal leave
 through the same kind of I/O register, so only their skew (0.5 ns), the trace
@@ -255,7 +330,7 @@ mismatch (0.4 ns) and the duty-cycle error (0.2 ns) eat into the half period.
 Setup at the part is 3.75 − 1.1 = 2.65 ns against tIS = 1.5 ns (1.15 ns
 margin), and hold is the same 2.65 ns against tIH = 0.8 ns (1.85 ns margin).
 
-**Read capture.** With the READ launched at 0 ns, the part's clock edge n + 2
+**Read capture at tap 0.** With the READ launched at 0 ns, the part's clock edge n + 2
 is at 15 + 3.75 ± 0.2 ns plus clock to pad and trace. Word 0 is valid at the
 FPGA pad from 15 + 3.95 + 4.5 + 0.7 + 5.4 + 0.7 = 30.25 ns at the latest, until
 22.5 + 3.55 + 2.5 + 0.3 + 2.7 + 0.3 = 31.85 ns at the earliest. The input
@@ -264,10 +339,68 @@ clock-to-pad spread counted against a fixed capture clock, the window is 0.4 ns
 too narrow (setup −0.25 ns, hold −0.15 ns). The forwarded clock and the input
 register are driven from the same clock tree, however, and with only ±0.5 ns of
 the clock-to-pad spread left untracked the window runs from 29.75 to 32.35 ns,
-which gives 0.25 ns of setup and 0.35 ns of hold margin. The read capture is
-therefore the tightest point of the interface, and it holds only under that
-tracking assumption. Edges 3 (22.5 ns) and 5 (37.5 ns) lie outside the window
-for any of the figures.
+which gives 0.25 ns of setup and 0.35 ns of hold margin. Edges 3 (22.5 ns) and
+5 (37.5 ns) lie outside the window for any of the figures.
+
+**Read capture after calibration.** Let *P* be the time at which the part's
+clock edge n + 2 appears at the FPGA pad, through the clock to pad of the
+forwarded clock and both traces. *P* lies between 15 + 3.75 − 0.2 + 2.5 + 0.3 +
+0.3 = 21.65 ns and 15 + 3.75 + 0.2 + 4.5 + 0.7 + 0.7 = 24.85 ns. Word 0 is valid
+at the pad from *P* + 5.4 to *P* + 10.2 ns, and with a delay *d* the input
+register needs 30.0 − *d* to 32.0 − *d*. The clean delays of a pin therefore run
+from 21.8 − *P* to 24.6 − *P*, 2.8 ns wide.
+
+The calibration measures this run on each device and pin, so every static
+part of the timing drops out of the budget:
+
+* per device, the clock to pad of the forwarded clock, the clock tree to the
+  input registers, the clk_mem duty-cycle error, the part's tAC and tOH at the
+  time of the calibration, the input register's own setup and hold, and the
+  delay line's own delay and step;
+* per pin, the trace mismatch, the skew between the input pads and the part's
+  skew between its data outputs.
+
+What remains is the drift after calibration (±0.5 ns), the placing error of
+the chosen tap (each end of a run is found to within one tap and the centre is
+rounded down, 0.04 ns in all), and the reach of the taps. A tap only delays
+the data, so the taps move the sampling point up to 3.175 ns earlier than at
+tap 0 and never later. The centre of the clean run needs a delay of 1.55 ns
+for the earliest device, and −1.65 ns, a sampling point later than at tap 0,
+for the latest. For
+*P* above 21.8 ns the run is cut off at tap 0, the pin is set to the middle of
+the part that remains, and its margin is (24.6 − *P*) / 2 ns on the setup side.
+
+==========  ==================  ===========  ==========  ================
+*P* (ns)    Clean delays (ns)   Tap set      Margin      Left after drift
+==========  ==================  ===========  ==========  ================
+21.65       0.15 to 2.95        62           1.40        0.86
+22.65       0 to 1.95           39           0.98        0.44
+23.25       0 to 1.35           27           0.68        0.14
+23.52       0 to 1.08           21           0.54        0.00
+24.25       0 to 0.35           7            0.18        −0.37
+24.85       none                0            −0.25       −0.79
+==========  ==================  ===========  ==========  ================
+
+The calibrated capture therefore closes on the stated figures only for
+devices whose *P* is at most 23.52 ns, the earlier 1.87 ns of the 3.2 ns
+spread. It does not close over the whole spread. The best figure is the
+latest corner, where no tap is clean by the data sheet figures and tap 0 keeps
+the setup shortfall of −0.25 ns. Calibration closes the hold side for every
+device, but it cannot help the setup side, because a later sampling point
+would need a negative delay. Under the tracking assumption of the tap-0
+budget, *P* lies between 22.15 and 24.35 ns against the capture clock. The
+latest device then finds taps 0 to 10 clean and is set to tap 5, which leaves
+0.125 ns of setup margin against 0.25 ns at tap 0, so centring a run that is
+cut off at tap 0 loses margin there.
+
+The capture would close on the stated figures if the input registers were
+clocked 1.69 ns after the clk_mem edge, for example from the memory PLL's
+unused CLKOS output set nine eighths of a VCO period late. The clean delays
+would then run from −1.36 to 1.44 ns for the latest device and from 1.84 to
+4.64 ns for the earliest. Cut off at tap 0 and at tap 127, these keep 0.72 and
+0.67 ns, and 0.13 ns would be left after drift and placing. The
+input registers would then hand each word to clk_mem 5.81 ns later, a crossing
+of its own. This is not built.
 
 **Write after read.** The part drives the last word of a read until its output
 turns off, at most tHZ = 5.4 ns after the clock edge that follows that word. The
@@ -301,6 +434,17 @@ controller is in reset or in its power-up wait, so the part's retention figure
 covers a reset only if the reset and the wait together stay well below the
 64 ms refresh period.
 
+The reset also loads every delay line with tap 0 and clears the calibration's
+done flag, and the calibration runs again after the initialisation. Its
+pattern overwrites word addresses 0x00_0000 to 0x00_0007, the SDRAM copy of the
+header of region 0. Held records survive a memory reset ("Record path",
+Memory-domain reset), but readout takes the header words from the region table
+and reads SDRAM only from word 8 of a region ("Record path", Readout engine),
+so the pattern changes nothing that the host reads. A record that was open in
+region 0 gets its header written at its close, which follows the calibration.
+After a memory reset, the SDRAM header of a record held in region 0 is
+therefore the pattern and no longer equals the table.
+
 Simulation models
 -----------------
 
@@ -313,7 +457,12 @@ clock to pad of the forwarded clock and the two traces that simulation does not
 model. With it, a model of the part that samples at the rising edge of
 ``sdram_clk`` and presents word i of a read at its edge n + 3 + i is caught on
 clk_mem edge n + 4 + i as in hardware, whether the model holds each word until
-just after its edge or for tOH.
+just after its edge or for tOH. ``DELAYF`` adds 0.1 ns and 25 ps per tap, as
+for the ADC lanes. The project's SDRAM model (``tb/sdram_model.sv``) changes
+each word 5.4 ns after its edge, so taps 0 to 49 are clean and every pin is set
+to tap 24. The smoke testbench's own model holds each word for a whole period,
+so every tap is clean and every pin is set to tap 63. Neither model has windows
+that differ between pins.
 
 Verification
 ------------
