@@ -529,7 +529,9 @@ module sdram_ctrl #(
             cal_state <= CAL_LOAD;
           end
 
-        // back to tap 0, then up to every pin's own tap
+        // Back to tap 0, then up to every pin's own tap. The setting always takes all 128 steps,
+        // so the start-up time does not depend on the taps found, and read data that are unknown
+        // in a four-state simulation cannot reach the state.
         CAL_LOAD: begin
           delay_loadn <= cal_timer[3];
           cal_step <= '0;
@@ -543,7 +545,7 @@ module sdram_ctrl #(
           delay_move <= cal_hold & {32{cal_timer[3:2] == 2'd1}};
           if (cal_timer == '1) begin
             cal_step <= cal_step + 1'b1;
-            if (cal_hold == '0) cal_state <= CAL_END;
+            if (cal_step == 7'(TAPS - 1)) cal_state <= CAL_END;
           end
         end
 
