@@ -97,10 +97,9 @@ rises when it ends, whether every pin found a clean tap or not.
 ``mem_cmd_ready`` is low until then.
 
 With the default parameters, LOAD MODE REGISTER is issued in cycle 26,741
-after the release, and ``mem_ready`` rises in cycle 31,586 + 16·*T*, where *T*
-is the highest tap that the calibration sets on any pin. That is cycle 31,586
-to 33,618 (236.9 to 252.1 µs). Before the calibration was added it rose in
-cycle 26,744.
+after the release, and ``mem_ready`` rises in cycle 33,618 (252.1 µs),
+whatever taps the calibration finds. Before the calibration was added it rose
+in cycle 26,744.
 
 Read calibration
 ----------------
@@ -123,8 +122,10 @@ that pin. The calibration proceeds as follows.
 #. Each pin is set to the centre of its widest run, rounded down (taps 9 to
    12 give 10), as the ADC lane deskew does ("Clocks and resets", Lane
    deskew). A pin without a clean tap is set to tap 0 and reported.
-#. The delay lines are loaded with 0 again and stepped up, every pin until it
-   reaches its own tap.
+#. The delay lines are loaded with 0 again and stepped up in 128 steps, each
+   pin until it reaches its own tap. The steps are always all made, so the
+   calibration takes the same time on every device, and unknown read data in
+   a four-state simulation cannot reach the calibration's state.
 
 DELAYF has no clock. Its tap moves on the rising edge of MOVE, which the
 controller holds high for four cycles and low for at least eight before the
@@ -142,13 +143,13 @@ Step                                            Cycles
 ==============================================  =====================
 Pattern write and 128 taps read, with refresh   4,743
 Last update, centring and tap load              83
-Setting the taps                                16·(*T* + 1)
-Total                                           4,826 + 16·(*T* + 1)
+Setting the taps, 128 steps                     2,048
+Total                                           6,874
 ==============================================  =====================
 
-The sweep takes about 37 cycles per tap. A calibration costs 4,842 to 6,874
-cycles (36.3 to 51.6 µs) after every memory reset. The figures were measured
-in the unit testbenches ("SDRAM read calibration" run record).
+The sweep takes about 37 cycles per tap. A calibration costs 6,874 cycles
+(51.6 µs) after every memory reset. The figures were measured in the unit
+testbenches ("SDRAM read calibration" run record).
 
 The results are read through the shell registers MEM_CAL and STATUS bit 11
 ("Clocks and resets", Shell registers). Each MEM_CAL register gives the tap
@@ -499,3 +500,17 @@ in "SDRAM controller out of context at 178 MHz".
 register of the SDRAM pins to the nearest fabric register and fails when a LUT
 lies between them. It passed at 661e216 with no LUT on any of these paths, and
 the run is recorded in "SDRAM pads fed from registers".
+Since the read calibration was added, the data output registers are loaded
+through the pattern multiplexer, so the check will find one LUT on those 32
+paths. It has not been run since.
+
+The same placement with the delay lines (6c7760a) put each data pin's delay
+line, input, output and tristate registers into one I/O logic cell with the
+delay line's MOVE connected, and left no register of ``sdram_pads`` in a slice.
+The controller alone met 178 MHz out of context on three seeds. Every unit and
+top-level testbench runs the calibration after each memory reset. Their models
+give every pin the same window (taps 0 to 49 in the project's SDRAM model, all
+taps in the smoke testbench's), so they show that a clean run is found and
+centred and that records stay equal to the model, but not pins with different
+windows, a pin without a clean tap or the MEM_CAL registers. These runs are
+recorded in "SDRAM read calibration".

@@ -41,14 +41,14 @@ All three seeds meet 178 MHz, a third above clk_mem. The calibration adds about 
 
 ## Start-up time
 
-Measured in the unit benches on 6c7760a (`JOBS=1 ./flow/sim.sh ^sdram`, and the smoke bench built with the same Verilator options outside CI), with the controller's state changes printed from a working copy that was not committed:
+Measured in the unit benches (`JOBS=1 ./flow/sim.sh ^sdram`, and the smoke bench built with the same Verilator options outside CI), with the controller's state changes printed from a working copy that was not committed. Until 6c7760a the tap setting stopped after the highest tap that any pin needed. From 52f2c99 it always takes all 128 steps, so the start-up time no longer depends on the taps found and unknown read data in a four-state run cannot reach the calibration state through the stop condition.
 
-| Bench | Power-up cycles | Highest tap set | `mem_ready` after release | Before |
-|---|---|---|---|---|
-| `tb_sdram` (project model) | 287 | 24 | 5,590 cycles | 364 cycles |
-| `tb_sdram_smoke` (own model) | 200 | 63 | 6,127 cycles | 277 cycles |
+| Bench | Power-up cycles | Tap set on every pin | `mem_ready` after release, before | 6c7760a | 52f2c99 |
+|---|---|---|---|---|---|
+| `tb_sdram` (project model) | 287 | 24 | 364 | 5,590 | 7,238 |
+| `tb_sdram_smoke` (own model) | 200 | 63 | 277 | 6,127 | 7,151 |
 
-The sweep (pattern write, 128 taps read, refresh) takes 4,743 cycles in both, the last update, centring and load 83, and setting the taps 16 cycles per tap up to the highest pin's. A calibration therefore costs 4,826 + 16·(*T* + 1) cycles, 36.3 to 51.6 µs at 133.33 MHz, after every memory reset. With the default power-up wait `mem_ready` moves from cycle 26,744 to cycles 31,586 to 33,618. The smoke bench's exact check of the `mem_ready` cycle failed with the longer start-up (`mem_ready 6062 cycles after the reset`, against 277) and was changed to 277 + 4,826 + 16 × 64, and its wait limit from 1,000 to 10,000 cycles past the power-up wait. No other bench waited a fixed time for the memory. In the project's SDRAM model taps 0 to 49 read clean and every pin is set to tap 24. The delay lines of pins 0, 17 and 31 were seen at tap 24 at the end of the calibration in the same working copy.
+The sweep (pattern write, 128 taps read, refresh) takes 4,743 cycles in both benches, the last update, centring and load 83, and setting the taps 2,048. A calibration therefore costs 6,874 cycles (51.6 µs at 133.33 MHz) after every memory reset, and with the default power-up wait `mem_ready` moves from cycle 26,744 to cycle 33,618 after the release. The smoke bench's exact check of the `mem_ready` cycle failed with the longer start-up (`mem_ready 6062 cycles after the reset`, against 277) and was changed to 277 + 6,874, and its wait limit from 1,000 to 10,000 cycles past the power-up wait. No other bench waited a fixed time for the memory. In the project's SDRAM model taps 0 to 49 read clean and every pin is set to tap 24, and the delay lines of pins 0, 17 and 31 were seen at tap 24 at the end of the calibration.
 
 ## Benches
 
