@@ -120,7 +120,7 @@ module sdram_ctrl #(
   logic [4:0] rotate_left;
   logic [6:0] rotate_step;
   logic [6:0] cal_step;
-  logic [3:0] cal_timer;
+  logic [2:0] cal_timer;
   logic [3:0] cal_count;
   logic [7:0] run_length [32], best_length [32];
   logic [6:0] best_end [32];
@@ -485,7 +485,7 @@ module sdram_ctrl #(
 
   // sweep and setting
   // DELAYF has no clock, so a tap moves on the rising edge of MOVE. MOVE is held high for
-  // four cycles and low for at least eight before the next step or read.
+  // two cycles and low for at least two before the next step or read.
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
       cal_state <= CAL_WRITE;
@@ -513,8 +513,8 @@ module sdram_ctrl #(
           end
 
         CAL_STEP: begin
-          delay_move <= {32{cal_timer[3:2] == 2'd0}};
-          if (cal_timer == '1) begin
+          delay_move <= {32{!cal_timer[1]}};
+          if (cal_timer[1:0] == 2'd3) begin
             cal_step <= cal_step + 1'b1;
             cal_state <= CAL_READ;
           end
@@ -529,23 +529,23 @@ module sdram_ctrl #(
             cal_state <= CAL_LOAD;
           end
 
-        // Back to tap 0, then up to every pin's own tap. The setting always takes all 128 steps,
+        // Back to tap 0, then up to every pin's own tap. The setting always takes all 127 steps,
         // so the start-up time does not depend on the taps found, and read data that are unknown
         // in a four-state simulation cannot reach the state.
         CAL_LOAD: begin
-          delay_loadn <= cal_timer[3];
+          delay_loadn <= cal_timer[2];
           cal_step <= '0;
           cal_hold <= '1;
           if (cal_timer == '1) cal_state <= CAL_SET;
         end
 
         CAL_SET: begin
-          if (cal_timer == '0)
+          if (cal_timer[1:0] == 2'd0)
             for (int i = 0; i < 32; i++) cal_hold[i] <= cal_hold[i] && best_end[i] != cal_step;
-          delay_move <= cal_hold & {32{cal_timer[3:2] == 2'd1}};
-          if (cal_timer == '1) begin
+          delay_move <= cal_hold & {32{cal_timer[1] != cal_timer[0]}};
+          if (cal_timer[1:0] == 2'd3) begin
             cal_step <= cal_step + 1'b1;
-            if (cal_step == 7'(TAPS - 1)) cal_state <= CAL_END;
+            if (cal_step == 7'(TAPS - 2)) cal_state <= CAL_END;
           end
         end
 

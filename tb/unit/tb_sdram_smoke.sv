@@ -333,7 +333,7 @@ module tb_sdram_smoke #(
     start_cycle = cycle;
     wait_ready();
     check(mode_set, "mode register not loaded before mem_ready");
-    check(cycle - start_cycle == POWER_UP + 77 + 6874,
+    check(cycle - start_cycle == POWER_UP + 77 + 4811,
           $sformatf("mem_ready %0d cycles after the reset", cycle - start_cycle));
 
     // first words of a command on an idle bank
