@@ -97,7 +97,7 @@ rises when it ends, whether every pin found a clean tap or not.
 ``mem_cmd_ready`` is low until then.
 
 With the default parameters, LOAD MODE REGISTER is issued in cycle 26,741
-after the release, and ``mem_ready`` rises in cycle 33,618 (252.1 µs),
+after the release, and ``mem_ready`` rises in cycle 31,555 (236.7 µs),
 whatever taps the calibration finds. Before the calibration was added it rose
 in cycle 26,744.
 
@@ -122,14 +122,15 @@ that pin. The calibration proceeds as follows.
 #. Each pin is set to the centre of its widest run, rounded down (taps 9 to
    12 give 10), as the ADC lane deskew does ("Clocks and resets", Lane
    deskew). A pin without a clean tap is set to tap 0 and reported.
-#. The delay lines are loaded with 0 again and stepped up in 128 steps, each
+#. The delay lines are loaded with 0 again and stepped up in 127 steps, each
    pin until it reaches its own tap. The steps are always all made, so the
    calibration takes the same time on every device, and unknown read data in
    a four-state simulation cannot reach the calibration's state.
 
 DELAYF has no clock. Its tap moves on the rising edge of MOVE, which the
-controller holds high for four cycles and low for at least eight before the
-next step or read. The run state of the 32 pins is updated by one stage that
+controller holds high for two cycles and low for at least two (15 ns each)
+before the next step or read. No figure was found for the shortest MOVE pulse
+that the delay line accepts, so these are assumed. The run state of the 32 pins is updated by one stage that
 the state passes through in a 32-cycle rotation, which runs beside the next
 tap's step and read.
 
@@ -141,14 +142,14 @@ from the start of the calibration. Its reads do not appear on
 ==============================================  =====================
 Step                                            Cycles
 ==============================================  =====================
-Pattern write and 128 taps read, with refresh   4,743
-Last update, centring and tap load              83
-Setting the taps, 128 steps                     2,048
-Total                                           6,874
+Pattern write and 128 taps read, with refresh   4,228
+Last update, centring and tap load              75
+Setting the taps, 127 steps                     508
+Total                                           4,811
 ==============================================  =====================
 
-The sweep takes about 37 cycles per tap. A calibration costs 6,874 cycles
-(51.6 µs) after every memory reset. The figures were measured in the unit
+The sweep takes about 33 cycles per tap, set by the 32-cycle rotation. A
+calibration costs 4,811 cycles (36.1 µs) after every memory reset. The figures were measured in the unit
 testbenches ("SDRAM read calibration" run record).
 
 The results are read through the shell registers MEM_CAL and STATUS bit 11

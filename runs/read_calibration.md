@@ -29,26 +29,38 @@ The first version (79f052f) kept a run counter, a best length, a best end and th
 | 6c7760a | 1 | 203.13 MHz | 5 LUTs, command slot through the decision to a timer enable | 941 + 90 | 1,351 |
 | 6c7760a | 2 | 190.51 MHz | 5 LUTs, calibration state to the rotation enable | 941 + 90 | 1,351 |
 | 6c7760a | 3 | 202.31 MHz | 5 LUTs, `phase` to the rotation enable | 941 + 90 | 1,351 |
+| 6d30429 | 1 | 208.99 MHz | 4 LUTs, command slot to the command address | 911 + 90 | 1,350 |
+| 6d30429 | 2 | 187.30 MHz | 5 LUTs, `phase` to the rotation enable | 911 + 90 | 1,350 |
+| 6d30429 | 3 | 209.42 MHz | 5 LUTs, command slot to a slot enable | 911 + 90 | 1,350 |
 
 ```
-Info:   clk-to-q  0.40  0.40 Source cal_finish_LUT4_B_Z_..._TRELLIS_FF_Q.Q
-Info:      setup  0.00  5.25 Source commit_start_LUT4_C_2_Z_TRELLIS_FF_CE.CE
-Info: 1.29 ns logic, 3.95 ns routing
-Info: Max frequency for clock 'clk_mem': 190.51 MHz (PASS at 178.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.34 Source commit_start_..._TRELLIS_FF_Q_2.CE
+Info: 1.29 ns logic, 4.04 ns routing
+Info: Max frequency for clock 'clk_mem': 187.30 MHz (PASS at 178.00 MHz)
 ```
 
-All three seeds meet 178 MHz, a third above clk_mem. The calibration adds about 640 LUT4, 23 CCU2C and 980 flip-flops to the controller. Most of the LUTs are the per-pin compare of the read words, the tap-setting flags and the pattern multiplexer in front of the data output registers, which the DMA's write data now passes.
+All three seeds of the final commit meet 178 MHz, a third above clk_mem. The worst path on seed 2 is the enable of the rotating run state, about 980 flip-flops, from the calibration phase. The calibration adds 612 LUT4, 23 CCU2C and 979 flip-flops to the controller. Most of the LUTs are the per-pin compare of the read words, the tap-setting flags and the pattern multiplexer in front of the data output registers, which the DMA's write data now passes.
 
 ## Start-up time
 
-Measured in the unit benches (`JOBS=1 ./flow/sim.sh ^sdram`, and the smoke bench built with the same Verilator options outside CI), with the controller's state changes printed from a working copy that was not committed. Until 6c7760a the tap setting stopped after the highest tap that any pin needed. From 52f2c99 it always takes all 128 steps, so the start-up time no longer depends on the taps found and unknown read data in a four-state run cannot reach the calibration state through the stop condition.
+Measured in the unit benches (`JOBS=2 ./flow/sim.sh ^sdram`, and the smoke bench built with the same Verilator options outside CI), with the controller's state changes and the taps of the delay lines of pins 0, 17 and 31 printed from a working copy that was not committed.
 
-| Bench | Power-up cycles | Tap set on every pin | `mem_ready` after release, before | 6c7760a | 52f2c99 |
-|---|---|---|---|---|---|
-| `tb_sdram` (project model) | 287 | 24 | 364 | 5,590 | 7,238 |
-| `tb_sdram_smoke` (own model) | 200 | 63 | 277 | 6,127 | 7,151 |
+| Bench | Power-up cycles | Tap set on every pin | Before | 6c7760a | 52f2c99 | 6d30429 |
+|---|---|---|---|---|---|---|
+| `tb_sdram` (project model) | 287 | 24 | 364 | 5,590 | 7,238 | 5,175 |
+| `tb_sdram_smoke` (own model) | 200 | 63 | 277 | 6,127 | 7,151 | 5,088 |
 
-The sweep (pattern write, 128 taps read, refresh) takes 4,743 cycles in both benches, the last update, centring and load 83, and setting the taps 2,048. A calibration therefore costs 6,874 cycles (51.6 µs at 133.33 MHz) after every memory reset, and with the default power-up wait `mem_ready` moves from cycle 26,744 to cycle 33,618 after the release. The smoke bench's exact check of the `mem_ready` cycle failed with the longer start-up (`mem_ready 6062 cycles after the reset`, against 277) and was changed to 277 + 6,874, and its wait limit from 1,000 to 10,000 cycles past the power-up wait. No other bench waited a fixed time for the memory. In the project's SDRAM model taps 0 to 49 read clean and every pin is set to tap 24, and the delay lines of pins 0, 17 and 31 were seen at tap 24 at the end of the calibration.
+The figures are the cycle of `mem_ready` after the release. Up to 6c7760a the taps were stepped with MOVE high for four cycles and low for twelve, and the setting stopped after the highest tap that any pin needed, so the start-up time depended on the taps found. 52f2c99 always made all 128 setting steps, so that the time is fixed and unknown read data in a four-state run cannot reach the calibration state through the stop condition. At 6,874 cycles that failed `top_wide_record_memory` in the full `flow/sim.sh`:
+
+```
+FAIL event of band 3 at ts 56c4 started no record, although no record was open and its bands were not frozen
+FAIL record 9: length 0, 1000 post-trigger words in the model, flags 0, region of 4194296 words
+```
+
+Record 9 started after the memory reset of the case's readcut step, while the memory was still calibrating, and was closed as truncated with no post-trigger word. The bench expects such a record to be whole, and the case had passed with the 5,226-cycle calibration of 6c7760a (the top-level models give every pin tap 24). In hardware the power-up wait alone keeps the memory unavailable for 200 µs after a memory reset, so the bench's expectation holds only because it shortens that wait to 2 µs. In 6d30429 MOVE is high for two cycles and low for two, and the setting takes 127 steps of four cycles, since no pin needs a 128th. The sweep (pattern write, 128 taps read, refresh) now takes 4,228 cycles, held at about 33 cycles per tap by the 32-cycle rotation, the last update, centring and load 75 and the setting 508. A calibration costs 4,811 cycles (36.1 µs at 133.33 MHz) after every memory reset, whatever taps it finds, and with the default power-up wait `mem_ready` moves from cycle 26,744 to cycle 31,555 after the release.
+
+The smoke bench's exact check of the `mem_ready` cycle failed with the longer start-up (`mem_ready 6062 cycles after the reset`, against 277) and now expects 277 + 4,811. Its wait limit was raised from 1,000 to 10,000 cycles past the power-up wait. No other bench waited a fixed time for the memory. In the project's SDRAM model taps 0 to 49 read clean, and the printed delay lines were at tap 24 after every calibration. A working copy that updated the tap-setting flags only every second step left the smoke bench's pins at tap 127 instead of 63. Only the printed taps showed it, because with every tap clean the data read correctly at either tap, so no committed bench catches a wrong tap.
 
 ## Benches
 
