@@ -792,7 +792,9 @@ module tb_top #(
       if (!err && !status[STATUS_GATE] && !status[STATUS_LOST]) return;
       #(500ns);
     end
+    // nothing after this can pass, so the run ends here instead of at the time-out
     check(1'b0, $sformatf("the trigger output gate never opened, shell status %h", status));
+    finish_report();
   endtask
 
   task automatic power_up();

@@ -401,7 +401,7 @@ module band_ifft
   always_ff @(posedge clk)
     if (wr_en) begin
       if (slot_reading[check_slot])
-        $error("band_ifft: write into buffer slot %0d while it is being read", check_slot);
+        $fatal(1, "band_ifft: write into buffer slot %0d while it is being read", check_slot);
       if (check_first)
         slot_filled[check_slot] <= 1'b0;
       if (check_last)
@@ -417,9 +417,9 @@ module band_ifft
         slot_reading[read_slot] <= 1'b0;
       if (start_sync) begin
         if (!slot_filled[launch_slot])
-          $error("band_ifft: read of buffer slot %0d before its frame is written", launch_slot);
+          $fatal(1, "band_ifft: read of buffer slot %0d before its frame is written", launch_slot);
         if (reading && read_count != COUNT_BITS'(SLOT_LEN - 1))
-          $error("band_ifft: read of a frame started before the previous one ended");
+          $fatal(1, "band_ifft: read of a frame started before the previous one ended");
         slot_reading[launch_slot] <= 1'b1;
       end
     end
@@ -433,18 +433,18 @@ module band_ifft
     else begin
       idle_inputs <= in_valid ? 0 : idle_inputs + 1;
       if (in_valid && in_first && running && lane_pos != '0 && idle_inputs < BAND_LEN - 1)
-        $error("band_ifft: block cut short before the previous one left the lane");
+        $fatal(1, "band_ifft: block cut short before the previous one left the lane");
       if (block_due && !(lane_out_valid && lane_out_first))
-        $error("band_ifft: lane output block not at the expected cycle");
+        $fatal(1, "band_ifft: lane output block not at the expected cycle");
     end
 
   always_ff @(posedge clk)
     if (frame_start && waiting[!fill_slot])
-      $error("band_ifft: frame started before the read of its slot was launched");
+      $fatal(1, "band_ifft: frame started before the read of its slot was launched");
 
   always_ff @(posedge clk)
     if (launch_take && pending_load[launch_due_slot])
-      $error("band_ifft: launch took a frame tag in the cycle it was loaded");
+      $fatal(1, "band_ifft: launch took a frame tag in the cycle it was loaded");
 `endif
 
   function automatic logic [M_BITS-1:0] reverse(input logic [M_BITS-1:0] v);

@@ -291,13 +291,13 @@ module band_select
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (spec_ready && (busy || stage_valid != '0))
-      $error("band_select: spectrum ready before the previous one was read");
+      $fatal(1, "band_select: spectrum ready before the previous one was read");
 
   // a tag that arrives with spec_ready instead of a cycle ahead leaves the flags stale
   always_ff @(posedge clk)
     if (spec_ready)
       assert (switch_next == epoch_switch && switch_band == {BANDS{epoch_switch}})
-        else $error("band_select: epoch switch flag stale at spec_ready, spec_tag changed with it");
+        else $fatal(1, "band_select: epoch switch flag stale at spec_ready, spec_tag changed with it");
 `endif
 
 endmodule

@@ -193,9 +193,9 @@ module framer
         overflow <= 1'b1;
 `ifndef SYNTHESIS
       if (accept && half_valid && !frame_start && queue_full)
-        $error("framer: sample queue overflow");
+        $fatal(1, "framer: sample queue overflow");
       if (frame_start && pending && !read_start)
-        $error("framer: frame started before the previous one was read");
+        $fatal(1, "framer: frame started before the previous one was read");
 `endif
     end
   end

@@ -168,7 +168,7 @@ module record_packer
 `ifndef SYNTHESIS
   always_ff @(posedge clk_trig)
     if (push && queue_wr - queue_rd == (QUEUE_BITS+1)'(QUEUE_DEPTH))
-      $error("record_packer: sample queue overflow");
+      $fatal(1, "record_packer: sample queue overflow");
 `endif
 
   // start words

@@ -419,7 +419,7 @@ module spectrum
     else        tags_waiting <= tags_waiting + int'(in_valid && in_first) - int'(lane_valid && lane_first);
 
   always_ff @(posedge clk)
-    assert (tags_waiting <= 3) else $error("spectrum: frame tag queue overflow");
+    assert (tags_waiting <= 3) else $fatal(1, "spectrum: frame tag queue overflow");
 
   // A frame cut short leaves the lanes out of step with the tag queue, so every frame must be
   // complete.
@@ -433,7 +433,7 @@ module spectrum
   always_ff @(posedge clk)
     if (in_valid)
       assert (in_first ? frame_words == -1 || frame_words == LANE_LEN : frame_words != LANE_LEN)
-        else $error("spectrum: frame of %0d words, %0d expected", frame_words, LANE_LEN);
+        else $fatal(1, "spectrum: frame of %0d words, %0d expected", frame_words, LANE_LEN);
 
   // the reader owns a spectrum from spec_ready until the next swap
   logic spectrum_seen;
@@ -444,11 +444,11 @@ module spectrum
 
   always_ff @(posedge clk) begin
     assert (!rd_en || spectrum_seen)
-      else $error("spectrum: read before the first spectrum was ready");
+      else $fatal(1, "spectrum: read before the first spectrum was ready");
     assert (!rd_en || !spec_ready)
-      else $error("spectrum: read in the cycle of spec_ready, the previous spectrum is gone");
+      else $fatal(1, "spectrum: read in the cycle of spec_ready, the previous spectrum is gone");
     assert (!(write_valid && write_last) || !(rd_en || read_en[0] || read_en[1] || read_en[2]))
-      else $error("spectrum: read still in flight when the next spectrum was swapped in");
+      else $fatal(1, "spectrum: read still in flight when the next spectrum was swapped in");
   end
 
   frame_tag_t tag_before;
@@ -456,13 +456,13 @@ module spectrum
   always_ff @(posedge clk) begin
     tag_before <= spec_tag;
     assert (!spec_ready || spec_tag == tag_before)
-      else $error("spectrum: spec_tag changed in the cycle before spec_ready");
+      else $fatal(1, "spectrum: spec_tag changed in the cycle before spec_ready");
   end
 
   // 14-bit samples scaled by 8 leave the combination a factor of about 1.4 of headroom
   always_ff @(posedge clk)
     assert (!(combine_saturated && combine_valid[COMBINE_DELAY-1]))
-      else $error("spectrum: combination product saturated, lane output out of range");
+      else $fatal(1, "spectrum: combination product saturated, lane output out of range");
 `endif
 
 endmodule

@@ -87,7 +87,7 @@ module trigger_engine
       in_clear <= new_epoch;
 `ifndef SYNTHESIS
       if (smp_valid && (int'(smp_band) < BASE || int'(smp_band) >= BASE + BANDS))
-        $error("trigger_engine %0d: band %0d belongs to the other input", INPUT_INDEX, smp_band);
+        $fatal(1, "trigger_engine %0d: band %0d belongs to the other input", INPUT_INDEX, smp_band);
 `endif
     end
 

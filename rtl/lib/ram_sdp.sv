@@ -88,7 +88,7 @@ module ram_sdp #(
 `ifndef SYNTHESIS
   always_ff @(posedge wr_clk)
     if (wr_en && rd_en && wr_addr == rd_addr)
-      $error("ram_sdp: read and write of address %0d in one cycle", wr_addr);
+      $fatal(1, "ram_sdp: read and write of address %0d in one cycle", wr_addr);
 `endif
 
 endmodule

@@ -121,7 +121,7 @@ module ram_tdp #(
 `ifndef SYNTHESIS
   always_ff @(posedge a_clk)
     if (a_en && b_en && (a_we || b_we) && a_addr == b_addr)
-      $error("ram_tdp: both ports on address %0d with a write", a_addr);
+      $fatal(1, "ram_tdp: both ports on address %0d with a write", a_addr);
 `endif
 
 endmodule

@@ -100,9 +100,9 @@ module rb_arbiter #(
     if (rst_n) begin
       for (int m = 0; m < MASTERS; m++)
         if (master_req[m] && (pending[m] || (busy && int'(owner) == m)))
-          $error("%m: master %0d asked again before its answer", m);
+          $fatal(1, "%m: master %0d asked again before its answer", m);
       if (rb_ack && !busy)
-        $error("%m: answer without a request");
+        $fatal(1, "%m: answer without a request");
     end
 `endif
 

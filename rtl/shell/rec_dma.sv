@@ -568,23 +568,23 @@ module rec_dma #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk_mem) begin
     if (open_region && region_state[free_region] != REGION_FREE)
-      $error("rec_dma: region %0d opened while not free", free_region);
+      $fatal(1, "rec_dma: region %0d opened while not free", free_region);
     if (taking != (cap_state == CAP_TAKE))
-      $error("rec_dma: taking flag %0d in capture state %0d", taking, cap_state);
+      $fatal(1, "rec_dma: taking flag %0d in capture state %0d", taking, cap_state);
     if (header_take && cap_state != CAP_HEADER)
-      $error("rec_dma: header command taken in capture state %0d", cap_state);
+      $fatal(1, "rec_dma: header command taken in capture state %0d", cap_state);
     if (close_region && cap_state != CAP_HEADER_DATA)
-      $error("rec_dma: last header word popped in capture state %0d", cap_state);
+      $fatal(1, "rec_dma: last header word popped in capture state %0d", cap_state);
     if ((mark_flags || (mem_wr_pop && !header_idle)) &&
         {entry_record, entry_ts, entry_mask, entry_epoch, entry_pretrig, entry_length} !=
         {region_record[region], region_ts[region], region_mask[region], region_epoch[region],
          region_pretrig[region], region_length[region]})
-      $error("rec_dma: header of region %0d read ahead of its entry copy", region);
+      $fatal(1, "rec_dma: header of region %0d read ahead of its entry copy", region);
     if (close_region &&
         {entry_record, entry_ts, entry_band, entry_truncated, entry_error} !=
         {region_record[region], region_ts[region], region_band[region], region_truncated[region],
          region_error[region]})
-      $error("rec_dma: close of region %0d read ahead of its entry copy", region);
+      $fatal(1, "rec_dma: close of region %0d read ahead of its entry copy", region);
   end
 `endif
 
