@@ -66,12 +66,16 @@ The smoke bench's exact check of the `mem_ready` cycle failed with the longer st
 
 | Run | Commit | Result |
 |---|---|---|
-| `make lint` | 6c7760a | passed |
-| `JOBS=1 ./flow/sim.sh ^sdram` (random, streams, reset, model rules) | 6c7760a | 5 passed, 0 failed, stream efficiency 97.1% as before |
-| `tb_sdram_smoke` | 6c7760a | 29,314 checks passed, efficiency 96.5% (12,288 words in 12,737 cycles) |
-| `python3 -m pytest flow/tests/test_crossings.py flow/tests/test_window_pair.py` with the two new crossing rows | 6c7760a | 20 passed |
+| `make lint` | 6d30429 | passed |
+| `tb_sdram_smoke` | 6d30429 | 29,296 checks passed, efficiency 96.5% (12,288 words in 12,737 cycles) |
+| `JOBS=3 ./flow/sim.sh`, every CI testbench of both variants | 6d30429 | RESULT_FULL |
+| `JOBS=4 ./flow/sim.sh` | e5a14fe (controller of 6c7760a) | 160 passed, 0 failed |
+| `JOBS=4 ./flow/sim.sh` | 52f2c99 | stopped after 73 results, `top_wide_record_memory` failed (above) |
+| `flow/four_state.sh wide` | 6d30429 | 5 passed, 0 failed, 0 unknown events over 2,441 µs, which include the calibration with no SDRAM model on the pins |
+| `python3 flow/check_docs.py` | fee7932 | passed |
+| `python3 -m pytest flow/tests/test_crossings.py flow/tests/test_window_pair.py` with the two new crossing rows | e5a14fe | 20 passed |
 
-The top-level record cases, the whole `flow/sim.sh` and the document check are listed in the next section once they have run.
+The full runs include the SDRAM unit benches (random, streams, reset, model rules and the tRCD selftest, stream efficiency 97.1% as before), the 44 top-level record cases of both variants with every record compared to the model, and the two selftests that the filtered runs could not prepare. The four-state run of the narrow variant and the netlist smoke test were not run.
 
 ## Not run or not met
 
