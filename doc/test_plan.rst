@@ -293,7 +293,7 @@ sdram_streams          SDRAM writes at 122.9 MB/s over the 200 µs window with 1
                        words, readout queue never below its start level of 368 words
 sdram_streams          97.2% data cycles with alternating 256-word bursts and refresh over 7,612 cycles,
                        against the 70% of the memory budget
-sdram_reset            held command taken in the first cycle of ``mem_ready`` after both resets, 7,239
+sdram_reset            held command taken in the first cycle of ``mem_ready`` after both resets, 5,176
                        cycles after the release (365 before the read calibration), and the words written before each reset read back unchanged
 sdram_model_rules      22 violations raised on purpose, each by its own sequence, none in the clean ones
 selftest_sdram_trcd    33 violations, the first "tRCD before WRITE 1 clocks, 2 needed", and every data

@@ -68,14 +68,14 @@ The smoke bench's exact check of the `mem_ready` cycle failed with the longer st
 |---|---|---|
 | `make lint` | 6d30429 | passed |
 | `tb_sdram_smoke` | 6d30429 | 29,296 checks passed, efficiency 96.5% (12,288 words in 12,737 cycles) |
-| `JOBS=3 ./flow/sim.sh`, every CI testbench of both variants | 6d30429 | RESULT_FULL |
+| `JOBS=3 ./flow/sim.sh`, every CI testbench of both variants | 6d30429 | 160 passed, 0 failed, about 45 min beside other work |
 | `JOBS=4 ./flow/sim.sh` | e5a14fe (controller of 6c7760a) | 160 passed, 0 failed |
 | `JOBS=4 ./flow/sim.sh` | 52f2c99 | stopped after 73 results, `top_wide_record_memory` failed (above) |
 | `flow/four_state.sh wide` | 6d30429 | 5 passed, 0 failed, 0 unknown events over 2,441 µs, which include the calibration with no SDRAM model on the pins |
 | `python3 flow/check_docs.py` | fee7932 | passed |
 | `python3 -m pytest flow/tests/test_crossings.py flow/tests/test_window_pair.py` with the two new crossing rows | e5a14fe | 20 passed |
 
-The full runs include the SDRAM unit benches (random, streams, reset, model rules and the tRCD selftest, stream efficiency 97.1% as before), the 44 top-level record cases of both variants with every record compared to the model, and the two selftests that the filtered runs could not prepare. The four-state run of the narrow variant and the netlist smoke test were not run.
+The full runs include the SDRAM unit benches (random, streams, reset, model rules and the tRCD selftest, stream efficiency 97.1% as before), the 16 top-level record cases of both variants with every record compared to the model (memory resets in mid-record and in mid-readout among them), and the selftests that the filtered runs could not prepare. `sdram_reset` saw `mem_ready` 5,176 cycles after each memory reset, and the held command was taken in its first cycle. The four-state run of the narrow variant and the netlist smoke test were not run.
 
 ## Not run or not met
 
