@@ -104,6 +104,93 @@ module sdram_model #(
     assign dq[i] = drive_mask[i] ? drive_data[i] : 1'bz;
   end
 
+  // Read windows per pin, in ns after the edge that launches a word. Once a testbench sets
+  // them, each word owns its pin for one clock centred on the pin's windows, and outside its
+  // windows the pin carries the complement of that word. A two-state simulator has no unknown
+  // level, and the complement makes a capture outside a window wrong for any pattern.
+  bit     windowed = 0;
+  real    window_start [32][$];
+  real    window_end [32][$];
+  real    slot_start [32];
+  bit     pin_driven [32];
+  longint slots_driven = 0;
+
+  // pending changes of each pin: time, drive and level
+  realtime pin_time [32][$];
+  bit      pin_on [32][$];
+  bit      pin_level [32][$];
+
+  function automatic void clear_windows();
+    windowed = 0;
+    for (int i = 0; i < 32; i++) begin
+      window_start[i].delete();
+      window_end[i].delete();
+      slot_start[i] = OUT_DELAY_NS;
+    end
+  endfunction
+
+  // A window of no width only places the slot of a pin that never reads correctly.
+  function automatic void add_window(input int pin, input real start, input real width);
+    real first, last;
+    windowed = 1;
+    if (width > 0.0) begin
+      window_start[pin].push_back(start);
+      window_end[pin].push_back(start + width);
+    end
+    first = start;
+    last = start + width;
+    foreach (window_start[pin][j]) begin
+      if (window_start[pin][j] < first) first = window_start[pin][j];
+      if (window_end[pin][j] > last) last = window_end[pin][j];
+    end
+    slot_start[pin] = (first + last - CLOCK_NS) / 2.0;
+    if (slot_start[pin] < 0.0) slot_start[pin] = 0.0;
+  endfunction
+
+  function automatic bit in_window(input int pin, input real offset);
+    foreach (window_start[pin][j])
+      if (offset >= window_start[pin][j] && offset < window_end[pin][j]) return 1;
+    return 0;
+  endfunction
+
+  // one word's slot on every pin, queued from the edge that launches it
+  function automatic void queue_slot(input logic [31:0] mask, input logic [31:0] data);
+    realtime edge_time;
+    real offsets [$];
+    edge_time = $realtime;
+    if (mask != 0) slots_driven++;
+    for (int i = 0; i < 32; i++) begin
+      if (!mask[i] && !pin_driven[i]) continue;
+      pin_driven[i] = mask[i];
+      pin_time[i].push_back(edge_time + slot_start[i] * 1.0ns);
+      pin_on[i].push_back(mask[i]);
+      pin_level[i].push_back(data[i] ^ !in_window(i, slot_start[i]));
+      if (!mask[i]) continue;
+      offsets.delete();
+      foreach (window_start[i][j]) begin
+        offsets.push_back(window_start[i][j]);
+        offsets.push_back(window_end[i][j]);
+      end
+      offsets.sort();
+      foreach (offsets[j])
+        if (offsets[j] > slot_start[i] && offsets[j] < slot_start[i] + CLOCK_NS) begin
+          pin_time[i].push_back(edge_time + offsets[j] * 1.0ns);
+          pin_on[i].push_back(1'b1);
+          pin_level[i].push_back(data[i] ^ !in_window(i, offsets[j]));
+        end
+    end
+  endfunction
+
+  for (genvar i = 0; i < 32; i++) begin : g_pin
+    initial forever begin
+      wait (pin_time[i].size() != 0);
+      if (pin_time[i][0] > $realtime) #(pin_time[i][0] - $realtime);
+      drive_mask[i] = pin_on[i].pop_front();
+      drive_data[i] = pin_level[i].pop_front();
+      void'(pin_time[i].pop_front());
+    end
+  end
+
   longint cycle = 16;
 
   function automatic void violation(input string what);
@@ -346,11 +433,17 @@ module sdram_model #(
     out_data = pipe_data[(cycle - cas_latency + 1) % 8];
     dqm_last = dqm;
     cycle++;
-    drive_mask <= #(OUT_DELAY_NS * 1.0ns) out_mask;
-    drive_data <= #(OUT_DELAY_NS * 1.0ns) out_data;
+    if (windowed) begin
+      queue_slot(out_mask, out_data);
+    end else begin
+      drive_mask <= #(OUT_DELAY_NS * 1.0ns) out_mask;
+      drive_data <= #(OUT_DELAY_NS * 1.0ns) out_data;
+    end
   end
 
-  initial
+  initial begin
+    clear_windows();
+    for (int i = 0; i < 32; i++) pin_driven[i] = 0;
     for (int b = 0; b < 4; b++) begin
       open_row[b] = 0;
       closing[b] = 0;
@@ -359,5 +452,6 @@ module sdram_model #(
       write_at[b] = NEVER;
       ras_max_flagged[b] = 0;
     end
+  end
 
 endmodule

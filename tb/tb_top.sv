@@ -1829,6 +1829,189 @@ module tb_top #(
     end
   endtask
 
+  // SDRAM read calibration against read windows that the testbench places per pin
+  localparam logic [23:0] MEM_CAL = 24'h00_00C0;
+  localparam int STATUS_CAL_FAILED = 11;
+  localparam int CAL_DONE = 16, CAL_NO_TAP = 17;
+  // The input register model sees its pin 4.5 ns late, and a word is caught on the clk_mem edge
+  // that comes one and a half clocks after the part's edge that launched it. A tap-0 capture
+  // therefore samples the pin this long after the launching edge, and every tap samples 25 ps
+  // earlier.
+  localparam real SDRAM_ROUND_TRIP_NS = 4.5;
+  localparam real SDRAM_CAPTURE_NS = 1.5 * SDRAM_CLOCK_NS - SDRAM_ROUND_TRIP_NS - INTRINSIC_NS;
+
+  bit sdram_windowed = 1'b0;
+  int clean_first [32][$];
+  int clean_last [32][$];
+  int calibrations = 0;
+  int rises_at_calibration = 0;
+
+  // Each pin takes runs of clean taps (first:last, several joined by +) or dead. Window bounds on
+  // half taps keep every capture clear of a window edge.
+  task automatic set_sdram_windows(input string spec);
+    int position, next, pin, split;
+    string item, run;
+    u_sdram.clear_windows();
+    position = 0;
+    pin = 0;
+    while (position < spec.len() && pin < 32) begin
+      next = position;
+      while (next < spec.len() && spec[next] != ",") next++;
+      item = spec.substr(position, next - 1);
+      position = next + 1;
+      clean_first[pin].delete();
+      clean_last[pin].delete();
+      if (item == "dead") begin
+        u_sdram.add_window(pin, SDRAM_CAPTURE_NS - 63.5 * TAP_NS, 0.0);
+      end else begin
+        while (item.len() > 0) begin
+          int first, last;
+          split = 0;
+          while (split < item.len() && item[split] != "+") split++;
+          run = item.substr(0, split - 1);
+          item = split < item.len() ? item.substr(split + 1, item.len() - 1) : "";
+          if ($sscanf(run, "%d:%d", first, last) != 2 || first < 0 || last > 127 || first > last)
+            fail_setup({"bad sdram window ", run});
+          foreach (clean_first[pin][j])
+            if (first <= clean_last[pin][j] + 1 && last >= clean_first[pin][j] - 1)
+              fail_setup($sformatf("sdram windows of pin %0d touch, so they form one run", pin));
+          clean_first[pin].push_back(first);
+          clean_last[pin].push_back(last);
+          u_sdram.add_window(pin, SDRAM_CAPTURE_NS - (last + 0.5) * TAP_NS, (last - first + 1) * TAP_NS);
+        end
+      end
+      pin++;
+    end
+    if (pin != 32) fail_setup($sformatf("%0d sdram windows given, 32 needed", pin));
+    sdram_windowed = 1'b1;
+  endtask
+
+  // the widest run of clean taps, the lower one on a tie, and its centre rounded down
+  function automatic void calibrated(input int pin, output int tap, output int width);
+    int first;
+    tap = 0;
+    width = 0;
+    first = 128;
+    foreach (clean_first[pin][j])
+      if (clean_last[pin][j] - clean_first[pin][j] + 1 > width ||
+          (clean_last[pin][j] - clean_first[pin][j] + 1 == width && clean_first[pin][j] < first)) begin
+        first = clean_first[pin][j];
+        width = clean_last[pin][j] - first + 1;
+        tap = (first + clean_last[pin][j]) / 2;
+      end
+  endfunction
+
+  // what the memory did between the end of each memory reset and mem_ready
+  longint reads_at_release = 0;
+  longint writes_at_release = 0;
+  bit     mem_ready_seen = 1'b0;
+  bit     cut_in_calibration = 1'b0;
+  longint reads_before_cut = 0;
+
+  always @(posedge dut.u_shell.rst_mem_n) begin
+    reads_at_release = u_sdram.read_words;
+    writes_at_release = u_sdram.write_words;
+  end
+
+  always @(negedge dut.u_shell.rst_mem_n) begin
+    cut_in_calibration = !mem_ready_seen && u_sdram.read_words > reads_at_release;
+    reads_before_cut = u_sdram.read_words - reads_at_release;
+  end
+
+  always @(posedge dut.clk_mem) begin
+    if (dut.u_shell.mem_ready && !mem_ready_seen && sdram_windowed)
+      check(u_sdram.read_words - reads_at_release >= 128 && u_sdram.write_words > writes_at_release,
+            $sformatf("mem_ready after %0d words written and %0d read since the memory reset, a sweep needs a pattern and 128 reads",
+                      u_sdram.write_words - writes_at_release, u_sdram.read_words - reads_at_release));
+    mem_ready_seen = dut.u_shell.mem_ready;
+  end
+
+  // MEM_CAL of every pin and STATUS against the windows, once the calibration is done
+  task automatic check_memory_calibration(input string when);
+    logic [23:0] addr [$];
+    logic [31:0] data [$];
+    logic [31:0] value;
+    bit any_dead, done;
+    string taps;
+    done = 1'b0;
+    for (int i = 0; i < 200 && !done; i++) begin
+      read_ok(MEM_CAL, value);
+      done = value[CAL_DONE];
+      if (!done) #(2us);
+    end
+    check(done, $sformatf("%s: calibration not done, MEM_CAL of pin 0 reads %h", when, value));
+    for (int pin = 0; pin < 32; pin++) addr.push_back(MEM_CAL + 24'(4 * pin));
+    addr.push_back(SHELL_STATUS);
+    read_train(addr, data);
+    any_dead = 1'b0;
+    taps = "";
+    for (int pin = 0; pin < 32; pin++) begin
+      int tap, width;
+      logic [31:0] expect_value;
+      calibrated(pin, tap, width);
+      any_dead |= width == 0;
+      expect_value = 32'(tap) | 32'(width) << 8 | 32'd1 << CAL_DONE | 32'(width == 0) << CAL_NO_TAP;
+      check(data[pin] == expect_value, $sformatf("%s: MEM_CAL of pin %0d reads %h, the windows give tap %0d width %0d (%h)",
+                                                 when, pin, data[pin], tap, width, expect_value));
+      taps = {taps, $sformatf(" %0d/%0d", data[pin][6:0], data[pin][14:8])};
+    end
+    check(data[32][STATUS_CAL_FAILED] == any_dead,
+          $sformatf("%s: STATUS %h, bit %0d should be %0d", when, data[32], STATUS_CAL_FAILED, any_dead));
+    check(dut.u_shell.mem_ready === 1'b1, $sformatf("%s: mem_ready low after the calibration", when));
+    calibrations++;
+    rises_at_calibration = rise_count;
+    $display("%0t memory calibration after %s, tap/width of pins 0 to 31:%s", $realtime, when, taps);
+  endtask
+
+  // a memory reset held until the windows change, with done read as clear meanwhile
+  task automatic memory_reset(input string windows);
+    logic [31:0] value;
+    mark("reset_memory");
+    write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << RESET_MEM)));
+    for (int i = 0; i < 100 && dut.u_shell.rst_mem_n !== 1'b0; i++) #(100ns);
+    check(dut.u_shell.rst_mem_n === 1'b0, "memory domain not in reset 10 us after the request");
+    if (windows != "") set_sdram_windows(windows);
+    read_ok(MEM_CAL + 24'(4 * 31), value);
+    check(!value[CAL_DONE], $sformatf("MEM_CAL of pin 31 reads %h in the memory reset", value));
+    #(1ns * $urandom_range(200, 1000));
+    write_ok(SHELL_RESET, 32'(1 << ALIGN_ENABLE));
+  endtask
+
+  // A reset after every calibration, one of them while a calibration runs. The reset in the sweep
+  // is requested once the sweep has read a few words, so that it lands before the sweep ends.
+  task automatic scenario_memcal();
+    string later [3];
+    longint cut_reads;
+    check_memory_calibration("power-up");
+    if (!plusarg_int("memcal_resets", 0)) return;
+    later = '{plusarg_string("sdram_windows_reset", ""), plusarg_string("sdram_windows_cut", ""),
+              plusarg_string("sdram_windows_after_cut", "")};
+    foreach (later[i]) if (later[i] == "") fail_setup("the reset case needs three more window sets");
+
+    memory_reset(later[0]);
+    check_memory_calibration("a memory reset");
+
+    memory_reset(later[1]);
+    cut_reads = plusarg_int("memcal_cut_reads", 16);
+    for (int i = 0; i < 2000 && !(dut.u_shell.rst_mem_n === 1'b1 && u_sdram.read_words > reads_at_release + cut_reads); i++)
+      #(100ns);
+    memory_reset(later[2]);
+    check(cut_in_calibration, $sformatf("the memory reset came after the calibration, %0d words read since the previous one",
+                                        reads_before_cut));
+    $display("%0t memory reset in the calibration after %0d words read", $realtime, reads_before_cut);
+    check_memory_calibration("a memory reset in the calibration");
+  endtask
+
+  // After a calibration alone the dump holds no sample, so it is removed before the comparison sees it.
+  task automatic finish_memcal(input string out);
+    check(u_sdram.violations == 0, $sformatf("%0d SDRAM timing or protocol violations, the first: %s",
+                                             u_sdram.violations, u_sdram.messages.size() > 0 ? u_sdram.messages[0] : ""));
+    check(calibrations > 0, "no calibration checked");
+    if (dump != 0) $fclose(dump);
+    void'($system({"rm -f ", out, "/dump.txt"}));
+    finish_report();
+  endtask
+
   initial begin
     string out, scenario, config_path, samples_path, record_plan;
     int seed, config_loss;
@@ -1859,6 +2042,7 @@ module tb_top #(
       u_adc.lane_skew_b[k] = 0.001 * $urandom_range(0, 300);
     end
     u_adc.skew_b = 0.001 * $urandom_range(0, 3900);
+    if (plusarg_string("sdram_windows", "") != "") set_sdram_windows(plusarg_string("sdram_windows", ""));
     if (scenario == "deskew") begin
       sweep_first = plusarg_int("deskew_first", 0);
       sweep_last = plusarg_int("deskew_last", 127);
@@ -1875,6 +2059,11 @@ module tb_top #(
     config_loss = plusarg_int("config_loss", 0);
     u_host.set_impairments(config_loss, config_loss, config_loss, 30.0e3);
     power_up();
+    if (scenario == "memcal") begin
+      scenario_memcal();
+      finish_memcal(out);
+    end
+    if (sdram_windowed) check_memory_calibration("power-up");
     // REC_LENGTH is held on clk_ctrl, so a case that starts with a whole record sets it here and its
     // first record takes it too. A case that starts by cutting a record leaves that record at the reset
     // length, because the cut is timed from the step and the record starts as soon as the gate opens.
@@ -1903,6 +2092,8 @@ module tb_top #(
       "deskew": scenario_deskew(out);
       default: fail_setup({"unknown scenario ", scenario});
     endcase
+    if (sdram_windowed)
+      check(rise_count > rises_at_calibration, "no trigger edge after the memory calibration");
     if (scenario == "record") check_events(plusarg_string("record_events", "record"));
     if (scenario != "deskew") check_registers();
     mark("end");
