@@ -18,11 +18,25 @@ module IFS1P3DX #(
   // forwarded clock and two board traces), so a word is caught on the same edge as there.
   localparam realtime ROUND_TRIP = 4.5ns;
 
-  logic late;
+  // The delay goes through a queue, because Verilator drops an intra-assignment delayed change
+  // that comes while an earlier one is still in flight.
+  logic    late;
+  realtime arrival [$];
+  logic    level [$];
 
   initial Q = 1'b0;
 
-  always @(D) late <= #(ROUND_TRIP) D;
+  always @(D) begin
+    arrival.push_back($realtime + ROUND_TRIP);
+    level.push_back(D);
+  end
+
+  initial forever begin
+    wait (arrival.size() != 0);
+    if (arrival[0] > $realtime) #(arrival[0] - $realtime);
+    late = level.pop_front();
+    void'(arrival.pop_front());
+  end
 
   always @(posedge SCLK or posedge CD)
     if (CD)      Q <= 1'b0;
