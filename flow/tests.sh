@@ -169,6 +169,7 @@ list_ci_tests() {
   tests+=("sdram_streams sdram +test=streams +stream_us=200 +seed=2 +verilator+error+limit+1000000")
   tests+=("sdram_reset sdram +test=reset +seed=3 +verilator+error+limit+1000000")
   tests+=("sdram_model_rules sdram +test=model_rules +verilator+error+limit+1000000")
+  tests+=("sdram_calibration sdram +test=calibration +rounds=3 +seed=5 +verilator+error+limit+1000000")
   tests+=("selftest_sdram_trcd sdram_trcd +test=random +bursts=50 +seed=4 +verilator+error+limit+1000000")
 
   # top-level cases, prepared only when selected and several at a time

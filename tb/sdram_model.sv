@@ -125,6 +125,8 @@ module sdram_model #(
     for (int i = 0; i < 32; i++) begin
       window_start[i].delete();
       window_end[i].delete();
+      clean_first[i].delete();
+      clean_last[i].delete();
       slot_start[i] = OUT_DELAY_NS;
     end
   endfunction
@@ -145,6 +147,38 @@ module sdram_model #(
     end
     slot_start[pin] = (first + last - CLOCK_NS) / 2.0;
     if (slot_start[pin] < 0.0) slot_start[pin] = 0.0;
+  endfunction
+
+  // Windows can be placed by the taps at which a capture reads correctly, given when a tap-0
+  // capture samples the pin after the launching edge and how much earlier each tap samples.
+  // Bounds on half taps keep every capture clear of a window edge.
+  int clean_first [32][$];
+  int clean_last [32][$];
+
+  function automatic void add_clean_run(input int pin, input int first, input int last, input real tap0_ns,
+                                        input real tap_ns);
+    clean_first[pin].push_back(first);
+    clean_last[pin].push_back(last);
+    add_window(pin, tap0_ns - (real'(last) + 0.5) * tap_ns, real'(last - first + 1) * tap_ns);
+  endfunction
+
+  function automatic void add_dead_pin(input int pin, input real tap0_ns, input real tap_ns);
+    add_window(pin, tap0_ns - 63.5 * tap_ns, 0.0);
+  endfunction
+
+  // the widest run of clean taps, the lower one on a tie, and its centre rounded down
+  function automatic void widest_run(input int pin, output int tap, output int width);
+    int first;
+    tap = 0;
+    width = 0;
+    first = 128;
+    foreach (clean_first[pin][j])
+      if (clean_last[pin][j] - clean_first[pin][j] + 1 > width ||
+          (clean_last[pin][j] - clean_first[pin][j] + 1 == width && clean_first[pin][j] < first)) begin
+        first = clean_first[pin][j];
+        width = clean_last[pin][j] - first + 1;
+        tap = (first + clean_last[pin][j]) / 2;
+      end
   endfunction
 
   function automatic bit in_window(input int pin, input real offset);

@@ -1833,21 +1833,30 @@ module tb_top #(
   localparam logic [23:0] MEM_CAL = 24'h00_00C0;
   localparam int STATUS_CAL_FAILED = 11;
   localparam int CAL_DONE = 16, CAL_NO_TAP = 17;
-  // The input register model sees its pin 4.5 ns late, and a word is caught on the clk_mem edge
-  // that comes one and a half clocks after the part's edge that launched it. A tap-0 capture
-  // therefore samples the pin this long after the launching edge, and every tap samples 25 ps
-  // earlier.
+  // A word is caught on the second clk_mem edge after the part's edge that launched it, and the
+  // input register model sees its pin 4.5 ns late, so a tap-0 capture samples the pin that time
+  // after the launching edge, less 4.5 ns and the intrinsic delay, and every tap 25 ps earlier.
+  // The time is measured on the clocks, because clk_mem from the PLL model is high for three of
+  // its five VCO periods.
   localparam real SDRAM_ROUND_TRIP_NS = 4.5;
-  localparam real SDRAM_CAPTURE_NS = 1.5 * SDRAM_CLOCK_NS - SDRAM_ROUND_TRIP_NS - INTRINSIC_NS;
+  real sdram_capture_ns = 0.0;
+
+  task automatic measure_capture();
+    realtime launch;
+    @(posedge sdram_clk);
+    launch = $realtime;
+    @(posedge dut.clk_mem);
+    @(posedge dut.clk_mem);
+    sdram_capture_ns = ($realtime - launch) / 1ns - SDRAM_ROUND_TRIP_NS - INTRINSIC_NS;
+    $display("%0t SDRAM capture at tap 0 samples the pins %.3f ns after the launching edge", $realtime,
+             sdram_capture_ns);
+  endtask
 
   bit sdram_windowed = 1'b0;
-  int clean_first [32][$];
-  int clean_last [32][$];
   int calibrations = 0;
   int rises_at_calibration = 0;
 
-  // Each pin takes runs of clean taps (first:last, several joined by +) or dead. Window bounds on
-  // half taps keep every capture clear of a window edge.
+  // Each pin takes runs of clean taps (first:last, several joined by +) or dead.
   task automatic set_sdram_windows(input string spec);
     int position, next, pin, split;
     string item, run;
@@ -1859,47 +1868,25 @@ module tb_top #(
       while (next < spec.len() && spec[next] != ",") next++;
       item = spec.substr(position, next - 1);
       position = next + 1;
-      clean_first[pin].delete();
-      clean_last[pin].delete();
-      if (item == "dead") begin
-        u_sdram.add_window(pin, SDRAM_CAPTURE_NS - 63.5 * TAP_NS, 0.0);
-      end else begin
-        while (item.len() > 0) begin
-          int first, last;
-          split = 0;
-          while (split < item.len() && item[split] != "+") split++;
-          run = item.substr(0, split - 1);
-          item = split < item.len() ? item.substr(split + 1, item.len() - 1) : "";
-          if ($sscanf(run, "%d:%d", first, last) != 2 || first < 0 || last > 127 || first > last)
-            fail_setup({"bad sdram window ", run});
-          foreach (clean_first[pin][j])
-            if (first <= clean_last[pin][j] + 1 && last >= clean_first[pin][j] - 1)
-              fail_setup($sformatf("sdram windows of pin %0d touch, so they form one run", pin));
-          clean_first[pin].push_back(first);
-          clean_last[pin].push_back(last);
-          u_sdram.add_window(pin, SDRAM_CAPTURE_NS - (last + 0.5) * TAP_NS, (last - first + 1) * TAP_NS);
-        end
+      if (item == "dead") u_sdram.add_dead_pin(pin, sdram_capture_ns, TAP_NS);
+      while (item != "dead" && item.len() > 0) begin
+        int first, last;
+        split = 0;
+        while (split < item.len() && item[split] != "+") split++;
+        run = item.substr(0, split - 1);
+        item = split < item.len() ? item.substr(split + 1, item.len() - 1) : "";
+        if ($sscanf(run, "%d:%d", first, last) != 2 || first < 0 || last > 127 || first > last)
+          fail_setup({"bad sdram window ", run});
+        foreach (u_sdram.clean_first[pin][j])
+          if (first <= u_sdram.clean_last[pin][j] + 1 && last >= u_sdram.clean_first[pin][j] - 1)
+            fail_setup($sformatf("sdram windows of pin %0d touch, so they form one run", pin));
+        u_sdram.add_clean_run(pin, first, last, sdram_capture_ns, TAP_NS);
       end
       pin++;
     end
     if (pin != 32) fail_setup($sformatf("%0d sdram windows given, 32 needed", pin));
     sdram_windowed = 1'b1;
   endtask
-
-  // the widest run of clean taps, the lower one on a tie, and its centre rounded down
-  function automatic void calibrated(input int pin, output int tap, output int width);
-    int first;
-    tap = 0;
-    width = 0;
-    first = 128;
-    foreach (clean_first[pin][j])
-      if (clean_last[pin][j] - clean_first[pin][j] + 1 > width ||
-          (clean_last[pin][j] - clean_first[pin][j] + 1 == width && clean_first[pin][j] < first)) begin
-        first = clean_first[pin][j];
-        width = clean_last[pin][j] - first + 1;
-        tap = (first + clean_last[pin][j]) / 2;
-      end
-  endfunction
 
   // what the memory did between the end of each memory reset and mem_ready
   longint reads_at_release = 0;
@@ -1948,7 +1935,7 @@ module tb_top #(
     for (int pin = 0; pin < 32; pin++) begin
       int tap, width;
       logic [31:0] expect_value;
-      calibrated(pin, tap, width);
+      u_sdram.widest_run(pin, tap, width);
       any_dead |= width == 0;
       expect_value = 32'(tap) | 32'(width) << 8 | 32'd1 << CAL_DONE | 32'(width == 0) << CAL_NO_TAP;
       check(data[pin] == expect_value, $sformatf("%s: MEM_CAL of pin %0d reads %h, the windows give tap %0d width %0d (%h)",
@@ -1984,8 +1971,9 @@ module tb_top #(
     longint cut_reads;
     check_memory_calibration("power-up");
     if (!plusarg_int("memcal_resets", 0)) return;
-    later = '{plusarg_string("sdram_windows_reset", ""), plusarg_string("sdram_windows_cut", ""),
-              plusarg_string("sdram_windows_after_cut", "")};
+    later[0] = plusarg_string("sdram_windows_reset", "");
+    later[1] = plusarg_string("sdram_windows_cut", "");
+    later[2] = plusarg_string("sdram_windows_after_cut", "");
     foreach (later[i]) if (later[i] == "") fail_setup("the reset case needs three more window sets");
 
     memory_reset(later[0]);
@@ -2042,7 +2030,16 @@ module tb_top #(
       u_adc.lane_skew_b[k] = 0.001 * $urandom_range(0, 300);
     end
     u_adc.skew_b = 0.001 * $urandom_range(0, 3900);
-    if (plusarg_string("sdram_windows", "") != "") set_sdram_windows(plusarg_string("sdram_windows", ""));
+    // the forwarded clock starts with the memory domain, and the power-up wait leaves time to measure it
+    sdram_windowed = plusarg_string("sdram_windows", "") != "";
+    if (sdram_windowed)
+      fork
+        begin
+          measure_capture();
+          check(u_sdram.read_words == 0, "SDRAM windows set after the first read");
+          set_sdram_windows(plusarg_string("sdram_windows", ""));
+        end
+      join_none
     if (scenario == "deskew") begin
       sweep_first = plusarg_int("deskew_first", 0);
       sweep_last = plusarg_int("deskew_last", 127);

@@ -47,6 +47,17 @@ module tb_sdram #(
     .ba(sdram_ba), .addr(sdram_addr), .dqm(sdram_dqm), .dq(sdram_dq)
   );
 
+  // taps of the data input delays, by the instance path of the memory chapter
+  int delay_tap [32];
+
+  for (genvar i = 0; i < 32; i++) begin : g_tap
+    if (BREAK_TRCD != 0) begin : g_broken_tap
+      assign delay_tap[i] = g_broken.dut.u_pads.g_dq[i].u_delay.tap;
+    end else begin : g_ctrl_tap
+      assign delay_tap[i] = g_ctrl.dut.u_pads.g_dq[i].u_delay.tap;
+    end
+  end
+
   function automatic int sdram_model_rcd();
     return int'($ceil(15.0 / CLOCK_NS));
   endfunction
@@ -405,6 +416,127 @@ module tb_sdram #(
     test_random(20);
   endtask
 
+  // Read calibration against random windows per pin. The input register model sees its pin
+  // 4.5 ns late and catches a word one and a half clocks after the part's edge that launched it,
+  // so a tap-0 capture samples the pin 6.65 ns after that edge and every tap 25 ps earlier.
+  localparam real TAP_NS = 0.025;
+  localparam real TAP0_NS = 1.5 * CLOCK_NS - 4.5 - 0.1;
+
+  longint reads_at_release = 0;
+  longint writes_at_release = 0;
+  bit     ready_seen = 0;
+
+  always @(posedge rst_mem_n) begin
+    reads_at_release = memory.read_words;
+    writes_at_release = memory.write_words;
+  end
+
+  always @(posedge clk_mem) begin
+    if (!rst_mem_n && cal_done) check(0, "cal_done during the memory reset");
+    if (mem_ready && !ready_seen)
+      check(memory.read_words - reads_at_release >= 128 && memory.write_words > writes_at_release,
+            $sformatf("mem_ready after %0d words written and %0d read since the memory reset",
+                      memory.write_words - writes_at_release, memory.read_words - reads_at_release));
+    ready_seen = mem_ready;
+  end
+
+  // single runs, two runs of one width, three runs, and with dead allowed a pin with none
+  function automatic void random_windows(input bit dead);
+    memory.clear_windows();
+    for (int pin = 0; pin < 32; pin++) begin
+      int kind, width, first, second;
+      kind = $urandom_range(0, 7);
+      if (kind == 0 && dead) begin
+        memory.add_dead_pin(pin, TAP0_NS, TAP_NS);
+      end else if (kind <= 2) begin
+        width = $urandom_range(1, 40);
+        first = $urandom_range(0, 126 - 2 * width);
+        second = $urandom_range(first + width + 1, 128 - width);
+        memory.add_clean_run(pin, first, first + width - 1, TAP0_NS, TAP_NS);
+        memory.add_clean_run(pin, second, second + width - 1, TAP0_NS, TAP_NS);
+      end else if (kind == 3) begin
+        first = $urandom_range(0, 10);
+        for (int run = 0; run < 3; run++) begin
+          width = $urandom_range(1, 30);
+          memory.add_clean_run(pin, first, first + width - 1, TAP0_NS, TAP_NS);
+          first += width + 1 + $urandom_range(0, 10);
+        end
+      end else begin
+        width = $urandom_range(1, 127);
+        first = $urandom_range(0, 128 - width);
+        memory.add_clean_run(pin, first, first + width - 1, TAP0_NS, TAP_NS);
+      end
+    end
+  endfunction
+
+  task automatic check_calibration(input string when);
+    bit dead = 0;
+    int wrong = 0;
+    check(mem_ready && cal_done, $sformatf("%s: mem_ready %0d, cal_done %0d", when, mem_ready, cal_done));
+    for (int pin = 0; pin < 32; pin++) begin
+      int tap, width;
+      memory.widest_run(pin, tap, width);
+      dead |= width == 0;
+      if (int'(cal_tap[pin]) != tap || int'(cal_width[pin]) != width || cal_missing[pin] != (width == 0) ||
+          delay_tap[pin] != tap) begin
+        wrong++;
+        check(0, $sformatf("%s: pin %0d tap %0d width %0d missing %0d, delay at tap %0d, the windows give tap %0d width %0d",
+                           when, pin, cal_tap[pin], cal_width[pin], cal_missing[pin], delay_tap[pin], tap, width));
+      end else begin
+        check(1, "");
+      end
+    end
+    check(cal_failed == dead, $sformatf("%s: cal_failed %0d with %0s pin lacking a clean tap", when, cal_failed,
+                                        dead ? "a" : "no"));
+    $display("calibration after %s: %0d of 32 pins as the windows give, %0d without a clean tap", when, 32 - wrong,
+             $countones(cal_missing));
+  endtask
+
+  task automatic memory_reset(input bit dead);
+    #1.3;
+    rst_mem_n = 0;
+    in_reset = 1;
+    random_windows(dead);
+    wait_cycles(10);
+    #1.3;
+    rst_mem_n = 1;
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!mem_ready && waited < 1_000_000) begin
+      @(posedge clk_mem);
+      waited++;
+    end
+    in_reset = 0;
+  endtask
+
+  // calibrations after resets between and inside sweeps, with traffic against the shadow where
+  // every pin has a clean tap
+  task automatic test_calibration(input int rounds);
+    check_calibration("power-up");
+    test_random(30);
+    for (int round = 0; round < rounds; round++) begin
+      longint cut;
+      int waited = 0;
+      cut = $urandom_range(1, 1000);
+      drain(10_000);
+      memory_reset(1);
+      while (memory.read_words < reads_at_release + cut && waited < 100_000) begin
+        @(posedge clk_mem);
+        waited++;
+      end
+      check(!mem_ready, $sformatf("the reset %0d read words into the sweep came after the calibration", cut));
+      memory_reset(1);
+      wait_ready();
+      check_calibration($sformatf("a reset %0d read words into the sweep", cut));
+      memory_reset(0);
+      wait_ready();
+      check_calibration("a reset");
+      test_random(10);
+    end
+  endtask
+
   // rule checks on a second model driven directly
   logic        probe_cs_n = 1, probe_ras_n = 1, probe_cas_n = 1, probe_we_n = 1;
   logic [1:0]  probe_ba = '0;
@@ -603,12 +735,14 @@ module tb_sdram #(
     int seed = plusarg_int("seed", 1);
     void'($urandom(seed));
     update_write_head();
+    if (test == "calibration") random_windows(0);
     if (test != "model_rules") start_up();
     case (test)
       "random":  test_random(plusarg_int("bursts", 400));
       "streams": test_streams(plusarg_int("stream_us", 200));
       "reset":   test_reset();
       "model_rules": test_model_rules();
+      "calibration": test_calibration(plusarg_int("rounds", 3));
       default:   fail_setup({"unknown test ", test});
     endcase
     wait_cycles(20);
