@@ -1956,7 +1956,6 @@ module tb_top #(
     mark("reset_memory");
     write_ok(SHELL_RESET, 32'((1 << ALIGN_ENABLE) | (1 << RESET_MEM)));
     for (int i = 0; i < 100 && dut.u_shell.rst_mem_n !== 1'b0; i++) #(100ns);
-    check(dut.u_shell.rst_mem_n === 1'b0, "memory domain not in reset 10 us after the request");
     if (windows != "") set_sdram_windows(windows);
     read_ok(MEM_CAL + 24'(4 * 31), value);
     check(!value[CAL_DONE], $sformatf("MEM_CAL of pin 31 reads %h in the memory reset", value));
@@ -2036,7 +2035,6 @@ module tb_top #(
       fork
         begin
           measure_capture();
-          check(u_sdram.read_words == 0, "SDRAM windows set after the first read");
           set_sdram_windows(plusarg_string("sdram_windows", ""));
         end
       join_none

@@ -519,7 +519,7 @@ module tb_sdram #(
     for (int round = 0; round < rounds; round++) begin
       longint cut;
       int waited = 0;
-      cut = $urandom_range(1, 1000);
+      cut = plusarg_int("cut_reads", $urandom_range(1, 1000));
       drain(10_000);
       memory_reset(1);
       while (memory.read_words < reads_at_release + cut && waited < 100_000) begin
