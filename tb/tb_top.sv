@@ -1937,7 +1937,8 @@ module tb_top #(
       logic [31:0] expect_value;
       u_sdram.widest_run(pin, tap, width);
       any_dead |= width == 0;
-      expect_value = 32'(tap) | 32'(width) << 8 | 32'd1 << CAL_DONE | 32'(width == 0) << CAL_NO_TAP;
+      // a run over all 128 taps reads as 127 wide
+      expect_value = 32'(tap) | 32'(width > 127 ? 127 : width) << 8 | 32'd1 << CAL_DONE | 32'(width == 0) << CAL_NO_TAP;
       check(data[pin] == expect_value, $sformatf("%s: MEM_CAL of pin %0d reads %h, the windows give tap %0d width %0d (%h)",
                                                  when, pin, data[pin], tap, width, expect_value));
       taps = {taps, $sformatf(" %0d/%0d", data[pin][6:0], data[pin][14:8])};

@@ -462,7 +462,7 @@ module tb_sdram #(
           first += width + 1 + $urandom_range(0, 10);
         end
       end else begin
-        width = $urandom_range(1, 127);
+        width = $urandom_range(0, 3) == 0 ? 128 : $urandom_range(1, 127);
         first = $urandom_range(0, 128 - width);
         memory.add_clean_run(pin, first, first + width - 1, TAP0_NS, TAP_NS);
       end
@@ -472,16 +472,17 @@ module tb_sdram #(
   task automatic check_calibration(input string when);
     bit dead = 0;
     int wrong = 0;
+    int missing = 0;
     check(mem_ready && cal_done, $sformatf("%s: mem_ready %0d, cal_done %0d", when, mem_ready, cal_done));
     for (int pin = 0; pin < 32; pin++) begin
       int tap, width;
       memory.widest_run(pin, tap, width);
       dead |= width == 0;
-      if (int'(cal_tap[pin]) != tap || int'(cal_width[pin]) != width || cal_missing[pin] != (width == 0) ||
-          delay_tap[pin] != tap) begin
+      missing += width == 0;
+      if (int'(cal_tap[pin]) != tap || int'(cal_length[pin]) != width || delay_tap[pin] != tap) begin
         wrong++;
-        check(0, $sformatf("%s: pin %0d tap %0d width %0d missing %0d, delay at tap %0d, the windows give tap %0d width %0d",
-                           when, pin, cal_tap[pin], cal_width[pin], cal_missing[pin], delay_tap[pin], tap, width));
+        check(0, $sformatf("%s: pin %0d tap %0d length %0d, delay at tap %0d, the windows give tap %0d width %0d",
+                           when, pin, cal_tap[pin], cal_length[pin], delay_tap[pin], tap, width));
       end else begin
         check(1, "");
       end
@@ -489,7 +490,7 @@ module tb_sdram #(
     check(cal_failed == dead, $sformatf("%s: cal_failed %0d with %0s pin lacking a clean tap", when, cal_failed,
                                         dead ? "a" : "no"));
     $display("calibration after %s: %0d of 32 pins as the windows give, %0d without a clean tap", when, 32 - wrong,
-             $countones(cal_missing));
+             missing);
   endtask
 
   task automatic memory_reset(input bit dead);
