@@ -19,20 +19,23 @@ module IFS1P3DX #(
   localparam realtime ROUND_TRIP = 4.5ns;
 
   // The delay goes through a queue, because Verilator drops an intra-assignment delayed change
-  // that comes while an earlier one is still in flight.
+  // that comes while an earlier one is still in flight. The queue is watched through an event,
+  // since a wait on its size is evaluated on every simulation step.
   logic    late;
   realtime arrival [$];
   logic    level [$];
+  event    changed;
 
   initial Q = 1'b0;
 
   always @(D) begin
     arrival.push_back($realtime + ROUND_TRIP);
     level.push_back(D);
+    -> changed;
   end
 
   initial forever begin
-    wait (arrival.size() != 0);
+    if (arrival.size() == 0) @(changed);
     if (arrival[0] > $realtime) #(arrival[0] - $realtime);
     late = level.pop_front();
     void'(arrival.pop_front());
