@@ -32,19 +32,22 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == LAST_TAP);
 
-  // transport delay, so a change is never lost while an earlier one is in flight
+  // Transport delay, so a change is never lost while an earlier one is in flight. The queue is
+  // watched through an event, since a wait on its size is evaluated on every simulation step.
   realtime arrival [$];
   logic    level [$];
+  event    changed;
 
   initial Z = 1'b0;
 
   always @(A) begin
     arrival.push_back($realtime + INTRINSIC + tap * TAP);
     level.push_back(A);
+    -> changed;
   end
 
   initial forever begin
-    wait (arrival.size() != 0);
+    if (arrival.size() == 0) @(changed);
     if (arrival[0] > $realtime) #(arrival[0] - $realtime);
     Z = level.pop_front();
     void'(arrival.pop_front());
