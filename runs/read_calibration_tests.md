@@ -54,8 +54,9 @@ evaluates on every simulation step. In the full run on 8ab5d93 both deskew cases
 binaries run side by side. The queue is now watched through an event, and the same pair took 82.1 s
 and 85.4 s (78dee1c). The DELAYF model waits on its queue in the same way, and the calibration
 added 32 of them to the 14 of the ADC lanes. A copy of 78dee1c whose DELAYF model also uses an
-event ran top_wide_traffic_tone in 53.3 s against 70.8 s side by side. That model was left as it
-is.
+event ran top_wide_traffic_tone in 53.3 s against 70.8 s side by side. The deskew cases still
+reached their limit with the input register model fixed alone, so the DELAYF model now uses an
+event as well (de18d13).
 
 **Capture time at the top level.** After that fix the unit case passed, but at the top level every
 pin came out 30 taps (0.75 ns) below its window. The forwarded clock rises at the falling edge of
