@@ -86,6 +86,12 @@ and the eight memcal runs, started straight from the binaries of that build with
 the full run, passed in 4 to 54 s each with their comparisons. The full `flow/sim.sh` was not run
 again on de18d13.
 
+The controller of 17dc5c7, merged in 9712ce0, shortens the tap step. On 9712ce0 `JOBS=4
+./flow/sim.sh memcal` passed all eight runs and their four comparisons (57 / 83 s windows, 47 / 45 s
+dead, 8 / 8 s ties, 20 / 22 s resets, wide / narrow), and `JOBS=4 ./flow/sim.sh ^sdram` passed the
+five unit tests, sdram_calibration in 24 s. That controller rewrites the MOVE line of F042, whose
+anchor therefore no longer matches. The row is listed as equivalent and is not planted.
+
 ## Seen failing
 
 On main, which has no calibration, every top-level case failed (`JOBS=4 ./flow/sim.sh
