@@ -54,6 +54,20 @@ for bit, flops in sorted(loads.items()):
         next_bit += 1
         added += 1
 
+# A flip-flop with a constant data input pairs with nextpnr's one constant driver, again the
+# first one met, so each gets a constant LUT of its own.
+for flop in sorted(name for name, cell in cells.items()
+                   if cell["type"] == "TRELLIS_FF" and cell["connections"]["DI"][0] in ("0", "1")):
+    level = cells[flop]["connections"]["DI"][0]
+    cells[flop + "_PAIR_LUT4"] = {
+        "hide_name": 0, "type": "LUT4", "parameters": {"INIT": 16 * level}, "attributes": {},
+        "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+        "connections": {"A": ["0"], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [next_bit]}}
+    cells[flop]["connections"]["DI"] = [next_bit]
+    module["netnames"][flop + "_PAIR_D"] = {"hide_name": 0, "bits": [next_bit], "attributes": {}}
+    next_bit += 1
+    added += 1
+
 with open(path, "w") as out:
     json.dump(netlist, out)
 print("pair_shell: {} LUT4 added".format(added))
