@@ -1042,7 +1042,11 @@ Planted faults
 at a time, in a copy of the tree. Each row names its file, the operator, the
 line it changes and the check that must fail on it, and CI fails if any row
 marked ``caught`` passes its check. A row whose change cannot alter any output
-is marked equivalent, with its reason, and is not run.
+is marked equivalent, with its reason, and is not run. A row whose line is
+rewritten follows it with the same operator, as F014 follows the refresh
+enable of ``sdram_ctrl`` from ``running`` to ``scheduling`` since the read
+calibration. F042, an equivalent row, was drawn on a line of the calibration
+that has been rewritten since, and is left as drawn.
 
 F018 sets ``end_early`` to 1 instead of 0 where ``CAP_TAKE`` opens a region in
 ``rec_dma``. Against the record DMA of b26c06b it is still equivalent, because
