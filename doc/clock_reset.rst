@@ -184,6 +184,8 @@ board must stay inside those 80 ns. No converter has been chosen, so this is not
 against a data sheet. The shell releases SDIO on the same edge that lowers SCLK at the end of the instruction,
 so its output can overlap the ADC's first driven bit by the difference between its own
 output disable time and the ADC's clock-to-output time, a few nanoseconds.
+A waiting frame lowers CS in the second ``clk_ctrl`` cycle after the previous frame has
+raised it, so CS can be high for only 16 ns between two frames.
 
 Trigger clock phase
 -------------------
@@ -526,7 +528,8 @@ Address   Name         Access  Content
 0x0028    TS_LO        R       snapshot bits 31:0
 0x002C    TS_HI        R       snapshot bits 63:32
 0x0030    ADC_SPI      RW      write: send frame bits 23:0 (bit 23 set for a read; error
-                               while busy). Read: bit 31 busy, bits 7:0 last byte read
+                               while busy). Read: bit 31 busy until the host's frame
+                               has been sent, bits 7:0 last byte read by a host frame
 0x0034    PATTERN_ON   RW      bits 23:0 frame that switches the ADC to its ramp
 0x0038    PATTERN_OFF  RW      bits 23:0 frame that returns the ADC to data
 0x003C    TRIG_IN      R       bits 31:0 rising edges of ``trig_in`` since control reset
@@ -547,6 +550,13 @@ The serial port sends 24-bit frames (16-bit instruction, one data byte), most
 significant bit first, at 7.8 MHz. For a read it releases SDIO on the falling SCLK edge
 after the instruction. The ADC's test pattern register is not fixed by the shell, which
 only sends the frames it is given.
+
+The sequencer's PATTERN_ON and PATTERN_OFF frames and the host's ADC_SPI frames share the
+port, which sends one frame at a time. A frame started while the other side's frame is
+being sent waits, and at most one frame of each side can wait. When both sides start in
+the same cycle, the sequencer's frame goes first. The sequencer sees only the end of its
+own frames, and ADC_SPI bit 31 covers the host frame's waiting time as well as its
+sending. A control reset drops a waiting frame with the one on the pins.
 
 The eye monitor predicts every lane of every sample from the previous sample plus one,
 taking the carry from the lower lanes of that sample, so a bit error is counted on the

@@ -331,7 +331,8 @@ Statuses
 Status               Returned for
 ===================  =================================================================
 BUSY                 a shadow write, window write or APPLY while apply-busy, and an
-                     ADC serial frame while the port is busy
+                     ADC serial frame while the host's previous frame is waiting or
+                     being sent
 BAD_ADDRESS          an unmapped or misaligned address, a write to a read-only and a
                      read of a write-only register
 DOMAIN_IN_RESET      an access to a register of a domain that is in reset, or that does
@@ -616,6 +617,12 @@ Register read of a domain in reset                 error at once, no access made
 Register access in the first cycle after the       answered normally
 control-domain view of a reset ends
 Host port and JTAG requests in one cycle           both executed, one after the other, order free
+ADC_SPI write while the sequencer starts or        answered OK, the host frame is sent right after the sequencer
+sends PATTERN_ON or PATTERN_OFF                    frame, and ADC_SPI bit 31 stays set until the host frame has
+                                                   ended
+Sequencer frame started while a host frame is      the sequencer frame waits and is sent right after the host
+being sent                                         frame, and the sequencer is told only of its own frame's end
+Sequencer read frame                               ADC_SPI bits 7:0 unchanged
 JTAG update while its previous request is          refused, not executed, refused bit set
 unanswered
 APPLY while the datapath is in reset               executed, busy ends at once and the bank copy runs behind it

@@ -318,9 +318,9 @@ module rtsa_shell
 
   adc_spi u_spi (
     .clk_ctrl, .rst_ctrl_n,
-    .seq_start(seq_spi_start), .seq_frame(seq_spi_frame),
-    .reg_start(reg_spi_start), .reg_frame(reg_spi_frame),
-    .busy(spi_busy), .done(spi_done), .read_data(spi_read_data),
+    .seq_start(seq_spi_start), .seq_frame(seq_spi_frame), .seq_done(spi_done),
+    .reg_start(reg_spi_start), .reg_frame(reg_spi_frame), .reg_busy(spi_busy),
+    .read_data(spi_read_data),
     .sclk(adc_sclk), .cs_n(adc_cs_n), .sdio_out, .sdio_drive, .sdio_in
   );
 

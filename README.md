@@ -214,3 +214,8 @@ it change documents, run records and the placement pictures.
     sample, so a lane outside its eye also charges mismatches to the lanes
     above it. The deskew command therefore sweeps the lanes in order, and a
     lane above a failed one is not measured.
+20. The shell lock in `constraints/shell_lock.json` was taken before the ADC
+    serial port held a waiting frame for each side. It names `adc_spi` cells
+    that the port no longer has, so a locked placement will stop in the lock
+    check until `make shell-lock` has been run again. Neither the lock nor a
+    locked run has been made with the new port.
