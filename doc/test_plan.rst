@@ -196,6 +196,10 @@ Unit testbenches
        below, each of which must raise its own violation, and a clean initialisation, byte-mask write,
        read-mask latency and recovery that must raise none
      - 
+   * - adc_spi
+     - ``adc_spi`` with an ADC model
+     - 400 runs of sequencer and host frames, described under ADC serial port below
+     - Resets
 
 The trigger testbench also checks one engine latency for every event, one
 delay from an event to its output edge, a pulse of at least TRIG_WIDTH cycles,
@@ -301,6 +305,76 @@ selftest_sdram_trcd    33 violations, the first "tRCD before WRITE 1 clocks, 2 n
 =====================  =====================================================================================
 
 The SDRAM write rate lags the offered rate only by the words still queued when the window closes.
+
+ADC serial port
+~~~~~~~~~~~~~~~
+
+``tb/unit/tb_adc_spi.sv`` drives ``adc_spi`` through its ports as the reset
+controller's sequencer and the ADC_SPI register do, and models the ADC on SCLK,
+CS_N and SDIO. The sequencer starts a frame only after the ``seq_done`` of its
+last one, and never earlier than a registered sequencer would. The host starts a
+frame only while ``reg_busy`` is low. The ADC model decodes every frame from the
+pins and keeps the list of decoded frames. It answers a read with a random byte
+after the instruction, changes SDIO after each falling SCLK edge and drives an
+undefined bit for a random 0 to 4 cycles before each data bit. While it does not
+drive, SDIO carries random bits.
+
+A run is one of the following, drawn at random:
+
+* a host start, then a sequencer start in the same cycle, around the end of the
+  host frame, or in each of its 24 bits in turn at a random cycle of the bit,
+* a sequencer start, then a host start placed in the same way,
+* both starts in one cycle,
+* 4,000 cycles of random traffic from both sides.
+
+A quarter of the collision runs and half of the traffic runs are cut by a
+control reset of 1 to 6 cycles at a random point, in mid-frame, with a frame
+waiting, or idle. Three releases in four are followed by a start from one side
+or both in the first cycle out of reset, and the next run starts no earlier than
+250 cycles after the release. A run that has not settled 1,600 cycles after its
+last start is reported and ended by a reset.
+
+Every frame must reach the pins exactly once, whole, and in the order of its
+start, with the sequencer's frame first when both start in one cycle. A frame
+that passes over an earlier one is reported for each frame it passed. The
+figures below are those of the port before per-side status was added, in
+``clk_ctrl`` cycles.
+
+=======================================  ==========  ==================================================
+Rule                                     Limit       Between
+=======================================  ==========  ==================================================
+First rising SCLK                        5           CS_N falling and the first rising SCLK
+SCLK period                              8           rising SCLK edges of one frame
+SCLK high                                3           rising and falling SCLK
+SDIO setup and hold                      4           a change of SDIO or of its drive and a rising SCLK
+CS_N rising                              0           the 24th falling SCLK and CS_N rising
+Frame due                                2 at most   the start, or the end of the frame ahead, and
+                                                     CS_N falling
+``seq_done``                             2 at most   CS_N rising after a sequencer frame and the one
+                                                     ``seq_done`` pulse of that frame
+``reg_busy`` set                         0           the host start and ``reg_busy`` set
+``reg_busy`` clear                       1 at most   CS_N rising after the host frame and
+                                                     ``reg_busy`` low
+=======================================  ==========  ==================================================
+
+SDIO must be driven at every bit of the instruction and of a write, and released
+on the falling SCLK edge that ends the instruction of a read until CS_N rises.
+Between frames SCLK is low and SDIO is not driven. ``seq_done`` is never set
+after a host frame or for a second cycle. Outside a host read frame and the
+cycle in which it ends, ``read_data`` equals the byte that the ADC returned for
+the last host read, whatever the sequencer reads. During a reset CS_N is high,
+SCLK low, SDIO released and ``seq_done``, ``reg_busy`` and ``read_data`` are 0,
+and after it no frame reaches the pins unless it was started after the release.
+The run fails unless a sequencer start met every SCLK bit of a host frame and
+its last three cycles, and unless frames waited on both sides, both sides
+started in one cycle and resets came in mid-frame and with a frame waiting.
+
+The bench does not check the cycle in which ``adc_spi`` samples SDIO within the
+bit, only that it samples after the ADC's output delay and before the next
+falling SCLK edge. The timing window of "Clocks and resets", Serial port, at the
+pads is not checked, and a frame started by a caller outside its rules (a
+second sequencer frame before ``seq_done``, a host write while ``reg_busy`` is
+set) is never driven.
 
 Record stream model
 ~~~~~~~~~~~~~~~~~~~
@@ -622,6 +696,7 @@ selftest_top_sdram_timing    ``rtsa_top`` built with ``SDRAM_T_RCD`` of one cloc
                              the pins must count violations in a top-level run
 selftest_top_record_corrupt  One expected history word changed in the record comparison of a
                              short record case
+selftest_adc_spi_corrupt     Bit 0 of the sixth frame decoded by the ADC model of adc_spi flipped
 ===========================  ==========================================================================
 
 Ethernet and host port testbenches

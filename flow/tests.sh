@@ -20,6 +20,7 @@ declare -gA selftest_expect=(
   [selftest_record_corrupt]="record [0-9]+ entry [0-9]+ is [0-9a-f]+, expected"
   [selftest_rec_dma_corrupt]="whole record: readout words"
   [selftest_sdram_trcd]="tRCD before (READ|WRITE) 1 clocks, 2 needed"
+  [selftest_adc_spi_corrupt]="frame [0-9]+ on the pins is [0-9a-f]+, expected [0-9a-f]+"
   [selftest_top_lane]="the pins carried"
   [selftest_top_record_corrupt]="records differ from the model"
   [selftest_top_sdram_timing]="tRCD before (READ|WRITE) 1 clocks, 2 needed"
@@ -55,6 +56,7 @@ builds=(
   "host tb_host unit/tb_host.sv $root/tb/host_model.sv $root/tb/phy_model.sv $root/sim/ecp5/BB.sv $root/sim/ecp5/IDDRX1F.sv $root/sim/ecp5/ODDRX1F.sv -CFLAGS -fno-inline"
   "sdram tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv"
   "sdram_trcd tb_sdram unit/tb_sdram.sv $root/tb/sdram_model.sv -GBREAK_TRCD=1"
+  "adc_spi tb_adc_spi unit/tb_adc_spi.sv"
 )
 
 # twiddle tables, model vectors and trigger cases
@@ -177,6 +179,8 @@ list_ci_tests() {
   tests+=("sdram_model_rules sdram +test=model_rules +verilator+error+limit+1000000")
   tests+=("sdram_calibration sdram +test=calibration +rounds=3 +seed=5 +verilator+error+limit+1000000")
   tests+=("selftest_sdram_trcd sdram_trcd +test=random +bursts=50 +seed=4 +verilator+error+limit+1000000")
+  tests+=("adc_spi adc_spi +runs=400 +seed=1")
+  tests+=("selftest_adc_spi_corrupt adc_spi +runs=400 +seed=2 +corrupt_expect=1")
 
   # top-level cases, prepared only when selected and several at a time
   mkdir -p "$out/top"
