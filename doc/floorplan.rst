@@ -310,10 +310,9 @@ BEL of every ``u_shell.`` cell and of every I/O cell to
 is committed with its generator, which its ``generated_by`` key names. The
 lock must be made again whenever the shell RTL or its synthesis changes,
 because the variants are synthesized with the same shell netlist and a changed
-shell no longer matches the lock. The lock of 1f942b6 holds 25,462 cells, of
-which 180 are I/O cells. It was made from the shell of bfbfa9a and has not been
-made again for the clk_trig copy of ``trig_in`` and the registered boundary
-outputs, so a locked run of a later shell stops in the pre-place script.
+shell no longer matches the lock. The committed lock was made by
+``make shell-lock`` on 963b2a0 and holds 27,557 cells, of which 180 are I/O
+cells.
 
 ``flow/pnr.sh`` places every run with the committed lock, and stops before
 nextpnr when the lock file is missing. Only the run that makes a lock sets
@@ -372,8 +371,12 @@ Three conditions must hold for the lock to apply:
   variants. A flip-flop packed with its LUT in one variant and fed through the
   slice's M input in the other cannot hold one site in both. After the shell is
   synthesized, ``flow/pair_shell.py`` therefore gives every such flip-flop a
-  LUT of its own, a copy of the driving LUT or a buffer behind a carry output
-  (205 LUT4 in the shell). The lock records for every flip-flop
+  LUT of its own, a copy of the driving LUT or a buffer behind a carry output.
+  A flip-flop with a constant data input, such as the first stage of a reset
+  synchronizer, gets a constant LUT of its own too, because nextpnr feeds
+  every such input from one shared constant driver that it packs with
+  whichever flip-flop it meets first. The shell holds 273 of these LUT4, 68 of
+  them constant. The lock records for every flip-flop
   whether it takes ``DI`` or ``M``, and the pre-place script stops nextpnr when
   the design packs a locked flip-flop otherwise.
 

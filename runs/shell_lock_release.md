@@ -5,8 +5,10 @@ places both variants around it ("Floorplan", Shell lock). This record covers
 the run that made the first lock, release runs r16 and r17, which failed on a
 flip-flop packed differently in the narrow variant, the change that packs the
 shell alike in both variants, release runs r18 and r19 with the lock made
-again, which router1 could not finish after HeAP placement, and release run
-r20 with the static placer, which meets the release rule. Every run used
+again, which router1 could not finish after HeAP placement, release run
+r20 with the static placer, which meets the release rule, and the lock made
+again for the registered shell outputs, the external trigger and the read
+calibration. Every run used
 Yosys 0.69 and nextpnr-ecp5 0.11.1 on the shared 15-core machine, with the
 full-size runs, release checks and other work beside them, so times are only
 a guide.
@@ -237,6 +239,45 @@ narrow: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells not sh
 ```
 
 with four such error lines and exit 1.
+
+## The lock made for the registered shell outputs
+
+The shell changed after r20. `trig_in` gained its clk_trig copy for the
+external trigger, `dp_in_reset`, `trig_in_reset` and `rec_ready` became
+flip-flops at the boundary, and the read calibration added a delay line to
+every SDRAM data input. The lock of 1f942b6 no longer matched, so it was made
+again with `make shell-lock`.
+
+| Commit | Free wide run, seed 1 | clk_dp | clk_mem | Cells (I/O) | Crossings |
+|---|---|---|---|---|---|
+| 7ed32c3 | 1,484 s | 137.78 | 140.61 | 27,489 (180) | 1 of 2,738 failed |
+| 963b2a0 | 1,825 s | 134.59 | 148.10 | 27,557 (180) | 0 of 2,738 |
+
+Every other clock met its target on both runs. The boundary check passed on
+both merged netlists without a waived net.
+
+The one crossing failure on 7ed32c3 was the source bit of the trigger event
+handshake (`u_shell.u_host.ev_trig_source_*`), which the host port samples
+from clk_trig with the rest of the event word but which is named after the
+host port's input, so no row of `constraints/crossings.tsv` matched it. A
+static clk_trig to clk_ctrl row for it was added (aa39956), and the same
+routed design then gave 0 failures.
+
+r21, the first locked narrow run with the lock of aa39956, stopped in the
+pre-place script:
+
+    LockError: 2 flip-flops packed otherwise than in the lock (DI or M), first u_shell.u_dma.u_rec_fifo.u_wr_reset.u_sync.stages..., u_shell.u_trig_gate.u_sync.stages...
+
+Both are first stages of reset synchronizers, whose data input is a constant.
+nextpnr drives every constant input from one shared driver and packs it with
+the first flip-flop it meets, which in the wide variant was these two and in
+the narrow variant others, so they took `DI` in one and `M` in the other.
+`flow/pair_shell.py` now gives each such flip-flop a constant LUT of its own
+(68 LUT4, 273 pairing LUTs in all, 963b2a0). A pack of both variants then gave
+all 12,144 shell flip-flops the same choice, and the lock was made again on
+963b2a0 (015b26f). Its windows on the free run were an arrival of 3.71 to
+6.12 ns for the channel A write pointer and 5.15 to 6.22 ns for the
+`trig_phase` toggle, both in their 0.50 to 7.50 ns windows.
 
 ## Utilization by unit
 
