@@ -254,7 +254,10 @@ entry only while ``rec_ready`` is high, and ends a record early, as truncated,
 when ``rec_ready`` is low at a post-trigger sample. A record is five start
 entries, the post-trigger sample entries and one end entry, in that order.
 
-=====  ======  =====  =================================================================S0     start   31:0   record number
+=====  ======  =====  =================================================================
+Entry  Kind    Bits   Content
+=====  ======  =====  =================================================================
+S0     start   31:0   record number
 S1     start   31:24  configuration epoch of the trigger sample
 S1     start   19:16  first recorded band (the triggering band wide, 4g narrow)
 S1     start   15:0   band mask of the record
@@ -266,6 +269,7 @@ D      sample  31:0   band sample, I in bits 31:16 and Q in bits 15:0
 E      end     0      1 when the packer ended the record early because ``rec_ready`` was low
 E      end     31:8   sample entries sent
 =====  ======  =====  =================================================================
+
 Undefined bits are 0. A narrow record sends the four bands of every sample time
 in band order. The history of every recorded band holds its samples with
 timestamps up to and including the trigger timestamp, and the post-trigger
@@ -605,6 +609,61 @@ here, or the order is stated to be free.
 =================================================  ================================================================
 Requests that meet                                 Outcome
 =================================================  ================================================================
+DELAY_TAP write while the tap of its lane is       answered OK at once. The step in progress ends (eight clk_ctrl
+still stepping                                     cycles per step), and the tap then moves one step at a time from
+                                                   where it stands to the new target. Bit 31 reads 1 until the tap
+                                                   equals the target
+DELAY_TAP write to one lane while another lane     answered OK at once with the new target. The lanes are served in
+steps                                              turn, each until its tap equals its target, so the tap of the
+                                                   written lane starts to move only when its turn comes, and bit 31
+                                                   reads 1 meanwhile
+EYE_COUNT read while the counter runs              order free. The answer is the count at the word clock edge that
+                                                   takes the request, and a mismatch in a later word is counted for
+                                                   the next read
+EYE_COUNT write and a mismatch of that lane in     the lane is cleared and that mismatch is not counted
+one word clock cycle
+EYE_COUNT access while the tap of its lane steps   executed. The words captured while the delay moves are counted
+                                                   like any other, so the host clears the count only once DELAY_TAP
+                                                   bit 31 reads 0
+EYE_COUNT access while the ADC clock is lost       DOMAIN_IN_RESET, at once when the sequencer has already seen the
+                                                   loss, because the capture domain is then held in reset, and
+                                                   otherwise when it sees it, within the 255-cycle time-out. The
+                                                   reset clears the counters, which count from 0 after the return
+Capture reset during a deskew sweep                taps and targets are kept and the eye counters are cleared.
+                                                   EYE_COUNT is answered DOMAIN_IN_RESET while the domain is held
+Control reset during a deskew sweep                every target is cleared and every tap loaded with 0, and the
+                                                   request in flight is discarded. The ADC is not reset and stays
+                                                   on its ramp until the host sends the PATTERN_OFF frame ("Clocks
+                                                   and resets", Resets during deskew)
+ADC_SPI write while the sequencer starts           BUSY while the port is busy. A frame written in the clk_ctrl
+PATTERN_ON or PATTERN_OFF                          cycle before the sequencer's start appears at the port, or in
+                                                   the same cycle, is answered OK and never sent, because the
+                                                   sequencer's frame is taken
+Sequencer frame (PATTERN_ON, PATTERN_OFF) while a  the sequencer's frame is not sent, and the sequencer takes the
+host frame is being sent                           end of the host frame for the end of its own. Alignment then
+                                                   runs without the ramp, or the ADC stays on its ramp after it.
+                                                   The host must not write ADC_SPI while the sequencer is in states
+                                                   7 to 9
+MEM_CAL or STATUS bit 11 read during the read      answered OK from the shell, without the memory domain. Both read
+calibration or a memory-domain reset               0 from two clk_ctrl cycles after the memory reset is asserted
+                                                   until two clk_ctrl cycles after the calibration has ended.
+                                                   Before that the previous results are read, which do not change
+                                                   until the power-up wait has passed
+Register access during the read calibration        answered normally. The memory domain is out of reset, so the
+                                                   record registers are served by the DMA and a REC_RELEASE takes
+                                                   effect
+Trigger after a memory reset, before               the record starts, takes its region and freezes its bands, and
+``mem_ready``, with no record open at the reset    its words wait in the record FIFO. A record longer than the FIFO
+                                                   holds ends early and is closed as truncated without the error
+                                                   flag after ``mem_ready`` ("Record path", Memory-domain reset)
+Trigger after a memory reset, before the record    the record starts without a post-trigger word, because the
+that the reset cut has been closed                 record FIFO is held in reset until that close, and it is closed
+                                                   as truncated with a length of 0 after it ("Record path",
+                                                   Memory-domain reset)
+READOUT before ``mem_ready`` after a memory reset  served. The descriptor, header and history words of a packet are
+                                                   queued at once and its SDRAM words from ``mem_ready`` on. The
+                                                   host port sends only whole packets, so a packet that holds SDRAM
+                                                   words leaves after ``mem_ready``
 Shadow write (band table or window) while          error, not executed, shadow unchanged
 apply-busy
 APPLY while apply-busy                             error, not executed, epoch unchanged
@@ -629,8 +688,9 @@ Event while the record bands are frozen or a       event signalled, time-stamped
 record is in progress                              "Record path")
 Readout against a capture in progress              see "Record path"
 Two bands of one input with one timestamp          events in consecutive clk_trig cycles, lowest band first
-Events of both inputs in one clk_trig cycle        both signalled and counted (TRIG_COUNT + 2), the lowest global
-                                                   band goes to TRIG_BAND and is considered for the record
+Events of both inputs in one clk_trig cycle        both counted (TRIG_COUNT + 2). One event is signalled, that of
+                                                   the lowest global band, which goes to TRIG_BAND and is
+                                                   considered for the record
 Event during a pulse on ``trig_out``               the pulse restarts, with no new edge
 External event and band events in one clk_trig     all counted, the external event is signalled and considered
 cycle                                              for the record (see External trigger)

@@ -366,6 +366,10 @@ Region full, further sample entries          truncated, ``length`` = region size
 Record group reset while the record is open  truncated and error, ``length`` so far
 Memory-domain reset while the record is      truncated and error, ``length`` so far, after
 open                                         the reset
+Start before ``mem_ready``, more words than  truncated, the words that fitted into the record
+the record FIFO holds                        FIFO, after ``mem_ready``
+Start before the close of a record that a    truncated, ``length`` 0, after that close
+memory-domain reset cut
 ===========================================  =================================================
 
 Without a free region the record is dropped. No band is frozen, REC_STATUS
@@ -396,14 +400,58 @@ A memory-domain reset holds the DMA and resets the record FIFO and the
 readout FIFO as a whole. The region table, the frozen flags and the close
 toggle have no reset. They take their power-up values at configuration and
 are changed only by records and releases, so every held record survives the
-reset. A record that was open stays in the table as being written. After the
+reset, as long as the part keeps its contents through the time without refresh
+("SDRAM controller", Reset). A record that was open stays in the table as being written. After the
 reset the capture channel waits for ``mem_ready``, writes its header with the
 truncated and error flags and the length kept in the table, and closes it as
 above. The read side of the record FIFO leaves reset only after that close.
 
 The packer is not in the memory domain. A start entry lost in the FIFO reset
-would leave it waiting for a close that never comes, so the reset controller
-must hold the record group in reset whenever it resets the memory domain.
+would leave it waiting for a close that never comes, so the record group is
+reset whenever the memory domain is. It leaves reset together with the memory
+domain and does not wait for ``mem_ready``.
+
+Read calibration
+^^^^^^^^^^^^^^^^
+
+After every memory reset, and after power-up, the SDRAM controller runs its
+read calibration before it raises ``mem_ready`` ("SDRAM controller", Read
+calibration). The calibration writes its eight pattern words (0x3C5A_96E1 and
+its complement in turn) to word addresses 0x00_0000 to 0x00_0007, which is the
+SDRAM header of region 0, and it writes nothing else. The post-trigger words of
+every region start at word 8, so no record word is overwritten.
+
+Readout takes the header from the region table, never from SDRAM, so a record
+held in region 0 reads back unchanged after the calibration. Its SDRAM header
+holds the pattern until region 0 is written again. A record that was open in
+region 0 at the reset gets its header at the truncated close, which the DMA
+issues only after ``mem_ready`` and thus after the pattern.
+
+Records before ``mem_ready``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the default parameters ``mem_ready`` rises 31,555 clk_mem cycles
+(236.7 µs) after the memory reset ends. The trigger domain and the record
+group run in that time, so a trigger can start a record, and the DMA takes no
+command until ``mem_ready``.
+
+* With no record open at the reset, the record FIFO runs at once. The DMA reads
+  the start entries, takes a free region and freezes the bands, and the record
+  shows as open in REC_STATUS. Its post-trigger words wait in the record FIFO.
+  A record whose words all fit (2,048 entries less the five start entries and
+  the 16 that ``rec_ready`` keeps free, about 65 µs of record) is written after
+  ``mem_ready`` and closes normally. A longer record meets ``rec_ready`` low,
+  ends early and is closed after ``mem_ready`` as truncated, without the error
+  flag, with the words that fitted.
+* With a record open at the reset, the record FIFO stays in reset until that
+  record's truncated close after ``mem_ready``. A record whose first
+  post-trigger sample time comes before that close finds ``rec_ready`` low
+  there, so it holds no post-trigger word. Its start and end entries pass once the FIFO
+  runs, and it is closed as truncated, without the error flag, with a length
+  of 0 and its history.
+
+A READOUT request in that time is served as usual, but a packet that holds
+SDRAM words is complete, and sent, only after ``mem_ready``.
 
 The capture channel's other state, REC_STATUS bits 31:24 and 18, and
 REC_LAST_CLOSED are reset. A readout in progress is dropped, and a request
@@ -422,8 +470,9 @@ times of history and ``length`` words from SDRAM. A record of ``H``
 pretrigger sample times and ``L`` post-trigger words therefore has
 ``8 + H + L`` words (wide) or ``8 + 4H + L`` words (narrow).
 
-* The header words are taken from the region table and equal the words in
-  SDRAM.
+* The header words are taken from the region table. They equal the words in
+  SDRAM, except for a record held in region 0 across a memory reset, whose
+  SDRAM header holds the calibration pattern (see Memory-domain reset).
 * History is read oldest first through the history port. The oldest sample
   time is at buffer position ``p − H + 1``, where ``p`` is the position in
   start entry S2, modulo the depth (4,096 wide, 1,024 narrow). A narrow
