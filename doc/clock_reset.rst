@@ -261,7 +261,9 @@ datapath   ``clk_dp`` (``rst_dp_n``)              Core datapath and timestamp re
 trigger    ``clk_trig`` (``rst_trig_n``)          Core trigger path restarts. The trigger output is
                                                   gated during the reset.
 memory     ``clk_mem`` (``rst_mem_n``)            SDRAM controller, DMA and readout engine restart,
-                                                  and the SDRAM is initialised again. Also held
+                                                  and the SDRAM is initialised and its read
+                                                  calibration run again before ``mem_ready``.
+                                                  The record group is reset with it. Also held
                                                   while the memory PLL is unlocked.
 transmit   ``clk_tx`` (``rst_tx_n``)              MAC transmit and DATA frames stop, a frame in
                                                   progress is cut, the readout fifo is reset.
@@ -274,7 +276,8 @@ A port never accepts a transfer while the logic behind it is in reset. Register 
 for a domain in reset are answered with an error at once by the request and acknowledge
 bridge (``cdc_handshake``), which also gives up with an error after 255 cycles if a
 target clock has stopped. The core receives the control-domain views ``dp_in_reset`` and
-``trig_in_reset`` for its own bridges. A capture fifo is reset as a whole: a reset of
+``trig_in_reset`` for its own bridges. Each view is a clk_ctrl flip-flop one cycle behind
+the controller's flag, because every shell output into the core leaves a flip-flop. A capture fifo is reset as a whole: a reset of
 either side resets both sides through their own ``reset_sync``, and the write side writes
 nothing until it has seen the read side out of reset.
 
@@ -379,10 +382,13 @@ eye counter read and clear          clk_ctrl, wclk_a/b    request and           
                                                           acknowledge             two periods
 DELAYF MOVE, LOADN, DIRECTION       clk_ctrl, delay line  asynchronous            none (no clock at the delay line)
                                                           control
+SDRAM DQ DELAYF MOVE, LOADN         clk_mem, delay line   asynchronous            none (no clock at the delay line,
+                                                          control                 no read during a step)
 ECLKSYNCB STOP, CLKDIVF and         clk_ctrl, primitives  asynchronous            none (sequenced eight cycles
 IDDRX2F reset, PLL reset                                  control                 apart)
 ``trig_in`` pin                     pin, clk_ctrl         2 flip-flops            none
-``trig_in`` pin (trigger)           pin, clk_trig         2 flip-flops            none
+``trig_in`` pin (trigger)           pin, clk_trig         2 flip-flops, reset     none
+                                                          high
 ADC serial data in                  pin, clk_ctrl         sampled mid-bit,        none (64 ns settling)
                                                           own SCLK
 ``rst_in_n`` pin                    pin, clk_ctrl         reset_sync              none (asynchronous)
@@ -532,7 +538,7 @@ Address   Name         Access  Content
 0x003C    TRIG_IN      R       bits 31:0 rising edges of ``trig_in`` since control reset
 0x0040    DELAY_TAP    RW      one register per lane at 0x0040 + 4 * lane, lanes 0 to 6
                                on channel A and 7 to 13 on channel B. Bits 6:0 tap
-                               target, bit 31 set while the tap is moving
+                               target, bit 31 set until the tap equals its target
 0x0080    EYE_COUNT    R, W    one register per lane at 0x0080 + 4 * lane. Bits 15:0
                                ramp mismatches at the current tap, saturating. A write
                                clears the lane. Error while capture is in reset

@@ -39,10 +39,11 @@ estimate were recomputed in the review and found sound.
        spans its side from about row 30 down, and the multipliers of row 10
        are reserved to the core. At least 36 of the wide core's multipliers
        come from row 10, so the core regions need 140 of the 156 sites.
-     - "Floorplan", Regions and Site counts and fill: the core owns all 156
+     - "Floorplan", Regions: the core owns all 156
        multiplier sites, 48 per forward transform with eight from row 10,
        against 140 (wide) and 132 (narrow) in the synthesized complete design
-       (run r6). "Floorplan", Block sites in use: every multiplier is bound
+       (run r6, "Full-size synthesis of both variants" in ``runs/``).
+       "Floorplan", Block sites in use: every multiplier is bound
        before placement, the forward lanes along rows 58 and 34 on their own
        side and the band units along row 10, and with that binding both
        complete variants route ("Complete design, both variants, placed and
@@ -65,7 +66,11 @@ estimate were recomputed in the review and found sound.
        start their dividers at a random phase.
      - top_wide_latency and top_narrow_latency at N = 512: one latency per
        band after power-up, each domain reset alone, a full reset and clock
-       recovery, with random divider phases. Full size to be measured.
+       recovery, with random divider phases. At N = 8,192 the latency
+       cases of ``flow/sim_full.sh`` passed in both variants on e941b69
+       ("Full-size record and readout" in ``runs/``), after the first
+       full-size run on b6634e0 had found an output edge 16 ns late after a
+       trigger reset ("Full-size top-level runs" in ``runs/``).
    * - R3
      - The trigger domain is reset while a wide record streams into the record
        FIFO. Its Gray write pointer drops to 0 while clk_mem runs, so the DMA

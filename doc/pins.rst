@@ -85,6 +85,15 @@ drive that bank's edge clock through ECLKSYNCB. The RGMII receive clock enters o
 PCLKT7_0, and the oscillator on the true input of the upper-left PLL (ULC_GPLL1T_IN),
 whose complement B6 carries an SDRAM data bit.
 
+I/O cells
+---------
+
+Every ADC data lane passes a DELAYF before its IDDRX2F. The SDRAM command, address and
+mask outputs and every data output and output enable are I/O registers on clk_mem, and
+every SDRAM data input passes a DELAYF, set by the read calibration, before its input
+register. ``trig_out`` is an I/O register on clk_trig. ``trig_in`` has no I/O register
+and feeds two fabric synchronizers, one on clk_ctrl and one on clk_trig.
+
 ADC lane format
 ---------------
 

@@ -171,6 +171,27 @@ Unit testbenches
      - as above, both variants
      - Random runs of levels around both thresholds over several epochs and unusable frames
      - 
+   * - external_wide, external_narrow
+     - ``external_trigger``, ``trigger_arbiter``
+     - 40,000 clk_trig cycles of band-sample streams with gaps and unusable runs, ``trig_in`` levels of
+       1 to 24 cycles, band and source changes and trigger resets. Every cycle is replayed through the
+       model by ``tb/check/compare_external.py``, which must give the same events, bands, timestamps
+       and sources
+     - 
+   * - record_wide, record_narrow
+     - ``pretrigger``, ``record_packer``, arbiter, with a DMA and host stand-in on clk_mem
+     - Sample words that name their band and time. First record after a reset, a trigger during it and
+       one while frozen, re-arm after the release, full history, a trigger reset while a record is held
+       frozen, two events in one cycle and a new epoch. Every record entry and the history against a
+       reference history that keeps the restart of each group as a window of a few cycles
+     - R3, R7, Record path
+   * - rec_dma_wide, rec_dma_narrow
+     - ``rec_dma`` with a memory port model (in-order bursts, fixed read latency) and a packer model
+     - A complete record, readouts, a record that fills its region, a release, a record-group reset and
+       a memory reset in mid-record, each followed by a clean record. Every packet drained from the
+       readout FIFO must be whole, and every readout word must equal the expected header, history and
+       SDRAM words. The readout rate is reported ("Record path", Readout engine)
+     - R3, Record path
    * - sdram_random
      - ``sdram_ctrl`` with the SDRAM model
      - 400 write and read bursts of 1 to 256 words at random rows, banks and columns, a quarter of them
@@ -196,6 +217,15 @@ Unit testbenches
        below, each of which must raise its own violation, and a clean initialisation, byte-mask write,
        read-mask latency and recovery that must raise none
      - 
+   * - sdram_calibration
+     - ``sdram_ctrl`` with read windows on every pin of the SDRAM model
+     - Random windows per pin with ties, three-run pins, pins without a clean tap and pins clean at all
+       128 taps. Three rounds of a memory reset between sweeps and one inside a sweep at a random word.
+       Results, run lengths and the tap of every DELAYF against the widest run of each pin, ``mem_ready``
+       only after a write and 128 read words since the reset, then random bursts against the shadow
+       memory with all pins clean ("SDRAM read calibration" and "Tests of the SDRAM read calibration"
+       run records)
+     - Resets
 
 The trigger testbench also checks one engine latency for every event, one
 delay from an event to its output edge, a pulse of at least TRIG_WIDTH cycles,
@@ -538,6 +568,48 @@ and each run is followed by its comparison (``..._compare``).
        clock-returned and record-closed events, the last with the truncated and error flags. The
        next record is clean
      - Clock loss, R3
+   * - deskew
+     - Lanes given windows of their own at the pins (one lane of channel B without a clean tap in the
+       narrow variant). The host program's deskew procedure sweeps taps 0 to 15 through the RGMII
+       pins, with a control reset in the middle of one sweep. After it the ADC must be back on data,
+       PATTERN_OFF must read 0 and every DELAY_TAP 0, or the tap in progress on the lanes of the sweep.
+       A second sweep must centre every lane on its window, then 30 µs of traffic against the model
+     - Lane deskew
+   * - external_record
+     - External source only, edges every 2.5 to 7.5 µs, records and releases with a trigger reset
+       between them. Records against the record model, an edge on an open or frozen record signalled
+       without a record, and the host's trigger events marked external
+     - External trigger
+   * - external_source
+     - Eight random edges each under band triggers only, external only and both, four under none, and
+       edges on the cycle of a band event. External events per edge, band events taken per source
+       setting, and at least one cycle with both
+     - External trigger
+   * - external_latency
+     - Edges 8 ns before the last clk_trig edge that still takes a sample time and at other places,
+       after power-up, capture, datapath, trigger, memory and board resets, clock recovery and a second
+       capture reset. The sample time taken, one pin-to-timestamp and one pin-to-output latency per
+       placement, and no event from an edge during the clock loss or in the first clk_trig cycle after
+       the trigger reset
+     - External trigger, R2
+   * - memcal_windows
+     - 32 different read windows on the SDRAM pins (runs at tap 0 and tap 127, one-tap runs, two unequal
+       runs), then a record of 300 sample times read back and compared with the model. Every MEM_CAL
+       register and STATUS bit 11 against the widest run of each pin
+     - Read calibration
+   * - memcal_dead
+     - The same windows with pin 13 never clean, then 40 µs of traffic. MEM_CAL of pin 13 reads tap 0,
+       width 0 and bit 17, STATUS bit 11 is set, ``mem_ready`` is high and trigger edges follow
+     - Read calibration
+   * - memcal_ties
+     - Runs of equal width, even widths, adjacent one-tap runs and a pin clean at all 128 taps, the
+       calibration alone without configuration or ADC clock
+     - Read calibration
+   * - memcal_resets
+     - Calibration at power-up, a memory reset with new windows, a memory reset whose calibration is cut
+       by a third after the sweep has read some words, and new windows again. MEM_CAL reads not done
+       during every reset, and every calibration is checked as above
+     - Read calibration, Resets
 
 Every record case also requires that a trigger event without a record (record
 number all ones) reaches the host, and that every trigger event the host
@@ -622,6 +694,11 @@ selftest_top_sdram_timing    ``rtsa_top`` built with ``SDRAM_T_RCD`` of one cloc
                              the pins must count violations in a top-level run
 selftest_top_record_corrupt  One expected history word changed in the record comparison of a
                              short record case
+selftest_external_corrupt    One expected event of the external trigger bench moved by a cycle
+selftest_record_corrupt      Bit 0 of every expected sample word of the record bench inverted
+selftest_rec_dma_corrupt     A wrong record number in the expected header of the record DMA bench
+selftest_host_train_replay   The sequence number of the fourth expected packet of
+                             train_answer_lost_behind_later changed
 ===========================  ==========================================================================
 
 Ethernet and host port testbenches
@@ -1049,8 +1126,12 @@ calibration. F042, an equivalent row, was drawn on a line of the calibration
 that has been rewritten since, and is left as drawn.
 
 F018 sets ``end_early`` to 1 instead of 0 where ``CAP_TAKE`` opens a region in
-``rec_dma``. Against the record DMA of b26c06b it is still equivalent, because
-that value is never read. ``end_early`` reaches the outputs only through
+``rec_dma``. It is equivalent against the capture states of the record DMA of
+29ab99b, the last commit that changed ``rec_dma`` and the one in this tree,
+because that value is never read. The two changes since b26c06b, on which the
+row was first argued, are the registered ``rec_ready`` (092a928) and the
+assertions that end the simulation (29ab99b), and neither touches
+``end_early``, ``flag_truncated`` or the capture states. ``end_early`` reaches the outputs only through
 ``flag_truncated``, which is written into the region table and the header when
 the header is taken in ``CAP_HEADER``. Every way from ``CAP_OPEN`` to
 ``CAP_HEADER`` passes a statement that either sets ``end_early`` from the end
