@@ -2166,8 +2166,8 @@ module tb_top #(
   // A word is caught on the second clk_mem edge after the part's edge that launched it, and the
   // input register model sees its pin 4.5 ns late, so a tap-0 capture samples the pin that time
   // after the launching edge, less 4.5 ns and the intrinsic delay, and every tap 25 ps earlier.
-  // The time is measured on the clocks, because clk_mem from the PLL model is high for three of
-  // its five VCO periods.
+  // The time is measured on the clocks, because the forwarded clock follows the memory PLL
+  // model's CLKOS phase.
   localparam real SDRAM_ROUND_TRIP_NS = 4.5;
   real sdram_capture_ns = 0.0;
 
@@ -2216,6 +2216,40 @@ module tb_top #(
     end
     if (pin != 32) fail_setup($sformatf("%0d sdram windows given, 32 needed", pin));
     sdram_windowed = 1'b1;
+  endtask
+
+  // Each pin takes a window at the pin in ns after the part's launching edge (start/width), as
+  // the I/O timing budget places it, less the 4.5 ns that the input register model adds. Its
+  // ends are rounded to the half taps around the clean taps that it gives, and every pin must
+  // find a clean tap.
+  bit sdram_physical = 1'b0;
+
+  task automatic set_sdram_windows_ns(input string spec);
+    int position, next, pin;
+    string item;
+    u_sdram.clear_windows();
+    position = 0;
+    pin = 0;
+    while (position < spec.len() && pin < 32) begin
+      real start, width;
+      int first, last;
+      next = position;
+      while (next < spec.len() && spec[next] != ",") next++;
+      item = spec.substr(position, next - 1);
+      position = next + 1;
+      if ($sscanf(item, "%f/%f", start, width) != 2 || width <= 0.0) fail_setup({"bad sdram window ", item});
+      last = $floor((sdram_capture_ns - start) / TAP_NS);
+      first = $floor((sdram_capture_ns - start - width) / TAP_NS) + 1;
+      if (first < 0) first = 0;
+      if (last > 127) last = 127;
+      if (first > last) u_sdram.add_dead_pin(pin, sdram_capture_ns, TAP_NS);
+      else u_sdram.add_clean_run(pin, first, last, sdram_capture_ns, TAP_NS);
+      $display("SDRAM pin %0d window %.3f ns wide from %.3f ns gives taps %0d to %0d", pin, width, start, first, last);
+      pin++;
+    end
+    if (pin != 32) fail_setup($sformatf("%0d sdram windows given, 32 needed", pin));
+    sdram_windowed = 1'b1;
+    sdram_physical = 1'b1;
   endtask
 
   // what the memory did between the end of each memory reset and mem_ready
@@ -2273,6 +2307,7 @@ module tb_top #(
                                                  when, pin, data[pin], tap, width, expect_value));
       taps = {taps, $sformatf(" %0d/%0d", data[pin][6:0], data[pin][14:8])};
     end
+    check(!(sdram_physical && any_dead), $sformatf("%s: a pin found no clean tap for a window of the budget", when));
     check(data[32][STATUS_CAL_FAILED] == any_dead,
           $sformatf("%s: STATUS %h, bit %0d should be %0d", when, data[32], STATUS_CAL_FAILED, any_dead));
     check(dut.u_shell.mem_ready === 1'b1, $sformatf("%s: mem_ready low after the calibration", when));
@@ -2361,12 +2396,13 @@ module tb_top #(
     end
     u_adc.skew_b = 0.001 * $urandom_range(0, 3900);
     // the forwarded clock starts with the memory domain, and the power-up wait leaves time to measure it
-    sdram_windowed = plusarg_string("sdram_windows", "") != "";
+    sdram_windowed = plusarg_string("sdram_windows", "") != "" || plusarg_string("sdram_windows_ns", "") != "";
     if (sdram_windowed)
       fork
         begin
           measure_capture();
-          set_sdram_windows(plusarg_string("sdram_windows", ""));
+          if (plusarg_string("sdram_windows_ns", "") != "") set_sdram_windows_ns(plusarg_string("sdram_windows_ns", ""));
+          else set_sdram_windows(plusarg_string("sdram_windows", ""));
         end
       join_none
     if (scenario == "deskew") begin

@@ -94,7 +94,7 @@ module rtsa_shell
   logic clk_tx, clk_rx;
   logic wclk_a, wclk_b;
   logic sys_locked, mem_locked_raw, dp_locked_raw;
-  logic [15:0] unused_pll;
+  logic [14:0] unused_pll;
 
   // oscillator plls
   // 25 MHz x 25 / 5 gives a 625 MHz VCO, divided by 5 for clk_tx and by 10 for clk_ctrl.
@@ -111,17 +111,22 @@ module rtsa_shell
     .LOCK(sys_locked), .INTLOCK(unused_pll[2]), .REFCLK(unused_pll[3]), .CLKINTFB(unused_pll[4])
   );
 
-  // 25 MHz / 3 x 16 gives 133.33 MHz, VCO 666.7 MHz with CLKOP divided by 5
-  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333" *)
+  // 25 MHz / 3 x 16 gives 133.33 MHz, VCO 666.7 MHz with CLKOP divided by 5.
+  // CLKOS runs 13/8 of a VCO period (2.44 ns) behind clk_mem and clocks only the forwarded
+  // SDRAM clock. The phase is set by the read capture and write budgets ("Memory").
+  logic clk_forward;
+
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333", FREQUENCY_PIN_CLKOS = "133.333" *)
   EHXPLLL #(
     .CLKI_DIV(3), .CLKFB_DIV(16), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0)
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(5), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(5)
   ) u_pll_mem (
     .CLKI(osc_25m), .CLKFB(clk_mem), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_mem), .CLKOS(unused_pll[5]), .CLKOS2(unused_pll[6]), .CLKOS3(unused_pll[7]),
-    .LOCK(mem_locked_raw), .INTLOCK(unused_pll[8]), .REFCLK(unused_pll[9]), .CLKINTFB(unused_pll[10])
+    .CLKOP(clk_mem), .CLKOS(clk_forward), .CLKOS2(unused_pll[5]), .CLKOS3(unused_pll[6]),
+    .LOCK(mem_locked_raw), .INTLOCK(unused_pll[7]), .REFCLK(unused_pll[8]), .CLKINTFB(unused_pll[9])
   );
 
   // control domain reset
@@ -171,8 +176,8 @@ module rtsa_shell
     .CLKI(wclk_a), .CLKFB(clk_dp), .RST(pll_dp_reset), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_dp), .CLKOS(clk_trig), .CLKOS2(unused_pll[11]), .CLKOS3(unused_pll[12]),
-    .LOCK(dp_locked_raw), .INTLOCK(unused_pll[13]), .REFCLK(unused_pll[14]), .CLKINTFB(unused_pll[15])
+    .CLKOP(clk_dp), .CLKOS(clk_trig), .CLKOS2(unused_pll[10]), .CLKOS3(unused_pll[11]),
+    .LOCK(dp_locked_raw), .INTLOCK(unused_pll[12]), .REFCLK(unused_pll[13]), .CLKINTFB(unused_pll[14])
   );
 
   // capture into clk_dp
@@ -354,7 +359,7 @@ module rtsa_shell
     .T_RCD           (SDRAM_T_RCD),
     .POWER_UP_CYCLES (POWER_UP_CYCLES)
   ) u_sdram (
-    .clk_mem, .rst_mem_n,
+    .clk_mem, .clk_forward, .rst_mem_n,
     .mem_cmd_valid, .mem_cmd_ready, .mem_cmd_write, .mem_cmd_addr, .mem_cmd_len,
     .mem_wr_pop, .mem_wr_data, .mem_rd_valid, .mem_rd_data, .mem_ready,
     .cal_done, .cal_failed, .cal_tap, .cal_length,

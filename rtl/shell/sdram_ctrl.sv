@@ -12,6 +12,7 @@ module sdram_ctrl #(
   parameter int POWER_UP_CYCLES = 26667
 ) (
   input  logic        clk_mem,
+  input  logic        clk_forward,
   input  logic        rst_mem_n,
 
   // memory port
@@ -661,9 +662,9 @@ module sdram_ctrl #(
   logic [1:0]  pin_bank;
   logic [12:0] pin_address;
   logic [3:0]  pin_mask;
-  logic        pop, tristate;
+  logic        tristate;
   logic [READ_DELAY-1:0] read_slots;
-  logic [31:0] read_word;
+  logic [31:0] write_word, read_word;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -671,8 +672,6 @@ module sdram_ctrl #(
       pin_bank <= '0;
       pin_address <= '0;
       pin_mask <= '1;
-      pop <= 1'b0;
-      cal_pop <= 1'b0;
       tristate <= 1'b1;
       read_slots <= '0;
       cal_slots <= '0;
@@ -681,19 +680,24 @@ module sdram_ctrl #(
       pin_bank <= command_bank;
       pin_address <= command_address;
       pin_mask <= {4{!unmask}};
-      pop <= write_slot && running;
-      cal_pop <= write_slot && !running;
       tristate <= !write_slot;
       read_slots <= {read_slots[READ_DELAY-2:1], read_slots[0] && running, data_slot && !write_slot};
       cal_slots <= {cal_slots[READ_DELAY-2:1], read_slots[0] && !running, 1'b0};
     end
 
-  assign mem_wr_pop = pop;
+  // write data
+  // A word is popped in its decision cycle and held in write_word beside the command stage,
+  // so the calibration pattern is chosen ahead of a fabric register and the data output
+  // registers load write_word with no logic between.
+  assign mem_wr_pop = write_slot && running;
+  assign cal_pop    = write_slot && !running;
+
+  always_ff @(posedge clk_mem) write_word <= cal_mode ? cal_word : mem_wr_data;
 
   sdram_pads u_pads (
-    .clk_mem, .rst_mem_n,
+    .clk_mem, .clk_forward, .rst_mem_n,
     .command(pin_command), .bank(pin_bank), .address(pin_address), .mask(pin_mask),
-    .tristate, .write_data(cal_mode ? cal_word : mem_wr_data), .read_data(read_word),
+    .tristate, .write_data(write_word), .read_data(read_word),
     .delay_loadn, .delay_move,
     .sdram_clk, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq

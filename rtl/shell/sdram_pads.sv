@@ -1,5 +1,6 @@
 module sdram_pads (
   input  logic        clk_mem,
+  input  logic        clk_forward,
   input  logic        rst_mem_n,
 
   // next pin values, loaded into the i/o registers
@@ -26,13 +27,16 @@ module sdram_pads (
   inout  wire  [31:0] sdram_dq
 );
 
-  logic reset;
+  logic reset, forward_live_n;
 
   assign reset = !rst_mem_n;
 
-  // The forwarded clock is low in the half period after a rising clk_mem edge, so the
-  // SDRAM samples every command and write word half a period after its launch.
-  ODDRX1F u_clk (.SCLK(clk_mem), .RST(reset), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
+  // The forwarded clock rises with clk_forward, 2.44 ns after clk_mem, so the SDRAM samples
+  // a command or write word 2.44 ns after its launch and returns read data that much earlier
+  // than a clock forwarded on the falling clk_mem edge. Its reset is released on clk_forward.
+  reset_sync u_forward_reset (.clk(clk_forward), .arst_n(rst_mem_n), .rst_n(forward_live_n));
+
+  ODDRX1F u_clk (.SCLK(clk_forward), .RST(!forward_live_n), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
 
   // command and mask, high in reset
   OFS1P3BX u_cs_n  (.D(command[3]), .SP(1'b1), .SCLK(clk_mem), .PD(reset), .Q(sdram_cs_n));

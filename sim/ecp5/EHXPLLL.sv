@@ -69,7 +69,9 @@ module EHXPLLL #(
   // input. CLKOP is the feedback output and its rising edges fall on reference edges. The
   // other dividers start at a random whole number of CLKOP periods when the loop locks, as
   // the hardware dividers do after every lock. The outputs stop while the PLL is in reset
-  // or the reference is missing. Phase and trim settings are not modelled.
+  // or the reference is missing. The static phase of CLKOS to CLKOS3 against CLKOP is
+  // modelled, in VCO periods (CPHASE) and eighths of one (FPHASE). Dynamic phase steps and
+  // trim settings are not.
   localparam int  VCO_PER_REF  = CLKFB_DIV * CLKOP_DIV;
   localparam real STATIC_PHASE = 0.05;
   localparam int  LOCK_PERIODS = 40;
@@ -78,6 +80,8 @@ module EHXPLLL #(
   int unsigned start [4];
   int unsigned divide [4];
   bit enabled [4];
+  int unsigned coarse [4];
+  real         fine [4];
   int unsigned vco_count;
   int unsigned ref_count;
   int unsigned locked_periods;
@@ -123,6 +127,11 @@ module EHXPLLL #(
     if (FEEDBK_PATH != "CLKOP" && FEEDBK_PATH != "INT_OP")
       $fatal(1, "%m: feedback path %s is not modelled", FEEDBK_PATH);
     divide  = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
+    set_phase(1, CLKOS_CPHASE, CLKOS_FPHASE);
+    set_phase(2, CLKOS2_CPHASE, CLKOS2_FPHASE);
+    set_phase(3, CLKOS3_CPHASE, CLKOS3_FPHASE);
+    coarse[0] = 0;
+    fine[0] = 0.0;
     enabled = '{CLKOP_ENABLE == "ENABLED", CLKOS_ENABLE == "ENABLED",
                 CLKOS2_ENABLE == "ENABLED", CLKOS3_ENABLE == "ENABLED"};
     out = '0;
@@ -132,6 +141,15 @@ module EHXPLLL #(
     last_ref = 0;
     ref_period = 0;
   end
+
+  // phase against CLKOP, split into whole VCO periods and the eighths left over
+  function automatic void set_phase(input int k, input int cphase, input int fphase);
+    int eighths;
+    eighths = 8 * (cphase - CLKOP_CPHASE) + fphase - CLKOP_FPHASE;
+    if (eighths < 0) $fatal(1, "%m: output %0d leads CLKOP, which is not modelled", k);
+    coarse[k] = eighths / 8;
+    fine[k] = real'(eighths % 8) / 8.0;
+  endfunction
 
   // reference edges
   // A reset forgets the last reference edge. Otherwise the first edge after the release
@@ -192,15 +210,23 @@ module EHXPLLL #(
         return;
       end
       for (int k = 0; k < 4; k++) begin
-        int unsigned phase = (vco_count + start[k]) % divide[k];
+        int unsigned phase = (vco_count + start[k] + divide[k] * coarse[k] - coarse[k]) % divide[k];
         next[k] = enabled[k] && phase < (divide[k] + 1) / 2;
+        if (fine[k] == 0.0) out[k] = next[k];
+        else fork shift_fine(2'(k), next[k], fine[k] * tick); join_none
       end
-      out = next;
       vco_count++;
       /* verilator lint_off ZERODLY */
       if (n < VCO_PER_REF - 1) #(tick);
       /* verilator lint_on ZERODLY */
     end
+  endtask
+
+  // A fine phase is shorter than a VCO period, so each change lands before the next one.
+  task automatic shift_fine(input bit [1:0] k, input logic level, input realtime delay);
+    #(delay);
+    if (running) out[k] = level;
+    else out[k] = 1'b0;
   endtask
 
   wire unused = &{CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,

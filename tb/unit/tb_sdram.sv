@@ -11,9 +11,14 @@ module tb_sdram #(
   localparam int  RECORD_FIFO = 2_048;
   localparam int  READOUT_FIFO = 2_048;
 
+  // clk_forward follows clk_mem by the memory PLL's CLKOS phase, 13/8 of a 1.5 ns VCO period
+  localparam real FORWARD_NS = 2.4375;
+
   logic clk_mem = 0;
+  logic clk_forward = 0;
   logic rst_mem_n = 0;
   always #(CLOCK_NS / 2.0) clk_mem = !clk_mem;
+  always @(clk_mem) clk_forward <= #(FORWARD_NS) clk_mem;
 
   logic        mem_cmd_valid = 0;
   logic        mem_cmd_ready;
@@ -417,10 +422,11 @@ module tb_sdram #(
   endtask
 
   // Read calibration against random windows per pin. The input register model sees its pin
-  // 4.5 ns late and catches a word one and a half clocks after the part's edge that launched it,
-  // so a tap-0 capture samples the pin 6.65 ns after that edge and every tap 25 ps earlier.
+  // 4.5 ns late and catches a word on the second clk_mem edge after the part's edge that
+  // launched it, which comes FORWARD_NS after a clk_mem edge. A tap-0 capture therefore samples
+  // the pin 7.96 ns after that edge, less the delay line's own 0.1 ns, and every tap 25 ps earlier.
   localparam real TAP_NS = 0.025;
-  localparam real TAP0_NS = 1.5 * CLOCK_NS - 4.5 - 0.1;
+  localparam real TAP0_NS = 2.0 * CLOCK_NS - FORWARD_NS - 4.5 - 0.1;
 
   longint reads_at_release = 0;
   longint writes_at_release = 0;

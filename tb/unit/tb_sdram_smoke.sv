@@ -12,9 +12,12 @@ module tb_sdram_smoke #(
   localparam int REFRESH_GAP_LIMIT = 1041 + 300;
 
   logic clk_mem = 1'b0;
+  logic clk_forward = 1'b0;
   logic rst_mem_n = 1'b0;
 
+  // clk_forward follows clk_mem by the memory PLL's CLKOS phase
   always #3.75ns clk_mem = !clk_mem;
+  always @(clk_mem) clk_forward <= #2.4375ns clk_mem;
 
   logic        mem_cmd_valid = 1'b0, mem_cmd_ready, mem_cmd_write = 1'b0;
   realtime     taken_at = 0;
