@@ -5,6 +5,7 @@ FREQUENCY PORT "osc_25m" 25 MHz;
 FREQUENCY NET "u_shell.clk_tx" 125 MHz;
 FREQUENCY NET "u_shell.clk_ctrl" 62.5 MHz;
 FREQUENCY NET "u_shell.clk_mem" 133.33 MHz;
+FREQUENCY NET "u_shell.clk_forward" 133.33 MHz;
 FREQUENCY NET "u_shell.u_jtag.jtck" 25 MHz;
 
 # adc channel a, bank 6

@@ -11,19 +11,20 @@ while the board is powered, and the reset controller and clock monitor run on it
 Clocks
 ------
 
-============  ==========  ================================  ===========================================
-Clock         Frequency   Source                            Drives
-============  ==========  ================================  ===========================================
-``eclk``      250 MHz     DCO pin, ECLKSYNCB (per channel)  IDDRX2F of that channel
-``wclk_a/b``  125 MHz     CLKDIVF, divide by 2              word assembly, eye monitor, fifo write
-``clk_dp``    125 MHz     datapath PLL, CLKOP               fifo read, timestamp, core datapath
-``clk_trig``  62.5 MHz    datapath PLL, CLKOS               core trigger path, trigger output register
-``clk_tx``    125 MHz     system PLL, CLKOP                 RGMII transmit, MAC transmit, DATA frames
-``clk_ctrl``  62.5 MHz    system PLL, CLKOS                 register bus, reset controller, monitor
-``clk_rx``    125 MHz     PHY RXC pin                       RGMII receive, MAC receive
-``clk_mem``   133.33 MHz  memory PLL, CLKOP                 SDRAM controller, DMA, history read
-``jtck``      25 MHz max  JTAG probe, JTAGG                 scan side of the JTAG register master
-============  ==========  ================================  ===========================================
+=================  ==========  ================================  ===========================================
+Clock              Frequency   Source                            Drives
+=================  ==========  ================================  ===========================================
+``eclk``           250 MHz     DCO pin, ECLKSYNCB (per channel)  IDDRX2F of that channel
+``wclk_a/b``       125 MHz     CLKDIVF, divide by 2              word assembly, eye monitor, fifo write
+``clk_dp``         125 MHz     datapath PLL, CLKOP               fifo read, timestamp, core datapath
+``clk_trig``       62.5 MHz    datapath PLL, CLKOS               core trigger path, trigger output register
+``clk_tx``         125 MHz     system PLL, CLKOP                 RGMII transmit, MAC transmit, DATA frames
+``clk_ctrl``       62.5 MHz    system PLL, CLKOS                 register bus, reset controller, monitor
+``clk_rx``         125 MHz     PHY RXC pin                       RGMII receive, MAC receive
+``clk_mem``        133.33 MHz  memory PLL, CLKOP                 SDRAM controller, DMA, history read
+``clk_forward``    133.33 MHz  memory PLL, CLKOS, 2.44 ns late   forwarded SDRAM clock (one ODDRX1F)
+``jtck``           25 MHz max  JTAG probe, JTAGG                 scan side of the JTAG register master
+=================  ==========  ================================  ===========================================
 
 Every clock net has a FREQUENCY constraint in ``constraints/rtsa.lpf``. The edge clocks
 run only in the I/O logic and on the dedicated edge clock tree. ``jtck`` runs only while
@@ -433,6 +434,8 @@ event crossing reset                clk_ctrl to clk_trig  async assertion,      
 SDRAM calibration done              clk_mem, clk_ctrl     level, 2 flip-flops     one period
 SDRAM calibration results           clk_mem, clk_ctrl     quasi-static, read      two periods
                                                           after the done flag
+forwarded SDRAM clock reset         clk_mem, clk_forward  async assertion,        release one period
+                                                          reset_sync release
 record registers                    clk_ctrl, clk_mem     request and             toggles one period, answer two
                                                           acknowledge, DMA        periods, command three periods
                                                           strobe a cycle late

@@ -8,7 +8,8 @@ closes the row again. While a burst runs, the controller opens the bank of the
 next command, so consecutive bursts on different banks follow each other
 without a gap on the data bus. Refresh is issued between bursts. Every SDRAM
 output, the data output enable and the data input are registered in the I/O
-cells, and the SDRAM clock is forwarded from an output DDR cell. Every data
+cells, and the SDRAM clock is forwarded from an output DDR cell on a second,
+phase-shifted output of the memory PLL. Every data
 input also passes a delay line, whose tap the controller sets for each pin by
 a read calibration after every initialisation.
 
@@ -194,15 +195,19 @@ its own cycle does not allow.
 Data at the memory port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``mem_wr_pop`` is high for exactly the burst's length in consecutive cycles, and
-``mem_wr_data`` is loaded into the data output registers of the I/O cells in
-each of these cycles through one LUT, which puts the calibration pattern on
-the pins while the calibration runs. It must therefore come from a register
-with no logic behind it. The DMA keeps the word of the next pop in such a register. Read words
-come back in command order on ``mem_rd_valid``, one burst's words in consecutive
-cycles. With the bank closed and idle, the first ``mem_wr_pop`` is at the
-earliest in the sixth cycle after the command is taken and the first
-``mem_rd_valid`` in the twelfth.
+``mem_wr_pop`` is high for exactly the burst's length in consecutive cycles. It
+is driven from the scheduler's decision in the same cycle, a cycle ahead of the
+command stage, and ``mem_wr_data`` is loaded into the controller's
+``write_word`` in each of these cycles. The calibration pattern is chosen in
+front of ``write_word``, and the data output registers of the I/O cells load
+``write_word`` with no logic between. The DMA keeps the word of the next pop in
+a register. Read words come back in command order on ``mem_rd_valid``, one
+burst's words in consecutive cycles. With the bank closed and idle, the first
+``mem_wr_pop`` is at the earliest in the fifth cycle after the command is taken
+and the first ``mem_rd_valid`` in the twelfth.
+
+Note that ``mem_wr_pop`` is combinational from the scheduler's registered
+flags (two LUT levels), so the DMA's pop logic adds to the same clk_mem path.
 
 Turnaround
 ~~~~~~~~~~
@@ -262,32 +267,40 @@ I/O cells and clock
 ``sdram_pads`` holds the I/O cells. Every register is placed in the I/O logic
 of its pin and takes ``rst_mem_n`` as its asynchronous set or clear. The pins
 sit at the die edge, far from the controller and the DMA, so every output
-register loads a fabric register with no LUT between them, except the data
-outputs with the pattern multiplexer, and the data input registers feed
-``mem_rd_data`` with no LUT. The output enable is loaded
-from a register of its own that is high while the data pins are released.
+register loads a fabric register with no LUT between them, and the data input
+registers feed ``mem_rd_data`` with no LUT. The output enable is loaded from a
+register of its own that is high while the data pins are released.
 
-=====================================  ===========  =====================
-Pins                                   Cell         In reset
-=====================================  ===========  =====================
-``sdram_cs_n``, ras, cas, we           OFS1P3BX     high
-``sdram_dqm``                          OFS1P3BX     high
-``sdram_ba``, ``sdram_addr``           OFS1P3DX     low
-``sdram_dq`` output                    OFS1P3DX     low
-``sdram_dq`` output enable             OFS1P3BX     released
-``sdram_dq`` input delay               DELAYF       tap 0 (LOADN low)
-``sdram_dq`` input                     IFS1P3DX     low
-``sdram_clk``                          ODDRX1F      low (stopped)
-=====================================  ===========  =====================
+=====================================  ===========  =============  =====================
+Pins                                   Cell         Clock          In reset
+=====================================  ===========  =============  =====================
+``sdram_cs_n``, ras, cas, we           OFS1P3BX     clk_mem        high
+``sdram_dqm``                          OFS1P3BX     clk_mem        high
+``sdram_ba``, ``sdram_addr``           OFS1P3DX     clk_mem        low
+``sdram_dq`` output                    OFS1P3DX     clk_mem        low
+``sdram_dq`` output enable             OFS1P3BX     clk_mem        released
+``sdram_dq`` input delay               DELAYF       none           tap 0 (LOADN low)
+``sdram_dq`` input                     IFS1P3DX     clk_mem        low
+``sdram_clk``                          ODDRX1F      clk_forward    low (stopped)
+=====================================  ===========  =============  =====================
 
-The three registers of a data pin share the set/reset line of their I/O cell,
-so all three use the same reset. The delay line (``u_delay`` in each
-``g_dq`` iteration) sits between the pad buffer and the input register, in
-user mode with its tap stepped from the controller, and nextpnr places it in
-the same I/O logic as the three registers. The forwarded clock is inverted (D0 low, D1
-high), so its rising edge at the pin comes half a period after the clk_mem edge
-that launched a command or write word, and the part samples each of them in the
-middle of its period.
+The three registers of a data pin share the set/reset line and the clock of
+their I/O cell, so all three use the same reset and the same clock. nextpnr
+stops with "conflicting clocks" when they are given two. The delay line
+(``u_delay`` in each ``g_dq`` iteration) sits between the pad buffer and the
+input register, in user mode with its tap stepped from the controller, and
+nextpnr places it in the same I/O logic as the three registers.
+
+The forwarded clock is driven from ``clk_forward``, the memory PLL's CLKOS,
+which runs 13/8 of a VCO period (2.4375 ns) behind clk_mem (CLKOS_CPHASE 3,
+CLKOS_FPHASE 5 against CLKOP_CPHASE 2). The ODDRX1F takes D0 high and D1 low,
+so the rising edge of ``sdram_clk`` leaves with the rising edge of
+``clk_forward``, 2.44 ns after the clk_mem edge that launched a command or
+write word, and no falling clock edge enters the timing. The phase is derived
+in the budget below. The ODDRX1F is reset from ``rst_mem_n`` through a
+``reset_sync`` on ``clk_forward``, so the clock stops at once in a memory reset
+and starts on a whole ``clk_forward`` cycle after it. No other signal crosses
+between the two clocks.
 
 A READ whose command leaves the I/O register on clk_mem edge n is answered by
 the part on its clock edge n + 3. The data input register catches word i of
@@ -309,7 +322,8 @@ ECP5 clock to pad, output register or ODDRX1F        2.5 to 4.5 ns
 Part of that spread that does not track the input    ±0.5 ns
 register's clock
 Skew between two SDRAM output pads                   ±0.5 ns
-clk_mem duty-cycle error                             ±0.2 ns
+Skew of clk_forward against clk_mem at the I/O       0 ns
+cells, beyond the programmed phase
 ECP5 input register setup and hold at the pad        0.0 and 2.0 ns
 Board trace, every SDRAM signal                      0.3 to 0.7 ns
 Part input setup tIS and hold tIH                    1.5 and 0.8 ns
@@ -324,41 +338,40 @@ Drift of the read timing after calibration           ±0.5 ns
 
 The drift stands for temperature and supply changes after the calibration in
 the ECP5 output and input paths, the board and the part, and for the
-difference between the calibration pattern and the worst data pattern.
+difference between the calibration pattern and the worst data pattern. No
+figure was found for the skew between two outputs of one PLL at the I/O cells,
+and nextpnr gives clock nets no delay. The tolerance of the budget to that
+skew is derived at the end of this section.
+
+Let θ be the time from a clk_mem edge to the rising edge of ``sdram_clk`` at
+the ODDRX1F, 2.4375 ns. Every figure below is a function of θ, and θ is chosen
+from the VCO's eighth-period steps of 0.1875 ns.
 
 **Command, address, DQM and write data.** The clock and the signal leave
-through the same kind of I/O register, so only their skew (0.5 ns), the trace
-mismatch (0.4 ns) and the duty-cycle error (0.2 ns) eat into the half period.
-Setup at the part is 3.75 − 1.1 = 2.65 ns against tIS = 1.5 ns (1.15 ns
-margin), and hold is the same 2.65 ns against tIH = 0.8 ns (1.85 ns margin).
+through the same kind of I/O register, so only their skew (0.5 ns) and the
+trace mismatch (0.4 ns) eat into θ and into the rest of the period. Setup at
+the part is θ − 0.9 = 1.54 ns against tIS = 1.5 ns (0.04 ns margin), and hold
+is 7.5 − θ − 0.9 = 4.16 ns against tIH = 0.8 ns (3.36 ns margin). Setup holds
+for θ of at least 2.4 ns.
 
-**Read capture at tap 0.** With the READ launched at 0 ns, the part's clock edge n + 2
-is at 15 + 3.75 ± 0.2 ns plus clock to pad and trace. Word 0 is valid at the
-FPGA pad from 15 + 3.95 + 4.5 + 0.7 + 5.4 + 0.7 = 30.25 ns at the latest, until
-22.5 + 3.55 + 2.5 + 0.3 + 2.7 + 0.3 = 31.85 ns at the earliest. The input
-register needs 30.0 to 32.0 ns for the edge at 30.0 ns. With the full
-clock-to-pad spread counted against a fixed capture clock, the window is 0.4 ns
-too narrow (setup −0.25 ns, hold −0.15 ns). The forwarded clock and the input
-register are driven from the same clock tree, however, and with only ±0.5 ns of
-the clock-to-pad spread left untracked the window runs from 29.75 to 32.35 ns,
-which gives 0.25 ns of setup and 0.35 ns of hold margin. Edges 3 (22.5 ns) and
-5 (37.5 ns) lie outside the window for any of the figures.
-
-**Read capture after calibration.** Let *P* be the time at which the part's
-clock edge n + 2 appears at the FPGA pad, through the clock to pad of the
-forwarded clock and both traces. *P* lies between 15 + 3.75 − 0.2 + 2.5 + 0.3 +
-0.3 = 21.65 ns and 15 + 3.75 + 0.2 + 4.5 + 0.7 + 0.7 = 24.85 ns. Word 0 is valid
-at the pad from *P* + 5.4 to *P* + 10.2 ns, and with a delay *d* the input
-register needs 30.0 − *d* to 32.0 − *d*. The clean delays of a pin therefore run
-from 21.8 − *P* to 24.6 − *P*, 2.8 ns wide.
+**Read capture.** Let *P* be the time at which the part's clock edge n + 2
+appears at the FPGA pad, through the clock to pad of the forwarded clock and
+both traces. *P* lies between 15 + θ + 2.5 + 0.3 + 0.3 = 20.54 ns and 15 + θ +
+4.5 + 0.7 + 0.7 = 23.34 ns, a spread of 2.8 ns. Word 0 is valid at the pad
+from *P* + 5.4 to *P* + 10.2 ns, and with a delay *d* the input register needs
+30.0 − *d* to 32.0 − *d* for the clk_mem edge n + 4 at 30.0 ns. The clean
+delays of a pin therefore run from 21.8 − *P* to 24.6 − *P*, 2.8 ns wide.
+Without a delay the capture holds only for *P* from 21.8 to 24.6 ns, which
+misses the earlier part of the spread on the hold side, so the calibration is
+needed.
 
 The calibration measures this run on each device and pin, so every static
 part of the timing drops out of the budget:
 
 * per device, the clock to pad of the forwarded clock, the clock tree to the
-  input registers, the clk_mem duty-cycle error, the part's tAC and tOH at the
-  time of the calibration, the input register's own setup and hold, and the
-  delay line's own delay and step;
+  input registers, the part's tAC and tOH at the time of the calibration, the
+  input register's own setup and hold, and the delay line's own delay and
+  step;
 * per pin, the trace mismatch, the skew between the input pads and the part's
   skew between its data outputs.
 
@@ -366,54 +379,55 @@ What remains is the drift after calibration (±0.5 ns), the placing error of
 the chosen tap (each end of a run is found to within one tap and the centre is
 rounded down, 0.04 ns in all), and the reach of the taps. A tap only delays
 the data, so the taps move the sampling point up to 3.175 ns earlier than at
-tap 0 and never later. The centre of the clean run needs a delay of 1.55 ns
-for the earliest device, and −1.65 ns, a sampling point later than at tap 0,
-for the latest. For
-*P* above 21.8 ns the run is cut off at tap 0, the pin is set to the middle of
-the part that remains, and its margin is (24.6 − *P*) / 2 ns on the setup side.
+tap 0 and never later. A run that reaches past tap 0 or tap 127 is cut off
+there, the pin is set to the middle of the part that remains, and its margin
+is half that part. A pin needs 0.54 ns of margin on either side.
 
 ==========  ==================  ===========  ==========  ================
 *P* (ns)    Clean delays (ns)   Tap set      Margin      Left after drift
 ==========  ==================  ===========  ==========  ================
-21.65       0.15 to 2.95        62           1.40        0.86
-22.65       0 to 1.95           39           0.98        0.44
-23.25       0 to 1.35           27           0.68        0.14
-23.52       0 to 1.08           21           0.54        0.00
-24.25       0 to 0.35           7            0.18        −0.37
-24.85       none                0            −0.25       −0.79
+20.54       1.26 to 3.175       89           0.96        0.42
+21.50       0.30 to 3.10        68           1.40        0.86
+22.50       0 to 2.10           42           1.05        0.51
+23.00       0 to 1.60           32           0.80        0.26
+23.34       0 to 1.26           25           0.63        0.09
 ==========  ==================  ===========  ==========  ================
 
-The calibrated capture therefore closes on the stated figures only for
-devices whose *P* is at most 23.52 ns, the earlier 1.87 ns of the 3.2 ns
-spread. It does not close over the whole spread. The best figure is the
-latest corner, where no tap is clean by the data sheet figures and tap 0 keeps
-the setup shortfall of −0.25 ns. Calibration closes the hold side for every
-device, but it cannot help the setup side, because a later sampling point
-would need a negative delay. Under the tracking assumption of the tap-0
-budget, *P* lies between 22.15 and 24.35 ns against the capture clock. The
-latest device then finds taps 0 to 10 clean and is set to tap 5, which leaves
-0.125 ns of setup margin against 0.25 ns at tap 0, so centring a run that is
-cut off at tap 0 loses margin there.
+The earliest device is cut off at tap 127 and keeps (θ − 0.525) / 2 ns, the
+latest is cut off at tap 0 and keeps (3.7 − θ) / 2 ns. The capture closes for
+θ from 1.61 to 2.62 ns, and with the write setup limit θ must lie between 2.4
+and 2.62 ns. 2.4375 ns, 13/8 of a VCO period, is the only step inside. It
+leaves 0.04 ns on the write setup side and 0.09 ns on the read side.
 
-The capture would close on the stated figures if the input registers were
-clocked 1.69 ns after the clk_mem edge, for example from the memory PLL's
-unused CLKOS output set nine eighths of a VCO period late. The clean delays
-would then run from −1.36 to 1.44 ns for the latest device and from 1.84 to
-4.64 ns for the earliest. Cut off at tap 0 and at tap 127, these keep 0.72 and
-0.67 ns, and 0.13 ns would be left after drift and placing. The
-input registers would then hand each word to clk_mem 5.81 ns later, a crossing
-of its own. This is not built.
+==========  ==================  ==================  ==================
+θ (ns)      Write setup margin  Read, earliest      Read, latest
+==========  ==================  ==================  ==================
+2.25        −0.15               0.32                0.19
+2.4375      0.04                0.42                0.09
+2.625       0.23                0.51                0.00
+==========  ==================  ==================  ==================
+
+A skew of ``clk_forward`` against clk_mem at the I/O cells adds to θ. The
+budget therefore holds for a skew from −0.04 to +0.18 ns and misses outside
+it. The crossing check assumes 0.50 ns between two outputs of the datapath PLL
+("Clocks and resets", Crossing table), and at that skew either side would
+miss by up to 0.46 ns.
+
+With the forwarded clock on the falling clk_mem edge, as before, θ was 3.75 ns
+with a duty-cycle error of ±0.2 ns, *P* spread over 3.2 ns, and the capture
+closed only for *P* up to 23.52 ns. At the latest corner no tap was clean and
+0.25 ns of setup was missing ("Read capture phase" run record).
 
 **Write after read.** The part drives the last word of a read until its output
 turns off, at most tHZ = 5.4 ns after the clock edge that follows that word. The
-output enable of the I/O cells turns on with the first write word, half a period
-before the WRITE edge, and so at least 3.75 − 1.1 = 2.65 ns after the edge
-before the WRITE. A WRITE on the edge right after the turn-off edge would
-overlap the part's output by up to 2.75 ns. The WRITE therefore comes one edge
-later, and the bus is clear for 4.75 ns.
+output enable of the I/O cells turns on with the first write word, θ before
+the WRITE edge, and so at least 7.5 − θ − 0.9 = 4.16 ns after the edge before
+the WRITE. A WRITE on the edge right after the turn-off edge would overlap the
+part's output by up to 1.24 ns. The WRITE therefore comes one edge later, and
+the bus is clear for 6.26 ns.
 
 **Read after write.** The output enable turns off on the edge after the last
-write word, about 2.65 ns before the part's clock edge. The part turns its
+write word, about θ before the part's next clock edge. The part turns its
 output on no earlier than tLZ after edge CAS latency − 1 of the READ, at least
 two periods later.
 
@@ -453,18 +467,24 @@ Simulation models
 The behavioural models of the I/O cells (``ODDRX1F``, ``OFS1P3BX``,
 ``OFS1P3DX``, ``IFS1P3DX``, ``BB``) are written from the Lattice ECP5
 documentation. ``ODDRX1F`` drives D0 in the high half of SCLK after the rising
-edge that took it and D1 in the low half. The output cells have no delay.
+edge that took it and D1 in the low half. The output cells have no delay. The
+PLL model (``EHXPLLL``) places CLKOS at its static phase against CLKOP, in VCO
+periods and eighths of one, so ``clk_forward`` follows clk_mem by 2.4375 ns.
 The input register ``IFS1P3DX`` sees its pin 4.5 ns late, which stands for the
 clock to pad of the forwarded clock and the two traces that simulation does not
 model. With it, a model of the part that samples at the rising edge of
 ``sdram_clk`` and presents word i of a read at its edge n + 3 + i is caught on
 clk_mem edge n + 4 + i as in hardware, whether the model holds each word until
 just after its edge or for tOH. ``DELAYF`` adds 0.1 ns and 25 ps per tap, as
-for the ADC lanes. The project's SDRAM model (``tb/sdram_model.sv``) changes
-each word 5.4 ns after its edge, so taps 0 to 49 are clean and every pin is set
-to tap 24. The smoke testbench's own model holds each word for a whole period,
-so every tap is clean and every pin is set to tap 63. Neither model has windows
-that differ between pins.
+for the ADC lanes. A tap-0 capture therefore samples the pin 15 − 2.4375 − 4.5
+− 0.1 = 7.96 ns after the part's edge. The project's SDRAM model
+(``tb/sdram_model.sv``) changes each word 5.4 ns after its edge, so taps 0 to
+102 are clean and every pin is set to tap 51 (derived, not read from a run).
+The smoke testbench's own model holds each word for a whole period, so every
+tap is clean and every pin is set to tap 63. The testbenches can give the
+project's model a window per pin, either as runs of clean taps or as a time at
+the pin after the part's edge (``+sdram_windows_ns``), which is how the
+budget's corners are placed.
 
 Verification
 ------------
@@ -500,18 +520,22 @@ in "SDRAM controller out of context at 178 MHz".
 ``flow/io_levels.py`` traces the synthesized shell netlist from every I/O cell
 register of the SDRAM pins to the nearest fabric register and fails when a LUT
 lies between them. It passed at 661e216 with no LUT on any of these paths, and
-the run is recorded in "SDRAM pads fed from registers".
-Since the read calibration was added, the data output registers are loaded
-through the pattern multiplexer, so the check will find one LUT on those 32
-paths. It has not been run since.
+the run is recorded in "SDRAM pads fed from registers". With the pattern
+multiplexer of the read calibration in front of the data output registers it
+found one LUT on those 32 paths. Since the multiplexer was moved in front of
+``write_word`` the check passes again, with no LUT on any of the 56 pins, and
+the record FIFO's read register now lies 7 LUT levels behind the scheduler,
+against 3 before, because ``mem_wr_pop`` is combinational ("Read capture
+phase" run record).
 
 The same placement with the delay lines (6c7760a) put each data pin's delay
 line, input, output and tristate registers into one I/O logic cell with the
 delay line's MOVE connected, and left no register of ``sdram_pads`` in a slice.
 The controller alone met 178 MHz out of context on three seeds. Every unit and
-top-level testbench runs the calibration after each memory reset. Their models
-give every pin the same window (taps 0 to 49 in the project's SDRAM model, all
-taps in the smoke testbench's), so they show that a clean run is found and
-centred and that records stay equal to the model, but not pins with different
-windows, a pin without a clean tap or the MEM_CAL registers. These runs are
-recorded in "SDRAM read calibration".
+top-level testbench runs the calibration after each memory reset. These runs
+are recorded in "SDRAM read calibration". The unit case ``sdram_calibration``
+and the top-level cases ``memcal_*`` give the pins windows of their own, among
+them pins without a clean tap, ties between runs and memory resets in the
+sweep, and check MEM_CAL, STATUS and the records. ``memcal_corners`` places
+16 pins at the latest corner of the budget and 16 spread over the rest of the
+device spread, as times at the pin, and fails when a pin finds no clean tap.

@@ -26,12 +26,12 @@ CLOCK_PINS = {
 }
 PLL_INPUTS = {"osc_25m": "GPLL"}
 
-CLOCK_NETS = ["clk_dp", "clk_trig", "clk_ctrl", "clk_tx", "clk_rx", "clk_mem", "eclk", "wclk_a", "wclk_b"]
+CLOCK_NETS = ["clk_dp", "clk_trig", "clk_ctrl", "clk_tx", "clk_rx", "clk_mem", "clk_forward", "eclk", "wclk_a", "wclk_b"]
 
 # clock plan frequencies in MHz, by the last part of the net or port name
 CLOCK_MHZ = {
     "clk_dp": 125, "clk_trig": 62.5, "clk_ctrl": 62.5, "clk_tx": 125, "clk_rx": 125,
-    "clk_mem": 133.33, "eclk": 250, "wclk_a": 125, "wclk_b": 125, "jtck": 25,
+    "clk_mem": 133.33, "clk_forward": 133.33, "eclk": 250, "wclk_a": 125, "wclk_b": 125, "jtck": 25,
     "osc_25m": 25, "adc_a_dco_p": 250, "adc_b_dco_p": 250, "rgmii_rxc": 125,
 }
 
