@@ -127,13 +127,13 @@ module EHXPLLL #(
     if (FEEDBK_PATH != "CLKOP" && FEEDBK_PATH != "INT_OP")
       $fatal(1, "%m: feedback path %s is not modelled", FEEDBK_PATH);
     divide  = '{CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV};
+    enabled = '{CLKOP_ENABLE == "ENABLED", CLKOS_ENABLE == "ENABLED",
+                CLKOS2_ENABLE == "ENABLED", CLKOS3_ENABLE == "ENABLED"};
     set_phase(1, CLKOS_CPHASE, CLKOS_FPHASE);
     set_phase(2, CLKOS2_CPHASE, CLKOS2_FPHASE);
     set_phase(3, CLKOS3_CPHASE, CLKOS3_FPHASE);
     coarse[0] = 0;
     fine[0] = 0.0;
-    enabled = '{CLKOP_ENABLE == "ENABLED", CLKOS_ENABLE == "ENABLED",
-                CLKOS2_ENABLE == "ENABLED", CLKOS3_ENABLE == "ENABLED"};
     out = '0;
     LOCK = 1'b0;
     running = 1'b0;
@@ -145,7 +145,7 @@ module EHXPLLL #(
   // phase against CLKOP, split into whole VCO periods and the eighths left over
   function automatic void set_phase(input int k, input int cphase, input int fphase);
     int eighths;
-    eighths = 8 * (cphase - CLKOP_CPHASE) + fphase - CLKOP_FPHASE;
+    eighths = enabled[k] ? 8 * (cphase - CLKOP_CPHASE) + fphase - CLKOP_FPHASE : 0;
     if (eighths < 0) $fatal(1, "%m: output %0d leads CLKOP, which is not modelled", k);
     coarse[k] = eighths / 8;
     fine[k] = real'(eighths % 8) / 8.0;
