@@ -42,13 +42,16 @@ PLL         Input   CLKI_DIV  CLKFB_DIV  CLKOP_DIV    CLKOS_DIV   PFD         VC
 ==========  ======  ========  =========  ===========  ==========  ==========  =======
 datapath    wclk_a  1         1          5 (125 MHz)  10 (62.5)   125 MHz     625 MHz
 system      25 MHz  1         5          5 (125 MHz)  10 (62.5)   25 MHz      625 MHz
-memory      25 MHz  3         16         5 (133.33)   unused      8.33 MHz    667 MHz
+memory      25 MHz  3         16         5 (133.33)   5 (133.33)  8.33 MHz    667 MHz
 ==========  ======  ========  =========  ===========  ==========  ==========  =======
 
 Every PLL uses ``FEEDBK_PATH = "CLKOP"`` with CLKFB connected to the CLKOP net, so the
 feedback passes through the global network. The datapath PLL therefore aligns
 ``clk_dp`` at its flip-flops with ``wclk_a`` at the PLL input. The datapath PLL is held in
-reset by the clock monitor while an ADC clock is missing.
+reset by the clock monitor while an ADC clock is missing. The memory PLL's CLKOS
+(``clk_forward``) has a static phase of 13/8 VCO period (CLKOS_CPHASE 3, CLKOS_FPHASE 5
+against CLKOP_CPHASE 2), 2.4375 ns behind ``clk_mem``, which the SDRAM I/O timing budget
+sets ("Memory", I/O cells and clock). Every other output has the phase of CLKOP.
 
 ADC capture
 -----------

@@ -319,8 +319,6 @@ the data sheet's values for the -8 grade before the budget is final.
 Assumed figure                                       Value
 ===================================================  ================
 ECP5 clock to pad, output register or ODDRX1F        2.5 to 4.5 ns
-Part of that spread that does not track the input    ±0.5 ns
-register's clock
 Skew between two SDRAM output pads                   ±0.5 ns
 Skew of clk_forward against clk_mem at the I/O       0 ns
 cells, beyond the programmed phase
@@ -404,14 +402,14 @@ leaves 0.04 ns on the write setup side and 0.09 ns on the read side.
 ==========  ==================  ==================  ==================
 2.25        −0.15               0.32                0.19
 2.4375      0.04                0.42                0.09
-2.625       0.23                0.51                0.00
+2.625       0.23                0.51                −0.003
 ==========  ==================  ==================  ==================
 
 A skew of ``clk_forward`` against clk_mem at the I/O cells adds to θ. The
 budget therefore holds for a skew from −0.04 to +0.18 ns and misses outside
 it. The crossing check assumes 0.50 ns between two outputs of the datapath PLL
-("Clocks and resets", Crossing table), and at that skew either side would
-miss by up to 0.46 ns.
+("Clocks and resets", Crossing table). A skew of +0.50 ns would leave the
+latest read 0.16 ns short, and −0.50 ns the write setup 0.46 ns short.
 
 With the forwarded clock on the falling clk_mem edge, as before, θ was 3.75 ns
 with a duty-cycle error of ±0.2 ns, *P* spread over 3.2 ns, and the capture
