@@ -79,7 +79,29 @@ SDRAM pin 16 window 2.800 ns wide from 4.000 ns gives taps 47 to 127
 92936044740 memory calibration after power-up, tap/width of pins 0 to 31: 23/47 ... 87/81 ...
 ```
 
-RESULTS_PLACEHOLDER
+The same case was run on the RTL of 5bfca53 with this testbench (a copy of the tree with `rtl/` of 5bfca53, `JOBS=1 ./flow/sim.sh '^top_wide_memcal_corners'`). It failed as intended, with no clean tap on the 16 latest-corner pins and on pins 27 to 31, and the records differed from the model:
+
+```
+9295374300 SDRAM capture at tap 0 samples the pins 5.900 ns after the launching edge
+SDRAM pin 0 window 2.800 ns wide from 6.800 ns gives taps 0 to -36
+FAIL 92936000000 power-up: a pin found no clean tap for a window of the budget
+FAIL record 1: 300 words differ from the model, first (index, model, read) [(9, '0xf3340004', '0xb34fffb'), ...
+```
+
+On 3ef8a18 the following ran, on three cores beside other work:
+
+| Check | Result |
+|---|---|
+| `make lint` | passed |
+| `JOBS=4 ./flow/sim.sh '^sdram'` (on de242f5, unit benches) | 6 passed, 0 failed, `sdram_calibration` 5,154 checks |
+| `flow/four_state.sh wide` | 5 passed, 0 failed, `four_state_pulse` with 31 trigger output edges and 0 unknown events |
+| `JOBS=3 ./flow/sim.sh 'top_*_memcal_*'` | 18 passed, 0 failed (five memcal cases in both variants, with their record comparisons) |
+| the eight record cases in both variants, clock loss, memory reset, cut group and region in the stopped full run below, rearm, cut trigger, chirp and tone with `JOBS=3 ./flow/sim.sh 'top_*_record_<case>'` | 16 passed, 0 failed, every record comparison passed |
+| `python3 flow/check_docs.py`, `make pins-check`, `python3 -m pytest -q flow/tests` | passed, 16 clock constraints and 0 problems, 49 passed |
+
+The whole `JOBS=3 ./flow/sim.sh` was started on 3ef8a18 and stopped after 29 minutes to leave time for the planted faults, once the record cases had begun. It had passed the clock-loss, memory-reset, cut-group and region record cases of both variants by then, and no test had failed. The unit benches other than the SDRAM benches, the remaining top-level cases (traffic, latency, resets, clock loss, reconfiguration, first frame, deskew, external trigger) and the host cases were not run on this change.
+
+FAULT_RESULTS
 
 ## Not covered
 
