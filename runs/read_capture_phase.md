@@ -68,7 +68,7 @@ clk_mem misses its target in both estimates, by 9% more after this change. No co
 
 ## Simulation
 
-The PLL model now places CLKOS to CLKOS3 at their static phase. Its first version checked the phase of disabled outputs too and stopped every PLL with CLKOS2 at CPHASE 0 at time 0 (`output 2 leads CLKOP`), which the four-state run showed and the first full simulation run would have shown on every top-level case. It was fixed in 3ef8a18.
+The PLL model now places CLKOS to CLKOS3 at their static phase. Its first version checked the phase of disabled outputs too and stopped every PLL with CLKOS2 at CPHASE 0 at time 0 (`output 2 leads CLKOP`), which the four-state run showed. A first full simulation run on de242f5 was stopped for it before any top-level case had ended. It was fixed in 3ef8a18.
 
 `+sdram_windows_ns` gives each pin a window at the pin, in ns after the part's edge, less the 4.5 ns of the input register model. The earliest corner of the budget is 4.0 to 6.8 ns and the latest 6.8 to 9.6 ns (the hold of 2.0 ns taken off the end). `memcal_corners` puts pins 0 to 15 at the latest corner and spreads pins 16 to 31 from the earliest to near the latest, and fails if a pin finds no clean tap. On 3ef8a18, `JOBS=4 ./flow/sim.sh '^top_wide_memcal_corners'` passed (1,253 checks, the records equal to the model):
 
@@ -101,8 +101,21 @@ On 3ef8a18 the following ran, on three cores beside other work:
 
 The whole `JOBS=3 ./flow/sim.sh` was started on 3ef8a18 and stopped after 29 minutes to leave time for the planted faults, once the record cases had begun. It had passed the clock-loss, memory-reset, cut-group and region record cases of both variants by then, and no test had failed. The unit benches other than the SDRAM benches, the remaining top-level cases (traffic, latency, resets, clock loss, reconfiguration, first frame, deskew, external trigger) and the host cases were not run on this change.
 
-FAULT_RESULTS
+## Planted faults
+
+`python3 flow/faults.py draw --seed 50 --rtl rtl/shell/sdram_pads.sv=sdram --constraints constraints/rtsa.lpf --rtl-count 3 --constraint-count 0` and the same with `--seed 51` on `sdram_ctrl.sv` (two rows) appended F050 to F054, numbered from F050 by hand. Each was run alone with `python3 flow/faults.py run --only <row>`.
+
+| Row | Fault | Result |
+|---|---|---|
+| F050 | `g_dqm` loop from mask 1, so DQM 0 is undriven | caught (25 s), `sdram_reset` |
+| F051 | `g_addr` loop condition inverted, no address register | caught (24 s) |
+| F052 | `g_dq` loop from pin 1 | caught (2 s), by the unit bench failing to build on its reference to pin 0's delay line |
+| F053 | PRECHARGE ALL address 0x401 | missed, listed as equivalent, because the part reads only A10 and the bank with a PRECHARGE |
+| F054 | `wait_done` reset compare inverted | caught (26 s) |
+| F055 | `TAPS` 129, drawn with `--seed 52` in place of F053 | caught (25 s), `sdram_random` and `sdram_reset` |
+
+None of the drawn lines is one that this change added, so the forwarded clock's reset and `write_word` carry no planted fault.
 
 ## Not covered
 
-The phase is chosen on assumed figures with 0.04 ns of write setup, and no measurement of the two PLL outputs at the I/O cells exists. The planted faults F050 to F054 were drawn over `sdram_pads` and `sdram_ctrl` and none of them landed on a changed line, so the forwarded clock's reset and `write_word` carry no planted fault. The smoke testbench (`tb/unit/tb_sdram_smoke.sv`) was not run. Only the wide variant's four-state run was made.
+The phase is chosen on assumed figures with 0.04 ns of write setup, and no measurement of the two PLL outputs at the I/O cells exists. The smoke testbench (`tb/unit/tb_sdram_smoke.sv`) was not run. Only the wide variant's four-state run was made.
