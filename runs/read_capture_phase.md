@@ -55,7 +55,7 @@ On de242f5 it passed, every DQ output loading `u_sdram.write_word` with no LUT a
 | 2 | 204.83 MHz | 5 LUTs, calibration state to the rotation enable | 926 + 90 | 1,382 |
 | 3 | 201.05 MHz | 5 LUTs, calibration state to the rotation enable | 926 + 90 | 1,382 |
 
-The shell with the stand-in core, merged as in `flow/place_shell.sh` but placed with nextpnr's defaults, without the regions, the lock or routing (`--seed 1 --no-route`), gives these estimates after placement. They show the DMA path that the pop adds, and they are not a timing result.
+The shell with the stand-in core, merged as in `flow/place_shell.sh` but placed with nextpnr's defaults, without the regions, the lock or routing (`--seed 1 --no-route`), gives these estimates after placement. They are not a timing result, and nextpnr reports no worst path without routing (`critical_paths` of `--report` is empty), so it is not known whether the drop in clk_mem comes from the path that the pop adds.
 
 | Clock | Target (MHz) | 5bfca53 | de242f5 |
 |---|---|---|---|
