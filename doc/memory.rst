@@ -395,14 +395,18 @@ latest device then finds taps 0 to 10 clean and is set to tap 5, which leaves
 0.125 ns of setup margin against 0.25 ns at tap 0, so centring a run that is
 cut off at tap 0 loses margin there.
 
-The capture would close on the stated figures if the input registers were
-clocked 1.69 ns after the clk_mem edge, for example from the memory PLL's
-unused CLKOS output set nine eighths of a VCO period late. The clean delays
-would then run from −1.36 to 1.44 ns for the latest device and from 1.84 to
-4.64 ns for the earliest. Cut off at tap 0 and at tap 127, these keep 0.72 and
-0.67 ns, and 0.13 ns would be left after drift and placing. The
-input registers would then hand each word to clk_mem 5.81 ns later, a crossing
-of its own. This is not built.
+A later sampling point cannot come from a clock of its own for the input
+registers, because the input, output and tristate registers of a pin share one
+I/O logic cell with a single clock (nextpnr stops with "conflicting clocks").
+Forwarding ``sdram_clk`` from the memory PLL's CLKOS instead, 13/8 of a VCO
+period (2.44 ns) after clk_mem, would move the part's clock and with it the
+read data later against the capture clock. Over the whole spread it leaves
+0.04 ns of write setup and 0.09 ns of read margin after drift, but only while
+the skew between CLKOS and clk_mem at the I/O cells stays within −0.04 to
++0.18 ns. No ECP5 figure for that skew was found, and the crossing check
+assumes 0.50 ns between two clock networks ("Floorplan", Post-route crossing
+bounds). With ±0.50 ns the latest read misses by 0.16 ns or the write setup by
+0.46 ns, so this is not built either ("Read capture phase" run record).
 
 **Write after read.** The part drives the last word of a read until its output
 turns off, at most tHZ = 5.4 ns after the clock edge that follows that word. The
