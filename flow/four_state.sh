@@ -50,17 +50,15 @@ yosys -q -l "$out/log/elaborate.log" -p "
 " || fail_early "yosys elaboration failed, see $out/log/elaborate.log"
 grep -q "^ *DP16KD " "$out/rtsa_top_rtl.v" || fail_early "no DP16KD in the elaborated design, so the model check proves nothing"
 
-# primitive models, copied with four changes that Icarus 13 needs
+# primitive models, copied with three changes that Icarus 13 needs
 cp "$root"/sim/ecp5/*.sv "$out/models/"
 sed -i -E "s/state <= tms \? ([A-Z0-9_]+) *: ([A-Z0-9_]+);/state <= tap_state_t'(tms ? \1 : \2);/" "$out/models/JTAGG.sv"
 sed -i -E 's/clock\(i == length - 1, data_in\[i\], data_out\[i\]\);/begin logic seen; clock(i == length - 1, data_in[i], seen); data_out[i] = seen; end/' \
   "$out/models/JTAGG.sv"
 sed -i -E 's/^( *)if \(FEEDBK_PATH != "CLKOP" && FEEDBK_PATH != "INT_OP"\)/\1if (0)/' "$out/models/EHXPLLL.sv"
-sed -i -E 's/wait \(arrival\.size\(\) != 0\);/while (arrival.size() == 0) begin @(A); #0; end/' "$out/models/DELAYF.sv"
 [ "$(grep -c "tap_state_t'(tms" "$out/models/JTAGG.sv")" -eq 16 ] || fail_early "JTAGG state casts did not apply"
 grep -q "data_out\[i\] = seen" "$out/models/JTAGG.sv" || fail_early "JTAGG scan change did not apply"
 grep -q "^ *if (0)$" "$out/models/EHXPLLL.sv" || fail_early "EHXPLLL change did not apply"
-grep -q "while (arrival.size() == 0)" "$out/models/DELAYF.sv" || fail_early "DELAYF change did not apply"
 
 echo "+timescale+1ns/1ps" >"$out/cmd.f"
 iverilog -g2012 -c "$out/cmd.f" -DELABORATED -Ptb_jtag_top.VARIANT=\"$variant\" -s tb_jtag_top -o "$out/sim.vvp" "$out/rtsa_top_rtl.v" "$out"/models/*.sv \
