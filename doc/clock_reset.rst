@@ -138,9 +138,14 @@ path, as the note asks of a centred interface. Every DELAYF here runs in user mo
 tap 0 the sampling point lies 0.5 to 2.0 ns after the bit centre, and 0.25 ns more either
 way with the converter and board skew. That is up to 2.25 ns, more than half a bit, so
 the capture is not expected to work before deskew. A tap delay moves the sampling point
-earlier in the data by its own amount. Centring a lane needs 0.25 to 2.25 ns, taps 10 to
-90, and the line offers 127 taps (3.175 ns). The range still covers the largest need
-with a step of 17.7 ps or more.
+earlier in the data by its own amount. Centring a lane needs 0.25 to 2.25 ns, and the
+line offers 127 taps (3.175 ns), which still cover the largest need with a step of
+17.7 ps or more. The clean delays of a lane span 1.16 ns (the bit less the setup and
+hold, the transition spread and the edge skew of the table below), so a need of 0.58
+to 2.25 ns is centred at taps 23 to 90. Below 0.58 ns the run of clean taps is cut off
+at tap 0, and the lane is set to the middle of the part that remains. A need of
+0.25 ns, for example, gives the run 0 to 33 and tap 16 (0.40 ns), which leaves 0.305 ns
+on the worse side instead of the 0.455 ns derived below.
 
 **Eye after deskew.** The tap takes up the static parts of each lane's timing: the
 converter skew, the board mismatch, the clock path and the delay line's own delay. The
@@ -608,3 +613,11 @@ sequencer may switch the ramp off. An EYE_COUNT read refused with DOMAIN_IN_RESE
 change of LOSS_COUNT or a sequencer state other than RUN at the end stops the command.
 It then writes the PATTERN_OFF frame, puts back the taps that it found and exits with an
 error.
+
+A capture reset that begins and ends between two reads is seen by none of these checks.
+With CONTROL bit 8 set, the sequencer's PATTERN_OFF frame then returns the ADC to data
+under the sweep, and the lanes are set from counts taken on data ("Design review", R17).
+The PATTERN_OFF frame that the command writes after a refused read can also meet the
+sequencer's PATTERN_ON frame when the reset ends within the 3.07 µs of the frame, with
+the outcome that "Ports and registers", Concurrent requests, gives ("Design review",
+R18).

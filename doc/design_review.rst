@@ -7,16 +7,28 @@ concrete cases through it step by step (rates, buffer depths, clock crossings,
 resources and pins), recomputed its budgets and reported only the faults that
 they could show, each with a failing case. That review gave R1 to R8. A later
 reading of the corrected plan found six more cases, R9 to R14. The plan was
-fixed for every row. Later work that changes the architecture is reviewed in
-the same way, and its findings are added here.
+fixed for each of these rows. Later work that changes the architecture is
+reviewed in the same way, and its findings are added here.
+
+The external trigger, the ADC lane deskew support and the SDRAM read
+calibration were built before they were reviewed. They were then reviewed in
+the same way from the requirements, the architecture and this manual, which
+gave R15 to R24. Each finding was read against the RTL, the host program and
+the testbenches, and a finding that the RTL shows not to happen has no row.
+The RTL is not changed for these rows in this release, so their fixes are
+proposed, except where the fix is to the documentation.
 
 A finding is rated high when it breaks a requirement in normal operation or
-after any reset, and medium when it breaks one only after a configuration
-change or under a specific load. The last column names the tests of "Test
-plan" and the run records that now cover each row. A row marked open has no
-covering test or run yet, and the reason is given. The frame timing, decimation counts, pretrigger depths, memory and
-Ethernet bandwidth, pin counts, PLL frequency plans, latency bound and spur
-estimate were recomputed in the review and found sound.
+after any reset, medium when it breaks one only after a configuration change
+or under a specific load, and low when a document contradicts itself or the
+design. The last column names the tests of "Test plan" and the run records
+that now cover each row. A row marked open has no covering test or run yet,
+and the reason is given. The frame timing, decimation counts, pretrigger
+depths, memory and Ethernet bandwidth, pin counts, PLL frequency plans,
+latency bound and spur estimate were recomputed in the first review and found
+sound. The later review found the step table of the external trigger, the ADC
+eye budget, the calibration timing and the tap-0 figures of the SDRAM read
+capture sound.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +243,158 @@ estimate were recomputed in the review and found sound.
      - The latency tests of R2, whose random divider phases give both
        clk_trig phases, and framer_start (a leading word without
        ``trig_phase`` skipped).
+   * - R15
+     - After a trigger reset the trigger domain loads TRIG_SOURCE at the 8th
+       to 10th clk_trig edge after ``rst_trig_n`` rises, because the release
+       passes one synchronizer into clk_ctrl and the setting one back. A
+       ``trig_in`` edge that the core sees from the 3rd edge, when its
+       synchronizer has first gone low, up to that load is lost, but the case
+       table named only an edge in the first cycle. A band event is not lost in this way, because
+       the first band sample after the reset reaches the arbiter at the 11th
+       edge at the earliest.
+     - low
+     - "Ports and registers", External trigger, gives the load as a bound and
+       the lost edges as a case of its table.
+     - Open. top_<v>_external_latency checks only that an edge in the first
+       clk_trig cycle after the trigger reset gives no event, and the load was
+       measured at the 8th edge alone (``JOBS=4 flow/sim.sh`` on 092a928).
+   * - R16
+     - TRIG_SOURCE is 0x32 in the wide variant (external trigger on band 3)
+       with BAND_ENABLE of band 3 at 0, or names group 1 in the narrow
+       variant with band 4 disabled. The documents did not say whether a
+       disabled band has a sample time or a history. In the RTL the enable
+       reaches only the trigger engine, and every band keeps its place on the
+       band-sample stream and its history.
+     - medium
+     - "Ports and registers", External trigger, gives the outcome of the
+       RTL. The edge takes the sample time of the disabled band and starts a
+       record of it, or of its group, as for an enabled band.
+     - Open. No top-level case points the external trigger at a disabled
+       band. The narrow configuration disables bands 6 and 15, which are not
+       the first band of a group.
+   * - R17
+     - A deskew is repeated with CONTROL bit 8 set, and lane A2 is clean over
+       taps 30 to 60. At tap 40 another master sets and clears CONTROL bit 0.
+       The realignment (PATTERN_ON frame, alignment, PATTERN_OFF frame and 64
+       cycles, about 7 µs) falls inside the 1 ms dwell, so no EYE_COUNT read
+       is refused. The ADC is on data for every later tap, A2 is set to tap
+       34 of the run 30 to 39 instead of 45 and reported ok, and the lanes
+       above it are reported without a clean tap or not measured. LOSS_COUNT
+       is unchanged and the sequencer is in RUN at the end, so the command
+       does not stop.
+     - medium
+     - Proposed: a sticky bit in EYE_COUNT that a capture reset sets and a
+       write clears. The command checks it at every read and stops as it
+       does on DOMAIN_IN_RESET.
+     - Open. The host test "capture reset in a sweep" holds capture in reset
+       from one read of the sweep on, so an EYE_COUNT read is refused.
+   * - R18
+     - The deskew command gets DOMAIN_IN_RESET during a capture soft reset
+       with CONTROL bit 8 set and at once writes its PATTERN_OFF frame to
+       ADC_SPI. If the reset ends within the 3.07 µs of that frame, the
+       sequencer enters state 7 while the port is busy. Its PATTERN_ON frame
+       is not sent, and it takes the end of the host frame for its own.
+       Alignment runs on live data and fails after 65,536 cycles, or with two
+       quiet inputs ends after eight chance agreements at a wrong word phase,
+       so channel B's latency then differs from channel A's. A host cannot
+       keep out of states 7 to 9 across a network round trip.
+     - high
+     - Proposed, in the shell: ADC_SPI answers BUSY in sequencer states 7 to
+       9, and the sequencer waits for the port to be idle before it sends its
+       own frame.
+     - Open.
+   * - R19
+     - Band 0 has a low threshold while the deskew command sweeps in RUN with
+       the trigger output open. A lane outside its eye puts random bits into
+       the samples, and the clean ramp has harmonics in every band, so events
+       occur. ``trig_out`` pulses, and records start and hold bands and
+       regions that the host must release. The documents did not say so.
+     - medium
+     - Proposed: the command writes 0 to TRIG_SOURCE for the sweep and
+       restores it afterwards. "Host program", ADC deskew, states what the
+       host sees until then.
+     - Open.
+   * - R20
+     - A device calibrates at *P* = 23.85 ns in the tracked spread of 22.15
+       to 24.35 ns, finds taps 0 to 30 clean and is set to tap 15 (0.375 ns).
+       After +0.5 ns of drift its setup margin is −0.125 ns, where tap 0
+       would keep +0.25 ns. Centring a run that is cut off at tap 0 spends
+       setup margin, and the delay line's own delay, 0 ns in the budget and
+       0.1 ns in the simulation model, does not drop out of such a run but
+       comes off the setup side.
+     - high
+     - Proposed: a run that starts at tap 0 sets its pin to the run's end
+       less 56 taps (half the assumed 2.8 ns run), or to tap 0. Over the
+       untracked spread the capture then closes for *P* up to 24.06 ns instead
+       of 23.52 ns. The latest corner keeps the −0.25 ns of tap 0 that "SDRAM
+       controller", I/O timing budget, gives.
+     - Open. The budget is a calculation. The memcal cases give the pins
+       windows of their own but no drift, and no run measures a setup
+       margin.
+   * - R21
+     - 8,192 refreshes at 1,040 cycles take 63.8976 ms, 102.4 µs less than
+       64 ms. A memory reset of length G restarts the 200 µs power-up wait
+       and the refresh counter, and the eight initialisation refreshes make up
+       62.4 µs, so the refresh schedule moves by G + 138 µs. A row refreshed
+       just before the reset waits 64.04 ms + G, which exceeds the assumed
+       part's period for every reset length.
+     - high
+     - Proposed: a memory-domain reset alone skips the power-up wait, since
+       the part stays powered, and ``REFRESH_CYCLES`` becomes 960 (58.98 ms).
+       The bound on the reset length then follows and is stated.
+     - Open. The top-level testbench shortens the power-up wait to about
+       2 µs, so no case runs the full wait across a memory reset.
+   * - R22
+     - ``rst_mem_n`` is asserted at any phase of clk_mem, and the registers
+       that drive the writes of the region table, the frozen flags and the
+       length counter clear at once, while the table, the flags and the
+       counter have no reset. A reset 0.1 ns before the edge at which the
+       length goes from 0x0003FF to 0x000400 can leave a mix of both values
+       (0x0007FF or 0x000000), which the truncated close writes into the
+       header and readout takes as the record's length. The same edge can
+       split an open or a release between the frozen flags and the region
+       state, or leave region state code 3.
+     - high
+     - Proposed: while clk_mem runs, the reset request is synchronized into
+       clk_mem first and stops every write of the table, the frozen flags and
+       the length counter two cycles before the asynchronous reset reaches
+       the logic that feeds them.
+     - Open. A zero-delay simulation cannot show the setup violation, and the
+       crossing table lists the memory reset request into its synchronizer,
+       not the cleared logic behind it.
+   * - R23
+     - A record word popped in cycle c is counted from edge c + 1, at which it
+       is loaded into the DQ output register. A memory reset in the half
+       period after that edge clears the register and stops the forwarded
+       clock before it rises, so the part never takes the word. The length
+       written into the table at edge c + 2 still counts it, and readout
+       serves one stale SDRAM word as the last word of the truncated record.
+     - high
+     - Proposed: a word is counted two cycles after its pop. "Record path",
+       Memory-domain reset, and "Ports and registers", Concurrent requests,
+       state the count as built.
+     - Open. top_<v>_record_memory compares every counted word with the
+       model, but its reset is not placed in that half period.
+   * - R24
+     - Five statements of the manual did not match the design. The pin time
+       of an external trigger's timestamp was given to within 16 ns and one
+       band sample period, but t − m spans only P − 1 cycles, so the spread is
+       32 ns (wide) or 128 ns (narrow). The samples at the ``trig_in`` edge are
+       post-trigger samples only if REC_LENGTH reaches them, about 2,500
+       sample times (wide) or 575 (narrow) at N = 8,192. The ADC lanes are
+       not centred at taps 10 to 90. A lane that needs less than 0.58 ns of
+       delay has its run cut off at tap 0, and a need of 0.25 ns gives taps 0
+       to 33 and tap 16, not 10, with 0.305 ns on the worse side instead of
+       0.455 ns. MEM_CAL follows the done flag through a two-flip-flop
+       synchronizer and so changes at the second or third clk_ctrl edge
+       after it, not two cycles after. The deskew command's section did not
+       say that the command leaves the capture soft reset to the host.
+     - low
+     - Corrected in "Ports and registers", External trigger and Concurrent
+       requests, in "Clocks and resets", I/O timing budget, and in "Host
+       program", ADC deskew.
+     - Open. No test measures the spread, the record length needed, the tap of
+       a lane cut off at tap 0 or the delay of MEM_CAL.
 
 Resource figures
 ----------------

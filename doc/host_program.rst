@@ -192,6 +192,17 @@ shell registers. It needs the signal path running and PATTERN_ON and PATTERN_OFF
 two different frames, and refuses to start otherwise. It leaves the ADC on data in every
 case in which the device still answers.
 
+The command does not realign channel B. After a deskew that ends with status 0, the
+host makes the capture soft reset that "Clocks and resets", Lane deskew, requires, for
+example with ``write 0x0010 0x101`` and then ``write 0x0010 0x100`` when no other
+CONTROL bit is in use.
+
+The command leaves TRIG_SOURCE and the trigger domain as they are, and the sweep runs
+in RUN with the trigger output open. A band whose threshold the ramp exceeds, or the
+noise of a lane outside its eye, therefore triggers during the sweep. ``trig_out``
+pulses, the events reach the host, and records start and hold their bands and regions
+until the host releases them ("Design review", R19).
+
 =====================  =======  =================================================================
 Option                 Default  Meaning
 =====================  =======  =================================================================

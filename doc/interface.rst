@@ -125,17 +125,23 @@ is 96 to 112 ns wide and 96 to 208 ns narrow, plus the input pad delay and the
 clock-to-pad delay of ``trig_out``. The timestamp names a sample that passed the
 ADC pins one trigger latency of the band before that output edge, the latency
 that the band's own triggers have after every reset kind ("Design review", R2).
-The distance from the ``trig_in`` edge to the pin time of its timestamp is
-therefore fixed to within one sampling period of clk_trig (16 ns, the place of
-the pin edge before edge m) and one sample period of the band (32 ns wide,
-128 ns narrow, the place of edge m among the sample times of the band):
+The distance from the ``trig_in`` edge to the pin time of its timestamp
+depends on the place of the pin edge before edge m (up to 16 ns) and on the
+place of edge m among the sample times of the band, where t − m spans P − 1
+cycles. It is therefore fixed to within one sample period of the band, 32 ns
+(wide) or 128 ns (narrow):
 
    pin time of the timestamp = edge m + (t + 5 − m) · 16 ns − trigger latency of the band
 
 The sample of the timestamp thus lies about one trigger latency before the
-``trig_in`` edge, and the samples at the edge are in the post-trigger part of
-the record. The top-level testbench measures these figures at N = 512 with edges 8 ns
-before edge m = t − 1, the latest edge that still takes sample time t:
+``trig_in`` edge. The samples at the edge are in the post-trigger part of the
+record only if REC_LENGTH reaches them. At N = 512 that takes 195 sample times
+(wide) and 45 (narrow), from the figures below. At N = 8,192 it takes about
+2,500 and 575, from the band latencies of 79.9 µs (wide) and 73.6 to 73.7 µs
+(narrow) measured on c5df427 (``./flow/sim_full.sh latency``, "Full-size
+top-level runs" in ``runs/``), which the reset value of 4,096 covers. The
+top-level testbench measures these figures at N = 512 with edges 8 ns before
+edge m = t − 1, the latest edge that still takes sample time t:
 
 =======  ====  ==================================  ================================
 Variant  Band  Pin time of the timestamp, from     Output edge, from the ``trig_in``
@@ -156,9 +162,21 @@ reset. An event less than 1 µs after the acknowledge of a write can be judged b
 either setting, and every later event by the new one. After a trigger reset the
 trigger domain accepts no event from either source until the setting has
 arrived again, because the domain must never act on a source that the host has
-not selected. In the four trigger resets of each latency case (power-up, the
-trigger reset, the board reset and the clock recovery) it arrived 8 clk_trig
-cycles after ``rst_trig_n`` rose (``JOBS=4 flow/sim.sh`` on 092a928).
+not selected. The setting is loaded at the 8th to 10th clk_trig edge after
+``rst_trig_n`` rises, because the release passes one synchronizer into clk_ctrl
+and the setting one back, and each can take an edge more. In the four trigger
+resets of each latency case (power-up, the trigger reset, the board reset and
+the clock recovery) it arrived at the 8th (``JOBS=4 flow/sim.sh`` on 092a928).
+The read start of the band-sample buffer passes a synchronizer that leaves
+reset with the domain, so the first band sample after the reset is on
+``smp_*`` after the 8th edge at the earliest and its event reaches the arbiter
+after the 11th. A band event is therefore never refused for want of the
+setting, but an edge before the load is lost.
+
+Every band keeps its place on the band-sample stream and its pretrigger
+history whatever its BAND_ENABLE holds, because the enable reaches only the
+trigger engine. An external trigger on a disabled band, or on a narrow group
+whose first band is disabled, therefore behaves as on an enabled one.
 
 =========================================================  ==================================================
 Case                                                       Outcome
@@ -176,8 +194,13 @@ Edge while a record is open or the band is frozen          event signalled, time
 Edge during a clock loss                                   lost, because the trigger domain is held in reset
 Level held high through any trigger reset                  no event, because the synchronizer comes out of
                                                            reset high and an edge counts only after a low
-Edge in the first clk_trig cycle after a trigger reset     no event, for the same reason and because the
-                                                           source setting has not yet arrived
+Edge after a trigger reset, before the source setting is   no event and no count, TRIG_IN counts the edge.
+loaded (up to the 10th clk_trig edge after ``rst_trig_n``  In the first two cycles the synchronizer still
+rises)                                                     holds its reset value of 1
+Edge while the external band is disabled in BAND_ENABLE    event signalled, time-stamped and counted on the
+(wide) or the first band of the group is (narrow)          sample time of that band, and a record of the band
+                                                           (wide) or group (narrow) started with its history,
+                                                           as for an enabled band
 =========================================================  ==================================================
 
 In one clk_trig cycle the external event is signalled rather than a band event,
@@ -643,15 +666,23 @@ Sequencer frame (PATTERN_ON, PATTERN_OFF) while a  the sequencer's frame is not 
 host frame is being sent                           end of the host frame for the end of its own. Alignment then
                                                    runs without the ramp, or the ADC stays on its ramp after it.
                                                    The host must not write ADC_SPI while the sequencer is in states
-                                                   7 to 9
+                                                   7 to 9, which it cannot ensure from STATUS across the network
+                                                   ("Design review", R18)
 MEM_CAL or STATUS bit 11 read during the read      answered OK from the shell, without the memory domain. Both read
-calibration or a memory-domain reset               0 from two clk_ctrl cycles after the memory reset is asserted
-                                                   until two clk_ctrl cycles after the calibration has ended.
-                                                   Before that the previous results are read, which do not change
-                                                   until the power-up wait has passed
+calibration or a memory-domain reset               0 from the second or third clk_ctrl edge after the memory reset
+                                                   is asserted until the second or third after the calibration has
+                                                   ended, because the done flag reaches clk_ctrl through a
+                                                   two-flip-flop synchronizer. Before that the previous results
+                                                   are read, which do not change until the power-up wait has passed
 Register access during the read calibration        answered normally. The memory domain is out of reset, so the
                                                    record registers are served by the DMA and a REC_RELEASE takes
                                                    effect
+Memory-domain reset while a record word is being   the word counts in the ``length`` of the truncated close, because
+written                                            the count follows the controller's pop. A reset in the half
+                                                   period after the clk_mem edge that loads the word into the DQ
+                                                   output register stops the forwarded clock before the part takes
+                                                   it, and readout then serves a stale SDRAM word as the last word
+                                                   ("Design review", R23)
 Trigger after a memory reset, before               the record starts, takes its region and freezes its bands, and
 ``mem_ready``, with no record open at the reset    its words wait in the record FIFO. A record longer than the FIFO
                                                    holds ends early and is closed as truncated without the error

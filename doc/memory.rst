@@ -221,7 +221,8 @@ Refresh
 A counter requests one refresh every 1,040 cycles (7.80 µs) from the end of
 initialisation. A request waits at most for the burst on the bus, 256 words
 and its end, so it is never late by more than about 2 µs and never accumulates.
-8,192 refreshes therefore take at most 63.9 ms plus that delay, inside 64 ms. A request stops
+8,192 refreshes therefore take at most 63.9 ms plus that delay, inside 64 ms,
+as long as no memory reset falls between them (see Reset). A request stops
 further ACTIVE commands, and when the bus is idle the controller issues
 PRECHARGE ALL (if a bank is open), waits tRP and issues AUTO REFRESH. The next
 ACTIVE follows after tRFC.
@@ -357,8 +358,8 @@ part of the timing drops out of the budget:
 
 * per device, the clock to pad of the forwarded clock, the clock tree to the
   input registers, the clk_mem duty-cycle error, the part's tAC and tOH at the
-  time of the calibration, the input register's own setup and hold, and the
-  delay line's own delay and step;
+  time of the calibration, the input register's own setup and hold, the delay
+  line's step, and its own delay where the run is not cut off at tap 0;
 * per pin, the trace mismatch, the skew between the input pads and the part's
   skew between its data outputs.
 
@@ -371,6 +372,9 @@ for the earliest device, and −1.65 ns, a sampling point later than at tap 0,
 for the latest. For
 *P* above 21.8 ns the run is cut off at tap 0, the pin is set to the middle of
 the part that remains, and its margin is (24.6 − *P*) / 2 ns on the setup side.
+The delay line's own delay then lies in every tap, tap 0 included, and comes
+off the setup margin in full. The budget takes it as 0 ns, whereas the
+simulation model's 0.1 ns would cost 0.1 ns in every row below that is cut off.
 
 ==========  ==================  ===========  ==========  ================
 *P* (ns)    Clean delays (ns)   Tap set      Margin      Left after drift
@@ -393,7 +397,10 @@ would need a negative delay. Under the tracking assumption of the tap-0
 budget, *P* lies between 22.15 and 24.35 ns against the capture clock. The
 latest device then finds taps 0 to 10 clean and is set to tap 5, which leaves
 0.125 ns of setup margin against 0.25 ns at tap 0, so centring a run that is
-cut off at tap 0 loses margin there.
+cut off at tap 0 loses margin there. Drift makes this worse. A device that
+calibrates at 23.85 ns finds taps 0 to 30 clean and is set to tap 15
+(0.375 ns), and after +0.5 ns of drift its setup margin is −0.125 ns, where
+tap 0 would keep +0.25 ns ("Design review", R20).
 
 A later sampling point cannot come from a clock of its own for the input
 registers, because the input, output and tristate registers of a pin share one
@@ -435,10 +442,17 @@ controller cannot know what was in flight, so the full initialisation runs
 again after every reset, including the power-up wait. A write burst cut by the
 reset leaves its row partly written. A read or write burst that was running
 inside the part is masked by DQM, which is high from the reset on, and ended by
-the PRECHARGE ALL of the initialisation. Rows are not refreshed while the
-controller is in reset or in its power-up wait, so the part's retention figure
-covers a reset only if the reset and the wait together stay well below the
-64 ms refresh period.
+the PRECHARGE ALL of the initialisation.
+
+Rows are not refreshed while the controller is in reset or in its power-up
+wait, and the refresh counter starts again with the calibration. A reset of
+length G therefore moves the refresh schedule by G + 200 µs less the 62.4 µs
+that the eight initialisation refreshes make up, which is G + 138 µs. The
+8,192 refreshes at 1,040 cycles take 63.8976 ms, only 102.4 µs less than
+64 ms, so a row refreshed just before the reset goes 64.04 ms + G without
+refresh. By
+the assumed part's figures no memory reset keeps the refresh period, however
+short it is ("Design review", R21).
 
 The reset also loads every delay line with tap 0 and clears the calibration's
 done flag, and the calibration runs again after the initialisation. Its

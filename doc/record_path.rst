@@ -397,14 +397,23 @@ Memory-domain reset
 ~~~~~~~~~~~~~~~~~~~
 
 A memory-domain reset holds the DMA and resets the record FIFO and the
-readout FIFO as a whole. The region table, the frozen flags and the close
-toggle have no reset. They take their power-up values at configuration and
-are changed only by records and releases, so every held record survives the
-reset, as long as the part keeps its contents through the time without refresh
-("SDRAM controller", Reset). A record that was open stays in the table as being written. After the
+readout FIFO as a whole. The region table, the frozen flags, the length
+counter and the close toggle have no reset. They take their power-up values
+at configuration and are changed only by records and releases, so every held
+record keeps its entry through the reset. Its SDRAM words survive only as far
+as the part keeps its contents without refresh, which the assumed part's
+figures do not ensure ("SDRAM controller", Reset). The logic that writes the
+table is cleared asynchronously, so a reset that falls within the setup time
+before a clk_mem edge that writes the table, the frozen flags or the length
+counter can leave a mix of old and new bits there ("Design review", R22).
+
+A record that was open stays in the table as being written. After the
 reset the capture channel waits for ``mem_ready``, writes its header with the
 truncated and error flags and the length kept in the table, and closes it as
 above. The read side of the record FIFO leaves reset only after that close.
+The length counts every word that the controller popped before the reset,
+including a word whose write the reset stopped before the part took it
+("Ports and registers", Concurrent requests).
 
 The packer is not in the memory domain. A start entry lost in the FIFO reset
 would leave it waiting for a close that never comes, so the record group is
