@@ -271,11 +271,12 @@ bound, and then failed in routing on an arc of the shell's clock-loss logic.
 Block sites in use
 ------------------
 
-The core of either variant is placed without the core regions. Only its
-multipliers are bound before placement, by ``flow/block_sites.py`` as a
-nextpnr pre-place script, and the placer puts the logic around them. Without
-this binding the placer spread the four multipliers of one complex product over
-all three multiplier rows ("Complete design" run record, r9).
+The core of either variant is placed without the core regions. Its
+multipliers and the block RAMs of its inverse transforms are bound before
+placement, by ``flow/block_sites.py`` as a nextpnr pre-place script, and the
+placer puts the logic around them. Without this binding the placer spread the
+four multipliers of one complex product over all three multiplier rows
+("Complete design" run record, r9).
 
 ===========================  ==============================================  =========================
 Cells                        Input A (columns left of the spine)             Input B (right)
@@ -293,7 +294,17 @@ Magnitude                    row 10, the next block outward                  row
 A block of four holds one complex product (``rr``, ``ri``, ``ir``, ``ii`` at
 columns x, x+1, x+4 and x+5). The narrow inverse lane has one stage fewer, so
 its magnitude sits one block further in. The script stops nextpnr when a
-multiplier has no rule or two multipliers share a site. Binding the shell's
+multiplier has no rule or two multipliers share a site.
+
+The inverse lane's delay and twiddle block RAMs and the band buffer in front
+of it go to row 22, the block RAM row above the lane's multipliers. Each takes
+the free site nearest in column to the multiplier block that its stage feeds
+(the twiddle of its own stage or of the next stage that has one, or the
+magnitude after the last), and the buffer takes the sites nearest the window
+multiply. Placed freely by the static placer, one delay RAM of the wide lane
+of input A sat at column 64, row 46, and its butterfly at column 3, row 2, and
+clk_dp missed on that route ("Release runs with the shell lock", r22). The
+script stops nextpnr when row 22 has no free site left. Binding the shell's
 block RAMs to row 22 below their pins as well was tried and left out, because
 with HeAP it lowered the estimates of clk_dp, clk_tx and clk_ctrl ("Complete
 design" run record, r11).
@@ -319,8 +330,9 @@ nextpnr when the lock file is missing. Only the run that makes a lock sets
 ``SHELL_LOCK=none``.
 
 A variant is placed with ``RTSA_SHELL_LOCK=constraints/shell_lock.json`` and
-``--pre-place flow/shell_lock.py`` after ``--pre-place flow/block_sites.py``
-(the option may be given more than once, and the scripts run in that order).
+``--pre-place flow/shell_lock.py`` before ``--pre-place flow/block_sites.py``
+(the option may be given more than once, and the scripts run in that order),
+so that the core's block RAMs bound by the second script avoid the shell's.
 The script binds every shell and I/O cell to its locked BEL at locked
 strength. It stops nextpnr if a shell or I/O cell of the design is missing from
 the lock, if the lock names a cell that the design lacks, or if a cell type

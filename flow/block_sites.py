@@ -80,6 +80,58 @@ def assign(names):
     return sites
 
 
+# The inverse lane's delay and twiddle RAMs and its input buffer go to row 22, the block RAM
+# row nearest the lane's multipliers in row 10. Left free, the static placer put one delay RAM
+# of the wide lane 61 columns from its butterfly, and clk_dp missed on that route.
+RAM_ROW = 22
+RAM = re.compile(r"^u_core\.g_input\[(\d)\]\.u_band_ifft\.(u_lane\.g_stage\[(\d+)\]|u_buffer)\.")
+MULT_X = re.compile(r"^X(\d+)/")
+
+
+def ram_anchors(names, mult_sites):
+    twiddles = {}
+    for name, site in mult_sites.items():
+        stage = re.match(r"^u_core\.g_input\[(\d)\]\.u_band_ifft\.u_lane\.g_stage\[(\d+)\]\.g_twiddle\.u_twiddle\.u_product\.u_rr\.", name)
+        if stage:
+            twiddles.setdefault(int(stage.group(1)), []).append((int(stage.group(2)), int(MULT_X.match(site).group(1))))
+
+    anchors = {}
+    for name in names:
+        match = RAM.match(name)
+        if not match:
+            continue
+        side = int(match.group(1))
+        if match.group(3) is None:
+            window = "u_core.g_input[{}].u_band_select.u_mul_rr.u_mult".format(side)
+            if window not in mult_sites:
+                raise SiteError("no window multiplier to place the buffer of " + name)
+            anchors[name] = int(MULT_X.match(mult_sites[window]).group(1))
+            continue
+        # a butterfly feeds the twiddle of its own stage or of the next one that has one
+        later = [x for stage, x in sorted(twiddles.get(side, [])) if stage >= int(match.group(3))]
+        if later:
+            stage_x = later[0]
+        else:
+            power = "u_core.g_input[{}].u_band_ifft.u_power_i.u_mult".format(side)
+            if power not in mult_sites:
+                raise SiteError("no multiplier to place " + name)
+            stage_x = int(MULT_X.match(mult_sites[power]).group(1))
+        anchors[name] = stage_x
+    return anchors
+
+
+def assign_rams(anchors, free_sites):
+    free = sorted(free_sites, key=lambda site: (int(MULT_X.match(site).group(1)), site))
+    sites = {}
+    for name in sorted(anchors, key=lambda name: (anchors[name], name)):
+        if not free:
+            raise SiteError("no free block RAM site in row {} for {}".format(RAM_ROW, name))
+        best = min(free, key=lambda site: (abs(int(MULT_X.match(site).group(1)) - anchors[name]), site))
+        sites[name] = best
+        free.remove(best)
+    return sites
+
+
 def walk(items):
     iterator = items if hasattr(items, "__next__") else items.__iter__()
     while True:
@@ -98,7 +150,19 @@ def bind(context):
         if not context.checkBelAvail(site):
             raise SiteError("site {} of {} is taken".format(site, name))
         context.bindBel(site, cells[name], nextpnr.STRENGTH_LOCKED)
-    print("block_sites: {} cells bound".format(len(sites)))
+
+    # after the shell lock, so its block RAM sites are already taken
+    anchors = ram_anchors([name for name, cell in cells.items() if cell.type == "DP16KD"], sites)
+    free = []
+    site = re.compile(r"^X\d+/Y{}/EBR\d$".format(RAM_ROW))
+    for bel in walk(context.getBels()):
+        name = str(bel)
+        if site.match(name) and context.checkBelAvail(name):
+            free.append(name)
+    rams = assign_rams(anchors, free)
+    for name, site in rams.items():
+        context.bindBel(site, cells[name], nextpnr.STRENGTH_LOCKED)
+    print("block_sites: {} multipliers and {} block RAMs bound".format(len(sites), len(rams)))
 
 
 if __name__ == "__main__" and "ctx" not in globals():

@@ -30,13 +30,13 @@ placer=${PLACER:-$placer}
 # multipliers of one product across the die. With them bound, router1 routes the design
 # where router2 kept a few hundred wires overused for hundreds of iterations, and the
 # timing-driven HeAP placer left clk_dp at 144.57 MHz where the static placer reached
-# 97 to 122 MHz.
+# 97 to 122 MHz. The shell lock goes first, so that the core's block RAMs avoid its sites.
 start=$(date +%s)
 status=0
 RTSA_SHELL_LOCK="$lock" RTSA_NET_DELAYS="$out/net_delays.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/rtsa.lpf" \
   --placer "$placer" --placer-heap-cell-placement-timeout 0 --router "${ROUTER:-router1}" --seed "$seed" \
-  --pre-place "$root/flow/block_sites.py" "${lock_script[@]}" \
+  "${lock_script[@]}" --pre-place "$root/flow/block_sites.py" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --post-route "$root/flow/crossings.py" \
   --textcfg "$out/rtsa.config" \

@@ -58,3 +58,38 @@ def test_unknown_or_surplus_multiplier_fails(name):
     with pytest.raises(block_sites.SiteError):
         block_sites.assign(core_multipliers((1, 3, 5, 7)) + [name])
 
+
+
+def inverse_rams(side, stages):
+    base = "u_core.g_input[{}].u_band_ifft.".format(side)
+    names = [base + "u_buffer.g_inferred.mem.0.{}".format(index) for index in range(6)]
+    for stage in stages:
+        for block in (0, 1):
+            names.append(base + "u_lane.g_stage[{}].u_butterfly.g_ram.u_delay.g_block.u_ram."
+                         "g_output_reg.g_block[{}].u_block.u_block".format(stage, block))
+    names.append(base + "u_lane.g_stage[1].g_twiddle.u_twiddle.u_table.g_block.g_shared.u_block.u_block")
+    return names
+
+
+def test_inverse_rams_sit_next_to_their_stage():
+    mults = block_sites.assign(core_multipliers((1, 3, 5, 7)))
+    names = inverse_rams(0, (0, 1, 2, 3)) + inverse_rams(1, (0, 1, 2, 3))
+    names.append("u_core.g_input[0].u_spectrum.u_lane_even.g_stage[0].u_ram")
+    anchors = block_sites.ram_anchors(names, mults)
+    assert len(anchors) == 2 * 15
+    stage3 = "u_core.g_input[0].u_band_ifft.u_lane.g_stage[3].u_butterfly.g_ram.u_delay.g_block.u_ram.g_output_reg.g_block[0].u_block.u_block"
+    assert anchors[stage3] == 31
+    assert anchors["u_core.g_input[0].u_band_ifft.u_buffer.g_inferred.mem.0.0"] == 49
+    free = ["X{}/Y22/EBR{}".format(x, index) for x in range(4, 122, 3) for index in range(4)]
+    sites = block_sites.assign_rams(anchors, free)
+    assert len(set(sites.values())) == len(sites)
+    for name, site in sites.items():
+        x = int(site[1:site.index("/")])
+        assert abs(x - anchors[name]) <= 6
+
+
+def test_inverse_rams_without_sites_fail():
+    mults = block_sites.assign(core_multipliers((1, 3, 5, 7)))
+    anchors = block_sites.ram_anchors(inverse_rams(0, (0, 1, 2, 3)), mults)
+    with pytest.raises(block_sites.SiteError):
+        block_sites.assign_rams(anchors, ["X4/Y22/EBR0", "X4/Y22/EBR1"])
