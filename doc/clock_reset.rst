@@ -138,9 +138,14 @@ path, as the note asks of a centred interface. Every DELAYF here runs in user mo
 tap 0 the sampling point lies 0.5 to 2.0 ns after the bit centre, and 0.25 ns more either
 way with the converter and board skew. That is up to 2.25 ns, more than half a bit, so
 the capture is not expected to work before deskew. A tap delay moves the sampling point
-earlier in the data by its own amount. Centring a lane needs 0.25 to 2.25 ns, taps 10 to
-90, and the line offers 127 taps (3.175 ns). The range still covers the largest need
-with a step of 17.7 ps or more.
+earlier in the data by its own amount. Centring a lane needs 0.25 to 2.25 ns, and the
+line offers 127 taps (3.175 ns), which still cover the largest need with a step of
+17.7 ps or more. The clean delays of a lane span 1.16 ns (the bit less the setup and
+hold, the transition spread and the edge skew of the table below), so a need of 0.58
+to 2.25 ns is centred at taps 23 to 90. Below 0.58 ns the run of clean taps is cut off
+at tap 0, and the lane is set to the middle of the part that remains. A need of
+0.25 ns, for example, gives the run 0 to 33 and tap 16 (0.40 ns), which leaves 0.305 ns
+on the worse side instead of the 0.455 ns derived below.
 
 **Eye after deskew.** The tap takes up the static parts of each lane's timing: the
 converter skew, the board mismatch, the clock path and the delay line's own delay. The
@@ -263,7 +268,9 @@ datapath   ``clk_dp`` (``rst_dp_n``)              Core datapath and timestamp re
 trigger    ``clk_trig`` (``rst_trig_n``)          Core trigger path restarts. The trigger output is
                                                   gated during the reset.
 memory     ``clk_mem`` (``rst_mem_n``)            SDRAM controller, DMA and readout engine restart,
-                                                  and the SDRAM is initialised again. Also held
+                                                  and the SDRAM is initialised and its read
+                                                  calibration run again before ``mem_ready``.
+                                                  The record group is reset with it. Also held
                                                   while the memory PLL is unlocked.
 transmit   ``clk_tx`` (``rst_tx_n``)              MAC transmit and DATA frames stop, a frame in
                                                   progress is cut, the readout fifo is reset.
@@ -276,7 +283,8 @@ A port never accepts a transfer while the logic behind it is in reset. Register 
 for a domain in reset are answered with an error at once by the request and acknowledge
 bridge (``cdc_handshake``), which also gives up with an error after 255 cycles if a
 target clock has stopped. The core receives the control-domain views ``dp_in_reset`` and
-``trig_in_reset`` for its own bridges. A capture fifo is reset as a whole: a reset of
+``trig_in_reset`` for its own bridges. Each view is a clk_ctrl flip-flop one cycle behind
+the controller's flag, because every shell output into the core leaves a flip-flop. A capture fifo is reset as a whole: a reset of
 either side resets both sides through their own ``reset_sync``, and the write side writes
 nothing until it has seen the read side out of reset.
 
@@ -381,10 +389,13 @@ eye counter read and clear          clk_ctrl, wclk_a/b    request and           
                                                           acknowledge             two periods
 DELAYF MOVE, LOADN, DIRECTION       clk_ctrl, delay line  asynchronous            none (no clock at the delay line)
                                                           control
+SDRAM DQ DELAYF MOVE, LOADN         clk_mem, delay line   asynchronous            none (no clock at the delay line,
+                                                          control                 no read during a step)
 ECLKSYNCB STOP, CLKDIVF and         clk_ctrl, primitives  asynchronous            none (sequenced eight cycles
 IDDRX2F reset, PLL reset                                  control                 apart)
 ``trig_in`` pin                     pin, clk_ctrl         2 flip-flops            none
-``trig_in`` pin (trigger)           pin, clk_trig         2 flip-flops            none
+``trig_in`` pin (trigger)           pin, clk_trig         2 flip-flops, reset     none
+                                                          high
 ADC serial data in                  pin, clk_ctrl         sampled mid-bit,        none (64 ns settling)
                                                           own SCLK
 ``rst_in_n`` pin                    pin, clk_ctrl         reset_sync              none (asynchronous)
@@ -535,7 +546,7 @@ Address   Name         Access  Content
 0x003C    TRIG_IN      R       bits 31:0 rising edges of ``trig_in`` since control reset
 0x0040    DELAY_TAP    RW      one register per lane at 0x0040 + 4 * lane, lanes 0 to 6
                                on channel A and 7 to 13 on channel B. Bits 6:0 tap
-                               target, bit 31 set while the tap is moving
+                               target, bit 31 set until the tap equals its target
 0x0080    EYE_COUNT    R, W    one register per lane at 0x0080 + 4 * lane. Bits 15:0
                                ramp mismatches at the current tap, saturating. A write
                                clears the lane. Error while capture is in reset
@@ -612,3 +623,11 @@ sequencer may switch the ramp off. An EYE_COUNT read refused with DOMAIN_IN_RESE
 change of LOSS_COUNT or a sequencer state other than RUN at the end stops the command.
 It then writes the PATTERN_OFF frame, puts back the taps that it found and exits with an
 error.
+
+A capture reset that begins and ends between two reads is seen by none of these checks.
+With CONTROL bit 8 set, the sequencer's PATTERN_OFF frame then returns the ADC to data
+under the sweep, and the lanes are set from counts taken on data ("Design review", R17).
+The PATTERN_OFF frame that the command writes after a refused read can also meet the
+sequencer's PATTERN_ON frame when the reset ends within the 3.07 µs of the frame. The
+port then sends the sequencer's frame after the command's, as "Ports and registers",
+Concurrent requests, gives ("Design review", R18).
