@@ -279,42 +279,89 @@ all 12,144 shell flip-flops the same choice, and the lock was made again on
 6.12 ns for the channel A write pointer and 5.15 to 6.22 ns for the
 `trig_phase` toggle, both in their 0.50 to 7.50 ns windows.
 
+## r22: release of the new shell, missed on seed 1
+
+`make release` ran from a clean clone of 015b26f, beside the full-size runs,
+the CI run and the release checks of the same commit (load average 17 to 30
+on 15 cores). Every run passed the lock's pre-place check, so both variants
+packed the 27,557 locked cells alike. The two narrow runs on seeds 2 and 3
+were stopped after 80 minutes of routing, when seed 1 had failed in both
+variants and the cause was known.
+
+| Run | Time | clk_dp | clk_mem | wclk_a | wclk_b | clk_tx | rgmii_rxc | clk_trig | clk_ctrl | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|
+| wide 1 | 4,860 s | **118.69** | 146.28 | 197.78 | 184.06 | 160.38 | 195.81 | 110.73 | 104.54 | 0 of 2,738 |
+| wide 2 | 6,198 s | 129.23 | 150.20 | 196.31 | 179.82 | 160.00 | 196.08 | 103.48 | 105.11 | 0 of 2,738 |
+| wide 3 | 4,784 s | 138.77 | 148.72 | 196.27 | 175.62 | 160.69 | 190.08 | 117.76 | 105.83 | 0 of 2,738 |
+| wide 4 | 5,179 s | 132.07 | 145.86 | 200.32 | 178.67 | 160.85 | 191.64 | 111.48 | 100.72 | 0 of 2,738 |
+| narrow 1 | 5,717 s | **121.23** | 142.51 | 200.28 | 180.25 | 160.21 | 190.95 | 108.06 | 101.38 | 0 of 4,070 |
+| narrow 4 | 6,117 s | 130.51 | 142.05 | 202.02 | 179.12 | 160.28 | 189.54 | 99.85 | 100.83 | 0 of 4,070 |
+
+Seed 1 is the committed seed, so the release rule was not met in either
+variant. The worst clk_dp path of wide 1 starts at a delay RAM of the third
+stage of input A's inverse lane and needs 5.05 ns to reach its butterfly:
+
+```
+clk-to-q  0.72  0.72 Source u_core.g_input[0].u_band_ifft.u_lane.g_stage[3].u_butterfly.g_ram.u_delay...g_block[1].u_block...
+ routing  5.05  5.77 Net u_core.g_input[0].u_band_ifft.u_lane.g_stage[3].u_butterfly.head[19] (64,46) -> (3,2)
+```
+
+Nothing bound the block RAMs of the inverse transforms, and the static placer
+scattered the fifteen of input A's lane and band buffer over columns 8 to 71
+and rows 22 to 70, where seed 3 kept them between columns 4 and 49 next to
+the lane's multipliers in row 10. `flow/block_sites.py` now binds them in
+row 22, each at the free site nearest in column to the multiplier block of
+its stage, and runs after the shell lock so that the shell's block RAM sites
+stay free (51a0acf). In the pack of the wide variant it bound 140 multipliers
+and 30 block RAMs.
+
+The worst path of narrow 1 has another cause. A flip-flop of input B's window
+multiply (`u_band_select.round_im`, set and cleared by the saturation through
+its LSR input) was placed at X100/Y77, 60 rows from its driver and its loads:
+
+```
+routing  3.18  7.96 Net u_core.g_input[1].u_band_select.round_im_TRELLIS_FF_Q_LSR (102,16) -> (100,77)
+```
+
 ## Utilization by unit
 
-`flow/unit_usage.py` on the netlists of bfbfa9a, whose RTL and shell r18 to r20 place. Each of the
-shell's 205 pairing LUTs is named after the flip-flop it feeds and counted with
-that flip-flop's unit. The table columns are the unit table's estimates times
-the unit count.
+`flow/unit_usage.py` on the netlists of 015b26f, which r22 and r23 place (the
+binding of 51a0acf does not change synthesis). Each of the shell's 273 pairing
+LUTs is named after the flip-flop it feeds and counted with that flip-flop's
+unit. The table columns are the unit table's estimates times the unit count.
+Against the netlists of bfbfa9a, which r18 to r20 placed, the SDRAM controller,
+capture and readout DMA grew from 5,047 to 6,330 LUT4 with the read
+calibration and its 32 delay lines.
 
 Wide:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 735 | 14 | 1,582 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,285 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,430 | 0 | 1,098 | 16 | 8 | 3,000 | 12 | 8 |
+| ADC input, deskew, overlap framer | 2 | 763 | 14 | 1,605 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,282 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,431 | 0 | 1,095 | 16 | 8 | 3,000 | 12 | 8 |
 | Inverse FFT with magnitude | 2 | 12,884 | 62 | 13,128 | 30 | 36 | 8,000 | 20 | 28 |
-| Trigger engine with band contexts | 2 | 768 | 0 | 1,127 | 0 | 0 | 1,400 | 0 | 0 |
-| Pretrigger buffer, record packer | 4 | 937 | 8 | 827 | 32 | 0 | 1,600 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 5,047 | 0 | 4,155 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,734 | 80 | 6,485 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,810 | 0 | 1,476 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 54,630 | 312 | 59,412 | 176 | 140 | 50,400 | 150 | 108 |
+| Trigger engine with band contexts | 2 | 889 | 0 | 1,145 | 0 | 0 | 1,400 | 0 | 0 |
+| Pretrigger buffer, record packer | 4 | 770 | 8 | 777 | 32 | 0 | 1,600 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 6,330 | 0 | 5,326 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,617 | 80 | 6,434 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,837 | 0 | 1,585 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 55,803 | 312 | 60,629 | 176 | 140 | 50,400 | 150 | 108 |
 
 Narrow:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 770 | 14 | 1,606 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,275 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,555 | 0 | 1,289 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 10,163 | 62 | 10,693 | 20 | 28 | 6,000 | 12 | 22 |
-| Trigger engine with band contexts | 2 | 1,937 | 10 | 2,270 | 0 | 0 | 3,000 | 0 | 0 |
-| Pretrigger buffer, record packer | 16 | 781 | 8 | 797 | 32 | 0 | 4,000 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 5,047 | 0 | 4,155 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,679 | 80 | 7,403 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,950 | 0 | 1,510 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 53,157 | 322 | 59,257 | 166 | 132 | 52,400 | 142 | 102 |
+| ADC input, deskew, overlap framer | 2 | 762 | 14 | 1,605 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,272 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,583 | 0 | 1,298 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 10,196 | 62 | 10,706 | 20 | 28 | 6,000 | 12 | 22 |
+| Trigger engine with band contexts | 2 | 1,989 | 10 | 2,274 | 0 | 0 | 3,000 | 0 | 0 |
+| Pretrigger buffer, record packer | 16 | 784 | 8 | 803 | 32 | 0 | 4,000 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 6,330 | 0 | 5,326 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 5,652 | 80 | 7,356 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,819 | 0 | 1,574 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 54,387 | 322 | 60,476 | 166 | 132 | 52,400 | 142 | 102 |
 
 ## Placement pictures
 
