@@ -59,10 +59,11 @@ capture sound.
        before placement, the forward lanes along rows 58 and 34 on their own
        side and the band units along row 10, and with that binding both
        complete variants route ("Complete design, both variants, placed and
-       routed" in ``runs/``, r10 to r14). Release run r20 (9d3a67b) places
+       routed" in ``runs/``, r10 to r14). Release run r23 (51a0acf) places
        both variants around one shell lock on four seeds, with only the core
-       differing, and every run meets every clock ("Release runs with the
-       shell lock" in ``runs/``). The logic regions are drawn but not used,
+       differing and the inverse transforms' block RAMs bound in row 22, and
+       meets every clock on all four wide runs and on narrow seeds 1 and 3
+       ("Release runs with the shell lock" in ``runs/``). The logic regions are drawn but not used,
        because the shell alone inside them missed three clocks.
    * - R2
      - At each reset, CLKDIVF and the ADC-side PLL dividers can start on a
@@ -229,8 +230,8 @@ capture sound.
        channel A write pointer and the ``trig_phase`` toggle between two
        clk_dp edges on their earliest and latest routed arrival with an
        assumed clock skew ("Floorplan", Post-route crossing bounds). It
-       passed on every run of release run r20 (9d3a67b), the pointer
-       arriving at 3.85 to 6.11 ns and the toggle at 4.57 to 5.64 ns in 0.50
+       passed on every run of release run r23 (51a0acf), the pointer
+       arriving at 3.71 to 6.12 ns and the toggle at 5.20 to 6.27 ns in 0.50
        to 7.50 ns ("Release runs with the shell lock" in ``runs/``).
        Channel B has no window, because its synchronizer decides nothing.
    * - R14

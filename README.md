@@ -37,8 +37,8 @@ Targets outside CI:
 
 | Command | What it does | Time |
 |---|---|---|
-| `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | 42 min 7 s at `JOBS=4` beside a release (3a2fffe) |
-| `make release` | synthesis, placement and routing of both variants on four seeds around the committed shell lock, the crossing check of every routed run, and the summary of every run with the shell comparison | 62 minutes for the eight runs side by side (r20 on 9d3a67b) |
+| `make sim-full` | the top-level testbench of both variants at N = 8,192 against the model: traffic, latency, resets, clock loss, reconfiguration and the first frame after a reset | 155 min 31 s at `JOBS=4` beside a release and the release checks (015b26f) |
+| `make release` | synthesis, placement and routing of both variants on four seeds around the committed shell lock, the crossing check of every routed run, and the summary of every run with the shell comparison | 75 min 26 s for the eight runs side by side (r23 on 51a0acf) |
 | `make shell-lock` | synthesis of both variants, the shell boundary check, a free placement of the wide variant on `LOCK_SEED` and the lock taken from it into `constraints/shell_lock.json` | about 40 min |
 | `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
 | `make model` | the Murphi models of the host protocol, with request trains, and of the record pipeline (installs rumur) | 12 min 55 s on four threads beside other work (7af16a0) |

@@ -6,9 +6,11 @@ the run that made the first lock, release runs r16 and r17, which failed on a
 flip-flop packed differently in the narrow variant, the change that packs the
 shell alike in both variants, release runs r18 and r19 with the lock made
 again, which router1 could not finish after HeAP placement, release run
-r20 with the static placer, which meets the release rule, and the lock made
+r20 with the static placer, which meets the release rule, the lock made
 again for the registered shell outputs, the external trigger and the read
-calibration. Every run used
+calibration, release run r22, which missed on seed 1, and release run r23 with
+the inverse transforms' block RAMs bound, which meets the release rule and is
+the placement run of release 1.0. Every run used
 Yosys 0.69 and nextpnr-ecp5 0.11.1 on the shared 15-core machine, with the
 full-size runs, release checks and other work beside them, so times are only
 a guide.
@@ -323,6 +325,61 @@ its LSR input) was placed at X100/Y77, 60 rows from its driver and its loads:
 routing  3.18  7.96 Net u_core.g_input[1].u_band_select.round_im_TRELLIS_FF_Q_LSR (102,16) -> (100,77)
 ```
 
+## r23: release with the inverse transform block RAMs bound
+
+`make release` from a clean clone of 51a0acf, 75 minutes 26 seconds for the
+whole target, beside CI, the coverage run and the netlist smoke test of
+015b26f and the lock run of another change (load average 16 to 19). Every run
+bound the 27,557 locked cells and the 30 (wide) or 20 (narrow) block RAMs of
+the inverse transforms, and every bitstream of a run that met its clocks was
+packed.
+
+| Run | Time | clk_dp | clk_mem | wclk_a | wclk_b | clk_tx | rgmii_rxc | clk_trig | clk_ctrl | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|
+| target | | 125 | 133.33 | 125 | 125 | 125 | 125 | 62.5 | 62.5 | |
+| wide 1 | 3,057 s | 136.50 | 151.77 | 200.28 | 175.65 | 155.57 | 189.00 | 117.19 | 105.79 | 0 of 2,738 |
+| wide 2 | 2,909 s | 136.43 | 142.09 | 200.72 | 175.59 | 160.88 | 191.64 | 120.51 | 103.63 | 0 of 2,738 |
+| wide 3 | 2,916 s | 135.12 | 141.16 | 193.12 | 175.59 | 160.41 | 190.11 | 105.06 | 101.00 | 0 of 2,738 |
+| wide 4 | 3,009 s | 136.52 | 146.56 | 191.86 | 175.62 | 160.69 | 196.43 | 114.80 | 101.92 | 0 of 2,738 |
+| narrow 1 | 3,471 s | 133.17 | 144.89 | 194.02 | 179.82 | 160.41 | 191.39 | 105.36 | 99.61 | 0 of 4,070 |
+| narrow 2 | 4,058 s | **124.44** | 145.41 | 200.32 | 175.59 | 153.19 | 187.76 | 107.07 | 100.01 | 0 of 4,070 |
+| narrow 3 | 3,788 s | 126.47 | 144.86 | 192.72 | 175.96 | 159.87 | 190.51 | 104.38 | 100.77 | 0 of 4,070 |
+| narrow 4 | 3,587 s | **119.79** | 144.47 | 200.32 | 175.84 | 159.82 | 189.93 | 114.69 | 96.52 | 0 of 4,070 |
+
+Frequencies are in MHz, JTAG met 226 to 230 MHz against 25 MHz, and no run has
+a hold violation. The wide variant met every clock on all four seeds, with
+clk_dp between 135.12 and 136.52 MHz against 118.69 to 138.77 in r22. The
+narrow variant met them on seeds 1 and 3, and its smallest margin is clk_dp at
+1.2% (seed 3).
+
+```
+wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+narrow: seeds meeting every clock: 1, 3; all seeds reported; shells identical; release rule met (committed seed 1)
+```
+
+Narrow 4 misses on the valid flag of input A's band samples, which leaves the
+inverse transform at X29/Y6 and reaches its scheduling logic, placed 53 to 87
+rows away, after 7.41 ns of routing:
+
+```
+clk-to-q  0.40  0.40 Source u_core.g_input[0].u_band_ifft.in_valid_TRELLIS_FF_Q.Q
+ routing  3.54  3.93 Net u_core.band_valid[1] (29,6) -> (49,59)
+ routing  1.83  6.99 Net u_core.g_input[0].u_band_ifft.due_..._S1[1] (49,68) -> (42,91)
+```
+
+All 16 wide and narrow pairs give `27377 shell cells and 180 I/O cells
+compared, 0 differ`. The R13 window of the channel A write pointer gives an
+arrival of 3.71 to 6.12 ns and the `trig_phase` toggle 5.20 to 6.27 ns on every
+run, in their 0.50 to 7.50 ns windows with the assumed skews of 1.00 and
+0.50 ns. With one shell flip-flop of narrow 3 moved by
+`flow/tests/move_shell_cell.py` (`u_shell.adc_cs_n_TRELLIS_FF_Q` from
+X81/Y40/SLICED.FF1 to X82/Y40/SLICED.FF1) in a copy of the run directory, the
+same summary printed four error lines, `shells not shown identical; release
+rule not met` for both variants, and exited with 1.
+
+Used: 63,199 LUT4 and carry cells and 60,509 flip-flops of 83,640 each, 176 of
+208 EBR and 140 of 156 multipliers wide; 61,579, 60,356, 166 and 132 narrow.
+
 ## Utilization by unit
 
 `flow/unit_usage.py` on the netlists of 015b26f, which r22 and r23 place (the
@@ -365,8 +422,9 @@ Narrow:
 
 ## Placement pictures
 
-`runs/place_wide.png` and `runs/place_narrow.png` are the seed 1 runs of r20,
-with the shell drawn in white, so the white area is the same in both.
+`runs/place_wide.png` and `runs/place_narrow.png` are the seed 1 runs of r23
+(`python3 flow/place_png.py ROUTED PNG --shell white`), with the shell drawn in
+white, so the white area is the same in both.
 
 ## Not run
 
