@@ -67,7 +67,9 @@ run() {
   if [ "${built[$binary]:-0}" != 1 ]; then
     closing="build $binary failed"
   else
-    timeout 1800 "$out/obj/$binary/sim" "$@" +verilator+coverage+file+"$dat" >"$log" 2>&1
+    local limit=1800
+    [[ $name == top_*_deskew ]] && limit=3600
+    timeout "$limit" "$out/obj/$binary/sim" "$@" +verilator+coverage+file+"$dat" >"$log" 2>&1
     local code=$?
     closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
     [ -n "$closing" ] || closing="no closing line, exit $code"

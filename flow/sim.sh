@@ -80,8 +80,10 @@ run() {
   if [ "${built[$binary]:-0}" != 1 ]; then
     echo "build $binary failed, see $out/log/build_$binary.log" >"$log"
   else
-    local start=$SECONDS
-    timed run "$log" timeout 900 "$out/obj/$binary/sim" "$@"
+    # the deskew cases sweep 16 taps of 14 lanes with a dwell each, and run past 900 s in CI
+    local start=$SECONDS limit=900
+    [[ $name == top_*_deskew ]] && limit=2400
+    timed run "$log" timeout "$limit" "$out/obj/$binary/sim" "$@"
     local code=$?
     local closing
     closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
