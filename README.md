@@ -26,11 +26,12 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 (`flow/faults.py`), and synthesis of both variants at full size, packed with
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
-`.ci/run` installs what is missing. On this machine it
-passed in 15 min 2 s from a clean clone of commit bfbfa9a with an empty HOME and
-the system's Python first on PATH, beside the free placement that made the shell
-lock, the coverage run and other work, and in 6 min 7 s on 74ae46a on an
-otherwise idle machine. Builds and runs share one pool of processors, the
+`.ci/run` installs what is missing. From a clean clone of 65eb623 with an
+empty HOME it passed in 33 min 59 s beside the coverage and model runs, and on
+babec58 on an otherwise idle machine it took 32 min 2 s, with both deskew
+top-level cases stopped at the 900 s limit they had then (known issue 24). It
+passed in 15 min 2 s on bfbfa9a, before the external trigger and read
+calibration cases, beside other work. Builds and runs share one pool of processors, the
 top-level benches build at -O2 and the longest cases start first.
 
 Targets outside CI:
@@ -48,48 +49,73 @@ Targets outside CI:
 `build/` holds every generated file and starts empty. Each stage reruns when the
 content of its inputs changes.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds this section to the README. Its RTL,
+testbenches and test list are those of 015b26f, on which the simulations and
+release checks ran, and its placement flow is that of 51a0acf, on which release
+run r23 ran from a clean clone. Between them and the release commit lie the
+block RAM sites of the inverse transforms (51a0acf), the model copy of the
+four-state script (dd83528), the time limits of the deskew cases (65eb623) and
+documents and run records.
+
+Both variants meet every clock around one shell lock, wide on all four seeds
+and narrow on seeds 1 and 3, with the shell comparison, the crossing check and
+the R13 window passed on every run. The full-size runs, the netlist smoke tests
+and the four-state runs of both variants pass. Open are the SDRAM read capture
+budget, which three attempts have missed (known issue 6), drop-out triggering
+and holdoff (known issue 8), which follow this release, the findings of the
+late review of the external trigger, the deskew support and the read
+calibration, whose fixes are proposed (known issues 20 and 21), and the checks
+listed under known issue 24. No bitstream has been loaded into a device.
+
 ## Status
 
-Figures come from the runs named below, whose records are in `runs/`, on the
-commits given there. The RTL is that of 3a2fffe, on which the full-size runs
-and the release checks ran. bfbfa9a adds the shell's pairing LUTs after
-synthesis and the lock check, 1f942b6 the lock made again, and 9d3a67b the
-static placer for locked runs, on which release run r20 ran. The commits after
-it change documents, run records and the placement pictures.
+Figures come from the runs named below, whose records are in `runs/`. Release
+1.0 is described in its own section below. The simulations and release checks
+ran on 015b26f and the placement runs on 51a0acf, which differs from it
+only in the block RAM sites of the inverse transforms (`flow/block_sites.py`,
+`flow/pnr.sh`) and the four-state script's model copy. 65eb623 raises the time
+limit of the deskew cases. The commits after
+51a0acf change documents and run records.
 
 | Item | State | Figure and run |
 |---|---|---|
 | Reference model, bit-exact path and double-precision reference | met | fixed-point spurs −83.4 dB (wide) and −85.9 dB (narrow) below a full-scale tone against 80 dB ("Reference model" chapter) |
-| Short-frame top-level and unit testbenches, both variants, through the host port and the SDRAM and PHY models | met | 160 passed, 0 failed, no listed miss (CI run of `.ci/run` on bfbfa9a, 15 min 2 s beside the lock run) |
+| Short-frame top-level and unit testbenches, both variants, through the host port and the SDRAM and PHY models | met | 190 passed, 0 failed, no listed miss (`.ci/run` from a clean clone of 65eb623 with an empty HOME, 33 min 59 s beside the coverage and model runs); on babec58, with the deskew cases under the former 900 s limit, 186 passed and 4 failed |
 | Records compared word by word with the model, re-arm, trigger, record-group, capture and memory resets in mid-record, a region filled, clock loss (R3, R7, R12) | met at N = 512 | top_*_record_* in the same CI run |
 | Host protocol at the RGMII pins: counterexample replays (R8, R9), request trains, loss, duplication, reordering, every domain reset | met on the host bench | host_* and top_* in the same CI run; the train replays (host_case_train_*) run on the host bench, which has no variant |
-| ADC deskew by the host program's `deskew` command | met at the top level over taps 0 to 15 | top_wide_deskew and top_narrow_deskew in the same CI run, with lane windows in the testbench's ADC model, a lane without a clean tap and a control reset in mid-sweep; host program loopback tests ("Host program", `runs/release_checks.md`) |
-| Full-size top-level runs, both variants: traffic, latency, resets, clock loss, reconfiguration, first frame after a reset, record overlap | met | `make sim-full`, 50 passed, 0 failed, every band sample and event equal to the model, 42 min 7 s at `JOBS=4` beside a release (3a2fffe, `runs/fullsize_top.md`) |
+| ADC deskew by the host program's `deskew` command | met at the top level over taps 0 to 15 | top_wide_deskew and top_narrow_deskew in the same CI run, with lane windows in the testbench's ADC model, a lane without a clean tap and a control reset in mid-sweep; host program loopback tests ("Host program", `runs/release_checks.md`); open findings R17 to R19 (known issues 14 and 20) |
+| External trigger input as a trigger source, with its own event, timestamp and source | met at N = 512 | top_*_external_record, top_*_external_source and top_*_external_latency in the same CI run, and the external unit benches against the model; pin-to-output edge 104 ns in both variants ("Ports and registers", External trigger); not simulated at N = 8,192 (known issue 7) |
+| SDRAM read calibration | met at the top level | top_*_memcal_* and sdram_calibration in the same CI run, with a read window of its own for every data pin in the SDRAM model |
+| Full-size top-level runs, both variants: traffic, latency, resets, clock loss, reconfiguration, first frame after a reset, record overlap | met | `make sim-full` on 015b26f, 50 passed, 0 failed, every band sample and event equal to the model, 155 min 31 s at `JOBS=4` beside release run r22 and the release checks (`runs/release_checks.md`) |
 | Readout payload rate at the minimum gap | met | 119.62 MB/s wide and narrow at N = 8,192, 89 DATA frames, every gap 12 bytes, no other frame between, against 118 MB/s (record overlap case of the same run) |
-| Record writes and readout together at N = 8,192 | met | 32,000 words written at 124.7 MB/s while the held record was read, SDRAM load 46.7% of the peak, record FIFO peak 344 / 345 of 2,048, both records equal to the model word by word (same run) |
+| Record writes and readout together at N = 8,192 | met | 32,000 words written at 124.7 MB/s while the held record was read, SDRAM load 46.7% of the peak, record FIFO peak 345 (wide) and 344 (narrow) of 2,048, both records equal to the model word by word (same run) |
 | Trigger latency, identical after every reset kind | met | 79.880150 / 79.896150 µs wide and 73.592150 µs plus 16 ns per position narrow at N = 8,192 after power-up, each domain reset, a board reset and clock recovery (same run, unchanged from a66a19e) |
-| Protocol models of the host protocol, with request trains of two, and of the record pipeline | met | `make model`, seven checks, no error found, 12 min 55 s on four threads (7af16a0); 12 of 12 bad variants refuted on 67a166a ("Host protocol" and "Record path" chapters, `runs/release_checks.md`) |
+| Protocol models of the host protocol, with request trains of two, and of the record pipeline | not shown on 015b26f | `make model`, seven checks, no error found, 12 min 55 s on four threads (7af16a0); 12 of 12 bad variants refuted on 67a166a ("Host protocol" and "Record path" chapters, `runs/release_checks.md`); on 015b26f beside the release runs host_readout reached the five-minute limit, and on 65eb623 beside CI and the coverage run record_pipeline did (known issue 10) |
 | Pins and I/O standards of every port | met | `flow/check_pins.py`, 98 ports, 0 problems (same CI run) |
-| I/O timing budget of every external interface, assumed figures marked | met on assumed figures except the SDRAM read capture | ADC capture 0.91 ns of the 2.0 ns bit after deskew ("Clocks and resets"), RGMII 0.2 / 0.5 ns transmit and 0.3 / 0.6 ns receive setup and hold margins and MDIO ("Ethernet"), serial port, trigger in and out ("Ports and registers"); SDRAM read capture missed, known issue 6 |
-| Planted faults | met with one listed miss | 23 caught, 6 listed as equivalent, F029 listed as a miss (`tests/faults.tsv`, CI run on bfbfa9a) |
-| Line coverage of `rtl/` by the CI tests | met | 97.0% (3,839 of 3,958 lines) against 90% (`flow/coverage.sh`, 3a2fffe, `runs/release_checks.md`) |
-| Four-state run and netlist smoke test, both variants | met at N = 512 | four-state run 5 passed in each variant, no unknown control output; netlist and RTL agree on 74 events, 19 trigger edges and 805 SDRAM lines (wide) and on 27 events, 24 edges and 839 SDRAM lines (narrow) (3a2fffe, `runs/release_checks.md`) |
-| Out-of-context timing of every unit, a third above its clock | met | spectrum 206.74 / 216.17 / 204.67 MHz, band inverse transform 189.57 / 177.97 / 184.64 wide and 199.68 / 207.64 / 213.40 narrow (88f9a04, `runs/ooc_butterfly_ram.md`, `runs/ooc_spectrum.md`); band selector 202.72 to 222.42 (44c194a, `runs/ooc_band_path.md`); record DMA 187.62 / 184.98 / 197.90 at 178 MHz (363a645, `runs/ooc_rec_dma_paths.md`); capture to clk_dp 182.88 to 195.43 (4e75aa7, `runs/framer_timing.md`); framer 191.61 / 189.29 / 194.25 (31a7e42); trigger engine 210.7 / 189.5 MHz (`runs/ooc_trigger_engine.md`); SDRAM controller 216.83 / 212.86 / 210.93 MHz (9135099); host port, MAC and readout FIFO 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296) |
-| Complete design placed and routed with the shell lock, both variants, four seeds | met | release run r20 on 9d3a67b: all eight runs meet every clock with no hold violation, release rule met for both variants; clk_dp 133.35 to 135.61 MHz wide and 128.01 to 130.82 narrow against 125, clk_mem 152.46 to 165.81 against 133.33; 1,863 to 3,494 s a run, 62 minutes for `make release` (`runs/shell_lock_release.md`) |
-| Clock crossings bounded in the routed delays, with the R13 and phase windows | met | `flow/crossings.py` on every r20 run, 0 failures among 2,732 endpoints wide and 4,064 narrow, channel A pointer arriving 3.85 to 6.11 ns and the `trig_phase` toggle 4.57 to 5.64 ns in their 0.50 to 7.50 ns windows with the assumed skews (`runs/shell_lock_release.md`) |
-| Shell lock: every shell cell and I/O register in the same place in both variants | met | 25,462 cells of which 180 I/O in `constraints/shell_lock.json` (`make shell-lock`, 1f942b6); `flow/compare_shell.py` finds 0 of 25,282 shell cells and 180 I/O cells differing on all 16 wide and narrow pairs of r20, and the release rule fails with one shell flip-flop moved in a copy of r20 |
-| External trigger input as a trigger source | not met | `trig_in` is counted but starts nothing (known issue 7) |
-| Drop-out triggering and holdoff | not started | |
+| I/O timing budget of every external interface, assumed figures marked | met on assumed figures except the SDRAM read capture | ADC capture 0.91 ns of the 2.0 ns bit after deskew ("Clocks and resets"), RGMII 0.2 / 0.5 ns transmit and 0.3 / 0.6 ns receive setup and hold margins and MDIO ("Ethernet"), serial port, trigger in and out ("Ports and registers"); SDRAM read capture missed after three attempts, best figure −0.25 ns of setup at the latest corner (known issue 6) |
+| Planted faults | met with two listed misses | 33 caught, 8 listed as equivalent, F029 and F036 listed as misses (`tests/faults.tsv`, fault stage of the CI runs on 015b26f and babec58, 33 passed, 0 failed) |
+| Line coverage of `rtl/` by the CI tests | not shown on 015b26f | 96.3% (3,987 of 4,140 lines) against 90% over 106 of 108 runs (`flow/coverage.sh` on 015b26f, `runs/release_checks.md`); the two deskew runs reached the 1,800 s limit beside other work, so the run failed; 97.0% on 3a2fffe |
+| Four-state run and netlist smoke test, both variants | met at N = 512 | four-state run 5 passed in each variant, no unknown control output; netlist and RTL agree on 74 events, 19 trigger edges and 2,096 SDRAM lines (wide) and on 27 events, 24 edges and 2,130 SDRAM lines (narrow) (015b26f, `runs/release_checks.md`) |
+| Out-of-context timing of every unit, a third above its clock | met | spectrum 206.74 / 216.17 / 204.67 MHz, band inverse transform 189.57 / 177.97 / 184.64 wide and 199.68 / 207.64 / 213.40 narrow (88f9a04, `runs/ooc_butterfly_ram.md`, `runs/ooc_spectrum.md`); band selector 202.72 to 222.42 (44c194a, `runs/ooc_band_path.md`); record DMA 187.62 / 184.98 / 197.90 at 178 MHz (363a645, `runs/ooc_rec_dma_paths.md`); capture to clk_dp 182.88 to 195.43 (4e75aa7, `runs/framer_timing.md`); framer 191.61 / 189.29 / 194.25 (31a7e42); trigger engine 210.7 / 189.5 MHz (`runs/ooc_trigger_engine.md`); external trigger 405.35 (wide) and 326.80 MHz (narrow) at 83 MHz (fc3788b, `runs/external_trigger.md`); SDRAM controller with the read calibration 208.99 / 187.30 / 209.42 MHz at 178 (6d30429, `runs/read_calibration.md`); host port, MAC and readout FIFO 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296) |
+| Complete design placed and routed with the shell lock, both variants, four seeds | met | release run r23 on 51a0acf: release rule met for both variants; wide meets every clock on all four seeds, narrow on seeds 1 and 3 (seeds 2 and 4 clk_dp 124.44 and 119.79 MHz); clk_dp 135.12 to 136.52 MHz wide and 126.47 / 133.17 narrow against 125, clk_mem 141.16 to 151.77 against 133.33, no hold violation; 2,909 to 4,058 s a run, 75 min 26 s for `make release` (`runs/shell_lock_release.md`) |
+| Clock crossings bounded in the routed delays, with the R13 and phase windows | met | `flow/crossings.py` on every r23 run, 0 failures among 2,738 endpoints wide and 4,070 narrow, channel A pointer arriving 3.71 to 6.12 ns and the `trig_phase` toggle 5.20 to 6.27 ns in their 0.50 to 7.50 ns windows with the assumed skews (`runs/shell_lock_release.md`) |
+| Shell lock: every shell cell and I/O register in the same place in both variants | met | 27,557 cells of which 180 I/O in `constraints/shell_lock.json` (`make shell-lock` on 963b2a0); `flow/compare_shell.py` finds 0 of 27,377 shell cells and 180 I/O cells differing on all 16 wide and narrow pairs of r23, and the release rule fails with one shell flip-flop moved in a copy of r23 |
+| Drop-out triggering and holdoff | not started | the addition after the first release |
 
 ## Known issues
 
-1. The locked release (r20, 9d3a67b) meets the release rule on the static
-   placer. With HeAP, as before 9d3a67b, router1 had not routed either
-   variant on seed 1 after 80 minutes (r18 and r19), and two earlier locked
-   releases failed on a shell flip-flop packed otherwise in the narrow variant
-   (r16 and r17, fixed in bfbfa9a). The smallest margin of r20 is clk_dp at
-   2.4% (narrow seed 3). No bitstream was loaded into a device ("Release runs
-   with the shell lock" run record).
+1. The release run of 1.0 (r23, 51a0acf) meets the release rule in
+   both variants, the narrow variant on seeds 1 and 3 only. Narrow seeds 2
+   and 4 miss clk_dp at 124.44 and 119.79 MHz, seed 4 on the valid flag of
+   input A's band samples, routed 7.41 ns to scheduling logic placed 53 to 87
+   rows away. The smallest margin of a passing run is clk_dp at 1.2% (narrow
+   seed 3). r22 on 015b26f missed clk_dp on seed 1 in both variants (118.69
+   and 121.23 MHz) until the inverse transforms' block RAMs were bound. Locked
+   runs use the static placer, because with HeAP router1 had not routed either
+   variant on seed 1 after 80 minutes (r18 and r19). No bitstream was loaded
+   into a device ("Release runs with the shell lock" run record).
 2. The shell regions of "Floorplan" legalise the shell alone, but inside them
    the shell misses clk_dp (77.63 MHz), wclk_a (83.26 MHz) and clk_mem
    (102.36 MHz), so the lock is taken from a complete wide placement instead
@@ -97,14 +123,14 @@ it change documents, run records and the placement pictures.
    own (`runs/floorplan_second.md`). Keeping the shell's slices for the shell
    lowered nextpnr's clk_dp estimate after placement from 94 to 104 MHz (r16)
    to 74 to 92 MHz (r17), so it was taken out again.
-3. Three shell outputs are combinational (`dp_in_reset`, `trig_in_reset`
-   from LUTs and `rec_ready` from a carry), against the floorplan's rule that
-   every signal between shell and core leaves a flip-flop. Each feeds only
-   core LUTs, so the lock still applies, and the boundary check lists them as
-   waived. Registering them would delay the in-reset flags and the record
-   FIFO's ready by a cycle. `flow/pair_shell.py` adds 205 LUT4 to the shell
-   so that both variants pack it alike. The netlist smoke test synthesizes
-   the design in one piece and does not include them.
+3. `flow/pair_shell.py` adds 273 LUT4 to the shell, 68 of them constant, so
+   that both variants pack it alike ("Floorplan", Conditions). The netlist
+   smoke test synthesizes the design in one piece and does not include them.
+   The registered boundary outputs move the in-reset views a clk_ctrl cycle
+   later, and the trigger settings now reach the trigger domain 8 to 10
+   clk_trig cycles after a trigger reset. No test fills the record FIFO to
+   within 17 entries, so the registered `rec_ready` threshold rests on its
+   argument ("Floorplan", Shell lock).
 4. The crossing check adds assumed skews between the clock networks (1.00 ns
    from the word clock of channel A to clk_dp, 0.50 ns from clk_trig), because
    nextpnr gives clock nets no delay and no ECP5 figure was found. The earliest
@@ -114,26 +140,37 @@ it change documents, run records and the placement pictures.
    side failed the assumed skew on the stand-in shell (0.37 ns against 0.50 ns).
    The host port's DATA builder samples the readout FIFO's asynchronously reset
    read-side flags, as the crossing table's asynchronous FIFO reset entry allows.
-5. Resource use is above the unit table's estimates: 54,630 LUT4, 176 EBR and
-   140 multipliers wide, 53,157 LUT4, 166 EBR and 132 multipliers narrow,
+5. Resource use is above the unit table's estimates: 55,803 LUT4, 176 EBR and
+   140 multipliers wide, 54,387 LUT4, 166 EBR and 132 multipliers narrow,
    against 50,400 / 52,400 LUT4, 150 / 142 EBR and 108 / 102 multipliers
-   (`flow/unit_usage.py` on the netlists of bfbfa9a, `runs/shell_lock_release.md`). Every
-   twiddle point uses a four-multiplier complex product (48 multipliers per
-   forward transform against 36), the butterfly delay lines of 64 entries or
-   more read through block RAM output registers, the wide inverse transforms
-   are 4,881 LUT4 over, and the host port, the record DMA and the shell's glue
-   logic are over their estimates. Both designs hold about 59,500 flip-flops.
-6. The SDRAM read capture meets its window only under the assumption that all
-   but ±0.5 ns of the clock-to-pad spread tracks between the forwarded clock and
-   the input registers. With the full assumed spread it misses by 0.25 ns
-   (setup) and 0.15 ns (hold), because the data window is 0.4 ns narrower than
-   the input register needs, so no fixed capture phase or input delay closes
-   it. A read calibration at start-up that steps the memory PLL's phase would
-   leave 0.21 ns either side, if no more than ±0.5 ns of drift follows the
-   calibration. It is not built. Every part, board and I/O figure of the budget
-   is an assumption ("Memory", I/O timing budget).
-7. `trig_in` is synchronized and its level and rising edges are readable
-   (STATUS, TRIG_IN), but it starts no trigger or record.
+   (`flow/unit_usage.py` on the netlists of 015b26f, `runs/shell_lock_release.md`).
+   Every twiddle point uses a four-multiplier complex product (48 multipliers
+   per forward transform against 36), the butterfly delay lines of 64 entries
+   or more read through block RAM output registers, the wide inverse
+   transforms are 4,884 LUT4 over, and the record DMA with the read
+   calibration (6,330 LUT4 against 3,900), the host port and the shell's glue
+   logic are over their estimates. Both designs hold about 60,500 flip-flops.
+6. The SDRAM read capture budget is not met after three attempts ("Memory",
+   I/O timing budget). A fixed capture phase or input delay misses by 0.25 ns
+   (setup) and 0.15 ns (hold) with the full assumed clock-to-pad spread. The
+   read calibration that is built centres every data pin's delay line at
+   start-up and closes the budget for devices whose part clock reaches the
+   pad up to 23.52 ns after the READ, the earlier 1.87 ns of the 3.2 ns
+   spread. Its best figure is the latest corner, −0.25 ns of setup, because a
+   delay line cannot sample later than its tap 0. A clock of its own for the
+   input registers cannot be packed (one clock per I/O logic cell), and a
+   forwarded SDRAM clock from the memory PLL's CLKOS closes the budget only for
+   a skew between the two PLL outputs of −0.04 to +0.18 ns, against the 0.50 ns
+   assumed between clock networks elsewhere, so it was not taken into the
+   design ("Read capture phase" run record). Every part, board and I/O figure
+   of the budget is an assumption, and centring a clean run that is cut off at
+   tap 0 spends setup margin (design review R20).
+7. The external trigger was simulated at N = 512 only. No case writes
+   TRIG_SOURCE within 1 µs of an edge or points the external trigger at a
+   disabled band (R16), and `trig_in` held high through a reset and an edge
+   without a usable sample time of its band are checked only by the unit
+   bench against the model. Edges from the third clk_trig cycle after a
+   trigger reset until the settings arrive are lost (R15).
 8. Drop-out triggering and holdoff, the addition after the first release, are
    not started.
 9. The wide variant's spur margin is 3.4 dB. The worst line sits at the tone
@@ -142,7 +179,7 @@ it change documents, run records and the placement pictures.
     the host may send. Each train run leaves out either the host restart or the
     control reset, to stay under five minutes on four threads. The
     counterexample replays run on the host bench, which has no variant, and not
-    in the wide or narrow top level.
+    in the wide or narrow top level. In `make model` on 015b26f, run beside the release runs, host_readout reached the five-minute limit (exit 124), where it took 225 s on 7af16a0. On 65eb623, beside CI and the coverage run, host_readout passed in 260 s and record_pipeline, 187 s on 7af16a0, reached the limit, so the models have not been shown on the release's commits on a quiet machine.
 11. The JTAG register master follows public descriptions of the JTAGG
     primitive and has not been checked against the configuration
     documentation. The netlist smoke test and the four-state run use
@@ -151,11 +188,14 @@ it change documents, run records and the placement pictures.
     DP16KD; the N = 512 netlists have none. The tables' contents are computed
     at synthesis in `fft_twiddle` and compared with the table files in every
     simulation.
-12. Planted faults F001, F013 and F015 to F018 are listed as equivalent, F018
-    with its argument against the record DMA of b26c06b ("Test plan", Planted
-    faults). F029 is a listed miss: it empties the block loop of `ram_tdp`,
-    which exists only under SYNTHESIS, and no CI check counts the placed
-    blocks.
+12. Planted faults F001, F013, F015 to F018, F035 and F042 are listed as
+    equivalent, F018 with its argument against the record DMA of 29ab99b,
+    whose capture states have not changed since b26c06b ("Test plan", Planted
+    faults). F029 and F036 are listed misses. F029 empties the block loop of
+    `ram_tdp`, which exists only under SYNTHESIS, and no CI check counts the
+    placed blocks. F036 stops LOSS_COUNT, which no testbench reads. F037 and
+    F039 are caught only by the deskew top-level case, the slowest of the
+    fault stage.
 13. Not checked in the host port: several hosts at once, the host model's
     keepalive timer, and DATA frames of a readout replaced by a newer READOUT.
     The PHY model samples at fixed points, so the Ethernet I/O timing budget is
@@ -166,7 +206,10 @@ it change documents, run records and the placement pictures.
     they are tested only against the reference device over the loopback
     server. Its deskew command has run only against that server. The top-level
     deskew cases run the testbench's own copy of the procedure over taps 0 to
-    15, and the dwell has not been related to a bit error rate.
+    15, and the dwell has not been related to a bit error rate. The command
+    sweeps with the trigger output open (R19), does not notice a capture reset
+    that falls between two reads of a dwell (R17), and leaves the capture soft
+    reset after deskew to the host.
 15. The full-size record case covers 1/131 of a region-filling record (32,000
    sample times wide, 8,000 narrow, about 1 ms), one seed per variant, because
    a region-filling record would take about 30 hours of simulation. Its first
@@ -214,3 +257,46 @@ it change documents, run records and the placement pictures.
     sample, so a lane outside its eye also charges mismatches to the lanes
     above it. The deskew command therefore sweeps the lanes in order, and a
     lane above a failed one is not measured.
+20. The ADC serial port is shared by the reset sequencer and the host's
+    ADC_SPI register, and a collision loses a frame. A sequencer frame started
+    while a host frame is sent is dropped and the sequencer takes the host
+    frame's end for its own, so the channel alignment can run without the
+    ramp, and a host frame started in the sequencer's cycle is answered OK and
+    never sent (design review R18). The host must not write ADC_SPI while the
+    sequencer is in states 7 to 9, which it cannot ensure across a network
+    round trip. The proposed fix keeps a waiting frame and a done or busy flag for each side, and is not in this release, because it changes the shell after its lock.
+21. The review of the external trigger, the deskew support and the read
+    calibration was made after they were built ("Design review", R15 to R24),
+    and its fixes are proposed, not made. Besides R15 to R20 above, a memory
+    reset restarts the 200 µs power-up wait, which exceeds the assumed part's
+    refresh slack, so held records can lose data across it (R21). The region
+    table, frozen flags and length counter have no reset but are written by
+    logic that the memory reset clears asynchronously, so a reset close to a
+    clk_mem edge can leave a mixed length or state (R22). The length of a
+    record cut by a memory reset can count a last word that the part never
+    took (R23). The outcomes of "Ports and registers" for these cases are
+    those of the RTL as built.
+22. The read calibration writes its pattern over the SDRAM header copy of
+    region 0 after every memory reset. Readout takes headers from the region
+    table, so records read back unchanged, and no case checks a record held in
+    region 0 across a memory reset. A record started after a memory reset and
+    before `mem_ready` holds only what fits in the record FIFO (about 65 µs)
+    and closes as truncated, and READOUT before `mem_ready` is not tested. The
+    SDRAM model's windows do not drift after a calibration. The PLL model
+    gives clk_mem a high time of three of its five VCO periods, where the
+    budget assumes 3.75 ± 0.2 ns. The write data pass one LUT, the
+    calibration's pattern multiplexer, in front of the DQ output registers.
+23. Outcomes of "Ports and registers" that no testbench exercises: a
+    DELAY_TAP write of a new target while the tap steps, the wait of a lane
+    behind another, an EYE_COUNT read or clear in the cycle of a mismatch,
+    EYE_COUNT during a capture reset or a lost ADC clock, a capture reset in a
+    deskew sweep, MEM_CAL during the sweep itself, and the length-0 truncated
+    record started before a cut record closes.
+24. CI does not meet its twenty-minute aim. From a clean clone on an
+    otherwise idle machine it took 32 min 2 s (babec58), and both deskew
+    top-level cases reached the 900 s limit of a case, so their limit is now
+    2,400 s and 3,600 s with line coverage (65eb623). With it CI passed in
+    33 min 59 s beside the coverage and model runs. Line coverage with both
+    deskew runs and `make model` (known issue 10) are not shown on the
+    release's commits: the coverage run on 65eb623 had not ended when this was
+    written.

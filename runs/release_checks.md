@@ -826,3 +826,65 @@ synthesizes the design in one piece at N = 512, so it does not include the
 shell's pairing LUTs of `flow/pair_shell.py` (bfbfa9a), which change the
 netlist but not its logic, and no netlist run reads a twiddle table placed as
 DP16KD. The RTL of bfbfa9a and 1f942b6 is that of 3a2fffe.
+
+## Release checks of release 1.0
+
+The release checks ran from clean clones of 015b26f, whose RTL, testbenches and
+test list 51a0acf and the release commit keep unchanged. 51a0acf changes only
+the block RAM sites of `flow/block_sites.py` and the order of the pre-place
+scripts in `flow/pnr.sh`, and dd83528 the model copy of `flow/four_state.sh`.
+The full-size runs, the netlist smoke tests, the four-state runs and the first
+coverage and model runs ran side by side with release runs r22 and r23 and CI.
+
+```
+JOBS=4 make sim-full
+flow/four_state.sh wide; flow/four_state.sh narrow      # with the script of dd83528
+JOBS=2 flow/netlist_smoke.sh wide; JOBS=2 flow/netlist_smoke.sh narrow
+JOBS=3 flow/coverage.sh
+make model
+```
+
+| Check | Wide | Narrow |
+|---|---|---|
+| `flow/netlist_smoke.sh` | 7 passed, 0 failed, 1,655 s | 7 passed, 0 failed, 1,274 s |
+| RTL against netlist (`compare_rtl_netlist`) | 74 and 74 events, 19 and 19 edges, 2,096 and 2,096 SDRAM lines, equal | 27 and 27 events, 24 and 24 edges, 2,130 and 2,130 SDRAM lines, equal |
+| `flow/four_state.sh` | 5 passed, 0 failed, 33 trigger output edges and 0 unknown events in `four_state_pulse`, 1,510 s | 5 passed, 0 failed, 33 edges and 0 unknown events, 1,073 s |
+| `flow/coverage.sh` | 106 passed, 2 failed, 96.3% (3,987 of 4,140 lines) against 90%, 7,958 s | (both variants in one run) |
+
+The SDRAM lines of the netlist comparison grew from 805 and 839 on 3a2fffe to
+2,096 and 2,130, because the read calibration writes and reads its pattern
+after initialisation. The self-tests failed as they must in both variants
+(`selftest_compare_changed` with diff exit 1, `selftest_smoke_netlist` 2
+failed, `selftest_dp16kd_no_outreg` 8 failed, `selftest_four_state_x` 1
+failed).
+
+`flow/four_state.sh` on 015b26f stopped at once with `four_state: DELAYF change
+did not apply`. Its copy of the DELAYF model still patched the wait on the
+delay queue, which de18d13 had replaced by an event that Icarus 13 runs as it
+is. dd83528 drops the patch, and both variants then passed.
+
+`make sim-full` gave 50 passed, 0 failed for both variants together in 155 min
+31 s, every band sample and event equal to the model. The record overlap case
+read back at 119.62 MB/s in both variants with every gap 12 bytes, and the
+trigger latencies are those of a66a19e.
+
+The coverage run failed, because `top_wide_deskew` and `top_narrow_deskew`
+reached the 1,800 s limit of a coverage run beside the release runs (`no
+closing line, exit 124, no coverage file`). The 96.3% counts the other 106
+runs, so the eye monitor and tap stepping of `shell_regs.sv` show as uncovered
+(68.9% of that file). In CI on babec58 on an otherwise idle machine the same two
+cases reached their 900 s limit, so 65eb623 gives them 2,400 s, and 3,600 s
+with line coverage. With them `.ci/run` from a clean clone of 65eb623 passed,
+190 passed, 0 failed in 33 min 59 s beside the coverage and model runs. The
+coverage run with the new limits, started on 65eb623, had not ended when this
+record was written.
+
+`make model` on 015b26f, beside the release runs and the full-size runs,
+ended with `host_readout: exit 124, 300 s`, the five-minute limit of a model
+run, after host_registers (268 s), host_trains (89 s) and host_trains_restart
+(130 s) had found no error. host_readout took 225 s on 7af16a0 at a load
+average of about 20. On 65eb623, whose models are those of 015b26f, beside CI and the coverage
+run, host_registers took 157 s, host_trains 66 s, host_trains_restart 92 s,
+host_readout 260 s and host_events 33 s, all without error, and record_pipeline
+reached the limit (`record_pipeline: exit 124, 301 s`), where it took 187 s on
+7af16a0. Neither run shows the models on a quiet machine.
