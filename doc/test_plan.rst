@@ -215,7 +215,9 @@ Unit testbenches
      - SDRAM model alone
      - Commands driven directly at a second model instance, one sequence per rule of the SDRAM model
        below, each of which must raise its own violation, and a clean initialisation, byte-mask write,
-       read-mask latency and recovery that must raise none
+       read-mask latency and recovery that must raise none. The instance has a refresh period of 1 ms,
+       so one round of 8,192 refreshes at tRFC fits in it and a refresh 1,010 µs after the first of
+       the round does not
      - 
    * - sdram_calibration
      - ``sdram_ctrl`` with read windows on every pin of the SDRAM model
@@ -226,6 +228,19 @@ Unit testbenches
        memory with all pins clean ("SDRAM read calibration" and "Tests of the SDRAM read calibration"
        run records)
      - Resets
+   * - sdram_reset_refresh
+     - as above, over one refresh period
+     - A reset in the first half of the power-up wait, after which no command may come for
+       ``POWER_UP_CYCLES``. A memory reset in mid-write with a read held at the port, and a second one
+       two cycles after the fourth refresh of the initialisation that follows. After each of these
+       and a 5 ms reset the first command must come within 16 cycles of the release, and the
+       commands up to ``mem_ready`` must repeat those after power-up in order and cycle for cycle from
+       the first, which is PRECHARGE ALL, followed by eight AUTO REFRESH and the mode word 0x037. Every
+       gap between two AUTO REFRESH commands on an idle bus must be 960 cycles, and every refresh after
+       the mode register must lie within 300 cycles of the 960-cycle grid of its first. The 5 ms reset
+       and the bursts around the refresh that returns to the last row refreshed before it are
+       described below
+     - R21, Resets
    * - adc_spi
      - ``adc_spi`` with an ADC model
      - 400 runs of sequencer and host frames, described under ADC serial port below
@@ -275,7 +290,11 @@ tRFC                                66 ns (9 clocks)     AUTO REFRESH and the ne
                                                          REGISTER
 tMRD                                2 clocks             LOAD MODE REGISTER and the next command other than NOP
 Refresh interval                    9 intervals owed     at every edge, whole 7.8125 µs intervals since the power-up
-                                                         wait less the AUTO REFRESH commands issued
+                                                         wait, without the time in which the clock stood, less the
+                                                         AUTO REFRESH commands issued
+Refresh period                      64 ms                an AUTO REFRESH and the previous refresh of its row, and at
+                                                         the end of a run the row refreshed longest ago
+                                                         (``REFRESH_PERIOD_NS``)
 Bank state                                               READ or WRITE to an idle bank or one in auto precharge,
                                                          ACTIVE to an open bank, AUTO REFRESH or LOAD MODE REGISTER
                                                          with a bank open, PRECHARGE during an auto precharge
@@ -284,10 +303,17 @@ Bus turnaround                                           ``dq`` differs from a b
                                                          data, an unknown bit in an unmasked write byte
 ==================================  ===================  ===========================================================
 
-The refresh rule follows from 8,192 refreshes in 64 ms, one per 7.8125 µs, with up to nine of them
-postponed. An unknown chip select, an unknown command with chip select low, an interleaved burst, a
-reserved burst length, CAS latency or mode bit, auto precharge with a full-page burst and BURST
-TERMINATE of an auto-precharge burst are reported in the same way, because they are not modelled.
+The refresh interval rule follows from 8,192 refreshes in 64 ms, one per 7.8125 µs, with up to nine
+of them postponed. The controller stops the clock only in its reset, and the time in which the clock
+stands is left out of that rule, because the refresh period rule covers it. For the period, every
+AUTO REFRESH refreshes the next of the 8,192 rows of the part's own counter, which a memory reset
+does not clear, and a row that has not been refreshed yet counts from the first AUTO REFRESH. An
+ACTIVE is not taken as a refresh of its row. Limits in clocks count edges of ``sdram_clk``, so a
+command before a memory reset and one after it must be as many edges apart as without the reset. The
+testbench calls ``check_refresh_period`` at the end of every test. An unknown chip select, an
+unknown command with chip select low, an interleaved burst, a reserved burst length, CAS latency or
+mode bit, auto precharge with a full-page burst and BURST TERMINATE of an auto-precharge burst are
+reported in the same way, because they are not modelled.
 
 The part figures above are assumptions, the same as those of "SDRAM controller", Assumed part, and
 the output delay of 5.4 ns is its access time and turn-off time at CAS latency 3 from the I/O timing
@@ -314,6 +340,18 @@ half the bits of every word.
 after all its words are in the write queue, whose head is ``mem_wr_data``, and every read word is
 taken. The testbench builds the controller with ``POWER_UP_CYCLES`` shortened to the model's 2 µs
 plus 20 cycles and every other parameter at its default, except ``T_RCD`` in the self-test.
+
+sdram_reset_refresh runs for about 64.2 ms of simulated time and 50 s on one processor, because the
+refresh that returns to a row refreshed before the reset comes only after the part's counter has
+gone round all 8,192 rows, 58.9 ms after the release. Its time-out is 100 ms instead of 50 ms. That
+refresh comes 8,184 intervals of 960 cycles after the initialisation, and the row has also waited
+from its last refresh to the reset and waits for the burst that delays the returning refresh. The
+first of these is largest when the reset comes just before the next refresh is due, one interval
+after the last, so the reset is asserted 952 cycles after an AUTO REFRESH on an idle bus and not
+just after one. Alternating 256-word bursts then run from three refreshes before the returning one
+until it has been issued. The reset lasts 5 ms (``+reset_us``), about the longest memory reset that
+keeps the refresh period ("SDRAM controller", Reset). The model reports the longest gap between two
+refreshes of one row, and the test requires it to exceed the reset.
 
 The run of ``flow/sim.sh sdram`` on commit 0cacc57 passed every SDRAM test with no model violation
 and measured the figures below.

@@ -178,6 +178,7 @@ list_ci_tests() {
   tests+=("sdram_reset sdram +test=reset +seed=3 +verilator+error+limit+1000000")
   tests+=("sdram_model_rules sdram +test=model_rules +verilator+error+limit+1000000")
   tests+=("sdram_calibration sdram +test=calibration +rounds=3 +seed=5 +verilator+error+limit+1000000")
+  tests+=("sdram_reset_refresh sdram +test=reset_refresh +reset_us=5000 +seed=6 +verilator+error+limit+1000000")
   tests+=("selftest_sdram_trcd sdram_trcd +test=random +bursts=50 +seed=4 +verilator+error+limit+1000000")
   tests+=("adc_spi adc_spi +runs=400 +seed=1")
   tests+=("selftest_adc_spi_corrupt adc_spi +runs=400 +seed=2 +corrupt_expect=1")

@@ -15,6 +15,7 @@ module sdram_model #(
   parameter int  T_MRD          = 2,
   parameter real T_REFI_NS      = 7_812.5,
   parameter int  REFRESH_OWED   = 9,
+  parameter real REFRESH_PERIOD_NS = 64_000_000.0,
   parameter real OUT_DELAY_NS   = 5.4
 ) (
   input  logic        clk,
@@ -40,6 +41,7 @@ module sdram_model #(
   localparam int RRD     = clocks(T_RRD_NS);
   localparam int RFC     = clocks(T_RFC_NS);
   localparam longint NEVER = -64'sd1_000_000_000;
+  localparam int ROWS = 8192;
 
   typedef enum logic [2:0] {
     LOAD_MODE = 3'b000, REFRESH = 3'b001, PRECHARGE = 3'b010, ACTIVE = 3'b011,
@@ -74,8 +76,16 @@ module sdram_model #(
   longint      refresh_at = NEVER;
   longint      mode_at = NEVER;
 
+  // refresh period of each row of the part's refresh counter
+  realtime row_refreshed [ROWS];
+  int      refresh_row = 0;
+  realtime first_refresh_at = -1.0;
+  realtime longest_row_gap = 0.0;
+  int      longest_gap_row = 0;
+
   // initialisation
   realtime first_edge = -1.0;
+  realtime last_edge = -1.0;
   realtime refresh_origin = 0.0;
   bit      wait_done = 0;
   bit      precharged_all = 0;
@@ -99,6 +109,9 @@ module sdram_model #(
   logic [3:0]  dqm_last = '1;
   logic [31:0] drive_mask = '0;
   logic [31:0] drive_data = '0;
+  logic [31:0] scheduled_mask = '0;
+  logic [31:0] scheduled_data = '0;
+  bit          output_scheduled = 0;
 
   for (genvar i = 0; i < 32; i++) begin : g_dq
     assign dq[i] = drive_mask[i] ? drive_data[i] : 1'bz;
@@ -119,6 +132,7 @@ module sdram_model #(
   realtime pin_time [32][$];
   bit      pin_on [32][$];
   bit      pin_level [32][$];
+  event    pin_queued;
 
   function automatic void clear_windows();
     windowed = 0;
@@ -217,7 +231,8 @@ module sdram_model #(
 
   for (genvar i = 0; i < 32; i++) begin : g_pin
     initial forever begin
-      wait (pin_time[i].size() != 0);
+      // An event wakes the pin, because a wait on the queue size is evaluated on every step.
+      while (pin_time[i].size() == 0) @(pin_queued);
       if (pin_time[i][0] > $realtime) #(pin_time[i][0] - $realtime);
       drive_mask[i] = pin_on[i].pop_front();
       drive_data[i] = pin_level[i].pop_front();
@@ -340,6 +355,7 @@ module sdram_model #(
         check_gap(mode_at, T_MRD, "tMRD before AUTO REFRESH");
         refresh_at = cycle;
         refreshes++;
+        refresh_next_row();
         if (!init_done) init_refreshes++;
       end
       LOAD_MODE: begin
@@ -355,6 +371,39 @@ module sdram_model #(
       default: ;
     endcase
     if (!init_done && precharged_all && init_refreshes >= 2 && mode_loaded) init_done = 1;
+  endfunction
+
+  // A row that has not been refreshed yet counts from the first AUTO REFRESH, because nothing
+  // can have been written to the part before it.
+  function automatic real row_age_ms(input int row_index);
+    realtime last;
+    last = row_refreshed[row_index] < 0 ? first_refresh_at : row_refreshed[row_index];
+    return ($realtime - last) / 1.0ms;
+  endfunction
+
+  function automatic void refresh_next_row();
+    real gap;
+    if (first_refresh_at < 0) first_refresh_at = $realtime;
+    gap = row_age_ms(refresh_row);
+    if (gap > longest_row_gap) begin
+      longest_row_gap = gap;
+      longest_gap_row = refresh_row;
+    end
+    if (gap * 1.0ms > REFRESH_PERIOD_NS * 1.0ns)
+      violation($sformatf("row %0d refreshed %.4f ms after its last refresh, beyond the refresh period of %.4f ms",
+                          refresh_row, gap, REFRESH_PERIOD_NS * 1.0ns / 1.0ms));
+    row_refreshed[refresh_row] = $realtime;
+    refresh_row = (refresh_row + 1) % ROWS;
+  endfunction
+
+  // at the end of a run, the row that the counter reaches next has waited longest
+  function automatic void check_refresh_period();
+    real age;
+    if (first_refresh_at < 0) return;
+    age = row_age_ms(refresh_row);
+    if (age * 1.0ms > REFRESH_PERIOD_NS * 1.0ns)
+      violation($sformatf("row %0d not refreshed for %.4f ms at the end of the run, beyond the refresh period of %.4f ms",
+                          refresh_row, age, REFRESH_PERIOD_NS * 1.0ns / 1.0ms));
   endfunction
 
   function automatic void load_mode(input logic [12:0] value);
@@ -417,6 +466,13 @@ module sdram_model #(
   always @(posedge clk) begin
     command_t command;
     if (first_edge < 0) first_edge = $realtime;
+
+    // The controller stops the clock only in its reset, which the refresh period covers, so
+    // refreshes are not owed for the time it stood.
+    if (last_edge >= 0 && $realtime - last_edge > 2.0 * CLOCK_NS * 1.0ns)
+      refresh_origin += $realtime - last_edge - CLOCK_NS * 1.0ns;
+    last_edge = $realtime;
+
     if (!wait_done && $realtime - first_edge >= POWER_UP_NS * 1.0ns) begin
       wait_done = 1;
       refresh_origin = $realtime;
@@ -467,17 +523,24 @@ module sdram_model #(
     out_data = pipe_data[(cycle - cas_latency + 1) % 8];
     dqm_last = dqm;
     cycle++;
+    // an unchanged output is not scheduled again, which shortens the runs over a refresh period
     if (windowed) begin
       queue_slot(out_mask, out_data);
-    end else begin
+      -> pin_queued;
+      output_scheduled = 0;
+    end else if (!output_scheduled || out_mask != scheduled_mask || out_data != scheduled_data) begin
       drive_mask <= #(OUT_DELAY_NS * 1.0ns) out_mask;
       drive_data <= #(OUT_DELAY_NS * 1.0ns) out_data;
+      scheduled_mask = out_mask;
+      scheduled_data = out_data;
+      output_scheduled = 1;
     end
   end
 
   initial begin
     clear_windows();
     for (int i = 0; i < 32; i++) pin_driven[i] = 0;
+    for (int i = 0; i < ROWS; i++) row_refreshed[i] = -1.0;
     for (int b = 0; b < 4; b++) begin
       open_row[b] = 0;
       closing[b] = 0;

@@ -35,11 +35,13 @@ module tb_sdram #(
   logic [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
 
+  localparam int POWER_UP_CYCLES = int'(POWER_UP_NS / CLOCK_NS) + 20;
+
   // the broken build runs tRCD one clock below the model's minimum
   if (BREAK_TRCD != 0) begin : g_broken
-    sdram_ctrl #(.T_RCD(sdram_model_rcd() - 1), .POWER_UP_CYCLES(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
+    sdram_ctrl #(.T_RCD(sdram_model_rcd() - 1), .POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
   end else begin : g_ctrl
-    sdram_ctrl #(.POWER_UP_CYCLES(int'(POWER_UP_NS / CLOCK_NS) + 20)) dut (.*);
+    sdram_ctrl #(.POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
   end
 
   sdram_model #(.CLOCK_NS(CLOCK_NS), .POWER_UP_NS(POWER_UP_NS)) memory (
@@ -548,7 +550,7 @@ module tb_sdram #(
   wire  [31:0] probe_dq;
   assign probe_dq = probe_dq_oe ? probe_dq_out : 'z;
 
-  sdram_model #(.CLOCK_NS(CLOCK_NS), .POWER_UP_NS(1_000.0)) probe (
+  sdram_model #(.CLOCK_NS(CLOCK_NS), .POWER_UP_NS(1_000.0), .REFRESH_PERIOD_NS(1_000_000.0)) probe (
     .clk(clk_mem), .cs_n(probe_cs_n), .ras_n(probe_ras_n), .cas_n(probe_cas_n), .we_n(probe_we_n),
     .ba(probe_ba), .addr(probe_addr), .dqm(probe_dqm), .dq(probe_dq)
   );
@@ -601,6 +603,7 @@ module tb_sdram #(
   task automatic test_model_rules();
     int seen = 0;
     logic [31:0] word;
+    realtime round_start;
 
     // initialisation
     command(ACT, 0, 1);
@@ -728,7 +731,326 @@ module tb_sdram #(
     nop(1);
     #121us;
     expect_rule("tRAS maximum", seen);
+
+    // Refresh period, shortened to 1 ms in this instance. One round of the row counter at tRFC
+    // is clean, and the first row of that round is refreshed again after the period.
+    command(PRE, 0, 13'h400);
+    nop(3);
+    round_start = $realtime;
+    repeat (8192) begin
+      command(REF);
+      nop(9);
+    end
+    expect_clean("a round of 8,192 refreshes", seen);
+    probe.check_refresh_period();
+    expect_clean("the end of a round", seen);
+    #(round_start + 1_010us - $realtime);
+    probe.check_refresh_period();
+    expect_rule("at the end of the run", seen);
+    command(REF);
+    expect_rule("after its last refresh", seen);
     $display("model rules: %0d violations raised on purpose", probe.violations);
+  endtask
+
+  // memory reset without the power-up wait, refresh at the default REFRESH_CYCLES
+  localparam int REFRESH_CYCLES = 960;
+
+  // A reset can cut the part's tRFC short, and its clock stands meanwhile, so the limit leaves
+  // room for the controller to let tRFC pass after the release.
+  localparam int FIRST_COMMAND_LIMIT = 16;
+  localparam int REFRESH_DELAY_LIMIT = 300;
+  localparam int PART_ROWS = 8192;
+
+  typedef struct {
+    logic [2:0]  code;
+    logic [1:0]  bank;
+    logic [12:0] addr;
+    longint      at;
+    int          release_index;
+  } pin_command_t;
+
+  // commands at the pins up to mem_ready, in clk_mem cycles since the release of rst_mem_n
+  pin_command_t init_commands [$];
+  int     releases = 0;
+  longint since_release = 0;
+  longint ready_at [int];
+  longint first_command_at [int];
+  int     init_count [int];
+
+  always @(posedge rst_mem_n) begin
+    releases++;
+    since_release = 0;
+    init_count[releases] = 0;
+  end
+
+  always @(posedge clk_mem)
+    if (rst_mem_n) begin
+      since_release++;
+      if (mem_ready && !ready_at.exists(releases)) ready_at[releases] = since_release;
+    end
+
+  // refresh schedule after the mode register is loaded
+  int     mode_release = 0;
+  longint last_bus_at = -1_000_000;
+  longint previous_refresh_at = 0;
+  int     previous_refresh_release = -1;
+  longint schedule_start = 0;
+  int     schedule_count = 0;
+  int     idle_gaps = 0, idle_wrong = 0, drift_wrong = 0, normal_refreshes = 0;
+  string  first_idle_wrong = "", first_drift_wrong = "";
+
+  function automatic void note_refresh();
+    longint gap, due;
+    normal_refreshes++;
+    if (previous_refresh_release != releases) begin
+      schedule_start = cycle;
+      schedule_count = 0;
+    end else begin
+      gap = cycle - previous_refresh_at;
+      schedule_count++;
+
+      // no burst since shortly before the previous refresh, so neither of the two was delayed
+      if (last_bus_at < previous_refresh_at - 64) begin
+        idle_gaps++;
+        if (gap != REFRESH_CYCLES) begin
+          if (idle_wrong == 0)
+            first_idle_wrong = $sformatf("%0d cycles before the refresh in cycle %0d", gap, cycle);
+          idle_wrong++;
+        end
+      end
+
+      // a request waits at most for one burst, and requests never accumulate
+      due = schedule_start + longint'(schedule_count) * REFRESH_CYCLES;
+      if (cycle > due + REFRESH_DELAY_LIMIT || cycle < due - REFRESH_DELAY_LIMIT) begin
+        if (drift_wrong == 0)
+          first_drift_wrong = $sformatf("refresh %0d after the mode register in cycle %0d, due in cycle %0d",
+                                        schedule_count, cycle, due);
+        drift_wrong++;
+      end
+    end
+    previous_refresh_at = cycle;
+    previous_refresh_release = releases;
+  endfunction
+
+  always @(posedge sdram_clk) begin
+    logic [2:0] code;
+    code = {sdram_ras_n, sdram_cas_n, sdram_we_n};
+    if (!sdram_cs_n && code != 3'b111) begin
+      if (!first_command_at.exists(releases)) first_command_at[releases] = since_release;
+      if (!ready_at.exists(releases)) begin
+        init_commands.push_back('{code, sdram_ba, sdram_addr, since_release, releases});
+        init_count[releases]++;
+      end
+      if (code == ACT || code == RD || code == WR || code == 3'b110 || (code == PRE && !sdram_addr[10]))
+        last_bus_at = cycle;
+      if (code == REF && mode_release == releases) note_refresh();
+      if (code == LMR) mode_release = releases;
+    end
+  end
+
+  function automatic string command_text(input pin_command_t entry);
+    return $sformatf("%0s bank %0d address 0x%h in cycle %0d", entry.code == PRE ? "PRECHARGE" : entry.code == REF ?
+                     "AUTO REFRESH" : entry.code == LMR ? "LOAD MODE REGISTER" : entry.code == ACT ? "ACTIVE" :
+                     entry.code == RD ? "READ" : entry.code == WR ? "WRITE" : "other", entry.bank, entry.addr, entry.at);
+  endfunction
+
+  // The initialisation after a release against that after power-up, shifted to its first command.
+  // A release that a further reset cut short must match the start of it.
+  function automatic void check_release(input int release_index, input int reference_index, input bit waited,
+                                        input string when);
+    pin_command_t own [$], reference [$];
+    longint first, reference_first;
+    int wrong = 0;
+    if (!first_command_at.exists(release_index)) begin
+      check(0, {when, ": no command after the release"});
+      return;
+    end
+    first = first_command_at[release_index];
+    if (waited)
+      check(first >= POWER_UP_CYCLES,
+            $sformatf("%s: first command in cycle %0d after the release, inside the power-up wait of %0d cycles", when,
+                      first, POWER_UP_CYCLES));
+    else
+      check(first <= FIRST_COMMAND_LIMIT,
+            $sformatf("%s: first command in cycle %0d after the release, %0d at most without the power-up wait", when,
+                      first, FIRST_COMMAND_LIMIT));
+    foreach (init_commands[i]) begin
+      if (init_commands[i].release_index == release_index) own.push_back(init_commands[i]);
+      if (init_commands[i].release_index == reference_index) reference.push_back(init_commands[i]);
+    end
+
+    // PRECHARGE ALL, eight AUTO REFRESH and the mode word
+    foreach (own[i]) begin
+      if (i == 0)
+        check(own[i].code == PRE && own[i].addr[10], {when, ": first command ", command_text(own[i]),
+                                                      ", PRECHARGE ALL expected"});
+      else if (i <= 8)
+        check(own[i].code == REF, $sformatf("%s: command %0d is %s, AUTO REFRESH expected", when, i,
+                                            command_text(own[i])));
+      else if (i == 9)
+        check(own[i].code == LMR && own[i].bank == 0 && own[i].addr == 13'h037,
+              {when, ": command 9 is ", command_text(own[i]), ", LOAD MODE REGISTER 0x037 expected"});
+    end
+
+    if (release_index == reference_index) begin
+      check(ready_at.exists(release_index) && own.size() > 10,
+            $sformatf("%s: %0d commands up to mem_ready", when, own.size()));
+      $display("%s: first command in cycle %0d after the release, mem_ready in cycle %0d, %0d commands before it", when,
+               first, ready_at.exists(release_index) ? ready_at[release_index] : -1, own.size());
+      return;
+    end
+
+    // the rest of the initialisation as after power-up
+    reference_first = first_command_at[reference_index];
+    if (ready_at.exists(release_index)) begin
+      check(own.size() == reference.size(), $sformatf("%s: %0d commands before mem_ready, %0d after power-up", when,
+                                                      own.size(), reference.size()));
+      check(ready_at[release_index] - first == ready_at[reference_index] - reference_first,
+            $sformatf("%s: mem_ready %0d cycles after the first command, %0d after power-up", when,
+                      ready_at[release_index] - first, ready_at[reference_index] - reference_first));
+    end else begin
+      check(own.size() < reference.size(),
+            $sformatf("%s: %0d commands before the next reset, more than after power-up", when, own.size()));
+    end
+    foreach (own[i]) begin
+      if (i >= reference.size()) break;
+      if (own[i].code != reference[i].code || own[i].bank != reference[i].bank || own[i].addr != reference[i].addr ||
+          own[i].at - first != reference[i].at - reference_first) begin
+        wrong++;
+        if (wrong == 1)
+          check(0, $sformatf("%s: command %0d is %s, after power-up %s (cycles counted from the first command)", when, i,
+                             command_text(pin_command_t'{own[i].code, own[i].bank, own[i].addr, own[i].at - first, 0}),
+                             command_text(pin_command_t'{reference[i].code, reference[i].bank, reference[i].addr,
+                                                         reference[i].at - reference_first, 0})));
+      end
+    end
+    if (wrong == 0) check(1, "");
+    $display("%s: first command in cycle %0d after the release, mem_ready in cycle %0d, %0d commands as after power-up",
+             when, first, ready_at.exists(release_index) ? ready_at[release_index] : -1, own.size() - wrong);
+  endfunction
+
+  function automatic void check_refresh_schedule();
+    check(idle_wrong == 0, $sformatf("%0d of %0d refresh gaps on an idle bus differ from %0d cycles, the first %s",
+                                     idle_wrong, idle_gaps, REFRESH_CYCLES, first_idle_wrong));
+    check(drift_wrong == 0, $sformatf("%0d refreshes more than %0d cycles off the %0d-cycle schedule, the first %s",
+                                      drift_wrong, REFRESH_DELAY_LIMIT, REFRESH_CYCLES, first_drift_wrong));
+    check(idle_gaps >= 4, $sformatf("%0d refresh gaps on an idle bus", idle_gaps));
+    $display("refresh: %0d AUTO REFRESH after the mode register, %0d gaps on an idle bus, %0d of them not %0d cycles",
+             normal_refreshes, idle_gaps, idle_wrong, REFRESH_CYCLES);
+  endfunction
+
+  // releases counts the new release from the next clock edge on
+  task automatic release_memory();
+    #1.3;
+    rst_mem_n = 1;
+    @(posedge clk_mem);
+  endtask
+
+  task automatic pulse_reset(input int hold);
+    #1.3;
+    rst_mem_n = 0;
+    in_reset = 1;
+    wait_cycles(hold);
+    release_memory();
+  endtask
+
+  task automatic wait_init_commands(input int release_index, input int count);
+    int waited = 0;
+    while (init_count[release_index] < count && waited < 100_000) begin
+      @(posedge clk_mem);
+      waited++;
+    end
+    check(init_count[release_index] >= count, $sformatf("%0d initialisation commands after the release", count));
+  endtask
+
+  task automatic test_reset_refresh();
+    logic [23:0] survivor = 24'h12_3456 & ~24'h1FF;
+    int power_up, cut, cut_again, long_reset, seen;
+    int reset_us = plusarg_int("reset_us", 5_000);
+    longint refreshes_at_reset, revisit;
+    bit prefer_write = 1;
+    int write_offset = 0;
+
+    // power-up wait, run in full after a reset inside it
+    wait_cycles(5);
+    release_memory();
+    wait_cycles(POWER_UP_CYCLES / 2);
+    check(!first_command_at.exists(releases), "command in the first half of the power-up wait");
+    pulse_reset(10);
+    power_up = releases;
+    wait_ready();
+    wait_cycles(1);
+    check_release(power_up, power_up, 1, "power-up after a reset inside the power-up wait");
+
+    // refresh on an idle bus and under random bursts
+    wait_cycles(4 * REFRESH_CYCLES);
+    test_random(60);
+    for (int i = 0; i < 4; i++) queue_command(1, survivor + 24'(64 * i), 64);
+    drain(10_000);
+
+    // reset in mid-write with a read of the survivor held at the port
+    queue_command(1, 24'h20_0000, 256);
+    while (write_queue.size() > 256 - 40) @(posedge clk_mem);
+    #1.3;
+    rst_mem_n = 0;
+    in_reset = 1;
+    commands.delete();
+    write_queue.delete();
+    expected.delete();
+    for (int i = 0; i < 256; i++) shadow.delete(24'h20_0000 + 24'(i));
+    queue_command(0, survivor, 256);
+    wait_cycles(20);
+    release_memory();
+    cut = releases;
+
+    // second reset after the fourth initialisation refresh
+    wait_init_commands(cut, 5);
+    wait_cycles(2);
+    pulse_reset(20);
+    cut_again = releases;
+    wait_ready();
+    wait_cycles(1);
+    check_release(cut, power_up, 0, "a reset in mid-write");
+    check_release(cut_again, power_up, 0, "a reset during the initialisation");
+    drain(10_000);
+
+    // The longest memory reset, placed where it costs most: just before the next refresh, so
+    // the last row refreshed before it has already waited one interval.
+    wait_cycles(2 * REFRESH_CYCLES);
+    seen = normal_refreshes;
+    while (normal_refreshes == seen) @(posedge clk_mem);
+    while (cycle < previous_refresh_at + REFRESH_CYCLES - 8) @(posedge clk_mem);
+    refreshes_at_reset = memory.refreshes;
+    #1.3;
+    rst_mem_n = 0;
+    in_reset = 1;
+    $display("memory reset of %0d us at %.1f ns, %0d cycles after the last AUTO REFRESH", reset_us, $realtime,
+             cycle - previous_refresh_at);
+    #(1us * reset_us);
+    @(posedge clk_mem);
+    release_memory();
+    long_reset = releases;
+    wait_ready();
+    wait_cycles(1);
+    check_release(long_reset, power_up, 0, $sformatf("a reset of %0d us", reset_us));
+
+    // bursts around the refresh that returns to the last row refreshed before the reset
+    revisit = refreshes_at_reset + PART_ROWS;
+    while (memory.refreshes < revisit - 3) wait_cycles(REFRESH_CYCLES);
+    while (memory.refreshes < revisit + 1) begin
+      if (commands.size() < 2) begin
+        queue_command(prefer_write, 24'h30_0000 + 24'(write_offset), 256);
+        if (!prefer_write) write_offset = (write_offset + 256) % 24'h1_0000;
+        prefer_write = !prefer_write;
+      end
+      @(posedge clk_mem);
+    end
+    drain(100_000);
+    check(memory.longest_row_gap > real'(reset_us) / 1000.0,
+          $sformatf("longest row gap %.4f ms, shorter than the reset", memory.longest_row_gap));
+    $display("refresh period: longest row gap %.4f ms (row %0d), %0d refreshes since the reset", memory.longest_row_gap,
+             memory.longest_gap_row, memory.refreshes - refreshes_at_reset);
+    check_refresh_schedule();
   endtask
 
   initial begin
@@ -737,16 +1059,18 @@ module tb_sdram #(
     void'($urandom(seed));
     update_write_head();
     if (test == "calibration") random_windows(0);
-    if (test != "model_rules") start_up();
+    if (test != "model_rules" && test != "reset_refresh") start_up();
     case (test)
       "random":  test_random(plusarg_int("bursts", 400));
       "streams": test_streams(plusarg_int("stream_us", 200));
       "reset":   test_reset();
       "model_rules": test_model_rules();
       "calibration": test_calibration(plusarg_int("rounds", 3));
+      "reset_refresh": test_reset_refresh();
       default:   fail_setup({"unknown test ", test});
     endcase
     wait_cycles(20);
+    memory.check_refresh_period();
     $display("model: %0d commands, %0d refreshes, %0d words written, %0d read, %0d violations",
              memory.commands, memory.refreshes, memory.write_words, memory.read_words, memory.violations);
     check(memory.violations == 0, $sformatf("%0d timing or protocol violations in the SDRAM model",
@@ -754,8 +1078,9 @@ module tb_sdram #(
     finish_report();
   end
 
+  // the reset and refresh test runs over a whole refresh period
   initial begin
-    #50ms;
+    #(plusarg_string("test", "random") == "reset_refresh" ? 100ms : 50ms);
     fail_setup("time-out");
     finish_report();
   end

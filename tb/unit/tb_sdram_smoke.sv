@@ -9,7 +9,7 @@ module tb_sdram_smoke #(
   localparam logic [12:0] MODE_WORD = 13'h037;
 
   // the part may postpone refreshes, and one burst is allowed on top of the interval
-  localparam int REFRESH_GAP_LIMIT = 1041 + 300;
+  localparam int REFRESH_GAP_LIMIT = 961 + 300;
 
   logic clk_mem = 1'b0;
   logic rst_mem_n = 1'b0;
@@ -119,7 +119,7 @@ module tb_sdram_smoke #(
 
   logic [31:0] memory [int];
   int edge_count = 0;
-  bit mode_set = 1'b0, init_precharged = 1'b0, in_run = 1'b0;
+  bit mode_set = 1'b0, init_precharged = 1'b0, in_run = 1'b0, powered_up = 1'b0;
   int init_refreshes = 0, last_refresh = 0, last_mode = -100, last_any_act = -100, last_refresh_cmd = -100;
   int refresh_count = 0, run_start = 0, overlapped_acts = 0, deselect_since_reset = 0;
   bit bank_open [4];
@@ -219,9 +219,15 @@ module tb_sdram_smoke #(
               bank_open[b] = 1'b0;
               last_pre[b] = now;
             end
+          // the power-up wait runs once, and a later reset goes straight to the initialisation
           if (!in_run && sdram_addr[10]) begin
-            check(deselect_since_reset >= POWER_UP, "power-up wait shorter than POWER_UP_CYCLES");
+            if (powered_up)
+              check(deselect_since_reset <= 16, $sformatf("power-up wait of %0d clocks after a memory reset",
+                                                          deselect_since_reset));
+            else
+              check(deselect_since_reset >= POWER_UP, "power-up wait shorter than POWER_UP_CYCLES");
             init_precharged = 1'b1;
+            powered_up = 1'b1;
           end
         end
         REF: begin
@@ -333,7 +339,7 @@ module tb_sdram_smoke #(
     start_cycle = cycle;
     wait_ready();
     check(mode_set, "mode register not loaded before mem_ready");
-    check(cycle - start_cycle == POWER_UP + 77 + 4811,
+    check(cycle - start_cycle == POWER_UP + 77 + 4821,
           $sformatf("mem_ready %0d cycles after the reset", cycle - start_cycle));
 
     // first words of a command on an idle bank
@@ -379,7 +385,7 @@ module tb_sdram_smoke #(
              efficiency, data_words - start_words, busy_cycles, overlapped_acts, refresh_count);
     check(efficiency >= 0.70, $sformatf("efficiency %.3f below 0.70", efficiency));
     check(overlapped_acts > 0, "no ACTIVE overlapped a burst");
-    check(refresh_count >= (edge_count - run_start) / 1042 - 1,
+    check(refresh_count >= (edge_count - run_start) / 962 - 1,
           $sformatf("%0d refreshes in %0d clocks", refresh_count, edge_count - run_start));
     drain();
 
