@@ -15,6 +15,10 @@ TRUNCATED, ERROR = 1, 2
 # every reset of the record group or the memory closes an open record as truncated with its error flag
 FILL_CLEAR = {"trigger"}
 CUTS = {"trigger", "group", "memory"}
+# After a memory reset the record fifo stays held until mem_ready, 36.8 us after the release
+# ("Record path", Records before mem_ready), so a record that starts within the reset of up to
+# 1 us, that wait and the close handshakes can end early.
+MEMORY_GUARD = int(50e-6 * 250e6)
 
 
 class Tally:
@@ -207,7 +211,8 @@ class Model:
             if self.last_ts is not None:
                 self.quiet_until = self.last_ts + self.guard
         if kind in CUTS and self.last_ts is not None:
-            self.cut_until = self.last_ts + self.guard
+            until = self.last_ts + (MEMORY_GUARD if kind == "memory" else self.guard)
+            self.cut_until = until if self.cut_until is None else max(self.cut_until, until)
         if kind in FILL_CLEAR:
             for buffer in self.buffers:
                 buffer.fill = 0
