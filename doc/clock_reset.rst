@@ -268,8 +268,9 @@ datapath   ``clk_dp`` (``rst_dp_n``)              Core datapath and timestamp re
 trigger    ``clk_trig`` (``rst_trig_n``)          Core trigger path restarts. The trigger output is
                                                   gated during the reset.
 memory     ``clk_mem`` (``rst_mem_n``)            SDRAM controller, DMA and readout engine restart,
-                                                  and the SDRAM is initialised and its read
-                                                  calibration run again before ``mem_ready``.
+                                                  and the SDRAM is initialised again, without
+                                                  the power-up wait, and calibrated before
+                                                  ``mem_ready``.
                                                   The record group is reset with it. Also held
                                                   while the memory PLL is unlocked.
 transmit   ``clk_tx`` (``rst_tx_n``)              MAC transmit and DATA frames stop, a frame in

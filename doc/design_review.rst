@@ -15,8 +15,8 @@ calibration were built before they were reviewed. They were then reviewed in
 the same way from the requirements, the architecture and this manual, which
 gave R15 to R24. Each finding was read against the RTL, the host program and
 the testbenches, and a finding that the RTL shows not to happen has no row.
-The RTL is not changed for these rows in this release, so their fixes are
-proposed, except where the fix is to the documentation.
+A fix marked as proposed is not yet in the RTL. The other rows give the fix
+as built or the correction made to the documentation.
 
 A finding is rated high when it breaks a requirement in normal operation or
 after any reset, medium when it breaks one only after a configuration change
@@ -346,11 +346,18 @@ capture sound.
        just before the reset waits 64.04 ms + G, which exceeds the assumed
        part's period for every reset length.
      - high
-     - Proposed: a memory-domain reset alone skips the power-up wait, since
-       the part stays powered, and ``REFRESH_CYCLES`` becomes 960 (58.98 ms).
-       The bound on the reset length then follows and is stated.
-     - Open. The top-level testbench shortens the power-up wait to about
-       2 µs, so no case runs the full wait across a memory reset.
+     - The power-up wait runs once after configuration. A flip-flop without
+       reset records its end, and after every later memory or board reset
+       the controller deselects the part for 9 cycles (tRFC) and then issues
+       PRECHARGE ALL, the eight refreshes, LOAD MODE REGISTER and the
+       calibration. ``mem_ready`` follows 4,907 cycles after the release.
+       ``REFRESH_CYCLES`` is 960, so 8,192 refreshes take 58.98 ms, and every
+       row keeps 64 ms for a memory reset of up to 5.06 ms ("SDRAM
+       controller", Refresh across a reset). A longer reset, such as a loss
+       of clk_mem, can still lose SDRAM contents.
+     - Open. The testbench cases that cover the skipped wait, the restart
+       after a reset inside the first wait and the refresh interval are being
+       written.
    * - R22
      - ``rst_mem_n`` is asserted at any phase of clk_mem, and the registers
        that drive the writes of the region table, the frozen flags and the

@@ -664,7 +664,7 @@ calibration or a memory-domain reset               0 from the second or third cl
                                                    is asserted until the second or third after the calibration has
                                                    ended, because the done flag reaches clk_ctrl through a
                                                    two-flip-flop synchronizer. Before that the previous results
-                                                   are read, which do not change until the power-up wait has passed
+                                                   are read, which do not change until the initialisation has ended
 Register access during the read calibration        answered normally. The memory domain is out of reset, so the
                                                    record registers are served by the DMA and a REC_RELEASE takes
                                                    effect

@@ -35,7 +35,7 @@ tRRD             15 ns                             2 cycles
 tWR              2 clocks                          2 cycles
 tRFC             60 ns, budgeted as 66 ns          9 cycles
 tMRD             2 clocks                          2 cycles
-Refresh          8,192 per 64 ms                   one per 1,040 cycles
+Refresh          8,192 per 64 ms                   one per 960 cycles
 Power-up wait    200 µs with the clock running     26,667 cycles
 ===============  ================================  ====================
 
@@ -45,7 +45,9 @@ Parameters
 ----------
 
 The timing parameters are counted in clk_mem cycles. Their defaults are the
-values above. ``POWER_UP_CYCLES`` may be shortened for simulation only.
+values above, except the refresh interval, which is shorter than the part
+needs to leave room for a memory reset (see Reset). ``POWER_UP_CYCLES`` may be
+shortened for simulation only.
 
 =====================  =======  ===============================================
 Parameter              Default  Meaning
@@ -58,13 +60,16 @@ Parameter              Default  Meaning
 ``T_WR``               2        last write word to PRECHARGE, at least 2
 ``T_RFC``              9        REFRESH to the next command
 ``T_MRD``              2        LOAD MODE REGISTER to the next command
-``REFRESH_CYCLES``     1040     refresh interval
+``REFRESH_CYCLES``     960      refresh interval
 ``INIT_REFRESHES``     8        refreshes during initialisation
-``POWER_UP_CYCLES``    26667    wait before the first command
+``POWER_UP_CYCLES``    26667    wait before the first command after
+                                configuration
 =====================  =======  ===============================================
 
 An elaboration check rejects a set in which tRC is longer than tRAS + tRP,
-because a precharge reloads the bank's activate timer with tRP alone.
+because a precharge reloads the bank's activate timer with tRP alone. It also
+rejects a ``POWER_UP_CYCLES`` that is not longer than the restart after a
+reset (``RESTART_CYCLES``, the larger of ``T_RFC`` and ``T_RAS``).
 
 Address mapping
 ---------------
@@ -87,19 +92,37 @@ PRECHARGE and high with PRECHARGE ALL.
 Initialisation
 --------------
 
-After ``rst_mem_n`` is released, the controller drives the forwarded clock and
-deselects the part for ``POWER_UP_CYCLES``. It then issues PRECHARGE ALL, eight
-AUTO REFRESH commands tRFC apart, and LOAD MODE REGISTER with the word 0x037:
-full-page bursts, sequential order, CAS latency 3 and write bursts of the
-programmed length. Eight refreshes satisfy parts that ask for two as well as
-those that ask for eight. The read calibration follows, and ``mem_ready``
-rises when it ends, whether every pin found a clean tap or not.
-``mem_cmd_ready`` is low until then.
+When ``rst_mem_n`` is first released after configuration, the controller
+drives the forwarded clock and deselects the part for ``POWER_UP_CYCLES``. It
+then issues PRECHARGE ALL, eight AUTO REFRESH commands tRFC apart, and LOAD
+MODE REGISTER with the word 0x037: full-page bursts, sequential order, CAS
+latency 3 and write bursts of the programmed length. Eight refreshes satisfy
+parts that ask for two as well as those that ask for eight. The read
+calibration follows, and ``mem_ready`` rises when it ends, whether every pin
+found a clean tap or not. ``mem_cmd_ready`` is low until then.
 
-With the default parameters, LOAD MODE REGISTER is issued in cycle 26,741
-after the release, and ``mem_ready`` rises in cycle 31,555 (236.7 µs),
-whatever taps the calibration finds. Before the calibration was added it rose
-in cycle 26,744.
+The part stays powered through every later memory or board reset, so the
+power-up wait runs only once. A flip-flop without reset (``power_up_done``),
+0 at configuration, is set when the wait ends. After every later reset the
+controller deselects the part for ``RESTART_CYCLES`` (9) instead and then
+issues the same sequence. The forwarded clock stops in reset, so the part has
+counted no clock edge since the last command before the reset, and these
+cycles let a refresh or an ACTIVE issued just before the reset complete in
+the part's own clock edges. A reset that falls inside the first wait, before
+it ends, leaves the wait to run again in full.
+
+The default parameters give the cycles below, counted in clk_mem edges from
+the release, with a command counted at the edge that loads it into the I/O
+register. They do not depend on the taps that the calibration finds.
+
+=====================================  ===================  ==================
+Event                                  After configuration  After a reset
+=====================================  ===================  ==================
+PRECHARGE ALL                          26,668               10
+LOAD MODE REGISTER                     26,743               85
+First request of the refresh counter   27,704               1,046
+``mem_ready`` rises                    31,565 (236.7 µs)    4,907 (36.8 µs)
+=====================================  ===================  ==================
 
 Read calibration
 ----------------
@@ -111,9 +134,8 @@ the next, and a pin that catches a word a cycle early or late reads the wrong
 value. A pin is clean at a tap when all eight words read back correctly on
 that pin. The calibration proceeds as follows.
 
-#. The taps are loaded with 0 while the controller is in reset and in the
-   power-up wait. The pattern is written to word addresses 0x00_0000 to
-   0x00_0007.
+#. The taps are loaded with 0 from the reset until the calibration starts.
+   The pattern is written to word addresses 0x00_0000 to 0x00_0007.
 #. For every tap from 0 to 127 the pattern is read, and each pin's run of
    consecutive clean taps is updated. Each pin keeps the end and length of its
    longest run so far, and a later run replaces it only when it is longer, so
@@ -142,22 +164,25 @@ from the start of the calibration. Its reads do not appear on
 ==============================================  =====================
 Step                                            Cycles
 ==============================================  =====================
-Pattern write and 128 taps read, with refresh   4,228
+Pattern write and 128 taps read, with refresh   4,238
 Last update, centring and tap load              75
 Setting the taps, 127 steps                     508
-Total                                           4,811
+Total                                           4,821
 ==============================================  =====================
 
 The sweep takes about 33 cycles per tap, set by the 32-cycle rotation. A
-calibration costs 4,811 cycles (36.1 µs) after every memory reset. The figures were measured in the unit
-testbenches ("SDRAM read calibration" run record).
+calibration costs 4,821 cycles (36.2 µs) after every memory reset. The figures
+were measured in the unit testbenches with refresh every 1,040 cycles ("SDRAM
+read calibration" run record). With 960 cycles the refreshes fall
+differently in the sweep, which takes 10 cycles longer, and the first
+``mem_ready`` of both SDRAM unit testbenches moves by the same 10 cycles.
 
 The results are read through the shell registers MEM_CAL and STATUS bit 11
 ("Clocks and resets", Shell registers). Each MEM_CAL register gives the tap
 set, the width of the run it was taken from and a flag for a pin without a
 clean tap. A run over all 128 taps reads as 127 wide. The results change only
-between the power-up wait and the end of the calibration, while the done flag
-is low.
+between the end of the initialisation and the end of the calibration, while
+the done flag is low.
 
 Bursts
 ------
@@ -218,14 +243,17 @@ its data appear CAS latency cycles later.
 Refresh
 -------
 
-A counter requests one refresh every 1,040 cycles (7.80 µs) from the end of
-initialisation. A request waits at most for the burst on the bus, 256 words
-and its end, so it is never late by more than about 2 µs and never accumulates.
-8,192 refreshes therefore take at most 63.9 ms plus that delay, inside 64 ms,
-as long as no memory reset falls between them (see Reset). A request stops
-further ACTIVE commands, and when the bus is idle the controller issues
-PRECHARGE ALL (if a bank is open), waits tRP and issues AUTO REFRESH. The next
-ACTIVE follows after tRFC.
+A counter requests one refresh every 960 cycles (7.20 µs) from the end of
+initialisation. A request stops further ACTIVE commands, and when the bus is
+idle the controller issues PRECHARGE ALL (if a bank is open), waits tRP and
+issues AUTO REFRESH. The next ACTIVE follows after tRFC.
+
+A request waits at most for a 256-word write burst that starts in the cycle
+of the request, its BURST TERMINATE, the stale cycle, PRECHARGE ALL and tRP.
+The AUTO REFRESH then reaches the pins 262 cycles (1.97 µs) after the request,
+so requests never accumulate. 8,192 refreshes take 58.98 ms plus that delay,
+which leaves 5.02 ms of the 64 ms period. Reset derives from it the longest
+memory reset that every row survives.
 
 Efficiency
 ----------
@@ -245,9 +273,9 @@ read after write, same bank        11            tWR, stale cycle, tRP, tRCD, CA
 
 With 256-word bursts alternating write and read, the worst case is both bursts
 on one bank each time, 14 idle cycles per 512 words, which is 97.3%. A refresh
-costs at most about 21 cycles in 1,040 (PRECHARGE ALL after tWR and the stale
-cycle, tRP, tRFC and the next ACTIVE with tRCD), so the controller keeps above
-95% of the peak, or about 510 MB/s. The record stream at 125 MB/s and readout at up to 118 MB/s
+costs at most about 21 cycles in 960 (PRECHARGE ALL after tWR and the stale
+cycle, tRP, tRFC and the next ACTIVE with tRCD), or 2.2%, so the controller
+keeps 95.2% of the peak, or about 508 MB/s. The record stream at 125 MB/s and readout at up to 118 MB/s
 need 243 MB/s, 45.6% of the peak and well inside the 70% design target.
 Shorter bursts cost the same idle cycles, so 16-word bursts on one bank fall to
 2 × 16 / (2 × 16 + 14) = 70%. The DMA must therefore use 256-word bursts for
@@ -431,39 +459,55 @@ two periods later.
 Reset
 -----
 
-``rst_mem_n`` is asserted asynchronously and clears every register. The pins
-are driven to their inactive levels at once by the I/O registers' own set and
-clear, and the forwarded clock stops low. ``mem_ready``, ``mem_cmd_ready``,
-``mem_wr_pop`` and ``mem_rd_valid`` are low in reset, so no command is taken
-and no word moves.
+``rst_mem_n`` is asserted asynchronously and clears every register except
+``power_up_done``. The pins are driven to their inactive levels at once by the
+I/O registers' own set and clear, and the forwarded clock stops low.
+``mem_ready``, ``mem_cmd_ready``, ``mem_wr_pop`` and ``mem_rd_valid`` are low
+in reset, so no command is taken and no word moves.
 
-The part keeps its contents and mode through a memory reset alone, but the
-controller cannot know what was in flight, so the full initialisation runs
-again after every reset, including the power-up wait. A write burst cut by the
-reset leaves its row partly written. A read or write burst that was running
-inside the part is masked by DQM, which is high from the reset on, and ended by
-the PRECHARGE ALL of the initialisation.
-
-Rows are not refreshed while the controller is in reset or in its power-up
-wait, and the refresh counter starts again with the calibration. A reset of
-length G therefore moves the refresh schedule by G + 200 µs less the 62.4 µs
-that the eight initialisation refreshes make up, which is G + 138 µs. The
-8,192 refreshes at 1,040 cycles take 63.8976 ms, only 102.4 µs less than
-64 ms, so a row refreshed just before the reset goes 64.04 ms + G without
-refresh. By
-the assumed part's figures no memory reset keeps the refresh period, however
-short it is ("Design review", R21).
+The part keeps its contents and mode through a memory reset alone and through
+a board reset, because it stays powered. The controller cannot know what was
+in flight, so it initialises the part again after every reset, without the
+power-up wait once that has ended (see Initialisation). A write burst cut by
+the reset leaves its row partly written. A read or write burst that was
+running inside the part is masked by DQM, which is high from the reset on, and
+ended by the PRECHARGE ALL of the initialisation.
 
 The reset also loads every delay line with tap 0 and clears the calibration's
 done flag, and the calibration runs again after the initialisation. Its
 pattern overwrites word addresses 0x00_0000 to 0x00_0007, the SDRAM copy of the
-header of region 0. Held records survive a memory reset ("Record path",
-Memory-domain reset), but readout takes the header words from the region table
-and reads SDRAM only from word 8 of a region ("Record path", Readout engine),
-so the pattern changes nothing that the host reads. A record that was open in
+header of region 0. Held records survive a memory reset that keeps the
+refresh period (see below, and "Record path", Memory-domain reset), but
+readout takes the header words from the region table and reads SDRAM only
+from word 8 of a region ("Record path", Readout engine), so the pattern
+changes nothing that the host reads. A record that was open in
 region 0 gets its header written at its close, which follows the calibration.
 After a memory reset, the SDRAM header of a record held in region 0 is
 therefore the pattern and no longer equals the table.
+
+Refresh across a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Rows are not refreshed while the controller is in reset, and the refresh
+counter starts again with the calibration. The part refreshes its rows in
+turn, so a row is refreshed again by the 8,192nd AUTO REFRESH after its own.
+Let G be the time from the assertion of ``rst_mem_n`` to its release. A row
+goes longest without refresh when the reset falls just before a refresh that
+a burst has held back for the full 262 cycles. That refresh is lost, and the
+row's last refresh lies up to 960 + 262 cycles before the reset. After the
+release, the eight refreshes of the initialisation count toward the 8,192,
+the counter's first request follows in cycle 1,046 and the others every 960
+cycles. The 8,184th request therefore comes 1,046 + 8,183 × 960 cycles after
+the release, and its refresh up to 262 cycles later. The row waits at most
+
+   G + (960 + 262) + 1,046 + 8,183 × 960 + 262 = G + 7,858,210 cycles (G + 58.937 ms).
+
+Every row keeps the assumed part's 64 ms period for a memory reset of up to
+5.06 ms. Resets that follow each other within 64 ms share this margin. A
+longer reset can lose SDRAM contents, and so can a loss of clk_mem, which holds
+the memory domain in reset until the memory PLL locks again. A row that was
+open at the reset also stays open through it, beyond the 120 µs tRAS maximum
+of the SDRAM model, when the reset lasts longer than that.
 
 Simulation models
 -----------------

@@ -400,12 +400,13 @@ A memory-domain reset holds the DMA and resets the record FIFO and the
 readout FIFO as a whole. The region table, the frozen flags, the length
 counter and the close toggle have no reset. They take their power-up values
 at configuration and are changed only by records and releases, so every held
-record keeps its entry through the reset. Its SDRAM words survive only as far
-as the part keeps its contents without refresh, which the assumed part's
-figures do not ensure ("SDRAM controller", Reset). The logic that writes the
-table is cleared asynchronously, so a reset that falls within the setup time
-before a clk_mem edge that writes the table, the frozen flags or the length
-counter can leave a mix of old and new bits there ("Design review", R22).
+record keeps its entry through the reset. Its SDRAM words survive a reset of
+up to 5.06 ms, which keeps every row within the assumed part's refresh period.
+A longer reset, such as a loss of clk_mem, can corrupt them ("SDRAM
+controller", Refresh across a reset). The logic that writes the table is
+cleared asynchronously, so a reset that falls within the setup time before a
+clk_mem edge that writes the table, the frozen flags or the length counter can
+leave a mix of old and new bits there ("Design review", R22).
 
 A record that was open stays in the table as being written. After the
 reset the capture channel waits for ``mem_ready``, writes its header with the
@@ -439,10 +440,11 @@ issues only after ``mem_ready`` and thus after the pattern.
 Records before ``mem_ready``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-With the default parameters ``mem_ready`` rises 31,555 clk_mem cycles
-(236.7 µs) after the memory reset ends. The trigger domain and the record
-group run in that time, so a trigger can start a record, and the DMA takes no
-command until ``mem_ready``.
+With the default parameters ``mem_ready`` rises 4,907 clk_mem cycles
+(36.8 µs) after the memory reset ends, because the power-up wait runs only
+after configuration ("SDRAM controller", Initialisation). The trigger domain
+and the record group run in that time, so a trigger can start a record, and
+the DMA takes no command until ``mem_ready``.
 
 * With no record open at the reset, the record FIFO runs at once. The DMA reads
   the start entries, takes a free region and freezes the bands, and the record

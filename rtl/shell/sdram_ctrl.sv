@@ -7,7 +7,7 @@ module sdram_ctrl #(
   parameter int T_WR            = 2,
   parameter int T_RFC           = 9,
   parameter int T_MRD           = 2,
-  parameter int REFRESH_CYCLES  = 1040,
+  parameter int REFRESH_CYCLES  = 960,
   parameter int INIT_REFRESHES  = 8,
   parameter int POWER_UP_CYCLES = 26667
 ) (
@@ -61,6 +61,11 @@ module sdram_ctrl #(
   localparam logic [31:0] CAL_PATTERN = 32'h3C5A_96E1;
   localparam int          TAPS        = 128;
 
+  // A restart that skips the power-up wait still deselects the part for RESTART_CYCLES,
+  // because the forwarded clock stops in reset and the part has counted no edge of a refresh
+  // or ACTIVE that the reset followed at once.
+  localparam int RESTART_CYCLES = T_RFC > T_RAS ? T_RFC : T_RAS;
+
   localparam int TIMER_BITS = 5;
   localparam int WAIT_BITS = $clog2(POWER_UP_CYCLES + 1);
   localparam int REFRESH_BITS = $clog2(REFRESH_CYCLES);
@@ -76,7 +81,8 @@ module sdram_ctrl #(
   // row has already been open for tRAS and tRC is no longer than tRAS + tRP.
   initial begin
     if (T_WR < 2 || T_RC > T_RAS + T_RP || T_RFC >= 2 ** TIMER_BITS || T_RC >= 2 ** TIMER_BITS ||
-        T_RCD < 1 || T_RP < 1 || T_RAS < 1 || T_RRD < 1 || T_MRD < 1)
+        T_RCD < 1 || T_RP < 1 || T_RAS < 1 || T_RRD < 1 || T_MRD < 1 || RESTART_CYCLES < 2 ||
+        POWER_UP_CYCLES <= RESTART_CYCLES)
       $fatal(1, "sdram_ctrl timing parameter out of range");
   end
 
@@ -224,6 +230,16 @@ module sdram_ctrl #(
   assign write_slot = (start || chain) ? next_write : (mid_burst && burst_write);
   assign unmask     = data_slot || (terminal && !burst_write);
 
+  // power-up wait
+  // Only configuration clears the flag that the wait has ended, because the part stays powered
+  // through every later memory or board reset.
+  /* verilator lint_off PROCASSINIT */
+  logic power_up_done = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_mem)
+    if (init_precharge) power_up_done <= 1'b1;
+
   // initialisation
   always_ff @(posedge clk_mem or negedge rst_mem_n)
     if (!rst_mem_n) begin
@@ -234,6 +250,10 @@ module sdram_ctrl #(
     end else begin
       if (wait_count != 0) wait_count <= wait_count - 1'b1;
       wait_done <= wait_count <= 1;
+
+      // restart after a later reset, as a wait of RESTART_CYCLES
+      if (phase == POWER_UP && power_up_done && wait_count >= WAIT_BITS'(RESTART_CYCLES))
+        wait_count <= WAIT_BITS'(RESTART_CYCLES - 2);
 
       if (init_precharge) begin
         phase <= INIT_PRECHARGE;
@@ -577,7 +597,7 @@ module sdram_ctrl #(
 
   // The first update ignores what the run state held before, so the state needs no reset. The
   // commit turns each run's end into its centre, rounded down. The state and cal_failed change
-  // only from the first update to the commit, which all lie between the power-up wait and
+  // only from the first update to the commit, which all lie between the initialisation and
   // cal_done, so a memory reset leaves the last results standing for a reader in another clock
   // domain until its synchronized cal_done has fallen.
   logic [7:0] head_run, head_best;

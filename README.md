@@ -267,9 +267,11 @@ limit of the deskew cases. The commits after
     round trip. The proposed fix keeps a waiting frame and a done or busy flag for each side, and is not in this release, because it changes the shell after its lock.
 21. The review of the external trigger, the deskew support and the read
     calibration was made after they were built ("Design review", R15 to R24),
-    and its fixes are proposed, not made. Besides R15 to R20 above, a memory
-    reset restarts the 200 µs power-up wait, which exceeds the assumed part's
-    refresh slack, so held records can lose data across it (R21). The region
+    and most of its fixes are proposed, not made. The fix of R21 is built.
+    The power-up wait runs only after configuration and refresh comes every
+    960 cycles, so held records keep their SDRAM words through a memory reset
+    of up to 5.06 ms but can lose them in a longer one, such as a loss of
+    clk_mem. The tests that cover it are not yet written. The region
     table, frozen flags and length counter have no reset but are written by
     logic that the memory reset clears asynchronously, so a reset close to a
     clk_mem edge can leave a mixed length or state (R22). The length of a
