@@ -355,9 +355,14 @@ capture sound.
        row keeps 64 ms for a memory reset of up to 5.06 ms ("SDRAM
        controller", Refresh across a reset). A longer reset, such as a loss
        of clk_mem, can still lose SDRAM contents.
-     - Open. The testbench cases that cover the skipped wait, the restart
-       after a reset inside the first wait and the refresh interval are being
-       written.
+     - sdram_reset_refresh, written from the specification of the change:
+       the wait after configuration and after a reset inside it, resets in
+       mid-write and in the initialisation without the wait, idle refresh gaps
+       of 960 cycles, and a 5 ms reset placed just before a refresh with the
+       SDRAM model's 64 ms check of every row (longest gap 63.93 ms). It failed
+       on the former controller with 649 rows past 64 ms. The top-level memory
+       reset cases (top_<v>_record_memory, top_<v>_memcal_resets) run the
+       restart without the wait.
    * - R22
      - ``rst_mem_n`` is asserted at any phase of clk_mem, and the registers
        that drive the writes of the region table, the frozen flags and the
