@@ -42,7 +42,7 @@ Targets outside CI:
 | `make release` | synthesis, placement and routing of both variants on four seeds around the committed shell lock, the crossing check of every routed run, and the summary of every run with the shell comparison | 75 min 26 s for the eight runs side by side (r23 on 51a0acf) |
 | `make shell-lock` | synthesis of both variants, the shell boundary check, a free placement of the wide variant on `LOCK_SEED` and the lock taken from it into `constraints/shell_lock.json` | about 40 min |
 | `make ooc` | out-of-context timing of every unit, a third above its clock | about 1 h |
-| `make model` | the Murphi models of the host protocol, with request trains, and of the record pipeline (installs rumur) | 12 min 55 s on four threads beside other work (7af16a0) |
+| `make model` | the Murphi models of the host protocol, with request trains, and of the record pipeline (installs rumur) | 9 min 43 s on four threads beside the coverage run (1083493) |
 | `flow/coverage.sh`, `flow/four_state.sh VARIANT`, `flow/netlist_smoke.sh VARIANT` | line coverage, the four-state run and the netlist smoke test | see `runs/release_checks.md` |
 | `python3 -m pytest -m full model/tests` | the full-size model tests, spur figures included | a few seconds |
 
@@ -51,10 +51,12 @@ content of its inputs changes.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section to the README. Its RTL,
-testbenches and test list are those of 015b26f, on which the simulations and
-release checks ran, and its placement flow is that of 51a0acf, on which release
-run r23 ran from a clean clone. Between them and the release commit lie the
+Release 1.0 is the commit that adds the line coverage and protocol model
+results to this section. Its RTL, testbenches and test list are those of
+015b26f, on which the simulations and release checks ran, and its placement
+flow is that of 51a0acf, on which release run r23 ran from a clean clone. Line
+coverage and `make model` ran on 1083493, whose RTL and tests are those of
+015b26f with the deskew limits of 65eb623. Between them and the release commit lie the
 block RAM sites of the inverse transforms (51a0acf), the model copy of the
 four-state script (dd83528), the time limits of the deskew cases (65eb623) and
 documents and run records.
@@ -66,8 +68,10 @@ and the four-state runs of both variants pass. Open are the SDRAM read capture
 budget, which three attempts have missed (known issue 6), drop-out triggering
 and holdoff (known issue 8), which follow this release, the findings of the
 late review of the external trigger, the deskew support and the read
-calibration, whose fixes are proposed (known issues 20 and 21), and the checks
-listed under known issue 24. No bitstream has been loaded into a device.
+calibration, whose fixes are proposed (known issues 20 and 21), and the CI
+time (known issue 24). Line coverage is 97.1% with every run passing, and the
+seven protocol model checks find no error within their five-minute limit. No
+bitstream has been loaded into a device.
 
 ## Status
 
@@ -92,11 +96,11 @@ limit of the deskew cases. The commits after
 | Readout payload rate at the minimum gap | met | 119.62 MB/s wide and narrow at N = 8,192, 89 DATA frames, every gap 12 bytes, no other frame between, against 118 MB/s (record overlap case of the same run) |
 | Record writes and readout together at N = 8,192 | met | 32,000 words written at 124.7 MB/s while the held record was read, SDRAM load 46.7% of the peak, record FIFO peak 345 (wide) and 344 (narrow) of 2,048, both records equal to the model word by word (same run) |
 | Trigger latency, identical after every reset kind | met | 79.880150 / 79.896150 µs wide and 73.592150 µs plus 16 ns per position narrow at N = 8,192 after power-up, each domain reset, a board reset and clock recovery (same run, unchanged from a66a19e) |
-| Protocol models of the host protocol, with request trains of two, and of the record pipeline | not shown on 015b26f | `make model`, seven checks, no error found, 12 min 55 s on four threads (7af16a0); 12 of 12 bad variants refuted on 67a166a ("Host protocol" and "Record path" chapters, `runs/release_checks.md`); on 015b26f beside the release runs host_readout reached the five-minute limit, and on 65eb623 beside CI and the coverage run record_pipeline did (known issue 10) |
+| Protocol models of the host protocol, with request trains of two, and of the record pipeline | met | `make model` on 1083493, seven checks, no error found, the longest host_readout in 169 s and record_pipeline in 142 s against the five-minute limit, 9 min 43 s on four threads beside the coverage run; `make -C model/murphi mutants`, 18 of 18 bad variants refuted (same commit, "Host protocol" and "Record path" chapters, `runs/release_checks.md`); on 015b26f and 65eb623, beside the release runs or CI, host_readout and record_pipeline had each reached the limit once (known issue 10) |
 | Pins and I/O standards of every port | met | `flow/check_pins.py`, 98 ports, 0 problems (same CI run) |
 | I/O timing budget of every external interface, assumed figures marked | met on assumed figures except the SDRAM read capture | ADC capture 0.91 ns of the 2.0 ns bit after deskew ("Clocks and resets"), RGMII 0.2 / 0.5 ns transmit and 0.3 / 0.6 ns receive setup and hold margins and MDIO ("Ethernet"), serial port, trigger in and out ("Ports and registers"); SDRAM read capture missed after three attempts, best figure −0.25 ns of setup at the latest corner (known issue 6) |
 | Planted faults | met with two listed misses | 33 caught, 8 listed as equivalent, F029 and F036 listed as misses (`tests/faults.tsv`, fault stage of the CI runs on 015b26f and babec58, 33 passed, 0 failed) |
-| Line coverage of `rtl/` by the CI tests | not shown on 015b26f | 96.3% (3,987 of 4,140 lines) against 90% over 106 of 108 runs (`flow/coverage.sh` on 015b26f, `runs/release_checks.md`); the two deskew runs reached the 1,800 s limit beside other work, so the run failed; 97.0% on 3a2fffe |
+| Line coverage of `rtl/` by the CI tests | met | 97.1% (4,020 of 4,140 lines) against 90%, 108 passed, 0 failed, both deskew runs included (`JOBS=4 flow/coverage.sh` on 1083493, 48 min 43 s, `runs/release_checks.md`); on 015b26f the two deskew runs had reached the former 1,800 s limit beside other work |
 | Four-state run and netlist smoke test, both variants | met at N = 512 | four-state run 5 passed in each variant, no unknown control output; netlist and RTL agree on 74 events, 19 trigger edges and 2,096 SDRAM lines (wide) and on 27 events, 24 edges and 2,130 SDRAM lines (narrow) (015b26f, `runs/release_checks.md`) |
 | Out-of-context timing of every unit, a third above its clock | met | spectrum 206.74 / 216.17 / 204.67 MHz, band inverse transform 189.57 / 177.97 / 184.64 wide and 199.68 / 207.64 / 213.40 narrow (88f9a04, `runs/ooc_butterfly_ram.md`, `runs/ooc_spectrum.md`); band selector 202.72 to 222.42 (44c194a, `runs/ooc_band_path.md`); record DMA 187.62 / 184.98 / 197.90 at 178 MHz (363a645, `runs/ooc_rec_dma_paths.md`); capture to clk_dp 182.88 to 195.43 (4e75aa7, `runs/framer_timing.md`); framer 191.61 / 189.29 / 194.25 (31a7e42); trigger engine 210.7 / 189.5 MHz (`runs/ooc_trigger_engine.md`); external trigger 405.35 (wide) and 326.80 MHz (narrow) at 83 MHz (fc3788b, `runs/external_trigger.md`); SDRAM controller with the read calibration 208.99 / 187.30 / 209.42 MHz at 178 (6d30429, `runs/read_calibration.md`); host port, MAC and readout FIFO 178.22 / 177.24 / 186.29 MHz on clk_tx (8a65296) |
 | Complete design placed and routed with the shell lock, both variants, four seeds | met | release run r23 on 51a0acf: release rule met for both variants; wide meets every clock on all four seeds, narrow on seeds 1 and 3 (seeds 2 and 4 clk_dp 124.44 and 119.79 MHz); clk_dp 135.12 to 136.52 MHz wide and 126.47 / 133.17 narrow against 125, clk_mem 141.16 to 151.77 against 133.33, no hold violation; 2,909 to 4,058 s a run, 75 min 26 s for `make release` (`runs/shell_lock_release.md`) |
@@ -179,7 +183,11 @@ limit of the deskew cases. The commits after
     the host may send. Each train run leaves out either the host restart or the
     control reset, to stay under five minutes on four threads. The
     counterexample replays run on the host bench, which has no variant, and not
-    in the wide or narrow top level. In `make model` on 015b26f, run beside the release runs, host_readout reached the five-minute limit (exit 124), where it took 225 s on 7af16a0. On 65eb623, beside CI and the coverage run, host_readout passed in 260 s and record_pipeline, 187 s on 7af16a0, reached the limit, so the models have not been shown on the release's commits on a quiet machine.
+    in the wide or narrow top level. host_readout and record_pipeline are
+    the slowest checks: 169 s and 142 s on 1083493 beside the coverage run,
+    and each reached the five-minute limit once when run beside the release
+    runs (015b26f) or beside CI (65eb623), so the limit holds only without
+    such load.
 11. The JTAG register master follows public descriptions of the JTAGG
     primitive and has not been checked against the configuration
     documentation. The netlist smoke test and the four-state run use
@@ -296,7 +304,5 @@ limit of the deskew cases. The commits after
     otherwise idle machine it took 32 min 2 s (babec58), and both deskew
     top-level cases reached the 900 s limit of a case, so their limit is now
     2,400 s and 3,600 s with line coverage (65eb623). With it CI passed in
-    33 min 59 s beside the coverage and model runs. Line coverage with both
-    deskew runs and `make model` (known issue 10) are not shown on the
-    release's commits: the coverage run on 65eb623 had not ended when this was
-    written.
+    33 min 59 s beside the coverage and model runs. The deskew cases are its
+    longest cases, about 1,000 s each with line coverage (1083493).

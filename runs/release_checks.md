@@ -888,3 +888,41 @@ run, host_registers took 157 s, host_trains 66 s, host_trains_restart 92 s,
 host_readout 260 s and host_events 33 s, all without error, and record_pipeline
 reached the limit (`record_pipeline: exit 124, 301 s`), where it took 187 s on
 7af16a0. Neither run shows the models on a quiet machine.
+
+### Coverage and protocol models on 1083493
+
+Both ran on 1083493, whose RTL, testbenches and test list are those of 015b26f
+with the deskew limits of 65eb623, on a new machine with 15 cores. `make model`
+ran first, beside the start of the coverage run and a shell synthesis. The
+coverage run ran from a clean clone, beside the model runs and two unit-level
+simulations of other work.
+
+```
+make model
+make -C model/murphi mutants
+JOBS=4 flow/coverage.sh
+```
+
+| Model check | States | Time | Result |
+|---|---|---|---|
+| host_registers | 11,063,280 | 100 s | No error found |
+| host_trains | 3,794,164 | 40 s | No error found |
+| host_trains_restart | 6,386,782 | 61 s | No error found |
+| host_readout | 18,060,180 | 169 s | No error found |
+| host_events | 1,766,006 | 16 s | No error found |
+| record_pipeline | 54,050,598 | 142 s | No error found |
+| record_one_region | 13,767,048 | 31 s | No error found |
+
+`make model` took 9 min 43 s in all. The state counts equal those of fabd30a
+for the five checks that ran then. `make -C model/murphi mutants` refuted all 18
+bad variants (host_fault1 to host_fault12, record_fault1 to record_fault6), each
+with its expected message, in 4 min 2 s.
+
+`flow/coverage.sh` gave 108 passed, 0 failed and 97.1% (4,020 of 4,140 lines)
+against 90% in 48 min 43 s, 97.1% with the JTAG bench added. Both deskew runs
+passed (1,614 and 1,737 checks), each in about 1,000 s, against their limit of
+3,600 s. `shell_regs.sv` is now at 84.5% (163 of 193 lines), where the failed
+run on 015b26f had 68.9%. Its uncovered lines are those of the read function
+(lines 201 to 216, which the line count does not reach), the BAD_ADDRESS answer
+of the shell block, the timestamp snapshot request and its state, and two
+default arms.
