@@ -16,7 +16,7 @@ the same way from the requirements, the architecture and this manual, which
 gave R15 to R24. Each finding was read against the RTL, the host program and
 the testbenches, and a finding that the RTL shows not to happen has no row.
 The RTL is not changed for these rows in this release, so their fixes are
-proposed, except where the fix is to the documentation.
+proposed, except where the fix is to the documentation or the host program.
 
 A finding is rated high when it breaks a requirement in normal operation or
 after any reset, medium when it breaks one only after a configuration change
@@ -311,10 +311,14 @@ capture sound.
        occur. ``trig_out`` pulses, and records start and hold bands and
        regions that the host must release. The documents did not say so.
      - medium
-     - Proposed: the command writes 0 to TRIG_SOURCE for the sweep and
-       restores it afterwards. "Host program", ADC deskew, states what the
-       host sees until then.
-     - Open.
+     - The command reads TRIG_SOURCE and writes 0 to it before the
+       PATTERN_ON frame, and writes the saved value back once after the
+       PATTERN_OFF frame in every ending in which the device answers. After
+       a control reset it leaves the reset value and says so. A refusal
+       before the first write leaves TRIG_SOURCE untouched. "Host program",
+       ADC deskew, states what the host sees.
+     - Open. The host tests and the top-level deskew cases that cover the
+       change are being written.
    * - R20
      - A device calibrates at *P* = 23.85 ns in the tracked spread of 22.15
        to 24.35 ns, finds taps 0 to 30 clean and is set to tap 15 (0.375 ns).

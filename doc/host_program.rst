@@ -197,11 +197,24 @@ host makes the capture soft reset that "Clocks and resets", Lane deskew, require
 example with ``write 0x0010 0x101`` and then ``write 0x0010 0x100`` when no other
 CONTROL bit is in use.
 
-The command leaves TRIG_SOURCE and the trigger domain as they are, and the sweep runs
-in RUN with the trigger output open. A band whose threshold the ramp exceeds, or the
-noise of a lane outside its eye, therefore triggers during the sweep. ``trig_out``
-pulses, the events reach the host, and records start and hold their bands and regions
-until the host releases them ("Design review", R19).
+The sweep runs in RUN, where the ramp and the noise of a lane outside its eye would
+cross band thresholds. The command therefore reads TRIG_SOURCE before it sends the
+PATTERN_ON frame, keeps the value (the external band in bits 7:4 included) and writes 0,
+so that neither band triggers nor the external trigger make events during the sweep
+("Design review", R19). ``trig_out`` stays low from the acknowledge of that write until
+the saved value is written back, except that an edge or band event within 1 µs after the
+acknowledge of either write can be judged by either setting ("Ports and registers",
+Concurrent requests). Events that occurred before the write of 0 still reach the host,
+and a record that started before it stays held until the host releases it.
+
+The saved value is written back once, after the PATTERN_OFF frame, whenever the device
+still answers. This covers a deskew that ends with status 0, a lane without a clean tap
+and every stop of the sweep except a control reset. A capture reset, a clock loss or any
+other device error stops the sweep, and the command then writes the PATTERN_OFF frame,
+puts back the taps that it found, writes TRIG_SOURCE and exits with an error whose
+message ends with the value written back. A refusal before the first write
+(sequencer not in RUN, equal pattern frames, a dwell below one ramp period) leaves
+TRIG_SOURCE untouched.
 
 =====================  =======  =================================================================
 Option                 Default  Meaning
@@ -229,11 +242,16 @@ and the lanes above it in its channel as ``not measured``. All of these keep the
 had, the other lanes are centred, and the command exits with status 1 and names them.
 
 When the session comes back with a new reset count, a control reset has happened, and the
-command stops as "Clocks and resets", Resets during deskew, describes, with status 1. A
-write that ran at most once because another host opened a session is sent again, which is
-safe for every write of the procedure. The library call is ``deskew.deskew(client, first,
-last, dwell)``, which returns one ``LaneResult`` per lane with its counts, run, tap and
-state, and raises ``DeskewFailed`` (a ``DeviceError``) when it stops.
+command stops as "Clocks and resets", Resets during deskew, describes, with status 1. The
+reset has already put TRIG_SOURCE back to its reset value (band triggers only), which the
+command leaves in place, and its error message gives the saved value that it did not
+write back. When the device stops answering, the command sends nothing more and its
+message gives the saved value, because the ADC may still send its ramp and TRIG_SOURCE
+may still hold 0. A write that ran at most once because another host opened a session is
+sent again, which is safe for every write of the procedure. The library call is
+``deskew.deskew(client, first, last, dwell)``, which returns one ``LaneResult`` per lane
+with its counts, run, tap and state, and raises ``DeskewFailed`` (a ``DeviceError``) when
+it stops, or ``DeviceTimeout`` when the device stops answering.
 
 Tests
 -----
@@ -360,3 +378,5 @@ Not tested
   port RTL, but not with this program.
 * The deskew command has run only against the emulating server, not against the RTL or a
   board, and its dwell time has not been related to a bit error rate.
+* No host test yet checks the TRIG_SOURCE reads and writes of the deskew command, and the
+  top-level deskew cases sweep without them.

@@ -1,7 +1,8 @@
 import time
 from dataclasses import dataclass
 
-from .client import DeviceError, DomainInResetError, SessionLost, BusyError
+from .client import DeviceError, DeviceTimeout, DomainInResetError, SessionLost, BusyError
+from .registers import TRIG_SOURCE
 
 # shell registers
 STATUS = 0x00_0008
@@ -80,6 +81,7 @@ class Deskew:
         self.log = log or (lambda text: None)
         self.epoch = None
         self.pattern_off = None
+        self.trigger_source = None
 
     # accesses
 
@@ -143,25 +145,62 @@ class Deskew:
         if pattern_on == self.pattern_off:
             raise DeskewFailed("PATTERN_ON and PATTERN_OFF hold the same frame 0x{:06X}".format(pattern_on))
         original = {lane: self.read(DELAY_TAP + 4 * lane) & 0x7F for lane in range(LANES)}
+        self.trigger_source = self.read(TRIG_SOURCE)
 
         results = {lane: LaneResult(lane, {}) for lane in range(LANES)}
+        try:
+            problem = self.sweep_on_ramp(results, original, pattern_on, losses)
+            problem = self.restore_source(problem)
+        except ControlReset:
+            self.restore_data()
+            raise ControlReset("control reset during the sweep: every tap is back at 0 and the shell registers "
+                               "at their reset values, so the shell must be set up again before a new deskew. "
+                               "TRIG_SOURCE was left at its reset value instead of the saved 0x{:02X}".format(
+                                   self.trigger_source)) from None
+        except DeviceTimeout as error:
+            # a silent device gets no further requests, so the host must finish by hand
+            raise DeviceTimeout("{}: the ADC may still send its ramp and TRIG_SOURCE may hold 0 instead of the "
+                                "saved 0x{:02X}".format(error, self.trigger_source)) from None
+        if problem:
+            raise DeskewFailed(problem)
+        return [results[lane] for lane in range(LANES)]
+
+    def sweep_on_ramp(self, results, original, pattern_on, losses):
+        # band and external triggers off, so the ramp and lanes outside their eyes make no events
+        self.write(TRIG_SOURCE, 0)
         try:
             self.send_frame(pattern_on)
             self.sweep(results, original)
             self.send_frame(self.pattern_off)
-        except ControlReset:
-            self.restore_data()
-            raise ControlReset("control reset during the sweep: every tap is back at 0 and the shell registers "
-                               "at their reset values, so the shell must be set up again before a new deskew")
+            running = self.running()
+        except (ControlReset, DeviceTimeout):
+            raise
         except DomainInResetError as error:
             self.abandon(original)
-            raise DeskewFailed("capture in reset during the sweep ({}), taps restored".format(error)) from None
+            return "capture in reset during the sweep ({}), taps restored".format(error)
+        except DeviceError as error:
+            self.abandon(original)
+            return "{}, taps restored".format(error)
 
         # a clock loss or restart switches the ramp off under the sweep
-        if self.running() != (STATE_RUN, losses):
+        if running != (STATE_RUN, losses):
             self.abandon(original)
-            raise DeskewFailed("signal path restarted during the sweep, taps restored")
-        return [results[lane] for lane in range(LANES)]
+            return "signal path restarted during the sweep, taps restored"
+        return None
+
+    def restore_source(self, problem):
+        """Writes the saved TRIG_SOURCE back, once and after the data frame, and returns the message to stop with."""
+        # a control reset noticed in abandon() has already set TRIG_SOURCE to its reset value
+        self._check_epoch()
+        setting = "TRIG_SOURCE set back to 0x{:02X}".format(self.trigger_source)
+        try:
+            self.write(TRIG_SOURCE, self.trigger_source)
+        except (ControlReset, DeviceTimeout):
+            raise
+        except DeviceError as error:
+            failure = "{} failed ({})".format(setting, error)
+            return failure if problem is None else "{}, {}".format(problem, failure)
+        return None if problem is None else "{} and {}".format(problem, setting)
 
     def sweep(self, results, original):
         # The eye monitor predicts a lane's carry from the lower lanes of the previous sample, so a bad
@@ -217,6 +256,8 @@ class Deskew:
         try:
             self.send_frame(self.pattern_off)
             self.set_taps(original)
+        except DeviceTimeout:
+            raise
         except DeviceError:
             pass
 
