@@ -14,6 +14,8 @@ from rtsa_client import deskew, protocol, registers
 class LoggingDevice(reference.Device):
     """Reference device with plain registers, an applied epoch and a log of every execution."""
 
+    RESET_VALUES = {registers.TRIG_WIDTH: 16, registers.REC_LENGTH: 4096, registers.TRIG_SOURCE: 1}
+
     def __init__(self, execute_repeats=False, busy_time=0.02, reset_after=None, **options):
         super().__init__(**options)
         self.execute_repeats = execute_repeats
@@ -21,7 +23,7 @@ class LoggingDevice(reference.Device):
         self.busy_time = busy_time
         self.busy_since = None
         self.applied_epoch = 0
-        self.plain = {registers.TRIG_WIDTH: 16, registers.REC_LENGTH: 4096, registers.TRIG_SOURCE: 1}
+        self.plain = dict(self.RESET_VALUES)
         self.bands = {}
         self.executions = collections.Counter()
         self.log = []
@@ -44,6 +46,11 @@ class LoggingDevice(reference.Device):
             self.reset_after = None
             return self.control_reset()
         return out
+
+    # the plain registers are all on clk_ctrl
+    def control_reset(self):
+        self.plain = dict(self.RESET_VALUES)
+        return super().control_reset()
 
     def freeze(self, record, band, words):
         self.bands[record] = band
@@ -90,7 +97,9 @@ class ShellDevice(LoggingDevice):
         self.state = deskew.STATE_RUN
         self.losses = 0
         self.capture_reset = False
+        self.eye_error = None
         self.reset_at = None
+        self.open_during_ramp = []
         self.shell_reset()
 
     def shell_reset(self):
@@ -129,7 +138,16 @@ class ShellDevice(LoggingDevice):
             return 40
         return 0
 
+    # Log positions of the accesses made while the ADC sends its ramp, before or after the
+    # access, with TRIG_SOURCE not 0. Each is a chance for the ramp or a lane's noise to trigger.
     def _access(self, op, address, data):
+        ramp = self.ramp
+        out = self._shell_access(op, address, data)
+        if (ramp or self.ramp) and self.plain[registers.TRIG_SOURCE]:
+            self.open_during_ramp.append(len(self.log))
+        return out
+
+    def _shell_access(self, op, address, data):
         write = op == "WRITE"
         if address == deskew.STATUS and not write:
             return reference.OK, self.state << 24 | 0xC0
@@ -161,6 +179,8 @@ class ShellDevice(LoggingDevice):
         if address % 4 == 0 and 0 <= lane < deskew.LANES:
             if self.capture_reset:
                 return reference.DOMAIN_IN_RESET, 0
+            if self.eye_error is not None:
+                return self.eye_error, 0
             if write:
                 self.cleared_moving.discard(lane)
                 if lane in self.moving:
