@@ -1002,6 +1002,90 @@ Not checked
   not checked.
 * EVENT copies outside ``event_timer`` steps of a case are not compared.
 
+Host program tests
+------------------
+
+The host program is tested in ``host/tests`` by ``make model-test``, against
+the loopback server that "Host program", Tests, describes. The deskew tests
+below check the trigger source over the sweep ("Design review", R19). The
+server logs every access that is made while the ADC sends its ramp, before or
+after the access, with TRIG_SOURCE other than 0. A control reset returns
+TRIG_SOURCE, TRIG_WIDTH and REC_LENGTH to their reset values, as for every
+control-domain register. TRIG_SOURCE holds 0x31 (band triggers and the external
+trigger on band 3) before each command, so a value written back without bits
+7:4 is seen.
+
+In every way the command ends while the device still answers, the source is
+kept when TRIG_SOURCE is read and then written with 0 before the PATTERN_ON
+frame, no access is logged with the ramp on and a source open, and the read
+value is written back exactly once, after the first PATTERN_OFF frame that
+follows the ramp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Test
+     - Checks
+     - Covers
+   * - test_source_closed_over_a_full_deskew
+     - Exit status 0 and the source kept. A record held and an event queued before the command are
+       neither released nor acknowledged
+     - R19
+   * - test_source_over_a_lossy_network
+     - Taps 0 to 9 with 15% loss and 15% duplication, 0xC3 (narrow group 3, both sources) kept
+     - R19
+   * - test_source_after_a_lane_without_clean_tap
+     - Lane A3 without a clean tap, exit status 1 and the source kept
+     - R19
+   * - test_source_after_a_capture_reset_in_sweep, test_source_after_a_device_error_in_sweep,
+       test_source_after_a_signal_path_restart
+     - EYE_COUNT answered DOMAIN_IN_RESET from the 200th read of the command, BAD_ADDRESS from the
+       250th read, or LOSS_COUNT changed at the 300th read. The command stops with an error and the
+       source is kept
+     - R19, Resets
+   * - test_source_left_at_reset_value_after_a_control_reset
+     - Control reset at the 300th EYE_COUNT read and at a DELAY_TAP write. The write of 0 before the
+       PATTERN_ON frame is the only TRIG_SOURCE write, no access with a source open and the ramp on
+       comes before the reset, TRIG_SOURCE ends at 1, and the output says that it was left at its
+       reset value
+     - R19, Resets
+   * - test_refused_start_leaves_source_alone
+     - Sequencer in state 7, equal frames, both frames at their reset value 0 and a dwell below one
+       ramp period. No TRIG_SOURCE access, read or write, and no frame
+     - R19
+
+On commit 68d12dd, which has the tests and the command as it was before the
+change, ``python3 -m pytest -q host/tests`` closed with ``8 failed, 67
+passed``. Every new test except the refusals failed on its first check,
+because that command never writes TRIG_SOURCE (``TRIG_SOURCE writes []`` and
+``assert [] == [0, 49]``, or ``assert [] == [0]`` after the control reset). The
+other 66 tests passed. In the full deskew of the first test, 8,991 of the
+9,012 logged accesses were made with the ramp on and TRIG_SOURCE at 0x31. The
+refusal test passes on that command, which never touches TRIG_SOURCE.
+
+The tests were also run by hand against a draft of the change on a copy, where
+all 75 host tests passed, five times in a row for the deskew files. Each of
+these edits of the draft made at least one of the new tests fail: the value
+written back before the PATTERN_OFF frame, the write of 0 after the PATTERN_ON
+frame, bits 7:4 dropped, the value written twice, the value written back after
+a control reset, the reset message without TRIG_SOURCE, no write back after a
+capture reset, and TRIG_SOURCE read before the refusal checks. A server that kept TRIG_SOURCE through a control reset made
+the control reset test fail. The draft and the edits are not part of the
+repository.
+
+Not checked
+~~~~~~~~~~~
+
+* The server raises no trigger events during the sweep. It only logs the
+  accesses made with the ramp on and a source open.
+* A start refused after TRIG_SOURCE was written, such as an ADC serial port
+  that stays busy at the PATTERN_ON frame, is not tested.
+* A control reset between the write of 0 and the PATTERN_ON frame, or between
+  the PATTERN_OFF frame and the write back, is not tested.
+* The 1 µs in which a TRIG_SOURCE write and an event can meet ("Ports and
+  registers", Concurrent requests) is not modelled.
+
 Status
 ------
 
