@@ -572,8 +572,9 @@ taps are set once the signal path runs, by the host program's deskew command ("H
 program", ADC deskew), with the ADC sending its ramp. The procedure is:
 
 #. The sequencer must be in RUN (STATUS bits 27 to 24 equal to 11). PATTERN_ON and
-   PATTERN_OFF are read, and the PATTERN_ON frame is written to ADC_SPI. The frame has
-   gone once ADC_SPI bit 31 reads 0.
+   PATTERN_OFF are read. TRIG_SOURCE is read and kept, and 0 is written to it, so that no
+   event is made during the sweep. The PATTERN_ON frame is then written to ADC_SPI. The
+   frame has gone once ADC_SPI bit 31 reads 0.
 #. Lane *k* of channel A and lane *k* + 7 of channel B are swept together, for *k* from 0
    to 6. At every tap both DELAY_TAP registers are written and read until bit 31 is 0,
    then both EYE_COUNT registers are cleared and read again after the dwell time.
@@ -581,6 +582,8 @@ program", ADC deskew), with the ADC sending its ramp. The procedure is:
    clean taps, rounded down (taps 9 to 12 give 10), and the lower run is taken when two are
    equally wide. The next pair of lanes is swept only after these taps have stopped.
 #. The PATTERN_OFF frame is written to ADC_SPI, and STATUS and LOSS_COUNT are read again.
+   The kept TRIG_SOURCE value is written back, unless a control reset has set the
+   register to its reset value in the meantime.
 
 The lanes are swept in order because of the carry. A lane outside its eye also makes the
 lanes above it in its channel count mismatches, whenever its noise changes the carry out of

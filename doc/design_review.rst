@@ -317,8 +317,11 @@ capture sound.
        a control reset it leaves the reset value and says so. A refusal
        before the first write leaves TRIG_SOURCE untouched. "Host program",
        ADC deskew, states what the host sees.
-     - Open. The host tests and the top-level deskew cases that cover the
-       change are being written.
+     - The host tests of ``host/tests/test_deskew_source.py`` against the
+       loopback server, for every ending of the command ("Test plan", Host
+       program tests). Open at the top level, because the testbench's own
+       copy of the deskew steps does not write TRIG_SOURCE and no case checks
+       ``trig_out`` during a sweep.
    * - R20
      - A device calibrates at *P* = 23.85 ns in the tracked spread of 22.15
        to 24.35 ns, finds taps 0 to 30 clean and is set to tap 15 (0.375 ns).
