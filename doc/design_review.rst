@@ -15,8 +15,10 @@ calibration were built before they were reviewed. They were then reviewed in
 the same way from the requirements, the architecture and this manual, which
 gave R15 to R24. Each finding was read against the RTL, the host program and
 the testbenches, and a finding that the RTL shows not to happen has no row.
-A fix marked as proposed is not yet in the RTL. The other rows give the fix
-as built or the correction made to the documentation.
+Release 1.0 left the RTL unchanged for these rows. Since then R18, R19 and
+R21 have been fixed, and a fix marked as proposed is not yet in the RTL or the
+host program. The other rows give the fix as built or the correction made to
+the documentation.
 
 A finding is rated high when it breaks a requirement in normal operation or
 after any reset, medium when it breaks one only after a configuration change
@@ -317,10 +319,17 @@ capture sound.
        occur. ``trig_out`` pulses, and records start and hold bands and
        regions that the host must release. The documents did not say so.
      - medium
-     - Proposed: the command writes 0 to TRIG_SOURCE for the sweep and
-       restores it afterwards. "Host program", ADC deskew, states what the
-       host sees until then.
-     - Open.
+     - The command reads TRIG_SOURCE and writes 0 to it before the
+       PATTERN_ON frame, and writes the saved value back once after the
+       PATTERN_OFF frame in every ending in which the device answers. After
+       a control reset it leaves the reset value and says so. A refusal
+       before the first write leaves TRIG_SOURCE untouched. "Host program",
+       ADC deskew, states what the host sees.
+     - The host tests of ``host/tests/test_deskew_source.py`` against the
+       loopback server, for every ending of the command ("Test plan", Host
+       program tests). Open at the top level, because the testbench's own
+       copy of the deskew steps does not write TRIG_SOURCE and no case checks
+       ``trig_out`` during a sweep.
    * - R20
      - A device calibrates at *P* = 23.85 ns in the tracked spread of 22.15
        to 24.35 ns, finds taps 0 to 30 clean and is set to tap 15 (0.375 ns).
