@@ -8,6 +8,7 @@ module band_ifft
   input  logic                 rst_n,
   input  logic                 trig_phase,
   input  logic                 in_valid,
+  input  logic                 in_valid_copy,
   input  logic                 in_first,
   input  logic [BAND_BITS-1:0] in_band,
   input  frame_tag_t           in_tag,
@@ -59,7 +60,7 @@ module band_ifft
   cplx_t                 lane_in_data;
   block_t                lane_in_block;
 
-  assign frame_start = in_valid && in_first && in_band[LOCAL_BITS-1:0] == '0;
+  assign frame_start = in_valid_copy && in_first && in_band[LOCAL_BITS-1:0] == '0;
 
   // Once started, the lane is fed every cycle, with zeros between frames, so that the
   // last block of a frame leaves the lane without waiting for the next frame.
@@ -71,11 +72,11 @@ module band_ifft
       lane_in_valid <= 1'b0;
     end else begin
       lane_in_valid <= in_valid || running;
-      if (in_valid)
+      if (in_valid_copy)
         running <= 1'b1;
-      if (in_valid && in_first)
+      if (in_valid_copy && in_first)
         lane_pos <= M_BITS'(1);
-      else if (in_valid || running)
+      else if (in_valid_copy || running)
         lane_pos <= lane_pos + 1'b1;
       if (frame_start)
         fill_slot <= !fill_slot;
@@ -432,6 +433,8 @@ module band_ifft
       idle_inputs <= 0;
     else begin
       idle_inputs <= in_valid ? 0 : idle_inputs + 1;
+      if (in_valid !== in_valid_copy)
+        $fatal(1, "band_ifft: the two copies of the input valid flag differ");
       if (in_valid && in_first && running && lane_pos != '0 && idle_inputs < BAND_LEN - 1)
         $fatal(1, "band_ifft: block cut short before the previous one left the lane");
       if (block_due && !(lane_out_valid && lane_out_first))

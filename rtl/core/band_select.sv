@@ -19,6 +19,7 @@ module band_select
   input  cplx_t                 rd_data,
 
   output logic                  valid,
+  output logic                  valid_copy,
   output logic                  first,
   output logic [BAND_BITS-1:0]  band,
   output frame_tag_t            tag,
@@ -273,6 +274,13 @@ module band_select
     endcase
 
   assign valid = stage_valid[OUT_STAGE];
+
+  // A second flip-flop of the last valid stage lets the inverse transform's lane scheduling
+  // sit away from its input registers. keep stops Yosys from merging the two.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) valid_copy <= 1'b0;
+    else        valid_copy <= stage_valid[OUT_STAGE-1];
   assign first = stage_first[OUT_STAGE];
   assign band  = BAND_BITS'(BAND_BASE) + BAND_BITS'(stage_band[OUT_STAGE]);
   assign tag   = frame_tag;

@@ -103,6 +103,7 @@ module rtsa_core
   logic [15:0] sat_count [2];
 
   logic                 band_valid [2];
+  logic                 band_valid_copy [2];
   logic                 band_first [2];
   logic [BAND_BITS-1:0] band_num   [2];
   frame_tag_t           band_tag   [2];
@@ -192,6 +193,7 @@ module rtsa_core
       .rd_bin     (rd_bin[i]),
       .rd_data    (rd_data[i]),
       .valid      (band_valid[i]),
+      .valid_copy (band_valid_copy[i]),
       .first      (band_first[i]),
       .band       (band_num[i]),
       .tag        (band_tag[i]),
@@ -214,6 +216,7 @@ module rtsa_core
       .rst_n      (rst_dp_n),
       .trig_phase (trig_phase[i]),
       .in_valid   (band_valid[i]),
+      .in_valid_copy (band_valid_copy[i]),
       .in_first   (band_first[i]),
       .in_band    (band_num[i]),
       .in_tag     (band_tag[i]),

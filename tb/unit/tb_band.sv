@@ -45,6 +45,7 @@ module tb_band #(
   cplx_t               rd_data [2];
 
   logic                 band_valid [2];
+  logic                 band_valid_copy [2];
   logic                 band_first [2];
   logic [BAND_BITS-1:0] band_num [2];
   frame_tag_t           band_tag [2];
@@ -81,6 +82,7 @@ module tb_band #(
       .rd_bin     (rd_bin[side]),
       .rd_data    (rd_data[side]),
       .valid      (band_valid[side]),
+      .valid_copy (band_valid_copy[side]),
       .first      (band_first[side]),
       .band       (band_num[side]),
       .tag        (band_tag[side]),
@@ -103,6 +105,7 @@ module tb_band #(
       .rst_n      (rst_dp_n),
       .trig_phase (trig_phase),
       .in_valid   (band_valid[side]),
+      .in_valid_copy (band_valid_copy[side]),
       .in_first   (band_first[side]),
       .in_band    (band_num[side]),
       .in_tag     (band_tag[side]),
