@@ -26,8 +26,10 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 (`flow/faults.py`), and synthesis of both variants at full size, packed with
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
-`.ci/run` installs what is missing. From a clean clone of 65eb623 with an
-empty HOME it passed in 33 min 59 s beside the coverage and model runs, and on
+`.ci/run` installs what is missing. From a clean clone of 0d73762 with an
+empty HOME it passed in 23 min 40 s beside release run r25 on a machine with
+15 processors (194 passed, 0 failed, 36 faults caught, 7 stages). From a clean
+clone of 65eb623 it passed in 33 min 59 s beside the coverage and model runs, and on
 babec58 on an otherwise idle machine it took 32 min 2 s, with both deskew
 top-level cases stopped at the 900 s limit they had then (known issue 24). It
 passed in 15 min 2 s on bfbfa9a, before the external trigger and read
@@ -51,8 +53,8 @@ content of its inputs changes.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds the line coverage and protocol model
-results to this section. Its RTL, testbenches and test list are those of
+Release 1.0 is commit 4855641, which added the line coverage and protocol
+model results to this section. Its RTL, testbenches and test list are those of
 015b26f, on which the simulations and release checks ran, and its placement
 flow is that of 51a0acf, on which release run r23 ran from a clean clone. Line
 coverage and `make model` ran on 1083493, whose RTL and tests are those of
@@ -73,10 +75,43 @@ time (known issue 24). Line coverage is 97.1% with every run passing, and the
 seven protocol model checks find no error within their five-minute limit. No
 bitstream has been loaded into a device.
 
+## After release 1.0
+
+Three findings of the late review are fixed on main after the release, and the
+shell lock was made again for them. Their figures come from the runs below on
+0d73762 and its documents, and every other figure of the status table comes
+from release 1.0.
+
+- The ADC serial port keeps a waiting frame and its own done or busy flag for
+  each side, so a sequencer frame and a host frame that meet are both sent once
+  (R18, adc_spi unit bench).
+- The SDRAM controller runs the 200 µs power-up wait only after
+  configuration and refreshes every 960 cycles, so a memory reset of up to
+  5.06 ms keeps every row within 64 ms (R21, sdram_reset_refresh).
+- The host program's deskew command sweeps with TRIG_SOURCE at 0 and writes
+  the kept value back (R19, host tests).
+- The band selector's RTL has a second copy of its valid flag for the inverse
+  transform's lane counters, but Yosys merges the two flip-flops, because only
+  the copy carries `keep` (known issue 25).
+
+| Check | Result |
+|---|---|
+| `make shell-lock` | free wide run on seed 1 met every clock, 27,781 cells of which 180 I/O locked (4229111) |
+| Release run r24 (4229111) | release rule met wide (all four seeds), not met narrow: seeds 1 and 4 missed clk_dp at 124.46 and 123.92 MHz on the band valid flag |
+| Release run r25 (0d73762) | release rule met for both variants: wide on all four seeds, narrow on seeds 1, 3 and 4 (clk_dp 138.20, 127.34, 133.35 MHz), seed 2 missed at 121.29 MHz; 0 of 27,601 shell cells and 180 I/O cells differ on all 16 pairs; crossings and R13 windows passed on every run; smallest margins clk_dp 1.9% (narrow 3) and clk_mem 3.0% (wide 2); 50 min 10 s (`runs/shell_lock_release.md`) |
+| CI | 194 passed, 0 failed, 36 faults caught, 7 stages, 23 min 40 s (0d73762) |
+| Four-state run | 5 passed in each variant, no unknown control output (0d73762) |
+| Netlist smoke test | 7 passed in each variant; netlist and RTL agree on 74 events, 19 trigger edges and 2,121 SDRAM lines (wide) and on 27 events, 24 edges and 2,158 SDRAM lines (narrow), the lines grown by the shorter refresh interval (0d73762) |
+| Line coverage | 97.1% (4,047 of 4,167 lines) against 90%, 110 passed, 0 failed, 43 min 32 s at `JOBS=4` beside r25 (0d73762) |
+| `make sim-full`, `make model` | not run after the release; the models do not depend on the RTL |
+
 ## Status
 
-Figures come from the runs named below, whose records are in `runs/`. Release
-1.0 is described in its own section below. The simulations and release checks
+Figures come from the runs named below, whose records are in `runs/`, and
+give the state of release 1.0. For the lock, the placement runs, CI, the
+four-state runs, the netlist smoke tests and line coverage of main after the
+release, see "After release 1.0" above, whose lock in
+`constraints/shell_lock.json` replaces the one named here. The simulations and release checks
 ran on 015b26f and the placement runs on 51a0acf, which differs from it
 only in the block RAM sites of the inverse transforms (`flow/block_sites.py`,
 `flow/pnr.sh`) and the four-state script's model copy. 65eb623 raises the time
@@ -118,8 +153,12 @@ limit of the deskew cases. The commits after
    seed 3). r22 on 015b26f missed clk_dp on seed 1 in both variants (118.69
    and 121.23 MHz) until the inverse transforms' block RAMs were bound. Locked
    runs use the static placer, because with HeAP router1 had not routed either
-   variant on seed 1 after 80 minutes (r18 and r19). No bitstream was loaded
-   into a device ("Release runs with the shell lock" run record).
+   variant on seed 1 after 80 minutes (r18 and r19). After the release, r24
+   around the lock made for the serial port and memory reset changes missed
+   the release rule in the narrow variant (seeds 1 and 4 at 124.46 and
+   123.92 MHz on the same valid flag), and r25 met it with narrow seed 2
+   missing at 121.29 MHz on that flag again. No bitstream was loaded into a
+   device ("Release runs with the shell lock" run record).
 2. The shell regions of "Floorplan" legalise the shell alone, but inside them
    the shell misses clk_dp (77.63 MHz), wclk_a (83.26 MHz) and clk_mem
    (102.36 MHz), so the lock is taken from a complete wide placement instead
@@ -199,7 +238,8 @@ limit of the deskew cases. The commits after
 12. Planted faults F001, F013, F015 to F018, F035 and F042 are listed as
     equivalent, F018 with its argument against the record DMA of 29ab99b,
     whose capture states have not changed since b26c06b ("Test plan", Planted
-    faults). F029 and F036 are listed misses. F029 empties the block loop of
+    faults). F044 is listed as equivalent, because with T_RP of 3 its changed
+    comparison is false either way. F029 and F036 are listed misses. F029 empties the block loop of
     `ram_tdp`, which exists only under SYNTHESIS, and no CI check counts the
     placed blocks. F036 stops LOSS_COUNT, which no testbench reads. F037 and
     F039 are caught only by the deskew top-level case, the slowest of the
@@ -214,8 +254,9 @@ limit of the deskew cases. The commits after
     they are tested only against the reference device over the loopback
     server. Its deskew command has run only against that server. The top-level
     deskew cases run the testbench's own copy of the procedure over taps 0 to
-    15, and the dwell has not been related to a bit error rate. The command
-    sweeps with the trigger output open (R19), does not notice a capture reset
+    15, and the dwell has not been related to a bit error rate. That copy does
+    not write TRIG_SOURCE, so no top-level case checks `trig_out` during a
+    sweep (R19 is covered by the host tests only). The command does not notice a capture reset
     that falls between two reads of a dwell (R17), and leaves the capture soft
     reset after deskew to the host.
 15. The full-size record case covers 1/131 of a region-filling record (32,000
@@ -265,21 +306,17 @@ limit of the deskew cases. The commits after
     sample, so a lane outside its eye also charges mismatches to the lanes
     above it. The deskew command therefore sweeps the lanes in order, and a
     lane above a failed one is not measured.
-20. The ADC serial port is shared by the reset sequencer and the host's
-    ADC_SPI register, and a collision loses a frame. A sequencer frame started
-    while a host frame is sent is dropped and the sequencer takes the host
-    frame's end for its own, so the channel alignment can run without the
-    ramp, and a host frame started in the sequencer's cycle is answered OK and
-    never sent (design review R18). The host must not write ADC_SPI while the
-    sequencer is in states 7 to 9, which it cannot ensure across a network
-    round trip. The proposed fix keeps a waiting frame and a done or busy flag for each side, and is not in this release, because it changes the shell after its lock.
+20. The ADC serial port's fix for colliding frames (R18) is tested by the
+    adc_spi unit bench and by the top-level cases that run the sequencer, but
+    no top-level case starts a host frame in the sequencer's states 7 to 9.
 21. The review of the external trigger, the deskew support and the read
     calibration was made after they were built ("Design review", R15 to R24),
     and most of its fixes are proposed, not made. The fix of R21 is built.
     The power-up wait runs only after configuration and refresh comes every
     960 cycles, so held records keep their SDRAM words through a memory reset
     of up to 5.06 ms but can lose them in a longer one, such as a loss of
-    clk_mem. The tests that cover it are not yet written. The region
+    clk_mem (sdram_reset_refresh). No top-level case holds a memory reset for
+    milliseconds. The region
     table, frozen flags and length counter have no reset but are written by
     logic that the memory reset clears asynchronously, so a reset close to a
     clk_mem edge can leave a mixed length or state (R22). The length of a
@@ -308,3 +345,9 @@ limit of the deskew cases. The commits after
     2,400 s and 3,600 s with line coverage (65eb623). With it CI passed in
     33 min 59 s beside the coverage and model runs. The deskew cases are its
     longest cases, about 1,000 s each with line coverage (1083493).
+25. The band selector's second flip-flop of its valid flag (0d73762), meant
+    for the inverse transform's lane counters, is merged with the first by
+    Yosys, because only the copy carries `keep`, so the routed designs of r25
+    still have one flip-flop on that path, and the narrow seed 1 pass of r25
+    comes from its placement, not from a second flip-flop. A `keep` on both flip-flops
+    and a release run with it have not been made.

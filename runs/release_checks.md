@@ -926,3 +926,29 @@ run on 015b26f had 68.9%. Its uncovered lines are those of the read function
 (lines 201 to 216, which the line count does not reach), the BAD_ADDRESS answer
 of the shell block, the timestamp snapshot request and its state, and two
 default arms.
+
+## Checks after release 1.0 on 0d73762
+
+The serial port, memory reset and valid flag changes after the release were
+checked from clean clones of 0d73762, beside release run r25 and each other.
+
+```
+env -i PATH=$PATH HOME=<empty> .ci/run
+flow/four_state.sh wide; flow/four_state.sh narrow
+JOBS=3 flow/netlist_smoke.sh wide; JOBS=3 flow/netlist_smoke.sh narrow
+JOBS=4 flow/coverage.sh
+```
+
+| Check | Wide | Narrow |
+|---|---|---|
+| `.ci/run` | 194 passed, 0 failed, 36 faults caught, 7 stages, 23 min 40 s (both variants) | |
+| `flow/four_state.sh` | 5 passed, 0 failed | 5 passed, 0 failed |
+| `flow/netlist_smoke.sh` | 7 passed, 74 and 74 events, 19 and 19 edges, 2,121 and 2,121 SDRAM lines | 7 passed, 27 and 27 events, 24 and 24 edges, 2,158 and 2,158 SDRAM lines |
+| `flow/coverage.sh` | 110 passed, 0 failed, 97.1% (4,047 of 4,167 lines), 43 min 32 s | (both variants in one run) |
+
+The SDRAM lines grew from 2,096 and 2,130, because refresh now comes every 960
+cycles. The netlist smoke tests of a78f3bb, before the valid flag copy, gave
+the same counts. The self-tests failed as they must. CI on 899c666, before the
+record model's memory reset window was widened, failed in top_wide_record_memory
+(`record 9: length 0, 773 post-trigger words in the model`). `make sim-full` and
+`make model` were not run after the release. The models do not depend on the RTL.

@@ -380,49 +380,161 @@ rule not met` for both variants, and exited with 1.
 Used: 63,199 LUT4 and carry cells and 60,509 flip-flops of 83,640 each, 176 of
 208 EBR and 140 of 156 multipliers wide; 61,579, 60,356, 166 and 132 narrow.
 
+## The lock made for the serial port and memory reset changes
+
+The ADC serial port that keeps a waiting frame for each side (design review
+R18) and the memory controller that skips the power-up wait after a later reset
+(R21) change the shell, so `make shell-lock` was run again twice.
+
+The first free wide run, with the serial port change alone, met every clock
+(clk_dp 132.05 MHz, clk_mem 138.97 MHz in 1,620 s) but its crossing check
+failed with 256 unlisted crossings from clk_ctrl into the eye monitor cells of
+channel B. Their source was the held eye command of `cdc_handshake`
+(`rtl/lib/cdc.sv` line 199 in the cell's `src` attribute), which Yosys had now
+named after the release synchronizer,
+`u_shell.g_released[0].u_sync.stages_TRELLIS_FF_DI_Q_..._TRELLIS_FF_Q`,
+instead of a name under `u_shell.u_regs`. The crossing table matched that row
+on its source, so it now matches the eye command on its destination cells
+(`u_shell.u_regs.g_eye[*].*`) in one row, which gives 0 failures among 2,738
+endpoints on both free runs. A second row matched on the source alone had
+failed the second run with `table line 51 ... matches no crossing`, because
+there the flip-flops had their own names again.
+
+The second free wide run, with both changes, met every clock in 1,635 s:
+clk_dp 133.67 MHz, clk_mem 137.72 MHz, clk_trig 127.32 MHz, clk_ctrl
+97.93 MHz. The lock holds 27,781 cells, 180 of them I/O.
+
+## r24: release of the new lock, narrow seed 1 missed
+
+`make release` from a clean clone of 4229111, 64 minutes 13 seconds, beside CI,
+the netlist smoke tests and a coverage run.
+
+| Run | Time | clk_dp | clk_mem | wclk_a | wclk_b | clk_tx | rgmii_rxc | clk_trig | clk_ctrl | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|
+| target | | 125 | 133.33 | 125 | 125 | 125 | 125 | 62.5 | 62.5 | |
+| wide 1 | 1,985 s | 138.05 | 137.72 | 192.31 | 204.46 | 174.64 | 199.96 | 111.27 | 96.94 | 0 of 2,738 |
+| wide 2 | 1,725 s | 136.11 | 137.72 | 193.69 | 185.60 | 162.10 | 204.96 | 113.35 | 98.10 | 0 of 2,738 |
+| wide 3 | 1,446 s | 142.57 | 137.31 | 190.26 | 199.04 | 162.55 | 210.48 | 125.34 | 94.46 | 0 of 2,738 |
+| wide 4 | 1,530 s | 135.45 | 140.92 | 190.66 | 200.88 | 162.76 | 203.96 | 130.23 | 98.30 | 0 of 2,738 |
+| narrow 1 | 1,801 s | **124.46** | 140.00 | 194.17 | 193.31 | 171.79 | 207.77 | 104.12 | 89.91 | 0 of 4,070 |
+| narrow 2 | 1,873 s | 136.44 | 138.52 | 190.66 | 187.62 | 164.77 | 204.96 | 98.97 | 87.71 | 0 of 4,070 |
+| narrow 3 | 3,609 s | 135.41 | 137.29 | 192.31 | 198.73 | 167.56 | 204.96 | 98.11 | 89.65 | 0 of 4,070 |
+| narrow 4 | 1,829 s | **123.92** | 138.99 | 194.59 | 189.75 | 172.18 | 204.96 | 104.84 | 88.28 | 0 of 4,070 |
+
+```
+wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+narrow: seeds meeting every clock: 2, 3; all seeds reported; shells identical; release rule not met (committed seed 1)
+```
+
+All 16 pairs gave `27601 shell cells and 180 I/O cells compared, 0 differ`,
+and the R13 pointer window (3.71 to 5.95 ns) and the `trig_phase` toggle (4.56
+to 5.63 ns) passed on every run. Narrow seeds 1 and 4 missed on the path of
+narrow seed 4 in r23: the band selector's output valid flag, placed with the
+inverse transform's input registers, reaches the lane's start and position
+counters and their block scheduling three LUTs later.
+
+```
+clk-to-q  0.40  0.40 Source u_core.g_input[0].u_band_ifft.in_valid_TRELLIS_FF_Q.Q
+ routing  4.33  4.73 Net u_core.band_valid[1] (31,3) -> (52,75)
+ routing  1.04  8.03 Net ..._TRELLIS_FF_Q_CE (56,88) -> (...)
+```
+
+0d73762 gives the band selector a second flip-flop of that flag (kept apart by
+a `keep` attribute) for the counters alone, so each copy can be placed by its
+loads. The value is the same in every cycle, and a simulation check in
+`band_ifft` stops a run where the two differ. The check was seen to fail
+(`band_ifft: the two copies of the input valid flag differ`) with the copy
+taken one stage early in a scratch copy of the tree. The band selector was not
+timed alone after this change.
+
+## r25: release with the valid flag copy, met
+
+`make release` from a clean clone of 0d73762, 50 minutes 10 seconds, beside
+CI, the four-state runs and a coverage run. Every run bound the 27,781 locked
+cells, and every run that met its clocks packed its bitstream (7 of 8).
+
+| Run | Time | clk_dp | clk_mem | wclk_a | wclk_b | clk_tx | rgmii_rxc | clk_trig | clk_ctrl | Crossings |
+|---|---|---|---|---|---|---|---|---|---|---|
+| target | | 125 | 133.33 | 125 | 125 | 125 | 125 | 62.5 | 62.5 | |
+| wide 1 | 2,767 s | 134.63 | 144.40 | 192.38 | 195.01 | 163.35 | 207.86 | 101.42 | 97.91 | 0 of 2,738 |
+| wide 2 | 1,754 s | 136.52 | 137.31 | 190.77 | 192.53 | 158.63 | 207.08 | 111.41 | 98.43 | 0 of 2,738 |
+| wide 3 | 1,794 s | 145.29 | 137.72 | 190.77 | 195.69 | 166.97 | 205.93 | 107.10 | 98.01 | 0 of 2,738 |
+| wide 4 | 1,906 s | 137.16 | 144.15 | 192.31 | 187.27 | 166.94 | 202.63 | 110.84 | 97.94 | 0 of 2,738 |
+| narrow 1 | 1,983 s | 138.20 | 143.02 | 190.69 | 195.58 | 169.61 | 211.24 | 101.63 | 88.72 | 0 of 4,070 |
+| narrow 2 | 1,995 s | **121.29** | 141.70 | 184.81 | 193.09 | 169.58 | 207.99 | 101.84 | 90.44 | 0 of 4,070 |
+| narrow 3 | 2,323 s | 127.34 | 140.92 | 190.77 | 186.22 | 165.15 | 209.42 | 100.07 | 93.00 | 0 of 4,070 |
+| narrow 4 | 2,569 s | 133.35 | 146.74 | 190.59 | 198.77 | 171.12 | 203.79 | 105.61 | 86.05 | 0 of 4,070 |
+
+```
+wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+narrow: seeds meeting every clock: 1, 3, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+```
+
+JTAG met 213.08 to 214.64 MHz against 25 MHz, and no run has a hold
+violation. All 16 pairs gave `27601 shell cells and 180 I/O cells compared, 0
+differ`. The R13 pointer window gave 3.71 to 5.95 ns and the `trig_phase`
+toggle 4.56 to 5.64 ns. The smallest margins of passing runs are clk_dp at
+1.9% (narrow 3) and clk_mem at 3.0% (wide 2). clk_mem sits at 137.31 to
+146.74 MHz on every run, where r23 reached 141.16 to 151.77 MHz.
+
+Narrow 2 missed on the same valid flag, now named after the copy:
+
+```
+clk-to-q  0.40  0.40 Source u_core.g_input[0].u_band_select.valid_copy_TRELLIS_FF_Q.Q
+ routing  3.53  3.93 Net u_core.band_valid[1] (30,4) -> (43,64)
+ routing  1.93  7.19 Net u_core.g_input[0].u_band_ifft.due_LUT4_D_Z[0] (52,64) -> (55,89)
+```
+
+The routed netlist has only that one flip-flop on `band_valid[1]`. Yosys
+merged the band selector's two copies, because only the new one carries
+`keep`, so the copy did not reach the netlist, and the narrow seed 1 pass
+comes from a different placement of the same logic. Both flip-flops need
+`keep` before the copy can act, and that has not been run.
+
 ## Utilization by unit
 
-`flow/unit_usage.py` on the netlists of 015b26f, which r22 and r23 place (the
-binding of 51a0acf does not change synthesis). Each of the shell's 273 pairing
-LUTs is named after the flip-flop it feeds and counted with that flip-flop's
-unit. The table columns are the unit table's estimates times the unit count.
-Against the netlists of bfbfa9a, which r18 to r20 placed, the SDRAM controller,
-capture and readout DMA grew from 5,047 to 6,330 LUT4 with the read
-calibration and its 32 delay lines.
+`flow/unit_usage.py` on the netlists of 0d73762, which r25 places. Each of the
+shell's pairing LUTs is named after the flip-flop it feeds and counted with
+that flip-flop's unit. The table columns are the unit table's estimates times
+the unit count. Against the netlists of 015b26f the MAC, host port and
+register bus grew from 5,617 to 6,161 LUT4 (wide) and the timestamp, trigger
+I/O, clock monitor and resets fell from 2,837 to 2,446. The serial port grew
+from 74 to 105 LUT4 with its waiting frames, and the cause of the larger move
+between the two units was not traced.
 
 Wide:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 763 | 14 | 1,605 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,282 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,431 | 0 | 1,095 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 12,884 | 62 | 13,128 | 30 | 36 | 8,000 | 20 | 28 |
-| Trigger engine with band contexts | 2 | 889 | 0 | 1,145 | 0 | 0 | 1,400 | 0 | 0 |
-| Pretrigger buffer, record packer | 4 | 770 | 8 | 777 | 32 | 0 | 1,600 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 6,330 | 0 | 5,326 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,617 | 80 | 6,434 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,837 | 0 | 1,585 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 55,803 | 312 | 60,629 | 176 | 140 | 50,400 | 150 | 108 |
+| ADC input, deskew, overlap framer | 2 | 766 | 14 | 1,604 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,276 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,442 | 0 | 1,108 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 12,880 | 62 | 13,126 | 30 | 36 | 8,000 | 20 | 28 |
+| Trigger engine with band contexts | 2 | 889 | 0 | 1,160 | 0 | 0 | 1,400 | 0 | 0 |
+| Pretrigger buffer, record packer | 4 | 793 | 8 | 781 | 32 | 0 | 1,600 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 6,319 | 0 | 5,309 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 6,161 | 80 | 6,669 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,446 | 0 | 1,390 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 55,972 | 312 | 60,681 | 176 | 140 | 50,400 | 150 | 108 |
 
 Narrow:
 
 | Unit | Count | LUT4 | LUT RAM (DPR16X4) | FF | EBR | MULT | Table LUT4 | Table EBR | Table MULT |
 |---|---|---|---|---|---|---|---|---|---|
-| ADC input, deskew, overlap framer | 2 | 762 | 14 | 1,605 | 8 | 0 | 2,800 | 8 | 0 |
-| 8,192-point real forward FFT | 2 | 24,272 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
-| Bin select, window multiply | 2 | 1,583 | 0 | 1,298 | 16 | 8 | 3,000 | 12 | 8 |
-| Inverse FFT with magnitude | 2 | 10,196 | 62 | 10,706 | 20 | 28 | 6,000 | 12 | 22 |
-| Trigger engine with band contexts | 2 | 1,989 | 10 | 2,274 | 0 | 0 | 3,000 | 0 | 0 |
-| Pretrigger buffer, record packer | 16 | 784 | 8 | 803 | 32 | 0 | 4,000 | 32 | 0 |
-| SDRAM controller, capture and readout DMA | 1 | 6,330 | 0 | 5,326 | 8 | 0 | 3,900 | 8 | 0 |
-| Gigabit MAC, UDP host port, register bus | 1 | 5,652 | 80 | 7,356 | 2 | 0 | 4,500 | 10 | 0 |
-| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,819 | 0 | 1,574 | 0 | 0 | 1,200 | 0 | 0 |
-| Total | | 54,387 | 322 | 60,476 | 166 | 132 | 52,400 | 142 | 102 |
+| ADC input, deskew, overlap framer | 2 | 735 | 14 | 1,593 | 8 | 0 | 2,800 | 8 | 0 |
+| 8,192-point real forward FFT | 2 | 24,278 | 148 | 29,534 | 80 | 96 | 24,000 | 60 | 72 |
+| Bin select, window multiply | 2 | 1,570 | 0 | 1,296 | 16 | 8 | 3,000 | 12 | 8 |
+| Inverse FFT with magnitude | 2 | 10,189 | 62 | 10,704 | 20 | 28 | 6,000 | 12 | 22 |
+| Trigger engine with band contexts | 2 | 1,991 | 10 | 2,277 | 0 | 0 | 3,000 | 0 | 0 |
+| Pretrigger buffer, record packer | 16 | 753 | 8 | 796 | 32 | 0 | 4,000 | 32 | 0 |
+| SDRAM controller, capture and readout DMA | 1 | 6,319 | 0 | 5,309 | 8 | 0 | 3,900 | 8 | 0 |
+| Gigabit MAC, UDP host port, register bus | 1 | 6,252 | 80 | 7,618 | 2 | 0 | 4,500 | 10 | 0 |
+| Timestamp, trigger I/O, clock monitor, resets | 1 | 2,472 | 0 | 1,401 | 0 | 0 | 1,200 | 0 | 0 |
+| Total | | 54,559 | 322 | 60,528 | 166 | 132 | 52,400 | 142 | 102 |
 
 ## Placement pictures
 
-`runs/place_wide.png` and `runs/place_narrow.png` are the seed 1 runs of r23
+`runs/place_wide.png` and `runs/place_narrow.png` are the seed 1 runs of r25
 (`python3 flow/place_png.py ROUTED PNG --shell white`), with the shell drawn in
 white, so the white area is the same in both.
 
