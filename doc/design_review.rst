@@ -15,8 +15,10 @@ calibration were built before they were reviewed. They were then reviewed in
 the same way from the requirements, the architecture and this manual, which
 gave R15 to R24. Each finding was read against the RTL, the host program and
 the testbenches, and a finding that the RTL shows not to happen has no row.
-The RTL is not changed for these rows in this release, so their fixes are
-proposed, except where the fix is to the documentation or the host program.
+Release 1.0 left the RTL unchanged for these rows. Since then R18, R19 and
+R21 have been fixed, and a fix marked as proposed is not yet in the RTL or the
+host program. The other rows give the fix as built or the correction made to
+the documentation.
 
 A finding is rated high when it breaks a requirement in normal operation or
 after any reset, medium when it breaks one only after a configuration change
@@ -300,10 +302,16 @@ capture sound.
        so channel B's latency then differs from channel A's. A host cannot
        keep out of states 7 to 9 across a network round trip.
      - high
-     - Proposed, in the shell: ADC_SPI answers BUSY in sequencer states 7 to
-       9, and the sequencer waits for the port to be idle before it sends its
-       own frame.
-     - Open.
+     - The serial port keeps a waiting frame and its own done or busy flag
+       for each side. A frame that either side starts is sent once, the
+       sequencer's first when both start in one cycle, and the sequencer is
+       told only of the end of its own frame.
+     - adc_spi and selftest_adc_spi_corrupt, written from the port's
+       specification: 400 runs with sequencer starts at every bit of a host
+       frame, host starts in sequencer frames, starts in one cycle and
+       control resets with a frame waiting. Against the previous port the
+       bench failed 1,997 checks, among them sequencer and host frames never
+       sent and ``seq_done`` after a host frame.
    * - R19
      - Band 0 has a low threshold while the deskew command sweeps in RUN with
        the trigger output open. A lane outside its eye puts random bits into
@@ -347,11 +355,23 @@ capture sound.
        just before the reset waits 64.04 ms + G, which exceeds the assumed
        part's period for every reset length.
      - high
-     - Proposed: a memory-domain reset alone skips the power-up wait, since
-       the part stays powered, and ``REFRESH_CYCLES`` becomes 960 (58.98 ms).
-       The bound on the reset length then follows and is stated.
-     - Open. The top-level testbench shortens the power-up wait to about
-       2 µs, so no case runs the full wait across a memory reset.
+     - The power-up wait runs once after configuration. A flip-flop without
+       reset records its end, and after every later memory or board reset
+       the controller deselects the part for 9 cycles (tRFC) and then issues
+       PRECHARGE ALL, the eight refreshes, LOAD MODE REGISTER and the
+       calibration. ``mem_ready`` follows 4,907 cycles after the release.
+       ``REFRESH_CYCLES`` is 960, so 8,192 refreshes take 58.98 ms, and every
+       row keeps 64 ms for a memory reset of up to 5.06 ms ("SDRAM
+       controller", Refresh across a reset). A longer reset, such as a loss
+       of clk_mem, can still lose SDRAM contents.
+     - sdram_reset_refresh, written from the specification of the change:
+       the wait after configuration and after a reset inside it, resets in
+       mid-write and in the initialisation without the wait, idle refresh gaps
+       of 960 cycles, and a 5 ms reset placed just before a refresh with the
+       SDRAM model's 64 ms check of every row (longest gap 63.93 ms). It failed
+       on the former controller with 649 rows past 64 ms. The top-level memory
+       reset cases (top_<v>_record_memory, top_<v>_memcal_resets) run the
+       restart without the wait.
    * - R22
      - ``rst_mem_n`` is asserted at any phase of clk_mem, and the registers
        that drive the writes of the region table, the frozen flags and the

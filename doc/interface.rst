@@ -358,7 +358,8 @@ Statuses
 Status               Returned for
 ===================  =================================================================
 BUSY                 a shadow write, window write or APPLY while apply-busy, and an
-                     ADC serial frame while the port is busy
+                     ADC serial frame while the host's previous frame is waiting or
+                     being sent
 BAD_ADDRESS          an unmapped or misaligned address, a write to a read-only and a
                      read of a write-only register
 DOMAIN_IN_RESET      an access to a register of a domain that is in reset, or that does
@@ -658,22 +659,12 @@ Control reset during a deskew sweep                every target is cleared and e
                                                    request in flight is discarded. The ADC is not reset and stays
                                                    on its ramp until the host sends the PATTERN_OFF frame ("Clocks
                                                    and resets", Resets during deskew)
-ADC_SPI write while the sequencer starts           BUSY while the port is busy. A frame written in the clk_ctrl
-PATTERN_ON or PATTERN_OFF                          cycle before the sequencer's start appears at the port, or in
-                                                   the same cycle, is answered OK and never sent, because the
-                                                   sequencer's frame is taken
-Sequencer frame (PATTERN_ON, PATTERN_OFF) while a  the sequencer's frame is not sent, and the sequencer takes the
-host frame is being sent                           end of the host frame for the end of its own. Alignment then
-                                                   runs without the ramp, or the ADC stays on its ramp after it.
-                                                   The host must not write ADC_SPI while the sequencer is in states
-                                                   7 to 9, which it cannot ensure from STATUS across the network
-                                                   ("Design review", R18)
 MEM_CAL or STATUS bit 11 read during the read      answered OK from the shell, without the memory domain. Both read
 calibration or a memory-domain reset               0 from the second or third clk_ctrl edge after the memory reset
                                                    is asserted until the second or third after the calibration has
                                                    ended, because the done flag reaches clk_ctrl through a
                                                    two-flip-flop synchronizer. Before that the previous results
-                                                   are read, which do not change until the power-up wait has passed
+                                                   are read, which do not change until the initialisation has ended
 Register access during the read calibration        answered normally. The memory domain is out of reset, so the
                                                    record registers are served by the DMA and a REC_RELEASE takes
                                                    effect
@@ -706,6 +697,12 @@ Register read of a domain in reset                 error at once, no access made
 Register access in the first cycle after the       answered normally
 control-domain view of a reset ends
 Host port and JTAG requests in one cycle           both executed, one after the other, order free
+ADC_SPI write while the sequencer starts or        answered OK, the host frame is sent right after the sequencer
+sends PATTERN_ON or PATTERN_OFF                    frame, and ADC_SPI bit 31 stays set until the host frame has
+                                                   ended
+Sequencer frame started while a host frame is      the sequencer frame waits and is sent right after the host
+being sent                                         frame, and the sequencer is told only of its own frame's end
+Sequencer read frame                               ADC_SPI bits 7:0 unchanged
 JTAG update while its previous request is          refused, not executed, refused bit set
 unanswered
 APPLY while the datapath is in reset               executed, busy ends at once and the bank copy runs behind it

@@ -215,7 +215,9 @@ Unit testbenches
      - SDRAM model alone
      - Commands driven directly at a second model instance, one sequence per rule of the SDRAM model
        below, each of which must raise its own violation, and a clean initialisation, byte-mask write,
-       read-mask latency and recovery that must raise none
+       read-mask latency and recovery that must raise none. The instance has a refresh period of 1 ms,
+       so one round of 8,192 refreshes at tRFC fits in it and a refresh 1,010 µs after the first of
+       the round does not
      - 
    * - sdram_calibration
      - ``sdram_ctrl`` with read windows on every pin of the SDRAM model
@@ -225,6 +227,23 @@ Unit testbenches
        only after a write and 128 read words since the reset, then random bursts against the shadow
        memory with all pins clean ("SDRAM read calibration" and "Tests of the SDRAM read calibration"
        run records)
+     - Resets
+   * - sdram_reset_refresh
+     - as above, over one refresh period
+     - A reset in the first half of the power-up wait, after which no command may come for
+       ``POWER_UP_CYCLES``. A memory reset in mid-write with a read held at the port, and a second one
+       two cycles after the fourth refresh of the initialisation that follows. After each of these
+       and a 5 ms reset the first command must come within 16 cycles of the release, and the
+       commands up to ``mem_ready`` must repeat those after power-up in order and cycle for cycle from
+       the first, which is PRECHARGE ALL, followed by eight AUTO REFRESH and the mode word 0x037. Every
+       gap between two AUTO REFRESH commands on an idle bus must be 960 cycles, and every refresh after
+       the mode register must lie within 300 cycles of the 960-cycle grid of its first. The 5 ms reset
+       and the bursts around the refresh that returns to the last row refreshed before it are
+       described below
+     - R21, Resets
+   * - adc_spi
+     - ``adc_spi`` with an ADC model
+     - 400 runs of sequencer and host frames, described under ADC serial port below
      - Resets
 
 The trigger testbench also checks one engine latency for every event, one
@@ -271,7 +290,11 @@ tRFC                                66 ns (9 clocks)     AUTO REFRESH and the ne
                                                          REGISTER
 tMRD                                2 clocks             LOAD MODE REGISTER and the next command other than NOP
 Refresh interval                    9 intervals owed     at every edge, whole 7.8125 µs intervals since the power-up
-                                                         wait less the AUTO REFRESH commands issued
+                                                         wait, without the time in which the clock stood, less the
+                                                         AUTO REFRESH commands issued
+Refresh period                      64 ms                an AUTO REFRESH and the previous refresh of its row, and at
+                                                         the end of a run the row refreshed longest ago
+                                                         (``REFRESH_PERIOD_NS``)
 Bank state                                               READ or WRITE to an idle bank or one in auto precharge,
                                                          ACTIVE to an open bank, AUTO REFRESH or LOAD MODE REGISTER
                                                          with a bank open, PRECHARGE during an auto precharge
@@ -280,10 +303,17 @@ Bus turnaround                                           ``dq`` differs from a b
                                                          data, an unknown bit in an unmasked write byte
 ==================================  ===================  ===========================================================
 
-The refresh rule follows from 8,192 refreshes in 64 ms, one per 7.8125 µs, with up to nine of them
-postponed. An unknown chip select, an unknown command with chip select low, an interleaved burst, a
-reserved burst length, CAS latency or mode bit, auto precharge with a full-page burst and BURST
-TERMINATE of an auto-precharge burst are reported in the same way, because they are not modelled.
+The refresh interval rule follows from 8,192 refreshes in 64 ms, one per 7.8125 µs, with up to nine
+of them postponed. The controller stops the clock only in its reset, and the time in which the clock
+stands is left out of that rule, because the refresh period rule covers it. For the period, every
+AUTO REFRESH refreshes the next of the 8,192 rows of the part's own counter, which a memory reset
+does not clear, and a row that has not been refreshed yet counts from the first AUTO REFRESH. An
+ACTIVE is not taken as a refresh of its row. Limits in clocks count edges of ``sdram_clk``, so a
+command before a memory reset and one after it must be as many edges apart as without the reset. The
+testbench calls ``check_refresh_period`` at the end of every test. An unknown chip select, an
+unknown command with chip select low, an interleaved burst, a reserved burst length, CAS latency or
+mode bit, auto precharge with a full-page burst and BURST TERMINATE of an auto-precharge burst are
+reported in the same way, because they are not modelled.
 
 The part figures above are assumptions, the same as those of "SDRAM controller", Assumed part, and
 the output delay of 5.4 ns is its access time and turn-off time at CAS latency 3 from the I/O timing
@@ -311,6 +341,18 @@ after all its words are in the write queue, whose head is ``mem_wr_data``, and e
 taken. The testbench builds the controller with ``POWER_UP_CYCLES`` shortened to the model's 2 µs
 plus 20 cycles and every other parameter at its default, except ``T_RCD`` in the self-test.
 
+sdram_reset_refresh runs for about 64.2 ms of simulated time and 50 s on one processor, because the
+refresh that returns to a row refreshed before the reset comes only after the part's counter has
+gone round all 8,192 rows, 58.9 ms after the release. Its time-out is 100 ms instead of 50 ms. That
+refresh comes 8,184 intervals of 960 cycles after the initialisation, and the row has also waited
+from its last refresh to the reset and waits for the burst that delays the returning refresh. The
+first of these is largest when the reset comes just before the next refresh is due, one interval
+after the last, so the reset is asserted 952 cycles after an AUTO REFRESH on an idle bus and not
+just after one. Alternating 256-word bursts then run from three refreshes before the returning one
+until it has been issued. The reset lasts 5 ms (``+reset_us``), about the longest memory reset that
+keeps the refresh period ("SDRAM controller", Reset). The model reports the longest gap between two
+refreshes of one row, and the test requires it to exceed the reset.
+
 The run of ``flow/sim.sh sdram`` on commit 0cacc57 passed every SDRAM test with no model violation
 and measured the figures below.
 
@@ -331,6 +373,76 @@ selftest_sdram_trcd    33 violations, the first "tRCD before WRITE 1 clocks, 2 n
 =====================  =====================================================================================
 
 The SDRAM write rate lags the offered rate only by the words still queued when the window closes.
+
+ADC serial port
+~~~~~~~~~~~~~~~
+
+``tb/unit/tb_adc_spi.sv`` drives ``adc_spi`` through its ports as the reset
+controller's sequencer and the ADC_SPI register do, and models the ADC on SCLK,
+CS_N and SDIO. The sequencer starts a frame only after the ``seq_done`` of its
+last one, and never earlier than a registered sequencer would. The host starts a
+frame only while ``reg_busy`` is low. The ADC model decodes every frame from the
+pins and keeps the list of decoded frames. It answers a read with a random byte
+after the instruction, changes SDIO after each falling SCLK edge and drives an
+undefined bit for a random 0 to 4 cycles before each data bit. While it does not
+drive, SDIO carries random bits.
+
+A run is one of the following, drawn at random:
+
+* a host start, then a sequencer start in the same cycle, around the end of the
+  host frame, or in each of its 24 bits in turn at a random cycle of the bit,
+* a sequencer start, then a host start placed in the same way,
+* both starts in one cycle,
+* 4,000 cycles of random traffic from both sides.
+
+A quarter of the collision runs and half of the traffic runs are cut by a
+control reset of 1 to 6 cycles at a random point, in mid-frame, with a frame
+waiting, or idle. Three releases in four are followed by a start from one side
+or both in the first cycle out of reset, and the next run starts no earlier than
+250 cycles after the release. A run that has not settled 1,600 cycles after its
+last start is reported and ended by a reset.
+
+Every frame must reach the pins exactly once, whole, and in the order of its
+start, with the sequencer's frame first when both start in one cycle. A frame
+that passes over an earlier one is reported for each frame it passed. The
+figures below are those of the port before per-side status was added, in
+``clk_ctrl`` cycles.
+
+=======================================  ==========  ==================================================
+Rule                                     Limit       Between
+=======================================  ==========  ==================================================
+First rising SCLK                        5           CS_N falling and the first rising SCLK
+SCLK period                              8           rising SCLK edges of one frame
+SCLK high                                3           rising and falling SCLK
+SDIO setup and hold                      4           a change of SDIO or of its drive and a rising SCLK
+CS_N rising                              0           the 24th falling SCLK and CS_N rising
+Frame due                                2 at most   the start, or the end of the frame ahead, and
+                                                     CS_N falling
+``seq_done``                             2 at most   CS_N rising after a sequencer frame and the one
+                                                     ``seq_done`` pulse of that frame
+``reg_busy`` set                         0           the host start and ``reg_busy`` set
+``reg_busy`` clear                       1 at most   CS_N rising after the host frame and
+                                                     ``reg_busy`` low
+=======================================  ==========  ==================================================
+
+SDIO must be driven at every bit of the instruction and of a write, and released
+on the falling SCLK edge that ends the instruction of a read until CS_N rises.
+Between frames SCLK is low and SDIO is not driven. ``seq_done`` is never set
+after a host frame or for a second cycle. Outside a host read frame and the
+cycle in which it ends, ``read_data`` equals the byte that the ADC returned for
+the last host read, whatever the sequencer reads. During a reset CS_N is high,
+SCLK low, SDIO released and ``seq_done``, ``reg_busy`` and ``read_data`` are 0,
+and after it no frame reaches the pins unless it was started after the release.
+The run fails unless a sequencer start met every SCLK bit of a host frame and
+its last three cycles, and unless frames waited on both sides, both sides
+started in one cycle and resets came in mid-frame and with a frame waiting.
+
+The bench does not check the cycle in which ``adc_spi`` samples SDIO within the
+bit, only that it samples after the ADC's output delay and before the next
+falling SCLK edge. The timing window of "Clocks and resets", Serial port, at the
+pads is not checked, and a frame started by a caller outside its rules (a
+second sequencer frame before ``seq_done``, a host write while ``reg_busy`` is
+set) is never driven.
 
 Record stream model
 ~~~~~~~~~~~~~~~~~~~
@@ -699,6 +811,7 @@ selftest_record_corrupt      Bit 0 of every expected sample word of the record b
 selftest_rec_dma_corrupt     A wrong record number in the expected header of the record DMA bench
 selftest_host_train_replay   The sequence number of the fourth expected packet of
                              train_answer_lost_behind_later changed
+selftest_adc_spi_corrupt     Bit 0 of the sixth frame decoded by the ADC model of adc_spi flipped
 ===========================  ==========================================================================
 
 Ethernet and host port testbenches
