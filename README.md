@@ -26,9 +26,10 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 (`flow/faults.py`), and synthesis of both variants at full size, packed with
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
-`.ci/run` installs what is missing. From a clean clone of 0d73762 with an
-empty HOME it passed in 23 min 40 s beside release run r25 on a machine with
-15 processors (194 passed, 0 failed, 36 faults caught, 7 stages). From a clean
+`.ci/run` installs what is missing. From a clean clone of b6c93bb with an
+empty HOME it passed in 22 min 5 s on an otherwise idle machine with 15
+processors (194 passed, 0 failed, 36 faults caught, 7 stages), and on 0d73762,
+whose code is the same, in 23 min 40 s beside release run r25. From a clean
 clone of 65eb623 it passed in 33 min 59 s beside the coverage and model runs, and on
 babec58 on an otherwise idle machine it took 32 min 2 s, with both deskew
 top-level cases stopped at the 900 s limit they had then (known issue 24). It
@@ -99,7 +100,7 @@ from release 1.0.
 | `make shell-lock` | free wide run on seed 1 met every clock, 27,781 cells of which 180 I/O locked (4229111) |
 | Release run r24 (4229111) | release rule met wide (all four seeds), not met narrow: seeds 1 and 4 missed clk_dp at 124.46 and 123.92 MHz on the band valid flag |
 | Release run r25 (0d73762) | release rule met for both variants: wide on all four seeds, narrow on seeds 1, 3 and 4 (clk_dp 138.20, 127.34, 133.35 MHz), seed 2 missed at 121.29 MHz; 0 of 27,601 shell cells and 180 I/O cells differ on all 16 pairs; crossings and R13 windows passed on every run; smallest margins clk_dp 1.9% (narrow 3) and clk_mem 3.0% (wide 2); 50 min 10 s (`runs/shell_lock_release.md`) |
-| CI | 194 passed, 0 failed, 36 faults caught, 7 stages, 23 min 40 s (0d73762) |
+| CI | 194 passed, 0 failed, 36 faults caught, 7 stages, 22 min 5 s on an idle machine (b6c93bb) and 23 min 40 s beside r25 (0d73762) |
 | Four-state run | 5 passed in each variant, no unknown control output (0d73762) |
 | Netlist smoke test | 7 passed in each variant; netlist and RTL agree on 74 events, 19 trigger edges and 2,121 SDRAM lines (wide) and on 27 events, 24 edges and 2,158 SDRAM lines (narrow), the lines grown by the shorter refresh interval (0d73762) |
 | Line coverage | 97.1% (4,047 of 4,167 lines) against 90%, 110 passed, 0 failed, 43 min 32 s at `JOBS=4` beside r25 (0d73762) |
@@ -344,7 +345,9 @@ limit of the deskew cases. The commits after
     top-level cases reached the 900 s limit of a case, so their limit is now
     2,400 s and 3,600 s with line coverage (65eb623). With it CI passed in
     33 min 59 s beside the coverage and model runs. The deskew cases are its
-    longest cases, about 1,000 s each with line coverage (1083493).
+    longest cases, about 1,000 s each with line coverage (1083493). On a
+    machine with 15 processors CI took 22 min 5 s from a clean clone of
+    b6c93bb, with the deskew cases at 623 and 629 s.
 25. The band selector's second flip-flop of its valid flag (0d73762), meant
     for the inverse transform's lane counters, is merged with the first by
     Yosys, because only the copy carries `keep`, so the routed designs of r25
