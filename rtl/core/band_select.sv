@@ -275,8 +275,8 @@ module band_select
 
   assign valid = stage_valid[OUT_STAGE];
 
-  // A second flip-flop of the last valid stage lets the inverse transform's lane scheduling
-  // sit away from its input registers. keep stops Yosys from merging the two.
+  // A second flip-flop of the last valid stage for the inverse transform's lane scheduling.
+  // Yosys still merges it with the first, which carries no keep, so the netlist has one.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) valid_copy <= 1'b0;
