@@ -31,6 +31,9 @@ module adc_source #(
   real lane_blur_a [7];
   real lane_blur_b [7];
   bit  running = 1'b0;
+  // one channel's clock and data held while the other runs
+  bit  stop_a = 1'b0;
+  bit  stop_b = 1'b0;
   bit  ramp = 1'b0;
   bit  mute = 1'b0;
   int  broken_lane = -1;
@@ -88,6 +91,7 @@ module adc_source #(
   // Every edge is launched as its own process, because a skew can exceed half a bit period
   // and an intra-assignment delay would hold the launching process.
   task automatic launch_dco(input int channel, input logic level, input realtime delay);
+    if (channel == 0 ? stop_a : stop_b) return;
     fork
       begin
         #(delay);
@@ -131,6 +135,7 @@ module adc_source #(
 
     // With a blur of a whole bit or more the lane never settles and has no good tap.
     task automatic launch(input int channel, input logic level, input real skew, input real blur);
+      if (channel == 0 ? stop_a : stop_b) return;
       fork
         begin
           if (blur > 0.0) begin

@@ -1343,6 +1343,301 @@ module tb_top #(
     #(1ns * $urandom_range(15000, 25000) + FRAME_LEN * 12ns);
   endtask
 
+  // sequencer states in STATUS bits 27:24
+  localparam int STATE_HOLD = 0, STATE_RUN = 11;
+
+  task automatic wait_state(input int state, input realtime limit);
+    logic [31:0] status;
+    realtime deadline;
+    bit err;
+    deadline = $realtime + limit;
+    do begin
+      reg_read(SHELL_STATUS, status, err);
+      if (!err && int'(status[27:24]) == state) return;
+      #(500ns);
+    end while ($realtime < deadline);
+    check(1'b0, $sformatf("sequencer state %0d not reached within %.0f us, shell status %h", state, limit / 1us,
+                          status));
+  endtask
+
+  // restart of the datapath as the core sees it: the release, the frames of input A leaving the framer
+  // in order, and the first frame at either selector
+  realtime     dp_release_time = 0;
+  int          restart_frames = 0;
+  realtime     restart_frame_time [4];
+  logic [7:0]  restart_frame_epoch [4];
+  realtime     first_spectrum_time = 0;
+  realtime     apply_bus_time = 0;
+  realtime     trig_release_time = 0;
+
+  always @(posedge dut.rst_dp_n) begin
+    dp_release_time = $realtime;
+    restart_frames = 0;
+    first_spectrum_time = 0;
+  end
+
+  always @(posedge dut.rst_trig_n) trig_release_time = $realtime;
+
+  always @(posedge dut.clk_dp)
+    if (dut.rst_dp_n) begin
+      if (dut.u_core.frame_valid[0] && dut.u_core.frame_first[0] && restart_frames < 4) begin
+        restart_frame_time[restart_frames] = $realtime;
+        restart_frame_epoch[restart_frames] = dut.u_core.frame_tag[0].epoch;
+        restart_frames++;
+      end
+      if ((dut.u_core.spec_ready[0] || dut.u_core.spec_ready[1]) && first_spectrum_time == 0)
+        first_spectrum_time = $realtime;
+    end
+
+  always @(posedge dut.clk_ctrl)
+    if (dut.u_shell.rb_req && dut.u_shell.rb_we && dut.u_shell.rb_addr == APPLY) apply_bus_time = $realtime;
+
+  // band 0 samples and engine events while a case watches them, with the epoch of every sample
+  bit          epoch_watch = 1'b0;
+  logic [7:0]  sample_epoch [logic [64:0]];
+  logic [63:0] band0_ts [$];
+  logic [7:0]  band0_epoch [$];
+  realtime     band0_time [$];
+  logic [63:0] event_ts [$];
+  logic [3:0]  event_band [$];
+  int          event_side [$];
+
+  always @(posedge dut.clk_trig)
+    if (epoch_watch && dut.rst_trig_n)
+      for (int side = 0; side < 2; side++) begin
+        if (dut.u_core.engine_take[side]) begin
+          sample_epoch[{1'(side), dut.u_core.smp_ts[side]}] = dut.u_core.smp_tag[side].epoch;
+          if (dut.u_core.smp_band[side] == 0 && dut.u_core.smp_tag[side].usable) begin
+            band0_ts.push_back(dut.u_core.smp_ts[side]);
+            band0_epoch.push_back(dut.u_core.smp_tag[side].epoch);
+            band0_time.push_back($realtime);
+          end
+        end
+        if (dut.u_core.ev_valid[side]) begin
+          event_ts.push_back(dut.u_core.ev_ts[side]);
+          event_band.push_back(dut.u_core.ev_band[side]);
+          event_side.push_back(side);
+        end
+      end
+
+  task automatic start_watch();
+    sample_epoch.delete();
+    band0_ts.delete();
+    band0_epoch.delete();
+    band0_time.delete();
+    event_ts.delete();
+    event_band.delete();
+    event_side.delete();
+    epoch_watch = 1'b1;
+  endtask
+
+  // No engine event in a frame of the disabled epoch, and exactly one in the firing epoch, on band 0 at the
+  // fifth sample of its first frame, because thresholds of 0 hold every sample above and the count
+  // reaches the duration of 5 there. TRIG_COUNT must read that one event.
+  task automatic check_epoch_events(input string name, input logic [7:0] disabled, input logic [7:0] firing);
+    logic [63:0] fifth;
+    logic [31:0] count;
+    int seen, fired;
+    seen = 0;
+    fired = 0;
+    fifth = '1;
+    foreach (band0_ts[i])
+      if (band0_epoch[i] == firing) begin
+        seen++;
+        if (seen == 5) fifth = band0_ts[i];
+      end
+    check(seen >= 5, $sformatf("%s: %0d usable band 0 samples of epoch %0d reached the engines, 5 needed", name, seen,
+                               firing));
+    foreach (event_ts[i]) begin
+      logic [64:0] key;
+      logic [7:0] epoch;
+      key = {1'(event_side[i]), event_ts[i]};
+      epoch = sample_epoch.exists(key) ? sample_epoch[key] : 8'hFF;
+      check(epoch != disabled, $sformatf("%s: band %0d event at ts %h in a frame of epoch %0d, whose bands are disabled",
+                                         name, event_band[i], event_ts[i], epoch));
+      if (epoch == firing) begin
+        fired++;
+        check(event_band[i] == 0 && event_ts[i] == fifth,
+              $sformatf("%s: band %0d event at ts %h in epoch %0d, expected band 0 at ts %h", name, event_band[i],
+                        event_ts[i], firing, fifth));
+      end
+    end
+    check(fired == 1, $sformatf("%s: %0d engine events in epoch %0d, expected 1", name, fired, firing));
+    read_ok(TRIG_COUNT, count);
+    check(count == 1, $sformatf("%s: TRIG_COUNT %0d, expected 1", name, count));
+    $display("%0t %s: %0d engine events, %0d in epoch %0d at ts %h, TRIG_COUNT %0d", $realtime, name,
+             event_ts.size(), fired, firing, fifth, count);
+  endtask
+
+  // band table of one configuration, windows left out
+  task automatic write_band_table(input int index);
+    logic [23:0] addr [$];
+    logic [31:0] data [$];
+    for (int i = 0; i < write_count[index]; i++)
+      if (write_addr[index][i] < WINDOW_BASE) begin
+        addr.push_back(write_addr[index][i]);
+        data.push_back(write_data[index][i]);
+      end
+    write_train(addr, data);
+  endtask
+
+  task automatic record_apply(input int index);
+    logic [31:0] status, frame;
+    read_ok(CORE_STATUS, status);
+    read_ok(APPLY_FRAME, frame);
+    if (dump != 0) $fwrite(dump, "C %0d %0d %h %0d\n", index, status[15:8], frame, now_ps());
+    $display("%0t configuration %0d applied as epoch %0d from frame start %h, engine A at epoch %0d", $realtime, index,
+             status[15:8], frame, status[23:16]);
+    check(!status[0] && status[23:16] == status[15:8],
+          $sformatf("CORE_STATUS %h after apply-busy cleared: engine A not at the applied epoch", status));
+  endtask
+
+  // Configuration 0 applied while the whole path is held and configuration 1 written to the shadow copy.
+  // Its APPLY must reach the bus after the first usable frame of the restarted stream has taken the held
+  // epoch and before the first frame reaches the selectors.
+  task automatic scenario_apply_restart();
+    logic [31:0] status;
+    logic [7:0] held, applied;
+    realtime back, sent;
+    check(config_count >= 2, "the case needs two configurations");
+    #(1ns * $urandom_range(5000, 15000));
+    mark("clock_lost");
+    u_adc.running = 1'b0;
+    wait_state(STATE_HOLD, 50us);
+
+    write_band_table(0);
+    write_ok(APPLY, 32'd1);
+    read_ok(CORE_STATUS, status);
+    check(!status[0], $sformatf("CORE_STATUS %h: apply-busy still set at the first read after an APPLY in HOLD", status));
+    wait_not_busy();
+    read_ok(CORE_STATUS, status);
+    held = status[15:8];
+    if (dump != 0) $fwrite(dump, "C 0 %0d 0 %0d\n", held, now_ps());
+    write_config(1);
+
+    start_watch();
+    mark("clock_back");
+    back = $realtime;
+    u_adc.running = 1'b1;
+    // The bus sees the request about 2 us after it is sent, and frame 1 takes its epoch a hop (1.5 us)
+    // after frame 0 leaves the framer, which the first spectrum follows about 2 us later. Sending half a
+    // hop after frame 0 puts the request near the middle of that window.
+    wait (dp_release_time > back && restart_frames >= 1);
+    #(restart_frame_time[0] + FRAME_LEN * 3 / 8 * 4ns - $realtime);
+    sent = $realtime;
+    write_ok(APPLY, 32'd1);
+    $display("%0t datapath released at %.3f us, frames of input A leave the framer at %.3f, %.3f us, first spectrum at %.3f us, APPLY sent at %.3f us and on the bus at %.3f us",
+             $realtime, dp_release_time / 1us, restart_frame_time[0] / 1us, restart_frame_time[1] / 1us,
+             first_spectrum_time / 1us, sent / 1us, apply_bus_time / 1us);
+    wait_not_busy();
+    record_apply(1);
+    read_ok(CORE_STATUS, status);
+    applied = status[15:8];
+    check(applied == held + 8'd1, $sformatf("applied epoch %0d after epoch %0d", applied, held));
+    check(restart_frame_epoch[1] == held && apply_bus_time > dp_release_time && first_spectrum_time > apply_bus_time,
+          $sformatf("APPLY on the bus at %.3f us, first usable frame of epoch %0d, first spectrum at %.3f us: the request missed its window",
+                    apply_bus_time / 1us, restart_frame_epoch[1], first_spectrum_time / 1us));
+    wait_state(STATE_RUN, 50us);
+    wait_running();
+    #(20us + FRAME_LEN * 12ns);
+    epoch_watch = 1'b0;
+    check_epoch_events("restart", held, applied);
+  endtask
+
+  // Configuration 1 written in mid-traffic, then APPLY and a trigger reset set and cleared as one train, so
+  // that the engines leave reset on band samples of the previous epoch.
+  task automatic scenario_apply_trigger_reset();
+    logic [31:0] status;
+    logic [7:0] held, applied;
+    logic [23:0] addr [$];
+    logic [31:0] data [$];
+    realtime first_new;
+    int old_after;
+    check(config_count >= 2, "the case needs two configurations");
+    #(1ns * $urandom_range(5000, 15000));
+    read_ok(CORE_STATUS, status);
+    held = status[15:8];
+    write_config(1);
+
+    start_watch();
+    mark("reset_trig");
+    addr = '{APPLY, SHELL_RESET, SHELL_RESET};
+    data = '{32'd1, 32'((1 << ALIGN_ENABLE) | (1 << RESET_TRIG)), 32'(1 << ALIGN_ENABLE)};
+    write_train(addr, data);
+    wait_not_busy();
+    record_apply(1);
+    read_ok(CORE_STATUS, status);
+    applied = status[15:8];
+    check(applied == held + 8'd1, $sformatf("applied epoch %0d after epoch %0d", applied, held));
+    wait_running();
+    #(20us + FRAME_LEN * 12ns);
+    epoch_watch = 1'b0;
+
+    // five band 0 samples of the held epoch after the reset, enough to fire on them
+    first_new = 0;
+    old_after = 0;
+    foreach (band0_ts[i]) begin
+      if (band0_epoch[i] == applied && first_new == 0) first_new = band0_time[i];
+      if (band0_epoch[i] == held && band0_time[i] > trig_release_time) old_after++;
+    end
+    $display("%0t APPLY on the bus at %.3f us, trigger reset released at %.3f us, %0d band 0 samples of epoch %0d after it, first of epoch %0d at %.3f us",
+             $realtime, apply_bus_time / 1us, trig_release_time / 1us, old_after, held, applied, first_new / 1us);
+    check(trig_release_time > apply_bus_time && old_after >= 5,
+          $sformatf("trigger reset released at %.3f us, APPLY at %.3f us, %0d band 0 samples of epoch %0d after it: the train missed its window",
+                    trig_release_time / 1us, apply_bus_time / 1us, old_after, held));
+    check_epoch_events("trigger reset", held, applied);
+  endtask
+
+  // each channel's clock stopped alone: the clock-lost and clock-returned events name it
+  task automatic scenario_clock_channel();
+    for (int channel = 0; channel < 2; channel++) begin
+      int first, lost, returned;
+      realtime deadline;
+      #(1ns * $urandom_range(3000, 8000));
+      first = u_host.events.size();
+      mark(channel == 0 ? "clock_lost_a" : "clock_lost_b");
+      if (channel == 0) u_adc.stop_a = 1'b1;
+      else u_adc.stop_b = 1'b1;
+      wait_state(STATE_HOLD, 50us);
+      #(1ns * $urandom_range(2000, 6000));
+      mark("clock_back");
+      if (channel == 0) u_adc.stop_a = 1'b0;
+      else u_adc.stop_b = 1'b0;
+      wait_state(STATE_RUN, 200us);
+      wait_running();
+
+      // events leave one per repeat period, 4.1 us here
+      deadline = $realtime + 60us;
+      do begin
+        lost = 0;
+        returned = 0;
+        for (int i = first; i < u_host.events.size(); i++) begin
+          if (u_host.events[i].code == EV_CLOCK_LOST) lost++;
+          if (u_host.events[i].code == EV_CLOCK_RETURNED) returned++;
+        end
+        if (lost > 0 && returned > 0) break;
+        #(1us);
+      end while ($realtime < deadline);
+      #(10us);
+      lost = 0;
+      returned = 0;
+      for (int i = first; i < u_host.events.size(); i++) begin
+        host_packet ev;
+        ev = u_host.events[i];
+        check(ev.code inside {EV_CLOCK_LOST, EV_CLOCK_RETURNED} && ev.channel == 16'(channel),
+              $sformatf("channel %s stopped: event code %0d with channel %0d", channel == 0 ? "A" : "B", ev.code,
+                        ev.channel));
+        if (ev.code == EV_CLOCK_LOST) lost++;
+        if (ev.code == EV_CLOCK_RETURNED) returned++;
+      end
+      check(lost == 1 && returned == 1,
+            $sformatf("channel %s stopped: %0d clock-lost and %0d clock-returned events, one each expected",
+                      channel == 0 ? "A" : "B", lost, returned));
+      $display("%0t channel %s stopped and restarted: %0d events, %0d clock lost, %0d clock returned", $realtime,
+               channel == 0 ? "A" : "B", u_host.events.size() - first, lost, returned);
+    end
+  endtask
+
   // external trigger, pin edges against the timestamp and the output edge they produce
   localparam int SOURCE_NONE = 0, SOURCE_BAND = 1, SOURCE_EXTERNAL = 2, SOURCE_EITHER = 3;
 
@@ -1798,7 +2093,6 @@ module tb_top #(
   // nominal tap and intrinsic delay of the DELAYF model
   localparam real TAP_NS = 0.025;
   localparam real INTRINSIC_NS = 0.1;
-  localparam int  STATE_RUN = 11;
 
   real   window_centre [14];
   real   window_half [14];
@@ -2427,6 +2721,9 @@ module tb_top #(
       "clock_loss": scenario_clock_loss();
       "reconfig": scenario_reconfig();
       "first_frame": scenario_first_frame();
+      "apply_restart": scenario_apply_restart();
+      "apply_trigger_reset": scenario_apply_trigger_reset();
+      "clock_channel": scenario_clock_channel();
       "record": scenario_record();
       "deskew": scenario_deskew(out);
       "external_latency": scenario_external_latency();
