@@ -10,7 +10,8 @@ module band_select
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  band_cfg_t             cfg [MAX_BANDS],
+  input  band_cfg_t             cfg_even [MAX_BANDS],
+  input  band_cfg_t             cfg_odd  [MAX_BANDS],
 
   input  logic                  spec_ready,
   input  frame_tag_t            spec_tag,
@@ -49,8 +50,9 @@ module band_select
   // frame latch and epoch switch
   // spectrum presents spec_tag one cycle before spec_ready, so the epoch compare is registered
   // and only an AND with spec_ready is left in front of the enables. Every band and the epoch
-  // registers take their own copy of the flag, kept apart in synthesis, so that no single net
-  // enables the whole start_bin bank.
+  // registers take their own copy of the flag, and every band its own copy of the epoch's parity,
+  // which picks the bank of start bins. The copies are kept apart in synthesis, so that no single
+  // net drives the whole start_bin bank.
   frame_tag_t          frame_tag;
   logic                loaded;
   logic                bank;
@@ -79,26 +81,33 @@ module band_select
     if (spec_ready)
       frame_tag <= spec_tag;
 
-  logic [12:0] cfg_start [BANDS];
+  logic [12:0] start_even [BANDS];
+  logic [12:0] start_odd  [BANDS];
 
-  // the entry copy keeps a member select off the array port, which Icarus cannot elaborate
+  // the entry copies keep a member select off the array ports, which Icarus cannot elaborate
   for (genvar b = 0; b < BANDS; b++) begin : g_cfg
     /* verilator lint_off UNUSEDSIGNAL */
-    band_cfg_t entry;
+    band_cfg_t entry_even;
+    band_cfg_t entry_odd;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign entry        = cfg[BAND_BASE + b];
-    assign cfg_start[b] = entry.start_bin;
+    assign entry_even    = cfg_even[BAND_BASE + b];
+    assign entry_odd     = cfg_odd[BAND_BASE + b];
+    assign start_even[b] = entry_even.start_bin;
+    assign start_odd[b]  = entry_odd.start_bin;
 
     logic switch_copy;
+    logic odd_copy;
 
     (* keep *)
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
       switch_copy <= epoch_switch;
+      odd_copy    <= spec_tag.epoch[0];
+    end
 
     always_ff @(posedge clk)
       if (spec_ready && switch_copy)
-        start_bin[b] <= BIN_BITS'(cfg_start[b]);
+        start_bin[b] <= BIN_BITS'(odd_copy ? start_odd[b] : start_even[b]);
 
     assign switch_band[b] = switch_copy;
   end

@@ -18,7 +18,8 @@ module core_config
   output logic [31:0]           rb_rdata,
   output logic [1:0]            rb_status,
 
-  output band_cfg_t             cfg [MAX_BANDS],
+  output band_cfg_t             cfg_even [MAX_BANDS],
+  output band_cfg_t             cfg_odd  [MAX_BANDS],
 
   output logic                  win_en    [2],
   output logic                  win_we    [2],
@@ -116,20 +117,6 @@ module core_config
     shadow_band.duration  = shadow_duration[shadow_addr];
   end
 
-  // active configuration, rewritten band by band at an apply while every stage still holds the previous epoch
-  band_cfg_t active [BANDS];
-  logic      cfg_copy;
-
-  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
-    if (!rst_ctrl_n)
-      for (int b = 0; b < BANDS; b++) active[b] <= '0;
-    else if (cfg_copy)
-      active[cfg_band[$clog2(BANDS)-1:0]] <= shadow_band;
-
-  always_comb
-    for (int b = 0; b < MAX_BANDS; b++)
-      cfg[b] = b < BANDS ? active[b % BANDS] : '0;
-
   // apply and epochs
   typedef enum logic [1:0] {APPLY_IDLE, APPLY_WAIT_SELECT, APPLY_COPY, APPLY_WAIT_TRIGGER} apply_state_t;
 
@@ -139,6 +126,7 @@ module core_config
   logic [EPOCH_BITS-1:0] epoch_gray;
   logic [EPOCH_BITS-1:0] sel_epoch_ctrl [2];
   logic [EPOCH_BITS-1:0] trig_epoch_ctrl [2];
+  logic                  cfg_copy;
   logic                  busy;
   logic                  apply_go;
   logic                  bank_copy_start;
@@ -146,11 +134,19 @@ module core_config
   logic                  bank_copy_done;
   logic                  selectors_switched;
   logic                  engines_switched;
+  logic                  selectors_flushed;
+  logic                  engines_flushed;
+  logic                  selectors_done;
+  logic                  engines_done;
+  logic [4:0]            dp_held;
+  logic [4:0]            all_held;
   logic                  host_window;
 
   assign busy               = apply_state != APPLY_IDLE;
   assign selectors_switched = sel_epoch_ctrl[0] == applied_epoch && sel_epoch_ctrl[1] == applied_epoch;
   assign engines_switched   = trig_epoch_ctrl[0] == applied_epoch && trig_epoch_ctrl[1] == applied_epoch;
+  assign selectors_done     = selectors_switched || selectors_flushed;
+  assign engines_done       = engines_switched || engines_flushed;
 
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
     if (!rst_ctrl_n) begin
@@ -172,7 +168,31 @@ module core_config
       epoch_gray <= epoch_out ^ (epoch_out >> 1);
     end
 
-  // a datapath in reset holds no frame, so the apply completes without waiting and the bank copy runs behind it
+  // A stage is done with the previous epoch once it reports the applied one, or once its domain
+  // has been held in reset after the applied epoch reached the framer, because every frame after
+  // that carries the applied epoch. Old band samples can outlive a datapath reset on clk_trig, so
+  // the engines need both domains held at once. Sixteen cycles cover the epoch crossing and the
+  // release seen late through its synchronizer.
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) begin
+      dp_held           <= '0;
+      all_held          <= '0;
+      selectors_flushed <= 1'b0;
+      engines_flushed   <= 1'b0;
+    end else if (cfg_copy) begin
+      dp_held           <= '0;
+      all_held          <= '0;
+      selectors_flushed <= 1'b0;
+      engines_flushed   <= 1'b0;
+    end else begin
+      dp_held  <= dp_in_reset ? dp_held + 5'(!dp_held[4]) : '0;
+      all_held <= dp_in_reset && trig_in_reset ? all_held + 5'(!all_held[4]) : '0;
+      if (dp_held[4])
+        selectors_flushed <= 1'b1;
+      if (all_held[4])
+        engines_flushed <= 1'b1;
+    end
+
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
     if (!rst_ctrl_n) begin
       apply_state     <= APPLY_IDLE;
@@ -187,21 +207,43 @@ module core_config
             apply_state   <= APPLY_WAIT_SELECT;
           end
         APPLY_WAIT_SELECT:
-          if (!cfg_copy && !host_window && (dp_in_reset || selectors_switched)) begin
+          if (!cfg_copy && !host_window && selectors_done) begin
             bank_copy_start <= 1'b1;
-            apply_state     <= dp_in_reset ? APPLY_IDLE : APPLY_COPY;
+            apply_state     <= APPLY_COPY;
           end
+        // a datapath in reset reads no window, so the copy can run behind the apply
         APPLY_COPY:
-          if (dp_in_reset)
-            apply_state <= APPLY_IDLE;
-          else if (bank_copy_done)
+          if (dp_in_reset || bank_copy_done)
             apply_state <= APPLY_WAIT_TRIGGER;
         APPLY_WAIT_TRIGGER:
-          if (dp_in_reset || trig_in_reset || engines_switched)
+          if (engines_done)
             apply_state <= APPLY_IDLE;
         default:
           apply_state <= APPLY_IDLE;
       endcase
+    end
+
+  // Active configuration in two banks, one per epoch parity. An apply writes the bank of its new
+  // epoch only after no stage can take the epoch before the previous one, so a stage that latches
+  // the bank of its frame's epoch always finds it static.
+  band_cfg_t active_even [BANDS];
+  band_cfg_t active_odd  [BANDS];
+
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
+    if (!rst_ctrl_n)
+      for (int b = 0; b < BANDS; b++) begin
+        active_even[b] <= '0;
+        active_odd[b]  <= '0;
+      end
+    else if (cfg_copy && applied_epoch[0])
+      active_odd[cfg_band[$clog2(BANDS)-1:0]] <= shadow_band;
+    else if (cfg_copy)
+      active_even[cfg_band[$clog2(BANDS)-1:0]] <= shadow_band;
+
+  always_comb
+    for (int b = 0; b < MAX_BANDS; b++) begin
+      cfg_even[b] = b < BANDS ? active_even[b % BANDS] : '0;
+      cfg_odd[b]  = b < BANDS ? active_odd[b % BANDS] : '0;
     end
 
   // window bank copy, new active bank into the new shadow bank, three cycles per entry

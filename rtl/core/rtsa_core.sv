@@ -65,7 +65,8 @@ module rtsa_core
   end
 
   // configuration and status
-  band_cfg_t cfg [MAX_BANDS];
+  band_cfg_t cfg_even [MAX_BANDS];
+  band_cfg_t cfg_odd  [MAX_BANDS];
   logic [EPOCH_BITS-1:0] epoch_next;
   logic [EPOCH_BITS-1:0] sel_epoch [2];
   logic [EPOCH_BITS-1:0] trig_epoch [2];
@@ -186,7 +187,8 @@ module rtsa_core
     ) u_band_select (
       .clk        (clk_dp),
       .rst_n      (rst_dp_n),
-      .cfg        (cfg),
+      .cfg_even   (cfg_even),
+      .cfg_odd    (cfg_odd),
       .spec_ready (spec_ready[i]),
       .spec_tag   (spec_tag[i]),
       .rd_en      (rd_en[i]),
@@ -251,7 +253,8 @@ module rtsa_core
       .clk        (clk_trig),
       .rst_n      (rst_trig_n),
       .restart    (!dp_live_trig),
-      .cfg        (cfg),
+      .cfg_even   (cfg_even),
+      .cfg_odd    (cfg_odd),
       .smp_valid  (engine_take[i]),
       .smp_band   (smp_band[i]),
       .smp_mag    (smp_mag[i]),
@@ -419,7 +422,8 @@ module rtsa_core
     .rb_ack        (rb_ack),
     .rb_rdata      (rb_rdata),
     .rb_status     (rb_status),
-    .cfg           (cfg),
+    .cfg_even      (cfg_even),
+    .cfg_odd       (cfg_odd),
     .win_en        (win_en),
     .win_we        (win_we),
     .win_bank      (win_bank),

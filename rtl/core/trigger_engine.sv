@@ -8,7 +8,8 @@ module trigger_engine
   input  logic                  rst_n,
   input  logic                  restart,
 
-  input  band_cfg_t             cfg [MAX_BANDS],
+  input  band_cfg_t             cfg_even [MAX_BANDS],
+  input  band_cfg_t             cfg_odd  [MAX_BANDS],
 
   input  logic                  smp_valid,
   input  logic [BAND_BITS-1:0]  smp_band,
@@ -44,11 +45,24 @@ module trigger_engine
     logic [15:0] count;
   } context_t;
 
-  // band settings, latched at the first sample of every epoch. cfg comes from clk_ctrl and
-  // is held by apply-busy until every engine has reported the epoch, so it is static here.
+  // Band settings, latched at the first sample of every epoch from the bank of its parity. An
+  // apply rewrites a bank only once no engine can take its previous epoch, so the bank is static
+  // whenever it is latched.
   band_setting_t [BANDS-1:0] setting;
+  band_setting_t [BANDS-1:0] bank_even;
+  band_setting_t [BANDS-1:0] bank_odd;
   logic                      latched;
   logic                      new_epoch;
+
+  always_comb
+    for (int b = 0; b < BANDS; b++) begin
+      bank_even[b] = '{enable: cfg_even[BASE + b].enable, thr_on: cfg_even[BASE + b].thr_on,
+                       thr_off: cfg_even[BASE + b].thr_off,
+                       last_count: cfg_even[BASE + b].duration == '0 ? '0 : cfg_even[BASE + b].duration - 1'b1};
+      bank_odd[b]  = '{enable: cfg_odd[BASE + b].enable, thr_on: cfg_odd[BASE + b].thr_on,
+                       thr_off: cfg_odd[BASE + b].thr_off,
+                       last_count: cfg_odd[BASE + b].duration == '0 ? '0 : cfg_odd[BASE + b].duration - 1'b1};
+    end
 
   assign new_epoch = smp_valid && (!latched || smp_tag.epoch != trig_epoch);
 
@@ -63,12 +77,7 @@ module trigger_engine
 
   always_ff @(posedge clk)
     if (new_epoch)
-      for (int b = 0; b < BANDS; b++) begin
-        setting[b].enable     <= cfg[BASE + b].enable;
-        setting[b].thr_on     <= cfg[BASE + b].thr_on;
-        setting[b].thr_off    <= cfg[BASE + b].thr_off;
-        setting[b].last_count <= cfg[BASE + b].duration == '0 ? '0 : cfg[BASE + b].duration - 1'b1;
-      end
+      setting <= smp_tag.epoch[0] ? bank_odd : bank_even;
 
   // input register
   logic                  in_valid;

@@ -37,6 +37,7 @@ module reset_ctrl (
   output logic        gate_closed,
   output logic        lost,
   output logic [2:0]  event_pulse,
+  output logic        event_channel,
   output logic [3:0]  state_code
 );
 
@@ -103,6 +104,7 @@ module reset_ctrl (
       spi_sent     <= 1'b0;
       spi_finished <= 1'b0;
       event_pulse  <= '0;
+      event_channel <= 1'b0;
     end else begin
       timer       <= timer + 1'b1;
       spi_start   <= 1'b0;
@@ -121,6 +123,9 @@ module reset_ctrl (
         recovering   <= 1'b1;
         event_pulse[0] <= 1'b1;
         timer        <= '0;
+        // The datapath pll runs from channel A, so its loss of lock names A, which can still
+        // count as present for 32 cycles. The returned event names the channel of the last loss.
+        event_channel <= present[0] && !present[1] && (dp_locked || state <= PLL);
       end else begin
         unique case (state)
           // wait long enough for the monitor to have seen the loss before trusting stable

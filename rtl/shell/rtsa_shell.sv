@@ -235,6 +235,7 @@ module rtsa_shell
   logic [7:0] spi_read_data;
   logic gate_closed, lost;
   logic [2:0] event_pulse;
+  logic event_channel;
   logic [3:0] state_code;
 
   sync_bit u_dp_locked  (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(dp_locked_raw),  .q(dp_locked));
@@ -255,7 +256,7 @@ module rtsa_shell
     .request, .released, .in_reset,
     .align_run, .aligned(aligned_ctrl), .deliver, .fault(fault_ctrl), .trig_ready(ready_ctrl),
     .spi_start(seq_spi_start), .spi_frame(seq_spi_frame), .spi_done,
-    .gate_closed, .lost, .event_pulse, .state_code
+    .gate_closed, .lost, .event_pulse, .event_channel, .state_code
   );
 
   // domain resets, asserted at once and released in their own clock
@@ -519,7 +520,7 @@ module rtsa_shell
     .ev_closed_valid, .ev_closed_record(closed_event_ctrl[31:0]),
     .ev_closed_band(closed_event_ctrl[101:98]), .ev_closed_flags(closed_event_ctrl[97:96]),
     .ev_closed_ts(closed_event_ctrl[95:32]),
-    .ev_lost_valid(event_pulse[0]), .ev_returned_valid(event_pulse[1]), .ev_channel(present[0]),
+    .ev_lost_valid(event_pulse[0]), .ev_returned_valid(event_pulse[1]), .ev_channel(event_channel),
     .ev_dropped(trig_dropped_ctrl || closed_dropped_ctrl),
     .event_overflow
   );

@@ -75,7 +75,8 @@ module tb_band #(
     ) u_band_select (
       .clk        (clk_dp),
       .rst_n      (rst_dp_n),
-      .cfg        (cfg),
+      .cfg_even   (cfg),
+      .cfg_odd    (cfg),
       .spec_ready (spec_ready),
       .spec_tag   (spec_tag),
       .rd_en      (rd_en[side]),
