@@ -319,7 +319,8 @@ State  Name         Action
 1-4    STOP ...     Gearing restart as above, eight cycles per step.
 5      PLL          PLL released. Leaves when lock has held for 320 cycles, or back
                     to HOLD if no lock comes within 65,536 cycles.
-6      CAPTURE      Capture domain released.
+6      CAPTURE      Capture domain released. Goes on to ALIGN if CONTROL bit 8 is set,
+                    else to DELIVER.
 7-9    ALIGN        Ramp on, channel B aligned (alignment failed event after 65,536
                     cycles), ramp off, 64 cycles for the ADC to return to data.
 10     DELIVER      Words delivered, datapath released, then trigger released.
@@ -336,6 +337,12 @@ through a ``reset_sync`` on ``clk_trig``, so the output falls even when ``clk_tr
 stopped, and it is released in step with ``clk_trig``. When the clocks have been stable
 for STABLE_TIME, the sequence above runs again and the clock-returned event (bit 1) is
 raised on reaching DELIVER.
+
+The clock-lost event names channel B when channel A is present, the datapath PLL is
+locked or not yet watched, and channel B is not present, and channel A otherwise. The
+PLL runs from channel A's clock and loses lock a few reference periods after it stops,
+while channel A still counts as present for up to 32 cycles. The clock-returned event
+names the channel of the last clock-lost event.
 
 The gate opens in RUN once the core reports ``trig_ready``. That level, on ``clk_trig``,
 is 1 when both trigger engines have processed 16 band samples of the unusable first frame
@@ -412,8 +419,8 @@ band read tag and slot (core)       clk_dp, clk_trig      held, loaded a cycle  
                                                           after the start pulse   one clk_dp period (24 ns)
 window RAM banks (core)             clk_ctrl, clk_dp      dual-clock RAM,         quasi-static until the epoch
                                                           epoch-selected bank     switches
-band configuration (core)           clk_ctrl, clk_dp,     quasi-static            stable from apply until every
-                                    clk_trig                                      stage reports the epoch
+band configuration (core)           clk_ctrl, clk_dp,     quasi-static, bank      a bank is written only when no
+                                    clk_trig              by epoch parity         stage can take its epoch again
 epoch reports (core)                clk_dp, clk_trig,     level, 2 flip-flops     one period
                                     clk_ctrl
 datapath reset to clk_trig (core)   clk_dp, clk_trig      async assertion,        release one period
@@ -509,7 +516,8 @@ The shell decodes byte addresses 0x00_0000 to 0x00_FFFF and the record registers
 ("Host protocol", Device implementation) and the MAC's at 0x00_1100 to 0x00_11FF
 ("Ethernet port"). The record registers are served by the DMA on clk_mem
 ("Record path"). A misaligned or unknown address, a write to a read-only
-register and a read of a write-only one are answered with an error. Every register can
+register and a read of a write-only register other than APPLY, which reads as 0, are
+answered with an error. Every register can
 also be reached through the JTAG port, as "Ports and registers", JTAG access, describes.
 
 ========  ===========  ======  ========================================================
@@ -529,8 +537,8 @@ Address   Name         Access  Content
 0x000C    EVENTS       R/W1C   bit 0 clock lost, 1 clock returned, 2 alignment failed,
                                3 capture fault
 0x0010    CONTROL      RW      bits 5:0 soft resets in the order of STATUS 21:16,
-                               bit 6 record group reset, bit 8 automatic alignment
-                               (reset 0)
+                               bit 6 record group reset, bit 8 automatic alignment,
+                               read as the sequencer leaves CAPTURE (reset 0)
 0x0014    STABLE_TIME  RW      bits 15:0 in units of 64 control cycles (reset 1,000)
 0x0018    DCO_A_COUNT  R       bits 10:0 toggle edges per 4,096 control cycles
 0x001C    DCO_B_COUNT  R       as DCO_A_COUNT for channel B
@@ -616,8 +624,8 @@ through alignment.
 Resets during deskew
 ~~~~~~~~~~~~~~~~~~~~
 
-A control reset puts every tap back to 0 and clears PATTERN_ON, PATTERN_OFF, CONTROL and
-STABLE_TIME, but it does not reach the ADC, which may stay on its ramp. The command sees
+A control reset puts every tap back to 0, clears PATTERN_ON, PATTERN_OFF and CONTROL and
+sets STABLE_TIME to 1,000, but it does not reach the ADC, which may stay on its ramp. The command sees
 the reset by the new reset count of the host session. It stops the sweep at once, writes
 to ADC_SPI the PATTERN_OFF frame that it read at the start, and exits with an error. It
 does not start again, because the shell must first be set up again as after power-up.

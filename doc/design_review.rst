@@ -190,9 +190,11 @@ capture sound.
        the write lands in a bank that is in use, and a second apply in that
        time has no third bank to go to.
      - high
-     - Apply-busy lasts until the last stage has switched, or ends at once
-       when the datapath is in reset. Shadow writes and APPLY while busy are
-       answered with an error and not executed.
+     - Apply-busy lasts until no stage can take an earlier epoch again,
+       because each has switched or its domains were held in reset after the
+       apply. Shadow writes and APPLY while busy are answered with an error
+       and not executed. The band settings are held in two banks by epoch
+       parity, so an apply never writes the bank of a frame in flight.
      - top_wide_reconfig and top_narrow_reconfig (five requests refused with
        an error across the busy time in each variant, bands against the
        model).

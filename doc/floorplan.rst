@@ -402,12 +402,12 @@ itself, and each has a flip-flop of its own at the boundary:
   that reset and ends with the same error one cycle later.
 * Each view falls one cycle after the controller's flag, at least one cycle
   of the domain's clock and three clk_ctrl cycles after the domain has left
-  reset. An apply that ends in that time, as one may in the two cycles of the
-  release synchronizer, is still safe. The first frame of a restarted datapath
-  is unusable, and the next one takes its epoch a frame hop later, long after
-  the new epoch has reached the framer. A restarted trigger engine takes the
-  active configuration at its first band sample, a few cycles after the reset,
-  and no second apply can reach the core that soon. The trigger settings, and
+  reset. An apply counts a reset only once it has seen 16 cycles of it after
+  writing the bank, more than the release synchronizer and the epoch crossing
+  take, so a view that falls late cannot end apply-busy early. A restarted
+  trigger engine takes the settings of its first band sample's epoch from
+  that epoch's bank, which no apply rewrites while an engine can still take
+  that epoch. The trigger settings, and
   with them both trigger sources, arrive one cycle later after a trigger reset.
 * ``rec_ready`` is a clk_trig flip-flop set from the record FIFO's free count,
   so it is one cycle older than the count. The FIFO takes at most one

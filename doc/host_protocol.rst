@@ -218,9 +218,12 @@ Configuration apply
 ~~~~~~~~~~~~~~~~~~~
 
 Writing APPLY starts a configuration epoch and sets apply-busy. Busy ends when
-the last datapath stage has switched to the new epoch. It ends at once when
-the datapath is in reset at the apply, or enters reset while busy, because
-every stage then starts with the applied epoch. While busy, a write to the
+both selectors and both trigger engines have switched to the new epoch and the
+window bank copy has ended. While the datapath and trigger domains are both in
+reset, as after a clock loss, busy ends within 40 clk_ctrl cycles, because
+every frame after the reset carries the applied epoch. After a datapath or
+trigger reset alone, busy lasts until the first frame of the restarted stream
+has reached both engines. While busy, a write to the
 shadow configuration (band table and window banks) and a write to APPLY are
 answered BUSY and not executed. Reads and other writes, a record release among
 them, are executed as usual. The host reads apply-busy in CORE_STATUS or

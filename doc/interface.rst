@@ -336,7 +336,8 @@ masters wait, the grant alternates. Each master sees only its own acknowledge.
 
 These rules hold for every register:
 
-* an access to an unmapped address, and a write to a read-only register, is
+* an access to an unmapped address, a write to a read-only register and a
+  read of a write-only register other than APPLY, which reads as 0, are
   answered with an error,
 * undefined bits read as 0 and are ignored on a write,
 * a read of a register in the datapath or trigger domain while that domain is
@@ -360,8 +361,9 @@ Status               Returned for
 BUSY                 a shadow write, window write or APPLY while apply-busy, and an
                      ADC serial frame while the host's previous frame is waiting or
                      being sent
-BAD_ADDRESS          an unmapped or misaligned address, a write to a read-only and a
-                     read of a write-only register
+BAD_ADDRESS          an unmapped or misaligned address, a write to a read-only register
+                     and a read of a write-only register other than APPLY, which
+                     reads as 0
 DOMAIN_IN_RESET      an access to a register of a domain that is in reset, or that does
                      not answer within its time-out because its clock has stopped
 ===================  =================================================================
@@ -430,7 +432,8 @@ Address            Name            Access  Reset   Domain    Meaning
 0x01_0004          APPLY           W       0       clk_ctrl  writing 1 to bit 0 applies the shadow configuration as a
                                                              new epoch, reads as 0
 0x01_0008          TRIG_WIDTH      RW      16      clk_ctrl  bits 15:0, trigger pulse width in clk_trig cycles, 0 gives 1
-0x01_000C          TRIG_COUNT      R       0       clk_trig  events signalled since the trigger reset, modulo 2^32
+0x01_000C          TRIG_COUNT      R       0       clk_trig  events since the trigger reset, modulo 2^32, each counted
+                                                             even when another event of its cycle is the one signalled
 0x01_0010          TRIG_TS_LO      R       0       clk_trig  timestamp of the last event, bits 31:0
 0x01_0014          TRIG_TS_HI      R       0       clk_trig  timestamp of the last event, bits 63:32
 0x01_0018          TRIG_BAND       R       0       clk_trig  bits 3:0, global band of the last event, bit 8 its
@@ -463,7 +466,8 @@ writes to bands 4 to 15 are acknowledged without effect and reads return 0.
 =============  ==============  ======  =====================================================
 Offset         Name            Access  Meaning
 =============  ==============  ======  =====================================================
-+0x00          BAND_START      RW      bits 12:0, start bin ``k0``, taken modulo N
++0x00          BAND_START      RW      bits 12:0, start bin ``k0``, read back as written and
+                                       taken modulo N by the selector
 +0x04          BAND_ENABLE     RW      bit 0, band enabled
 +0x08          BAND_THR_ON     RW      on threshold on the magnitude
 +0x0C          BAND_THR_OFF    RW      off threshold on the magnitude
@@ -696,6 +700,8 @@ Band table read while apply-busy                   answered with the shadow valu
 Register read of a domain in reset                 error at once, no access made
 Register access in the first cycle after the       answered normally
 control-domain view of a reset ends
+Write to a read-only register, or read of a        BAD_ADDRESS for a core register, DOMAIN_IN_RESET for a record
+write-only one, while its domain is in reset       register
 Host port and JTAG requests in one cycle           both executed, one after the other, order free
 ADC_SPI write while the sequencer starts or        answered OK, the host frame is sent right after the sequencer
 sends PATTERN_ON or PATTERN_OFF                    frame, and ADC_SPI bit 31 stays set until the host frame has
@@ -705,7 +711,10 @@ being sent                                         frame, and the sequencer is t
 Sequencer read frame                               ADC_SPI bits 7:0 unchanged
 JTAG update while its previous request is          refused, not executed, refused bit set
 unanswered
-APPLY while the datapath is in reset               executed, busy ends at once and the bank copy runs behind it
+APPLY while the datapath or the trigger domain     executed, busy lasts until the first frame of the restarted stream
+alone is in reset                                  has reached both engines
+APPLY while the datapath and trigger domains are   executed, busy ends within 40 clk_ctrl cycles and the bank copy runs
+both in reset                                      behind it
 Window access or APPLY during that copy            held and acknowledged after the copy has ended
 TRIG_WIDTH write during a pulse                    a pulse that starts or restarts within 1 µs after the
                                                    acknowledge has either width, every later pulse has the new one,

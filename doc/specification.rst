@@ -242,6 +242,13 @@ are never applied to old data. APPLY_FRAME then gives the low 32 bits of
 ``start_ts`` of that first frame, so a reference model can switch at the same
 frame.
 
+The active band settings are held in two banks, one for even and one for odd
+epochs, as the windows are. An apply writes the shadow band table into the
+bank of its new epoch. A selector takes its start bins, and a trigger engine
+its enables, thresholds and durations, from the bank of the epoch that the
+frame carries, at the first frame of that epoch and at its first frame after
+a reset of its own domain.
+
 Apply-busy is asserted from the write to APPLY until every one of these has
 happened:
 
@@ -249,15 +256,23 @@ happened:
 * the new active bank has been copied into the new shadow bank,
 * both trigger engines report the new epoch.
 
+A stage in reset cannot report. A selector also counts as switched once the
+datapath has been held in reset for 16 clk_ctrl cycles after the apply wrote
+the bank, and an engine once the datapath and trigger domains have been held
+in reset together that long, because every frame after such a reset carries
+the new epoch. Busy therefore ends only when no stage can take an earlier
+epoch again, and the bank that the next apply writes is never in use.
+
 While busy, shadow writes and APPLY are answered with an error and are not
 executed. At full size the selectors switch 50 to 74 µs after the apply, and
 the copy then takes 98.3 µs (three clk_ctrl cycles per coefficient), so busy
-lasts up to about 175 µs. If the datapath is in reset, busy ends at once and
-the bank copy runs behind it. A window access or an APPLY that arrives during
-that copy is held and acknowledged after the copy has ended. The
-active configuration reaches the clk_dp and clk_trig stages as quasi-static
-values, and busy guarantees that they never change under a stage that has
-not yet switched.
+lasts up to about 175 µs. While the datapath and trigger domains are both in
+reset, as after a clock loss, busy ends within 40 clk_ctrl cycles and the bank
+copy runs behind it. A window access or an APPLY that arrives during that copy
+is held and acknowledged after the copy has ended. After a reset of the
+datapath or the trigger domain alone, busy lasts until the first frame of the
+restarted stream has reached both engines. The band settings reach the clk_dp
+and clk_trig stages as quasi-static values.
 
 A new epoch starts every band from a cleared trigger context and a cleared
 pretrigger fill count, whether or not its own settings changed.

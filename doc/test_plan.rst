@@ -991,7 +991,7 @@ Step                     Bench action
 =======================  ===============================================================
 ``freeze``               record stored in the readout stand-in, band marked held
 ``datapath_switched``    apply-busy cleared in the register model
-``set_datapath_reset``   datapath flag of the register model, so APPLY ends at once
+``set_datapath_reset``   flag of the register model for a path held in reset, so APPLY ends at once
 ``set_trigger_reset``    trigger registers answer DOMAIN_IN_RESET
 ``control_reset``        control reset as above
 ``raise_event``          pulse on the source of the code, OVERFLOW on ``ev_dropped``
