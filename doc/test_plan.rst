@@ -645,6 +645,28 @@ and each run is followed by its comparison (``..._compare``).
      - A strong signal in duration-1 bands, silenced exactly at a capture reset, a datapath reset
        and a clock loss. No trigger edge in the 20 µs after the restart
      - R12
+   * - apply_restart
+     - Every band disabled in the first configuration, and band 0 firing on every sample (thresholds
+       0, duration 5) at another start bin in the second. Both ADC clocks stopped, the first
+       configuration applied in HOLD, where busy must read clear at once, and the second written to
+       the shadow copy. Its APPLY is sent half a frame hop after frame 0 of the restarted stream leaves
+       the framer, and must reach the bus after frame 1 has taken the held epoch and before the first
+       spectrum reaches the selectors. No engine event in a frame of the disabled epoch, one at the
+       fifth band 0 sample of the first frame of the new epoch, TRIG_COUNT 1, and every band sample
+       against the model with the start bin of its frame's epoch
+     - R6, R10, Clock loss
+   * - apply_trigger_reset
+     - The same configurations in mid-traffic. The second is written, then APPLY, a trigger reset and
+       its release go as one request train, so the trigger domain leaves reset about 2.5 µs after the
+       APPLY, and at least five band 0 samples of the previous epoch must reach the engines after it.
+       The same event and TRIG_COUNT checks
+     - R6, R10, Resets
+   * - clock_channel
+     - Every band disabled, so the event queue holds only clock events. Channel A's clock and data
+       stopped alone until HOLD and restarted until RUN, then the same for channel B. The host
+       receives exactly one clock-lost and one clock-returned event for each stop, both naming the
+       stopped channel
+     - Clock loss
    * - record_tone, record_chirp
      - REC_LENGTH 300, two records read back with a release between them, every word against the
        record model
