@@ -197,7 +197,10 @@ capture sound.
        parity, so an apply never writes the bank of a frame in flight.
      - top_wide_reconfig and top_narrow_reconfig (five requests refused with
        an error across the busy time in each variant, bands against the
-       model).
+       model), and top_*_apply_restart and top_*_apply_trigger_reset, an
+       apply right after a restart from a held path and a trigger reset
+       right after an apply, with every frame's band samples and events
+       against the settings of its own epoch.
    * - R11
      - The host changes the window of one band and applies. The other bands
        get back windows from two epochs earlier, because the shadow bank still
