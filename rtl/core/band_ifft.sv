@@ -60,24 +60,17 @@ module band_ifft
   cplx_t                 lane_in_data;
   block_t                lane_in_block;
 
-  // The datapath reset reaches the core through one inverter whose fan-out spans the die, and
-  // the lanes sit farthest from it, so this side takes a registered copy, released a clk_dp cycle
-  // later. No band sample reaches the inverse transform that soon after a reset.
-  logic lane_reset;
-  logic lane_rst_n;
+  // the datapath side takes a copy of its reset, released a cycle later, long before a band sample
+  logic local_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) lane_reset <= 1'b1;
-    else        lane_reset <= 1'b0;
-
-  assign lane_rst_n = !lane_reset;
+  reset_stage u_reset (.clk, .rst_n, .local_rst_n);
 
   assign frame_start = in_valid_copy && in_first && in_band[LOCAL_BITS-1:0] == '0;
 
   // Once started, the lane is fed every cycle, with zeros between frames, so that the
   // last block of a frame leaves the lane without waiting for the next frame.
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       running       <= 1'b0;
       lane_pos      <= '0;
       fill_slot     <= 1'b0;
@@ -110,7 +103,7 @@ module band_ifft
     .SCALE_MASK ('b11)
   ) u_lane (
     .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .rst_n     (local_rst_n),
     .in_valid  (lane_in_valid),
     .in_first  (lane_in_first),
     .in_data   (lane_in_data),
@@ -137,8 +130,8 @@ module band_ifft
   logic [M_BITS-1:0]    out_pos;
   logic [M_BITS-1:0]    pos_now;
 
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       cycle_count <= '0;
       queue_head <= '0;
       queue_tail <= '0;
@@ -161,8 +154,8 @@ module band_ifft
   assign block_now = block_due ? block_queue[queue_head] : out_block;
   assign pos_now   = block_due ? '0 : out_pos;
 
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       out_active <= 1'b0;
       out_block  <= '0;
       out_pos    <= '0;
@@ -182,8 +175,8 @@ module band_ifft
   logic [M_BITS-1:0]     keep_n;
   iq_t                   keep_iq;
 
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n) keep_valid <= 1'b0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) keep_valid <= 1'b0;
     else        keep_valid <= (block_due || out_active) && pos_now[1:0] != '0;
 
   always_ff @(posedge clk) begin
@@ -198,8 +191,8 @@ module band_ifft
   logic [BUF_BITS-1:0] wr_addr;
   iq_t                 wr_data;
 
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n) wr_en <= 1'b0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) wr_en <= 1'b0;
     else        wr_en <= keep_valid;
 
   always_ff @(posedge clk) begin
@@ -244,8 +237,8 @@ module band_ifft
   for (genvar k = 0; k < 2; k++) begin : g_timer
     assign due[k] = waiting[k] && wait_count[k] == '0;
 
-    always_ff @(posedge clk or negedge lane_rst_n)
-      if (!lane_rst_n) begin
+    always_ff @(posedge clk or negedge local_rst_n)
+      if (!local_rst_n) begin
         waiting[k]    <= 1'b0;
         wait_count[k] <= '0;
       end else if (frame_start && fill_slot != k[0]) begin
@@ -257,8 +250,8 @@ module band_ifft
         waiting[k] <= 1'b0;
 
     // loaded a cycle after the frame start from a registered enable, long before the launch reads it
-    always_ff @(posedge clk or negedge lane_rst_n)
-      if (!lane_rst_n) pending_load[k] <= 1'b0;
+    always_ff @(posedge clk or negedge local_rst_n)
+      if (!local_rst_n) pending_load[k] <= 1'b0;
       else        pending_load[k] <= frame_start && fill_slot != k[0];
 
     always_ff @(posedge clk)
@@ -275,8 +268,8 @@ module band_ifft
 
   assign launch = trig_phase && due != '0;
 
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n)
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n)
       start_pulse <= 1'b0;
     else if (trig_phase)
       // held for a whole clk_trig period so the next clk_trig edge captures it
@@ -288,8 +281,8 @@ module band_ifft
   logic launch_take;
   logic launch_due_slot;
 
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n) launch_take <= 1'b0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) launch_take <= 1'b0;
     else        launch_take <= launch;
 
   always_ff @(posedge clk) begin
@@ -440,8 +433,8 @@ module band_ifft
   // lane timing
   int idle_inputs;
 
-  always_ff @(posedge clk or negedge lane_rst_n)
-    if (!lane_rst_n)
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n)
       idle_inputs <= 0;
     else begin
       idle_inputs <= in_valid ? 0 : idle_inputs + 1;

@@ -36,6 +36,11 @@ module band_select
   output cplx_t                 win_rdata
 );
 
+  // a copy of the datapath reset, released a cycle later, long before a spectrum
+  logic local_rst_n;
+
+  reset_stage u_reset (.clk, .rst_n, .local_rst_n);
+
   localparam int BANDS      = bands_per_input(NARROW);
   localparam int BAND_LEN   = FRAME_LEN / decimation(NARROW);
   localparam int LOCAL_BITS = $clog2(BANDS);
@@ -66,8 +71,8 @@ module band_select
   always_ff @(posedge clk)
     switch_next <= epoch_switch;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       loaded    <= 1'b0;
       bank      <= 1'b0;
       sel_epoch <= '0;
@@ -120,8 +125,8 @@ module band_select
 
   assign last_bin = (bin == M_BITS'(BAND_LEN - 1)) && (local_band == LOCAL_BITS'(BANDS - 1));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       busy       <= 1'b0;
       local_band <= '0;
       bin        <= '0;
@@ -145,8 +150,8 @@ module band_select
   logic [LOCAL_BITS-1:0] stage_band [OUT_STAGE:1];
   logic [1:0]          stage_turn [OUT_STAGE:1];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       rd_en       <= 1'b0;
       stage_valid <= '0;
     end else begin
@@ -287,8 +292,8 @@ module band_select
   // A second flip-flop of the last valid stage for the inverse transform's lane scheduling.
   // Yosys still merges it with the first, which carries no keep, so the netlist has one.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) valid_copy <= 1'b0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) valid_copy <= 1'b0;
     else        valid_copy <= stage_valid[OUT_STAGE-1];
   assign first = stage_first[OUT_STAGE];
   assign band  = BAND_BITS'(BAND_BASE) + BAND_BITS'(stage_band[OUT_STAGE]);

@@ -27,6 +27,11 @@ module spectrum
   output logic [15:0]                sat_count
 );
 
+  // a copy of the datapath reset, released a cycle later, long before a frame
+  logic local_rst_n;
+
+  reset_stage u_reset (.clk, .rst_n, .local_rst_n);
+
   localparam int HALF_LEN  = FRAME_LEN / 2;
   localparam int LANE_LEN  = FRAME_LEN / 4;
   localparam int HALF_BITS = BIN_BITS - 1;
@@ -37,8 +42,8 @@ module spectrum
   logic                       pack_valid, pack_first;
   logic [3:0][ADC_BITS-1:0]   pack_x;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       pack_valid <= 1'b0;
       pack_first <= 1'b0;
     end else begin
@@ -63,7 +68,7 @@ module spectrum
 
   fft_sdf #(.LOG2_LEN(LANE_BITS), .SCALE_MASK('1)) u_lane_even (
     .clk,
-    .rst_n,
+    .rst_n (local_rst_n),
     .in_valid (pack_valid),
     .in_first (pack_first),
     .in_data  (even),
@@ -76,7 +81,7 @@ module spectrum
   // both lanes see the same valid pattern, so one set of flags serves
   fft_sdf #(.LOG2_LEN(LANE_BITS), .SCALE_MASK('1)) u_lane_odd (
     .clk,
-    .rst_n,
+    .rst_n (local_rst_n),
     .in_valid (pack_valid),
     .in_first (pack_first),
     .in_data  (odd),
@@ -91,8 +96,8 @@ module spectrum
   logic [1:0] tag_head, tag_tail;
   frame_tag_t write_tag, finished_tag;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       tag_head <= '0;
       tag_tail <= '0;
     end else begin
@@ -117,8 +122,8 @@ module spectrum
   always_comb
     for (int i = 0; i < LANE_BITS; i++) bin_reversed[i] = position[LANE_BITS-1-i];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       count      <= '0;
       count_last <= 1'b0;
       in_block   <= 1'b0;
@@ -143,8 +148,8 @@ module spectrum
   cplx_t [COMBINE_DELAY-1:0]               even_line;
   cplx_t [5:0]                             odd_line;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       combine_valid <= '0;
       combine_last  <= '0;
     end else begin
@@ -191,8 +196,8 @@ module spectrum
   cplx_t              sum_even, sum_turned, write_low, write_high;
   logic signed [18:0] negated_re, negated_im;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       sum_valid   <= 1'b0;
       sum_last    <= 1'b0;
       write_valid <= 1'b0;
@@ -228,8 +233,8 @@ module spectrum
   // bank swap, the writer owns one bank and the reader the other
   logic write_bank;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
       write_bank <= 1'b0;
       spec_ready <= 1'b0;
     end else begin
@@ -250,8 +255,8 @@ module spectrum
   assign read_p = read_fold[HALF_BITS-1:0];
   assign read_q = -read_p;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) read_en <= '0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) read_en <= '0;
     else        read_en <= {read_en[1:0], rd_en};
 
   always_ff @(posedge clk) begin
@@ -317,8 +322,8 @@ module spectrum
   logic [10:0] read_conj;
   logic [3:0]  read_bank, p_half, q_half;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) read_valid <= '0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) read_valid <= '0;
     else        read_valid <= {read_valid[11:0], read_en[2]};
 
   always_ff @(posedge clk) begin
@@ -404,8 +409,8 @@ module spectrum
                   2'(split_product_saturated && read_valid[10]) +
                   2'(x_clipped && read_valid[12]);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n)
       sat_count <= '0;
     else if (events != '0)
       sat_count <= sat_count > 16'hffff - 16'(events) ? 16'hffff : sat_count + 16'(events);
@@ -414,8 +419,8 @@ module spectrum
   // A lane block is longer than the lane latency, so at most two tags wait in the queue.
   int tags_waiting;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) tags_waiting <= 0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) tags_waiting <= 0;
     else        tags_waiting <= tags_waiting + int'(in_valid && in_first) - int'(lane_valid && lane_first);
 
   always_ff @(posedge clk)
@@ -425,8 +430,8 @@ module spectrum
   // complete.
   int frame_words;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                    frame_words <= -1;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n)                    frame_words <= -1;
     else if (in_valid && in_first) frame_words <= 1;
     else if (in_valid)             frame_words <= frame_words + (frame_words >= 0 ? 1 : 0);
 
@@ -438,8 +443,8 @@ module spectrum
   // the reader owns a spectrum from spec_ready until the next swap
   logic spectrum_seen;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)          spectrum_seen <= 1'b0;
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n)          spectrum_seen <= 1'b0;
     else if (spec_ready) spectrum_seen <= 1'b1;
 
   always_ff @(posedge clk) begin

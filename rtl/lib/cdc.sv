@@ -28,6 +28,27 @@ module reset_sync (
 
 endmodule
 
+// One more flip-flop on a domain reset, for logic placed far from the domain's reset inverter,
+// released a cycle later. Its output is the active-high level that the flip-flops' LSR takes,
+// so their reset leaves this flip-flop through no LUT. The keep stops Yosys from merging the
+// copies of several units into one.
+module reset_stage (
+  input  logic clk,
+  input  logic rst_n,
+  output logic local_rst_n
+);
+
+  logic held;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) held <= 1'b1;
+    else        held <= 1'b0;
+
+  assign local_rst_n = !held;
+
+endmodule
+
 // both sides must be reset together, otherwise one spurious pulse can appear
 module cdc_pulse (
   input  logic src_clk,
