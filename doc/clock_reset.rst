@@ -252,7 +252,11 @@ asserts the domain's reset asynchronously, and ``reset_sync`` releases it on the
 edge of the domain's own clock. Each domain reports its release from a flip-flop of its
 own, synchronized back into the control domain, so the controller knows when a domain is
 really out of reset. A domain counts as in reset from its request until that report
-arrives. The control domain itself is reset by ``rst_in_n`` or while the system PLL is
+arrives. In the datapath domain the spectrum, the band selector and the inverse transform
+each take the reset through one more flip-flop of their own (``reset_stage``) and leave it
+a clk_dp cycle after the framer, because Yosys maps an active-low reset through an
+inverter LUT whose single net could not reach their flip-flops in the far corners of the
+die within a clk_dp period. No frame reaches them that soon after a release. The control domain itself is reset by ``rst_in_n`` or while the system PLL is
 unlocked, and a control reset resets every domain.
 
 =========  =====================================  =====================================================

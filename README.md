@@ -78,10 +78,11 @@ bitstream has been loaded into a device.
 
 ## After release 1.0
 
-Three findings of the late review are fixed on main after the release, and the
-shell lock was made again for them. Their figures come from the runs below on
-0d73762 and its documents, and every other figure of the status table comes
-from release 1.0.
+Three findings of the late review and two faults of the configuration epochs
+and clock events are fixed on main after the release, and the shell lock was
+made again for the shell changes. The figures of this section come from the
+runs named in it, the layout and CI on the RTL of 371ff4f, and every other
+figure of the status table comes from release 1.0.
 
 - The ADC serial port keeps a waiting frame and its own done or busy flag for
   each side, so a sequencer frame and a host frame that meet are both sent once
@@ -91,20 +92,40 @@ from release 1.0.
   5.06 ms keeps every row within 64 ms (R21, sdram_reset_refresh).
 - The host program's deskew command sweeps with TRIG_SOURCE at 0 and writes
   the kept value back (R19, host tests).
+- The band settings are held in two banks by epoch parity, and every selector
+  and trigger engine takes the bank of its frame's epoch. Apply-busy ends only
+  when no stage can take an earlier epoch again, by its report or by a reset
+  of its domains held after the epoch reached the framer ("Specification",
+  Configuration epochs). Before, an APPLY soon after a restart from a held
+  path, or a trigger reset soon after an APPLY, applied the new band settings
+  to frames of the previous epoch (top_*_apply_restart and
+  top_*_apply_trigger_reset, which fail on 5a57a63).
+- Clock events name the channel whose clock was lost, a loss of the datapath
+  PLL's lock naming channel A, and the returned event names the channel of the
+  last loss (top_*_clock_channel, which fails on 5a57a63 for channel A).
+- The spectrum, the band selector and the inverse transform each take a
+  registered copy of the datapath reset, released a clk_dp cycle later,
+  because the reset's one inverter LUT could not reach their flip-flops in the
+  far corners of the die within a clk_dp period (release runs r26 and r27).
 - The band selector's RTL has a second copy of its valid flag for the inverse
   transform's lane counters, but Yosys merges the two flip-flops, because only
   the copy carries `keep` (known issue 25).
 
+No ECO was made. The layout was run again from the RTL, and the run record
+is "Configuration epochs in two banks" (`runs/config_epochs.md`).
+
 | Check | Result |
 |---|---|
-| `make shell-lock` | free wide run on seed 1 met every clock, 27,781 cells of which 180 I/O locked (4229111) |
-| Release run r24 (4229111) | release rule met wide (all four seeds), not met narrow: seeds 1 and 4 missed clk_dp at 124.46 and 123.92 MHz on the band valid flag |
-| Release run r25 (0d73762) | release rule met for both variants: wide on all four seeds, narrow on seeds 1, 3 and 4 (clk_dp 138.20, 127.34, 133.35 MHz), seed 2 missed at 121.29 MHz; 0 of 27,601 shell cells and 180 I/O cells differ on all 16 pairs; crossings and R13 windows passed on every run; smallest margins clk_dp 1.9% (narrow 3) and clk_mem 3.0% (wide 2); 50 min 10 s (`runs/shell_lock_release.md`) |
-| CI | 194 passed, 0 failed, 36 faults caught, 7 stages, 22 min 5 s on an idle machine (b6c93bb) and 23 min 40 s beside r25 (0d73762) |
-| Four-state run | 5 passed in each variant, no unknown control output (0d73762) |
-| Netlist smoke test | 7 passed in each variant; netlist and RTL agree on 74 events, 19 trigger edges and 2,121 SDRAM lines (wide) and on 27 events, 24 edges and 2,158 SDRAM lines (narrow), the lines grown by the shorter refresh interval (0d73762) |
-| Line coverage | 97.1% (4,047 of 4,167 lines) against 90%, 110 passed, 0 failed, 43 min 32 s at `JOBS=4` beside r25 (0d73762) |
-| `make sim-full`, `make model` | not run after the release; the models do not depend on the RTL |
+| Short-frame testbenches | 206 passed, 0 failed, the six new top-level cases among them (`JOBS=6 flow/sim.sh` on 371ff4f) |
+| New cases on the RTL before the mend | apply_restart, apply_trigger_reset and clock_channel failed in both variants on 5a57a63 (clock_channel for channel A only) |
+| Full-size cases of the mend | `flow/sim_full.sh apply_restart apply_trigger_reset` on 2898f0b, 11 passed, 0 failed, every band sample and event equal to the model |
+| `make shell-lock` | free wide run on seed 1 of 8deb467 met every clock but clk_dp (122.82 MHz, on the core's datapath reset); the lock was taken from it by hand, 27,737 cells of which 180 I/O (8dbe939) |
+| Release run r28 (371ff4f) | release rule met wide, all four seeds, clk_dp 136.04 to 143.08 MHz; not met narrow, which meets every clock on seed 3 only (clk_dp 115.21, 114.71, 127.78, 121.48 MHz on seeds 1 to 4); 0 of 27,557 shell cells and 180 I/O cells differ on all 16 pairs; crossings 0 failures on every run with the table of 0555dba; no hold violation; 41 min 15 s |
+| Release runs r26 (8dbe939) and r27 (47119cd) | r26 met the rule narrow (seeds 1 and 2) and not wide (seed 1 only), r27 met it in neither variant (known issue 1) |
+| Out-of-context timing | trigger engine 155.11 MHz narrow and 218.15 wide at 83, band selector 214.59 to 226.40 at 167 (8deb467) |
+| CI | CI_RESULT |
+| Four-state run, netlist smoke test, line coverage | not run after this mend; on 0d73762 the four-state run passed 5 in each variant, the netlist smoke test 7 in each variant, and line coverage was 97.1% (4,047 of 4,167 lines, 110 passed) |
+| `make sim-full`, `make model` | not run after the release beyond the two full-size cases above; the models do not depend on the RTL |
 
 ## Status
 
@@ -158,8 +179,19 @@ limit of the deskew cases. The commits after
    around the lock made for the serial port and memory reset changes missed
    the release rule in the narrow variant (seeds 1 and 4 at 124.46 and
    123.92 MHz on the same valid flag), and r25 met it with narrow seed 2
-   missing at 121.29 MHz on that flag again. No bitstream was loaded into a
-   device ("Release runs with the shell lock" run record).
+   missing at 121.29 MHz on that flag again. After the configuration epoch
+   mend, three release runs missed the rule in at least one variant. r26
+   (8dbe939) met it narrow and not wide, five of its runs and the free lock
+   run missing clk_dp on the datapath reset's inverter net. r27 and r28 gave
+   the inverse transform, then also the spectrum and the selector, registered
+   copies of that reset. r28 (371ff4f) meets the rule wide on all four seeds,
+   but narrow meets every clock on seed 3 only: seed 1 misses at 115.21 MHz on
+   the framer's tag compare into the enable of `apply_frame`, seeds 2 and 4 at
+   114.71 and 121.48 MHz on the selector's rounding, paths this work did not
+   change. The narrow release rule is therefore open, with r26's narrow
+   placement the best figure on an earlier RTL ("Configuration epochs in two
+   banks" run record). No bitstream was loaded into a device ("Release runs
+   with the shell lock" run record).
 2. The shell regions of "Floorplan" legalise the shell alone, but inside them
    the shell misses clk_dp (77.63 MHz), wclk_a (83.26 MHz) and clk_mem
    (102.36 MHz), so the lock is taken from a complete wide placement instead
@@ -193,7 +225,9 @@ limit of the deskew cases. The commits after
    or more read through block RAM output registers, the wide inverse
    transforms are 4,884 LUT4 over, and the record DMA with the read
    calibration (6,330 LUT4 against 3,900), the host port and the shell's glue
-   logic are over their estimates. Both designs hold about 60,500 flip-flops.
+   logic are over their estimates. Both designs hold about 60,500 flip-flops,
+   and with the second bank of band settings 60,964 (wide) and 61,951
+   (narrow) in r28.
 6. The SDRAM read capture budget is not met after three attempts ("Memory",
    I/O timing budget). A fixed capture phase or input delay misses by 0.25 ns
    (setup) and 0.15 ns (hold) with the full assumed clock-to-pad spread. The
@@ -242,7 +276,11 @@ limit of the deskew cases. The commits after
     faults). F044 is listed as equivalent, because with T_RP of 3 its changed
     comparison is false either way. F029 and F036 are listed misses. F029 empties the block loop of
     `ram_tdp`, which exists only under SYNTHESIS, and no CI check counts the
-    placed blocks. F036 stops LOSS_COUNT, which no testbench reads. F037 and
+    placed blocks. F036 stops LOSS_COUNT, which no testbench reads. F005
+    now mutates the even bank's band index in the trigger engine, because its
+    former line went with the single copy of the settings, and no planted
+    fault has been added for the apply state machine, the bank choice or the
+    reset copies. F037 and
     F039 are caught only by the deskew top-level case, the slowest of the
     fault stage.
 13. Not checked in the host port: several hosts at once, the host model's
@@ -288,8 +326,9 @@ limit of the deskew cases. The commits after
     each one alone, `flow/host_link.sv` repeats the shell's wiring of the host
     port, MAC and readout FIFO for its out-of-context run, and
     `flow/place_shell.sh` repeats the set-up of `flow/synth.sh`. The band
-    selector's epoch flag copies and the shell's per-input strobe copies
-    (`dp_strobes`) rely on a `keep` attribute to stay apart. The record DMA's
+    selector's epoch flag and parity copies, the shell's per-input strobe
+    copies (`dp_strobes`) and the per-unit copies of the datapath reset
+    (`reset_stage`) rely on a `keep` attribute to stay apart. The record DMA's
     capture state keeps a six-LUT cone, its release match and region-state
     enables four, and the arbiter's take reaches the header fetch in five; the
     SDRAM controller keeps paths of five LUT levels.
@@ -354,3 +393,16 @@ limit of the deskew cases. The commits after
     still have one flip-flop on that path, and the narrow seed 1 pass of r25
     comes from its placement, not from a second flip-flop. A `keep` on both flip-flops
     and a release run with it have not been made.
+26. The configuration epoch mend is tested at the top level and at
+    N = 8,192 for an apply right after a restart from a held path and a
+    trigger reset right after an apply, not for back-to-back applies across
+    resets, a capture or control reset in the window, or a datapath or trigger
+    reset alone during an apply. At N = 512 the apply_restart case rests on a
+    measured 2.0 µs from the host model to the register bus, with about 1 µs
+    of margin either side, and fails as a missed window if that changes. A
+    unit bench of `core_config` alone is not part of CI. When both ADC clocks
+    stop, the clock-lost event names the channel detected first, and no case
+    checks the channel in that case or for a loss before the PLL state. The
+    registered resets of the spectrum, selector and inverse transform release
+    them a clk_dp cycle after the framer, which the short-frame cases passed
+    but no argument beyond "no frame reaches them that soon" covers.

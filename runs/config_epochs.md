@@ -88,12 +88,13 @@ are identical.
 |---|---|---|---|---|
 | r26 | 8dbe939 | 134.35, 122.03, 122.01, 121.07 | 125.05, 129.70, 123.27, 123.99 | wide not met, narrow met |
 | r27 | 47119cd | 128.65, 119.59, stopped, 121.95 | 110.71, 117.19, 111.91, 117.14 | not met |
+| r28 | 371ff4f | 138.29, 136.04, 142.13, 143.08 | 115.21, 114.71, 127.78, 121.48 | wide met, narrow not met |
 
-Every other clock passed in every run, with clk_mem 134.07 to 143.68 MHz
+Every other clock passed in every run, with clk_mem 134.07 to 146.50 MHz
 against 133.33, no hold violation, and 0 crossing failures among 2,674
-endpoints wide and 3,814 narrow. In r26 the shell comparison found 0 of
-27,557 shell cells and 180 I/O cells differing on all 16 pairs. r26 took
-35 min 23 s.
+endpoints wide and 3,814 narrow. In r26 and r28 the shell comparison found 0
+of 27,557 shell cells and 180 I/O cells differing on all 16 pairs. r26 took
+35 min 23 s and r28 41 min 15 s.
 
 **r26.** Five of the eight runs and the free lock run missed clk_dp, and four
 of those five on the same reset net, from the inverter to flip-flops of the
@@ -114,3 +115,38 @@ routing after 38 minutes and was stopped to start the next run.
 
 **r28.** The spectrum and the selector take a copy of the reset as well,
 through one `reset_stage` per unit whose flip-flop carries `keep` (371ff4f).
+
+**r28.** The spectrum and the selector take a copy of the reset as well,
+through one `reset_stage` per unit whose flip-flop carries `keep` (371ff4f).
+The flip-flop count rose by 10 against r26. No reset path is among the
+critical paths any more, and the wide variant met every clock on all four
+seeds, clk_dp 136.04 to 143.08 MHz. The narrow variant met every clock only
+on seed 3 (127.78 MHz), so the release rule is not met there:
+
+| Narrow seed | clk_dp | Worst path |
+|---|---|---|
+| 1 | 115.21 MHz | framer tag compare into the enable of `apply_frame` in `core_config`, five LUTs, 8.68 ns (1.29 logic) |
+| 2 | 114.71 MHz | selector rounding `scaled_im` to `round_im`, carry chain then LSR, 8.72 ns (2.12 logic) |
+| 4 | 121.48 MHz | the same selector path, 8.23 ns |
+
+    Source u_core.g_input[0].u_framer.tag.Q
+    routing  2.06  2.45 Net u_core.frame_tag[141] (46,35) -> (56,57)
+    ...
+    routing  2.13  8.68 Net u_core.g_input[0].u_framer.pipe_valid (71,50) -> (67,27)
+    setup    0.00  8.68 Source u_core.u_core_config.apply_frame.CE
+
+Neither path changed in this work, and both routed across 20 to 30 rows.
+With three attempts made, the narrow release rule stays open as a known issue.
+
+The crossing check was run again on all eight r28 runs with the table of
+0555dba, in which the selector's start bins have their own row: 0 failures,
+52 start-bin paths wide and 208 narrow on that row, the channel A pointer
+arriving at 3.93 to 6.17 ns and the `trig_phase` toggle at 4.57 to 5.64 ns in
+their 0.50 to 7.50 ns windows.
+
+`runs/place_wide.png` and `runs/place_narrow.png` are the seed 1 runs of r28
+(`python3 flow/place_png.py ROUTED PNG --shell white`).
+
+Not run after the mend: `make sim-full` beyond the two new full-size cases,
+`make model`, line coverage, the four-state runs and the netlist smoke tests.
+
