@@ -26,8 +26,10 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 (`flow/faults.py`), and synthesis of both variants at full size, packed with
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
-`.ci/run` installs what is missing. From a clean clone of b6c93bb with an
-empty HOME it passed in 22 min 5 s on an otherwise idle machine with 15
+`.ci/run` installs what is missing. From a clean clone of 4caf305 with an
+empty HOME it passed in 23 min 27 s beside one other simulation job (206
+passed, 0 failed, 36 faults caught, 7 stages). From a clean clone of b6c93bb
+it passed in 22 min 5 s on an otherwise idle machine with 15
 processors (194 passed, 0 failed, 36 faults caught, 7 stages), and on 0d73762,
 whose code is the same, in 23 min 40 s beside release run r25. From a clean
 clone of 65eb623 it passed in 33 min 59 s beside the coverage and model runs, and on
@@ -123,7 +125,7 @@ is "Configuration epochs in two banks" (`runs/config_epochs.md`).
 | Release run r28 (371ff4f) | release rule met wide, all four seeds, clk_dp 136.04 to 143.08 MHz; not met narrow, which meets every clock on seed 3 only (clk_dp 115.21, 114.71, 127.78, 121.48 MHz on seeds 1 to 4); 0 of 27,557 shell cells and 180 I/O cells differ on all 16 pairs; crossings 0 failures on every run with the table of 0555dba; no hold violation; 41 min 15 s |
 | Release runs r26 (8dbe939) and r27 (47119cd) | r26 met the rule narrow (seeds 1 and 2) and not wide (seed 1 only), r27 met it in neither variant (known issue 1) |
 | Out-of-context timing | trigger engine 155.11 MHz narrow and 218.15 wide at 83, band selector 214.59 to 226.40 at 167 (8deb467) |
-| CI | CI_RESULT |
+| CI | 206 passed, 0 failed, 36 faults caught, 7 stages, 23 min 27 s from a clean clone of 4caf305 with an empty HOME, beside one other simulation job (deskew cases 599 and 620 s) |
 | Four-state run, netlist smoke test, line coverage | not run after this mend; on 0d73762 the four-state run passed 5 in each variant, the netlist smoke test 7 in each variant, and line coverage was 97.1% (4,047 of 4,167 lines, 110 passed) |
 | `make sim-full`, `make model` | not run after the release beyond the two full-size cases above; the models do not depend on the RTL |
 
@@ -386,7 +388,8 @@ limit of the deskew cases. The commits after
     33 min 59 s beside the coverage and model runs. The deskew cases are its
     longest cases, about 1,000 s each with line coverage (1083493). On a
     machine with 15 processors CI took 22 min 5 s from a clean clone of
-    b6c93bb, with the deskew cases at 623 and 629 s.
+    b6c93bb, with the deskew cases at 623 and 629 s, and 23 min 27 s on
+    4caf305 with the six new top-level cases and one other job beside it.
 25. The band selector's second flip-flop of its valid flag (0d73762), meant
     for the inverse transform's lane counters, is merged with the first by
     Yosys, because only the copy carries `keep`, so the routed designs of r25
@@ -404,5 +407,5 @@ limit of the deskew cases. The commits after
     stop, the clock-lost event names the channel detected first, and no case
     checks the channel in that case or for a loss before the PLL state. The
     registered resets of the spectrum, selector and inverse transform release
-    them a clk_dp cycle after the framer, which the short-frame cases passed
-    but no argument beyond "no frame reaches them that soon" covers.
+    them a clk_dp cycle after the framer. The short-frame cases pass with
+    it, and its safety otherwise rests on no frame reaching them that soon.
