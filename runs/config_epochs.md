@@ -18,7 +18,7 @@ again and both variants were placed and routed again. Every run used Yosys
 
 ## Tests
 
-The top-level cases were written from the issue's description by someone
+The top-level cases were written from the specification of the two faults by someone
 other than the writer of the RTL, and run on 5a57a63 before the mend and on
 the mended RTL after it (`flow/sim.sh`, N = 512, both variants):
 
