@@ -256,8 +256,9 @@ arrives. In the datapath domain the spectrum, the band selector and the inverse 
 each take the reset through one more flip-flop of their own (``reset_stage``) and leave it
 a clk_dp cycle after the framer, because Yosys maps an active-low reset through an
 inverter LUT whose single net could not reach their flip-flops in the far corners of the
-die within a clk_dp period. No frame reaches them that soon after a release. The control domain itself is reset by ``rst_in_n`` or while the system PLL is
-unlocked, and a control reset resets every domain.
+die within a clk_dp period. No frame reaches them that soon after a release. The
+control domain itself is reset by ``rst_in_n`` or while the system PLL is unlocked, and a
+control reset resets every domain.
 
 =========  =====================================  =====================================================
 Domain     Clocks and reset signals               Reset alone

@@ -115,9 +115,6 @@ routing after 38 minutes and was stopped to start the next run.
 
 **r28.** The spectrum and the selector take a copy of the reset as well,
 through one `reset_stage` per unit whose flip-flop carries `keep` (371ff4f).
-
-**r28.** The spectrum and the selector take a copy of the reset as well,
-through one `reset_stage` per unit whose flip-flop carries `keep` (371ff4f).
 The flip-flop count rose by 10 against r26. No reset path is among the
 critical paths any more, and the wide variant met every clock on all four
 seeds, clk_dp 136.04 to 143.08 MHz. The narrow variant met every clock only
