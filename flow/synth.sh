@@ -20,11 +20,23 @@ core_files=$(ls "$root"/rtl/core/*.sv | tr '\n' ' ')
 defines="-DSYNTHESIS -DRTSA_GEN_DIR=\"$gen\""
 
 # core netlist
-yosys -q -l "$out/core.log" -p "
-  read_slang $defines $package_and_lib $core_files $cells --top rtsa_core -G VARIANT=\"$variant\" -G FRAME_LEN=$frame_len
-  synth_ecp5 -top rtsa_core -nowidelut -json $out/core.json
-  tee -o $out/core_stat.txt stat
-"
+# synth_ecp5 stops before its flip-flop mapping, so that a synchronous set or reset serving fewer
+# flip-flops than a logic tile holds becomes logic in front of the data input
+# (flow/sync_resets.py); the check after the merge fails if one is left in the core.
+cat > "$out/core.ys" <<EOF
+read_slang $defines $package_and_lib $core_files $cells --top rtsa_core -G VARIANT="$variant" -G FRAME_LEN=$frame_len
+synth_ecp5 -top rtsa_core -nowidelut -run begin:map_ffs
+select t:\$_SDFF_* t:\$_SDFFE_* t:\$_SDFFCE_*
+write_json -selected $out/core_sdff.json
+select -clear
+!python3 $root/flow/sync_resets.py select $out/core_sdff.json $out/core_sdff.sel
+select -read $out/core_sdff.sel
+dffunmap -srst-only
+select -clear
+synth_ecp5 -top rtsa_core -nowidelut -run map_ffs: -json $out/core.json
+tee -o $out/core_stat.txt stat
+EOF
+yosys -q -l "$out/core.log" -s "$out/core.ys"
 
 # merge without re-optimisation
 yosys -q -l "$out/top.log" -p "
@@ -42,3 +54,4 @@ yosys -q -l "$out/merge.log" -p "
   tee -o $out/stat.txt stat
   write_json $out/rtsa_top.json
 "
+python3 "$root/flow/sync_resets.py" check "$out/rtsa_top.json" --prefix u_core.

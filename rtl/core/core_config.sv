@@ -522,22 +522,36 @@ module core_config
   end
 
   // datapath registers
+  // The framer's tag is registered here before the epoch compare, because the framer and these
+  // registers lie far apart and the compare in front of the APPLY_FRAME enable was the worst
+  // clk_dp path. APPLY_FRAME is taken a cycle after the frame's first sample, long before busy
+  // can clear.
+  logic                  first_q;
+  logic [EPOCH_BITS-1:0] epoch_q;
+  logic [31:0]           start_q;
   logic [31:0]           apply_frame;
   logic [EPOCH_BITS-1:0] seen_epoch;
   logic                  frame_seen;
   logic [31:0]           framer_status;
 
+  always_ff @(posedge clk_dp) begin
+    epoch_q <= frame_epoch;
+    start_q <= frame_start;
+  end
+
   always_ff @(posedge clk_dp or negedge rst_dp_n)
     if (!rst_dp_n) begin
+      first_q       <= 1'b0;
       frame_seen    <= 1'b0;
       seen_epoch    <= '0;
       apply_frame   <= '0;
       framer_status <= '0;
     end else begin
-      if (frame_first && (!frame_seen || frame_epoch != seen_epoch)) begin
+      first_q <= frame_first;
+      if (first_q && (!frame_seen || epoch_q != seen_epoch)) begin
         frame_seen  <= 1'b1;
-        seen_epoch  <= frame_epoch;
-        apply_frame <= frame_start;
+        seen_epoch  <= epoch_q;
+        apply_frame <= start_q;
       end
       framer_status <= {peak_fill[0] > peak_fill[1] ? peak_fill[0] : peak_fill[1], 14'd0, overflow[1], overflow[0]};
     end
