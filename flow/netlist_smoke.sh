@@ -46,7 +46,9 @@ rtl="$rtl $(ls "$root"/rtl/core/*.sv | tr '\n' ' ') $root/rtl/rtsa_top.sv"
 synth_script="
   read_slang -DSYNTHESIS -DRTSA_GEN_DIR=\"$out/gen\" $rtl $lattice/cells_bb_ecp5.v --top rtsa_top -G VARIANT=\"$variant\" -G FRAME_LEN=512
   setattr -set keep 1 rtsa_top/w:trig_event rtsa_top/w:trig_ts rtsa_top/w:trig_band
-  synth_ecp5 -top rtsa_top -nowidelut
+  synth_ecp5 -top rtsa_top -nowidelut -run begin:map_ffs
+$(python3 "$root/flow/sync_resets.py" steps "$out/sdff")
+  synth_ecp5 -top rtsa_top -nowidelut -run map_ffs:
   tee -o $out/stat.txt stat
   select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d
   chtype -set BB t:TRELLIS_IO
@@ -61,7 +63,8 @@ if [ -f "$out/rtsa_top_netlist.v" ] && [ "$(cat "$out/netlist.sha" 2>/dev/null)"
   echo "netlist of $(date -r "$out/rtsa_top_netlist.v" '+%F %T') reused" >"$out/log/synth.log"
 else
   rm -f "$out/netlist.sha"
-  yosys -q -l "$out/log/synth.log" -p "$synth_script" || fail_early "synthesis failed, see $out/log/synth.log"
+  printf '%s\n' "$synth_script" >"$out/synth.ys"
+  yosys -q -l "$out/log/synth.log" -s "$out/synth.ys" || fail_early "synthesis failed, see $out/log/synth.log"
   echo "$synth_hash" >"$out/netlist.sha"
 fi
 

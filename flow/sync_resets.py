@@ -1,6 +1,7 @@
 """Synchronous set/reset nets of fewer flip-flops than a logic tile holds.
 
-usage: python3 flow/sync_resets.py select GATES.json SELECTION.txt
+usage: python3 flow/sync_resets.py steps STEM
+       python3 flow/sync_resets.py select GATES.json SELECTION.txt
        python3 flow/sync_resets.py check NETLIST.json [--prefix u_core.]
 
 The eight flip-flops of an ECP5 logic tile share one set/reset signal and its inversion
@@ -9,6 +10,8 @@ rounding clamp drives one to a few flip-flops, and each such net then takes a ti
 a full core the placer's legaliser found no free tile near such a flip-flop and put it 40 columns
 and 40 rows away from the logic that drives it, and clk_dp missed on that route.
 
+steps   prints the Yosys commands that go between `synth_ecp5 -run begin:map_ffs` and
+        `synth_ecp5 -run map_ffs:`, writing STEM.json and STEM.sel.
 select  reads the gate-level cells of synth_ecp5 up to map_ffs (write_json -selected of the
         $_SDFF*, $_SDFFE* and $_SDFFCE* cells) and writes, in the format of Yosys
         select -write, every cell whose reset net and polarity serve fewer than eight of them.
@@ -20,6 +23,7 @@ check   reads a mapped netlist and fails when a TRELLIS_FF under the prefix has 
 import argparse
 import collections
 import json
+import pathlib
 import sys
 
 TILE_FFS = 8
@@ -54,6 +58,19 @@ def small_gate_cells(netlist):
     return cells
 
 
+def steps(stem):
+    script = pathlib.Path(__file__).resolve()
+    return "\n".join([
+        "select t:$_SDFF_* t:$_SDFFE_* t:$_SDFFCE_*",
+        "write_json -selected {}.json".format(stem),
+        "select -clear",
+        "!python3 {} select {}.json {}.sel".format(script, stem, stem),
+        "select -read {}.sel".format(stem),
+        "dffunmap -srst-only",
+        "select -clear",
+    ])
+
+
 def small_mapped_nets(netlist, prefix):
     modules = netlist["modules"]
     tops = [name for name, module in modules.items()
@@ -83,6 +100,7 @@ def small_mapped_nets(netlist, prefix):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     sub = parser.add_subparsers(dest="mode", required=True)
+    sub.add_parser("steps").add_argument("stem")
     select = sub.add_parser("select")
     select.add_argument("gates")
     select.add_argument("selection")
@@ -91,6 +109,9 @@ def main(argv=None):
     check.add_argument("--prefix", default="u_core.")
     args = parser.parse_args(argv)
 
+    if args.mode == "steps":
+        print(steps(args.stem))
+        return 0
     try:
         if args.mode == "select":
             with open(args.gates) as handle:

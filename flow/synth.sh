@@ -26,13 +26,7 @@ defines="-DSYNTHESIS -DRTSA_GEN_DIR=\"$gen\""
 cat > "$out/core.ys" <<EOF
 read_slang $defines $package_and_lib $core_files $cells --top rtsa_core -G VARIANT="$variant" -G FRAME_LEN=$frame_len
 synth_ecp5 -top rtsa_core -nowidelut -run begin:map_ffs
-select t:\$_SDFF_* t:\$_SDFFE_* t:\$_SDFFCE_*
-write_json -selected $out/core_sdff.json
-select -clear
-!python3 $root/flow/sync_resets.py select $out/core_sdff.json $out/core_sdff.sel
-select -read $out/core_sdff.sel
-dffunmap -srst-only
-select -clear
+$(python3 "$root/flow/sync_resets.py" steps "$out/core_sdff")
 synth_ecp5 -top rtsa_core -nowidelut -run map_ffs: -json $out/core.json
 tee -o $out/core_stat.txt stat
 EOF

@@ -48,3 +48,12 @@ def test_select_refuses_a_cell_that_is_not_a_synchronous_reset_flip_flop(tmp_pat
     bad = tmp_path / "gates.json"
     bad.write_text('{"modules": {"m": {"cells": {"x": {"type": "$_DFF_P_", "connections": {}}}}}}')
     assert sync_resets.main(["select", str(bad), str(tmp_path / "sel.txt")]) == 1
+
+
+def test_steps_select_unmap_and_clear_in_that_order(capsys):
+    assert sync_resets.main(["steps", "/tmp/stem"]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert lines[0] == "select t:$_SDFF_* t:$_SDFFE_* t:$_SDFFCE_*"
+    assert lines[1] == "write_json -selected /tmp/stem.json"
+    assert lines[3].startswith("!python3 ") and lines[3].endswith(" select /tmp/stem.json /tmp/stem.sel")
+    assert lines[4:] == ["select -read /tmp/stem.sel", "dffunmap -srst-only", "select -clear"]
