@@ -9,6 +9,7 @@ module band_ifft
   input  logic                 trig_phase,
   input  logic                 in_valid,
   input  logic                 in_valid_copy,
+  input  logic                 in_frame_start,
   input  logic                 in_first,
   input  logic [BAND_BITS-1:0] in_band,
   input  frame_tag_t           in_tag,
@@ -65,7 +66,8 @@ module band_ifft
 
   reset_stage u_reset (.clk, .rst_n, .local_rst_n);
 
-  assign frame_start = in_valid_copy && in_first && in_band[LOCAL_BITS-1:0] == '0;
+  // the selector registers the frame start, the first sample of band 0 of this input
+  assign frame_start = in_frame_start;
 
   // Once started, the lane is fed every cycle, with zeros between frames, so that the
   // last block of a frame leaves the lane without waiting for the next frame.
@@ -440,6 +442,8 @@ module band_ifft
       idle_inputs <= in_valid ? 0 : idle_inputs + 1;
       if (in_valid !== in_valid_copy)
         $fatal(1, "band_ifft: the two copies of the input valid flag differ");
+      if (in_frame_start !== (in_valid_copy && in_first && in_band[LOCAL_BITS-1:0] == '0))
+        $fatal(1, "band_ifft: the selector's frame start differs from its first band-0 sample");
       if (in_valid && in_first && running && lane_pos != '0 && idle_inputs < BAND_LEN - 1)
         $fatal(1, "band_ifft: block cut short before the previous one left the lane");
       if (block_due && !(lane_out_valid && lane_out_first))

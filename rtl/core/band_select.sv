@@ -21,6 +21,7 @@ module band_select
 
   output logic                  valid,
   output logic                  valid_copy,
+  output logic                  frame_start,
   output logic                  first,
   output logic [BAND_BITS-1:0]  band,
   output frame_tag_t            tag,
@@ -295,6 +296,15 @@ module band_select
   always_ff @(posedge clk or negedge local_rst_n)
     if (!local_rst_n) valid_copy <= 1'b0;
     else        valid_copy <= stage_valid[OUT_STAGE-1];
+
+  // The first sample of the input's first band, for the inverse transform's frame start, from
+  // a flip-flop of its own, so that the long route to that unit carries no logic in front of
+  // its wide enables.
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) frame_start <= 1'b0;
+    else              frame_start <= stage_valid[OUT_STAGE-1] && stage_first[OUT_STAGE-1]
+                                     && stage_band[OUT_STAGE-1] == '0;
+
   assign first = stage_first[OUT_STAGE];
   assign band  = BAND_BITS'(BAND_BASE) + BAND_BITS'(stage_band[OUT_STAGE]);
   assign tag   = frame_tag;

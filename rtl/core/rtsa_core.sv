@@ -105,6 +105,7 @@ module rtsa_core
 
   logic                 band_valid [2];
   logic                 band_valid_copy [2];
+  logic                 band_frame_start [2];
   logic                 band_first [2];
   logic [BAND_BITS-1:0] band_num   [2];
   frame_tag_t           band_tag   [2];
@@ -196,6 +197,7 @@ module rtsa_core
       .rd_data    (rd_data[i]),
       .valid      (band_valid[i]),
       .valid_copy (band_valid_copy[i]),
+      .frame_start (band_frame_start[i]),
       .first      (band_first[i]),
       .band       (band_num[i]),
       .tag        (band_tag[i]),
@@ -219,6 +221,7 @@ module rtsa_core
       .trig_phase (trig_phase[i]),
       .in_valid   (band_valid[i]),
       .in_valid_copy (band_valid_copy[i]),
+      .in_frame_start (band_frame_start[i]),
       .in_first   (band_first[i]),
       .in_band    (band_num[i]),
       .in_tag     (band_tag[i]),

@@ -46,6 +46,7 @@ module tb_band #(
 
   logic                 band_valid [2];
   logic                 band_valid_copy [2];
+  logic                 band_frame_start [2];
   logic                 band_first [2];
   logic [BAND_BITS-1:0] band_num [2];
   frame_tag_t           band_tag [2];
@@ -84,6 +85,7 @@ module tb_band #(
       .rd_data    (rd_data[side]),
       .valid      (band_valid[side]),
       .valid_copy (band_valid_copy[side]),
+      .frame_start (band_frame_start[side]),
       .first      (band_first[side]),
       .band       (band_num[side]),
       .tag        (band_tag[side]),
@@ -107,6 +109,7 @@ module tb_band #(
       .trig_phase (trig_phase),
       .in_valid   (band_valid[side]),
       .in_valid_copy (band_valid_copy[side]),
+      .in_frame_start (band_frame_start[side]),
       .in_first   (band_first[side]),
       .in_band    (band_num[side]),
       .in_tag     (band_tag[side]),
