@@ -523,9 +523,9 @@ module core_config
 
   // datapath registers
   // The framer's tag is registered here before the epoch compare, because the framer and these
-  // registers lie far apart and the compare in front of the APPLY_FRAME enable was the worst
-  // clk_dp path. APPLY_FRAME is taken a cycle after the frame's first sample, long before busy
-  // can clear.
+  // registers lie far apart and the route leaves no time for the compare in front of the
+  // APPLY_FRAME enable. APPLY_FRAME is taken a cycle after the frame's first sample, long before
+  // busy can clear.
   logic                  first_q;
   logic [EPOCH_BITS-1:0] epoch_q;
   logic [31:0]           start_q;
