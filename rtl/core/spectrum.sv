@@ -105,11 +105,33 @@ module spectrum
       if (lane_valid && lane_first) tag_head <= tag_head + 1'b1;
     end
 
-  // zero padding after a capture restart makes the frame in progress unusable, and that
-  // frame's tag is the newest in the queue
+  // Zero padding after a capture restart makes the frame in progress unusable, and that
+  // frame's tag is the newest in the queue. The queue is written a cycle after the framer's
+  // flags from registers of its own, because the framer lies far from the LUT RAM and the
+  // route leaves no time for the address and enable logic; the lane reads a tag thousands of
+  // cycles after it is written.
+  logic       tag_we;
+  logic       tag_spoil;
+  logic [1:0] tag_waddr;
+  frame_tag_t tag_wdata;
+
+  always_ff @(posedge clk or negedge local_rst_n)
+    if (!local_rst_n) begin
+      tag_we    <= 1'b0;
+      tag_spoil <= 1'b0;
+    end else begin
+      tag_we    <= in_valid && in_first;
+      tag_spoil <= in_valid && in_spoil && !in_first;
+    end
+
   always_ff @(posedge clk) begin
-    if (in_valid && in_first) tag_queue[tag_tail] <= in_tag;
-    if (in_valid && in_spoil && !in_first) tag_queue[tag_tail - 1'b1].usable <= 1'b0;
+    tag_waddr <= in_first ? tag_tail : tag_tail - 1'b1;
+    tag_wdata <= in_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_we) tag_queue[tag_waddr] <= tag_wdata;
+    if (tag_spoil) tag_queue[tag_waddr].usable <= 1'b0;
     if (lane_valid && lane_first) write_tag <= tag_queue[tag_head];
   end
 
@@ -425,6 +447,11 @@ module spectrum
 
   always_ff @(posedge clk)
     assert (tags_waiting <= 3) else $fatal(1, "spectrum: frame tag queue overflow");
+
+  // the delayed write must land before the lane reads that entry
+  always_ff @(posedge clk)
+    if (lane_valid && lane_first && (tag_we || tag_spoil) && tag_waddr == tag_head)
+      $fatal(1, "spectrum: frame tag read in the cycle of its delayed write");
 
   // A frame cut short leaves the lanes out of step with the tag queue, so every frame must be
   // complete.
