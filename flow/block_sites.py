@@ -82,18 +82,34 @@ def assign(names):
 
 # The inverse lane's delay and twiddle RAMs and its input buffer go to row 22, the block RAM
 # row nearest the lane's multipliers in row 10. Left free, the static placer put one delay RAM
-# of the wide lane 61 columns from its butterfly, and clk_dp missed on that route.
-RAM_ROW = 22
-RAM = re.compile(r"^u_core\.g_input\[(\d)\]\.u_band_ifft\.(u_lane\.g_stage\[(\d+)\]|u_buffer)\.")
+# of the wide lane 61 columns from its butterfly, and clk_dp missed on that route. The forward
+# lanes' delay and twiddle RAMs go to the rows beside their multipliers the same way, the even
+# lane (row 58) to row 70 and the odd lane (row 34) to row 46, because left free they sat 50 to
+# 120 tiles from their butterflies.
+RAM_ROWS = {"inverse": 22, "even": 70, "odd": 46}
+RAM = re.compile(r"^u_core\.g_input\[(\d)\]\.(?:u_band_ifft\.(?:u_lane\.g_stage\[(\d+)\]|(u_buffer))"
+                 r"|u_spectrum\.u_lane_(even|odd)\.g_stage\[(\d+)\])\.")
+TWIDDLE = re.compile(r"^u_core\.g_input\[(\d)\]\.(u_band_ifft\.u_lane|u_spectrum\.u_lane_even|u_spectrum\.u_lane_odd)"
+                     r"\.g_stage\[(\d+)\]\.g_twiddle\.u_twiddle\.u_product\.u_rr\.")
 MULT_X = re.compile(r"^X(\d+)/")
+# the multiplier after a lane's last twiddle stage
+LANE_END = {"u_band_ifft.u_lane": "u_band_ifft.u_power_i", "u_spectrum.u_lane_even": "u_spectrum.u_combine.u_rr",
+            "u_spectrum.u_lane_odd": "u_spectrum.u_split.u_rr"}
 
 
 def ram_anchors(names, mult_sites):
+    """Block RAM name -> (row, column of the multiplier block it feeds)."""
     twiddles = {}
     for name, site in mult_sites.items():
-        stage = re.match(r"^u_core\.g_input\[(\d)\]\.u_band_ifft\.u_lane\.g_stage\[(\d+)\]\.g_twiddle\.u_twiddle\.u_product\.u_rr\.", name)
+        stage = TWIDDLE.match(name)
         if stage:
-            twiddles.setdefault(int(stage.group(1)), []).append((int(stage.group(2)), int(MULT_X.match(site).group(1))))
+            key = (int(stage.group(1)), stage.group(2))
+            twiddles.setdefault(key, []).append((int(stage.group(3)), int(MULT_X.match(site).group(1))))
+
+    def site_x(name):
+        if name not in mult_sites:
+            raise SiteError("no multiplier " + name)
+        return int(MULT_X.match(mult_sites[name]).group(1))
 
     anchors = {}
     for name in names:
@@ -101,32 +117,36 @@ def ram_anchors(names, mult_sites):
         if not match:
             continue
         side = int(match.group(1))
-        if match.group(3) is None:
+        if match.group(3):
             window = "u_core.g_input[{}].u_band_select.u_mul_rr.u_mult".format(side)
             if window not in mult_sites:
                 raise SiteError("no window multiplier to place the buffer of " + name)
-            anchors[name] = int(MULT_X.match(mult_sites[window]).group(1))
+            anchors[name] = (RAM_ROWS["inverse"], site_x(window))
             continue
-        # a butterfly feeds the twiddle of its own stage or of the next one that has one
-        later = [x for stage, x in sorted(twiddles.get(side, [])) if stage >= int(match.group(3))]
-        if later:
-            stage_x = later[0]
+        if match.group(4):
+            lane, row, stage = "u_spectrum.u_lane_" + match.group(4), RAM_ROWS[match.group(4)], int(match.group(5))
         else:
-            power = "u_core.g_input[{}].u_band_ifft.u_power_i.u_mult".format(side)
-            if power not in mult_sites:
-                raise SiteError("no multiplier to place " + name)
-            stage_x = int(MULT_X.match(mult_sites[power]).group(1))
-        anchors[name] = stage_x
+            lane, row, stage = "u_band_ifft.u_lane", RAM_ROWS["inverse"], int(match.group(2))
+        # a butterfly feeds the twiddle of its own stage or of the next one that has one
+        later = [x for twiddle, x in sorted(twiddles.get((side, lane), [])) if twiddle >= stage]
+        if later:
+            anchors[name] = (row, later[0])
+        else:
+            anchors[name] = (row, site_x("u_core.g_input[{}].{}.u_mult".format(side, LANE_END[lane])))
     return anchors
 
 
 def assign_rams(anchors, free_sites):
+    """Each RAM, in order of its anchor, takes the free site of its row nearest in column."""
     free = sorted(free_sites, key=lambda site: (int(MULT_X.match(site).group(1)), site))
+    row_of = lambda site: int(re.match(r"^X\d+/Y(\d+)/", site).group(1))
     sites = {}
-    for name in sorted(anchors, key=lambda name: (anchors[name], name)):
-        if not free:
-            raise SiteError("no free block RAM site in row {} for {}".format(RAM_ROW, name))
-        best = min(free, key=lambda site: (abs(int(MULT_X.match(site).group(1)) - anchors[name]), site))
+    for name in sorted(anchors, key=lambda name: (anchors[name][0], anchors[name][1], name)):
+        row, column = anchors[name]
+        candidates = [site for site in free if row_of(site) == row]
+        if not candidates:
+            raise SiteError("no free block RAM site in row {} for {}".format(row, name))
+        best = min(candidates, key=lambda site: (abs(int(MULT_X.match(site).group(1)) - column), site))
         sites[name] = best
         free.remove(best)
     return sites
@@ -154,7 +174,7 @@ def bind(context):
     # after the shell lock, so its block RAM sites are already taken
     anchors = ram_anchors([name for name, cell in cells.items() if cell.type == "DP16KD"], sites)
     free = []
-    site = re.compile(r"^X\d+/Y{}/EBR\d$".format(RAM_ROW))
+    site = re.compile(r"^X\d+/Y({})/EBR\d$".format("|".join(str(row) for row in sorted(set(RAM_ROWS.values())))))
     for bel in walk(context.getBels()):
         name = str(bel)
         if site.match(name) and context.checkBelAvail(name):
