@@ -94,6 +94,21 @@ The regions are sized by the packing rules of nextpnr-ecp5 0.11.1
   cluster with that LUT, and a flip-flop fed by a carry or LUT RAM output joins
   that cluster. Every cell of a cluster must lie in the cluster's region.
 
+Yosys maps a saturation or rounding clamp that forces a constant onto the
+flip-flop's synchronous set or reset, and such a net often serves one to a few
+flip-flops, each of which then needs a tile of its own. In a full core the
+legaliser finds such a tile only far from the logic that drives the
+flip-flop, and the route then costs a clk_dp period ("Narrow release timing"
+run record). The core synthesis
+(``flow/synth.sh``) therefore stops ``synth_ecp5`` before its flip-flop
+mapping, and ``flow/sync_resets.py`` selects every flip-flop whose synchronous
+set or reset net, with its polarity, serves fewer than eight of them.
+``dffunmap -srst-only`` turns their set or reset into logic in front of the
+data input, which the LUT mapping takes into the data cone. After the merge
+the same script fails if a core flip-flop is left on such a net. The shell is
+synthesized without this step, so that its lock still holds, and the netlist
+smoke test takes it across the whole design.
+
 The longest shell chain is the 64-bit timestamp ``adc_ts`` in the capture
 logic, 32 CCU2C and two feed cells, which takes nine tiles of one row. The
 first region of the ADC capture was eight columns wide, so the chain fitted
@@ -303,8 +318,16 @@ the free site nearest in column to the multiplier block that its stage feeds
 magnitude after the last), and the buffer takes the sites nearest the window
 multiply. Placed freely by the static placer, one delay RAM of the wide lane
 of input A sat at column 64, row 46, and its butterfly at column 3, row 2, and
-clk_dp missed on that route ("Release runs with the shell lock", r22). The
-script stops nextpnr when row 22 has no free site left. Binding the shell's
+clk_dp missed on that route ("Release runs with the shell lock", r22).
+
+The forward lanes' delay and twiddle block RAMs go to the block RAM row beside
+their multipliers, row 70 for the even lane (multipliers in row 58) and row 46
+for the odd lane (row 34), each to the free site nearest in column to the
+multiplier block that its stage feeds, or to the combination or split after the
+last twiddle stage. Placed freely, they sat up to 119 tiles from their
+butterflies ("Narrow release timing" run record). The script stops nextpnr
+when a RAM's row has no free site left. The core's other block RAMs are placed
+freely. Binding the shell's
 block RAMs to row 22 below their pins as well was tried and left out, because
 with HeAP it lowered the estimates of clk_dp, clk_tx and clk_ctrl ("Complete
 design" run record, r11).

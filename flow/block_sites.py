@@ -84,8 +84,8 @@ def assign(names):
 # row nearest the lane's multipliers in row 10. Left free, the static placer put one delay RAM
 # of the wide lane 61 columns from its butterfly, and clk_dp missed on that route. The forward
 # lanes' delay and twiddle RAMs go to the rows beside their multipliers the same way, the even
-# lane (row 58) to row 70 and the odd lane (row 34) to row 46, because left free they sat 50 to
-# 120 tiles from their butterflies.
+# lane (row 58) to row 70 and the odd lane (row 34) to row 46, because left free they sat up to
+# 119 tiles from their butterflies.
 RAM_ROWS = {"inverse": 22, "even": 70, "odd": 46}
 RAM = re.compile(r"^u_core\.g_input\[(\d)\]\.(?:u_band_ifft\.(?:u_lane\.g_stage\[(\d+)\]|(u_buffer))"
                  r"|u_spectrum\.u_lane_(even|odd)\.g_stage\[(\d+)\])\.")
