@@ -26,9 +26,9 @@ variants against the model (`flow/sim.sh`), the planted-fault table
 (`flow/faults.py`), and synthesis of both variants at full size, packed with
 nextpnr. It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 ecppack, Verilator 5, Icarus Verilog and Python 3 with NumPy, pytest and docutils;
-`.ci/run` installs what is missing. From a clean clone of 4caf305 with an
-empty HOME it passed in 23 min 27 s beside one other simulation job (206
-passed, 0 failed, 36 faults caught, 7 stages). From a clean clone of b6c93bb
+`.ci/run` installs what is missing. From a clean clone of eb29f0b with an
+empty HOME it passed in 24 min 34 s beside the line coverage run and one
+routing run (206 passed, 0 failed, 36 faults caught, 7 stages). From a clean clone of b6c93bb
 it passed in 22 min 5 s on an otherwise idle machine with 15
 processors (194 passed, 0 failed, 36 faults caught, 7 stages), and on 0d73762,
 whose code is the same, in 23 min 40 s beside release run r25. From a clean
@@ -83,8 +83,9 @@ bitstream has been loaded into a device.
 Three findings of the late review and two faults of the configuration epochs
 and clock events are fixed on main after the release, and the shell lock was
 made again for the shell changes. The figures of this section come from the
-runs named in it, the layout and CI on the RTL of 371ff4f, and every other
-figure of the status table comes from release 1.0.
+runs named in it, the layout on 39b6741 and the simulations and release
+checks on 0db9e7b, whose RTL is that of 39b6741, and every other figure of the
+status table comes from release 1.0.
 
 - The ADC serial port keeps a waiting frame and its own done or busy flag for
   each side, so a sequencer frame and a host frame that meet are both sent once
@@ -109,24 +110,39 @@ figure of the status table comes from release 1.0.
   registered copy of the datapath reset, released a clk_dp cycle later,
   because the reset's one inverter LUT could not reach their flip-flops in the
   far corners of the die within a clk_dp period (release runs r26 and r27).
+- The band selector registers its input's frame start for the inverse
+  transform, the spectrum writes its frame tag queue from registers beside it,
+  and the core configuration registers the framer's tag before the
+  APPLY_FRAME compare, so that the long routes between these units carry no
+  logic in front of wide enables and LUT RAM writes.
+- The core synthesis turns a synchronous set or reset that serves fewer than
+  eight flip-flops into logic in front of the data input, so that no such
+  flip-flop needs a logic tile of its own, and the forward lanes' block RAMs
+  are bound beside their multipliers ("Floorplan", Slice rules and Block sites
+  in use).
 - The band selector's RTL has a second copy of its valid flag for the inverse
   transform's lane counters, but Yosys merges the two flip-flops, because only
   the copy carries `keep` (known issue 25).
 
-No ECO was made. The layout was run again from the RTL, and the run record
-is "Configuration epochs in two banks" (`runs/config_epochs.md`).
+No ECO was made. The layout was run again from the RTL, and the run records
+are "Configuration epochs in two banks" (`runs/config_epochs.md`) and
+"Narrow release timing after the configuration epochs"
+(`runs/narrow_timing.md`).
 
 | Check | Result |
 |---|---|
-| Short-frame testbenches | 206 passed, 0 failed, the six new top-level cases among them (`JOBS=6 flow/sim.sh` on 371ff4f) |
+| Short-frame testbenches | 206 passed, 0 failed, the six top-level cases of the epoch mend among them (`JOBS=5 flow/sim.sh` on 0db9e7b) |
 | New cases on the RTL before the mend | apply_restart, apply_trigger_reset and clock_channel failed in both variants on 5a57a63 (clock_channel for channel A only) |
-| Full-size cases of the mend | `flow/sim_full.sh apply_restart apply_trigger_reset` on 2898f0b, 11 passed, 0 failed, every band sample and event equal to the model |
+| Full-size cases of the mend | `flow/sim_full.sh apply_restart apply_trigger_reset` on 2898f0b, 11 passed, 0 failed, every band sample and event equal to the model; not run on 0db9e7b |
 | `make shell-lock` | free wide run on seed 1 of 8deb467 met every clock but clk_dp (122.82 MHz, on the core's datapath reset); the lock was taken from it by hand, 27,737 cells of which 180 I/O (8dbe939) |
-| Release run r28 (371ff4f) | release rule met wide, all four seeds, clk_dp 136.04 to 143.08 MHz; not met narrow, which meets every clock on seed 3 only (clk_dp 115.21, 114.71, 127.78, 121.48 MHz on seeds 1 to 4); 0 of 27,557 shell cells and 180 I/O cells differ on all 16 pairs; crossings 0 failures on every run with the table of 0555dba; no hold violation; 41 min 15 s |
+| Release run r30 (39b6741) | release summary fails both variants, because narrow seed 4 was stopped in routing after 10,781 s of router time and wrote no routed design; wide meets every clock on all four seeds (clk_dp 132.03 to 136.44 MHz), narrow on seeds 1 and 2 (132.66 and 134.41 MHz), seed 3 misses clk_dp at 122.61 MHz; 0 of 27,557 shell cells and 180 I/O cells differ on the twelve pairs compared; crossings 0 failures on the seven routed runs; no hold violation; 209 min 17 s |
+| Release runs r28 (371ff4f) and r29 (878b170) | r28 met the rule wide on all four seeds and narrow on seed 3 only (clk_dp 115.21, 114.71, 127.78 and 121.48 MHz on seeds 1 to 4); r29 met every clock narrow on seed 2 only (115.37, 126.66, 122.84 and 123.35 MHz) and wide on seeds 1 and 3, with seeds 2 and 4 stopped in routing ("Narrow release timing" run record) |
 | Release runs r26 (8dbe939) and r27 (47119cd) | r26 met the rule narrow (seeds 1 and 2) and not wide (seed 1 only), r27 met it in neither variant (known issue 1) |
-| Out-of-context timing | trigger engine 155.11 MHz narrow and 218.15 wide at 83, band selector 214.59 to 226.40 at 167 (8deb467) |
-| CI | 206 passed, 0 failed, 36 faults caught, 7 stages, 23 min 27 s from a clean clone of 4caf305 with an empty HOME, beside one other simulation job (deskew cases 599 and 620 s) |
-| Four-state run, netlist smoke test, line coverage | not run after this mend; on 0d73762 the four-state run passed 5 in each variant, the netlist smoke test 7 in each variant, and line coverage was 97.1% (4,047 of 4,167 lines, 110 passed) |
+| Out-of-context timing | trigger engine 155.11 MHz narrow and 218.15 wide at 83, band selector 214.59 to 226.40 at 167 (8deb467); not run after, and `flow/ooc.sh` does not take the synchronous-reset step |
+| CI | 206 passed, 0 failed, 36 faults caught, 7 stages, 24 min 34 s from a clean clone of eb29f0b with an empty HOME, beside line coverage and one routing run (deskew cases 634 and 633 s) |
+| Four-state run | 5 passed, 0 failed in each variant (`flow/four_state.sh` on 0db9e7b) |
+| Netlist smoke test | 7 passed, 0 failed in each variant, netlist and RTL events equal (74 wide and 27 narrow), with the synchronous-reset step taken across the whole design (`JOBS=3 flow/netlist_smoke.sh` on 0db9e7b) |
+| Line coverage | 97.2% (4,099 of 4,217 lines) against 90%, 116 passed, 0 failed (`JOBS=4 flow/coverage.sh` on 0db9e7b, 56 min 49 s beside r30 and CI) |
 | `make sim-full`, `make model` | not run after the release beyond the two full-size cases above; the models do not depend on the RTL |
 
 ## Status
@@ -169,31 +185,22 @@ limit of the deskew cases. The commits after
 
 ## Known issues
 
-1. The release run of 1.0 (r23, 51a0acf) meets the release rule in
-   both variants, the narrow variant on seeds 1 and 3 only. Narrow seeds 2
-   and 4 miss clk_dp at 124.44 and 119.79 MHz, seed 4 on the valid flag of
-   input A's band samples, routed 7.41 ns to scheduling logic placed 53 to 87
-   rows away. The smallest margin of a passing run is clk_dp at 1.2% (narrow
-   seed 3). r22 on 015b26f missed clk_dp on seed 1 in both variants (118.69
-   and 121.23 MHz) until the inverse transforms' block RAMs were bound. Locked
-   runs use the static placer, because with HeAP router1 had not routed either
-   variant on seed 1 after 80 minutes (r18 and r19). After the release, r24
-   around the lock made for the serial port and memory reset changes missed
-   the release rule in the narrow variant (seeds 1 and 4 at 124.46 and
-   123.92 MHz on the same valid flag), and r25 met it with narrow seed 2
-   missing at 121.29 MHz on that flag again. After the configuration epoch
-   mend, three release runs missed the rule in at least one variant. r26
-   (8dbe939) met it narrow and not wide, five of its runs and the free lock
-   run missing clk_dp on the datapath reset's inverter net. r27 and r28 gave
-   the inverse transform, then also the spectrum and the selector, registered
-   copies of that reset. r28 (371ff4f) meets the rule wide on all four seeds,
-   but narrow meets every clock on seed 3 only: seed 1 misses at 115.21 MHz on
-   the framer's tag compare into the enable of `apply_frame`, seeds 2 and 4 at
-   114.71 and 121.48 MHz on the selector's rounding, paths this work did not
-   change. The narrow release rule is therefore open, with r26's narrow
-   placement the best figure on an earlier RTL ("Configuration epochs in two
-   banks" run record). No bitstream was loaded into a device ("Release runs
-   with the shell lock" run record).
+1. The release rule is not met. In release run r30 (39b6741) every clock is met
+   wide on all four seeds and narrow on seeds 1 and 2 (clk_dp 132.66 and 134.41
+   MHz), but narrow seed 4 was stopped after 10,781 s in router1 with 67 to 180
+   arcs left, so the summary reports it missing and fails both variants
+   ("Narrow release timing" run record). Narrow seed 3 misses clk_dp at 122.61
+   MHz on the spectrum's enable of its 75-bit finished tag, decoded from the
+   lane's first flag at X92/Y62 and routed 4.67 ns to a tag flip-flop at
+   X39/Y8. The smallest margin of a passing run is clk_dp at 5.6% (wide seed 1,
+   132.03 MHz). Below the reported paths, `flow/layout_survey.py paths` puts
+   the framer's issue queue (7.6 to 7.8 ns on narrow seeds 1 and 2) and the
+   capture FIFO B enables (7.4 to 7.6 ns) next. Locked runs use the static
+   placer, because with HeAP router1 had not routed either variant on seed 1
+   after 80 minutes (r18 and r19), and several runs of r29 and r30 spent over
+   an hour in router1's last few hundred arcs; two wide runs of r29 were
+   stopped there ("Narrow release timing" run record). No bitstream was loaded
+   into a device.
 2. The shell regions of "Floorplan" legalise the shell alone, but inside them
    the shell misses clk_dp (77.63 MHz), wclk_a (83.26 MHz) and clk_mem
    (102.36 MHz), so the lock is taken from a complete wide placement instead
@@ -203,7 +210,9 @@ limit of the deskew cases. The commits after
    to 74 to 92 MHz (r17), so it was taken out again.
 3. `flow/pair_shell.py` adds 273 LUT4 to the shell, 68 of them constant, so
    that both variants pack it alike ("Floorplan", Conditions). The netlist
-   smoke test synthesizes the design in one piece and does not include them.
+   smoke test synthesizes the design in one piece and does not include them,
+   and it turns the small synchronous sets and resets into logic in the shell
+   too, which the shell of the layout keeps ("Floorplan", Slice rules).
    The registered boundary outputs move the in-reset views a clk_ctrl cycle
    later, and the trigger settings now reach the trigger domain 8 to 10
    clk_trig cycles after a trigger reset. No test fills the record FIFO to
@@ -218,18 +227,17 @@ limit of the deskew cases. The commits after
    side failed the assumed skew on the stand-in shell (0.37 ns against 0.50 ns).
    The host port's DATA builder samples the readout FIFO's asynchronously reset
    read-side flags, as the crossing table's asynchronous FIFO reset entry allows.
-5. Resource use is above the unit table's estimates: 55,803 LUT4, 176 EBR and
-   140 multipliers wide, 54,387 LUT4, 166 EBR and 132 multipliers narrow,
+5. Resource use is above the unit table's estimates: 56,476 LUT4, 176 EBR and
+   140 multipliers wide, 56,418 LUT4, 166 EBR and 132 multipliers narrow,
    against 50,400 / 52,400 LUT4, 150 / 142 EBR and 108 / 102 multipliers
-   (`flow/unit_usage.py` on the netlists of 015b26f, `runs/shell_lock_release.md`).
+   (`flow/unit_usage.py` on the netlists of r30, 39b6741).
    Every twiddle point uses a four-multiplier complex product (48 multipliers
    per forward transform against 36), the butterfly delay lines of 64 entries
    or more read through block RAM output registers, the wide inverse
-   transforms are 4,884 LUT4 over, and the record DMA with the read
-   calibration (6,330 LUT4 against 3,900), the host port and the shell's glue
-   logic are over their estimates. Both designs hold about 60,500 flip-flops,
-   and with the second bank of band settings 60,964 (wide) and 61,951
-   (narrow) in r28.
+   transforms are 4,837 LUT4 over, and the record DMA with the read
+   calibration (6,183 LUT4 against 3,900), the host port and the shell's glue
+   logic are over their estimates. The designs hold 61,243 (wide) and 62,230
+   (narrow) flip-flops.
 6. The SDRAM read capture budget is not met after three attempts ("Memory",
    I/O timing budget). A fixed capture phase or input delay misses by 0.25 ns
    (setup) and 0.15 ns (hold) with the full assumed clock-to-pad spread. The
@@ -388,8 +396,8 @@ limit of the deskew cases. The commits after
     33 min 59 s beside the coverage and model runs. The deskew cases are its
     longest cases, about 1,000 s each with line coverage (1083493). On a
     machine with 15 processors CI took 22 min 5 s from a clean clone of
-    b6c93bb, with the deskew cases at 623 and 629 s, and 23 min 27 s on
-    4caf305 with the six new top-level cases and one other job beside it.
+    b6c93bb, with the deskew cases at 623 and 629 s, and 24 min 34 s on
+    eb29f0b beside the line coverage run and one routing run.
 25. The band selector's second flip-flop of its valid flag (0d73762), meant
     for the inverse transform's lane counters, is merged with the first by
     Yosys, because only the copy carries `keep`, so the routed designs of r25
