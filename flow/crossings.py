@@ -66,15 +66,21 @@ def port_bit(cell, port):
 # The figures in the report's detailed net timings are arrival times from the launching
 # clock edge, not net delays, so the delay of every routed net comes from the file that the
 # post-route hook below writes.
-def load_report(path, delays_path):
-    report = json.load(open(path))
-    if not delays_path:
-        raise CrossingError("no routed net delays (--delays, written by the post-route hook)")
+def load_net_delays(delays_path):
+    """(cell, port) -> routed delay of the net into it, from the post-route hook's file."""
     net_delay = {}
     for net in json.load(open(delays_path))["nets"]:
         for endpoint in net["endpoints"]:
             key = (endpoint["cell"], endpoint["port"])
             net_delay[key] = max(endpoint["delay"], net_delay.get(key, 0.0))
+    return net_delay
+
+
+def load_report(path, delays_path):
+    report = json.load(open(path))
+    if not delays_path:
+        raise CrossingError("no routed net delays (--delays, written by the post-route hook)")
+    net_delay = load_net_delays(delays_path)
 
     periods = {}
     for clock, figures in report.get("fmax", {}).items():

@@ -19,8 +19,13 @@ or malformed.
 import argparse
 import collections
 import json
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from crossings import load_net_delays  # noqa: E402
 
 CLOCK_TO_OUT = 0.40
 LUT = 0.18
@@ -51,16 +56,12 @@ def short(name):
     return re.sub(r"(_(TRELLIS|LUT4|CCU2C)|\.\d+\$).*", "", name)
 
 
-def paths(netlist, delays, clock, top):
+def paths(netlist, net_delay, clock, top):
     module = top_module(netlist)
     cells = module["cells"]
     if clock not in module.get("netnames", {}):
         raise SurveyError("no net " + clock)
     clock_bit = module["netnames"][clock]["bits"][0]
-    net_delay = {}
-    for net in delays["nets"]:
-        for end in net["endpoints"]:
-            net_delay[(end["cell"], end["port"])] = end["delay"]
     driver = {}
     for name, cell in cells.items():
         for port, bits in cell["connections"].items():
@@ -186,9 +187,7 @@ def main(argv=None):
         with open(args.routed) as handle:
             netlist = json.load(handle)
         if args.mode == "paths":
-            with open(args.delays) as handle:
-                delays = json.load(handle)
-            lines = paths(netlist, delays, args.clock, args.top)
+            lines = paths(netlist, load_net_delays(args.delays), args.clock, args.top)
         else:
             lines = rams(netlist, args.top)
     except (OSError, ValueError, KeyError, SurveyError) as error:

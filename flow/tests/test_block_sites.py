@@ -71,6 +71,10 @@ def inverse_rams(side, stages):
     return names
 
 
+def ebr_sites(*rows):
+    return ["X{}/Y{}/EBR{}".format(x, row, index) for row in rows for x in range(4, 122, 3) for index in range(4)]
+
+
 def test_inverse_rams_sit_next_to_their_stage():
     mults = block_sites.assign(core_multipliers((1, 3, 5, 7)))
     names = inverse_rams(0, (0, 1, 2, 3)) + inverse_rams(1, (0, 1, 2, 3))
@@ -80,8 +84,7 @@ def test_inverse_rams_sit_next_to_their_stage():
     stage3 = "u_core.g_input[0].u_band_ifft.u_lane.g_stage[3].u_butterfly.g_ram.u_delay.g_block.u_ram.g_output_reg.g_block[0].u_block.u_block"
     assert anchors[stage3] == (22, 31)
     assert anchors["u_core.g_input[0].u_band_ifft.u_buffer.g_inferred.mem.0.0"] == (22, 49)
-    free = ["X{}/Y22/EBR{}".format(x, index) for x in range(4, 122, 3) for index in range(4)]
-    sites = block_sites.assign_rams(anchors, free)
+    sites = block_sites.assign_rams(anchors, ebr_sites(22))
     assert len(set(sites.values())) == len(sites)
     for name, site in sites.items():
         x = int(site[1:site.index("/")])
@@ -108,8 +111,7 @@ def test_forward_rams_go_to_the_row_beside_their_lane():
     assert anchors[stage2.format(0, "even")] == (70, 13)
     assert anchors[stage2.format(0, "odd")] == (46, 13)
     assert anchors[stage2.format(1, "odd")] == (46, 105)
-    free = ["X{}/Y{}/EBR{}".format(x, row, index) for row in (22, 46, 70) for x in range(4, 122, 3) for index in range(4)]
-    sites = block_sites.assign_rams(anchors, free)
+    sites = block_sites.assign_rams(anchors, ebr_sites(22, 46, 70))
     for name, site in sites.items():
         assert site.split("/")[1] == "Y{}".format(anchors[name][0])
         assert abs(int(site[1:site.index("/")]) - anchors[name][1]) <= 6
@@ -118,9 +120,8 @@ def test_forward_rams_go_to_the_row_beside_their_lane():
 def test_forward_rams_without_their_row_fail():
     mults = block_sites.assign(core_multipliers((1, 3, 5, 7)))
     anchors = block_sites.ram_anchors(forward_rams(0, "odd"), mults)
-    free = ["X{}/Y{}/EBR{}".format(x, row, index) for row in (22, 70) for x in range(4, 122, 3) for index in range(4)]
     with pytest.raises(block_sites.SiteError):
-        block_sites.assign_rams(anchors, free)
+        block_sites.assign_rams(anchors, ebr_sites(22, 70))
 
 
 def test_inverse_rams_without_sites_fail():
