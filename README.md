@@ -83,8 +83,8 @@ bitstream has been loaded into a device.
 Three findings of the late review and two faults of the configuration epochs
 and clock events are fixed on main after the release, and the shell lock was
 made again for the shell changes. The figures of this section come from the
-runs named in it, the layout on 39b6741 and the simulations and release
-checks on 0db9e7b, whose RTL is that of 39b6741, and every other figure of the
+runs named in it, release run r31 on 8007f75 and the simulations and release
+checks on 0db9e7b, whose RTL is that of 8007f75, and every other figure of the
 status table comes from release 1.0.
 
 - The ADC serial port keeps a waiting frame and its own done or busy flag for
@@ -135,14 +135,12 @@ are "Configuration epochs in two banks" (`runs/config_epochs.md`) and
 | New cases on the RTL before the mend | apply_restart, apply_trigger_reset and clock_channel failed in both variants on 5a57a63 (clock_channel for channel A only) |
 | Full-size cases of the mend | `flow/sim_full.sh apply_restart apply_trigger_reset` on 2898f0b, 11 passed, 0 failed, every band sample and event equal to the model; not run on 0db9e7b |
 | `make shell-lock` | free wide run on seed 1 of 8deb467 met every clock but clk_dp (122.82 MHz, on the core's datapath reset); the lock was taken from it by hand, 27,737 cells of which 180 I/O (8dbe939) |
-| Release run r30 (39b6741) | release summary fails both variants, because narrow seed 4 was stopped in routing after 10,781 s of router time and wrote no routed design; wide meets every clock on all four seeds (clk_dp 132.03 to 136.44 MHz), narrow on seeds 1 and 2 (132.66 and 134.41 MHz), seed 3 misses clk_dp at 122.61 MHz; 0 of 27,557 shell cells and 180 I/O cells differ on the twelve pairs compared; crossings 0 failures on the seven routed runs; no hold violation; 209 min 17 s |
-| Release runs r28 (371ff4f) and r29 (878b170) | r28 met the rule wide on all four seeds and narrow on seed 3 only (clk_dp 115.21, 114.71, 127.78 and 121.48 MHz on seeds 1 to 4); r29 met every clock narrow on seed 2 only (115.37, 126.66, 122.84 and 123.35 MHz) and wide on seeds 1 and 3, with seeds 2 and 4 stopped in routing ("Narrow release timing" run record) |
-| Release runs r26 (8dbe939) and r27 (47119cd) | r26 met the rule narrow (seeds 1 and 2) and not wide (seed 1 only), r27 met it in neither variant (known issue 1) |
+| Release run r31 (8007f75) | release rule met in both variants: wide meets every clock, hold too, on all four seeds (clk_dp 132.03 to 136.44 MHz), narrow on seeds 1, 2 and 4 (132.66, 134.41 and 129.99 MHz), and narrow seed 3 misses clk_dp at 122.61 MHz; 0 of 27,557 shell cells and 180 I/O cells differ on all 16 pairs; crossings 0 failures on all eight runs; `make release` from a clean clone, 3 h 55 min 38 s, narrow seed 4 taking 13,164 s of router1 time (known issue 1) |
 | Out-of-context timing | trigger engine 155.11 MHz narrow and 218.15 wide at 83, band selector 214.59 to 226.40 at 167 (8deb467); not run after, and `flow/ooc.sh` does not take the synchronous-reset step |
-| CI | 206 passed, 0 failed, 36 faults caught, 7 stages, 24 min 34 s from a clean clone of eb29f0b with an empty HOME, beside line coverage and one routing run (deskew cases 634 and 633 s) |
+| CI | 206 passed, 0 failed, 36 faults caught, 7 stages, 30 min 50 s from a clean clone of 8007f75 with an empty HOME, beside release run r31 at the lowest priority |
 | Four-state run | 5 passed, 0 failed in each variant (`flow/four_state.sh` on 0db9e7b) |
 | Netlist smoke test | 7 passed, 0 failed in each variant, netlist and RTL events equal (74 wide and 27 narrow), with the synchronous-reset step taken across the whole design (`JOBS=3 flow/netlist_smoke.sh` on 0db9e7b) |
-| Line coverage | 97.2% (4,099 of 4,217 lines) against 90%, 116 passed, 0 failed (`JOBS=4 flow/coverage.sh` on 0db9e7b, 56 min 49 s beside r30 and CI) |
+| Line coverage | 97.2% (4,099 of 4,217 lines) against 90%, 116 passed, 0 failed (`JOBS=4 flow/coverage.sh` on 0db9e7b, 56 min 49 s beside release and CI runs) |
 | `make sim-full`, `make model` | not run after the release beyond the two full-size cases above; the models do not depend on the RTL |
 
 ## Status
@@ -185,22 +183,23 @@ limit of the deskew cases. The commits after
 
 ## Known issues
 
-1. The release rule is not met. In release run r30 (39b6741) every clock is met
-   wide on all four seeds and narrow on seeds 1 and 2 (clk_dp 132.66 and 134.41
-   MHz), but narrow seed 4 was stopped after 10,781 s in router1 with 67 to 180
-   arcs left, so the summary reports it missing and fails both variants
-   ("Narrow release timing" run record). Narrow seed 3 misses clk_dp at 122.61
-   MHz on the spectrum's enable of its 75-bit finished tag, decoded from the
-   lane's first flag at X92/Y62 and routed 4.67 ns to a tag flip-flop at
-   X39/Y8. The smallest margin of a passing run is clk_dp at 5.6% (wide seed 1,
-   132.03 MHz). Below the reported paths, `flow/layout_survey.py paths` puts
-   the framer's issue queue (7.6 to 7.8 ns on narrow seeds 1 and 2) and the
-   capture FIFO B enables (7.4 to 7.6 ns) next. Locked runs use the static
-   placer, because with HeAP router1 had not routed either variant on seed 1
-   after 80 minutes (r18 and r19), and several runs of r29 and r30 spent over
-   an hour in router1's last few hundred arcs; two wide runs of r29 were
-   stopped there ("Narrow release timing" run record). No bitstream was loaded
-   into a device.
+1. The release rule is met with small margins and long routing. In release run
+   r31 (8007f75) every clock is met, hold too, wide on all four seeds and
+   narrow on seeds 1, 2 and 4. Narrow seed 3 misses clk_dp at 122.61 MHz on the
+   spectrum's enable of its 75-bit finished tag, decoded from the lane's first
+   flag (`block_last`) at X92/Y62 and routed 4.67 ns to a tag flip-flop at
+   X39/Y8. The same path sets narrow seed 4's clk_dp, 7.69 ns or 129.99 MHz,
+   the smallest clk_dp margin of a passing run (4.0%). The smallest margin of
+   any clock in a passing run is clk_mem on wide seed 4, 135.08 MHz against
+   133.33 (1.3%), on the enable of the SDRAM controller's calibration-failed
+   flag, 1.29 ns of logic and 6.11 ns of routing. Below the reported paths,
+   `flow/layout_survey.py paths` puts the framer's issue queue (7.6 to 7.8 ns
+   on narrow seeds 1 and 2) and the capture FIFO B enables (7.4 to 7.6 ns)
+   next. Narrow seed 4 needs 13,164 s of router1 time, the last 7,391 s of it
+   with 67 to 394 arcs left, and the other runs take 1,516 to 3,937 s in all
+   ("Narrow release timing" run record). Locked runs use the static placer,
+   because with HeAP router1 had not routed either variant on seed 1 after 80
+   minutes (r18 and r19). No bitstream was loaded into a device.
 2. The shell regions of "Floorplan" legalise the shell alone, but inside them
    the shell misses clk_dp (77.63 MHz), wclk_a (83.26 MHz) and clk_mem
    (102.36 MHz), so the lock is taken from a complete wide placement instead
@@ -230,7 +229,7 @@ limit of the deskew cases. The commits after
 5. Resource use is above the unit table's estimates: 56,476 LUT4, 176 EBR and
    140 multipliers wide, 56,418 LUT4, 166 EBR and 132 multipliers narrow,
    against 50,400 / 52,400 LUT4, 150 / 142 EBR and 108 / 102 multipliers
-   (`flow/unit_usage.py` on the netlists of r30, 39b6741).
+   (`flow/unit_usage.py` on the netlists of r31, 8007f75).
    Every twiddle point uses a four-multiplier complex product (48 multipliers
    per forward transform against 36), the butterfly delay lines of 64 entries
    or more read through block RAM output registers, the wide inverse
@@ -396,8 +395,9 @@ limit of the deskew cases. The commits after
     33 min 59 s beside the coverage and model runs. The deskew cases are its
     longest cases, about 1,000 s each with line coverage (1083493). On a
     machine with 15 processors CI took 22 min 5 s from a clean clone of
-    b6c93bb, with the deskew cases at 623 and 629 s, and 24 min 34 s on
-    eb29f0b beside the line coverage run and one routing run.
+    b6c93bb, with the deskew cases at 623 and 629 s, and 30 min 50 s on
+    8007f75 at the lowest priority beside release run r31, with the deskew
+    cases at 689 s.
 25. The band selector's second flip-flop of its valid flag (0d73762), meant
     for the inverse transform's lane counters, is merged with the first by
     Yosys, because only the copy carries `keep`, so the routed designs of r25

@@ -3,8 +3,9 @@
 Release run r28 (371ff4f) met the release rule in the wide variant and not in
 the narrow one, whose clk_dp missed on seeds 1, 2 and 4 ("Configuration
 epochs in two banks" run record). This record gives the cause found in r28,
-the mends, the release runs r29 and r30 after them and the release checks on
-the RTL that r30 laid out. Every run used Yosys 0.69 and nextpnr-ecp5 0.11.1
+the mends, the release runs r29 and r30 after them, release run r31, which
+ran the release of 8007f75 to its end, and the release checks on the RTL that
+r30 and r31 laid out. Every run used Yosys 0.69 and nextpnr-ecp5 0.11.1
 on the shared 15-core machine beside other work, around the committed shell
 lock, which did not change: the shell netlist is synthesized as before.
 
@@ -143,9 +144,81 @@ violation. The committed seed and one other meet every clock in both
 variants, but the rule also asks for all four seeds reported, and that is not
 met.
 
-## Release checks on the RTL of r30
+## r31 (8007f75)
 
-All on 0db9e7b, whose RTL is that of 39b6741, at N = 512:
+r31 ran the commands of `make release` from a clean clone of 8007f75 and left
+every run to finish: `flow/synth_shell.sh`, `flow/synth.sh` for both variants
+at N = 8,192, `flow/pnr.sh` on seeds 1 to 4 of both variants side by side and
+`flow/summarize_pnr.py`. 8007f75 has the RTL, constraints and synthesis flow of
+39b6741; it adds `flow/layout_survey.py`, moves the net delay loop of
+`flow/crossings.py` into a function of its own and changes a comment of
+`flow/block_sites.py`. The shell netlist and both variants' netlists were
+equal byte for byte to those of r30, and the seven runs that r30 finished
+gave the same cell sites and routes and the same figures.
+
+| Run | clk_dp | clk_mem | clk_trig | clk_ctrl | Result | Router1 | Time |
+|---|---|---|---|---|---|---|---|
+| wide seed 1 | 132.03 MHz | 143.45 | 103.65 | 97.42 | every clock met | 1,396 s | 2,031 s |
+| wide seed 2 | 135.28 MHz | 140.25 | 108.67 | 93.61 | every clock met | 719 s | 1,516 s |
+| wide seed 3 | 136.44 MHz | 137.95 | 108.53 | 93.31 | every clock met | 1,778 s | 2,743 s |
+| wide seed 4 | 136.39 MHz | 135.08 | 109.69 | 97.90 | every clock met | 683 s | 1,530 s |
+| narrow seed 1 | 132.66 MHz | 139.61 | 87.59 | 81.77 | every clock met | 1,719 s | 2,416 s |
+| narrow seed 2 | 134.41 MHz | 145.96 | 87.57 | 85.02 | every clock met | 1,095 s | 1,855 s |
+| narrow seed 3 | 122.61 MHz | 140.02 | 88.50 | 84.99 | clk_dp missed | 3,280 s | 3,937 s |
+| narrow seed 4 | 129.99 MHz | 137.74 | 87.47 | 88.45 | every clock met | 13,164 s | 13,906 s |
+
+Times are wall-clock, all eight runs side by side on the 15-core machine, and
+for the first 31 minutes beside a CI run at the lowest priority; narrow seed 4
+ran alone for its last 2 h 46 min. Router1 of narrow seed 4 had 394 arcs left
+after 5,773 s and then stayed between 67 and 394 for 7,391 s before it
+finished (nextpnr.log):
+
+    Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+    Info:     591000 |   164183     412700 |  445   555 |       394|     103.81    5772.95|
+    Info:     603000 |   170018     418865 |  448   552 |        87|     882.85   11662.85|
+    Info:     604381 |   170614     419646 |  159   218 |         0|     563.28   13164.36|
+    Info: Router1 time 13164.36s
+
+`make release` took 3 h 55 min 38 s. The summary reads:
+
+    wide: seeds meeting every clock: 1, 2, 3, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+    narrow: seeds meeting every clock: 1, 2, 4; all seeds reported; shells identical; release rule met (committed seed 1)
+
+The crossing check passed on all eight runs (2,674 endpoints wide, 3,814
+narrow), the R13 pointer arrived at 3.93 to 6.33 ns and the `trig_phase`
+toggle at 4.57 to 5.64 ns, and no run had a hold violation. On all 16 pairs, 0 of 27,557
+shell cells and 0 of 180 I/O cells differ.
+
+Narrow seed 4's clk_dp path is the one on which narrow seed 3 misses, the
+spectrum's enable of its finished tag decoded from the lane's first flag
+(`block_last`): 7.69 ns on seed 4 (0.75 ns of logic) against 8.16 ns on seed 3.
+
+    Source u_core.g_input[0].u_spectrum.u_lane_even.g_stage[10].u_butterfly.b_first_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    routing  1.51  1.91 Net u_core.g_input[0].u_spectrum.lane_valid_LUT4_Z_B[1] (51,72) -> (60,59)
+    routing  0.80  2.89 Net u_core.g_input[0].u_spectrum.lane_first (60,59) -> (59,65)
+    routing  4.62  7.69 Net u_core.g_input[0].u_spectrum.block_last (59,65) -> (111,18)
+    Sink u_core.g_input[0].u_spectrum.finished_tag_TRELLIS_FF_Q_29.CE
+    0.75 ns logic, 6.94 ns routing
+
+It gives the smallest clk_dp margin of a passing run, 4.0%. The smallest
+margin of any clock of a passing run is clk_mem on wide seed 4, 135.08 MHz
+against 133.33 MHz (1.3%), on the enable of the SDRAM controller's
+calibration-failed flag (`cal_failed`), 7.40 ns with 1.29 ns of logic.
+`flow/layout_survey.py paths` on narrow seeds 1 and 2 gives no clk_dp endpoint
+above 8 ns, with the framer's issue queue (7.83 and 7.63 ns) and capture FIFO
+B's enables (7.44 to 7.55 ns) first.
+
+`runs/place_wide.png` and `runs/place_narrow.png` are the seed 1 runs of r31
+(`python3 flow/place_png.py ROUTED PNG --shell white`), equal byte for byte to
+those drawn from r30. `flow/unit_usage.py` on the netlists of r31: 56,476 LUT4
+and 61,243 flip-flops wide, 56,418 LUT4 and 62,230 flip-flops narrow.
+
+CI from a clean clone of 8007f75 with an empty HOME, at the lowest priority
+beside r31: 206 passed, 0 failed, 36 faults caught, 7 stages, 30 min 50 s.
+
+## Release checks on the RTL of r30 and r31
+
+All on 0db9e7b, whose RTL is that of 39b6741 and 8007f75, at N = 512:
 
 | Check | Result |
 |---|---|
@@ -158,9 +231,6 @@ All on 0db9e7b, whose RTL is that of 39b6741, at N = 512:
 The netlist smoke test synthesizes the design in one piece and takes the
 synchronous-reset step across the shell as well, so its shell differs from
 the locked one in those flip-flops.
-
-`flow/unit_usage.py` on the netlists of r30: 56,476 LUT4 and 61,243
-flip-flops wide, 56,418 LUT4 and 62,230 flip-flops narrow.
 
 ## Not run
 
