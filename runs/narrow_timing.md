@@ -168,10 +168,11 @@ gave the same cell sites and routes and the same figures.
 | narrow seed 4 | 129.99 MHz | 137.74 | 87.47 | 88.45 | every clock met | 13,164 s | 13,906 s |
 
 Times are wall-clock, all eight runs side by side on the 15-core machine, and
-for the first 31 minutes beside a CI run at the lowest priority; narrow seed 4
-ran alone for its last 2 h 46 min. Router1 of narrow seed 4 had 394 arcs left
-after 5,773 s and then stayed between 67 and 394 for 7,391 s before it
-finished (nextpnr.log):
+for the first 31 minutes of place and route beside a CI run at the lowest
+priority, started about 11 minutes into the release, after synthesis; narrow
+seed 4 ran alone for its last 2 h 46 min. Router1 of narrow seed 4 had 394
+arcs left after 5,773 s and then stayed between 67 and 394 for 7,391 s before
+it finished (nextpnr.log):
 
     Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
     Info:     591000 |   164183     412700 |  445   555 |       394|     103.81    5772.95|
@@ -186,8 +187,8 @@ finished (nextpnr.log):
 
 The crossing check passed on all eight runs (2,674 endpoints wide, 3,814
 narrow), the R13 pointer arrived at 3.93 to 6.33 ns and the `trig_phase`
-toggle at 4.57 to 5.64 ns, and no run had a hold violation. On all 16 pairs, 0 of 27,557
-shell cells and 0 of 180 I/O cells differ.
+toggle at 4.57 to 5.64 ns, and no run had a hold violation. On all 16 pairs,
+0 of 27,557 shell cells and 0 of 180 I/O cells differ.
 
 Narrow seed 4's clk_dp path is the one on which narrow seed 3 misses, the
 spectrum's enable of its finished tag decoded from the lane's first flag
